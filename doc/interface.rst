@@ -1,0 +1,916 @@
+Gaillac-RTR interface
+=====================
+
+Gaillac-RTR is the pass-through chaining router of a stacked memory cube's
+logic die. Packets arrive on four link receive ports and from the vault, and
+leave on four link transmit ports or to the vault. This document gives what
+you can see at the ports and registers of the top module ``gaillac_rtr``, in
+enough detail to check the block from its pins.
+
+Cycle numbers count core clock cycles. An AXI cycle is the two core cycles
+between two rising edges of the AXI clock. An AXI edge is the rising edge of
+``clk`` that ends a core cycle in which ``clk_div_en`` is high.
+
+Ports
+-----
+
+In the tables, ``<k>`` is a link number from 0 to 3. Core inputs are sampled
+at the rising edge of ``clk`` that ends the cycle. Core outputs come straight
+from registers unless the timing column says otherwise. The timing column
+also gives the share of the cycle that the logic outside the block may use
+(its input or output delay). The module header lists the ports in the order
+of the tables.
+
+The module has one parameter, ``TX_STAGE_ENTRIES`` (1 or 2), the depth of
+each transmit port's staging queue. It changes no behaviour at the ports
+other than what the staging queue section states.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 50 24
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz in functional mode and 100 MHz in scan shift
+     - root of the block's one clock tree
+   * - ``clk_div_en``
+     - in
+     - 1
+     - High in the core cycle that ends with a rising edge of the 500 MHz
+       AXI clock, low in the other. It enables the AXI clock gate.
+     - sampled at ``clk``, 400 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous
+     - sampled at ``clk``, 400 ps
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI4-Lite reset, active low, synchronous
+     - sampled at AXI edges, 900 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of the AXI clock gate, and scan shift enable once the
+       chains are inserted. Low in functional mode.
+     - static in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs. Not connected in the RTL.
+     - shift mode only
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs. Tied low in the RTL.
+     - shift mode only
+
+Link receive port k (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 50 24
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``rx<k>_flit``
+     - in
+     - 256
+     - Flit data, four 64-bit words
+     - 400 ps
+   * - ``rx<k>_head``
+     - in
+     - 1
+     - First flit of a packet
+     - 400 ps
+   * - ``rx<k>_tail``
+     - in
+     - 1
+     - Last flit of a packet. Stored, but framing is taken from the length
+       field.
+     - 400 ps
+   * - ``rx<k>_vc``
+     - in
+     - 2
+     - VC of the flit, {class, dateline VC}
+     - 400 ps
+   * - ``rx<k>_valid``
+     - in
+     - 1
+     - A flit is present
+     - 400 ps
+   * - ``rx<k>_credit``
+     - out
+     - 4
+     - Bit v is high for one cycle for each freed slot of VC v
+     - registered, 400 ps
+
+Link transmit port k (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 50 24
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``tx<k>_flit``
+     - out
+     - 256
+     - Flit data after correction
+     - registered, 400 ps
+   * - ``tx<k>_head``
+     - out
+     - 1
+     - First flit of a packet
+     - registered, 400 ps
+   * - ``tx<k>_tail``
+     - out
+     - 1
+     - Last flit of a packet
+     - registered, 400 ps
+   * - ``tx<k>_vc``
+     - out
+     - 2
+     - Output VC, {class, dateline VC}
+     - registered, 400 ps
+   * - ``tx<k>_valid``
+     - out
+     - 1
+     - A flit is present. The other ``tx<k>`` outputs have no meaning while
+       it is low.
+     - registered, 400 ps
+   * - ``tx<k>_credit``
+     - in
+     - 4
+     - Bit v high in a cycle returns one credit for downstream VC v
+     - 400 ps
+
+Vault port (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 50 24
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``vault_in_flit``
+     - in
+     - 288
+     - Protected flit from the vault
+     - 550 ps
+   * - ``vault_in_head``
+     - in
+     - 1
+     - First flit of a packet
+     - 550 ps
+   * - ``vault_in_tail``
+     - in
+     - 1
+     - Last flit of a packet (framing is taken from the length field)
+     - 550 ps
+   * - ``vault_in_class``
+     - in
+     - 1
+     - Class of the flit, 0 request, 1 response
+     - 550 ps
+   * - ``vault_in_valid``
+     - in
+     - 1
+     - A flit is offered
+     - 550 ps
+   * - ``vault_in_ready``
+     - out
+     - 2
+     - Bit c is high while the injection queue of class c can take a flit
+     - registered and gated by ``rst_n`` within the cycle, 550 ps
+   * - ``vault_out_flit``
+     - out
+     - 288
+     - Protected flit to the vault, as stored
+     - registered, 550 ps
+   * - ``vault_out_head``
+     - out
+     - 1
+     - First flit of a packet
+     - registered, 550 ps
+   * - ``vault_out_tail``
+     - out
+     - 1
+     - Last flit of a packet
+     - registered, 550 ps
+   * - ``vault_out_class``
+     - out
+     - 1
+     - Class of the flit
+     - registered, 550 ps
+   * - ``vault_out_valid``
+     - out
+     - 1
+     - A flit is offered
+     - registered, 550 ps
+   * - ``vault_out_ready``
+     - in
+     - 1
+     - The vault takes the offered flit
+     - 550 ps
+
+AXI4-Lite port (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every AXI input is sampled at AXI edges, and every AXI output changes only
+after an AXI edge. The logic outside may use 900 ps of the 2,000 ps AXI
+cycle on each side. There are no PROT signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 50 24
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - Write byte address, bits [1:0] ignored
+     - 900 ps
+   * - ``axi_awvalid``
+     - in
+     - 1
+     - Write address valid
+     - 900 ps
+   * - ``axi_awready``
+     - out
+     - 1
+     - Write address ready, equal to ``axi_wready``
+     - from ``axi_awvalid`` and ``axi_wvalid`` within the cycle, 900 ps
+   * - ``axi_wdata``
+     - in
+     - 32
+     - Write data
+     - 900 ps
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - Byte strobes, honoured
+     - 900 ps
+   * - ``axi_wvalid``
+     - in
+     - 1
+     - Write data valid
+     - 900 ps
+   * - ``axi_wready``
+     - out
+     - 1
+     - Write data ready, equal to ``axi_awready``
+     - as ``axi_awready``
+   * - ``axi_bresp``
+     - out
+     - 2
+     - Write response, OKAY (2'b00) or SLVERR (2'b10)
+     - registered, 900 ps
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - Write response valid
+     - registered, 900 ps
+   * - ``axi_bready``
+     - in
+     - 1
+     - Write response ready
+     - 900 ps
+   * - ``axi_araddr``
+     - in
+     - 12
+     - Read byte address, bits [1:0] ignored
+     - 900 ps
+   * - ``axi_arvalid``
+     - in
+     - 1
+     - Read address valid
+     - 900 ps
+   * - ``axi_arready``
+     - out
+     - 1
+     - Read address ready
+     - 900 ps
+   * - ``axi_rdata``
+     - out
+     - 32
+     - Read data
+     - registered, 900 ps
+   * - ``axi_rresp``
+     - out
+     - 2
+     - Read response, OKAY (2'b00) or SLVERR (2'b10)
+     - registered, 900 ps
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - Read response valid
+     - registered, 900 ps
+   * - ``axi_rready``
+     - in
+     - 1
+     - Read response ready
+     - 900 ps
+
+Every AXI ready and valid output is also forced low within the cycle while
+``axi_rst_n`` is low.
+
+Flits and packets
+-----------------
+
+A link flit has 256 bits in four 64-bit words. Word j is bits 64j+63:64j. A
+packet has 1 to 5 flits, and its first flit (the head) carries the header in
+word 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits of word 0
+     - Field
+     - Meaning
+   * - [2:0]
+     - destination
+     - Destination cube ID
+   * - [6:4]
+     - length
+     - Packet length in flits, 1 to 5
+   * - [3], [63:7]
+     - payload
+     - Carried unchanged, like words 1 to 3 and every later flit
+
+Lengths 0, 6 and 7 are not allowed and are not checked. The router's
+behaviour after such a head is undefined.
+
+The VC value on ``rx<k>_vc`` and ``tx<k>_vc`` is {class, dateline VC}. It is
+also the index v of the credit bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 25 40
+
+   * - v
+     - Class
+     - Dateline VC
+     - Name
+   * - 0
+     - 0
+     - 0
+     - request VC0
+   * - 1
+     - 0
+     - 1
+     - request VC1
+   * - 2
+     - 1
+     - 0
+     - response VC0
+   * - 3
+     - 1
+     - 1
+     - response VC1
+
+Framing on the links
+~~~~~~~~~~~~~~~~~~~~
+
+A sender puts the flits of a packet on consecutive cycles, all on the same
+VC, with ``valid`` high in each. The router keeps this rule on its transmit
+ports. A receive port that is between packets takes a valid flit with
+``rx<k>_head`` high as a head, and then takes the next length minus one valid
+flits as the rest of the packet, whatever their head and tail bits. Any other
+valid flit that arrives between packets is dropped and counted in
+``RX_DROPPED``. A receive port is between packets after reset and after the
+last flit of every packet.
+
+Because the router forwards a packet before its tail has arrived, a gap
+inside a packet on a receive port is a sender error and leaves the packet's
+later flits undefined.
+
+Protected flit and buffer word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The vault port carries protected flits of 288 bits. The receive ports build
+the same layout by encoding each data word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Contents
+   * - [255:0]
+     - Data, words 0 to 3
+   * - [256+8j+7:256+8j]
+     - Check byte j, protecting data word j (j = 0 to 3)
+
+Each receive port stores a flit as a 320-bit buffer word across five 64-bit
+macros. Macro m holds bits 64m+63:64m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Contents
+   * - [287:0]
+     - Protected flit
+   * - [313:288]
+     - Sideband, 26 bits
+   * - [319:314]
+     - Sideband check bits, c0 at bit 314 and c5 at bit 319
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Sideband bits
+     - Field
+   * - [0]
+     - Head, as received
+   * - [1]
+     - Tail, as received
+   * - [3:2]
+     - Input VC
+   * - [5:4]
+     - Output VC
+   * - [8:6]
+     - Output port (0 to 3 transmit, 4 vault)
+   * - [11:9]
+     - Length
+   * - [25:12]
+     - Zero
+
+The sideband is only checked and counted. Head, tail and VC on a transmit
+port come from the grant, never from the stored bits.
+
+SEC-DED codes
+~~~~~~~~~~~~~
+
+Each data word uses a (72,64) Hamming code extended by an overall parity
+bit. Number the code positions 1 to 71. Check bits c0 to c6 sit at positions
+1, 2, 4, 8, 16, 32 and 64. Data bits d0 to d63 fill the other positions in
+increasing order, so d0 is at 3, d1 at 5, d2 at 6, d3 at 7, d4 at 9 and d63 at
+71. Check bit ci is the XOR of the data bits whose position has bit i set.
+Check bit c7 is the XOR of d0 to d63 and c0 to c6. The check byte is {c7, c6,
+..., c0} with c0 at bit 0.
+
+To decode, form s[6:0] as the stored c6..c0 XOR the recomputed ones, and p as
+the XOR of all 72 stored bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - p
+     - s
+     - Outcome
+   * - 0
+     - 0
+     - No error
+   * - 1
+     - 0
+     - Single error in c7, corrected (data unchanged)
+   * - 1
+     - a power of two
+     - Single error in that check bit, corrected (data unchanged)
+   * - 1
+     - other, at most 71
+     - Single error in the data bit at position s, corrected
+   * - 1
+     - above 71
+     - Uncorrectable
+   * - 0
+     - not 0
+     - Double error, uncorrectable
+
+The sideband uses the same construction with 26 data bits at positions 3 to
+31 (skipping 4, 8 and 16), check bits c0 to c4 at positions 1, 2, 4, 8 and
+16, and c5 as the overall parity. Every syndrome value is a valid position
+here, so p = 1 always means a corrected single error.
+
+You can check an encoder against these values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Code
+     - Data
+     - Check bits
+   * - word
+     - 64'h0000_0000_0000_0001
+     - 8'h83
+   * - word
+     - 64'h8000_0000_0000_0000
+     - 8'hC7
+   * - word
+     - 64'h0123_4567_89AB_CDEF
+     - 8'h9C
+   * - word
+     - 64'hFFFF_FFFF_FFFF_FFFF
+     - 8'hFF
+   * - sideband
+     - 26'h000_0001
+     - 6'h23
+   * - sideband
+     - 26'h3FF_FFFF
+     - 6'h3F
+
+Data errors
+~~~~~~~~~~~
+
+A transmit port corrects each of the four words and the sideband. A flit
+with at least one corrected single error and no uncorrectable one is counted
+in ``TX_CORRECTED``. A flit with an uncorrectable error in any word or in the
+sideband is counted in ``TX_UNCORRECTABLE`` and still sent. Its words with a
+single error are corrected and its words with an uncorrectable error are sent
+as stored. Framing (head, tail, VC, valid) is unaffected.
+
+Flits to the vault are ejected with their stored 288 bits unchanged, so the
+vault corrects them. Their sideband is not checked and they are not counted
+in any error counter. A vault flit with wrong check bytes therefore reaches a
+transmit port as a data error there.
+
+Routing
+-------
+
+The head's destination d selects the output. If d equals ``CUBE_ID`` the
+packet goes to the vault (output 4). Otherwise it goes to transmit port
+``ROUTE[2d+1:2d]``. A transmit port may be the link the packet came in on,
+and a vault packet addressed to the own cube returns to the vault.
+
+The output VC on transmit port o is {class, in_dateline | ``DATELINE[o]``}.
+The class is bit 1 of the input VC, or ``vault_in_class`` for a vault packet.
+The input dateline bit is bit 0 of the input VC, or 0 for a vault packet. A
+packet that has crossed a dateline therefore stays on VC1 of its class. A
+packet to the vault keeps only its class, on ``vault_out_class``.
+
+A packet uses the configuration in effect in its head's lookup cycle, which
+is the cycle after the head is on the ``rx<k>`` pins or transferred on
+``vault_in``. The configuration section below gives the cycle in which a
+write takes effect.
+
+Pass-through latency
+~~~~~~~~~~~~~~~~~~~~
+
+A head on ``rx<k>`` in cycle 0 is on ``tx<o>`` in cycle 9 when it meets no
+contention. That means the output and the receive port are free, the output
+VC holds credit for the whole packet, and no idle is due. Later flits follow
+one per cycle. The specification's bound is 10 cycles. Packets from the vault
+are offered only once their tail is in the injection queue, and their
+latency is not part of the bound.
+
+Credit protocol
+---------------
+
+Each link carries 32 credits per VC, one per buffer slot of that VC at the
+receiving end.
+
+Transmit credits
+~~~~~~~~~~~~~~~~
+
+The router holds four 6-bit credit counters per transmit port, one per
+downstream VC. A counter is 0 after reset and rises by one for each cycle in
+which the matching ``tx<k>_credit`` bit is high. A packet of length L is
+granted on VC v only when the counter of v holds at least L, and the grant
+subtracts L. The far end returns at most 32 credits more than the flits it has
+received on a VC, so a counter never exceeds 32.
+
+A credit bit is registered at the pins and added one cycle later. With r = 1
+when ``tx<k>_credit[v]`` was high in cycle t-1 and g = L when a packet of
+length L was granted on VC v in cycle t, the counter at the end of cycle t is
+its value at the start of cycle t plus r minus g. The grant in cycle t is
+judged on the value at the start of cycle t, which does not yet include r.
+Both changes always take effect, so a credit returned in the cycle that a
+grant consumes credits is never lost. A credit on the pins in cycle c can be
+used by a grant in cycle c+2, and the head of that packet can be on
+``tx<k>`` in cycle c+8 at the earliest. While ``rst_n`` is low the credit
+inputs are ignored.
+
+The far end must return each credit on ``tx<k>_credit`` at most 20 cycles
+after its flit was on the ``tx<k>`` pins. With that delay a transmit port
+sends back-to-back 5-flit packets on one VC at one flit per cycle.
+
+Receive credits
+~~~~~~~~~~~~~~~
+
+A slot of VC v is freed when its flit is read from the buffer, and
+``rx<k>_credit[v]`` pulses two cycles later. Without contention a flit on the
+``rx<k>`` pins in cycle 0 gives its credit pulse in cycle 6. Each bit pulses
+at most once per cycle, and a port frees at most one slot per cycle.
+
+After ``rst_n`` rises, each receive port returns 32 credits per VC:
+``rx<k>_credit`` is 4'b1111 in each of 32 consecutive cycles, the first of
+which is no later than cycle r+4, where r is the first cycle in which
+``rst_n`` is high. While this burst lasts, slots freed by reads are not
+returned separately. A sender that keeps the credit protocol has no flit in
+the buffer during the burst, except a head sent in cycle r without credit,
+so its credit count stays exact as long as it did not count that head.
+
+Vault handshake
+---------------
+
+Into the router
+~~~~~~~~~~~~~~~
+
+A flit of class c transfers in a cycle in which ``vault_in_valid`` and
+``vault_in_ready[c]`` are both high, where c is ``vault_in_class``. In any
+other cycle the ``vault_in`` inputs are ignored, so the vault may change the
+offered flit and class from cycle to cycle. This is the rule that keeps the
+classes apart: the vault offers a class only while that class's ready is
+high, and a request that waits never blocks a response.
+
+Each class has its own injection queue of 8 flits. ``vault_in_ready[c]`` is
+high only while queue c has a free entry. It may rise one cycle after an
+entry is freed, but it is never high while the queue is full, so every
+transfer is accepted. Flits of the two classes may interleave. Within one
+class the flits of a packet come in order, starting with a flit that has
+``vault_in_head`` high, and the port frames each class by the length in its
+head. The vault may pause between flits of a packet. A packet is offered for
+allocation once its tail is in the queue.
+
+To the vault
+~~~~~~~~~~~~
+
+A flit transfers in a cycle in which ``vault_out_valid`` and
+``vault_out_ready`` are both high. Once ``vault_out_valid`` is high, the flit,
+head, tail and class stay unchanged until the transfer. Packets leave whole
+and are never interleaved, but a packet's flits may be separated by cycles
+with ``vault_out_valid`` low. With ``vault_out_ready`` held high the port
+delivers one flit per cycle sustained. The vault must take every flit within
+a bounded time, whatever its class and whatever the state of ``vault_in``.
+
+The ejection queue holds 12 flits. The router grants a packet to the vault
+only when the queue has room for the whole packet, so it never overflows.
+
+Staging queue and idle cycles
+-----------------------------
+
+When ``TX_IDLE`` is N > 0, each transmit port inserts an idle cycle (a cycle
+with ``tx<k>_valid`` low) for the far end's clock compensation. The port
+counts the flits sent since its last cycle without a flit. Once the count
+reaches N, an idle is due, and the port takes it in the first cycle in which
+the flit due on the output is a head, or no flit is due, and in which its
+staging queue has a free entry. Any cycle without a flit counts as the idle
+and restarts the count. A packet is never split by an idle.
+
+A head that meets the idle waits in the staging queue, and the flits behind
+it pass through the queue in order until a cycle comes with no flit due,
+which empties one entry. While the queue is full, the port stops new grants
+to itself, which opens that cycle. The queue is bypassed when empty and adds
+no latency.
+
+For N of 16 or more, no run of consecutive cycles with ``tx<k>_valid`` high
+is longer than N + 4. With ``TX_IDLE`` = 0 no idle is inserted. Idle cycles
+are not counted in ``TX_FLITS``.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses. Unlisted bits read as 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 8 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CUBE_ID``
+     - RW
+     - 0
+     - [2:0] own cube ID
+   * - 0x004
+     - ``ROUTE``
+     - RW
+     - 0
+     - [2d+1:2d] transmit port for destination cube d, d = 0 to 7
+   * - 0x008
+     - ``DATELINE``
+     - RW
+     - 0
+     - [k] transmit port k crosses the ring's dateline
+   * - 0x00C
+     - ``TX_IDLE``
+     - RW
+     - 0
+     - [15:0] idle interval in core cycles, 0 for none
+   * - 0x100 + 4k
+     - ``RX_FLITS`` k
+     - RO
+     - 0
+     - Flits accepted by receive port k
+   * - 0x110 + 4k
+     - ``TX_FLITS`` k
+     - RO
+     - 0
+     - Flits sent on transmit port k
+   * - 0x120 + 4k
+     - ``TX_CORRECTED`` k
+     - RO
+     - 0
+     - Flits sent on port k with a corrected single error and no
+       uncorrectable one
+   * - 0x130 + 4k
+     - ``TX_UNCORRECTABLE`` k
+     - RO
+     - 0
+     - Flits sent on port k with an uncorrectable error in any word or the
+       sideband
+   * - 0x140 + 4k
+     - ``RX_DROPPED`` k
+     - RO
+     - 0
+     - Flits dropped by receive port k between packets
+   * - 0x150
+     - ``VAULT_IN_FLITS``
+     - RO
+     - 0
+     - Flits accepted from the vault
+   * - 0x154
+     - ``VAULT_OUT_FLITS``
+     - RO
+     - 0
+     - Flits delivered to the vault
+
+The four configuration registers live in the AXI domain. The 22 counters are
+32 bits wide, wrap, live in the core domain and clear with ``rst_n``. A flit
+ignored during reset is not counted anywhere.
+
+AXI4-Lite slave
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Outcome
+   * - Write to a RW register
+     - Bytes with their strobe set are written, response OKAY
+   * - Write to a RO register
+     - Ignored, response SLVERR
+   * - Write to an unlisted address
+     - Ignored, response SLVERR
+   * - Read of a listed register
+     - Its value, response OKAY
+   * - Read of an unlisted address
+     - 0, response SLVERR
+
+The slave takes a write address and its data together. ``axi_awready`` and
+``axi_wready`` are equal, and both are high only in an AXI cycle in which
+``axi_awvalid`` and ``axi_wvalid`` are both high and no write response is
+pending. A master that offers one without the other waits. The write
+response is valid in the AXI cycle after the accepting edge and is held until
+``axi_bready`` is high at an AXI edge. ``axi_awready`` stays low in every AXI
+cycle in which ``axi_bvalid`` is high.
+
+``axi_arready`` is high in every AXI cycle in which no read response is
+pending, whatever ``axi_arvalid`` shows. The read response is valid in the
+AXI cycle after the accepting edge, and is held until ``axi_rready`` is high
+at an AXI edge. A counter read while the core is in reset is the one
+exception, given under reset behaviour.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two or more sources with packets for one output
+     - Round-robin over the sources that offer the output. The pointer
+       moves past the source granted. A packet holds its output and its
+       source for its length, so packets are sent whole and never
+       interleaved. The next packet's head can follow a tail with no idle
+       cycle. A source that offers the output in every cycle is granted
+       after at most four grants to other sources.
+   * - One source with packets for several outputs
+     - The source offers one packet at a time. Among its VCs (or classes)
+       whose head packet has a free output and enough credit, it picks
+       round-robin. Packets of one VC leave in arrival order. Packets of
+       different VCs may overtake each other.
+   * - A credit returned in the cycle a grant consumes credit
+     - Both take effect, as the transmit credit arithmetic states.
+   * - AXI write and read of one register accepted at the same AXI edge
+     - The read returns the old value. The write takes effect as usual.
+   * - Configuration write under traffic
+     - Let the accepting AXI edge end core cycle n. The new value is used
+       by every head whose lookup cycle is n+2 or later, that is a head on
+       ``rx<k>`` or transferred on ``vault_in`` in cycle n+1 or later.
+       Every earlier packet keeps the route and VC of its own lookup, even
+       when it leaves after the write. A new ``TX_IDLE`` is used from cycle
+       n+2.
+   * - Counter read under traffic
+     - The order between the read and events on the pins within 8 cycles
+       of the accepting AXI edge is free. A counter read after 16 cycles
+       without traffic on its port is exact.
+   * - Counter read while ``rst_n`` is low
+     - Held, as given under reset behaviour.
+
+Routes and dateline bits may only change while the ring is drained or held
+in reset, because the deadlock argument assumes a fixed configuration.
+Changing them under traffic gives the outcome above, but freedom from
+deadlock is then not assured.
+
+Reset behaviour
+---------------
+
+Both resets are synchronous, and ``clk`` and ``clk_div_en`` must keep running
+while either is low. Hold ``rst_n`` low for at least 8 cycles. The
+configuration registers clear only at an AXI edge at which ``rst_n`` and
+``axi_rst_n`` are both low.
+
+Core inputs are ignored in every cycle in which ``rst_n`` is low, and the
+logic outside must ignore the core outputs in those cycles. The registered
+outputs reach their reset values no later than the third cycle in which
+``rst_n`` is low and keep them until it rises. ``vault_in_ready`` follows
+``rst_n`` within the cycle. All
+flits inside the router are lost. A core reset is also a reset of the four
+links, so the neighbours' credit state for these links must be reset with
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - While ``rst_n`` is low (``axi_rst_n`` high)
+     - After ``rst_n`` rises (cycle r is the first high)
+   * - ``rx<k>``
+     - Flits ignored and not counted. ``rx<k>_credit`` is 0 from the
+       third cycle.
+     - A head in cycle r is accepted. Non-head flits before the first head
+       are dropped and counted in ``RX_DROPPED``. The 32-credit burst starts
+       by cycle r+4.
+   * - ``tx<k>``
+     - ``tx<k>_valid`` is 0 from the third cycle. ``tx<k>_credit`` is
+       ignored.
+     - Credits on ``tx<k>_credit`` from cycle r on are counted. Counters
+       start at 0, so nothing is sent before the far end returns credit.
+   * - ``vault_in``
+     - ``vault_in_ready`` is 2'b00.
+     - ``vault_in_ready`` is 2'b11 in cycle r, and a flit in cycle r is
+       accepted.
+   * - ``vault_out``
+     - ``vault_out_valid`` is 0 from the third cycle.
+     - Valid when a flit is ejected.
+   * - AXI4-Lite
+     - Configuration reads and writes work as usual. A counter read is
+       accepted, but its response is held.
+     - A held counter read is answered within three AXI cycles of cycle r.
+       The value counts events since reset, so it is 0 if no traffic has
+       arrived.
+   * - Counters
+     - Cleared
+     - Count from cycle r
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - While ``axi_rst_n`` is low (``rst_n`` high)
+     - After ``axi_rst_n`` rises
+   * - AXI4-Lite
+     - Every ready and valid output is 0. A pending response is dropped.
+       A write accepted before the reset has taken effect.
+     - An access in the first AXI cycle is accepted normally.
+   * - Configuration
+     - Kept
+     - Unchanged
+   * - Core ports and counters
+     - Traffic goes on unchanged
+     - Unchanged
