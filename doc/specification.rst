@@ -1,0 +1,542 @@
+Gaillac-RTR specification
+=========================
+
+Gaillac-RTR is the pass-through chaining router of a stacked memory cube's
+logic die, built as one flat block (``gaillac_rtr``) in ASAP7 with a 1.0 GHz
+core clock. It forwards packets addressed to other cubes of a chain or ring.
+Flits enter on four link receive ports at the west edge and on the vault port
+at the north edge. Forwarded flits wait in SRAM by virtual channel (VC) and
+leave on four link transmit ports at the east edge or to the vault. Every
+port, register and handshake is defined in the document "Gaillac-RTR
+interface", and this document does not repeat those definitions.
+
+This is the base revision, which arbitrates round-robin. A later revision
+adds weighted arbitration between local and forwarded traffic inside the
+allocator, in the same outline, pins and latency bound.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Function
+   * - Receive port (4)
+     - ``rtr_rx_port``
+     - Input register, SEC-DED encode of each 64-bit word and of the
+       sideband, route lookup, output VC, buffer write, descriptors to the
+       allocator, credit return
+   * - VC buffer (4)
+     - ``rtr_sram_128x64_2p`` (5 per port)
+     - 128 buffer words of 320 bits, four VCs of 32 flits
+   * - Vault port
+     - ``rtr_vault_port``
+     - Route lookup for injected heads, injection queue per class, ejection
+       queue
+   * - Switch allocator
+     - ``rtr_switch_allocator``
+     - Descriptor queues, read pointers, credit counters, one-cycle
+       allocation, read control
+   * - Crossbar
+     - ``rtr_crossbar``
+     - 5 x 5 on 320-bit buffer words and their framing
+   * - Transmit port (4)
+     - ``rtr_tx_port``
+     - SEC-DED correction and error events, staging queue, output register,
+       credit input register
+   * - Registers
+     - ``rtr_axi_regs``, ``rtr_counters``
+     - AXI4-Lite slave, configuration, 22 event counters
+   * - Wrappers
+     - ``rtr_clock_gate``, ``rtr_secded_encode``, ``rtr_secded_correct``
+     - The AXI clock gate and the two SEC-DED functions
+
+The macro is the kit's two-port ``fakeregfile_128x64`` (8.36 x 33.6 um,
+every pin on M4 at its left edge). Its shipped simulation model has the
+wrong ports, so the project keeps its own model. Its timing view exists for
+the typical corner only, so every figure below that rests on the macro's
+timing or power is an estimate.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a head flit is on the receive pins. Each stage
+loads its register at the end of the cycle named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Stage
+     - Work and register loaded
+   * - 0
+     - RX0
+     - Input register at the west pins
+   * - 1
+     - RX1
+     - Encode, header decode, route lookup, output VC, into the write
+       register
+   * - 2
+     - BW
+     - Macro write, and the descriptor register to the allocator
+   * - 3
+     - SA
+     - Allocation, into the grant and read-address (RA) register
+   * - 4
+     - RA
+     - Read address on the macro pins, sampled at the end of the cycle
+   * - 5
+     - BR
+     - Read data (218 ps after the macro clock) into the read register
+       beside the macros
+   * - 6
+     - ST
+     - Crossbar, into the ST register at the transmit port or vault port
+   * - 7
+     - TX1
+     - SEC-DED correction, into the TX1 register or the staging queue
+   * - 8
+     - TX2
+     - Staging queue head or TX1, into the output register
+   * - 9
+     -
+     - Flit on the transmit pins
+
+The pass-through latency is 9 cycles against the specification's bound of
+10. Later flits of a packet follow one per cycle. The grant comes before the
+tail has arrived, which is safe because each flit is read two cycles after it
+is written.
+
+The vault port reads its injection queue in cycle 4 into a register and
+moves the flit through a second register in cycle 5, so it reaches the
+crossbar in cycle 6 like a receive port. Every source therefore reaches the
+crossbar exactly 3 cycles after its grant, and packets from any two sources
+follow each other on an output with no idle cycle and never overlap.
+
+Routing and the dateline
+------------------------
+
+The head carries a 3-bit destination cube ID and a length of 1 to 5 flits in
+word 0. A head addressed to ``CUBE_ID`` goes to the vault, and any other
+looks up its transmit port in the 8-entry ``ROUTE`` table. The chain or ring
+is cut at one dateline by setting the ``DATELINE`` bit of the transmit port
+that crosses it. A packet that leaves on such a port moves from VC0 to VC1 of
+its class and stays on VC1 up to its destination, so no cycle of VC
+dependencies closes around the ring. The credit check uses the output VC
+after this change.
+
+The vault port looks up the table and the dateline bit for each injected
+head in the same way, with the dateline input taken as 0.
+
+Allocation
+----------
+
+The allocator sits in the centre of the die and holds every state that its
+loop reads and writes. Sources 0 to 3 are the receive ports and source 4 is
+the vault. Outputs 0 to 3 are the transmit ports and output 4 is the
+ejection queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - State
+     - Size
+   * - Descriptor queue per receive VC
+     - 16 queues of 32 descriptors, head in a register
+   * - Descriptor queue per vault class
+     - 2 queues of 8 descriptors
+   * - Descriptor
+     - Output port (3 bits), output dateline bit, length (3 bits)
+   * - Read pointer per receive VC
+     - 5 bits
+   * - Transmit credit counter per output VC
+     - 16 counters of 6 bits, 0 to 32
+   * - Ejection credit
+     - Free entries of the ejection queue, 12 after reset
+   * - Busy count per output and per source
+     - Cycles left in the packet being sent
+   * - Round-robin pointers
+     - One per source (over its queues), one per output (over sources)
+
+A receive port sends a descriptor for each head in cycle 2. The vault port
+sends one once a packet's tail is in its injection queue. In one cycle, each
+source that is not busy offers one queue's head packet whose output is not
+busy, is not held by its staging queue, and has credit for the whole packet
+(or room in the ejection queue). Each source picks round-robin among its
+eligible queues, and each output picks round-robin among the sources that
+offer it. A grant of a packet of length L subtracts L from the credit, pops
+the descriptor, and holds the source and output for L cycles, during which
+the allocator issues one read per cycle through the RA register.
+
+The loop from descriptor heads through credit check, busy masks, the two
+choices and the update closes in one cycle. Descriptors enter through a
+register from the receive ports, credit returns through a register at the
+east pins, and read addresses leave through the RA register, so the loop
+holds only short wires in the centre. About four gate levels of the loop are
+kept free for the weighted arbitration of the later revision.
+
+Credit protocol
+---------------
+
+Each link carries 32 credits per VC, one per slot of the VC at the receiving
+end. A transmit counter starts at 0 after reset and fills from the far end's
+returns, and each receive port announces its 32 free slots per VC in a burst
+after reset. The rules at the pins are given in the interface document,
+section "Credit protocol".
+
+The router's own share of the credit loop is fixed by its pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the loop
+     - Cycles
+   * - Grant to flit on the transmit pins
+     - 6
+   * - Credit on ``tx<k>_credit`` to use by a grant
+     - 2
+   * - Flit on the receive pins to credit on ``rx<k>_credit``, no
+       contention
+     - 6
+
+Let R be the cycles from a grant to the first grant that can use the credit
+returned for its head flit, and D the far end's credit delay, from a flit on
+the transmit pins to its credit on ``tx<k>_credit``. Then R = 6 + D + 2. In a
+stream of one flit per cycle on one VC, the R - 1 flits sent before a grant
+are still outstanding when the grant is judged, and the grant needs L more
+credits. Full rate therefore needs 32 >= (R - 1) + L. With 5-flit packets
+this gives R <= 28 and D <= 20, which is the specification's maximum credit
+delay.
+
+The far end's delay is its forward link layer, its own receive port (6
+cycles) and its backward link layer. That leaves 20 - 6 = 14 cycles round
+trip to the two link layers, 7 each way. The whole loop is then
+6 + 7 + 6 + 7 + 2 = 28 cycles. Shorter packets leave more margin (D <= 24
+for 1-flit packets).
+
+Data protection
+---------------
+
+Each receive port encodes the four data words with a (72,64) SEC-DED code
+and the 26-bit sideband with its own (32,26) code. The vault injects flits
+with their check bytes already in place, and the vault port builds only the
+sideband and its check bits. The codes are given bit by bit in the interface
+document, section "SEC-DED codes".
+
+A transmit port corrects every word and the sideband. When a flit has an
+uncorrectable error, the port still sends it, with the words it could not
+correct as stored, and counts it in ``TX_UNCORRECTABLE``. Dropping the flit
+would break the packet's framing and the far end's credit count. Framing
+comes from the grant, never from stored bits, so an upset in the stored head,
+tail or VC bits cannot put a flit on the wrong downstream VC. Flits to the
+vault leave with their stored 288 bits unchanged and the vault corrects them.
+
+Staging queue
+-------------
+
+Each transmit port inserts an idle cycle every ``TX_IDLE`` core cycles, for
+the far end's clock compensation. An idle may only fall between packets,
+because a packet's flits stay in consecutive cycles on the link. A head that
+meets a due idle waits in the staging queue of ``TX_STAGE_ENTRIES`` entries,
+and the flits behind it pass through the queue until a cycle with no flit
+due empties an entry. While the queue is full the port raises ``stage_full``
+and the allocator grants nothing to that output, which opens such a cycle.
+The queue is bypassed when empty, so it adds no latency, and with
+``TX_IDLE`` = 0 it is never used. This is the queue's observable function
+and the testbench reaches it with the ``idle`` run. The exact rule is in the
+interface document, section "Staging queue and idle cycles".
+
+Clocks and resets
+-----------------
+
+One clock tree from ``clk`` at the south centre drives every register and
+the 40 macro clock pins. The AXI4-Lite clock is a gated branch of the same
+tree, the output of the one clock gate ``u_axi_clock_gate`` (cell
+``ICGx1_ASAP7_75t_R``), enabled by ``clk_div_en`` straight from the pin and
+forced on by ``scan_en``. The clock generator raises ``clk_div_en`` in every
+second core cycle, so the branch runs at 500 MHz in phase with the core
+clock. Both domains are balanced by one tree, and every crossing between
+them is a timed synchronous path.
+
+The macro clock pins are clocked ahead of the surrounding flops by at least
+60 ps at the fast corner (about 100 ps at the slow one). The macro's 50 ps
+hold time would otherwise need buffers on each of its 1,600 data, address
+and enable inputs.
+
+Every reset is synchronous, because ASAP7 has no scan flop with an
+asynchronous reset. Each unit registers the raw reset pin in its own
+pipeline, so that a flit in the first cycle after reset is accepted.
+
+A core reset alone (``rst_n``) is a reset of the four links. It clears every
+queue, descriptor, credit counter, pointer and counter, and the neighbours
+must reset their credit state for these links with it. Transmit counters
+then start at 0 and fill from the far end's returns, and each receive port
+returns 32 credits per VC and drops flits until the next head. Resuming with
+fixed counter values could overrun a neighbour, and keeping the old ones
+would strand credits for flits that the reset discarded.
+
+An AXI reset alone (``axi_rst_n``) resets only the AXI4-Lite handshake and
+pending responses. The configuration registers clear only when both resets
+are low, so that an AXI reset cannot remove the dateline from a ring under
+traffic. While the core alone is in reset, configuration accesses work and
+counter reads are held until the core is out of reset. The interface
+document, section "Reset behaviour", gives each case at the ports.
+
+Scan
+----
+
+Scan uses 16 chains of ``SDFHx1`` flops, stitched by location in the flow.
+The cell has only a QN output, so the chains invert. ``scan_en`` drives the
+test enable of the one clock gate, so a shift reaches the AXI flops too. The
+RTL carries the scan ports with ``scan_out`` tied low and ``scan_in``
+unconnected. Shift runs at 100 MHz in mode ``shift``.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle with its long side west to east, because flits
+flow from the west edge to the east edge. The core is planned at about
+238 x 159 um and will be fixed from the first placed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West band
+     - 0 to 20
+     - Receive pins, input registers, RX1 logic, write registers for macro A
+   * - Macro band
+     - 20 to 92
+     - Four rows of five macros, rx0 to the north and rx3 to the south, with
+       three cell-free routing gaps of about 8 um between rows
+   * - Centre
+     - 92 to 160
+     - Crossbar and allocator, with the vault queues along the north edge
+       and the AXI registers and clock gate along the south edge
+   * - East band
+     - 160 to 238
+     - Correction, staging queues, output registers, credit input
+       registers, transmit pins
+
+Each macro row is A (R0), B (MY), channel, C (R0), D (MY), channel, E (R0).
+The mirrored pairs abut, so each channel serves the pin faces of two macros
+and holds their write drivers and read registers. Channels are at least
+15 um wide, because ASAP7 rows under 14 um beside a macro get no tap cells.
+Over a macro only M5 to M7 are free, so the 320-bit word crosses each row
+once on M6. Each gap between rows adds about 300 horizontal tracks on M2, M4
+and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - Link receive 0 to 3 with their credit outputs
+     - 4 x 265 = 1,060
+   * - East
+     - Link transmit 0 to 3 with their credit inputs
+     - 4 x 265 = 1,060
+   * - North
+     - Vault in and vault out
+     - 294 + 293 = 587
+   * - South
+     - AXI4-Lite, clocks, resets and scan
+     - 106 + 37 = 143
+
+Signals route on M1 to M7. The power grid has followpin rails on M1 and M2
+and straps on M8 and M9, joined by via stacks and connected down to the
+macros' M4 supply pins. The IR analysis feeds each rail at points on a 40 um
+grid on the M9 straps, standing for the parent grid's connections.
+
+Sizes and margins
+-----------------
+
+Buffer
+~~~~~~
+
+A buffer word holds the 288-bit protected flit (256 data bits and four check
+bytes), the 26-bit sideband and its 6 check bits, 288 + 26 + 6 = 320 bits,
+which is five 64-bit macros side by side. Each macro has 128 words, so each
+receive port holds 128 flits, four VCs of 32. That matches the 32 credits per
+VC of the link.
+
+Vault queues
+~~~~~~~~~~~~
+
+The ejection queue must let a vault that holds ready high take one flit per
+cycle. A grant reaches the ``vault_out`` pins 6 cycles later, as on a
+transmit port, and a pop becomes usable credit 2 cycles after the transfer,
+so its round trip is 8 cycles. By the argument used for the link credits,
+the queue needs (8 - 1) + 5 = 12 entries (``EJECT_DEPTH``). The 6 cycles
+assume an ejection path as deep as a transmit port, and a shorter path only
+adds margin.
+
+Each class has an injection queue of 8 flits (``INJECT_DEPTH``). It holds one
+5-flit packet whole, which a packet needs before it is offered, and three
+more flits, so the vault can go on sending the next packet of the class for
+about the cycles between a tail and the first read of its packet. Whether one
+class alone sustains one flit per cycle of 5-flit packets has not been
+derived.
+
+Flop count
+~~~~~~~~~~
+
+The estimate below counts the registers that the units above need, with one
+staging entry. Each added staging entry adds 4 x 261 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Unit
+     - Main registers
+     - Flops
+   * - Receive ports (4)
+     - Input, write and read registers, pointers, credit return
+     - 3,900
+   * - Transmit ports (4)
+     - ST, TX1, one staging entry, output register, idle counter
+     - 4,550
+   * - Vault port
+     - Input register, injection queues 2 x 8 x 290, two source
+       registers, ST register, ejection queue 12 x 291, output register
+     - 9,700
+   * - Allocator
+     - Descriptor queues 16 x 32 x 7 and 2 x 8 x 7, pointers, credit
+       counters, RA registers
+     - 4,300
+   * - Registers
+     - Configuration, AXI handshake, 22 x 32 counter bits
+     - 850
+   * - Total
+     -
+     - about 23,300
+
+This is an estimate. It is above the earlier planning figure of about 14,200
+flops, mainly because of the vault queues and the descriptor queues, and
+gives chains of about 1,460 flops. At 0.36 um\ :sup:`2` per ``SDFHx1`` the
+flops alone take about 8,500 um\ :sup:`2`.
+
+Outline
+~~~~~~~
+
+Utilization counts placed cells, tap cells and macros over the core area, on
+the final routed database. The synthesized area understates the placed
+area, because scan flops and then tap cells, the clock tree and repair add
+about 15%. The plan takes about 11,000 um\ :sup:`2` of placed standard cells
+and 20 x 8.36 x 33.6 = 5,618 um\ :sup:`2` of macros. At 44% that needs
+16,618 / 0.44 = 37,770 um\ :sup:`2`, and at 1.5:1 a core of about
+238 x 159 um. The flop estimate above points to more: 8,500 um\ :sup:`2` of
+flops and about 2,300 um\ :sup:`2` of logic, plus 15%, give about
+12,400 um\ :sup:`2` of placed cells and a core of about 248 x 165 um. Both are estimates. The
+outline is fixed from the utilization of the first placed run.
+
+The macro band height checks against the core: four rows of 33.6 um and
+three gaps of 8 um take 158.4 um.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Core register to register
+     - 1,000 ps less 30 ps setup uncertainty and a 5% derate, about 920 ps
+   * - Link ports
+     - 400 ps outside, so a register at the pin on each side, about 570 ps
+       inside
+   * - Vault port
+     - 550 ps outside, about 420 ps inside
+   * - AXI4-Lite
+     - 900 ps outside of the 2,000 ps AXI cycle, about 1,070 ps inside
+   * - Hold
+     - 8 ps uncertainty, checked at the fast corner too
+   * - Macro read
+     - 218 ps after the macro clock (typical model, an estimate)
+
+Power and cells
+~~~~~~~~~~~~~~~
+
+The static IR drop may be at most 3% per rail, 21 mV at 0.7 V, counting
+3 mW in each macro (an estimate, because the macro abstract has no power).
+The drop measured in this block adds to the parent grid's own. The earlier
+planning estimate was 10 to 15 mV. SLVT cells may be at most 28% of the cell
+count.
+
+Model checking
+--------------
+
+The credit protocol and the allocation pipeline are model-checked in Murphi
+before their RTL is written. The models are in ``model/`` and run with
+``make model``, outside CI. What they find and what their writer had to
+decide are entered here once the models have run. They have not run yet.
+
+Measured results
+----------------
+
+The table below is filled from runs and names the run that gave each figure.
+No figure has been entered yet, because none of these runs has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Planned
+     - Measured
+     - Run
+   * - Standard cells as placed
+     - about 46,000
+     - not yet run
+     -
+   * - Flip-flops
+     - about 23,300 (estimate)
+     - not yet run
+     -
+   * - ``TX_STAGE_ENTRIES``
+     - 1
+     - not yet run
+     - trial synthesis
+   * - Core outline (um)
+     - about 238 x 159
+     - not yet run
+     - first placed run
+   * - Utilization
+     - 44%
+     - not yet run
+     -
+   * - Pass-through latency (cycles)
+     - 9
+     - not yet run
+     - bench ``latency``
+   * - Saturated transmit load
+     - at least 99%
+     - not yet run
+     - bench ``workload``
+   * - Static IR drop (mV)
+     - at most 21
+     - not yet run
+     -
+   * - SLVT share
+     - at most 28%
+     - not yet run
+     -
+   * - Murphi models
+     - no error, no deadlock
+     - not yet run
+     - ``make model``
