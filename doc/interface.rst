@@ -401,12 +401,12 @@ Framing on the links
 
 A sender puts the flits of a packet on consecutive cycles, all on the same
 VC, with ``valid`` high in each. The router keeps this rule on its transmit
-ports. A receive port that is between packets takes a valid flit with
-``rx<k>_head`` high as a head, and then takes the next length minus one valid
-flits as the rest of the packet, whatever their head and tail bits. Any other
-valid flit that arrives between packets is dropped and counted in
-``RX_DROPPED``. A receive port is between packets after reset and after the
-last flit of every packet.
+ports. After reset a receive port waits for a head. It drops every valid
+flit with ``rx<k>_head`` low, counting it in ``RX_DROPPED``, and takes the
+first valid flit with ``rx<k>_head`` high as a head. From then on it frames
+packets by length alone. It takes the next length minus one valid flits as
+the rest of the packet and the valid flit after them as the next head,
+whatever their head and tail bits show.
 
 Because the router forwards a packet before its tail has arrived, a gap
 inside a packet on a receive port is a sender error and leaves the packet's
@@ -625,13 +625,15 @@ A slot of VC v is freed when its flit is read from the buffer, and
 ``rx<k>`` pins in cycle 0 gives its credit pulse in cycle 6. Each bit pulses
 at most once per cycle, and a port frees at most one slot per cycle.
 
-After ``rst_n`` rises, each receive port returns 32 credits per VC:
+After ``rst_n`` rises, each receive port returns 32 credits per VC and then
+one per freed slot, at most one per VC and cycle, so no credit is lost.
 ``rx<k>_credit`` is 4'b1111 in each of 32 consecutive cycles, the first of
 which is no later than cycle r+4, where r is the first cycle in which
-``rst_n`` is high. While this burst lasts, slots freed by reads are not
-returned separately. A sender that keeps the credit protocol has no flit in
-the buffer during the burst, except a head sent in cycle r without credit,
-so its credit count stays exact as long as it did not count that head.
+``rst_n`` is high. Each slot of VC v freed during these cycles keeps bit v
+high for one more cycle after them. A head accepted in cycle r reaches the
+buffer before the sender holds any credit, and its slot is returned like any
+other, so a sender that sends one must count it against the 32 credits of
+the burst.
 
 Vault handshake
 ---------------
@@ -751,7 +753,8 @@ ignore writes.
      - ``RX_DROPPED`` k
      - RO
      - 0
-     - Flits dropped by receive port k between packets
+     - Flits dropped by receive port k while it waits for the first head
+       after reset
    * - 0x150
      - ``VAULT_IN_FLITS``
      - RO
