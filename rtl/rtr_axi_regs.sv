@@ -1,0 +1,190 @@
+// AXI4-Lite registers
+
+module rtr_axi_regs
+  import rtr_pkg::*;
+(
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+  input  logic        rst_n,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] axi_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  output logic [1:0]  axi_bresp,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+
+  output logic [2:0]  cfg_cube_id,
+  output logic [15:0] cfg_route,
+  output logic [3:0]  cfg_dateline,
+  output logic [15:0] cfg_idle_interval,
+
+  output logic [4:0]  cnt_index,
+  input  logic [31:0] cnt_data
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  logic        interface_up;
+  logic        core_up;
+  logic        core_live;
+
+  logic        write_ready_q;
+  logic        write_response_q;
+  logic        write_ready;
+  logic        write_response;
+  logic        write_accept;
+  logic        write_done;
+  logic        write_config;
+
+  logic        read_response_q;
+  logic        read_hold_q;
+  logic [4:0]  read_index_q;
+  logic        read_response;
+  logic        read_hold;
+  logic        read_accept;
+  logic        read_done;
+  logic        read_config;
+  logic        read_counter;
+  logic [31:0] config_data;
+
+  // Register both resets in this clock
+  always_ff @(posedge axi_clk) begin
+    interface_up <= axi_rst_n;
+    core_up <= rst_n;
+  end
+
+  assign core_live = core_up && rst_n;
+
+  // Mask handshake state
+  // The local reset register trails the pin by one cycle, so state left over
+  // from a one-cycle reset is masked with it, and every ready and valid is
+  // masked with the pin itself to be low in each cycle that the pin is low.
+  assign write_ready = write_ready_q && interface_up;
+  assign write_response = write_response_q && interface_up;
+  assign read_response = read_response_q && interface_up;
+  assign read_hold = read_hold_q && interface_up;
+
+  assign axi_awready = write_ready && axi_rst_n;
+  assign axi_wready = write_ready && axi_rst_n;
+  assign axi_bvalid = write_response && axi_rst_n;
+  assign axi_arready = !read_response && !read_hold && axi_rst_n;
+  assign axi_rvalid = read_response && axi_rst_n;
+
+  // Decode addresses
+  assign write_config = axi_awaddr[11:4] == 8'h00;
+  assign read_config = axi_araddr[11:4] == 8'h00;
+  assign read_counter = axi_araddr[11:8] == ADDR_COUNTERS[11:8] && axi_araddr[7:2] < 6'(COUNTER_COUNT);
+
+  // Accept address and data together
+  // Ready is a registered one-cycle pulse after both valids are seen, so no
+  // input reaches an output through logic.
+  assign write_accept = axi_awready && axi_awvalid && axi_wvalid;
+  assign write_done = axi_bvalid && axi_bready;
+
+  always_ff @(posedge axi_clk) begin
+    write_ready_q <= axi_awvalid && axi_wvalid && !write_ready && !write_response;
+    write_response_q <= write_accept || (write_response && !write_done);
+    if (write_accept) begin
+      axi_bresp <= write_config ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  // Write configuration
+  // Clear on the pins themselves, at the edge where both resets are low, so a
+  // read in the first cycle after the resets already returns zero.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n && !rst_n) begin
+      cfg_cube_id <= '0;
+      cfg_route <= '0;
+      cfg_dateline <= '0;
+      cfg_idle_interval <= '0;
+    end else if (write_accept && write_config) begin
+      case (axi_awaddr[3:2])
+        ADDR_CUBE_ID[3:2]: begin
+          if (axi_wstrb[0]) cfg_cube_id <= axi_wdata[2:0];
+        end
+        ADDR_ROUTE[3:2]: begin
+          if (axi_wstrb[0]) cfg_route[7:0] <= axi_wdata[7:0];
+          if (axi_wstrb[1]) cfg_route[15:8] <= axi_wdata[15:8];
+        end
+        ADDR_DATELINE[3:2]: begin
+          if (axi_wstrb[0]) cfg_dateline <= axi_wdata[3:0];
+        end
+        default: begin
+          if (axi_wstrb[0]) cfg_idle_interval[7:0] <= axi_wdata[7:0];
+          if (axi_wstrb[1]) cfg_idle_interval[15:8] <= axi_wdata[15:8];
+        end
+      endcase
+    end
+  end
+
+  // Read configuration
+  always_comb begin
+    case (axi_araddr[3:2])
+      ADDR_CUBE_ID[3:2]: config_data = {29'd0, cfg_cube_id};
+      ADDR_ROUTE[3:2]: config_data = {16'd0, cfg_route};
+      ADDR_DATELINE[3:2]: config_data = {28'd0, cfg_dateline};
+      default: config_data = {16'd0, cfg_idle_interval};
+    endcase
+  end
+
+  // Accept reads
+  // A counter read while the core is in reset is held until the core is out
+  // of reset, and then returns the cleared count.
+  assign read_accept = axi_arready && axi_arvalid;
+  assign read_done = axi_rvalid && axi_rready;
+  assign cnt_index = read_hold ? read_index_q : axi_araddr[6:2];
+
+  always_ff @(posedge axi_clk) begin
+    if (read_accept && read_counter && !core_live) begin
+      read_hold_q <= 1'b1;
+      read_index_q <= axi_araddr[6:2];
+    end else if (read_hold && core_live) begin
+      read_hold_q <= 1'b0;
+    end else begin
+      read_hold_q <= read_hold;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_hold && core_live) begin
+      read_response_q <= 1'b1;
+      axi_rdata <= cnt_data;
+      axi_rresp <= RESP_OKAY;
+    end else if (read_accept && !(read_counter && !core_live)) begin
+      read_response_q <= 1'b1;
+      if (read_config) begin
+        axi_rdata <= config_data;
+        axi_rresp <= RESP_OKAY;
+      end else if (read_counter) begin
+        axi_rdata <= cnt_data;
+        axi_rresp <= RESP_OKAY;
+      end else begin
+        axi_rdata <= '0;
+        axi_rresp <= RESP_SLVERR;
+      end
+    end else begin
+      read_response_q <= read_response && !read_done;
+    end
+  end
+
+endmodule
