@@ -859,8 +859,8 @@ configuration registers clear only at an AXI edge at which ``rst_n`` and
 Core inputs are ignored in every cycle in which ``rst_n`` is low, and the
 logic outside must ignore the core outputs in those cycles. The registered
 outputs reach their reset values no later than the third cycle in which
-``rst_n`` is low and keep them until it rises. ``vault_in_ready`` follows
-``rst_n`` within the cycle. All
+``rst_n`` is low and keep them until it rises. ``vault_in_ready`` is a
+registered output, so it rises one cycle after ``rst_n``. All
 flits inside the router are lost. A core reset is also a reset of the four
 links, so the neighbours' credit state for these links must be reset with
 it.
@@ -885,8 +885,8 @@ it.
        start at 0, so nothing is sent before the far end returns credit.
    * - ``vault_in``
      - ``vault_in_ready`` is 2'b00.
-     - ``vault_in_ready`` is 2'b11 in cycle r, and a flit in cycle r is
-       accepted.
+     - ``vault_in_ready`` is 2'b11 from cycle r+1. A flit offered in cycle r
+       is held by the vault and taken in cycle r+1.
    * - ``vault_out``
      - ``vault_out_valid`` is 0 from the third cycle.
      - Valid when a flit is ejected.
