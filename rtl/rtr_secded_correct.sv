@@ -26,7 +26,11 @@ module rtr_secded_correct #(
     return position;
   endfunction
 
+  // The overall bit is checked through the parity of every stored bit,
+  // which is one tree beside the syndrome, so the recomputed one is unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CHECK_BITS-1:0]   recomputed;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [HAMMING_BITS-1:0] syndrome;
   logic                    parity;
   logic                    outside;
@@ -41,7 +45,7 @@ module rtr_secded_correct #(
 
   // Form syndrome and parity
   assign syndrome = check_in[HAMMING_BITS-1:0] ^ recomputed[HAMMING_BITS-1:0];
-  assign parity = check_in[HAMMING_BITS] ^ recomputed[HAMMING_BITS] ^ (^syndrome);
+  assign parity = ^{data_in, check_in};
 
   // An odd error whose syndrome points past the last used position cannot
   // be a single error, so it is reported as uncorrectable.
