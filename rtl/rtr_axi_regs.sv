@@ -47,9 +47,7 @@ module rtr_axi_regs
   logic        core_up;
   logic        core_live;
 
-  logic        write_ready_q;
   logic        write_response_q;
-  logic        write_ready;
   logic        write_response;
   logic        write_accept;
   logic        write_done;
@@ -78,13 +76,12 @@ module rtr_axi_regs
   // The local reset register trails the pin by one cycle, so state left over
   // from a one-cycle reset is masked with it, and every ready and valid is
   // masked with the pin itself to be low in each cycle that the pin is low.
-  assign write_ready = write_ready_q && interface_up;
   assign write_response = write_response_q && interface_up;
   assign read_response = read_response_q && interface_up;
   assign read_hold = read_hold_q && interface_up;
 
-  assign axi_awready = write_ready && axi_rst_n;
-  assign axi_wready = write_ready && axi_rst_n;
+  assign axi_awready = axi_awvalid && axi_wvalid && !write_response && axi_rst_n;
+  assign axi_wready = axi_awready;
   assign axi_bvalid = write_response && axi_rst_n;
   assign axi_arready = !read_response && !read_hold && axi_rst_n;
   assign axi_rvalid = read_response && axi_rst_n;
@@ -95,13 +92,10 @@ module rtr_axi_regs
   assign read_counter = axi_araddr[11:8] == ADDR_COUNTERS[11:8] && axi_araddr[7:2] < 6'(COUNTER_COUNT);
 
   // Accept address and data together
-  // Ready is a registered one-cycle pulse after both valids are seen, so no
-  // input reaches an output through logic.
-  assign write_accept = axi_awready && axi_awvalid && axi_wvalid;
+  assign write_accept = axi_awready;
   assign write_done = axi_bvalid && axi_bready;
 
   always_ff @(posedge axi_clk) begin
-    write_ready_q <= axi_awvalid && axi_wvalid && !write_ready && !write_response;
     write_response_q <= write_accept || (write_response && !write_done);
     if (write_accept) begin
       axi_bresp <= write_config ? RESP_OKAY : RESP_SLVERR;
