@@ -164,8 +164,8 @@ module rtr_tx_port
   assign pop = send && queued;
   assign push = corrected_valid && (queued || take_idle);
 
-  assign above = occupied >> 1;
-  assign below = (occupied << 1) | STAGE_ENTRIES'(1);
+  assign above = STAGE_ENTRIES'({1'b0, occupied} >> 1);
+  assign below = STAGE_ENTRIES'({occupied, 1'b1});
   assign load_new = {STAGE_ENTRIES{push}} & (pop ? occupied & ~above : ~occupied & below);
   assign occupied_next = load_new | (pop ? above : occupied);
 
