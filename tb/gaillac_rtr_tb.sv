@@ -1,0 +1,1840 @@
+// Router top-level testbench
+
+module gaillac_rtr_tb;
+  import rtr_ref_pkg::*;
+
+  localparam longint CYCLE_LIMIT = 12000;
+  localparam int RESET_SETTLE = 2;
+  localparam int PIN_LATENCY = 9;
+  localparam int LATENCY_BOUND = 10;
+  localparam int CREDIT_DELAY_LIMIT = 20;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  typedef struct {
+    logic [255:0] data;
+    logic head;
+    logic tail;
+    logic [1:0] vc;
+  } raw_flit_t;
+
+  typedef struct {
+    bit enabled;
+    int port_mask;
+    int queue_mask;
+    int length_mask;
+    int eject_mask;
+    int depth;
+  } stream_t;
+
+  typedef enum int {EXPECT_NONE, EXPECT_MODEL, EXPECT_VALUE} expect_mode_t;
+
+  typedef struct {
+    int tag;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    expect_mode_t mode;
+    logic [31:0] expect_data;
+    int ready_delay;
+    int w_delay;
+  } axi_request_t;
+
+  // Run settings
+  real period_ns = 1.0;
+  string test_name = "workload";
+  logic clk = 1'b0;
+  longint cycle = 0;
+  int failures = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Design pins
+  logic clk_div_en = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic [255:0] rx_flit [LINKS];
+  logic rx_head [LINKS];
+  logic rx_tail [LINKS];
+  logic [1:0] rx_vc [LINKS];
+  logic rx_valid [LINKS];
+  logic [3:0] rx_credit [LINKS];
+
+  logic [255:0] tx_flit [LINKS];
+  logic tx_head [LINKS];
+  logic tx_tail [LINKS];
+  logic [1:0] tx_vc [LINKS];
+  logic tx_valid [LINKS];
+  logic [3:0] tx_credit [LINKS];
+
+  logic [287:0] vault_in_flit = '0;
+  logic vault_in_head = 1'b0;
+  logic vault_in_tail = 1'b0;
+  logic vault_in_class = 1'b0;
+  logic vault_in_valid = 1'b0;
+  logic [1:0] vault_in_ready;
+  logic [287:0] vault_out_flit;
+  logic vault_out_head;
+  logic vault_out_tail;
+  logic vault_out_class;
+  logic vault_out_valid;
+  logic vault_out_ready = 1'b0;
+
+  logic [11:0] axi_awaddr = '0;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+
+  initial begin
+    for (int port = 0; port < LINKS; port++) begin
+      rx_flit[port] = '0;
+      rx_head[port] = 1'b0;
+      rx_tail[port] = 1'b0;
+      rx_vc[port] = '0;
+      rx_valid[port] = 1'b0;
+      tx_credit[port] = '0;
+    end
+  end
+
+  gaillac_rtr dut (
+    .clk(clk),
+    .clk_div_en(clk_div_en),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx0_flit(rx_flit[0]),
+    .rx0_head(rx_head[0]),
+    .rx0_tail(rx_tail[0]),
+    .rx0_vc(rx_vc[0]),
+    .rx0_valid(rx_valid[0]),
+    .rx0_credit(rx_credit[0]),
+    .rx1_flit(rx_flit[1]),
+    .rx1_head(rx_head[1]),
+    .rx1_tail(rx_tail[1]),
+    .rx1_vc(rx_vc[1]),
+    .rx1_valid(rx_valid[1]),
+    .rx1_credit(rx_credit[1]),
+    .rx2_flit(rx_flit[2]),
+    .rx2_head(rx_head[2]),
+    .rx2_tail(rx_tail[2]),
+    .rx2_vc(rx_vc[2]),
+    .rx2_valid(rx_valid[2]),
+    .rx2_credit(rx_credit[2]),
+    .rx3_flit(rx_flit[3]),
+    .rx3_head(rx_head[3]),
+    .rx3_tail(rx_tail[3]),
+    .rx3_vc(rx_vc[3]),
+    .rx3_valid(rx_valid[3]),
+    .rx3_credit(rx_credit[3]),
+    .tx0_flit(tx_flit[0]),
+    .tx0_head(tx_head[0]),
+    .tx0_tail(tx_tail[0]),
+    .tx0_vc(tx_vc[0]),
+    .tx0_valid(tx_valid[0]),
+    .tx0_credit(tx_credit[0]),
+    .tx1_flit(tx_flit[1]),
+    .tx1_head(tx_head[1]),
+    .tx1_tail(tx_tail[1]),
+    .tx1_vc(tx_vc[1]),
+    .tx1_valid(tx_valid[1]),
+    .tx1_credit(tx_credit[1]),
+    .tx2_flit(tx_flit[2]),
+    .tx2_head(tx_head[2]),
+    .tx2_tail(tx_tail[2]),
+    .tx2_vc(tx_vc[2]),
+    .tx2_valid(tx_valid[2]),
+    .tx2_credit(tx_credit[2]),
+    .tx3_flit(tx_flit[3]),
+    .tx3_head(tx_head[3]),
+    .tx3_tail(tx_tail[3]),
+    .tx3_vc(tx_vc[3]),
+    .tx3_valid(tx_valid[3]),
+    .tx3_credit(tx_credit[3]),
+    .vault_in_flit(vault_in_flit),
+    .vault_in_head(vault_in_head),
+    .vault_in_tail(vault_in_tail),
+    .vault_in_class(vault_in_class),
+    .vault_in_valid(vault_in_valid),
+    .vault_in_ready(vault_in_ready),
+    .vault_out_flit(vault_out_flit),
+    .vault_out_head(vault_out_head),
+    .vault_out_tail(vault_out_tail),
+    .vault_out_class(vault_out_class),
+    .vault_out_valid(vault_out_valid),
+    .vault_out_ready(vault_out_ready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  // Reference state
+  rtr_scoreboard scoreboard = new();
+  rtr_link_credits sender [LINKS];
+  rtr_far_end far_end [LINKS];
+  longint expect_count [COUNTERS];
+  logic [31:0] reg_value [4];
+  int next_id = 1;
+
+  // Receive link senders
+  rtr_packet rx_pending [LINKS][VCS][$];
+  rtr_packet rx_current [LINKS];
+  int rx_index [LINKS];
+  int rx_vc_pointer [LINKS];
+  int rx_rate [LINKS];
+  raw_flit_t rx_raw [LINKS][$];
+  bit rx_free_head [LINKS];
+  bit rx_between [LINKS];
+  int rx_remaining [LINKS];
+  int blocked_cycles [SOURCES];
+  stream_t rx_stream [LINKS];
+
+  // Vault sender and receiver
+  rtr_packet vault_pending [2][$];
+  int vault_index [2];
+  int vault_class_pointer = 0;
+  int vault_rate = 100;
+  int vault_out_rate = 100;
+  bit vault_first_cycle = 1'b0;
+  stream_t vault_stream;
+  rtr_packet eject_current;
+  int eject_index;
+  bit eject_waiting = 1'b0;
+  logic [292:0] eject_offer;
+
+  // Transmit link monitors
+  rtr_packet tx_current [LINKS];
+  int tx_index [LINKS];
+  longint window_start = -1;
+  longint window_end = -1;
+  longint busy_cycles [LINKS];
+  longint eject_cycles = 0;
+  int run_length [LINKS];
+  int run_max [LINKS];
+  int run_min [LINKS];
+  int idle_cycles [LINKS];
+  int max_latency = 0;
+  int min_latency = 1000;
+  int max_vault_latency = 0;
+  int max_eject_latency = 0;
+  bit exact_latency = 1'b0;
+  longint credit_due [LINKS][VCS][$];
+  bit exact_credit_timing = 1'b0;
+  int last_source [LINKS];
+  int last_length [LINKS];
+  bit transition_seen [LINKS][2][6][6];
+  int same_source_pairs [LINKS];
+  longint first_flit [LINKS];
+  longint last_flit [LINKS];
+  longint vc_flits [LINKS][VCS];
+
+  // Reset tracking
+  int core_reset_left = 0;
+  int axi_reset_left = 0;
+  int low_cycles = 0;
+  longint release_cycle = -1;
+  int burst_count [LINKS];
+  longint burst_start [LINKS];
+  bit far_end_hold_burst [LINKS];
+  longint axi_release_edge = -1;
+  int axi_low_edges = 0;
+
+  // AXI master
+  axi_request_t axi_write_q [$];
+  axi_request_t axi_read_q [$];
+  axi_request_t write_request;
+  axi_request_t read_request;
+  bit write_active = 1'b0;
+  bit write_accepted = 1'b0;
+  bit read_active = 1'b0;
+  bit read_accepted = 1'b0;
+  int write_wait = 0;
+  int read_wait = 0;
+  localparam int AXI_TAGS = 1024;
+  bit axi_done [AXI_TAGS];
+  logic [31:0] axi_result [AXI_TAGS];
+  longint axi_accept_cycle [AXI_TAGS];
+  int next_tag = 1;
+  bit axi_poke = 1'b0;
+  logic [1:0] expect_bresp;
+  logic [1:0] expect_rresp;
+  logic [31:0] expect_rdata;
+  bit check_rdata;
+  bit write_pending = 1'b0;
+  bit read_pending = 1'b0;
+  bit read_held = 1'b0;
+  bit b_stalled = 1'b0;
+  bit r_stalled = 1'b0;
+  logic [1:0] last_bresp;
+  logic [33:0] last_r;
+
+  // Report a failed check
+  function automatic void fail(string reason);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    if (failures >= 8) begin
+      $display("BENCH FAIL %s stopped after %0d failed checks", test_name, failures);
+      $finish;
+    end
+  endfunction
+
+  // Configuration views
+  function automatic logic [2:0] cube_id();
+    return reg_value[0][2:0];
+  endfunction
+
+  function automatic logic [15:0] route_table();
+    return reg_value[1][15:0];
+  endfunction
+
+  function automatic logic [3:0] dateline();
+    return reg_value[2][3:0];
+  endfunction
+
+  function automatic logic [2:0] dest_for(int port);
+    logic [2:0] options [$];
+    if (port == VAULT) return cube_id();
+    for (int dest = 0; dest < 8; dest++) begin
+      if (route_port(3'(dest), cube_id(), route_table()) == port) options.push_back(3'(dest));
+    end
+    if (options.size() == 0) begin
+      fail($sformatf("no destination routes to port %0d", port));
+      return 3'd0;
+    end
+    return options[$urandom_range(options.size() - 1)];
+  endfunction
+
+  // Build a packet with the current configuration
+  function automatic rtr_packet make_packet(int source, int queue, int port, int length);
+    rtr_packet packet;
+    logic [2:0] dest;
+    dest = dest_for(port);
+    packet = new(next_id, source, queue, dest, length);
+    next_id++;
+    return packet;
+  endfunction
+
+  function automatic void queue_packet(rtr_packet packet);
+    if (packet.source == VAULT) vault_pending[packet.input_queue].push_back(packet);
+    else rx_pending[packet.source][packet.input_queue].push_back(packet);
+  endfunction
+
+  function automatic void send(int source, int queue, int port, int length);
+    queue_packet(make_packet(source, queue, port, length));
+  endfunction
+
+  function automatic int pick(int mask, int limit);
+    int options [$];
+    for (int index = 0; index < limit; index++) begin
+      if (mask[index]) options.push_back(index);
+    end
+    return options[$urandom_range(options.size() - 1)];
+  endfunction
+
+  // Keep the streams topped up
+  function automatic void feed_streams();
+    int out_port;
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        while (rx_stream[port].enabled && rx_stream[port].queue_mask[vc] &&
+               rx_pending[port][vc].size() < rx_stream[port].depth) begin
+          out_port = rx_stream[port].eject_mask[vc] ? VAULT : pick(rx_stream[port].port_mask, OUTPUTS);
+          send(port, vc, out_port, pick(rx_stream[port].length_mask, 6));
+        end
+      end
+    end
+    for (int packet_class = 0; packet_class < 2; packet_class++) begin
+      while (vault_stream.enabled && vault_stream.queue_mask[packet_class] &&
+             vault_pending[packet_class].size() < vault_stream.depth) begin
+        send(VAULT, packet_class, pick(vault_stream.port_mask, OUTPUTS), pick(vault_stream.length_mask, 6));
+      end
+    end
+  endfunction
+
+  function automatic stream_t stream(int port_mask, int queue_mask, int length_mask, int depth);
+    stream_t result;
+    result.enabled = 1'b1;
+    result.port_mask = port_mask;
+    result.queue_mask = queue_mask;
+    result.length_mask = length_mask;
+    result.eject_mask = 0;
+    result.depth = depth;
+    return result;
+  endfunction
+
+  function automatic void stop_streams();
+    for (int port = 0; port < LINKS; port++) rx_stream[port].enabled = 1'b0;
+    vault_stream.enabled = 1'b0;
+  endfunction
+
+  // Apply the requested resets
+  function automatic void drive_resets();
+    logic was_low = !rst_n;
+    if (core_reset_left > 0) begin
+      rst_n = 1'b0;
+      core_reset_left--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    // Reset the neighbours with the links
+    if (!rst_n && !was_low) begin
+      for (int port = 0; port < LINKS; port++) begin
+        sender[port].clear();
+        rx_current[port] = null;
+        far_end[port].clear();
+      end
+      for (int packet_class = 0; packet_class < 2; packet_class++) begin
+        if (vault_index[packet_class] != 0) void'(vault_pending[packet_class].pop_front());
+        vault_index[packet_class] = 0;
+      end
+    end
+    if (rst_n && was_low) begin
+      for (int port = 0; port < LINKS; port++) begin
+        for (int vc = 0; vc < VCS; vc++) far_end[port].owed[vc] = VC_CREDITS;
+      end
+    end
+
+    if (!clk_div_en) begin
+      if (axi_reset_left > 0) begin
+        axi_rst_n = 1'b0;
+        axi_reset_left--;
+        write_active = 1'b0;
+        read_active = 1'b0;
+      end else begin
+        axi_rst_n = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic bit in_window();
+    return window_start >= 0 && cycle >= window_start && cycle < window_end;
+  endfunction
+
+  // Drive the receive links
+  function automatic void drive_receive();
+    for (int port = 0; port < LINKS; port++) begin
+      rtr_packet packet;
+      rx_valid[port] = 1'b0;
+      rx_head[port] = 1'b0;
+      rx_tail[port] = 1'b0;
+      rx_flit[port] = {8{$urandom()}};
+
+      // Raw flits go first, between packets
+      if (rx_current[port] == null && rx_raw[port].size() != 0) begin
+        raw_flit_t raw = rx_raw[port].pop_front();
+        rx_valid[port] = 1'b1;
+        rx_flit[port] = raw.data;
+        rx_head[port] = raw.head;
+        rx_tail[port] = raw.tail;
+        rx_vc[port] = raw.vc;
+        continue;
+      end
+      if (!rst_n) continue;
+
+      // Start a packet on a VC with credit for all of it
+      if (rx_current[port] == null && $urandom_range(99) < rx_rate[port]) begin
+        bit waiting = 1'b0;
+        for (int offset = 0; offset < VCS; offset++) begin
+          int vc = (rx_vc_pointer[port] + offset) % VCS;
+          if (rx_pending[port][vc].size() == 0) continue;
+          packet = rx_pending[port][vc][0];
+          waiting = 1'b1;
+          if (!rx_free_head[port] && !sender[port].can_send(vc, packet.length)) continue;
+          void'(rx_pending[port][vc].pop_front());
+          if (rx_free_head[port]) rx_free_head[port] = 1'b0;
+          else sender[port].take(vc, packet.length);
+          rx_vc_pointer[port] = (vc + 1) % VCS;
+          rx_current[port] = packet;
+          rx_index[port] = 0;
+          packet.route(cube_id(), route_table(), dateline());
+          scoreboard.push(packet);
+          break;
+        end
+        if (rx_current[port] == null && waiting && in_window()) blocked_cycles[port]++;
+      end
+
+      if (rx_current[port] != null) begin
+        packet = rx_current[port];
+        rx_valid[port] = 1'b1;
+        rx_flit[port] = packet.data[rx_index[port]];
+        rx_head[port] = rx_index[port] == 0;
+        rx_tail[port] = rx_index[port] == packet.length - 1;
+        rx_vc[port] = 2'(packet.input_queue);
+        packet.sent_cycle[rx_index[port]] = cycle;
+        rx_index[port]++;
+        if (rx_index[port] == packet.length) rx_current[port] = null;
+      end
+    end
+  endfunction
+
+  // Offer vault flits, a class only while its ready is high
+  function automatic void drive_vault_in();
+    vault_in_valid = 1'b0;
+    vault_in_head = 1'b0;
+    vault_in_tail = 1'b0;
+    vault_in_flit = {9{$urandom()}};
+    if (!rst_n) begin
+      vault_in_valid = 1'b1;
+      return;
+    end
+    if ($urandom_range(99) >= vault_rate) return;
+    for (int offset = 0; offset < 2; offset++) begin
+      int packet_class = (vault_class_pointer + offset) % 2;
+      rtr_packet packet;
+      if (vault_pending[packet_class].size() == 0) continue;
+      if (!vault_in_ready[packet_class] && !vault_first_cycle) begin
+        if (in_window()) blocked_cycles[VAULT]++;
+        continue;
+      end
+      packet = vault_pending[packet_class][0];
+      vault_in_valid = 1'b1;
+      vault_in_class = 1'(packet_class);
+      vault_in_head = vault_index[packet_class] == 0;
+      vault_in_tail = vault_index[packet_class] == packet.length - 1;
+      vault_in_flit = {packet.check[vault_index[packet_class]], packet.data[vault_index[packet_class]]};
+      vault_class_pointer = (packet_class + 1) % 2;
+      break;
+    end
+    vault_first_cycle = 1'b0;
+  endfunction
+
+  function automatic void drive_far_ends();
+    for (int port = 0; port < LINKS; port++) begin
+      if (!rst_n) tx_credit[port] = 4'b1111;
+      else tx_credit[port] = far_end[port].next_bits(cycle);
+    end
+  endfunction
+
+  // Drive the AXI master at the start of each AXI cycle
+  function automatic void drive_axi();
+    if (!axi_rst_n) begin
+      axi_awvalid = axi_poke;
+      axi_wvalid = axi_poke;
+      axi_arvalid = axi_poke;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      return;
+    end
+
+    if (!write_active && axi_write_q.size() != 0) begin
+      write_request = axi_write_q.pop_front();
+      write_active = 1'b1;
+      write_accepted = 1'b0;
+      write_wait = write_request.w_delay;
+    end
+    if (write_active && !write_accepted) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = write_request.addr;
+      axi_wvalid = write_wait == 0;
+      axi_wdata = write_request.data;
+      axi_wstrb = write_request.strb;
+      if (write_wait > 0) write_wait--;
+    end else begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_awaddr = 12'($urandom());
+      axi_wdata = $urandom();
+    end
+    axi_bready = write_active && write_accepted && write_wait == 0;
+    if (write_active && write_accepted && write_wait > 0) write_wait--;
+
+    if (!read_active && axi_read_q.size() != 0) begin
+      read_request = axi_read_q.pop_front();
+      read_active = 1'b1;
+      read_accepted = 1'b0;
+    end
+    if (read_active && !read_accepted) begin
+      axi_arvalid = 1'b1;
+      axi_araddr = read_request.addr;
+    end else begin
+      axi_arvalid = 1'b0;
+      axi_araddr = 12'($urandom());
+    end
+    axi_rready = read_active && read_accepted && read_wait == 0;
+    if (read_active && read_accepted && read_wait > 0) read_wait--;
+  endfunction
+
+  // Drive every input for the coming cycle
+  function automatic void drive_cycle();
+    clk_div_en = 1'(cycle & 1);
+    drive_resets();
+    feed_streams();
+    drive_receive();
+    drive_vault_in();
+    vault_out_ready = $urandom_range(99) < vault_out_rate;
+    drive_far_ends();
+    if (!clk_div_en) drive_axi();
+  endfunction
+
+  // Drive inputs half a cycle before the edge that samples them
+  event driven;
+
+  always @(negedge clk) begin
+    drive_cycle();
+    -> driven;
+  end
+
+  // Let the test sequence change settings only after the cycle's drive
+  task automatic step();
+    @(driven);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) step();
+  endtask
+
+  // Register map helpers
+  function automatic int register_kind(logic [11:0] addr);
+    logic [11:0] word = {addr[11:2], 2'b00};
+    if (word <= 12'h00C) return 0;
+    if (word >= 12'h100 && word <= 12'h154) return 1;
+    return 2;
+  endfunction
+
+  function automatic logic [31:0] register_mask(int index);
+    case (index)
+      0: return 32'h0000_0007;
+      1: return 32'h0000_FFFF;
+      2: return 32'h0000_000F;
+      default: return 32'h0000_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] model_read(logic [11:0] addr);
+    case (register_kind(addr))
+      0: return reg_value[addr[3:2]];
+      1: return 32'(expect_count[(addr - 12'h100) >> 2]);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Check the AXI port at each AXI edge
+  function automatic void monitor_axi();
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid) begin
+        fail($sformatf("AXI ready or valid high while axi_rst_n is low (aw %b w %b b %b ar %b r %b)",
+                       axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+      end
+      write_pending = 1'b0;
+      read_pending = 1'b0;
+      read_held = 1'b0;
+      b_stalled = 1'b0;
+      r_stalled = 1'b0;
+      if (!rst_n) begin
+        for (int index = 0; index < 4; index++) reg_value[index] = '0;
+      end
+      return;
+    end
+    if (axi_low_edges != 0) axi_release_edge = cycle;
+    axi_low_edges = 0;
+
+    // Write handshake rules
+    if (axi_awready !== axi_wready) fail($sformatf("awready %b differs from wready %b", axi_awready, axi_wready));
+    if (axi_awready !== (axi_awvalid && axi_wvalid && !axi_bvalid)) begin
+      fail($sformatf("awready %b with awvalid %b wvalid %b bvalid %b", axi_awready, axi_awvalid,
+                     axi_wvalid, axi_bvalid));
+    end
+    if (axi_bvalid !== write_pending) fail($sformatf("bvalid %b while a write response pending is %b", axi_bvalid, write_pending));
+    if (b_stalled && axi_bvalid && axi_bresp !== last_bresp) fail("bresp changed while bvalid waited for bready");
+
+    // Read handshake rules
+    if (axi_arready !== !read_pending) fail($sformatf("arready %b while a read response pending is %b", axi_arready, read_pending));
+    if (read_held && !rst_n && axi_rvalid) fail("counter read answered while rst_n is low");
+    if (read_held && rst_n && release_cycle >= 0 && cycle > release_cycle + 6 && !axi_rvalid) begin
+      fail("held counter read not answered within three AXI cycles of the core reset's end");
+    end
+    if (!read_held && axi_rvalid !== read_pending) fail($sformatf("rvalid %b while a read response pending is %b", axi_rvalid, read_pending));
+    if (r_stalled && axi_rvalid && {axi_rresp, axi_rdata} !== last_r) fail("read response changed while rvalid waited for rready");
+
+    // Responses
+    b_stalled = axi_bvalid && !axi_bready;
+    last_bresp = axi_bresp;
+    if (axi_bvalid && axi_bready && write_pending) begin
+      if (axi_bresp !== expect_bresp) begin
+        fail($sformatf("write to 0x%03h: bresp %b, expected %b", write_request.addr, axi_bresp, expect_bresp));
+      end
+      write_pending = 1'b0;
+      write_active = 1'b0;
+      axi_done[write_request.tag] = 1'b1;
+    end
+    r_stalled = axi_rvalid && !axi_rready;
+    last_r = {axi_rresp, axi_rdata};
+    if (axi_rvalid && axi_rready && read_pending) begin
+      if (axi_rresp !== expect_rresp) begin
+        fail($sformatf("read of 0x%03h: rresp %b, expected %b", read_request.addr, axi_rresp, expect_rresp));
+      end
+      if (check_rdata && axi_rdata !== expect_rdata) begin
+        fail($sformatf("read of 0x%03h: rdata 0x%08h, expected 0x%08h", read_request.addr, axi_rdata, expect_rdata));
+      end
+      axi_result[read_request.tag] = axi_rdata;
+      read_pending = 1'b0;
+      read_held = 1'b0;
+      read_active = 1'b0;
+      axi_done[read_request.tag] = 1'b1;
+    end
+
+    // Read accepted: the value is taken before a write at the same edge
+    if (axi_arvalid && axi_arready && read_active && !read_accepted) begin
+      read_accepted = 1'b1;
+      read_pending = 1'b1;
+      read_wait = read_request.ready_delay;
+      axi_accept_cycle[read_request.tag] = cycle;
+      expect_rresp = register_kind(read_request.addr) == 2 ? SLVERR : OKAY;
+      check_rdata = read_request.mode != EXPECT_NONE;
+      expect_rdata = read_request.mode == EXPECT_VALUE ? read_request.expect_data : model_read(read_request.addr);
+      read_held = register_kind(read_request.addr) == 1 && !rst_n;
+    end
+
+    // Write accepted
+    if (axi_awvalid && axi_awready && axi_wvalid && write_active && !write_accepted) begin
+      int kind = register_kind(write_request.addr);
+      write_accepted = 1'b1;
+      write_pending = 1'b1;
+      write_wait = write_request.ready_delay;
+      axi_accept_cycle[write_request.tag] = cycle;
+      expect_bresp = kind == 0 ? OKAY : SLVERR;
+      if (kind == 0) begin
+        int index = int'(write_request.addr[3:2]);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (write_request.strb[lane]) reg_value[index][8*lane +: 8] = write_request.data[8*lane +: 8];
+        end
+        reg_value[index] &= register_mask(index);
+      end
+    end
+  endfunction
+
+  // Check the receive links and their credits
+  function automatic void monitor_receive();
+    for (int port = 0; port < LINKS; port++) begin
+      if (!rst_n) begin
+        if (low_cycles > RESET_SETTLE && rx_credit[port] != 0) begin
+          fail($sformatf("rx%0d_credit %b while rst_n is low", port, rx_credit[port]));
+        end
+        rx_between[port] = 1'b1;
+        burst_count[port] = 0;
+        burst_start[port] = -1;
+        continue;
+      end
+
+      // Flits accepted or dropped
+      if (rx_valid[port]) begin
+        if (rx_between[port] && !rx_head[port]) begin
+          expect_count[RX_DROPPED + port]++;
+        end else begin
+          expect_count[RX_FLITS + port]++;
+          if (rx_between[port]) rx_remaining[port] = int'(rx_flit[port][6:4]);
+          rx_remaining[port]--;
+          rx_between[port] = rx_remaining[port] <= 0;
+        end
+      end
+
+      // Credit burst after reset
+      if (burst_count[port] < VC_CREDITS) begin
+        if (rx_credit[port] == 4'b1111) begin
+          if (burst_start[port] < 0) begin
+            burst_start[port] = cycle;
+            if (cycle > release_cycle + 4) fail($sformatf("rx%0d credit burst starts %0d cycles after reset", port, cycle - release_cycle));
+          end
+          burst_count[port]++;
+        end else if (burst_start[port] >= 0) begin
+          fail($sformatf("rx%0d credit burst broken after %0d cycles (%b)", port, burst_count[port], rx_credit[port]));
+          burst_count[port] = VC_CREDITS;
+        end else if (rx_credit[port] != 0) begin
+          fail($sformatf("rx%0d_credit %b before the reset burst", port, rx_credit[port]));
+        end else if (cycle >= release_cycle + 4) begin
+          fail($sformatf("rx%0d credit burst missing 4 cycles after reset", port));
+          burst_count[port] = VC_CREDITS;
+        end
+      end
+
+      // Credits returned to the sender
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (!rx_credit[port][vc]) continue;
+        if (!sender[port].give(vc)) fail($sformatf("rx%0d returns a credit of VC %0d beyond its 32 slots", port, vc));
+        if (exact_credit_timing) begin
+          if (credit_due[port][vc].size() == 0) fail($sformatf("rx%0d credit of VC %0d with no flit waiting", port, vc));
+          else begin
+            longint due = credit_due[port][vc].pop_front();
+            if (due != cycle) fail($sformatf("rx%0d credit of VC %0d in cycle %0d, expected %0d", port, vc, cycle, due));
+          end
+        end
+      end
+      if (exact_credit_timing && rx_valid[port]) credit_due[port][rx_vc[port]].push_back(cycle + 6);
+    end
+  endfunction
+
+  // Check one transmit link against the scoreboard
+  function automatic void monitor_transmit(int port);
+    rtr_packet packet;
+    int latency;
+    if (!rst_n) begin
+      if (low_cycles > RESET_SETTLE && tx_valid[port]) fail($sformatf("tx%0d_valid while rst_n is low", port));
+      return;
+    end
+    far_end[port].record(tx_credit[port], cycle);
+    far_end[port].age(cycle);
+
+    // Idle runs and load
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
+      if (tx_valid[port]) begin
+        busy_cycles[port]++;
+        run_length[port]++;
+      end else begin
+        if (run_length[port] > 0 && cycle > window_start + run_length[port]) begin
+          if (run_length[port] < run_min[port]) run_min[port] = run_length[port];
+        end
+        if (run_length[port] > run_max[port]) run_max[port] = run_length[port];
+        run_length[port] = 0;
+        idle_cycles[port]++;
+      end
+    end
+
+    if (!tx_valid[port]) begin
+      if (tx_current[port] != null) begin
+        fail($sformatf("tx%0d gap inside %s after flit %0d", port, tx_current[port].describe(), tx_index[port]));
+        tx_current[port] = null;
+      end
+      return;
+    end
+
+    // Head: find the packet at the front of one of its source queues
+    if (tx_current[port] == null) begin
+      if (!tx_head[port]) begin
+        fail($sformatf("tx%0d flit without a head (vc %0d, word 0 0x%016h)", port, tx_vc[port], tx_flit[port][63:0]));
+        return;
+      end
+      packet = scoreboard.match_head(port, tx_flit[port], tx_vc[port]);
+      if (packet == null) begin
+        fail($sformatf("tx%0d head matches no expected packet (vc %0d, word 0 0x%016h)%s", port, tx_vc[port],
+                       tx_flit[port][63:0], scoreboard.fronts(port)));
+        return;
+      end
+      if (!far_end[port].head_allowed(tx_vc[port], packet.length)) begin
+        fail($sformatf("tx%0d sends %s without credit on the pins 8 cycles before (used %0d, usable %0d)", port,
+                       packet.describe(), far_end[port].used[tx_vc[port]], far_end[port].usable[tx_vc[port]]));
+      end
+      if (last_length[port] != 0) begin
+        if ((packet.source == VAULT) != (last_source[port] == VAULT)) begin
+          transition_seen[port][packet.source == VAULT][last_length[port]][packet.length] = 1'b1;
+        end else begin
+          same_source_pairs[port]++;
+        end
+      end
+      last_source[port] = packet.source;
+      last_length[port] = packet.length;
+      tx_current[port] = packet;
+      tx_index[port] = 0;
+    end else if (tx_head[port]) begin
+      fail($sformatf("tx%0d head inside %s at flit %0d", port, tx_current[port].describe(), tx_index[port]));
+    end
+
+    // Body of the packet
+    packet = tx_current[port];
+    if (tx_flit[port] !== packet.expect_data[tx_index[port]]) begin
+      fail($sformatf("tx%0d data of %s flit %0d: 0x%064h, expected 0x%064h", port, packet.describe(), tx_index[port],
+                     tx_flit[port], packet.expect_data[tx_index[port]]));
+    end
+    if (tx_vc[port] !== packet.out_vc) fail($sformatf("tx%0d vc %0d inside %s", port, tx_vc[port], packet.describe()));
+    if (tx_tail[port] !== (tx_index[port] == packet.length - 1)) begin
+      fail($sformatf("tx%0d tail %b on flit %0d of %s", port, tx_tail[port], tx_index[port], packet.describe()));
+    end
+    expect_count[TX_FLITS + port]++;
+    vc_flits[port][tx_vc[port]]++;
+    if (first_flit[port] < 0) first_flit[port] = cycle;
+    last_flit[port] = cycle;
+    if (packet.expect_corrected[tx_index[port]]) expect_count[TX_CORRECTED + port]++;
+    if (packet.expect_uncorrectable[tx_index[port]]) expect_count[TX_UNCORRECTABLE + port]++;
+    far_end[port].flit_seen(tx_vc[port], cycle);
+
+    // Latency from the pins
+    latency = int'(cycle - packet.sent_cycle[tx_index[port]]);
+    if (packet.source == VAULT) begin
+      if (latency > max_vault_latency) max_vault_latency = latency;
+    end else begin
+      if (latency > max_latency) max_latency = latency;
+      if (latency < min_latency) min_latency = latency;
+      if (exact_latency && latency != PIN_LATENCY) begin
+        fail($sformatf("tx%0d flit %0d of %s after %0d cycles without contention, expected %0d", port, tx_index[port],
+                       packet.describe(), latency, PIN_LATENCY));
+      end
+    end
+
+    tx_index[port]++;
+    if (tx_index[port] == packet.length) tx_current[port] = null;
+  endfunction
+
+  // Check the vault handshakes
+  function automatic void monitor_vault();
+    rtr_packet packet;
+    int latency;
+    logic [292:0] offer = {vault_out_head, vault_out_tail, vault_out_class, vault_out_valid, vault_out_flit};
+
+    // Injection
+    if (rst_n && cycle == release_cycle && vault_in_ready != 2'b11) begin
+      fail($sformatf("vault_in_ready %b in the first cycle after reset", vault_in_ready));
+    end
+    if (!rst_n) begin
+      if (vault_in_ready != 2'b00) fail($sformatf("vault_in_ready %b while rst_n is low", vault_in_ready));
+    end else if (vault_in_valid && vault_in_ready[vault_in_class]) begin
+      int packet_class = int'(vault_in_class);
+      if (vault_pending[packet_class].size() == 0) begin
+        fail("vault flit taken that was never offered");
+      end else begin
+        packet = vault_pending[packet_class][0];
+        packet.sent_cycle[vault_index[packet_class]] = cycle;
+        if (vault_index[packet_class] == 0) begin
+          packet.route(cube_id(), route_table(), dateline());
+          scoreboard.push(packet);
+        end
+        vault_index[packet_class]++;
+        expect_count[VAULT_IN_FLITS]++;
+        if (vault_index[packet_class] == packet.length) begin
+          void'(vault_pending[packet_class].pop_front());
+          vault_index[packet_class] = 0;
+        end
+      end
+    end
+
+    // Ejection
+    if (!rst_n) begin
+      eject_waiting = 1'b0;
+      if (low_cycles > RESET_SETTLE && vault_out_valid) fail("vault_out_valid while rst_n is low");
+      return;
+    end
+    if (eject_waiting && offer !== eject_offer) fail("vault_out flit changed before the vault took it");
+    eject_waiting = vault_out_valid && !vault_out_ready;
+    eject_offer = offer;
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end && vault_out_valid && vault_out_ready) eject_cycles++;
+    if (!(vault_out_valid && vault_out_ready)) return;
+
+    if (eject_current == null) begin
+      if (!vault_out_head) begin
+        fail("vault_out flit without a head");
+        return;
+      end
+      packet = scoreboard.match_eject(vault_out_flit, vault_out_class);
+      if (packet == null) begin
+        fail($sformatf("vault_out head matches no expected packet (class %0d, word 0 0x%016h)%s", vault_out_class,
+                       vault_out_flit[63:0], scoreboard.fronts(VAULT)));
+        return;
+      end
+      eject_current = packet;
+      eject_index = 0;
+    end else if (vault_out_head) begin
+      fail($sformatf("vault_out head inside %s", eject_current.describe()));
+    end
+
+    packet = eject_current;
+    if (vault_out_flit !== packet.expect_eject[eject_index]) begin
+      fail($sformatf("vault_out flit %0d of %s: 0x%072h, expected 0x%072h", eject_index, packet.describe(),
+                     vault_out_flit, packet.expect_eject[eject_index]));
+    end
+    if (vault_out_class !== packet.out_vc[1]) fail($sformatf("vault_out class %0d for %s", vault_out_class, packet.describe()));
+    if (vault_out_tail !== (eject_index == packet.length - 1)) begin
+      fail($sformatf("vault_out tail %b on flit %0d of %s", vault_out_tail, eject_index, packet.describe()));
+    end
+    expect_count[VAULT_OUT_FLITS]++;
+    latency = int'(cycle - packet.sent_cycle[eject_index]);
+    if (packet.source != VAULT && latency > max_eject_latency) max_eject_latency = latency;
+    eject_index++;
+    if (eject_index == packet.length) eject_current = null;
+  endfunction
+
+  // Sample every output at the end of each cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      low_cycles++;
+      for (int index = 0; index < COUNTERS; index++) expect_count[index] = 0;
+      if (low_cycles == 1) begin
+        scoreboard.flush();
+        eject_current = null;
+        for (int port = 0; port < LINKS; port++) begin
+          tx_current[port] = null;
+          credit_due[port][0].delete();
+          credit_due[port][1].delete();
+          credit_due[port][2].delete();
+          credit_due[port][3].delete();
+        end
+      end
+    end else begin
+      if (low_cycles != 0) release_cycle = cycle;
+      low_cycles = 0;
+    end
+
+    monitor_receive();
+    for (int port = 0; port < LINKS; port++) monitor_transmit(port);
+    monitor_vault();
+    if (clk_div_en) monitor_axi();
+    if (scan_out !== 16'h0) fail($sformatf("scan_out 0x%04h in the RTL", scan_out));
+
+    cycle++;
+    if (cycle > CYCLE_LIMIT) begin
+      $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // AXI requests from the test sequence
+  function automatic int axi_queue_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int ready_delay,
+                                         int w_delay);
+    axi_request_t request;
+    request.tag = next_tag++ % AXI_TAGS;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    request.mode = EXPECT_NONE;
+    request.expect_data = '0;
+    request.ready_delay = ready_delay;
+    request.w_delay = w_delay;
+    axi_done[request.tag] = 1'b0;
+    axi_accept_cycle[request.tag] = -1;
+    axi_write_q.push_back(request);
+    return request.tag;
+  endfunction
+
+  function automatic int axi_queue_read(logic [11:0] addr, expect_mode_t mode, logic [31:0] expect_data, int ready_delay);
+    axi_request_t request;
+    request.tag = next_tag++ % AXI_TAGS;
+    request.addr = addr;
+    request.data = '0;
+    request.strb = '0;
+    request.mode = mode;
+    request.expect_data = expect_data;
+    request.ready_delay = ready_delay;
+    request.w_delay = 0;
+    axi_done[request.tag] = 1'b0;
+    axi_accept_cycle[request.tag] = -1;
+    axi_read_q.push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic axi_wait(int tag);
+    int limit = 200;
+    while (!axi_done[tag] && limit > 0) begin
+      step();
+      limit--;
+    end
+    if (!axi_done[tag]) fail($sformatf("AXI request %0d never completed", tag));
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    axi_wait(axi_queue_write(addr, data, strb, 0, 0));
+  endtask
+
+  task automatic axi_check(logic [11:0] addr);
+    axi_wait(axi_queue_read(addr, EXPECT_MODEL, '0, 0));
+  endtask
+
+  task automatic axi_expect(logic [11:0] addr, logic [31:0] value);
+    axi_wait(axi_queue_read(addr, EXPECT_VALUE, value, 0));
+  endtask
+
+  task automatic configure(logic [2:0] cube, logic [15:0] route, logic [3:0] crossing, logic [15:0] idle);
+    axi_write(12'h000, 32'(cube));
+    axi_write(12'h004, 32'(route));
+    axi_write(12'h008, 32'(crossing));
+    axi_write(12'h00C, 32'(idle));
+    wait_cycles(4);
+  endtask
+
+  // Hold the core reset for a number of cycles
+  task automatic core_reset(int length);
+    core_reset_left = length;
+    wait_cycles(length);
+  endtask
+
+  function automatic bit traffic_idle();
+    if (scoreboard.pending != 0 || eject_current != null) return 1'b0;
+    for (int port = 0; port < LINKS; port++) begin
+      if (rx_current[port] != null || rx_raw[port].size() != 0 || tx_current[port] != null) return 1'b0;
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (rx_pending[port][vc].size() != 0) return 1'b0;
+      end
+    end
+    return vault_pending[0].size() == 0 && vault_pending[1].size() == 0;
+  endfunction
+
+  // Wait until every packet is delivered
+  task automatic drain(int limit = 3000);
+    stop_streams();
+    while (!traffic_idle() && limit > 0) begin
+      step();
+      limit--;
+    end
+    if (!traffic_idle()) begin
+      fail($sformatf("traffic not drained: %0d packets still expected (tx %0d %0d %0d %0d, vault %0d)",
+                     scoreboard.pending, scoreboard.count(0), scoreboard.count(1), scoreboard.count(2),
+                     scoreboard.count(3), scoreboard.count(VAULT)));
+    end
+  endtask
+
+  // Every credit back and every counter exact
+  task automatic check_quiet();
+    wait_cycles(40);
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (sender[port].credits[vc] != VC_CREDITS) begin
+          fail($sformatf("rx%0d holds %0d credits of VC %0d after draining, expected 32", port,
+                         sender[port].credits[vc], vc));
+        end
+      end
+    end
+    if (vault_in_ready != 2'b11) fail($sformatf("vault_in_ready %b with empty injection queues", vault_in_ready));
+    for (int index = 0; index < COUNTERS; index++) begin
+      axi_check(12'h100 + 12'(4 * index));
+    end
+    $display("counters: rx %0d %0d %0d %0d, tx %0d %0d %0d %0d, vault in %0d out %0d", expect_count[0],
+             expect_count[1], expect_count[2], expect_count[3], expect_count[4], expect_count[5], expect_count[6],
+             expect_count[7], expect_count[VAULT_IN_FLITS], expect_count[VAULT_OUT_FLITS]);
+  endtask
+
+  // Reset both domains and bring up the links
+  task automatic start_up();
+    for (int port = 0; port < LINKS; port++) begin
+      sender[port] = new();
+      sender[port].clear();
+      far_end[port] = new();
+      far_end[port].clear();
+      far_end[port].delay = 4;
+      rx_rate[port] = 100;
+      rx_between[port] = 1'b1;
+      burst_count[port] = 0;
+      burst_start[port] = -1;
+      run_min[port] = 1 << 30;
+    end
+    for (int index = 0; index < 4; index++) reg_value[index] = '0;
+    core_reset_left = 10;
+    axi_reset_left = 6;
+    wait_cycles(14);
+    wait_cycles(VC_CREDITS + 8);
+  endtask
+
+  task automatic open_window(longint length);
+    window_start = cycle + 1;
+    window_end = cycle + 1 + length;
+    for (int port = 0; port < LINKS; port++) begin
+      busy_cycles[port] = 0;
+      run_length[port] = 0;
+      run_max[port] = 0;
+      run_min[port] = 1 << 30;
+      idle_cycles[port] = 0;
+      first_flit[port] = -1;
+      last_flit[port] = -1;
+      last_length[port] = 0;
+      same_source_pairs[port] = 0;
+      for (int vc = 0; vc < VCS; vc++) vc_flits[port][vc] = 0;
+    end
+    eject_cycles = 0;
+    for (int source = 0; source < SOURCES; source++) blocked_cycles[source] = 0;
+  endtask
+
+  function automatic real window_load(int port);
+    return 100.0 * real'(busy_cycles[port]) / real'(window_end - window_start);
+  endfunction
+
+  // Standard routing: cube 5, destination d to port d mod 4
+  localparam logic [2:0] CUBE = 3'd5;
+  localparam logic [15:0] ROUTE = 16'hE4E4;
+
+  // Check the model against the encoder values of the interface description
+  function automatic void check_model();
+    logic [63:0] word;
+    word_result_t result;
+    if (word_check(64'h1) != 8'h83 || word_check(64'h8000_0000_0000_0000) != 8'hC7 ||
+        word_check(64'h0123_4567_89AB_CDEF) != 8'h9C || word_check('1) != 8'hFF ||
+        sideband_check(26'h1) != 6'h23 || sideband_check('1) != 6'h3F) begin
+      fail("reference encoder disagrees with the published check values");
+    end
+    word = {$urandom(), $urandom()};
+    for (int position = 0; position < 72; position++) begin
+      logic [71:0] code = {word_check(word), word};
+      code[position] ^= 1'b1;
+      result = word_decode(code[63:0], code[71:64]);
+      if (result.data != word || !result.corrected || result.uncorrectable) begin
+        fail($sformatf("reference decoder misses a single error at bit %0d", position));
+      end
+      code[(position + 29) % 72] ^= 1'b1;
+      result = word_decode(code[63:0], code[71:64]);
+      if (!result.uncorrectable) fail($sformatf("reference decoder misses a double error at bit %0d", position));
+    end
+  endfunction
+
+  // Sustained workload on every transmit port
+  task automatic test_workload();
+    real lowest = 100.0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << port, 4'b1111, 6'b111110, 2);
+    vault_stream = stream(5'b01111, 2'b11, 6'b111110, 2);
+    $display("workload: every receive port and the vault saturate the four transmit ports");
+    wait_cycles(300);
+    open_window(2400);
+    wait_cycles(2400);
+    drain();
+    for (int port = 0; port < LINKS; port++) begin
+      $display("workload: tx%0d load %0.2f%%, receive sender waiting for credit in %0d cycles", port,
+               window_load(port), blocked_cycles[port]);
+      if (window_load(port) < lowest) lowest = window_load(port);
+    end
+    $display("workload: vault waiting for ready in %0d cycles", blocked_cycles[VAULT]);
+    for (int port = 0; port < LINKS; port++) begin
+      if (blocked_cycles[port] == 0) fail($sformatf("tx%0d was not offered more than it carries", port));
+    end
+    $display("FIGURE saturated_tx_load_pct %0.2f", lowest);
+    if (lowest < 99.0) fail($sformatf("least busy saturated transmit port carries %0.2f%% of cycles", lowest));
+    check_quiet();
+  endtask
+
+  // Pass-through latency without contention
+  task automatic test_latency();
+    configure(CUBE, ROUTE, 4'b0110, 16'd0);
+    exact_latency = 1'b1;
+    exact_credit_timing = 1'b1;
+    for (int round = 0; round < 24; round++) begin
+      int shift = round % 4;
+      int vc = (round / 4) % 4;
+      int length = round % 5 + 1;
+      for (int port = 0; port < LINKS; port++) send(port, vc, (port + shift) % LINKS, length);
+      drain();
+      wait_cycles(3);
+    end
+    for (int port = 0; port < LINKS; port++) begin
+      send(port, port, VAULT, port + 2);
+      drain();
+      wait_cycles(3);
+    end
+    wait_cycles(10);
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (credit_due[port][vc].size() != 0) fail($sformatf("rx%0d VC %0d credit never returned", port, vc));
+      end
+    end
+    exact_latency = 1'b0;
+    exact_credit_timing = 1'b0;
+    $display("latency: receive to transmit pins %0d to %0d cycles, receive to vault_out at most %0d", min_latency,
+             max_latency, max_eject_latency);
+    $display("FIGURE pass_through_latency_cycles %0d", max_latency);
+    if (max_latency > LATENCY_BOUND) fail($sformatf("pass-through latency %0d cycles exceeds %0d", max_latency, LATENCY_BOUND));
+    check_quiet();
+  endtask
+
+  // Alternating vault and forwarded packets of every length on tx2
+  task automatic test_lengths();
+    int flits = 0;
+    int missing = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+
+    // Use up the credit of tx2 VC0 and VC1, then withhold its return
+    for (int vc = 0; vc < VCS; vc++) far_end[2].hold[vc] = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      send(0, 0, 2, 4);
+      send(0, 1, 2, 4);
+    end
+    drain();
+    for (int index = 0; index < 26; index++) begin
+      int length = index < 25 ? (index % 5 + index / 5) % 5 + 1 : 1;
+      send(VAULT, 0, 2, length);
+      flits += length;
+    end
+    for (int index = 0; index < 25; index++) begin
+      send(1, 1, 2, index % 5 + 1);
+      flits += index % 5 + 1;
+    end
+    $display("lengths: 26 vault and 25 forwarded packets, %0d flits, queued behind withheld credit", flits);
+    wait_cycles(60);
+    open_window(3000);
+    for (int vc = 0; vc < VCS; vc++) far_end[2].hold[vc] = 1'b0;
+    drain();
+    if (last_flit[2] - first_flit[2] + 1 != flits || busy_cycles[2] != flits) begin
+      fail($sformatf("tx2 carried %0d flits in %0d cycles, expected no idle cycle", busy_cycles[2],
+                     last_flit[2] - first_flit[2] + 1));
+    end
+    if (same_source_pairs[2] != 0) fail($sformatf("tx2 granted one source twice in a row %0d times", same_source_pairs[2]));
+    for (int to_vault = 0; to_vault < 2; to_vault++) begin
+      for (int earlier = 1; earlier <= MAX_LENGTH; earlier++) begin
+        for (int later = 1; later <= MAX_LENGTH; later++) begin
+          if (!transition_seen[2][to_vault][earlier][later]) missing++;
+        end
+      end
+    end
+    if (missing != 0) fail($sformatf("%0d of 50 length pairs between the sources not seen", missing));
+    $display("lengths: %0d flits in %0d cycles on tx2, all 50 length pairs seen", busy_cycles[2],
+             last_flit[2] - first_flit[2] + 1);
+    check_quiet();
+  endtask
+
+  // Output VC change at the dateline
+  task automatic test_dateline();
+    logic [3:0] settings [2] = '{4'b0101, 4'b1010};
+    for (int phase = 0; phase < 2; phase++) begin
+      configure(CUBE, ROUTE, settings[phase], 16'd0);
+      $display("dateline: DATELINE = %b", settings[phase]);
+      for (int port = 0; port < LINKS; port++) begin
+        rx_stream[port] = stream(5'b11111, 4'b1111, 6'b111110, 1);
+        rx_rate[port] = 60;
+      end
+      vault_stream = stream(5'b11111, 2'b11, 6'b111110, 1);
+      vault_rate = 70;
+      vault_out_rate = 80;
+      open_window(700);
+
+      // Withhold request VC1 credit on a crossing port for a while
+      far_end[phase].hold[1] = 1'b1;
+      wait_cycles(250);
+      far_end[phase].hold[1] = 1'b0;
+      wait_cycles(450);
+      drain();
+      for (int port = 0; port < LINKS; port++) begin
+        $display("dateline: tx%0d flits per VC %0d %0d %0d %0d", port, vc_flits[port][0], vc_flits[port][1],
+                 vc_flits[port][2], vc_flits[port][3]);
+        for (int vc = 0; vc < VCS; vc++) begin
+          bit crossing = settings[phase][port];
+          if (crossing && vc[0] == 1'b0 && vc_flits[port][vc] != 0) fail($sformatf("tx%0d crosses the dateline but sends on VC %0d", port, vc));
+          if ((!crossing || vc[0]) && vc_flits[port][vc] == 0) fail($sformatf("tx%0d sent nothing on VC %0d", port, vc));
+        end
+      end
+    end
+    for (int port = 0; port < LINKS; port++) rx_rate[port] = 100;
+    vault_rate = 100;
+    vault_out_rate = 100;
+    check_quiet();
+  endtask
+
+  // Arm the buffer fault model for one stored slice
+  task automatic inject_and_send(rtr_packet packet, int flit, int macro, logic [63:0] flip);
+    if (macro < 4) begin
+      rtr_fault_pkg::inject_match = packet.data[flit][64*macro +: 64];
+      rtr_fault_pkg::inject_care = '1;
+    end else begin
+      rtr_fault_pkg::inject_match = {32'h0, packet.check[flit]};
+      rtr_fault_pkg::inject_care = 64'h0000_0000_FFFF_FFFF;
+    end
+    rtr_fault_pkg::inject_flip = flip;
+    rtr_fault_pkg::inject_count = 1;
+    packet.inject_stored(flit, macro, flip);
+    queue_packet(packet);
+    drain();
+    if (rtr_fault_pkg::inject_count != 0) begin
+      fail($sformatf("stored fault for %s never matched a macro write", packet.describe()));
+      rtr_fault_pkg::inject_count = 0;
+    end
+  endtask
+
+  function automatic logic [63:0] two_bits(int low, int span);
+    int first = low + $urandom_range(span - 1);
+    int second = low + (first - low + 1 + $urandom_range(span - 2)) % span;
+    return (64'h1 << first) | (64'h1 << second);
+  endfunction
+
+  // Single and double errors in data and sideband
+  task automatic test_ecc();
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+
+    // Errors on the vault's check bytes and data
+    $display("ecc: errors on vault_in, ten cases on every transmit port");
+    for (int error_case = 0; error_case < 10; error_case++) begin
+      for (int port = 0; port < LINKS; port++) begin
+        rtr_packet packet = make_packet(VAULT, $urandom_range(1), port, 3);
+        int flit = $urandom_range(2);
+        int word = flit == 0 ? 1 + $urandom_range(2) : $urandom_range(3);
+        int other = (word + 1) % 4 == 0 && flit == 0 ? 1 : (word + 1) % 4;
+        logic [255:0] data_flip = '0;
+        logic [31:0] check_flip = '0;
+        case (error_case)
+          1: data_flip[64*word + $urandom_range(63)] = 1'b1;
+          2: check_flip[8*word + $urandom_range(6)] = 1'b1;
+          3: check_flip[8*word + 7] = 1'b1;
+          4: data_flip[64*word +: 64] = two_bits(0, 64);
+          5: begin
+            data_flip[64*word + $urandom_range(63)] = 1'b1;
+            check_flip[8*word + $urandom_range(7)] = 1'b1;
+          end
+          6: begin
+            data_flip[64*word + $urandom_range(63)] = 1'b1;
+            data_flip[64*other + $urandom_range(63)] = 1'b1;
+          end
+          7: begin
+            data_flip[64*word + $urandom_range(63)] = 1'b1;
+            check_flip[8*other +: 8] = 8'(two_bits(0, 8));
+          end
+          8: begin
+            data_flip[64*word + 63] = 1'b1;
+            data_flip[64*word + 33] = 1'b1;
+            data_flip[64*word + 18] = 1'b1;
+          end
+          9: begin
+            for (int lane = flit == 0 ? 1 : 0; lane < 4; lane++) data_flip[64*lane + $urandom_range(63)] = 1'b1;
+          end
+          default: ;
+        endcase
+        packet.inject_wire(flit, data_flip, check_flip);
+        queue_packet(packet);
+      end
+      drain();
+    end
+
+    // Errors in the buffer macros of every receive port
+    $display("ecc: stored errors in data words, check bytes and sideband");
+    for (int error_case = 0; error_case < 9; error_case++) begin
+      for (int port = 0; port < LINKS; port++) begin
+        int out_port = error_case < 5 && port == 3 ? VAULT : (port + 1 + error_case) % LINKS;
+        rtr_packet packet = make_packet(port, $urandom_range(3), out_port, 2 + $urandom_range(3));
+        int flit = $urandom_range(packet.length - 1);
+        int macro = $urandom_range(3);
+        logic [63:0] flip;
+        case (error_case)
+          0: flip = 64'h1 << $urandom_range(63);
+          1: flip = two_bits(0, 64);
+          2: begin
+            macro = 4;
+            flip = 64'h1 << $urandom_range(31);
+          end
+          3: begin
+            macro = 4;
+            flip = 64'h1 << (32 + $urandom_range(25));
+          end
+          4: begin
+            macro = 4;
+            flip = 64'h1 << (58 + $urandom_range(5));
+          end
+          5: begin
+            macro = 4;
+            flip = 64'h3 << 32;
+          end
+          6: begin
+            macro = 4;
+            flip = 64'h3 << 36;
+          end
+          7: begin
+            macro = 4;
+            flip = two_bits(38, 3);
+          end
+          default: begin
+            macro = 4;
+            flip = two_bits(8 * $urandom_range(3), 8);
+          end
+        endcase
+        if (macro < 4 && flit == 0 && macro == 0) flip[7:0] = 8'h0;
+        if (flip == 0) flip = 64'h1 << 40;
+        inject_and_send(packet, flit, macro, flip);
+      end
+    end
+    for (int port = 0; port < LINKS; port++) begin
+      $display("ecc: tx%0d corrected %0d, uncorrectable %0d", port, expect_count[TX_CORRECTED + port],
+               expect_count[TX_UNCORRECTABLE + port]);
+    end
+    check_quiet();
+  endtask
+
+  // Registers, responses and handshakes
+  task automatic test_axi();
+    logic [11:0] unlisted [10] = '{12'h010, 12'h014, 12'h0FC, 12'h158, 12'h15C, 12'h1FC, 12'h200, 12'h800,
+                                   12'hFFC, 12'h0F0};
+    logic [3:0] strobes [8] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101, 4'b1010, 4'b0000, 4'b1111};
+    int write_tag;
+    int read_tag;
+    int ports_seen [LINKS];
+
+    // Reset values
+    $display("axi: reset values, masks, strobes and error responses");
+    for (int index = 0; index < 4; index++) axi_expect(12'(4 * index), 32'h0);
+    for (int index = 0; index < COUNTERS; index++) axi_expect(12'h100 + 12'(4 * index), 32'h0);
+
+    // Unlisted bits and byte strobes
+    for (int index = 0; index < 4; index++) begin
+      axi_write(12'(4 * index), 32'hFFFF_FFFF);
+      axi_check(12'(4 * index));
+      for (int choice = 0; choice < 8; choice++) begin
+        axi_write(12'(4 * index), $urandom(), strobes[choice]);
+        axi_check(12'(4 * index));
+      end
+    end
+
+    // Low address bits ignored
+    axi_write(12'h005, 32'h0000_1B1B);
+    axi_check(12'h004);
+    axi_check(12'h007);
+    axi_write(12'h00E, 32'h0000_0003);
+    axi_check(12'h00D);
+
+    // Read-only and unlisted addresses
+    for (int index = 0; index < COUNTERS; index++) begin
+      axi_write(12'h100 + 12'(4 * index), 32'hFFFF_FFFF);
+      axi_check(12'h100 + 12'(4 * index));
+    end
+    for (int index = 0; index < 10; index++) begin
+      axi_write(unlisted[index], 32'hFFFF_FFFF);
+      axi_expect(unlisted[index], 32'h0);
+    end
+    for (int index = 0; index < 4; index++) axi_check(12'(4 * index));
+
+    // Held responses, with the next request waiting
+    $display("axi: held responses and a write address without its data");
+    axi_poke = 1'b1;
+    write_tag = axi_queue_write(12'h008, 32'h5, 4'hF, 5, 0);
+    void'(axi_queue_write(12'h008, 32'hA, 4'hF, 0, 3));
+    read_tag = axi_queue_read(12'h008, EXPECT_MODEL, '0, 4);
+    void'(axi_queue_read(12'h000, EXPECT_MODEL, '0, 0));
+    axi_wait(write_tag);
+    axi_wait(read_tag);
+    wait_cycles(30);
+    axi_poke = 1'b0;
+    axi_check(12'h008);
+
+    // Read and write of one register at one edge
+    write_tag = axi_queue_write(12'h004, 32'h0000_9C9C, 4'hF, 0, 0);
+    read_tag = axi_queue_read(12'h004, EXPECT_MODEL, '0, 0);
+    axi_wait(write_tag);
+    axi_wait(read_tag);
+    if (axi_accept_cycle[write_tag] != axi_accept_cycle[read_tag]) fail("read and write were not accepted at one edge");
+    axi_check(12'h004);
+
+    // Route change under a stream of single-flit packets
+    $display("axi: route change between two heads");
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int index = 0; index < 16; index++) send(0, 0, 1, 1);
+    for (int index = 0; index < 16; index++) send(VAULT, 1, 1, 1);
+    open_window(400);
+    wait_cycles(5);
+    write_tag = axi_queue_write(12'h004, 32'(ROUTE ^ 16'h000C), 4'hF, 0, 0);
+    axi_wait(write_tag);
+    drain();
+    for (int port = 0; port < LINKS; port++) ports_seen[port] = int'(vc_flits[port][0] + vc_flits[port][2]);
+    $display("axi: write accepted in cycle %0d, flits on tx1 %0d and tx2 %0d", axi_accept_cycle[write_tag],
+             ports_seen[1], ports_seen[2]);
+    if (ports_seen[1] == 0 || ports_seen[2] == 0) fail("route change did not fall inside the packet stream");
+
+    // Counters after traffic to every output
+    configure(CUBE, ROUTE, 4'b0011, 16'd0);
+    for (int port = 0; port < LINKS; port++) begin
+      for (int out_port = 0; out_port < OUTPUTS; out_port++) send(port, out_port % VCS, out_port, 1 + port);
+    end
+    for (int out_port = 0; out_port < LINKS; out_port++) send(VAULT, out_port % 2, out_port, 5);
+    drain();
+    check_quiet();
+  endtask
+
+  // Keep every source busy towards every output
+  task automatic start_traffic();
+    for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(5'b11111, 4'b1111, 6'b111110, 2);
+    vault_stream = stream(5'b11111, 2'b11, 6'b111110, 2);
+  endtask
+
+  function automatic void clear_pending();
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) rx_pending[port][vc].delete();
+    end
+    vault_pending[0].delete();
+    vault_pending[1].delete();
+  endfunction
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int read_tag;
+    configure(CUBE, ROUTE, 4'b0011, 16'd0);
+    start_traffic();
+    wait_cycles(300);
+
+    $display("core_reset: rst_n low for 16 cycles in mid-traffic (cycle %0d)", cycle);
+    stop_streams();
+    core_reset_left = 16;
+    step();
+    clear_pending();
+    for (int port = 0; port < LINKS; port++) begin
+      for (int index = 0; index < 4; index++) begin
+        raw_flit_t raw;
+        raw.data = {8{$urandom()}};
+        raw.data[6:4] = 3'd1;
+        raw.head = index == 0;
+        raw.tail = 1'b1;
+        raw.vc = 2'(index);
+        rx_raw[port].push_back(raw);
+      end
+    end
+
+    // Configuration works and a counter read waits
+    void'(axi_queue_write(12'h008, 32'h0000_000C, 4'hF, 0, 0));
+    void'(axi_queue_read(12'h008, EXPECT_MODEL, '0, 0));
+    read_tag = axi_queue_read(12'h114, EXPECT_VALUE, 32'h0, 0);
+    while (core_reset_left > 0) step();
+
+    // First cycle after reset: heads on three links, body flits on rx1, a vault flit
+    for (int port = 0; port < LINKS; port++) begin
+      if (port == 1) continue;
+      send(port, port, (port + 2) % LINKS, 1);
+      rx_free_head[port] = 1'b1;
+    end
+    for (int index = 0; index < 2; index++) begin
+      raw_flit_t raw;
+      raw.data = {8{$urandom()}};
+      raw.head = 1'b0;
+      raw.tail = index == 1;
+      raw.vc = 2'd0;
+      rx_raw[1].push_back(raw);
+    end
+    send(VAULT, 1, 3, 2);
+    vault_first_cycle = 1'b1;
+    step();
+    $display("core_reset: rst_n high from cycle %0d", cycle);
+    axi_wait(read_tag);
+    if (expect_count[RX_DROPPED + 1] != 2) fail($sformatf("bench expected 2 dropped flits on rx1, has %0d", expect_count[RX_DROPPED + 1]));
+    wait_cycles(40);
+
+    start_traffic();
+    wait_cycles(300);
+    drain();
+    check_quiet();
+  endtask
+
+  // AXI reset alone in mid-traffic
+  task automatic test_axi_reset();
+    int write_tag;
+    int read_tag;
+    int first_write;
+    int first_read;
+    configure(CUBE, ROUTE, 4'b1001, 16'd0);
+    start_traffic();
+    wait_cycles(200);
+
+    // Responses pending when the reset comes
+    write_tag = axi_queue_write(12'h00C, 32'd300, 4'hF, 40, 0);
+    read_tag = axi_queue_read(12'h004, EXPECT_MODEL, '0, 40);
+    while (axi_accept_cycle[write_tag] < 0 || axi_accept_cycle[read_tag] < 0) step();
+    wait_cycles(4);
+    $display("axi_reset: axi_rst_n low for 4 AXI cycles in mid-traffic (cycle %0d)", cycle);
+    axi_reset_left = 4;
+    axi_poke = 1'b1;
+    axi_done[write_tag] = 1'b1;
+    axi_done[read_tag] = 1'b1;
+    first_write = axi_queue_write(12'h000, 32'(CUBE), 4'hF, 0, 0);
+    first_read = axi_queue_read(12'h00C, EXPECT_MODEL, '0, 0);
+    while (axi_reset_left > 0) step();
+    axi_poke = 1'b0;
+    axi_wait(first_write);
+    axi_wait(first_read);
+    if (axi_accept_cycle[first_write] != axi_release_edge || axi_accept_cycle[first_read] != axi_release_edge) begin
+      fail($sformatf("accesses after the AXI reset accepted in cycles %0d and %0d, first AXI edge %0d",
+                     axi_accept_cycle[first_write], axi_accept_cycle[first_read], axi_release_edge));
+    end
+    wait_cycles(200);
+    drain();
+    check_quiet();
+
+    // Both resets together clear the configuration
+    $display("axi_reset: both resets low");
+    core_reset_left = 12;
+    axi_reset_left = 3;
+    wait_cycles(12);
+    wait_cycles(VC_CREDITS + 8);
+    for (int index = 0; index < 4; index++) axi_expect(12'(4 * index), 32'h0);
+  endtask
+
+  // Vault stalls, then takes a flit in every cycle
+  task automatic test_vault_stall();
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int port = 0; port < LINKS; port++) begin
+      rx_stream[port] = stream(1 << port, 4'b0101, 6'b111110, 2);
+      rx_stream[port].eject_mask = 4'b0100;
+    end
+    vault_out_rate = 0;
+    $display("vault_stall: vault_out_ready low for 400 cycles");
+    wait_cycles(100);
+    open_window(300);
+    wait_cycles(300);
+    for (int port = 0; port < LINKS; port++) begin
+      $display("vault_stall: tx%0d load %0.2f%% while the vault stalls", port, window_load(port));
+    end
+    vault_out_rate = 100;
+    wait_cycles(60);
+    open_window(400);
+    wait_cycles(400);
+    $display("vault_stall: vault_out took a flit in %0d of 400 cycles with ready high", eject_cycles);
+    if (eject_cycles != 400) fail($sformatf("vault-bound traffic at %0d of 400 cycles with ready high", eject_cycles));
+    vault_out_rate = 50;
+    wait_cycles(300);
+    vault_out_rate = 100;
+    drain();
+    check_quiet();
+  endtask
+
+  function automatic int responses_waiting(int port);
+    int total = vault_pending[1].size() + rx_pending[2][2].size();
+    for (int source = 0; source < SOURCES; source++) begin
+      total += scoreboard.expected[scoreboard.slot(port, source, source == VAULT ? 1 : 2)].size();
+    end
+    return total;
+  endfunction
+
+  function automatic int requests_waiting(int port);
+    int total = vault_pending[0].size() + rx_pending[2][0].size();
+    for (int source = 0; source < SOURCES; source++) begin
+      total += scoreboard.expected[scoreboard.slot(port, source, 0)].size();
+    end
+    return total;
+  endfunction
+
+  // Request credit withheld while responses flow
+  task automatic test_class_block();
+    int limit = 1500;
+    int split_cycles = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    far_end[1].hold[0] = 1'b1;
+    far_end[1].hold[1] = 1'b1;
+    for (int index = 0; index < 30; index++) begin
+      send(VAULT, 0, 1, 3);
+      send(VAULT, 1, 1, 1 + index % 5);
+    end
+    for (int index = 0; index < 20; index++) begin
+      send(2, 0, 1, 2);
+      send(2, 2, 1, 1 + index % 5);
+    end
+    $display("class_block: request credit on tx1 withheld, responses queued behind requests");
+    while (responses_waiting(1) != 0 && limit > 0) begin
+      step();
+      if (vault_in_ready == 2'b10) split_cycles++;
+      limit--;
+    end
+    if (responses_waiting(1) != 0) fail($sformatf("%0d response packets still waiting behind blocked requests", responses_waiting(1)));
+    $display("class_block: responses through by cycle %0d, %0d request packets waiting, request queue full for %0d cycles",
+             cycle, requests_waiting(1), split_cycles);
+    if (requests_waiting(1) == 0) fail("request credit never ran out, so nothing was blocked");
+    if (split_cycles == 0) fail("the request injection queue never filled while responses went in");
+    far_end[1].hold[0] = 1'b0;
+    far_end[1].hold[1] = 1'b0;
+    drain();
+    check_quiet();
+  endtask
+
+  // Full rate with credits returned at the largest allowed delay
+  task automatic test_credit_limit();
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int port = 0; port < LINKS; port++) far_end[port].delay = CREDIT_DELAY_LIMIT;
+    for (int phase = 0; phase < 2; phase++) begin
+      int lengths = phase == 0 ? 6'b100000 : 6'b111110;
+      for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << port, 4'b0001, lengths, 3);
+      $display("credit_limit: credits back %0d cycles after each flit, %s", CREDIT_DELAY_LIMIT,
+               phase == 0 ? "5-flit packets" : "mixed lengths");
+      wait_cycles(150);
+      open_window(600);
+      wait_cycles(600);
+      for (int port = 0; port < LINKS; port++) begin
+        $display("credit_limit: tx%0d load %0.2f%%", port, window_load(port));
+        if (busy_cycles[port] != 600) fail($sformatf("tx%0d carried %0d flits in 600 cycles at the largest credit delay", port, busy_cycles[port]));
+      end
+      drain();
+    end
+
+    // Fill one receive VC to its last slot
+    $display("credit_limit: tx3 credit withheld until rx3 VC0 is full");
+    far_end[3].hold[0] = 1'b1;
+    for (int index = 0; index < 20; index++) send(3, 0, 3, 4);
+    wait_cycles(200);
+    if (sender[3].credits[0] != 0) fail($sformatf("rx3 VC0 still grants %0d credits with its output blocked", sender[3].credits[0]));
+    far_end[3].hold[0] = 1'b0;
+    drain();
+    for (int port = 0; port < LINKS; port++) far_end[port].delay = 4;
+    check_quiet();
+  endtask
+
+  // Idle insertion through the staging queue
+  task automatic test_idle();
+    int intervals [3] = '{20, 5, 1};
+    for (int choice = 0; choice < 3; choice++) begin
+      int interval = intervals[choice];
+      real expected = 100.0 * real'(interval) / real'(interval + 1);
+      configure(CUBE, ROUTE, 4'b0000, 16'(interval));
+      for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << port, 4'b1111, 6'b111110, 2);
+      vault_stream = stream(5'b01111, 2'b11, 6'b111110, 2);
+      wait_cycles(150);
+      open_window(800);
+      wait_cycles(800);
+      for (int port = 0; port < LINKS; port++) begin
+        $display("idle: TX_IDLE %0d, tx%0d load %0.2f%% (at least %0.2f%%), %0d idles, runs %0d to %0d", interval,
+                 port, window_load(port), expected, idle_cycles[port], run_min[port], run_max[port]);
+        if (idle_cycles[port] == 0) fail($sformatf("tx%0d inserted no idle", port));
+        if (run_min[port] < interval) fail($sformatf("tx%0d idle after a run of %0d flits with TX_IDLE %0d", port, run_min[port], interval));
+        if (interval >= 16 && run_max[port] > interval + 4) fail($sformatf("tx%0d run of %0d flits with TX_IDLE %0d", port, run_max[port], interval));
+        if (window_load(port) + 0.5 < expected) fail($sformatf("tx%0d load %0.2f%% with TX_IDLE %0d", port, window_load(port), interval));
+      end
+      drain();
+    end
+
+    // The queue adds no latency when no idle is due
+    $display("idle: single packets with TX_IDLE 20");
+    configure(CUBE, ROUTE, 4'b0000, 16'd20);
+    exact_latency = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      for (int port = 0; port < LINKS; port++) send(port, round % 4, (port + round) % LINKS, 1 + round % 5);
+      drain();
+      wait_cycles(3);
+    end
+    exact_latency = 1'b0;
+    check_quiet();
+  endtask
+
+  // Run the selected test
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    check_model();
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "lengths": test_lengths();
+      "dateline": test_dateline();
+      "ecc": test_ecc();
+      "axi": test_axi();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "vault_stall": test_vault_stall();
+      "class_block": test_class_block();
+      "credit_limit": test_credit_limit();
+      "idle": test_idle();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s finished in cycle %0d", test_name, cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    $finish;
+  end
+
+endmodule
