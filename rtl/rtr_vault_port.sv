@@ -177,12 +177,10 @@ module rtr_vault_port
   always_ff @(posedge clk) begin
     in_valid <= |accept;
     ev_in <= |accept;
-    if (vault_in_valid) begin
-      in_class <= vault_in_class;
-      in_head <= vault_in_head;
-      in_tail <= vault_in_tail;
-      in_flit <= vault_in_flit;
-    end
+    in_class <= vault_in_class;
+    in_head <= vault_in_head;
+    in_tail <= vault_in_tail;
+    in_flit <= vault_in_flit;
   end
 
   // Look up the route of a head
@@ -337,8 +335,11 @@ module rtr_vault_port
     end
   end
 
+  // Write the free entry whenever the ST register holds a flit, bypassed or
+  // not, so the wide write enable does not wait for vault_out_ready. Only the
+  // write index decides whether the entry counts.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (st_valid) begin
       eject_queue[eject_write_index] <= st_entry;
     end
   end
