@@ -123,7 +123,7 @@ module rtr_axi_regs
         ADDR_DATELINE[3:2]: begin
           if (axi_wstrb[0]) cfg_dateline <= axi_wdata[3:0];
         end
-        default: begin
+        ADDR_TX_IDLE[3:2]: begin
           if (axi_wstrb[0]) cfg_idle_interval[7:0] <= axi_wdata[7:0];
           if (axi_wstrb[1]) cfg_idle_interval[15:8] <= axi_wdata[15:8];
         end
@@ -137,7 +137,7 @@ module rtr_axi_regs
       ADDR_CUBE_ID[3:2]: config_data = {29'd0, cfg_cube_id};
       ADDR_ROUTE[3:2]: config_data = {16'd0, cfg_route};
       ADDR_DATELINE[3:2]: config_data = {28'd0, cfg_dateline};
-      default: config_data = {16'd0, cfg_idle_interval};
+      ADDR_TX_IDLE[3:2]: config_data = {16'd0, cfg_idle_interval};
     endcase
   end
 
