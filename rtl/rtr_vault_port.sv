@@ -158,18 +158,18 @@ module rtr_vault_port
   end
 
   // Count flits accepted and not yet read
-  // The registered ready is gated by the reset pin within the cycle, so it is
-  // low in every reset cycle and high in the first cycle after reset.
-  assign vault_in_ready = ready_q & {CLASS_COUNT{rst_n}};
+  // The ready register takes the reset pin directly, so ready rises in the
+  // cycle after the reset. A flit offered in a reset cycle is ignored.
+  assign vault_in_ready = ready_q;
 
   for (genvar c = 0; c < CLASS_COUNT; c++) begin : g_class
-    assign accept[c] = vault_in_valid && vault_in_class == c && vault_in_ready[c];
+    assign accept[c] = vault_in_valid && vault_in_class == c && ready_q[c] && rst_n;
     assign pop[c] = rd_valid && rd_vc[1] == c;
     assign reserved_next[c] = (rst_n_q ? reserved[c] - INJECT_COUNT_BITS'(pop[c]) : '0) + INJECT_COUNT_BITS'(accept[c]);
 
     always_ff @(posedge clk) begin
       reserved[c] <= reserved_next[c];
-      ready_q[c] <= reserved_next[c] != INJECT_COUNT_BITS'(INJECT_DEPTH);
+      ready_q[c] <= rst_n && reserved_next[c] != INJECT_COUNT_BITS'(INJECT_DEPTH);
     end
   end
 
