@@ -47,6 +47,7 @@ module gaillac_rtr_tb;
   logic clk = 1'b0;
   longint cycle = 0;
   int failures = 0;
+  bit verbose = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
@@ -220,7 +221,7 @@ module gaillac_rtr_tb;
   int rx_rate [LINKS];
   raw_flit_t rx_raw [LINKS][$];
   bit rx_free_head [LINKS];
-  bit rx_between [LINKS];
+  bit rx_waiting [LINKS];
   int rx_remaining [LINKS];
   int blocked_cycles [SOURCES];
   stream_t rx_stream [LINKS];
@@ -478,13 +479,14 @@ module gaillac_rtr_tb;
           waiting = 1'b1;
           if (!rx_free_head[port] && !sender[port].can_send(vc, packet.length)) continue;
           void'(rx_pending[port][vc].pop_front());
-          if (rx_free_head[port]) rx_free_head[port] = 1'b0;
-          else sender[port].take(vc, packet.length);
+          rx_free_head[port] = 1'b0;
+          sender[port].take(vc, packet.length);
           rx_vc_pointer[port] = (vc + 1) % VCS;
           rx_current[port] = packet;
           rx_index[port] = 0;
           packet.route(cube_id(), route_table(), dateline());
           scoreboard.push(packet);
+          if (verbose) $display("cycle %0d: rx%0d sends %s", cycle, port, packet.describe());
           break;
         end
         if (rx_current[port] == null && waiting && in_window()) blocked_cycles[port]++;
@@ -567,8 +569,8 @@ module gaillac_rtr_tb;
       axi_wstrb = write_request.strb;
       if (write_wait > 0) write_wait--;
     end else begin
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
+      axi_awvalid = axi_poke && write_active;
+      axi_wvalid = axi_poke && write_active;
       axi_awaddr = 12'($urandom());
       axi_wdata = $urandom();
     end
@@ -584,7 +586,7 @@ module gaillac_rtr_tb;
       axi_arvalid = 1'b1;
       axi_araddr = read_request.addr;
     end else begin
-      axi_arvalid = 1'b0;
+      axi_arvalid = axi_poke && read_active;
       axi_araddr = 12'($urandom());
     end
     axi_rready = read_active && read_accepted && read_wait == 0;
@@ -748,7 +750,8 @@ module gaillac_rtr_tb;
         if (low_cycles > RESET_SETTLE && rx_credit[port] != 0) begin
           fail($sformatf("rx%0d_credit %b while rst_n is low", port, rx_credit[port]));
         end
-        rx_between[port] = 1'b1;
+        rx_waiting[port] = 1'b1;
+        rx_remaining[port] = 0;
         burst_count[port] = 0;
         burst_start[port] = -1;
         continue;
@@ -756,13 +759,13 @@ module gaillac_rtr_tb;
 
       // Flits accepted or dropped
       if (rx_valid[port]) begin
-        if (rx_between[port] && !rx_head[port]) begin
+        if (rx_waiting[port] && !rx_head[port]) begin
           expect_count[RX_DROPPED + port]++;
         end else begin
           expect_count[RX_FLITS + port]++;
-          if (rx_between[port]) rx_remaining[port] = int'(rx_flit[port][6:4]);
+          if (rx_remaining[port] <= 0) rx_remaining[port] = int'(rx_flit[port][6:4]);
           rx_remaining[port]--;
-          rx_between[port] = rx_remaining[port] <= 0;
+          rx_waiting[port] = 1'b0;
         end
       end
 
@@ -805,6 +808,7 @@ module gaillac_rtr_tb;
   function automatic void monitor_transmit(int port);
     rtr_packet packet;
     int latency;
+    int found;
     if (!rst_n) begin
       if (low_cycles > RESET_SETTLE && tx_valid[port]) fail($sformatf("tx%0d_valid while rst_n is low", port));
       return;
@@ -818,6 +822,7 @@ module gaillac_rtr_tb;
         busy_cycles[port]++;
         run_length[port]++;
       end else begin
+        if (verbose) $display("cycle %0d: tx%0d idle after a run of %0d", cycle, port, run_length[port]);
         if (run_length[port] > 0 && cycle > window_start + run_length[port]) begin
           if (run_length[port] < run_min[port]) run_min[port] = run_length[port];
         end
@@ -841,12 +846,14 @@ module gaillac_rtr_tb;
         fail($sformatf("tx%0d flit without a head (vc %0d, word 0 0x%016h)", port, tx_vc[port], tx_flit[port][63:0]));
         return;
       end
-      packet = scoreboard.match_head(port, tx_flit[port], tx_vc[port]);
-      if (packet == null) begin
+      found = scoreboard.find_head(port, tx_flit[port], tx_vc[port]);
+      if (found < 0) begin
         fail($sformatf("tx%0d head matches no expected packet (vc %0d, word 0 0x%016h)%s", port, tx_vc[port],
                        tx_flit[port][63:0], scoreboard.fronts(port)));
         return;
       end
+      packet = scoreboard.expected[found][0];
+      scoreboard.pop(found);
       if (!far_end[port].head_allowed(tx_vc[port], packet.length)) begin
         fail($sformatf("tx%0d sends %s without credit on the pins 8 cycles before (used %0d, usable %0d)", port,
                        packet.describe(), far_end[port].used[tx_vc[port]], far_end[port].usable[tx_vc[port]]));
@@ -858,6 +865,7 @@ module gaillac_rtr_tb;
           same_source_pairs[port]++;
         end
       end
+      if (verbose) $display("cycle %0d: tx%0d starts %s", cycle, port, packet.describe());
       last_source[port] = packet.source;
       last_length[port] = packet.length;
       tx_current[port] = packet;
@@ -905,14 +913,18 @@ module gaillac_rtr_tb;
   function automatic void monitor_vault();
     rtr_packet packet;
     int latency;
+    int found;
     logic [292:0] offer = {vault_out_head, vault_out_tail, vault_out_class, vault_out_valid, vault_out_flit};
 
-    // Injection
-    if (rst_n && cycle == release_cycle && vault_in_ready != 2'b11) begin
+    // Injection, with ready registered one cycle behind the reset
+    if (rst_n && cycle == release_cycle && vault_in_ready != 2'b00) begin
       fail($sformatf("vault_in_ready %b in the first cycle after reset", vault_in_ready));
     end
+    if (rst_n && cycle == release_cycle + 1 && vault_in_ready != 2'b11) begin
+      fail($sformatf("vault_in_ready %b in the second cycle after reset", vault_in_ready));
+    end
     if (!rst_n) begin
-      if (vault_in_ready != 2'b00) fail($sformatf("vault_in_ready %b while rst_n is low", vault_in_ready));
+      if (low_cycles > RESET_SETTLE && vault_in_ready != 2'b00) fail($sformatf("vault_in_ready %b while rst_n is low", vault_in_ready));
     end else if (vault_in_valid && vault_in_ready[vault_in_class]) begin
       int packet_class = int'(vault_in_class);
       if (vault_pending[packet_class].size() == 0) begin
@@ -950,12 +962,14 @@ module gaillac_rtr_tb;
         fail("vault_out flit without a head");
         return;
       end
-      packet = scoreboard.match_eject(vault_out_flit, vault_out_class);
-      if (packet == null) begin
+      found = scoreboard.find_eject(vault_out_flit, vault_out_class);
+      if (found < 0) begin
         fail($sformatf("vault_out head matches no expected packet (class %0d, word 0 0x%016h)%s", vault_out_class,
                        vault_out_flit[63:0], scoreboard.fronts(VAULT)));
         return;
       end
+      packet = scoreboard.expected[found][0];
+      scoreboard.pop(found);
       eject_current = packet;
       eject_index = 0;
     end else if (vault_out_head) begin
@@ -1118,6 +1132,9 @@ module gaillac_rtr_tb;
       end
     end
     if (vault_in_ready != 2'b11) fail($sformatf("vault_in_ready %b with empty injection queues", vault_in_ready));
+    for (int index = 0; index < 4; index++) begin
+      axi_check(12'(4 * index));
+    end
     for (int index = 0; index < COUNTERS; index++) begin
       axi_check(12'h100 + 12'(4 * index));
     end
@@ -1135,7 +1152,7 @@ module gaillac_rtr_tb;
       far_end[port].clear();
       far_end[port].delay = 4;
       rx_rate[port] = 100;
-      rx_between[port] = 1'b1;
+      rx_waiting[port] = 1'b1;
       burst_count[port] = 0;
       burst_start[port] = -1;
       run_min[port] = 1 << 30;
@@ -1148,8 +1165,8 @@ module gaillac_rtr_tb;
   endtask
 
   task automatic open_window(longint length);
-    window_start = cycle + 1;
-    window_end = cycle + 1 + length;
+    window_start = cycle;
+    window_end = cycle + length;
     for (int port = 0; port < LINKS; port++) begin
       busy_cycles[port] = 0;
       run_length[port] = 0;
@@ -1268,16 +1285,17 @@ module gaillac_rtr_tb;
       send(0, 1, 2, 4);
     end
     drain();
+    // Every length pair appears whichever source goes first
     for (int index = 0; index < 26; index++) begin
       int length = index < 25 ? (index % 5 + index / 5) % 5 + 1 : 1;
       send(VAULT, 0, 2, length);
       flits += length;
     end
-    for (int index = 0; index < 25; index++) begin
+    for (int index = 0; index < 26; index++) begin
       send(1, 1, 2, index % 5 + 1);
       flits += index % 5 + 1;
     end
-    $display("lengths: 26 vault and 25 forwarded packets, %0d flits, queued behind withheld credit", flits);
+    $display("lengths: 26 vault and 26 forwarded packets, %0d flits, queued behind withheld credit", flits);
     wait_cycles(60);
     open_window(3000);
     for (int vc = 0; vc < VCS; vc++) far_end[2].hold[vc] = 1'b0;
@@ -1568,6 +1586,8 @@ module gaillac_rtr_tb;
   // Core reset alone in mid-traffic
   task automatic test_core_reset();
     int read_tag;
+    longint first_cycle;
+    rtr_packet vault_packet;
     configure(CUBE, ROUTE, 4'b0011, 16'd0);
     start_traffic();
     wait_cycles(300);
@@ -1609,11 +1629,16 @@ module gaillac_rtr_tb;
       raw.vc = 2'd0;
       rx_raw[1].push_back(raw);
     end
-    send(VAULT, 1, 3, 2);
+    vault_packet = make_packet(VAULT, 1, 3, 2);
+    queue_packet(vault_packet);
     vault_first_cycle = 1'b1;
     step();
-    $display("core_reset: rst_n high from cycle %0d", cycle);
+    first_cycle = cycle;
+    $display("core_reset: rst_n high from cycle %0d", first_cycle);
     axi_wait(read_tag);
+    if (vault_packet.sent_cycle[0] != first_cycle + 1) begin
+      fail($sformatf("vault flit offered in cycle %0d taken in cycle %0d", first_cycle, vault_packet.sent_cycle[0]));
+    end
     if (expect_count[RX_DROPPED + 1] != 2) fail($sformatf("bench expected 2 dropped flits on rx1, has %0d", expect_count[RX_DROPPED + 1]));
     wait_cycles(40);
 
@@ -1680,9 +1705,15 @@ module gaillac_rtr_tb;
     wait_cycles(300);
     for (int port = 0; port < LINKS; port++) begin
       $display("vault_stall: tx%0d load %0.2f%% while the vault stalls", port, window_load(port));
+      if (window_load(port) < 99.0) fail($sformatf("tx%0d slowed to %0.2f%% by the stalled vault", port, window_load(port)));
+    end
+    // Two links feed only the vault, so the ejection path is the limit
+    for (int port = 0; port < LINKS; port++) begin
+      rx_stream[port] = port < 2 ? stream(1 << VAULT, 4'b0100, 6'b111110, 2) : stream(1 << port, 4'b0001, 6'b111110, 2);
+      rx_stream[port].eject_mask = 4'b0100;
     end
     vault_out_rate = 100;
-    wait_cycles(60);
+    wait_cycles(100);
     open_window(400);
     wait_cycles(400);
     $display("vault_stall: vault_out took a flit in %0d of 400 cycles with ready high", eject_cycles);
@@ -1813,6 +1844,7 @@ module gaillac_rtr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    verbose = $test$plusargs("verbose");
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     check_model();
     start_up();

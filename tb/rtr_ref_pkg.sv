@@ -281,8 +281,9 @@ package rtr_ref_pkg;
     int delay;
     int owed [VCS];
     bit hold [VCS];
-    longint due [VCS][$];
-    longint given [VCS][$];
+    // Associative, because Verilator 5.046 loses entries of a fixed array of queues in a class
+    longint due [int][$];
+    longint given [int][$];
     int usable [VCS];
     int used [VCS];
     int received [VCS];
@@ -290,8 +291,8 @@ package rtr_ref_pkg;
     function void clear();
       for (int vc = 0; vc < VCS; vc++) begin
         owed[vc] = 0;
-        due[vc].delete();
-        given[vc].delete();
+        due[vc] = {};
+        given[vc] = {};
         usable[vc] = 0;
         used[vc] = 0;
         received[vc] = 0;
@@ -343,8 +344,12 @@ package rtr_ref_pkg;
 
   // Expected packets per output, source and source input_queue
   class rtr_scoreboard;
-    rtr_packet expected [OUTPUTS*SOURCES*VCS][$];
+    rtr_packet expected [int][$];
     int pending;
+
+    function new();
+      flush();
+    endfunction
 
     function int slot(int out_port, int source, int input_queue);
       return (out_port * SOURCES + source) * VCS + input_queue;
@@ -355,41 +360,48 @@ package rtr_ref_pkg;
       pending++;
     endfunction
 
-    // Find the packet whose head is at the front of one of its queues
-    function rtr_packet match_head(int out_port, logic [255:0] data, logic [1:0] vc);
+    // Find the queue whose front packet starts with this head
+    function int find_head(int out_port, logic [255:0] data, logic [1:0] vc);
+      int found = -1;
+      int index;
       for (int source = 0; source < SOURCES; source++) begin
         for (int input_queue = 0; input_queue < VCS; input_queue++) begin
-          int index = slot(out_port, source, input_queue);
-          if (expected[index].size() == 0) continue;
-          if (expected[index][0].expect_data[0] == data && expected[index][0].out_vc == vc) begin
-            pending--;
-            return expected[index].pop_front();
+          index = slot(out_port, source, input_queue);
+          if (found < 0 && expected[index].size() != 0 && expected[index][0].expect_data[0] == data &&
+              expected[index][0].out_vc == vc) begin
+            found = index;
           end
         end
       end
-      return null;
+      return found;
     endfunction
 
-    function rtr_packet match_eject(logic [287:0] flit, logic packet_class);
+    function int find_eject(logic [287:0] flit, logic packet_class);
+      int found = -1;
+      int index;
       for (int source = 0; source < SOURCES; source++) begin
         for (int input_queue = 0; input_queue < VCS; input_queue++) begin
-          int index = slot(VAULT, source, input_queue);
-          if (expected[index].size() == 0) continue;
-          if (expected[index][0].expect_eject[0] == flit &&
+          index = slot(VAULT, source, input_queue);
+          if (found < 0 && expected[index].size() != 0 && expected[index][0].expect_eject[0] == flit &&
               expected[index][0].out_vc[1] == packet_class) begin
-            pending--;
-            return expected[index].pop_front();
+            found = index;
           end
         end
       end
-      return null;
+      return found;
+    endfunction
+
+    function void pop(int index);
+      expected[index].delete(0);
+      pending--;
     endfunction
 
     function string fronts(int out_port);
       string text = "";
+      int index;
       for (int source = 0; source < SOURCES; source++) begin
         for (int input_queue = 0; input_queue < VCS; input_queue++) begin
-          int index = slot(out_port, source, input_queue);
+          index = slot(out_port, source, input_queue);
           if (expected[index].size() != 0) begin
             text = {text, "\n    expected next: ", expected[index][0].describe()};
           end
@@ -408,7 +420,7 @@ package rtr_ref_pkg;
 
     function void flush();
       for (int index = 0; index < OUTPUTS * SOURCES * VCS; index++) begin
-        expected[index].delete();
+        expected[index] = {};
       end
       pending = 0;
     endfunction
