@@ -158,12 +158,12 @@ module rtr_vault_port
   end
 
   // Count flits accepted and not yet read
-  // The ready register takes the reset pin directly, so ready rises in the
-  // cycle after the reset. A flit offered in a reset cycle is ignored.
-  assign vault_in_ready = ready_q;
+  // Ready falls with the reset pin within the cycle and, because its register
+  // also takes the pin, rises only in the second cycle after the reset.
+  assign vault_in_ready = ready_q & {CLASS_COUNT{rst_n}};
 
   for (genvar c = 0; c < CLASS_COUNT; c++) begin : g_class
-    assign accept[c] = vault_in_valid && vault_in_class == c && ready_q[c] && rst_n;
+    assign accept[c] = vault_in_valid && vault_in_class == c && vault_in_ready[c];
     assign pop[c] = rd_valid && rd_vc[1] == c;
     assign reserved_next[c] = (rst_n_q ? reserved[c] - INJECT_COUNT_BITS'(pop[c]) : '0) + INJECT_COUNT_BITS'(accept[c]);
 
