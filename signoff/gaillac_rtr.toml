@@ -2,7 +2,7 @@ include = "signoff/gaillac_rtr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/base/results/1_synth.v"
+synth = "build/flow/base/results/1_2_yosys.v"
 odb = "build/flow/base/results/6_final.odb"
 gds = "build/flow/base/results/6_final.gds"
 
@@ -15,6 +15,13 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["flow/sdc/gaillac_rtr.sdc"]
 vars = { MODE = "shift" }
+
+# Scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for SDFHx1 after the floorplan and stitches 16 chains by location after global placement, with scan_en as shift enable"
 
 [[macro]]
 name = "fakeregfile_128x64"
