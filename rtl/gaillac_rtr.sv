@@ -396,6 +396,7 @@ module gaillac_rtr
   );
 
   rtr_axi_regs u_axi_regs (
+    .clk               (clk),
     .axi_clk           (axi_clk),
     .axi_rst_n         (axi_rst_n),
     .rst_n             (rst_n),

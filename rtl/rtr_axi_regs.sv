@@ -3,6 +3,7 @@
 module rtr_axi_regs
   import rtr_pkg::*;
 (
+  input  logic        clk,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        rst_n,
@@ -64,6 +65,11 @@ module rtr_axi_regs
   logic        read_counter;
   logic [31:0] config_data;
 
+  logic [2:0]  cube_id;
+  logic [15:0] route;
+  logic [3:0]  dateline;
+  logic [15:0] idle_interval;
+
   // Register both resets in this clock
   always_ff @(posedge axi_clk) begin
     interface_up <= axi_rst_n;
@@ -107,25 +113,25 @@ module rtr_axi_regs
   // read in the first cycle after the resets already returns zero.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n && !rst_n) begin
-      cfg_cube_id <= '0;
-      cfg_route <= '0;
-      cfg_dateline <= '0;
-      cfg_idle_interval <= '0;
+      cube_id <= '0;
+      route <= '0;
+      dateline <= '0;
+      idle_interval <= '0;
     end else if (write_accept && write_config) begin
       case (axi_awaddr[3:2])
         ADDR_CUBE_ID[3:2]: begin
-          if (axi_wstrb[0]) cfg_cube_id <= axi_wdata[2:0];
+          if (axi_wstrb[0]) cube_id <= axi_wdata[2:0];
         end
         ADDR_ROUTE[3:2]: begin
-          if (axi_wstrb[0]) cfg_route[7:0] <= axi_wdata[7:0];
-          if (axi_wstrb[1]) cfg_route[15:8] <= axi_wdata[15:8];
+          if (axi_wstrb[0]) route[7:0] <= axi_wdata[7:0];
+          if (axi_wstrb[1]) route[15:8] <= axi_wdata[15:8];
         end
         ADDR_DATELINE[3:2]: begin
-          if (axi_wstrb[0]) cfg_dateline <= axi_wdata[3:0];
+          if (axi_wstrb[0]) dateline <= axi_wdata[3:0];
         end
         ADDR_TX_IDLE[3:2]: begin
-          if (axi_wstrb[0]) cfg_idle_interval[7:0] <= axi_wdata[7:0];
-          if (axi_wstrb[1]) cfg_idle_interval[15:8] <= axi_wdata[15:8];
+          if (axi_wstrb[0]) idle_interval[7:0] <= axi_wdata[7:0];
+          if (axi_wstrb[1]) idle_interval[15:8] <= axi_wdata[15:8];
         end
       endcase
     end
@@ -134,11 +140,22 @@ module rtr_axi_regs
   // Read configuration
   always_comb begin
     case (axi_araddr[3:2])
-      ADDR_CUBE_ID[3:2]: config_data = {29'd0, cfg_cube_id};
-      ADDR_ROUTE[3:2]: config_data = {16'd0, cfg_route};
-      ADDR_DATELINE[3:2]: config_data = {28'd0, cfg_dateline};
-      ADDR_TX_IDLE[3:2]: config_data = {16'd0, cfg_idle_interval};
+      ADDR_CUBE_ID[3:2]: config_data = {29'd0, cube_id};
+      ADDR_ROUTE[3:2]: config_data = {16'd0, route};
+      ADDR_DATELINE[3:2]: config_data = {28'd0, dateline};
+      ADDR_TX_IDLE[3:2]: config_data = {16'd0, idle_interval};
     endcase
+  end
+
+  // Copy the configuration into the core clock
+  // The extra core register makes a write apply from the second core cycle
+  // after the accepting AXI edge in every unit, and launches the copies that
+  // cross the die from the core clock.
+  always_ff @(posedge clk) begin
+    cfg_cube_id <= cube_id;
+    cfg_route <= route;
+    cfg_dateline <= dateline;
+    cfg_idle_interval <= idle_interval;
   end
 
   // Accept reads

@@ -83,10 +83,6 @@ module rtr_vault_port
 
   logic                                             rst_n_q;
 
-  logic [2:0]                                       cube_id;
-  logic [15:0]                                      route;
-  logic [NUM_LINKS-1:0]                             dateline;
-
   logic [CLASS_COUNT-1:0]                           ready_q;
   logic [CLASS_COUNT-1:0]                           accept;
   logic [CLASS_COUNT-1:0]                           pop;
@@ -147,14 +143,9 @@ module rtr_vault_port
   logic                                             push;
   logic                                             taken_q;
 
-  // Register the core reset and configuration
-  // The local copy of the configuration keeps the lookup path short. A write
-  // reaches the heads transferred from the cycle after the accepting AXI edge.
+  // Register the core reset
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
-    cube_id <= cfg_cube_id;
-    route <= cfg_route;
-    dateline <= cfg_dateline;
   end
 
   // Count flits accepted and not yet read
@@ -186,10 +177,10 @@ module rtr_vault_port
   // Look up the route of a head
   assign dest = in_flit[2:0];
   assign length = in_flit[6:4];
-  assign to_vault = dest == cube_id;
-  assign route_port = route[2 * dest +: 2];
+  assign to_vault = dest == cfg_cube_id;
+  assign route_port = cfg_route[2 * dest +: 2];
   assign lookup_port = to_vault ? 3'(VAULT) : {1'b0, route_port};
-  assign lookup_dl = !to_vault && dateline[route_port];
+  assign lookup_dl = !to_vault && cfg_dateline[route_port];
 
   // Frame packets by their length field
   assign starting = !in_packet[in_class];
