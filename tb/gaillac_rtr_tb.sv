@@ -264,6 +264,7 @@ module gaillac_rtr_tb;
   longint first_flit [LINKS];
   longint last_flit [LINKS];
   longint vc_flits [LINKS][VCS];
+  longint vault_flits [LINKS];
 
   // Reset tracking
   int core_reset_left = 0;
@@ -289,7 +290,6 @@ module gaillac_rtr_tb;
   int read_wait = 0;
   localparam int AXI_TAGS = 1024;
   bit axi_done [AXI_TAGS];
-  logic [31:0] axi_result [AXI_TAGS];
   longint axi_accept_cycle [AXI_TAGS];
   int next_tag = 1;
   bit axi_poke = 1'b0;
@@ -706,7 +706,6 @@ module gaillac_rtr_tb;
       if (check_rdata && axi_rdata !== expect_rdata) begin
         fail($sformatf("read of 0x%03h: rdata 0x%08h, expected 0x%08h", read_request.addr, axi_rdata, expect_rdata));
       end
-      axi_result[read_request.tag] = axi_rdata;
       read_pending = 1'b0;
       read_held = 1'b0;
       read_active = 1'b0;
@@ -886,6 +885,7 @@ module gaillac_rtr_tb;
     end
     expect_count[TX_FLITS + port]++;
     vc_flits[port][tx_vc[port]]++;
+    if (in_window() && packet.source == VAULT) vault_flits[port]++;
     if (first_flit[port] < 0) first_flit[port] = cycle;
     last_flit[port] = cycle;
     if (packet.expect_corrected[tx_index[port]]) expect_count[TX_CORRECTED + port]++;
@@ -1089,12 +1089,6 @@ module gaillac_rtr_tb;
     wait_cycles(4);
   endtask
 
-  // Hold the core reset for a number of cycles
-  task automatic core_reset(int length);
-    core_reset_left = length;
-    wait_cycles(length);
-  endtask
-
   function automatic bit traffic_idle();
     if (scoreboard.pending != 0 || eject_current != null) return 1'b0;
     for (int port = 0; port < LINKS; port++) begin
@@ -1175,6 +1169,7 @@ module gaillac_rtr_tb;
       idle_cycles[port] = 0;
       first_flit[port] = -1;
       last_flit[port] = -1;
+      vault_flits[port] = 0;
       last_length[port] = 0;
       same_source_pairs[port] = 0;
       for (int vc = 0; vc < VCS; vc++) vc_flits[port][vc] = 0;
@@ -1219,18 +1214,20 @@ module gaillac_rtr_tb;
     real lowest = 100.0;
     configure(CUBE, ROUTE, 4'b0000, 16'd0);
     for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << port, 4'b1111, 6'b111110, 2);
-    vault_stream = stream(5'b01111, 2'b11, 6'b111110, 2);
-    $display("workload: every receive port and the vault saturate the four transmit ports");
+    vault_stream = stream(5'b11111, 2'b11, 6'b111110, 2);
+    $display("workload: each receive port and the vault saturate the four transmit ports, the vault also sends to itself");
     wait_cycles(300);
     open_window(2400);
     wait_cycles(2400);
     drain();
     for (int port = 0; port < LINKS; port++) begin
-      $display("workload: tx%0d load %0.2f%%, receive sender waiting for credit in %0d cycles", port,
-               window_load(port), blocked_cycles[port]);
+      $display("workload: tx%0d load %0.2f%%, %0d flits from the vault, receive sender waiting for credit in %0d cycles",
+               port, window_load(port), vault_flits[port], blocked_cycles[port]);
       if (window_load(port) < lowest) lowest = window_load(port);
+      if (vault_flits[port] == 0 || vault_flits[port] == busy_cycles[port]) fail($sformatf("tx%0d was fed by one source only", port));
     end
-    $display("workload: vault waiting for ready in %0d cycles", blocked_cycles[VAULT]);
+    $display("workload: vault waiting for ready in %0d cycles, vault_out busy in %0d cycles", blocked_cycles[VAULT],
+             eject_cycles);
     for (int port = 0; port < LINKS; port++) begin
       if (blocked_cycles[port] == 0) fail($sformatf("tx%0d was not offered more than it carries", port));
     end
@@ -1265,8 +1262,8 @@ module gaillac_rtr_tb;
     end
     exact_latency = 1'b0;
     exact_credit_timing = 1'b0;
-    $display("latency: receive to transmit pins %0d to %0d cycles, receive to vault_out at most %0d", min_latency,
-             max_latency, max_eject_latency);
+    $display("latency: receive to transmit pins %0d to %0d cycles, receive to vault_out at most %0d, vault_in to transmit pins at most %0d",
+             min_latency, max_latency, max_eject_latency, max_vault_latency);
     $display("FIGURE pass_through_latency_cycles %0d", max_latency);
     if (max_latency > LATENCY_BOUND) fail($sformatf("pass-through latency %0d cycles exceeds %0d", max_latency, LATENCY_BOUND));
     check_quiet();
