@@ -104,10 +104,11 @@ Port budgets
      - 400 ps
      - ``clk``, 1,000 ps
 
-Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Three
-paths run from inputs to outputs within one cycle: ``axi_awvalid`` and
-``axi_wvalid`` to ``axi_awready`` and ``axi_wready``, ``axi_rst_n`` to every
-AXI ready and valid output, and ``rst_n`` to ``vault_in_ready``.
+Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Two
+paths run from inputs to outputs within one AXI cycle: ``axi_awvalid`` and
+``axi_wvalid`` to ``axi_awready`` and ``axi_wready``, and ``axi_rst_n`` to every
+AXI ready and valid output. Both leave about 170 ps inside the block. No core
+port has such a path.
 
 Power
 -----

@@ -859,8 +859,10 @@ configuration registers clear only at an AXI edge at which ``rst_n`` and
 Core inputs are ignored in every cycle in which ``rst_n`` is low, and the
 logic outside must ignore the core outputs in those cycles. The registered
 outputs reach their reset values no later than the third cycle in which
-``rst_n`` is low and keep them until it rises. ``vault_in_ready`` is a
-registered output, so it rises one cycle after ``rst_n``. All
+``rst_n`` is low and keep them until it rises. ``vault_in_ready`` comes
+straight from a register that samples ``rst_n``, so it falls in the second
+cycle in which ``rst_n`` is low and rises one cycle after ``rst_n``. A flit
+that the vault transfers in the first low cycle is lost with the rest. All
 flits inside the router are lost. A core reset is also a reset of the four
 links, so the neighbours' credit state for these links must be reset with
 it.
@@ -884,7 +886,7 @@ it.
      - Credits on ``tx<k>_credit`` from cycle r on are counted. Counters
        start at 0, so nothing is sent before the far end returns credit.
    * - ``vault_in``
-     - ``vault_in_ready`` is 2'b00.
+     - ``vault_in_ready`` is 2'b00 from the second cycle.
      - ``vault_in_ready`` is 2'b11 from cycle r+1. A flit offered in cycle r
        is held by the vault and taken in cycle r+1.
    * - ``vault_out``

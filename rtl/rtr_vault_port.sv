@@ -149,9 +149,11 @@ module rtr_vault_port
   end
 
   // Count flits accepted and not yet read
-  // Ready falls with the reset pin within the cycle and, because its register
-  // also takes the pin, rises only in the second cycle after the reset.
-  assign vault_in_ready = ready_q & {CLASS_COUNT{rst_n}};
+  // Ready comes straight from its register, which takes the reset pin, so it
+  // falls in the second reset cycle and rises in the second cycle after it. A
+  // path from rst_n to vault_in_ready within the cycle would leave about 20 ps
+  // between the two port budgets.
+  assign vault_in_ready = ready_q;
 
   for (genvar c = 0; c < CLASS_COUNT; c++) begin : g_class
     assign accept[c] = vault_in_valid && vault_in_class == c && vault_in_ready[c];
