@@ -1146,12 +1146,23 @@ module gaillac_rtr_tb;
       far_end[port].clear();
       far_end[port].delay = 4;
       rx_rate[port] = 100;
+      rx_vc_pointer[port] = 0;
+      rx_free_head[port] = 1'b0;
+      rx_remaining[port] = 0;
+      last_source[port] = 0;
+      tx_index[port] = 0;
+      for (int vc = 0; vc < VCS; vc++) credit_due[port][vc] = {};
       rx_waiting[port] = 1'b1;
       burst_count[port] = 0;
       burst_start[port] = -1;
       run_min[port] = 1 << 30;
     end
     for (int index = 0; index < 4; index++) reg_value[index] = '0;
+    vault_index[0] = 0;
+    vault_index[1] = 0;
+    eject_index = 0;
+    for (int index = 0; index < COUNTERS; index++) expect_count[index] = 0;
+    open_window(0);
     core_reset_left = 10;
     axi_reset_left = 6;
     wait_cycles(14);
@@ -1172,6 +1183,12 @@ module gaillac_rtr_tb;
       vault_flits[port] = 0;
       last_length[port] = 0;
       same_source_pairs[port] = 0;
+      for (int earlier = 0; earlier < 6; earlier++) begin
+        for (int later = 0; later < 6; later++) begin
+          transition_seen[port][0][earlier][later] = 1'b0;
+          transition_seen[port][1][earlier][later] = 1'b0;
+        end
+      end
       for (int vc = 0; vc < VCS; vc++) vc_flits[port][vc] = 0;
     end
     eject_cycles = 0;
@@ -1466,8 +1483,7 @@ module gaillac_rtr_tb;
             flip = two_bits(8 * $urandom_range(3), 8);
           end
         endcase
-        if (macro < 4 && flit == 0 && macro == 0) flip[7:0] = 8'h0;
-        if (flip == 0) flip = 64'h1 << 40;
+        if (flit == 0 && macro == 0) macro = 1;
         inject_and_send(packet, flit, macro, flip);
       end
     end
