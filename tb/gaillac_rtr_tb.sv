@@ -265,6 +265,8 @@ module gaillac_rtr_tb;
   longint last_flit [LINKS];
   longint vc_flits [LINKS][VCS];
   longint vault_flits [LINKS];
+  int grants_between [LINKS][SOURCES];
+  int most_between [LINKS][SOURCES];
 
   // Reset tracking
   int core_reset_left = 0;
@@ -865,6 +867,13 @@ module gaillac_rtr_tb;
         end
       end
       if (verbose) $display("cycle %0d: tx%0d starts %s", cycle, port, packet.describe());
+      for (int source = 0; source < SOURCES; source++) begin
+        if (source != packet.source) grants_between[port][source]++;
+      end
+      if (grants_between[port][packet.source] >= 0 && grants_between[port][packet.source] > most_between[port][packet.source]) begin
+        most_between[port][packet.source] = grants_between[port][packet.source];
+      end
+      grants_between[port][packet.source] = 0;
       last_source[port] = packet.source;
       last_length[port] = packet.length;
       tx_current[port] = packet;
@@ -1190,6 +1199,10 @@ module gaillac_rtr_tb;
         end
       end
       for (int vc = 0; vc < VCS; vc++) vc_flits[port][vc] = 0;
+      for (int source = 0; source < SOURCES; source++) begin
+        grants_between[port][source] = -1000;
+        most_between[port][source] = -1;
+      end
     end
     eject_cycles = 0;
     for (int source = 0; source < SOURCES; source++) blocked_cycles[source] = 0;
@@ -1329,6 +1342,23 @@ module gaillac_rtr_tb;
     if (missing != 0) fail($sformatf("%0d of 50 length pairs between the sources not seen", missing));
     $display("lengths: %0d flits in %0d cycles on tx2, all 50 length pairs seen", busy_cycles[2],
              last_flit[2] - first_flit[2] + 1);
+
+    // Five sources on tx3: round-robin leaves at most four grants between two of one source
+    $display("lengths: four receive ports and the vault all send to tx3");
+    for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << 3, 4'b1111, 6'b111110, 2);
+    vault_stream = stream(1 << 3, 2'b11, 6'b111110, 2);
+    wait_cycles(100);
+    open_window(600);
+    wait_cycles(600);
+    drain();
+    for (int source = 0; source < SOURCES; source++) begin
+      $display("lengths: source %0d waited at most %0d grants to others on tx3", source, most_between[3][source]);
+      if (most_between[3][source] < 0) fail($sformatf("source %0d never granted tx3 twice", source));
+      if (source != VAULT && most_between[3][source] > 4) begin
+        fail($sformatf("source %0d waited %0d grants to others on tx3", source, most_between[3][source]));
+      end
+    end
+    if (busy_cycles[3] != 600) fail($sformatf("tx3 carried %0d flits in 600 cycles from five sources", busy_cycles[3]));
     check_quiet();
   endtask
 
