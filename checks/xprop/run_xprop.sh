@@ -28,7 +28,7 @@ checks/cell_models.sh "$cells" || exit 1
 # Compile
 echo "xprop: compiling $design with Icarus $(iverilog -V 2>/dev/null | head -1 | awk '{print $4}')"
 if ! iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb \
-    checks/xprop/xprop_tb.sv tb/rtr_fault_pkg.sv sim/fakeregfile_128x64.sv $sources "$cells" \
+    -I checks checks/xprop/xprop_tb.sv tb/rtr_fault_pkg.sv sim/fakeregfile_128x64.sv $sources "$cells" \
     > "$work/compile.log" 2>&1; then
   grep -E "error|Error" "$work/compile.log" | sort -u | head -20
   echo "xprop: FAIL Icarus could not build $design (log $work/compile.log)"
