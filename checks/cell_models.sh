@@ -10,6 +10,8 @@ models="${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/v
 # function under their own names. The kit's ifdef guards keep the shared
 # primitives to one definition.
 mkdir -p "$(dirname "$output")"
+staging=$(mktemp "$output.XXXXXX")
+trap 'rm -f "$staging"' EXIT
 for flavour in R L SL; do
   for file in "$models"/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_RVT_TT_*.v "$models/empty.v"; do
     if [ ! -f "$file" ]; then
@@ -18,6 +20,6 @@ for flavour in R L SL; do
     fi
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$file"
   done
-done > "$output.tmp"
-mv "$output.tmp" "$output"
+done > "$staging"
+mv "$staging" "$output"
 echo "cell_models: wrote $output"
