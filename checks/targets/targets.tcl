@@ -1,0 +1,180 @@
+# Block targets outside sign-off
+
+read_db $::env(TARGETS_DESIGN)
+puts "targets: reading $::env(TARGETS_DESIGN)"
+if {[info exists ::env(TARGETS_CASE)]} {
+    puts "targets: applying [file tail $::env(TARGETS_CASE)]"
+    source $::env(TARGETS_CASE)
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+# Print a figure against its target
+proc verdict {name figure target passed} {
+    if {$passed} {
+        set word PASS
+    } else {
+        set word FAIL
+        incr ::failures
+    }
+    puts [format "targets: %-4s %-20s %-34s target %s" $word $name $figure $target]
+}
+
+# Count cells, taps and macros
+# Fill and decap cells are CORE SPACER in the kit's LEF and count in neither
+# figure.
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt_cells 0
+set taps 0
+set macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macros
+    } elseif {[$master isFiller]} {
+        continue
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+        incr taps
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt_cells
+        }
+    }
+}
+puts [format "targets: %d standard cells, %d taps, %d macros, %.0f um2 of cells and taps, %.0f um2 of macros" \
+    $cells $taps $macros $cell_area $macro_area]
+
+# Utilization of the core
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+if {$cells == 0 || $core_area == 0} {
+    verdict utilization "not measured" "44%" 0
+} else {
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    verdict utilization [format "%.2f%%" $utilization] "44% (43.5 to 44.5)" \
+        [expr {$utilization >= 43.5 && $utilization < 44.5}]
+}
+
+# SLVT share of the standard cells
+if {$cells == 0} {
+    verdict slvt_share "not measured" "at most 28%" 0
+} else {
+    set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+    verdict slvt_share [format "%.2f%% (%d cells)" $slvt_share $slvt_cells] "at most 28%" \
+        [expr {$slvt_share <= 28.0}]
+}
+
+# Outline
+set die [$block getDieArea]
+set width [expr {[$die dx] / $dbu}]
+set height [expr {[$die dy] / $dbu}]
+if {$height == 0} {
+    verdict aspect_ratio "not measured" "1.5:1, long side west to east" 0
+} else {
+    set ratio [expr {$width / $height}]
+    verdict aspect_ratio [format "%.4f:1 (%.3f x %.3f um)" $ratio $width $height] \
+        "1.5:1 within 1%, long side west to east" [expr {$width > $height && abs($ratio - 1.5) <= 0.015}]
+}
+
+# Check that a clock tree drives the macros
+# Before clock tree synthesis the port's net reaches every register directly,
+# and clock arrivals would only show the wire of that one net.
+set clock_net [[$block findBTerm clk] getNet]
+set clock_loads [llength [$clock_net getITerms]]
+if {$macros == 0} {
+    verdict macro_offset_ff "not measured: no macro" "at least 60 ps" 0
+} elseif {$clock_loads > 64} {
+    verdict macro_offset_ff "not measured: no tree" "at least 60 ps" 0
+    puts "targets: clk drives $clock_loads pins directly, so this database has no clock tree"
+} else {
+
+    # Time the tree at the fast corner without derates
+    foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $library
+    }
+    set ::env(MODE) func
+    read_sdc flow/sdc/gaillac_rtr.sdc
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+    set parasitics "[file rootname $::env(TARGETS_DESIGN)].spef"
+    if {[file exists $parasitics]} {
+        read_spef $parasitics
+        puts "targets: parasitics from $parasitics"
+    } else {
+        source $::env(SET_RC_TCL)
+        estimate_parasitics -placement
+        puts "targets: parasitics estimated from placement"
+    }
+
+    # Compare each macro's clock pins with the flops that launch into it
+    set offsets {}
+    set insertions {}
+    set macro_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_cells [sta::find_instance [$inst getName]]
+        }
+    }
+    foreach macro $macro_cells {
+        set clock_pins {}
+        set data_pins {}
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[get_property $pin is_clock]} {
+                lappend clock_pins $pin
+            } else {
+                lappend data_pins $pin
+            }
+        }
+        if {![llength $clock_pins] || ![llength $data_pins]} {
+            puts "targets: [get_full_name $macro] has no clock pin or no data input"
+            lappend offsets -1e9
+            continue
+        }
+        set macro_latest 0.0
+        foreach pin $clock_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            lappend insertions $arrival
+            set macro_latest [expr {max($macro_latest, $arrival)}]
+        }
+        set flop_earliest ""
+        foreach pin [get_fanin -to $data_pins -flat -startpoints_only] {
+            if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_min_rise]
+            if {$flop_earliest eq "" || $arrival < $flop_earliest} {
+                set flop_earliest $arrival
+            }
+        }
+        if {$flop_earliest eq ""} {
+            puts "targets: [get_full_name $macro] has no launching flop"
+            lappend offsets -1e9
+            continue
+        }
+        lappend offsets [expr {$flop_earliest - $macro_latest}]
+    }
+    set offset [tcl::mathfunc::min {*}$offsets]
+    verdict macro_offset_ff [format "%.1f ps (mean %.1f)" $offset \
+        [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$offsets]] / [llength $offsets]}]] \
+        "at least 60 ps" [expr {$offset >= 60.0}]
+    set earliest [tcl::mathfunc::min {*}$insertions]
+    set latest [tcl::mathfunc::max {*}$insertions]
+    puts [format "targets: INFO %-20s %s" macro_insertion_ff [format "%.1f to %.1f ps" $earliest $latest]]
+    puts [format "targets: INFO %-20s %s" macro_skew_ff \
+        [format "%.1f ps over %d clock pins" [expr {$latest - $earliest}] [llength $insertions]]]
+}
+
+if {$failures} {
+    puts "targets: $failures targets missed or not measured"
+    exit 1
+}
+puts "targets: every target met"
