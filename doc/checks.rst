@@ -1,0 +1,205 @@
+Gaillac-RTR own checks
+======================
+
+Gaillac-RTR is signed off by the ``signoff`` command at one flat level. A few
+things that the block must meet are not judged by that command, and the
+scripts under ``checks/`` cover them: a four-state simulation of reset, a
+scan shift through every chain, and the block targets that sign-off does not
+measure. Flat timing across a hierarchy needs no script here, because the
+block has one level.
+
+You run them from the repository root with ``make``. They need Icarus
+Verilog 13, OpenROAD and ``FLOW_HOME`` pointing at the flow scripts, and the
+target check also needs the flow's variable file
+(``build/flow/base/objects/vars.sh``, made by ``make flow-vars``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Runs
+   * - ``own-checks``
+     - Every check below, going on past a failure, and fails if any failed
+   * - ``xprop-rtl``
+     - Four-state reset check on the RTL of ``design.json``
+   * - ``xprop-synth``
+     - The same on the synthesized netlist (``XPROP_SYNTH_NETLIST``, default
+       ``1_2_yosys.v``)
+   * - ``xprop-final``
+     - The same on the final netlist (``XPROP_FINAL_NETLIST``, default
+       ``6_final.v``)
+   * - ``scan-shift``
+     - Scan shift on a placed database (``SCAN_DESIGN``, default
+       ``6_final.odb``)
+   * - ``targets``
+     - Block targets on a database (``TARGETS_DESIGN``, default
+       ``6_final.odb``)
+   * - ``own-checks-bad``
+     - Each check on its bad input, which must fail it
+
+The defaults are in ``build/flow/base/results`` (``CHECKS_RESULTS``). To run
+a check on an earlier stage, name the file, for example
+``make scan-shift SCAN_DESIGN=build/flow/base/results/3_place.odb``. A
+missing file, a tool that stops or a simulation that ends without its verdict
+line fails the check. Logs go to ``build/checks/``.
+
+Four-state reset check
+----------------------
+
+The testbench ``checks/xprop/xprop_tb.sv`` instantiates ``gaillac_rtr`` in
+Icarus (``-g2012``) with the macro model ``sim/fakeregfile_128x64.sv``. Every
+input is known from time 0: link, vault and AXI inputs are idle (0, with
+``vault_out_ready``, ``axi_bready`` and ``axi_rready`` high), ``scan_en`` and
+``scan_in`` are 0. ``clk`` runs at 1 GHz and ``clk_div_en`` alternates 1, 0,
+1, 0 from the start. ``rst_n`` and ``axi_rst_n`` are low for 8 core cycles and
+rise together in cycle 0. From cycle 0 to cycle 63 every control output is
+sampled in the middle of each cycle and must be 0 or 1, never X or Z:
+
+- ``scan_out`` and ``rx<k>_credit``
+- ``tx<k>_head``, ``tx<k>_tail``, ``tx<k>_vc`` and ``tx<k>_valid``
+- ``vault_in_ready``, ``vault_out_head``, ``vault_out_tail``,
+  ``vault_out_class`` and ``vault_out_valid``
+- ``axi_awready``, ``axi_wready``, ``axi_bresp``, ``axi_bvalid``,
+  ``axi_arready``, ``axi_rresp`` and ``axi_rvalid``
+
+The data outputs ``tx<k>_flit``, ``vault_out_flit`` and ``axi_rdata`` are
+not checked. The check prints each output that was unknown, with the number
+of unknown cycles and the first and last of them, and ends with ``XPROP
+PASS`` or ``XPROP FAIL``.
+
+Netlists are simulated with the kit's cell models. The kit ships them for
+RVT only, so ``checks/cell_models.sh`` writes a run-time copy to
+``build/checks/cells/`` in which the same models also carry the LVT and SLVT
+cell names. The threshold voltage does not change a cell's function. In
+Icarus every flop and latch of those models starts at X.
+
+Scan shift
+----------
+
+The flow replaces every flop by ``SDFHx1`` and stitches 16 chains from
+``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`` as shift enable. The
+check writes the netlist from the placed database with ``write_verilog`` and
+simulates it in Icarus with the testbench ``checks/scan_shift/scan_shift_tb.sv``:
+
+- ``clk`` runs at 100 MHz with ``scan_en`` high. ``clk_div_en`` is held low,
+  so the AXI flops shift only if the clock gate's test enable is
+  ``scan_en``.
+- Resets are low and the other inputs idle.
+- Each chain is fed blocks of 32 alternating bits and 32 bits with one
+  walking one, offset by 5 bits from chain to chain.
+
+Every flop starts at X, so a chain's output turns known after exactly as many
+shifts as the chain has flops, which gives its length. The next 128 output
+bits must equal the input delayed by that length, inverted when the length is
+odd, because ``SDFHx1`` has only a QN output. The check fails on a chain that
+stays unknown, on any wrong bit, on a polarity that does not follow the
+length, and when the chain lengths do not add up to the number of ``SDFH``
+flops in the netlist. A chain still unknown after twice the longest flushed
+chain plus 128 shifts counts as broken, which keeps a failing run short. The
+log gives each chain's length and polarity.
+
+Targets
+-------
+
+``checks/targets/targets.tcl`` reads a database in OpenROAD and prints each
+figure with its target and PASS or FAIL. It exits with 1 when a target is
+missed or a figure cannot be measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Figure
+     - Target
+     - Measured as
+   * - ``utilization``
+     - 44% (pass from 43.5 to 44.5)
+     - Standard cells, taps and macros over the core area. Fill and decap
+       cells are left out.
+   * - ``slvt_share``
+     - At most 28%
+     - SLVT cells (``*_ASAP7_75t_SL``) over all standard cells, without
+       taps, fill, decap and macros
+   * - ``aspect_ratio``
+     - 1.5:1 within 1%, long side west to east
+     - Die width over die height
+   * - ``macro_offset_ff``
+     - At least 60 ps
+     - At the fast corner, for each macro, the earliest clock arrival at the
+       flops that launch into its data inputs less the latest arrival at
+       its ``rclk`` and ``wclk``. The figure is the smallest over the 20
+       macros.
+
+The clock figures are timed in mode ``func`` with the fast Liberty files of
+the flow, the macro's typical view, propagated clocks and no derates. The
+parasitics are read from the SPEF beside the database
+(``6_final.spef`` for ``6_final.odb``), or else estimated from placement, and
+the log says which. A database whose ``clk`` port still drives every
+register has no clock tree, and ``macro_offset_ff`` then fails as not
+measured. The insertion delay at the 40 macro clock pins and their skew are
+printed as ``INFO`` for the record, with no target.
+
+Sign-off judges the rest of the block targets, so they are not repeated
+here: the skew at the port registers (check ``clocks``) and signals on M1 to
+M7 only (check ``routing``, with ``top_layer`` M7).
+
+Bad inputs
+----------
+
+Each check has a bad input in ``tests/cases/``. ``make own-checks-bad`` runs
+the check on it through ``checks/expect_failure.sh``, which passes only when
+the check fails and prints the failure that the input plants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Check
+     - Bad input
+     - Required failure
+   * - Four-state
+     - ``xprop_unreset_valid.v``, a router netlist whose ``tx2_valid``
+       comes from a flop without reset
+     - ``xprop: FAIL tx2_valid unknown``
+   * - Scan shift
+     - ``scan_chain_loop.tcl``, applied to ``SCAN_DESIGN``, feeds the last
+       flop of chain 3 from its own output
+     - ``scan_shift: FAIL chain 3 scan_out is still unknown``
+   * - Targets
+     - ``targets_spoiled.tcl``, applied to ``TARGETS_DESIGN``, makes the die
+       square and swaps 4 in 10 RVT and LVT cells to SLVT
+     - ``FAIL slvt_share`` and ``FAIL aspect_ratio``
+
+Last runs
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Input
+     - Result
+   * - ``xprop-rtl``
+     - RTL at commit d8cf190
+     - FAIL. Icarus 13 does not build ``rtr_switch_allocator.sv``, which
+       selects a bit after a variable index on the outer dimension of a
+       two-dimensional packed array (``win[o][s]`` in a loop over ``o``,
+       lines 291, 361 and 362).
+   * - ``xprop-synth``
+     - ``1_2_yosys.v`` of the first base synthesis (118,903 cells)
+     - FAIL. ``vault_out_head``, ``vault_out_tail``, ``vault_out_class``,
+       ``axi_bresp[1]`` and ``axi_rresp[1]`` are unknown in all 64 cycles.
+       The other 28 control outputs are known from cycle 0.
+   * - ``xprop-bad``
+     - ``xprop_unreset_valid.v``
+     - Failed as required
+   * - ``xprop-final``, ``scan-shift``, ``targets``, ``scan-shift-bad``,
+       ``targets-bad``
+     - The design's placed and final databases
+     - Not run, because the design has not been placed yet
+
+The scan shift and target scripts, and their bad inputs, were tried on a
+smaller placed database during development. Those figures say nothing about
+this design and are not listed.
