@@ -30,8 +30,11 @@ module rtr_switch_allocator
   localparam int CREDIT_BITS = $clog2(CREDITS_PER_VC + 1);
   localparam int EJECT_BITS = $clog2(EJECT_DEPTH + 1);
   localparam int REST_BITS = MAX_PACKET - 1;
+  localparam int REACH_BITS = MAX_PACKET + 1;
+  localparam int BOUND_BITS = 2 * MAX_PACKET + 1;
 
   typedef logic [NUM_SOURCES-1:0] source_set_t;
+  typedef logic [NUM_LINKS-1:0][VC_COUNT-1:0][REACH_BITS-1:0] link_reach_t;
 
   // Parallel round-robin arbiter, first marks the highest priority
   function automatic source_set_t round_robin(input source_set_t request, input source_set_t first);
@@ -50,6 +53,73 @@ module rtr_switch_allocator
     return grant;
   endfunction
 
+  // Output of the queue a round-robin choice would pick, as one flat sum of products
+  function automatic logic [NUM_OUTPUTS-1:0] route(
+    input logic [QUEUE_COUNT-1:0]                  request,
+    input logic [QUEUE_COUNT-1:0]                  first,
+    input logic [QUEUE_COUNT-1:0][NUM_OUTPUTS-1:0] port
+  );
+    logic [NUM_OUTPUTS-1:0] result;
+    logic term;
+    result = '0;
+    for (int i = 0; i < QUEUE_COUNT; i++) begin
+      for (int k = 0; k < QUEUE_COUNT; k++) begin
+        term = request[i] & first[k];
+        for (int j = 0; j < QUEUE_COUNT; j++) begin
+          term = term & ~(request[j] & (((j - k + QUEUE_COUNT) % QUEUE_COUNT) < ((i - k + QUEUE_COUNT) % QUEUE_COUNT)));
+        end
+        result = result | (port[i] & {NUM_OUTPUTS{term}});
+      end
+    end
+    return result;
+  endfunction
+
+  // Look up a packet in the reach flags, bit 1 with one credit to spare
+  function automatic logic [1:0] reach(
+    input logic [NUM_OUTPUTS-1:0] port,
+    input logic [1:0]             vc,
+    input logic [MAX_PACKET-1:0]  length,
+    input link_reach_t            link,
+    input logic [REACH_BITS-1:0]  eject
+  );
+    logic [1:0] result;
+    result = '0;
+    for (int n = 0; n < MAX_PACKET; n++) begin
+      for (int o = 0; o < NUM_LINKS; o++) begin
+        result[0] = result[0] | (port[o] & length[n] & link[o][vc][n]);
+        result[1] = result[1] | (port[o] & length[n] & link[o][vc][n + 1]);
+      end
+      result[0] = result[0] | (port[VAULT] & length[n] & eject[n]);
+      result[1] = result[1] | (port[VAULT] & length[n] & eject[n + 1]);
+    end
+    return result;
+  endfunction
+
+  // Readiness of a head in the next cycle, given this cycle's winners
+  function automatic logic next_ready(
+    input logic                                    valid,
+    input logic [NUM_OUTPUTS-1:0]                  port,
+    input logic [1:0]                              vc,
+    input logic [1:0]                              reach_flags,
+    input logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] winner,
+    input logic [NUM_OUTPUTS-1:0][REST_BITS-1:0]   rest,
+    input logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]  length,
+    input logic [NUM_SOURCES-1:0][1:0]             out_vc
+  );
+    logic held;
+    logic taken_one;
+    held = 1'b0;
+    taken_one = 1'b0;
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      held = held | (port[o] & rest[o][1]);
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        held = held | (winner[o][s] & port[o] & ~length[s][0]);
+        taken_one = taken_one | (winner[o][s] & port[o] & length[s][0] & (o == VAULT || out_vc[s] == vc));
+      end
+    end
+    return valid & ~held & (reach_flags[1] | (reach_flags[0] & ~taken_one));
+  endfunction
+
   // Local reset register
   logic reset_n;
 
@@ -57,18 +127,54 @@ module rtr_switch_allocator
     reset_n <= rst_n;
   end
 
+  // Allocation state
+  logic [NUM_LINKS-1:0][VC_COUNT-1:0][REACH_BITS-1:0]        link_ready;
+  link_reach_t                                               link_reach;
+  logic [REACH_BITS-1:0]                                     eject_ready;
+  logic [REACH_BITS-1:0]                                     eject_reach;
+  logic [NUM_OUTPUTS-1:0][REST_BITS-1:0]                     output_rest;
+  logic [NUM_SOURCES-1:0][REST_BITS-1:0]                     source_rest;
+  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   queue_first;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]                   source_first;
+
+  logic [NUM_OUTPUTS-1:0]                                    output_free;
+  logic [NUM_SOURCES-1:0]                                    source_free;
+
+  for (genvar o = 0; o < NUM_LINKS; o++) begin : g_free
+    assign output_free[o] = ~output_rest[o][0] & ~stage_full[o];
+  end
+
+  assign output_free[VAULT] = ~output_rest[VAULT][0];
+
+  for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_source_free
+    assign source_free[s] = ~source_rest[s][0];
+  end
+
+  // Grant results used by the queue updates
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]                   request;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]                   win;
+  logic [NUM_SOURCES-1:0]                                    granted;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]                   offer;
+  logic [NUM_SOURCES-1:0][1:0]                               pick_vc;
+  logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]                    pick_len;
+
   // Descriptor decode
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  desc_queue;
-  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_port_onehot;
-  logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]   desc_len_onehot;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_port;
+  logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]   desc_length;
+  logic [NUM_SOURCES-1:0][1:0]              desc_reach;
+  logic [NUM_SOURCES-1:0]                   desc_ready;
+  logic [NUM_SOURCES-1:0]                   desc_fit_now;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_decode
+    logic [1:0] out_vc;
+
     for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_port
-      assign desc_port_onehot[s][o] = desc_out_port[s] == o;
+      assign desc_port[s][o] = desc_out_port[s] == o;
     end
 
     for (genvar n = 0; n < MAX_PACKET; n++) begin : g_length
-      assign desc_len_onehot[s][n] = desc_len[s] == n + 1;
+      assign desc_length[s][n] = desc_len[s] == n + 1;
     end
 
     // Vault descriptors carry their class in bit 1, as a VC value does
@@ -79,91 +185,104 @@ module rtr_switch_allocator
         assign desc_queue[s][q] = desc_valid[s] & (desc_vc[s] == q);
       end
     end
+
+    assign out_vc = {desc_vc[s][1], desc_out_dl[s]};
+    assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
+
+    // Check the bypassed descriptor against this cycle's credit and outputs
+    always_comb begin
+      desc_fit_now[s] = 1'b0;
+      for (int n = 0; n < MAX_PACKET; n++) begin
+        for (int o = 0; o < NUM_LINKS; o++) begin
+          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & output_free[o] & desc_length[s][n] & link_ready[o][out_vc][n]);
+        end
+        desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][VAULT] & output_free[VAULT] & desc_length[s][n] & eject_ready[n]);
+      end
+    end
+
+    assign desc_ready[s] = next_ready(1'b1, desc_port[s], out_vc, desc_reach[s], win, output_rest, pick_len, pick_vc);
   end
 
-  // Allocation state
-  logic [NUM_LINKS-1:0][VC_COUNT-1:0][MAX_PACKET-1:0]        credit_ready;
-  logic [MAX_PACKET-1:0]                                     eject_ready;
-  logic [NUM_OUTPUTS-1:0][REST_BITS-1:0]                     output_rest;
-  logic [NUM_SOURCES-1:0][REST_BITS-1:0]                     source_rest;
-  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   queue_first;
-  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]                   source_first;
-
-  // Queue candidates
-  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   eligible;
+  // Descriptor queues
+  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   head_valid;
+  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   head_eligible;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][NUM_OUTPUTS-1:0]  candidate_port;
-  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][VC_COUNT-1:0]     candidate_vc;
+  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][1:0]              candidate_vc;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][MAX_PACKET-1:0]   candidate_len;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][4:0]              read_pointer;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   pop;
 
-  // Mask busy and staged outputs
-  logic [NUM_OUTPUTS-1:0]                                    output_free;
-  logic [NUM_LINKS-1:0][VC_COUNT-1:0][MAX_PACKET-1:0]        link_fit;
-  logic [MAX_PACKET-1:0]                                     eject_fit;
-
-  for (genvar o = 0; o < NUM_LINKS; o++) begin : g_free
-    assign output_free[o] = ~output_rest[o][0] & ~stage_full[o];
-
-    for (genvar v = 0; v < VC_COUNT; v++) begin : g_vc
-      assign link_fit[o][v] = credit_ready[o][v] & {MAX_PACKET{output_free[o]}};
-    end
-  end
-
-  assign output_free[VAULT] = ~output_rest[VAULT][0];
-  assign eject_fit = eject_ready & {MAX_PACKET{output_free[VAULT]}};
-
-  // Descriptor queues
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_source
     for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
       localparam int DEPTH = (s == VAULT) ? INJECT_DEPTH : VC_DEPTH;
       localparam int INDEX_BITS = $clog2(DEPTH);
-      localparam int CLASS = (s == VAULT) ? q : q / 2;
+      localparam logic CLASS = (s == VAULT) ? q[0] : q[1];
 
       if (s != VAULT || q < CLASS_COUNT) begin : g_active
         logic [6:0]             body [DEPTH];
         logic [INDEX_BITS-1:0]  body_write;
         logic [INDEX_BITS-1:0]  body_read;
         logic [INDEX_BITS:0]    body_count;
+        logic [INDEX_BITS-1:0]  write_base;
+        logic [INDEX_BITS:0]    count_base;
+        logic                   pushed;
+        logic                   pulled;
         logic                   body_empty;
-        logic                   body_push;
-        logic                   body_pull;
+        logic                   store;
         logic [6:0]             body_out;
         logic [NUM_OUTPUTS-1:0] body_port;
         logic [MAX_PACKET-1:0]  body_len;
-        logic                   store;
-
-        logic                   head_valid;
-        logic [NUM_OUTPUTS-1:0] head_port;
-        logic                   head_dl;
-        logic [MAX_PACKET-1:0]  head_len;
+        logic [1:0]             body_reach;
+        logic                   body_ready;
 
         logic                   valid;
+        logic [NUM_OUTPUTS-1:0] port;
         logic                   dl;
-        logic [NUM_OUTPUTS-1:0] fit;
-        logic [2:0]             length;
+        logic [MAX_PACKET-1:0]  length;
+        logic                   ready;
+        logic [1:0]             head_reach;
+        logic                   head_ready;
+        logic [2:0]             advance;
         logic [4:0]             pointer;
+        logic [4:0]             pointer_base;
+        logic [2:0]             advanced;
 
-        // Select the head or the bypassed descriptor
-        assign valid = head_valid | desc_queue[s][q];
-        assign dl = head_valid ? head_dl : desc_out_dl[s];
-        assign candidate_port[s][q] = head_valid ? head_port : desc_port_onehot[s];
-        assign candidate_len[s][q] = head_valid ? head_len : desc_len_onehot[s];
-        assign candidate_vc[s][q] = {dl & (CLASS == 1), ~dl & (CLASS == 1), dl & (CLASS == 0), ~dl & (CLASS == 0)};
+        // Decide from the registered flag and this cycle's staging holds
+        assign head_eligible[s][q] = ready & ~|(port & {1'b0, stage_full});
 
-        // Check credit and output for the whole packet
-        for (genvar o = 0; o < NUM_LINKS; o++) begin : g_link
-          assign fit[o] = dl ? |(candidate_len[s][q] & link_fit[o][2 * CLASS + 1]) : |(candidate_len[s][q] & link_fit[o][2 * CLASS]);
+        assign head_valid[s][q] = valid;
+        assign candidate_port[s][q] = valid ? port : desc_port[s];
+        assign candidate_vc[s][q] = valid ? {CLASS, dl} : {CLASS, desc_out_dl[s]};
+        assign candidate_len[s][q] = valid ? length : desc_length[s];
+
+        // Apply the last cycle's pop here, so the pop itself only loads small registers
+        assign body_write = write_base + INDEX_BITS'(pushed);
+        assign body_count = count_base + (INDEX_BITS + 1)'(pushed) - (INDEX_BITS + 1)'(pulled);
+        assign pointer = (pointer_base + 5'(advanced)) & 5'(DEPTH - 1);
+
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            body_read <= '0;
+            write_base <= '0;
+            count_base <= '0;
+            pointer_base <= '0;
+            pulled <= 1'b0;
+            pushed <= 1'b0;
+            advanced <= '0;
+          end else begin
+            body_read <= body_read + INDEX_BITS'(pop[s][q] && !body_empty);
+            write_base <= body_write;
+            count_base <= body_count;
+            pointer_base <= pointer;
+            pulled <= pop[s][q] & ~body_empty;
+            pushed <= store & ~(pop[s][q] & body_empty);
+            advanced <= advance & {3{pop[s][q]}};
+          end
         end
-
-        assign fit[VAULT] = |(candidate_len[s][q] & eject_fit);
-        assign eligible[s][q] = valid & |(candidate_port[s][q] & fit) & ~source_rest[s][0];
 
         // Queue body behind the head
         assign body_empty = body_count == 0;
-        assign store = head_valid & desc_queue[s][q];
-        assign body_push = store & ~(pop[s][q] & body_empty);
-        assign body_pull = pop[s][q] & ~body_empty;
+        assign store = valid & desc_queue[s][q];
         assign body_out = body[body_read];
 
         for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_body_port
@@ -175,65 +294,58 @@ module rtr_switch_allocator
         end
 
         always_ff @(posedge clk) begin
-          if (body_push) begin
+          if (store) begin
             body[body_write] <= {desc_out_port[s], desc_out_dl[s], desc_len[s]};
           end
         end
 
-        always_ff @(posedge clk) begin
-          if (!reset_n) begin
-            body_write <= '0;
-            body_read <= '0;
-            body_count <= '0;
-          end else begin
-            body_write <= body_write + INDEX_BITS'(body_push);
-            body_read <= body_read + INDEX_BITS'(body_pull);
-            body_count <= body_count + (INDEX_BITS + 1)'(body_push) - (INDEX_BITS + 1)'(body_pull);
-          end
-        end
+        // Recompute credit reach for every possible next head
+        assign head_reach = reach(port, {CLASS, dl}, length, link_reach, eject_reach);
+        assign body_reach = reach(body_port, {CLASS, body_out[3]}, body_len, link_reach, eject_reach);
+
+        assign head_ready = next_ready(valid, port, {CLASS, dl}, head_reach, win, output_rest, pick_len, pick_vc);
+        assign body_ready = next_ready(1'b1, body_port, {CLASS, body_out[3]}, body_reach, win, output_rest, pick_len, pick_vc);
 
         // Refill the head register
         always_ff @(posedge clk) begin
           if (!reset_n) begin
-            head_valid <= 1'b0;
-          end else if (pop[s][q]) begin
-            head_valid <= ~body_empty | store;
+            valid <= 1'b0;
+            ready <= 1'b0;
+          end else if (pop[s][q] && !body_empty) begin
+            valid <= 1'b1;
+            ready <= body_ready;
+          end else if (pop[s][q] || !valid) begin
+            valid <= desc_queue[s][q] & ~pop[s][q] | store;
+            ready <= desc_ready[s] & (desc_queue[s][q] & ~pop[s][q] | store);
           end else begin
-            head_valid <= valid;
+            ready <= head_ready;
           end
         end
 
         always_ff @(posedge clk) begin
           if (pop[s][q] && !body_empty) begin
-            head_port <= body_port;
-            head_dl <= body_out[3];
-            head_len <= body_len;
-          end else if (pop[s][q] || !head_valid) begin
-            head_port <= desc_port_onehot[s];
-            head_dl <= desc_out_dl[s];
-            head_len <= desc_len_onehot[s];
+            port <= body_port;
+            dl <= body_out[3];
+            length <= body_len;
+          end else if (pop[s][q] || !valid) begin
+            port <= desc_port[s];
+            dl <= desc_out_dl[s];
+            length <= desc_length[s];
           end
         end
 
         // Advance the read pointer past the packet
         always_comb begin
-          length = '0;
+          advance = '0;
           for (int n = 0; n < MAX_PACKET; n++) begin
-            length = length | (candidate_len[s][q][n] ? 3'(n + 1) : 3'd0);
-          end
-        end
-
-        always_ff @(posedge clk) begin
-          if (!reset_n) begin
-            pointer <= '0;
-          end else if (pop[s][q]) begin
-            pointer <= (pointer + 5'(length)) & 5'(DEPTH - 1);
+            advance = advance | (candidate_len[s][q][n] ? 3'(n + 1) : 3'd0);
           end
         end
 
         assign read_pointer[s][q] = pointer;
       end else begin : g_unused
-        assign eligible[s][q] = 1'b0;
+        assign head_valid[s][q] = 1'b0;
+        assign head_eligible[s][q] = 1'b0;
         assign candidate_port[s][q] = '0;
         assign candidate_vc[s][q] = '0;
         assign candidate_len[s][q] = '0;
@@ -244,26 +356,42 @@ module rtr_switch_allocator
 
   // Source choice
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  pick;
-  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  offer;
-  logic [NUM_SOURCES-1:0][VC_COUNT-1:0]     pick_vc;
-  logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]   pick_len;
+  logic [NUM_SOURCES-1:0][VC_COUNT-1:0]     pick_vc_onehot;
   logic [NUM_SOURCES-1:0][REST_BITS-1:0]    pick_rest;
   logic [NUM_SOURCES-1:0][4:0]              pick_pointer;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_pick
-    assign pick[s] = QUEUE_COUNT'(round_robin(NUM_SOURCES'(eligible[s]), NUM_SOURCES'(queue_first[s])));
+    logic [QUEUE_COUNT-1:0] bypass;
+    logic [QUEUE_COUNT-1:0] pick_head;
+    logic [QUEUE_COUNT-1:0] pick_bypass;
+    logic [NUM_OUTPUTS-1:0] offer_head;
+    logic [NUM_OUTPUTS-1:0] offer_bypass;
+
+    // Arbitrate with and without the bypassed descriptor, then select late
+    assign bypass = desc_queue[s] & ~head_valid[s];
+    assign pick_head = QUEUE_COUNT'(round_robin(NUM_SOURCES'(head_eligible[s]), NUM_SOURCES'(queue_first[s])));
+    assign pick_bypass = QUEUE_COUNT'(round_robin(NUM_SOURCES'(head_eligible[s] | bypass), NUM_SOURCES'(queue_first[s])));
+    assign pick[s] = desc_fit_now[s] ? pick_bypass : pick_head;
+
+    assign offer_head = route(head_eligible[s], queue_first[s], candidate_port[s]);
+    assign offer_bypass = route(head_eligible[s] | bypass, queue_first[s], candidate_port[s]);
+
+    // Withdraw the offer of a busy source
+    assign offer[s] = (desc_fit_now[s] ? offer_bypass : offer_head) & {NUM_OUTPUTS{source_free[s]}};
 
     always_comb begin
-      offer[s] = '0;
       pick_vc[s] = '0;
       pick_len[s] = '0;
       pick_pointer[s] = '0;
       for (int q = 0; q < QUEUE_COUNT; q++) begin
-        offer[s] = offer[s] | (candidate_port[s][q] & {NUM_OUTPUTS{pick[s][q]}});
-        pick_vc[s] = pick_vc[s] | (candidate_vc[s][q] & {VC_COUNT{pick[s][q]}});
+        pick_vc[s] = pick_vc[s] | (candidate_vc[s][q] & {2{pick[s][q]}});
         pick_len[s] = pick_len[s] | (candidate_len[s][q] & {MAX_PACKET{pick[s][q]}});
         pick_pointer[s] = pick_pointer[s] | (read_pointer[s][q] & {5{pick[s][q]}});
       end
+    end
+
+    for (genvar v = 0; v < VC_COUNT; v++) begin : g_vc
+      assign pick_vc_onehot[s][v] = pick_vc[s] == v;
     end
 
     for (genvar i = 0; i < REST_BITS; i++) begin : g_rest
@@ -272,10 +400,6 @@ module rtr_switch_allocator
   end
 
   // Output choice
-  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]  request;
-  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]  win;
-  logic [NUM_SOURCES-1:0]                   granted;
-
   for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_output
     for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_request
       assign request[o][s] = offer[s][o];
@@ -292,7 +416,15 @@ module rtr_switch_allocator
       end
     end
 
-    assign pop[s] = pick[s] & {QUEUE_COUNT{granted[s]}};
+    // Pop the picked queue from the output wins directly
+    always_comb begin
+      pop[s] = '0;
+      for (int q = 0; q < QUEUE_COUNT; q++) begin
+        for (int o = 0; o < NUM_OUTPUTS; o++) begin
+          pop[s][q] = pop[s][q] | (win[o][s] & pick[s][q] & candidate_port[s][q][o]);
+        end
+      end
+    end
   end
 
   // Hold outputs and sources for the packet
@@ -312,7 +444,7 @@ module rtr_switch_allocator
         source_first[o] <= NUM_SOURCES'(1);
       end else begin
         output_rest[o] <= (output_rest[o] >> 1) | load;
-        if (|win[o]) begin
+        if (|request[o]) begin
           source_first[o] <= {win[o][NUM_SOURCES-2:0], win[o][NUM_SOURCES-1]};
         end
       end
@@ -346,45 +478,50 @@ module rtr_switch_allocator
     for (genvar v = 0; v < VC_COUNT; v++) begin : g_vc
       logic [CREDIT_BITS-1:0] count;
       logic [CREDIT_BITS-1:0] base;
+      logic [BOUND_BITS-1:0]  bound;
       logic [CREDIT_BITS-1:0] next_count;
-      logic [MAX_PACKET-1:0]  next_ready;
-      logic [MAX_PACKET-1:0]  take;
-      logic                   keep;
+      logic [REACH_BITS-1:0]  next_flags;
+      logic [NUM_SOURCES-1:0][CREDIT_BITS-1:0] left_count;
+      logic [NUM_SOURCES-1:0][REACH_BITS-1:0]  left_ready;
 
       assign base = count + CREDIT_BITS'(credit_return[o][v]);
 
-      // Find the length granted on this VC
-      always_comb begin
-        take = '0;
-        keep = 1'b1;
-        for (int s = 0; s < NUM_SOURCES; s++) begin
-          take = take | (pick_len[s] & {MAX_PACKET{win[o][s] & pick_vc[s][v]}});
-          keep = keep & ~(win[o][s] & pick_vc[s][v]);
+      for (genvar m = 0; m < BOUND_BITS; m++) begin : g_bound
+        assign bound[m] = base >= CREDIT_BITS'(m + 1);
+      end
+
+      // Add this cycle's returned credit to the registered flags
+      assign link_reach[o][v] = link_ready[o][v] | ({link_ready[o][v][REACH_BITS-2:0], 1'b1} & {REACH_BITS{credit_return[o][v]}});
+
+      // Credit left if each source wins this output
+      for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_left
+        always_comb begin
+          left_count[s] = base & {CREDIT_BITS{~pick_vc_onehot[s][v]}};
+          left_ready[s] = bound[REACH_BITS-1:0] & {REACH_BITS{~pick_vc_onehot[s][v]}};
+          for (int d = 0; d < MAX_PACKET; d++) begin
+            left_count[s] = left_count[s] | ((base - CREDIT_BITS'(d + 1)) & {CREDIT_BITS{pick_vc_onehot[s][v] & pick_len[s][d]}});
+            left_ready[s] = left_ready[s] | (bound[d + 1 +: REACH_BITS] & {REACH_BITS{pick_vc_onehot[s][v] & pick_len[s][d]}});
+          end
         end
       end
 
-      // Subtract it from every precomputed difference
+      // Select the winner's result
       always_comb begin
-        next_count = base & {CREDIT_BITS{keep}};
-        for (int d = 0; d < MAX_PACKET; d++) begin
-          next_count = next_count | ((base - CREDIT_BITS'(d + 1)) & {CREDIT_BITS{take[d]}});
-        end
-
-        for (int n = 0; n < MAX_PACKET; n++) begin
-          next_ready[n] = keep & (base >= CREDIT_BITS'(n + 1));
-          for (int d = 0; d < MAX_PACKET; d++) begin
-            next_ready[n] = next_ready[n] | (take[d] & (base >= CREDIT_BITS'(n + d + 2)));
-          end
+        next_count = base & {CREDIT_BITS{~|request[o]}};
+        next_flags = bound[REACH_BITS-1:0] & {REACH_BITS{~|request[o]}};
+        for (int s = 0; s < NUM_SOURCES; s++) begin
+          next_count = next_count | (left_count[s] & {CREDIT_BITS{win[o][s]}});
+          next_flags = next_flags | (left_ready[s] & {REACH_BITS{win[o][s]}});
         end
       end
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           count <= '0;
-          credit_ready[o][v] <= '0;
+          link_ready[o][v] <= '0;
         end else begin
           count <= next_count;
-          credit_ready[o][v] <= next_ready;
+          link_ready[o][v] <= next_flags;
         end
       end
     end
@@ -393,33 +530,37 @@ module rtr_switch_allocator
   // Ejection queue space
   logic [EJECT_BITS-1:0]  eject_space;
   logic [EJECT_BITS-1:0]  eject_base;
+  logic [BOUND_BITS-1:0]  eject_bound;
   logic [EJECT_BITS-1:0]  eject_next;
-  logic [MAX_PACKET-1:0]  eject_next_ready;
-  logic [MAX_PACKET-1:0]  eject_take;
-  logic                   eject_keep;
+  logic [REACH_BITS-1:0]  eject_next_ready;
+  logic [NUM_SOURCES-1:0][EJECT_BITS-1:0] eject_left;
+  logic [NUM_SOURCES-1:0][REACH_BITS-1:0] eject_left_ready;
 
   assign eject_base = eject_space + EJECT_BITS'(eject_pop);
 
-  always_comb begin
-    eject_take = '0;
-    for (int s = 0; s < NUM_SOURCES; s++) begin
-      eject_take = eject_take | (pick_len[s] & {MAX_PACKET{win[VAULT][s]}});
+  for (genvar m = 0; m < BOUND_BITS; m++) begin : g_eject_bound
+    assign eject_bound[m] = eject_base >= EJECT_BITS'(m + 1);
+  end
+
+  assign eject_reach = eject_ready | ({eject_ready[REACH_BITS-2:0], 1'b1} & {REACH_BITS{eject_pop}});
+
+  for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_eject_left
+    always_comb begin
+      eject_left[s] = '0;
+      eject_left_ready[s] = '0;
+      for (int d = 0; d < MAX_PACKET; d++) begin
+        eject_left[s] = eject_left[s] | ((eject_base - EJECT_BITS'(d + 1)) & {EJECT_BITS{pick_len[s][d]}});
+        eject_left_ready[s] = eject_left_ready[s] | (eject_bound[d + 1 +: REACH_BITS] & {REACH_BITS{pick_len[s][d]}});
+      end
     end
   end
 
-  assign eject_keep = ~|win[VAULT];
-
   always_comb begin
-    eject_next = eject_base & {EJECT_BITS{eject_keep}};
-    for (int d = 0; d < MAX_PACKET; d++) begin
-      eject_next = eject_next | ((eject_base - EJECT_BITS'(d + 1)) & {EJECT_BITS{eject_take[d]}});
-    end
-
-    for (int n = 0; n < MAX_PACKET; n++) begin
-      eject_next_ready[n] = eject_keep & (eject_base >= EJECT_BITS'(n + 1));
-      for (int d = 0; d < MAX_PACKET; d++) begin
-        eject_next_ready[n] = eject_next_ready[n] | (eject_take[d] & (eject_base >= EJECT_BITS'(n + d + 2)));
-      end
+    eject_next = eject_base & {EJECT_BITS{~|request[VAULT]}};
+    eject_next_ready = eject_bound[REACH_BITS-1:0] & {REACH_BITS{~|request[VAULT]}};
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      eject_next = eject_next | (eject_left[s] & {EJECT_BITS{win[VAULT][s]}});
+      eject_next_ready = eject_next_ready | (eject_left_ready[s] & {REACH_BITS{win[VAULT][s]}});
     end
   end
 
@@ -439,17 +580,11 @@ module rtr_switch_allocator
 
     logic [1:0] queue_code;
     logic [2:0] port_code;
-    logic [1:0] vc_code;
 
     always_comb begin
       port_code = '0;
       for (int o = 0; o < NUM_OUTPUTS; o++) begin
         port_code = port_code | (offer[s][o] ? 3'(o) : 3'd0);
-      end
-
-      vc_code = '0;
-      for (int v = 0; v < VC_COUNT; v++) begin
-        vc_code = vc_code | (pick_vc[s][v] ? 2'(v) : 2'd0);
       end
     end
 
@@ -481,7 +616,7 @@ module rtr_switch_allocator
         rd_vc[s] <= queue_code;
         rd_ptr[s] <= pick_pointer[s];
         rd_out_port[s] <= port_code;
-        rd_out_vc[s] <= vc_code;
+        rd_out_vc[s] <= pick_vc[s];
       end else if (source_rest[s][0]) begin
         rd_ptr[s] <= (rd_ptr[s] + 5'd1) & POINTER_MASK;
       end
