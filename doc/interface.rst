@@ -684,8 +684,9 @@ and restarts the count. A packet is never split by an idle.
 
 A head that meets the idle waits in the staging queue, and the flits behind
 it pass through the queue in order until a cycle comes with no flit due,
-which empties one entry. While the queue is full, the port stops new grants
-to itself, which opens that cycle. The queue is bypassed when empty and adds
+which empties one entry. When the queue fills, the router leaves the port's
+next packet boundary empty for exactly one cycle, which drains one entry, so
+each idle costs the port one cycle. The queue is bypassed when empty and adds
 no latency.
 
 For N of 16 or more, no run of consecutive cycles with ``tx<k>_valid`` high

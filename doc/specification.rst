@@ -245,8 +245,11 @@ the far end's clock compensation. An idle may only fall between packets,
 because a packet's flits stay in consecutive cycles on the link. A head that
 meets a due idle waits in the staging queue of ``TX_STAGE_ENTRIES`` entries,
 and the flits behind it pass through the queue until a cycle with no flit
-due empties an entry. While the queue is full the port raises ``stage_full``
-and the allocator grants nothing to that output, which opens such a cycle.
+due empties an entry. When the queue fills, the port raises ``stage_full``,
+and the allocator leaves that output's next packet boundary without a grant
+for exactly one cycle, which opens such a cycle. Holding grants for as long
+as ``stage_full`` stays high would also lose the three cycles of the grant
+pipeline, so about six cycles for each idle.
 The queue is bypassed when empty, so it adds no latency, and with
 ``TX_IDLE`` = 0 it is never used. This is the queue's observable function
 and the testbench reaches it with the ``idle`` run. The exact rule is in the

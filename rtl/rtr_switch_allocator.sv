@@ -140,8 +140,30 @@ module rtr_switch_allocator
   logic [NUM_OUTPUTS-1:0]                                    output_free;
   logic [NUM_SOURCES-1:0]                                    source_free;
 
+  // Open one gap at a port's next packet boundary after its staging queue fills
+  // A full queue drains one entry per empty cycle, so holding grants for as
+  // long as stage_full stays high would lose the three cycles of the grant
+  // pipeline as well.
+  logic [NUM_LINKS-1:0]                                      stage_full_seen;
+  logic [NUM_LINKS-1:0]                                      gap_pending;
+  logic [NUM_LINKS-1:0]                                      gap_hold;
+
   for (genvar o = 0; o < NUM_LINKS; o++) begin : g_free
-    assign output_free[o] = ~output_rest[o][0] & ~stage_full[o];
+    logic gap_wanted;
+
+    assign gap_wanted = gap_pending[o] | (stage_full[o] & ~stage_full_seen[o]);
+    assign gap_hold[o] = gap_wanted & ~output_rest[o][0];
+    assign output_free[o] = ~output_rest[o][0] & ~gap_hold[o];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        stage_full_seen[o] <= 1'b0;
+        gap_pending[o] <= 1'b0;
+      end else begin
+        stage_full_seen[o] <= stage_full[o];
+        gap_pending[o] <= gap_wanted & output_rest[o][0];
+      end
+    end
   end
 
   assign output_free[VAULT] = ~output_rest[VAULT][0];
@@ -248,7 +270,7 @@ module rtr_switch_allocator
         logic [2:0]             advanced;
 
         // Decide from the registered flag and this cycle's staging holds
-        assign head_eligible[s][q] = ready & ~|(port & {1'b0, stage_full});
+        assign head_eligible[s][q] = ready & ~|(port & {1'b0, gap_hold});
 
         assign head_valid[s][q] = valid;
         assign candidate_port[s][q] = valid ? port : desc_port[s];
