@@ -1,0 +1,32 @@
+# Murphi models
+
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 2
+MODEL_SECONDS ?= 300
+MODEL_CASES := $(sort $(wildcard tests/cases/model/*.sed))
+
+export MODEL_BUILD MODEL_THREADS MODEL_SECONDS
+
+.PHONY: model model-tool
+
+# Install the model checker when it is missing
+model-tool:
+	@command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	@rumur --version
+
+# Check both models, then show that every bad variant fails
+model: model-tool
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	model/run.sh credit model/credit.m pass || status=1; \
+	model/run.sh credit-classes model/credit.m pass model/credit-classes.sed || status=1; \
+	model/run.sh allocator model/allocator.m pass || status=1; \
+	for patch in $(MODEL_CASES); do \
+	  name=$$(basename $$patch .sed); \
+	  base=model/$${name%%-*}.m; \
+	  expect=$$(sed -n 's/^# expect: //p' $$patch); \
+	  if [ -z "$$expect" ]; then echo "model $$name: FAIL (no expected error in $$patch)"; status=1; continue; fi; \
+	  model/run.sh $$name $$base "$$expect" $$patch || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "MODEL PASS"; else echo "MODEL FAIL"; fi; \
+	exit $$status

@@ -1,0 +1,2 @@
+# expect: source reads two packets at once
+s/^  if SourceBusy(s) then$/  if false then/
