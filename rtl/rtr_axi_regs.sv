@@ -41,6 +41,10 @@ module rtr_axi_regs
   input  logic [31:0] cnt_data
 );
 
+  // Response codes, driven only with their valid so reset leaves no unknown
+  logic [1:0] write_resp_q;
+  logic [1:0] read_resp_q;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -89,8 +93,10 @@ module rtr_axi_regs
   assign axi_awready = axi_awvalid && axi_wvalid && !write_response && axi_rst_n;
   assign axi_wready = axi_awready;
   assign axi_bvalid = write_response && axi_rst_n;
+  assign axi_bresp = write_resp_q & {2{axi_bvalid}};
   assign axi_arready = !read_response && !read_hold && axi_rst_n;
   assign axi_rvalid = read_response && axi_rst_n;
+  assign axi_rresp = read_resp_q & {2{axi_rvalid}};
 
   // Decode addresses
   assign write_config = axi_awaddr[11:4] == 8'h00;
@@ -104,7 +110,7 @@ module rtr_axi_regs
   always_ff @(posedge axi_clk) begin
     write_response_q <= write_accept || (write_response && !write_done);
     if (write_accept) begin
-      axi_bresp <= write_config ? RESP_OKAY : RESP_SLVERR;
+      write_resp_q <= write_config ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
@@ -180,18 +186,18 @@ module rtr_axi_regs
     if (read_hold && core_live) begin
       read_response_q <= 1'b1;
       axi_rdata <= cnt_data;
-      axi_rresp <= RESP_OKAY;
+      read_resp_q <= RESP_OKAY;
     end else if (read_accept && !(read_counter && !core_live)) begin
       read_response_q <= 1'b1;
       if (read_config) begin
         axi_rdata <= config_data;
-        axi_rresp <= RESP_OKAY;
+        read_resp_q <= RESP_OKAY;
       end else if (read_counter) begin
         axi_rdata <= cnt_data;
-        axi_rresp <= RESP_OKAY;
+        read_resp_q <= RESP_OKAY;
       end else begin
         axi_rdata <= '0;
-        axi_rresp <= RESP_SLVERR;
+        read_resp_q <= RESP_SLVERR;
       end
     end else begin
       read_response_q <= read_response && !read_done;

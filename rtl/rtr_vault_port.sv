@@ -301,9 +301,9 @@ module rtr_vault_port
   // allocator counts, so the queue behind it holds one entry less.
   assign vault_out_valid = out_valid_q;
   assign vault_out_flit = out_entry.flit;
-  assign vault_out_head = out_entry.head;
-  assign vault_out_tail = out_entry.tail;
-  assign vault_out_class = out_entry.traffic_class;
+  assign vault_out_head = out_valid_q && out_entry.head;
+  assign vault_out_tail = out_valid_q && out_entry.tail;
+  assign vault_out_class = out_valid_q && out_entry.traffic_class;
 
   assign take = vault_out_valid && vault_out_ready;
   assign out_free = !out_valid_q || take;
