@@ -2,11 +2,21 @@
 
 SIGNOFF_CONFIG := signoff/gaillac_rtr.toml
 
-.PHONY: bench
+.PHONY: bench function ci
 
 # Check the RTL and run the testbench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# Add coverage and mutants to the bench
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Run what continuous integration runs
+ci:
+	scripts/ci.sh
+
 -include model/model.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include checks/checks.mk
