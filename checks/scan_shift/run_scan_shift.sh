@@ -52,7 +52,7 @@ fi
 
 # Shift
 echo "scan_shift: simulating"
-timeout 3600 vvp -n "$work/scan_shift.vvp" +scan_flops="$scan_flops" 2>&1 | tee "$work/scan_shift.log" | grep "^scan_shift:\|^SCAN"
+timeout 3600 stdbuf -oL vvp -n "$work/scan_shift.vvp" +scan_flops="$scan_flops" 2>&1 | tee "$work/scan_shift.log" | grep --line-buffered "^scan_shift:\|^SCAN"
 status=${PIPESTATUS[0]}
 if [ "$status" -ne 0 ]; then
   echo "scan_shift: FAIL the simulation ended with status $status (log $work/scan_shift.log)"

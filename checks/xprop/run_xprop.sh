@@ -37,7 +37,7 @@ fi
 
 # Simulate
 echo "xprop: simulating"
-timeout 900 vvp -n "$work/xprop.vvp" > "$work/xprop.log" 2>&1
+timeout 900 stdbuf -oL vvp -n "$work/xprop.vvp" > "$work/xprop.log" 2>&1
 status=$?
 grep "^xprop:\|^XPROP" "$work/xprop.log"
 if [ "$status" -ne 0 ]; then
