@@ -16,6 +16,14 @@ name = "shift"
 sdc = ["flow/sdc/gaillac_rtr.sdc"]
 vars = { MODE = "shift" }
 
+# AXI4-Lite clock while scan shifts: scan_en holds the AXI clock gate open,
+# so axi_clk follows clk at the shift period
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Scan is added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
