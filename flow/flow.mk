@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: synth floorplan place early check-constraints check-floorplan flow-checks-bad flow-vars
+.PHONY: synth floorplan place early check-constraints check-floorplan check-floorplan-bad flow-vars
 
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -56,16 +56,16 @@ early:
 check-floorplan: flow-vars
 	FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl
 
-# Show that each check of the flow fails on a bad input
+# Show that the floorplan check and each stage check fail on a bad input
 FLOW_FLOORPLAN = $(FLOW_RESULTS)/2_floorplan.odb
-flow-checks-bad: flow-vars
+check-floorplan-bad: flow-vars
 	@set -e; \
 	expect_failure() { \
 		if "$$@" > $(FLOW_WORK)/logs/bad_case.log 2>&1; then \
-			echo "flow-checks-bad: FAIL, the check passed $$case"; exit 1; \
+			echo "check-floorplan-bad: FAIL, the check passed $$case"; exit 1; \
 		fi; \
 		grep -h "FAIL\|ERROR" $(FLOW_WORK)/logs/bad_case.log | head -3 || true; \
-		echo "flow-checks-bad: the check failed on $$case as it should"; \
+		echo "check-floorplan-bad: the check failed on $$case as it should"; \
 	}; \
 	case=constraints_unmatched.sdc; expect_failure env MODE=func CHECK_SDC=tests/cases/$$case \
 		FLOW_DESIGN=$(FLOW_RESULTS)/1_synth.odb $(FLOW_OPENROAD) flow/scripts/check_constraints.tcl; \
