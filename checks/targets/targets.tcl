@@ -118,6 +118,7 @@ if {$macros == 0} {
     # Compare each macro's clock pins with the flops that launch into it
     set offsets {}
     set insertions {}
+    set unmeasured 0
     set macro_cells {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -136,7 +137,7 @@ if {$macros == 0} {
         }
         if {![llength $clock_pins] || ![llength $data_pins]} {
             puts "targets: [get_full_name $macro] has no clock pin or no data input"
-            lappend offsets -1e9
+            incr unmeasured
             continue
         }
         set macro_latest 0.0
@@ -157,15 +158,18 @@ if {$macros == 0} {
         }
         if {$flop_earliest eq ""} {
             puts "targets: [get_full_name $macro] has no launching flop"
-            lappend offsets -1e9
+            incr unmeasured
             continue
         }
         lappend offsets [expr {$flop_earliest - $macro_latest}]
     }
-    set offset [tcl::mathfunc::min {*}$offsets]
-    verdict macro_offset_ff [format "%.1f ps (mean %.1f)" $offset \
-        [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$offsets]] / [llength $offsets]}]] \
-        "at least 60 ps" [expr {$offset >= 60.0}]
+    if {$unmeasured || ![llength $offsets]} {
+        verdict macro_offset_ff "not measured for $unmeasured macros" "at least 60 ps" 0
+    } else {
+        set offset [tcl::mathfunc::min {*}$offsets]
+        set mean [expr {[::tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        verdict macro_offset_ff [format "%.1f ps (mean %.1f)" $offset $mean] "at least 60 ps" [expr {$offset >= 60.0}]
+    }
     set earliest [tcl::mathfunc::min {*}$insertions]
     set latest [tcl::mathfunc::max {*}$insertions]
     puts [format "targets: INFO %-20s %s" macro_insertion_ff [format "%.1f to %.1f ps" $earliest $latest]]
