@@ -182,11 +182,11 @@ Last runs
      - Input
      - Result
    * - ``xprop-rtl``
-     - RTL at commit d8cf190
+     - RTL at commit 30f8129
      - FAIL. Icarus 13 does not build ``rtr_switch_allocator.sv``, which
        selects a bit after a variable index on the outer dimension of a
-       two-dimensional packed array (``win[o][s]`` in a loop over ``o``,
-       lines 291, 361 and 362).
+       multi-dimensional packed array (``win[o][s]`` or ``rest[o][1]`` in a
+       loop over ``o``, lines 89, 90, 114, 116, 117, 219, 437 and 446).
    * - ``xprop-synth``
      - ``1_2_yosys.v`` of the first base synthesis (118,903 cells)
      - FAIL. ``vault_out_head``, ``vault_out_tail``, ``vault_out_class``,
