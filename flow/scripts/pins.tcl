@@ -77,12 +77,17 @@ proc place_edge {side wanted pin_pitch} {
         set limit [expr {$limit - $pin_pitch}]
     }
 
-    # Place each pin on its layer, alternating
+    # Place each pin on a track of its layer, alternating
     set index 0
     foreach entry $wanted position $positions {
         set layer [lindex $layers [expr {$index % 2}]]
         set track_layer [[[ord::get_db] getTech] findLayer $layer]
-        set width [expr {[$track_layer getWidth] / 1000.0}]
+        set width [expr {[$track_layer getWidth] / double($dbu)}]
+        set grid [$block findTrackGrid $track_layer]
+        set tracks [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set origin [lindex $tracks 0]
+        set step [expr {[lindex $tracks 1] - $origin}]
+        set position [expr {($origin + round(($position * $dbu - $origin) / $step) * $step) / double($dbu)}]
         switch $side {
             west {
                 set location [list [expr {$pin_length / 2.0}] $position]
