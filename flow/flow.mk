@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: synth floorplan place early check-constraints check-floorplan check-floorplan-bad flow-vars
+.PHONY: synth floorplan place early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
 
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -47,6 +47,13 @@ floorplan: synth
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
 	$(ORFS) place
+
+# Time the placed design at the slow corner, estimate congestion and draw it
+place-report: flow-vars
+	MODE=func FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT_DIR=$(FLOW_WORK)/reports/place \
+		$(FLOW_OPENROAD) flow/scripts/report_place.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/reports/place/placed.png \
+		FLOW_IMAGE_HEIGHT=1000 $(FLOW_OPENROAD) flow/scripts/save_image.tcl
 
 # Constraints and taps of the placed design
 early:

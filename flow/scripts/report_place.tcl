@@ -22,13 +22,15 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.rpt
 
 # Report the allocation loop
-set allocator_flops [get_cells -hierarchical -filter "is_sequential == true" u_switch_allocator.*]
+set allocator_flops [get_cells -quiet -hierarchical -filter "is_sequential == true" u_switch_allocator.*]
 puts "report_place: [llength $allocator_flops] allocator registers"
-report_checks -path_delay max -through [get_pins -of_objects $allocator_flops -filter "direction == output"] \
-    -to [get_pins -of_objects $allocator_flops -filter "direction == input"] \
-    -group_path_count 5 -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_dir/allocation_loop.rpt
-report_checks -path_delay max -through [get_pins -of_objects $allocator_flops -filter "direction == output"] \
-    -to [get_pins -of_objects $allocator_flops -filter "direction == input"] -format end -digits 1
+if {[llength $allocator_flops]} {
+    set loop_from [get_pins -of_objects $allocator_flops -filter "direction == output"]
+    set loop_to [get_pins -of_objects $allocator_flops -filter "direction == input"]
+    report_checks -path_delay max -through $loop_from -to $loop_to -group_path_count 5 \
+        -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_dir/allocation_loop.rpt
+    report_checks -path_delay max -through $loop_from -to $loop_to -format end -digits 1
+}
 
 # Count cells by threshold voltage
 set counts [dict create L 0 R 0 SL 0]
