@@ -47,4 +47,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/read_constraints.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/read_constraints.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/read_constraints.tcl

@@ -22,7 +22,12 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.rpt
 
 # Report the allocation loop
-set allocator_flops [get_cells -quiet -hierarchical -filter "is_sequential == true" u_switch_allocator.*]
+set allocator_flops {}
+foreach register [all_registers -cells] {
+    if {[string match u_switch_allocator.* [get_full_name $register]]} {
+        lappend allocator_flops $register
+    }
+}
 puts "report_place: [llength $allocator_flops] allocator registers"
 if {[llength $allocator_flops]} {
     set loop_from [get_pins -of_objects $allocator_flops -filter "direction == output"]

@@ -61,6 +61,16 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Scan enable in the flow
+# scan_en is low in functional operation and changes only while the clock runs
+# at the shift period, ten functional periods, so the flow gives its paths ten
+# cycles. Timed in one, its 23,000-sink buffer tree would pull placement and
+# repair away from the functional paths.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
