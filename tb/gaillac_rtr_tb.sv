@@ -3,7 +3,7 @@
 module gaillac_rtr_tb;
   import rtr_ref_pkg::*;
 
-  localparam longint CYCLE_LIMIT = 12000;
+  localparam longint CYCLE_LIMIT = 40000;
   localparam int RESET_SETTLE = 2;
   localparam int PIN_LATENCY = 9;
   localparam int LATENCY_BOUND = 10;
@@ -222,6 +222,7 @@ module gaillac_rtr_tb;
   raw_flit_t rx_raw [LINKS][$];
   bit rx_free_head [LINKS];
   bit rx_waiting [LINKS];
+  bit scramble_framing = 1'b0;
   int rx_remaining [LINKS];
   int blocked_cycles [SOURCES];
   stream_t rx_stream [LINKS];
@@ -257,6 +258,8 @@ module gaillac_rtr_tb;
   bit exact_latency = 1'b0;
   longint credit_due [LINKS][VCS][$];
   bit exact_credit_timing = 1'b0;
+  longint accepted_cycle [LINKS][VCS][$];
+  int credits_back [LINKS][VCS];
   int last_source [LINKS];
   int last_length [LINKS];
   bit transition_seen [LINKS][2][6][6];
@@ -500,6 +503,10 @@ module gaillac_rtr_tb;
         rx_flit[port] = packet.data[rx_index[port]];
         rx_head[port] = rx_index[port] == 0;
         rx_tail[port] = rx_index[port] == packet.length - 1;
+        if (scramble_framing && !rx_waiting[port]) begin
+          rx_head[port] = 1'($urandom());
+          rx_tail[port] = 1'($urandom());
+        end
         rx_vc[port] = 2'(packet.input_queue);
         packet.sent_cycle[rx_index[port]] = cycle;
         rx_index[port]++;
@@ -755,6 +762,10 @@ module gaillac_rtr_tb;
         rx_remaining[port] = 0;
         burst_count[port] = 0;
         burst_start[port] = -1;
+        for (int vc = 0; vc < VCS; vc++) begin
+          accepted_cycle[port][vc].delete();
+          credits_back[port][vc] = 0;
+        end
         continue;
       end
 
@@ -764,6 +775,7 @@ module gaillac_rtr_tb;
           expect_count[RX_DROPPED + port]++;
         end else begin
           expect_count[RX_FLITS + port]++;
+          accepted_cycle[port][rx_vc[port]].push_back(cycle);
           if (rx_remaining[port] <= 0) rx_remaining[port] = int'(rx_flit[port][6:4]);
           rx_remaining[port]--;
           rx_waiting[port] = 1'b0;
@@ -793,6 +805,16 @@ module gaillac_rtr_tb;
       for (int vc = 0; vc < VCS; vc++) begin
         if (!rx_credit[port][vc]) continue;
         if (!sender[port].give(vc)) fail($sformatf("rx%0d returns a credit of VC %0d beyond its 32 slots", port, vc));
+
+        // Past the start-up credits, each credit needs a flit taken at least 6 cycles before
+        credits_back[port][vc]++;
+        if (credits_back[port][vc] > VC_CREDITS) begin
+          if (accepted_cycle[port][vc].size() == 0 || accepted_cycle[port][vc][0] > cycle - 6) begin
+            fail($sformatf("rx%0d returns a credit of VC %0d less than 6 cycles after a flit", port, vc));
+          end else begin
+            void'(accepted_cycle[port][vc].pop_front());
+          end
+        end
         if (exact_credit_timing) begin
           if (credit_due[port][vc].size() == 0) fail($sformatf("rx%0d credit of VC %0d with no flit waiting", port, vc));
           else begin
@@ -979,6 +1001,7 @@ module gaillac_rtr_tb;
       end
       packet = scoreboard.expected[found][0];
       scoreboard.pop(found);
+      if (verbose) $display("cycle %0d: vault_out starts %s", cycle, packet.describe());
       eject_current = packet;
       eject_index = 0;
     end else if (vault_out_head) begin
@@ -1199,8 +1222,9 @@ module gaillac_rtr_tb;
         end
       end
       for (int vc = 0; vc < VCS; vc++) vc_flits[port][vc] = 0;
+      // Count from the window's start, so a source kept waiting from its start counts too
       for (int source = 0; source < SOURCES; source++) begin
-        grants_between[port][source] = -1000;
+        grants_between[port][source] = 0;
         most_between[port][source] = -1;
       end
     end
@@ -1343,31 +1367,65 @@ module gaillac_rtr_tb;
     $display("lengths: %0d flits in %0d cycles on tx2, all 50 length pairs seen", busy_cycles[2],
              last_flit[2] - first_flit[2] + 1);
 
-    // Five sources on tx3: round-robin leaves at most four grants between two of one source
-    $display("lengths: four receive ports and the vault all send to tx3");
-    for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << 3, 4'b1111, 6'b111110, 2);
-    vault_stream = stream(1 << 3, 2'b11, 6'b111110, 2);
-    wait_cycles(100);
-    open_window(600);
-    wait_cycles(600);
-    drain();
-    for (int source = 0; source < SOURCES; source++) begin
-      $display("lengths: source %0d waited at most %0d grants to others on tx3", source, most_between[3][source]);
-      if (most_between[3][source] < 0) fail($sformatf("source %0d never granted tx3 twice", source));
-      if (source != VAULT && most_between[3][source] > 4) begin
-        fail($sformatf("source %0d waited %0d grants to others on tx3", source, most_between[3][source]));
+    // Five sources on each transmit port: round-robin leaves at most four grants between two of one source
+    for (int out_port = 0; out_port < LINKS; out_port++) begin
+      $display("lengths: four receive ports and the vault all send to tx%0d", out_port);
+      for (int port = 0; port < LINKS; port++) rx_stream[port] = stream(1 << out_port, 4'b1111, 6'b111110, 2);
+      vault_stream = stream(1 << out_port, 2'b11, 6'b111110, 2);
+      wait_cycles(60);
+      open_window(300);
+      wait_cycles(300);
+      drain();
+      for (int source = 0; source < SOURCES; source++) begin
+        $display("lengths: source %0d waited at most %0d grants to others on tx%0d", source,
+                 most_between[out_port][source], out_port);
+        if (most_between[out_port][source] < 0) fail($sformatf("source %0d never granted tx%0d", source, out_port));
+        if (source != VAULT && most_between[out_port][source] > 4) begin
+          fail($sformatf("source %0d waited %0d grants to others on tx%0d", source, most_between[out_port][source],
+                         out_port));
+        end
+      end
+      if (busy_cycles[out_port] != 300) begin
+        fail($sformatf("tx%0d carried %0d flits in 300 cycles from five sources", out_port, busy_cycles[out_port]));
       end
     end
-    if (busy_cycles[3] != 600) fail($sformatf("tx3 carried %0d flits in 600 cycles from five sources", busy_cycles[3]));
+
+    // Two receive ports start packets for one output in the same cycle, twice, so each wins once
+    $display("lengths: pairs of receive ports start packets for one output in the same cycle");
+    for (int pairing = 1; pairing < LINKS; pairing++) begin
+      for (int shift = 0; shift < OUTPUTS; shift++) begin
+        for (int round = 0; round < 2; round++) begin
+          rtr_packet packets [LINKS];
+          int partner [LINKS];
+          partner[0] = pairing;
+          partner[pairing] = 0;
+          partner[pairing == 1 ? 2 : 1] = pairing == 3 ? 2 : 3;
+          partner[pairing == 3 ? 2 : 3] = pairing == 1 ? 2 : 1;
+          for (int port = 0; port < LINKS; port++) begin
+            int out_port = port == 0 || partner[port] == 0 ? shift : (shift + 2) % OUTPUTS;
+            packets[port] = make_packet(port, $urandom_range(3), out_port, 1 + $urandom_range(4));
+            queue_packet(packets[port]);
+          end
+          drain();
+          for (int port = 0; port < LINKS; port++) begin
+            if (packets[port].sent_cycle[0] != packets[partner[port]].sent_cycle[0]) begin
+              fail($sformatf("rx%0d and rx%0d did not start in the same cycle", port, partner[port]));
+            end
+          end
+        end
+      end
+    end
     check_quiet();
   endtask
 
   // Output VC change at the dateline
   task automatic test_dateline();
     logic [3:0] settings [2] = '{4'b0101, 4'b1010};
+    scramble_framing = 1'b1;
+    $display("dateline: head and tail bits at random after each link's first head, framing by length");
     for (int phase = 0; phase < 2; phase++) begin
-      configure(CUBE, ROUTE, settings[phase], 16'd0);
-      $display("dateline: DATELINE = %b", settings[phase]);
+      configure(CUBE, ROUTE, settings[phase], phase == 0 ? 16'd0 : 16'd7);
+      $display("dateline: DATELINE = %b, TX_IDLE = %0d", settings[phase], phase == 0 ? 0 : 7);
       for (int port = 0; port < LINKS; port++) begin
         rx_stream[port] = stream(5'b11111, 4'b1111, 6'b111110, 1);
         rx_rate[port] = 60;
@@ -1396,21 +1454,24 @@ module gaillac_rtr_tb;
     for (int port = 0; port < LINKS; port++) rx_rate[port] = 100;
     vault_rate = 100;
     vault_out_rate = 100;
+    scramble_framing = 1'b0;
     check_quiet();
   endtask
 
-  // Arm the buffer fault model for one stored slice
-  task automatic inject_and_send(rtr_packet packet, int flit, int macro, logic [63:0] flip);
-    if (macro < 4) begin
-      rtr_fault_pkg::inject_match = packet.data[flit][64*macro +: 64];
-      rtr_fault_pkg::inject_care = '1;
-    end else begin
+  // Arm the buffer fault model for stored slices of equal value
+  task automatic inject_and_send(rtr_packet packet, int flit, int macros, logic [63:0] flip);
+    if (macros[4]) begin
       rtr_fault_pkg::inject_match = {32'h0, packet.check[flit]};
       rtr_fault_pkg::inject_care = 64'h0000_0000_FFFF_FFFF;
+    end else begin
+      for (int macro = 3; macro >= 0; macro--) begin
+        if (macros[macro]) rtr_fault_pkg::inject_match = packet.data[flit][64*macro +: 64];
+      end
+      rtr_fault_pkg::inject_care = '1;
     end
     rtr_fault_pkg::inject_flip = flip;
-    rtr_fault_pkg::inject_count = 1;
-    packet.inject_stored(flit, macro, flip);
+    rtr_fault_pkg::inject_count = $countones(macros);
+    packet.inject_stored(flit, macros, flip);
     queue_packet(packet);
     drain();
     if (rtr_fault_pkg::inject_count != 0) begin
@@ -1514,8 +1575,56 @@ module gaillac_rtr_tb;
           end
         endcase
         if (flit == 0 && macro == 0) macro = 1;
-        inject_and_send(packet, flit, macro, flip);
+        inject_and_send(packet, flit, 1 << macro, flip);
       end
+    end
+
+    // Two stored faults in one flit, in two macros that hold equal words
+    $display("ecc: the same stored fault in two data words of one flit");
+    for (int error_case = 0; error_case < 2; error_case++) begin
+      for (int port = 0; port < LINKS; port++) begin
+        rtr_packet packet = make_packet(port, $urandom_range(3), (port + 2) % LINKS, 3);
+        int flit = 1 + $urandom_range(1);
+        logic [63:0] flip = error_case == 0 ? 64'h1 << $urandom_range(63) : two_bits(0, 64);
+        packet.copy_word(flit, 1, 3);
+        inject_and_send(packet, flit, 5'b01010, flip);
+      end
+    end
+
+    // Sweep single errors over every bit: check bits in heads, data bits in the rest
+    $display("ecc: a single error at every data and check bit of every word, on every transmit port");
+    for (int index = 0; index < 16; index++) begin
+      for (int port = 0; port < LINKS; port++) begin
+        rtr_packet packet = make_packet(VAULT, index % 2, port, MAX_LENGTH);
+        for (int flit = 0; flit < MAX_LENGTH; flit++) begin
+          logic [255:0] data_flip = '0;
+          logic [31:0] check_flip = '0;
+          for (int word = 0; word < 4; word++) begin
+            if (flit == 0) check_flip[8*word + index % 8] = 1'b1;
+            else data_flip[64*word + 4*index + flit - 1] = 1'b1;
+          end
+          packet.inject_wire(flit, data_flip, check_flip);
+        end
+        queue_packet(packet);
+      end
+    end
+    drain();
+
+    // Triple errors that decode as a clean overall bit, a check bit, a wrong data bit, or outside the code
+    $display("ecc: triple errors decoded as single errors and as uncorrectable");
+    for (int error_case = 0; error_case < 4; error_case++) begin
+      int triples [4][3] = '{'{3, 5, 6}, '{3, 5, 7}, '{3, 5, 9}, '{71, 40, 24}};
+      for (int port = 0; port < LINKS; port++) begin
+        rtr_packet packet = make_packet(VAULT, $urandom_range(1), port, 2);
+        int word = $urandom_range(3);
+        logic [255:0] data_flip = '0;
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          data_flip[64*word + data_index(triples[error_case][bit_index])] = 1'b1;
+        end
+        packet.inject_wire(1, data_flip, '0);
+        queue_packet(packet);
+      end
+      drain();
     end
     for (int port = 0; port < LINKS; port++) begin
       $display("ecc: tx%0d corrected %0d, uncorrectable %0d", port, expect_count[TX_CORRECTED + port],
@@ -1602,6 +1711,36 @@ module gaillac_rtr_tb;
              ports_seen[1], ports_seen[2]);
     if (ports_seen[1] == 0 || ports_seen[2] == 0) fail("route change did not fall inside the packet stream");
 
+    // Dateline change between two heads
+    $display("axi: dateline change between two heads");
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int index = 0; index < 16; index++) send(0, 0, 1, 1);
+    for (int index = 0; index < 16; index++) send(VAULT, 1, 1, 1);
+    open_window(400);
+    wait_cycles(5);
+    write_tag = axi_queue_write(12'h008, 32'h0000_0002, 4'hF, 0, 0);
+    axi_wait(write_tag);
+    drain();
+    $display("axi: write accepted in cycle %0d, tx1 flits per VC %0d %0d %0d %0d", axi_accept_cycle[write_tag],
+             vc_flits[1][0], vc_flits[1][1], vc_flits[1][2], vc_flits[1][3]);
+    for (int vc = 0; vc < VCS; vc++) begin
+      if (vc_flits[1][vc] == 0) fail("dateline change did not fall inside the packet stream");
+    end
+
+    // Cube ID change between two heads
+    $display("axi: cube ID change between two heads");
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int index = 0; index < 16; index++) send(0, 0, VAULT, 1);
+    for (int index = 0; index < 16; index++) send(VAULT, 1, VAULT, 1);
+    open_window(400);
+    wait_cycles(5);
+    write_tag = axi_queue_write(12'h000, 32'h0000_0001, 4'hF, 0, 0);
+    axi_wait(write_tag);
+    drain();
+    $display("axi: write accepted in cycle %0d, %0d flits to the vault and %0d on tx1", axi_accept_cycle[write_tag],
+             eject_cycles, busy_cycles[1]);
+    if (eject_cycles == 0 || busy_cycles[1] == 0) fail("cube ID change did not fall inside the packet stream");
+
     // Counters after traffic to every output
     configure(CUBE, ROUTE, 4'b0011, 16'd0);
     for (int port = 0; port < LINKS; port++) begin
@@ -1635,6 +1774,9 @@ module gaillac_rtr_tb;
     start_traffic();
     wait_cycles(300);
 
+    // Place the reset so the held read below is answered after rx3's first head is counted
+    // The read asks for RX_FLITS 1, which stays 0, so a read of a neighbouring counter shows.
+    if (cycle % 2 == 0) step();
     $display("core_reset: rst_n low for 16 cycles in mid-traffic (cycle %0d)", cycle);
     stop_streams();
     core_reset_left = 16;
@@ -1655,7 +1797,7 @@ module gaillac_rtr_tb;
     // Configuration works and a counter read waits
     void'(axi_queue_write(12'h008, 32'h0000_000C, 4'hF, 0, 0));
     void'(axi_queue_read(12'h008, EXPECT_MODEL, '0, 0));
-    read_tag = axi_queue_read(12'h114, EXPECT_VALUE, 32'h0, 0);
+    read_tag = axi_queue_read(12'h104, EXPECT_VALUE, 32'h0, 0);
     while (core_reset_left > 0) step();
 
     // First cycle after reset: heads on three links, body flits on rx1, a vault flit
@@ -1844,7 +1986,222 @@ module gaillac_rtr_tb;
     far_end[3].hold[0] = 1'b0;
     drain();
     for (int port = 0; port < LINKS; port++) far_end[port].delay = 4;
+    wait_cycles(40);
+
+    // Offer packets longer than the credit left
+    $display("credit_limit: every source offers packets of each length with one credit too few, on every output");
+    for (int shift = 0; shift < LINKS; shift++) begin
+      for (int length = 2; length <= MAX_LENGTH; length++) begin
+        credit_edge(length, shift, 1'b0);
+        credit_edge(length, shift, 1'b1);
+      end
+    end
+
+    // A one-flit grant takes a credit in the cycle a longer packet is offered
+    $display("credit_limit: two sources offer one output in one cycle with credit for the longer packet alone");
+    credit_meets();
+
+    // Credits short on every output VC
+    $display("credit_limit: far ends return credits in a quarter of the cycles, every source sends to every output");
+    for (int port = 0; port < LINKS; port++) begin
+      far_end[port].rate = 25;
+      rx_stream[port] = stream(5'b11111, 4'b1111, 6'b111110, 1);
+      rx_rate[port] = 50;
+    end
+    vault_stream = stream(5'b11111, 2'b11, 6'b111110, 1);
+    vault_rate = 50;
+    vault_out_rate = 40;
+    wait_cycles(1000);
+    drain();
+    for (int port = 0; port < LINKS; port++) begin
+      far_end[port].rate = 100;
+      rx_rate[port] = 100;
+    end
+    vault_rate = 100;
+    vault_out_rate = 100;
     check_quiet();
+  endtask
+
+  // Leave one credit too few on one output VC per queue, then offer packets
+  // Receive queue v of port s uses output (s + v + shift) mod 4, so every counter serves one queue.
+  task automatic credit_edge(int length, int shift, bit from_vault);
+    int source [$];
+    int queue [$];
+    int out_port [$];
+    int out_vc [$];
+    int waiting;
+    bit settled;
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (from_vault && (port != 0 || vc[0])) continue;
+        source.push_back(from_vault ? VAULT : port);
+        queue.push_back(from_vault ? vc >> 1 : vc);
+        out_port.push_back(from_vault ? (shift + vc / 2) % LINKS : (port + vc + shift) % LINKS);
+        out_vc.push_back(vc);
+      end
+    end
+
+    // Use up all but length - 1 credits while the far ends hold their returns
+    for (int index = 0; index < source.size(); index++) begin
+      far_end[out_port[index]].hold[out_vc[index]] = 1'b1;
+      for (int left = VC_CREDITS - length + 1; left > 0; left -= MAX_LENGTH) begin
+        send(source[index], queue[index], out_port[index], left < MAX_LENGTH ? left : MAX_LENGTH);
+      end
+    end
+    drain();
+
+    // A packet that finds its queue empty must wait
+    for (int index = 0; index < source.size(); index++) send(source[index], queue[index], out_port[index], length);
+    wait_cycles(20 + 2 * length);
+    if (scoreboard.pending != source.size()) begin
+      fail($sformatf("%0d packets of %0d flits left their empty queues with %0d credits",
+                     source.size() - scoreboard.pending, length, length - 1));
+    end
+
+    // Send them with one more credit, which empties the counters
+    for (int index = 0; index < source.size(); index++) far_end[out_port[index]].allowance[out_vc[index]] = 1;
+    wait_cycles(20 + 2 * length);
+
+    // Queue a short packet and a long one behind it, one VC at a time, so each pop leaves the long one alone
+    // The short packet of a receive queue takes the credit returned to the next queue's output, and the
+    // vault's short packet waits for the stalled vault.
+    waiting = 0;
+    for (int vc = 0; vc < VCS; vc++) begin
+      int members [$];
+      for (int index = 0; index < source.size(); index++) begin
+        if (out_vc[index] == vc) members.push_back(index);
+      end
+      if (members.size() == 0) continue;
+      if (from_vault) begin
+        vault_out_rate = 0;
+        for (int count = 0; count < EJECT_DEPTH; count += 4) send(0, 0, VAULT, 4);
+        wait_cycles(25);
+      end
+      for (int member = 0; member < members.size(); member++) begin
+        int index = members[member];
+        int next = members[(member + 1) % members.size()];
+        send(source[index], queue[index], from_vault ? VAULT : out_port[next], 1);
+        send(source[index], queue[index], out_port[index], length);
+      end
+      wait_cycles(20 + 2 * length);
+      if (from_vault) begin
+        vault_out_rate = 25;
+        for (int limit = 200; limit > 0 && scoreboard.count(VAULT) != 0; limit--) step();
+        vault_out_rate = 100;
+      end else begin
+        for (int member = 0; member < members.size(); member++) begin
+          far_end[out_port[members[member]]].allowance[vc] = 1;
+        end
+      end
+      wait_cycles(25);
+      waiting += members.size();
+      if (scoreboard.pending != waiting) begin
+        fail($sformatf("%0d packets of %0d flits on VC %0d left their queues with no credit behind a short packet",
+                       waiting - scoreboard.pending, length, vc));
+      end
+    end
+
+    // Return the held credits and wait for all of them
+    for (int index = 0; index < source.size(); index++) far_end[out_port[index]].hold[out_vc[index]] = 1'b0;
+    drain();
+    settled = 1'b0;
+    while (!settled) begin
+      step();
+      settled = 1'b1;
+      for (int port = 0; port < LINKS; port++) begin
+        for (int vc = 0; vc < VCS; vc++) begin
+          if (far_end[port].owed[vc] != 0 || far_end[port].due[vc].size() != 0) settled = 1'b0;
+        end
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Give a held output VC an exact number of credits and wait until they are usable
+  task automatic allow_credits(int port, int vc, int count);
+    far_end[port].allowance[vc] = count;
+    while (far_end[port].allowance[vc] != 0) step();
+    wait_cycles(3);
+  endtask
+
+  // Cycle in which a packet's descriptor reaches allocation
+  function automatic longint offered_cycle(rtr_packet packet);
+    return packet.source == VAULT ? packet.sent_cycle[packet.length - 1] + 2 : packet.sent_cycle[0] + 3;
+  endfunction
+
+  // Two sources offer one output in the same cycle with credit for the longer packet alone
+  // The loser is granted a packet alone first, so round-robin favours the winner's one-flit packet.
+  task automatic credit_meet(int loser, int winner, int out_port, int vc, int length);
+    rtr_packet lose_packet;
+    rtr_packet win_packet;
+    int lead [2];
+
+    // Leave the loser's one-flit packet and then exactly length credits
+    if (out_port == VAULT) begin
+      for (int left = EJECT_DEPTH - length - 1; left > 0; left -= MAX_LENGTH) begin
+        send(loser, loser == VAULT ? vc >> 1 : vc, VAULT, left < MAX_LENGTH ? left : MAX_LENGTH);
+      end
+      send(loser, loser == VAULT ? vc >> 1 : vc, VAULT, 1);
+      wait_cycles(30);
+    end else begin
+      send(loser, loser == VAULT ? vc >> 1 : vc, out_port, 1);
+      far_end[out_port].allowance[vc] = 1;
+      drain();
+      allow_credits(out_port, vc, length);
+    end
+
+    // Start the two packets so that their descriptors meet
+    lose_packet = make_packet(loser, loser == VAULT ? vc >> 1 : vc, out_port, length);
+    win_packet = make_packet(winner, winner == VAULT ? vc >> 1 : vc, out_port, 1);
+    lead[0] = loser == VAULT ? length + 1 : 3;
+    lead[1] = winner == VAULT ? 2 : 3;
+    for (int offset = lead[0] > lead[1] ? lead[0] : lead[1]; offset > 0; offset--) begin
+      if (lead[0] == offset) queue_packet(lose_packet);
+      if (lead[1] == offset) queue_packet(win_packet);
+      step();
+    end
+    wait_cycles(25);
+    if (offered_cycle(lose_packet) != offered_cycle(win_packet)) begin
+      fail($sformatf("sources %0d and %0d offered in cycles %0d and %0d", loser, winner, offered_cycle(lose_packet),
+                     offered_cycle(win_packet)));
+    end
+    // The vault holds every flit while its ready is low, so an overrun there shows as lost or changed flits
+    if (out_port != VAULT && scoreboard.count(out_port) != 1) begin
+      fail($sformatf("source %0d sent %0d flits to output %0d after a one-flit packet took one of its %0d credits",
+                     loser, length, out_port, length));
+    end
+
+    // Let the longer packet go
+    if (out_port == VAULT) vault_out_rate = 100;
+    else far_end[out_port].allowance[vc] = 1;
+    drain();
+    if (out_port == VAULT) begin
+      vault_out_rate = 0;
+      wait_cycles(4);
+    end
+  endtask
+
+  // Every ordered pair of sources meets on every output
+  task automatic credit_meets();
+    for (int out_port = 0; out_port < OUTPUTS; out_port++) begin
+      int vc = 2 * (out_port % 2);
+      $display("credit_limit: every pair of sources meets on output %0d", out_port);
+      if (out_port == VAULT) begin
+        vault_out_rate = 0;
+      end else begin
+        far_end[out_port].hold[vc] = 1'b1;
+        for (int index = 0; index < VC_CREDITS / 4; index++) send(out_port, vc, out_port, 4);
+        drain();
+      end
+      for (int loser = 0; loser < SOURCES; loser++) begin
+        for (int winner = 0; winner < SOURCES; winner++) begin
+          if (winner != loser) credit_meet(loser, winner, out_port, vc, 2 + (loser + winner) % 4);
+        end
+      end
+      if (out_port == VAULT) vault_out_rate = 100;
+      else far_end[out_port].hold[vc] = 1'b0;
+      wait_cycles(VC_CREDITS + 8);
+    end
   endtask
 
   // Idle insertion through the staging queue

@@ -9,6 +9,7 @@ package rtr_ref_pkg;
   localparam int VCS = 4;
   localparam int VC_CREDITS = 32;
   localparam int MAX_LENGTH = 5;
+  localparam int EJECT_DEPTH = 12;
   localparam int COUNTERS = 22;
 
   // Counter indices, as (address - 0x100) / 4
@@ -219,20 +220,29 @@ package rtr_ref_pkg;
       expect_corrected[flit] = any_corrected && !any_uncorrectable;
     endfunction
 
-    // Flip bits of one stored 64-bit slice (macro 4 holds check bytes and sideband)
-    function void inject_stored(int flit, int macro, logic [63:0] flip);
+    // Flip bits of stored 64-bit slices, one bit of macros per macro (macro 4 holds check bytes and sideband)
+    function void inject_stored(int flit, int macros, logic [63:0] flip);
       logic [255:0] stored_data = data[flit];
       logic [31:0] stored_check = check[flit];
       sideband_result_t sideband;
       sideband.corrected = 1'b0;
       sideband.uncorrectable = 1'b0;
-      if (macro < 4) begin
-        stored_data[64*macro +: 64] ^= flip;
-      end else begin
+      for (int macro = 0; macro < 4; macro++) begin
+        if (macros[macro]) stored_data[64*macro +: 64] ^= flip;
+      end
+      if (macros[4]) begin
         stored_check ^= flip[31:0];
         sideband = sideband_decode(flip[57:32], flip[63:58]);
       end
       store_flit(flit, stored_data, stored_check, sideband.corrected, sideband.uncorrectable);
+    endfunction
+
+    // Give two data words of a flit the same value
+    function void copy_word(int flit, int from, int to);
+      data[flit][64*to +: 64] = data[flit][64*from +: 64];
+      check[flit] = flit_check(data[flit]);
+      expect_data[flit] = data[flit];
+      expect_eject[flit] = {check[flit], data[flit]};
     endfunction
 
     // Flip bits of a flit as the vault drives it
@@ -279,8 +289,10 @@ package rtr_ref_pkg;
   // Far end's view of one transmit link
   class rtr_far_end;
     int delay;
+    int rate = 100;
     int owed [VCS];
     bit hold [VCS];
+    int allowance [VCS];
     // Associative, because Verilator 5.046 loses entries of a fixed array of queues in a class
     longint due [int][$];
     longint given [int][$];
@@ -291,6 +303,7 @@ package rtr_ref_pkg;
     function void clear();
       for (int vc = 0; vc < VCS; vc++) begin
         owed[vc] = 0;
+        allowance[vc] = 0;
         due[vc] = {};
         given[vc] = {};
         usable[vc] = 0;
@@ -320,6 +333,8 @@ package rtr_ref_pkg;
     endfunction
 
     // Pick the credit bits for one cycle
+    // A held VC still returns its allowance, so a test can leave an exact
+    // count in the router's counter.
     function logic [3:0] next_bits(longint cycle);
       logic [3:0] bits = '0;
       for (int vc = 0; vc < VCS; vc++) begin
@@ -327,8 +342,9 @@ package rtr_ref_pkg;
           void'(due[vc].pop_front());
           owed[vc]++;
         end
-        if (owed[vc] > 0 && !hold[vc]) begin
+        if (owed[vc] > 0 && (!hold[vc] || allowance[vc] > 0) && (rate >= 100 || $urandom_range(99) < rate)) begin
           owed[vc]--;
+          if (hold[vc]) allowance[vc]--;
           bits[vc] = 1'b1;
         end
       end
