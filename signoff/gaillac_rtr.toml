@@ -34,3 +34,9 @@ reason = "the flow swaps every flop for SDFHx1 after the floorplan and stitches 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# Coverage
+[[coverage.exclude]]
+module = "rtr_tx_port"
+text = ["if (pop || !occupied[entry])"]
+reason = "hold arm of the last staging entry: with the default TX_STAGE_ENTRIES of 1 the entry is full whenever it holds a flit, so no idle is taken, the held flit is sent and the entry reloads in every cycle; only two entries reach the arm, and the bench may not override the parameter"
