@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: synth floorplan place early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
+.PHONY: place-global synth floorplan place early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
 
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -55,13 +55,18 @@ place-report: flow-vars
 	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/reports/place/placed.png \
 		FLOW_IMAGE_HEIGHT=1000 $(FLOW_OPENROAD) flow/scripts/save_image.tcl
 
+# Stop after global placement and scan stitching, as continuous integration does
+place-global: floorplan
+	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb
+
 # Constraints and taps of the placed design
+FLOW_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 early:
-	signoff run signoff/gaillac_rtr.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run signoff/gaillac_rtr.toml --early $(FLOW_PLACED) --out build/signoff/early
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: flow-vars
-	FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl
+	FLOW_DESIGN=$(FLOW_PLACED) $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl
 
 # Show that the floorplan check and each stage check fail on a bad input
 FLOW_FLOORPLAN = $(FLOW_RESULTS)/2_floorplan.odb
@@ -81,4 +86,4 @@ check-floorplan-bad: flow-vars
 	case=supply_cut.tcl; expect_failure env FLOW_CASE=tests/cases/$$case FLOW_CHECK=flow/scripts/check_grid.tcl \
 		FLOW_DESIGN=$(FLOW_FLOORPLAN) $(FLOW_OPENROAD) flow/scripts/run_check.tcl; \
 	case=floorplan_spoiled.tcl; expect_failure env FLOW_CASE=tests/cases/$$case \
-		FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl
+		FLOW_DESIGN=$(FLOW_PLACED) $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl

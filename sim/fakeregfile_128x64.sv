@@ -1,8 +1,6 @@
 // Register file macro model
 
-module fakeregfile_128x64
-  import rtr_fault_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
   input  logic        ren_in,
@@ -13,6 +11,8 @@ module fakeregfile_128x64
   input  logic [63:0] wmask_in,
   output logic [63:0] rdata_out
 );
+
+  import rtr_fault_pkg::*;
 
   logic [63:0] memory [128];
 
