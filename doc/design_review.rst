@@ -28,7 +28,8 @@ by a run that has passed.
      - Bench run ``lengths``: vault and forwarded packets of every length
        alternate on one transmit port, checking order, integrity and no
        idle cycle.
-     - not yet run
+     - Run ``lengths`` passed, signoff run ``verif_3``: bench PASS, verdict
+       PARTIAL
    * - DR-02
      - serious
      - The allocator held outputs but not sources. A receive port granted a
@@ -41,7 +42,8 @@ by a run that has passed.
      - Murphi model of the allocation pipeline in ``model/``. Bench run
        ``workload``, in which every source holds packets for several
        outputs.
-     - not yet run
+     - Run ``workload`` passed, signoff run ``verif_3``: bench PASS, verdict
+       PARTIAL. The Murphi model was not run for this table
    * - DR-03
      - serious
      - One vault ready served both classes. A whole request waiting for
@@ -52,7 +54,8 @@ by a run that has passed.
        interleave on ``vault_in``.
      - Murphi model of the credit protocol in ``model/``. Bench run
        ``class_block``: request credit withheld while responses flow.
-     - not yet run
+     - Run ``class_block`` passed, signoff run ``verif_3``: bench PASS, verdict
+       PARTIAL. The Murphi model was not run for this table
    * - DR-04
      - serious
      - A core reset alone stranded the neighbours' credits. A VC that held
@@ -64,7 +67,8 @@ by a run that has passed.
        drop flits until the next head.
      - Bench run ``core_reset``: reset in mid-traffic, then traffic in the
        first cycle after it, checking credits and delivery.
-     - not yet run
+     - Run ``core_reset`` passed, signoff run ``verif_3``: bench PASS, verdict
+       PARTIAL
    * - DR-05
      - serious
      - An AXI reset alone, or a live write, moved dateline bits under
@@ -77,7 +81,8 @@ by a run that has passed.
      - Bench run ``axi_reset``: AXI reset in mid-traffic with traffic
        unchanged, and an access in the first AXI cycle after it. Bench run
        ``core_reset``: configuration written while the core is in reset.
-     - not yet run
+     - Runs ``axi_reset`` and ``core_reset`` passed, signoff run ``verif_3``:
+       bench PASS, verdict PARTIAL
    * - DR-06
      - serious
      - The 32 sideband bits of a buffer word had no check bits. One upset
@@ -87,7 +92,7 @@ by a run that has passed.
        tail and VC on the link come from the grant.
      - Bench run ``ecc``: single and double errors injected in data and
        sideband, through the vault port and the macro model.
-     - not yet run
+     - Run ``ecc`` passed, signoff run ``verif_3``: bench PASS, verdict PARTIAL
    * - DR-07
      - serious
      - In the later revision's weighted arbitration, a registered mask lost
@@ -141,7 +146,8 @@ by a run that has passed.
        injected head.
      - Bench runs ``lengths`` and ``workload``: vault packets to every
        transmit port and back to the vault.
-     - not yet run
+     - Runs ``lengths`` and ``workload`` passed, signoff run ``verif_3``: bench
+       PASS, verdict PARTIAL
    * - DR-12
      - minor
      - An ejection queue of one largest packet gave the vault 5 flits in 9
@@ -149,7 +155,8 @@ by a run that has passed.
      - The ejection queue holds 12 flits, enough for one flit per cycle.
      - Bench run ``vault_stall``: vault-bound traffic with ready held high
        (throughput measured) and with ready stalled.
-     - not yet run
+     - Run ``vault_stall`` passed, signoff run ``verif_3``: bench PASS, verdict
+       PARTIAL
    * - DR-13
      - minor
      - A 60 ps macro clock advance built from buffers shrinks to about
@@ -167,7 +174,8 @@ by a run that has passed.
        which leaves the link layers 7 cycles each way.
      - Bench run ``credit_limit``: far-end credit delay of exactly 20
        cycles at full rate.
-     - not yet run
+     - Run ``credit_limit`` passed, signoff run ``verif_3``: bench PASS,
+       verdict PARTIAL
    * - DR-15
      - open
      - Once every source reaches the crossbar at the same depth, nothing
@@ -176,7 +184,8 @@ by a run that has passed.
        ``TX_IDLE`` inserts for the far end's clock compensation.
      - Bench run ``idle``, and the coverage and mutant checks on the
        staging queue.
-     - not yet run
+     - Run ``idle`` and coverage passed, signoff run ``verif_3``: bench PASS,
+       verdict PARTIAL. Open: the mutant check cannot run in the repository
 
 The review also recomputed the following and found them sound: the 9-cycle
 latency for head and tail (bench run ``latency``), back-to-back packets from

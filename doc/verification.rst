@@ -1,0 +1,296 @@
+Gaillac-RTR verification
+========================
+
+The router is verified from its pins by one self-checking testbench,
+``gaillac_rtr_tb`` in ``tb/gaillac_rtr_tb.sv``. It was written from
+"Gaillac-RTR interface" and "Gaillac-RTR specification", not from the RTL.
+Its reference model, ``tb/rtr_ref_pkg.sv``, holds the SEC-DED codes, the
+route and VC rules, the expected packets and the credit view of each link
+neighbour. The package ``tb/rtr_fault_pkg.sv`` arms the fault injection of
+the macro model ``sim/fakeregfile_128x64.sv``.
+
+Running the bench
+-----------------
+
+``make bench`` runs the twelve runs through ``signoff``, and ``make
+function`` adds coverage and mutants. Each run is one ``+test=NAME`` of the
+same build. The bench reads ``+period_ns`` for the clock, and ``+verbose``
+prints every packet sent, forwarded and ejected. A watchdog stops a run after
+40,000 cycles, and the last line of every run is ``BENCH PASS`` or ``BENCH
+FAIL``. A run stops after eight failed checks.
+
+What every run checks
+---------------------
+
+The bench drives every input half a cycle before the edge that samples it
+and checks every output at each edge. These checks are on in all runs:
+
+- Every flit on ``tx<k>`` and ``vault_out`` belongs to the packet at the
+  front of one expected queue (per output, source and input VC), with the
+  data after correction, the output VC, head and tail from the packet's
+  length, and no gap inside a packet.
+- A head leaves on ``tx<k>`` only when the far end returned credit for the
+  whole packet at least 8 cycles before (2 cycles to the grant and 6 to the
+  pins).
+- ``rx<k>_credit`` never gives a sender more than 32 credits per VC. Past the
+  32 start-up credits, every credit needs a flit of that VC accepted at
+  least 6 cycles before.
+- After reset, the 32-cycle credit burst starts within 4 cycles, and
+  ``vault_in_ready`` rises exactly in the second cycle.
+- While ``rst_n`` is low, from the third cycle on, no valid, credit or ready
+  is high. While ``axi_rst_n`` is low, no AXI ready or valid is high.
+- Every AXI handshake and response follows the slave rules, and every read
+  returns the model's value.
+- At the end of a run, with the router quiet, every credit is back, both
+  ``vault_in_ready`` bits are high, and all four configuration registers and
+  all 22 counters read their expected values.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 62 12
+
+   * - Run
+     - Finding
+     - Stimulus and checks
+     - Cycles
+   * - ``workload``
+     - DR-02
+     - Every receive port and the vault saturate the transmit ports. Each
+       port must carry at least 99% of the cycles (``FIGURE
+       saturated_tx_load_pct``) from both of its sources.
+     - 3,138
+   * - ``latency``
+     -
+     - Single packets of every length and VC. Every flit takes exactly 9
+       cycles pin to pin (``FIGURE pass_through_latency_cycles``), and every
+       receive credit comes exactly 6 cycles after its flit.
+     - 732
+   * - ``lengths``
+     - DR-01, DR-11
+     - Vault and forwarded packets of all 50 length pairs alternate on tx2
+       with no idle cycle. Five sources share each transmit port in turn,
+       and a receive port waits at most four grants to others. Pairs of
+       receive ports start packets for one output in the same cycle.
+     - 5,032
+   * - ``dateline``
+     -
+     - Random traffic under two ``DATELINE`` settings, with request credit
+       withheld for a while. After each link's first head, head and tail
+       bits are random, so the ports must frame by length alone. The second
+       setting runs with ``TX_IDLE`` at 7.
+     - 1,968
+   * - ``ecc``
+     - DR-06
+     - Single, double and triple errors on ``vault_in``, stored errors in
+       data, check bytes and sideband, the same stored fault in two words of
+       one flit, and a single error at every data and check bit of every
+       word on every transmit port.
+     - 1,528
+   * - ``axi``
+     -
+     - Reset values, masks, strobes, error responses, held responses, a read
+       and a write at one edge, and ``ROUTE``, ``DATELINE`` and ``CUBE_ID``
+       changes that land between two heads of a one-flit stream.
+     - 1,608
+   * - ``core_reset``
+     - DR-04, DR-05
+     - ``rst_n`` low for 16 cycles in mid-traffic, with a configuration
+       write and a held counter read. Heads, dropped body flits and a vault
+       flit in the first cycle after it.
+     - 1,074
+   * - ``axi_reset``
+     - DR-05
+     - ``axi_rst_n`` low for 4 AXI cycles in mid-traffic with responses
+       pending, accesses in the first AXI cycle after it, then both resets.
+     - 918
+   * - ``vault_stall``
+     - DR-12
+     - Vault-bound traffic with ``vault_out_ready`` low, then high, where
+       the vault must take a flit in each of 400 cycles.
+     - 1,560
+   * - ``class_block``
+     - DR-03
+     - Request credit withheld on tx1 while responses must still pass.
+     - 574
+   * - ``credit_limit``
+     - DR-14
+     - Full rate with every credit returned 20 cycles after its flit, a
+       receive VC filled to its last slot, counters left one credit short
+       for every queue, output and length, two sources meeting on an output
+       VC that holds the longer packet's credit, and far ends that return
+       credit in a quarter of the cycles.
+     - 23,848
+   * - ``idle``
+     - DR-15
+     - ``TX_IDLE`` of 20, 5 and 1 on saturated ports: idles are taken, runs
+       are long enough, and the load is at least N / (N + 1). Single
+       packets with ``TX_IDLE`` at 20 keep the 9-cycle latency.
+     - 3,892
+
+The cycle counts are from signoff run ``verif_2``. In ``verif_3`` the twelve
+runs took 8.7 s of simulation together, against 40 s allowed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Before
+     - After
+   * - Bench
+     - 11 of 12 runs pass (``verif_1``). ``idle`` failed on the RTL of the
+       time.
+     - 12 of 12 pass (``verif_2``, ``verif_3``)
+   * - Coverage, lines
+     - Not measured in the repository, because ``idle`` failed. 520 of 520
+       (100%) on a copy without ``idle`` (``verif_probe1``)
+     - 525 of 525 (100%, ``verif_3``)
+   * - Coverage, branches
+     - 153 of 155 (98.71%, ``verif_probe1``)
+     - 155 of 155 (100%, ``verif_3``). 156 of 157 (99.36%) in ``verif_2``,
+       before the exclusion below
+   * - Mutants, all
+     - Not run in the repository. 25 of 30 (``verif_probe1``)
+     - Not run in the repository. 30 of 30 (``verif_probe3``)
+   * - Mutants, control
+     - 20 of 20 (``verif_probe1``)
+     - 20 of 20 (``verif_probe3``)
+
+The bars are 90% of lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. Run names are the output folders of
+``signoff`` under ``build/signoff/``. ``verif_3`` ran the checks lock,
+design, bench, coverage and mutants and ended with ``SIGNOFF PARTIAL``, the
+mutant check being open on the pending list.
+
+The mutant check cannot run in the repository. ``signoff`` boxes the macro
+model by copying its module header, and the model imports
+``rtr_fault_pkg`` before its port list. The box keeps the import and loses
+the opening parenthesis, and Yosys stops on it. The runs ``verif_probe1``
+and ``verif_probe3`` are copies of the repository with that import moved
+into the model's body and nothing else changed, except that
+``verif_probe1`` left out the failing ``idle`` run. ``verif_probe1`` used the
+RTL before the allocator's staging-queue fix, and ``verif_probe3`` used the
+RTL of ``verif_3``. The check stands in the bench's pending list until the
+model is changed.
+
+One branch is excluded from coverage: the hold arm of the last staging
+entry in ``rtr_tx_port``. With the default ``TX_STAGE_ENTRIES`` of 1, the
+entry is full whenever it holds a flit, so no idle is taken and the held
+flit is sent in every cycle. Only a queue of two entries reaches the arm.
+
+Mutants
+-------
+
+The five survivors of ``verif_probe1`` and the test that answers each are
+listed below. Each answer was seen to catch its mutant: the bench was
+rebuilt on that run's mutated netlist and run with the mutant's number. Four
+of them were drawn again in ``verif_probe3``, as numbers 4, 20, 18 and 25,
+and were caught there by ``ecc``, ``core_reset`` and ``credit_limit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - No.
+     - Mutant
+     - Answer
+     - Seen
+   * - 4
+     - ``rtr_secded_correct``: parity inverted in the flip of data bit 14
+       of word 3 on tx3, so that single error is left in and a double error
+       with syndrome 20 flips the bit
+     - ``ecc``: a single error at every data and check bit of every word on
+       every transmit port
+     - tx3 data mismatch in flit 3
+   * - 7
+     - ``rtr_axi_regs``: bit 1 of the held read's counter index stuck at 1
+     - ``core_reset``: the held read asks for ``RX_FLITS`` 1, which stays
+       0, and the reset ends so that the answer follows rx3's first counted
+       head
+     - read of 0x104 returns 1
+   * - 17
+     - ``rtr_switch_allocator``: a one-flit winner's credit ignored when a
+       new descriptor is judged (``taken_one``)
+     - ``credit_limit``: every ordered pair of sources meets on every
+       output with credit for the longer packet alone, and round-robin is
+       steered so that the one-flit packet wins
+     - the vault's 5-flit packet leaves on tx0 without credit
+   * - 23
+     - ``rtr_switch_allocator``: length-3 decode of source 1 stuck at 1 in
+       the bypass credit check
+     - ``credit_limit``: every queue offers every length with one credit
+       too few, on every output
+     - rx1's 4-flit packet leaves on tx3 with 3 credits
+   * - 29
+     - ``rtr_switch_allocator``: the 4-credit flag of rx3 VC1's next head
+       for tx2 stuck at 1
+     - ``credit_limit``: a short packet and a long one behind it, one VC at
+       a time, so the long one is the queue's only candidate after the pop
+     - rx3's 3-flit packet leaves on tx2 without credit
+
+Planted faults
+--------------
+
+Checks added with these answers were also run on copies of the RTL with a
+fault planted by hand. Each fault failed its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Fault
+     - Run
+     - First failure
+   * - Receive credit freed at the buffer write instead of the read
+     - ``workload``
+     - rx0 returns a credit of VC 0 less than 6 cycles after a flit
+   * - ``DATELINE`` used one cycle early
+     - ``axi``
+     - tx1 head matches no expected packet
+   * - Receive framing restarted by a head bit
+     - ``dateline``
+     - rx1 returns a credit of VC 1 beyond its 32 slots
+   * - Fixed priority on tx0
+     - ``lengths``
+     - source 1 waited 119 grants to others on tx0
+   * - Triple errors outside the code taken as single
+     - ``ecc``
+     - ``TX_CORRECTED`` 0 reads 0x5D, expected 0x5B
+
+The fixed-priority fault passed the round-robin check as it was before,
+because a source's wait was only counted from its first grant in the
+window. The wait now counts from the window's start.
+
+Limits of the bench
+-------------------
+
+These are known gaps. Each is either outside what the bench may do or not
+yet covered.
+
+- ``TX_STAGE_ENTRIES`` of 2 is never simulated, because the bench may not
+  override parameters. The two-entry staging queue is unverified.
+- The 32-bit counters are never driven to wrap, which needs 2\ :sup:`32`
+  events.
+- Receive credit timing is exact only in ``latency``. Elsewhere only its
+  lower bound of 6 cycles is checked.
+- ``TX_IDLE`` is not checked for the exact cycle from which a write takes
+  effect.
+- The vault source is left out of the round-robin bound, because it offers
+  only whole packets and may not offer in every cycle.
+- ``RX_DROPPED`` is driven only in ``core_reset``, with two flits on rx1.
+  The random head bits in ``dateline`` check that nothing is dropped once a
+  port has its first head.
+- An overrun of the ejection queue shows only as lost or changed flits,
+  because the vault holds every flit while its ready is low.
+- The catch of mutant 7 relies on the held read being answered at the second
+  AXI edge after the reset ends. An RTL that answers at the first edge is
+  still correct, but would hide that mutant again.
+- Stored faults go into one flit of one packet at a time, and two faults in
+  one flit only where two words are equal.
+- Gate-level runs of the bench (``gatesim``) were not run here.
