@@ -53,7 +53,7 @@ place-report: flow-vars
 	MODE=func FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT_DIR=$(FLOW_WORK)/reports/place \
 		$(FLOW_OPENROAD) flow/scripts/report_place.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/reports/place/placed.png \
-		FLOW_IMAGE_HEIGHT=1000 $(FLOW_OPENROAD) flow/scripts/save_image.tcl
+		$(FLOW_OPENROAD) flow/scripts/save_image.tcl
 
 # Stop after global placement and scan stitching, as continuous integration does
 place-global: floorplan

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the base revision at 1.0 GHz, from ``make place``
+(synthesis, floorplan, pins, macros, power grid, scan, global placement,
+repair and detailed placement). Timing is read by ``make place-report`` in
+mode func at the slow corner, with placement parasitics, ideal clocks, 5%
+derates (10% on the macro) and 30 ps of setup uncertainty. Overflow is the
+global router's total after ``global_route -allow_congestion`` on the placed
+database. Area is cells and taps over the core, macros included. DRC is
+counted only after detailed routing, which these runs don't reach. Every
+figure rests on the macro's typical-only Liberty and is an estimate.
+
+=== ======= ========= ========= ========= ========= ======== ===== ============ =========================
+Run RTL     Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Area         Record
+=== ======= ========= ========= ========= ========= ======== ===== ============ =========================
+p1  c123432 placement -103.6    -26.1     +8.9      not run  n/a   44.2%        `p1 <p1_first_placement.rst>`_
+p2  c123432 placement +0.2      0         +9.4      0        n/a   44.2%        `p2 <p2_setup_repair.rst>`_
+=== ======= ========= ========= ========= ========= ======== ===== ============ =========================
