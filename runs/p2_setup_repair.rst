@@ -9,7 +9,8 @@ and before detailed placement.
 
 .. image:: p2_placed.png
 
-The picture shows the placement density. The macro band is on the west, with
+The picture is the placement density map that ``make place-report`` draws
+(``flow/scripts/save_image.tcl``). The macro band is on the west, with
 its three cell-free routing gaps. The allocator, the crossbar and the vault
 queues fill the centre at the placer's target density of 0.6, and the south
 east corner is nearly empty.
