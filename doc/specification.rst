@@ -484,16 +484,24 @@ count.
 Model checking
 --------------
 
-The credit protocol and the allocation pipeline are model-checked in Murphi
-before their RTL is written. The models are in ``model/`` and run with
-``make model``, outside CI. What they find and what their writer had to
-decide are entered here once the models have run. They have not run yet.
+The credit protocol and the allocation pipeline are model-checked in Murphi.
+The models are in ``model/`` and run with ``make model``, outside CI. The
+document "Gaillac-RTR models" gives their sizes and what they leave out. They
+found no overflow, no loss of credit and no deadlock in the design as
+specified. They did find that whole-packet credit lets shorter packets delay
+a longer one on the same output without bound under some credit return
+patterns, so round-robin bounds the wait only while every packet has credit
+for its whole length. They also showed that a reset of one router needs the
+far end of each of its links to return credit for every free slot, which a
+Gaillac receive port does only after its own core reset: the neighbours must
+be reset with it, as "Gaillac-RTR integration notes" requires.
 
 Measured results
 ----------------
 
-The table below is filled from runs and names the run that gave each figure.
-No figure has been entered yet, because none of these runs has been made.
+Each figure names the run that gave it. Runs p1 and p2 are recorded in
+``runs/``, and the bench figures come from ``signoff run --only
+lock,design,bench,coverage,mutants`` at commit a58f1e5.
 
 .. list-table::
    :header-rows: 1
@@ -505,41 +513,41 @@ No figure has been entered yet, because none of these runs has been made.
      - Run
    * - Standard cells as placed
      - about 46,000
-     - not yet run
-     -
+     - 126,720
+     - p2
    * - Flip-flops
      - about 23,300 (estimate)
-     - not yet run
-     -
+     - 23,577
+     - p1, p2
    * - ``TX_STAGE_ENTRIES``
      - 1
-     - not yet run
+     - 1 (127,666 synthesized cells; 131,982 with 2)
      - trial synthesis
    * - Core outline (um)
      - about 238 x 159
-     - not yet run
-     - first placed run
+     - 290.088 x 191.970
+     - p1, fixed from then on
    * - Utilization
      - 44%
-     - not yet run
-     -
+     - 44.2% (placed)
+     - p2
    * - Pass-through latency (cycles)
      - 9
-     - not yet run
+     - 9
      - bench ``latency``
    * - Saturated transmit load
      - at least 99%
-     - not yet run
+     - 100%
      - bench ``workload``
    * - Static IR drop (mV)
      - at most 21
-     - not yet run
+     - not yet run (needs routing)
      -
    * - SLVT share
      - at most 28%
-     - not yet run
-     -
+     - 5.0% (placed)
+     - p2
    * - Murphi models
      - no error, no deadlock
-     - not yet run
+     - no error, no deadlock; one fairness limit
      - ``make model``
