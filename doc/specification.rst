@@ -486,7 +486,7 @@ Model checking
 
 The credit protocol and the allocation pipeline are model-checked in Murphi.
 The models are in ``model/`` and run with ``make model``, outside CI. The
-document "Gaillac-RTR models" gives their sizes and what they leave out. They
+document "Protocol models" gives their sizes and what they leave out. They
 found no overflow, no loss of credit and no deadlock in the design as
 specified. They did find that whole-packet credit lets shorter packets delay
 a longer one on the same output without bound under some credit return
