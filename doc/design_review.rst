@@ -28,7 +28,7 @@ by a run that has passed.
      - Bench run ``lengths``: vault and forwarded packets of every length
        alternate on one transmit port, checking order, integrity and no
        idle cycle.
-     - Run ``lengths`` passed, signoff run ``verif_3``: bench PASS, verdict
+     - Run ``lengths`` passed, signoff run ``verif_4``: bench PASS, verdict
        PARTIAL
    * - DR-02
      - serious
@@ -42,7 +42,7 @@ by a run that has passed.
      - Murphi model of the allocation pipeline in ``model/``. Bench run
        ``workload``, in which every source holds packets for several
        outputs.
-     - Run ``workload`` passed, signoff run ``verif_3``: bench PASS, verdict
+     - Run ``workload`` passed, signoff run ``verif_4``: bench PASS, verdict
        PARTIAL. The Murphi model was not run for this table
    * - DR-03
      - serious
@@ -54,7 +54,7 @@ by a run that has passed.
        interleave on ``vault_in``.
      - Murphi model of the credit protocol in ``model/``. Bench run
        ``class_block``: request credit withheld while responses flow.
-     - Run ``class_block`` passed, signoff run ``verif_3``: bench PASS, verdict
+     - Run ``class_block`` passed, signoff run ``verif_4``: bench PASS, verdict
        PARTIAL. The Murphi model was not run for this table
    * - DR-04
      - serious
@@ -67,7 +67,7 @@ by a run that has passed.
        drop flits until the next head.
      - Bench run ``core_reset``: reset in mid-traffic, then traffic in the
        first cycle after it, checking credits and delivery.
-     - Run ``core_reset`` passed, signoff run ``verif_3``: bench PASS, verdict
+     - Run ``core_reset`` passed, signoff run ``verif_4``: bench PASS, verdict
        PARTIAL
    * - DR-05
      - serious
@@ -81,7 +81,7 @@ by a run that has passed.
      - Bench run ``axi_reset``: AXI reset in mid-traffic with traffic
        unchanged, and an access in the first AXI cycle after it. Bench run
        ``core_reset``: configuration written while the core is in reset.
-     - Runs ``axi_reset`` and ``core_reset`` passed, signoff run ``verif_3``:
+     - Runs ``axi_reset`` and ``core_reset`` passed, signoff run ``verif_4``:
        bench PASS, verdict PARTIAL
    * - DR-06
      - serious
@@ -92,7 +92,7 @@ by a run that has passed.
        tail and VC on the link come from the grant.
      - Bench run ``ecc``: single and double errors injected in data and
        sideband, through the vault port and the macro model.
-     - Run ``ecc`` passed, signoff run ``verif_3``: bench PASS, verdict PARTIAL
+     - Run ``ecc`` passed, signoff run ``verif_4``: bench PASS, verdict PARTIAL
    * - DR-07
      - serious
      - In the later revision's weighted arbitration, a registered mask lost
@@ -146,7 +146,7 @@ by a run that has passed.
        injected head.
      - Bench runs ``lengths`` and ``workload``: vault packets to every
        transmit port and back to the vault.
-     - Runs ``lengths`` and ``workload`` passed, signoff run ``verif_3``: bench
+     - Runs ``lengths`` and ``workload`` passed, signoff run ``verif_4``: bench
        PASS, verdict PARTIAL
    * - DR-12
      - minor
@@ -155,7 +155,7 @@ by a run that has passed.
      - The ejection queue holds 12 flits, enough for one flit per cycle.
      - Bench run ``vault_stall``: vault-bound traffic with ready held high
        (throughput measured) and with ready stalled.
-     - Run ``vault_stall`` passed, signoff run ``verif_3``: bench PASS, verdict
+     - Run ``vault_stall`` passed, signoff run ``verif_4``: bench PASS, verdict
        PARTIAL
    * - DR-13
      - minor
@@ -174,7 +174,7 @@ by a run that has passed.
        which leaves the link layers 7 cycles each way.
      - Bench run ``credit_limit``: far-end credit delay of exactly 20
        cycles at full rate.
-     - Run ``credit_limit`` passed, signoff run ``verif_3``: bench PASS,
+     - Run ``credit_limit`` passed, signoff run ``verif_4``: bench PASS,
        verdict PARTIAL
    * - DR-15
      - open
@@ -184,8 +184,8 @@ by a run that has passed.
        ``TX_IDLE`` inserts for the far end's clock compensation.
      - Bench run ``idle``, and the coverage and mutant checks on the
        staging queue.
-     - Run ``idle`` and coverage passed, signoff run ``verif_3``: bench PASS,
-       verdict PARTIAL. Open: the mutant check cannot run in the repository
+     - Run ``idle``, coverage and mutants passed, signoff run ``verif_4``:
+       bench PASS, verdict PARTIAL
 
 The review also recomputed the following and found them sound: the 9-cycle
 latency for head and tail (bench run ``latency``), back-to-back packets from

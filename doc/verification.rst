@@ -130,8 +130,8 @@ Runs
        packets with ``TX_IDLE`` at 20 keep the 9-cycle latency.
      - 3,892
 
-The cycle counts are from signoff run ``verif_2``. In ``verif_3`` the twelve
-runs took 8.7 s of simulation together, against 40 s allowed.
+The cycle counts are from signoff run ``verif_2``. In ``verif_4`` the twelve
+runs took 7.6 s of simulation together, against 40 s allowed.
 
 Results
 -------
@@ -146,38 +146,36 @@ Results
    * - Bench
      - 11 of 12 runs pass (``verif_1``). ``idle`` failed on the RTL of the
        time.
-     - 12 of 12 pass (``verif_2``, ``verif_3``)
+     - 12 of 12 pass (``verif_4``)
    * - Coverage, lines
      - Not measured in the repository, because ``idle`` failed. 520 of 520
        (100%) on a copy without ``idle`` (``verif_probe1``)
-     - 525 of 525 (100%, ``verif_3``)
+     - 525 of 525 (100%, ``verif_4``)
    * - Coverage, branches
      - 153 of 155 (98.71%, ``verif_probe1``)
-     - 155 of 155 (100%, ``verif_3``). 156 of 157 (99.36%) in ``verif_2``,
+     - 155 of 155 (100%, ``verif_4``). 156 of 157 (99.36%) in ``verif_2``,
        before the exclusion below
    * - Mutants, all
      - Not run in the repository. 25 of 30 (``verif_probe1``)
-     - Not run in the repository. 30 of 30 (``verif_probe3``)
+     - 30 of 30 (``verif_4``)
    * - Mutants, control
      - 20 of 20 (``verif_probe1``)
-     - 20 of 20 (``verif_probe3``)
+     - 20 of 20 (``verif_4``)
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
-``signoff`` under ``build/signoff/``. ``verif_3`` ran the checks lock,
-design, bench, coverage and mutants and ended with ``SIGNOFF PARTIAL``, the
-mutant check being open on the pending list.
+``signoff`` under ``build/signoff/``. ``verif_4`` ran the checks lock,
+design, bench, coverage and mutants on the repository, and all five passed
+(``SIGNOFF PARTIAL``, because the other checks were not asked for).
 
-The mutant check cannot run in the repository. ``signoff`` boxes the macro
-model by copying its module header, and the model imports
-``rtr_fault_pkg`` before its port list. The box keeps the import and loses
-the opening parenthesis, and Yosys stops on it. The runs ``verif_probe1``
-and ``verif_probe3`` are copies of the repository with that import moved
-into the model's body and nothing else changed, except that
-``verif_probe1`` left out the failing ``idle`` run. ``verif_probe1`` used the
-RTL before the allocator's staging-queue fix, and ``verif_probe3`` used the
-RTL of ``verif_3``. The check stands in the bench's pending list until the
-model is changed.
+Before the macro model imported ``rtr_fault_pkg`` inside its body, the
+mutant check could not run in the repository. ``signoff`` boxes the model by
+copying its module header, and the box of a header with the import in front
+of the port list lost its opening parenthesis, so Yosys stopped on it
+(``verif_1`` to ``verif_3``). The run ``verif_probe1`` is a copy of the
+repository with that import moved and the failing ``idle`` run left out, on
+the RTL before the allocator's staging-queue fix. The survivors below come
+from it.
 
 One branch is excluded from coverage: the hold arm of the last staging
 entry in ``rtr_tx_port``. With the default ``TX_STAGE_ENTRIES`` of 1, the
@@ -190,8 +188,9 @@ Mutants
 The five survivors of ``verif_probe1`` and the test that answers each are
 listed below. Each answer was seen to catch its mutant: the bench was
 rebuilt on that run's mutated netlist and run with the mutant's number. Four
-of them were drawn again in ``verif_probe3``, as numbers 4, 20, 18 and 25,
-and were caught there by ``ecc``, ``core_reset`` and ``credit_limit``.
+of them were drawn again on the RTL of ``verif_4``, as numbers 4,
+20, 18 and 25, and were caught there by ``ecc``, ``core_reset`` and
+``credit_limit``.
 
 .. list-table::
    :header-rows: 1
