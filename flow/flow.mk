@@ -81,6 +81,8 @@ check-floorplan-bad: flow-vars
 	}; \
 	case=constraints_unmatched.sdc; expect_failure env MODE=func CHECK_SDC=tests/cases/$$case \
 		FLOW_DESIGN=$(FLOW_RESULTS)/1_synth.odb $(FLOW_OPENROAD) flow/scripts/check_constraints.tcl; \
+	case=constraints_clock_only.sdc; expect_failure env MODE=func CHECK_SDC=tests/cases/$$case \
+		FLOW_DESIGN=$(FLOW_RESULTS)/1_synth.odb $(FLOW_OPENROAD) flow/scripts/check_constraints.tcl; \
 	case=macro_overlap.tcl; expect_failure env FLOW_CASE=tests/cases/$$case FLOW_CHECK=flow/scripts/check_macros.tcl \
 		FLOW_DESIGN=$(FLOW_FLOORPLAN) $(FLOW_OPENROAD) flow/scripts/run_check.tcl; \
 	case=supply_cut.tcl; expect_failure env FLOW_CASE=tests/cases/$$case FLOW_CHECK=flow/scripts/check_grid.tcl \

@@ -1,0 +1,3 @@
+# Constraints with clocks and no port budgets
+
+create_clock -name clk -period 1000 [get_ports clk]
