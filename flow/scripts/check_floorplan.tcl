@@ -157,22 +157,45 @@ if {![llength $problems]} {
 verdict macros $problems "20 macros in 4 rows, R0 MY R0 MY R0, channels of at least 15 um"
 
 # Routing gaps and macro keep-outs
+# No row may reach into a gap. Cells are judged too once they are legal; after
+# global placement alone they may still straddle a gap's edge.
 set problems {}
 if {[info exists gaps]} {
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced]} {
-            continue
-        }
-        set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
         foreach gap $gaps {
             lassign $gap left bottom right top
             if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
-                lappend problems "[$inst getName] lies in the routing gap at y [expr {$bottom / $dbu}] um"
+                lappend problems "row [$row getName] reaches into the routing gap at y [expr {$bottom / $dbu}] um"
             }
         }
     }
-    set detail "[llength $gaps] routing gaps of [format %.2f [expr {([lindex $gaps 0 3] - [lindex $gaps 0 1]) / $dbu}]] um hold no cell"
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set legal 1
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && ([[$inst getBBox] yMin] - [$core yMin]) % $row_height} {
+            set legal 0
+            break
+        }
+    }
+    if {$legal} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+                continue
+            }
+            set box [$inst getBBox]
+            foreach gap $gaps {
+                lassign $gap left bottom right top
+                if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                    lappend problems "[$inst getName] lies in the routing gap at y [expr {$bottom / $dbu}] um"
+                }
+            }
+        }
+        set judged "no row and no cell"
+    } else {
+        set judged "no row; cells are not legal yet and were not judged"
+    }
+    set detail "[llength $gaps] routing gaps of [format %.2f [expr {([lindex $gaps 0 3] - [lindex $gaps 0 1]) / $dbu}]] um hold $judged"
 } else {
     lappend problems "macro rows not found"
 }
