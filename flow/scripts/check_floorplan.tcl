@@ -107,10 +107,12 @@ foreach inst [$block getInsts] {
     dict set macros $link $column $inst
 }
 set orientations {R0 MY R0 MY R0}
+set missing 0
 foreach link {0 1 2 3} {
     foreach column {0 1 2 3 4} {
         if {![dict exists $macros $link $column]} {
             lappend problems "u_sram_$column of link $link is missing"
+            set missing 1
             continue
         }
         set inst [dict get $macros $link $column]
@@ -126,7 +128,7 @@ foreach link {0 1 2 3} {
         }
     }
 }
-if {![llength $problems]} {
+if {!$missing} {
     set gaps {}
     set channels {}
     foreach link {0 1 2 3} {

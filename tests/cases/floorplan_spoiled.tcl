@@ -24,3 +24,8 @@ foreach inst [$block getInsts] {
 
 # Route signals on M9
 set ::env(MAX_ROUTING_LAYER) M9
+
+# Put a row into the routing gap below link 0
+set below [[$block findInst {g_link\[0\].u_rx_port.u_sram_0.u_macro}] getBBox]
+set site [[lindex [$block getRows] 0] getSite]
+odb::dbRow_create $block gap_row $site [$below xMin] [expr {[$below yMin] - 2700}] R0 HORIZONTAL 100 [$site getWidth]
