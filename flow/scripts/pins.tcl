@@ -1,7 +1,6 @@
 # Pin placement
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
