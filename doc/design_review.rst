@@ -116,7 +116,9 @@ by a run that has passed.
        ahead. Four gate levels of the base loop are kept free.
      - Placed-timing run at the slow corner, with the loop's worst path
        reported, for both revisions.
-     - not yet run
+     - Passed at placement: run p2, worst setup
+       slack +0.2 ps at SS, loop +7.1 ps with no
+       spare levels. Not yet run after routing.
    * - DR-09
      - serious
      - Over a macro only M5 to M7 are free, so east-west nets crossing a
@@ -127,7 +129,8 @@ by a run that has passed.
        about 300 horizontal tracks each.
      - Global-route run of the first placed database: overflow and the
        congestion map over the macro band.
-     - not yet run
+     - Passed at placement: run p2, no global-route
+       overflow. Not yet run after routing.
    * - DR-10
      - serious
      - The outline was sized from the synthesized area. Scan flops
@@ -137,7 +140,8 @@ by a run that has passed.
        238 x 159 um) and fixed from the first placed run.
      - Utilization of the first placed run and of the final routed
        database.
-     - not yet run
+     - Passed at placement: run p2, 44.2%. The final
+       routed database is not yet made.
    * - DR-11
      - minor
      - Vault packets had no route lookup and no output VC, so nothing
