@@ -1,0 +1,160 @@
+Gaillac-RTR physical flow
+=========================
+
+The block is built by OpenROAD-flow-scripts (ORFS) from the project's make
+fragments and Tcl hooks in ``flow/``. Every stage works in one ORFS work
+folder, ``build/flow/base`` by default, and saves its database in
+``results/`` there.
+
+Clock tree and routing
+----------------------
+
+These stages continue from the placed database ``results/3_place.odb``. Their
+settings are in ``flow/config_route.mk``, which reads ``flow/config.mk`` and
+adds the clock tree, routing and final settings by stage. The targets are in
+``flow/route.mk``.
+
+Running the stages
+~~~~~~~~~~~~~~~~~~
+
+Run the stages in order, or only the last one, which runs those before it:
+
+.. code-block:: sh
+
+   make cts route final
+   make signoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+     - saves
+   * - ``cts``
+     - clock tree, macro and AXI branches, repair at SS and FF, detailed placement,
+       then the macro clock check
+     - ``4_cts.odb``
+   * - ``route``
+     - global route with repair, antenna repair, detailed route, filler cells
+     - ``5_1_grt.odb``, ``5_2_route.odb``, ``5_route.odb``
+   * - ``final``
+     - extraction, final report, GDS, then the macro clock check on the
+       extracted parasitics
+     - ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
+   * - ``signoff``
+     - ``make place`` and ``make final``, then ``signoff run`` on
+       ``signoff/gaillac_rtr.toml`` and ``make own-checks``
+     - the sign-off report in ``build/signoff/gaillac_rtr``
+   * - ``check-macro-clock``
+     - the macro clock check on ``MACRO_CLOCK_STAGE`` (``4_cts`` or ``6_final``)
+     - a log in ``logs/``
+   * - ``route-checks-bad``
+     - shows that the macro clock check fails on ``tests/cases/macro_clock_late.tcl``
+     - ``logs/route_bad_case.log``
+
+Set ``FLOW_WORK`` to run in another folder and ``FLOW_THREADS`` to change the
+thread count (8 by default). ``make signoff`` fails when any part fails, and
+also when make has no ``own-checks`` target, because the project's own checks
+then did not run.
+
+A stage is skipped when its inputs are unchanged, whatever their dates. Each
+stage writes ``stamps/STAGE.sha256`` in the work folder after it succeeds. The
+stamp holds one sha256 over the stage's input database and SDC, its hook
+scripts, both configuration files, the project SDC, the sign-off SDC helper,
+the ORFS makefile, scripts and platform configuration, and the OpenROAD
+version. A fresh checkout therefore rebuilds nothing that did not change. To
+force a stage, delete its stamp.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder builds the register tree from ``clk`` with BUFx12 in LVT.
+Clock wires are estimated as M5 (19 ohm/um) instead of the platform's
+51 ohm/um, since the clock is routed on M4 to M7.
+
+The macro clock pins must lead the registers that write to the macros and
+read from them by at least 60 ps at FF, about 100 ps at SS. Without that, the
+macro's 50 ps hold time would need buffers on each of its 1,600 data,
+address and enable inputs. The tree builder puts the 40 macro clock pins on
+a tree of their own, which reaches the macros with fewer levels than the
+register tree, and then delays it to match the registers. The hook
+``flow/scripts/clock_branches.tcl`` works from that tree after it is built:
+
+1. It takes out the tree builder's delay buffers on the macro tree, which
+   leaves the macros 40 to 70 ps ahead.
+2. It puts BUFx4 delay cells at the root of the register tree until every
+   macro leads by at least 70 ps at FF. Every register and the AXI clock gate
+   share this delay.
+3. It adds BUFx4 delay cells beside each macro that leads by more than 90 ps,
+   and takes one out again if that leaves it under 70 ps.
+
+Each macro is measured against its earliest ``clk`` register among those
+that write to it or read from it. The 10 to 30 ps above the required 60 ps
+are kept for repair and routing.
+
+The macros are not hung on the register tree itself. On the stand-in
+placement, no register-tree net within 50 um of a macro arrived earlier
+than 122 ps at FF, against about 200 ps at the macros' registers, so a macro
+fed from the register tree led by 42 ps at best.
+
+The AXI clock gate ``u_axi_clock_gate`` is taken off ``clk`` before the tree
+is built, because the tree builder would otherwise put it on the macro tree
+and clock the AXI registers about 200 ps early. Afterwards it gets a tap
+cell beside it on the nearby register-tree net that brings the AXI registers
+closest to the ``clk`` mean, and delay cells trim the rest.
+
+OpenSTA gives a generated clock the fast corner's early source latency and
+the slow corner's late one when both corners are loaded in one session. The
+AXI registers' arrival is therefore rebuilt from the ``clk`` arrival at the
+gate, the gate's delay and the network below it. That gives the same figure
+as a session with one corner, which is how sign-off times each corner. The
+flow's own repair still sees the mixed latency (see `Known limits`_).
+
+After the branches, the POST_CTS hook sets ``::clock_tree_built``, reads the
+SDC again so that port budgets count from the mean clock arrival of the
+built tree, repairs setup and hold at both corners, and legalizes.
+
+Repair corners
+~~~~~~~~~~~~~~
+
+``CORNERS`` is ``slow fast``. The slow corner reads the platform's WC
+Liberty (SS, 0.63 V, 100 C) and the fast corner its BC Liberty (FF, 0.77 V,
+25 C). The macro has a typical view only, so the same view stands in both.
+Setup and hold are repaired with 10 ps of margin after the tree and again
+after global routing.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and the clock on M4 to M7
+(``flow/scripts/global_route.tcl``). M8 and M9 carry only the power grid.
+Antennas are repaired after global routing and after detailed routing.
+ASAP7 has no antenna rules, so both repairs find nothing on this kit. Every
+empty site is filled with the platform's filler and decap cells.
+
+The final report gives M8 and M9 the extraction rules' resistance, 8.4e-3
+and 8.9e-3 in the units of the platform's ``setRC.tcl``
+(``flow/scripts/final_layers.tcl``), because the platform leaves them at
+zero and the drop analysis stops on the straps there (PSM-0021). It then reads the extracted SPEF into each corner and
+reports the clock tree and the slack by corner
+(``flow/scripts/final_timing.tcl``). The GDS is streamed with the
+platform's layer map, and ``GDS_ALLOW_EMPTY`` lets the macro, which has no
+layout, stay empty.
+
+Reports
+~~~~~~~
+
+Each stage log prints lines starting ``clock_branches:`` and
+``clock_report:``. They give the insertion delay and spread of ``clk`` at
+each corner, the AXI registers against the ``clk`` mean, every macro's lead
+at each corner, and the worst setup and hold slack at each corner.
+
+Known limits
+~~~~~~~~~~~~
+
+- In the flow's session with both corners, the AXI registers appear about
+  80 ps late at FF and 70 ps early at SS. Repair therefore fixes hold on
+  paths into and out of the AXI registers that one corner alone does not
+  show, and cannot fix some of them (RSZ-0064).
+- The macro tree's delay buffers are found by the tree builder's name,
+  ``delaybuf_*``, on the path from a macro to the root.

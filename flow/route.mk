@@ -1,0 +1,101 @@
+# Clock tree, routing and sign-off targets
+
+FLOW_WORK ?= build/flow/base
+FLOW_RESULTS ?= $(FLOW_WORK)/results
+FLOW_THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/gaillac_rtr.toml
+ROUTE_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	RESULTS_DIR=$(CURDIR)/$(FLOW_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(FLOW_WORK)/logs \
+	REPORTS_DIR=$(CURDIR)/$(FLOW_WORK)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(FLOW_WORK)/objects \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stage inputs
+# A stage runs again when the sha256 of its inputs differs from its stamp, so
+# a fresh checkout with new file dates rebuilds nothing that is unchanged.
+ROUTE_STAMPS = $(FLOW_WORK)/stamps
+ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/route.mk flow/sdc/gaillac_rtr.sdc \
+	/opt/signoff/sdc.tcl $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
+	$(FLOW_HOME)/platforms/asap7/config.mk
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
+	flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
+	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	flow/scripts/final_layers.tcl flow/scripts/final_timing.tcl flow/scripts/clock_arrivals.tcl \
+	flow/scripts/clock_report.tcl
+
+# Run one stage unless its inputs are unchanged
+# $(1) stage, $(2) inputs, $(3) result, $(4) ORFS targets
+define run_stage
+	@mkdir -p $(ROUTE_STAMPS)
+	@for input in $(2); do \
+		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
+	done
+	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; } | sha256sum | cut -c1-64 ); \
+	stamp=$(ROUTE_STAMPS)/$(1).sha256; \
+	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \
+	else \
+		rm -f $$stamp; \
+		echo "$(1): running in $(FLOW_WORK) with $(FLOW_THREADS) threads"; \
+		start=$$(date +%s); \
+		$(ROUTE_ORFS) $(4) || exit 1; \
+		echo $$hash > $$stamp; \
+		echo "$(1): done in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	fi
+endef
+
+.PHONY: cts route final signoff check-macro-clock route-checks-bad
+
+# Build the clock tree and repair timing at both corners
+cts:
+	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts)
+	$(ROUTE_MAKE) check-macro-clock MACRO_CLOCK_STAGE=4_cts
+
+# Route globally and in detail, then fill the rows
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-route)
+
+# Extract, report and stream the GDS
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
+	$(ROUTE_MAKE) check-macro-clock MACRO_CLOCK_STAGE=6_final \
+		FLOW_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef
+
+# Hold the macro clock offset of a saved stage
+MACRO_CLOCK_STAGE ?= 6_final
+check-macro-clock:
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_macro_clock.tcl \
+		RUN_LOG_NAME_STEM=check_macro_clock_$(MACRO_CLOCK_STAGE) \
+		MACRO_CLOCK_STAGE=$(MACRO_CLOCK_STAGE) $(if $(FLOW_SPEF),FLOW_SPEF=$(FLOW_SPEF)) \
+		$(if $(FLOW_CASE),FLOW_CASE=$(CURDIR)/$(FLOW_CASE))
+
+# Show that the macro clock check fails on a late macro clock
+route-checks-bad:
+	@if $(ROUTE_MAKE) check-macro-clock MACRO_CLOCK_STAGE=4_cts \
+			FLOW_CASE=tests/cases/macro_clock_late.tcl > $(FLOW_WORK)/logs/route_bad_case.log 2>&1; then \
+		echo "route-checks-bad: FAIL, the macro clock check passed macro_clock_late.tcl"; exit 1; \
+	fi
+	@grep -h "FAIL" $(FLOW_WORK)/logs/route_bad_case.log | head -3
+	@echo "route-checks-bad: the macro clock check failed on macro_clock_late.tcl as it should"
+
+# Rebuild to GDS, then run sign-off and the project's own checks
+signoff:
+	$(ROUTE_MAKE) place
+	$(ROUTE_MAKE) final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	if $(ROUTE_MAKE) -pq __no_such_target__ 2>/dev/null | grep -q '^own-checks:'; then \
+		$(ROUTE_MAKE) own-checks || status=1; \
+	else \
+		echo "signoff: FAIL, make has no own-checks target, so the project's own checks did not run"; \
+		status=1; \
+	fi; \
+	exit $$status
