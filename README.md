@@ -45,8 +45,12 @@ stays within the size limit of 1.5 x 92,000 cells. The run records in `runs/` gi
 ## Open
 
 - Clock tree, routing, fill and GDS (`make cts route final`), and the whole `signoff run` in
-  both modes at SS, TT and FF. Scripts are in `flow/route.mk` and `flow/scripts/`; they have been
-  tried on a smaller placed database only.
+  both modes at SS, TT and FF. The stages are in `flow/route.mk`, `flow/config_route.mk` and
+  `flow/scripts/` (see `doc/flow.rst`). They were run on a smaller stand-in database, and a clock
+  tree of a copy of run p1 was started but had not finished when this README was written. Its
+  repair log showed the AXI paths from inputs to outputs within one cycle (`axi_awvalid`,
+  `axi_wvalid` and `axi_rst_n` to the AXI readies and valids) about 128 ps short once the tree was
+  built, so the AXI slave should register those outputs.
 - The own checks of the routed design (`make own-checks`): the scan shift through all 16 chains,
   the four-state reset simulation of the final netlist, and the targets that `signoff` does not
   measure. The four-state simulation cannot run on the RTL, because Icarus 13 refuses the
