@@ -92,10 +92,13 @@ Each macro is measured against its earliest ``clk`` register among those
 that write to it or read from it. The 10 to 30 ps above the required 60 ps
 are kept for repair and routing.
 
-The macros are not hung on the register tree itself. On the stand-in
-placement, no register-tree net within 50 um of a macro arrived earlier
-than 122 ps at FF, against about 200 ps at the macros' registers, so a macro
-fed from the register tree led by 42 ps at best.
+The macros are not hung on the register tree itself. The register-tree nets
+near the macros arrive too late, and the earlier ones run far from them, so
+the wire to a macro's two 25 fF clock pins costs more than the lead it
+should give. In a trial of this stage on the first placed run (p1), the
+macro tree led by 41.0 to 68.5 ps at FF once its delay buffers were out,
+three delay cells at the register root raised that to 84.0 to 111.5 ps, and
+the trim left 72.5 to 104.5 ps.
 
 The AXI clock gate ``u_axi_clock_gate`` is taken off ``clk`` before the tree
 is built, because the tree builder would otherwise put it on the macro tree
