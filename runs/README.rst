@@ -16,4 +16,5 @@ Run RTL     Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Area         
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 p1  c123432 placement -103.6    -26.1     +8.9      not run  n/a   44.2%        `p1 <p1_first_placement.rst>`_
 p2  c123432 placement +0.2      0         +9.4      0        n/a   44.2%        `p2 <p2_setup_repair.rst>`_
+p3  25875f9 placement -2.2      -0.01     +8.6      0        n/a   44.2%        `p3 <p3_current_rtl.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
