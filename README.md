@@ -24,6 +24,7 @@ Clock tree, routing, GDS and the whole `signoff run` are the next work (see "Ope
 | Line and branch coverage | 90% each | 100% and 100% (2 points excluded with reason) | `signoff` coverage, a58f1e5 |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | `signoff` mutants, a58f1e5 |
 | Setup at SS, placed, ideal clocks | WNS no worse than -50 ps | +0.2 ps, TNS 0 | run p2, RTL c123432, flow d03a384 |
+| Setup at SS, placed, current RTL | WNS no worse than -50 ps | -2.2 ps, TNS -9.8 ps | run p3, RTL 25875f9 |
 | Global-route overflow after placement | 0 | 0 | run p2 |
 | Utilization of the placed design | 44% | 44.2% | run p2 |
 | Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um | fixed by run p1 |
