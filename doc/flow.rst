@@ -83,14 +83,15 @@ register tree, and then delays it to match the registers. The hook
 1. It takes out the tree builder's delay buffers on the macro tree, which
    leaves the macros 40 to 70 ps ahead.
 2. It puts BUFx4 delay cells at the root of the register tree until every
-   macro leads by at least 70 ps at FF. Every register and the AXI clock gate
+   macro leads by at least 80 ps at FF. Every register and the AXI clock gate
    share this delay.
-3. It adds BUFx4 delay cells beside each macro that leads by more than 90 ps,
-   and takes one out again if that leaves it under 70 ps.
+3. It adds BUFx4 delay cells beside each macro that leads by more than 100 ps,
+   and takes one out again if that leaves it under 80 ps.
 
 Each macro is measured against its earliest ``clk`` register among those
-that write to it or read from it. The 10 to 30 ps above the required 60 ps
-are kept for repair and routing.
+that write to it or read from it. The 20 to 40 ps above the required 60 ps
+are kept for repair and routing, which took 14 ps of the least lead between
+the tree and the extracted layout in a trial to GDS.
 
 The macros are not hung on the register tree itself. The register-tree nets
 near the macros arrive too late, and the earlier ones run far from them, so
@@ -131,6 +132,11 @@ Routing
 
 Signals route on M2 to M7 and the clock on M4 to M7
 (``flow/scripts/global_route.tcl``). M8 and M9 carry only the power grid.
+The global router keeps back 45% of M2, 35% of M3 and 20% of M4 to M7 for
+detailed routing. With the platform's 25% on every layer, the congestion
+estimate of placed run p2 used M2 to 43%, M3 33%, M4 31%, M5 10%, M6 21% and
+M7 1%, so the lower layers, which also carry the cell pins, are relieved and
+the wires move up to the nearly empty M5 to M7.
 Antennas are repaired after global routing and after detailed routing.
 ASAP7 has no antenna rules, so both repairs find nothing on this kit. Every
 empty site is filled with the platform's filler and decap cells.

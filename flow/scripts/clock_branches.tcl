@@ -189,9 +189,9 @@ proc branch_lead {name} {
 }
 
 # Collect the branches
-# A macro's clock should lead its registers by 10 to 30 ps more than the
-# specification's offset, which leaves room for repair and routing. The AXI
-# registers should sit within 10 ps of the clk registers.
+# A macro's clock should lead its registers by 20 to 40 ps more than the
+# specification's offset, because repair and routing take about 15 ps of the
+# lead. The AXI registers should sit within 10 ps of the clk registers.
 set offset $::env(MACRO_CLOCK_OFFSET)
 set branches [dict create]
 foreach macro [macro_cells] {
@@ -202,7 +202,7 @@ foreach macro [macro_cells] {
     set outward [expr {$x * $dbu < ([$box xMin] + [$box xMax]) / 2 ? -1.5 : 1.5}]
     dict set branches [get_full_name $macro] [dict create kind macro cell $macro pins $pins \
         registers [macro_register_pins $macro] place [list [expr {$x + $outward}] $y] \
-        low [expr {$offset + 10}] high [expr {$offset + 30}] delays {} settled 0]
+        low [expr {$offset + 20}] high [expr {$offset + 40}] delays {} settled 0]
 }
 set gate [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set gate_pin [get_pins -of_objects $gate -filter "is_clock == 1"]
