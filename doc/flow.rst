@@ -99,13 +99,13 @@ the wire to a macro's two 25 fF clock pins costs more than the lead it
 should give. In a trial of this stage on the first placed run (p1), the
 macro tree led by 41.0 to 68.5 ps at FF once its delay buffers were out,
 three delay cells at the register root raised that to 84.0 to 111.5 ps, and
-the trim left 72.5 to 104.5 ps.
+the trim, then aimed at 70 to 90 ps, left 72.5 to 104.5 ps.
 
 The AXI clock gate ``u_axi_clock_gate`` is taken off ``clk`` before the tree
 is built, because the tree builder would otherwise put it on the macro tree
-and clock the AXI registers about 200 ps early. Afterwards it gets a tap
-cell beside it on the nearby register-tree net that brings the AXI registers
-closest to the ``clk`` mean, and delay cells trim the rest.
+and clock the AXI registers about 200 ps early. Afterwards a tap cell beside
+the gate takes the latest nearby register-tree net that is early enough, and
+delay cells bring the AXI registers to within 10 ps of the ``clk`` mean.
 
 OpenSTA gives a generated clock the fast corner's early source latency and
 the slow corner's late one when both corners are loaded in one session. The
@@ -162,8 +162,8 @@ Known limits
 ~~~~~~~~~~~~
 
 - In the flow's session with both corners, the AXI registers appear about
-  80 ps late at FF and 70 ps early at SS. Repair therefore fixes hold on
-  paths into and out of the AXI registers that one corner alone does not
-  show, and cannot fix some of them (RSZ-0064).
+  85 ps late at FF and 75 ps early at SS. Repair therefore works on setup and
+  hold misses at the AXI registers and ports that one corner alone does not
+  show, and leaves some of them (RSZ-0064).
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.
