@@ -20,7 +20,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
 # at every rail, which closes M7 under each strap. A 0.16 um M7 strap under
 # each M8 strap keeps the stacks small and costs about 4% of the M7 tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.16 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid core -layers {M1 M2}
+# One V1 cut every 0.54 um along the rails. The default array fills the whole
+# overlap, about 5 million cuts at this size, which the detailed router holds
+# as obstacles (28.8 GB on a quarter-size trial); a rail carries one row's
+# current, which a cut every 0.54 um passes with room.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 
 # Join the mesh

@@ -65,10 +65,12 @@ if {$mode eq "func"} {
 # scan_en is low in functional operation and changes only while the clock runs
 # at the shift period, ten functional periods, so the flow gives its paths ten
 # cycles. Timed in one, its 23,000-sink buffer tree would pull placement and
-# repair away from the functional paths.
+# repair away from the functional paths. The cycles are counted in clk, the
+# clock of the port's budget: counted at the capture clock, they would give the
+# AXI registers 20 ns of setup and a hold check 18 ns late.
 if {$mode eq "flow"} {
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    set_multicycle_path -setup -start 10 -from [get_ports scan_en]
+    set_multicycle_path -hold -start 9 -from [get_ports scan_en]
 }
 
 # Drivers and loads
