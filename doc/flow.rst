@@ -6,6 +6,37 @@ fragments and Tcl hooks in ``flow/``. Every stage works in one ORFS work
 folder, ``build/flow/base`` by default, and saves its database in
 ``results/`` there.
 
+Synthesis, floorplan and placement
+----------------------------------
+
+``make synth floorplan place`` runs the stock flow's first three stages with
+the settings of ``flow/config.mk`` and the targets of ``flow/flow.mk``.
+``make place-global`` stops after global placement and scan stitching, as
+continuous integration does.
+
+Like the later stages, each of the three is skipped when its inputs are
+unchanged, whatever their dates, and writes ``stamps/synth.sha256``,
+``stamps/floorplan.sha256`` or ``stamps/place.sha256``. A stamp holds one
+sha256 over the stage's own inputs (the RTL files that ``design.json`` lists
+for synthesis; the hook scripts for the floorplan and placement), the stamp
+of the stage before it, both make fragments, the project SDC, the sign-off
+SDC helper, the ORFS makefile, scripts and platform settings, and the
+OpenROAD and Yosys versions. A kept stage has its results touched in stage
+order, because the stock flow goes by dates. A stage whose inputs changed
+first deletes its own and every later stage's results and stamps, because
+the stock flow does not see a change in the project's hook scripts.
+
+Power grid
+~~~~~~~~~~
+
+``flow/scripts/pdn.tcl`` draws the row rails on M1 and M2, 1.6 um straps on
+M8 and M9 every 10.8 um with the M9 straps as the block's supply pins, and a
+0.16 um M7 strap under each M8 strap on which the rail stacks land. The two
+rails of a row are joined by one V1 cut every 0.54 um. The default fills the
+whole overlap, about 5 million cuts at this size, which the detailed router
+holds as obstacles; on a quarter-size trial it peaked at 28.8 GB. Each macro
+has M5 straps across its M4 supply bars, rising to the M8 straps.
+
 Clock tree and routing
 ----------------------
 
@@ -52,8 +83,11 @@ Run the stages in order, or only the last one, which runs those before it:
      - shows that the macro clock check fails on ``tests/cases/macro_clock_late.tcl``
      - ``logs/route_bad_case.log``
 
-Set ``FLOW_WORK`` to run in another folder and ``FLOW_THREADS`` to change the
-thread count (8 by default). ``make signoff`` fails when any part fails, and
+Set ``FLOW_WORK`` to run in another folder. The synthesis, floorplan and
+placement stages run on ``FLOW_THREADS`` threads (8), and the clock tree,
+routing and final stages on ``ROUTE_THREADS`` (12), which leaves three cores
+for sign-off runs beside them. The thread count is part of every stamp,
+because results repeat exactly only at one count. ``make signoff`` fails when any part fails, and
 also when make has no ``own-checks`` target, because the project's own checks
 then did not run.
 

@@ -27,9 +27,55 @@ FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
 
+# Early stage inputs
+# A stage runs again when the sha256 of its inputs differs from its stamp, so
+# that a fresh checkout, whose files all carry new dates, keeps an unchanged
+# build. A kept stage's results are touched in stage order, so that the stock
+# flow, which goes by dates, takes them as up to date. A stage whose inputs
+# changed loses its results and the later stages' results and stamps first,
+# because the stock flow does not see changes in the project's hook scripts.
+# Each stamp holds the one before it, so a change reaches every later stage.
+EARLY_STAMPS = $(FLOW_WORK)/stamps
+EARLY_COMMON = flow/config.mk flow/flow.mk flow/sdc/gaillac_rtr.sdc /opt/signoff/sdc.tcl \
+	$(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk $(FLOW_HOME)/scripts/*.sh) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/*.mk $(FLOW_HOME)/platforms/asap7/*.tcl)
+SYNTH_INPUTS = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOORPLAN_INPUTS = $(EARLY_STAMPS)/synth.sha256 $(addprefix flow/scripts/,read_constraints.tcl pins.tcl \
+	scan_swap.tcl macros.tcl check_macros.tcl pdn.tcl check_grid.tcl)
+PLACE_INPUTS = $(EARLY_STAMPS)/floorplan.sha256 $(addprefix flow/scripts/,read_constraints.tcl \
+	scan_stitch.tcl repair_setup.tcl)
+EARLY_LATER_synth = 1_ 2_ 3_ 4_ 5_ 6_
+EARLY_LATER_floorplan = 2_ 3_ 4_ 5_ 6_
+EARLY_LATER_place = 3_ 4_ 5_ 6_
+STAMPS_LATER_synth = synth floorplan place cts route final
+STAMPS_LATER_floorplan = floorplan place cts route final
+STAMPS_LATER_place = place cts route final
+
+# $(1) stage, $(2) inputs, $(3) result, $(4) results prefix, $(5) ORFS target
+define early_stage
+	@mkdir -p $(EARLY_STAMPS)
+	@for input in $(2); do \
+		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
+	done
+	@hash=$$( { sha256sum $(2) $(EARLY_COMMON); openroad -version; yosys -V; echo threads $(FLOW_THREADS); } | sha256sum | cut -c1-64 ); \
+	stamp=$(EARLY_STAMPS)/$(1).sha256; \
+	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \
+		for file in $$(ls $(FLOW_RESULTS)/$(4)* | LC_ALL=C sort); do touch $$file; done; \
+	else \
+		echo "$(1): inputs changed or no stamp, running from $(1) in $(FLOW_WORK) with $(FLOW_THREADS) threads"; \
+		for prefix in $(EARLY_LATER_$(1)); do rm -f $(FLOW_RESULTS)/$$prefix*; done; \
+		for later in $(STAMPS_LATER_$(1)); do rm -f $(EARLY_STAMPS)/$$later.sha256; done; \
+		start=$$(date +%s); \
+		$(ORFS) $(5) || exit 1; \
+		echo $$hash > $$stamp; \
+		echo "$(1): done in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	fi
+endef
+
 # Synthesize and check the constraints in every mode
 synth: flow-vars
-	$(ORFS) synth
+	$(call early_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,1_,synth)
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/constraints.checked
 
 check-constraints: $(FLOW_RESULTS)/constraints.checked
@@ -42,11 +88,11 @@ $(FLOW_RESULTS)/constraints.checked: $(FLOW_RESULTS)/1_synth.odb flow/sdc/gailla
 
 # Floorplan, macros, taps and power grid
 floorplan: synth
-	$(ORFS) floorplan
+	$(call early_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,2_,floorplan)
 
 # Global placement, scan stitching, repair and detailed placement
 place: floorplan
-	$(ORFS) place
+	$(call early_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,3_,place)
 
 # Time the placed design at the slow corner, estimate congestion and draw it
 place-report: flow-vars

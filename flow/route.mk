@@ -3,6 +3,10 @@
 FLOW_WORK ?= build/flow/base
 FLOW_RESULTS ?= $(FLOW_WORK)/results
 FLOW_THREADS ?= 8
+# The clock tree, routing and final stages run alone on the machine, so they
+# take 12 of its 15 cores and leave 3 for sign-off runs beside them. Results
+# repeat exactly only at one thread count, so it is pinned here.
+ROUTE_THREADS ?= 12
 SIGNOFF_CONFIG ?= signoff/gaillac_rtr.toml
 ROUTE_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -13,7 +17,7 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(CURDIR)/$(FLOW_WORK)/logs \
 	REPORTS_DIR=$(CURDIR)/$(FLOW_WORK)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(FLOW_WORK)/objects \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(ROUTE_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Stage inputs
@@ -38,13 +42,13 @@ define run_stage
 	@for input in $(2); do \
 		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
 	done
-	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; echo threads $(ROUTE_THREADS); } | sha256sum | cut -c1-64 ); \
 	stamp=$(ROUTE_STAMPS)/$(1).sha256; \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \
 	else \
 		rm -f $$stamp; \
-		echo "$(1): running in $(FLOW_WORK) with $(FLOW_THREADS) threads"; \
+		echo "$(1): running in $(FLOW_WORK) with $(ROUTE_THREADS) threads"; \
 		start=$$(date +%s); \
 		$(ROUTE_ORFS) $(4) || exit 1; \
 		echo $$hash > $$stamp; \
