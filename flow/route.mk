@@ -28,7 +28,7 @@ ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/route.mk flow/sdc/gailla
 	/opt/signoff/sdc.tcl $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
 	$(FLOW_HOME)/platforms/asap7/config.mk
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-	flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
+	flow/scripts/cts.tcl flow/scripts/remove_dangling_ties.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
 	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \

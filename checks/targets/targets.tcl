@@ -175,6 +175,51 @@ if {$macros == 0} {
     puts [format "targets: INFO %-20s %s" macro_insertion_ff [format "%.1f to %.1f ps" $earliest $latest]]
     puts [format "targets: INFO %-20s %s" macro_skew_ff \
         [format "%.1f ps over %d clock pins" [expr {$latest - $earliest}] [llength $insertions]]]
+
+    # Port registers: the flops that take an input or drive an output
+    # The specification sets no bound on their insertion delay or spread, so
+    # both are reported; sign-off judges their distance from the mean arrival.
+    set port_clock_pins [dict create]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk scan_en}} {
+            lappend inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        foreach clock_pin [get_pins -of_objects $inst -filter "is_clock == 1"] {
+            dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+            dict set port_clock_pins [get_full_name $pin] $pin
+        }
+    }
+    set port_arrivals {}
+    dict for {name pin} $port_clock_pins {
+        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > -1e9 && $arrival < 1e9} {
+            lappend port_arrivals $arrival
+        }
+    }
+    if {![llength $port_arrivals]} {
+        verdict port_registers "not measured: no port register has an arrival" "reported" 0
+    } else {
+        set earliest [tcl::mathfunc::min {*}$port_arrivals]
+        set latest [tcl::mathfunc::max {*}$port_arrivals]
+        set mean [expr {[::tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+        puts [format "targets: INFO %-20s %s" port_insertion_ff \
+            [format "%.1f to %.1f ps, mean %.1f, over %d registers" $earliest $latest $mean [llength $port_arrivals]]]
+        puts [format "targets: INFO %-20s %s" port_skew_ff [format "%.1f ps" [expr {$latest - $earliest}]]]
+    }
 }
 
 if {$failures} {

@@ -1,5 +1,8 @@
 # Clock tree preparation
 
+# Remove the tie cells that the scan stitch left driving nothing
+source [file join [file dirname [info script]] remove_dangling_ties.tcl]
+
 # Estimate clock wires as M5
 # The platform's clock wire estimate of 51 ohm/um fits no layer that the clock
 # uses. M5, in the middle of the clock's M4 to M7, has 19.
