@@ -158,8 +158,14 @@ Repair corners
 ``CORNERS`` is ``slow fast``. The slow corner reads the platform's WC
 Liberty (SS, 0.63 V, 100 C) and the fast corner its BC Liberty (FF, 0.77 V,
 25 C). The macro has a typical view only, so the same view stands in both.
-Setup and hold are repaired with 10 ps of margin after the tree and again
-after global routing.
+Setup and hold are repaired with 10 ps of margin after the tree. The stock
+repair after global routing is skipped (``flow/scripts/global_route.tcl``):
+in the first full pass the repair after the tree worked for about an hour
+on 956 setup endpoints, because the clock tree's 5% derate takes 30 to
+40 ps from allocator paths that placement had closed with no margin, and
+the two-corner session adds false AXI misses (see `Known limits`_). The
+routed layout is timed by sign-off instead, and placement is to keep a
+setup margin for the tree.
 
 Routing
 ~~~~~~~
