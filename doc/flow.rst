@@ -150,7 +150,12 @@ flow's own repair still sees the mixed latency (see `Known limits`_).
 
 After the branches, the POST_CTS hook sets ``::clock_tree_built``, reads the
 SDC again so that port budgets count from the mean clock arrival of the
-built tree, repairs setup and hold at both corners, and legalizes.
+built tree, repairs setup and hold at both corners, and legalizes. It prints
+the setup endpoints below zero at SS by unit (``post_cts:`` lines) before and
+after the setup repair. The setup repair stops after 600 iterations: in the
+first full pass an unbounded repair ran 65 minutes and 1,300 iterations on
+956 endpoints, made most of its gain in the first 600 and then went on
+without closing more. Hold is repaired afterwards with 10 ps of margin.
 
 Repair corners
 ~~~~~~~~~~~~~~
