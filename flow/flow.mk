@@ -35,8 +35,11 @@ flow-vars:
 # changed loses its results and the later stages' results and stamps first,
 # because the stock flow does not see changes in the project's hook scripts.
 # Each stamp holds the one before it, so a change reaches every later stage.
+# The make fragments are not hashed as files, so that a new target or comment
+# keeps the build; what they pass to the stock flow (threads, cells kept out)
+# is hashed as text instead.
 EARLY_STAMPS = $(FLOW_WORK)/stamps
-EARLY_COMMON = flow/config.mk flow/flow.mk flow/sdc/gaillac_rtr.sdc /opt/signoff/sdc.tcl \
+EARLY_COMMON = flow/config.mk flow/sdc/gaillac_rtr.sdc /opt/signoff/sdc.tcl \
 	$(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk $(FLOW_HOME)/scripts/*.sh) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/*.mk $(FLOW_HOME)/platforms/asap7/*.tcl)
 SYNTH_INPUTS = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -57,7 +60,8 @@ define early_stage
 	@for input in $(2); do \
 		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
 	done
-	@hash=$$( { sha256sum $(2) $(EARLY_COMMON); openroad -version; yosys -V; echo threads $(FLOW_THREADS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(2) $(EARLY_COMMON); openroad -version; yosys -V; \
+		echo threads $(FLOW_THREADS) dont_use $(FLOW_DONT_USE); } | sha256sum | cut -c1-64 ); \
 	stamp=$(EARLY_STAMPS)/$(1).sha256; \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \

@@ -23,14 +23,18 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # A stage runs again when the sha256 of its inputs differs from its stamp, so
 # a fresh checkout with new file dates rebuilds nothing that is unchanged.
+# The make fragments are not hashed as files, so that a new target or comment
+# keeps the build; what they pass to the stock flow (threads, cells kept out)
+# is hashed as text instead.
 ROUTE_STAMPS = $(FLOW_WORK)/stamps
-ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/route.mk flow/sdc/gaillac_rtr.sdc \
+ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/sdc/gaillac_rtr.sdc \
 	/opt/signoff/sdc.tcl $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl) \
 	$(FLOW_HOME)/platforms/asap7/config.mk
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/scripts/cts.tcl flow/scripts/remove_dangling_ties.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
 	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl
-ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	flow/scripts/final_layers.tcl flow/scripts/final_timing.tcl flow/scripts/clock_arrivals.tcl \
 	flow/scripts/clock_report.tcl
@@ -42,7 +46,8 @@ define run_stage
 	@for input in $(2); do \
 		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
 	done
-	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; echo threads $(ROUTE_THREADS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; \
+		echo threads $(ROUTE_THREADS) dont_use $(FLOW_DONT_USE); } | sha256sum | cut -c1-64 ); \
 	stamp=$(ROUTE_STAMPS)/$(1).sha256; \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \
@@ -56,16 +61,20 @@ define run_stage
 	fi
 endef
 
-.PHONY: cts route final signoff check-macro-clock route-checks-bad
+.PHONY: cts grt route final signoff check-macro-clock route-checks-bad
 
 # Build the clock tree and repair timing at both corners
 cts:
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts)
 	$(ROUTE_MAKE) check-macro-clock MACRO_CLOCK_STAGE=4_cts
 
-# Route globally and in detail, then fill the rows
-route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-route)
+# Route globally
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+# Route in detail, then fill the rows
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Extract, report and stream the GDS
 final: route
