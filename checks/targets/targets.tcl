@@ -111,6 +111,8 @@ if {$macros == 0} {
         puts "targets: parasitics from $parasitics"
     } else {
         source $::env(SET_RC_TCL)
+        # As the flow estimates clock wires (see the clock tree stage)
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
         puts "targets: parasitics estimated from placement"
     }
@@ -202,7 +204,7 @@ if {$macros == 0} {
     }
     set port_arrivals {}
     dict for {name pin} $port_clock_pins {
-        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
