@@ -118,7 +118,10 @@ by a run that has passed.
        reported, for both revisions.
      - Passed at placement: run p2, worst setup
        slack +0.2 ps at SS, loop +7.1 ps with no
-       spare levels. Not yet run after routing.
+       spare levels. Missed after the clock tree: run
+       p4, -25.8 ps at SS in the loop (one corner,
+       placement parasitics), because the tree's derates
+       take 30 to 40 ps. Not yet run after routing.
    * - DR-09
      - serious
      - Over a macro only M5 to M7 are free, so east-west nets crossing a
@@ -130,7 +133,9 @@ by a run that has passed.
      - Global-route run of the first placed database: overflow and the
        congestion map over the macro band.
      - Passed at placement: run p2, no global-route
-       overflow. Not yet run after routing.
+       overflow. Passed at global route after the clock
+       tree: run p4, no overflow. Not yet run after
+       detailed routing.
    * - DR-10
      - serious
      - The outline was sized from the synthesized area. Scan flops
@@ -140,8 +145,10 @@ by a run that has passed.
        238 x 159 um) and fixed from the first placed run.
      - Utilization of the first placed run and of the final routed
        database.
-     - Passed at placement: run p2, 44.2%. The final
-       routed database is not yet made.
+     - Passed at placement: run p2, 44.2%. After the
+       clock tree 46.95% (run p4: 6,677 hold buffers and
+       the tree). The final routed database is not yet
+       made.
    * - DR-11
      - minor
      - Vault packets had no route lookup and no output VC, so nothing
@@ -169,7 +176,10 @@ by a run that has passed.
        the slow one).
      - Hold at the fast corner on the macro inputs, in the timing run after
        the clock tree.
-     - not yet run
+     - Passed after the clock tree: run p4, every macro
+       leads by at least 85.0 ps at FF, worst hold at
+       the macro inputs +53.3 ps at FF (placement
+       parasitics). Not yet run on the routed layout.
    * - DR-14
      - minor
      - The credit loop inside two routers takes about 14 cycles of the 32

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: place-global synth floorplan place early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
+.PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
 
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -104,6 +104,17 @@ place-report: flow-vars
 		$(FLOW_OPENROAD) flow/scripts/report_place.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/reports/place/placed.png \
 		$(FLOW_OPENROAD) flow/scripts/save_image.tcl
+
+# Time a saved stage at one corner in the sign-off mode func, as sign-off
+# does, with placement parasitics: make stage-timing STAGE=4_cts
+STAGE ?= 4_cts
+stage-timing: flow-vars
+	@mkdir -p $(FLOW_WORK)/reports/timing
+	for corner in slow fast; do \
+		MODE=func STAGE_CORNER=$$corner STAGE_DESIGN=$(FLOW_RESULTS)/$(STAGE).odb \
+			$(FLOW_OPENROAD) flow/scripts/stage_timing.tcl > $(FLOW_WORK)/reports/timing/$(STAGE)_$$corner.log 2>&1 || exit 1; \
+		grep -v '^\[WARNING' $(FLOW_WORK)/reports/timing/$(STAGE)_$$corner.log | head -12; \
+	done
 
 # Stop after global placement and scan stitching, as continuous integration does
 place-global: floorplan

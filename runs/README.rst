@@ -17,4 +17,11 @@ Run RTL     Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Area         
 p1  c123432 placement -103.6    -26.1     +8.9      not run  n/a   44.2%        `p1 <p1_first_placement.rst>`_
 p2  c123432 placement +0.2      0         +9.4      0        n/a   44.2%        `p2 <p2_setup_repair.rst>`_
 p3  25875f9 placement -2.2      -0.01     +8.6      0        n/a   44.2%        `p3 <p3_current_rtl.rst>`_
+p4  799f581 tree      -25.8     -0.60     -5.8      0        n/a   46.95%       `p4 <p4_first_full_pass.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
+
+Run p4 is timed after the clock tree by ``make stage-timing``: one corner at
+a time, as sign-off does, with propagated clocks and placement parasitics.
+Its hold figure is the worst at FF (seven AXI outputs), and its overflow is
+that of the global route on the tree's database. RTL ``799f581`` is the
+same RTL as ``25875f9``; it names the last commit that changed it.

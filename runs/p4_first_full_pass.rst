@@ -1,0 +1,163 @@
+First full pass: clock tree and routing (p4)
+============================================
+
+This run takes the base revision past placement for the first time. The RTL
+is unchanged since commit ``799f581``, as in p3. The flow changed in five
+places on the way, each for a fault that the run itself showed:
+
+- The flow-mode multicycle from ``scan_en`` counts its ten cycles in
+  ``clk`` (``-start``). Counted at the capture clock, it gave the AXI
+  registers' scan enables a false 9.2 ns hold miss in an earlier trial.
+- The M1 and M2 rails are joined by one V1 cut every 0.54 um instead of a
+  full array (about 5 million cuts), to keep the detailed router's
+  obstacles in memory.
+- The clock tree stage removes the 16 tie cells that the scan stitch leaves
+  driving nothing (see `Scan`_).
+- The repair after the tree is bounded and split into setup, then hold
+  (see `Clock tree`_).
+- The stock repair after global routing is skipped, because it would have
+  repeated the hour that the repair after the tree took.
+
+Placement
+---------
+
+``make place`` (8 threads, 57 minutes) gave the same placed design as p3:
+SS, func, ideal clocks, placement parasitics, WNS -2.17 ps and TNS -9.8 ps,
+44% utilization, 16 chains of 1,474 to 1,475 flops. ``make check-floorplan``
+and ``make check-floorplan-bad`` passed on the global placement, and
+``signoff run --early`` on it passed lock, placement, sdc, constrained and
+exceptions (``SIGNOFF PARTIAL``).
+
+Scan
+----
+
+The scan shift check (``make scan-shift``) first ran on the global
+placement and failed on every chain::
+
+    scan_shift: chain 0 after shift 1475 out x, expected 1
+    scan_shift: FAIL chain 5 length 1475, 95 of 128 shifted bits wrong
+    scan_shift: FAIL the chains hold 23589 flops of 23585 in the netlist
+
+Every chain passed zeros and turned each expected one into an unknown. The
+written netlist held both ``TIELOx1 (.L(scan_out[0]))`` and ``assign
+scan_out[0] = scan_out_0__port``: the stitch moves each ``scan_out`` port
+from its tie cell to a new net with a buffer and leaves the tie cell on the
+old net, which reaches no pin but keeps the port's name. In the database
+that is a dangling cell; in any netlist written from it, the tie and the
+chain drive one wire. The same database with those tie cells removed
+(``flow/scripts/remove_dangling_ties.tcl``, applied as the check's case
+script) passed::
+
+    scan_shift: 16 chains, 23585 flops on chains, 0 failures
+    SCAN PASS
+
+The clock tree stage now runs that script first; it removed 16 tie cells.
+
+Clock tree
+----------
+
+The first attempt ran the stock repair (``repair_timing`` with 10 ps of
+setup and hold margin, TNS repair on every endpoint) after the tree::
+
+    [INFO RSZ-0094] Found 956 endpoints with setup violations.
+           0* | ... |  -172.176 |   -33191.6 |   -30726.6 |    956 | axi_awready
+        1880* | ... |  -116.541 |   -32911.1 |    -7620.4 |    956 | axi_awready
+
+It had run 65 minutes and 1,880 iterations, with the endpoint TNS flat near
+-8 ns for the last 30, when it was stopped. The second attempt, from the
+same placed database, prints the misses by unit before the repair, repairs
+setup with no margin and then hold with 10 ps (``flow/scripts/post_cts.tcl``)::
+
+    post_cts: before repair, 864 setup endpoints below zero at SS
+    post_cts:   u_switch_allocator 532
+    post_cts:   u_vault_port 302
+    post_cts:   u_axi_regs 16
+    post_cts:   g_link 4          (and the seven AXI outputs and three flops with generated names)
+    [INFO RSZ-0051] Resized 1854 instances: 257 up, 0 up match, 0 down, 1597 VT
+    [INFO RSZ-0045] Inserted 92 buffers, 3 to split loads.
+    post_cts: after setup repair, 59 setup endpoints below zero at SS
+    post_cts:   u_switch_allocator 52  (and the seven AXI outputs)
+    [INFO RSZ-0046] Found 4436 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6677 hold buffers.
+
+The stage took 57 minutes. The cause of the misses is the tree itself:
+insertion is 467.5 ps at SS, and the 5% derates on the launch and capture
+branches take 30 to 40 ps from paths that placement had closed with no
+margin. The next placement keeps a setup margin for that.
+
+``clock_report`` lines of the stage::
+
+    clk at slow, 23502 registers, insertion delay mean 467.5 ps, from 449.2 to 495.7 (spread 46.5)
+    axi_clk at slow, mean 470.2 ps, +2.7 ps from the clk mean (-71.0 ps in this two-corner session)
+    clk at fast, 23502 registers, insertion delay mean 282.5 ps, from 269.1 to 309.4 (spread 40.4)
+    axi_clk at fast, mean 285.9 ps, +3.4 ps from the clk mean (+87.0 ps in this two-corner session)
+    least macro clock offset at slow is 123.2 ps (g_link[1].u_rx_port.u_sram_1.u_macro)
+    least macro clock offset at fast is 85.0 ps (g_link[3].u_rx_port.u_sram_3.u_macro)
+    worst hold slack at the macro inputs at slow 118.7 ps
+    worst hold slack at the macro inputs at fast 53.3 ps
+
+``check_macro_clock: PASS every macro leads its registers by at least 60 ps
+at FF``.
+
+Timing after the tree, one corner at a time
+-------------------------------------------
+
+The flow's session loads both corners and reports -117.2 ps of setup and
+-173.3 ps of hold, all on AXI paths. ``make stage-timing STAGE=4_cts``
+(``flow/scripts/stage_timing.tcl``) times the saved stage one corner at a
+time, as sign-off does, in mode func with placement parasitics:
+
+============================= ============= =============
+Figure                        SS            FF
+============================= ============= =============
+worst setup slack             -25.8 ps      +86.7 ps
+setup TNS                     -0.60 ns      0
+worst hold slack              -4.5 ps       -5.8 ps
+hold TNS                      -12.8 ps      -34.0 ps
+``axi_awready`` setup         +30.1 ps      +86.7 ps
+worst ``clk`` hold            +10.0 ps      +4.9 ps
+============================= ============= =============
+
+The setup misses are in the allocator's loop (worst
+``u_switch_allocator.g_source[4].g_queue[0].g_active.ready``), and the
+hold misses are only the seven AXI outputs that follow an AXI input within
+the cycle (``axi_bvalid``, ``axi_arready``, ``axi_rvalid``, ``axi_bresp[1]``,
+``axi_wready``, ``axi_awready``, ``axi_rresp[1]``, -3.8 to -5.8 ps at FF),
+which the flow's repair could not see through the false two-corner
+latency. With one corner loaded, the AXI paths from input to output meet
+setup with 30 ps at SS, so the 128 ps shortfall seen in the trial on p1
+was the two-corner error, and the AXI slave keeps its combinational
+readies.
+
+The targets check (``make targets TARGETS_DESIGN=.../4_cts.odb``): 142,388
+standard cells and 7,391 taps, utilization 46.95% (misses the 43.5 to 44.5%
+band), SLVT 6.35%, macro clock offset at FF 81.2 ps (mean 91.4), macro
+insertion at FF 163.6 to 191.8 ps, port registers at FF 237.5 to 314.7 ps
+(mean 290.4, over 2,838 registers).
+
+Global route
+------------
+
+No overflow after nine extra iterations, in 6 minutes 52 seconds::
+
+    Layer         Resource        Demand        Usage (%)
+    M2              935290        450286           48.14%
+    M3             1535571        552091           35.95%
+    M4             1407810        519221           36.88%
+    M5             1441336        197732           13.72%
+    M6             1196744        287622           24.03%
+    M7             1173125         11693            1.00%
+    [INFO GRT-0018] Total wirelength: 1431790 um
+    [INFO GRT-0014] Routed nets: 143312
+
+Detailed route
+--------------
+
+Not finished when this record was written.
+
+What was not checked
+--------------------
+
+Detailed routing, extraction, the GDS and the whole ``signoff run`` are
+not part of this record yet. Every timing figure uses placement parasitics
+and the macro's typical-only Liberty, and is an estimate.
