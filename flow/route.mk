@@ -47,7 +47,7 @@ define run_stage
 		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
 	done
 	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; \
-		echo threads $(ROUTE_THREADS) dont_use $(FLOW_DONT_USE); } | sha256sum | cut -c1-64 ); \
+		echo 'threads $(ROUTE_THREADS) dont_use $(FLOW_DONT_USE)'; } | sha256sum | cut -c1-64 ); \
 	stamp=$(ROUTE_STAMPS)/$(1).sha256; \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \
