@@ -552,6 +552,13 @@ sideband is counted in ``TX_UNCORRECTABLE`` and still sent. Its words with a
 single error are corrected and its words with an uncorrectable error are sent
 as stored. Framing (head, tail, VC, valid) is unaffected.
 
+The vault port corrects word 0 of every injected head before it reads the
+destination and the length, so a single error there changes neither the
+route nor the framing. The flit itself is queued as it was received. A
+transmit port therefore corrects and counts the error as usual, and a flit
+returned to the vault leaves with the error in place. A head whose word 0
+has an uncorrectable error is decoded from the bits as received.
+
 Flits to the vault are ejected with their stored 288 bits unchanged, so the
 vault corrects them. Their sideband is not checked and they are not counted
 in any error counter. A vault flit with wrong check bytes therefore reaches a

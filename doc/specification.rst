@@ -130,7 +130,8 @@ dependencies closes around the ring. The credit check uses the output VC
 after this change.
 
 The vault port looks up the table and the dateline bit for each injected
-head in the same way, with the dateline input taken as 0.
+head in the same way, with the dateline input taken as 0, after correcting
+the head's word 0 as described under data protection.
 
 Allocation
 ----------
@@ -228,6 +229,19 @@ and the 26-bit sideband with its own (32,26) code. The vault injects flits
 with their check bytes already in place, and the vault port builds only the
 sideband and its check bits. The codes are given bit by bit in the interface
 document, section "SEC-DED codes".
+
+A vault head's destination and length are read only after word 0 has been
+corrected. Link flits have no check bits, but a vault flit does, and a
+single upset in the length field would otherwise frame the packet wrongly
+(1 read as 5 takes the next four flits of the class as its body) and one in
+the destination would send it to the wrong cube. The correction sits in the
+vault port's RX1 cycle, after the input register and ahead of the injection
+queue, so the vault input keeps its 550 ps budget and the pass-through
+latency does not change. Only the decode uses the corrected word. The flit
+is queued with the 288 bits as received, so the transmit port corrects the
+error again and counts it in ``TX_CORRECTED`` as for any vault flit, and a
+flit returned to the vault leaves unchanged. A head whose word 0 holds an
+uncorrectable error is decoded from its bits as received.
 
 A transmit port corrects every word and the sideband. When a flit has an
 uncorrectable error, the port still sends it, with the words it could not
