@@ -826,12 +826,16 @@ Requests that meet
        moves past the source granted. A packet holds its output and its
        source for its length, so packets are sent whole and never
        interleaved. The next packet's head can follow a tail with no idle
-       cycle. A source that offers the output in every cycle is granted
-       after at most four grants to other sources.
+       cycle. A source that offers the output at every grant of it to
+       another source is granted after at most four such grants. A packet
+       is offered only while its output VC holds credit for the whole
+       packet, so a packet short of credit has no bound: shorter packets
+       for the same output VC can take every credit as it returns.
    * - One source with packets for several outputs
      - The source offers one packet at a time. Among its VCs (or classes)
        whose head packet has a free output and enough credit, it picks
-       round-robin. Packets of one VC leave in arrival order. Packets of
+       round-robin, so a VC that is eligible at every grant of the source
+       to another VC is picked after at most three such grants. Packets of one VC leave in arrival order. Packets of
        different VCs may overtake each other.
    * - A credit returned in the cycle a grant consumes credit
      - Both take effect, as the transmit credit arithmetic states.

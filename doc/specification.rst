@@ -181,6 +181,31 @@ east pins, and read addresses leave through the RA register, so the loop
 holds only short wires in the centre. About four gate levels of the loop are
 kept free for the weighted arbitration of the later revision.
 
+Fairness
+~~~~~~~~
+
+Both round-robin pointers move only on a grant, and only packets that are
+offered take part. The allocator therefore gives this guarantee and no
+more:
+
+- A source that offers an output at every grant of that output to another
+  source is granted after at most four such grants.
+- A queue that is eligible at every grant of its source for another queue
+  is picked after at most three such grants (one for the vault's classes).
+
+A queue's head packet is eligible only while its output VC holds credit for
+the whole packet and its output is free, so neither bound covers a packet
+that is short of credit. Take an output VC at 0 credits, a 5-flit packet
+from rx0 waiting for it, and a steady stream of 1-flit packets for the same
+output VC from rx1. Each returned credit makes only rx1's packet eligible,
+rx1 is granted, and the count falls back to 0. The 5-flit packet and every
+packet behind it in its VC wait for as long as the stream lasts. A head can
+also miss every grant of its source when its output is busy whenever the
+source is free (finding 2 of "Protocol models"). The design is free of
+deadlock and livelock, as "Gaillac-RTR deadlock argument" shows, but a
+single packet's wait has no bound while other packets keep taking the
+credit or the output it needs.
+
 Credit protocol
 ---------------
 
