@@ -246,6 +246,12 @@ trip to the two link layers, 7 each way. The whole loop is then
 6 + 7 + 6 + 7 + 2 = 28 cycles. Shorter packets leave more margin (D <= 24
 for 1-flit packets).
 
+A round trip just under the 32 credits is not enough. With R = 31 and 5-flit
+packets, grants in cycles 0, 5 and so on to 25 hold 30 credits. The grant
+due in cycle 30 finds 2, and waits until cycle 33 for the credits of the
+first three flits, so the VC carries 30 flits in 33 cycles (91%). Each cycle
+of R above 28 costs a cycle in every round of 6 packets.
+
 Data protection
 ---------------
 
