@@ -39,8 +39,43 @@ block is lost, and the block restarts its credit state on both sides of each
 link. You must reset the neighbours' credit state for these links with it:
 their transmit counters toward this block must restart at 0 and wait for
 the block's 32-credit burst, and their receive ports must clear and announce
-their own credits again. Assert the neighbours' link resets in the same
-cycles as ``rst_n``, or hold their traffic until the bursts have been seen.
+their own credits again.
+
+Each receive port announces its 32 credits per VC once, starting in the
+second cycle after ``rst_n`` rises, and a transmit port ignores every credit
+that arrives while its own router is in reset. The two routers on a link
+must therefore be reset together, and released close together. For two
+routers A and B joined by a link, let a be the first cycle in which a
+router's ``rst_n`` is low, r the first cycle in which it is high again, and
+d\ :sub:`min` and d\ :sub:`max` the shortest and longest delay of the link
+layers between the two routers' pins, in core cycles, over flits and
+credits in both directions. You must keep these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Reason
+   * - r\ :sub:`B` >= a\ :sub:`A` + d\ :sub:`max` + 2, and the same with
+       A and B swapped
+     - A router's outputs are at their reset values from its third reset
+       cycle. Every flit and credit that it sent before then reaches the
+       other router while that one is still in reset and is ignored.
+   * - r\ :sub:`B` <= r\ :sub:`A` + d\ :sub:`min` + 2, and the same with
+       A and B swapped
+     - Each router leaves reset no later than the first start-up credit of
+       the other can reach its pins, so no credit of the burst is lost.
+
+One ``rst_n`` for both routers keeps both rules when it is held low for
+at least d\ :sub:`max` + 2 cycles, as well as the 8 cycles that each router
+needs. If A left reset 200 cycles before B, A's burst would reach B while
+B was in reset, B's counters would start at 0, and the link from B to A
+would stay dead. When the chip cannot release the resets of two dies this
+close together, the link layer must hold every credit that it receives for
+a router in reset and deliver it once that router is out of reset, and it
+must drop what it holds of the earlier traffic when either router enters
+reset.
 
 ``axi_rst_n`` alone resets only the AXI4-Lite interface and leaves traffic
 running. The configuration registers clear only when both resets are low at

@@ -635,8 +635,12 @@ at most once per cycle, and a port frees at most one slot per cycle.
 After ``rst_n`` rises, each receive port returns 32 credits per VC and then
 one per freed slot, at most one per VC and cycle, so no credit is lost.
 ``rx<k>_credit`` is 4'b1111 in each of 32 consecutive cycles, the first of
-which is no later than cycle r+4, where r is the first cycle in which
-``rst_n`` is high. Each slot of VC v freed during these cycles keeps bit v
+which is no earlier than cycle r+2 and no later than cycle r+4, where r is
+the first cycle in which ``rst_n`` is high. The burst is sent once. A far
+end that is still in reset when it arrives ignores it, and the link cannot
+recover without another reset of both ends, so the release of the two
+resets must follow the rule of "Gaillac-RTR integration notes", section
+"Resets". Each slot of VC v freed during these cycles keeps bit v
 high for one more cycle after them. A head accepted in cycle r reaches the
 buffer before the sender holds any credit, and its slot is returned like any
 other, so a sender that sends one must count it against the 32 credits of

@@ -329,6 +329,19 @@ returns 32 credits per VC and drops flits until the next head. Resuming with
 fixed counter values could overrun a neighbour, and keeping the old ones
 would strand credits for flits that the reset discarded.
 
+The start-up credits are sent once, with no handshake. A receive port
+announces them from the second cycle after ``rst_n`` rises, and a transmit
+counter ignores every credit that arrives while its own router is in reset.
+Two routers joined by a link must therefore overlap their resets and leave
+reset within a few cycles of each other. If router A left reset 200 cycles
+before its neighbour B, A's 32 credits per VC would reach B while B ignores
+them, B's counters would start at 0, and the link from B to A would carry
+nothing for good. The exact window between the two releases, and the
+overlap needed to flush the flits and credits in flight, are rules of the
+integration ("Gaillac-RTR integration notes", section "Resets"). A
+testbench with one router, or with one ``rst_n`` for both ends, cannot
+show a fault here.
+
 An AXI reset alone (``axi_rst_n``) resets only the AXI4-Lite handshake and
 pending responses. The configuration registers clear only when both resets
 are low, so that an AXI reset cannot remove the dateline from a ring under
