@@ -113,8 +113,12 @@ Vault
 
 The vault must take every flit on ``vault_out`` within a bounded time,
 whatever its class and whatever ``vault_in_ready`` shows. On ``vault_in`` it
-offers a class only while that class's ready bit is high, and may interleave
-the two classes.
+may interleave the two classes. Sample ``vault_in_ready`` in a register at
+the vault and decide each offer from that sample, as "Gaillac-RTR
+interface", section "Vault handshake", gives. No path may run from
+``vault_in_ready`` to ``vault_in_valid``, ``vault_in_class`` or
+``vault_in_flit`` within a cycle, because the two 550 ps port budgets leave
+it only about 130 ps and no constraint on either side covers it.
 
 Port budgets
 ------------

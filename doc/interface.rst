@@ -204,7 +204,7 @@ Vault port (north edge)
      - out
      - 2
      - Bit c is high while the injection queue of class c can take a flit
-     - registered and gated by ``rst_n`` within the cycle, 550 ps
+     - registered, 550 ps
    * - ``vault_out_flit``
      - out
      - 288
@@ -654,19 +654,45 @@ Into the router
 
 A flit of class c transfers in a cycle in which ``vault_in_valid`` and
 ``vault_in_ready[c]`` are both high, where c is ``vault_in_class``. In any
-other cycle the ``vault_in`` inputs are ignored, so the vault may change the
-offered flit and class from cycle to cycle. This is the rule that keeps the
-classes apart: the vault offers a class only while that class's ready is
-high, and a request that waits never blocks a response.
+other cycle the ``vault_in`` inputs are ignored, so an offer that is refused
+has no effect and the vault may change the offered flit and class from
+cycle to cycle.
 
-Each class has its own injection queue of 8 flits. ``vault_in_ready[c]`` is
-high only while queue c has a free entry. It may rise one cycle after an
-entry is freed, but it is never high while the queue is full, so every
-transfer is accepted. Flits of the two classes may interleave. Within one
-class the flits of a packet come in order, starting with a flit that has
-``vault_in_head`` high, and the port frames each class by the length in its
-head. The vault may pause between flits of a packet. A packet is offered for
-allocation once its tail is in the queue.
+Each class has its own injection queue of 8 flits. ``vault_in_ready[c]``
+comes straight from a register, and in cycle t it promises this:
+
+- High in cycle t means that queue c has a free entry in cycle t, counting
+  every flit transferred before cycle t. A flit of class c offered in cycle
+  t transfers.
+- Once high, it stays high until a flit of class c transfers or ``rst_n``
+  falls. It may fall in the cycle after a transfer of class c, and it rises
+  at the earliest in the cycle after an entry is freed.
+
+The vault's ``vault_in_valid``, ``vault_in_class`` and ``vault_in_flit``
+must not depend on ``vault_in_ready`` within the cycle. The vault samples
+ready at the end of each cycle and decides its offer for the next cycle
+from that sample and from its own offer:
+
+- It may offer class c in cycle t+1 when ready[c] was high in cycle t. The
+  offer is sure to transfer when no flit of class c transferred in cycle t.
+  After a transfer of class c in cycle t it may be refused, and the vault
+  learns this from ready[c] low at the end of cycle t+1.
+- A flit transferred in cycle t if and only if the vault offered it and
+  ready of its class was high in cycle t.
+- The vault must not repeat a refused offer of one class while it has a
+  flit of the other class to send whose ready was high in the previous
+  cycle. A waiting request then delays a response by at most one cycle, and
+  never blocks it.
+
+The vault may start a packet of class c in any cycle in which it may offer
+class c. It need not wait for room for the whole packet, because every
+packet ahead of it in queue c is whole, and the queue holds more flits than
+the longest packet, so the rest is taken once those packets are granted.
+Flits of the two classes may interleave. Within one class the flits of a
+packet come in order, starting with a flit that has ``vault_in_head``
+high, and the port frames each class by the length in its head. The vault
+may pause between flits of a packet. A packet is offered for allocation
+once its tail is in the queue.
 
 To the vault
 ~~~~~~~~~~~~
@@ -904,7 +930,7 @@ it.
    * - ``vault_in``
      - ``vault_in_ready`` is 2'b00 from the second cycle.
      - ``vault_in_ready`` is 2'b11 from cycle r+1. A flit offered in cycle r
-       is held by the vault and taken in cycle r+1.
+       is not taken.
    * - ``vault_out``
      - ``vault_out_valid`` is 0 from the third cycle.
      - Valid when a flit is ejected.

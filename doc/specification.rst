@@ -451,6 +451,20 @@ about the cycles between a tail and the first read of its packet. Whether one
 class alone sustains one flit per cycle of 5-flit packets has not been
 derived.
 
+``vault_in_ready`` comes straight from a register and promises one free
+entry, counting every flit already taken. The vault must not use it within
+the cycle. The router may present ready as late as 420 ps into the cycle
+(1,000 ps less 30 ps uncertainty and the 550 ps outside), and the vault's
+valid, class and flit are expected by 550 ps, so a path from ready to them
+would have about 130 ps for a round trip to the mid-die vault switch, and
+neither side's port budget would report it. The vault instead decides each offer from
+ready as sampled at the end of the previous cycle. Ready falls only after a
+transfer of its class or in reset, so an offer made on a high sample is
+refused only when the vault itself filled the last entry in the cycle
+before. A refused offer is ignored and the vault may then offer the other
+class, so a waiting request delays a response by at most one cycle. The
+exact rule is in the interface document, section "Vault handshake".
+
 Flop count
 ~~~~~~~~~~
 
