@@ -553,6 +553,94 @@ The drop measured in this block adds to the parent grid's own. The earlier
 planning estimate was 10 to 15 mV. SLVT cells may be at most 28% of the cell
 count.
 
+Later revision: weighted arbitration
+------------------------------------
+
+The later revision is not built yet. It keeps the base revision's outline,
+pins, pass-through latency bound and limits, and changes only how each
+transmit port chooses among the sources that offer it. The ejection output
+stays round-robin.
+
+The sources of a transmit port fall into two groups: forwarded traffic
+(receive ports 0 to 3) and local traffic (the vault). Each transmit port
+holds one weight and one deficit for each group, not one for each source.
+Deficits count grants, because the target is a share of grants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State per transmit port
+     - Meaning
+   * - Forwarded weight W\ :sub:`F`, local weight W\ :sub:`L`
+     - 1 to 16, from register ``WEIGHT`` k
+   * - Forwarded deficit D\ :sub:`F`, local deficit D\ :sub:`L`
+     - Grants left to the group in the current round, 0 to 16
+   * - Output round-robin pointer
+     - As in the base revision, used among the receive ports
+
+In a cycle in which the port is free and at least one source offers it, a
+group is pending when at least one of its sources offers the port. If a
+pending group has a deficit above 0, the deficits are used as they are.
+Otherwise both are reloaded to their weights in that cycle, before the
+choice. The port then grants the local group if it is pending and its
+deficit is above 0, and the forwarded group otherwise. Within the forwarded
+group the receive port is chosen round-robin among those that offer the
+port, with the output pointer of the base revision. The granted group's
+deficit falls by one, and the other keeps its value. Cycles without a grant
+change no deficit.
+
+Every free port with an offer therefore grants in that cycle, as in the
+base revision, so the rule is work-conserving: a group without credit is
+not pending and cannot hold up the other, and a response never waits on
+request credit. No weight is 0, so no group is shut out. A group that is
+idle does not save up grants, because its deficit is reloaded with the
+other's once the pending group has used its own. When both groups keep
+offering the port, every round has W\ :sub:`F` forwarded grants and
+W\ :sub:`L` local grants, whatever the number of receive ports that offer
+it. At 3:1 the vault gets 25% of the grants with one, two or four
+forwarding receive ports.
+
+A weight and a deficit for each of the five sources would not hold the
+share. With a weight of 3 on each receive port and 1 on the vault, two
+busy receive ports take 6 grants in each round of 7 and the vault 14%, and
+four take 12 of 13 and leave the vault 8%. The ratio then follows the
+number of active receive ports, which no fixed setting can follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 8 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x010 + 4k
+     - ``WEIGHT`` k
+     - RW
+     - 0
+     - [3:0] forwarded weight less 1, [11:8] local weight less 1, for
+       transmit port k
+
+The registers live in the AXI domain with the other configuration and
+clear under the same rule. A new weight is used from the port's next
+reload, so it may be written under traffic. The reset value gives each
+group a weight of 1.
+
+The group choice joins the allocation loop after the offers. The deficits
+and their zero flags are registered, and the next deficits are computed for
+both possible outcomes one cycle ahead, so only a select follows the grant.
+
+The later revision's bench must show the share with more than one
+forwarding source, because a single receive port gives 3:1 with a weight
+for each source as well. With ``WEIGHT`` at 3:1 and 5-flit and 1-flit
+packets mixed, one transmit port is saturated by the vault and by one, two
+and then four receive ports in turn. Over each phase of at least 1,000
+grants the vault's share must be 25% within 2 percentage points, and the
+port must carry at least 99% of the cycles. In a further phase the vault
+has nothing to send, and the receive ports must take every cycle.
+
 Model checking
 --------------
 
