@@ -130,7 +130,8 @@ dependencies closes around the ring. The credit check uses the output VC
 after this change.
 
 The vault port looks up the table and the dateline bit for each injected
-head in the same way, with the dateline input taken as 0.
+head in the same way, with the dateline input taken as 0, after correcting
+the head's word 0 as described under data protection.
 
 Allocation
 ----------
@@ -180,6 +181,31 @@ east pins, and read addresses leave through the RA register, so the loop
 holds only short wires in the centre. About four gate levels of the loop are
 kept free for the weighted arbitration of the later revision.
 
+Fairness
+~~~~~~~~
+
+Both round-robin pointers move only on a grant, and only packets that are
+offered take part. The allocator therefore gives this guarantee and no
+more:
+
+- A source that offers an output at every grant of that output to another
+  source is granted after at most four such grants.
+- A queue that is eligible at every grant of its source for another queue
+  is picked after at most three such grants (one for the vault's classes).
+
+A queue's head packet is eligible only while its output VC holds credit for
+the whole packet and its output is free, so neither bound covers a packet
+that is short of credit. Take an output VC at 0 credits, a 5-flit packet
+from rx0 waiting for it, and a steady stream of 1-flit packets for the same
+output VC from rx1. Each returned credit makes only rx1's packet eligible,
+rx1 is granted, and the count falls back to 0. The 5-flit packet and every
+packet behind it in its VC wait for as long as the stream lasts. A head can
+also miss every grant of its source when its output is busy whenever the
+source is free (finding 2 of "Protocol models"). The design is free of
+deadlock and livelock, as "Gaillac-RTR deadlock argument" shows, but a
+single packet's wait has no bound while other packets keep taking the
+credit or the output it needs.
+
 Credit protocol
 ---------------
 
@@ -220,6 +246,12 @@ trip to the two link layers, 7 each way. The whole loop is then
 6 + 7 + 6 + 7 + 2 = 28 cycles. Shorter packets leave more margin (D <= 24
 for 1-flit packets).
 
+A round trip just under the 32 credits is not enough. With R = 31 and 5-flit
+packets, grants in cycles 0, 5 and so on to 25 hold 30 credits. The grant
+due in cycle 30 finds 2, and waits until cycle 33 for the credits of the
+first three flits, so the VC carries 30 flits in 33 cycles (91%). Each cycle
+of R above 28 costs a cycle in every round of 6 packets.
+
 Data protection
 ---------------
 
@@ -228,6 +260,19 @@ and the 26-bit sideband with its own (32,26) code. The vault injects flits
 with their check bytes already in place, and the vault port builds only the
 sideband and its check bits. The codes are given bit by bit in the interface
 document, section "SEC-DED codes".
+
+A vault head's destination and length are read only after word 0 has been
+corrected. Link flits have no check bits, but a vault flit does, and a
+single upset in the length field would otherwise frame the packet wrongly
+(1 read as 5 takes the next four flits of the class as its body) and one in
+the destination would send it to the wrong cube. The correction sits in the
+vault port's RX1 cycle, after the input register and ahead of the injection
+queue, so the vault input keeps its 550 ps budget and the pass-through
+latency does not change. Only the decode uses the corrected word. The flit
+is queued with the 288 bits as received, so the transmit port corrects the
+error again and counts it in ``TX_CORRECTED`` as for any vault flit, and a
+flit returned to the vault leaves unchanged. A head whose word 0 holds an
+uncorrectable error is decoded from its bits as received.
 
 A transmit port corrects every word and the sideband. When a flit has an
 uncorrectable error, the port still sends it, with the words it could not
@@ -283,6 +328,19 @@ then start at 0 and fill from the far end's returns, and each receive port
 returns 32 credits per VC and drops flits until the next head. Resuming with
 fixed counter values could overrun a neighbour, and keeping the old ones
 would strand credits for flits that the reset discarded.
+
+The start-up credits are sent once, with no handshake. A receive port
+announces them from the second cycle after ``rst_n`` rises, and a transmit
+counter ignores every credit that arrives while its own router is in reset.
+Two routers joined by a link must therefore overlap their resets and leave
+reset within a few cycles of each other. If router A left reset 200 cycles
+before its neighbour B, A's 32 credits per VC would reach B while B ignores
+them, B's counters would start at 0, and the link from B to A would carry
+nothing for good. The exact window between the two releases, and the
+overlap needed to flush the flits and credits in flight, are rules of the
+integration ("Gaillac-RTR integration notes", section "Resets"). A
+testbench with one router, or with one ``rst_n`` for both ends, cannot
+show a fault here.
 
 An AXI reset alone (``axi_rst_n``) resets only the AXI4-Lite handshake and
 pending responses. The configuration registers clear only when both resets
@@ -393,6 +451,20 @@ about the cycles between a tail and the first read of its packet. Whether one
 class alone sustains one flit per cycle of 5-flit packets has not been
 derived.
 
+``vault_in_ready`` comes straight from a register and promises one free
+entry, counting every flit already taken. The vault must not use it within
+the cycle. The router may present ready as late as 420 ps into the cycle
+(1,000 ps less 30 ps uncertainty and the 550 ps outside), and the vault's
+valid, class and flit are expected by 550 ps, so a path from ready to them
+would have about 130 ps for a round trip to the mid-die vault switch, and
+neither side's port budget would report it. The vault instead decides each offer from
+ready as sampled at the end of the previous cycle. Ready falls only after a
+transfer of its class or in reset, so an offer made on a high sample is
+refused only when the vault itself filled the last entry in the cycle
+before. A refused offer is ignored and the vault may then offer the other
+class, so a waiting request delays a response by at most one cycle. The
+exact rule is in the interface document, section "Vault handshake".
+
 Flop count
 ~~~~~~~~~~
 
@@ -480,6 +552,94 @@ The static IR drop may be at most 3% per rail, 21 mV at 0.7 V, counting
 The drop measured in this block adds to the parent grid's own. The earlier
 planning estimate was 10 to 15 mV. SLVT cells may be at most 28% of the cell
 count.
+
+Later revision: weighted arbitration
+------------------------------------
+
+The later revision is not built yet. It keeps the base revision's outline,
+pins, pass-through latency bound and limits, and changes only how each
+transmit port chooses among the sources that offer it. The ejection output
+stays round-robin.
+
+The sources of a transmit port fall into two groups: forwarded traffic
+(receive ports 0 to 3) and local traffic (the vault). Each transmit port
+holds one weight and one deficit for each group, not one for each source.
+Deficits count grants, because the target is a share of grants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State per transmit port
+     - Meaning
+   * - Forwarded weight W\ :sub:`F`, local weight W\ :sub:`L`
+     - 1 to 16, from register ``WEIGHT`` k
+   * - Forwarded deficit D\ :sub:`F`, local deficit D\ :sub:`L`
+     - Grants left to the group in the current round, 0 to 16
+   * - Output round-robin pointer
+     - As in the base revision, used among the receive ports
+
+In a cycle in which the port is free and at least one source offers it, a
+group is pending when at least one of its sources offers the port. If a
+pending group has a deficit above 0, the deficits are used as they are.
+Otherwise both are reloaded to their weights in that cycle, before the
+choice. The port then grants the local group if it is pending and its
+deficit is above 0, and the forwarded group otherwise. Within the forwarded
+group the receive port is chosen round-robin among those that offer the
+port, with the output pointer of the base revision. The granted group's
+deficit falls by one, and the other keeps its value. Cycles without a grant
+change no deficit.
+
+Every free port with an offer therefore grants in that cycle, as in the
+base revision, so the rule is work-conserving: a group without credit is
+not pending and cannot hold up the other, and a response never waits on
+request credit. No weight is 0, so no group is shut out. A group that is
+idle does not save up grants, because its deficit is reloaded with the
+other's once the pending group has used its own. When both groups keep
+offering the port, every round has W\ :sub:`F` forwarded grants and
+W\ :sub:`L` local grants, whatever the number of receive ports that offer
+it. At 3:1 the vault gets 25% of the grants with one, two or four
+forwarding receive ports.
+
+A weight and a deficit for each of the five sources would not hold the
+share. With a weight of 3 on each receive port and 1 on the vault, two
+busy receive ports take 6 grants in each round of 7 and the vault 14%, and
+four take 12 of 13 and leave the vault 8%. The ratio then follows the
+number of active receive ports, which no fixed setting can follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 8 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x010 + 4k
+     - ``WEIGHT`` k
+     - RW
+     - 0
+     - [3:0] forwarded weight less 1, [11:8] local weight less 1, for
+       transmit port k
+
+The registers live in the AXI domain with the other configuration and
+clear under the same rule. A new weight is used from the port's next
+reload, so it may be written under traffic. The reset value gives each
+group a weight of 1.
+
+The group choice joins the allocation loop after the offers. The deficits
+and their zero flags are registered, and the next deficits are computed for
+both possible outcomes one cycle ahead, so only a select follows the grant.
+
+The later revision's bench must show the share with more than one
+forwarding source, because a single receive port gives 3:1 with a weight
+for each source as well. With ``WEIGHT`` at 3:1 and 5-flit and 1-flit
+packets mixed, one transmit port is saturated by the vault and by one, two
+and then four receive ports in turn. Over each phase of at least 1,000
+grants the vault's share must be 25% within 2 percentage points, and the
+port must carry at least 99% of the cycles. In a further phase the vault
+has nothing to send, and the receive ports must take every cycle.
 
 Model checking
 --------------
