@@ -30,17 +30,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+idle",
       "+test=lengths",
-      "+test=dateline",
       "+test=ecc",
-      "+test=axi",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=vault_stall",
-      "+test=class_block",
+      "+test=axi+dateline",
+      "+test=core_reset+axi_reset",
+      "+test=class_block+vault_stall",
       "+test=credit_limit",
-      "+test=idle"
+      "+test=credit_delay",
+      "+test=late_neighbour",
+      "+test=credit_starve",
+      "+test=vault_head_ecc"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,9 @@ Running the bench
 
 ``make bench`` runs the twelve runs through ``signoff``, and ``make
 function`` adds coverage and mutants. Each run is one ``+test=NAME`` of the
-same build. The bench reads ``+period_ns`` for the clock, and ``+verbose``
+same build. ``signoff`` allows twelve runs, so a run can chain tests with
+``+`` (``+test=latency+idle``). Each test in a chain starts from its own
+reset of both domains, with fresh link neighbours. The bench reads ``+period_ns`` for the clock, and ``+verbose``
 prints every packet sent, forwarded and ejected. A watchdog stops a run after
 40,000 cycles, and the last line of every run is ``BENCH PASS`` or ``BENCH
 FAIL``. A run stops after eight failed checks.
@@ -62,7 +64,7 @@ Runs
        port must carry at least 99% of the cycles (``FIGURE
        saturated_tx_load_pct``) from both of its sources.
      - 3,138
-   * - ``latency``
+   * - ``latency`` (in ``latency+idle``)
      -
      - Single packets of every length and VC. Every flit takes exactly 9
        cycles pin to pin (``FIGURE pass_through_latency_cycles``), and every
@@ -75,7 +77,7 @@ Runs
        and a receive port waits at most four grants to others. Pairs of
        receive ports start packets for one output in the same cycle.
      - 5,032
-   * - ``dateline``
+   * - ``dateline`` (in ``axi+dateline``)
      -
      - Random traffic under two ``DATELINE`` settings, with request credit
        withheld for a while. After each link's first head, head and tail
@@ -89,29 +91,29 @@ Runs
        one flit, and a single error at every data and check bit of every
        word on every transmit port.
      - 1,528
-   * - ``axi``
+   * - ``axi`` (in ``axi+dateline``)
      -
      - Reset values, masks, strobes, error responses, held responses, a read
        and a write at one edge, and ``ROUTE``, ``DATELINE`` and ``CUBE_ID``
        changes that land between two heads of a one-flit stream.
      - 1,608
-   * - ``core_reset``
+   * - ``core_reset`` (in ``core_reset+axi_reset``)
      - DR-04, DR-05
      - ``rst_n`` low for 16 cycles in mid-traffic, with a configuration
        write and a held counter read. Heads, dropped body flits and a vault
        flit in the first cycle after it.
      - 1,074
-   * - ``axi_reset``
+   * - ``axi_reset`` (in ``core_reset+axi_reset``)
      - DR-05
      - ``axi_rst_n`` low for 4 AXI cycles in mid-traffic with responses
        pending, accesses in the first AXI cycle after it, then both resets.
      - 918
-   * - ``vault_stall``
+   * - ``vault_stall`` (in ``class_block+vault_stall``)
      - DR-12
      - Vault-bound traffic with ``vault_out_ready`` low, then high, where
        the vault must take a flit in each of 400 cycles.
      - 1,560
-   * - ``class_block``
+   * - ``class_block`` (in ``class_block+vault_stall``)
      - DR-03
      - Request credit withheld on tx1 while responses must still pass.
      - 574
@@ -123,15 +125,51 @@ Runs
        VC that holds the longer packet's credit, and far ends that return
        credit in a quarter of the cycles.
      - 23,848
-   * - ``idle``
+   * - ``idle`` (in ``latency+idle``)
      - DR-15
      - ``TX_IDLE`` of 20, 5 and 1 on saturated ports: idles are taken, runs
        are long enough, and the load is at least N / (N + 1). Single
        packets with ``TX_IDLE`` at 20 keep the 9-cycle latency.
      - 3,892
+   * - ``credit_delay``
+     - DR-14
+     - 5-flit packets at full rate from rx0 VC0 to tx0, with every credit
+       returned 20 cycles after its flit, the specification's maximum
+       credit delay. tx0 must carry at least 99% of a 1,000-cycle window.
+       The same stream with a delay of 23 cycles (a round trip of 31) is
+       measured and printed but not judged.
+     - 2,656
+   * - ``late_neighbour``
+     -
+     - The router leaves a 10-cycle core reset and its link neighbours
+       leave theirs 200 cycles later. A neighbour's transmit counters
+       ignore every credit that ``rx<k>_credit`` returns before then, and
+       its receive port returns its 32 credits per VC only when it leaves
+       reset. Then every receive link sends one packet per VC and the vault
+       sends one packet to each transmit link, and all must arrive within
+       400 cycles. A reset of both ends together finishes the run.
+     - 938
+   * - ``credit_starve``
+     -
+     - tx0's counter for output VC0 is emptied. rx0 heads with a 5-flit
+       packet for that VC and rx1 streams one-flit packets to it, while its
+       far end returns one credit at a time, 6 cycles apart once usable.
+       The 5-flit packet must be granted within 64 returned credits.
+     - 1,042
+   * - ``vault_head_ecc``
+     -
+     - The vault injects a one-flit packet whose length bit 2 is flipped on
+       ``vault_in`` (001 read as 101), followed by four one-flit packets of
+       the same class and then eight more packets. It must leave with its
+       corrected header, its tail on its only flit, and every later packet
+       intact. The same follows for a one-flit packet whose destination bit
+       1 is flipped, which must leave on tx1 and not on tx3.
+     - 518
 
-The cycle counts are from signoff run ``verif_2``. In ``verif_4`` the twelve
-runs took 7.6 s of simulation together, against 40 s allowed.
+The cycle counts of the first twelve rows are from signoff run
+``verif_2``, before the runs were chained, and those of the new runs from
+``issue5_bench``. In ``verif_4`` the twelve runs took 7.6 s of simulation
+together, against 40 s allowed.
 
 Results
 -------
@@ -266,6 +304,88 @@ The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the
 window. The wait now counts from the window's start.
 
+Cases of the second plan review
+-------------------------------
+
+Four runs were added for cases found by a second reading of the plan. Three
+of them fail on the RTL as it stands and are listed in ``tb/pending``, so
+the bench check ends open on them rather than failing. The figures are from
+signoff run ``issue5_bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Result
+     - Figure and cause
+   * - ``credit_delay``
+     - pass
+     - 1,000 flits in 1,000 cycles (100%) with credit back after 20 cycles.
+       At 23 cycles, the round trip of 31 in the case, tx0 carries 910
+       flits (91.0%), the 30 flits in 33 cycles of the case. The
+       specification's maximum of 20 cycles (R = 28) already leaves room
+       for the 4 extra credits of a 5-flit grant.
+   * - ``late_neighbour``
+     - fail (listed)
+     - All four receive links stay dead. Each ``rx<k>`` returns its 32
+       credits per VC within 36 cycles of the router's reset, all 128 are
+       lost in the neighbour's reset, and none is repeated, so the
+       neighbour's counters stay at 0 and 16 packets wait 400 cycles. The
+       transmit direction works, because the router's counters fill
+       whenever the far end returns credit.
+   * - ``credit_starve``
+     - fail (listed)
+     - After 64 credits returned one at a time, rx1 has been granted 64
+       one-flit packets and rx0's 5-flit packet none. A packet short of
+       credit is never offered, so round-robin never reaches it.
+   * - ``vault_head_ecc``
+     - fail (listed)
+     - With length 001 read as 101, the packet leaves tx2 with its corrected
+       head and no tail on its one flit, and the next four one-flit packets
+       follow it on tx2 as its body, so all four are lost. With destination bit 1 flipped, the
+       packet leaves on tx3 instead of tx1. The vault port reads the length
+       and destination before any correction. The eight packets sent
+       after the four lost ones arrive intact.
+
+The bound of 64 returned credits in ``credit_starve`` is the bench's own,
+because the specification does not bound the wait. It states in "Model
+checking" that round-robin bounds it only while every packet has credit for
+its whole length. A rule that reserves the returning credit of an output VC
+for the packet whose turn it is would grant a 5-flit packet after at most
+four other grants of up to 5 flits and its own 5 credits, 25 in all, so 64
+leaves margin for other rules. The bound belongs in the specification once
+the allocator has such a rule.
+
+For ``vault_head_ecc`` the reference model reads a vault head's destination
+from word 0 after correction, which the specification does not yet state.
+The model still expects the corrected word to be counted in
+``TX_CORRECTED`` of the transmit port that sends it. A design that corrects
+word 0 in the vault port may count it elsewhere, and that choice is open.
+
+Vault ready in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface lets the vault offer a class only while that class's
+``vault_in_ready`` is high, so the vault's valid, class and flit select
+depend on ready in the same cycle. The bench's vault driver does exactly
+this. It decides its offer at the falling edge from the ready that the
+router set at the rising edge, and it must, because an offer made from an
+older copy of ready would break the interface's rule whenever ready has
+fallen. A check that the driver's valid never depends on the same cycle's
+ready would therefore fail on every correct driver.
+
+The hazard in the case is a timing one, which a zero-delay RTL simulation
+cannot show. With the specification's port budgets, ready may leave the
+router 420 ps after the edge (1,000 - 30 - 550 ps) and valid must be back
+550 ps after it, which leaves the vault 130 ps to turn around. What would
+show it is a timing check of the whole loop: static timing with the vault
+modelled as a combinational arc from ``vault_in_ready`` to
+``vault_in_valid``, ``vault_in_class`` and ``vault_in_flit`` inside the
+two budgets, or a budget rule that states the sum. If ready is redefined as
+a registered promise of room for a whole packet, the bench can then offer
+from a one-cycle-old copy of ready and check that every offer is taken.
+
 Limits of the bench
 -------------------
 
@@ -293,3 +413,10 @@ yet covered.
 - Stored faults go into one flit of one packet at a time, and two faults in
   one flit only where two words are equal.
 - Gate-level runs of the bench (``gatesim``) were not run here.
+- A run stops after eight failed checks. ``vault_head_ecc`` uses exactly
+  eight on this RTL, six in its length case and two in its destination
+  case, so one more failure there would end the run before its last
+  figure.
+- ``late_neighbour`` delays only the neighbours of the four links, all by
+  200 cycles. A neighbour that leaves reset first is the ordinary start of
+  every other run.

@@ -8,6 +8,8 @@ module gaillac_rtr_tb;
   localparam int PIN_LATENCY = 9;
   localparam int LATENCY_BOUND = 10;
   localparam int CREDIT_DELAY_LIMIT = 20;
+  localparam int NEIGHBOUR_LAG = 200;
+  localparam int STARVE_BOUND = 64;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -281,6 +283,11 @@ module gaillac_rtr_tb;
   bit far_end_hold_burst [LINKS];
   longint axi_release_edge = -1;
   int axi_low_edges = 0;
+  int neighbour_lag = 0;
+  int neighbour_left = 0;
+  int lost_credits [LINKS][VCS];
+  rtr_packet watch_packet;
+  longint watch_cycle = -1;
 
   // AXI master
   axi_request_t axi_write_q [$];
@@ -431,10 +438,15 @@ module gaillac_rtr_tb;
         vault_index[packet_class] = 0;
       end
     end
-    if (rst_n && was_low) begin
+    if (rst_n && was_low) neighbour_left = neighbour_lag;
+
+    // Neighbours announce their free slots once they leave reset
+    if (rst_n && neighbour_left > 0) neighbour_left--;
+    if (rst_n && neighbour_left == 0 && (was_low || neighbour_lag != 0)) begin
       for (int port = 0; port < LINKS; port++) begin
         for (int vc = 0; vc < VCS; vc++) far_end[port].owed[vc] = VC_CREDITS;
       end
+      neighbour_lag = 0;
     end
 
     if (!clk_div_en) begin
@@ -804,6 +816,13 @@ module gaillac_rtr_tb;
       // Credits returned to the sender
       for (int vc = 0; vc < VCS; vc++) begin
         if (!rx_credit[port][vc]) continue;
+
+        // A neighbour still in reset ignores the credit
+        if (neighbour_left > 0) begin
+          lost_credits[port][vc]++;
+          credits_back[port][vc]++;
+          continue;
+        end
         if (!sender[port].give(vc)) fail($sformatf("rx%0d returns a credit of VC %0d beyond its 32 slots", port, vc));
 
         // Past the start-up credits, each credit needs a flit taken at least 6 cycles before
@@ -877,6 +896,7 @@ module gaillac_rtr_tb;
       end
       packet = scoreboard.expected[found][0];
       scoreboard.pop(found);
+      if (packet == watch_packet) watch_cycle = cycle;
       if (!far_end[port].head_allowed(tx_vc[port], packet.length)) begin
         fail($sformatf("tx%0d sends %s without credit on the pins 8 cycles before (used %0d, usable %0d)", port,
                        packet.describe(), far_end[port].used[tx_vc[port]], far_end[port].usable[tx_vc[port]]));
@@ -1185,8 +1205,6 @@ module gaillac_rtr_tb;
       tx_index[port] = 0;
       for (int vc = 0; vc < VCS; vc++) credit_due[port][vc] = {};
       rx_waiting[port] = 1'b1;
-      burst_count[port] = 0;
-      burst_start[port] = -1;
       run_min[port] = 1 << 30;
     end
     for (int index = 0; index < 4; index++) reg_value[index] = '0;
@@ -2240,30 +2258,205 @@ module gaillac_rtr_tb;
     check_quiet();
   endtask
 
-  // Run the selected test
+  // Neighbours leave reset after the router
+  task automatic test_late_neighbour();
+    int waiting;
+    int dead_links = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) lost_credits[port][vc] = 0;
+    end
+    $display("late_neighbour: rst_n low for 10 cycles, the neighbours leave reset %0d cycles after the router",
+             NEIGHBOUR_LAG);
+    neighbour_lag = NEIGHBOUR_LAG;
+    core_reset_left = 10;
+    step();
+    while (core_reset_left > 0 || !rst_n || neighbour_left > 0) step();
+    $display("late_neighbour: neighbours out of reset in cycle %0d", cycle);
+
+    // Traffic both ways on every link
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) send(port, vc, (port + vc + 1) % LINKS, 1 + (port + vc) % MAX_LENGTH);
+      send(VAULT, port % 2, port, 3);
+    end
+    for (int limit = 400; limit > 0 && !traffic_idle(); limit--) step();
+
+    for (int port = 0; port < LINKS; port++) begin
+      waiting = 0;
+      for (int vc = 0; vc < VCS; vc++) waiting += rx_pending[port][vc].size();
+      $display("late_neighbour: rx%0d lost %0d %0d %0d %0d credits during the neighbour's reset, holds %0d %0d %0d %0d, %0d packets waiting",
+               port, lost_credits[port][0], lost_credits[port][1], lost_credits[port][2], lost_credits[port][3],
+               sender[port].credits[0], sender[port].credits[1], sender[port].credits[2], sender[port].credits[3],
+               waiting);
+      if (waiting != 0) dead_links++;
+    end
+    if (dead_links != 0) begin
+      fail($sformatf("%0d of 4 receive links carry nothing after a neighbour left reset %0d cycles late: their credits were returned during its reset and never again",
+                     dead_links, NEIGHBOUR_LAG));
+    end
+    if (scoreboard.count(0) + scoreboard.count(1) + scoreboard.count(2) + scoreboard.count(3) != 0) begin
+      fail("vault packets stuck on a transmit link whose neighbour left reset late");
+    end
+
+    // Reset both ends together, as the integration notes require, to finish the run
+    $display("late_neighbour: router and neighbours reset together");
+    core_reset_left = 10;
+    step();
+    while (core_reset_left > 0) step();
+    wait_cycles(VC_CREDITS + 8);
+    drain();
+    check_quiet();
+  endtask
+
+  // A long packet behind a stream of one-flit packets, with credit returned one at a time
+  task automatic test_credit_starve();
+    int returned = 0;
+    longint shorts_start;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+
+    // Use up tx0's credit for output VC0 while its far end holds the returns
+    far_end[0].hold[0] = 1'b1;
+    for (int index = 0; index < VC_CREDITS / 4; index++) send(2, 0, 0, 4);
+    drain();
+
+    // rx0 heads with a 5-flit packet, rx1 streams one-flit packets to the same output VC
+    watch_packet = make_packet(0, 0, 0, 5);
+    watch_cycle = -1;
+    queue_packet(watch_packet);
+    rx_stream[1] = stream(1 << 0, 4'b0001, 6'b000010, 2);
+    wait_cycles(30);
+    shorts_start = expect_count[TX_FLITS + 0];
+    $display("credit_starve: tx0 VC0 at zero credit, credits returned one at a time, bound %0d credits", STARVE_BOUND);
+    while (watch_cycle < 0 && returned < STARVE_BOUND) begin
+      allow_credits(0, 0, 1);
+      wait_cycles(6);
+      returned++;
+    end
+    $display("credit_starve: %0d credits returned, %0d one-flit packets from rx1 granted, rx0's 5-flit packet %s",
+             returned, expect_count[TX_FLITS + 0] - shorts_start,
+             watch_cycle < 0 ? "still waiting" : $sformatf("granted, head out in cycle %0d", watch_cycle));
+    if (watch_cycle < 0) begin
+      fail($sformatf("rx0's 5-flit packet not granted after %0d credits returned one at a time to tx0 VC0; rx1 took all %0d",
+                     STARVE_BOUND, expect_count[TX_FLITS + 0] - shorts_start));
+    end
+
+    stop_streams();
+    far_end[0].hold[0] = 1'b0;
+    watch_packet = null;
+    drain();
+    check_quiet();
+  endtask
+
+  // One flipped bit in the protected head word of a vault packet
+  task automatic test_vault_head_ecc();
+    rtr_packet packet;
+    logic [255:0] flip;
+    int earlier_failures;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+
+    // Length bit 2 flipped, so the raw field reads 5 for a one-flit packet
+    // Four one-flit packets follow, which a misframed head would take as its body. They are then dropped
+    // from the expected queues, so the packets after them are checked on their own.
+    $display("vault_head_ecc: a one-flit vault packet for tx2 with its length read as 5 on vault_in");
+    earlier_failures = failures;
+    packet = make_packet(VAULT, 0, 2, 1);
+    flip = '0;
+    flip[6] = 1'b1;
+    packet.inject_wire(0, flip, '0);
+    queue_packet(packet);
+    for (int index = 0; index < 4; index++) send(VAULT, 0, index, 1);
+    for (int limit = 100; limit > 0 && !traffic_idle(); limit--) step();
+    $display("vault_head_ecc: length case, %0d failed checks, %0d of the 4 following packets not delivered",
+             failures - earlier_failures, scoreboard.pending);
+    if (!traffic_idle()) begin
+      fail($sformatf("%0d packets lost after a vault head with a corrected length bit", scoreboard.pending));
+      scoreboard.flush();
+      clear_pending();
+    end
+    for (int index = 0; index < 8; index++) send(VAULT, index % 2, index % LINKS, 1 + index % MAX_LENGTH);
+    drain(300);
+
+    // Destination bit 1 flipped, so the raw field routes to tx3 instead of tx1
+    // Later packets of the same class avoid tx1, where they would queue behind the lost one.
+    $display("vault_head_ecc: a one-flit vault packet for tx1 with destination bit 1 flipped on vault_in");
+    earlier_failures = failures;
+    packet = make_packet(VAULT, 1, 1, 1);
+    flip = '0;
+    flip[1] = 1'b1;
+    packet.inject_wire(0, flip, '0);
+    queue_packet(packet);
+    for (int index = 0; index < 8; index++) send(VAULT, index % 2, index % 2 == 0 ? 0 : 2 + index % 4 / 2, 1 + index % MAX_LENGTH);
+    for (int limit = 300; limit > 0 && !traffic_idle(); limit--) step();
+    $display("vault_head_ecc: destination case, %0d failed checks, %0d of 9 packets not delivered",
+             failures - earlier_failures, scoreboard.pending);
+    if (!traffic_idle()) begin
+      fail($sformatf("%0d packets lost after a vault head with a corrected destination bit", scoreboard.pending));
+    end
+    if (failures == 0) check_quiet();
+  endtask
+
+  // Full rate on one VC with credit back at the largest allowed delay
+  task automatic test_credit_delay();
+    int delays [2] = '{CREDIT_DELAY_LIMIT, CREDIT_DELAY_LIMIT + 3};
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    for (int choice = 0; choice < 2; choice++) begin
+      real load;
+      far_end[0].delay = delays[choice];
+      rx_stream[0] = stream(1 << 0, 4'b0001, 6'b100000, 3);
+      wait_cycles(150);
+      open_window(1000);
+      wait_cycles(1000);
+      load = window_load(0);
+      $display("credit_delay: 5-flit packets on rx0 VC0 to tx0, credit back %0d cycles after each flit, %0d flits in 1000 cycles (%0.2f%%)",
+               delays[choice], busy_cycles[0], load);
+      if (delays[choice] <= CREDIT_DELAY_LIMIT && load < 99.0) begin
+        fail($sformatf("tx0 carries %0.2f%% of cycles with credit back after %0d cycles", load, delays[choice]));
+      end
+      drain();
+    end
+    far_end[0].delay = 4;
+    check_quiet();
+  endtask
+
+  // Run the selected tests, separated by '+', each from a fresh start
   initial begin
+    string names [$];
+    int start = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     verbose = $test$plusargs("verbose");
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == "+") begin
+        names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
     check_model();
-    start_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "lengths": test_lengths();
-      "dateline": test_dateline();
-      "ecc": test_ecc();
-      "axi": test_axi();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "vault_stall": test_vault_stall();
-      "class_block": test_class_block();
-      "credit_limit": test_credit_limit();
-      "idle": test_idle();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("%s finished in cycle %0d", test_name, cycle);
+    foreach (names[index]) begin
+      stop_streams();
+      start_up();
+      case (names[index])
+        "workload": test_workload();
+        "latency": test_latency();
+        "lengths": test_lengths();
+        "dateline": test_dateline();
+        "ecc": test_ecc();
+        "axi": test_axi();
+        "core_reset": test_core_reset();
+        "axi_reset": test_axi_reset();
+        "vault_stall": test_vault_stall();
+        "class_block": test_class_block();
+        "credit_limit": test_credit_limit();
+        "idle": test_idle();
+        "late_neighbour": test_late_neighbour();
+        "credit_starve": test_credit_starve();
+        "vault_head_ecc": test_vault_head_ecc();
+        "credit_delay": test_credit_delay();
+        default: fail($sformatf("unknown test %s", names[index]));
+      endcase
+      $display("%s finished in cycle %0d", names[index], cycle);
+    end
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
     $finish;

@@ -193,12 +193,20 @@ package rtr_ref_pkg;
     endfunction
 
     // Output and VC from the configuration at the head's lookup
+    // A vault head arrives protected, so its fields are read after correction of word 0
     function void route(logic [2:0] cube_id, logic [15:0] route_table, logic [3:0] dateline);
       logic packet_class;
       logic in_dateline;
+      logic [63:0] head_word;
+      word_result_t head;
       packet_class = source == VAULT ? 1'(input_queue) : 1'(input_queue >> 1);
       in_dateline = source == VAULT ? 1'b0 : 1'(input_queue & 1);
-      out_port = route_port(data[0][2:0], cube_id, route_table);
+      head_word = data[0][63:0];
+      if (source == VAULT) begin
+        head = word_decode(data[0][63:0], check[0][7:0]);
+        if (!head.uncorrectable) head_word = head.data;
+      end
+      out_port = route_port(head_word[2:0], cube_id, route_table);
       out_vc = output_vc(packet_class, in_dateline, out_port, dateline);
     endfunction
 
