@@ -16,8 +16,9 @@ Running the bench
 function`` adds coverage and mutants. Each run is one ``+test=NAME`` of the
 same build. ``signoff`` allows twelve runs, so a run can chain tests with
 ``+`` (``+test=latency+idle``). Each test in a chain starts from its own
-reset of both domains, with fresh link neighbours. The bench reads ``+period_ns`` for the clock, and ``+verbose``
-prints every packet sent, forwarded and ejected. A watchdog stops a run after
+reset of both domains, with fresh link neighbours. The bench reads
+``+period_ns`` for the clock, and ``+verbose`` prints every packet sent,
+forwarded and ejected. A watchdog stops a run after
 40,000 cycles, and the last line of every run is ``BENCH PASS`` or ``BENCH
 FAIL``. A run stops after eight failed checks.
 
@@ -199,6 +200,11 @@ Results
    * - Mutants, control
      - 20 of 20 (``verif_probe1``)
      - 20 of 20 (``verif_4``)
+   * - Bench, with the second review's runs
+     - 12 of 12 pass (``verif_4``)
+     - 9 of 12 pass, 3 listed misses (``issue5_bench``). Coverage and
+       mutants not measured in the repository, and unchanged on
+       ``issue5_probe``
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
@@ -347,6 +353,14 @@ signoff run ``issue5_bench``.
        packet leaves on tx3 instead of tx1. The vault port reads the length
        and destination before any correction. The eight packets sent
        after the four lost ones arrive intact.
+
+With these three runs failing, ``signoff`` measures neither coverage nor
+mutants in the repository, because both need every run to pass first. Both
+are listed in ``tb/pending`` with the figures of ``issue5_probe``, a copy of
+the same commit without the three failing runs. There the nine other runs
+pass, and they reach 525 of 525 lines, 155 of 155 branches, 30 of 30 mutants
+and 20 of 20 in control logic, the same as ``verif_4``. Chaining the earlier
+runs in pairs therefore lost no coverage and no catch.
 
 The bound of 64 returned credits in ``credit_starve`` is the bench's own,
 because the specification does not bound the wait. It states in "Model
