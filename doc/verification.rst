@@ -305,6 +305,10 @@ fault planted by hand. Each fault failed its run.
    * - Triple errors outside the code taken as single
      - ``ecc``
      - ``TX_CORRECTED`` 0 reads 0x5D, expected 0x5B
+   * - ``credit_delay``'s 99% bar applied to its 23-cycle stream as well
+       (a bench copy, not the RTL)
+     - ``credit_delay``
+     - tx0 carries 91.00% of cycles with credit back after 23 cycles
 
 The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the
