@@ -6,7 +6,9 @@ design work, from three sides: ordinary operation, limits and errors, and
 the budgets. Each finding below was shown with a failing case, and the plan
 was fixed before the specification was written. The last column says whether
 the test or run that covers a finding has been made. A finding is closed only
-by a run that has passed.
+by a run that has passed. DR-16 to DR-21 come from a second review of the
+plan, made after the RTL was written, and each was worked against the RTL
+as it stood with a bench run or a written rule.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +202,75 @@ by a run that has passed.
        staging queue.
      - Run ``idle``, coverage and mutants passed, signoff run ``verif_4``:
        bench PASS, verdict PARTIAL
+   * - DR-16
+     - serious
+     - Two linked routers leave reset 200 cycles apart. The first one's
+       receive ports return their 32 start-up credits per VC while the
+       other is still in reset and drops them, so the link toward the first
+       router stays dead.
+     - Proposed: a far-end-ready input on each receive link that holds the
+       start-up credits until the link layer raises it. Until then the
+       integration notes bound the reset release between neighbours.
+     - Bench run ``late_neighbour``: the neighbour leaves reset 200 cycles
+       after the router, then traffic on every link.
+     - open: run ``late_neighbour`` fails, listed in ``tb/pending``
+   * - DR-17
+     - serious
+     - An output VC at zero credit, a 5-flit packet from rx0 and a steady
+       stream of 1-flit packets from rx1 for it, credits returned one at a
+       time. Only rx1 ever has credit for its whole packet, so rx0 waits
+       without bound.
+     - Proposed: once the turn for an output VC reaches a packet short of
+       credit, its returning credits are kept for that packet until it is
+       granted. This touches the allocation loop, which has no timing
+       margin (DR-08).
+     - Bench run ``credit_starve``: rx0's packet must be granted within 64
+       returned credits.
+     - open: run ``credit_starve`` fails, listed in ``tb/pending``
+   * - DR-18
+     - serious
+     - Weights for each of the five sources give 6:1 forwarded to local
+       with two busy receive ports and 12:1 with four, instead of 3:1.
+     - One weight and deficit for all forwarded traffic and one for local
+       traffic at each transmit port, with round-robin among the receive
+       ports inside the forwarded share.
+     - The later revision's share test with one, two and four receive
+       ports against the vault.
+     - not built yet (later revision); rule and test in the specification
+   * - DR-19
+     - serious
+     - A vault head with one flipped bit in its length or destination was
+       decoded before correction, so it was framed by a wrong length or
+       sent to the wrong port.
+     - The vault port corrects word 0 of each injected head after its input
+       register and decodes the corrected word. The flit is queued as
+       received.
+     - Bench run ``vault_head_ecc``: length and destination upsets in a
+       vault head, then the packets behind it.
+     - Passed after the fix, signoff run ``merged_bench``: the run failed
+       on the RTL before it (signoff run ``issue5_bench``)
+   * - DR-20
+     - minor
+     - The vault could offer a class only while its ready was high, which
+       asks for a ready-to-valid path with about 130 ps between the two
+       port budgets, and no constraint covers it.
+     - ``vault_in_ready`` is a register and promises room for one entry.
+       The vault registers it and decides each offer from that copy, as the
+       interface and integration notes now say.
+     - A timing check of the loop with the vault as a combinational arc.
+       The bench cannot show it.
+     - Already handled in the RTL (registered ready); the rule is written;
+       no check run
+   * - DR-21
+     - minor
+     - With a 31-cycle credit round trip, 5-flit packets on one VC reach
+       only 30 flits in 33 cycles (91%).
+     - The round trip must stay within 28 cycles, which the far end's
+       20-cycle credit return already gives.
+     - Bench run ``credit_delay``: 5-flit packets on one VC with every
+       credit returned 20 cycles after its flit.
+     - Passed, signoff run ``issue5_bench``: 100% at 20 cycles (91.0% at
+       23 cycles, printed and not judged)
 
 The review also recomputed the following and found them sound: the 9-cycle
 latency for head and tail (bench run ``latency``), back-to-back packets from

@@ -202,9 +202,10 @@ Results
      - 20 of 20 (``verif_4``)
    * - Bench, with the second review's runs
      - 12 of 12 pass (``verif_4``)
-     - 9 of 12 pass, 3 listed misses (``issue5_bench``). Coverage and
-       mutants not measured in the repository, and unchanged on
-       ``issue5_probe``
+     - 9 of 12 pass, 3 listed misses (``issue5_bench``). With the vault
+       port's header correction, 10 of 12 pass, 2 listed misses
+       (``merged_bench``). Coverage and mutants not measured in the
+       repository; see ``merged_probe`` below
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
@@ -318,9 +319,11 @@ Cases of the second plan review
 -------------------------------
 
 Four runs were added for cases found by a second reading of the plan. Three
-of them fail on the RTL as it stands and are listed in ``tb/pending``, so
-the bench check ends open on them rather than failing. The figures are from
-signoff run ``issue5_bench``.
+of them failed on the RTL of the time (signoff run ``issue5_bench``). The
+vault port then gained its header correction, after which
+``vault_head_ecc`` passes (signoff run ``merged_bench``). The other two
+still fail and are listed in ``tb/pending``, so the bench check ends open
+on them rather than failing.
 
 .. list-table::
    :header-rows: 1
@@ -350,21 +353,22 @@ signoff run ``issue5_bench``.
        one-flit packets and rx0's 5-flit packet none. A packet short of
        credit is never offered, so round-robin never reaches it.
    * - ``vault_head_ecc``
-     - fail (listed)
-     - With length 001 read as 101, the packet leaves tx2 with its corrected
+     - pass after the fix (``merged_bench``), fail before it
+     - Before the fix: with length 001 read as 101, the packet leaves tx2 with its corrected
        head and no tail on its one flit, and the next four one-flit packets
        follow it on tx2 as its body, so all four are lost. With destination bit 1 flipped, the
        packet leaves on tx3 instead of tx1. The vault port reads the length
        and destination before any correction. The eight packets sent
        after the four lost ones arrive intact.
 
-With these three runs failing, ``signoff`` measures neither coverage nor
-mutants in the repository, because both need every run to pass first. Both
-are listed in ``tb/pending`` with the figures of ``issue5_probe``, a copy of
-the same commit without the three failing runs. There the nine other runs
-pass, and they reach 525 of 525 lines, 155 of 155 branches, 30 of 30 mutants
-and 20 of 20 in control logic, the same as ``verif_4``. Chaining the earlier
-runs in pairs therefore lost no coverage and no catch.
+With runs failing, ``signoff`` measures neither coverage nor mutants in
+the repository, because both need every run to pass first. Both are listed
+in ``tb/pending``. On ``issue5_probe``, a copy of the RTL before the fix
+without the three failing runs, the nine other runs reached 525 of 525
+lines, 155 of 155 branches, 30 of 30 mutants and 20 of 20 in control logic,
+the same as ``verif_4``, so chaining the earlier runs in pairs lost no
+coverage and no catch. ``merged_probe`` repeats this on the RTL with the
+fix, without the two failing runs; its figures are in ``tb/pending``.
 
 The bound of 64 returned credits in ``credit_starve`` is the bench's own,
 because the specification does not bound the wait. It states in "Model
@@ -376,7 +380,7 @@ leaves margin for other rules. The bound belongs in the specification once
 the allocator has such a rule.
 
 For ``vault_head_ecc`` the reference model reads a vault head's destination
-from word 0 after correction, which the specification does not yet state.
+from word 0 after correction, as the specification now states.
 The model still expects the corrected word to be counted in
 ``TX_CORRECTED`` of the transmit port that sends it. A design that corrects
 word 0 in the vault port may count it elsewhere, and that choice is open.
@@ -384,7 +388,13 @@ word 0 in the vault port may count it elsewhere, and that choice is open.
 Vault ready in the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface lets the vault offer a class only while that class's
+The interface now defines ``vault_in_ready`` as a registered promise, from
+which the vault decides each offer through its own register. The bench's
+vault driver still offers from the ready of the same cycle, as the earlier
+rule asked, and a driver that offers from a one-cycle-old copy is not yet in
+the bench. The rest of this section was written against the earlier rule.
+
+The interface let the vault offer a class only while that class's
 ``vault_in_ready`` is high, so the vault's valid, class and flit select
 depend on ready in the same cycle. The bench's vault driver does exactly
 this. It decides its offer at the falling edge from the ready that the

@@ -18,6 +18,15 @@ places on the way, each for a fault that the run itself showed:
 - The stock repair after global routing is skipped, because it would have
   repeated the hour that the repair after the tree took.
 
+.. image:: p4_cts.png
+
+The picture is the database after the clock tree, drawn by
+``flow/scripts/save_image.tcl`` and scaled to 900 pixels with ImageMagick
+(``convert -resize 900x -colors 64``). The 20 macros stand in four rows on
+the west with the three cell-free gaps between the rows. The allocator, the
+crossbar and the vault queues fill the centre, and the south-east corner and
+a band north of it stay nearly empty.
+
 Placement
 ---------
 
@@ -153,7 +162,15 @@ No overflow after nine extra iterations, in 6 minutes 52 seconds::
 Detailed route
 --------------
 
-Not finished when this record was written.
+Twelve threads. The first pass over the die ended with 44,754 violations
+after 42 minutes, peaking at 36 GB::
+
+    [INFO DRT-0199]   Number of violations = 44754.
+
+The route had not finished when this record was written. The session's end
+stops it, and the next one restarts it from the saved global route
+(``make route``, which keeps the tree and the global route by their
+stamps).
 
 What was not checked
 --------------------

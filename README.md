@@ -12,9 +12,14 @@ and `doc/interface.rst`.
 
 ## Status
 
-The RTL, the testbench, the Murphi models, the constraints and the flow through placement are
-complete for the base revision. The design has not been routed yet, so it is **not signed off**.
-Clock tree, routing, GDS and the whole `signoff run` are the next work (see "Open" below).
+The design is **not signed off**. The RTL, the testbench, the Murphi models, the constraints and
+the flow through placement are complete for the base revision. Run p4 took the RTL of `799f581`
+through the clock tree and global routing; its detailed route had not finished when this README
+was written, so there is no GDS and no whole `signoff run` yet. The RTL is **not frozen**: the
+second review of the plan (DR-16 to DR-21 in `doc/design_review.rst`) found two faults that
+still need RTL changes (start-up credits lost when a neighbour leaves reset late, and a long
+packet starved of credit by shorter ones), and the vault port gained a header correction after
+run p4. The figures below name the run and commit they come from.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -30,7 +35,12 @@ Clock tree, routing, GDS and the whole `signoff run` are the next work (see "Ope
 | Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um | fixed by run p1 |
 | SLVT share | at most 28% | 5.0% (placed) | run p2 |
 | Placed standard cells | about 46,000 (estimate) | 126,720 | run p2, see below |
-| Hold, clock skew, macro clock offset, IR drop, DRC, LVS | per the limits | not measured yet | needs the clock tree and routing |
+| Setup at SS after the clock tree, one corner, placement parasitics | 0 | -25.8 ps, TNS -0.60 ns (allocator loop) | run p4 (`make stage-timing`), RTL 799f581 |
+| Hold after the clock tree, one corner | 0 | -4.5 ps at SS, -5.8 ps at FF (seven AXI outputs fed from AXI inputs) | run p4 |
+| Macro clock lead at FF | at least 60 ps | 85.0 ps (flow), 81.2 ps (targets check) | run p4 |
+| Global-route overflow after the clock tree | 0 | 0 | run p4 |
+| Utilization after the clock tree | 44% | 46.95% | run p4 (targets check) |
+| IR drop, DRC, LVS, routed timing | per the limits | not measured yet | needs the detailed route |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
@@ -45,13 +55,20 @@ stays within the size limit of 1.5 x 92,000 cells. The run records in `runs/` gi
 
 ## Open
 
-- Clock tree, routing, fill and GDS (`make cts route final`), and the whole `signoff run` in
-  both modes at SS, TT and FF. The stages are in `flow/route.mk`, `flow/config_route.mk` and
-  `flow/scripts/` (see `doc/flow.rst`). They were run on a smaller stand-in database, and a clock
-  tree of a copy of run p1 was started but had not finished when this README was written. Its
-  repair log showed the AXI paths from inputs to outputs within one cycle (`axi_awvalid`,
-  `axi_wvalid` and `axi_rst_n` to the AXI readies and valids) about 128 ps short once the tree was
-  built, so the AXI slave should register those outputs.
+- Detailed route, fill and GDS of run p4 (`make route final`), and the whole `signoff run` in both
+  modes at SS, TT and FF. The global route of p4 is saved, so the detailed route restarts from it.
+  After the tree, the allocator's loop misses setup by 25.8 ps at SS and seven AXI outputs miss
+  hold by 4 to 6 ps at both corners (`runs/p4_first_full_pass.rst`). The next placement needs a
+  setup margin for the tree's derates, and the AXI outputs a hold fix; the AXI slave keeps its
+  combinational readies, because with one corner loaded its paths from input to output meet
+  setup by 30 ps (the 128 ps shortfall of an earlier trial was the flow's two-corner error).
+- Second review of the plan: bench runs `late_neighbour` (DR-16) and `credit_starve` (DR-17) fail
+  and are listed in `tb/pending`; with them failing, `signoff` does not measure coverage or
+  mutants in the repository, so both are listed too, with the figures of a copy without the two
+  runs. DR-16 needs a far-end-ready input per receive link (four new west-edge pins) or stays
+  bound by the reset-release rule in `doc/integration.rst`; DR-17 needs a credit reservation in
+  the allocation loop, which has no timing margin.
+- RTL freeze and the outline's entry in the limits wait for those two changes.
 - The own checks of the routed design (`make own-checks`): the scan shift through all 16 chains,
   the four-state reset simulation of the final netlist, and the targets that `signoff` does not
   measure. The four-state simulation cannot run on the RTL, because Icarus 13 refuses the
