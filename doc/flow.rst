@@ -52,7 +52,7 @@ Run the stages in order, or only the last one, which runs those before it:
 
 .. code-block:: sh
 
-   make cts route final
+   make cts grt route final
    make signoff
 
 .. list-table::
@@ -65,9 +65,12 @@ Run the stages in order, or only the last one, which runs those before it:
      - clock tree, macro and AXI branches, repair at SS and FF, detailed placement,
        then the macro clock check
      - ``4_cts.odb``
+   * - ``grt``
+     - global route and antenna repair
+     - ``5_1_grt.odb``
    * - ``route``
-     - global route with repair, antenna repair, detailed route, filler cells
-     - ``5_1_grt.odb``, ``5_2_route.odb``, ``5_route.odb``
+     - detailed route, filler cells
+     - ``5_2_route.odb``, ``5_route.odb``
    * - ``final``
      - extraction, final report, GDS, then the macro clock check on the
        extracted parasitics
@@ -209,6 +212,10 @@ Known limits
 - In the flow's session with both corners, the AXI registers appear about
   85 ps late at FF and 75 ps early at SS. Repair therefore works on setup and
   hold misses at the AXI registers and ports that one corner alone does not
-  show, and leaves some of them (RSZ-0064).
+  show, and leaves some of them (RSZ-0064). It also misses real ones: after
+  the tree of run p4, seven AXI outputs fed from AXI inputs were 4 to 6 ps
+  short of hold at both corners. ``make stage-timing STAGE=<stage>`` times a
+  saved stage one corner at a time (``flow/scripts/stage_timing.tcl``) and
+  gives the true figures.
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.

@@ -368,7 +368,8 @@ without the three failing runs, the nine other runs reached 525 of 525
 lines, 155 of 155 branches, 30 of 30 mutants and 20 of 20 in control logic,
 the same as ``verif_4``, so chaining the earlier runs in pairs lost no
 coverage and no catch. ``merged_probe`` repeats this on the RTL with the
-fix, without the two failing runs; its figures are in ``tb/pending``.
+fix, without the two failing runs: 525 of 525 lines, 155 of 155 branches,
+30 of 30 mutants and 20 of 20 in control logic.
 
 The bound of 64 returned credits in ``credit_starve`` is the bench's own,
 because the specification does not bound the wait. It states in "Model

@@ -58,8 +58,9 @@ stays within the size limit of 1.5 x 92,000 cells. The run records in `runs/` gi
 - Detailed route, fill and GDS of run p4 (`make route final`), and the whole `signoff run` in both
   modes at SS, TT and FF. The global route of p4 is saved, so the detailed route restarts from it.
   After the tree, the allocator's loop misses setup by 25.8 ps at SS and seven AXI outputs miss
-  hold by 4 to 6 ps at both corners (`runs/p4_first_full_pass.rst`). The next placement needs a
-  setup margin for the tree's derates, and the AXI outputs a hold fix; the AXI slave keeps its
+  hold by 4 to 6 ps at both corners (`runs/p4_first_full_pass.rst`). The placement repair now keeps
+  40 ps of setup margin for the tree's derates (not yet run), and the AXI outputs need a hold
+  fix; the AXI slave keeps its
   combinational readies, because with one corner loaded its paths from input to output meet
   setup by 30 ps (the 128 ps shortfall of an earlier trial was the flow's two-corner error).
 - Second review of the plan: bench runs `late_neighbour` (DR-16) and `credit_starve` (DR-17) fail
@@ -96,7 +97,8 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make cts route final` | Clock tree, routing and GDS |
+| `make cts grt route final` | Clock tree, global route, detailed route and GDS |
+| `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
 | `make signoff` | Rebuilds to GDS, runs the whole `signoff run` and the own checks |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure |
 
