@@ -2,7 +2,9 @@ First full pass: clock tree and routing (p4)
 ============================================
 
 This run takes the base revision past placement for the first time. The RTL
-is unchanged since commit ``799f581``, as in p3. The flow changed in five
+is unchanged since commit ``799f581``, as in p3, and the flow is that of
+commit ``366aaa2`` up to the global route. The vault port's header
+correction and the placement's 40 ps setup margin came after it. The flow changed in five
 places on the way, each for a fault that the run itself showed:
 
 - The flow-mode multicycle from ``scan_en`` counts its ten cycles in
