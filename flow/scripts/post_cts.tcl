@@ -27,9 +27,10 @@ proc report_setup_misses {label} {
 report_setup_misses "before repair"
 
 # Repair setup, then hold, at both corners
-# Setup repair is bounded: in the first full pass it took 65 minutes and
-# 1,300 iterations on 956 endpoints, most of its gain in the first 600, and
-# then went on without closing more. Hold is repaired with 10 ps of margin.
+# The stock unbounded repair ran 65 minutes on 956 endpoints without
+# converging. Note that -max_iterations does not bound this version: in run p4
+# it went on for about 1,350 iterations (55 minutes) and left 59 of 864
+# endpoints below zero. Hold is repaired with 10 ps of margin.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 600 -verbose
 report_setup_misses "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

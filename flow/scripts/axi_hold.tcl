@@ -1,0 +1,72 @@
+# Hold at the AXI outputs
+
+# The AXI readies are combinational from AXI inputs, so their paths from input
+# to output carry the clock's on-chip variation at both ends and miss hold at
+# FF by a few ps. The flow's two-corner repair cannot see them (see
+# one_corner.tcl), so each such output gets one buffer here, timed one corner
+# at a time. The slow corner's setup slack picks the buffer's Vt: RVT where
+# there is room for about 30 ps at SS, LVT (about 20 ps) elsewhere.
+set script_dir [file dirname [info script]]
+set hold_target 3.0
+set rvt_setup_room 40.0
+
+# Read setup slack at SS in a session of its own
+set slow_setup [dict create]
+set env(STAGE_CORNER) slow
+set slow_log [exec openroad -no_init -no_splash -threads 1 -exit $script_dir/axi_slack.tcl 2>@1]
+foreach line [split $slow_log "\n"] {
+    if {[regexp {^axi_slack: slow (\S+) (\S+) (\S+)$} $line -> port hold setup]} {
+        dict set slow_setup $port $setup
+    }
+}
+if {[dict size $slow_setup] == 0} {
+    error "axi_hold: the slow corner's session printed no AXI slack"
+}
+
+# Time hold at FF
+set env(STAGE_CORNER) fast
+source $script_dir/one_corner.tcl
+
+# Buffer each output below the hold target
+set inserted 0
+foreach port [get_ports -filter "direction == output" axi_*] {
+    set name [get_full_name $port]
+    set hold [get_property $port slack_min]
+    if {$hold >= $hold_target} {
+        continue
+    }
+    if {![dict exists $slow_setup $name]} {
+        error "axi_hold: no slow-corner setup slack for $name"
+    }
+    set setup [dict get $slow_setup $name]
+    if {$setup >= $rvt_setup_room} {
+        set cell BUFx2_ASAP7_75t_R
+    } else {
+        set cell BUFx2_ASAP7_75t_L
+    }
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+        error "axi_hold: $name is not driven by a buffer"
+    }
+    regsub -all {[][]} $name _ suffix
+    insert_buffer -buffer_cell $cell -load_pins $inputs \
+        -buffer_name axi_hold_$suffix -net_name axi_hold_$suffix
+    puts "axi_hold: $name hold [format %.1f $hold] ps at FF, setup $setup ps at SS, $cell"
+    incr inserted
+}
+puts "axi_hold: $inserted buffers inserted"
+
+# Legalize and save
+if {$inserted > 0} {
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    foreach name [dict keys $slow_setup] {
+        set hold [get_property [get_ports $name] slack_min]
+        if {$hold < 20.0} {
+            puts "axi_hold: after, $name hold [format %.1f $hold] ps at FF"
+        }
+    }
+    write_db $::env(STAGE_DESIGN)
+}
