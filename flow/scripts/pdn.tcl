@@ -41,4 +41,7 @@ define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains C
     -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}
+# Each stack from M5 to M8 is held to four rows and columns of cuts. A full
+# array spans the M8 strap's 1.6 um, and its M6 pads then break the deck's
+# 0.64 um maximum width of M6 (M6.W.2, seen on run p4).
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -max_columns 4
