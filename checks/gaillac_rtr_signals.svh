@@ -14,6 +14,7 @@
   logic [1:0]    rx0_vc, rx1_vc, rx2_vc, rx3_vc;
   logic          rx0_valid, rx1_valid, rx2_valid, rx3_valid;
   wire [3:0]     rx0_credit, rx1_credit, rx2_credit, rx3_credit;
+  logic          rx0_far_ready, rx1_far_ready, rx2_far_ready, rx3_far_ready;
 
   wire [255:0]   tx0_flit, tx1_flit, tx2_flit, tx3_flit;
   wire           tx0_head, tx1_head, tx2_head, tx3_head;
@@ -61,6 +62,7 @@
     {rx0_tail, rx1_tail, rx2_tail, rx3_tail} = '0;
     {rx0_vc, rx1_vc, rx2_vc, rx3_vc} = '0;
     {rx0_valid, rx1_valid, rx2_valid, rx3_valid} = '0;
+    {rx0_far_ready, rx1_far_ready, rx2_far_ready, rx3_far_ready} = '1;
     {tx0_credit, tx1_credit, tx2_credit, tx3_credit} = '0;
     vault_in_flit = '0;
     vault_in_head = 1'b0;

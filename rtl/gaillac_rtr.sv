@@ -21,6 +21,7 @@ module gaillac_rtr
   input  logic [1:0]    rx0_vc,
   input  logic          rx0_valid,
   output logic [3:0]    rx0_credit,
+  input  logic          rx0_far_ready,
 
   input  logic [255:0]  rx1_flit,
   input  logic          rx1_head,
@@ -28,6 +29,7 @@ module gaillac_rtr
   input  logic [1:0]    rx1_vc,
   input  logic          rx1_valid,
   output logic [3:0]    rx1_credit,
+  input  logic          rx1_far_ready,
 
   input  logic [255:0]  rx2_flit,
   input  logic          rx2_head,
@@ -35,6 +37,7 @@ module gaillac_rtr
   input  logic [1:0]    rx2_vc,
   input  logic          rx2_valid,
   output logic [3:0]    rx2_credit,
+  input  logic          rx2_far_ready,
 
   input  logic [255:0]  rx3_flit,
   input  logic          rx3_head,
@@ -42,6 +45,7 @@ module gaillac_rtr
   input  logic [1:0]    rx3_vc,
   input  logic          rx3_valid,
   output logic [3:0]    rx3_credit,
+  input  logic          rx3_far_ready,
 
   output logic [255:0]  tx0_flit,
   output logic          tx0_head,
@@ -112,6 +116,7 @@ module gaillac_rtr
   logic [NUM_LINKS-1:0]                  rx_valid;
   logic [NUM_LINKS-1:0][1:0]             rx_vc;
   logic [NUM_LINKS-1:0][VC_COUNT-1:0]    rx_credit;
+  logic [NUM_LINKS-1:0]                  rx_far_ready;
 
   logic [NUM_LINKS-1:0][FLIT_BITS-1:0]   tx_flit;
   logic [NUM_LINKS-1:0]                  tx_head;
@@ -187,6 +192,7 @@ module gaillac_rtr
   assign rx_valid[0] = rx0_valid;
   assign rx_vc[0] = rx0_vc;
   assign rx0_credit = rx_credit[0];
+  assign rx_far_ready[0] = rx0_far_ready;
 
   assign rx_flit[1] = rx1_flit;
   assign rx_head[1] = rx1_head;
@@ -194,6 +200,7 @@ module gaillac_rtr
   assign rx_valid[1] = rx1_valid;
   assign rx_vc[1] = rx1_vc;
   assign rx1_credit = rx_credit[1];
+  assign rx_far_ready[1] = rx1_far_ready;
 
   assign rx_flit[2] = rx2_flit;
   assign rx_head[2] = rx2_head;
@@ -201,6 +208,7 @@ module gaillac_rtr
   assign rx_valid[2] = rx2_valid;
   assign rx_vc[2] = rx2_vc;
   assign rx2_credit = rx_credit[2];
+  assign rx_far_ready[2] = rx2_far_ready;
 
   assign rx_flit[3] = rx3_flit;
   assign rx_head[3] = rx3_head;
@@ -208,6 +216,7 @@ module gaillac_rtr
   assign rx_valid[3] = rx3_valid;
   assign rx_vc[3] = rx3_vc;
   assign rx3_credit = rx_credit[3];
+  assign rx_far_ready[3] = rx3_far_ready;
 
   assign tx0_flit = tx_flit[0];
   assign tx0_head = tx_head[0];
@@ -248,6 +257,7 @@ module gaillac_rtr
       .rx_vc         (rx_vc[k]),
       .rx_valid      (rx_valid[k]),
       .rx_credit     (rx_credit[k]),
+      .rx_far_ready  (rx_far_ready[k]),
       .cfg_cube_id   (cfg_cube_id),
       .cfg_route     (cfg_route),
       .cfg_dateline  (cfg_dateline),

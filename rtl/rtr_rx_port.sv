@@ -12,6 +12,7 @@ module rtr_rx_port
   input  logic [1:0]             rx_vc,
   input  logic                   rx_valid,
   output logic [VC_COUNT-1:0]    rx_credit,
+  input  logic                   rx_far_ready,
 
   input  logic [2:0]             cfg_cube_id,
   input  logic [15:0]            cfg_route,
@@ -53,6 +54,7 @@ module rtr_rx_port
   logic                          in_tail;
   logic [1:0]                    in_vc;
   logic                          in_valid;
+  logic                          in_far_ready;
 
   logic                          waiting_head;
   logic [2:0]                    remaining;
@@ -98,8 +100,11 @@ module rtr_rx_port
   logic [2:0]                    read_out_port;
   logic [1:0]                    read_out_vc;
 
+  logic [VC_COUNT-1:0]           accepted;
   logic [VC_COUNT-1:0]           freed;
   logic [VC_COUNT-1:0]           paying;
+  logic [CREDIT_BITS-1:0]        free_entries [VC_COUNT];
+  logic [CREDIT_BITS-1:0]        free_next [VC_COUNT];
   logic [CREDIT_BITS-1:0]        credit_owed [VC_COUNT];
 
   // Register the reset locally
@@ -117,6 +122,7 @@ module rtr_rx_port
     in_tail <= rx_tail;
     in_vc <= rx_vc;
     in_valid <= rx_valid;
+    in_far_ready <= rx_far_ready;
   end
 
   // Frame packets by their length (RX1)
@@ -295,13 +301,34 @@ module rtr_rx_port
     xb_word <= read_word;
   end
 
-  // Return credits
-  // Each VC owes its 32 start-up credits plus one per slot read, and pays
-  // one per cycle, so a read during the start-up burst is never lost.
+  // Count free entries per VC
   always_comb begin
     for (int vc = 0; vc < VC_COUNT; vc++) begin
+      accepted[vc] = accept && flit_vc == 2'(vc);
       freed[vc] = read_valid && read_vc == 2'(vc);
-      paying[vc] = freed[vc] || credit_owed[vc] != '0;
+      free_next[vc] = free_entries[vc] + CREDIT_BITS'(freed[vc]) - CREDIT_BITS'(accepted[vc]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      if (in_reset) begin
+        free_entries[vc] <= CREDIT_BITS'(VC_DEPTH);
+      end else begin
+        free_entries[vc] <= free_next[vc];
+      end
+    end
+  end
+
+  // Return credits
+  // Each VC owes its 32 start-up credits plus one per slot read, and pays
+  // one per cycle while the far end is ready, so a read during the start-up
+  // burst is never lost. While the far end is not ready its counters are
+  // cleared, so the debt follows the free entries and is paid in full once
+  // it is ready again.
+  always_comb begin
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      paying[vc] = in_far_ready && (freed[vc] || credit_owed[vc] != '0);
     end
   end
 
@@ -309,6 +336,8 @@ module rtr_rx_port
     for (int vc = 0; vc < VC_COUNT; vc++) begin
       if (in_reset) begin
         credit_owed[vc] <= CREDIT_BITS'(CREDITS_PER_VC);
+      end else if (!in_far_ready) begin
+        credit_owed[vc] <= free_next[vc];
       end else begin
         credit_owed[vc] <= credit_owed[vc] + CREDIT_BITS'(freed[vc]) - CREDIT_BITS'(paying[vc]);
       end

@@ -114,13 +114,17 @@ proc place_edge {side wanted pin_pitch} {
 
 # Link pins
 # Receive link k enters on the west edge and transmit link k leaves on the east edge,
-# both beside macro row k (rx0 and tx0 north).
+# both beside macro row k (rx0 and tx0 north). A receive link's far-end ready
+# sits beside its credits.
 set band [expr {$die_height / 4.0}]
-foreach side {west east} prefix {rx tx} {
+foreach side {west east} prefix {rx tx} signals {
+    {credit far_ready valid head tail vc flit}
+    {credit valid head tail vc flit}
+} {
     set wanted {}
     foreach link {0 1 2 3} {
         set names {}
-        foreach signal {credit valid head tail vc flit} {
+        foreach signal $signals {
             lappend names {*}[ports_matching "${prefix}${link}_${signal}"]
         }
         set top [expr {$die_height - $link * $band}]

@@ -1,10 +1,10 @@
 // Router netlist with an unreset valid flop
 
 module gaillac_rtr(clk, clk_div_en, rst_n, axi_rst_n, scan_en, scan_in, scan_out,
-  rx0_flit, rx0_head, rx0_tail, rx0_vc, rx0_valid, rx0_credit,
-  rx1_flit, rx1_head, rx1_tail, rx1_vc, rx1_valid, rx1_credit,
-  rx2_flit, rx2_head, rx2_tail, rx2_vc, rx2_valid, rx2_credit,
-  rx3_flit, rx3_head, rx3_tail, rx3_vc, rx3_valid, rx3_credit,
+  rx0_flit, rx0_head, rx0_tail, rx0_vc, rx0_valid, rx0_credit, rx0_far_ready,
+  rx1_flit, rx1_head, rx1_tail, rx1_vc, rx1_valid, rx1_credit, rx1_far_ready,
+  rx2_flit, rx2_head, rx2_tail, rx2_vc, rx2_valid, rx2_credit, rx2_far_ready,
+  rx3_flit, rx3_head, rx3_tail, rx3_vc, rx3_valid, rx3_credit, rx3_far_ready,
   tx0_flit, tx0_head, tx0_tail, tx0_vc, tx0_valid, tx0_credit,
   tx1_flit, tx1_head, tx1_tail, tx1_vc, tx1_valid, tx1_credit,
   tx2_flit, tx2_head, tx2_tail, tx2_vc, tx2_valid, tx2_credit,
@@ -23,6 +23,7 @@ module gaillac_rtr(clk, clk_div_en, rst_n, axi_rst_n, scan_en, scan_in, scan_out
   input [1:0] rx0_vc, rx1_vc, rx2_vc, rx3_vc;
   input rx0_valid, rx1_valid, rx2_valid, rx3_valid;
   output [3:0] rx0_credit, rx1_credit, rx2_credit, rx3_credit;
+  input rx0_far_ready, rx1_far_ready, rx2_far_ready, rx3_far_ready;
   output [255:0] tx0_flit, tx1_flit, tx2_flit, tx3_flit;
   output tx0_head, tx1_head, tx2_head, tx3_head;
   output tx0_tail, tx1_tail, tx2_tail, tx3_tail;
