@@ -10,6 +10,7 @@ const
   CreditLimit : 2;
   EjectDepth : 2;
   WaitBound : 4;
+  PassBound : 5;
   WatchedSource : 0;
   WatchedQueue : 1;
 
@@ -20,6 +21,7 @@ type
   LengthRange : 1..MaxLength;
   CreditRange : 0..CreditLimit;
   WaitRange : 0..WaitBound;
+  PassRange : 0..PassBound;
 
   Descriptor : record
     output : OutputId;
@@ -37,6 +39,13 @@ type
     readLength : LengthRange;
   end;
 
+  -- Output VC held for one queue head that lacks credit
+  Reservation : record
+    valid : boolean;
+    source : SourceId;
+    queue : QueueId;
+  end;
+
   -- Space counter of one output VC, with the return pin and its register
   Credit : record
     count : CreditRange;
@@ -48,13 +57,16 @@ var
   source : array [SourceId] of Source;
   credit : array [OutputId] of array [QueueId] of Credit;
   outputPointer : array [OutputId] of SourceId;
+  reservation : array [OutputId] of Reservation;
   stageFull : boolean;
   wait : WaitRange;
+  passed : PassRange;
 
 -- Queue use
 
--- Only source 0 has two VCs and every packet length in this model. Source 1
--- sends 2-flit packets, and the vault sends to the transmit port alone.
+-- Only source 0 has two VCs, every packet length and both outputs in this
+-- model. Source 1 sends 2-flit packets to the transmit port, and the vault
+-- sends to the transmit port alone.
 function QueueExists(s : SourceId; q : QueueId) : boolean;
 begin
   return s = 0 | q = 0;
@@ -65,7 +77,7 @@ begin
   if s = Vault then
     return o != Eject;
   elsif s = 1 then
-    return length = MaxLength;
+    return length = MaxLength & o != Eject;
   else
     return true;
   endif;
@@ -129,6 +141,21 @@ begin
   return credit[d.output][CreditIndex(d.output, q)].count >= d.length;
 end;
 
+-- A queue whose head was granted at the last edge
+function JustGranted(s : SourceId; q : QueueId) : boolean;
+begin
+  return source[s].reading & source[s].readIndex = 1 & source[s].readQueue = q;
+end;
+
+-- The owner's next head gets no exception, as in the cycle of the release
+function Reserved(s : SourceId; q : QueueId; o : OutputId) : boolean;
+begin
+  if !reservation[o].valid then
+    return false;
+  endif;
+  return !(reservation[o].source = s & reservation[o].queue = q & !JustGranted(s, q));
+end;
+
 function Eligible(s : SourceId; q : QueueId) : boolean;
 var d : Descriptor;
 begin
@@ -137,6 +164,9 @@ begin
   endif;
   d := source[s].head[q];
   if OutputBusy(d.output) then
+    return false;
+  endif;
+  if Reserved(s, q, d.output) then
     return false;
   endif;
   if d.output != Eject & stageFull then
@@ -185,7 +215,46 @@ rule "clock"
   var found : boolean;
   var d : Descriptor;
   var index : QueueId;
+  var claimFound : array [OutputId] of boolean;
+  var claimSource : array [OutputId] of SourceId;
+  var claimQueue : array [OutputId] of QueueId;
+  var claimShort : array [OutputId] of boolean;
+  var release : array [OutputId] of boolean;
+  var claimant : SourceId;
+  var queue : QueueId;
 begin
+  -- Find the first head for each output, whatever its credit
+  -- Sources are taken in the output's round-robin order and queues in the
+  -- source's, from the state before this edge, as the registers give them.
+  for o : OutputId do
+    claimFound[o] := false;
+    claimShort[o] := false;
+    undefine claimSource[o];
+    undefine claimQueue[o];
+    for sourceStep : SourceId do
+      claimant := (outputPointer[o] + sourceStep) % SourceCount;
+      for queueStep : QueueId do
+        queue := (source[claimant].pointer + queueStep) % QueueCount;
+        if !claimFound[o] & source[claimant].full[queue] then
+          if source[claimant].head[queue].output = o then
+            claimFound[o] := true;
+            claimSource[o] := claimant;
+            claimQueue[o] := queue;
+            claimShort[o] := !HasCredit(claimant, queue);
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+
+  -- Release a reservation in the cycle after its owner was granted
+  for o : OutputId do
+    release[o] := false;
+    if reservation[o].valid then
+      release[o] := JustGranted(reservation[o].source, reservation[o].queue);
+    endif;
+  endfor;
+
   -- Collect offers
   for s : SourceId do
     offer[s] := Offers(s);
@@ -226,7 +295,7 @@ begin
   -- Count the cycles that the watched head is eligible and loses
   -- The count restarts when the head lacks credit for its whole packet,
   -- because round-robin cannot promise service to a packet that is never
-  -- offered.
+  -- offered. The reservation's bound is checked by the count below.
   if granted[WatchedSource] & choice[WatchedSource] = WatchedQueue then
     wait := 0;
   elsif !HasCredit(WatchedSource, WatchedQueue) then
@@ -234,6 +303,25 @@ begin
   elsif Eligible(WatchedSource, WatchedQueue) & !SourceBusy(WatchedSource) then
     assert wait < WaitBound "eligible packet waits past the round-robin bound";
     wait := wait + 1;
+  endif;
+
+  -- Count the grants that other heads take on the watched head's output VC
+  -- while it lacks credit for its whole packet
+  -- The count restarts only when the watched head is granted, so a head that
+  -- gains and loses credit again keeps its count. Grants taken while it has
+  -- credit are left to the round-robin bound above.
+  if !source[WatchedSource].full[WatchedQueue] | (granted[WatchedSource] & choice[WatchedSource] = WatchedQueue) then
+    passed := 0;
+  elsif !HasCredit(WatchedSource, WatchedQueue) then
+    d := source[WatchedSource].head[WatchedQueue];
+    for s : SourceId do
+      if granted[s] then
+        if source[s].head[choice[s]].output = d.output & CreditIndex(d.output, choice[s]) = CreditIndex(d.output, WatchedQueue) then
+          assert passed < PassBound "packet short of credit passed over by other grants";
+          passed := passed + 1;
+        endif;
+      endif;
+    endfor;
   endif;
 
   -- Return credits one cycle after the pin
@@ -285,6 +373,22 @@ begin
       endif;
     endif;
   endfor;
+
+  -- Reserve the output for its first head when that head lacks credit
+  -- A new reservation may follow a release at the same edge.
+  for o : OutputId do
+    if !reservation[o].valid | release[o] then
+      if claimFound[o] & claimShort[o] then
+        reservation[o].valid := true;
+        reservation[o].source := claimSource[o];
+        reservation[o].queue := claimQueue[o];
+      else
+        reservation[o].valid := false;
+        undefine reservation[o].source;
+        undefine reservation[o].queue;
+      endif;
+    endif;
+  endfor;
 endrule;
 
 -- Inputs between two edges
@@ -321,6 +425,7 @@ endrule;
 startstate
 begin
   wait := 0;
+  passed := 0;
   for s : SourceId do
     for q : QueueId do
       source[s].full[q] := false;
@@ -340,6 +445,9 @@ begin
       credit[o][q].returnRegister := false;
     endfor;
     outputPointer[o] := 0;
+    reservation[o].valid := false;
+    undefine reservation[o].source;
+    undefine reservation[o].queue;
   endfor;
   credit[Eject][0].count := EjectDepth;
   stageFull := false;
