@@ -226,6 +226,8 @@ begin
   -- Find the first head for each output, whatever its credit
   -- Sources are taken in the output's round-robin order and queues in the
   -- source's, from the state before this edge, as the registers give them.
+  -- A head is judged short only while its output is free, because in the
+  -- middle of a packet the credit is short at full rate as well.
   for o : OutputId do
     claimFound[o] := false;
     claimShort[o] := false;
@@ -240,7 +242,7 @@ begin
             claimFound[o] := true;
             claimSource[o] := claimant;
             claimQueue[o] := queue;
-            claimShort[o] := !HasCredit(claimant, queue);
+            claimShort[o] := !HasCredit(claimant, queue) & !OutputBusy(o);
           endif;
         endif;
       endfor;

@@ -140,6 +140,11 @@ module rtr_switch_allocator
   logic [NUM_OUTPUTS-1:0]                                    output_free;
   logic [NUM_SOURCES-1:0]                                    source_free;
 
+  // Credit reservation per output, held for one queue head short of credit
+  logic [NUM_OUTPUTS-1:0]                                    reserve_valid;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  reserve_owner;
+  logic [NUM_LINKS-1:0][1:0]                                 reserve_vc;
+
   // Open one gap at a port's next packet boundary after its staging queue fills
   // A full queue drains one entry per empty cycle, so holding grants for as
   // long as stage_full stays high would lose the three cycles of the grant
@@ -187,6 +192,7 @@ module rtr_switch_allocator
   logic [NUM_SOURCES-1:0][1:0]              desc_reach;
   logic [NUM_SOURCES-1:0]                   desc_ready;
   logic [NUM_SOURCES-1:0]                   desc_fit_now;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_open;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_decode
     logic [1:0] out_vc;
@@ -211,14 +217,21 @@ module rtr_switch_allocator
     assign out_vc = {desc_vc[s][1], desc_out_dl[s]};
     assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
 
+    // Keep a bypassed descriptor off an output VC that is reserved
+    for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
+      assign desc_open[s][o] = output_free[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
+    end
+
+    assign desc_open[s][VAULT] = output_free[VAULT] & ~reserve_valid[VAULT];
+
     // Check the bypassed descriptor against this cycle's credit and outputs
     always_comb begin
       desc_fit_now[s] = 1'b0;
       for (int n = 0; n < MAX_PACKET; n++) begin
         for (int o = 0; o < NUM_LINKS; o++) begin
-          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & output_free[o] & desc_length[s][n] & link_ready[o][out_vc][n]);
+          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & desc_open[s][o] & desc_length[s][n] & link_ready[o][out_vc][n]);
         end
-        desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][VAULT] & output_free[VAULT] & desc_length[s][n] & eject_ready[n]);
+        desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][VAULT] & desc_open[s][VAULT] & desc_length[s][n] & eject_ready[n]);
       end
     end
 
@@ -233,6 +246,7 @@ module rtr_switch_allocator
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][MAX_PACKET-1:0]   candidate_len;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][4:0]              read_pointer;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   pop;
+  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   popped;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_source
     for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
@@ -268,9 +282,21 @@ module rtr_switch_allocator
         logic [4:0]             pointer;
         logic [4:0]             pointer_base;
         logic [2:0]             advanced;
+        logic [NUM_OUTPUTS-1:0] reserved;
 
-        // Decide from the registered flag and this cycle's staging holds
-        assign head_eligible[s][q] = ready & ~|(port & {1'b0, gap_hold});
+        // Find the outputs whose VC is reserved for another head
+        // A head popped at the last edge loses its owner's right, so the
+        // owner's next packet waits like any other until the release.
+        assign popped[s][q] = |advanced;
+
+        for (genvar o = 0; o < NUM_LINKS; o++) begin : g_reserved
+          assign reserved[o] = reserve_valid[o] & (reserve_vc[o] == {CLASS, dl}) & ~(reserve_owner[o][s][q] & ~popped[s][q]);
+        end
+
+        assign reserved[VAULT] = reserve_valid[VAULT] & ~(reserve_owner[VAULT][s][q] & ~popped[s][q]);
+
+        // Decide from the registered flags and this cycle's staging holds
+        assign head_eligible[s][q] = ready & ~|(port & ({1'b0, gap_hold} | reserved));
 
         assign head_valid[s][q] = valid;
         assign candidate_port[s][q] = valid ? port : desc_port[s];
@@ -368,6 +394,7 @@ module rtr_switch_allocator
       end else begin : g_unused
         assign head_valid[s][q] = 1'b0;
         assign head_eligible[s][q] = 1'b0;
+        assign popped[s][q] = 1'b0;
         assign candidate_port[s][q] = '0;
         assign candidate_vc[s][q] = '0;
         assign candidate_len[s][q] = '0;
@@ -593,6 +620,82 @@ module rtr_switch_allocator
     end else begin
       eject_space <= eject_next;
       eject_ready <= eject_next_ready;
+    end
+  end
+
+  // Reserve an output VC for its first head when that head lacks credit
+  // The first head is taken in the output's round-robin order over sources
+  // and the source's order over its queues, whatever its credit. Everything
+  // here starts and ends at registers, so the allocation loop only sees the
+  // mask above.
+  for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_reserve
+    logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  waiting;
+    logic [NUM_SOURCES-1:0]                   waiting_source;
+    logic [NUM_SOURCES-1:0]                   claim_source;
+    logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  claim;
+    logic [1:0]                               claim_vc;
+    logic [MAX_PACKET-1:0]                    claim_len;
+    logic [MAX_PACKET-1:0]                    claim_credit;
+    logic                                     claim_short;
+    logic                                     owner_granted;
+
+    // Pick the first waiting head
+    for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_claim
+      for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
+        assign waiting[s][q] = head_valid[s][q] & candidate_port[s][q][o];
+      end
+
+      assign waiting_source[s] = |waiting[s];
+      assign claim[s] = QUEUE_COUNT'(round_robin(NUM_SOURCES'(waiting[s]), NUM_SOURCES'(queue_first[s]))) & {QUEUE_COUNT{claim_source[s]}};
+    end
+
+    assign claim_source = round_robin(waiting_source, source_first[o]);
+
+    always_comb begin
+      claim_vc = '0;
+      claim_len = '0;
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        for (int q = 0; q < QUEUE_COUNT; q++) begin
+          claim_vc = claim_vc | (candidate_vc[s][q] & {2{claim[s][q]}});
+          claim_len = claim_len | (candidate_len[s][q] & {MAX_PACKET{claim[s][q]}});
+        end
+      end
+    end
+
+    // Compare its length with the registered credit
+    if (o == VAULT) begin : g_eject
+      assign claim_credit = eject_ready[MAX_PACKET-1:0];
+    end else begin : g_link
+      assign claim_credit = link_ready[o][claim_vc][MAX_PACKET-1:0];
+
+      always_ff @(posedge clk) begin
+        if (!reserve_valid[o] || owner_granted) begin
+          reserve_vc[o] <= claim_vc;
+        end
+      end
+    end
+
+    // Judge the claim only at a packet boundary of the output
+    // In the middle of a packet the credit is short at full rate as well, and
+    // a reservation taken then would stop shorter packets that keep the
+    // output busy.
+    assign claim_short = |claim_source & ~|(claim_len & claim_credit) & ~output_rest[o][0];
+
+    // Release once the owner is popped, and take the next claim at the same edge
+    assign owner_granted = |(reserve_owner[o] & popped);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        reserve_valid[o] <= 1'b0;
+      end else if (!reserve_valid[o] || owner_granted) begin
+        reserve_valid[o] <= claim_short;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reserve_valid[o] || owner_granted) begin
+        reserve_owner[o] <= claim;
+      end
     end
   end
 
