@@ -38,7 +38,7 @@
       "+test=class_block+vault_stall",
       "+test=credit_limit",
       "+test=credit_delay",
-      "+test=late_neighbour",
+      "+test=late_neighbour+neighbour_reset",
       "+test=credit_starve",
       "+test=vault_head_ecc"
     ]

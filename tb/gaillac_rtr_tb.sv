@@ -10,6 +10,8 @@ module gaillac_rtr_tb;
   localparam int CREDIT_DELAY_LIMIT = 20;
   localparam int NEIGHBOUR_LAG = 200;
   localparam int STARVE_BOUND = 64;
+  localparam int BURST_LATEST = 4;
+  localparam int FAR_READY_DELAY = 2;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -70,6 +72,7 @@ module gaillac_rtr_tb;
   logic [1:0] rx_vc [LINKS];
   logic rx_valid [LINKS];
   logic [3:0] rx_credit [LINKS];
+  logic rx_far_ready [LINKS];
 
   logic [255:0] tx_flit [LINKS];
   logic tx_head [LINKS];
@@ -116,6 +119,7 @@ module gaillac_rtr_tb;
       rx_tail[port] = 1'b0;
       rx_vc[port] = '0;
       rx_valid[port] = 1'b0;
+      rx_far_ready[port] = 1'b0;
       tx_credit[port] = '0;
     end
   end
@@ -134,24 +138,28 @@ module gaillac_rtr_tb;
     .rx0_vc(rx_vc[0]),
     .rx0_valid(rx_valid[0]),
     .rx0_credit(rx_credit[0]),
+    .rx0_far_ready(rx_far_ready[0]),
     .rx1_flit(rx_flit[1]),
     .rx1_head(rx_head[1]),
     .rx1_tail(rx_tail[1]),
     .rx1_vc(rx_vc[1]),
     .rx1_valid(rx_valid[1]),
     .rx1_credit(rx_credit[1]),
+    .rx1_far_ready(rx_far_ready[1]),
     .rx2_flit(rx_flit[2]),
     .rx2_head(rx_head[2]),
     .rx2_tail(rx_tail[2]),
     .rx2_vc(rx_vc[2]),
     .rx2_valid(rx_valid[2]),
     .rx2_credit(rx_credit[2]),
+    .rx2_far_ready(rx_far_ready[2]),
     .rx3_flit(rx_flit[3]),
     .rx3_head(rx_head[3]),
     .rx3_tail(rx_tail[3]),
     .rx3_vc(rx_vc[3]),
     .rx3_valid(rx_valid[3]),
     .rx3_credit(rx_credit[3]),
+    .rx3_far_ready(rx_far_ready[3]),
     .tx0_flit(tx_flit[0]),
     .tx0_head(tx_head[0]),
     .tx0_tail(tx_tail[0]),
@@ -284,10 +292,25 @@ module gaillac_rtr_tb;
   longint axi_release_edge = -1;
   int axi_low_edges = 0;
   int neighbour_lag = 0;
-  int neighbour_left = 0;
+  bit neighbour_down [LINKS];
+  bit neighbour_whole [LINKS];
+  int neighbour_left [LINKS];
+  int neighbour_request [LINKS];
+  longint ready_since [LINKS] = '{default: -1};
+  longint not_ready_since [LINKS] = '{default: -1};
   int lost_credits [LINKS][VCS];
+  int returned_since_ready [LINKS][VCS];
+  int latest_after_fall = -1;
+  int earliest_after_rise = 1 << 30;
+  int latest_after_rise = -1;
+  bit first_after_rise [LINKS];
+  logic [FAR_READY_DELAY-1:0] far_ready_past [LINKS];
   rtr_packet watch_packet;
   longint watch_cycle = -1;
+  longint vc1_flits_at_watch;
+  int source_heads [LINKS][SOURCES];
+  longint source_head_cycle [LINKS][SOURCES];
+  longint vc1_flits_at_head [LINKS][SOURCES];
 
   // AXI master
   axi_request_t axi_write_q [$];
@@ -416,6 +439,27 @@ module gaillac_rtr_tb;
     vault_stream.enabled = 1'b0;
   endfunction
 
+  // Reset one neighbour's transmitter alone, between two packets
+  // Its receive side for tx<k> stays up, because the router has no input that
+  // would clear its own transmit credit counters.
+  function automatic void enter_reset(int port);
+    neighbour_down[port] = 1'b1;
+    neighbour_whole[port] = 1'b0;
+    neighbour_left[port] = neighbour_request[port] - 1;
+    neighbour_request[port] = 0;
+    sender[port].clear();
+    if (verbose) $display("cycle %0d: rx%0d neighbour enters reset", cycle, port);
+  endfunction
+
+  // The neighbour leaves reset and its receive side announces its free slots
+  function automatic void leave_reset(int port);
+    neighbour_down[port] = 1'b0;
+    if (neighbour_whole[port]) begin
+      for (int vc = 0; vc < VCS; vc++) far_end[port].owed[vc] = VC_CREDITS;
+    end
+    if (verbose) $display("cycle %0d: rx%0d neighbour leaves reset", cycle, port);
+  endfunction
+
   // Apply the requested resets
   function automatic void drive_resets();
     logic was_low = !rst_n;
@@ -438,16 +482,23 @@ module gaillac_rtr_tb;
         vault_index[packet_class] = 0;
       end
     end
-    if (rst_n && was_low) neighbour_left = neighbour_lag;
 
-    // Neighbours announce their free slots once they leave reset
-    if (rst_n && neighbour_left > 0) neighbour_left--;
-    if (rst_n && neighbour_left == 0 && (was_low || neighbour_lag != 0)) begin
-      for (int port = 0; port < LINKS; port++) begin
-        for (int vc = 0; vc < VCS; vc++) far_end[port].owed[vc] = VC_CREDITS;
+    // Hold each neighbour in reset with the router and for its lag after it
+    for (int port = 0; port < LINKS; port++) begin
+      if (!rst_n) begin
+        neighbour_down[port] = 1'b1;
+        neighbour_whole[port] = 1'b1;
+        neighbour_left[port] = neighbour_lag;
+        neighbour_request[port] = 0;
+      end else if (neighbour_down[port]) begin
+        if (neighbour_left[port] > 0) neighbour_left[port]--;
+        else leave_reset(port);
+      end else if (neighbour_request[port] > 0 && rx_current[port] == null && rx_raw[port].size() == 0) begin
+        enter_reset(port);
       end
-      neighbour_lag = 0;
+      rx_far_ready[port] = !neighbour_down[port];
     end
+    if (rst_n && !was_low) neighbour_lag = 0;
 
     if (!clk_div_en) begin
       if (axi_reset_left > 0) begin
@@ -484,7 +535,7 @@ module gaillac_rtr_tb;
         rx_vc[port] = raw.vc;
         continue;
       end
-      if (!rst_n) continue;
+      if (!rst_n || neighbour_down[port]) continue;
 
       // Start a packet on a VC with credit for all of it
       if (rx_current[port] == null && $urandom_range(99) < rx_rate[port]) begin
@@ -766,6 +817,36 @@ module gaillac_rtr_tb;
   // Check the receive links and their credits
   function automatic void monitor_receive();
     for (int port = 0; port < LINKS; port++) begin
+
+      // Track far_ready as the router samples it
+      if (rx_far_ready[port]) begin
+        if (ready_since[port] < 0) begin
+          ready_since[port] = cycle;
+          first_after_rise[port] = 1'b1;
+          for (int vc = 0; vc < VCS; vc++) returned_since_ready[port][vc] = 0;
+        end
+        not_ready_since[port] = -1;
+      end else begin
+        if (not_ready_since[port] < 0) not_ready_since[port] = cycle;
+        ready_since[port] = -1;
+      end
+
+      // A credit needs far_ready high two cycles before
+      if (rst_n && rx_credit[port] != 0 && !far_ready_past[port][FAR_READY_DELAY-1]) begin
+        fail($sformatf("rx%0d_credit %b while rx%0d_far_ready was low %0d cycles before", port, rx_credit[port], port,
+                       FAR_READY_DELAY));
+      end
+      far_ready_past[port] = {far_ready_past[port][FAR_READY_DELAY-2:0], rx_far_ready[port]};
+
+      // The credits of a neighbour's new session start again at its free slots
+      if (rst_n && not_ready_since[port] == cycle) begin
+        for (int vc = 0; vc < VCS; vc++) begin
+          accepted_cycle[port][vc].delete();
+          credit_due[port][vc].delete();
+          credits_back[port][vc] = 0;
+        end
+      end
+
       if (!rst_n) begin
         if (low_cycles > RESET_SETTLE && rx_credit[port] != 0) begin
           fail($sformatf("rx%0d_credit %b while rst_n is low", port, rx_credit[port]));
@@ -794,12 +875,14 @@ module gaillac_rtr_tb;
         end
       end
 
-      // Credit burst after reset
-      if (burst_count[port] < VC_CREDITS) begin
+      // Credit burst once the router and its neighbour are both out of reset
+      if (burst_count[port] < VC_CREDITS && rx_far_ready[port]) begin
         if (rx_credit[port] == 4'b1111) begin
           if (burst_start[port] < 0) begin
             burst_start[port] = cycle;
-            if (cycle > release_cycle + 4) fail($sformatf("rx%0d credit burst starts %0d cycles after reset", port, cycle - release_cycle));
+            if (cycle > ready_since[port] + BURST_LATEST) begin
+              fail($sformatf("rx%0d credit burst starts %0d cycles after reset and far_ready", port, cycle - ready_since[port]));
+            end
           end
           burst_count[port]++;
         end else if (burst_start[port] >= 0) begin
@@ -807,8 +890,8 @@ module gaillac_rtr_tb;
           burst_count[port] = VC_CREDITS;
         end else if (rx_credit[port] != 0) begin
           fail($sformatf("rx%0d_credit %b before the reset burst", port, rx_credit[port]));
-        end else if (cycle >= release_cycle + 4) begin
-          fail($sformatf("rx%0d credit burst missing 4 cycles after reset", port));
+        end else if (cycle >= ready_since[port] + BURST_LATEST) begin
+          fail($sformatf("rx%0d credit burst missing %0d cycles after reset and far_ready", port, BURST_LATEST));
           burst_count[port] = VC_CREDITS;
         end
       end
@@ -817,12 +900,20 @@ module gaillac_rtr_tb;
       for (int vc = 0; vc < VCS; vc++) begin
         if (!rx_credit[port][vc]) continue;
 
-        // A neighbour still in reset ignores the credit
-        if (neighbour_left > 0) begin
+        // A neighbour in reset ignores the credit
+        if (!rx_far_ready[port]) begin
+          int low_for = int'(cycle - not_ready_since[port]);
+          if (low_for > latest_after_fall) latest_after_fall = low_for;
           lost_credits[port][vc]++;
-          credits_back[port][vc]++;
           continue;
         end
+        if (first_after_rise[port]) begin
+          int high_for = int'(cycle - ready_since[port]);
+          if (high_for < earliest_after_rise) earliest_after_rise = high_for;
+          if (high_for > latest_after_rise) latest_after_rise = high_for;
+          first_after_rise[port] = 1'b0;
+        end
+        returned_since_ready[port][vc]++;
         if (!sender[port].give(vc)) fail($sformatf("rx%0d returns a credit of VC %0d beyond its 32 slots", port, vc));
 
         // Past the start-up credits, each credit needs a flit taken at least 6 cycles before
@@ -896,7 +987,13 @@ module gaillac_rtr_tb;
       end
       packet = scoreboard.expected[found][0];
       scoreboard.pop(found);
-      if (packet == watch_packet) watch_cycle = cycle;
+      if (packet == watch_packet) begin
+        watch_cycle = cycle;
+        vc1_flits_at_watch = vc_flits[port][1];
+      end
+      source_heads[port][packet.source]++;
+      source_head_cycle[port][packet.source] = cycle;
+      vc1_flits_at_head[port][packet.source] = vc_flits[port][1];
       if (!far_end[port].head_allowed(tx_vc[port], packet.length)) begin
         fail($sformatf("tx%0d sends %s without credit on the pins 8 cycles before (used %0d, usable %0d)", port,
                        packet.describe(), far_end[port].used[tx_vc[port]], far_end[port].usable[tx_vc[port]]));
@@ -1206,6 +1303,8 @@ module gaillac_rtr_tb;
       for (int vc = 0; vc < VCS; vc++) credit_due[port][vc] = {};
       rx_waiting[port] = 1'b1;
       run_min[port] = 1 << 30;
+      neighbour_request[port] = 0;
+      for (int vc = 0; vc < VCS; vc++) lost_credits[port][vc] = 0;
     end
     for (int index = 0; index < 4; index++) reg_value[index] = '0;
     vault_index[0] = 0;
@@ -2263,16 +2362,27 @@ module gaillac_rtr_tb;
     int waiting;
     int dead_links = 0;
     configure(CUBE, ROUTE, 4'b0000, 16'd0);
-    for (int port = 0; port < LINKS; port++) begin
-      for (int vc = 0; vc < VCS; vc++) lost_credits[port][vc] = 0;
-    end
     $display("late_neighbour: rst_n low for 10 cycles, the neighbours leave reset %0d cycles after the router",
              NEIGHBOUR_LAG);
     neighbour_lag = NEIGHBOUR_LAG;
     core_reset_left = 10;
     step();
-    while (core_reset_left > 0 || !rst_n || neighbour_left > 0) step();
-    $display("late_neighbour: neighbours out of reset in cycle %0d", cycle);
+    while (core_reset_left > 0 || !rst_n || neighbours_down()) step();
+    $display("late_neighbour: neighbours out of reset and far_ready high in cycle %0d", cycle);
+    wait_cycles(VC_CREDITS + 8);
+
+    // Every neighbour holds its full credit before it sends
+    for (int port = 0; port < LINKS; port++) begin
+      $display("late_neighbour: rx%0d returned %0d %0d %0d %0d credits while far_ready was low, neighbour holds %0d %0d %0d %0d",
+               port, lost_credits[port][0], lost_credits[port][1], lost_credits[port][2], lost_credits[port][3],
+               sender[port].credits[0], sender[port].credits[1], sender[port].credits[2], sender[port].credits[3]);
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (sender[port].credits[vc] != VC_CREDITS) begin
+          fail($sformatf("rx%0d neighbour holds %0d credits of VC %0d after leaving reset, expected 32", port,
+                         sender[port].credits[vc], vc));
+        end
+      end
+    end
 
     // Traffic both ways on every link
     for (int port = 0; port < LINKS; port++) begin
@@ -2280,25 +2390,22 @@ module gaillac_rtr_tb;
       send(VAULT, port % 2, port, 3);
     end
     for (int limit = 400; limit > 0 && !traffic_idle(); limit--) step();
-
     for (int port = 0; port < LINKS; port++) begin
       waiting = 0;
       for (int vc = 0; vc < VCS; vc++) waiting += rx_pending[port][vc].size();
-      $display("late_neighbour: rx%0d lost %0d %0d %0d %0d credits during the neighbour's reset, holds %0d %0d %0d %0d, %0d packets waiting",
-               port, lost_credits[port][0], lost_credits[port][1], lost_credits[port][2], lost_credits[port][3],
-               sender[port].credits[0], sender[port].credits[1], sender[port].credits[2], sender[port].credits[3],
-               waiting);
       if (waiting != 0) dead_links++;
     end
+    $display("late_neighbour: %0d of 4 receive links with packets waiting, %0d packets not delivered after 400 cycles",
+             dead_links, scoreboard.pending);
     if (dead_links != 0) begin
-      fail($sformatf("%0d of 4 receive links carry nothing after a neighbour left reset %0d cycles late: their credits were returned during its reset and never again",
+      fail($sformatf("%0d of 4 receive links carry nothing after a neighbour left reset %0d cycles late",
                      dead_links, NEIGHBOUR_LAG));
     end
     if (scoreboard.count(0) + scoreboard.count(1) + scoreboard.count(2) + scoreboard.count(3) != 0) begin
       fail("vault packets stuck on a transmit link whose neighbour left reset late");
     end
 
-    // Reset both ends together, as the integration notes require, to finish the run
+    // Reset the router and its neighbours together to finish the run
     $display("late_neighbour: router and neighbours reset together");
     core_reset_left = 10;
     step();
@@ -2306,12 +2413,85 @@ module gaillac_rtr_tb;
     wait_cycles(VC_CREDITS + 8);
     drain();
     check_quiet();
+    report_far_ready();
+  endtask
+
+  function automatic bit neighbours_down();
+    for (int port = 0; port < LINKS; port++) begin
+      if (neighbour_down[port]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void report_far_ready();
+    $display("far_ready: first credit %0d to %0d cycles after a rise, last credit %0d cycles after a fall",
+             earliest_after_rise, latest_after_rise, latest_after_fall);
+  endfunction
+
+  // One neighbour's transmitter reset alone in mid-traffic, between two packets
+  task automatic test_neighbour_reset();
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    start_traffic();
+
+    // Back up rx2's VC0 and VC1 behind tx1, so the reset finds them full
+    rx_stream[2] = stream(1 << 1, 4'b1111, 6'b111110, 2);
+    far_end[1].hold[0] = 1'b1;
+    far_end[1].hold[1] = 1'b1;
+    wait_cycles(300);
+    neighbour_cycle(2, 40, 10);
+
+    // rx0 with its traffic flowing
+    wait_cycles(100);
+    neighbour_cycle(0, 20, -1);
+    wait_cycles(300);
+    drain();
+    check_quiet();
+    report_far_ready();
+  endtask
+
+  // Reset one neighbour's transmitter for length cycles, release tx1's credit after release_after of them
+  task automatic neighbour_cycle(int port, int length, int release_after);
+    int sent_before;
+    int sent_after;
+    longint down_cycle;
+    longint up_cycle;
+    $display("neighbour_reset: rx%0d neighbour reset alone for %0d cycles at the next packet boundary, holding %0d %0d %0d %0d credits",
+             port, length, sender[port].credits[0], sender[port].credits[1], sender[port].credits[2],
+             sender[port].credits[3]);
+    neighbour_request[port] = length;
+    while (!neighbour_down[port]) step();
+    down_cycle = cycle;
+    sent_before = int'(expect_count[RX_FLITS + port]);
+    for (int index = 0; index < length && neighbour_down[port]; index++) begin
+      if (index == release_after) begin
+        far_end[1].hold[0] = 1'b0;
+        far_end[1].hold[1] = 1'b0;
+      end
+      step();
+    end
+    while (neighbour_down[port]) step();
+    up_cycle = cycle;
+    wait_cycles(200);
+    sent_after = int'(expect_count[RX_FLITS + port]) - sent_before;
+    $display("neighbour_reset: rx%0d far_ready low in cycles %0d to %0d, %0d %0d %0d %0d credits returned after the fall, %0d %0d %0d %0d since the rise, %0d flits sent since",
+             port, down_cycle, up_cycle - 1, lost_credits[port][0], lost_credits[port][1], lost_credits[port][2],
+             lost_credits[port][3], returned_since_ready[port][0], returned_since_ready[port][1],
+             returned_since_ready[port][2], returned_since_ready[port][3], sent_after);
+    if (sent_after == 0) fail($sformatf("rx%0d carries nothing after its neighbour's reset", port));
+    for (int vc = 0; vc < VCS; vc++) lost_credits[port][vc] = 0;
   endtask
 
   // A long packet behind a stream of one-flit packets, with credit returned one at a time
   task automatic test_credit_starve();
     int returned = 0;
-    longint shorts_start;
+    int usable = 0;
+    longint credit_cycles [$];
+    int shorts_start;
+    int shorts;
+    longint from_cycle;
+    longint from_flits;
+    longint other_flits;
+    real other_load;
     configure(CUBE, ROUTE, 4'b0000, 16'd0);
 
     // Use up tx0's credit for output VC0 while its far end holds the returns
@@ -2320,24 +2500,50 @@ module gaillac_rtr_tb;
     drain();
 
     // rx0 heads with a 5-flit packet, rx1 streams one-flit packets to the same output VC
+    // rx2 keeps output VC1 of tx0 busy with 5-flit packets, which a reservation of VC0 must not stop.
     watch_packet = make_packet(0, 0, 0, 5);
     watch_cycle = -1;
     queue_packet(watch_packet);
     rx_stream[1] = stream(1 << 0, 4'b0001, 6'b000010, 2);
+    rx_stream[2] = stream(1 << 0, 4'b0010, 6'b100000, 2);
     wait_cycles(30);
-    shorts_start = expect_count[TX_FLITS + 0];
+    shorts_start = source_heads[0][1];
+    from_cycle = cycle;
+    from_flits = vc_flits[0][1];
     $display("credit_starve: tx0 VC0 at zero credit, credits returned one at a time, bound %0d credits", STARVE_BOUND);
     while (watch_cycle < 0 && returned < STARVE_BOUND) begin
-      allow_credits(0, 0, 1);
-      wait_cycles(6);
+      far_end[0].allowance[0] = 1;
+      while (far_end[0].allowance[0] != 0) step();
+      credit_cycles.push_back(cycle);
+      wait_cycles(9);
       returned++;
     end
+
+    // Count the credits on the pins that the grant could use, 8 cycles before the head
+    for (int index = 0; index < credit_cycles.size(); index++) begin
+      if (watch_cycle >= 0 && credit_cycles[index] <= watch_cycle - 8) usable = index + 1;
+    end
+    shorts = source_heads[0][1] - shorts_start;
     $display("credit_starve: %0d credits returned, %0d one-flit packets from rx1 granted, rx0's 5-flit packet %s",
-             returned, expect_count[TX_FLITS + 0] - shorts_start,
-             watch_cycle < 0 ? "still waiting" : $sformatf("granted, head out in cycle %0d", watch_cycle));
+             returned, shorts, watch_cycle < 0 ? "still waiting" :
+             $sformatf("granted with the %0d credits returned by then, head out in cycle %0d", usable, watch_cycle));
     if (watch_cycle < 0) begin
-      fail($sformatf("rx0's 5-flit packet not granted after %0d credits returned one at a time to tx0 VC0; rx1 took all %0d",
-                     STARVE_BOUND, expect_count[TX_FLITS + 0] - shorts_start));
+      fail($sformatf("rx0's 5-flit packet not granted after %0d credits returned one at a time to tx0 VC0; rx1 took %0d of them",
+                     STARVE_BOUND, shorts));
+    end else begin
+
+      // Output VC1 keeps moving from rx1's last grant to rx0's
+      if (source_head_cycle[0][1] > from_cycle && source_head_cycle[0][1] < watch_cycle) begin
+        from_cycle = source_head_cycle[0][1];
+        from_flits = vc1_flits_at_head[0][1];
+      end
+      other_flits = vc1_flits_at_watch - from_flits;
+      other_load = 100.0 * real'(other_flits) / real'(watch_cycle - from_cycle);
+      $display("credit_starve: tx0 VC1 carries %0d flits in the %0d cycles before rx0's head (%0.2f%%)", other_flits,
+               watch_cycle - from_cycle, other_load);
+      if (other_load < 50.0) begin
+        fail($sformatf("tx0 VC1 carries %0.2f%% of cycles while VC0 waits for rx0's packet", other_load));
+      end
     end
 
     stop_streams();
@@ -2450,6 +2656,7 @@ module gaillac_rtr_tb;
         "credit_limit": test_credit_limit();
         "idle": test_idle();
         "late_neighbour": test_late_neighbour();
+        "neighbour_reset": test_neighbour_reset();
         "credit_starve": test_credit_starve();
         "vault_head_ecc": test_vault_head_ecc();
         "credit_delay": test_credit_delay();
