@@ -154,7 +154,8 @@ gives the order. The properties map to this design as follows.
        holds an output for a bounded time.
    * - P3, fairness
      - Round-robin per source over its eligible queues and per output over
-       the sources that offer it. See the limitation below.
+       the sources that offer it, and a credit reservation per output for
+       a head that lacks credit. See the section on the reservation below.
 
 A receive VC and an injection queue are first in, first out, so only the
 head packet of each is offered, and the packets behind it follow in order.
@@ -167,16 +168,37 @@ eligible in bounded time, and it can only fail to be granted while other
 packets keep taking that credit, so the network as a whole never stops. No
 packet circles forever either, because every route has fewer than N hops.
 
-Limitation: long packets can starve
------------------------------------
+Credit reservation
+------------------
 
 The allocator offers a packet only when its output VC holds credit for the
-whole packet. A 5-flit packet therefore waits while shorter packets from
-other sources for the same output VC take each credit as it returns, and
-round-robin does not help, because the long packet's source does not offer
-it at all. Under such a pattern P3 does not hold and a long packet can wait
-without bound. The argument above proves freedom from deadlock and
-livelock, not freedom from starvation. No test exercises this case.
+whole packet. Without more, a 5-flit packet could wait while shorter packets
+from other sources for the same output VC took each credit as it returned,
+and round-robin would not help, because the long packet's source would not
+offer it at all. Each output therefore reserves its VC for the first waiting
+head in round-robin order when that head lacks credit at a packet boundary,
+as "Gaillac-RTR specification", section "Fairness", describes.
+
+The argument above still holds with the reservation:
+
+- A reservation only delays other packets for the same output VC. The
+  output's other VCs, and every other output, carry on.
+- The reserved packet needs nothing but credit of its own downstream VC, a
+  queue of higher rank, and a free output and source, which are released
+  after at most 5 cycles. The downstream VC drains by the argument above,
+  and no other packet takes the credit that it returns, so the reserved
+  packet becomes eligible in bounded time and is granted. The reservation
+  is then released.
+- A packet held off by a reservation waits for the reserved packet alone,
+  which never waits for it, so the reservation adds no cycle of waits.
+
+P3 therefore holds for a packet that lacks credit as well, with the two
+remaining waits that the specification lists: a reservation serving another
+VC of the same output, which ends when that VC's downstream returns credit,
+and a head whose output is busy whenever its source is free. Both end in
+bounded time while the network moves, so the argument proves freedom from
+deadlock and livelock. It does not give a bound in grants for the whole
+design.
 
 Assumptions
 -----------
@@ -219,5 +241,6 @@ Model checking
 The credit protocol and the allocation pipeline are model-checked in Murphi
 at the smallest size at which requests collide, with deadlock among the
 properties checked. The models are in ``model/`` and run with ``make
-model``. They have not been run yet, so this argument rests on the
-reasoning above alone.
+model``. The allocation model includes the credit reservation. Its sizes,
+what it leaves out and the figures of the last run are in "Protocol
+models".

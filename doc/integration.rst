@@ -36,46 +36,52 @@ must keep running while either is asserted. Hold ``rst_n`` low for at least
 
 The core reset is also a reset of the four links. Every flit inside the
 block is lost, and the block restarts its credit state on both sides of each
-link. You must reset the neighbours' credit state for these links with it:
-their transmit counters toward this block must restart at 0 and wait for
-the block's 32-credit burst, and their receive ports must clear and announce
-their own credits again.
+link. The neighbours' transmit counters toward the block must restart at 0
+with it. A Gaillac neighbour does that only with its own core reset, so you
+must reset the two routers of a link together, with their resets low in at
+least one common cycle. They may leave reset in any order and at any
+distance in time, because each receive port holds its credits until its
+far-end ready input says that the far end counts them.
 
-Each receive port announces its 32 credits per VC once, starting in the
-second cycle after ``rst_n`` rises, and a transmit port ignores every credit
-that arrives while its own router is in reset. The two routers on a link
-must therefore be reset together, and released close together. For two
-routers A and B joined by a link, let a be the first cycle in which a
-router's ``rst_n`` is low, r the first cycle in which it is high again, and
-d\ :sub:`min` and d\ :sub:`max` the shortest and longest delay of the link
-layers between the two routers' pins, in core cycles, over flits and
-credits in both directions. You must keep these rules:
+Drive ``rx<k>_far_ready`` from the link layer of receive link k. High means
+that the far end's transmitter is out of reset and counts credits from
+counters that have restarted at 0 since this router's own reset began. While
+it is low the receive port returns no credit and recounts its debt from its
+free entries, and when it rises the port returns one credit for each free
+slot, as "Gaillac-RTR interface", section "Receive credits", states. Let f
+be the first cycle in which the input is low, r\ :sub:`F` the first cycle in
+which the far end is out of reset afterwards, and d\ :sub:`max` the longest
+delay of the link layers between the two routers' pins over flits and
+credits, in core cycles. You must keep these rules:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
    * - Rule
      - Reason
-   * - r\ :sub:`B` >= a\ :sub:`A` + d\ :sub:`max` + 2, and the same with
-       A and B swapped
-     - A router's outputs are at their reset values from its third reset
-       cycle. Every flit and credit that it sent before then reaches the
-       other router while that one is still in reset and is ignored.
-   * - r\ :sub:`B` <= r\ :sub:`A` + d\ :sub:`min` + 2, and the same with
-       A and B swapped
-     - Each router leaves reset no later than the first start-up credit of
-       the other can reach its pins, so no credit of the burst is lost.
+   * - f + d\ :sub:`max` + 2 <= r\ :sub:`F`, and the input stays low from
+       f until r\ :sub:`F` or later
+     - The port sends credit pulses up to the cycle after f, and they must
+       reach the far end while it still ignores credits.
+   * - The input rises only after every flit that the far end sent before
+       its reset has reached the ``rx<k>`` pins or met this router's own
+       reset
+     - While the input is low, the slots of such flits are counted as used.
+       A flit arriving after the rise would take a slot that was already
+       returned as credit.
 
-One ``rst_n`` for both routers keeps both rules when it is held low for
-at least d\ :sub:`max` + 2 cycles, as well as the 8 cycles that each router
-needs. If A left reset 200 cycles before B, A's burst would reach B while
-B was in reset, B's counters would start at 0, and the link from B to A
-would stay dead. When the chip cannot release the resets of two dies this
-close together, the link layer must hold every credit that it receives for
-a router in reset and deliver it once that router is out of reset, and it
-must drop what it holds of the earlier traffic when either router enters
-reset.
+A link layer can meet both rules by passing the far end's ``rst_n`` to
+``rx<k>_far_ready`` through its own delay of at most d\ :sub:`max`, when
+the two routers' resets overlap and each lasts at least
+2 d\ :sub:`max` + 2 cycles. With the link layers' 7-cycle share this is 16
+cycles.
+
+The input also covers a far end that is reset alone, for the credits that
+this router returns to it. The far end gets one credit for each free slot of
+each VC when the input rises again, as long as its reset fell between
+packets. A packet cut short by the far end's reset leaves the receive port
+out of frame until this router's own core reset.
 
 ``axi_rst_n`` alone resets only the AXI4-Lite interface and leaves traffic
 running. The configuration registers clear only when both resets are low at

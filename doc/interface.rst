@@ -118,6 +118,12 @@ Link receive port k (west edge)
      - 4
      - Bit v is high for one cycle for each freed slot of VC v
      - registered, 400 ps
+   * - ``rx<k>_far_ready``
+     - in
+     - 1
+     - High while the far end's transmitter is out of reset and counts
+       credits. Credits are returned only while it is high.
+     - 400 ps
 
 Link transmit port k (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -632,19 +638,58 @@ A slot of VC v is freed when its flit is read from the buffer, and
 ``rx<k>`` pins in cycle 0 gives its credit pulse in cycle 6. Each bit pulses
 at most once per cycle, and a port frees at most one slot per cycle.
 
+Credits are returned only while the far end is ready.
+``rx<k>_far_ready`` is registered at the pins like the other link inputs,
+and ``rx<k>_credit[v]`` can be high in cycle t only when
+``rx<k>_far_ready`` was high in cycle t-2. Each VC keeps the number of
+credits that it owes the far end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Owed count of VC v
+   * - A cycle with ``rst_n`` low
+     - Set to 32
+   * - A slot of VC v freed
+     - Plus one
+   * - A pulse of ``rx<k>_credit[v]``
+     - Minus one
+   * - A cycle in which the registered ``rx<k>_far_ready`` is low
+     - Set to the free entries of VC v, that is 32 less the flits of VC v
+       accepted and not yet read
+
+While the registered ``rx<k>_far_ready`` is high, each VC pays one credit
+per cycle whenever its count is above 0 or a slot is freed in that cycle, so
+no credit is lost.
+
 After ``rst_n`` rises, each receive port returns 32 credits per VC and then
-one per freed slot, at most one per VC and cycle, so no credit is lost.
+one per freed slot. Let r be the first cycle in which ``rst_n`` is high and
+s the later of r and the first cycle in which ``rx<k>_far_ready`` is high.
 ``rx<k>_credit`` is 4'b1111 in each of 32 consecutive cycles, the first of
-which is no earlier than cycle r+2 and no later than cycle r+4, where r is
-the first cycle in which ``rst_n`` is high. The burst is sent once. A far
-end that is still in reset when it arrives ignores it, and the link cannot
-recover without another reset of both ends, so the release of the two
-resets must follow the rule of "Gaillac-RTR integration notes", section
-"Resets". Each slot of VC v freed during these cycles keeps bit v
-high for one more cycle after them. A head accepted in cycle r reaches the
-buffer before the sender holds any credit, and its slot is returned like any
-other, so a sender that sends one must count it against the 32 credits of
-the burst.
+which is no earlier than cycle s+2 and no later than cycle s+4, provided
+``rx<k>_far_ready`` stays high. A neighbour that leaves reset long after the
+router therefore still receives every start-up credit. Each slot of VC v
+freed during the burst keeps bit v high for one more cycle after it. A head
+accepted in cycle r reaches the buffer before the sender holds any credit,
+and its slot is returned like any other, so a sender that sends one must
+count it against the 32 credits of the burst.
+
+When ``rx<k>_far_ready`` falls while the router runs, the far end has been
+reset and its counters cleared. No credit is returned from two cycles after
+the fall until two cycles after it rises again, and in the meantime the
+owed count of each VC follows its free entries. Once it rises, the port
+returns one credit for each free entry, then one per slot freed, so the far
+end again holds exactly the free slots of each VC. Flits that arrive while
+``rx<k>_far_ready`` is low are taken as usual, and their slots are counted as
+used. The rules for driving the input are in "Gaillac-RTR integration
+notes", section "Resets".
+
+The port keeps its framing when ``rx<k>_far_ready`` falls. If the far end
+was reset in the middle of a packet, the port takes the next valid flits,
+whatever their head bits, as the rest of that packet, and the framing of
+the link is lost until a core reset of this router.
 
 Vault handshake
 ---------------
@@ -859,8 +904,13 @@ Requests that meet
        cycle. A source that offers the output at every grant of it to
        another source is granted after at most four such grants. A packet
        is offered only while its output VC holds credit for the whole
-       packet, so a packet short of credit has no bound: shorter packets
-       for the same output VC can take every credit as it returns.
+       packet. When the output is at a packet boundary and its first
+       packet in round-robin order, counted whether or not it has credit,
+       lacks credit, that output VC is reserved for it. No other packet is
+       granted on the reserved VC until the reserving packet has been
+       granted, and the output's other VCs carry on. Shorter packets can
+       therefore no longer take every credit as it returns. The bound is
+       given in "Gaillac-RTR specification", section "Fairness".
    * - One source with packets for several outputs
      - The source offers one packet at a time. Among its VCs (or classes)
        whose head packet has a free output and enough credit, it picks
@@ -906,8 +956,10 @@ straight from a register that samples ``rst_n``, so it falls in the second
 cycle in which ``rst_n`` is low and rises one cycle after ``rst_n``. A flit
 that the vault transfers in the first low cycle is lost with the rest. All
 flits inside the router are lost. A core reset is also a reset of the four
-links, so the neighbours' credit state for these links must be reset with
-it.
+links. The neighbours' transmit counters toward this router must restart
+at 0 with it, and their receive ports must return credit for every free
+slot once this router is out of reset, which a Gaillac receive port does
+when its far-end ready input follows this router's reset.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +973,8 @@ it.
        third cycle.
      - A head in cycle r is accepted. Non-head flits before the first head
        are dropped and counted in ``RX_DROPPED``. The 32-credit burst starts
-       by cycle r+4.
+       by cycle r+4, or by four cycles after ``rx<k>_far_ready`` rises if
+       that is later.
    * - ``tx<k>``
      - ``tx<k>_valid`` is 0 from the third cycle. ``tx<k>_credit`` is
        ignored.
