@@ -321,11 +321,9 @@ module rtr_rx_port
   end
 
   // Return credits
-  // Each VC owes its 32 start-up credits plus one per slot read, and pays
-  // one per cycle while the far end is ready, so a read during the start-up
-  // burst is never lost. While the far end is not ready its counters are
-  // cleared, so the debt follows the free entries and is paid in full once
-  // it is ready again.
+  // Each VC owes its 32 start-up credits plus one per slot read, and pays one
+  // per cycle while the far end is ready. A far end that is not ready has
+  // cleared its counters, so meanwhile the debt follows the free entries.
   always_comb begin
     for (int vc = 0; vc < VC_COUNT; vc++) begin
       paying[vc] = in_far_ready && (freed[vc] || credit_owed[vc] != '0);

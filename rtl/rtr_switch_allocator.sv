@@ -624,10 +624,8 @@ module rtr_switch_allocator
   end
 
   // Reserve an output VC for its first head when that head lacks credit
-  // The first head is taken in the output's round-robin order over sources
-  // and the source's order over its queues, whatever its credit. Everything
-  // here starts and ends at registers, so the allocation loop only sees the
-  // mask above.
+  // This search runs from registers to registers beside the allocation loop,
+  // which sees only the registered mask on its requests.
   for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_reserve
     logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  waiting;
     logic [NUM_SOURCES-1:0]                   waiting_source;
@@ -639,7 +637,7 @@ module rtr_switch_allocator
     logic                                     claim_short;
     logic                                     owner_granted;
 
-    // Pick the first waiting head
+    // Pick the first waiting head in round-robin order, whatever its credit
     for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_claim
       for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
         assign waiting[s][q] = head_valid[s][q] & candidate_port[s][q][o];
@@ -676,9 +674,8 @@ module rtr_switch_allocator
     end
 
     // Judge the claim only at a packet boundary of the output
-    // In the middle of a packet the credit is short at full rate as well, and
-    // a reservation taken then would stop shorter packets that keep the
-    // output busy.
+    // Mid-packet the credit is short at full rate too, and a reservation taken
+    // then would hold off the shorter packets that keep the output busy.
     assign claim_short = |claim_source & ~|(claim_len & claim_credit) & ~output_rest[o][0];
 
     // Release once the owner is popped, and take the next claim at the same edge
