@@ -208,25 +208,42 @@ as it stood with a bench run or a written rule.
        receive ports return their 32 start-up credits per VC while the
        other is still in reset and drops them, so the link toward the first
        router stays dead.
-     - Proposed: a far-end-ready input on each receive link that holds the
-       start-up credits until the link layer raises it. Until then the
-       integration notes bound the reset release between neighbours.
+     - Each receive link has an input ``rx<k>_far_ready``, registered at
+       the pins, which the link layer holds high while the far end's
+       transmitter is out of reset and counts credits. A receive port
+       returns credits only while it is high, and while it is low each VC
+       owes the far end its free entries. The start-up credits wait for a
+       late neighbour, and a far end reset alone gets its credit back. The
+       routers of a link are still reset together, but in any order of
+       release.
      - Bench run ``late_neighbour``: the neighbour leaves reset 200 cycles
-       after the router, then traffic on every link.
-     - open: run ``late_neighbour`` fails, listed in ``tb/pending``
+       after the router, with ``rx<k>_far_ready`` low until then, and then
+       traffic on every link.
+     - open: built in the RTL; run ``late_neighbour`` waits for the bench
+       to drive ``rx<k>_far_ready`` and stays listed in ``tb/pending``
+       until it passes
    * - DR-17
      - serious
      - An output VC at zero credit, a 5-flit packet from rx0 and a steady
        stream of 1-flit packets from rx1 for it, credits returned one at a
        time. Only rx1 ever has credit for its whole packet, so rx0 waits
        without bound.
-     - Proposed: once the turn for an output VC reaches a packet short of
-       credit, its returning credits are kept for that packet until it is
-       granted. This touches the allocation loop, which has no timing
-       margin (DR-08).
-     - Bench run ``credit_starve``: rx0's packet must be granted within 64
+     - At a packet boundary each output finds its first waiting head in
+       round-robin order, whatever its credit. When that head lacks credit,
+       its output VC is reserved for it until it is granted, and no other
+       packet is granted on that VC while the output's other VCs carry on.
+       The reservation is registered and masks the requests with one gate,
+       so the loop of DR-08 gains no depth after the credit comparison or
+       the arbiters.
+     - Murphi allocation model: a head short of credit sees at most 5
+       grants of others, and a variant without the reservation fails. Bench
+       run ``credit_starve``: rx0's packet must be granted within 64
        returned credits.
-     - open: run ``credit_starve`` fails, listed in ``tb/pending``
+     - open: built in the RTL; model passed (``make model`` at 29a8c04,
+       3,549,940 states, ``MODEL PASS``); run
+       ``credit_starve`` waits for the bench to drive the new inputs and
+       stays listed in ``tb/pending`` until it passes. Placed timing of the
+       loop with the reservation not yet run
    * - DR-18
      - serious
      - Weights for each of the five sources give 6:1 forwarded to local

@@ -101,13 +101,21 @@ cycle c+2, and a descriptor is visible to allocation one cycle after it
 arrives.
 
 The allocation follows the specification. A source that is not busy offers one
-queue's head whose output is neither busy nor held by ``stage_full`` and has
-credit for the whole packet, taking the first such queue from its round-robin
-pointer. Each output takes the first offering source from its own pointer. A
-grant of a packet of length L takes L credits, pops the descriptor, moves both
-pointers past the granted entry, and issues one read per cycle for the next L
-cycles, so the source and the output can be granted again in the cycle of the
-last read.
+queue's head whose output is neither busy nor held by ``stage_full`` nor
+reserved for another head, and has credit for the whole packet, taking the
+first such queue from its round-robin pointer. Each output takes the first
+offering source from its own pointer. A grant of a packet of length L takes L
+credits, pops the descriptor, moves both pointers past the granted entry, and
+issues one read per cycle for the next L cycles, so the source and the output
+can be granted again in the cycle of the last read.
+
+Each output has one credit reservation, as the RTL does. At the edge the model
+takes the first head for the output in round-robin order from the state before
+the edge, whatever its credit. When the output is free, the head lacks
+credit and the output holds no reservation, or releases one at that edge,
+the model reserves the output for that head. A reservation is released at
+the edge after its owner's grant, and in the cycle between the grant and the
+release the owner's next head has no right of its own.
 
 ============================= =====================================================
 Item                          Size
@@ -119,10 +127,12 @@ outputs                       1 transmit port and the ejection queue
 packet lengths                1 and 2 on source 0 and the vault, 2 on source 1
 transmit credit               one counter, limit 2
 ejection space                limit 2, full at reset
+credit reservation            one per output, with its owning queue head
 ============================= =====================================================
 
 Both VCs of source 0 draw on one transmit counter, as two input VCs of a class
-do at a port past the dateline. The vault sends to the transmit port only.
+do at a port past the dateline. Source 1 and the vault send to the transmit
+port only.
 
 The model checks these properties:
 
@@ -137,32 +147,44 @@ The model checks these properties:
 - The head of VC 1 of source 0, while it has credit for its whole packet, loses
   at most 3 cycles in which it is eligible. The count restarts when the head is
   granted or lacks credit.
+- The same head, while it lacks credit for its whole packet, sees at most 5
+  grants of other packets on its output's counter before its own grant. The
+  count restarts only when the head is granted. This is the starvation case
+  of DR-17, and 5 is the largest count that the run reaches (a bound of 4
+  fails).
 
 The full 5 by 5 allocator did not fit in 5 minutes. Left out are the third and
 fourth receive ports, the other transmit ports, a second vault class, deeper
 descriptor queues (order within a VC follows from the queue being read at its
 head only), the read pointers and the crossbar, packets of 3 to 5 flits, and
 credit limits above the longest packet. Starvation is watched on one queue
-only, because a counter on every queue multiplied the state count.
+only, because a counter on every queue multiplied the state count. With one
+counter per output the model has no second output VC, so it checks neither
+the reservation's VC match nor the wait of a head whose output is reserved
+for another VC. Source 1 sends nothing to the ejection queue, because with
+those packets the model with the reservation did not finish in 5 minutes.
 
 Results
 -------
 
-These figures come from a ``make model`` run on the development machine, with 2
-threads per run. The ``credit-classes`` line is from a run of that check alone,
-because its verdict in the full run was lost to an edit of the run script. The
-bad variants are listed in the next section with their times from the full run.
+These figures come from one ``make model`` run of the models at commit 29a8c04,
+on the development machine with 2 threads per run, which ended with
+``MODEL PASS``. A detailed-route job used most of the machine's cores at the
+time, so the times are longer than on an idle machine. The bad variants are
+listed in the next section with their times from the same run.
 
-===================== ============ ======== ========
-Run                   States       Time     Result
-===================== ============ ======== ========
-``credit``            1,059,968    206 s    pass
-``credit-classes``    1,229,312    186 s    pass
-``allocator``         1,982,394    61 s     pass
-===================== ============ ======== ========
+===================== ============ ============ ======== ========
+Run                   States       Rules fired  Time     Result
+===================== ============ ============ ======== ========
+``credit``            1,059,968    8,359,232    180 s    pass
+``credit-classes``    1,229,312    9,658,880    160 s    pass
+``allocator``         3,549,940    17,639,834   110 s    pass
+===================== ============ ============ ======== ========
 
 Note that the credit runs spend most of their time on the liveness property,
-and that ``credit`` uses about two thirds of the 300 s limit.
+and that ``credit`` uses about 60% of the 300 s limit. The allocation model
+grew from 1,982,394 states to the figure above with the reservation and its
+grant count, after source 1's packets to the ejection queue were removed.
 
 Bad variants
 ------------
@@ -174,15 +196,15 @@ patch changes nothing, if the run times out, or if the error does not appear.
 ================================= ============================================= ================================== ======
 Variant                           Change                                        Error reported                     Time
 ================================= ============================================= ================================== ======
-``credit-no-dateline``            no VC change at the dateline                  deadlock                           6 s
-``credit-head-credit``            forward with credit for one flit              counter below zero                 0 s
-``credit-shared-inject``          one injection queue for both classes          deadlock                           3 s
+``credit-no-dateline``            no VC change at the dateline                  deadlock                           4 s
+``credit-head-credit``            forward with credit for one flit              integer overflow in subtraction    0 s
+``credit-shared-inject``          one injection queue for both classes          deadlock                           2 s
 ``credit-reset-no-readvertise``   downstream returns nothing after the reset    credit conservation                0 s
 ``allocator-no-source-busy``      source busy count not masked                  source reads two packets at once   0 s
-``allocator-no-output-busy``      output busy not masked, credit limit 3        output granted while held          0 s
+``allocator-no-output-busy``      output busy not masked, credit limit 3        output granted while held          18 s
 ``allocator-head-credit``         grant with credit for one flit                credit below zero                  0 s
-``allocator-credit-starvation``   wait count kept when the head lacks credit    wait past the round-robin bound    98 s
-``allocator-busy-starvation``     credit and ejection limits of 3               wait past the round-robin bound    225 s
+``allocator-no-reservation``      no credit reservation taken                   passed over by other grants        19 s
+``allocator-busy-starvation``     limits of 3, no grant count, no staging hold  wait past the round-robin bound    114 s
 ================================= ============================================= ================================== ======
 
 Findings
@@ -194,19 +216,30 @@ counterexample is a case for the testbench.
 #. Whole-packet credit defeats round-robin. The head of a 2-flit packet can lose
    every round: when its source's turn comes the counter holds one credit, so
    the source offers the 1-flit packet of its other VC instead, and when the
-   counter holds two credits the output pointer favours the other sources
-   (``allocator-credit-starvation``). Round-robin over eligible packets
-   therefore bounds the wait only while the packet keeps credit for its whole
-   length. The specification must state this. A testbench run can return
-   credits one at a time while one receive port alternates 1-flit and 2-flit
-   packets on two VCs and two other sources load the same transmit port.
+   counter holds two credits the output pointer favours the other sources.
+   Round-robin over eligible packets bounds the wait only while the packet
+   keeps credit for its whole length. The credit reservation (DR-17) removes
+   this: with it the head sees at most 5 grants of others while it lacks
+   credit, and without it the same check fails
+   (``allocator-no-reservation``). The earlier variant that kept the
+   round-robin wait count while the head lacked credit no longer fails with
+   the reservation and was removed. The testbench run ``credit_starve`` covers
+   the case on the RTL.
+#. A reservation released one edge after its owner's grant, with the owner's
+   queue still excepted in that cycle, let the owner's next packet take the
+   credit as well, so the head behind it waited longer. The owner's right
+   therefore ends with its grant, and in the cycle before the release every
+   head for that output VC waits.
 #. Busy masking can skip a VC. With a credit limit of 3, the watched head of
    source 0 is eligible only in cycles where its source is busy with a packet
    for the ejection queue, and its output is busy whenever the source is free,
    so it waited past the bound (``allocator-busy-starvation``). This follows
    from a source offering one queue per cycle and moving its pointer only on a
    grant. A testbench run can send ejection and forwarding packets from one
-   receive port while two other sources keep the transmit port busy.
+   receive port while two other sources keep the transmit port busy. The
+   reservation does not change this, because the head has credit. The
+   variant holds ``stage_full`` low and drops the grant count, so that it
+   still fails within 5 minutes with the reservation in the model.
 #. At a credit limit equal to the longest packet, the output busy mask of the
    allocator is redundant, because a held output never has credit left for
    another packet. The variant without the mask passed at limit 2, so it runs
@@ -214,9 +247,10 @@ counterexample is a case for the testbench.
 #. A reset of one router needs the far end of its transmit links to return a
    credit for every free slot, because the router's counters restart at zero.
    Without it the link loses credits for good (``credit-reset-no-readvertise``).
-   A Gaillac receive port returns credits only after its own core reset, so in
-   a ring of Gaillac routers this is met only when the neighbours are reset
-   too or the link layer returns the credits. The specification must say which.
+   A Gaillac receive port returns one credit per free slot after its own core
+   reset and whenever its far-end ready input falls and rises again (DR-16),
+   so the link layer's input covers this. The model does not include that
+   input.
 #. Two hazards of a reset of one router were found by reasoning and are not in
    the model, because it moves whole packets. A head that the upstream port
    granted before the link reset but sends after it is accepted by the reset
@@ -236,4 +270,6 @@ counterexample is a case for the testbench.
    every transmit counter starts at zero; the vault takes a request only when
    its response fits; an output offered a packet must take one in that cycle,
    but an output whose only eligible packet belongs to a source that offers
-   another output may stay idle for that cycle.
+   another output may stay idle for that cycle; a head is judged short of
+   credit for a reservation only while its output is free, as in the RTL,
+   because in the middle of a packet the credit is short at full rate too.

@@ -163,14 +163,17 @@ ejection queue.
      - Cycles left in the packet being sent
    * - Round-robin pointers
      - One per source (over its queues), one per output (over sources)
+   * - Credit reservation per output
+     - Valid bit, owner (one of 18 queue heads, one-hot) and, on a
+       transmit port, the output VC
 
 A receive port sends a descriptor for each head in cycle 2. The vault port
 sends one once a packet's tail is in its injection queue. In one cycle, each
 source that is not busy offers one queue's head packet whose output is not
-busy, is not held by its staging queue, and has credit for the whole packet
-(or room in the ejection queue). Each source picks round-robin among its
-eligible queues, and each output picks round-robin among the sources that
-offer it. A grant of a packet of length L subtracts L from the credit, pops
+busy, is not held by its staging queue, is not reserved for another head,
+and has credit for the whole packet (or room in the ejection queue). Each
+source picks round-robin among its eligible queues, and each output picks
+round-robin among the sources that offer it. A grant of a packet of length L subtracts L from the credit, pops
 the descriptor, and holds the source and output for L cycles, during which
 the allocator issues one read per cycle through the RA register.
 
@@ -185,26 +188,66 @@ Fairness
 ~~~~~~~~
 
 Both round-robin pointers move only on a grant, and only packets that are
-offered take part. The allocator therefore gives this guarantee and no
-more:
+offered take part. Round-robin alone gives these bounds:
 
 - A source that offers an output at every grant of that output to another
   source is granted after at most four such grants.
 - A queue that is eligible at every grant of its source for another queue
   is picked after at most three such grants (one for the vault's classes).
 
-A queue's head packet is eligible only while its output VC holds credit for
-the whole packet and its output is free, so neither bound covers a packet
-that is short of credit. Take an output VC at 0 credits, a 5-flit packet
-from rx0 waiting for it, and a steady stream of 1-flit packets for the same
-output VC from rx1. Each returned credit makes only rx1's packet eligible,
-rx1 is granted, and the count falls back to 0. The 5-flit packet and every
-packet behind it in its VC wait for as long as the stream lasts. A head can
-also miss every grant of its source when its output is busy whenever the
-source is free (finding 2 of "Protocol models"). The design is free of
-deadlock and livelock, as "Gaillac-RTR deadlock argument" shows, but a
-single packet's wait has no bound while other packets keep taking the
-credit or the output it needs.
+A packet is offered only while its output VC holds credit for the whole
+packet, so round-robin alone does not cover a packet that is short of
+credit. Take an output VC at 0 credits, a 5-flit packet from rx0 waiting for
+it, and a steady stream of 1-flit packets for the same output VC from rx1.
+Each returned credit would make only rx1's packet eligible, and the 5-flit
+packet would wait for as long as the stream lasts. Each output therefore
+keeps one credit reservation.
+
+In each cycle in which an output holds no packet (a packet boundary) and no
+reservation, the allocator finds its first waiting head, counted whether or
+not it has credit: the first source from the output's round-robin pointer
+that has a head packet for the output, and within that source the first
+such queue from the source's own pointer. If that packet's output VC holds
+less credit than its length (or the ejection queue less room), the output
+VC is reserved for that head at the end of the cycle. While the reservation
+holds, no other head and no bypassed descriptor is offered that output VC,
+and the output's other VCs carry on. The reservation is released at the end
+of the cycle after its owner is granted, and in that cycle the owner's next
+packet waits like any other. A new reservation may be taken at the same
+edge. A reset clears every reservation.
+
+The reservation state is registered, and the mask that it applies comes
+from registers only, so it adds one gate at the requests and nothing after
+the credit comparison or the arbiters. The search for the first waiting
+head starts and ends at registers, beside the loop.
+
+A claim is judged only at a packet boundary of its output, because in the
+middle of a packet the credit is short even at full rate (at the 28-cycle
+round trip a 5-flit grant leaves exactly 5 credits for the next one, and
+fewer in between). A reservation taken there would hold off shorter packets
+that keep the output busy.
+
+Once a packet holds the reservation, no other packet takes credit from its
+VC, so it is eligible as soon as the downstream has returned the credits
+it lacks and its output and source are free, and the round-robin bounds
+above then apply. Before that, the packet waits for earlier heads of its
+output in round-robin order to be served. In the allocation model at its
+size, a head short of credit saw at most 5 grants of other packets on its
+output VC before its own (``make model``, "Protocol models"). The bound
+for the full design has not been derived in grants. Two waits remain:
+
+- An output has one reservation for all its VCs. While it serves a head on
+  one VC, a packet short of credit on another VC of the same output cannot
+  reserve, and other packets can take that VC's credit until the first
+  reservation is released. That wait ends when the downstream of the first
+  VC returns its credit.
+- A head can miss every grant of its source when its output is busy
+  whenever the source is free (finding 2 of "Protocol models"). The
+  reservation does not change this.
+
+The design is free of deadlock and livelock, as "Gaillac-RTR deadlock
+argument" shows, and a reservation only delays other packets for the same
+output VC.
 
 Credit protocol
 ---------------
@@ -212,8 +255,8 @@ Credit protocol
 Each link carries 32 credits per VC, one per slot of the VC at the receiving
 end. A transmit counter starts at 0 after reset and fills from the far end's
 returns, and each receive port announces its 32 free slots per VC in a burst
-after reset. The rules at the pins are given in the interface document,
-section "Credit protocol".
+after reset, once the far end is ready (``rx<k>_far_ready``). The rules at
+the pins are given in the interface document, section "Credit protocol".
 
 The router's own share of the credit loop is fixed by its pipeline:
 
@@ -329,18 +372,24 @@ returns 32 credits per VC and drops flits until the next head. Resuming with
 fixed counter values could overrun a neighbour, and keeping the old ones
 would strand credits for flits that the reset discarded.
 
-The start-up credits are sent once, with no handshake. A receive port
-announces them from the second cycle after ``rst_n`` rises, and a transmit
-counter ignores every credit that arrives while its own router is in reset.
-Two routers joined by a link must therefore overlap their resets and leave
-reset within a few cycles of each other. If router A left reset 200 cycles
-before its neighbour B, A's 32 credits per VC would reach B while B ignores
-them, B's counters would start at 0, and the link from B to A would carry
-nothing for good. The exact window between the two releases, and the
-overlap needed to flush the flits and credits in flight, are rules of the
-integration ("Gaillac-RTR integration notes", section "Resets"). A
-testbench with one router, or with one ``rst_n`` for both ends, cannot
-show a fault here.
+A receive port returns credits only while its far-end ready input
+``rx<k>_far_ready`` is high, which the link layer drives while the far end's
+transmitter is out of reset and counts credits. While the input is low, the
+port owes the far end one credit for each free slot of each VC, and it pays
+them once the input rises. Two routers joined by a link must still be reset
+together, because a Gaillac transmit port restarts its counters only with
+its own core reset, but they may leave reset in any order and at any
+distance in time. If router A left reset 200 cycles before its neighbour B,
+A's receive port would hold its 32 credits per VC until B's transmitter is
+out of reset and then send them, so no start-up credit is lost. The rules
+for driving the input are in "Gaillac-RTR integration notes", section
+"Resets".
+
+The same input restores the credits of a far end that is reset alone,
+because the debt of each VC follows its free entries while the input is low.
+A far end reset in the middle of a packet is not recovered, because the
+port, which forwards a head before its tail arrives, cannot take back a
+packet that is already granted.
 
 An AXI reset alone (``axi_rst_n``) resets only the AXI4-Lite handshake and
 pending responses. The configuration registers clear only when both resets
@@ -404,8 +453,9 @@ and M6.
      - Ports
      - Pins
    * - West
-     - Link receive 0 to 3 with their credit outputs
-     - 4 x 265 = 1,060
+     - Link receive 0 to 3 with their credit outputs and far-end ready
+       inputs
+     - 4 x 266 = 1,064
    * - East
      - Link transmit 0 to 3 with their credit inputs
      - 4 x 265 = 1,060
@@ -479,8 +529,9 @@ staging entry. Each added staging entry adds 4 x 261 flops.
      - Main registers
      - Flops
    * - Receive ports (4)
-     - Input, write and read registers, pointers, credit return
-     - 3,900
+     - Input, write and read registers, pointers, credit return with
+       free-entry counts (4 x 25)
+     - 4,000
    * - Transmit ports (4)
      - ST, TX1, one staging entry, output register, idle counter
      - 4,550
@@ -490,18 +541,18 @@ staging entry. Each added staging entry adds 4 x 261 flops.
      - 9,700
    * - Allocator
      - Descriptor queues 16 x 32 x 7 and 2 x 8 x 7, pointers, credit
-       counters, RA registers
-     - 4,300
+       counters, RA registers, credit reservations (5 x 19 and 4 x 2)
+     - 4,400
    * - Registers
      - Configuration, AXI handshake, 22 x 32 counter bits
      - 850
    * - Total
      -
-     - about 23,300
+     - about 23,500
 
 This is an estimate. It is above the earlier planning figure of about 14,200
 flops, mainly because of the vault queues and the descriptor queues, and
-gives chains of about 1,460 flops. At 0.36 um\ :sup:`2` per ``SDFHx1`` the
+gives chains of about 1,470 flops. At 0.36 um\ :sup:`2` per ``SDFHx1`` the
 flops alone take about 8,500 um\ :sup:`2`.
 
 Outline
@@ -648,13 +699,15 @@ The credit protocol and the allocation pipeline are model-checked in Murphi.
 The models are in ``model/`` and run with ``make model``, outside CI. The
 document "Protocol models" gives their sizes and what they leave out. They
 found no overflow, no loss of credit and no deadlock in the design as
-specified. They did find that whole-packet credit lets shorter packets delay
-a longer one on the same output without bound under some credit return
-patterns, so round-robin bounds the wait only while every packet has credit
-for its whole length. They also showed that a reset of one router needs the
-far end of each of its links to return credit for every free slot, which a
-Gaillac receive port does only after its own core reset: the neighbours must
-be reset with it, as "Gaillac-RTR integration notes" requires.
+specified. They found that whole-packet credit lets shorter packets delay a
+longer one on the same output without bound under some credit return
+patterns. The allocation model now carries the credit reservation, and with
+it a head short of credit sees at most 5 grants of other packets on its
+output VC at the model's size, while a variant without the reservation fails
+that check. They also showed that a reset of one router needs the far end of
+each of its links to return credit for every free slot. A Gaillac receive
+port does so after its own core reset and whenever its far-end ready input
+falls and rises again.
 
 Measured results
 ----------------
@@ -676,8 +729,9 @@ lock,design,bench,coverage,mutants`` at commit a58f1e5.
      - 126,720
      - p2
    * - Flip-flops
-     - about 23,300 (estimate)
-     - 23,577
+     - about 23,500 (estimate)
+     - 23,577, before the far-end ready inputs and the credit reservation
+       (about 200 more)
      - p1, p2
    * - ``TX_STAGE_ENTRIES``
      - 1
@@ -709,5 +763,6 @@ lock,design,bench,coverage,mutants`` at commit a58f1e5.
      - p2
    * - Murphi models
      - no error, no deadlock
-     - no error, no deadlock; one fairness limit
-     - ``make model``
+     - no error, no deadlock; a head short of credit passed over by at most
+       5 grants at the model's size
+     - ``make model`` at 29a8c04
