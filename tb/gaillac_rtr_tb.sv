@@ -299,6 +299,7 @@ module gaillac_rtr_tb;
   longint ready_since [LINKS] = '{default: -1};
   longint not_ready_since [LINKS] = '{default: -1};
   int lost_credits [LINKS][VCS];
+  int held_at_reset [LINKS][VCS];
   int returned_since_ready [LINKS][VCS];
   int latest_after_fall = -1;
   int earliest_after_rise = 1 << 30;
@@ -447,6 +448,7 @@ module gaillac_rtr_tb;
     neighbour_whole[port] = 1'b0;
     neighbour_left[port] = neighbour_request[port] - 1;
     neighbour_request[port] = 0;
+    for (int vc = 0; vc < VCS; vc++) held_at_reset[port][vc] = sender[port].credits[vc];
     sender[port].clear();
     if (verbose) $display("cycle %0d: rx%0d neighbour enters reset", cycle, port);
   endfunction
@@ -2424,8 +2426,8 @@ module gaillac_rtr_tb;
   endfunction
 
   function automatic void report_far_ready();
-    $display("far_ready: first credit %0d to %0d cycles after a rise, last credit %0d cycles after a fall",
-             earliest_after_rise, latest_after_rise, latest_after_fall);
+    $display("far_ready: first credit %0d to %0d cycles after a rise, last credit %s", earliest_after_rise,
+             latest_after_rise, latest_after_fall < 0 ? "before any fall" : $sformatf("%0d cycles after a fall", latest_after_fall));
   endfunction
 
   // One neighbour's transmitter reset alone in mid-traffic, between two packets
@@ -2455,12 +2457,12 @@ module gaillac_rtr_tb;
     int sent_after;
     longint down_cycle;
     longint up_cycle;
-    $display("neighbour_reset: rx%0d neighbour reset alone for %0d cycles at the next packet boundary, holding %0d %0d %0d %0d credits",
-             port, length, sender[port].credits[0], sender[port].credits[1], sender[port].credits[2],
-             sender[port].credits[3]);
     neighbour_request[port] = length;
     while (!neighbour_down[port]) step();
     down_cycle = cycle;
+    $display("neighbour_reset: rx%0d neighbour reset alone for %0d cycles after a tail, holding %0d %0d %0d %0d credits",
+             port, length, held_at_reset[port][0], held_at_reset[port][1], held_at_reset[port][2],
+             held_at_reset[port][3]);
     sent_before = int'(expect_count[RX_FLITS + port]);
     for (int index = 0; index < length && neighbour_down[port]; index++) begin
       if (index == release_after) begin
