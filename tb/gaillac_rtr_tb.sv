@@ -308,10 +308,11 @@ module gaillac_rtr_tb;
   logic [FAR_READY_DELAY-1:0] far_ready_past [LINKS];
   rtr_packet watch_packet;
   longint watch_cycle = -1;
-  longint vc1_flits_at_watch;
+  int starve_cases = 0;
+  longint flits_at_watch [VCS];
   int source_heads [LINKS][SOURCES];
   longint source_head_cycle [LINKS][SOURCES];
-  longint vc1_flits_at_head [LINKS][SOURCES];
+  longint flits_at_head [LINKS][SOURCES][VCS];
 
   // AXI master
   axi_request_t axi_write_q [$];
@@ -991,11 +992,11 @@ module gaillac_rtr_tb;
       scoreboard.pop(found);
       if (packet == watch_packet) begin
         watch_cycle = cycle;
-        vc1_flits_at_watch = vc_flits[port][1];
+        for (int vc = 0; vc < VCS; vc++) flits_at_watch[vc] = vc_flits[port][vc];
       end
       source_heads[port][packet.source]++;
       source_head_cycle[port][packet.source] = cycle;
-      vc1_flits_at_head[port][packet.source] = vc_flits[port][1];
+      for (int vc = 0; vc < VCS; vc++) flits_at_head[port][packet.source][vc] = vc_flits[port][vc];
       if (!far_end[port].head_allowed(tx_vc[port], packet.length)) begin
         fail($sformatf("tx%0d sends %s without credit on the pins 8 cycles before (used %0d, usable %0d)", port,
                        packet.describe(), far_end[port].used[tx_vc[port]], far_end[port].usable[tx_vc[port]]));
@@ -2537,9 +2538,9 @@ module gaillac_rtr_tb;
       // Output VC1 keeps moving from rx1's last grant to rx0's
       if (source_head_cycle[0][1] > from_cycle && source_head_cycle[0][1] < watch_cycle) begin
         from_cycle = source_head_cycle[0][1];
-        from_flits = vc1_flits_at_head[0][1];
+        from_flits = flits_at_head[0][1][1];
       end
-      other_flits = vc1_flits_at_watch - from_flits;
+      other_flits = flits_at_watch[1] - from_flits;
       other_load = 100.0 * real'(other_flits) / real'(watch_cycle - from_cycle);
       $display("credit_starve: tx0 VC1 carries %0d flits in the %0d cycles before rx0's head (%0.2f%%)", other_flits,
                watch_cycle - from_cycle, other_load);
@@ -2552,7 +2553,106 @@ module gaillac_rtr_tb;
     far_end[0].hold[0] = 1'b0;
     watch_packet = null;
     drain();
+
+    // Every source and queue against a long packet, on every transmit port
+    $display("credit_starve: each source and queue streams one-flit packets against a 2- to 5-flit packet, on every transmit port");
+    for (int port = 0; port < LINKS; port++) begin
+      int most_credits = 0;
+      real least_load = 100.0;
+      for (int source = 0; source < SOURCES; source++) begin
+        for (int queue = 0; queue < (source == VAULT ? 2 : VCS); queue++) begin
+          starve_case(port, source, queue, 2 + starve_cases % 4, most_credits, least_load);
+          starve_cases++;
+        end
+      end
+      $display("credit_starve: tx%0d, long packet granted with at most %0d returned credits, other VC at least %0.2f%% busy",
+               port, most_credits, least_load);
+    end
     check_quiet();
+  endtask
+
+  function automatic int queue_for(int source, int vc);
+    return source == VAULT ? vc >> 1 : vc;
+  endfunction
+
+  function automatic void start_stream(int source, int port, int queue, int length_mask);
+    if (source == VAULT) vault_stream = stream(1 << port, 1 << queue, length_mask, 2);
+    else rx_stream[source] = stream(1 << port, 1 << queue, length_mask, 2);
+  endfunction
+
+  // Leave output VC vc of tx<port> at zero credit, with its far end holding the returns
+  task automatic empty_credit(int port, int vc, int filler);
+    int left;
+    far_end[port].hold[vc] = 1'b1;
+    wait_cycles(12);
+    left = far_end[port].usable[vc] - far_end[port].used[vc];
+    while (left > 0) begin
+      int length = left < MAX_LENGTH ? left : MAX_LENGTH;
+      send(filler, vc, port, length);
+      left -= length;
+    end
+    drain();
+  endtask
+
+  // One long packet against one-flit packets on its output VC, with two sources busy on another VC
+  // The busy sources follow each other in round-robin order, so the output's first waiting head moves
+  // to the other VC while the long packet holds its reservation.
+  task automatic starve_case(int port, int short_source, int short_queue, int length, inout int most_credits,
+                             inout real least_load);
+    int vc = short_source == VAULT ? 2 * short_queue : short_queue;
+    int other_vc = (vc & 2) ^ 2;
+    int long_source = short_source >= LINKS - 1 ? 0 : short_source + 1;
+    int busy = 0;
+    int returned = 0;
+    int usable = 0;
+    int shorts_start = source_heads[port][short_source];
+    longint credit_cycles [$];
+    longint from_cycle;
+    longint from_flits;
+    real load;
+    while (busy == long_source || busy == short_source || (busy + 1) % SOURCES == long_source ||
+           (busy + 1) % SOURCES == short_source) begin
+      busy++;
+    end
+
+    empty_credit(port, vc, long_source);
+    watch_packet = make_packet(long_source, vc, port, length);
+    watch_cycle = -1;
+    queue_packet(watch_packet);
+    start_stream(short_source, port, short_queue, 6'b000010);
+    start_stream(busy, port, queue_for(busy, other_vc), 6'b100000);
+    start_stream((busy + 1) % SOURCES, port, queue_for((busy + 1) % SOURCES, other_vc), 6'b100000);
+    wait_cycles(12);
+    from_cycle = cycle;
+    from_flits = vc_flits[port][other_vc];
+    while (watch_cycle < 0 && returned < 2 * MAX_LENGTH) begin
+      far_end[port].allowance[vc] = 1;
+      while (far_end[port].allowance[vc] != 0) step();
+      credit_cycles.push_back(cycle);
+      wait_cycles(9);
+      returned++;
+    end
+
+    if (watch_cycle < 0) begin
+      fail($sformatf("tx%0d: %0d-flit packet from source %0d not granted after %0d credits of VC %0d; source %0d queue %0d got %0d one-flit packets",
+                     port, length, long_source, returned, vc, short_source, short_queue,
+                     source_heads[port][short_source] - shorts_start));
+    end else begin
+      foreach (credit_cycles[index]) begin
+        if (credit_cycles[index] <= watch_cycle - 8) usable = index + 1;
+      end
+      load = 100.0 * real'(flits_at_watch[other_vc] - from_flits) / real'(watch_cycle - from_cycle);
+      if (load < least_load) least_load = load;
+      if (usable > most_credits) most_credits = usable;
+      if (load < 50.0) begin
+        fail($sformatf("tx%0d VC%0d carries %0.2f%% of cycles while VC%0d waits for source %0d's packet", port,
+                       other_vc, load, vc, long_source));
+      end
+    end
+    stop_streams();
+    far_end[port].hold[vc] = 1'b0;
+    watch_packet = null;
+    drain();
   endtask
 
   // One flipped bit in the protected head word of a vault packet
