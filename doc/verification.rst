@@ -26,7 +26,12 @@ What every run checks
 ---------------------
 
 The bench drives every input half a cycle before the edge that samples it
-and checks every output at each edge. These checks are on in all runs:
+and checks every output at each edge. Each link neighbour drives
+``rx<k>_far_ready`` low while it is in reset and high otherwise. The
+neighbours are reset with ``rst_n``, and except in ``late_neighbour`` and
+``neighbour_reset`` they leave reset with it, so ``rx<k>_far_ready`` rises
+in the first cycle in which ``rst_n`` is high. These checks are on in all
+runs:
 
 - Every flit on ``tx<k>`` and ``vault_out`` belongs to the packet at the
   front of one expected queue (per output, source and input VC), with the
@@ -37,9 +42,15 @@ and checks every output at each edge. These checks are on in all runs:
   pins).
 - ``rx<k>_credit`` never gives a sender more than 32 credits per VC. Past the
   32 start-up credits, every credit needs a flit of that VC accepted at
-  least 6 cycles before.
-- After reset, the 32-cycle credit burst starts within 4 cycles, and
-  ``vault_in_ready`` rises exactly in the second cycle.
+  least 6 cycles before. Both counts start again when the neighbour leaves
+  a reset of its own.
+- A pulse of ``rx<k>_credit`` in cycle t needs ``rx<k>_far_ready`` high in
+  cycle t-2. A credit that arrives while the neighbour is in reset is lost,
+  as it would be at a real far end.
+- After reset, the 32-cycle credit burst of ``rx<k>`` starts within 4 cycles
+  of the first cycle in which ``rst_n`` and ``rx<k>_far_ready`` are both
+  high, and ``vault_in_ready`` rises exactly in the second cycle in which
+  ``rst_n`` is high.
 - While ``rst_n`` is low, from the third cycle on, no valid, credit or ready
   is high. While ``axi_rst_n`` is low, no AXI ready or valid is high.
 - Every AXI handshake and response follows the slave rules, and every read
@@ -140,23 +151,46 @@ Runs
        The same stream with a delay of 23 cycles (a round trip of 31) is
        measured and printed but not judged.
      - 2,656
-   * - ``late_neighbour``
-     -
+   * - ``late_neighbour`` (in ``late_neighbour+neighbour_reset``)
+     - DR-16
      - The router leaves a 10-cycle core reset and its link neighbours
-       leave theirs 200 cycles later. A neighbour's transmit counters
-       ignore every credit that ``rx<k>_credit`` returns before then, and
-       its receive port returns its 32 credits per VC only when it leaves
+       leave theirs 200 cycles later, so every ``rx<k>_far_ready`` stays
+       low until then. A neighbour's transmit counters ignore every credit
+       that ``rx<k>_credit`` returns before then, and its receive port
+       returns its 32 credits per VC only when it leaves reset. Each
+       neighbour must hold 32 credits per VC 40 cycles after it leaves
        reset. Then every receive link sends one packet per VC and the vault
        sends one packet to each transmit link, and all must arrive within
        400 cycles. A reset of both ends together finishes the run.
-     - 938
+     - 610
+   * - ``neighbour_reset`` (in ``late_neighbour+neighbour_reset``)
+     - DR-16
+     - Random traffic on every link. rx2 sends to tx1 only, whose far end
+       withholds VC0 and VC1 credit, so rx2's VC0 and VC1 fill up. The rx2
+       neighbour's transmitter is then reset alone for 40 cycles, starting
+       in the cycle after a tail. Its credit counters clear, and tx1's
+       credit is released 10 cycles into the reset. Later the rx0
+       neighbour is reset alone for 20 cycles while its traffic flows.
+       Each link must carry traffic again, every packet sent before the
+       reset must arrive exactly once, and each neighbour must hold
+       exactly 32 credits per VC once the router is quiet.
+     - 1,700
    * - ``credit_starve``
-     -
+     - DR-17
      - tx0's counter for output VC0 is emptied. rx0 heads with a 5-flit
        packet for that VC and rx1 streams one-flit packets to it, while its
-       far end returns one credit at a time, 6 cycles apart once usable.
-       The 5-flit packet must be granted within 64 returned credits.
-     - 1,042
+       far end returns one credit at a time, 9 cycles apart. rx2 streams
+       5-flit packets to VC1 of tx0, which has credit. The 5-flit packet
+       must be granted within 64 returned credits, and VC1 must carry at
+       least half the cycles from rx1's last grant (or from the first
+       returned credit) to the 5-flit packet's head. A sweep then repeats
+       the case on every transmit port, with every source and queue in
+       turn as the one-flit stream, a receive port's 2- to 5-flit packet
+       against it, and two sources that follow each other in round-robin
+       order streaming 5-flit packets on a VC of the other class. Each long
+       packet must be granted within 10 returned credits, and the other VC
+       must carry at least half the cycles meanwhile.
+     - 16,252
    * - ``vault_head_ecc``
      -
      - The vault injects a one-flit packet whose length bit 2 is flipped on
@@ -165,12 +199,14 @@ Runs
        corrected header, its tail on its only flit, and every later packet
        intact. The same follows for a one-flit packet whose destination bit
        1 is flipped, which must leave on tx1 and not on tx3.
-     - 518
+     - 364
 
 The cycle counts of the first twelve rows are from signoff run
-``verif_2``, before the runs were chained, and those of the new runs from
-``issue5_bench``. In ``verif_4`` the twelve runs took 7.6 s of simulation
-together, against 40 s allowed.
+``verif_2``, before the runs were chained, that of ``credit_delay`` from
+``issue5_bench``, those of ``vault_head_ecc``, ``late_neighbour`` and
+``neighbour_reset`` from ``dr16_bench``, and that of ``credit_starve``
+from ``dr16_bench2``. In ``dr16_bench2`` the twelve runs took 10.1 s of
+simulation together, against 40 s allowed.
 
 Results
 -------
@@ -200,12 +236,20 @@ Results
    * - Mutants, control
      - 20 of 20 (``verif_probe1``)
      - 20 of 20 (``verif_4``)
+   * - Coverage and mutants, with far-end ready and the credit reservation
+     - Not measured in the repository while two runs failed. 525 of 525
+       lines, 155 of 155 branches, 30 of 30 and 20 of 20 mutants on a copy
+       without them (``merged_probe``)
+     - 557 of 557 lines, 165 of 165 branches, 28 of 30 mutants, 19 of 20 in
+       control logic (``dr16_function``). The three survivors are caught
+       by the sweep added to ``credit_starve`` since
    * - Bench, with the second review's runs
      - 12 of 12 pass (``verif_4``)
      - 9 of 12 pass, 3 listed misses (``issue5_bench``). With the vault
        port's header correction, 10 of 12 pass, 2 listed misses
-       (``merged_bench``). Coverage and mutants not measured in the
-       repository; see ``merged_probe`` below
+       (``merged_bench``). With ``rx<k>_far_ready`` and the credit
+       reservation, 12 of 12 pass (``dr16_bench``, and ``dr16_bench2``
+       with the reservation sweep)
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
@@ -278,6 +322,43 @@ of them were drawn again on the RTL of ``verif_4``, as numbers 4,
        a time, so the long one is the queue's only candidate after the pop
      - rx3's 3-flit packet leaves on tx2 without credit
 
+The three survivors of ``dr16_function`` are all in the allocator's credit
+reservation, which ``credit_starve`` then exercised only on tx0 with one
+pair of sources. The sweep described under "Runs" answers them. Each was
+seen to fail the new ``credit_starve``, with the bench rebuilt on that
+run's mutated netlist and run with the mutant's number, and the same build
+passed with no mutant on. The mutant check itself was not run again after
+the sweep was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - No.
+     - Mutant
+     - Answer
+     - Seen
+   * - 18
+     - ``rtr_switch_allocator``: a bit of tx2's reservation owner stuck at
+       1, so a reservation of tx2 never masks rx1's queue 0 head, and
+       every grant of that head releases it
+     - ``credit_starve``: on tx2, rx1 streams one-flit packets on queue 0
+       against rx2's packet on VC0
+     - rx2's 2-flit packet not granted after 10 credits, rx1 took 8
+   * - 20
+     - ``rtr_switch_allocator``: tx1's flag for credit of at least 3
+       inverted in the claim, so a 3-flit head short of credit takes no
+       reservation
+     - ``credit_starve``: every length from 2 to 5 is the long packet on
+       every transmit port
+     - tx1's 3-flit packets not granted after 10 credits
+   * - 91
+     - ``rtr_switch_allocator``: an output's reserved VC loaded while the
+       reservation holds instead of when it is taken (it shows on tx3)
+     - ``credit_starve``: two busy sources on another VC follow each other
+       in round-robin order, so tx3's first waiting head moves to that VC
+     - tx3's 4-flit packet not granted after 10 credits, rx0 took 10
+
 Planted faults
 --------------
 
@@ -310,10 +391,47 @@ fault planted by hand. Each fault failed its run.
        (a bench copy, not the RTL)
      - ``credit_delay``
      - tx0 carries 91.00% of cycles with credit back after 23 cycles
+   * - Receive credits returned regardless of ``rx<k>_far_ready``, the
+       RTL before DR-16
+     - ``late_neighbour``
+     - ``rx0_credit 1111 while rx0_far_ready was low 2 cycles before``, in
+       cycle 95 on all four links
+   * - Credits gated by the unregistered ``rx<k>_far_ready`` pin
+     - ``late_neighbour``
+     - ``rx0_credit 1111 while rx0_far_ready was low 2 cycles before``, in
+       the cycle after the rise, then ``rx0 returns a credit of VC 0 beyond
+       its 32 slots``, because the debt was reloaded in the cycle of a
+       payment
+   * - Debt set to 32 instead of the free entries while ``rx<k>_far_ready``
+       is low
+     - ``neighbour_reset``
+     - ``tx1 head matches no expected packet``: rx2's neighbour got credit
+       for slots that still held flits, and its flits overwrote them
+   * - Debt kept while ``rx<k>_far_ready`` is low, so the credits that the
+       neighbour held at its reset are lost
+     - ``neighbour_reset``
+     - ``rx0 holds 29 credits of VC 0 after draining, expected 32``, and
+       the same for every VC of rx0 and rx2
+   * - Reservation masks every VC of the output, not only the reserved one
+     - ``credit_starve``
+     - ``tx0 VC1 carries 0.00% of cycles while VC0 waits for rx0's
+       packet``
+   * - No reservation, the RTL before DR-17
+     - ``credit_starve``
+     - ``rx0's 5-flit packet not granted after 64 credits returned one at
+       a time to tx0 VC0; rx1 took 63 of them``
 
 The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the
 window. The wait now counts from the window's start.
+
+The last six faults were planted together in one copy of the RTL outside
+the repository, each switched on by its own plusarg, and the copy with none
+of them on passed ``late_neighbour+neighbour_reset`` and ``credit_starve``
+with the figures of ``dr16_bench``. The overflow check (no neighbour holds
+more than 32 credits per VC) fired on the unregistered pin. With the debt
+set to 32 the neighbour spent its extra credit as fast as it came, so its
+count stayed within 32 and the fault showed first as overwritten flits.
 
 Cases of the second plan review
 -------------------------------
@@ -321,9 +439,11 @@ Cases of the second plan review
 Four runs were added for cases found by a second reading of the plan. Three
 of them failed on the RTL of the time (signoff run ``issue5_bench``). The
 vault port then gained its header correction, after which
-``vault_head_ecc`` passes (signoff run ``merged_bench``). The other two
-still fail and are listed in ``tb/pending``, so the bench check ends open
-on them rather than failing.
+``vault_head_ecc`` passes (signoff run ``merged_bench``). The receive ports
+then gained ``rx<k>_far_ready`` (DR-16) and the allocator its credit
+reservation (DR-17), and ``neighbour_reset`` was added beside
+``late_neighbour``. All twelve runs pass on that RTL (signoff run
+``dr16_bench``).
 
 .. list-table::
    :header-rows: 1
@@ -340,18 +460,33 @@ on them rather than failing.
        specification's maximum of 20 cycles (R = 28) already leaves room
        for the 4 extra credits of a 5-flit grant.
    * - ``late_neighbour``
-     - fail (listed)
-     - All four receive links stay dead. Each ``rx<k>`` returns its 32
-       credits per VC within 36 cycles of the router's reset, all 128 are
-       lost in the neighbour's reset, and none is repeated, so the
-       neighbour's counters stay at 0 and 16 packets wait 400 cycles. The
-       transmit direction works, because the router's counters fill
-       whenever the far end returns credit.
+     - pass with ``rx<k>_far_ready`` (``dr16_bench``), fail before it
+     - No credit is returned in the 200 cycles in which the neighbours are
+       in reset. The burst starts 2 cycles after ``rx<k>_far_ready``
+       rises, every neighbour holds 32 credits per VC 40 cycles later, and
+       all 20 packets arrive. Before: each ``rx<k>`` returned its 32
+       credits per VC within 36 cycles of the router's reset, all 128 were
+       lost in the neighbour's reset, and 16 packets waited 400 cycles on
+       dead links.
+   * - ``neighbour_reset``
+     - pass (``dr16_bench``)
+     - rx2's neighbour entered its reset holding 2, 2, 1 and 4 credits, with
+       VC0 and VC1 backed up. No credit came after the fall, and in the
+       200 cycles after the rise rx2 returned 28, 24, 32 and 26 credits
+       while its neighbour sent 108 flits. rx0's neighbour entered its reset
+       holding 3, 2, 2 and 3 credits. Two VC3 credits came in the first
+       two cycles of its reset, as the interface allows, and were lost.
+       rx0 then sent 174 flits. Every packet arrived once, and both
+       neighbours held exactly 32 credits per VC at the end.
    * - ``credit_starve``
-     - fail (listed)
-     - After 64 credits returned one at a time, rx1 has been granted 64
-       one-flit packets and rx0's 5-flit packet none. A packet short of
-       credit is never offered, so round-robin never reaches it.
+     - pass with the reservation (``dr16_bench``), fail before it
+     - rx0's 5-flit packet is granted with the first 5 returned credits,
+       and rx1 gets none of them. tx0 VC1 carries 50 flits in the 50 cycles
+       before rx0's head. In the sweep of ``dr16_bench2`` every long packet
+       on every transmit port is granted with at most 6 returned credits,
+       and the other VC is at least 96.55% busy meanwhile. Before: after
+       64 credits returned one at a time, rx1 had been granted 64 one-flit
+       packets and rx0's 5-flit packet none.
    * - ``vault_head_ecc``
      - pass after the fix (``merged_bench``), fail before it
      - Before the fix: with length 001 read as 101, the packet leaves tx2 with its corrected
@@ -361,24 +496,27 @@ on them rather than failing.
        and destination before any correction. The eight packets sent
        after the four lost ones arrive intact.
 
-With runs failing, ``signoff`` measures neither coverage nor mutants in
-the repository, because both need every run to pass first. Both are listed
-in ``tb/pending``. On ``issue5_probe``, a copy of the RTL before the fix
-without the three failing runs, the nine other runs reached 525 of 525
-lines, 155 of 155 branches, 30 of 30 mutants and 20 of 20 in control logic,
-the same as ``verif_4``, so chaining the earlier runs in pairs lost no
-coverage and no catch. ``merged_probe`` repeats this on the RTL with the
-fix, without the two failing runs: 525 of 525 lines, 155 of 155 branches,
-30 of 30 mutants and 20 of 20 in control logic.
+While runs failed, ``signoff`` measured neither coverage nor mutants in
+the repository, because both need every run to pass first. On
+``issue5_probe``, a copy of the RTL before the header fix without the three
+failing runs, the nine other runs reached 525 of 525 lines, 155 of 155
+branches, 30 of 30 mutants and 20 of 20 in control logic, the same as
+``verif_4``, so chaining the earlier runs in pairs lost no coverage and no
+catch. ``merged_probe`` repeated this on the RTL with the header fix,
+without the two failing runs, with the same figures. With all twelve runs
+passing, ``dr16_function`` measured both in the repository: 557 of 557
+lines, 165 of 165 branches, 28 of 30 mutants and 19 of 20 in control logic.
+The three survivors are answered under "Mutants".
 
-The bound of 64 returned credits in ``credit_starve`` is the bench's own,
-because the specification does not bound the wait. It states in "Model
-checking" that round-robin bounds it only while every packet has credit for
-its whole length. A rule that reserves the returning credit of an output VC
-for the packet whose turn it is would grant a 5-flit packet after at most
-four other grants of up to 5 flits and its own 5 credits, 25 in all, so 64
-leaves margin for other rules. The bound belongs in the specification once
-the allocator has such a rule.
+The bounds of 64 returned credits in ``credit_starve`` and of 10 in its
+sweep are the bench's own.
+The specification bounds the wait only at the allocation model's size (at
+most 5 grants of other packets on the output VC) and names two waits that
+remain. With the reservation, rx0 sees no grant of another packet on VC0,
+because it is the first head of tx0 in round-robin order when the first
+credit returns. Neither remaining wait is exercised: a packet short of
+credit on a second VC of an output that already holds a reservation, and a
+head whose output is busy whenever its source is free.
 
 For ``vault_head_ecc`` the reference model reads a vault head's destination
 from word 0 after correction, as the specification now states.
@@ -446,6 +584,25 @@ yet covered.
   eight on this RTL, six in its length case and two in its destination
   case, so one more failure there would end the run before its last
   figure.
-- ``late_neighbour`` delays only the neighbours of the four links, all by
-  200 cycles. A neighbour that leaves reset first is the ordinary start of
-  every other run.
+- ``late_neighbour`` delays the neighbours of all four links by the same
+  200 cycles. A neighbour that leaves reset with the router is the ordinary
+  start of every other run.
+- The reservation sweep in ``credit_starve`` covers the four transmit
+  ports, not the ejection port, where the room of the ejection queue plays
+  the part of credit.
+- ``rx<k>_far_ready`` follows the neighbour's reset in the same cycle. The
+  link delay and the timing rules that "Gaillac-RTR integration notes"
+  give for driving it are not simulated.
+- ``neighbour_reset`` resets only the neighbour's transmitter, between two
+  packets. Its receive side for ``tx<k>`` keeps running, because the router
+  restarts its transmit credit counters only with its own core reset and
+  the integration notes require the two routers of a link to be reset
+  together. A far end reset in the middle of a packet is not run, because
+  the interface states that the receive port then loses its framing until
+  a core reset.
+- The bench never sends flits while ``rx<k>_far_ready`` is low, which the
+  interface allows.
+- The overflow check counts the credits that a neighbour holds, not the
+  flits of a VC inside the router, so a design that returns too many
+  credits shows only as lost or changed flits while the neighbour keeps
+  spending them.
