@@ -123,7 +123,11 @@ as it stood with a bench run or a written rule.
        spare levels. Missed after the clock tree: run
        p4, -25.8 ps at SS in the loop (one corner,
        placement parasitics), because the tree's derates
-       take 30 to 40 ps. Not yet run after routing.
+       take 30 to 40 ps. Missed after routing: run p4,
+       -84.7 ps at SS (signoff run ``p4``), where one
+       inverter drives a long routed net of the loop in
+       229 ps and the repair after global routing was
+       skipped.
    * - DR-09
      - serious
      - Over a macro only M5 to M7 are free, so east-west nets crossing a
@@ -136,8 +140,9 @@ as it stood with a bench run or a written rule.
        congestion map over the macro band.
      - Passed at placement: run p2, no global-route
        overflow. Passed at global route after the clock
-       tree: run p4, no overflow. Not yet run after
-       detailed routing.
+       tree: run p4, no overflow. Passed after detailed
+       routing: run p4, no violation after the sixth
+       pass, routing check PASS (signoff run ``p4``).
    * - DR-10
      - serious
      - The outline was sized from the synthesized area. Scan flops
@@ -149,8 +154,8 @@ as it stood with a bench run or a written rule.
        database.
      - Passed at placement: run p2, 44.2%. After the
        clock tree 46.95% (run p4: 6,677 hold buffers and
-       the tree). The final routed database is not yet
-       made.
+       the tree), and the same on run p4's final
+       database (targets check), above the 44% target.
    * - DR-11
      - minor
      - Vault packets had no route lookup and no output VC, so nothing
@@ -181,7 +186,12 @@ as it stood with a bench run or a written rule.
      - Passed after the clock tree: run p4, every macro
        leads by at least 85.0 ps at FF, worst hold at
        the macro inputs +53.3 ps at FF (placement
-       parasitics). Not yet run on the routed layout.
+       parasitics). On the routed layout (signoff run
+       ``p4``) the macro inputs meet hold, but the lead
+       reaches about 250 ps at SS, and SRAM read data
+       misses hold there by up to 33.7 ps (71
+       endpoints), because the macro's typical-only
+       clock-to-output does not follow the corner.
    * - DR-14
      - minor
      - The credit loop inside two routers takes about 14 cycles of the 32
@@ -219,9 +229,10 @@ as it stood with a bench run or a written rule.
      - Bench run ``late_neighbour``: the neighbour leaves reset 200 cycles
        after the router, with ``rx<k>_far_ready`` low until then, and then
        traffic on every link.
-     - open: built in the RTL; run ``late_neighbour`` waits for the bench
-       to drive ``rx<k>_far_ready`` and stays listed in ``tb/pending``
-       until it passes
+     - Run ``late_neighbour`` passed (signoff run ``dr16_bench``), and run
+       ``neighbour_reset`` with it: no credit during the neighbours' reset,
+       the burst 2 cycles after ``rx<k>_far_ready`` rises, every packet
+       delivered once
    * - DR-17
      - serious
      - An output VC at zero credit, a 5-flit packet from rx0 and a steady
@@ -239,11 +250,11 @@ as it stood with a bench run or a written rule.
        grants of others, and a variant without the reservation fails. Bench
        run ``credit_starve``: rx0's packet must be granted within 64
        returned credits.
-     - open: built in the RTL; model passed (``make model`` at 29a8c04,
-       3,549,940 states, ``MODEL PASS``); run
-       ``credit_starve`` waits for the bench to drive the new inputs and
-       stays listed in ``tb/pending`` until it passes. Placed timing of the
-       loop with the reservation not yet run
+     - Model passed (``make model`` at 29a8c04, 3,549,940 states,
+       ``MODEL PASS``). Run ``credit_starve`` passed (signoff run
+       ``dr16_bench2``): rx0's packet granted with the first 5 returned
+       credits, and every long packet of the sweep within 6. Timing of the
+       loop with the reservation not yet measured after the clock tree
    * - DR-18
      - serious
      - Weights for each of the five sources give 6:1 forwarded to local

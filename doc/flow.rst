@@ -35,7 +35,11 @@ M8 and M9 every 10.8 um with the M9 straps as the block's supply pins, and a
 rails of a row are joined by one V1 cut every 0.54 um. The default fills the
 whole overlap, about 5 million cuts at this size, which the detailed router
 holds as obstacles; on a quarter-size trial it peaked at 28.8 GB. Each macro
-has M5 straps across its M4 supply bars, rising to the M8 straps.
+has M5 straps across its M4 supply bars, rising to the M8 straps. Each of
+those stacks holds at most four rows and columns of cuts, because a full
+array spans the M8 strap and its M6 pads (1.57 um) break the deck's 0.64 um
+maximum width of M6 (M6.W.2, 31 markers on run p4). With the limit the pads
+are 0.29 um.
 
 Clock tree and routing
 ----------------------
@@ -216,6 +220,23 @@ Known limits
   the tree of run p4, seven AXI outputs fed from AXI inputs were 4 to 6 ps
   short of hold at both corners. ``make stage-timing STAGE=<stage>`` times a
   saved stage one corner at a time (``flow/scripts/stage_timing.tcl``) and
-  gives the true figures.
+  gives the true figures. The clock tree stage ends with
+  ``flow/scripts/axi_hold.tcl``, which reads each AXI output's setup slack
+  at SS in a session of its own, then loads FF alone and puts one buffer
+  ahead of each output that is below 3 ps of hold: RVT where SS has 40 ps of
+  setup or more, LVT elsewhere. On the tree of run p4 it brought the seven
+  outputs from -5.8 to -3.8 ps up to +4.1 to +7.3 ps at FF and left 11.7 ps
+  of setup at SS.
+- On the routed run p4, sign-off found SRAM read data 33.7 ps short of hold
+  at SS: the macros' clock leads their registers by about 250 ps there with
+  derates, while the macro's typical-only clock-to-output stays at 196 ps.
+  The branch trim holds the lead only at FF, so the lead at SS needs a bound
+  of its own.
+- The routed run p4 missed setup by 84.7 ps at SS and the slew limit on 26
+  pins, on long nets that the repair after global routing, skipped in that
+  run, would have rebuffered on global-route parasitics.
+- The flow repairs in its own mode only. Mode shift (scan_en held high,
+  AXI clock following ``clk``) is timed by sign-off alone, and run p4 missed
+  hold by 11.6 ps at FF there on AXI input paths.
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.

@@ -8,7 +8,7 @@ mode func at the slow corner, with placement parasitics, ideal clocks, 5%
 derates (10% on the macro) and 30 ps of setup uncertainty. Overflow is the
 global router's total after ``global_route -allow_congestion`` on the placed
 database. Area is cells and taps over the core, macros included. DRC is
-counted only after detailed routing, which these runs don't reach. Every
+counted only after detailed routing. Every
 figure rests on the macro's typical-only Liberty and is an estimate.
 
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
@@ -17,11 +17,13 @@ Run RTL     Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Area         
 p1  c123432 placement -103.6    -26.1     +8.9      not run  n/a   44.2%        `p1 <p1_first_placement.rst>`_
 p2  c123432 placement +0.2      0         +9.4      0        n/a   44.2%        `p2 <p2_setup_repair.rst>`_
 p3  25875f9 placement -2.2      -0.01     +8.6      0        n/a   44.2%        `p3 <p3_current_rtl.rst>`_
-p4  799f581 tree      -25.8     -0.60     -5.8      0        n/a   46.95%       `p4 <p4_first_full_pass.rst>`_
+p4  799f581 GDS       -84.7     -11.88    -33.7     0        31    46.95%       `p4 <p4_first_full_pass.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
-Run p4 is timed after the clock tree by ``make stage-timing``: one corner at
-a time, as sign-off does, with propagated clocks and placement parasitics.
-Its hold figure is the worst at FF (seven AXI outputs), and its overflow is
-that of the global route on the tree's database. RTL ``799f581`` is the
+Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
+func, extracted parasitics, with the worst hold at any corner (SS, SRAM read
+data). Its DRC count is the markers of the one rule that stock blocks do
+not break, in the 120 windows that the deck sampled; its overflow is that of
+the global route on the tree's database. After the clock tree, with
+placement parasitics, it stood at -25.8 ps and -0.60 ns, hold -5.8 ps. RTL ``799f581`` is the
 same RTL as ``25875f9``; it names the last commit that changed it.
