@@ -26,6 +26,17 @@ proc report_setup_misses {label} {
 }
 report_setup_misses "before repair"
 
+# Leave the AXI clock out of this repair
+# With both corners loaded, axi_clk gets false latencies (see one_corner.tcl),
+# and the setup repair of run p4 spent most of its hour on AXI outputs that
+# it could not mend. The AXI paths are timed one corner at a time instead, by
+# axi_hold.tcl at the end of this stage and by make stage-timing. The two
+# exceptions live only in this session and are taken out after the repair.
+set axi_clock [get_clocks axi_clk]
+set_false_path -from $axi_clock
+set_false_path -to $axi_clock
+report_setup_misses "before repair, AXI clock left out"
+
 # Repair setup, then hold, at both corners
 # The stock unbounded repair ran 65 minutes on 956 endpoints without
 # converging. Note that -max_iterations does not bound this version: in run p4
@@ -34,6 +45,8 @@ report_setup_misses "before repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 600 -verbose
 report_setup_misses "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -from $axi_clock
+unset_path_exceptions -to $axi_clock
 
 # Legalize the repair and the branch cells
 detailed_placement
