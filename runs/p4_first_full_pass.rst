@@ -164,19 +164,143 @@ No overflow after nine extra iterations, in 6 minutes 52 seconds::
 Detailed route
 --------------
 
-Twelve threads. The first pass over the die ended with 44,754 violations
-after 42 minutes, peaking at 36 GB::
+``make route`` on branch ``run-p4-route`` (commit ``09c0751``: the flow of
+``fef13b0`` with run p4's vault port and placement repair, so that the stamps
+of the tree and the global route still hold) restarted from the saved global
+route. Twelve threads, 2 hours 2 minutes, 37.1 GB at the peak, and no
+violation left after the sixth pass::
 
-    [INFO DRT-0199]   Number of violations = 44754.
+    pass   violations   minutes
+    0      44,754       38
+    1       5,543       44
+    2       3,948       18
+    3         112        8
+    4           1        1
+    5           0        0
+    [INFO ANT-0002] Found 0 net violations.
+    Total wire length = 1170562 um.
+    Total number of vias = 1545388.
 
-The route had not finished when this record was written. The session's end
-stops it, and the next one restarts it from the saved global route
-(``make route``, which keeps the tree and the global route by their
-stamps).
+Fill took half a minute, and ``make final`` (extraction, reports and the
+GDS merge) 16 minutes. ``check_macro_clock`` passed on the extracted final
+database.
+
+.. image:: p4_final.png
+
+The picture is the final database drawn by ``flow/scripts/save_image.tcl``
+with M4 (horizontal) and M5 (vertical) wires shown, scaled to 900 pixels.
+M5 carries the flits from the west macros to the allocator and the
+crossbar, and the south-east corner stays empty.
+
+Sign-off
+--------
+
+The whole ``signoff run`` ran on branch ``run-p4-route`` (signoff run ``p4``,
+``--record``), in modes func and shift at SS, TT and FF. The branch keeps
+run p4's RTL, so its list of open items also holds the three bench runs that
+the later RTL fixed (``late_neighbour``, ``credit_starve`` and
+``vault_head_ecc``, with their gate-level runs and the coverage and mutant
+checks that cannot be measured while they fail). Before the whole run, the
+checks were run in five groups, which found two faults of the project and
+not of the layout:
+
+- Every gate-level run of the final netlist failed in cycle 0 on the bench's
+  check that ``scan_out`` is 0, which holds for the RTL only. The bench now
+  leaves ``scan_out`` unchecked. The power and IR checks, which simulate the
+  workload on the final netlist, failed for the same reason.
+- The structure check found 22 AXI input bits that no register reads and two
+  response bits that are always 0. They are listed under ``[[allow]]`` with
+  their reasons.
+
+The whole run::
+
+    PASS  lock, design, size, grid, macros, structure, placement, crossings,
+          equiv, lvs, parasitics, corners, power, rtl, routing, goals
+    N/A   frozen, rebuilt, antenna, levels, faults, record
+    OPEN  bench        12 of 15 items passed      (run p4's RTL, listed)
+    OPEN  coverage, mutants                       (cannot run while bench fails)
+    OPEN  gatesim      18 of 24 items passed      (the same three runs)
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        26 of 36 items passed
+    OPEN  drc          3 of 4 items passed
+    FAIL  ir           1 of 2 items passed
+          fail drop/VSS: 3.5987 % (at most 3), 25.2 mV at clkbuf_leaf_9_clk (40.5, 51.3)
+    ERROR sdc, exceptions, constrained, clocks
+          error run: openroad had not finished after 60 minutes
+    SIGNOFF FAIL gaillac_rtr (not signed off): 16 passed; failed: ir, clocks,
+          sdc, constrained, exceptions; open: bench, coverage, mutants, gatesim,
+          drc, slack, electrical
+
+The run took 85 minutes, with the tree stage of run p5 beside it. It ends
+FAIL for two reasons. The IR drop on VSS was judged before its row was
+written; the row now stands in the branch's list. The timing audit behind
+sdc, constrained, exceptions and clocks did not finish in the default hour
+on the extracted layout (on the placed design, in ``signoff run --early``,
+it takes about five minutes), so those four checks were not judged. The
+configuration now sets ``patience = 3``, and the four checks run again by
+themselves (signoff run ``p4_audit``), which had not finished when this
+record was written. VDD drops 2.02%
+(14.1 mV). The run wrote its figures to ``runs/signoff.csv`` (``--record``):
+setup -84.67 ps, hold -33.71 ps, 259.7 mW, 1.17 m of wire.
+
+The misses, with their causes:
+
+================================ ========================== ==========================================
+Item                             Figure                     Cause
+================================ ========================== ==========================================
+setup, func, SS                  -84.7 ps, 534 endpoints,   allocation loop; ``place25606`` (BUFx5,
+                                 TNS -11.88 ns              fanout 53) and an INVx4 that takes 229 ps
+                                                            on a long routed net from
+                                                            ``desc_out_dl`` in the receive port
+hold, func and shift, SS         -33.7 ps, 71 (73)          SRAM read data into ``xb_word``: the
+                                 endpoints                  macro's clock arrives at 232 ps and its
+                                                            registers' at 481 ps, while its
+                                                            typical-only clock-to-output stays 196 ps
+hold, func, TT and FF            -2.3 and -6.5 ps, 2 and    link credit inputs into their port
+                                 13 endpoints               registers, lost to routed wires
+output hold, func, every corner  -1.7 to -3.7 ps, 7 outputs AXI outputs that follow an AXI input
+hold, shift, TT and FF           -7.5 and -11.6 ps, 21 and  AXI inputs into AXI registers; the flow
+                                 58 endpoints               never times mode shift
+slew, both modes                 26 pins at SS, 338 ps      long routed nets; no repair after global
+                                 against 320                routing
+DRC M6.W.2                       31 markers in 120 of 600   M6 pads of the macro grid's stacks from
+                                 windows                    M5 to M8, 1.57 um tall
+================================ ========================== ==========================================
+
+The repair after global routing was skipped in this run to save its hour,
+and it is the step that would have seen the long nets behind the setup and
+slew misses on global-route parasitics. The next run is to keep it. The DRC miss
+is fixed in the power grid (stacks of at most four rows of cuts, 0.29 um
+pads on a new floorplan, checked on run p5's grid). The AXI outputs get one
+buffer each in the clock tree stage, timed one corner at a time (+4.1 to
++7.3 ps at FF on p4's tree). The hold on SRAM read data needs the macro
+clock's lead bounded at SS as well as held above 60 ps at FF.
+
+Own checks
+----------
+
+``make own-checks`` on the final database:
+
+- Scan shift: ``16 chains, 23585 flops on chains, 0 failures``, ``SCAN
+  PASS``. Each chain holds 1,474 or 1,475 flops.
+- Four-state reset simulation: passes on the synthesized netlist (33 control
+  outputs, 2,112 samples, none unknown). On the final netlist ``scan_out``
+  is unknown in all 64 cycles, because each chain ends on a flop without
+  reset. It cannot compile the RTL (Icarus 13).
+- Targets: 142,388 cells and 7,391 taps, utilization 46.95% (FAIL against
+  43.5 to 44.5%), SLVT 6.35%, aspect 1.4999:1. On its first run the check
+  crashed OpenSTA (signal 11) reading a macro clock pin's arrival straight
+  after ``read_spef``; it now times the design once first.
+  At FF on the extracted database, without derates: macro clock offset
+  75.3 ps at the least (mean 89.9, PASS against 60), macro insertion 152.0
+  to 180.1 ps, port registers 216.3 to 308.7 ps (mean 277.5, over 2,838
+  registers, a spread of 92.4 ps).
+
 
 What was not checked
 --------------------
 
-Detailed routing, extraction, the GDS and the whole ``signoff run`` are
-not part of this record yet. Every timing figure uses placement parasitics
-and the macro's typical-only Liberty, and is an estimate.
+Every timing and power figure rests on the macro's typical-only Liberty and
+is an estimate. The RTL of this run predates the vault port's header
+correction (DR-19) and the fixes for DR-16 and DR-17, so the bench runs for
+those cases fail on it and are listed.
