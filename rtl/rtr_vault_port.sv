@@ -95,9 +95,6 @@ module rtr_vault_port
   logic                                             in_tail;
   logic [PROTECTED_BITS-1:0]                        in_flit;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [MACRO_BITS-1:0]                            header_word;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]                                       dest;
   logic [2:0]                                       length;
   logic                                             to_vault;
@@ -179,22 +176,9 @@ module rtr_vault_port
     in_flit <= vault_in_flit;
   end
 
-  // Correct word 0 before the header is read
-  // Only the decode uses the corrected word. The flit is queued as received,
-  // so the transmit port or the vault still corrects and counts the error.
-  rtr_secded_correct #(
-    .DATA_BITS (MACRO_BITS)
-  ) u_header_correct (
-    .data_in      (in_flit[MACRO_BITS-1:0]),
-    .check_in     (in_flit[FLIT_BITS +: CHECK_BITS]),
-    .data_out     (header_word),
-    .single_error (),
-    .double_error ()
-  );
-
   // Look up the route of a head
-  assign dest = header_word[2:0];
-  assign length = header_word[6:4];
+  assign dest = in_flit[2:0];
+  assign length = in_flit[6:4];
   assign to_vault = dest == cfg_cube_id;
   assign route_port = cfg_route[2 * dest +: 2];
   assign lookup_port = to_vault ? 3'(VAULT) : {1'b0, route_port};
