@@ -62,6 +62,8 @@ module gaillac_rtr_tb;
   logic axi_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
+  // Leave scan_out unchecked, because the RTL ties it low and the final
+  // netlist drives it from the last flop of each chain.
   logic [15:0] scan_out;
 
   logic [255:0] rx_flit [LINKS];
@@ -1069,7 +1071,6 @@ module gaillac_rtr_tb;
     for (int port = 0; port < LINKS; port++) monitor_transmit(port);
     monitor_vault();
     if (clk_div_en) monitor_axi();
-    if (scan_out !== 16'h0) fail($sformatf("scan_out 0x%04h in the RTL", scan_out));
 
     cycle++;
     if (cycle > CYCLE_LIMIT) begin
