@@ -1,6 +1,9 @@
 include = "signoff/gaillac_rtr.limits.toml"
 design = "design.json"
 
+# The timing audit of the routed layout ran past the default hour (run p4)
+patience = 3
+
 [files]
 synth = "build/flow/base/results/1_2_yosys.v"
 odb = "build/flow/base/results/6_final.odb"

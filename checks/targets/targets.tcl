@@ -109,6 +109,9 @@ if {$macros == 0} {
     if {[file exists $parasitics]} {
         read_spef $parasitics
         puts "targets: parasitics from $parasitics"
+        # Time the design once before reading arrivals. An arrival read first
+        # after read_spef crashed OpenSTA (signal 11 in pinArrival).
+        report_worst_slack -max
     } else {
         source $::env(SET_RC_TCL)
         # As the flow estimates clock wires (see the clock tree stage)
