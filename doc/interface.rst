@@ -72,7 +72,9 @@ Clocks, resets and test
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs. Tied low in the RTL.
+     - Scan chain outputs. Tied low in the RTL. In the final netlist each
+       follows the last flop of its chain, which has no reset, so its value
+       in functional mode has no meaning.
      - shift mode only
 
 Link receive port k (west edge)
