@@ -238,8 +238,8 @@ sdc, constrained, exceptions and clocks did not finish in the default hour
 on the extracted layout (on the placed design, in ``signoff run --early``,
 it takes about five minutes), so those four checks were not judged. The
 configuration now sets ``patience = 3``, and the four checks run again by
-themselves (signoff run ``p4_audit``), which had not finished when this
-record was written. VDD drops 2.02%
+themselves (signoff run ``p4_audit``), which had not finished after 71
+minutes, when this record was written. VDD drops 2.02%
 (14.1 mV). The run wrote its figures to ``runs/signoff.csv`` (``--record``):
 setup -84.67 ps, hold -33.71 ps, 259.7 mW, 1.17 m of wire.
 

@@ -44,7 +44,9 @@ whose -113 ps there is the false latency of ``axi_clk`` (386 endpoints below
 zero before the repair, against 864 on run p4); it was stopped after 210
 iterations. The stage now leaves the AXI clock out of that repair. The second
 attempt saw the real misses, 349 endpoints below zero at SS (226 in the
-allocator, 122 in the vault port) with the worst at -35.6 ps, and its repair
-had reached -26.0 ps after 30 iterations when this record was written. The
+allocator, 122 in the vault port) with the worst at -35.6 ps. After 210
+iterations (about 45 minutes) its repair stood at -17.6 ps, with the
+endpoints' total from -3,755 ps down to -719 ps, when this record was
+written. The
 end of the session stops it, and ``make cts`` restarts the stage from the
 saved placement.

@@ -70,10 +70,10 @@ records in `runs/` give the details.
 
 - The whole `signoff run` with `patience = 3`, so that the clocks, sdc, constrained and
   exceptions checks are judged on a routed layout and the run can end OPEN. On run p4 those four
-  checks were run again by themselves (signoff run `p4_audit`) and had not finished when this
-  README was written.
+  checks were run again by themselves (signoff run `p4_audit`) and had not finished after 71
+  minutes, when this README was written.
 - Timing closure of the frozen RTL (run p5): the clock tree stage, whose repair now leaves the AXI
-  clock out of the two-corner session (it had gone from -35.6 to -26.0 ps at SS when this README
+  clock out of the two-corner session (it had gone from -35.6 to -17.6 ps at SS when this README
   was written), then global routing with the stock repair on global-route parasitics. Run p4
   skipped that repair, which would have rebuffered the long nets behind its setup and slew misses. The macro clock's lead over its registers must also be
   bounded at SS, not only kept above 60 ps at FF, or SRAM read data misses hold there (DR-13).
