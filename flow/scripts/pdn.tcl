@@ -27,6 +27,73 @@ add_pdn_stripe -grid core -layer M7 -width 0.16 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 
+# Feed the ground rails at both ends of each channel between macro columns
+# The M7 straps stop at the macros' halos, so a channel between two macro
+# columns (16.7 um wide) keeps one or two straps of each net at the 10.8 um
+# pitch. In run p4 each channel held two VDD straps and one VSS strap, and
+# the VSS drop there reached 25.2 mV (3.6%) against 14 mV for VDD: each
+# ground rail segment was fed at one point and carried its row's current up
+# to 9 um along an 18 nm rail. One more VSS strap near each end of a channel,
+# where the nearest VSS strap is over 3 um away, feeds those segments from
+# both sides. The positions follow the macros that macros.tcl placed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set halo 0.5
+set macro_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set box [$inst getBBox]
+        lappend macro_spans [list [expr {[$box xMin] / double($dbu) - $halo}] \
+            [expr {[$box xMax] / double($dbu) + $halo}]]
+    }
+}
+set columns {}
+foreach span [lsort -real -index 0 -unique $macro_spans] {
+    if {[llength $columns] && [lindex $span 0] <= [lindex $columns end 1]} {
+        lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
+    } else {
+        lappend columns $span
+    }
+}
+proc strap_x {core_left net k} {
+    set first [expr {$net eq "VSS" ? 2.7 : 8.1}]
+    expr {$core_left + $first + 10.8 * $k}
+}
+# Whether a strap of the net lies within distance of x, between low and high
+proc near_strap {core_left net x distance low high} {
+    set k [expr {round(($x - [strap_x $core_left $net 0]) / 10.8)}]
+    foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        set strap [strap_x $core_left $net $j]
+        if {abs($strap - $x) < $distance && $strap > $low && $strap < $high} {
+            return 1
+        }
+    }
+    return 0
+}
+set added 0
+for {set i 0} {$i + 1 < [llength $columns]} {incr i} {
+    set left [lindex $columns $i 1]
+    set right [lindex $columns [expr {$i + 1}] 0]
+    foreach x [list [expr {$left + 0.8}] [expr {$right - 0.8}]] {
+        if {[near_strap $core_left VSS $x 3.0 $left $right]} {
+            continue
+        }
+        # Keep clear of the VDD straps' via stacks
+        while {[near_strap $core_left VDD $x 0.6 -1e9 1e9]} {
+            set x [expr {$x < ($left + $right) / 2.0 ? $x + 0.3 : $x - 0.3}]
+        }
+        set x [expr {round(($x - $core_left) * 100) / 100.0}]
+        add_pdn_stripe -grid core -layer M7 -width 0.16 -nets VSS -offset $x \
+            -pitch 10.8 -number_of_straps 1
+        puts "pdn: VSS strap on M7 at [format %.2f [expr {$x + $core_left}]] um, in the channel from [format %.2f $left] to [format %.2f $right] um"
+        incr added
+    }
+}
+if {$added == 0} {
+    error "pdn: no channel between macro columns got a VSS strap"
+}
+
 # Join the mesh
 # Cut pitches of 0.08 um on V6 and V7 and 0.114 um on V8 keep the via arrays
 # within the deck's cut spacing.
