@@ -27,6 +27,7 @@ export MACRO_CLOCK_OFFSET = 60
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

@@ -33,8 +33,9 @@ ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/sdc/gaillac_rtr.sdc \
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/scripts/cts.tcl flow/scripts/remove_dangling_ties.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
 	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl \
-	flow/scripts/axi_hold.tcl flow/scripts/axi_slack.tcl flow/scripts/one_corner.tcl
-GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl
+	flow/scripts/axi_hold.tcl flow/scripts/axi_slack.tcl flow/scripts/axi_repair.tcl flow/scripts/one_corner.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl \
+	flow/scripts/global_route_post.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	flow/scripts/final_layers.tcl flow/scripts/final_timing.tcl flow/scripts/clock_arrivals.tcl \
@@ -64,8 +65,8 @@ endef
 
 .PHONY: cts grt route final signoff check-macro-clock route-checks-bad
 
-# Build the clock tree, repair timing at both corners, then buffer the AXI
-# outputs that miss hold with one corner loaded
+# Build the clock tree, repair timing at both corners, then repair the AXI
+# paths' hold one corner and one mode at a time
 AXI_HOLD = run RUN_SCRIPT=$(CURDIR)/flow/scripts/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold \
 	STAGE_DESIGN=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb
 cts:

@@ -1,19 +1,41 @@
-# Hold at the AXI outputs
+# Hold of the AXI paths, one corner and one mode at a time
 
-# The AXI readies are combinational from AXI inputs, so their paths from input
-# to output carry the clock's on-chip variation at both ends and miss hold at
-# FF by a few ps. The flow's two-corner repair cannot see them (see
-# one_corner.tcl), so each such output gets one buffer here, timed one corner
-# at a time. The slow corner's setup slack picks the buffer's Vt: RVT where
-# there is room for about 30 ps at SS, LVT (about 20 ps) elsewhere.
+# The clock tree stage repairs with both corners loaded and leaves the AXI
+# clock out of that session (see post_cts.tcl and one_corner.tcl). This step
+# repairs what that leaves:
+#   1. hold at SS in the flow's mode, in a session of its own (axi_repair.tcl);
+#   2. the AXI outputs at FF: the AXI readies are combinational from AXI
+#      inputs, so their paths from input to output carry the clock's on-chip
+#      variation at both ends and miss hold at FF by a few ps. Each output
+#      below the target gets one buffer here, whose Vt the slow corner's setup
+#      slack picks: RVT where there is room for about 30 ps at SS, LVT (about
+#      20 ps) elsewhere. The target leaves room for the few ps that routing
+#      took from these outputs in run p4 (-1.8 ps placed, -3.7 ps routed);
+#   3. hold at FF in the flow's mode, then in shift mode, each in a session of
+#      its own (axi_repair.tcl).
 set script_dir [file dirname [info script]]
-set hold_target 3.0
+set hold_target 8.0
 set rvt_setup_room 40.0
+
+# Run a script in a one-corner session of its own and show its log
+# mode is a constraints mode, or flow for the flow's own
+proc one_corner_session {script corner mode} {
+    set command [list env -u MODE STAGE_CORNER=$corner]
+    if {$mode ne "flow"} {
+        lappend command MODE=$mode
+    }
+    lappend command openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script
+    set log [exec {*}$command 2>@1]
+    puts $log
+    return $log
+}
+
+# 1. Hold at SS
+one_corner_session $script_dir/axi_repair.tcl slow flow
 
 # Read setup slack at SS in a session of its own
 set slow_setup [dict create]
-set env(STAGE_CORNER) slow
-set slow_log [exec openroad -no_init -no_splash -threads 1 -exit $script_dir/axi_slack.tcl 2>@1]
+set slow_log [one_corner_session $script_dir/axi_slack.tcl slow flow]
 foreach line [split $slow_log "\n"] {
     if {[regexp {^axi_slack: slow (\S+) (\S+) (\S+)$} $line -> port hold setup]} {
         dict set slow_setup $port $setup
@@ -23,7 +45,7 @@ if {[dict size $slow_setup] == 0} {
     error "axi_hold: the slow corner's session printed no AXI slack"
 }
 
-# Time hold at FF
+# 2. Time hold at FF
 set env(STAGE_CORNER) fast
 source $script_dir/one_corner.tcl
 
@@ -70,3 +92,7 @@ if {$inserted > 0} {
     }
     write_db $::env(STAGE_DESIGN)
 }
+
+# 3. Hold at FF in the flow's mode, then in shift mode
+one_corner_session $script_dir/axi_repair.tcl fast flow
+one_corner_session $script_dir/axi_repair.tcl fast shift

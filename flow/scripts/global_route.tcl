@@ -1,4 +1,4 @@
-# Global route layers
+# Global route layers and the repair after global routing
 
 # Route signals on M2 to M7 and the clock on M4 to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -11,12 +11,26 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 
-# Skip the stock repair after global routing
-# After the tree, the repair worked on 956 setup endpoints for about an hour
-# in the first full pass: the clock tree's 5% derate takes 30 to 40 ps from
-# allocator paths that placement had closed at zero margin, and the flow's
-# two-corner session adds false AXI misses. Repeated on global-route
-# parasitics it would take as long again. The first pass therefore routes
-# without it and lets sign-off time the routed layout; placement is to keep
-# a setup margin for the tree instead.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Repair after global routing
+# Run p4 skipped the stock repair here, and its routed layout then missed
+# setup by 84.7 ps at SS where one inverter drove a long routed net in 229 ps,
+# broke the slew limit on 26 long nets, and lost hold on the link credit
+# inputs by a few ps. The stock repair runs again, with global-route
+# parasitics, under three bounds:
+# - the AXI clock is left out of its two-corner session, as after the clock
+#   tree (see post_cts.tcl); global_route_post.tcl takes the two exceptions out
+#   again before the stage writes its constraints;
+# - setup is repaired to zero margin over the worst 10% of the failing
+#   endpoints, since the unbounded repair after the tree ran for an hour in
+#   run p4 without converging;
+# - slew and capacitance are repaired with 10% of margin, since the routed
+#   nets of run p4 came out up to 6% slower than their estimate; hold with
+#   the flow's 10 ps.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(TNS_END_PERCENT) 10
+set axi_clock [get_clocks axi_clk]
+set_false_path -from $axi_clock
+set_false_path -to $axi_clock

@@ -41,8 +41,12 @@ report_setup_misses "before repair, AXI clock left out"
 # The stock unbounded repair ran 65 minutes on 956 endpoints without
 # converging. Note that -max_iterations does not bound this version: in run p4
 # it went on for about 1,350 iterations (55 minutes) and left 59 of 864
-# endpoints below zero. Hold is repaired with 10 ps of margin.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 600 -verbose
+# endpoints below zero. Its iterations go through the failing endpoints one
+# by one, at about 13 s each on run p5's 349; the worst slack stopped at
+# -17.6 ps after 140 of them. The repair therefore covers the worst quarter
+# of the failing endpoints, and the repair after global routing comes back
+# to them with routed parasitics. Hold is repaired with 10 ps of margin.
+repair_timing -setup -setup_margin 0 -repair_tns 25 -max_iterations 600 -verbose
 report_setup_misses "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -from $axi_clock
