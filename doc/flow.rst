@@ -41,6 +41,16 @@ array spans the M8 strap and its M6 pads (1.57 um) break the deck's 0.64 um
 maximum width of M6 (M6.W.2, 31 markers on run p4). With the limit the pads
 are 0.29 um.
 
+The M7 straps stop at the macros' halos, so each of the two 16.7 um channels
+between macro columns holds only the one or two straps of each net that the
+10.8 um pitch lets fall there. On run p4 each channel had two VDD straps and
+one VSS strap, and the VSS drop reached 25.2 mV (3.6%) in the channels while
+VDD stayed at 14 mV, because each ground rail segment there was fed from one
+point and carried its row's current up to 9 um along the rail. The script
+therefore adds a VSS strap near each end of a channel where the nearest VSS
+strap is more than 3 um away, at positions it computes from the placed
+macros (40.18, 54.32, 73.64 and 87.78 um on run p6).
+
 Clock tree and routing
 ----------------------
 
@@ -159,10 +169,33 @@ After the branches, the POST_CTS hook sets ``::clock_tree_built``, reads the
 SDC again so that port budgets count from the mean clock arrival of the
 built tree, repairs setup and hold at both corners, and legalizes. It prints
 the setup endpoints below zero at SS by unit (``post_cts:`` lines) before and
-after the setup repair. The setup repair stops after 600 iterations: in the
-first full pass an unbounded repair ran 65 minutes and 1,300 iterations on
-956 endpoints, made most of its gain in the first 600 and then went on
-without closing more. Hold is repaired afterwards with 10 ps of margin.
+after the setup repair. The AXI clock is left out of this session by two
+exceptions that are taken out again after the repair (see `Known limits`_).
+The setup repair covers the worst quarter of the failing endpoints
+(``-repair_tns 25``). Its iterations take the endpoints one by one, at about
+13 s each at this size, and on run p5 the worst slack stopped improving after
+140 of 349. In the first full pass an unbounded repair ran 65 minutes without
+converging. Hold is repaired afterwards with 10 ps of margin.
+
+The stage ends with ``flow/scripts/axi_hold.tcl``, which repairs the AXI
+paths one corner and one mode at a time, each in an OpenROAD session of its
+own (``flow/scripts/axi_repair.tcl``):
+
+1. Hold at SS in the flow's mode.
+2. The AXI outputs at FF. The AXI readies are combinational from AXI inputs,
+   so their paths carry the clock's on-chip variation at both ends and miss
+   hold at FF by a few ps. Each output below 8 ps of hold gets one buffer:
+   RVT where SS has 40 ps of setup or more, LVT elsewhere.
+3. Hold at FF in the flow's mode, then in shift mode.
+
+Each repair asks for the same 10 ps of margin as the two-corner repair, so
+endpoints that it already closed are left alone. In shift mode the
+constraints hold ``scan_en`` at 1, and the timer then passes no edge through
+the AXI clock gate, whose test enable is ``scan_en``. The session therefore
+frees ``scan_en`` again, which gives the AXI registers their real latency
+and adds only the flow mode's own paths. On the tree of run p4 the shift-mode
+step took the AXI inputs from -26.7 ps to +10.0 ps of hold at FF with 98
+buffers.
 
 Repair corners
 ~~~~~~~~~~~~~~
@@ -171,13 +204,15 @@ Repair corners
 Liberty (SS, 0.63 V, 100 C) and the fast corner its BC Liberty (FF, 0.77 V,
 25 C). The macro has a typical view only, so the same view stands in both.
 Setup and hold are repaired with 10 ps of margin after the tree. The stock
-repair after global routing is skipped (``flow/scripts/global_route.tcl``):
-in the first full pass the repair after the tree worked for about an hour
-on 956 setup endpoints, because the clock tree's 5% derate takes 30 to
-40 ps from allocator paths that placement had closed with no margin, and
-the two-corner session adds false AXI misses (see `Known limits`_). The
-routed layout is timed by sign-off instead, and placement is to keep a
-setup margin for the tree.
+repair after global routing runs with global-route parasitics
+(``flow/scripts/global_route.tcl``). Run p4 skipped it, and its routed layout
+then missed setup by 84.7 ps at SS where one inverter drove a long routed
+net, broke the slew limit on 26 pins and lost hold on the link credit inputs
+by a few ps. The repair fixes slew and capacitance with 10% of margin, hold
+with 10 ps, and setup to zero margin over the worst 10% of the failing
+endpoints, with the AXI clock left out as after the tree. The POST hook
+(``flow/scripts/global_route_post.tcl``) takes the two exceptions out before
+the stage writes its SDC.
 
 Routing
 ~~~~~~~
@@ -214,29 +249,18 @@ Known limits
 ~~~~~~~~~~~~
 
 - In the flow's session with both corners, the AXI registers appear about
-  85 ps late at FF and 75 ps early at SS. Repair therefore works on setup and
-  hold misses at the AXI registers and ports that one corner alone does not
-  show, and leaves some of them (RSZ-0064). It also misses real ones: after
-  the tree of run p4, seven AXI outputs fed from AXI inputs were 4 to 6 ps
-  short of hold at both corners. ``make stage-timing STAGE=<stage>`` times a
-  saved stage one corner at a time (``flow/scripts/stage_timing.tcl``) and
-  gives the true figures. The clock tree stage ends with
-  ``flow/scripts/axi_hold.tcl``, which reads each AXI output's setup slack
-  at SS in a session of its own, then loads FF alone and puts one buffer
-  ahead of each output that is below 3 ps of hold: RVT where SS has 40 ps of
-  setup or more, LVT elsewhere. On the tree of run p4 it brought the seven
-  outputs from -5.8 to -3.8 ps up to +4.1 to +7.3 ps at FF and left 11.7 ps
-  of setup at SS.
+  85 ps late at FF and 75 ps early at SS. The two-corner repairs therefore
+  leave the AXI clock out, and ``flow/scripts/axi_hold.tcl`` repairs its
+  hold one corner at a time. Setup on AXI paths is not repaired: the AXI
+  budgets leave 0.2 ns for the readies, which are combinational from AXI
+  inputs, and on run p4 two of them were 11 ps short of setup at SS with one
+  corner loaded. ``make stage-timing STAGE=<stage>`` times a saved stage one
+  corner at a time (``flow/scripts/stage_timing.tcl``) and gives the true
+  figures.
 - On the routed run p4, sign-off found SRAM read data 33.7 ps short of hold
   at SS: the macros' clock leads their registers by about 250 ps there with
   derates, while the macro's typical-only clock-to-output stays at 196 ps.
-  The branch trim holds the lead only at FF, so the lead at SS needs a bound
-  of its own.
-- The routed run p4 missed setup by 84.7 ps at SS and the slew limit on 26
-  pins, on long nets that the repair after global routing, skipped in that
-  run, would have rebuffered on global-route parasitics.
-- The flow repairs in its own mode only. Mode shift (scan_en held high,
-  AXI clock following ``clk``) is timed by sign-off alone, and run p4 missed
-  hold by 11.6 ps at FF there on AXI input paths.
+  That run's hold repair after the tree ran out on false AXI misses and the
+  repair after global routing was skipped. Both now run, at both corners.
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.
