@@ -20,3 +20,4 @@ ci:
 -include flow/flow.mk
 -include flow/route.mk
 -include checks/checks.mk
+-include flow/views.mk

@@ -1,0 +1,77 @@
+# Hand-off views
+
+VIEWS_DIR ?= build/views
+VIEWS_RESULTS ?= build/flow/base/results
+VIEWS_VARS ?= build/flow/base/objects/vars.sh
+VIEWS_DESIGN = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SDC = flow/sdc/gaillac_rtr.sdc
+VIEWS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Pin the thread count, so that the views repeat from run to run
+VIEWS_THREADS := 4
+VIEWS_OPENROAD = bash -c 'set -a; source $(VIEWS_VARS); exec openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit "$$0"'
+
+VIEWS_CORNERS = ss tt ff
+VIEWS_MODES = func shift
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,gaillac_rtr.gds gaillac_rtr.lef gaillac_rtr.v gaillac_rtr.pg.v \
+	gaillac_rtr.spef $(VIEWS_CORNERS:%=gaillac_rtr_%.lib) $(VIEWS_MODES:%=gaillac_rtr.%.sdc))
+
+.PHONY: views views-bad
+
+# Write every view from the final database, then check that none is empty
+views:
+	@test -f $(VIEWS_DESIGN) || { echo "views: FAIL, $(VIEWS_DESIGN) is missing"; exit 1; }
+	@test -f $(VIEWS_VARS) || { echo "views: FAIL, $(VIEWS_VARS) is missing, run make flow-vars"; exit 1; }
+	@$(VIEWS_MAKE) $(VIEWS_FILES)
+	@missing=""; \
+	for view in $(VIEWS_FILES); do \
+		test -s $$view || missing="$$missing $$view"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "views: FAIL, missing or empty:$$missing"; exit 1; fi
+	@ls -l $(VIEWS_FILES)
+	@echo "views: PASS, $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
+
+# Run one view script, with its log in the views folder
+# $(1) script, $(2) settings
+define views_session
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "views: running $(1) for $(notdir $@)"
+	@start=$$(date +%s); \
+	if ! env $(2) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_SDC=$(VIEWS_SDC) VIEWS_FILE=$@ \
+			$(VIEWS_OPENROAD) flow/scripts/$(1) > $(VIEWS_DIR)/logs/$(notdir $@).log 2>&1; then \
+		grep -h "FAIL\|ERROR\|Error" $(VIEWS_DIR)/logs/$(notdir $@).log | head -5; \
+		echo "views: FAIL, $(1) stopped, see $(VIEWS_DIR)/logs/$(notdir $@).log"; \
+		rm -f $@; exit 1; \
+	fi; \
+	grep -h "^views:" $(VIEWS_DIR)/logs/$(notdir $@).log; \
+	echo "views: $(notdir $@) done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(VIEWS_DIR)/gaillac_rtr.gds: $(VIEWS_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/gaillac_rtr.lef: $(VIEWS_DESIGN) flow/scripts/views_lef.tcl
+	$(call views_session,views_lef.tcl)
+
+$(VIEWS_DIR)/gaillac_rtr.v $(VIEWS_DIR)/gaillac_rtr.pg.v &: $(VIEWS_DESIGN) flow/scripts/views_netlist.tcl
+	$(call views_session,views_netlist.tcl,VIEWS_PG_FILE=$(VIEWS_DIR)/gaillac_rtr.pg.v)
+
+$(VIEWS_DIR)/gaillac_rtr.spef: $(VIEWS_DESIGN) flow/scripts/views_spef.tcl
+	$(call views_session,views_spef.tcl)
+
+# Time each corner and mode in a session of its own
+VIEWS_TIMING_INPUTS = $(VIEWS_DESIGN) $(VIEWS_DIR)/gaillac_rtr.spef $(VIEWS_SDC) /opt/signoff/sdc.tcl \
+	flow/scripts/views_corner.tcl
+
+$(VIEWS_DIR)/gaillac_rtr_%.lib: $(VIEWS_TIMING_INPUTS) flow/scripts/views_liberty.tcl
+	$(call views_session,views_liberty.tcl,MODE=func VIEWS_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_SPEF=$(VIEWS_DIR)/gaillac_rtr.spef)
+
+$(VIEWS_DIR)/gaillac_rtr.%.sdc: $(VIEWS_TIMING_INPUTS) flow/scripts/views_sdc.tcl
+	$(call views_session,views_sdc.tcl,MODE=$* VIEWS_CORNER=SS VIEWS_SPEF=$(VIEWS_DIR)/gaillac_rtr.spef)
+
+# Show that the views fail without a final database
+views-bad:
+	@mkdir -p build/views-bad/results
+	@checks/expect_failure.sh views-bad "views: FAIL, build/views-bad/results/6_final.odb is missing" -- \
+		$(VIEWS_MAKE) views VIEWS_RESULTS=build/views-bad/results VIEWS_DIR=build/views-bad
