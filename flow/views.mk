@@ -22,7 +22,7 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,gaillac_rtr.gds gaillac_rtr.lef gaillac_
 views:
 	@test -f $(VIEWS_DESIGN) || { echo "views: FAIL, $(VIEWS_DESIGN) is missing"; exit 1; }
 	@test -f $(VIEWS_VARS) || { echo "views: FAIL, $(VIEWS_VARS) is missing, run make flow-vars"; exit 1; }
-	@$(VIEWS_MAKE) $(VIEWS_FILES)
+	@$(VIEWS_MAKE) -s $(VIEWS_FILES)
 	@missing=""; \
 	for view in $(VIEWS_FILES); do \
 		test -s $$view || missing="$$missing $$view"; \
@@ -49,7 +49,8 @@ endef
 
 $(VIEWS_DIR)/gaillac_rtr.gds: $(VIEWS_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	cp $< $@
+	@echo "views: copying $< to $@"
+	@cp $< $@
 
 $(VIEWS_DIR)/gaillac_rtr.lef: $(VIEWS_DESIGN) flow/scripts/views_lef.tcl
 	$(call views_session,views_lef.tcl)
