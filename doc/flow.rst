@@ -89,6 +89,10 @@ Run the stages in order, or only the last one, which runs those before it:
    * - ``route-checks-bad``
      - shows that the macro clock check fails on ``tests/cases/macro_clock_late.tcl``
      - ``logs/route_bad_case.log``
+   * - ``views``
+     - the hand-off views from ``6_final.odb``, as "Gaillac-RTR integration
+       notes", section "Hand-off views", describes
+     - ``build/views``
 
 Set ``FLOW_WORK`` to run in another folder. The synthesis, floorplan and
 placement stages run on ``FLOW_THREADS`` threads (8), and the clock tree,

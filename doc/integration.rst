@@ -176,27 +176,155 @@ the chains exist only in the netlist after insertion.
 Hand-off views
 --------------
 
-``make`` builds these views from the block's own checkout and the installed
-tools. None has been built yet.
+``make views`` writes the block's views into ``build/views`` from the final
+database of the flow (``build/flow/base/results/6_final.odb`` and
+``6_final.gds``), the flow's variable file
+(``build/flow/base/objects/vars.sh``) and the block's constraints
+(``flow/sdc/gaillac_rtr.sdc``). Each view comes from a script
+``flow/scripts/views_*.tcl`` in an OpenROAD session of its own on 4 threads,
+with its log in ``build/views/logs``. The target fails when the database is
+missing, when a script stops, or when a view is missing or empty afterwards,
+and ``make views-bad`` shows the first case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 34 20 34
 
    * - View
-     - Use
+     - Files
+     - Corners and modes
+     - Written by
    * - GDS
-     - Layout for chip assembly
+     - ``gaillac_rtr.gds``
+     -
+     - A copy of the flow's ``6_final.gds``
    * - LEF
-     - Abstract with pins and blockages for chip floorplanning and routing
+     - ``gaillac_rtr.lef``
+     -
+     - ``write_abstract_lef``
    * - Liberty
-     - Timing model of the block's ports
+     - ``gaillac_rtr_ss.lib``, ``gaillac_rtr_tt.lib``, ``gaillac_rtr_ff.lib``
+     - SS, TT and FF, mode ``func``
+     - ``write_timing_model``
    * - Netlist
-     - Verilog netlist after routing, with scan inserted
+     - ``gaillac_rtr.v``, ``gaillac_rtr.pg.v``
+     -
+     - ``write_verilog``
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``gaillac_rtr.spef``
+     - The platform's one RC corner
+     - ``extract_parasitics``
    * - SDC
-     - Constraints for the functional and scan shift modes
+     - ``gaillac_rtr.func.sdc``, ``gaillac_rtr.shift.sdc``
+     - ``func`` and ``shift``
+     - ``write_sdc``
+
+Layout and netlists
+~~~~~~~~~~~~~~~~~~~
+
+The abstract is the size of the die, which its script checks. Signal pins
+are on M4 to M7, where the pin placement puts them, and the script fails on
+a signal pin outside M1 to M7. ``VDD`` and ``VSS`` are the power grid's M9
+straps, as the script also checks. The obstructions cover the block's shapes
+on M1 to M9, so the M8 straps and M9 between the supply pins are blocked as
+well. They also cover the threshold-voltage implant layers, which
+``write_abstract_lef`` carries over from the cells. The kit's SRAM macro has
+no layout, so its 20 instances are empty cells in the GDS, as in the flow's
+own GDS.
+
+``gaillac_rtr.v`` is the netlist for simulation and timing. It has no supply
+connections and leaves out the cells without a signal pin (taps, fill and
+decaps), like the flow's ``6_final.v``. ``gaillac_rtr.pg.v`` has every cell
+and its ``VDD`` and ``VSS`` connections, for LVS.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF is extracted as the flow's final stage does, with the platform's
+rules (``rcx_patterns.rules``). The platform has one set of rules, with one
+process corner, so one SPEF serves SS, TT and FF. Wire variation between
+corners is not modelled.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session that loads that corner's cell
+libraries alone, with the macro's typical view, which is the only one the
+kit has. With several corners in one session, every model would get the slow
+corner's clock-to-output delay, and the fast one would hide hold misses in
+your design. The session reads the SPEF and the block's SDC in mode ``func``
+after the clock tree, with propagated clocks. The models differ from the
+block's own constraints in two ways, both because of how
+``write_timing_model`` works:
+
+- The driving cell of the SDC (``BUFx4_ASAP7_75t_R``) is left out. The tool
+  counts it into every arc, which moved the clocked arcs by 16 to 27 ps at SS
+  on run p4's database, and your own timing counts your driver again.
+- Every AXI4-Lite arc is written against the rising edge of ``clk``. The tool
+  writes arcs only against clocks that enter at a port, and the AXI clock is
+  generated inside the block, so for the models ``clk`` passes the AXI clock
+  gate. The AXI registers take only every second edge of ``clk``. You must
+  therefore give the paths between the AXI4-Lite master and these ports two
+  core cycles for setup (``set_multicycle_path -setup 2`` with
+  ``-hold 1``), as the block's SDC does with its 2,000 ps AXI clock.
+
+The arcs are nominal delays. The tool writes them without the SDC's 5%
+derate and without clock uncertainty, so apply both in your own analysis,
+with ``-cell_check`` for the setup and hold arcs. The models also leave out:
+
+- power, since the views carry no power data;
+- mode ``shift``, which only its SDC describes;
+- the input slew, since every input arc is a single value;
+- any arc for the AXI address, write data and strobe bits that no register
+  reads, for the response bits that are always 0, and for ``scan_en``, which
+  is held low in ``func``.
+
+Paths through the macro rest on its typical view at every corner, so they
+are estimates.
+
+The port budgets count from the mean clock arrival at the block's registers.
+Your clock tree must therefore reach the ``clk`` pin early by the insertion
+delay that the models give as the clock tree arcs of ``clk``, or the input
+hold arcs are not met. On run p4's final database the models give these
+figures (clock-to-output at a 5 fF load):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, least to greatest
+     - 210.8 to 456.5
+     - 168.5 to 355.6
+     - 139.7 to 299.0
+   * - ``tx0_flit[0]`` clock-to-output
+     - 555.4
+     - 411.5
+     - 329.4
+   * - ``rx0_flit[0]`` setup
+     - -213.4
+     - -196.3
+     - -182.4
+   * - ``rx0_flit[0]`` hold
+     - 270.5
+     - 228.6
+     - 210.4
+   * - ``axi_rdata[0]`` clock-to-output
+     - 567.5
+     - 418.8
+     - 333.9
+
+Constraints
+~~~~~~~~~~~
+
+The SDC views are written by ``write_sdc`` after the block's SDC is read
+with the SS libraries and the SPEF, ``::clock_tree_built`` set and
+propagated clocks. The port delays refer to the register clock pin that is
+nearest the mean clock arrival at SS (``-reference_pin``), so they hold for
+this database only. The driving cell and the 5 fF load stay in.
 
 The block is not signed off yet. The results and their runs are listed in
 the specification's results table.
