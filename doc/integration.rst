@@ -326,5 +326,12 @@ propagated clocks. The port delays refer to the register clock pin that is
 nearest the mean clock arrival at SS (``-reference_pin``), so they hold for
 this database only. The driving cell and the 5 fF load stay in.
 
+Read with the kit's cell libraries as shipped, mode ``shift`` gives
+``axi_clk`` no latency through the AXI clock gate, and the AXI paths then
+show hold misses that are not real (-258.2 ps at SS on run p4's database,
+against -33.7 ps in the sign-off run of run p4). The clock arc of the kit's
+ICG cells carries the condition ``(ENA) + (!ENA * SE)``. Sign-off reads the
+ICG cells without it, and you must do the same to time mode ``shift``.
+
 The block is not signed off yet. The results and their runs are listed in
 the specification's results table.
