@@ -20,7 +20,9 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,gaillac_rtr.gds gaillac_rtr.lef gaillac_
 
 # Write every view from the final database, then check that none is empty
 views:
-	@test -f $(VIEWS_DESIGN) || { echo "views: FAIL, $(VIEWS_DESIGN) is missing"; exit 1; }
+	@for input in $(VIEWS_DESIGN) $(VIEWS_RESULTS)/6_final.gds; do \
+		test -f $$input || { echo "views: FAIL, $$input is missing"; exit 1; }; \
+	done
 	@test -f $(VIEWS_VARS) || { echo "views: FAIL, $(VIEWS_VARS) is missing, run make flow-vars"; exit 1; }
 	@$(VIEWS_MAKE) -s $(VIEWS_FILES)
 	@missing=""; \
