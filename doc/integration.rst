@@ -182,9 +182,9 @@ database of the flow (``build/flow/base/results/6_final.odb`` and
 (``build/flow/base/objects/vars.sh``) and the block's constraints
 (``flow/sdc/gaillac_rtr.sdc``). Each view comes from a script
 ``flow/scripts/views_*.tcl`` in an OpenROAD session of its own on 4 threads,
-with its log in ``build/views/logs``. The target fails when the database is
-missing, when a script stops, or when a view is missing or empty afterwards,
-and ``make views-bad`` shows the first case.
+with its log in ``build/views/logs``. The target fails when the database or
+the GDS is missing, when a script stops, or when a view is missing or empty
+afterwards, and ``make views-bad`` shows it failing on a missing database.
 
 .. list-table::
    :header-rows: 1
