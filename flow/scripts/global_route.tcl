@@ -20,17 +20,20 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # - the AXI clock is left out of its two-corner session, as after the clock
 #   tree (see post_cts.tcl); global_route_post.tcl takes the two exceptions out
 #   again before the stage writes its constraints;
-# - setup is repaired to zero margin over the worst 10% of the failing
-#   endpoints, since the unbounded repair after the tree ran for an hour in
-#   run p4 without converging;
 # - slew and capacitance are repaired with 10% of margin, since the routed
-#   nets of run p4 came out up to 6% slower than their estimate; hold with
-#   the flow's 10 ps.
+#   nets of run p4 came out up to 6% slower than their estimate;
+# - setup is repaired to zero margin over the worst 10% of the failing
+#   endpoints with two passes each, since an unbounded repair after the tree
+#   ran for an hour in run p4 without converging, then hold with the flow's
+#   10 ps. The stock helper passes no bound on the passes, so it is replaced
+#   for this session.
 set ::env(SKIP_INCREMENTAL_REPAIR) 0
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
-set ::env(SETUP_SLACK_MARGIN) 0
-set ::env(TNS_END_PERCENT) 10
 set axi_clock [get_clocks axi_clk]
 set_false_path -from $axi_clock
 set_false_path -to $axi_clock
+proc ::repair_timing_helper {args} {
+    repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 2 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}

@@ -38,15 +38,14 @@ set_false_path -to $axi_clock
 report_setup_misses "before repair, AXI clock left out"
 
 # Repair setup, then hold, at both corners
-# The stock unbounded repair ran 65 minutes on 956 endpoints without
-# converging. Note that -max_iterations does not bound this version: in run p4
-# it went on for about 1,350 iterations (55 minutes) and left 59 of 864
-# endpoints below zero. Its iterations go through the failing endpoints one
-# by one, at about 13 s each on run p5's 349; the worst slack stopped at
-# -17.6 ps after 140 of them. The repair therefore covers the worst quarter
-# of the failing endpoints, and the repair after global routing comes back
-# to them with routed parasitics. Hold is repaired with 10 ps of margin.
-repair_timing -setup -setup_margin 0 -repair_tns 25 -max_iterations 600 -verbose
+# The setup repair takes the failing endpoints one by one and makes up to
+# -max_passes attempts on each, about 10 s apiece at this size; without that
+# bound it went on for 1,350 iterations (55 minutes) in run p4, and in run p6
+# for over 230 with the worst slack at -17.6 ps from the 140th on. Only the
+# worst 15% of the endpoints get two passes each here, and the repair after
+# global routing comes back to them with routed parasitics. Hold is repaired
+# with 10 ps of margin.
+repair_timing -setup -setup_margin 0 -repair_tns 15 -max_passes 2 -verbose
 report_setup_misses "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -from $axi_clock
