@@ -237,9 +237,26 @@ written; the row now stands in the branch's list. The timing audit behind
 sdc, constrained, exceptions and clocks did not finish in the default hour
 on the extracted layout (on the placed design, in ``signoff run --early``,
 it takes about five minutes), so those four checks were not judged. The
-configuration now sets ``patience = 3``, and the four checks run again by
-themselves (signoff run ``p4_audit``), which had not finished after 71
-minutes, when this record was written. VDD drops 2.02%
+configuration now sets ``patience = 3``. A first run of the four checks by
+themselves (signoff run ``p4_audit``) ended with the session. The second,
+signoff run ``p4_audit2``, with the configuration of ``bba4c22``, passed all
+four in 152 minutes (9,136 s). Its audit runs one mode after the other, 68
+minutes for ``func`` at SS and about as long for ``shift``, most of it
+tracing paths from each of the 2,850 ports. Its figures:
+
+.. code-block:: text
+
+    PASS  exceptions   3 of 3 items passed, 9129 s
+    PASS  constrained  19 of 19 items passed, 9132 s
+    PASS  clocks       16 of 16 items passed, 9132 s
+    PASS  sdc          20 of 20 items passed, 9136 s
+          port_skew/func/SS/clk: 0.031073 ns (at most 0.05), 0 of 2754 port registers over
+          port_skew/func/FF/clk: 0.032938 ns (at most 0.05), mean 0.2705
+          port_skew/func/FF/axi_clk: 0.0021305 ns (at most 0.1), 0 of 83 port registers over
+          slew/func/TT: 20.714 ps (at most 60), 0 of 23585 pins over
+    figures: timed_endpoints=1.0025e+05 exceptions=2 excepted_endpoints=0
+
+VDD drops 2.02%
 (14.1 mV). The run wrote its figures to ``runs/signoff.csv`` (``--record``):
 setup -84.67 ps, hold -33.71 ps, 259.7 mW, 1.17 m of wire.
 
