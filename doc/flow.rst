@@ -181,9 +181,10 @@ The setup repair covers the worst quarter of the failing endpoints
 140 of 349. In the first full pass an unbounded repair ran 65 minutes without
 converging. Hold is repaired afterwards with 10 ps of margin.
 
-The stage ends with ``flow/scripts/axi_hold.tcl``, which repairs the AXI
-paths one corner and one mode at a time, each in an OpenROAD session of its
-own (``flow/scripts/axi_repair.tcl``):
+A stage of its own, ``axi`` (``flow/scripts/axi_hold.tcl``), then takes the
+tree's database ``4_1_cts.odb`` to ``4_cts.odb`` and repairs the AXI paths
+one corner and one mode at a time, each in an OpenROAD session of its own
+(``flow/scripts/axi_repair.tcl``):
 
 1. Hold at SS in the flow's mode.
 2. The AXI outputs at FF. The AXI readies are combinational from AXI inputs,
@@ -193,7 +194,14 @@ own (``flow/scripts/axi_repair.tcl``):
 3. Hold at FF in the flow's mode, then in shift mode.
 
 Each repair asks for the same 10 ps of margin as the two-corner repair, so
-endpoints that it already closed are left alone. In shift mode the
+endpoints that it already closed are left alone. The nets on paths from AXI
+inputs to AXI outputs are held (``set_dont_touch``) during each repair. Those
+paths have about 120 ps at SS between the two port budgets, the derates on
+their two reference pins and the uncertainty, and on run p6's tree two hold
+buffers that the shift-mode repair put on ``axi_wvalid`` took
+``axi_awready`` from -16 to -48 ps of setup at SS. AXI register pins that
+the repair then cannot reach get BUFx2 cells right at the pin, one round at
+a time, until they meet the margin. In shift mode the
 constraints hold ``scan_en`` at 1, and the timer then passes no edge through
 the AXI clock gate, whose test enable is ``scan_en``. The session therefore
 frees ``scan_en`` again, which gives the AXI registers their real latency

@@ -32,7 +32,8 @@ ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/sdc/gaillac_rtr.sdc \
 	$(FLOW_HOME)/platforms/asap7/config.mk
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/scripts/cts.tcl flow/scripts/remove_dangling_ties.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
-	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl \
+	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl
+AXI_INPUTS = $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 	flow/scripts/axi_hold.tcl flow/scripts/axi_slack.tcl flow/scripts/axi_repair.tcl flow/scripts/one_corner.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl \
 	flow/scripts/global_route_post.tcl
@@ -65,12 +66,13 @@ endef
 
 .PHONY: cts grt route final signoff check-macro-clock route-checks-bad
 
-# Build the clock tree, repair timing at both corners, then repair the AXI
-# paths' hold one corner and one mode at a time
+# Build the clock tree and repair timing at both corners, then repair the
+# AXI paths' hold one corner and one mode at a time, in a stage of its own
 AXI_HOLD = run RUN_SCRIPT=$(CURDIR)/flow/scripts/axi_hold.tcl RUN_LOG_NAME_STEM=4_2_axi_hold \
-	STAGE_DESIGN=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb
+	STAGE_INPUT=$(CURDIR)/$(FLOW_RESULTS)/4_1_cts.odb STAGE_DESIGN=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb
 cts:
-	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts $(AXI_HOLD))
+	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_1_cts.odb,do-cts)
+	$(call run_stage,axi,$(AXI_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(AXI_HOLD))
 	$(ROUTE_MAKE) check-macro-clock MACRO_CLOCK_STAGE=4_cts
 
 # Route globally

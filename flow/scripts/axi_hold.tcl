@@ -15,6 +15,9 @@
 #      its own (axi_repair.tcl).
 set script_dir [file dirname [info script]]
 set hold_target 8.0
+
+# Start from the clock tree stage's database
+file copy -force $::env(STAGE_INPUT) $::env(STAGE_DESIGN)
 set rvt_setup_room 40.0
 
 # Run a script in a one-corner session of its own and show its log
