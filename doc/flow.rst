@@ -190,7 +190,9 @@ one corner and one mode at a time, each in an OpenROAD session of its own
 2. The AXI outputs at FF. The AXI readies are combinational from AXI inputs,
    so their paths carry the clock's on-chip variation at both ends and miss
    hold at FF by a few ps. Each output below 8 ps of hold gets one buffer:
-   RVT where SS has 40 ps of setup or more, LVT elsewhere.
+   RVT where SS has 40 ps of setup or more, LVT where it has 25 ps or more.
+   An output with less setup room keeps its hold, because a buffer would
+   trade a small hold miss for a larger setup miss.
 3. Hold at FF in the flow's mode, then in shift mode.
 
 Each repair asks for the same 10 ps of margin as the two-corner repair, so

@@ -9,8 +9,12 @@
 #      variation at both ends and miss hold at FF by a few ps. Each output
 #      below the target gets one buffer here, whose Vt the slow corner's setup
 #      slack picks: RVT where there is room for about 30 ps at SS, LVT (about
-#      20 ps) elsewhere. The target leaves room for the few ps that routing
-#      took from these outputs in run p4 (-1.8 ps placed, -3.7 ps routed);
+#      20 ps) where there is room for that. The target leaves room for the few
+#      ps that routing took from these outputs in run p4 (-1.8 ps placed,
+#      -3.7 ps routed). An output without that room keeps its hold, because
+#      the buffer would only trade a small hold miss for a larger setup miss
+#      (run p6: axi_awready 3.7 ps of hold at FF against -16.3 ps of setup at
+#      SS before its buffer);
 #   3. hold at FF in the flow's mode, then in shift mode, each in a session of
 #      its own (axi_repair.tcl).
 set script_dir [file dirname [info script]]
@@ -19,6 +23,7 @@ set hold_target 8.0
 # Start from the clock tree stage's database
 file copy -force $::env(STAGE_INPUT) $::env(STAGE_DESIGN)
 set rvt_setup_room 40.0
+set lvt_setup_room 25.0
 
 # Run a script in a one-corner session of its own and show its log
 # mode is a constraints mode, or flow for the flow's own
@@ -66,8 +71,11 @@ foreach port [get_ports -filter "direction == output" axi_*] {
     set setup [dict get $slow_setup $name]
     if {$setup >= $rvt_setup_room} {
         set cell BUFx2_ASAP7_75t_R
-    } else {
+    } elseif {$setup >= $lvt_setup_room} {
         set cell BUFx2_ASAP7_75t_L
+    } else {
+        puts "axi_hold: $name hold [format %.1f $hold] ps at FF, setup $setup ps at SS, left without a buffer"
+        continue
     }
     set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
     set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
