@@ -175,11 +175,12 @@ built tree, repairs setup and hold at both corners, and legalizes. It prints
 the setup endpoints below zero at SS by unit (``post_cts:`` lines) before and
 after the setup repair. The AXI clock is left out of this session by two
 exceptions that are taken out again after the repair (see `Known limits`_).
-The setup repair covers the worst quarter of the failing endpoints
-(``-repair_tns 25``). Its iterations take the endpoints one by one, at about
-13 s each at this size, and on run p5 the worst slack stopped improving after
-140 of 349. In the first full pass an unbounded repair ran 65 minutes without
-converging. Hold is repaired afterwards with 10 ps of margin.
+The setup repair covers the worst 15% of the failing endpoints with two
+passes each (``-repair_tns 15 -max_passes 2``). Its iterations take the
+endpoints one by one, at about 10 s each at this size. Without the bound on
+passes it went past 230 iterations on run p6 with the worst slack stuck at
+-17.6 ps, and in the first full pass it ran 65 minutes without converging.
+Hold is repaired afterwards with 10 ps of margin.
 
 A stage of its own, ``axi`` (``flow/scripts/axi_hold.tcl``), then takes the
 tree's database ``4_1_cts.odb`` to ``4_cts.odb`` and repairs the AXI paths
@@ -224,7 +225,10 @@ then missed setup by 84.7 ps at SS where one inverter drove a long routed
 net, broke the slew limit on 26 pins and lost hold on the link credit inputs
 by a few ps. The repair fixes slew and capacitance with 10% of margin, hold
 with 10 ps, and setup to zero margin over the worst 10% of the failing
-endpoints, with the AXI clock left out as after the tree. The POST hook
+endpoints, two passes each and without the last phase, which goes over
+every failing endpoint again (on run p6 it spent 190 iterations at about
+10 s each without moving the worst slack). The AXI clock is left out as
+after the tree. The POST hook
 (``flow/scripts/global_route_post.tcl``) takes the two exceptions out before
 the stage writes its SDC.
 

@@ -23,10 +23,12 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # - slew and capacitance are repaired with 10% of margin, since the routed
 #   nets of run p4 came out up to 6% slower than their estimate;
 # - setup is repaired to zero margin over the worst 10% of the failing
-#   endpoints with two passes each, since an unbounded repair after the tree
-#   ran for an hour in run p4 without converging, then hold with the flow's
-#   10 ps. The stock helper passes no bound on the passes, so it is replaced
-#   for this session.
+#   endpoints with two passes each, and without the last phase, which goes
+#   over every failing endpoint again: on run p6 it had taken 190 iterations
+#   at about 10 s each over 520 endpoints without moving the worst slack from
+#   -94.4 ps, when it was stopped. Hold is then repaired with the flow's
+#   10 ps. The stock helper passes no such bounds, so it is replaced for this
+#   session.
 set ::env(SKIP_INCREMENTAL_REPAIR) 0
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
@@ -34,6 +36,6 @@ set axi_clock [get_clocks axi_clk]
 set_false_path -from $axi_clock
 set_false_path -to $axi_clock
 proc ::repair_timing_helper {args} {
-    repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 2 -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 2 -skip_last_gasp -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
