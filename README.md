@@ -27,10 +27,25 @@ those misses to the main line, each with what has changed since.
 The RTL is **frozen** for the base revision as it stands at commit `20c87ed`, its last change.
 The vault port's header correction (DR-19), a far-end-ready input per receive link (DR-16, four
 new west-edge pins `rx0_far_ready` to `rx3_far_ready`) and a credit reservation in the allocator
-(DR-17) came after run p4. Every bench run, coverage and mutant check passes on it. Run p5 placed
-this RTL with the power-grid fix for the DRC miss and 40 ps of setup margin. Its clock tree stage,
-which now ends with one-corner hold buffers on the AXI outputs, was still running when this
-README was written, and it is not routed.
+(DR-17) came after run p4. Every bench run, coverage and mutant check passes on it.
+
+Run p6 takes this RTL through the clock tree and global routing, with a flow that answers run
+p4's misses: one more VSS strap at each end of the channels between macro columns (the VSS
+drop), macro-grid via stacks of at most four by four cuts (M6.W.2), hold repair that no longer
+stops on false AXI misses (SRAM read data at SS, link credit inputs), a one-corner, one-mode
+repair of the AXI paths (shift-mode hold), and the repair after global routing with slew
+margin (setup and slew on long nets). After the tree, timed one corner at a time with placement
+parasitics, it misses setup by 20.2 ps at SS (TNS 0.15 ns, seven AXI outputs, the vault port's
+`vault_in_ready` and six allocator registers) and meets hold at SS (+10.1 ps) and FF (+1.7 ps).
+Its global route has no overflow; with global-route parasitics, setup stood at -89.4 ps in the
+allocation loop after the repair there, whose hold repair was still running when this README
+was written. It is not yet routed in detail, so the figures below from routed layouts are still
+run p4's.
+
+With `patience = 3`, the timing audit behind the clocks, sdc, constrained and exceptions checks
+passes on run p4's routed layout (signoff run `p4_audit2`, 152 minutes): port-register skew
+31 to 33 ps against 50, clock slew 20.7 ps against 60. A whole sign-off run therefore takes
+about three hours on this design, most of it that audit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,11 +59,12 @@ README was written, and it is not routed.
 | Slew | Liberty's and the SDC's limits | 26 pins over at SS (338 ps against 320) | signoff run `p4` |
 | DRC (rules that stock blocks keep) | none | 31 markers of M6.W.2 in 120 sampled windows (macro grid's stacked vias) | signoff run `p4` |
 | LVS, routing, grid, macros, placement, equivalence, RTL match, crossings | pass | pass | signoff run `p4` |
-| Clock and port-register arrivals, SDC, constraints, exceptions | pass | not judged: the timing audit ran past its hour | signoff run `p4` |
+| Clock and port-register arrivals, SDC, constraints, exceptions | pass | pass: port-register skew 32.9 ps at FF, 31.1 ps at SS (at most 50) | signoff run `p4_audit2`, configuration of bba4c22 |
 | IR drop | at most 3% per rail | VDD 2.02%, VSS 3.60% (25.2 mV, among the macro columns) | signoff run `p4` |
-| Setup at SS after placement, current RTL | kept above +40 ps margin by the flow | +33.3 ps worst (15 endpoints within the margin) | run p5 placement, RTL 20c87ed |
+| Setup at SS after placement, current RTL | kept above +40 ps margin by the flow | +33.3 ps worst (15 endpoints within the margin) | runs p5 and p6 placement, RTL 20c87ed |
+| Timing after the clock tree, current RTL, one corner at a time | 0 | setup -20.2 ps at SS (TNS -0.15 ns); hold +10.1 ps at SS, +1.7 ps at FF | run p6, `make stage-timing STAGE=4_cts`, 91437aa |
 | Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1) | fixed by run p1, targets check on p4 |
-| Utilization | 44% | 46.95% on the final database (44% at placement); 45% at placement for the frozen RTL | run p4, targets check; run p5 |
+| Utilization | 44% | 46.95% on the final database (44% at placement); 45% at placement for the frozen RTL, 48% after its tree | run p4, targets check; runs p5 and p6 |
 | SLVT share | at most 28% | 6.35% of cells | run p4, targets check |
 | Scan shift through all 16 chains | every chain shifts | 16 chains, 23,585 flops, 0 failures | run p4, `make scan-shift` |
 | Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p4, `make own-checks` |
@@ -68,24 +84,24 @@ records in `runs/` give the details.
 
 ## Open
 
-- The whole `signoff run` with `patience = 3`, so that the clocks, sdc, constrained and
-  exceptions checks are judged on a routed layout and the run can end OPEN. On run p4 those four
-  checks were run again by themselves (signoff run `p4_audit`) and had not finished after 71
-  minutes, when this README was written.
-- Timing closure of the frozen RTL (run p5): the clock tree stage, whose repair now leaves the AXI
-  clock out of the two-corner session (it had gone from -35.6 to -17.6 ps at SS when this README
-  was written), then global routing with the stock repair on global-route parasitics. Run p4
-  skipped that repair, which would have rebuffered the long nets behind its setup and slew misses. The macro clock's lead over its registers must also be
-  bounded at SS, not only kept above 60 ps at FF, or SRAM read data misses hold there (DR-13).
-- Shift-mode hold: the flow repairs in its own mode only, so AXI input paths that miss hold in
-  shift mode (run p4) need a repair or an ECO step that times mode shift.
-- Utilization: 46.95% on run p4's final database against the 44% target (the tree and 6,677 hold
-  buffers add three points to the placed 44%), and the frozen RTL places at 45% (run p5).
+- Run p6: the end of its global route stage, whose hold repair was stopped by this landing, then
+  detailed routing (about two hours at 12 threads), fill and GDS, then the whole `signoff
+  run` (about three hours, most of it the timing audit) and the own checks. Every miss that run
+  finds must stand in `signoff/pending` before the run judges it; the rows there still carry
+  run p4's figures, with what changed since.
+- Setup at SS after the tree: the AXI readies are combinational from AXI inputs, and their path
+  from `axi_wvalid` has about 120 ps between the two AXI budgets, the derates on the two reference
+  pins and the uncertainty; it takes about 136 ps (-16.1 ps on `axi_awready`). The vault port's
+  `vault_in_ready` (-20.2 ps from `vault_in_class`) and six allocator registers miss too. The
+  repair after global routing comes back to them with routed parasitics.
+- The VSS drop with the channel straps has not been measured yet (run p4: 3.60%).
+- Utilization: 46.95% on run p4's final database against the 44% target, and run p6's tree adds
+  9,477 hold buffers (2.7% of the area) to the 45% of its placement.
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
   chains end on flops without reset), and cannot compile the RTL (Icarus 13 refuses the
   allocator's variable selects on the outer dimension of packed arrays).
-- The Makefile does not yet build the hand-off views (LEF, Liberty, SPEF, SDC) beside the GDS and
-  netlist.
+- The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
+  (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - The allocation loop has no spare gate levels, so the weighted arbitration of the later
   revision needs its loop redesigned, not only added.
 - Limits of the credit reservation (one per output) and the waits that remain are in
@@ -109,10 +125,11 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make cts grt route final` | Clock tree, global route, detailed route and GDS |
+| `make cts grt route final` | Clock tree (with the AXI hold stage), global route, detailed route and GDS |
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
 | `make signoff` | Rebuilds to GDS, runs the whole `signoff run` and the own checks |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure |
+| `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode) in `build/views` |
 
 `build/` holds every result; make it a link to a folder with room (for example under
 `/var/cache`) before the first run.
