@@ -3,8 +3,8 @@ Frozen RTL, clock tree and global route (p6)
 
 Run p6 takes the frozen RTL (commit ``20c87ed``) through placement, the
 clock tree and global routing, with the flow of commit ``c0db321``. It was
-started to route and sign off the frozen RTL, and reached the repair after
-global routing in this session. The detailed route, the GDS and the whole sign-off run remain.
+started to route and sign off the frozen RTL, and reached the end of global
+routing in this session. The detailed route, the GDS and the whole sign-off run remain.
 
 Synthesis, floorplan and placement ran again from the start: the stage stamps
 that run p5 had written no longer matched their inputs (a hash of the RTL,
@@ -120,16 +120,17 @@ spent 190 iterations at about 10 s each over 520 endpoints without moving
 the worst slack, and was stopped; the phase is now skipped.
 
 The hold repair that follows found 903 endpoints below its 10 ps margin at
-either corner. Twenty minutes later it had added about 800 buffers and
-stood at +2.0 ps with no endpoint below zero, still working towards the
-margin, when the session's landing stopped it. The stage has therefore not
-written ``5_1_grt.odb``, and ``make grt`` runs it again from the saved tree.
+either corner and ended at +7.1 ps (RSZ-0064, not every endpoint within the
+margin, none below zero). Antenna repair found no violation, and the stage
+wrote ``5_1_grt.odb`` after 53 minutes, most of it the two repairs. The
+incremental routes after them wrote no congestion report, which the router
+writes only on overflow.
 
 Open
 ----
 
-- The end of the global route stage, detailed routing, fill, the GDS, the
-  whole sign-off run and the own checks.
+- Detailed routing, fill, the GDS, the whole sign-off run and the own
+  checks.
 - ``axi_awready`` and ``axi_wready`` miss setup at SS by 12 to 16 ps with one
   corner loaded: their path from ``axi_wvalid`` has about 120 ps between the
   AXI budgets, the derates on the two reference pins and the uncertainty, and

@@ -37,9 +37,9 @@ repair of the AXI paths (shift-mode hold), and the repair after global routing w
 margin (setup and slew on long nets). After the tree, timed one corner at a time with placement
 parasitics, it misses setup by 20.2 ps at SS (TNS 0.15 ns, seven AXI outputs, the vault port's
 `vault_in_ready` and six allocator registers) and meets hold at SS (+10.1 ps) and FF (+1.7 ps).
-Its global route has no overflow; with global-route parasitics, setup stood at -89.4 ps in the
-allocation loop after the repair there, whose hold repair was still running when this README
-was written. It is not yet routed in detail, so the figures below from routed layouts are still
+Its global route has no overflow. After the repair there, with global-route parasitics and
+both corners loaded, setup stands at -89.4 ps in the allocation loop (265 endpoints) and hold
+at +7.1 ps. It is not yet routed in detail, so the figures below from routed layouts are still
 run p4's.
 
 With `patience = 3`, the timing audit behind the clocks, sdc, constrained and exceptions checks
@@ -84,8 +84,7 @@ records in `runs/` give the details.
 
 ## Open
 
-- Run p6: the end of its global route stage, whose hold repair was stopped by this landing, then
-  detailed routing (about two hours at 12 threads), fill and GDS, then the whole `signoff
+- Run p6: detailed routing from its saved global route (about two hours at 12 threads), fill and GDS, then the whole `signoff
   run` (about three hours, most of it the timing audit) and the own checks. Every miss that run
   finds must stand in `signoff/pending` before the run judges it; the rows there still carry
   run p4's figures, with what changed since.
