@@ -39,7 +39,7 @@ has M5 straps across its M4 supply bars, rising to the M8 straps. Each of
 those stacks holds at most four rows and columns of cuts, because a full
 array spans the M8 strap and its M6 pads (1.57 um) break the deck's 0.64 um
 maximum width of M6 (M6.W.2, 31 markers on run p4). With the limit the pads
-are 0.29 um.
+are 0.29 um, and the deck found no marker of the rule on run p6's GDS.
 
 The M7 straps stop at the macros' halos, so each of the two 16.7 um channels
 between macro columns holds only the one or two straps of each net that the
@@ -49,7 +49,9 @@ VDD stayed at 14 mV, because each ground rail segment there was fed from one
 point and carried its row's current up to 9 um along the rail. The script
 therefore adds a VSS strap near each end of a channel where the nearest VSS
 strap is more than 3 um away, at positions it computes from the placed
-macros (40.18, 54.32, 73.64 and 87.78 um on run p6).
+macros (40.18, 54.32, 73.64 and 87.78 um on run p6). On run p6's routed
+layout the static drop is 1.78% on VSS (12.5 mV) and 2.23% on VDD (15.6 mV),
+both at macros, against 3%.
 
 Clock tree and routing
 ----------------------
@@ -279,6 +281,33 @@ Known limits
   at SS: the macros' clock leads their registers by about 250 ps there with
   derates, while the macro's typical-only clock-to-output stays at 196 ps.
   That run's hold repair after the tree ran out on false AXI misses and the
-  repair after global routing was skipped. Both now run, at both corners.
+  repair after global routing was skipped. Both now run, at both corners,
+  and on run p6 no SRAM read path misses hold. What misses hold there are
+  link credit inputs into their port registers (-18.9 ps at SS, -9.2 ps at
+  FF), which met it on the global-route estimate and lost it once routed.
+- The repair after global routing holds slew with 10% of margin on its own
+  estimate. On run p6 two nets of the vault port's queue read select, each
+  driven by one BUFx10 to about 100 pins, came out of detailed routing at up
+  to 354 ps at FF against the 320 ps limit.
+- The repair after global routing covers only the worst 10% of the failing
+  setup endpoints. On run p6 setup at SS ends at -76.0 ps in the allocation
+  loop, where one bit of a descriptor queue's read pointer drives the 173
+  loads of its 32-way select through two BUFx24.
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.
+
+Routed ECO (trial)
+~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/eco_trial.tcl`` is a trial of the repair of the last
+violations on the routed database, and no stage of ``make signoff`` yet. It
+reads ``6_final.odb`` with its SPEF in both corners, takes the fillers out,
+repairs slew and capacitance (10% margin) and hold (10 ps), legalizes, takes
+the wires off every net that touches a new, resized or moved instance, and
+routes those nets globally again, writing ``ECO_OUTPUT``. On run p6 it added
+18 slew buffers and 270 hold buffers and left 1,962 nets to route again
+(``runs/p6_frozen_rtl_tree.rst``). Its slack after the repair is optimistic,
+since the changed nets carry no parasitics until they are routed and
+extracted. The detailed route, fill, extraction and a stage stamp of their
+own remain to be added. It runs through the stock flow's ``run`` target with
+``RUN_SCRIPT`` set to it and ``ECO_OUTPUT`` in the environment.

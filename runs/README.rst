@@ -19,7 +19,7 @@ p2  c123432 placement +0.2      0         +9.4      0        n/a   44.2%        
 p3  25875f9 placement -2.2      -0.01     +8.6      0        n/a   44.2%        `p3 <p3_current_rtl.rst>`_
 p4  799f581 GDS       -84.7     -11.88    -33.7     0        31    46.95%       `p4 <p4_first_full_pass.rst>`_
 p5  20c87ed placement +33.3     0         n/a       not run  n/a   45%          `p5 <p5_frozen_rtl.rst>`_
-p6  20c87ed tree      -20.2     -0.15     +1.7      0        n/a   48%          `p6 <p6_frozen_rtl_tree.rst>`_
+p6  20c87ed GDS       -76.0     -5.97     -18.9     0        0     47.70%       `p6 <p6_frozen_rtl_tree.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -30,11 +30,14 @@ the global route on the tree's database. After the clock tree, with
 placement parasitics, it stood at -25.8 ps and -0.60 ns, hold -5.8 ps. RTL ``799f581`` is the
 same RTL as ``25875f9``; it names the last commit that changed it.
 
-Run p6's timing is that of its tree stage (``make stage-timing
-STAGE=4_cts``): one corner at a time in mode func, placement parasitics,
-propagated clocks, with the worst hold at either corner (FF, ``axi_wready``).
-Its overflow is that of its global route.
+Run p6 went to GDS. Its timing is sign-off's (signoff run ``gaillac_rtr``):
+SS, func, extracted parasitics, with the worst hold at any corner (SS, a
+link credit input). After its tree, timed one corner at a time with
+placement parasitics (``make stage-timing STAGE=4_cts``), it stood at
+-20.2 ps and -0.15 ns, hold +1.7 ps at FF. Its overflow is that of its global
+route, and its DRC count the markers of rules that stock blocks do not
+break, in the 120 sampled windows.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run --record``: signoff run ``p4`` of run p4's routed
-layout, on branch ``run-p4-route``.
+written by ``signoff run --record``: signoff run ``gaillac_rtr`` of run p6's
+routed layout, on the main line.

@@ -8,67 +8,66 @@ ports on the east edge or to the vault. It is one flat block, `gaillac_rtr`, in 
 arbitrates round-robin. The specification is in `doc/`, starting with `doc/specification.rst`
 and `doc/interface.rst`.
 
-![Routed base revision, run p4 (M4 and M5 shown)](runs/p4_final.png)
+![Routed base revision, run p6 (M4 and M5 shown)](runs/p6_final.png)
 
 ## Status
 
-The design is **not signed off**. Run p4 took the base revision's RTL of `799f581` to GDS and
-through the whole `signoff run` in both modes at SS, TT and FF (signoff run `p4`, branch
-`run-p4-route`). That run ended SIGNOFF FAIL, not OPEN: the VSS drop was judged before its row
-was written, and the timing audit behind the clocks, sdc, constrained and exceptions checks did
-not finish in the default hour on the extracted layout (the configuration now sets
-`patience = 3`). Every other miss is listed in that branch's `signoff/pending`. The layout routes
-clean and passes LVS, the grid, the macros, placement, equivalence, the RTL match, the crossings
-and power, and its scan chains shift (own check). It misses setup by 84.7 ps at SS in the
-allocation loop, hold at SS on SRAM read data and at FF on the link credit inputs, the slew limit
-on 26 pins, the VSS drop limit and one DRC rule of the macro grid. `signoff/pending` carries
-those misses to the main line, each with what has changed since.
+The design is **not signed off**. Run p6 took the frozen RTL of `20c87ed` to GDS with the flow
+of `c0db321`, and the whole `signoff run` judged its routed layout in both modes at SS, TT and
+FF (signoff run `gaillac_rtr`, with `--record`, from the tree of the landing that adds run p6's
+record). It ended **SIGNOFF OPEN** (26 checks passed; slack and electrical open): every miss stands in `signoff/pending` with its figure and
+cause. The layout routes clean, and passes DRC (the M6.W.2 markers of run p4 are gone), LVS,
+the grid, the macros, placement, equivalence, the RTL match, the crossings, power and the IR
+drop (VSS 1.78%, VDD 2.23%, against run p4's 3.60% on VSS). Every bench run passes on the RTL
+and on both netlists from three random starts and from all ones. The timing audit passes: port-register skew 34.7 ps at SS
+(at most 50), clock slew 24.5 ps (at most 60). The whole run took 2 hours 5 minutes.
+
+What it misses:
+
+- setup at SS by 76.0 ps in the allocation loop (418 endpoints, TNS 5.97 ns), where one bit of
+  a descriptor queue's read pointer drives the 173 loads of its 32-way select;
+- setup at SS on six AXI outputs by up to 11.9 ps: the readies and responses are combinational
+  from AXI inputs;
+- hold on link credit inputs into their port registers: -18.9 ps at SS and -9.7 ps at TT (one
+  endpoint), -9.2 ps at FF (three), in both modes;
+- the 320 ps slew limit on two nets of the vault port's queue read select, each driven by one
+  BUFx10 to about 100 pins (52 pins over at SS, 30 at TT, 86 at FF, worst 353.9 ps);
+- and, among the own checks, utilization (47.70% against 44%) and the four-state reset check
+  on the final netlist's `scan_out` and on the RTL.
+
+Run p4 (RTL `799f581`, branch `run-p4-route`) was the first full pass; its figures are in
+`runs/p4_first_full_pass.rst`.
 
 The RTL is **frozen** for the base revision as it stands at commit `20c87ed`, its last change.
 The vault port's header correction (DR-19), a far-end-ready input per receive link (DR-16, four
 new west-edge pins `rx0_far_ready` to `rx3_far_ready`) and a credit reservation in the allocator
-(DR-17) came after run p4. Every bench run, coverage and mutant check passes on it.
-
-Run p6 takes this RTL through the clock tree and global routing, with a flow that answers run
-p4's misses: one more VSS strap at each end of the channels between macro columns (the VSS
-drop), macro-grid via stacks of at most four by four cuts (M6.W.2), hold repair that no longer
-stops on false AXI misses (SRAM read data at SS, link credit inputs), a one-corner, one-mode
-repair of the AXI paths (shift-mode hold), and the repair after global routing with slew
-margin (setup and slew on long nets). After the tree, timed one corner at a time with placement
-parasitics, it misses setup by 20.2 ps at SS (TNS 0.15 ns, seven AXI outputs, the vault port's
-`vault_in_ready` and six allocator registers) and meets hold at SS (+10.1 ps) and FF (+1.7 ps).
-Its global route has no overflow. After the repair there, with global-route parasitics and
-both corners loaded, setup stands at -89.4 ps in the allocation loop (265 endpoints) and hold
-at +7.1 ps. It is not yet routed in detail, so the figures below from routed layouts are still
-run p4's.
-
-With `patience = 3`, the timing audit behind the clocks, sdc, constrained and exceptions checks
-passes on run p4's routed layout (signoff run `p4_audit2`, 152 minutes): port-register skew
-31 to 33 ps against 50, clock slew 20.7 ps against 60. A whole sign-off run therefore takes
-about three hours on this design, most of it that audit.
+(DR-17) came after run p4. At 44% utilization, the area of run p6's final database (26,565 um2
+of cells, taps and macros) gives a core of 60,375 um2, about 301 x 201 um at 1.5:1, and a die
+of about 305 x 205 um (62,600 um2) with the present 2.16 um margin on each side. The outline
+stays at run p1's die of 294.408 x 196.290 um (57,789 um2), on which run p6 reaches 47.70%.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (15 items) | signoff run `function`, a45aada |
-| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, a45aada |
-| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, a45aada |
-| Line and branch coverage | 90% each | 557 of 557 lines, 165 of 165 branches (2 points excluded with reason) | signoff run `function`, a45aada |
-| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | signoff run `function`, a45aada |
-| Setup at SS, routed, extracted | 0 | -84.7 ps, TNS -11.88 ns, 534 endpoints (allocation loop) | signoff run `p4`, RTL 799f581 |
-| Hold, routed, every corner | 0 | -33.7 ps at SS (71 endpoints, SRAM read data), -6.5 ps at FF (13, link credit inputs), -3.7 ps at FF on 7 AXI outputs, -11.6 ps at FF in shift mode (58) | signoff run `p4` |
-| Slew | Liberty's and the SDC's limits | 26 pins over at SS (338 ps against 320) | signoff run `p4` |
-| DRC (rules that stock blocks keep) | none | 31 markers of M6.W.2 in 120 sampled windows (macro grid's stacked vias) | signoff run `p4` |
-| LVS, routing, grid, macros, placement, equivalence, RTL match, crossings | pass | pass | signoff run `p4` |
-| Clock and port-register arrivals, SDC, constraints, exceptions | pass | pass: port-register skew 32.9 ps at FF, 31.1 ps at SS (at most 50) | signoff run `p4_audit2`, configuration of bba4c22 |
-| IR drop | at most 3% per rail | VDD 2.02%, VSS 3.60% (25.2 mV, among the macro columns) | signoff run `p4` |
+| Bench runs | all pass | 12 of 12 (15 items), and all 12 on the synthesized and final netlists from four starts | signoff run `gaillac_rtr`, run p6 |
+| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, signoff run `gaillac_rtr` |
+| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr` |
+| Line and branch coverage | 90% each | 557 of 557 lines, 165 of 165 branches (2 points excluded with reason) | signoff run `gaillac_rtr` |
+| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | signoff run `gaillac_rtr` |
+| Setup at SS, routed, extracted | 0 | -76.0 ps, TNS -5.97 ns, 418 endpoints (allocation loop); AXI outputs -11.9 ps (6); TT and FF met | signoff run `gaillac_rtr`, run p6 |
+| Hold, routed, every corner | 0 | -18.9 ps at SS (1 endpoint), -9.7 ps at TT (1), -9.2 ps at FF (3), link credit inputs, in both modes | signoff run `gaillac_rtr`, run p6 |
+| Slew | Liberty's and the SDC's limits | 52 pins over at SS (342.1 ps against 320), 30 at TT, 86 at FF (353.9 ps), on two nets | signoff run `gaillac_rtr`, run p6 |
+| DRC (rules that stock blocks keep) | none | none in 120 sampled windows | signoff run `gaillac_rtr`, run p6 |
+| LVS, routing, grid, macros, placement, equivalence, RTL match, crossings, power | pass | pass | signoff run `gaillac_rtr`, run p6 |
+| Clock and port-register arrivals, SDC, constraints, exceptions | pass | pass: port-register skew 34.7 ps at SS, 26.7 ps at FF (at most 50); clock slew 24.5 ps | signoff run `gaillac_rtr`, run p6 |
+| IR drop | at most 3% per rail | VDD 2.23% (15.6 mV), VSS 1.78% (12.5 mV) | signoff run `gaillac_rtr`, run p6 |
+| Power at the workload | no target | 261.0 mW (171.7 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p6 |
 | Setup at SS after placement, current RTL | kept above +40 ps margin by the flow | +33.3 ps worst (15 endpoints within the margin) | runs p5 and p6 placement, RTL 20c87ed |
-| Timing after the clock tree, current RTL, one corner at a time | 0 | setup -20.2 ps at SS (TNS -0.15 ns); hold +10.1 ps at SS, +1.7 ps at FF | run p6, `make stage-timing STAGE=4_cts`, 91437aa |
-| Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1) | fixed by run p1, targets check on p4 |
-| Utilization | 44% | 46.95% on the final database (44% at placement); 45% at placement for the frozen RTL, 48% after its tree | run p4, targets check; runs p5 and p6 |
-| SLVT share | at most 28% | 6.35% of cells | run p4, targets check |
-| Scan shift through all 16 chains | every chain shifts | 16 chains, 23,585 flops, 0 failures | run p4, `make scan-shift` |
-| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p4, `make own-checks` |
-| Placed standard cells | about 46,000 (estimate) | 142,388 after the tree and repair (126,720 placed in p2) | run p4, see below |
+| Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1) | fixed by run p1, targets check on p6 |
+| Utilization | 44% | 47.70% on the final database (45% at placement) | run p6, `make own-checks` |
+| SLVT share | at most 28% | 7.10% of cells | run p6, `make own-checks` |
+| Scan shift through all 16 chains | every chain shifts | 16 chains, 23,794 flops, 0 failures | run p6, `make own-checks` |
+| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p6, `make own-checks` |
+| Placed standard cells | about 46,000 (estimate) | 145,997 after the tree and repair | run p6, signoff run `gaillac_rtr` |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
@@ -84,18 +83,22 @@ records in `runs/` give the details.
 
 ## Open
 
-- Run p6: detailed routing from its saved global route (about two hours at 12 threads), fill and GDS, then the whole `signoff
-  run` (about three hours, most of it the timing audit) and the own checks. Every miss that run
-  finds must stand in `signoff/pending` before the run judges it; the rows there still carry
-  run p4's figures, with what changed since.
-- Setup at SS after the tree: the AXI readies are combinational from AXI inputs, and their path
-  from `axi_wvalid` has about 120 ps between the two AXI budgets, the derates on the two reference
-  pins and the uncertainty; it takes about 136 ps (-16.1 ps on `axi_awready`). The vault port's
-  `vault_in_ready` (-20.2 ps from `vault_in_class`) and six allocator registers miss too. The
-  repair after global routing comes back to them with routed parasitics.
-- The VSS drop with the channel straps has not been measured yet (run p4: 3.60%).
-- Utilization: 46.95% on run p4's final database against the 44% target, and run p6's tree adds
-  9,477 hold buffers (2.7% of the area) to the 45% of its placement.
+- Setup at SS in the allocation loop: -76.0 ps over 418 endpoints on run p6's routed layout.
+  One bit of a descriptor queue's read pointer drives the 173 loads of its 32-way select
+  through two BUFx24 (168 ps with the wire) before the ready logic. The repair after global
+  routing, bounded to the worst 10% of the failing endpoints, does not reach it; a copy of
+  the pointer register per half of the select, or a shallower select, is the next step.
+- Setup at SS on six AXI outputs (up to -11.9 ps): the readies and responses are
+  combinational from AXI inputs, with about 120 ps between the two AXI budgets, the derates
+  and the uncertainty.
+- Hold on link credit inputs (-18.9 ps at SS, -9.2 ps at FF) and slew on two nets of the vault
+  port's queue read select (up to 353.9 ps against 320): both were met on the global-route
+  estimate and missed once routed. `flow/scripts/eco_trial.tcl` repairs them on the routed
+  database up to the incremental global route (18 slew and 270 hold buffers on run p6); its
+  detailed route, extraction and a sign-off run on the result remain, and it is not yet a
+  stage of `make signoff`.
+- Utilization: 47.70% on run p6's final database against the 44% target (45% at placement;
+  the tree's 9,477 hold buffers and the repairs add the rest).
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
   chains end on flops without reset), and cannot compile the RTL (Icarus 13 refuses the
   allocator's variable selects on the outer dimension of packed arrays).
