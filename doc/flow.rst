@@ -309,5 +309,7 @@ routes those nets globally again, writing ``ECO_OUTPUT``. On run p6 it added
 (``runs/p6_frozen_rtl_tree.rst``). Its slack after the repair is optimistic,
 since the changed nets carry no parasitics until they are routed and
 extracted. The detailed route, fill, extraction and a stage stamp of their
-own remain to be added. It runs through the stock flow's ``run`` target with
+own remain to be added. The stock detail route step on the trial's database
+routed every net again (its first pass at the pace of the full route), so
+the stage has to keep the untouched wires, or allow about two hours. It runs through the stock flow's ``run`` target with
 ``RUN_SCRIPT`` set to it and ``ECO_OUTPUT`` in the environment.

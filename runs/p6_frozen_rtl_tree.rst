@@ -321,9 +321,16 @@ Its figures before the repair are near sign-off's (setup -76.0 ps at SS as
 there; hold -22.1 ps at SS against sign-off's -18.9 ps, and -10.2 ps at FF
 against -9.2 ps). Those after it are optimistic: the nets that the repair
 made or changed carry no parasitics in that session until they are routed
-and extracted. The detailed route of the ECO, its extraction and a sign-off
-run on it remain; the setup miss in the allocation loop is not touched by
-it.
+and extracted. The setup miss in the allocation loop is not touched by it.
+
+A detailed route of the trial's database (the stock detail route step on a
+copy, 12 threads) ran track assignment over every net (670,829 vertical
+wires) and its first pass reached 80% in 20 minutes, with 3,015 violations
+and 36.5 GB, at about the pace of run p6's full route (35 minutes for that
+pass). It was stopped there: on this database the router routes the whole
+design again rather than the 1,962 nets without wires, so the ECO stage
+needs about two hours of detailed routing unless the untouched wires are
+kept. Its extraction and a sign-off run on it remain.
 
 Open
 ----

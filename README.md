@@ -95,8 +95,9 @@ records in `runs/` give the details.
   port's queue read select (up to 353.9 ps against 320): both were met on the global-route
   estimate and missed once routed. `flow/scripts/eco_trial.tcl` repairs them on the routed
   database up to the incremental global route (18 slew and 270 hold buffers on run p6); its
-  detailed route, extraction and a sign-off run on the result remain, and it is not yet a
-  stage of `make signoff`.
+  detailed route (the stock step routed every net again, at the pace of a full route),
+  extraction and a sign-off run on the result remain, and it is not yet a stage of
+  `make signoff`.
 - Utilization: 47.70% on run p6's final database against the 44% target (45% at placement;
   the tree's 9,477 hold buffers and the repairs add the rest).
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
