@@ -265,7 +265,11 @@ module rtr_switch_allocator
         logic                   pulled;
         logic                   body_empty;
         logic                   store;
-        logic [6:0]             body_out;
+        logic [6:0]             body_entry;
+        logic [INDEX_BITS-1:0]  body_next_read;
+        logic                   write_current;
+        logic                   write_next;
+        logic [6:0]             body_head;
         logic [NUM_OUTPUTS-1:0] body_port;
         logic [MAX_PACKET-1:0]  body_len;
         logic [1:0]             body_reach;
@@ -331,28 +335,52 @@ module rtr_switch_allocator
         // Queue body behind the head
         assign body_empty = body_count == 0;
         assign store = valid & desc_queue[s][q];
-        assign body_out = body[body_read];
-
-        for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_body_port
-          assign body_port[o] = body_out[6:4] == o;
-        end
-
-        for (genvar n = 0; n < MAX_PACKET; n++) begin : g_body_length
-          assign body_len[n] = body_out[2:0] == n + 1;
-        end
+        assign body_entry = {desc_out_port[s], desc_out_dl[s], desc_len[s]};
 
         always_ff @(posedge clk) begin
           if (store) begin
-            body[body_write] <= {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+            body[body_write] <= body_entry;
           end
+        end
+
+        // Hold the entry at the read pointer in a register
+        // A descriptor stored in this cycle can be the entry that the register
+        // must show next (into an empty body, or behind a pop that empties it),
+        // and the write address already counts last cycle's push, so both
+        // cases compare against that address and take the descriptor itself.
+        assign body_next_read = body_read + INDEX_BITS'(1);
+        assign write_current = store && body_write == body_read;
+        assign write_next = store && body_write == body_next_read;
+
+        always_ff @(posedge clk) begin
+          if (pop[s][q] && !body_empty) begin
+            body_head <= write_next ? body_entry : body[body_next_read];
+          end else if (write_current) begin
+            body_head <= body_entry;
+          end
+        end
+
+        // Check the register against the array
+        always_ff @(posedge clk) begin
+          if (reset_n && !body_empty) begin
+            assert (body_head == body[body_read]);
+          end
+        end
+
+        for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_body_port
+          assign body_port[o] = body_head[6:4] == o;
+        end
+
+        for (genvar n = 0; n < MAX_PACKET; n++) begin : g_body_length
+          assign body_len[n] = body_head[2:0] == n + 1;
         end
 
         // Recompute credit reach for every possible next head
         assign head_reach = reach(port, {CLASS, dl}, length, link_reach, eject_reach);
-        assign body_reach = reach(body_port, {CLASS, body_out[3]}, body_len, link_reach, eject_reach);
+        assign body_reach = reach(body_port, {CLASS, body_head[3]}, body_len, link_reach, eject_reach);
 
         assign head_ready = next_ready(valid, port, {CLASS, dl}, head_reach, win, output_rest, pick_len, pick_vc);
-        assign body_ready = next_ready(1'b1, body_port, {CLASS, body_out[3]}, body_reach, win, output_rest, pick_len, pick_vc);
+        assign body_ready = next_ready(1'b1, body_port, {CLASS, body_head[3]}, body_reach, win, output_rest, pick_len, pick_vc);
 
         // Refill the head register
         always_ff @(posedge clk) begin
@@ -373,7 +401,7 @@ module rtr_switch_allocator
         always_ff @(posedge clk) begin
           if (pop[s][q] && !body_empty) begin
             port <= body_port;
-            dl <= body_out[3];
+            dl <= body_head[3];
             length <= body_len;
           end else if (pop[s][q] || !valid) begin
             port <= desc_port[s];
