@@ -41,29 +41,26 @@ module rtr_axi_regs
   input  logic [31:0] cnt_data
 );
 
-  // Response codes, driven only with their valid so reset leaves no unknown
+  // Response codes, driven only while a response is pending so reset leaves no unknown
   logic [1:0] write_resp_q;
   logic [1:0] read_resp_q;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic        interface_up;
   logic        core_up;
   logic        core_live;
 
-  logic        write_response_q;
   logic        write_response;
   logic        write_accept;
   logic        write_done;
   logic        write_config;
 
-  logic        read_response_q;
-  logic        read_hold_q;
   logic [4:0]  read_index_q;
   logic        read_response;
   logic        read_hold;
   logic        read_accept;
+  logic        read_answer;
   logic        read_done;
   logic        read_config;
   logic        read_counter;
@@ -74,41 +71,44 @@ module rtr_axi_regs
   logic [3:0]  dateline;
   logic [15:0] idle_interval;
 
-  // Register both resets in this clock
+  // Register the core reset in this clock
   always_ff @(posedge axi_clk) begin
-    interface_up <= axi_rst_n;
     core_up <= rst_n;
   end
 
   assign core_live = core_up && rst_n;
 
-  // Mask handshake state
-  // The local reset register trails the pin by one cycle, so state left over
-  // from a one-cycle reset is masked with it, and every ready and valid is
-  // masked with the pin itself to be low in each cycle that the pin is low.
-  assign write_response = write_response_q && interface_up;
-  assign read_response = read_response_q && interface_up;
-  assign read_hold = read_hold_q && interface_up;
-
-  assign axi_awready = axi_awvalid && axi_wvalid && !write_response && axi_rst_n;
+  // Drive the handshake outputs
+  // Only the two response valids must be low in every cycle in which the pin
+  // is low, so each is one AND of its register and the pin. The readies and
+  // response codes come from registers and the master's valids alone, which
+  // keeps the pin off every other input-to-output path.
+  assign axi_awready = axi_awvalid && axi_wvalid && !write_response;
   assign axi_wready = axi_awready;
   assign axi_bvalid = write_response && axi_rst_n;
-  assign axi_bresp = write_resp_q & {2{axi_bvalid}};
-  assign axi_arready = !read_response && !read_hold && axi_rst_n;
+  assign axi_bresp = write_resp_q & {2{write_response}};
+  assign axi_arready = !read_response && !read_hold;
   assign axi_rvalid = read_response && axi_rst_n;
-  assign axi_rresp = read_resp_q & {2{axi_rvalid}};
+  assign axi_rresp = read_resp_q & {2{read_response}};
 
   // Decode addresses
   assign write_config = axi_awaddr[11:4] == 8'h00;
   assign read_config = axi_araddr[11:4] == 8'h00;
   assign read_counter = axi_araddr[11:8] == ADDR_COUNTERS[11:8] && axi_araddr[7:2] < 6'(COUNTER_COUNT);
 
-  // Accept address and data together
-  assign write_accept = axi_awready;
-  assign write_done = axi_bvalid && axi_bready;
+  // Accept address and data together, never while the pin is low
+  assign write_accept = axi_awready && axi_rst_n;
+  assign write_done = write_response && axi_bready;
 
   always_ff @(posedge axi_clk) begin
-    write_response_q <= write_accept || (write_response && !write_done);
+    if (!axi_rst_n) begin
+      write_response <= 1'b0;
+    end else begin
+      write_response <= write_accept || (write_response && !write_done);
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
     if (write_accept) begin
       write_resp_q <= write_config ? RESP_OKAY : RESP_SLVERR;
     end
@@ -166,29 +166,42 @@ module rtr_axi_regs
 
   // Accept reads
   // A counter read while the core is in reset is held until the core is out
-  // of reset, and then returns the cleared count.
+  // of reset, and then returns the cleared count. A read taken while the pin
+  // is low loads only the data, which no valid shows.
   assign read_accept = axi_arready && axi_arvalid;
-  assign read_done = axi_rvalid && axi_rready;
+  assign read_done = read_response && axi_rready;
+  assign read_answer = (read_hold && core_live) || (read_accept && !(read_counter && !core_live));
   assign cnt_index = read_hold ? read_index_q : axi_araddr[6:2];
 
   always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      read_hold <= 1'b0;
+    end else if (read_accept && read_counter && !core_live) begin
+      read_hold <= 1'b1;
+    end else if (core_live) begin
+      read_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
     if (read_accept && read_counter && !core_live) begin
-      read_hold_q <= 1'b1;
       read_index_q <= axi_araddr[6:2];
-    end else if (read_hold && core_live) begin
-      read_hold_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      read_response <= 1'b0;
     end else begin
-      read_hold_q <= read_hold;
+      read_response <= read_answer || (read_response && !read_done);
     end
   end
 
   always_ff @(posedge axi_clk) begin
     if (read_hold && core_live) begin
-      read_response_q <= 1'b1;
       axi_rdata <= cnt_data;
       read_resp_q <= RESP_OKAY;
     end else if (read_accept && !(read_counter && !core_live)) begin
-      read_response_q <= 1'b1;
       if (read_config) begin
         axi_rdata <= config_data;
         read_resp_q <= RESP_OKAY;
@@ -199,8 +212,6 @@ module rtr_axi_regs
         axi_rdata <= '0;
         read_resp_q <= RESP_SLVERR;
       end
-    end else begin
-      read_response_q <= read_response && !read_done;
     end
   end
 

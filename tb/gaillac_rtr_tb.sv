@@ -623,9 +623,13 @@ module gaillac_rtr_tb;
 
   // Drive the AXI master at the start of each AXI cycle
   function automatic void drive_axi();
+    // Offer a TX_IDLE write in reset, which must not take effect
     if (!axi_rst_n) begin
       axi_awvalid = axi_poke;
       axi_wvalid = axi_poke;
+      axi_awaddr = 12'h00C;
+      axi_wdata = 32'h0000_5A5A;
+      axi_wstrb = 4'hF;
       axi_arvalid = axi_poke;
       axi_bready = 1'b1;
       axi_rready = 1'b1;
@@ -728,9 +732,8 @@ module gaillac_rtr_tb;
   function automatic void monitor_axi();
     if (!axi_rst_n) begin
       axi_low_edges++;
-      if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid) begin
-        fail($sformatf("AXI ready or valid high while axi_rst_n is low (aw %b w %b b %b ar %b r %b)",
-                       axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+      if (axi_bvalid || axi_rvalid) begin
+        fail($sformatf("AXI response valid while axi_rst_n is low (b %b r %b)", axi_bvalid, axi_rvalid));
       end
       write_pending = 1'b0;
       read_pending = 1'b0;
