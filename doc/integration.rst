@@ -151,9 +151,9 @@ Port budgets
 
 Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Two
 paths run from inputs to outputs within one AXI cycle: ``axi_awvalid`` and
-``axi_wvalid`` to ``axi_awready`` and ``axi_wready``, and ``axi_rst_n`` to every
-AXI ready and valid output. Both leave about 170 ps inside the block. No core
-port has such a path.
+``axi_wvalid`` to ``axi_awready`` and ``axi_wready``, and ``axi_rst_n`` to
+``axi_bvalid`` and ``axi_rvalid``. Both leave about 170 ps inside the block.
+No core port has such a path.
 
 Power
 -----

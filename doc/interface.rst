@@ -346,8 +346,8 @@ cycle on each side. There are no PROT signals.
      - Read response ready
      - 900 ps
 
-Every AXI ready and valid output is also forced low within the cycle while
-``axi_rst_n`` is low.
+``axi_bvalid`` and ``axi_rvalid`` are also forced low within the cycle while
+``axi_rst_n`` is low. No other output follows ``axi_rst_n`` within the cycle.
 
 Flits and packets
 -----------------
@@ -1007,8 +1007,14 @@ when its far-end ready input follows this router's reset.
      - While ``axi_rst_n`` is low (``rst_n`` high)
      - After ``axi_rst_n`` rises
    * - AXI4-Lite
-     - Every ready and valid output is 0. A pending response is dropped.
-       A write accepted before the reset has taken effect.
+     - ``axi_bvalid`` and ``axi_rvalid`` are 0, and no write or read is
+       taken, whatever the readies show. The master must hold its valids
+       low, as AXI4-Lite requires. A pending response is dropped at the
+       first AXI edge of the reset. From the second AXI cycle on,
+       ``axi_arready`` is 1, ``axi_awready`` and ``axi_wready`` are high
+       when ``axi_awvalid`` and ``axi_wvalid`` are both high, and
+       ``axi_bresp`` and ``axi_rresp`` are 0. A write accepted before the
+       reset has taken effect.
      - An access in the first AXI cycle is accepted normally.
    * - Configuration
      - Kept

@@ -52,7 +52,9 @@ runs:
   high, and ``vault_in_ready`` rises exactly in the second cycle in which
   ``rst_n`` is high.
 - While ``rst_n`` is low, from the third cycle on, no valid, credit or ready
-  is high. While ``axi_rst_n`` is low, no AXI ready or valid is high.
+  is high. While ``axi_rst_n`` is low, ``axi_bvalid`` and ``axi_rvalid`` are
+  low, and from its second AXI cycle the readies and response codes show no
+  pending response.
 - Every AXI handshake and response follows the slave rules, and every read
   returns the model's value.
 - At the end of a run, with the router quiet, every credit is back, both
@@ -118,7 +120,9 @@ Runs
    * - ``axi_reset`` (in ``core_reset+axi_reset``)
      - DR-05
      - ``axi_rst_n`` low for 4 AXI cycles in mid-traffic with responses
-       pending, accesses in the first AXI cycle after it, then both resets.
+       pending and a ``TX_IDLE`` write offered throughout, which must not
+       take effect, accesses in the first AXI cycle after it, then both
+       resets.
      - 918
    * - ``vault_stall`` (in ``class_block+vault_stall``)
      - DR-12

@@ -735,6 +735,11 @@ module gaillac_rtr_tb;
       if (axi_bvalid || axi_rvalid) begin
         fail($sformatf("AXI response valid while axi_rst_n is low (b %b r %b)", axi_bvalid, axi_rvalid));
       end
+      if (axi_low_edges > 1 && (axi_arready !== 1'b1 || axi_awready !== (axi_awvalid && axi_wvalid) ||
+                                axi_wready !== axi_awready || axi_bresp !== 2'b00 || axi_rresp !== 2'b00)) begin
+        fail($sformatf("AXI reset: responses not dropped by the first edge (aw %b w %b ar %b bresp %b rresp %b)",
+                       axi_awready, axi_wready, axi_arready, axi_bresp, axi_rresp));
+      end
       write_pending = 1'b0;
       read_pending = 1'b0;
       read_held = 1'b0;
