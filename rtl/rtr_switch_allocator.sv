@@ -269,6 +269,8 @@ module rtr_switch_allocator
         logic [INDEX_BITS-1:0]  body_next_read;
         logic                   write_current;
         logic                   write_next;
+        logic [6:0]             body_stay;
+        logic [6:0]             body_step;
         logic [6:0]             body_head;
         logic [NUM_OUTPUTS-1:0] body_port;
         logic [MAX_PACKET-1:0]  body_len;
@@ -343,24 +345,23 @@ module rtr_switch_allocator
           end
         end
 
-        // Hold the entry at the read pointer in a register
-        // A descriptor stored in this cycle can be the entry that the register
-        // must show next (into an empty body, or behind a pop that empties it),
-        // and the write address already counts last cycle's push, so both
-        // cases compare against that address and take the descriptor itself.
+        // Register the entries at and after the read pointer
+        // The last cycle's pop picks one of them, so the pop loads no wide
+        // register and the array select runs a cycle ahead. A descriptor stored
+        // in this cycle can be either entry (into an empty body, or behind a pop
+        // that empties it), and the write address already counts last cycle's
+        // push, so both compare against that address and take the descriptor.
         assign body_next_read = body_read + INDEX_BITS'(1);
         assign write_current = store && body_write == body_read;
         assign write_next = store && body_write == body_next_read;
+        assign body_head = pulled ? body_step : body_stay;
 
         always_ff @(posedge clk) begin
-          if (pop[s][q] && !body_empty) begin
-            body_head <= write_next ? body_entry : body[body_next_read];
-          end else if (write_current) begin
-            body_head <= body_entry;
-          end
+          body_stay <= write_current ? body_entry : body_head;
+          body_step <= write_next ? body_entry : body[body_next_read];
         end
 
-        // Check the register against the array
+        // Check the registered entry against the array
         always_ff @(posedge clk) begin
           if (reset_n && !body_empty) begin
             assert (body_head == body[body_read]);
