@@ -1,8 +1,9 @@
 # Own checks outside sign-off
 
-CHECKS_RESULTS ?= build/flow/base/results
+# The final layout is the ECO's (make eco); synthesis is the base flow's
+CHECKS_RESULTS ?= build/flow/eco/results
 CHECKS_VARS ?= build/flow/base/objects/vars.sh
-XPROP_SYNTH_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+XPROP_SYNTH_NETLIST ?= build/flow/base/results/1_2_yosys.v
 XPROP_FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_DESIGN ?= $(CHECKS_RESULTS)/6_final.odb
 TARGETS_DESIGN ?= $(CHECKS_RESULTS)/6_final.odb

@@ -38,7 +38,8 @@ target check also needs the flow's variable file
    * - ``own-checks-bad``
      - Each check on its bad input, which must fail it
 
-The defaults are in ``build/flow/base/results`` (``CHECKS_RESULTS``). To run
+The defaults are the ECO's final results in ``build/flow/eco/results``
+(``CHECKS_RESULTS``), and the base flow's synthesized netlist. To run
 a check on an earlier stage, name the file, for example
 ``make scan-shift SCAN_DESIGN=build/flow/base/results/3_place.odb``. A
 missing file, a tool that stops or a simulation that ends without its verdict

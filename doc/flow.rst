@@ -296,20 +296,39 @@ Known limits
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.
 
-Routed ECO (trial)
-~~~~~~~~~~~~~~~~~~
+Routed ECO
+~~~~~~~~~~
 
-``flow/scripts/eco_trial.tcl`` is a trial of the repair of the last
-violations on the routed database, and no stage of ``make signoff`` yet. It
-reads ``6_final.odb`` with its SPEF in both corners, takes the fillers out,
-repairs slew and capacitance (10% margin) and hold (10 ps), legalizes, takes
-the wires off every net that touches a new, resized or moved instance, and
-routes those nets globally again, writing ``ECO_OUTPUT``. On run p6 it added
-18 slew buffers and 270 hold buffers and left 1,962 nets to route again
-(``runs/p6_frozen_rtl_tree.rst``). Its slack after the repair is optimistic,
-since the changed nets carry no parasitics until they are routed and
-extracted. The detailed route, fill, extraction and a stage stamp of their
-own remain to be added. The stock detail route step on the trial's database
-routed every net again (its first pass at the pace of the full route), so
-the stage has to keep the untouched wires, or allow about two hours. It runs through the stock flow's ``run`` target with
-``RUN_SCRIPT`` set to it and ``ECO_OUTPUT`` in the environment.
+``make eco`` repairs the last slew and hold violations on the routed
+database, in a work folder of its own, ``build/flow/eco``, whose results are
+the ones signed off and handed off (``signoff/gaillac_rtr.toml``,
+``make own-checks``, ``make views``). ``make signoff`` builds it after the
+base flow's final stage. It has a stage stamp of its own (``stamps/eco.sha256``
+there) over the base flow's ``6_final.odb``, ``6_final.sdc`` and
+``6_final.spef``, ``flow/scripts/eco.tcl``, the final report's hook scripts
+and the flow's common inputs.
+
+``flow/scripts/eco.tcl`` reads the base flow's final database with its
+extracted SPEF in both corners (the AXI clock left out, as in the flow's
+other two-corner repairs), takes the fillers out, repairs slew and
+capacitance with 10% of margin and hold with 10 ps, and legalizes with every
+cell that the repair left as it was locked, so that only new and resized
+cells move. It then takes the wires off every net that touches a new,
+resized or moved cell, routes those nets globally again, and writes
+``5_1_grt.odb``. The stock detailed route, fill, final report and GDS steps
+follow in the ECO's folder, with the base flow's settings.
+
+The detailed router can stop in its first pass with DRT-1231 (a pin without
+an access point) on a routed net that the repair did not touch. On run p6's
+ECO it stopped so on the scan enable pin of one of the allocator's queue
+flops, about 15 minutes into that pass. ``flow/scripts/eco_route.sh`` then
+takes the wires off the nets of the pins that the log names
+(``flow/scripts/eco_unroute.tcl``) and routes again, at most four times. It
+fails when the log names no pin, or only nets that have no wires left. Each
+attempt's log is kept as ``logs/5_2_route_attempt_N.log``.
+
+Its slack after the repair is optimistic, since the changed nets carry no
+parasitics in that session until they are routed and extracted; the final
+report of the ECO's folder and sign-off give the figures. The detailed
+router keeps the untouched wires as they are, but still visits the whole
+block in its first pass.

@@ -177,8 +177,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the block's views into ``build/views`` from the final
-database of the flow (``build/flow/base/results/6_final.odb`` and
-``6_final.gds``), the flow's variable file
+database of the flow, which is the routed ECO's
+(``build/flow/eco/results/6_final.odb`` and ``6_final.gds``), the flow's variable file
 (``build/flow/base/objects/vars.sh``) and the block's constraints
 (``flow/sdc/gaillac_rtr.sdc``). Each view comes from a script
 ``flow/scripts/views_*.tcl`` in an OpenROAD session of its own on 4 threads,

@@ -43,8 +43,8 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	flow/scripts/clock_report.tcl
 
 # Run one stage unless its inputs are unchanged
-# $(1) stage, $(2) inputs, $(3) result, $(4) ORFS targets
-define run_stage
+# $(1) stage, $(2) inputs, $(3) result, $(4) command
+define run_command
 	@mkdir -p $(ROUTE_STAMPS)
 	@for input in $(2); do \
 		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
@@ -58,13 +58,16 @@ define run_stage
 		rm -f $$stamp; \
 		echo "$(1): running in $(FLOW_WORK) with $(ROUTE_THREADS) threads"; \
 		start=$$(date +%s); \
-		$(ROUTE_ORFS) $(4) || exit 1; \
+		$(4) || exit 1; \
 		echo $$hash > $$stamp; \
 		echo "$(1): done in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	fi
 endef
 
-.PHONY: cts grt route final signoff check-macro-clock route-checks-bad
+# $(4) ORFS targets
+run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
+
+.PHONY: cts grt route final eco eco-stage signoff check-macro-clock route-checks-bad
 
 # Build the clock tree and repair timing at both corners, then repair the
 # AXI paths' hold one corner and one mode at a time, in a stage of its own
@@ -89,6 +92,23 @@ final: route
 	$(ROUTE_MAKE) check-macro-clock MACRO_CLOCK_STAGE=6_final \
 		FLOW_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef
 
+# Repair the last slew and hold violations on the routed database, in a work
+# folder of its own (flow/scripts/eco.tcl), then route, fill, extract, report
+# and stream as the base flow does. Its results are the ones signed off.
+ECO_WORK ?= build/flow/eco
+ECO_SOURCE = build/flow/base/results
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
+	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_unroute.tcl) $(filter flow/scripts/%,$(FINAL_INPUTS))
+ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) \
+	ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs flow/scripts/eco_route.sh $(ROUTE_ORFS)
+eco: final
+	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK)
+	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \
+		FLOW_SPEF=$(CURDIR)/$(ECO_WORK)/results/6_final.spef
+
+eco-stage:
+	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE))
+
 # Hold the macro clock offset of a saved stage
 MACRO_CLOCK_STAGE ?= 6_final
 check-macro-clock:
@@ -106,12 +126,13 @@ route-checks-bad:
 	@grep -h "FAIL" $(FLOW_WORK)/logs/route_bad_case.log | head -3
 	@echo "route-checks-bad: the macro clock check failed on macro_clock_late.tcl as it should"
 
-# Rebuild to GDS, then run sign-off and the project's own checks
+# Rebuild to GDS through the ECO, then run sign-off and the project's own checks
+# (SIGNOFF_ARGS=--record adds the run to runs/signoff.csv)
 signoff:
 	$(ROUTE_MAKE) place
-	$(ROUTE_MAKE) final
+	$(ROUTE_MAKE) eco
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if $(ROUTE_MAKE) -pq __no_such_target__ 2>/dev/null | grep -q '^own-checks:'; then \
 		$(ROUTE_MAKE) own-checks || status=1; \
 	else \

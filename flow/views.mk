@@ -1,7 +1,7 @@
 # Hand-off views
 
 VIEWS_DIR ?= build/views
-VIEWS_RESULTS ?= build/flow/base/results
+VIEWS_RESULTS ?= build/flow/eco/results
 VIEWS_VARS ?= build/flow/base/objects/vars.sh
 VIEWS_DESIGN = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SDC = flow/sdc/gaillac_rtr.sdc

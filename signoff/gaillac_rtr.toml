@@ -4,10 +4,12 @@ design = "design.json"
 # The timing audit of the routed layout ran past the default hour (run p4)
 patience = 3
 
+# The layout signed off is the ECO's (make eco): the base flow's routed
+# database with its last slew and hold violations repaired and routed again
 [files]
 synth = "build/flow/base/results/1_2_yosys.v"
-odb = "build/flow/base/results/6_final.odb"
-gds = "build/flow/base/results/6_final.gds"
+odb = "build/flow/eco/results/6_final.odb"
+gds = "build/flow/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"
