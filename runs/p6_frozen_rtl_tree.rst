@@ -338,9 +338,26 @@ Open
 - Setup at SS in the allocation loop (-76.0 ps), and on six AXI outputs
   (-11.9 ps).
 - Hold on link credit inputs and slew on two vault port nets: the ECO trial
-  above, then its detailed route, extraction and a sign-off run.
+  above, then its detailed route, extraction and a sign-off run (see the
+  ECO stage below).
 - Utilization 47.70% against 44%, and the four-state reset check on the
   final netlist's ``scan_out`` and on the RTL.
+
+ECO stage on run p6
+-------------------
+
+The trial above became the stage ``make eco`` (``flow/scripts/eco.tcl`` and
+``eco_route.sh``, commit ``a3367aa``), which keeps the untouched wires. On
+run p6's final database it inserted 18 slew and 270 hold buffers, locked the
+145,996 unchanged cells around the legalization, changed 289 instances and
+took the wires off 291 nets. Its first detailed route stopped about 25
+minutes in, with DRT-1231 on the scan enable pin of an allocator queue flop
+whose net the repair had not touched, at the same point on a second start.
+The retry that unroutes that net passed it: the first pass ended with 889
+violations and the second stood at 478 at 60% when the session ended. The
+machine was then replaced and run p6's databases went with it, so the ECO's
+route, its extraction and a sign-off run on it were not made on run p6.
+Run p7 (``p7_loop_fix.rst``) rebuilt the layout from an empty build folder.
 
 .. image:: p6_cts.png
    :width: 640

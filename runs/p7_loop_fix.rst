@@ -1,0 +1,103 @@
+Allocation loop fix to GDS (p7)
+===============================
+
+Run p7 takes the RTL of commit ``d3aa5ce`` from synthesis to GDS with the
+flow of commit ``a3367aa`` (built from their merge, ``65724f5``), at the
+make files' thread counts (8 up to placement, 12 from the clock tree on).
+The machine that held run p6's databases was replaced before run p6's ECO
+and sign-off could run on them again, so every stage ran from an empty
+build folder.
+
+RTL changes after the freeze
+----------------------------
+
+Two RTL changes came after the freeze at ``20c87ed``, each with its reason
+from run p6's sign-off run (signoff run ``gaillac_rtr``):
+
+- The switch allocator's allocation loop missed setup at SS by 76.0 ps,
+  from one bit of a descriptor queue's read pointer through the 173 loads of
+  its 32-way body select into the ready register. Two registers now hold the
+  body entries at and after each queue's read pointer, each taking the
+  descriptor being stored when it lands there, and the registered pulled
+  flag picks between them (commits ``48e1b36`` and ``d3aa5ce``). The select
+  runs a cycle ahead, and an assertion holds the picked entry to the array
+  entry whenever the body is not empty.
+- Six AXI outputs missed setup at SS by up to 11.9 ps on paths that
+  included ``axi_rst_n``. The pin now reaches only the two response valids,
+  each through one AND2 of its register and the pin; the readies and
+  response codes come from registers and the master's valids
+  (commits ``01d5261`` and ``b20cc84``, with ``doc/interface.rst`` and the
+  bench's AXI reset checks).
+
+On this RTL the bench, coverage and mutants pass (``make function``, signoff
+run ``function``): 15 of 15 bench items, 570 of 570 lines and 180 of 180
+branches, 30 of 30 mutants and 20 of 20 control mutants.
+
+Placement
+---------
+
+Synthesis gave 129,703 cells (run p6: 128,308); the clock tree reaches
+23,923 registers (run p6: 23,711), the difference being mostly the two
+registers per queue. Placement took 19 minutes at 8 threads, of which
+the repair took 10:
+
+.. code-block:: text
+
+    final |       0 |    1504 |      104 |     10 |    48 |    +0.1% |   22.941 |   -19800.0 |        0.0 |     57 | u_switch_allocator.g_source\[0\].g_queue\[1\].g_active.ready$_SDFF_PN0_/D
+    Design area 25266 um^2 45% utilization.
+    report_place: 132322 standard cells without taps, LVT 38502, RVT 84722, SLVT 9098 (6.9%)
+
+The repair's own session ends at +22.9 ps with 57 endpoints within its
+40 ps margin (run p6: +33.3 ps and 15). ``make place-report`` times the
+allocation loop at +35.2 ps, from ``output_rest[12]`` to a queue's ready
+register; the read pointer no longer starts the loop's worst path.
+
+Clock tree
+----------
+
+The stage took 26 minutes (run p6: 66):
+
+.. code-block:: text
+
+    post_cts: before repair, AXI clock left out, 333 setup endpoints below zero at SS
+    [INFO RSZ-0099] Repairing 49 out of 333 (15.00%) violating endpoints...
+        final |       0 |     568 |       15 |      2 |    25 |    +0.0% |  -22.111 |      -59.1 |     -215.4 |     34 | u_switch_allocator.link_ready\[83\]$_SDFF_PN0_/D
+    [INFO RSZ-0032] Inserted 8898 hold buffers.
+    clock_report: clk at slow, 23923 registers, insertion delay mean 467.9 ps, from 447.1 to 496.2 (spread 49.1)
+    clock_report: clk at fast, 23923 registers, insertion delay mean 282.4 ps, from 268.3 to 304.1 (spread 35.8)
+    clock_report: least macro clock offset at fast is 82.7 ps (g_link[1].u_rx_port.u_sram_1.u_macro)
+    check_macro_clock: PASS every macro leads its registers by at least 60 ps at FF
+
+The AXI step took 5 minutes. ``axi_awready`` and ``axi_wready`` stay 11.5
+and 10.3 ps short of setup at SS: both are the AND of ``axi_awvalid`` and
+``axi_wvalid`` with a register, inside the 200 ps that the two 900 ps
+budgets leave. The AXI change above took ``axi_rst_n`` off them; run p6's
+AXI step had them at -16.3 and -12.2 ps, timed the same way, so the change
+narrows the miss but does not close it.
+
+.. code-block:: text
+
+    axi_slack: slow axi_awready 34.5 -11.5
+    axi_slack: slow axi_wready 33.6 -10.3
+    axi_slack: slow axi_rvalid 42.7 -0.2
+    axi_repair: shift mode, corner fast, before, worst hold -31.7 ps, after 10.0 ps
+
+Global route
+------------
+
+No overflow, 1.47 m of wire, M2 at 48.8% of its capacity, M3 35.8%, M4
+37.2%, M5 13.9%, M6 26.8%, M7 1.9%. The stage took 20 minutes (run p6: 53).
+The repair after it, with global-route parasitics and both corners:
+
+.. code-block:: text
+
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO RSZ-0094] Found 423 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 42 out of 423 (10.00%) violating endpoints...
+        final |       1 |     899 |        7 |      1 |     7 |    +0.0% |  -24.363 |     -288.0 |     -495.9 |     90 | u_switch_allocator.link_ready\[83\]$_SDFF_PN0_/D
+    [INFO RSZ-0046] Found 607 endpoints with hold violations.
+        final |       0 |     607 |            0 |    +0.2% |  10.006 |   0.000 | u_switch_allocator.source_rest[14]$_SDFF_PN0_/SI
+
+Setup with global-route parasitics stands at -24.4 ps over 90 endpoints
+(run p6: -89.4 ps over 265), and hold at +10.0 ps at both corners, every
+endpoint within the repair's margin (run p6: +7.1 ps).
