@@ -292,7 +292,10 @@ Known limits
 - The repair after global routing covers only the worst 10% of the failing
   setup endpoints. On run p6 setup at SS ends at -76.0 ps in the allocation
   loop, where one bit of a descriptor queue's read pointer drives the 173
-  loads of its 32-way select through two BUFx24.
+  loads of its 32-way select through two BUFx24. Run p7's RTL registers the
+  body entries so that the select runs a cycle ahead; its repair after global
+  routing ended at -24.4 ps, and its routed, extracted layout at -52.3 ps
+  (the ECO stage's figure before its repair).
 - The macro tree's delay buffers are found by the tree builder's name,
   ``delaybuf_*``, on the path from a macro to the root.
 

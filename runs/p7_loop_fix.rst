@@ -101,3 +101,74 @@ The repair after it, with global-route parasitics and both corners:
 Setup with global-route parasitics stands at -24.4 ps over 90 endpoints
 (run p6: -89.4 ps over 265), and hold at +10.0 ps at both corners, every
 endpoint within the repair's margin (run p6: +7.1 ps).
+
+Detailed route and GDS
+----------------------
+
+``make route`` took 66 minutes at 12 threads (run p6: 127), 39.1 GB at the
+peak, and left no violation after the fifth pass:
+
+.. code-block:: text
+
+    pass   violations   minutes
+    0      45,810       20
+    1       6,026       22
+    2       4,491       11
+    3         155        5
+    4           0        1
+    [INFO ANT-0002] Found 0 net violations.
+    Total wire length = 1205699 um.
+    Total number of vias = 1615227.
+
+``make final`` took 8 minutes. Its final report, with the flow's two-corner
+session (the AXI clock's false latency there gives the -145.7 ps and
+-156.2 ps below, on AXI paths):
+
+.. code-block:: text
+
+    clock_report: clk at slow, 23923 registers, insertion delay mean 440.5 ps, from 419.6 to 474.2 (spread 54.6)
+    clock_report: clk at fast, 23923 registers, insertion delay mean 266.7 ps, from 251.4 to 291.6 (spread 40.2)
+    clock_report: least macro clock offset at fast is 82.7 ps (g_link[1].u_rx_port.u_sram_1.u_macro)
+    clock_report: worst hold slack at the macro inputs at fast 53.3 ps
+    clock_report: worst setup slack at slow -145.7 ps
+    clock_report: worst hold slack at fast -156.2 ps
+    check_macro_clock: PASS every macro leads its registers by at least 60 ps at FF
+
+The final database holds 146,591 standard cells and 20 macros; the cells,
+taps and macros cover 26,727 um2 of the 55,688 um2 core, about 48.0%
+(run p6: 47.70%).
+
+Routed ECO
+----------
+
+``make eco`` ran on the final database with its extracted parasitics, both
+corners loaded and the AXI clock left out, in 46 minutes:
+
+.. code-block:: text
+
+    eco: before slow, worst setup -52.3 ps, worst hold -15.4 ps
+    eco: before fast, worst setup 118.7 ps, worst hold -12.1 ps
+    [INFO RSZ-0034] Found 9 slew violations.
+    [INFO RSZ-0038] Inserted 8 buffers in 9 nets.
+    [INFO RSZ-0046] Found 292 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 292 hold buffers.
+    eco: 146591 unchanged cells locked for legalization
+    eco: after slow, worst setup -52.3 ps, worst hold 10.2 ps
+    eco: after fast, worst setup 118.7 ps, worst hold 8.3 ps
+    eco: 300 instances new, resized or moved, wires taken off 300 nets
+
+Setup at SS on the routed, extracted layout stands at -52.3 ps, against
+run p6's -76.0 ps timed the same way (its ECO trial). The figures after the
+repair are the repair's own estimate, before the changed nets are routed
+and extracted. The detailed route of the ECO's database ran without a
+DRT-1231 stop, in 34 minutes, 40.4 GB at the peak (beside nothing else),
+and left no violation after its fourth pass (975, 75, 64, 0). Its final
+report gives the same clock figures as the base flow's, within 0.5 ps, and
+``check_macro_clock`` passes on it.
+
+.. image:: p7_final.png
+   :width: 640
+
+The picture is the base flow's final database drawn by
+``flow/scripts/save_image.tcl`` (M4 and M5 wires), scaled to 800 pixels.
