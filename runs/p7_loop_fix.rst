@@ -172,3 +172,31 @@ report gives the same clock figures as the base flow's, within 0.5 ps, and
 
 The picture is the base flow's final database drawn by
 ``flow/scripts/save_image.tcl`` (M4 and M5 wires), scaled to 800 pixels.
+
+What the ECO left
+-----------------
+
+The sign-off run on the ECO's results (below) shows what its repair could not
+see. Every one of its 292 hold buffers is an HB4xp67, a cell that the flow
+keeps out (``FLOW_DONT_USE``): the stock stage scripts call ``set_dont_use``
+themselves and ``load.tcl`` does not, and ``eco.tcl`` did not either. Four
+of them drive the SRAM read data of receive ports over long wires, and sign-off
+finds 8 pins over the 320 ps slew limit there at SS (up to 400.3 ps). The
+repair cannot see it, because a net that it splits loses its extracted
+parasitics and the new nets carry none until they are routed and extracted.
+
+A probe of ``eco.tcl`` with ``set_dont_use`` added (repair only, in a work
+folder of its own, not committed) shows the other side of the same cause:
+with the flow's buffers the first ten hold buffers took the worst hold at SS
+from -15.4 ps to -39.7 ps, on ``g_link[0].u_rx_port.xb_word[121]``, and the
+repair ended there after 293 buffers, since each split net loses the delay
+of its wire. The strong delay of the HB4xp67 hid that loss. An ECO repair
+that sees its own new nets needs parasitics for them (an estimate from the
+incremental global route for the nets that it changes) or a second pass on
+the extracted ECO layout; neither is built yet.
+
+The ECO also leaves the AXI clock out of its two-corner session, as the
+flow's other two-corner repairs do, and nothing after it repairs the AXI
+paths one corner at a time as the ``axi`` stage does before routing: sign-off
+finds 6 endpoints 2.1 ps short of hold at FF, from AXI registers into scan
+inputs of counter registers.
