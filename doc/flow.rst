@@ -334,4 +334,15 @@ Its slack after the repair is optimistic, since the changed nets carry no
 parasitics in that session until they are routed and extracted; the final
 report of the ECO's folder and sign-off give the figures. The detailed
 router keeps the untouched wires as they are, but still visits the whole
-block in its first pass.
+block in its first pass. On run p7 the stage took 46 minutes, its detailed
+route 34 of them at 40.4 GB, with no DRT-1231 stop.
+
+Two weaknesses of the stage are open. It sets no ``set_dont_use`` (the stock
+stage scripts set it themselves, ``load.tcl`` does not), so on run p7 its
+292 hold buffers were HB4xp67, a cell that the flow keeps out, and four of
+them drive SRAM read data over long wires beyond the slew limit. With the
+flow's cells, a probe showed that each net the repair splits loses its
+extracted wire and hold gets worse, so the repair needs parasitics for its
+new nets first. And it leaves the AXI clock out, as the other two-corner
+repairs do, while no step after routing repairs the AXI paths one corner at
+a time; run p7 misses hold at FF by 2.1 ps on such paths.

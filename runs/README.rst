@@ -20,6 +20,7 @@ p3  25875f9 placement -2.2      -0.01     +8.6      0        n/a   44.2%        
 p4  799f581 GDS       -84.7     -11.88    -33.7     0        31    46.95%       `p4 <p4_first_full_pass.rst>`_
 p5  20c87ed placement +33.3     0         n/a       not run  n/a   45%          `p5 <p5_frozen_rtl.rst>`_
 p6  20c87ed GDS       -76.0     -5.97     -18.9     0        0     47.70%       `p6 <p6_frozen_rtl_tree.rst>`_
+p7  d3aa5ce GDS, ECO  -52.3     -6.11     -2.1      0        0     48.05%       `p7 <p7_loop_fix.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -41,3 +42,10 @@ break, in the 120 sampled windows.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record``: signoff run ``gaillac_rtr`` of run p6's
 routed layout, on the main line.
+
+Run p7 went to GDS and through the routed ECO stage. Its timing is
+sign-off's (signoff run ``gaillac_rtr``): SS, func, extracted parasitics, on
+the ECO's layout, with the worst hold at any corner (FF, AXI registers into
+counter scan inputs). Its overflow is that of its global route, its area
+the own targets check's on the ECO's database, and its DRC count the markers
+of rules that stock blocks do not break, in the 120 sampled windows.

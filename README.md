@@ -15,30 +15,34 @@ and `doc/interface.rst`.
 The design is **not signed off**.
 
 **Run p7** (`runs/p7_loop_fix.rst`) is the current RTL, commit `d3aa5ce`, taken to GDS with the
-flow of `a3367aa` from an empty build folder, and then through the routed ECO stage (`make eco`).
-No sign-off run has judged it yet. Its figures are the flow's own, on extracted parasitics with
-both corners loaded and the AXI clock left out:
+flow of `a3367aa` from an empty build folder and through the routed ECO stage (`make eco`).
+`make signoff SIGNOFF_ARGS=--record` then ran from a clean clone of `3720a71`, whose stages the
+content stamps kept, and the whole `signoff run` judged the ECO's layout in both modes at SS, TT
+and FF (signoff run `gaillac_rtr`). It ends **SIGNOFF OPEN** (26 checks passed; slack and
+electrical open): every miss stands in `signoff/pending` with its figure and cause. The layout
+routes clean, and passes DRC, LVS, the grid, the macros, placement, equivalence, the RTL match,
+the crossings, power and the IR drop (VDD 2.24%, VSS 1.78%). Every bench run passes on the RTL
+and on both netlists. The timing audit passes: port-register skew 26.0 ps at SS (at most 50).
 
-- detailed route with no violation left and no antenna violation, in 66 minutes at 12 threads;
-- setup at SS **-52.3 ps** on the routed, extracted layout (run p6: -76.0 ps), +118.7 ps at FF;
-  the flow does not time TT;
-- hold -15.4 ps at SS and -12.1 ps at FF before the ECO, repaired by it to +10.2 and +8.3 ps on
-  its own estimate (292 hold and 8 slew buffers, 300 nets routed again);
-- the ECO's detailed route of those nets with no violation left, in 34 minutes (the whole stage
-  46 minutes), and the macro clock check passing on its final database;
-- about 48.0% utilization (26,727 um2 of cells, taps and macros over the 55,688 um2 core).
+What it misses:
+
+- setup at SS by 52.3 ps (411 endpoints, 6.1 ns in all; run p6: -76.0 ps), worst from a receive
+  port's descriptor register across the die into the allocator's `link_ready` registers; TT
+  (+48.0 ps) and FF (+78.3 ps) meet it;
+- setup at SS on `axi_awready` and `axi_wready` by 5.4 ps (run p6: six outputs, -11.9 ps): both
+  are combinational from `axi_awvalid` and `axi_wvalid`;
+- hold at FF by 2.1 ps on 6 endpoints in each mode, from AXI registers into the scan inputs of
+  counter registers, which no repair after routing sees; SS (+9.4 ps) and TT (+7.9 ps) meet it;
+- the 320 ps slew limit at SS on 8 pins (up to 400.3 ps), on the nets of four weak hold buffers
+  that the ECO put on SRAM read data;
+- and, among the own checks (`make own-checks`), utilization (48.05% against 44%) and the
+  four-state reset check on the final netlist's `scan_out` and on the RTL.
 
 **Run p6** (`runs/p6_frozen_rtl_tree.rst`) took the RTL of `20c87ed` to GDS with the flow of
-`c0db321`, and the whole `signoff run` judged its routed layout in both modes at SS, TT and FF
-(signoff run `gaillac_rtr`, with `--record`). It ended **SIGNOFF OPEN** (26 checks passed; slack
-and electrical open). The layout routed clean, and passed DRC, LVS, the grid, the macros,
-placement, equivalence, the RTL match, the crossings, power and the IR drop (VSS 1.78%, VDD
-2.23%). It missed setup at SS by 76.0 ps in the allocation loop and by 11.9 ps on six AXI
-outputs, hold at every corner on link credit inputs (-18.9 ps at SS), the slew limit on two
-nets of the vault port, and, among the own checks, utilization (47.70%) and the four-state
-reset check. Its databases were lost with the machine that held them, before its ECO was
-routed. `signoff/pending` still holds its rows: they are replaced from run p7's figures before
-run p7's sign-off run.
+`c0db321` and through the whole `signoff run` (SIGNOFF OPEN, 26 checks passed), before the ECO
+stage existed. It missed setup at SS by 76.0 ps in the allocation loop and by 11.9 ps on six
+AXI outputs, hold at every corner on link credit inputs (-18.9 ps at SS), and the slew limit on
+two nets of the vault port. Its databases were lost with the machine that held them.
 
 The RTL was **frozen** at `20c87ed`. Two changes came after the freeze, each with its reason
 from run p6's sign-off run, and the RTL now stands at `d3aa5ce`, its last change:
@@ -52,36 +56,34 @@ from run p6's sign-off run, and the RTL now stands at `d3aa5ce`, its last change
 
 Before them, the vault port's header correction (DR-19), a far-end-ready input per receive link
 (DR-16, four west-edge pins `rx0_far_ready` to `rx3_far_ready`) and a credit reservation in the
-allocator (DR-17) came after run p4. At 44% utilization, the area of run p6's final database
-(26,565 um2 of cells, taps and macros) gives a core of 60,375 um2, about 301 x 201 um at 1.5:1,
-and a die of about 305 x 205 um (62,600 um2) with the present 2.16 um margin on each side. The
-outline stays at run p1's die of 294.408 x 196.290 um (57,789 um2).
+allocator (DR-17) came after run p4. At 44% utilization, the area of run p7's ECO database
+(26,759 um2 of cells, taps and macros, `make own-checks`) gives a core of 60,816 um2, about
+302 x 201 um at 1.5:1, and a die of about 306 x 206 um (63,000 um2) with the present 2.16 um
+margin on each side. The outline stays at run p1's die of 294.408 x 196.290 um (57,789 um2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (15 items) on the RTL | signoff run `function`, RTL `d3aa5ce` |
-| Bench runs on netlists | all pass | all 12 on the synthesized and final netlists from four starts | signoff run `gaillac_rtr`, run p6 |
-| Saturated transmit load (least busy port) | at least 99% | 100% | signoff run `function`, RTL `d3aa5ce` |
-| Pass-through latency without contention | at most 10 cycles | 9 cycles | signoff run `function`, RTL `d3aa5ce` |
-| Line and branch coverage | 90% each | 570 of 570 lines, 180 of 180 branches (2 points excluded with reason) | signoff run `function`, RTL `d3aa5ce` |
-| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | signoff run `function`, RTL `d3aa5ce` |
-| Setup at SS, routed, extracted | 0 | -52.3 ps (flow's figure, not sign-off's) | run p7, `make eco` log |
-| | | -76.0 ps, TNS -5.97 ns, 418 endpoints (allocation loop); AXI outputs -11.9 ps (6); TT and FF met | signoff run `gaillac_rtr`, run p6 |
-| Hold, routed, every corner | 0 | -15.4 ps at SS, -12.1 ps at FF before the ECO; +10.2 and +8.3 ps on the ECO's estimate after it | run p7, `make eco` log |
-| | | -18.9 ps at SS (1 endpoint), -9.7 ps at TT (1), -9.2 ps at FF (3), link credit inputs | signoff run `gaillac_rtr`, run p6 |
-| Slew | Liberty's and the SDC's limits | 52 pins over at SS (342.1 ps against 320), 30 at TT, 86 at FF (353.9 ps), on two nets | signoff run `gaillac_rtr`, run p6 |
-| DRC (rules that stock blocks keep) | none | none in 120 sampled windows | signoff run `gaillac_rtr`, run p6 |
-| LVS, routing, grid, macros, placement, equivalence, RTL match, crossings, power | pass | pass | signoff run `gaillac_rtr`, run p6 |
-| Clock and port-register arrivals, SDC, constraints, exceptions | pass | pass: port-register skew 34.7 ps at SS, 26.7 ps at FF (at most 50); clock slew 24.5 ps | signoff run `gaillac_rtr`, run p6 |
-| IR drop | at most 3% per rail | VDD 2.23% (15.6 mV), VSS 1.78% (12.5 mV) | signoff run `gaillac_rtr`, run p6 |
-| Power at the workload | no target | 261.0 mW (171.7 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p6 |
-| Setup at SS after placement | kept above +40 ps margin by the flow | +22.9 ps worst (57 endpoints within the margin) | run p7 placement, RTL `d3aa5ce` |
-| Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1) | fixed by run p1, targets check on p6 |
-| Utilization | 44% | about 48.0% on run p7's final database (flow report); 47.70% on run p6's | run p7; run p6, `make own-checks` |
-| SLVT share | at most 28% | 7.10% of cells | run p6, `make own-checks` |
-| Scan shift through all 16 chains | every chain shifts | 16 chains, 23,794 flops, 0 failures | run p6, `make own-checks` |
-| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p6, `make own-checks` |
-| Placed standard cells | about 46,000 (estimate) | 146,591 on run p7's final database; 145,997 on run p6's | run p7 flow report; signoff run `gaillac_rtr`, run p6 |
+| Bench runs | all pass | 12 of 12 (15 items), and all 12 on the synthesized and final netlists from four starts | signoff run `gaillac_rtr`, run p7 |
+| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, signoff run `gaillac_rtr`, run p7 |
+| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr`, run p7 |
+| Line and branch coverage | 90% each | 570 of 570 lines, 180 of 180 branches (2 points excluded with reason) | signoff run `gaillac_rtr`, run p7 |
+| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | signoff run `gaillac_rtr`, run p7 |
+| Setup, routed, extracted | 0 | SS -52.3 ps, 6.1 ns over 411 endpoints (allocator ready logic); AXI outputs -5.4 ps (2); TT +48.0 ps, FF +78.3 ps | signoff run `gaillac_rtr`, run p7 |
+| Hold, routed, every corner | 0 | SS +9.4 ps, TT +7.9 ps; FF -2.1 ps on 6 endpoints (AXI registers into counter scan inputs), in both modes | signoff run `gaillac_rtr`, run p7 |
+| Slew | Liberty's and the SDC's limits | 8 pins over at SS (400.3 ps against 320) on four ECO hold buffers' nets; TT and FF met | signoff run `gaillac_rtr`, run p7 |
+| DRC (rules that stock blocks keep) | none | none in 120 sampled windows | signoff run `gaillac_rtr`, run p7 |
+| LVS, routing, grid, macros, placement, equivalence, RTL match, crossings, power | pass | pass | signoff run `gaillac_rtr`, run p7 |
+| Clock and port-register arrivals, SDC, constraints, exceptions | pass | pass: port-register skew 26.0 ps at SS, 24.8 ps at FF (at most 50); clock slew 22.5 ps at TT (at most 60) | signoff run `gaillac_rtr`, run p7 |
+| IR drop | at most 3% per rail | VDD 2.24% (15.7 mV), VSS 1.78% (12.4 mV) | signoff run `gaillac_rtr`, run p7 |
+| Power at the workload | no target | 261.4 mW (172.1 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p7 |
+| Setup at SS after placement | kept above +40 ps margin by the flow | +22.9 ps worst (57 endpoints within the margin) | run p7 placement |
+| Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1) | fixed by run p1, `make own-checks` on run p7 |
+| Utilization | 44% | 48.05% on the ECO's final database (45% at placement) | run p7, `make own-checks` |
+| SLVT share | at most 28% | 7.67% of cells | run p7, `make own-checks` |
+| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,005 flops, 0 failures | run p7, `make own-checks` |
+| Macro clock lead at FF | at least 60 ps | 78.1 ps least (mean 88.8) | run p7, `make own-checks` |
+| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p7, `make own-checks` |
+| Placed standard cells | about 46,000 (estimate) | 146,891 after the tree, the repairs and the ECO | signoff run `gaillac_rtr`, run p7 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
@@ -98,20 +100,26 @@ records in `runs/` give the details.
 
 ## Open
 
-- Run p7's sign-off run: `make signoff` (the whole `signoff run` and the own checks on the ECO's
-  results) has not run on it, and `signoff/pending` still holds run p6's rows.
-- Setup at SS: -52.3 ps on run p7's routed, extracted layout (the flow's figure), against
-  -76.0 ps on run p6. The repair after global routing stood at -24.4 ps over 90 endpoints on
-  its estimate, led by the allocator's `link_ready` registers. The path and the next change
-  come from run p7's sign-off run.
-- Setup at SS on `axi_awready` and `axi_wready` (-11.5 and -10.3 ps in run p7's AXI step): both
-  are combinational from `axi_awvalid` and `axi_wvalid`, inside the 200 ps that the two 900 ps
-  budgets leave. Taking `axi_rst_n` off them narrowed the miss (run p6's AXI step: -16.3 and
-  -12.2 ps); closing it needs readies from registers, with the address and data taken apart.
-- Hold and slew on the routed layout: the ECO stage repairs them on the routed database (on
-  run p7: 292 hold and 8 slew buffers); what is left is measured by the sign-off run only.
-- Utilization: about 48.0% on run p7's final database (47.70% on run p6's) against the 44%
-  target; placement ends at 45%, and the tree's hold buffers and the repairs add the rest.
+- Setup at SS: -52.3 ps over 411 endpoints on run p7 (run p6: -76.0 ps). The registered body
+  head took the read pointer's select out of the loop; most of the worst paths now start at a
+  receive port's descriptor registers on the west side and cross the die into the allocator's
+  `link_ready` and queue `ready` registers in the same cycle, through two buffer chains on
+  long wires. Registering the descriptor at the allocator's side (one more cycle, inside the
+  latency bound of 10 with 9 used) or placing the allocator's inputs nearer the ports is the
+  next step.
+- Setup at SS on `axi_awready` and `axi_wready` (-5.4 ps): both are combinational from
+  `axi_awvalid` and `axi_wvalid`, inside the 200 ps that the two 900 ps budgets leave. Closing
+  it needs readies from registers, with the address and data taken apart.
+- The routed ECO (`flow/scripts/eco.tcl`) sets no `set_dont_use`, so its 292 hold buffers are
+  HB4xp67, which the flow keeps out; four of them drive SRAM read data over long wires (slew
+  up to 400.3 ps at SS). A probe with the flow's cells showed that the repair loses the
+  extracted wire of each net that it splits and makes hold worse (-15.4 to -39.7 ps at SS), so
+  the ECO needs parasitics for its own new nets before the cells can be changed; see
+  `runs/p7_loop_fix.rst`.
+- Hold at FF (-2.1 ps, 6 endpoints): the ECO leaves the AXI clock out of its two-corner
+  session, and no step after routing repairs the AXI paths one corner at a time.
+- Utilization: 48.05% on run p7's ECO database against the 44% target; placement ends at 45%,
+  and the tree's 8,898 hold buffers and the repairs add the rest.
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
   chains end on flops without reset), and cannot compile the RTL (Icarus 13 refuses the
   allocator's variable selects on the outer dimension of packed arrays).
