@@ -343,6 +343,10 @@ stage scripts set it themselves, ``load.tcl`` does not), so on run p7 its
 them drive SRAM read data over long wires beyond the slew limit. With the
 flow's cells, a probe showed that each net the repair splits loses its
 extracted wire and hold gets worse, so the repair needs parasitics for its
-new nets first. And it leaves the AXI clock out, as the other two-corner
+new nets first. A probe that calls ``estimate_parasitics -global_routing``
+after ``global_route -start_incremental`` and reads the SPEF again gave them
+(unchanged nets extracted, changed nets estimated), and repaired hold to
++10 ps at both corners with the flow's cells; it is not yet routed or signed
+off, and not yet the stage's script. And it leaves the AXI clock out, as the other two-corner
 repairs do, while no step after routing repairs the AXI paths one corner at
 a time; run p7 misses hold at FF by 2.1 ps on such paths.

@@ -252,9 +252,32 @@ with the flow's buffers the first ten hold buffers took the worst hold at SS
 from -15.4 ps to -39.7 ps, on ``g_link[0].u_rx_port.xb_word[121]``, and the
 repair ended there after 293 buffers, since each split net loses the delay
 of its wire. The strong delay of the HB4xp67 hid that loss. An ECO repair
-that sees its own new nets needs parasitics for them (an estimate from the
-incremental global route for the nets that it changes) or a second pass on
-the extracted ECO layout; neither is built yet.
+that sees its own new nets needs parasitics for them.
+
+Two more probes of the repair alone (scripts and results in the build
+folder, not committed) looked for them. Calling ``estimate_parasitics
+-placement`` before reading the SPEF stopped the incremental global route
+with EST-0104 (inconsistent parasitics state). Calling ``estimate_parasitics
+-global_routing`` after ``global_route -start_incremental`` and then reading
+the SPEF again, so that unchanged nets keep their extracted parasitics and
+changed nets take the incremental global route's, worked with the flow's
+cells:
+
+.. code-block:: text
+
+    eco: spef over the global-route source slow, worst setup -52.3 ps, worst hold -15.4 ps
+    [INFO RSZ-0038] Inserted 12 buffers in 9 nets.
+    [INFO RSZ-0032] Inserted 292 hold buffers.
+    eco: after slow, worst setup -52.3 ps, worst hold 10.2 ps
+    eco: after fast, worst setup 118.7 ps, worst hold 10.0 ps
+    eco: 304 instances new, resized or moved, wires taken off 0 nets
+
+Its database holds no cell that the flow keeps out, and 605 signal nets
+without wires: the incremental global route had already taken the wires off
+the nets that the repair changed, so the script's own count found none left.
+Its detailed route, extraction and a sign-off run have not been made; they
+are the next step for the stage, together with a one-corner repair of the
+AXI paths.
 
 The ECO also leaves the AXI clock out of its two-corner session, as the
 flow's other two-corner repairs do, and nothing after it repairs the AXI

@@ -114,8 +114,10 @@ records in `runs/` give the details.
   HB4xp67, which the flow keeps out; four of them drive SRAM read data over long wires (slew
   up to 400.3 ps at SS). A probe with the flow's cells showed that the repair loses the
   extracted wire of each net that it splits and makes hold worse (-15.4 to -39.7 ps at SS), so
-  the ECO needs parasitics for its own new nets before the cells can be changed; see
-  `runs/p7_loop_fix.rst`.
+  the ECO needs parasitics for its own new nets before the cells can be changed. A further
+  probe that reads the SPEF again over the incremental global route's estimate repaired hold to
+  +10.0 ps at both corners with the flow's cells; its route and sign-off are not yet made (see
+  `runs/p7_loop_fix.rst`).
 - Hold at FF (-2.1 ps, 6 endpoints): the ECO leaves the AXI clock out of its two-corner
   session, and no step after routing repairs the AXI paths one corner at a time.
 - Utilization: 48.05% on run p7's ECO database against the 44% target; placement ends at 45%,
