@@ -184,7 +184,16 @@ left under them, and the record check found setup moved by more than its
 figures. ``make signoff SIGNOFF_ARGS=--record`` then ran from a clean clone
 of ``3720a71`` with ``build`` linked to this run's folder: every stage's
 content stamp matched, so it rebuilt nothing, ran the whole ``signoff run``
-on the same layout (signoff run ``gaillac_rtr``) and the own checks.
+on the same layout (signoff run ``gaillac_rtr``) and the own checks, in
+61 minutes in all:
+
+.. code-block:: text
+
+    SIGNOFF OPEN gaillac_rtr (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own-checks: FAIL xprop-rtl xprop-final targets
+
+``make signoff`` exits 1 on the own checks' misses, which ``signoff/pending``
+lists under keys of their own (utilization and the four-state check).
 
 The first run's failing items, which its rows now list:
 

@@ -18,8 +18,10 @@ The design is **not signed off**.
 flow of `a3367aa` from an empty build folder and through the routed ECO stage (`make eco`).
 `make signoff SIGNOFF_ARGS=--record` then ran from a clean clone of `3720a71`, whose stages the
 content stamps kept, and the whole `signoff run` judged the ECO's layout in both modes at SS, TT
-and FF (signoff run `gaillac_rtr`). It ends **SIGNOFF OPEN** (26 checks passed; slack and
-electrical open): every miss stands in `signoff/pending` with its figure and cause. The layout
+and FF (signoff run `gaillac_rtr`, 61 minutes with the own checks). It ends **SIGNOFF OPEN**
+(26 checks passed; slack and electrical open): every miss stands in `signoff/pending` with its
+figure and cause. `make signoff` exits 1, since the own checks miss utilization and the
+four-state check, which `signoff/pending` lists under keys of their own. The layout
 routes clean, and passes DRC, LVS, the grid, the macros, placement, equivalence, the RTL match,
 the crossings, power and the IR drop (VDD 2.24%, VSS 1.78%). Every bench run passes on the RTL
 and on both netlists. The timing audit passes: port-register skew 26.0 ps at SS (at most 50).
