@@ -46,8 +46,8 @@ stage existed. It missed setup at SS by 76.0 ps in the allocation loop and by 11
 AXI outputs, hold at every corner on link credit inputs (-18.9 ps at SS), and the slew limit on
 two nets of the vault port. Its databases were lost with the machine that held them.
 
-The RTL was **frozen** at `20c87ed`. Two changes came after the freeze, each with its reason
-from run p6's sign-off run, and the RTL now stands at `d3aa5ce`, its last change:
+The RTL is **frozen** as it stands at `d3aa5ce`, its last change. It was frozen at `20c87ed`, and
+two changes came after that, each with its reason from run p6's sign-off run:
 
 - the allocation loop missed setup by 76.0 ps from a descriptor queue's read pointer through
   its 32-way select; two registers per queue now hold the body entries at and after the read
