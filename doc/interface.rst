@@ -273,8 +273,8 @@ cycle on each side. There are no PROT signals.
    * - ``axi_awready``
      - out
      - 1
-     - Write address ready, equal to ``axi_wready``
-     - from ``axi_awvalid`` and ``axi_wvalid`` within the cycle, 900 ps
+     - Write address ready, high while no write address is held
+     - registered, 900 ps
    * - ``axi_wdata``
      - in
      - 32
@@ -293,8 +293,8 @@ cycle on each side. There are no PROT signals.
    * - ``axi_wready``
      - out
      - 1
-     - Write data ready, equal to ``axi_awready``
-     - as ``axi_awready``
+     - Write data ready, high while no write data is held
+     - registered, 900 ps
    * - ``axi_bresp``
      - out
      - 2
@@ -875,13 +875,26 @@ AXI4-Lite slave
    * - Read of an unlisted address
      - 0, response SLVERR
 
-The slave takes a write address and its data together. ``axi_awready`` and
-``axi_wready`` are equal, and both are high only in an AXI cycle in which
-``axi_awvalid`` and ``axi_wvalid`` are both high and no write response is
-pending. A master that offers one without the other waits. The write
-response is valid in the AXI cycle after the accepting edge and is held until
-``axi_bready`` is high at an AXI edge. ``axi_awready`` stays low in every AXI
-cycle in which ``axi_bvalid`` is high.
+The slave takes a write address and its data independently, in either
+order or at the same AXI edge, as AXI4-Lite allows. It has room for one
+address and one data beat (with its strobes). ``axi_awready`` is high in
+every AXI cycle in which it holds no address, and ``axi_wready`` in every AXI
+cycle in which it holds no data. Both come from registers and never follow
+the master's valids within the cycle. An address or data beat is taken at an
+AXI edge at which its valid and its ready are both high.
+
+The write is performed at the first AXI edge at which the slave has both
+the address and the data, each either held or taken at that edge, and no
+write response is pending after that edge (``axi_bvalid`` is low, or
+``axi_bready`` is high at that edge). The held address and data are then
+released, so each ready is high again in the next AXI cycle. The write
+response is valid in the AXI cycle after the performing edge and is held
+until ``axi_bready`` is high at an AXI edge. A master that offers an address
+and its data at the same edge, with both readies high and no response
+pending, sees the response in the next AXI cycle, as before. Back-to-back
+writes then run at one write per AXI cycle while ``axi_bready`` stays high.
+A second address offered while an address is held waits, since
+``axi_awready`` is low; the same holds for data.
 
 ``axi_arready`` is high in every AXI cycle in which no read response is
 pending, whatever ``axi_arvalid`` shows. The read response is valid in the
@@ -1011,8 +1024,8 @@ when its far-end ready input follows this router's reset.
        taken, whatever the readies show. The master must hold its valids
        low, as AXI4-Lite requires. A pending response is dropped at the
        first AXI edge of the reset. From the second AXI cycle on,
-       ``axi_arready`` is 1, ``axi_awready`` and ``axi_wready`` are high
-       when ``axi_awvalid`` and ``axi_wvalid`` are both high, and
+       ``axi_arready``, ``axi_awready`` and ``axi_wready`` are 1, a held
+       address or data beat is dropped, and
        ``axi_bresp`` and ``axi_rresp`` are 0. A write accepted before the
        reset has taken effect.
      - An access in the first AXI cycle is accepted normally.
