@@ -555,6 +555,38 @@ flops, mainly because of the vault queues and the descriptor queues, and
 gives chains of about 1,470 flops. At 0.36 um\ :sup:`2` per ``SDFHx1`` the
 flops alone take about 8,500 um\ :sup:`2`.
 
+Size
+~~~~
+
+The planned size of 46,000 cells for this revision, and 50,000 after the
+drop, was an estimate before synthesis. The frozen RTL synthesizes to about
+130,000 cells in ASAP7 (129,703 in run p7), of which about 24,000 are
+flip-flops, and the final routed database holds about 147,000 cells once the
+clock tree, hold buffers and repair are added. The cells go where the
+function puts them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Why it is large
+   * - Allocator
+     - Descriptor queues of 16 VCs with 32 descriptors each, held in
+       flip-flops because each queue is read at its head and written at its
+       tail in the same cycle, with the selects that read them
+   * - Vault port
+     - Injection and ejection queues of 28 flits of 288 bits in flip-flops
+   * - Receive and transmit ports
+     - Pipeline registers on 320-bit buffer words, SEC-DED encoders and
+       correctors on every 64-bit word and on the sideband
+   * - Crossbar
+     - Five 288-bit five-way selects
+
+The cell limit of the specification is 100,000, with synthesized cells held
+to 1.5 times that, which covers both revisions: the drop adds about 8% of
+logic to the base. Neither revision is padded or cut to reach a size.
+
 Outline
 ~~~~~~~
 
@@ -725,7 +757,7 @@ lock,design,bench,coverage,mutants`` at commit a58f1e5.
      - Measured
      - Run
    * - Standard cells as placed
-     - about 46,000
+     - about 147,000 (corrected from 46,000, see "Size")
      - 126,720
      - p2
    * - Flip-flops

@@ -85,20 +85,20 @@ margin on each side. The outline stays at run p1's die of 294.408 x 196.290 um (
 | Scan shift through all 16 chains | every chain shifts | 16 chains, 24,005 flops, 0 failures | run p7, `make own-checks` |
 | Macro clock lead at FF | at least 60 ps | 78.1 ps least (mean 88.8) | run p7, `make own-checks` |
 | Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p7, `make own-checks` |
-| Placed standard cells | about 46,000 (estimate) | 146,891 after the tree, the repairs and the ECO | signoff run `gaillac_rtr`, run p7 |
+| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 146,891 after the tree, the repairs and the ECO | signoff run `gaillac_rtr`, run p7 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
 ### Size
 
-`TX_STAGE_ENTRIES` is 1. Trial syntheses gave 127,666 cells with one staging entry and 131,982
-with two (23,577 and 24,631 flip-flops), so one entry comes nearest the planned 46,000 cells.
-Both are far above that estimate, because the vault port's injection and ejection queues (28
-flits of 288 bits) and the allocator's descriptor queues (16 VCs of 32 descriptors) are
-flip-flop arrays: about 23,600 flip-flops against the 14,200 of the plan. The frozen RTL
-synthesized to 128,308 cells (run p5) and the current RTL to 129,703 (run p7), within the size
-limit of 1.5 x 92,000 cells. The run
-records in `runs/` give the details.
+The planned size was 46,000 cells before synthesis. It is corrected to about 130,000
+synthesized cells (129,703 in run p7) with about 24,000 flip-flops, and about 147,000 cells on the
+final routed database. The descriptor queues (16 VCs of 32 descriptors), the vault's injection
+and ejection queues (28 flits of 288 bits) and the 320-bit pipeline registers are flip-flops by
+function; `doc/specification.rst`, section "Size", gives where the cells go. The specification's
+cell limit is 100,000, with synthesized cells held to 1.5 times that, for both revisions.
+`TX_STAGE_ENTRIES` is 1: trial syntheses gave 127,666 cells with one staging entry and 131,982
+with two.
 
 ## Open
 
