@@ -2,15 +2,17 @@
 
 SIGNOFF_CONFIG := signoff/gaillac_rtr.toml
 
+-include flow/drop.mk
+
 .PHONY: bench function ci
 
 # Check the RTL and run the testbench
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+bench: $(REVISION_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench$(SIGNOFF_SUFFIX)
 
 # Add coverage and mutants to the bench
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+function: $(REVISION_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SIGNOFF_SUFFIX)
 
 # Run what continuous integration runs
 ci:

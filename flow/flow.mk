@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(CURDIR)/$(FLOW_WORK)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(FLOW_WORK)/objects \
 	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(DESIGN_VERILOG)
 
 # Run a script in openroad with the flow's settings
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
@@ -24,7 +24,7 @@ FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no
 
 .PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
 
-flow-vars:
+flow-vars: $(REVISION_SOURCES)
 	$(ORFS) vars PRESERVE_PATHS=1
 
 # Early stage inputs
@@ -42,7 +42,7 @@ EARLY_STAMPS = $(FLOW_WORK)/stamps
 EARLY_COMMON = flow/config.mk flow/sdc/gaillac_rtr.sdc /opt/signoff/sdc.tcl \
 	$(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk $(FLOW_HOME)/scripts/*.sh) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/*.mk $(FLOW_HOME)/platforms/asap7/*.tcl)
-SYNTH_INPUTS = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS = $(DESIGN_JSON) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOORPLAN_INPUTS = $(EARLY_STAMPS)/synth.sha256 $(addprefix flow/scripts/,read_constraints.tcl pins.tcl \
 	scan_swap.tcl macros.tcl check_macros.tcl pdn.tcl check_grid.tcl)
 PLACE_INPUTS = $(EARLY_STAMPS)/floorplan.sha256 $(addprefix flow/scripts/,read_constraints.tcl \
@@ -123,7 +123,7 @@ place-global: floorplan
 # Constraints and taps of the placed design
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 early:
-	signoff run signoff/gaillac_rtr.toml --early $(FLOW_PLACED) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early$(SIGNOFF_SUFFIX)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: flow-vars

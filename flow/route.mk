@@ -18,7 +18,7 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(CURDIR)/$(FLOW_WORK)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(FLOW_WORK)/objects \
 	NUM_CORES=$(ROUTE_THREADS) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(DESIGN_VERILOG)
 
 # Stage inputs
 # A stage runs again when the sha256 of its inputs differs from its stamp, so
@@ -96,7 +96,7 @@ final: route
 # folder of its own (flow/scripts/eco.tcl), then route, fill, extract, report
 # and stream as the base flow does. Its results are the ones signed off.
 ECO_WORK ?= build/flow/eco
-ECO_SOURCE = build/flow/base/results
+ECO_SOURCE ?= build/flow/base/results
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
 	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_unroute.tcl) $(filter flow/scripts/%,$(FINAL_INPUTS))
 ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) \

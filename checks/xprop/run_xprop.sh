@@ -10,7 +10,7 @@ cells=build/checks/cells/asap7_cells.v
 # Choose the sources
 if [ "$design" = rtl ]; then
   name=rtl
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+  sources=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))') || exit 1
 else
   if [ ! -f "$design" ]; then
     echo "xprop: FAIL netlist $design does not exist"
