@@ -10,9 +10,10 @@ leave on four link transmit ports at the east edge or to the vault. Every
 port, register and handshake is defined in the document "Gaillac-RTR
 interface", and this document does not repeat those definitions.
 
-This is the base revision, which arbitrates round-robin. A later revision
-adds weighted arbitration between local and forwarded traffic inside the
-allocator, in the same outline, pins and latency bound.
+This is the base revision, which arbitrates round-robin. The revision
+``drop`` adds weighted arbitration between local and forwarded traffic inside
+the allocator, in the same outline, pins and latency bound. Its plan is in
+section "Weighted arbitration (revision drop)".
 
 Function
 --------
@@ -181,8 +182,10 @@ The loop from descriptor heads through credit check, busy masks, the two
 choices and the update closes in one cycle. Descriptors enter through a
 register from the receive ports, credit returns through a register at the
 east pins, and read addresses leave through the RA register, so the loop
-holds only short wires in the centre. About four gate levels of the loop are
-kept free for the weighted arbitration of the later revision.
+holds only short wires in the centre. The plan kept about four gate levels
+of the loop free for the weighted arbitration of the revision drop, but the
+placed and routed runs leave none to spare. Section "Weighted arbitration
+(revision drop)" gives what the drop adds to the loop.
 
 Fairness
 ~~~~~~~~
@@ -604,63 +607,202 @@ The drop measured in this block adds to the parent grid's own. The earlier
 planning estimate was 10 to 15 mV. SLVT cells may be at most 28% of the cell
 count.
 
-Later revision: weighted arbitration
+Weighted arbitration (revision drop)
 ------------------------------------
 
-The later revision is not built yet. It keeps the base revision's outline,
-pins, pass-through latency bound and limits, and changes only how each
-transmit port chooses among the sources that offer it. The ejection output
-stays round-robin.
+The revision ``drop`` adds weighted arbitration between forwarded traffic
+(receive ports 0 to 3) and local traffic (the vault) at each transmit port.
+It is built from the base RTL and bench with the patches in ``eco/`` applied
+to a copy, so the base stays buildable as its fallback (flow guide, section
+"Revision drop"). It keeps the base's outline, pins, pin positions,
+pass-through latency bound and limits, and its macros may move. Its RTL is not
+written yet. This section is its plan, and the patch is to be written against
+the allocator with which the base closes timing.
 
-The sources of a transmit port fall into two groups: forwarded traffic
-(receive ports 0 to 3) and local traffic (the vault). Each transmit port
-holds one weight and one deficit for each group, not one for each source.
-Deficits count grants, because the target is a share of grants.
+Only the four transmit ports change. The ejection output keeps the base's
+round-robin over the five sources, and everything that decides whether a
+source offers an output (credit, busy counts, staging gaps, the credit
+reservation) stays as in the base revision.
+
+Arbitration rule
+~~~~~~~~~~~~~~~~
+
+Each transmit port holds one weight and one deficit for each group, not one
+for each source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - State per transmit port
      - Meaning
-   * - Forwarded weight W\ :sub:`F`, local weight W\ :sub:`L`
-     - 1 to 16, from register ``WEIGHT`` k
-   * - Forwarded deficit D\ :sub:`F`, local deficit D\ :sub:`L`
-     - Grants left to the group in the current round, 0 to 16
-   * - Output round-robin pointer
-     - As in the base revision, used among the receive ports
+   * - Weights W\ :sub:`F` and W\ :sub:`L`
+     - 1 to 16, copied from register ``WEIGHT`` k
+   * - Deficits D\ :sub:`F` and D\ :sub:`L`
+     - Grants left to each group in the current round, 0 to 16
+   * - Output pointer
+     - Round-robin position among the four receive ports
 
-In a cycle in which the port is free and at least one source offers it, a
-group is pending when at least one of its sources offers the port. If a
-pending group has a deficit above 0, the deficits are used as they are.
-Otherwise both are reloaded to their weights in that cycle, before the
-choice. The port then grants the local group if it is pending and its
-deficit is above 0, and the forwarded group otherwise. Within the forwarded
-group the receive port is chosen round-robin among those that offer the
-port, with the output pointer of the base revision. The granted group's
-deficit falls by one, and the other keeps its value. Cycles without a grant
-change no deficit.
+In a cycle in which transmit port k is free, let P\ :sub:`F` be true when at
+least one receive port offers it, and P\ :sub:`L` when the vault offers it.
+Offers are formed as in the base revision, so a source offers only a packet
+with credit for the whole packet. The port then works as follows:
 
-Every free port with an offer therefore grants in that cycle, as in the
-base revision, so the rule is work-conserving: a group without credit is
-not pending and cannot hold up the other, and a response never waits on
-request credit. No weight is 0, so no group is shut out. A group that is
-idle does not save up grants, because its deficit is reloaded with the
-other's once the pending group has used its own. When both groups keep
-offering the port, every round has W\ :sub:`F` forwarded grants and
-W\ :sub:`L` local grants, whatever the number of receive ports that offer
-it. At 3:1 the vault gets 25% of the grants with one, two or four
-forwarding receive ports.
+1. The local group is granted when P\ :sub:`L` holds and either
+   D\ :sub:`L` > 0 or P\ :sub:`F` is false. Otherwise the forwarded group is
+   granted when P\ :sub:`F` holds.
+2. Within the forwarded group, the receive port is chosen round-robin from
+   the output pointer among those that offer the port. The pointer moves past
+   the granted receive port, and only on a forwarded grant.
+3. At the end of the cycle, the granted group's deficit falls by one if it is
+   above 0. If both deficits are then 0, both are loaded with their weights
+   instead. A cycle without a grant changes no deficit.
+4. In every cycle of a core reset, both deficits are loaded with their weights.
 
-A weight and a deficit for each of the five sources would not hold the
-share. With a weight of 3 on each receive port and 1 on the vault, two
-busy receive ports take 6 grants in each round of 7 and the vault 14%, and
-four take 12 of 13 and leave the vault 8%. The ratio then follows the
-number of active receive ports, which no fixed setting can follow.
+At the start of every cycle D\ :sub:`F` + D\ :sub:`L` >= 1. A reset loads
+weights of at least 1, a grant that would leave both deficits at 0 refills
+them in the same edge, and a grant to a group whose deficit is 0 changes
+nothing. So when both groups offer, at least one of them has deficit left
+and is granted within it. A group is granted past its deficit only when it
+alone offers the port. This is the work-conserving fallback: every free
+transmit port with an offer grants in that cycle, as in the base revision.
+
+The rule answers each fault that the design review found in the first plan
+of this revision:
+
+- No cycle is lost at a refill, because the refill happens at the edge of
+  the grant that empties the deficits and the next cycle grants as usual.
+- No group is shut out, because no weight is 0.
+- A response never waits on request credit. A packet without credit is not
+  offered, so its group is not pending and the other group's offers are
+  granted.
+- An idle group saves up at most its current deficit, never more than its
+  weight, and the next refill overwrites it.
+- The forwarded share does not follow the number of busy receive ports,
+  because they share one deficit.
+
+Grant share
+~~~~~~~~~~~
+
+A transmit port is saturated when both groups offer it in every cycle in
+which it is free. Then, from any state, a refill comes within
+W\ :sub:`F` + W\ :sub:`L` grants, because every grant takes one from the
+sum of the deficits, and after it every round is exactly
+W\ :sub:`L` local grants followed by W\ :sub:`F` forwarded grants, the last
+of which refills both deficits. The forwarded share of grants over whole
+rounds is therefore exactly W\ :sub:`F` / (W\ :sub:`F` + W\ :sub:`L`). The
+packet length sets only how many cycles lie between grants, and the number of
+offering receive ports sets only how the forwarded grants are shared among
+them, so neither changes the share.
+
+At 3:1, forwarded to local, every round is one vault grant and then three
+forwarded grants:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 8 8 50
+   :widths: 28 14 16 14 14 14
+
+   * - Packets (forwarded, local)
+     - Grants per round
+     - Cycles per round
+     - Forwarded share of grants
+     - Forwarded share of flits
+     - Port load
+   * - 1 flit, 1 flit
+     - 4
+     - 4
+     - 75.00%
+     - 75.00%
+     - 100%
+   * - 5 flits, 5 flits
+     - 4
+     - 20
+     - 75.00%
+     - 75.00%
+     - 100%
+   * - 5 flits, 1 flit
+     - 4
+     - 16
+     - 75.00%
+     - 93.75%
+     - 100%
+   * - 1 flit, 5 flits
+     - 4
+     - 8
+     - 75.00%
+     - 37.50%
+     - 100%
+
+The deficits count grants, because the specification's target is a share of
+grants. Counting flits would give the 15:1 of the third row.
+
+A measurement window need not start at a round boundary. In the repeating
+sequence of one local and three forwarded grants, any G consecutive grants
+hold 3G/4 forwarded grants within 3/4 of a grant. Over 1,000 grants that is
+75.00% within 0.08 points, and over 400 grants within 0.19 points, against
+the specification's 2% of the setting (73.5 to 76.5%). With reset weights
+(1:1) the share is 50%.
+
+A weight and a deficit for each of the five sources would not hold the
+share. With 3 on each receive port and 1 on the vault, two busy receive ports
+take 6 grants of every 7 (85.7%) and four take 12 of every 13 (92.3%). One
+busy receive port gives 75% under either rule, so the bench measures with
+one, two and four.
+
+Fairness and the credit reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit reservation of the base revision stays as it is: one per output,
+judged at a packet boundary, held for the first waiting head when it lacks
+credit, and masking that output VC from every other head. On a transmit port
+the search for the first waiting head takes the vault first when
+D\ :sub:`L` > 0, and otherwise the receive ports from the output pointer and
+then the vault, which is the order in which the rule would grant them if all
+had credit. The search reads only registers, as in the base, so it stays
+beside the loop.
+
+P\ :sub:`F` and P\ :sub:`L` are formed from offers after the reservation's
+mask, so a head that is kept off a reserved VC does not make its group
+pending. A group whose only packets are kept off a reserved VC leaves the
+port to the other group, as any group without credit does.
+
+Once a head holds the reservation and its credit has returned, it offers the
+port at every grant, and the rule bounds its wait:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Head
+     - Grants to other sources before its own, at most
+     - At 1:1 / 3:1 / worst setting
+   * - Vault
+     - W\ :sub:`F` forwarded grants
+     - 1 / 3 / 16
+   * - Receive port
+     - 3 forwarded grants and W\ :sub:`L` (1 + ceil(4 / W\ :sub:`F`))
+       local grants
+     - 8 / 6 / 83 (W\ :sub:`F` = 1, W\ :sub:`L` = 16)
+
+The base revision's bound is 4. The receive port's bound counts the local
+grants left in the current round and W\ :sub:`L` after each refill, and a
+refill needs W\ :sub:`F` forwarded grants. The freedom from deadlock in
+"Gaillac-RTR deadlock argument" needs only that a free output with an offer
+grants and that an offering source is granted within a bounded number of
+grants, and both still hold. The allocation model of "Protocol models" does
+not yet carry the group rule, so these bounds are derived here and not
+model-checked.
+
+WEIGHT registers
+~~~~~~~~~~~~~~~~
+
+The four registers take the free addresses after the configuration
+registers. In the base revision these addresses are unlisted, so a write is
+ignored with SLVERR and a read returns 0 with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 8 54
 
    * - Address
      - Name
@@ -671,26 +813,223 @@ number of active receive ports, which no fixed setting can follow.
      - ``WEIGHT`` k
      - RW
      - 0
-     - [3:0] forwarded weight less 1, [11:8] local weight less 1, for
-       transmit port k
+     - [3:0] forwarded weight W\ :sub:`F` less 1, [11:8] local weight
+       W\ :sub:`L` less 1, for transmit port k
 
-The registers live in the AXI domain with the other configuration and
-clear under the same rule. A new weight is used from the port's next
-reload, so it may be written under traffic. The reset value gives each
-group a weight of 1.
+The reset value gives both groups a weight of 1, and 3:1 forwarded to local
+is 0x0000_0002. The registers live in the AXI domain and clear only at an
+AXI edge at which both resets are low, as the other configuration registers
+do. Byte strobes are honoured and unlisted bits read as 0.
 
-The group choice joins the allocation loop after the offers. The deficits
-and their zero flags are registered, and the next deficits are computed for
-both possible outcomes one cycle ahead, so only a select follows the grant.
+Let the AXI edge that performs a write to ``WEIGHT`` k end core cycle n. The
+allocator's copy holds the new weights from cycle n+2, and the first refill
+at the end of cycle n+2 or later loads them. The round in progress ends with
+the deficits that it has, so a write may be made under traffic. A port whose
+other group stays idle refills only once that group offers again, so a write
+waits for that refill too. A core reset loads the deficits from the copy in
+every reset cycle, so a write performed in cycle r-2 or earlier, where r is
+the first cycle with ``rst_n`` high, sets the first round after the reset,
+and a later write waits for the first refill. An AXI reset alone changes
+neither the weights nor the deficits.
 
-The later revision's bench must show the share with more than one
-forwarding source, because a single receive port gives 3:1 with a weight
-for each source as well. With ``WEIGHT`` at 3:1 and 5-flit and 1-flit
-packets mixed, one transmit port is saturated by the vault and by one, two
-and then four receive ports in turn. Over each phase of at least 1,000
-grants the vault's share must be 25% within 2 percentage points, and the
-port must carry at least 99% of the cycles. In a further phase the vault
-has nothing to send, and the receive ports must take every cycle.
+Pipeline and loop budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 22 28
+
+   * - New register, per transmit port
+     - Bits
+     - Clock
+     - Placed
+     - Loaded
+   * - ``WEIGHT`` k
+     - 8
+     - ``axi_clk``
+     - AXI registers, south edge
+     - AXI write
+   * - Weight copy: W\ :sub:`F`, W\ :sub:`L` (1 to 16) and a flag for each
+       weight of 1
+     - 12
+     - ``clk``
+     - Allocator, beside the port's arbiter
+     - Every cycle, field plus 1
+   * - Deficits D\ :sub:`F`, D\ :sub:`L`
+     - 10
+     - ``clk``
+     - Allocator
+     - At a grant, a refill or a reset
+   * - Zero and one flags of each deficit
+     - 4
+     - ``clk``
+     - Allocator
+     - With the deficits
+
+The four ports add 136 flops and about 1,000 cells of logic. The output
+pointer covers four receive ports instead of five sources. The copy moves the
+weights from the south edge to the centre in a whole core cycle, with only
+the increment on the way, so every use of a weight starts at a register
+beside the loop. The path from ``WEIGHT`` to the copy is a synchronous
+crossing from ``axi_clk`` to ``clk``, timed like the other configuration
+paths.
+
+The deficits are computed one cycle ahead. From registers alone and in
+parallel with the loop, the allocator prepares the next deficits and flags
+for the two outcomes at each port: the vault is granted, or it is not.
+
+- Vault granted: if D\ :sub:`L` = 1 and D\ :sub:`F` = 0, both take their
+  weights. Otherwise D\ :sub:`L` falls by one if above 0 and D\ :sub:`F`
+  keeps its value.
+- Vault not granted, with P\ :sub:`F`: if D\ :sub:`F` = 1 and
+  D\ :sub:`L` = 0, both take their weights. Otherwise D\ :sub:`F` falls by
+  one if above 0 and D\ :sub:`L` keeps its value.
+- Vault not granted, without P\ :sub:`F`: both keep their values.
+
+P\ :sub:`F` is the OR of the receive ports' requests and is known before the
+grant, so both outcomes are ready when the grant is. The vault's grant then
+selects one of them, a single 2:1 select per bit.
+
+The loop is the base's, with these changes, counted in gate levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 30 12
+
+   * - Path
+     - Base
+     - Drop
+     - Levels added
+   * - Requests to a receive port's grant
+     - Five-way round-robin term, with the vault's request as one blocking
+       factor
+     - Four-way term, with (no vault request, or D\ :sub:`L` = 0) as that
+       factor
+     - 0
+   * - Requests to the vault's grant
+     - Five-way round-robin term
+     - Vault request and (D\ :sub:`L` > 0 or no receive request): an OR of
+       four requests and one complex gate
+     - 0
+   * - Grant to credit counters, ready flags, busy counts and pops
+     - Select by the grant
+     - Unchanged
+     - 0
+   * - Grant to the deficits
+     - None
+     - One 2:1 select by the vault's grant, shorter than the credit update
+       beside it
+     - 0
+   * - Grant to the output pointer
+     - Rotated grant, enable from the requests
+     - Enable also from the vault's grant
+     - 1, on a short path
+   * - Load on the vault's grant
+     - Credit, ready and pop selects
+     - Also 14 deficit and flag selects and the pointer enable
+     - Up to 1 buffer
+
+The drop therefore adds at most one gate level, a buffer on the vault's
+grant, to the loop's worst path. On this loop one level costs 30 to 45 ps
+at SS (run p2 timed 20 cells of it in about 900 ps). The base plan kept four
+levels free, but the base loop has none to spare: run p7 misses setup at SS
+by 52.3 ps, in the allocator's ready logic. The drop closes only if the base
+allocator that it patches leaves at least 45 ps of setup slack at SS on
+paths through the vault's grant. Where it does not, the vault's grant must be
+duplicated for the deficit selects, or the loop needs a further change of its
+own (design review, finding DR-08).
+
+The weighting adds no stage on a flit's path. It changes only which offer is
+granted in the SA cycle, and a lone offer is granted whatever the deficits,
+so a packet without contention sees the same pipeline at any weights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pass-through latency without contention
+     - Base
+     - Drop
+     - Bound
+   * - Head on ``rx<k>`` to head on ``tx<o>``
+     - 9 cycles
+     - 9 cycles (planned)
+     - 10 cycles
+
+The one cycle of margin is left to the pipeline. Moving the group choice
+into a stage of its own would use it up and, since the loop would then span
+two cycles, lose back-to-back grants, so the plan keeps the choice inside the
+SA cycle.
+
+Bench measurement
+~~~~~~~~~~~~~~~~~
+
+The share is measured in the sustained workload (``+test=workload``) and
+printed as ``FIGURE forwarded_share_pct``, which sign-off reads as
+``bench_forwarded_share_pct``. The run first repeats the base revision's
+workload at reset weights, writes 0x0000_0002 to every ``WEIGHT`` k,
+repeats it at 3:1, and then saturates one transmit port at a time.
+
+For each transmit port p, each number n of forwarding receive ports (1, 2
+and 4) and each packet length (1 and 5 flits), one phase runs:
+
+- The vault, in both classes, and n receive ports, on all four VCs, send only
+  packets of that length for port p. The n receive ports are taken in turn
+  from rx(p+1) onward, so every receive port forwards in some phase.
+- ``TX_IDLE`` is 0, and the far end returns credit after 4 cycles.
+- Grants are counted as heads (``tx<p>_head`` with ``tx<p>_valid``), never as
+  flits. A head is local when its packet came from the vault and forwarded
+  otherwise, by the tag that the bench writes into each packet.
+- The window opens at the 16th head on port p after both a vault head and a
+  forwarded head have been seen in the phase, and closes after 1,000 heads for
+  1-flit packets or 400 heads for 5-flit packets.
+- In the window, port p must carry a flit in every cycle, and the bench's
+  vault and receive senders must each have a packet waiting in every cycle.
+  A window that fails either is a failure, because the share it gives is not
+  the rule's saturated share.
+
+The phase's share is 100 times the forwarded heads over all heads in the
+window. ``forwarded_share_pct`` is the share farthest from 75.00% over the 24
+windows, which is the worst transmit port at the worst number of forwarding
+receive ports. The bench fails when any window lies outside 73.5 to 76.5%,
+and also prints each window's share of flits. The phases take about 43,000
+cycles, against about 3,000 for the base workload. The base bench's twelve
+runs take about 67,000 cycles and 6 s together on the RTL in Verilator, so
+the phases add about 4 s to the 40 s that the bench may take.
+
+The drop's other checks go into the bench's existing runs, which already
+number twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Added for the drop
+   * - ``workload``
+     - The phases above. ``saturated_tx_load_pct`` is the least load over
+       the four-port workload at reset weights and at 3:1, and must stay at
+       99% or more.
+   * - ``latency+idle``
+     - The latency test again at 3:1. ``pass_through_latency_cycles`` is the
+       most over both settings, at most 10.
+   * - ``axi+dateline``
+     - ``WEIGHT`` k reads 0 after reset. Writes with every strobe pattern
+       read back, with unlisted bits 0. A write of 3:1 under a saturated
+       1:1 stream of 1-flit packets takes effect at the first refill at
+       or after cycle n+2, checked head by head against the reference model.
+   * - ``core_reset+axi_reset``
+     - A ``WEIGHT`` write and read in the first AXI cycle after each reset
+       ends. The weights survive each reset alone, and after a core reset
+       the first round uses the weights written before it.
+   * - ``credit_starve``
+     - The starvation cases again at 3:1, with the vault both as the head
+       short of credit and as the stream of short packets, held to the
+       bounds above.
+
+The reference model (``tb/rtr_ref_pkg.sv``) takes the group rule, so the
+bench predicts the group of every head in a saturated window. Coverage must
+reach the fallback grant, the refill and the reset load of the deficits.
 
 Model checking
 --------------
