@@ -350,3 +350,41 @@ after ``global_route -start_incremental`` and reads the SPEF again gave them
 off, and not yet the stage's script. And it leaves the AXI clock out, as the other two-corner
 repairs do, while no step after routing repairs the AXI paths one corner at
 a time; run p7 misses hold at FF by 2.1 ps on such paths.
+
+Revision drop
+~~~~~~~~~~~~~
+
+The revision ``drop`` is built from a patched copy of the base sources, so
+that the base's RTL, bench and scripts stay as they are and ``make`` still
+rebuilds the base. ``make drop-copy`` copies ``rtl/``, ``tb/`` and
+``design.json`` to ``build/drop/src``, applies every ``eco/*.patch`` in name
+order with ``patch -p1`` and no fuzz, and writes ``build/drop/design.json``,
+whose RTL, bench and reference model paths point into the copy. It stops
+with an error when ``eco/`` holds no patch or a patch does not apply. Its
+stamp, ``build/drop/copy.sha256``, covers every copied file, the patches in
+their order, the copy script and the patch tool's version, and the copy is
+remade only when that changes, so the drop's own stage stamps follow the
+content of the patched sources.
+
+Add ``REVISION=drop`` to any target to run it on the copy:
+
+.. code-block:: sh
+
+   make bench REVISION=drop
+   make place REVISION=drop
+   make signoff REVISION=drop
+
+The flow then works in ``build/flow/drop`` and its ECO stage in
+``build/flow/drop_eco``, with the base's configuration, SDC, pin script and
+outline, and hands the copy's RTL to synthesis. Sign-off reads
+``signoff/gaillac_rtr_drop.toml``, which includes the same locked limits and
+adds the forwarded share goal. Its ``[frozen]`` table holds the pins, the pin
+order and the outline to the base ECO's final database,
+``build/flow/eco/results/6_final.odb``, so that database must exist before
+the drop's ``frozen`` check can run, and macros and cells may move. The own
+checks read the drop's results, and the four-state RTL check reads the
+copy's file list. Reports go to ``build/signoff/*_drop``.
+
+The drop's patch is not written yet, so every ``REVISION=drop`` target stops
+at ``make drop-copy``. The base's stage stamps do not change with these
+targets.
