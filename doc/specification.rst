@@ -617,7 +617,9 @@ to a copy, so the base stays buildable as its fallback (flow guide, section
 "Revision drop"). It keeps the base's outline, pins, pin positions,
 pass-through latency bound and limits, and its macros may move. Its RTL is not
 written yet. This section is its plan, and the patch is to be written against
-the allocator with which the base closes timing.
+the allocator with which the base closes timing. What the drop changes at the
+ports and registers is given in the interface document, in the rows marked
+for the revision drop.
 
 Only the four transmit ports change. The ejection output keeps the base's
 round-robin over the five sources, and everything that decides whether a
@@ -658,17 +660,20 @@ with credit for the whole packet. The port then works as follows:
    above 0. If both deficits are then 0, both are loaded with their weights
    instead. A cycle without a grant changes no deficit.
 4. In every cycle of a core reset, both deficits are loaded with their weights.
+5. In the first cycle in which the port's weight copy holds new weights, the
+   choice takes both deficits at the new weights, as at the start of a round,
+   and the round in progress is dropped.
 
-At the start of every cycle D\ :sub:`F` + D\ :sub:`L` >= 1. A reset loads
-weights of at least 1, a grant that would leave both deficits at 0 refills
-them in the same edge, and a grant to a group whose deficit is 0 changes
-nothing. So when both groups offer, at least one of them has deficit left
-and is granted within it. A group is granted past its deficit only when it
-alone offers the port. This is the work-conserving fallback: every free
+At the start of every cycle D\ :sub:`F` + D\ :sub:`L` >= 1. A reset or a new
+round loads weights of at least 1, a grant that would leave both deficits at
+0 refills them in the same edge, and a grant to a group whose deficit is 0
+changes nothing. So when both groups offer, at least one of them has deficit
+left and is granted within it. A group is granted past its deficit only when
+it alone offers the port. This is the work-conserving fallback: every free
 transmit port with an offer grants in that cycle, as in the base revision.
 
-The rule answers each fault that the design review found in the first plan
-of this revision:
+The rule answers each fault that the design review found in the earlier
+plans of this revision:
 
 - No cycle is lost at a refill, because the refill happens at the edge of
   the grant that empties the deficits and the next cycle grants as usual.
@@ -680,12 +685,24 @@ of this revision:
   weight, and the next refill overwrites it.
 - The forwarded share does not follow the number of busy receive ports,
   because they share one deficit.
+- A weight write takes effect in a fixed cycle. Without step 5 the old
+  deficits would last until the next refill, which never comes while one
+  group is idle (finding DD-04).
 
 Grant share
 ~~~~~~~~~~~
 
-A transmit port is saturated when both groups offer it in every cycle in
-which it is free. Then, from any state, a refill comes within
+The specification asks for the share on a saturated transmit port. This plan
+reads that as a port at which both groups always have a packet for that
+port: the receive ports' packets and the vault's local packets for the port
+are queued for it alone. The goal (``forwarded_share_pct``) is judged under
+this reading only. The vault is one source and offers one packet at a time
+for one output (finding DR-02), so no rule at the transmit ports can give
+75% at ports that share its single offer. The next subsection gives the
+shares that you should expect there.
+
+On a port saturated in this sense, both groups offer it in every cycle in
+which it is free. From any state a refill then comes within
 W\ :sub:`F` + W\ :sub:`L` grants, because every grant takes one from the
 sum of the deficits, and after it every round is exactly
 W\ :sub:`L` local grants followed by W\ :sub:`F` forwarded grants, the last
@@ -734,20 +751,54 @@ forwarded grants:
      - 100%
 
 The deficits count grants, because the specification's target is a share of
-grants. Counting flits would give the 15:1 of the third row.
+grants. Deficits that count flits (weights of 15 and 5, each grant taking its
+packet's length) give the same 75.00% in the first two rows, but a grant
+share of 37.50% in the third row and 93.75% in the fourth. Only phases with
+mixed lengths tell the two apart, so the bench has them.
 
 A measurement window need not start at a round boundary. In the repeating
 sequence of one local and three forwarded grants, any G consecutive grants
 hold 3G/4 forwarded grants within 3/4 of a grant. Over 1,000 grants that is
 75.00% within 0.08 points, and over 400 grants within 0.19 points, against
-the specification's 2% of the setting (73.5 to 76.5%). With reset weights
-(1:1) the share is 50%.
+the specification's 2% of the setting (73.5 to 76.5%). A window of a whole
+number of rounds holds the table's shares exactly. With reset weights (1:1)
+the share is 50%.
 
 A weight and a deficit for each of the five sources would not hold the
 share. With 3 on each receive port and 1 on the vault, two busy receive ports
 take 6 grants of every 7 (85.7%) and four take 12 of every 13 (92.3%). One
 busy receive port gives 75% under either rule, so the bench measures with
 one, two and four.
+
+Vault traffic spread over several ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sustained workload the vault sends to several transmit ports, and
+those ports share its one offer. While the vault's chosen head is for one
+port, the others see no local offer and grant forwarded packets by the
+fallback. A local turn lost in this way is not saved, because a deficit keeps
+at most its current value (D\ :sub:`L` is 1 at 3:1). The vault's two class
+queues also block each other at the head, so a head that loses at a port
+that is still in its forwarded grants keeps the vault from offering any
+other port. The rounds at each port therefore hold more forwarded grants
+than the weights give.
+
+At four ports, 3:1 needs a vault grant in every cycle, because each port
+must give a quarter of one flit per cycle to the vault. Every cycle in which
+the vault's offer loses, or in which its head's port is busy, raises the
+share above 75% at some port. A cycle model of the rule, not kept in the
+project, with every receive port k sending only to transmit port k and the
+vault's heads for random ports, gave about 79 to 80% with the vault spread
+over two ports and about 83 to 85% over four, with 1-flit or 5-flit packets.
+These are estimates. The bench prints the measured shares as figures apart
+from the goal and does not judge them.
+
+A vault choice that prefers queues whose port has D\ :sub:`L` > 0 would
+bring these figures down only to about 78% and 82% in the same model, so it
+is not planned.
+Whether the reading above is the specification's is for the owner of the
+goal to confirm, together with the choice of one deficit per group instead
+of one per source.
 
 Fairness and the credit reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,70 +818,51 @@ pending. A group whose only packets are kept off a reserved VC leaves the
 port to the other group, as any group without credit does.
 
 Once a head holds the reservation and its credit has returned, it offers the
-port at every grant, and the rule bounds its wait:
+port at every grant, and the rule bounds its wait. The bound for each head
+at each setting, and in the round of a weight write, is given in the
+interface document, section "Requests that meet". A vault head waits at
+most for the W\ :sub:`F` forwarded grants of one round. A receive port's
+head waits for at most 3 forwarded grants to other receive ports and for the
+local grants in between, which are those left in the current round and
+W\ :sub:`L` after each refill, and a refill needs W\ :sub:`F` forwarded
+grants. That gives 3 + W\ :sub:`L` (1 + ceil(4 / W\ :sub:`F`)) grants to
+others. A new round after a weight write is a state of the new setting, so
+from that cycle the new setting's bound holds.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Head
-     - Grants to other sources before its own, at most
-     - At 1:1 / 3:1 / worst setting
-   * - Vault
-     - W\ :sub:`F` forwarded grants
-     - 1 / 3 / 16
-   * - Receive port
-     - 3 forwarded grants and W\ :sub:`L` (1 + ceil(4 / W\ :sub:`F`))
-       local grants
-     - 8 / 6 / 83 (W\ :sub:`F` = 1, W\ :sub:`L` = 16)
-
-The base revision's bound is 4. The receive port's bound counts the local
-grants left in the current round and W\ :sub:`L` after each refill, and a
-refill needs W\ :sub:`F` forwarded grants. The freedom from deadlock in
-"Gaillac-RTR deadlock argument" needs only that a free output with an offer
-grants and that an offering source is granted within a bounded number of
-grants, and both still hold. The allocation model of "Protocol models" does
-not yet carry the group rule, so these bounds are derived here and not
+The base revision's bound is 4. The freedom from deadlock in "Gaillac-RTR
+deadlock argument" needs only that a free output with an offer grants and
+that an offering source is granted within a bounded number of grants, and
+both still hold. The allocation model of "Protocol models" does not yet
+carry the group rule, so these bounds are derived here and not
 model-checked.
 
 WEIGHT registers
 ~~~~~~~~~~~~~~~~
 
-The four registers take the free addresses after the configuration
-registers. In the base revision these addresses are unlisted, so a write is
-ignored with SLVERR and a read returns 0 with SLVERR.
+The four ``WEIGHT`` registers take the free addresses 0x010 to 0x01C after
+the configuration registers. Their fields, reset value and write timing are
+in the interface document, sections "Register map" and "Requests that meet".
+They live in the AXI domain and clear like the other configuration
+registers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 8 8 54
+A write that changes ``WEIGHT`` k starts a new round on port k in the first
+cycle in which the allocator's copy holds the new weights (step 5). Take
+tx0 at 1:16 with the vault idle and forwarded traffic flowing. D\ :sub:`F`
+runs to 0 and D\ :sub:`L` stays at 16, and no refill comes. Without the new
+round, a write of 3:1 would leave D\ :sub:`L` at 16, the vault would take 16
+grants in a row when it resumed, and a receive port holding the reservation
+would wait 21 grants against the 6 of the 3:1 setting. From 16:1 the vault
+would wait 16 grants against 3. Clamping each deficit to its new weight was
+the other choice, but it leaves the time at which a write takes effect
+depending on the deficits. With the new round, the write has taken effect
+once its response has been accepted, and software needs no other way to see
+it.
 
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x010 + 4k
-     - ``WEIGHT`` k
-     - RW
-     - 0
-     - [3:0] forwarded weight W\ :sub:`F` less 1, [11:8] local weight
-       W\ :sub:`L` less 1, for transmit port k
-
-The reset value gives both groups a weight of 1, and 3:1 forwarded to local
-is 0x0000_0002. The registers live in the AXI domain and clear only at an
-AXI edge at which both resets are low, as the other configuration registers
-do. Byte strobes are honoured and unlisted bits read as 0.
-
-Let the AXI edge that performs a write to ``WEIGHT`` k end core cycle n. The
-allocator's copy holds the new weights from cycle n+2, and the first refill
-at the end of cycle n+2 or later loads them. The round in progress ends with
-the deficits that it has, so a write may be made under traffic. A port whose
-other group stays idle refills only once that group offers again, so a write
-waits for that refill too. A core reset loads the deficits from the copy in
-every reset cycle, so a write performed in cycle r-2 or earlier, where r is
-the first cycle with ``rst_n`` high, sets the first round after the reset,
-and a later write waits for the first refill. An AXI reset alone changes
-neither the weights nor the deficits.
+The change is found from registers: a flag per port is set when the copy's
+input differs from the copy, which is exactly the cycle before the copy
+changes. A write of the value already held changes nothing. A write during
+a core reset is loaded with the deficits in every reset cycle, and the first
+round after the reset uses the weights held at that time.
 
 Pipeline and loop budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,40 +887,66 @@ Pipeline and loop budget
      - ``clk``
      - Allocator, beside the port's arbiter
      - Every cycle, field plus 1
+   * - Weight change flag
+     - 1
+     - ``clk``
+     - Allocator
+     - Every cycle, copy input unequal to the copy
    * - Deficits D\ :sub:`F`, D\ :sub:`L`
      - 10
      - ``clk``
      - Allocator
-     - At a grant, a refill or a reset
+     - Every cycle, from the effective deficits, or the weights in reset
    * - Zero and one flags of each deficit
      - 4
      - ``clk``
      - Allocator
      - With the deficits
+   * - Grant outcome: vault granted, receive port granted
+     - 2
+     - ``clk``
+     - Allocator
+     - Every cycle, from the port's grants
 
-The four ports add 136 flops and about 1,000 cells of logic. The output
+The four ports add 148 flops and about 1,100 cells of logic. The output
 pointer covers four receive ports instead of five sources. The copy moves the
 weights from the south edge to the centre in a whole core cycle, with only
 the increment on the way, so every use of a weight starts at a register
-beside the loop. The path from ``WEIGHT`` to the copy is a synchronous
-crossing from ``axi_clk`` to ``clk``, timed like the other configuration
-paths.
+beside the loop. The path from ``WEIGHT`` to the copy and to the change flag
+is a synchronous crossing from ``axi_clk`` to ``clk``, timed like the other
+configuration paths.
 
-The deficits are computed one cycle ahead. From registers alone and in
-parallel with the loop, the allocator prepares the next deficits and flags
-for the two outcomes at each port: the vault is granted, or it is not.
+The deficit update is taken out of the loop. Each port registers the outcome
+of its grant and applies it in the next cycle, from registers alone, to form
+the effective deficits that the cycle's choice uses:
 
-- Vault granted: if D\ :sub:`L` = 1 and D\ :sub:`F` = 0, both take their
-  weights. Otherwise D\ :sub:`L` falls by one if above 0 and D\ :sub:`F`
-  keeps its value.
-- Vault not granted, with P\ :sub:`F`: if D\ :sub:`F` = 1 and
-  D\ :sub:`L` = 0, both take their weights. Otherwise D\ :sub:`F` falls by
-  one if above 0 and D\ :sub:`L` keeps its value.
-- Vault not granted, without P\ :sub:`F`: both keep their values.
+- After a vault grant: if D\ :sub:`L` = 1 and D\ :sub:`F` = 0, both take
+  their weights. Otherwise D\ :sub:`L` falls by one if above 0 and
+  D\ :sub:`F` keeps its value.
+- After a forwarded grant: if D\ :sub:`F` = 1 and D\ :sub:`L` = 0, both
+  take their weights. Otherwise D\ :sub:`F` falls by one if above 0 and
+  D\ :sub:`L` keeps its value.
+- After a cycle without a grant: both keep their values.
+- With the change flag set: both take the copy's weights, whatever the
+  outcome.
 
-P\ :sub:`F` is the OR of the receive ports' requests and is known before the
-grant, so both outcomes are ready when the grant is. The vault's grant then
-selects one of them, a single 2:1 select per bit.
+The deficit registers load the effective deficits in every cycle. They
+therefore lag the rule's deficits by one grant, which nothing at the pins
+can see. The terms that the choice needs (D\ :sub:`L` > 0 and
+D\ :sub:`L` = 0) come from the zero and one flags and the outcome in two or
+three gate levels after the clock. They run in parallel with the descriptor
+heads, the credit comparison and the source choice that come before the
+requests, so they are ready long before P\ :sub:`F`.
+
+An earlier form of the plan prepared the next deficits for the two outcomes
+and let the vault's grant select one, with P\ :sub:`F` selecting between a
+forwarded grant and none. Counted with its loads, that form puts two buffers
+on the loop's worst path (finding DD-07). P\ :sub:`F`, the OR of the four
+receive requests, drives the vault's grant gate and also 14 selects (5 bits
+of D\ :sub:`F`, 5 of D\ :sub:`L` and 4 flags) and the pointer enable. The
+vault's grant drives the same 14 selects on top of its credit, ready and pop
+selects. Each needs a buffer, 60 to 90 ps in all at SS. The registered
+outcome removes both at the cost of 2 flops per port.
 
 The loop is the base's, with these changes, counted in gate levels:
 
@@ -908,8 +966,17 @@ The loop is the base's, with these changes, counted in gate levels:
      - 0
    * - Requests to the vault's grant
      - Five-way round-robin term
-     - Vault request and (D\ :sub:`L` > 0 or no receive request): an OR of
-       four requests and one complex gate
+     - P\ :sub:`F` (an OR of the four receive requests) and one complex
+       gate with the vault's request and D\ :sub:`L` > 0
+     - 0
+   * - Load on each receive request
+     - Its own grant and four other sources' terms
+     - Its own grant, three other receive ports' terms and P\ :sub:`F`
+     - 0
+   * - Load on P\ :sub:`F`
+     - None
+     - The vault's grant gate and the forwarded outcome gate
+       (P\ :sub:`F` and no vault grant)
      - 0
    * - Grant to credit counters, ready flags, busy counts and pops
      - Select by the grant
@@ -917,27 +984,31 @@ The loop is the base's, with these changes, counted in gate levels:
      - 0
    * - Grant to the deficits
      - None
-     - One 2:1 select by the vault's grant, shorter than the credit update
-       beside it
+     - Two outcome flops, one through the forwarded outcome gate
      - 0
    * - Grant to the output pointer
      - Rotated grant, enable from the requests
-     - Enable also from the vault's grant
+     - Enable from the forwarded outcome gate
      - 1, on a short path
    * - Load on the vault's grant
      - Credit, ready and pop selects
-     - Also 14 deficit and flag selects and the pointer enable
-     - Up to 1 buffer
+     - Also the outcome flop and the forwarded outcome gate
+     - 0
+   * - Effective deficits to the grant gates
+     - None
+     - Two or three levels from registers, beside the loop
+     - 0
 
-The drop therefore adds at most one gate level, a buffer on the vault's
-grant, to the loop's worst path. On this loop one level costs 30 to 45 ps
-at SS (run p2 timed 20 cells of it in about 900 ps). The base plan kept four
-levels free, but the base loop has none to spare: run p7 misses setup at SS
-by 52.3 ps, in the allocator's ready logic. The drop closes only if the base
-allocator that it patches leaves at least 45 ps of setup slack at SS on
-paths through the vault's grant. Where it does not, the vault's grant must be
-duplicated for the deficit selects, or the loop needs a further change of its
-own (design review, finding DR-08).
+The drop therefore adds no gate level to the loop's worst path. It adds two
+gate loads on the vault's grant and one on P\ :sub:`F`, which are estimated
+at 5 to 10 ps at SS (on this loop one level costs 30 to 45 ps, and run p2
+timed 20 cells of it in about 900 ps). The base plan kept four levels free,
+but the base loop has none to spare: run p7 misses setup at SS by 52.3 ps,
+in the allocator's ready logic. The drop closes only if the base allocator
+that it patches leaves at least 10 ps of setup slack at SS on the paths
+through the receive requests and the vault's grant. The synthesis and placed
+timing of the drop must report the worst paths through P\ :sub:`F` and
+through the vault's grant at SS, and neither has been run.
 
 The weighting adds no stage on a flit's path. It changes only which offer is
 granted in the SA cycle, and a lone offer is granted whatever the deficits,
@@ -956,6 +1027,19 @@ so a packet without contention sees the same pipeline at any weights.
      - 9 cycles (planned)
      - 10 cycles
 
+"Without contention" is defined in the interface document, section
+"Pass-through latency", in the same terms for both revisions. It excludes a
+reservation of the head's output VC held by another packet. Take tx0 idle,
+VC REQ0 at 3 credits, and a 5-flit vault head for tx0 on REQ0 while
+D\ :sub:`L` > 0. At the boundary the vault is the first waiting head and
+lacks credit, so REQ0 is reserved for it. A 1-flit head for tx0 on REQ0 on
+rx1 in cycle 0 finds its output, port and credit free, but is masked until
+the vault's packet is granted. With 2 credits on the pins in cycle 1 the
+vault is granted in cycle 3 and holds tx0 for cycles 3 to 7, so rx1's head is
+granted in cycle 8 and reaches tx0 in cycle 14. The drop makes this case
+more common, because its search takes the vault first whenever
+D\ :sub:`L` > 0.
+
 The one cycle of margin is left to the pipeline. Moving the group choice
 into a stage of its own would use it up and, since the loop would then span
 two cycles, lose back-to-back grants, so the plan keeps the choice inside the
@@ -971,34 +1055,68 @@ workload at reset weights, writes 0x0000_0002 to every ``WEIGHT`` k,
 repeats it at 3:1, and then saturates one transmit port at a time.
 
 For each transmit port p, each number n of forwarding receive ports (1, 2
-and 4) and each packet length (1 and 5 flits), one phase runs:
+and 4) and each pair of packet lengths (forwarded, local) of the table above,
+one phase runs:
 
 - The vault, in both classes, and n receive ports, on all four VCs, send only
-  packets of that length for port p. The n receive ports are taken in turn
-  from rx(p+1) onward, so every receive port forwards in some phase.
+  packets for port p, of the phase's forwarded and local lengths. The n
+  receive ports are taken in turn from rx(p+1) onward, so every receive port
+  forwards in some phase.
 - ``TX_IDLE`` is 0, and the far end returns credit after 4 cycles.
 - Grants are counted as heads (``tx<p>_head`` with ``tx<p>_valid``), never as
   flits. A head is local when its packet came from the vault and forwarded
   otherwise, by the tag that the bench writes into each packet.
 - The window opens at the 16th head on port p after both a vault head and a
-  forwarded head have been seen in the phase, and closes after 1,000 heads for
-  1-flit packets or 400 heads for 5-flit packets.
+  forwarded head have been seen in the phase, and closes after 1,000 heads
+  when both lengths are 1 flit, or 400 heads otherwise.
 - In the window, port p must carry a flit in every cycle, and the bench's
   vault and receive senders must each have a packet waiting in every cycle.
   A window that fails either is a failure, because the share it gives is not
   the rule's saturated share.
 
-The phase's share is 100 times the forwarded heads over all heads in the
-window. ``forwarded_share_pct`` is the share farthest from 75.00% over the 24
-windows, which is the worst transmit port at the worst number of forwarding
-receive ports. The bench fails when any window lies outside 73.5 to 76.5%,
-and also prints each window's share of flits. The phases take about 43,000
-cycles, against about 3,000 for the base workload. The base bench's twelve
-runs take about 67,000 cycles and 6 s together on the RTL in Verilator, so
-the phases add about 4 s to the 40 s that the bench may take.
+These checks apply to every window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Pass when
+   * - Grant share
+     - 100 times the forwarded heads over all heads lies within 73.5 to
+       76.5%
+   * - Flit share, printed for each window
+     - Within 0.5 points of the table's share for the phase's lengths
+       (75.00%, 93.75% or 37.50%)
+   * - Share of each forwarding receive port, for n = 2 and 4
+     - Its heads differ from the window's forwarded heads divided by n by
+       at most one
+   * - Longest wait of each source, counted from the window's start
+     - Heads of other sources before its next own head are at most the
+       bound at 3:1 (3 for the vault, 6 for a receive port)
+   * - Each head against the reference model
+     - Same source, receive port included
+
+``forwarded_share_pct`` is the grant share farthest from 75.00% over the 48
+windows. The bench fails when any check fails.
+
+Two more runs print the shares with the vault spread over several ports.
+At 3:1, every receive port k sends only to tx k, and the vault sends in both
+classes to tx0 and tx1 in random order, then to all four ports, with 1-flit
+and then 5-flit packets. Each window is 1,000 or 400 heads on every port that
+the vault sends to. ``FIGURE forwarded_share_spread2_pct`` and
+``FIGURE forwarded_share_spread4_pct`` are the highest forwarded share over
+those ports and both lengths. They are not judged, and the run fails only
+when such a port does not carry a flit in every cycle of its window or a
+packet is wrong.
+
+The phases take about 79,000 cycles and the spread runs about 7,000, against
+about 3,000 for the base workload. The base bench's twelve runs take about
+67,000 cycles and 6 s together on the RTL in Verilator, so the drop adds
+about 8 s to the 40 s that the bench may take.
 
 The drop's other checks go into the bench's existing runs, which already
-number twelve:
+number twelve. Their expected values come from the interface document:
 
 .. list-table::
    :header-rows: 1
@@ -1007,17 +1125,27 @@ number twelve:
    * - Run
      - Added for the drop
    * - ``workload``
-     - The phases above. ``saturated_tx_load_pct`` is the least load over
-       the four-port workload at reset weights and at 3:1, and must stay at
-       99% or more.
+     - The phases and spread runs above. ``saturated_tx_load_pct`` is the
+       least load over the four-port workload at reset weights and at 3:1,
+       and must stay at 99% or more.
    * - ``latency+idle``
-     - The latency test again at 3:1. ``pass_through_latency_cycles`` is the
-       most over both settings, at most 10.
+     - The latency test again at 3:1, held to 9 cycles for every flit.
+       ``pass_through_latency_cycles`` is the most over both settings, at
+       most 10, and the bench clears it at the start of the test. Then the
+       case above with the vault holding the reservation of tx0 REQ0: rx1's
+       head must be granted in the first cycle after the vault's packet
+       leaves tx0 free (on tx0 in cycle 14), and it is excused from the
+       figure because it meets contention.
    * - ``axi+dateline``
      - ``WEIGHT`` k reads 0 after reset. Writes with every strobe pattern
        read back, with unlisted bits 0. A write of 3:1 under a saturated
-       1:1 stream of 1-flit packets takes effect at the first refill at
-       or after cycle n+2, checked head by head against the reference model.
+       1:1 stream of 1-flit packets starts a new round in cycle n+2. A
+       write of 0x0000_0F00 (1:16) on tx0, a forwarded-only stretch of
+       1,000 cycles, a write of 3:1 and then vault traffic as well, are
+       checked head by head against the reference model for the next 20
+       heads. The same is done from 0x0000_000F (16:1) with the vault alone
+       before the write and both groups after it. A write of the value
+       already held leaves the round in progress.
    * - ``core_reset+axi_reset``
      - A ``WEIGHT`` write and read in the first AXI cycle after each reset
        ends. The weights survive each reset alone, and after a core reset
@@ -1025,11 +1153,40 @@ number twelve:
    * - ``credit_starve``
      - The starvation cases again at 3:1, with the vault both as the head
        short of credit and as the stream of short packets, held to the
-       bounds above.
+       bounds of the interface. Then the same after the 1:16 to 3:1 write
+       above, held to the bound for the round of a write.
 
-The reference model (``tb/rtr_ref_pkg.sv``) takes the group rule, so the
-bench predicts the group of every head in a saturated window. Coverage must
-reach the fallback grant, the refill and the reset load of the deficits.
+The reference model (``tb/rtr_ref_pkg.sv``) takes the group rule and the
+output pointer, so the bench predicts the granted source of every head in a
+saturated window and after a weight write. Coverage must reach the fallback
+grant, the refill, the new round after a write and the reset load of the
+deficits.
+
+The bench is planned to fail each of these faults, planted by hand in
+copies of the drop's RTL and kept as patches in ``tests/cases/drop/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Run
+     - Expected first failure
+   * - Deficits count flits: weights of 15 and 5, and each grant takes its
+       packet's length
+     - ``workload``
+     - Grant share of 37.50% in the phase of 5-flit forwarded and 1-flit
+       local packets
+   * - Output pointer that never moves
+     - ``workload``
+     - At n = 2 the second receive port gets no heads, and its wait passes
+       6
+   * - No new round after a weight write
+     - ``axi+dateline``
+     - 16 vault heads in a row after the write of 3:1 from 1:16, where the
+       model gives one
+
+None of the drop's bench changes, planted faults or runs exists yet.
 
 Model checking
 --------------
