@@ -11,6 +11,12 @@ Cycle numbers count core clock cycles. An AXI cycle is the two core cycles
 between two rising edges of the AXI clock. An AXI edge is the rising edge of
 ``clk`` that ends a core cycle in which ``clk_div_en`` is high.
 
+The block has two revisions with the same ports. The base revision
+arbitrates round-robin. The revision ``drop`` adds weighted arbitration
+between forwarded and local packets at the transmit ports. Rows and
+sections marked "revision drop only" apply to it alone, and everything else
+applies to both, so you can check either revision from this document.
+
 Ports
 -----
 
@@ -595,9 +601,19 @@ Pass-through latency
 ~~~~~~~~~~~~~~~~~~~~
 
 A head on ``rx<k>`` in cycle 0 is on ``tx<o>`` in cycle 9 when it meets no
-contention. That means the output and the receive port are free, the output
-VC holds credit for the whole packet, and no idle is due. Later flits follow
-one per cycle. The specification's bound is 10 cycles. Packets from the vault
+contention, in either revision. That means that all of these hold in cycle
+3, in which it is allocated:
+
+- Receive port k has no other packet waiting or being sent.
+- Output o holds no packet, its staging queue holds no flit, no idle is due
+  on it, and no other source offers it.
+- The output VC holds credit for the whole packet, and no other packet holds
+  the reservation of that output VC.
+
+Later flits follow one per cycle. The specification's bound is 10 cycles. A
+reservation held by another packet is contention even when the head's
+output, port and credit are free, because the head is not offered until the
+reserving packet has been granted. Packets from the vault
 are offered only once their tail is in the injection queue, and their
 latency is not part of the bound.
 
@@ -812,6 +828,13 @@ ignore writes.
      - RW
      - 0
      - [15:0] idle interval in core cycles, 0 for none
+   * - 0x010 + 4k
+     - ``WEIGHT`` k (revision drop only)
+     - RW
+     - 0
+     - [3:0] forwarded weight W\ :sub:`F` less 1, [11:8] local weight
+       W\ :sub:`L` less 1, for transmit port k. In the base revision these
+       four addresses are unlisted.
    * - 0x100 + 4k
      - ``RX_FLITS`` k
      - RO
@@ -851,7 +874,9 @@ ignore writes.
      - 0
      - Flits delivered to the vault
 
-The four configuration registers live in the AXI domain. The 22 counters are
+The reset value of ``WEIGHT`` k gives both groups a weight of 1, and 3:1
+forwarded to local is 0x0000_0002. The configuration registers (four in the
+base revision, eight in the revision drop) live in the AXI domain. The 22 counters are
 32 bits wide, wrap, live in the core domain and clear with ``rst_n``. A flit
 ignored during reset is not counted anywhere.
 
@@ -912,7 +937,11 @@ Requests that meet
    * - Case
      - Outcome
    * - Two or more sources with packets for one output
-     - Round-robin over the sources that offer the output. The pointer
+     - At the vault output, and at every output in the base revision,
+       round-robin over the sources that offer the output. The transmit
+       ports of the revision drop follow section "Weighted arbitration
+       (revision drop only)" below, and the rest of this row holds for them
+       too. The pointer
        moves past the source granted. A packet holds its output and its
        source for its length, so packets are sent whole and never
        interleaved. The next packet's head can follow a tail with no idle
@@ -943,6 +972,13 @@ Requests that meet
        Every earlier packet keeps the route and VC of its own lookup, even
        when it leaves after the write. A new ``TX_IDLE`` is used from cycle
        n+2.
+   * - ``WEIGHT`` write under traffic (revision drop only)
+     - Let the AXI edge that performs the write end core cycle n. If the
+       write changes ``WEIGHT`` k, transmit port k starts a new round in
+       cycle n+2. The choice in that cycle takes D\ :sub:`F` and
+       D\ :sub:`L` at the new weights, and the rest of the old round is
+       dropped. A write of the value already held changes nothing. A write
+       therefore has taken effect once its response has been accepted.
    * - Counter read under traffic
      - The order between the read and events on the pins within 8 cycles
        of the accepting AXI edge is free. A counter read after 16 cycles
@@ -953,7 +989,57 @@ Requests that meet
 Routes and dateline bits may only change while the ring is drained or held
 in reset, because the deadlock argument assumes a fixed configuration.
 Changing them under traffic gives the outcome above, but freedom from
-deadlock is then not assured.
+deadlock is then not assured. Weights may change under traffic.
+
+Weighted arbitration (revision drop only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each transmit port k chooses between two groups, forwarded packets (from
+receive ports 0 to 3) and local packets (from the vault), with weights
+W\ :sub:`F` and W\ :sub:`L` from ``WEIGHT`` k. It keeps a deficit for each
+group, D\ :sub:`F` and D\ :sub:`L`. In a cycle in which the port is free
+and offered, the vault is granted when it offers the port and either
+D\ :sub:`L` > 0 or no receive port offers it. Otherwise a receive port is
+granted, chosen round-robin among those that offer, and the pointer moves
+past it only on such a grant. The granted group's deficit then falls by one
+if it is above 0, and when both deficits reach 0 both take their weights at
+the same edge. A group is therefore granted past its deficit only when it
+alone offers the port, and a free port with an offer always grants.
+
+A round starts with both deficits at their weights: in every cycle of a
+core reset, at each refill, and in the cycle given above for a ``WEIGHT``
+write. On a port at which both groups always have a packet for that port,
+every round is W\ :sub:`L` local grants and then W\ :sub:`F` forwarded
+grants, whatever the packet lengths and the number of offering receive
+ports. At 3:1 the forwarded share of heads is then exactly 75.00% over any
+whole number of rounds. When the vault's packets are spread over several
+ports, its one offer at a time lowers the local share at each of them, and
+the share is not defined by the weights.
+
+A head that offers its port at every grant of the port to another source is
+granted after at most this many such grants. A head short of credit counts
+from the cycle in which it holds the reservation and its credit has
+returned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Head
+     - Grants to other sources, at most
+     - At 1:1 / 3:1 / 16:1 / 1:16 / 16:16 (W\ :sub:`F` : W\ :sub:`L`)
+   * - Vault
+     - W\ :sub:`F`
+     - 1 / 3 / 16 / 1 / 16
+   * - Receive port
+     - 3 + W\ :sub:`L` (1 + ceil(4 / W\ :sub:`F`))
+     - 8 / 6 / 5 / 83 / 35
+
+A head that waits across a ``WEIGHT`` write sees at most the old setting's
+bound in grants before cycle n+2 and the new setting's bound from cycle n+2
+on. The search for a reservation on a transmit port takes the vault first
+while D\ :sub:`L` > 0, and otherwise the receive ports from the pointer and
+then the vault.
 
 Reset behaviour
 ---------------
@@ -1011,6 +1097,11 @@ when its far-end ready input follows this router's reset.
    * - Counters
      - Cleared
      - Count from cycle r
+   * - Deficits (revision drop only)
+     - Loaded with the weights in every cycle
+     - Each transmit port starts in a round at the weights of every
+       ``WEIGHT`` write performed at an AXI edge that ends cycle r-2 or
+       earlier. A later write starts a new round as under traffic.
 
 .. list-table::
    :header-rows: 1
@@ -1033,5 +1124,6 @@ when its far-end ready input follows this router's reset.
      - Kept
      - Unchanged
    * - Core ports and counters
-     - Traffic goes on unchanged
+     - Traffic goes on unchanged, and in the revision drop so do the
+       deficits
      - Unchanged

@@ -820,7 +820,7 @@ port to the other group, as any group without credit does.
 Once a head holds the reservation and its credit has returned, it offers the
 port at every grant, and the rule bounds its wait. The bound for each head
 at each setting, and in the round of a weight write, is given in the
-interface document, section "Requests that meet". A vault head waits at
+interface document, section "Weighted arbitration (revision drop only)". A vault head waits at
 most for the W\ :sub:`F` forwarded grants of one round. A receive port's
 head waits for at most 3 forwarded grants to other receive ports and for the
 local grants in between, which are those left in the current round and
@@ -841,7 +841,8 @@ WEIGHT registers
 
 The four ``WEIGHT`` registers take the free addresses 0x010 to 0x01C after
 the configuration registers. Their fields, reset value and write timing are
-in the interface document, sections "Register map" and "Requests that meet".
+in the interface document, sections "Register map", "Requests that meet"
+and "Reset behaviour".
 They live in the AXI domain and clear like the other configuration
 registers.
 
@@ -1153,7 +1154,7 @@ number twelve. Their expected values come from the interface document:
    * - ``credit_starve``
      - The starvation cases again at 3:1, with the vault both as the head
        short of credit and as the stream of short packets, held to the
-       bounds of the interface. Then the same after the 1:16 to 3:1 write
+       interface's bounds. Then the same after the 1:16 to 3:1 write
        above, held to the bound for the round of a write.
 
 The reference model (``tb/rtr_ref_pkg.sv``) takes the group rule and the
