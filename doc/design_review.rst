@@ -8,7 +8,8 @@ was fixed before the specification was written. The last column says whether
 the test or run that covers a finding has been made. A finding is closed only
 by a run that has passed. DR-16 to DR-21 come from a second review of the
 plan, made after the RTL was written, and each was worked against the RTL
-as it stood with a bench run or a written rule.
+as it stood with a bench run or a written rule. The plan of the revision
+drop had a review of its own, given in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +104,12 @@ as it stood with a bench run or a written rule.
        credit, and counting flits gave 94:6 instead of 75:25.
      - Weights start at 1, the arbiter falls back to every source with
        credit, deficits refill in the cycle they run out, and deficits count
-       grants.
-     - The later revision's bench: grant share at 3:1 within 2% on a
-       saturated port, and full throughput, with 1-flit and 5-flit mixes.
-     - not yet run (later revision)
+       grants. A weight write starts a new round (DD-04).
+     - The drop's ``workload`` phases: grant share at 3:1 within 2% on a
+       saturated port and full throughput, with 1-flit, 5-flit and mixed
+       lengths (DD-02). The planted fault with deficits that count flits
+       must fail them.
+     - Not yet run: the drop's RTL and bench are not written
    * - DR-08
      - serious
      - The allocation loop reached back to descriptors beside the macro rows
@@ -114,10 +117,15 @@ as it stood with a bench run or a written rule.
        added about five gate levels after the grant: 1,010 to 1,060 ps
        against about 895 ps available.
      - Descriptors, read pointers and credit counters live in the allocator
-       in the centre. The later revision computes deficits one cycle
-       ahead. Four gate levels of the base loop are kept free.
+       in the centre. Four gate levels of the base loop were to be kept
+       free. The drop registers each port's grant outcome and updates the
+       deficits in the next cycle from registers, so it adds no level to
+       the loop, only three gate loads (DD-07). It needs at least 10 ps of
+       setup slack at SS on the base's paths through the receive requests
+       and the vault's grant.
      - Placed-timing run at the slow corner, with the loop's worst path
-       reported, for both revisions.
+       reported, for both revisions. For the drop, the worst paths through
+       the OR of the receive requests and through the vault's grant.
      - Passed at placement: run p2, worst setup
        slack +0.2 ps at SS, loop +7.1 ps with no
        spare levels. Missed after the clock tree: run
@@ -127,7 +135,9 @@ as it stood with a bench run or a written rule.
        -84.7 ps at SS (signoff run ``p4``), where one
        inverter drives a long routed net of the loop in
        229 ps and the repair after global routing was
-       skipped.
+       skipped. Run p7 misses by 52.3 ps at SS in the
+       allocator's ready logic, so the base has no slack
+       to give the drop. Drop: not yet run
    * - DR-09
      - serious
      - Over a macro only M5 to M7 are free, so east-west nets crossing a
@@ -262,9 +272,11 @@ as it stood with a bench run or a written rule.
      - One weight and deficit for all forwarded traffic and one for local
        traffic at each transmit port, with round-robin among the receive
        ports inside the forwarded share.
-     - The later revision's share test with one, two and four receive
-       ports against the vault.
-     - not built yet (later revision); rule and test in the specification
+     - The drop's ``workload`` phases with one, two and four forwarding
+       receive ports on every transmit port, with each receive port's share
+       of the forwarded heads and its longest wait checked (DD-03).
+     - Not yet run: the drop's RTL and bench are not written. Rule and
+       test are in the specification
    * - DR-19
      - serious
      - A vault head with one flipped bit in its length or destination was
@@ -310,3 +322,143 @@ estimate of 10 to 15 mV, and scan shift through the AXI clock gate. It also
 accepted a flop count of about 14,200. The specification's own estimate is
 about 23,300, so the scan chains are sized from the synthesized count
 instead.
+
+Review of the revision drop's plan
+----------------------------------
+
+The plan of the revision drop (specification, section "Weighted arbitration
+(revision drop)") was reviewed with the requirements only, against the base
+sections that it relies on and the interface. Shares and waits were worked
+by hand and in a cycle model of the rule. Every fix below is in the plan
+now. None of the drop's RTL, bench or timing exists yet, so no finding is
+closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 27 25 23 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DD-01
+     - serious
+     - The share holds only at a port where the vault offers in every free
+       cycle, but the vault is one source with one offer at a time. At 3:1
+       with each receive port k sending only to tx k and the vault's heads
+       for tx0 and tx1 in random order, the vault's offer for one port
+       leaves the other port without a local offer, and a lost local turn
+       is not saved. The forwarded share was 79 to 80% on both ports, and
+       83 to 85% with the vault over all four, where 75% needs a vault
+       grant in every cycle. The bench measured only single-port phases
+       with a dedicated vault, which give 75.00%.
+     - The specification reads a saturated port as one at which both groups
+       always have a packet for that port, with the vault's packets for it
+       queued for it alone, and gives the reason. The shares with the
+       vault spread over two and four ports are printed apart from the
+       goal, with the reason they differ. No rule at the transmit ports
+       reaches 75% there, and a vault choice that prefers ports with local
+       deficit left gains only 2 to 3 points, so the design is not
+       changed.
+     - ``workload``: ``forwarded_share_spread2_pct`` and
+       ``forwarded_share_spread4_pct``, printed and not judged.
+     - Not yet run. The reading is written and must be accepted as the
+       goal's
+   * - DD-02
+     - serious
+     - Every phase gave both groups the same packet length. Deficits that
+       count flits (weights 15 and 5, each grant taking its length) give
+       exactly 75.00% there and pass, but give a grant share of 37.50%
+       with 5-flit forwarded and 1-flit local packets (93.75% the other way
+       round).
+     - Phases with 5-flit forwarded against 1-flit local packets and the
+       reverse, at one, two and four forwarding receive ports on every
+       transmit port, gated to 73.5 to 76.5% of grants, with the flit
+       share checked against 93.75% and 37.50%.
+     - ``workload`` mixed-length phases. The planted fault with deficits
+       that count flits must fail them.
+     - Not yet run
+   * - DD-03
+     - minor
+     - The phases checked only each head's group. An output pointer that
+       never moves gives rx1 every forwarded grant and rx2 none at n = 2,
+       still at 75.00%, and the reference model, which predicted the group
+       only, passed it.
+     - Each forwarding receive port must carry its part of the forwarded
+       heads within one head, and each source's longest wait must stay
+       within the bound at 3:1. The reference model predicts the granted
+       source.
+     - ``workload`` phases at n = 2 and 4. The planted fault with a frozen
+       pointer must fail them.
+     - Not yet run
+   * - DD-04
+     - minor
+     - After a weight write the old deficits lasted until the next refill,
+       which never comes while one group is idle. At 1:16 with the vault
+       idle, D\ :sub:`L` stays 16. After a write of 3:1 the vault took 16
+       grants in a row, and a receive port holding the reservation waited
+       21 grants against the bound of 6. A read of ``WEIGHT`` could not
+       tell when the write took effect.
+     - A write that changes ``WEIGHT`` k starts a new round on port k in
+       the second cycle after its AXI edge, found by a change flag on the weight
+       copy, off the loop. A waiting head sees at most the old setting's
+       bound before that cycle and the new one's after it.
+     - ``axi+dateline``: 3:1 written after a forwarded-only stretch at 1:16,
+       and after the vault alone at 16:1, the next 20 heads against the
+       reference model. ``credit_starve`` after such a write. The planted
+       fault without the new round must fail.
+     - Not yet run
+   * - DD-05
+     - minor
+     - The interface, from which the bench is written, was not revised for
+       the drop. A bench that held tx0 at 1:16 to its four-grant bound
+       failed correct RTL, in which a reservation owner on rx0 waits 83
+       grants.
+     - The interface has the drop's rows, marked as applying to the drop
+       only: ``WEIGHT`` registers, the group rule and share, the wait
+       bounds at each setting and in the round of a write, the write's
+       timing, and the deficits under each reset. The base's rows are
+       kept for the base and for the ejection output.
+     - ``axi+dateline`` and ``credit_starve`` with their expected values
+       taken from the interface.
+     - Interface written. Runs not yet run
+   * - DD-06
+     - minor
+     - "Without contention" did not exclude a reservation held by another
+       packet, in either revision. A 5-flit vault head short of credit
+       reserves tx0 REQ0, and a 1-flit head on rx1 for that VC, with its
+       output, port and credit free, reaches tx0 in cycle 14 against the
+       bound of 10.
+     - The interface defines no contention exactly, in cycle 3 of the
+       head, and excludes a reservation held by another packet. The
+       specification cites it for both revisions.
+     - ``latency+idle``: the plain case at 3:1 held to 9 cycles, and the
+       reserved case held to its stated cycle and excused from the figure.
+     - The base's ``latency`` run was reviewed: its heads meet no
+       contention under the new definition. Drop case not yet run
+   * - DD-07
+     - minor
+     - The loop count placed the deficit update on the vault's grant
+       only. The forwarded outcome is selected by the OR of the four
+       receive requests, formed in the loop, so that OR and the vault's
+       grant each drove about 14 more selects and needed a buffer: two
+       levels (60 to 90 ps at SS) on the path that already misses.
+     - Each port registers its grant outcome (2 flops) and forms the
+       deficits that the next choice uses from registers. The recount
+       gives no added level and three added gate loads, about 5 to 10 ps
+       at SS, which the base allocator must leave as slack.
+     - Synthesis and placed timing of the drop, with the worst paths
+       through the OR of the receive requests and through the vault's
+       grant at SS.
+     - Not yet run
+
+The review also worked the following through the drop's plan and found them
+sound: the ``WEIGHT`` addresses, fields and strobes, the invariant
+D\ :sub:`F` + D\ :sub:`L` >= 1 with its refill and fallback, the exact
+share on a port saturated in the plan's sense with its window error, the
+wait bounds within a setting over every deficit state, the credit
+reservation against the deficits, one group starved of credit for 1,000
+cycles, the 9-cycle latency at any weights, and responses against request
+credit.
