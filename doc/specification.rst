@@ -10,9 +10,10 @@ leave on four link transmit ports at the east edge or to the vault. Every
 port, register and handshake is defined in the document "Gaillac-RTR
 interface", and this document does not repeat those definitions.
 
-This is the base revision, which arbitrates round-robin. A later revision
-adds weighted arbitration between local and forwarded traffic inside the
-allocator, in the same outline, pins and latency bound.
+This is the base revision, which arbitrates round-robin. The revision
+``drop`` adds weighted arbitration between local and forwarded traffic inside
+the allocator, in the same outline, pins and latency bound. Its plan is in
+section "Weighted arbitration (revision drop)".
 
 Function
 --------
@@ -181,8 +182,10 @@ The loop from descriptor heads through credit check, busy masks, the two
 choices and the update closes in one cycle. Descriptors enter through a
 register from the receive ports, credit returns through a register at the
 east pins, and read addresses leave through the RA register, so the loop
-holds only short wires in the centre. About four gate levels of the loop are
-kept free for the weighted arbitration of the later revision.
+holds only short wires in the centre. The plan kept about four gate levels
+of the loop free for the weighted arbitration of the revision drop, but the
+placed and routed runs leave none to spare. Section "Weighted arbitration
+(revision drop)" gives what the drop adds to the loop.
 
 Fairness
 ~~~~~~~~
@@ -636,93 +639,587 @@ The drop measured in this block adds to the parent grid's own. The earlier
 planning estimate was 10 to 15 mV. SLVT cells may be at most 28% of the cell
 count.
 
-Later revision: weighted arbitration
+Weighted arbitration (revision drop)
 ------------------------------------
 
-The later revision is not built yet. It keeps the base revision's outline,
-pins, pass-through latency bound and limits, and changes only how each
-transmit port chooses among the sources that offer it. The ejection output
-stays round-robin.
+The revision ``drop`` adds weighted arbitration between forwarded traffic
+(receive ports 0 to 3) and local traffic (the vault) at each transmit port.
+It is built from the base RTL and bench with the patches in ``eco/`` applied
+to a copy, so the base stays buildable as its fallback (flow guide, section
+"Revision drop"). It keeps the base's outline, pins, pin positions,
+pass-through latency bound and limits, and its macros may move. Its RTL is not
+written yet. This section is its plan, and the patch is to be written against
+the allocator with which the base closes timing. What the drop changes at the
+ports and registers is given in the interface document, in the rows marked
+for the revision drop.
 
-The sources of a transmit port fall into two groups: forwarded traffic
-(receive ports 0 to 3) and local traffic (the vault). Each transmit port
-holds one weight and one deficit for each group, not one for each source.
-Deficits count grants, because the target is a share of grants.
+Only the four transmit ports change. The ejection output keeps the base's
+round-robin over the five sources, and everything that decides whether a
+source offers an output (credit, busy counts, staging gaps, the credit
+reservation) stays as in the base revision.
+
+Arbitration rule
+~~~~~~~~~~~~~~~~
+
+Each transmit port holds one weight and one deficit for each group, not one
+for each source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - State per transmit port
      - Meaning
-   * - Forwarded weight W\ :sub:`F`, local weight W\ :sub:`L`
-     - 1 to 16, from register ``WEIGHT`` k
-   * - Forwarded deficit D\ :sub:`F`, local deficit D\ :sub:`L`
-     - Grants left to the group in the current round, 0 to 16
-   * - Output round-robin pointer
-     - As in the base revision, used among the receive ports
+   * - Weights W\ :sub:`F` and W\ :sub:`L`
+     - 1 to 16, copied from register ``WEIGHT`` k
+   * - Deficits D\ :sub:`F` and D\ :sub:`L`
+     - Grants left to each group in the current round, 0 to 16
+   * - Output pointer
+     - Round-robin position among the four receive ports
 
-In a cycle in which the port is free and at least one source offers it, a
-group is pending when at least one of its sources offers the port. If a
-pending group has a deficit above 0, the deficits are used as they are.
-Otherwise both are reloaded to their weights in that cycle, before the
-choice. The port then grants the local group if it is pending and its
-deficit is above 0, and the forwarded group otherwise. Within the forwarded
-group the receive port is chosen round-robin among those that offer the
-port, with the output pointer of the base revision. The granted group's
-deficit falls by one, and the other keeps its value. Cycles without a grant
-change no deficit.
+In a cycle in which transmit port k is free, let P\ :sub:`F` be true when at
+least one receive port offers it, and P\ :sub:`L` when the vault offers it.
+Offers are formed as in the base revision, so a source offers only a packet
+with credit for the whole packet. The port then works as follows:
 
-Every free port with an offer therefore grants in that cycle, as in the
-base revision, so the rule is work-conserving: a group without credit is
-not pending and cannot hold up the other, and a response never waits on
-request credit. No weight is 0, so no group is shut out. A group that is
-idle does not save up grants, because its deficit is reloaded with the
-other's once the pending group has used its own. When both groups keep
-offering the port, every round has W\ :sub:`F` forwarded grants and
-W\ :sub:`L` local grants, whatever the number of receive ports that offer
-it. At 3:1 the vault gets 25% of the grants with one, two or four
-forwarding receive ports.
+1. The local group is granted when P\ :sub:`L` holds and either
+   D\ :sub:`L` > 0 or P\ :sub:`F` is false. Otherwise the forwarded group is
+   granted when P\ :sub:`F` holds.
+2. Within the forwarded group, the receive port is chosen round-robin from
+   the output pointer among those that offer the port. The pointer moves past
+   the granted receive port, and only on a forwarded grant.
+3. At the end of the cycle, the granted group's deficit falls by one if it is
+   above 0. If both deficits are then 0, both are loaded with their weights
+   instead. A cycle without a grant changes no deficit.
+4. In every cycle of a core reset, both deficits are loaded with their weights.
+5. In the first cycle in which the port's weight copy holds new weights, the
+   choice takes both deficits at the new weights, as at the start of a round,
+   and the round in progress is dropped.
 
-A weight and a deficit for each of the five sources would not hold the
-share. With a weight of 3 on each receive port and 1 on the vault, two
-busy receive ports take 6 grants in each round of 7 and the vault 14%, and
-four take 12 of 13 and leave the vault 8%. The ratio then follows the
-number of active receive ports, which no fixed setting can follow.
+At the start of every cycle D\ :sub:`F` + D\ :sub:`L` >= 1. A reset or a new
+round loads weights of at least 1, a grant that would leave both deficits at
+0 refills them in the same edge, and a grant to a group whose deficit is 0
+changes nothing. So when both groups offer, at least one of them has deficit
+left and is granted within it. A group is granted past its deficit only when
+it alone offers the port. This is the work-conserving fallback: every free
+transmit port with an offer grants in that cycle, as in the base revision.
+
+The rule answers each fault that the design review found in the earlier
+plans of this revision:
+
+- No cycle is lost at a refill, because the refill happens at the edge of
+  the grant that empties the deficits and the next cycle grants as usual.
+- No group is shut out, because no weight is 0.
+- A response never waits on request credit. A packet without credit is not
+  offered, so its group is not pending and the other group's offers are
+  granted.
+- An idle group saves up at most its current deficit, never more than its
+  weight, and the next refill overwrites it.
+- The forwarded share does not follow the number of busy receive ports,
+  because they share one deficit.
+- A weight write takes effect in a fixed cycle. Without step 5 the old
+  deficits would last until the next refill, which never comes while one
+  group is idle (finding DD-04).
+
+Grant share
+~~~~~~~~~~~
+
+The specification asks for the share on a saturated transmit port. This plan
+reads that as a port at which both groups always have a packet for that
+port: the receive ports' packets and the vault's local packets for the port
+are queued for it alone. The goal (``forwarded_share_pct``) is judged under
+this reading only. The vault is one source and offers one packet at a time
+for one output (finding DR-02), so no rule at the transmit ports can give
+75% at ports that share its single offer. The next subsection gives the
+shares that you should expect there.
+
+On a port saturated in this sense, both groups offer it in every cycle in
+which it is free. From any state a refill then comes within
+W\ :sub:`F` + W\ :sub:`L` grants, because every grant takes one from the
+sum of the deficits, and after it every round is exactly
+W\ :sub:`L` local grants followed by W\ :sub:`F` forwarded grants, the last
+of which refills both deficits. The forwarded share of grants over whole
+rounds is therefore exactly W\ :sub:`F` / (W\ :sub:`F` + W\ :sub:`L`). The
+packet length sets only how many cycles lie between grants, and the number of
+offering receive ports sets only how the forwarded grants are shared among
+them, so neither changes the share.
+
+At 3:1, forwarded to local, every round is one vault grant and then three
+forwarded grants:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 8 8 50
+   :widths: 28 14 16 14 14 14
 
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x010 + 4k
-     - ``WEIGHT`` k
-     - RW
+   * - Packets (forwarded, local)
+     - Grants per round
+     - Cycles per round
+     - Forwarded share of grants
+     - Forwarded share of flits
+     - Port load
+   * - 1 flit, 1 flit
+     - 4
+     - 4
+     - 75.00%
+     - 75.00%
+     - 100%
+   * - 5 flits, 5 flits
+     - 4
+     - 20
+     - 75.00%
+     - 75.00%
+     - 100%
+   * - 5 flits, 1 flit
+     - 4
+     - 16
+     - 75.00%
+     - 93.75%
+     - 100%
+   * - 1 flit, 5 flits
+     - 4
+     - 8
+     - 75.00%
+     - 37.50%
+     - 100%
+
+The deficits count grants, because the specification's target is a share of
+grants. Deficits that count flits (weights of 15 and 5, each grant taking its
+packet's length) give the same 75.00% in the first two rows, but a grant
+share of 37.50% in the third row and 93.75% in the fourth. Only phases with
+mixed lengths tell the two apart, so the bench has them.
+
+A measurement window need not start at a round boundary. In the repeating
+sequence of one local and three forwarded grants, any G consecutive grants
+hold 3G/4 forwarded grants within 3/4 of a grant. Over 1,000 grants that is
+75.00% within 0.08 points, and over 400 grants within 0.19 points, against
+the specification's 2% of the setting (73.5 to 76.5%). A window of a whole
+number of rounds holds the table's shares exactly. With reset weights (1:1)
+the share is 50%.
+
+A weight and a deficit for each of the five sources would not hold the
+share. With 3 on each receive port and 1 on the vault, two busy receive ports
+take 6 grants of every 7 (85.7%) and four take 12 of every 13 (92.3%). One
+busy receive port gives 75% under either rule, so the bench measures with
+one, two and four.
+
+Vault traffic spread over several ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sustained workload the vault sends to several transmit ports, and
+those ports share its one offer. While the vault's chosen head is for one
+port, the others see no local offer and grant forwarded packets by the
+fallback. A local turn lost in this way is not saved, because a deficit keeps
+at most its current value (D\ :sub:`L` is 1 at 3:1). The vault's two class
+queues also block each other at the head, so a head that loses at a port
+that is still in its forwarded grants keeps the vault from offering any
+other port. The rounds at each port therefore hold more forwarded grants
+than the weights give.
+
+At four ports, 3:1 needs a vault grant in every cycle, because each port
+must give a quarter of one flit per cycle to the vault. Every cycle in which
+the vault's offer loses, or in which its head's port is busy, raises the
+share above 75% at some port. A cycle model of the rule, not kept in the
+project, with every receive port k sending only to transmit port k and the
+vault's heads for random ports, gave about 79 to 80% with the vault spread
+over two ports and about 83 to 85% over four, with 1-flit or 5-flit packets.
+These are estimates. The bench prints the measured shares as figures apart
+from the goal and does not judge them.
+
+A vault choice that prefers queues whose port has D\ :sub:`L` > 0 would
+bring these figures down only to about 78% and 82% in the same model, so it
+is not planned.
+Whether the reading above is the specification's is for the owner of the
+goal to confirm, together with the choice of one deficit per group instead
+of one per source.
+
+Fairness and the credit reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit reservation of the base revision stays as it is: one per output,
+judged at a packet boundary, held for the first waiting head when it lacks
+credit, and masking that output VC from every other head. On a transmit port
+the search for the first waiting head takes the vault first when
+D\ :sub:`L` > 0, and otherwise the receive ports from the output pointer and
+then the vault, which is the order in which the rule would grant them if all
+had credit. The search reads only registers, as in the base, so it stays
+beside the loop.
+
+P\ :sub:`F` and P\ :sub:`L` are formed from offers after the reservation's
+mask, so a head that is kept off a reserved VC does not make its group
+pending. A group whose only packets are kept off a reserved VC leaves the
+port to the other group, as any group without credit does.
+
+Once a head holds the reservation and its credit has returned, it offers the
+port at every grant, and the rule bounds its wait. The bound for each head
+at each setting, and in the round of a weight write, is given in the
+interface document, section "Weighted arbitration (revision drop only)". A vault head waits at
+most for the W\ :sub:`F` forwarded grants of one round. A receive port's
+head waits for at most 3 forwarded grants to other receive ports and for the
+local grants in between, which are those left in the current round and
+W\ :sub:`L` after each refill, and a refill needs W\ :sub:`F` forwarded
+grants. That gives 3 + W\ :sub:`L` (1 + ceil(4 / W\ :sub:`F`)) grants to
+others. A new round after a weight write is a state of the new setting, so
+from that cycle the new setting's bound holds.
+
+The base revision's bound is 4. The freedom from deadlock in "Gaillac-RTR
+deadlock argument" needs only that a free output with an offer grants and
+that an offering source is granted within a bounded number of grants, and
+both still hold. The allocation model of "Protocol models" does not yet
+carry the group rule, so these bounds are derived here and not
+model-checked.
+
+WEIGHT registers
+~~~~~~~~~~~~~~~~
+
+The four ``WEIGHT`` registers take the free addresses 0x010 to 0x01C after
+the configuration registers. Their fields, reset value and write timing are
+in the interface document, sections "Register map", "Requests that meet"
+and "Reset behaviour".
+They live in the AXI domain and clear like the other configuration
+registers.
+
+A write that changes ``WEIGHT`` k starts a new round on port k in the first
+cycle in which the allocator's copy holds the new weights (step 5). Take
+tx0 at 1:16 with the vault idle and forwarded traffic flowing. D\ :sub:`F`
+runs to 0 and D\ :sub:`L` stays at 16, and no refill comes. Without the new
+round, a write of 3:1 would leave D\ :sub:`L` at 16, the vault would take 16
+grants in a row when it resumed, and a receive port holding the reservation
+would wait 21 grants against the 6 of the 3:1 setting. From 16:1 the vault
+would wait 16 grants against 3. Clamping each deficit to its new weight was
+the other choice, but it leaves the time at which a write takes effect
+depending on the deficits. With the new round, the write has taken effect
+once its response has been accepted, and software needs no other way to see
+it.
+
+The change is found from registers: a flag per port is set when the copy's
+input differs from the copy, which is exactly the cycle before the copy
+changes. A write of the value already held changes nothing. A write during
+a core reset is loaded with the deficits in every reset cycle, and the first
+round after the reset uses the weights held at that time.
+
+Pipeline and loop budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 22 28
+
+   * - New register, per transmit port
+     - Bits
+     - Clock
+     - Placed
+     - Loaded
+   * - ``WEIGHT`` k
+     - 8
+     - ``axi_clk``
+     - AXI registers, south edge
+     - AXI write
+   * - Weight copy: W\ :sub:`F`, W\ :sub:`L` (1 to 16) and a flag for each
+       weight of 1
+     - 12
+     - ``clk``
+     - Allocator, beside the port's arbiter
+     - Every cycle, field plus 1
+   * - Weight change flag
+     - 1
+     - ``clk``
+     - Allocator
+     - Every cycle, copy input unequal to the copy
+   * - Deficits D\ :sub:`F`, D\ :sub:`L`
+     - 10
+     - ``clk``
+     - Allocator
+     - Every cycle, from the effective deficits, or the weights in reset
+   * - Zero and one flags of each deficit
+     - 4
+     - ``clk``
+     - Allocator
+     - With the deficits
+   * - Grant outcome: vault granted, receive port granted
+     - 2
+     - ``clk``
+     - Allocator
+     - Every cycle, from the port's grants
+
+The four ports add 148 flops and about 1,100 cells of logic. The output
+pointer covers four receive ports instead of five sources. The copy moves the
+weights from the south edge to the centre in a whole core cycle, with only
+the increment on the way, so every use of a weight starts at a register
+beside the loop. The path from ``WEIGHT`` to the copy and to the change flag
+is a synchronous crossing from ``axi_clk`` to ``clk``, timed like the other
+configuration paths.
+
+The deficit update is taken out of the loop. Each port registers the outcome
+of its grant and applies it in the next cycle, from registers alone, to form
+the effective deficits that the cycle's choice uses:
+
+- After a vault grant: if D\ :sub:`L` = 1 and D\ :sub:`F` = 0, both take
+  their weights. Otherwise D\ :sub:`L` falls by one if above 0 and
+  D\ :sub:`F` keeps its value.
+- After a forwarded grant: if D\ :sub:`F` = 1 and D\ :sub:`L` = 0, both
+  take their weights. Otherwise D\ :sub:`F` falls by one if above 0 and
+  D\ :sub:`L` keeps its value.
+- After a cycle without a grant: both keep their values.
+- With the change flag set: both take the copy's weights, whatever the
+  outcome.
+
+The deficit registers load the effective deficits in every cycle. They
+therefore lag the rule's deficits by one grant, which nothing at the pins
+can see. The terms that the choice needs (D\ :sub:`L` > 0 and
+D\ :sub:`L` = 0) come from the zero and one flags and the outcome in two or
+three gate levels after the clock. They run in parallel with the descriptor
+heads, the credit comparison and the source choice that come before the
+requests, so they are ready long before P\ :sub:`F`.
+
+An earlier form of the plan prepared the next deficits for the two outcomes
+and let the vault's grant select one, with P\ :sub:`F` selecting between a
+forwarded grant and none. Counted with its loads, that form puts two buffers
+on the loop's worst path (finding DD-07). P\ :sub:`F`, the OR of the four
+receive requests, drives the vault's grant gate and also 14 selects (5 bits
+of D\ :sub:`F`, 5 of D\ :sub:`L` and 4 flags) and the pointer enable. The
+vault's grant drives the same 14 selects on top of its credit, ready and pop
+selects. Each needs a buffer, 60 to 90 ps in all at SS. The registered
+outcome removes both at the cost of 2 flops per port.
+
+The loop is the base's, with these changes, counted in gate levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 30 12
+
+   * - Path
+     - Base
+     - Drop
+     - Levels added
+   * - Requests to a receive port's grant
+     - Five-way round-robin term, with the vault's request as one blocking
+       factor
+     - Four-way term, with (no vault request, or D\ :sub:`L` = 0) as that
+       factor
      - 0
-     - [3:0] forwarded weight less 1, [11:8] local weight less 1, for
-       transmit port k
+   * - Requests to the vault's grant
+     - Five-way round-robin term
+     - P\ :sub:`F` (an OR of the four receive requests) and one complex
+       gate with the vault's request and D\ :sub:`L` > 0
+     - 0
+   * - Load on each receive request
+     - Its own grant and four other sources' terms
+     - Its own grant, three other receive ports' terms and P\ :sub:`F`
+     - 0
+   * - Load on P\ :sub:`F`
+     - None
+     - The vault's grant gate and the forwarded outcome gate
+       (P\ :sub:`F` and no vault grant)
+     - 0
+   * - Grant to credit counters, ready flags, busy counts and pops
+     - Select by the grant
+     - Unchanged
+     - 0
+   * - Grant to the deficits
+     - None
+     - Two outcome flops, one through the forwarded outcome gate
+     - 0
+   * - Grant to the output pointer
+     - Rotated grant, enable from the requests
+     - Enable from the forwarded outcome gate
+     - 1, on a short path
+   * - Load on the vault's grant
+     - Credit, ready and pop selects
+     - Also the outcome flop and the forwarded outcome gate
+     - 0
+   * - Effective deficits to the grant gates
+     - None
+     - Two or three levels from registers, beside the loop
+     - 0
 
-The registers live in the AXI domain with the other configuration and
-clear under the same rule. A new weight is used from the port's next
-reload, so it may be written under traffic. The reset value gives each
-group a weight of 1.
+The drop therefore adds no gate level to the loop's worst path. It adds two
+gate loads on the vault's grant and one on P\ :sub:`F`, which are estimated
+at 5 to 10 ps at SS (on this loop one level costs 30 to 45 ps, and run p2
+timed 20 cells of it in about 900 ps). The base plan kept four levels free,
+but the base loop has none to spare: run p7 misses setup at SS by 52.3 ps,
+in the allocator's ready logic. The drop closes only if the base allocator
+that it patches leaves at least 10 ps of setup slack at SS on the paths
+through the receive requests and the vault's grant. The synthesis and placed
+timing of the drop must report the worst paths through P\ :sub:`F` and
+through the vault's grant at SS, and neither has been run.
 
-The group choice joins the allocation loop after the offers. The deficits
-and their zero flags are registered, and the next deficits are computed for
-both possible outcomes one cycle ahead, so only a select follows the grant.
+The weighting adds no stage on a flit's path. It changes only which offer is
+granted in the SA cycle, and a lone offer is granted whatever the deficits,
+so a packet without contention sees the same pipeline at any weights.
 
-The later revision's bench must show the share with more than one
-forwarding source, because a single receive port gives 3:1 with a weight
-for each source as well. With ``WEIGHT`` at 3:1 and 5-flit and 1-flit
-packets mixed, one transmit port is saturated by the vault and by one, two
-and then four receive ports in turn. Over each phase of at least 1,000
-grants the vault's share must be 25% within 2 percentage points, and the
-port must carry at least 99% of the cycles. In a further phase the vault
-has nothing to send, and the receive ports must take every cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pass-through latency without contention
+     - Base
+     - Drop
+     - Bound
+   * - Head on ``rx<k>`` to head on ``tx<o>``
+     - 9 cycles
+     - 9 cycles (planned)
+     - 10 cycles
+
+"Without contention" is defined in the interface document, section
+"Pass-through latency", in the same terms for both revisions. It excludes a
+reservation of the head's output VC held by another packet. Take tx0 idle,
+VC REQ0 at 3 credits, and a 5-flit vault head for tx0 on REQ0 while
+D\ :sub:`L` > 0. At the boundary the vault is the first waiting head and
+lacks credit, so REQ0 is reserved for it. A 1-flit head for tx0 on REQ0 on
+rx1 in cycle 0 finds its output, port and credit free, but is masked until
+the vault's packet is granted. With 2 credits on the pins in cycle 1 the
+vault is granted in cycle 3 and holds tx0 for cycles 3 to 7, so rx1's head is
+granted in cycle 8 and reaches tx0 in cycle 14. The drop makes this case
+more common, because its search takes the vault first whenever
+D\ :sub:`L` > 0.
+
+The one cycle of margin is left to the pipeline. Moving the group choice
+into a stage of its own would use it up and, since the loop would then span
+two cycles, lose back-to-back grants, so the plan keeps the choice inside the
+SA cycle.
+
+Bench measurement
+~~~~~~~~~~~~~~~~~
+
+The share is measured in the sustained workload (``+test=workload``) and
+printed as ``FIGURE forwarded_share_pct``, which sign-off reads as
+``bench_forwarded_share_pct``. The run first repeats the base revision's
+workload at reset weights, writes 0x0000_0002 to every ``WEIGHT`` k,
+repeats it at 3:1, and then saturates one transmit port at a time.
+
+For each transmit port p, each number n of forwarding receive ports (1, 2
+and 4) and each pair of packet lengths (forwarded, local) of the table above,
+one phase runs:
+
+- The vault, in both classes, and n receive ports, on all four VCs, send only
+  packets for port p, of the phase's forwarded and local lengths. The n
+  receive ports are taken in turn from rx(p+1) onward, so every receive port
+  forwards in some phase.
+- ``TX_IDLE`` is 0, and the far end returns credit after 4 cycles.
+- Grants are counted as heads (``tx<p>_head`` with ``tx<p>_valid``), never as
+  flits. A head is local when its packet came from the vault and forwarded
+  otherwise, by the tag that the bench writes into each packet.
+- The window opens at the 16th head on port p after both a vault head and a
+  forwarded head have been seen in the phase, and closes after 1,000 heads
+  when both lengths are 1 flit, or 400 heads otherwise.
+- In the window, port p must carry a flit in every cycle, and the bench's
+  vault and receive senders must each have a packet waiting in every cycle.
+  A window that fails either is a failure, because the share it gives is not
+  the rule's saturated share.
+
+These checks apply to every window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Pass when
+   * - Grant share
+     - 100 times the forwarded heads over all heads lies within 73.5 to
+       76.5%
+   * - Flit share, printed for each window
+     - Within 0.5 points of the table's share for the phase's lengths
+       (75.00%, 93.75% or 37.50%)
+   * - Share of each forwarding receive port, for n = 2 and 4
+     - Its heads differ from the window's forwarded heads divided by n by
+       at most one
+   * - Longest wait of each source, counted from the window's start
+     - Heads of other sources before its next own head are at most the
+       bound at 3:1 (3 for the vault, 6 for a receive port)
+   * - Each head against the reference model
+     - Same source, receive port included
+
+``forwarded_share_pct`` is the grant share farthest from 75.00% over the 48
+windows. The bench fails when any check fails.
+
+Two more runs print the shares with the vault spread over several ports.
+At 3:1, every receive port k sends only to tx k, and the vault sends in both
+classes to tx0 and tx1 in random order, then to all four ports, with 1-flit
+and then 5-flit packets. Each window is 1,000 or 400 heads on every port that
+the vault sends to. ``FIGURE forwarded_share_spread2_pct`` and
+``FIGURE forwarded_share_spread4_pct`` are the highest forwarded share over
+those ports and both lengths. They are not judged, and the run fails only
+when such a port does not carry a flit in every cycle of its window or a
+packet is wrong.
+
+The phases take about 79,000 cycles and the spread runs about 7,000, against
+about 3,000 for the base workload. The base bench's twelve runs take about
+67,000 cycles and 6 s together on the RTL in Verilator, so the drop adds
+about 8 s to the 40 s that the bench may take.
+
+The drop's other checks go into the bench's existing runs, which already
+number twelve. Their expected values come from the interface document:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Added for the drop
+   * - ``workload``
+     - The phases and spread runs above. ``saturated_tx_load_pct`` is the
+       least load over the four-port workload at reset weights and at 3:1,
+       and must stay at 99% or more.
+   * - ``latency+idle``
+     - The latency test again at 3:1, held to 9 cycles for every flit.
+       ``pass_through_latency_cycles`` is the most over both settings, at
+       most 10, and the bench clears it at the start of the test. Then the
+       case above with the vault holding the reservation of tx0 REQ0: rx1's
+       head must be granted in the first cycle after the vault's packet
+       leaves tx0 free (on tx0 in cycle 14), and it is excused from the
+       figure because it meets contention.
+   * - ``axi+dateline``
+     - ``WEIGHT`` k reads 0 after reset. Writes with every strobe pattern
+       read back, with unlisted bits 0. A write of 3:1 under a saturated
+       1:1 stream of 1-flit packets starts a new round in cycle n+2. A
+       write of 0x0000_0F00 (1:16) on tx0, a forwarded-only stretch of
+       1,000 cycles, a write of 3:1 and then vault traffic as well, are
+       checked head by head against the reference model for the next 20
+       heads. The same is done from 0x0000_000F (16:1) with the vault alone
+       before the write and both groups after it. A write of the value
+       already held leaves the round in progress.
+   * - ``core_reset+axi_reset``
+     - A ``WEIGHT`` write and read in the first AXI cycle after each reset
+       ends. The weights survive each reset alone, and after a core reset
+       the first round uses the weights written before it.
+   * - ``credit_starve``
+     - The starvation cases again at 3:1, with the vault both as the head
+       short of credit and as the stream of short packets, held to the
+       interface's bounds. Then the same after the 1:16 to 3:1 write
+       above, held to the bound for the round of a write.
+
+The reference model (``tb/rtr_ref_pkg.sv``) takes the group rule and the
+output pointer, so the bench predicts the granted source of every head in a
+saturated window and after a weight write. Coverage must reach the fallback
+grant, the refill, the new round after a write and the reset load of the
+deficits.
+
+The bench is planned to fail each of these faults, planted by hand in
+copies of the drop's RTL and kept as patches in ``tests/cases/drop/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Run
+     - Expected first failure
+   * - Deficits count flits: weights of 15 and 5, and each grant takes its
+       packet's length
+     - ``workload``
+     - Grant share of 37.50% in the phase of 5-flit forwarded and 1-flit
+       local packets
+   * - Output pointer that never moves
+     - ``workload``
+     - At n = 2 the second receive port gets no heads, and its wait passes
+       6
+   * - No new round after a weight write
+     - ``axi+dateline``
+     - 16 vault heads in a row after the write of 3:1 from 1:16, where the
+       model gives one
+
+None of the drop's bench changes, planted faults or runs exists yet.
 
 Model checking
 --------------
