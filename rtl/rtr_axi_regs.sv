@@ -56,10 +56,22 @@ module rtr_axi_regs
   logic        write_done;
   logic        write_config;
 
+  logic        address_take;
+  logic        data_take;
+  logic        address_present;
+  logic        data_present;
+  logic [11:2] write_address_q;
+  logic [15:0] write_data_q;
+  logic [1:0]  write_strobe_q;
+  logic [11:2] write_address;
+  logic [15:0] write_data;
+  logic [1:0]  write_strobe;
+
   logic [4:0]  read_index_q;
   logic        read_response;
   logic        read_hold;
   logic        read_accept;
+  logic        read_load;
   logic        read_answer;
   logic        read_done;
   logic        read_config;
@@ -80,11 +92,9 @@ module rtr_axi_regs
 
   // Drive the handshake outputs
   // Only the two response valids must be low in every cycle in which the pin
-  // is low, so each is one AND of its register and the pin. The readies and
-  // response codes come from registers and the master's valids alone, which
-  // keeps the pin off every other input-to-output path.
-  assign axi_awready = axi_awvalid && axi_wvalid && !write_response;
-  assign axi_wready = axi_awready;
+  // is low, so each is one AND of its register and the pin. Every other
+  // output comes from registers alone, which keeps the pin and the master's
+  // valids off every other input-to-output path.
   assign axi_bvalid = write_response && axi_rst_n;
   assign axi_bresp = write_resp_q & {2{write_response}};
   assign axi_arready = !read_response && !read_hold;
@@ -92,13 +102,51 @@ module rtr_axi_regs
   assign axi_rresp = read_resp_q & {2{read_response}};
 
   // Decode addresses
-  assign write_config = axi_awaddr[11:4] == 8'h00;
+  assign write_config = write_address[11:4] == 8'h00;
   assign read_config = axi_araddr[11:4] == 8'h00;
   assign read_counter = axi_araddr[11:8] == ADDR_COUNTERS[11:8] && axi_araddr[7:2] < 6'(COUNTER_COUNT);
 
-  // Accept address and data together, never while the pin is low
-  assign write_accept = axi_awready && axi_rst_n;
+  // Take address and data beats, never while the pin is low
+  assign address_take = axi_awready && axi_awvalid && axi_rst_n;
+  assign data_take = axi_wready && axi_wvalid && axi_rst_n;
+
+  always_ff @(posedge axi_clk) begin
+    if (address_take) begin
+      write_address_q <= axi_awaddr[11:2];
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (data_take) begin
+      write_data_q <= axi_wdata[15:0];
+      write_strobe_q <= axi_wstrb[1:0];
+    end
+  end
+
+  // Select the held beat or the one on the pins
+  assign write_address = axi_awready ? axi_awaddr[11:2] : write_address_q;
+  assign write_data = axi_wready ? axi_wdata[15:0] : write_data_q;
+  assign write_strobe = axi_wready ? axi_wstrb[1:0] : write_strobe_q;
+
+  // Perform the write once both halves are in and the response slot is free
+  assign address_present = !axi_awready || address_take;
+  assign data_present = !axi_wready || data_take;
   assign write_done = write_response && axi_bready;
+  assign write_accept = address_present && data_present && (!write_response || axi_bready) && axi_rst_n;
+
+  // Register the readies
+  // Each ready is low while its beat is held. Both reset high, as the port
+  // shows from the second AXI cycle of a reset, and no beat is taken then
+  // because each take is qualified with the pin.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_awready <= 1'b1;
+      axi_wready <= 1'b1;
+    end else begin
+      axi_awready <= !address_present || write_accept;
+      axi_wready <= !data_present || write_accept;
+    end
+  end
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -124,20 +172,20 @@ module rtr_axi_regs
       dateline <= '0;
       idle_interval <= '0;
     end else if (write_accept && write_config) begin
-      case (axi_awaddr[3:2])
+      case (write_address[3:2])
         ADDR_CUBE_ID[3:2]: begin
-          if (axi_wstrb[0]) cube_id <= axi_wdata[2:0];
+          if (write_strobe[0]) cube_id <= write_data[2:0];
         end
         ADDR_ROUTE[3:2]: begin
-          if (axi_wstrb[0]) route[7:0] <= axi_wdata[7:0];
-          if (axi_wstrb[1]) route[15:8] <= axi_wdata[15:8];
+          if (write_strobe[0]) route[7:0] <= write_data[7:0];
+          if (write_strobe[1]) route[15:8] <= write_data[15:8];
         end
         ADDR_DATELINE[3:2]: begin
-          if (axi_wstrb[0]) dateline <= axi_wdata[3:0];
+          if (write_strobe[0]) dateline <= write_data[3:0];
         end
         ADDR_TX_IDLE[3:2]: begin
-          if (axi_wstrb[0]) idle_interval[7:0] <= axi_wdata[7:0];
-          if (axi_wstrb[1]) idle_interval[15:8] <= axi_wdata[15:8];
+          if (write_strobe[0]) idle_interval[7:0] <= write_data[7:0];
+          if (write_strobe[1]) idle_interval[15:8] <= write_data[15:8];
         end
       endcase
     end
@@ -155,8 +203,8 @@ module rtr_axi_regs
 
   // Copy the configuration into the core clock
   // The extra core register makes a write apply from the second core cycle
-  // after the accepting AXI edge in every unit, and launches the copies that
-  // cross the die from the core clock.
+  // after the AXI edge that performs it in every unit, and launches the
+  // copies that cross the die from the core clock.
   always_ff @(posedge clk) begin
     cfg_cube_id <= cube_id;
     cfg_route <= route;
