@@ -218,21 +218,20 @@ module rtr_axi_regs
   // is low loads only the data, which no valid shows.
   assign read_accept = axi_arready && axi_arvalid;
   assign read_done = read_response && axi_rready;
-  assign read_answer = (read_hold && core_live) || (read_accept && !(read_counter && !core_live));
+  assign read_load = read_hold || read_accept;
+  assign read_answer = (read_accept && !read_counter) || (read_load && core_live);
   assign cnt_index = read_hold ? read_index_q : axi_araddr[6:2];
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       read_hold <= 1'b0;
-    end else if (read_accept && read_counter && !core_live) begin
-      read_hold <= 1'b1;
-    end else if (core_live) begin
-      read_hold <= 1'b0;
+    end else begin
+      read_hold <= (read_hold || (read_accept && read_counter)) && !core_live;
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (read_accept && read_counter && !core_live) begin
+    if (read_accept) begin
       read_index_q <= axi_araddr[6:2];
     end
   end
@@ -245,11 +244,15 @@ module rtr_axi_regs
     end
   end
 
+  // Load the read data
+  // The data and code are loaded at every read edge, held or not, because
+  // neither shows until the valid rises. This keeps rst_n out of their
+  // enables, where its 400 ps input delay left no room for the fanout.
   always_ff @(posedge axi_clk) begin
-    if (read_hold && core_live) begin
+    if (read_hold) begin
       axi_rdata <= cnt_data;
       read_resp_q <= RESP_OKAY;
-    end else if (read_accept && !(read_counter && !core_live)) begin
+    end else if (read_accept) begin
       if (read_config) begin
         axi_rdata <= config_data;
         read_resp_q <= RESP_OKAY;
