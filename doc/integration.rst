@@ -149,11 +149,11 @@ Port budgets
      - 400 ps
      - ``clk``, 1,000 ps
 
-Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Two
-paths run from inputs to outputs within one AXI cycle: ``axi_awvalid`` and
-``axi_wvalid`` to ``axi_awready`` and ``axi_wready``, and ``axi_rst_n`` to
-``axi_bvalid`` and ``axi_rvalid``. Both leave about 170 ps inside the block.
-No core port has such a path.
+Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. One
+input reaches outputs within one AXI cycle: ``axi_rst_n`` forces
+``axi_bvalid`` and ``axi_rvalid`` low, and that path has about 170 ps inside
+the block. The AXI readies come from registers. No core port has such a
+path.
 
 Power
 -----

@@ -900,7 +900,9 @@ A second address offered while an address is held waits, since
 pending, whatever ``axi_arvalid`` shows. The read response is valid in the
 AXI cycle after the accepting edge, and is held until ``axi_rready`` is high
 at an AXI edge. A counter read while the core is in reset is the one
-exception, given under reset behaviour.
+exception, given under reset behaviour. ``axi_rdata`` has no meaning while
+``axi_rvalid`` is low and can change in those cycles, for example while a
+counter read is held.
 
 Requests that meet
 ------------------
@@ -934,14 +936,15 @@ Requests that meet
        different VCs may overtake each other.
    * - A credit returned in the cycle a grant consumes credit
      - Both take effect, as the transmit credit arithmetic states.
-   * - AXI write and read of one register accepted at the same AXI edge
+   * - AXI write performed at the AXI edge that accepts a read of the same
+       register
      - The read returns the old value. The write takes effect as usual.
    * - Configuration write under traffic
-     - Let the accepting AXI edge end core cycle n. The new value is used
-       by every head whose lookup cycle is n+2 or later, that is a head on
-       ``rx<k>`` or transferred on ``vault_in`` in cycle n+1 or later.
-       Every earlier packet keeps the route and VC of its own lookup, even
-       when it leaves after the write. A new ``TX_IDLE`` is used from cycle
+     - Let the AXI edge that performs the write end core cycle n. The new
+       value is used by every head whose lookup cycle is n+2 or later, that
+       is a head on ``rx<k>`` or transferred on ``vault_in`` in cycle n+1
+       or later. Every earlier packet keeps the route and VC of its own
+       lookup, even when it leaves after the write. A new ``TX_IDLE`` is used from cycle
        n+2.
    * - Counter read under traffic
      - The order between the read and events on the pins within 8 cycles
@@ -1020,14 +1023,14 @@ when its far-end ready input follows this router's reset.
      - While ``axi_rst_n`` is low (``rst_n`` high)
      - After ``axi_rst_n`` rises
    * - AXI4-Lite
-     - ``axi_bvalid`` and ``axi_rvalid`` are 0, and no write or read is
-       taken, whatever the readies show. The master must hold its valids
-       low, as AXI4-Lite requires. A pending response is dropped at the
-       first AXI edge of the reset. From the second AXI cycle on,
-       ``axi_arready``, ``axi_awready`` and ``axi_wready`` are 1, a held
-       address or data beat is dropped, and
-       ``axi_bresp`` and ``axi_rresp`` are 0. A write accepted before the
-       reset has taken effect.
+     - ``axi_bvalid`` and ``axi_rvalid`` are 0. No address, data beat or
+       read is taken and no write is performed, whatever the readies show.
+       The master must hold its valids low, as AXI4-Lite requires. A
+       pending response and a held address or data beat are dropped at the
+       first AXI edge of the reset, the beat without a write. From the
+       second AXI cycle on, ``axi_arready``, ``axi_awready`` and
+       ``axi_wready`` are 1, and ``axi_bresp`` and ``axi_rresp`` are 0. A
+       write performed before the reset has taken effect.
      - An access in the first AXI cycle is accepted normally.
    * - Configuration
      - Kept
