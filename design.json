@@ -33,8 +33,8 @@
       "+test=latency+idle",
       "+test=lengths",
       "+test=ecc",
-      "+test=axi+dateline",
-      "+test=core_reset+axi_reset",
+      "+test=axi+dateline+axi_channels",
+      "+test=core_reset+axi_reset+transfer_reset",
       "+test=class_block+vault_stall",
       "+test=credit_limit",
       "+test=credit_delay",

@@ -83,6 +83,8 @@ as it stood with a bench run or a written rule.
      - Bench run ``axi_reset``: AXI reset in mid-traffic with traffic
        unchanged, and an access in the first AXI cycle after it. Bench run
        ``core_reset``: configuration written while the core is in reset.
+       Bench run ``transfer_reset``: each reset in the middle of an AXI
+       write or counter read.
      - Runs ``axi_reset`` and ``core_reset`` passed, signoff run ``verif_4``:
        bench PASS, verdict PARTIAL
    * - DR-06

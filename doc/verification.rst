@@ -53,10 +53,18 @@ runs:
   ``rst_n`` is high.
 - While ``rst_n`` is low, from the third cycle on, no valid, credit or ready
   is high. While ``axi_rst_n`` is low, ``axi_bvalid`` and ``axi_rvalid`` are
-  low, and from its second AXI cycle the readies and response codes show no
-  pending response.
-- Every AXI handshake and response follows the slave rules, and every read
-  returns the model's value.
+  low, and from its second AXI cycle the three readies are high and both
+  response codes are 0.
+- Every AXI handshake and response follows a model of the slave built from
+  the interface's rules. ``axi_awready`` is high exactly while the model
+  holds no write address, ``axi_wready`` exactly while it holds no write
+  data, and ``axi_arready`` exactly while no read response is pending. The
+  model performs a write at the first AXI edge at which it has both the
+  address and the data and no response stays pending, and expects the
+  response in the next AXI cycle. Every read returns the model's value.
+- Every AXI output keeps its value from one AXI edge to the next. The bench
+  compares the outputs in the second core cycle of each AXI cycle with
+  those of the first.
 - At the end of a run, with the router quiet, every credit is back, both
   ``vault_in_ready`` bits are high, and all four configuration registers and
   all 22 counters read their expected values.
@@ -105,25 +113,53 @@ Runs
        one flit, and a single error at every data and check bit of every
        word on every transmit port.
      - 1,528
-   * - ``axi`` (in ``axi+dateline``)
+   * - ``axi`` (in ``axi+dateline+axi_channels``)
      -
-     - Reset values, masks, strobes, error responses, held responses, a read
-       and a write at one edge, and ``ROUTE``, ``DATELINE`` and ``CUBE_ID``
+     - Reset values, masks, strobes, error responses, held responses with
+       the next write's address and data taken meanwhile, a read and a
+       write at one edge, and ``ROUTE``, ``DATELINE`` and ``CUBE_ID``
        changes that land between two heads of a one-flit stream.
      - 1,608
-   * - ``core_reset`` (in ``core_reset+axi_reset``)
+   * - ``axi_channels`` (in ``axi+dateline+axi_channels``)
+     -
+     - Write address and data 1 to 4 AXI cycles apart in both orders, and at
+       one edge. Eight writes back to back with ``axi_bready`` high, one per
+       AXI cycle. ``axi_bready`` low for 6 AXI cycles under three writes:
+       the second is taken and held, both readies fall and the third waits
+       until the first response is taken. A second address offered while
+       one is held, and the same for data. Strobes, read-only and unlisted
+       addresses with address and data apart. Six reads back to back, one
+       every two AXI cycles. Reads of ``DATELINE`` while its write waits
+       for data, one of them at the performing edge. Throughout, every
+       master input is inverted for an eighth of a core cycle before each
+       AXI edge and put back, and no AXI output may move.
+     - 1,306
+   * - ``core_reset`` (in ``core_reset+axi_reset+transfer_reset``)
      - DR-04, DR-05
      - ``rst_n`` low for 16 cycles in mid-traffic, with a configuration
        write and a held counter read. Heads, dropped body flits and a vault
        flit in the first cycle after it.
      - 1,074
-   * - ``axi_reset`` (in ``core_reset+axi_reset``)
+   * - ``axi_reset`` (in ``core_reset+axi_reset+transfer_reset``)
      - DR-05
      - ``axi_rst_n`` low for 4 AXI cycles in mid-traffic with responses
        pending and a ``TX_IDLE`` write offered throughout, which must not
        take effect, accesses in the first AXI cycle after it, then both
        resets.
      - 918
+   * - ``transfer_reset`` (in ``core_reset+axi_reset+transfer_reset``)
+     - DR-05
+     - ``axi_rst_n`` alone for 3 AXI cycles with a write address held and
+       no data, then with data held and no address. In the first AXI cycle
+       after each, the other half of a new write is offered alone, and must
+       not pair with what the reset dropped. ``rst_n`` alone for 16 cycles
+       while a write waits for its data and a counter read is held, with a
+       second write's data in the first AXI cycle after it. ``rst_n`` alone
+       with write data held, and a counter read and the write's address in
+       the first AXI cycle after it. Both resets with an address held,
+       then a write in the first AXI cycle after them. The master's inputs
+       are inverted inside each AXI cycle as in ``axi_channels``.
+     - 592
    * - ``vault_stall`` (in ``class_block+vault_stall``)
      - DR-12
      - Vault-bound traffic with ``vault_out_ready`` low, then high, where
@@ -205,12 +241,14 @@ Runs
        1 is flipped, which must leave on tx1 and not on tx3.
      - 364
 
-The cycle counts of the first twelve rows are from signoff run
-``verif_2``, before the runs were chained, that of ``credit_delay`` from
+The cycle counts of the rows from ``workload`` to ``idle`` are from signoff
+run ``verif_2``, before the runs were chained, that of ``credit_delay`` from
 ``issue5_bench``, those of ``vault_head_ecc``, ``late_neighbour`` and
 ``neighbour_reset`` from ``dr16_bench``, and that of ``credit_starve``
 from ``dr16_bench2``. In ``dr16_bench2`` the twelve runs took 10.1 s of
-simulation together, against 40 s allowed.
+simulation together, against 40 s allowed. The counts of ``axi_channels``
+and ``transfer_reset`` come from a copy of the RTL with a write path that
+follows the present interface, as given under "AXI write channels".
 
 Results
 -------
@@ -424,6 +462,20 @@ fault planted by hand. Each fault failed its run.
      - ``credit_starve``
      - ``rx0's 5-flit packet not granted after 64 credits returned one at
        a time to tx0 VC0; rx1 took 63 of them``
+   * - ``axi_awready`` also high while ``axi_awvalid`` is high, with an
+       address held
+     - ``axi_channels``
+     - ``AXI outputs moved between AXI edges while the master's valids were
+       inverted``, in cycle 71, where the first address waits one AXI
+       cycle for its data
+   * - A held write address kept through ``axi_rst_n``
+     - ``transfer_reset``
+     - ``AXI reset: readies or responses wrong from its second AXI cycle
+       (aw 0 w 1 ...)``, then ``awready 0 while a write address held is
+       0`` after the reset
+   * - ``axi_arready`` low for one more AXI cycle after each read response
+     - ``axi_channels``
+     - ``arready 0 while a read response pending is 0``
 
 The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the
@@ -528,6 +580,66 @@ The model still expects the corrected word to be counted in
 ``TX_CORRECTED`` of the transmit port that sends it. A design that corrects
 word 0 in the vault port may count it elsewhere, and that choice is open.
 
+AXI write channels
+------------------
+
+The interface now lets the slave take a write address and its data
+independently, each ready coming from a register. The bench's master offers
+addresses, data and read addresses from three queues, each request with its
+own delay per channel, so that address and data can arrive apart and a
+second request can wait behind a held one. ``axi_bready`` and ``axi_rready``
+follow each request's own delay unless a test holds them high or low. The
+monitor keeps the slave's held address, held data and pending responses as
+the interface describes them and judges every AXI edge against that model.
+The edge at which a write is performed is the one the configuration checks
+use as its accepting edge. With address and data offered together, as in
+``configure`` and the configuration changes under traffic, it is the same
+edge as before.
+
+These checks followed the earlier rule and were changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Earlier check
+     - Now
+   * - ``axi_awready`` equal to ``axi_wready``, and high exactly when
+       ``axi_awvalid`` and ``axi_wvalid`` are both high and no response is
+       pending
+     - Each ready high exactly while the model holds no address (no data)
+   * - From the second AXI cycle of an AXI reset, both readies equal to
+       ``axi_awvalid`` and ``axi_wvalid`` both high
+     - All three readies high, and a held address or data beat dropped
+   * - A write accepted at the edge with both valids and ``axi_awready``
+       high
+     - A write performed at the first edge with address and data in and
+       no response left pending
+   * - The master offers spare write valids with random addresses while a
+       write response is pending, which must not be taken
+     - Offered only while ``axi_rst_n`` is low. The earlier rule refused
+       them, and the present one takes them. ``axi`` now offers the next
+       write's address and data while a response is held instead. The
+       spare read valids went too, because the read master offers its next
+       read while a response is pending.
+
+Every run fails on the present RTL, whose write path still follows the
+earlier rule. The first failure of each run is in the start-up reset,
+where ``axi_awready`` and ``axi_wready`` stay low from the second AXI cycle
+of ``axi_rst_n`` on. These are listed misses until the write path is
+changed.
+
+A copy of the RTL outside the repository, whose write path was written to
+the present interface, shows what the bench expects of the change. All
+twelve runs pass on it except one check in ``transfer_reset``, which is a
+listed miss: a counter read accepted at the first AXI edge after ``rst_n``
+rises (the AXI cycle whose two core cycles both have ``rst_n`` high) is
+answered one AXI cycle late. The interface holds a counter read only while
+``rst_n`` is low, so the bench expects the response in the next AXI cycle.
+The registers sample ``rst_n`` in the AXI clock before they treat the core
+as running, and hold such a read for one more AXI cycle. The copy keeps the
+read path of the present RTL, so this miss is not part of the write change.
+
 Vault ready in the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -584,6 +696,10 @@ yet covered.
 - Stored faults go into one flit of one packet at a time, and two faults in
   one flit only where two words are equal.
 - Gate-level runs of the bench (``gatesim``) were not run here.
+- AXI outputs are compared inside an AXI cycle in a zero-delay simulation.
+  A path from a master input to an output that changes no value is not
+  seen, so that the readies come straight from registers is left to the
+  timing of the AXI outputs.
 - A run stops after eight failed checks. ``vault_head_ecc`` uses exactly
   eight on this RTL, six in its length case and two in its destination
   case, so one more failure there would end the run before its last

@@ -42,6 +42,7 @@ module gaillac_rtr_tb;
     expect_mode_t mode;
     logic [31:0] expect_data;
     int ready_delay;
+    int aw_delay;
     int w_delay;
   } axi_request_t;
 
@@ -317,21 +318,39 @@ module gaillac_rtr_tb;
   longint flits_at_head [LINKS][SOURCES][VCS];
 
   // AXI master
+  // Each channel offers its own queue's front, so a write's address and data
+  // can go apart and a second request can be offered while one is held.
   axi_request_t axi_write_q [$];
+  axi_request_t axi_data_q [$];
   axi_request_t axi_read_q [$];
+  axi_request_t write_order [$];
   axi_request_t write_request;
   axi_request_t read_request;
-  bit write_active = 1'b0;
-  bit write_accepted = 1'b0;
-  bit read_active = 1'b0;
-  bit read_accepted = 1'b0;
-  int write_wait = 0;
-  int read_wait = 0;
+  int aw_wait = -1;
+  int w_wait = -1;
+  int ar_wait = -1;
+  int b_wait = 0;
+  int r_wait = 0;
+  int bready_force = -1;
+  int rready_force = -1;
   localparam int AXI_TAGS = 1024;
   bit axi_done [AXI_TAGS];
+  bit axi_dropped [AXI_TAGS];
   longint axi_accept_cycle [AXI_TAGS];
+  longint axi_aw_cycle [AXI_TAGS];
+  longint axi_w_cycle [AXI_TAGS];
+  longint axi_done_cycle [AXI_TAGS];
   int next_tag = 1;
   bit axi_poke = 1'b0;
+  bit axi_glitch = 1'b0;
+  int glitch_checks = 0;
+
+  // AXI slave as the interface describes it
+  bit aw_held = 1'b0;
+  bit w_held = 1'b0;
+  logic [11:0] held_addr;
+  logic [31:0] held_data;
+  logic [3:0] held_strb;
   logic [1:0] expect_bresp;
   logic [1:0] expect_rresp;
   logic [31:0] expect_rdata;
@@ -507,10 +526,9 @@ module gaillac_rtr_tb;
 
     if (!clk_div_en) begin
       if (axi_reset_left > 0) begin
+        if (axi_rst_n) drop_transfers();
         axi_rst_n = 1'b0;
         axi_reset_left--;
-        write_active = 1'b0;
-        read_active = 1'b0;
       end else begin
         axi_rst_n = 1'b1;
       end
@@ -621,6 +639,47 @@ module gaillac_rtr_tb;
     end
   endfunction
 
+  // Give up every transfer that the AXI reset cuts
+  // Requests with nothing transferred yet stay queued and are offered again
+  // after the reset.
+  function automatic void drop_transfers();
+    axi_request_t kept [$];
+    if (write_pending) begin
+      axi_done[write_request.tag] = 1'b1;
+      axi_dropped[write_request.tag] = 1'b1;
+    end
+    if (read_pending) begin
+      axi_done[read_request.tag] = 1'b1;
+      axi_dropped[read_request.tag] = 1'b1;
+    end
+    foreach (write_order[index]) begin
+      int tag = write_order[index].tag;
+      if (axi_aw_cycle[tag] < 0 && axi_w_cycle[tag] < 0) begin
+        kept.push_back(write_order[index]);
+      end else begin
+        axi_done[tag] = 1'b1;
+        axi_dropped[tag] = 1'b1;
+      end
+    end
+    write_order = kept;
+    axi_write_q = axi_write_q.find(request) with (axi_w_cycle[request.tag] < 0);
+    axi_data_q = axi_data_q.find(request) with (axi_aw_cycle[request.tag] < 0);
+    aw_wait = -1;
+    w_wait = -1;
+    ar_wait = -1;
+  endfunction
+
+  // Count down a channel's delay, then offer its front
+  function automatic bit channel_offer(int size, int delay, inout int wait_left);
+    if (size == 0) return 1'b0;
+    if (wait_left < 0) wait_left = delay;
+    if (wait_left > 0) begin
+      wait_left--;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Drive the AXI master at the start of each AXI cycle
   function automatic void drive_axi();
     // Offer a TX_IDLE write in reset, which must not take effect
@@ -636,42 +695,24 @@ module gaillac_rtr_tb;
       return;
     end
 
-    if (!write_active && axi_write_q.size() != 0) begin
-      write_request = axi_write_q.pop_front();
-      write_active = 1'b1;
-      write_accepted = 1'b0;
-      write_wait = write_request.w_delay;
-    end
-    if (write_active && !write_accepted) begin
-      axi_awvalid = 1'b1;
-      axi_awaddr = write_request.addr;
-      axi_wvalid = write_wait == 0;
-      axi_wdata = write_request.data;
-      axi_wstrb = write_request.strb;
-      if (write_wait > 0) write_wait--;
-    end else begin
-      axi_awvalid = axi_poke && write_active;
-      axi_wvalid = axi_poke && write_active;
-      axi_awaddr = 12'($urandom());
-      axi_wdata = $urandom();
-    end
-    axi_bready = write_active && write_accepted && write_wait == 0;
-    if (write_active && write_accepted && write_wait > 0) write_wait--;
+    // Write address and data
+    axi_awvalid = channel_offer(axi_write_q.size(), axi_write_q.size() != 0 ? axi_write_q[0].aw_delay : 0, aw_wait);
+    axi_awaddr = axi_awvalid ? axi_write_q[0].addr : 12'($urandom());
+    axi_wvalid = channel_offer(axi_data_q.size(), axi_data_q.size() != 0 ? axi_data_q[0].w_delay : 0, w_wait);
+    axi_wdata = axi_wvalid ? axi_data_q[0].data : $urandom();
+    axi_wstrb = axi_wvalid ? axi_data_q[0].strb : 4'($urandom());
 
-    if (!read_active && axi_read_q.size() != 0) begin
-      read_request = axi_read_q.pop_front();
-      read_active = 1'b1;
-      read_accepted = 1'b0;
-    end
-    if (read_active && !read_accepted) begin
-      axi_arvalid = 1'b1;
-      axi_araddr = read_request.addr;
-    end else begin
-      axi_arvalid = axi_poke && read_active;
-      axi_araddr = 12'($urandom());
-    end
-    axi_rready = read_active && read_accepted && read_wait == 0;
-    if (read_active && read_accepted && read_wait > 0) read_wait--;
+    // Write response
+    if (bready_force >= 0) axi_bready = bready_force != 0;
+    else axi_bready = write_pending && b_wait == 0;
+    if (write_pending && b_wait > 0) b_wait--;
+
+    // Read address and response
+    axi_arvalid = channel_offer(axi_read_q.size(), axi_read_q.size() != 0 ? axi_read_q[0].aw_delay : 0, ar_wait);
+    axi_araddr = axi_arvalid ? axi_read_q[0].addr : 12'($urandom());
+    if (rready_force >= 0) axi_rready = rready_force != 0;
+    else axi_rready = read_pending && r_wait == 0;
+    if (read_pending && r_wait > 0) r_wait--;
   endfunction
 
   // Drive every input for the coming cycle
@@ -703,6 +744,61 @@ module gaillac_rtr_tb;
     repeat (count) step();
   endtask
 
+  // AXI outputs hold from one AXI edge to the next
+  // With axi_glitch set, every master input is inverted for an eighth of a
+  // core cycle before the AXI edge and put back, so an output that follows
+  // an input within the cycle shows.
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid};
+  endfunction
+
+  function automatic void check_axi_hold(logic [40:0] expected, string moment);
+    if (axi_outputs() !== expected) begin
+      fail($sformatf("AXI outputs moved between AXI edges %s: aw %b w %b b %b/%b ar %b r %b/%b, were %b %b %b/%b %b %b/%b",
+                     moment, axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp,
+                     expected[40], expected[39], expected[36], expected[38:37], expected[35], expected[0],
+                     expected[2:1]));
+    end
+  endfunction
+
+  initial begin
+    logic [40:0] start;
+    bit started = 1'b0;
+    logic [11:0] awaddr;
+    logic [31:0] wdata;
+    logic [11:0] araddr;
+    forever begin
+      @(driven);
+      #(period_ns / 8.0);
+      if (!clk_div_en) begin
+        start = axi_outputs();
+        started = 1'b1;
+      end else if (started) begin
+        check_axi_hold(start, "at the core edge inside the AXI cycle");
+        if (axi_glitch && axi_rst_n) begin
+          awaddr = axi_awaddr;
+          wdata = axi_wdata;
+          araddr = axi_araddr;
+          {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = ~{axi_awvalid, axi_wvalid, axi_arvalid,
+                                                                            axi_bready, axi_rready};
+          axi_awaddr = ~awaddr;
+          axi_wdata = ~wdata;
+          axi_araddr = ~araddr;
+          #(period_ns / 8.0);
+          check_axi_hold(start, "while the master's valids were inverted");
+          {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = ~{axi_awvalid, axi_wvalid, axi_arvalid,
+                                                                            axi_bready, axi_rready};
+          axi_awaddr = awaddr;
+          axi_wdata = wdata;
+          axi_araddr = araddr;
+          #(period_ns / 8.0);
+          check_axi_hold(start, "after the master's valids were put back");
+          glitch_checks++;
+        end
+      end
+    end
+  end
+
   // Register map helpers
   function automatic int register_kind(logic [11:0] addr);
     logic [11:0] word = {addr[11:2], 2'b00};
@@ -728,18 +824,34 @@ module gaillac_rtr_tb;
     endcase
   endfunction
 
+  // Write a register of the model, as a performed write does
+  function automatic logic [1:0] model_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    int index = int'(addr[3:2]);
+    if (register_kind(addr) != 0) return SLVERR;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (strb[lane]) reg_value[index][8*lane +: 8] = data[8*lane +: 8];
+    end
+    reg_value[index] &= register_mask(index);
+    return OKAY;
+  endfunction
+
   // Check the AXI port at each AXI edge
   function automatic void monitor_axi();
+    bit address_taken;
+    bit data_taken;
+    bit response_free;
     if (!axi_rst_n) begin
       axi_low_edges++;
       if (axi_bvalid || axi_rvalid) begin
         fail($sformatf("AXI response valid while axi_rst_n is low (b %b r %b)", axi_bvalid, axi_rvalid));
       end
-      if (axi_low_edges > 1 && (axi_arready !== 1'b1 || axi_awready !== (axi_awvalid && axi_wvalid) ||
-                                axi_wready !== axi_awready || axi_bresp !== 2'b00 || axi_rresp !== 2'b00)) begin
-        fail($sformatf("AXI reset: responses not dropped by the first edge (aw %b w %b ar %b bresp %b rresp %b)",
+      if (axi_low_edges > 1 && (axi_arready !== 1'b1 || axi_awready !== 1'b1 || axi_wready !== 1'b1 ||
+                                axi_bresp !== 2'b00 || axi_rresp !== 2'b00)) begin
+        fail($sformatf("AXI reset: readies or responses wrong from its second AXI cycle (aw %b w %b ar %b bresp %b rresp %b)",
                        axi_awready, axi_wready, axi_arready, axi_bresp, axi_rresp));
       end
+      aw_held = 1'b0;
+      w_held = 1'b0;
       write_pending = 1'b0;
       read_pending = 1'b0;
       read_held = 1'b0;
@@ -754,11 +866,8 @@ module gaillac_rtr_tb;
     axi_low_edges = 0;
 
     // Write handshake rules
-    if (axi_awready !== axi_wready) fail($sformatf("awready %b differs from wready %b", axi_awready, axi_wready));
-    if (axi_awready !== (axi_awvalid && axi_wvalid && !axi_bvalid)) begin
-      fail($sformatf("awready %b with awvalid %b wvalid %b bvalid %b", axi_awready, axi_awvalid,
-                     axi_wvalid, axi_bvalid));
-    end
+    if (axi_awready !== !aw_held) fail($sformatf("awready %b while a write address held is %b", axi_awready, aw_held));
+    if (axi_wready !== !w_held) fail($sformatf("wready %b while write data held is %b", axi_wready, w_held));
     if (axi_bvalid !== write_pending) fail($sformatf("bvalid %b while a write response pending is %b", axi_bvalid, write_pending));
     if (b_stalled && axi_bvalid && axi_bresp !== last_bresp) fail("bresp changed while bvalid waited for bready");
 
@@ -772,6 +881,7 @@ module gaillac_rtr_tb;
     if (r_stalled && axi_rvalid && {axi_rresp, axi_rdata} !== last_r) fail("read response changed while rvalid waited for rready");
 
     // Responses
+    response_free = !write_pending || axi_bready;
     b_stalled = axi_bvalid && !axi_bready;
     last_bresp = axi_bresp;
     if (axi_bvalid && axi_bready && write_pending) begin
@@ -779,8 +889,8 @@ module gaillac_rtr_tb;
         fail($sformatf("write to 0x%03h: bresp %b, expected %b", write_request.addr, axi_bresp, expect_bresp));
       end
       write_pending = 1'b0;
-      write_active = 1'b0;
       axi_done[write_request.tag] = 1'b1;
+      axi_done_cycle[write_request.tag] = cycle;
     end
     r_stalled = axi_rvalid && !axi_rready;
     last_r = {axi_rresp, axi_rdata};
@@ -793,37 +903,71 @@ module gaillac_rtr_tb;
       end
       read_pending = 1'b0;
       read_held = 1'b0;
-      read_active = 1'b0;
       axi_done[read_request.tag] = 1'b1;
+      axi_done_cycle[read_request.tag] = cycle;
     end
 
-    // Read accepted: the value is taken before a write at the same edge
-    if (axi_arvalid && axi_arready && read_active && !read_accepted) begin
-      read_accepted = 1'b1;
-      read_pending = 1'b1;
-      read_wait = read_request.ready_delay;
-      axi_accept_cycle[read_request.tag] = cycle;
-      expect_rresp = register_kind(read_request.addr) == 2 ? SLVERR : OKAY;
-      check_rdata = read_request.mode != EXPECT_NONE;
-      expect_rdata = read_request.mode == EXPECT_VALUE ? read_request.expect_data : model_read(read_request.addr);
-      read_held = register_kind(read_request.addr) == 1 && !rst_n;
-    end
-
-    // Write accepted
-    if (axi_awvalid && axi_awready && axi_wvalid && write_active && !write_accepted) begin
-      int kind = register_kind(write_request.addr);
-      write_accepted = 1'b1;
-      write_pending = 1'b1;
-      write_wait = write_request.ready_delay;
-      axi_accept_cycle[write_request.tag] = cycle;
-      expect_bresp = kind == 0 ? OKAY : SLVERR;
-      if (kind == 0) begin
-        int index = int'(write_request.addr[3:2]);
-        for (int lane = 0; lane < 4; lane++) begin
-          if (write_request.strb[lane]) reg_value[index][8*lane +: 8] = write_request.data[8*lane +: 8];
-        end
-        reg_value[index] &= register_mask(index);
+    // Read accepted: the value is taken before a write performed at the same edge
+    if (axi_arvalid && axi_arready) begin
+      if (axi_read_q.size() == 0) begin
+        fail("read address taken while the master offered none");
+      end else begin
+        read_request = axi_read_q.pop_front();
+        ar_wait = -1;
+        read_pending = 1'b1;
+        r_wait = read_request.ready_delay;
+        axi_accept_cycle[read_request.tag] = cycle;
+        expect_rresp = register_kind(read_request.addr) == 2 ? SLVERR : OKAY;
+        check_rdata = read_request.mode != EXPECT_NONE;
+        expect_rdata = read_request.mode == EXPECT_VALUE ? read_request.expect_data : model_read(read_request.addr);
+        read_held = register_kind(read_request.addr) == 1 && !rst_n;
       end
+    end
+
+    // Write address and data beats, each taken on its own handshake
+    address_taken = axi_awvalid && axi_awready;
+    data_taken = axi_wvalid && axi_wready;
+    if (address_taken) begin
+      if (axi_write_q.size() == 0) begin
+        fail("write address taken while the master offered none");
+      end else begin
+        axi_aw_cycle[axi_write_q.pop_front().tag] = cycle;
+        aw_wait = -1;
+      end
+      if (aw_held) fail("write address taken while another is held");
+      held_addr = axi_awaddr;
+    end
+    if (data_taken) begin
+      if (axi_data_q.size() == 0) begin
+        fail("write data taken while the master offered none");
+      end else begin
+        axi_w_cycle[axi_data_q.pop_front().tag] = cycle;
+        w_wait = -1;
+      end
+      if (w_held) fail("write data taken while other data is held");
+      held_data = axi_wdata;
+      held_strb = axi_wstrb;
+    end
+    aw_held = aw_held || address_taken;
+    w_held = w_held || data_taken;
+
+    // Write performed once address and data are in and no response waits
+    if (aw_held && w_held && response_free) begin
+      if (write_order.size() == 0) begin
+        fail("write performed with no write outstanding");
+      end else begin
+        write_request = write_order.pop_front();
+        if (held_addr !== write_request.addr || held_data !== write_request.data || held_strb !== write_request.strb) begin
+          fail($sformatf("bench paired address 0x%03h with data 0x%08h, expected 0x%03h and 0x%08h", held_addr,
+                         held_data, write_request.addr, write_request.data));
+        end
+        axi_accept_cycle[write_request.tag] = cycle;
+        b_wait = write_request.ready_delay;
+      end
+      expect_bresp = model_write(held_addr, held_data, held_strb);
+      write_pending = 1'b1;
+      aw_held = 1'b0;
+      w_held = 1'b0;
     end
   endfunction
 
@@ -1188,8 +1332,10 @@ module gaillac_rtr_tb;
   end
 
   // AXI requests from the test sequence
-  function automatic int axi_queue_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int ready_delay,
-                                         int w_delay);
+  // Delays count AXI cycles from the moment the request reaches the front of
+  // its channel's queue.
+  function automatic int axi_queue_split(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int aw_delay,
+                                         int w_delay, int ready_delay);
     axi_request_t request;
     request.tag = next_tag++ % AXI_TAGS;
     request.addr = addr;
@@ -1198,14 +1344,27 @@ module gaillac_rtr_tb;
     request.mode = EXPECT_NONE;
     request.expect_data = '0;
     request.ready_delay = ready_delay;
+    request.aw_delay = aw_delay;
     request.w_delay = w_delay;
     axi_done[request.tag] = 1'b0;
+    axi_dropped[request.tag] = 1'b0;
     axi_accept_cycle[request.tag] = -1;
+    axi_aw_cycle[request.tag] = -1;
+    axi_w_cycle[request.tag] = -1;
+    axi_done_cycle[request.tag] = -1;
     axi_write_q.push_back(request);
+    axi_data_q.push_back(request);
+    write_order.push_back(request);
     return request.tag;
   endfunction
 
-  function automatic int axi_queue_read(logic [11:0] addr, expect_mode_t mode, logic [31:0] expect_data, int ready_delay);
+  function automatic int axi_queue_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int ready_delay,
+                                         int w_delay);
+    return axi_queue_split(addr, data, strb, 0, w_delay, ready_delay);
+  endfunction
+
+  function automatic int axi_queue_read_after(logic [11:0] addr, expect_mode_t mode, logic [31:0] expect_data,
+                                              int ar_delay, int ready_delay);
     axi_request_t request;
     request.tag = next_tag++ % AXI_TAGS;
     request.addr = addr;
@@ -1214,11 +1373,20 @@ module gaillac_rtr_tb;
     request.mode = mode;
     request.expect_data = expect_data;
     request.ready_delay = ready_delay;
+    request.aw_delay = ar_delay;
     request.w_delay = 0;
     axi_done[request.tag] = 1'b0;
+    axi_dropped[request.tag] = 1'b0;
     axi_accept_cycle[request.tag] = -1;
+    axi_aw_cycle[request.tag] = -1;
+    axi_w_cycle[request.tag] = -1;
+    axi_done_cycle[request.tag] = -1;
     axi_read_q.push_back(request);
     return request.tag;
+  endfunction
+
+  function automatic int axi_queue_read(logic [11:0] addr, expect_mode_t mode, logic [31:0] expect_data, int ready_delay);
+    return axi_queue_read_after(addr, mode, expect_data, 0, ready_delay);
   endfunction
 
   task automatic axi_wait(int tag);
@@ -1806,7 +1974,6 @@ module gaillac_rtr_tb;
 
     // Held responses, with the next request waiting
     $display("axi: held responses and a write address without its data");
-    axi_poke = 1'b1;
     write_tag = axi_queue_write(12'h008, 32'h5, 4'hF, 5, 0);
     void'(axi_queue_write(12'h008, 32'hA, 4'hF, 0, 3));
     read_tag = axi_queue_read(12'h008, EXPECT_MODEL, '0, 4);
@@ -1814,7 +1981,6 @@ module gaillac_rtr_tb;
     axi_wait(write_tag);
     axi_wait(read_tag);
     wait_cycles(30);
-    axi_poke = 1'b0;
     axi_check(12'h008);
 
     // Read and write of one register at one edge
@@ -2003,6 +2169,267 @@ module gaillac_rtr_tb;
     wait_cycles(12);
     wait_cycles(VC_CREDITS + 8);
     for (int index = 0; index < 4; index++) axi_expect(12'(4 * index), 32'h0);
+  endtask
+
+  // Wait for a write's address or data beat to be taken
+  task automatic wait_beat(int tag, bit data);
+    int limit = 100;
+    while ((data ? axi_w_cycle[tag] : axi_aw_cycle[tag]) < 0 && limit > 0) begin
+      step();
+      limit--;
+    end
+    if ((data ? axi_w_cycle[tag] : axi_aw_cycle[tag]) < 0) begin
+      fail($sformatf("write %0d: %s offered alone never taken", tag, data ? "data" : "address"));
+    end
+  endtask
+
+  // Compare an edge that the interface fixes with the one seen
+  function automatic void expect_edge(string what, longint seen, longint expected);
+    if (seen != expected) fail($sformatf("%s at the AXI edge ending cycle %0d, expected %0d", what, seen, expected));
+  endfunction
+
+  // First AXI edge at or after a cycle
+  function automatic longint axi_edge_from(longint from);
+    return from | 1;
+  endfunction
+
+  // Write address and data taken apart, back-to-back accesses, and readies
+  // that hold between AXI edges
+  task automatic test_axi_channels();
+    logic [3:0] strobes [6] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0110, 4'b1111};
+    logic [11:0] read_only [3] = '{12'h100, 12'h12C, 12'h154};
+    logic [11:0] unlisted [5] = '{12'h010, 12'h0FC, 12'h158, 12'h800, 12'hFFC};
+    int tags [$];
+    int first;
+    int second;
+    int third;
+    int read_tags [$];
+    axi_glitch = 1'b1;
+
+    // Address ahead of data, data ahead of address, both at one edge
+    $display("axi_channels: address and data 0 to 4 AXI cycles apart, in both orders");
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int order = 0; order < 2; order++) begin
+        logic [11:0] addr = 12'(4 * ((gap + order) % 4));
+        if (gap == 0 && order == 1) continue;
+        first = axi_queue_split(addr, $urandom(), 4'hF, order ? gap : 0, order ? 0 : gap, 0);
+        axi_wait(first);
+        if (order == 0) begin
+          expect_edge($sformatf("data %0d AXI cycles after its address taken", gap), axi_w_cycle[first],
+                      axi_aw_cycle[first] + 2 * gap);
+          expect_edge("write with its address held performed", axi_accept_cycle[first], axi_w_cycle[first]);
+        end else begin
+          expect_edge($sformatf("address %0d AXI cycles after its data taken", gap), axi_aw_cycle[first],
+                      axi_w_cycle[first] + 2 * gap);
+          expect_edge("write with its data held performed", axi_accept_cycle[first], axi_aw_cycle[first]);
+        end
+        expect_edge("write response taken", axi_done_cycle[first], axi_accept_cycle[first] + 2);
+        axi_check(addr);
+      end
+    end
+
+    // One write per AXI cycle while bready stays high
+    $display("axi_channels: eight writes back to back with axi_bready high");
+    bready_force = 1;
+    tags = {};
+    for (int index = 0; index < 8; index++) tags.push_back(axi_queue_split(12'(4 * (index % 4)), $urandom(), 4'hF, 0, 0, 0));
+    axi_wait(tags[7]);
+    for (int index = 1; index < 8; index++) begin
+      expect_edge($sformatf("back-to-back write %0d performed", index), axi_accept_cycle[tags[index]],
+                  axi_accept_cycle[tags[index - 1]] + 2);
+    end
+    bready_force = -1;
+    for (int index = 0; index < 4; index++) axi_check(12'(4 * index));
+
+    // bready low: the second write is taken and held, the third waits
+    $display("axi_channels: axi_bready low for 6 AXI cycles under three writes");
+    bready_force = 0;
+    first = axi_queue_split(12'h000, 32'h0000_0002, 4'hF, 0, 0, 0);
+    second = axi_queue_split(12'h004, 32'h0000_3A3A, 4'hF, 0, 0, 0);
+    third = axi_queue_split(12'h008, 32'h0000_0009, 4'hF, 0, 0, 0);
+    while (axi_accept_cycle[first] < 0 && cycle < CYCLE_LIMIT) step();
+    wait_cycles(12);
+    expect_edge("second address taken under a pending response", axi_aw_cycle[second], axi_accept_cycle[first] + 2);
+    expect_edge("second data taken under a pending response", axi_w_cycle[second], axi_accept_cycle[first] + 2);
+    if (axi_accept_cycle[second] >= 0) fail("second write performed while the first response waited for bready");
+    if (axi_aw_cycle[third] >= 0 || axi_w_cycle[third] >= 0) fail("third write taken while the second was held");
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0) begin
+      fail($sformatf("awready %b wready %b with a write held behind a pending response", axi_awready, axi_wready));
+    end
+    bready_force = 1;
+    axi_wait(third);
+    expect_edge("held write performed", axi_accept_cycle[second], axi_done_cycle[first]);
+    expect_edge("third address taken", axi_aw_cycle[third], axi_accept_cycle[second] + 2);
+    expect_edge("third write performed", axi_accept_cycle[third], axi_aw_cycle[third]);
+    bready_force = -1;
+    for (int index = 0; index < 3; index++) axi_check(12'(4 * index));
+
+    // A second address or data beat waits while one is held
+    $display("axi_channels: a second address offered while one is held, then the same for data");
+    first = axi_queue_split(12'h004, 32'h0000_4B4B, 4'hF, 0, 5, 0);
+    second = axi_queue_split(12'h008, 32'h0000_0005, 4'hF, 0, 0, 0);
+    axi_wait(second);
+    expect_edge("first write performed", axi_accept_cycle[first], axi_w_cycle[first]);
+    expect_edge("second address taken", axi_aw_cycle[second], axi_accept_cycle[first] + 2);
+    first = axi_queue_split(12'h00C, 32'h0000_0077, 4'hF, 5, 0, 0);
+    second = axi_queue_split(12'h000, 32'h0000_0003, 4'hF, 0, 0, 0);
+    axi_wait(second);
+    expect_edge("first write performed", axi_accept_cycle[first], axi_aw_cycle[first]);
+    expect_edge("second data taken", axi_w_cycle[second], axi_accept_cycle[first] + 2);
+    for (int index = 0; index < 4; index++) axi_check(12'(4 * index));
+
+    // Strobes and error responses with address and data apart
+    $display("axi_channels: strobes, read-only and unlisted addresses with address and data apart");
+    for (int index = 0; index < 4; index++) begin
+      for (int choice = 0; choice < 6; choice++) begin
+        int order = (index + choice) % 2;
+        axi_wait(axi_queue_split(12'(4 * index), $urandom(), strobes[choice], order ? 2 : 0, order ? 0 : 2, 0));
+        axi_check(12'(4 * index));
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      for (int order = 0; order < 2; order++) begin
+        axi_wait(axi_queue_split(read_only[index], 32'hFFFF_FFFF, 4'hF, order ? 3 : 0, order ? 0 : 3, 0));
+        axi_check(read_only[index]);
+      end
+    end
+    for (int index = 0; index < 5; index++) begin
+      for (int order = 0; order < 2; order++) begin
+        axi_wait(axi_queue_split(unlisted[index], 32'hFFFF_FFFF, 4'hF, order ? 3 : 0, order ? 0 : 3, 0));
+        axi_expect(unlisted[index], 32'h0);
+      end
+    end
+    for (int index = 0; index < 4; index++) axi_check(12'(4 * index));
+
+    // Reads back to back: each one waits out the response of the one before
+    $display("axi_channels: six reads back to back");
+    read_tags = {};
+    for (int index = 0; index < 6; index++) begin
+      read_tags.push_back(axi_queue_read(index % 2 ? 12'h100 + 12'(4 * index) : 12'(4 * (index % 4)), EXPECT_MODEL, '0, 0));
+    end
+    axi_wait(read_tags[5]);
+    for (int index = 1; index < 6; index++) begin
+      expect_edge($sformatf("back-to-back read %0d accepted", index), axi_accept_cycle[read_tags[index]],
+                  axi_accept_cycle[read_tags[index - 1]] + 4);
+    end
+
+    // Reads of one register while its write address waits for data
+    $display("axi_channels: reads of DATELINE while its write is held, one at the performing edge");
+    first = axi_queue_split(12'h008, 32'(reg_value[2] ^ 32'h0000_000F), 4'hF, 0, 4, 0);
+    read_tags = {};
+    for (int index = 0; index < 4; index++) read_tags.push_back(axi_queue_read(12'h008, EXPECT_MODEL, '0, 0));
+    axi_wait(read_tags[3]);
+    axi_wait(first);
+    expect_edge("read at the write's performing edge accepted", axi_accept_cycle[read_tags[2]], axi_accept_cycle[first]);
+    if (axi_accept_cycle[read_tags[0]] >= axi_accept_cycle[first]) fail("no read accepted while the write address was held");
+    if (axi_accept_cycle[read_tags[3]] <= axi_accept_cycle[first]) fail("no read accepted after the write was performed");
+
+    // Write and read in flight, the write with its response held
+    first = axi_queue_split(12'h00C, 32'h0000_1234, 4'h3, 2, 0, 3);
+    second = axi_queue_read_after(12'h00C, EXPECT_MODEL, '0, 1, 2);
+    third = axi_queue_read_after(12'h110, EXPECT_MODEL, '0, 0, 0);
+    axi_wait(first);
+    axi_wait(third);
+    axi_check(12'h00C);
+
+    axi_glitch = 1'b0;
+    $display("axi_channels: outputs held while the master's inputs were inverted in %0d AXI cycles", glitch_checks);
+    if (glitch_checks == 0) fail("master inputs never inverted inside an AXI cycle");
+    check_quiet();
+  endtask
+
+  // Each reset in the middle of an AXI transfer, and an access in the first
+  // AXI cycle after it
+  task automatic test_transfer_reset();
+    int held;
+    int first;
+    int second;
+    int read_tag;
+    longint first_edge;
+    configure(CUBE, ROUTE, 4'b0101, 16'd0);
+    axi_glitch = 1'b1;
+
+    // AXI reset with an address held and no data
+    $display("transfer_reset: axi_rst_n low for 3 AXI cycles with a write address held");
+    held = axi_queue_split(12'h00C, 32'h0000_0123, 4'hF, 0, 40, 0);
+    wait_beat(held, 1'b0);
+    wait_cycles(4);
+    axi_reset_left = 3;
+    first = axi_queue_split(12'h000, 32'h0000_0006, 4'hF, 3, 0, 0);
+    axi_wait(first);
+    if (!axi_dropped[held]) fail("bench kept a write whose address the AXI reset cut");
+    expect_edge("data alone in the first AXI cycle after axi_rst_n taken", axi_w_cycle[first], axi_release_edge);
+    expect_edge("its address, 3 AXI cycles later, taken", axi_aw_cycle[first], axi_release_edge + 6);
+    expect_edge("write performed", axi_accept_cycle[first], axi_aw_cycle[first]);
+    axi_check(12'h00C);
+    axi_check(12'h000);
+
+    // AXI reset with data held and no address
+    $display("transfer_reset: axi_rst_n low for 3 AXI cycles with write data held");
+    held = axi_queue_split(12'h00C, 32'h0000_0456, 4'hF, 40, 0, 0);
+    wait_beat(held, 1'b1);
+    wait_cycles(4);
+    axi_reset_left = 3;
+    first = axi_queue_split(12'h004, 32'h0000_1B1B, 4'hF, 0, 3, 0);
+    axi_wait(first);
+    expect_edge("address alone in the first AXI cycle after axi_rst_n taken", axi_aw_cycle[first], axi_release_edge);
+    expect_edge("its data, 3 AXI cycles later, taken", axi_w_cycle[first], axi_release_edge + 6);
+    expect_edge("write performed", axi_accept_cycle[first], axi_w_cycle[first]);
+    axi_check(12'h00C);
+    axi_check(12'h004);
+
+    // Core reset while a write waits for its data and a counter read is held
+    // Start the reset after an AXI edge, so it ends at the start of an AXI cycle.
+    $display("transfer_reset: rst_n low for 16 cycles with a write address held and a counter read");
+    if (!clk_div_en) step();
+    first = axi_queue_split(12'h008, 32'h0000_000A, 4'hF, 0, 4, 0);
+    read_tag = axi_queue_read_after(12'h108, EXPECT_MODEL, '0, 2, 0);
+    second = axi_queue_split(12'h00C, 32'h0000_0321, 4'hF, 4, 3, 0);
+    core_reset_left = 16;
+    axi_wait(first);
+    if (rst_n) fail("write with its address held not performed while rst_n was low");
+    axi_check(12'h008);
+    axi_wait(second);
+    axi_wait(read_tag);
+    first_edge = axi_edge_from(release_cycle);
+    expect_edge("data alone in the first AXI cycle after rst_n taken", axi_w_cycle[second], first_edge);
+    expect_edge("write with its address held through rst_n performed", axi_accept_cycle[second], first_edge);
+    if (axi_accept_cycle[read_tag] >= release_cycle) fail("counter read not accepted while rst_n was low");
+    axi_check(12'h00C);
+
+    // Core reset with data held, and a counter read in the first AXI cycle after it
+    $display("transfer_reset: rst_n low for 16 cycles with write data held, a counter read right after");
+    wait_cycles(VC_CREDITS + 8);
+    if (!clk_div_en) step();
+    read_tag = axi_queue_read_after(12'h100, EXPECT_MODEL, '0, 8, 0);
+    first = axi_queue_split(12'h000, 32'h0000_0004, 4'hF, 8, 2, 0);
+    core_reset_left = 16;
+    axi_wait(first);
+    axi_wait(read_tag);
+    first_edge = axi_edge_from(release_cycle);
+    expect_edge("counter read in the first AXI cycle after rst_n accepted", axi_accept_cycle[read_tag], first_edge);
+    expect_edge("counter read in the first AXI cycle after rst_n answered", axi_done_cycle[read_tag], first_edge + 2);
+    expect_edge("address alone in the first AXI cycle after rst_n taken", axi_aw_cycle[first], first_edge);
+    expect_edge("write with its data held through rst_n performed", axi_accept_cycle[first], first_edge);
+    axi_check(12'h000);
+    wait_cycles(VC_CREDITS + 8);
+
+    // Both resets with an address held
+    $display("transfer_reset: both resets low for 8 AXI cycles with a write address held");
+    held = axi_queue_split(12'h008, 32'h0000_000F, 4'hF, 0, 40, 0);
+    wait_beat(held, 1'b0);
+    if (!clk_div_en) step();
+    core_reset_left = 16;
+    axi_reset_left = 8;
+    first = axi_queue_split(12'h004, 32'h0000_00E4, 4'hF, 0, 2, 0);
+    axi_wait(first);
+    expect_edge("address alone in the first AXI cycle after both resets taken", axi_aw_cycle[first], axi_release_edge);
+    expect_edge("write performed", axi_accept_cycle[first], axi_release_edge + 4);
+    for (int index = 0; index < 4; index++) axi_check(12'(4 * index));
+    wait_cycles(VC_CREDITS + 8);
+
+    axi_glitch = 1'b0;
+    check_quiet();
   endtask
 
   // Vault stalls, then takes a flit in every cycle
@@ -2762,6 +3189,8 @@ module gaillac_rtr_tb;
         "axi": test_axi();
         "core_reset": test_core_reset();
         "axi_reset": test_axi_reset();
+        "axi_channels": test_axi_channels();
+        "transfer_reset": test_transfer_reset();
         "vault_stall": test_vault_stall();
         "class_block": test_class_block();
         "credit_limit": test_credit_limit();
