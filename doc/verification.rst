@@ -624,10 +624,17 @@ These checks followed the earlier rule and were changed:
        read while a response is pending.
 
 Every run fails on the present RTL, whose write path still follows the
-earlier rule. The first failure of each run is in the start-up reset,
-where ``axi_awready`` and ``axi_wready`` stay low from the second AXI cycle
-of ``axi_rst_n`` on. These are listed misses until the write path is
-changed.
+earlier rule (signoff run ``bench``: lock and design pass, bench 0 of 12).
+Each run stops at its eighth failed check inside the start-up reset, where
+``axi_awready`` and ``axi_wready`` stay low from the second AXI cycle of
+``axi_rst_n`` on, and the first idle AXI cycle after it. Run without that
+stop on a local build, ``axi_channels`` and ``transfer_reset`` fail only on
+the earlier rule: both readies low with nothing held, readies that follow
+the master's valids inside the AXI cycle, and address and data taken only
+together, so that every case with the two apart or back to back misses its
+edge. The one other failure is the late counter read given below.
+``workload`` fails only on the readies. These are listed misses until the
+write path is changed.
 
 A copy of the RTL outside the repository, whose write path was written to
 the present interface, shows what the bench expects of the change. All

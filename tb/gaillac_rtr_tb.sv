@@ -2357,7 +2357,7 @@ module gaillac_rtr_tb;
     axi_reset_left = 3;
     first = axi_queue_split(12'h000, 32'h0000_0006, 4'hF, 3, 0, 0);
     axi_wait(first);
-    if (!axi_dropped[held]) fail("bench kept a write whose address the AXI reset cut");
+    if (!axi_dropped[held]) fail("TX_IDLE write not held by its address alone when axi_rst_n fell");
     expect_edge("data alone in the first AXI cycle after axi_rst_n taken", axi_w_cycle[first], axi_release_edge);
     expect_edge("its address, 3 AXI cycles later, taken", axi_aw_cycle[first], axi_release_edge + 6);
     expect_edge("write performed", axi_accept_cycle[first], axi_aw_cycle[first]);
