@@ -986,7 +986,8 @@ Requests that meet
      - The order between the read and events on the pins within 8 cycles
        of the accepting AXI edge is free. A counter read after 16 cycles
        without traffic on its port is exact.
-   * - Counter read while ``rst_n`` is low
+   * - Counter read while ``rst_n`` is low, or at the first AXI edge after
+       it rises
      - Held, as given under reset behaviour.
 
 Routes and dateline bits may only change while the ring is drained or held
@@ -1094,7 +1095,9 @@ when its far-end ready input follows this router's reset.
    * - AXI4-Lite
      - Configuration reads and writes work as usual. A counter read is
        accepted, but its response is held.
-     - A held counter read is answered within three AXI cycles of cycle r.
+     - A counter read accepted at the first AXI edge after ``rst_n`` rises
+       is held too, because the counters clear one cycle after the reset.
+       A held counter read is answered within three AXI cycles of cycle r.
        The value counts events since reset, so it is 0 if no traffic has
        arrived.
    * - Counters
