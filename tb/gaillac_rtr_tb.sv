@@ -1594,6 +1594,9 @@ module gaillac_rtr_tb;
 
   // Pass-through latency without contention
   task automatic test_latency();
+    // Clear figures from earlier tests of the same run
+    max_latency = 0;
+    min_latency = 1000;
     configure(CUBE, ROUTE, 4'b0110, 16'd0);
     exact_latency = 1'b1;
     exact_credit_timing = 1'b1;
