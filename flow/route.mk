@@ -93,14 +93,17 @@ final: route
 		FLOW_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef
 
 # Repair the last slew and hold violations on the routed database, in a work
-# folder of its own (flow/scripts/eco.tcl), then route, fill, extract, report
-# and stream as the base flow does. Its results are the ones signed off.
+# folder of its own, at both corners (flow/scripts/eco.tcl) and then one
+# corner and mode at a time with the AXI paths (flow/scripts/eco_axi.tcl),
+# then route, fill, extract, report and stream as the base flow does. Its
+# results are the ones signed off.
 ECO_WORK ?= build/flow/eco
 ECO_SOURCE = build/flow/base/results
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
-	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_unroute.tcl) $(filter flow/scripts/%,$(FINAL_INPUTS))
-ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) \
-	ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs flow/scripts/eco_route.sh $(ROUTE_ORFS)
+	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_axi.tcl eco_common.tcl eco_spef.py eco_unroute.tcl) \
+	$(filter flow/scripts/%,$(FINAL_INPUTS))
+ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs \
+	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)
 eco: final
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK)
 	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \

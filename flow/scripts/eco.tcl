@@ -1,36 +1,36 @@
-# ECO on the routed database: the last slew and hold violations
-#
-# Run p6's routed layout missed hold on a few link credit inputs (-18.9 ps at
-# SS, -9.2 ps at FF) and the slew limit on two long nets of the vault port's
-# read select (up to 354 ps at FF against 320), all of which the repairs
-# before detailed routing had met on their estimates. This step reads the
-# final database of the base flow with its extracted parasitics in both
-# corners, repairs slew, capacitance and hold there, legalizes only the new
-# and resized cells, takes the wires off every net that touches one of them,
-# and routes those nets globally again. It writes 5_1_grt.odb and its SDC in
-# the ECO's results, from which the stock detailed route, fill, final report
-# and GDS steps run as in the base flow.
-#
-# Environment: the ORFS variables (make run), ECO_SOURCE (the base flow's
-# results folder).
-source $::env(SCRIPTS_DIR)/load.tcl
+# ECO repair at both corners
 
+# Run p6's routed layout missed hold on a few link credit inputs and the slew
+# limit on two long nets, which the repairs before detailed routing had met
+# on their estimates. This session repairs slew, capacitance and hold on the
+# base flow's final database with its extracted SPEF in both corners, the
+# AXI clock left out; eco_axi.tcl then repairs the AXI paths one corner at a
+# time. Environment: the ORFS variables (make run), ECO_SOURCE (the base
+# flow's results folder), ECO_DESIGN (the database to write).
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+
+# Remove the last results
 # The stock run target hides the session's exit status, so a session that
-# stops early leaves no database for the detailed route to take up
-file delete -force $::env(RESULTS_DIR)/5_1_grt.odb
+# stops early must leave no database for the next step to take up.
+file delete -force $::env(ECO_DESIGN) $::env(RESULTS_DIR)/5_1_grt.odb
 foreach suffix {odb sdc} {
     file copy -force $::env(ECO_SOURCE)/6_final.$suffix $::env(RESULTS_DIR)/5_0_eco_input.$suffix
 }
 load_design 5_0_eco_input.odb 5_0_eco_input.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
-# The platform has one set of RC rules, so both corners read the same SPEF
+# Read the SPEF in both corners
+# The platform has one set of RC rules, so both corners read the same SPEF.
+set spef $::env(ECO_SOURCE)/6_final.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+    read_spef -corner $corner $spef
 }
 
+# Leave the AXI clock out
 # With both corners loaded the AXI clock's latency is false (see
-# one_corner.tcl), so its paths are left out as in the other repairs
+# one_corner.tcl), so its paths are left to eco_axi.tcl.
 set axi_clock [get_clocks axi_clk]
 set_false_path -from $axi_clock
 set_false_path -to $axi_clock
@@ -47,73 +47,39 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -violators
 }
 eco_report before
+eco_count_unwired "in the routed database"
+set before [eco_snapshot]
 
-# Record every instance's master and place, to find what the repair changes
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
+# Estimate the nets that the repair changes
+# The repair gives a net that it splits or creates the parasitics of the
+# session's estimate, and with SPEF alone there is none, so such a net would
+# be timed without wire. The global-route estimate covers every net first,
+# and the SPEF read again then replaces it on every routed net.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10 -max_passes 4 -verbose
+eco_count_unwired "after the incremental global route started"
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+eco_report "SPEF over the global-route estimate"
 
-# Legalize with every cell that the repair left as it was locked, so that
-# only new and resized cells move and the other wires stay valid
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        continue
-    }
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "eco: [llength $locked] unchanged cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+# Repair slew, capacitance and hold
+repair_design -slew_margin 10 -cap_margin 10
+eco_count_unwired "after repair_design"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 4 -verbose
+eco_count_unwired "after repair_timing"
+
+eco_legalize $before
+eco_count_unwired "after legalization"
 eco_report after
 
-# Take the wires off every net that touches a new, resized or moved instance
-set nets [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-set destroyed 0
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: $changed instances new, resized or moved, wires taken off $destroyed nets"
-if {$changed == 0} {
+# Unroute the changed nets and route them globally
+if {[eco_unroute $before] == 0} {
     puts "eco: the repair changed nothing"
 }
 global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
-file copy -force $::env(RESULTS_DIR)/5_0_eco_input.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-puts "eco: wrote $::env(RESULTS_DIR)/5_1_grt.odb"
+eco_count_unwired "to route in detail"
+write_db $::env(ECO_DESIGN)
+eco_write_unrouted $::env(ECO_DESIGN).unrouted
+puts "eco: wrote $::env(ECO_DESIGN)"

@@ -5,14 +5,45 @@
 set -u -o pipefail
 orfs=("$@")
 scripts="$(cd "$(dirname "$0")" && pwd)"
+base_results="${ECO_SOURCE:?ECO_SOURCE is not set}"
 logs="${ECO_LOGS:?ECO_LOGS is not set}"
+results="${ECO_RESULTS:?ECO_RESULTS is not set}"
+export ECO_DESIGN="$results/5_0_eco_repair.odb"
+export ECO_SPEF="$results/5_0_eco_routed.spef"
 
-# Repair on the routed database and route the changed nets globally
+# Check that a session wrote its database
+# The stock run target hides the session's exit status, so the log's last
+# line is what tells.
+session_done() {
+    if ! grep -q "^$2: wrote" "$logs/$1.log"; then
+        echo "eco: FAIL, session $1 ended without writing $ECO_DESIGN"
+        exit 1
+    fi
+    echo "eco: session $1 done"
+}
+
+# Repair slew, capacitance and hold at both corners, the AXI clock left out
+rm -f "$results/5_1_grt.odb" "$results/5_1_grt.sdc"
 "${orfs[@]}" run RUN_SCRIPT="$scripts/eco.tcl" RUN_LOG_NAME_STEM=5_0_eco || exit 1
-if ! grep -q '^eco: wrote' "$logs/5_0_eco.log"; then
-    echo "eco: FAIL, the repair session ended without writing 5_1_grt.odb"
-    exit 1
-fi
+session_done 5_0_eco eco
+
+# Repair hold one corner and one mode at a time, the AXI paths included
+for session in "slow flow" "fast flow" "fast shift"; do
+    read -r corner mode <<< "$session"
+    stem="5_0_eco_axi_${corner}_$mode"
+    python3 "$scripts/eco_spef.py" "$base_results/6_final.spef" "$ECO_DESIGN.unrouted" "$ECO_SPEF" || exit 1
+    if [ "$mode" = flow ]; then
+        mode_setting=(-u MODE)
+    else
+        mode_setting=(MODE="$mode")
+    fi
+    env "${mode_setting[@]}" ECO_CORNER="$corner" "${orfs[@]}" run RUN_SCRIPT="$scripts/eco_axi.tcl" \
+        RUN_LOG_NAME_STEM="$stem" || exit 1
+    session_done "$stem" eco_axi
+done
+cp "$ECO_DESIGN" "$results/5_1_grt.odb"
+cp "$results/5_0_eco_input.sdc" "$results/5_1_grt.sdc"
+echo "eco: wrote 5_1_grt.odb, $(wc -l < "$ECO_DESIGN.unrouted") nets to route in detail"
 
 # Route in detail, unrouting the nets of pins the router cannot reach
 attempt=1
@@ -31,6 +62,21 @@ until "${orfs[@]}" do-5_2_route; do
     grep -q '^eco_unroute: wires taken off' "$logs/5_0_eco_unroute_$attempt.log" || exit 1
     attempt=$((attempt + 1))
 done
+violations=$(grep -o 'Number of violations = [0-9]*' "$logs/5_2_route.log" | tail -1)
+echo "eco: detailed route done, ${violations:-no violation count in the log}"
 
 # Fill, extract, report and stream
-"${orfs[@]}" do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+"${orfs[@]}" do-5_3_fillcell do-5_route do-5_route.sdc || exit 1
+echo "eco: filled, wrote 5_route.odb"
+"${orfs[@]}" do-finish || exit 1
+if [ ! -s "$results/6_final.spef" ]; then
+    echo "eco: FAIL, the final report wrote no 6_final.spef"
+    exit 1
+fi
+grep -h -E '^clock_report: worst' "$logs"/6_report.log | sed 's/^/eco: final report: /'
+"${orfs[@]}" do-gds || exit 1
+if [ ! -s "$results/6_final.gds" ]; then
+    echo "eco: FAIL, no 6_final.gds"
+    exit 1
+fi
+echo "eco: extracted, reported and streamed 6_final.gds"

@@ -1,0 +1,121 @@
+# ECO session procedures
+
+# Signal nets with two pins or more and no wire
+proc eco_unwired_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc eco_count_unwired {label} {
+    set count [llength [eco_unwired_nets]]
+    puts "eco: $count signal nets without wires $label"
+    return $count
+}
+
+# Master, place and orientation of every instance
+proc eco_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $snapshot
+}
+
+# Legalize only what the repair changed
+# Every cell that the repair left as it was is locked, so that only new and
+# resized cells move and the other wires stay valid.
+proc eco_legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] unchanged cells locked for legalization"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# Take the wires off every net of a changed instance
+# A new cell, a resized cell (its pins change shape) and a moved cell (its
+# pins move) each leave wires that end off their pins, and the detailed
+# router then stops on them. Nets that the repair split or created have no
+# wires already, because the incremental global route drops the wire of each
+# net whose pins change; they are counted apart.
+proc eco_unroute {before} {
+    set block [ord::get_db_block]
+    set new 0
+    set resized 0
+    set moved 0
+    set masters [dict create]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name]} {
+            incr new
+            dict incr masters [lindex $now 0]
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+            incr resized
+        } elseif {[dict get $before $name] ne $now} {
+            incr moved
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set unwired 0
+    set destroyed 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            incr unwired
+        } else {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: $new new, $resized resized and $moved moved instances on [dict size $nets] nets,\
+        $unwired of them already without wires, wires taken off $destroyed"
+    dict for {master count} $masters {
+        puts "eco: added $count $master"
+    }
+    return [expr {$new + $resized + $moved}]
+}
+
+# Write the unrouted nets' names for the SPEF filter
+proc eco_write_unrouted {file_name} {
+    set channel [open $file_name w]
+    foreach net [eco_unwired_nets] {
+        puts $channel [$net getName]
+    }
+    close $channel
+}
