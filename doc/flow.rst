@@ -308,18 +308,61 @@ the ones signed off and handed off (``signoff/gaillac_rtr.toml``,
 ``make own-checks``, ``make views``). ``make signoff`` builds it after the
 base flow's final stage. It has a stage stamp of its own (``stamps/eco.sha256``
 there) over the base flow's ``6_final.odb``, ``6_final.sdc`` and
-``6_final.spef``, ``flow/scripts/eco.tcl``, the final report's hook scripts
-and the flow's common inputs.
+``6_final.spef``, every script that the stage runs or sources
+(``eco_route.sh``, ``eco.tcl``, ``eco_axi.tcl``, ``eco_common.tcl``,
+``eco_spef.py``, ``eco_unroute.tcl``), the final report's hook scripts and the
+flow's common inputs.
 
-``flow/scripts/eco.tcl`` reads the base flow's final database with its
-extracted SPEF in both corners (the AXI clock left out, as in the flow's
-other two-corner repairs), takes the fillers out, repairs slew and
-capacitance with 10% of margin and hold with 10 ps, and legalizes with every
-cell that the repair left as it was locked, so that only new and resized
-cells move. It then takes the wires off every net that touches a new,
-resized or moved cell, routes those nets globally again, and writes
-``5_1_grt.odb``. The stock detailed route, fill, final report and GDS steps
-follow in the ECO's folder, with the base flow's settings.
+The stage runs four repair sessions, each on the database that the one
+before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - corners and mode
+     - repairs
+   * - ``eco.tcl``
+     - SS and FF together, flow mode, AXI clock left out
+     - slew and capacitance with 10% of margin, hold with 10 ps
+   * - ``eco_axi.tcl``
+     - FF, flow mode
+     - hold with 10 ps, AXI paths included
+   * - ``eco_axi.tcl``
+     - FF, shift mode
+     - hold with 10 ps, AXI paths included
+   * - ``eco_axi.tcl``
+     - SS, flow mode
+     - hold with 10 ps, AXI paths included
+
+The AXI paths need sessions of their own for the reason given for the
+``axi`` stage: with both corners loaded, the divided clock's latency mixes
+them. The SS session comes last, so that its setup and slew figures include
+the buffers that the FF sessions add. As in ``axi_repair.tcl``, the nets on
+paths from AXI inputs to AXI outputs are held while the repair runs.
+
+A repair on SPEF alone times every net that it splits or creates without a
+wire, since those nets have no parasitics in the file and the session has no
+estimate to give them. With the flow's cells that took hold at SS from
+-15.4 ps to -39.7 ps on run p7. Each session therefore starts the incremental
+global route, estimates every net from it (``estimate_parasitics
+-global_routing``) and then reads the SPEF, which replaces the estimate on
+every routed net. The sessions after the first read the base flow's SPEF
+without the nets that the ECO has unrouted so far (``eco_spef.py``), because
+those nets' extracted parasitics no longer match their pins. A placement
+estimate made before the SPEF is read stops the later global-route estimate
+with EST-0104 (inconsistent parasitics state).
+
+Each session legalizes with every cell that it left as it was locked, so
+that only new and resized cells move. The nets that the repair splits or
+creates lose their wires while the repair runs; the session then takes the
+wires off the nets of every resized or moved instance too, routes the
+changed nets globally, and prints how many nets have no wires after each
+step. Once the last session has written its database, ``eco_route.sh`` saves
+it as ``5_1_grt.odb`` and runs the stock detailed route, fill, final report
+(with extraction into ``6_final.spef``) and GDS steps, printing each step's
+result. It fails on a session that wrote no database, a final report without
+SPEF, or a missing GDS.
 
 The detailed router can stop in its first pass with DRT-1231 (a pin without
 an access point) on a routed net that the repair did not touch. On run p6's
@@ -330,23 +373,8 @@ takes the wires off the nets of the pins that the log names
 fails when the log names no pin, or only nets that have no wires left. Each
 attempt's log is kept as ``logs/5_2_route_attempt_N.log``.
 
-Its slack after the repair is optimistic, since the changed nets carry no
-parasitics in that session until they are routed and extracted; the final
-report of the ECO's folder and sign-off give the figures. The detailed
-router keeps the untouched wires as they are, but still visits the whole
-block in its first pass. On run p7 the stage took 46 minutes, its detailed
-route 34 of them at 40.4 GB, with no DRT-1231 stop.
-
-Two weaknesses of the stage are open. It sets no ``set_dont_use`` (the stock
-stage scripts set it themselves, ``load.tcl`` does not), so on run p7 its
-292 hold buffers were HB4xp67, a cell that the flow keeps out, and four of
-them drive SRAM read data over long wires beyond the slew limit. With the
-flow's cells, a probe showed that each net the repair splits loses its
-extracted wire and hold gets worse, so the repair needs parasitics for its
-new nets first. A probe that calls ``estimate_parasitics -global_routing``
-after ``global_route -start_incremental`` and reads the SPEF again gave them
-(unchanged nets extracted, changed nets estimated), and repaired hold to
-+10 ps at both corners with the flow's cells; it is not yet routed or signed
-off, and not yet the stage's script. And it leaves the AXI clock out, as the other two-corner
-repairs do, while no step after routing repairs the AXI paths one corner at
-a time; run p7 misses hold at FF by 2.1 ps on such paths.
+The figures that the sessions print rest on the global-route estimate for
+the changed nets; the final report of the ECO's folder and sign-off give the
+routed figures. The detailed router keeps the untouched wires as they are,
+but still visits the whole block in its first pass. On run p7 the stage took
+46 minutes, its detailed route 34 of them at 40.4 GB.

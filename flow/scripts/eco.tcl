@@ -1,18 +1,12 @@
 # ECO repair at both corners
 
-# Run p6's routed layout missed hold on a few link credit inputs and the slew
-# limit on two long nets, which the repairs before detailed routing had met
-# on their estimates. This session repairs slew, capacitance and hold on the
-# base flow's final database with its extracted SPEF in both corners, the
-# AXI clock left out; eco_axi.tcl then repairs the AXI paths one corner at a
-# time. Environment: the ORFS variables (make run), ECO_SOURCE (the base
-# flow's results folder), ECO_DESIGN (the database to write).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 
 # Remove the last results
 # The stock run target hides the session's exit status, so a session that
-# stops early must leave no database for the next step to take up.
+# stops early must leave no database for the next step to take up. ECO_SOURCE
+# is the base flow's results folder, ECO_DESIGN the database to write.
 file delete -force $::env(ECO_DESIGN) $::env(RESULTS_DIR)/5_1_grt.odb
 foreach suffix {odb sdc} {
     file copy -force $::env(ECO_SOURCE)/6_final.$suffix $::env(RESULTS_DIR)/5_0_eco_input.$suffix
@@ -30,7 +24,8 @@ foreach corner {slow fast} {
 
 # Leave the AXI clock out
 # With both corners loaded the AXI clock's latency is false (see
-# one_corner.tcl), so its paths are left to eco_axi.tcl.
+# one_corner.tcl), so its paths are left to eco_axi.tcl, which times one
+# corner at a time.
 set axi_clock [get_clocks axi_clk]
 set_false_path -from $axi_clock
 set_false_path -to $axi_clock

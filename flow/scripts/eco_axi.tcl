@@ -1,14 +1,12 @@
 # ECO hold repair at one corner and one mode
 
-# The two-corner session (eco.tcl) leaves the AXI clock out, because with
-# both corners loaded its latency mixes them (see one_corner.tcl). This
-# session times one corner (ECO_CORNER) in one mode (MODE, unset for the
-# flow's own) as sign-off does, and repairs hold there, the AXI paths
-# included. It reads the ECO's database (ECO_DESIGN) and the base flow's
-# SPEF without the nets that the ECO unrouted (ECO_SPEF).
 source [file join [file dirname [info script]] eco_common.tcl]
 
 # Load one corner
+# The two-corner session (eco.tcl) leaves the AXI clock out, because with
+# both corners loaded its latency mixes them (see one_corner.tcl). Here
+# ECO_CORNER names the corner and MODE the mode (unset for the flow's own),
+# as sign-off times them.
 set corner $::env(ECO_CORNER)
 if {$corner eq "slow"} {
     set libraries [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
@@ -42,6 +40,8 @@ if {$mode eq "shift"} {
 }
 
 # Estimate unrouted nets, then read the SPEF of the routed ones
+# ECO_SPEF is the base flow's SPEF without the nets that the ECO unrouted,
+# whose old parasitics no longer match their pins.
 eco_count_unwired "in the database"
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -55,17 +55,17 @@ proc eco_axi_report {label} {
     }
     puts $line
     foreach {direction option} {from -from to -to} {
-        set line "eco_axi: $label, AXI paths $direction axi_clk"
         foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths $option $::axi_clock -path_delay $delay -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-            set worst [find_timing_paths $option $::axi_clock -path_delay $delay -group_path_count 1 -sort_by_slack]
-            append line [format ", worst %s %.1f ps (%d below zero)" $check \
-                [get_property [lindex $worst 0] slack] [llength $paths]]
+            set below [find_timing_paths $option $::axi_clock -path_delay $delay -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max 0]
+            set worst [lindex [find_timing_paths $option $::axi_clock -path_delay $delay \
+                -group_path_count 1 -sort_by_slack] 0]
+            puts [format "eco_axi: %s, AXI paths %s axi_clk, worst %s %.1f ps (%d endpoints below zero), %s to %s" \
+                $label $direction $check [get_property $worst slack] [llength $below] \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
         }
-        puts $line
     }
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance
 }
 eco_axi_report before
 

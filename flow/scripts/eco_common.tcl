@@ -60,11 +60,11 @@ proc eco_legalize {before} {
 }
 
 # Take the wires off every net of a changed instance
-# A new cell, a resized cell (its pins change shape) and a moved cell (its
-# pins move) each leave wires that end off their pins, and the detailed
-# router then stops on them. Nets that the repair split or created have no
-# wires already, because the incremental global route drops the wire of each
-# net whose pins change; they are counted apart.
+# A resized cell (its pins change shape) and a moved cell (its pins move)
+# leave wires that end off their pins, and the detailed router then stops on
+# them. The nets that the repair splits or creates have lost their wires
+# already, while the repair runs under the incremental global route, so they
+# are counted apart.
 proc eco_unroute {before} {
     set block [ord::get_db_block]
     set new 0

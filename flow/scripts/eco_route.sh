@@ -28,7 +28,9 @@ rm -f "$results/5_1_grt.odb" "$results/5_1_grt.sdc"
 session_done 5_0_eco eco
 
 # Repair hold one corner and one mode at a time, the AXI paths included
-for session in "slow flow" "fast flow" "fast shift"; do
+# SS comes last, so that its session also times setup and slew with the
+# buffers that the FF sessions add.
+for session in "fast flow" "fast shift" "slow flow"; do
     read -r corner mode <<< "$session"
     stem="5_0_eco_axi_${corner}_$mode"
     python3 "$scripts/eco_spef.py" "$base_results/6_final.spef" "$ECO_DESIGN.unrouted" "$ECO_SPEF" || exit 1
