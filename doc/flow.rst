@@ -376,5 +376,6 @@ attempt's log is kept as ``logs/5_2_route_attempt_N.log``.
 The figures that the sessions print rest on the global-route estimate for
 the changed nets; the final report of the ECO's folder and sign-off give the
 routed figures. The detailed router keeps the untouched wires as they are,
-but still visits the whole block in its first pass. On run p7 the stage took
-46 minutes, its detailed route 34 of them at 40.4 GB.
+but still visits the whole block in its first pass. On run p7 the detailed
+route took 34 minutes at 40.4 GB; the four repair sessions took 16 minutes
+at 4 threads.

@@ -293,3 +293,67 @@ flow's other two-corner repairs do, and nothing after it repairs the AXI
 paths one corner at a time as the ``axi`` stage does before routing: sign-off
 finds 6 endpoints 2.1 ps short of hold at FF, from AXI registers into scan
 inputs of counter registers.
+
+The ECO stage rewritten
+-----------------------
+
+The stage now sets the flow's ``set_dont_use``, estimates every net from the
+incremental global route before it reads the SPEF, and follows its
+two-corner session with one-corner hold repairs at FF (flow and shift mode)
+and SS (flow mode) with the AXI clock in (see the flow guide, section Routed
+ECO). It ran on run p7's final database, SDC and SPEF at 4 threads, as far
+as the database that the detailed route reads, in 16 minutes beside other
+work. The detailed route, fill, extraction, GDS and a sign-off run of its
+result were not made.
+
+.. code-block:: text
+
+    eco: SPEF over the global-route estimate slow, worst setup -52.3 ps, worst hold -15.4 ps
+    [INFO RSZ-0038] Inserted 12 buffers in 9 nets.
+    eco: 21 signal nets without wires after repair_design
+    [INFO RSZ-0032] Inserted 292 hold buffers.
+    eco: 605 signal nets without wires after repair_timing
+    eco: 304 new, 0 resized and 0 moved instances on 605 nets, 605 of them already without wires, wires taken off 0
+    eco_axi: before, AXI paths from axi_clk, worst hold -2.3 ps (7 endpoints below zero), u_axi_regs.axi_rdata[12]$_DFFE_PP_/QN to u_counters.count[620]$_SDFF_PN0_/SI
+    [INFO RSZ-0032] Inserted 98 hold buffers.
+    eco_axi: after, flow mode, fast, worst setup 78.3 ps, worst hold 8.8 ps
+    eco: wrote 5_1_grt.odb, 801 nets to route in detail
+
+The nets that the repair splits or creates lose their wires while it runs,
+so nothing is left for the script to take off; the count after each step
+shows where they go. No instance was resized or moved, so no untouched net
+had its wires taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, before the detailed route
+     - old stage (run p7)
+     - rewritten stage
+   * - hold at SS, two-corner session
+     - +10.2 ps
+     - +10.2 ps
+   * - hold at FF, two-corner session
+     - +8.3 ps
+     - +10.0 ps
+   * - hold at FF, one corner, AXI clock in
+     - not timed (sign-off: -2.1 ps)
+     - -2.3 ps before, +8.8 ps after (``axi_rst_n`` to ``axi_bvalid``)
+   * - hold at FF, shift mode
+     - not timed
+     - +10.0 ps
+   * - worst slew at SS / FF
+     - not timed per corner (sign-off: 400.3 ps at SS)
+     - 280.4 ps / 274.0 ps, limit 320 ps
+   * - cells added
+     - 292 HB4xp67, 8 buffers
+     - 390 BUFx2_ASAP7_75t_R; BUFx4f_L 5, BUFx16f_R 4, BUFx6f_L 2, BUFx24_R 1
+   * - nets to route
+     - wires taken off 300 (nets already without wires not counted)
+     - 801, each with global-route guides
+
+These figures rest on the global-route estimate for the 801 changed nets.
+The SS session in flow mode also times setup into the AXI registers at
+-25.3 ps (31 endpoints, from ``rst_n`` to ``u_axi_regs.read_response``),
+which no repair in the stage addresses. Sign-off's SS report of run p7 has
+the same path at -8.8 ps; the difference has not been traced.

@@ -34,7 +34,7 @@ What it misses:
 - setup at SS on `axi_awready` and `axi_wready` by 5.4 ps (run p6: six outputs, -11.9 ps): both
   are combinational from `axi_awvalid` and `axi_wvalid`;
 - hold at FF by 2.1 ps on 6 endpoints in each mode, from AXI registers into the scan inputs of
-  counter registers, which no repair after routing sees; SS (+9.4 ps) and TT (+7.9 ps) meet it;
+  counter registers, which run p7's ECO left out; SS (+9.4 ps) and TT (+7.9 ps) meet it;
 - the 320 ps slew limit at SS on 8 pins (up to 400.3 ps), on the nets of four weak hold buffers
   that the ECO put on SRAM read data;
 - and, among the own checks (`make own-checks`), utilization (48.05% against 44%) and the
@@ -112,16 +112,13 @@ records in `runs/` give the details.
 - Setup at SS on `axi_awready` and `axi_wready` (-5.4 ps): both are combinational from
   `axi_awvalid` and `axi_wvalid`, inside the 200 ps that the two 900 ps budgets leave. Closing
   it needs readies from registers, with the address and data taken apart.
-- The routed ECO (`flow/scripts/eco.tcl`) sets no `set_dont_use`, so its 292 hold buffers are
-  HB4xp67, which the flow keeps out; four of them drive SRAM read data over long wires (slew
-  up to 400.3 ps at SS). A probe with the flow's cells showed that the repair loses the
-  extracted wire of each net that it splits and makes hold worse (-15.4 to -39.7 ps at SS), so
-  the ECO needs parasitics for its own new nets before the cells can be changed. A further
-  probe that reads the SPEF again over the incremental global route's estimate repaired hold to
-  +10.0 ps at both corners with the flow's cells; its route and sign-off are not yet made (see
-  `runs/p7_loop_fix.rst`).
-- Hold at FF (-2.1 ps, 6 endpoints): the ECO leaves the AXI clock out of its two-corner
-  session, and no step after routing repairs the AXI paths one corner at a time.
+- Slew at SS (400.3 ps) and hold at FF (-2.1 ps, 6 endpoints) on run p7 came from the routed
+  ECO, which set no `set_dont_use` (its 292 hold buffers were HB4xp67) and left the AXI clock
+  out. The stage now uses the flow's cells, estimates the nets that it splits or creates from
+  the incremental global route before it reads the SPEF, and repairs hold one corner at a time
+  with the AXI clock in. On run p7's database, up to the detailed route, it ends at hold
+  +10.2 ps at SS and +8.8 ps at FF with slew met at both, on estimates for its 801 changed
+  nets; its detailed route and sign-off are not yet made (see `runs/p7_loop_fix.rst`).
 - Utilization: 48.05% on run p7's ECO database against the 44% target; placement ends at 45%,
   and the tree's 8,898 hold buffers and the repairs add the rest.
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
