@@ -148,5 +148,6 @@ check-floorplan-bad: flow-vars
 		FLOW_DESIGN=$(FLOW_FLOORPLAN) $(FLOW_OPENROAD) flow/scripts/run_check.tcl; \
 	case=supply_cut.tcl; expect_failure env FLOW_CASE=tests/cases/$$case FLOW_CHECK=flow/scripts/check_grid.tcl \
 		FLOW_DESIGN=$(FLOW_FLOORPLAN) $(FLOW_OPENROAD) flow/scripts/run_check.tcl; \
-	case=floorplan_spoiled.tcl; expect_failure env FLOW_CASE=tests/cases/$$case \
+	checks/expect_failure.sh floorplan_spoiled "FAIL layers" "FAIL utilization" "FAIL macros" \
+		"FAIL keep-outs" "FAIL pins" "FAIL chains" -- env FLOW_CASE=tests/cases/floorplan_spoiled.tcl \
 		FLOW_DESIGN=$(FLOW_PLACED) $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl

@@ -83,11 +83,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The 44% target holds on the final routed database. The clock tree, its
+# hold buffers and the repairs after placement added 5.8% to run p7's area,
+# 2.4 points of this core, and the later revision adds about 8% of logic, so
+# a placed design is held to 40 to 47%.
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set problems {}
-if {abs($utilization - 44.0) > 3.0} {
-    lappend problems [format "%.1f%%, outside 44 +- 3%%" $utilization]
+if {$utilization < 40.0 || $utilization > 47.0} {
+    lappend problems [format "%.1f%%, outside 40 to 47%% at placement" $utilization]
 }
 verdict utilization $problems [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
@@ -149,14 +153,14 @@ if {!$missing} {
         if {$link > 0} {
             set above [[dict get $macros [expr {$link - 1}] 0] getBBox]
             set gap [expr {([$above yMin] - [[lindex $boxes 0] yMax]) / $dbu}]
-            if {$gap < 8.0} {
+            if {$gap < 10.8} {
                 lappend problems "routing gap above link $link is $gap um"
             }
             lappend gaps [list [[lindex $boxes 0] xMin] [[lindex $boxes 0] yMax] [[lindex $boxes 4] xMax] [$above yMin]]
         }
     }
 }
-verdict macros $problems "20 macros in 4 rows, R0 MY R0 MY R0, channels of at least 15 um"
+verdict macros $problems "20 macros in 4 rows, R0 MY R0 MY R0, channels of at least 15 um, routing gaps of at least 10.8 um"
 
 # Routing gaps and macro keep-outs
 # No row may reach into a gap. Cells are judged too once they are legal; after

@@ -39,7 +39,9 @@ set channel_width 16.74
 
 # Centre the four rows and their routing gaps in the core
 # Every macro origin stays on the M4 pitch, which puts the macro pins on tracks.
-set gap 8.64
+# Each gap carries the words that cross a row on M2 and M4, where a macro
+# leaves only M6 for them; 10.8 um is a whole number of rows and M4 tracks.
+set gap 10.8
 set pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
 set band_height [expr {4 * $macro_height + 3 * $gap}]
 if {$band_height > $core_top - $core_bottom} {

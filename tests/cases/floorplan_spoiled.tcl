@@ -29,3 +29,7 @@ set ::env(MAX_ROUTING_LAYER) M9
 set below [[$block findInst {g_link\[0\].u_rx_port.u_sram_0.u_macro}] getBBox]
 set site [[lindex [$block getRows] 0] getSite]
 odb::dbRow_create $block gap_row $site [$below xMin] [expr {[$below yMin] - 2700}] R0 HORIZONTAL 100 [$site getWidth]
+
+# Double the core's height, which halves its utilization
+set core [$block getCoreArea]
+$block setCoreArea [odb::Rect x [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + [$core dy]}]]
