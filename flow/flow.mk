@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
+.PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report place-picture flow-vars
 
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -104,6 +104,16 @@ place-report: flow-vars
 		$(FLOW_OPENROAD) flow/scripts/report_place.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/reports/place/placed.png \
 		$(FLOW_OPENROAD) flow/scripts/save_image.tcl
+
+# Draw the placed design with each unit in its own colour:
+# make place-picture PLACE_PICTURE=runs/NAME.png
+PLACE_PICTURE ?= $(FLOW_WORK)/reports/place/units.png
+PYTHON_EXE ?= python3
+place-picture: flow-vars
+	@mkdir -p $(FLOW_WORK)/reports/place
+	FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_UNITS=$(FLOW_WORK)/reports/place/units.txt \
+		$(FLOW_OPENROAD) flow/scripts/save_units.tcl
+	$(PYTHON_EXE) flow/scripts/draw_units.py $(FLOW_WORK)/reports/place/units.txt $(PLACE_PICTURE) 900
 
 # Time a saved stage at one corner in the sign-off mode func, as sign-off
 # does, with placement parasitics: make stage-timing STAGE=4_cts
