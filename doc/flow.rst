@@ -26,6 +26,54 @@ order, because the stock flow goes by dates. A stage whose inputs changed
 first deletes its own and every later stage's results and stamps, because
 the stock flow does not see a change in the project's hook scripts.
 
+Floorplan
+~~~~~~~~~
+
+``flow/config.mk`` sets the die (307.8 x 205.2 um) and the core inset
+(2.16 um), which "Gaillac-RTR specification", section "Outline", derives. Every
+hook script reads the die, the core and the macros from the database and
+derives its positions from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - does
+   * - ``pins.tcl``
+     - places each interface on its edge, as "Gaillac-RTR specification",
+       section "Floorplan", lists them, at positions taken from the die's
+       size only
+   * - ``macros.tcl``
+     - finds the 20 macros by their receive port and column, places the band
+       20 um inside the core's west edge with 16.74 um channels, centres the
+       four rows and their 10.8 um routing gaps in the core, and takes every
+       row out of the gaps inside the band
+   * - ``check_macros.tcl``
+     - stops the flow on a macro that is loose, off the grid, outside the
+       core or on another
+   * - ``pdn.tcl``
+     - the power grid below, with its channel straps placed from the macros
+   * - ``check_grid.tcl``
+     - stops the flow on a supply pin or grid shape that is not connected
+
+``make check-floorplan`` holds a placed database (``FLOW_PLACED``, by default
+``3_place.odb``) to the floorplan and scan targets, and prints one PASS or
+FAIL line for each item: signal layers, utilization, macro rows,
+orientation, channels and gaps, keep-outs, pin sides and the scan chains. A
+placed design must be at 40 to 47% utilization, because the 44% target holds
+only after the clock tree and the repairs. ``make check-floorplan-bad`` runs
+the stage checks on their bad cases in ``tests/cases/`` and requires every
+item of the floorplan check to fail on ``floorplan_spoiled.tcl``.
+
+``make place-picture`` draws ``3_place.odb`` with each unit in its own
+colour (``flow/scripts/save_units.tcl`` and ``flow/scripts/draw_units.py``).
+The combinational cells lose their hierarchical names in synthesis, so each
+unnamed cell takes the unit of the nearest named instance that it feeds. The
+crossbar has no register of its own and is drawn as the logic that feeds the
+transmit ports' switch registers and the vault port's ejection register.
+Set ``PLACE_PICTURE`` to choose the file. ``runs/floorplan_units.png`` is
+the placement of the present floorplan, drawn so.
+
 Power grid
 ~~~~~~~~~~
 

@@ -410,60 +410,103 @@ unconnected. Shift runs at 100 MHz in mode ``shift``.
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle with its long side west to east, because flits
-flow from the west edge to the east edge. The core is planned at about
-238 x 159 um and will be fixed from the first placed run.
+The die is 307.8 x 205.2 um, a 1.5:1 rectangle with its long side west to
+east, because flits flow from the west edge to the east edge. The core is
+303.48 x 200.88 um, inset by 2.16 um on every side. The section `Outline`_
+derives both. The macro band is fixed by the floorplan scripts, and the
+placer arranges the other regions around it without fences.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 18 16 66
 
    * - Region
      - x (um)
      - Contents
    * - West band
-     - 0 to 20
+     - 0 to 22.16
      - Receive pins, input registers, RX1 logic, write registers for macro A
    * - Macro band
-     - 20 to 92
+     - 22.16 to 97.44
      - Four rows of five macros, rx0 to the north and rx3 to the south, with
-       three cell-free routing gaps of about 8 um between rows
+       three cell-free routing gaps of 10.8 um between rows
    * - Centre
-     - 92 to 160
-     - Crossbar and allocator, with the vault queues along the north edge
-       and the AXI registers and clock gate along the south edge
+     - 97.44 to about 225
+     - Crossbar and allocator, with the vault port along the north edge and
+       the AXI registers, counters and clock gate along the south edge
    * - East band
-     - 160 to 238
+     - about 225 to 307.8
      - Correction, staging queues, output registers, credit input
-       registers, transmit pins
+       registers and transmit pins. The vault port's ejection side reaches
+       into its north part.
 
-Each macro row is A (R0), B (MY), channel, C (R0), D (MY), channel, E (R0).
-The mirrored pairs abut, so each channel serves the pin faces of two macros
-and holds their write drivers and read registers. Channels are at least
-15 um wide, because ASAP7 rows under 14 um beside a macro get no tap cells.
-Over a macro only M5 to M7 are free, so the 320-bit word crosses each row
-once on M6. Each gap between rows adds about 300 horizontal tracks on M2, M4
-and M6.
+Each macro row is A (R0), B (MY), channel, C (R0), D (MY), channel, E (R0),
+with columns at 22.16, 30.52, 55.62, 63.98 and 89.08 um. The mirrored pairs
+abut, so each channel serves the pin faces of two macros and holds their
+write drivers and read registers. Both channels are 16.74 um wide, because
+ASAP7 rows under 14 um beside a macro get no tap cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 20 20 60
+
+   * - Macro row
+     - y (um)
+     - Margin or gap below it
+   * - rx0
+     - 152.4 to 186.0
+     - 10.8 um routing gap (17.04 um to the core above)
+   * - rx1
+     - 108.0 to 141.6
+     - 10.8 um routing gap
+   * - rx2
+     - 63.6 to 97.2
+     - 10.8 um routing gap
+   * - rx3
+     - 19.2 to 52.8
+     - 17.04 um to the core edge
+
+Over a macro only M5 to M7 are free, so a word that crosses a row over its
+macros has M6 alone. The receive ports' write words enter each row from the
+west and their read words leave it to the east, and apart from M6 over the
+macros only the gaps can carry them. A 10.8 um gap holds 300 tracks on M2, 225 on M4 and 168 on M6,
+and no row of cells is left in it. Of the 8.9 um that the present outline
+adds to the height of run p7's core, 6.5 um widen the three gaps from
+8.64 um and the rest goes to the margins above and below the band. The
+13.4 um of added width all goes to the centre and the east band, where run
+p7 placed its densest logic and its vertical wires.
+
+Pins are placed by the pin script from the die's size alone, so that the
+later revision, whose macros may move, keeps them. Neighbouring pins are
+0.144 um apart and alternate between two layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
 
    * - Edge
      - Ports
+     - Layers
      - Pins
    * - West
      - Link receive 0 to 3 with their credit outputs and far-end ready
-       inputs
+       inputs, link k in the k-th quarter of the edge from the north
+     - M4, M6
      - 4 x 266 = 1,064
    * - East
-     - Link transmit 0 to 3 with their credit inputs
+     - Link transmit 0 to 3 with their credit inputs, link k in the k-th
+       quarter of the edge from the north
+     - M4, M6
      - 4 x 265 = 1,060
    * - North
-     - Vault in and vault out
+     - Vault in and vault out, from 42% to 98% of the die's width
+       (129 to 302 um)
+     - M5, M7
      - 294 + 293 = 587
    * - South
-     - AXI4-Lite, clocks, resets and scan
+     - AXI4-Lite, clocks and resets in the middle. Each scan chain's input
+       and output sit under its sixteenth of the die's width.
+     - M5, M7
      - 106 + 37 = 143
 
 Signals route on M1 to M7. The power grid has followpin rails on M1 and M2
@@ -559,18 +602,25 @@ Outline
 ~~~~~~~
 
 Utilization counts placed cells, tap cells and macros over the core area, on
-the final routed database. The synthesized area understates the placed
-area, because scan flops and then tap cells, the clock tree and repair add
-about 15%. The plan takes about 11,000 um\ :sup:`2` of placed standard cells
-and 20 x 8.36 x 33.6 = 5,618 um\ :sup:`2` of macros. At 44% that needs
-16,618 / 0.44 = 37,770 um\ :sup:`2`, and at 1.5:1 a core of about
-238 x 159 um. The flop estimate above points to more: 8,500 um\ :sup:`2` of
-flops and about 2,300 um\ :sup:`2` of logic, plus 15%, give about
-12,400 um\ :sup:`2` of placed cells and a core of about 248 x 165 um. Both are estimates. The
-outline is fixed from the utilization of the first placed run.
+the final routed database, and must be 43.5 to 44.5%. The outline is sized
+from run p7, the closed base revision, whose final routed database holds
+26,759 um\ :sup:`2` of cells, taps and macros. At 44% that needs a core of
+26,759 / 0.44 = 60,816 um\ :sup:`2`, about 302.0 x 201.4 um at 1.5:1. On
+the site grid (0.054 um sites, 0.27 um rows) the core is 5,620 sites by 744
+rows, 303.48 x 200.88 um or 60,963 um\ :sup:`2`, which puts run p7's area
+at 43.9%. The 2.16 um inset (40 sites, 8 rows) gives a die of
+307.8 x 205.2 um, 63,160 um\ :sup:`2` at exactly 1.5:1, within the
+specification's goals of 62,000 to 64,000 um\ :sup:`2` and 1.49 to 1.51.
+The later revision adds about 8% of logic in the same outline, about 48%.
+
+A placed design holds less area than the final one, because the clock tree,
+its hold buffers and the repairs after placement come later. They added
+5.8% to run p7's area, 2.4 points of this core, so the floorplan check holds
+a placed design to 40 to 47%.
 
 The macro band height checks against the core: four rows of 33.6 um and
-three gaps of 8 um take 158.4 um.
+three gaps of 10.8 um take 166.8 um of the 200.88 um, which leaves 17.04 um
+above and below.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -738,9 +788,9 @@ lock,design,bench,coverage,mutants`` at commit a58f1e5.
      - 1 (127,666 synthesized cells; 131,982 with 2)
      - trial synthesis
    * - Core outline (um)
-     - about 238 x 159
-     - 290.088 x 191.970
-     - p1, fixed from then on
+     - 303.48 x 200.88, from run p7's routed area
+     - 290.088 x 191.970, run p1's outline
+     - p1 to p7
    * - Utilization
      - 44%
      - 44.2% (placed)

@@ -59,9 +59,10 @@ two changes came after that, each with its reason from run p6's sign-off run:
 Before them, the vault port's header correction (DR-19), a far-end-ready input per receive link
 (DR-16, four west-edge pins `rx0_far_ready` to `rx3_far_ready`) and a credit reservation in the
 allocator (DR-17) came after run p4. At 44% utilization, the area of run p7's ECO database
-(26,759 um2 of cells, taps and macros, `make own-checks`) gives a core of 60,816 um2, about
-302 x 201 um at 1.5:1, and a die of about 306 x 206 um (63,000 um2) with the present 2.16 um
-margin on each side. The outline stays at run p1's die of 294.408 x 196.290 um (57,789 um2).
+(26,759 um2 of cells, taps and macros, `make own-checks`) gives a core of 60,816 um2. The
+floorplan now draws a core of 303.48 x 200.88 um (43.9% at run p7's area) and a die of
+307.8 x 205.2 um (63,160 um2, 1.5:1); runs p1 to p7 used run p1's die of 294.408 x 196.290 um
+(57,789 um2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -79,7 +80,7 @@ margin on each side. The outline stays at run p1's die of 294.408 x 196.290 um (
 | IR drop | at most 3% per rail | VDD 2.24% (15.7 mV), VSS 1.78% (12.4 mV) | signoff run `gaillac_rtr`, run p7 |
 | Power at the workload | no target | 261.4 mW (172.1 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p7 |
 | Setup at SS after placement | kept above +40 ps margin by the flow | +22.9 ps worst (57 endpoints within the margin) | run p7 placement |
-| Outline | 1.5:1, long side west to east | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1) | fixed by run p1, `make own-checks` on run p7 |
+| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1, 57,789 um2) | run p7 (run p1's outline), `make own-checks` |
 | Utilization | 44% | 48.05% on the ECO's final database (45% at placement) | run p7, `make own-checks` |
 | SLVT share | at most 28% | 7.67% of cells | run p7, `make own-checks` |
 | Scan shift through all 16 chains | every chain shifts | 16 chains, 24,005 flops, 0 failures | run p7, `make own-checks` |
@@ -151,6 +152,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make model` | Both Murphi models and their bad variants (outside CI) |
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |
+| `make place-picture` | Draws the placed design with each unit in its own colour |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts grt route final` | Clock tree (with the AXI hold stage), global route, detailed route and GDS |
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
