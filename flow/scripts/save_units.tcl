@@ -1,4 +1,4 @@
-# Placement picture by unit
+# Cells by unit for the placement picture
 
 read_db $::env(FLOW_DESIGN)
 set block [ord::get_db_block]
@@ -17,7 +17,6 @@ set units {
 
 # Name the unit of every instance that kept its hierarchical name
 set unit_of [dict create]
-set count [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -96,6 +95,7 @@ proc spread_units {direction front} {
         set front $next
     }
 }
+# Take the crossbar cone first, then spread every unit
 set crossbar_ends {}
 foreach inst [dict keys $unit_of] {
     if {[regexp {u_tx_port[./]switch_word|^u_vault_port[./]st_entry} [$inst getName]]} {
@@ -115,12 +115,13 @@ spread_units feeders [dict keys $unit_of]
 spread_units loads [dict keys $unit_of]
 
 # Count each unit
-set unplaced 0
+set count [dict create]
+set unassigned 0
 foreach inst [$block getInsts] {
     if {[dict exists $unit_of $inst]} {
         dict incr count [dict get $unit_of $inst]
     } elseif {![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-        incr unplaced
+        incr unassigned
     }
 }
 foreach {unit pattern color} $units {
@@ -129,7 +130,7 @@ foreach {unit pattern color} $units {
     }
     puts "save_units: $unit [dict get $count $unit] instances in $color"
 }
-puts "save_units: $unplaced cells belong to no unit and stay grey"
+puts "save_units: $unassigned cells belong to no unit and are left out"
 
 # Write each unit's cells for the drawing step
 set die [$block getDieArea]
