@@ -135,7 +135,8 @@ as it stood with a bench run or a written rule.
        addresses and power vias use 91 to 100% of them after the global
        route's adjustment.
      - Three cell-free routing gaps of about 8 um between macro rows add
-       about 300 horizontal tracks each.
+       about 300 horizontal tracks each. The present outline widens them to
+       10.8 um.
      - Global-route run of the first placed database: overflow and the
        congestion map over the macro band.
      - Passed at placement: run p2, no global-route
@@ -149,13 +150,18 @@ as it stood with a bench run or a written rule.
        (1,200 um\ :sup:`2`), tap cells and about 15% growth from the clock
        tree and repair put the planned 44% at 47 to 56% once placed.
      - The core is sized from the expected placed area (about
-       238 x 159 um) and fixed from the first placed run.
+       238 x 159 um) and fixed from the first placed run. After run p7,
+       the core is sized again from its final routed area, to
+       303.48 x 200.88 um.
      - Utilization of the first placed run and of the final routed
        database.
      - Passed at placement: run p2, 44.2%. After the
        clock tree 46.95% (run p4: 6,677 hold buffers and
        the tree), and the same on run p4's final
        database (targets check), above the 44% target.
+       Run p7's final database: 48.05%. Its area is
+       43.9% of the present core, which no routed run
+       has yet.
    * - DR-11
      - minor
      - Vault packets had no route lookup and no output VC, so nothing
