@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
+.PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report place-picture flow-vars
 
 flow-vars: $(REVISION_SOURCES)
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -105,6 +105,16 @@ place-report: flow-vars
 	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/reports/place/placed.png \
 		$(FLOW_OPENROAD) flow/scripts/save_image.tcl
 
+# Draw the placed design with each unit in its own colour:
+# make place-picture PLACE_PICTURE=runs/NAME.png
+PLACE_PICTURE ?= $(FLOW_WORK)/reports/place/units.png
+PYTHON_EXE ?= python3
+place-picture: flow-vars
+	@mkdir -p $(FLOW_WORK)/reports/place
+	FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_UNITS=$(FLOW_WORK)/reports/place/units.txt \
+		$(FLOW_OPENROAD) flow/scripts/save_units.tcl
+	$(PYTHON_EXE) flow/scripts/draw_units.py $(FLOW_WORK)/reports/place/units.txt $(PLACE_PICTURE) 900
+
 # Time a saved stage at one corner in the sign-off mode func, as sign-off
 # does, with placement parasitics: make stage-timing STAGE=4_cts
 STAGE ?= 4_cts
@@ -148,5 +158,6 @@ check-floorplan-bad: flow-vars
 		FLOW_DESIGN=$(FLOW_FLOORPLAN) $(FLOW_OPENROAD) flow/scripts/run_check.tcl; \
 	case=supply_cut.tcl; expect_failure env FLOW_CASE=tests/cases/$$case FLOW_CHECK=flow/scripts/check_grid.tcl \
 		FLOW_DESIGN=$(FLOW_FLOORPLAN) $(FLOW_OPENROAD) flow/scripts/run_check.tcl; \
-	case=floorplan_spoiled.tcl; expect_failure env FLOW_CASE=tests/cases/$$case \
+	checks/expect_failure.sh floorplan_spoiled "FAIL layers" "FAIL utilization" "FAIL macros" \
+		"FAIL keep-outs" "FAIL pins" "FAIL chains" -- env FLOW_CASE=tests/cases/floorplan_spoiled.tcl \
 		FLOW_DESIGN=$(FLOW_PLACED) $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl
