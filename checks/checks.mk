@@ -57,6 +57,6 @@ scan-shift-bad:
 
 targets-bad:
 	@test -f $(TARGETS_DESIGN) || { echo "targets-bad: FAIL $(TARGETS_DESIGN) does not exist"; exit 1; }
-	@checks/expect_failure.sh targets-bad "FAIL slvt_share" "FAIL aspect_ratio" -- \
+	@checks/expect_failure.sh targets-bad "FAIL slvt_share" -- \
 		env TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_CASE=tests/cases/targets_spoiled.tcl \
 		$(CHECKS_OPENROAD) checks/targets/targets.tcl

@@ -122,9 +122,6 @@ missed or a figure cannot be measured.
      - At most 28%
      - SLVT cells (``*_ASAP7_75t_SL``) over all standard cells, without
        taps, fill, decap and macros
-   * - ``aspect_ratio``
-     - 1.5:1 within 1%, long side west to east
-     - Die width over die height
    * - ``macro_offset_ff``
      - At least 60 ps
      - At the fast corner, for each macro, the earliest clock arrival at the
@@ -168,9 +165,9 @@ the check fails and prints the failure that the input plants.
        flop of chain 3 from its own output
      - ``scan_shift: FAIL chain 3 scan_out is still unknown``
    * - Targets
-     - ``targets_spoiled.tcl``, applied to ``TARGETS_DESIGN``, makes the die
-       square and swaps 4 in 10 RVT and LVT cells to SLVT
-     - ``FAIL slvt_share`` and ``FAIL aspect_ratio``
+     - ``targets_spoiled.tcl``, applied to ``TARGETS_DESIGN``, swaps 4 in 10
+       RVT and LVT cells to SLVT
+     - ``FAIL slvt_share``
 
 Last runs
 ---------

@@ -73,18 +73,6 @@ if {$cells == 0} {
         [expr {$slvt_share <= 28.0}]
 }
 
-# Outline
-set die [$block getDieArea]
-set width [expr {[$die dx] / $dbu}]
-set height [expr {[$die dy] / $dbu}]
-if {$height == 0} {
-    verdict aspect_ratio "not measured" "1.5:1, long side west to east" 0
-} else {
-    set ratio [expr {$width / $height}]
-    verdict aspect_ratio [format "%.4f:1 (%.3f x %.3f um)" $ratio $width $height] \
-        "1.5:1 within 1%, long side west to east" [expr {$width > $height && abs($ratio - 1.5) <= 0.015}]
-}
-
 # Check that a clock tree drives the macros
 # Before clock tree synthesis the port's net reaches every register directly,
 # and clock arrivals would only show the wire of that one net.

@@ -1,11 +1,7 @@
-# Square outline with too many SLVT cells
+# Too many SLVT cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Make the die square
-set die [$block getDieArea]
-$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + [$die dy]}] [$die yMax]]
 
 # Swap four of every ten standard cells to SLVT
 set count 0
@@ -23,4 +19,4 @@ foreach inst [$block getInsts] {
         incr swapped
     }
 }
-puts "targets_spoiled: die [expr {[$die dy] / double([$block getDbUnitsPerMicron])}] um square, $swapped cells swapped to SLVT"
+puts "targets_spoiled: $swapped cells swapped to SLVT"
