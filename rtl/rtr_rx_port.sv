@@ -212,14 +212,14 @@ module rtr_rx_port
     written_length <= length;
   end
 
-  // Descriptor register (BW)
-  always_ff @(posedge clk) begin
-    desc_valid <= !in_reset && written_head;
-    desc_vc <= written_vc;
-    desc_out_port <= written_port;
-    desc_out_dl <= written_dateline;
-    desc_len <= written_length;
-  end
+  // Send the descriptor from the write register
+  // The allocator registers it at the end of BW beside its loop, so the wire
+  // to the centre of the die takes a whole cycle from register to register.
+  assign desc_valid = !in_reset && written_head;
+  assign desc_vc = written_vc;
+  assign desc_out_port = written_port;
+  assign desc_out_dl = written_dateline;
+  assign desc_len = written_length;
 
   // Count accepted and dropped flits
   assign ev_flit = write_enable;

@@ -185,56 +185,101 @@ module rtr_switch_allocator
   logic [NUM_SOURCES-1:0][1:0]                               pick_vc;
   logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]                    pick_len;
 
-  // Descriptor decode
+  // Descriptor register, loop copy
+  // A receive port sends its descriptor from its write register, a cycle
+  // before allocation, and the register below takes it beside the loop, so the
+  // wire from the west side ends at a register. The fields are decoded and the
+  // bypass is checked against the next cycle's credit and outputs before the
+  // register. The vault port sends its descriptor from a register of its own,
+  // whose input logic has no slack for the wire, so its bypass is checked in
+  // the cycle of use.
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  desc_queue;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_port;
   logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]   desc_length;
+  logic [NUM_SOURCES-1:0][1:0]              desc_out_vc;
   logic [NUM_SOURCES-1:0][1:0]              desc_reach;
   logic [NUM_SOURCES-1:0]                   desc_ready;
   logic [NUM_SOURCES-1:0]                   desc_fit_now;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_open;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_decode
-    logic [1:0] out_vc;
+    logic [NUM_OUTPUTS-1:0] arrival_port;
+    logic [MAX_PACKET-1:0]  arrival_length;
+    logic [1:0]             arrival_vc;
+    logic [1:0]             out_vc;
 
     for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_port
-      assign desc_port[s][o] = desc_out_port[s] == o;
+      assign arrival_port[o] = desc_out_port[s] == o;
     end
 
     for (genvar n = 0; n < MAX_PACKET; n++) begin : g_length
-      assign desc_length[s][n] = desc_len[s] == n + 1;
+      assign arrival_length[n] = desc_len[s] == n + 1;
     end
 
-    // Vault descriptors carry their class in bit 1, as a VC value does
-    if (s == VAULT) begin : g_vault
-      assign desc_queue[s] = {2'b00, desc_valid[s] & desc_vc[s][1], desc_valid[s] & ~desc_vc[s][1]};
-    end else begin : g_link
-      for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
-        assign desc_queue[s][q] = desc_valid[s] & (desc_vc[s] == q);
-      end
-    end
-
-    assign out_vc = {desc_vc[s][1], desc_out_dl[s]};
-    assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
+    assign arrival_vc = {desc_vc[s][1], desc_out_dl[s]};
+    assign out_vc = desc_out_vc[s];
 
     // Keep a bypassed descriptor off an output VC that is reserved
     for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
-      assign desc_open[s][o] = output_free[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
+      assign desc_open[s][o] = ~gap_hold[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
     end
 
-    assign desc_open[s][VAULT] = output_free[VAULT] & ~reserve_valid[VAULT];
+    assign desc_open[s][VAULT] = ~reserve_valid[VAULT];
 
-    // Check the bypassed descriptor against this cycle's credit and outputs
-    always_comb begin
-      desc_fit_now[s] = 1'b0;
-      for (int n = 0; n < MAX_PACKET; n++) begin
+    // Vault descriptors carry their class in bit 1, as a VC value does
+    if (s == VAULT) begin : g_vault
+      logic [VC_COUNT-1:0][REACH_BITS-1:0] output_credit;
+      logic [REACH_BITS-1:0]               credit;
+
+      assign desc_queue[s] = {2'b00, desc_valid[s] & desc_vc[s][1], desc_valid[s] & ~desc_vc[s][1]};
+      assign desc_port[s] = arrival_port;
+      assign desc_length[s] = arrival_length;
+      assign desc_out_vc[s] = arrival_vc;
+
+      // Check the bypassed descriptor against this cycle's credit and outputs
+      always_comb begin
+        desc_fit_now[s] = desc_port[s][VAULT] & desc_open[s][VAULT] & output_free[VAULT] & |(desc_length[s] & eject_ready[MAX_PACKET-1:0]);
         for (int o = 0; o < NUM_LINKS; o++) begin
-          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & desc_open[s][o] & desc_length[s][n] & link_ready[o][out_vc][n]);
+          output_credit = link_ready[o];
+          credit = output_credit[out_vc];
+          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & desc_open[s][o] & output_free[o] & |(desc_length[s] & credit[MAX_PACKET-1:0]));
         end
-        desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][VAULT] & desc_open[s][VAULT] & desc_length[s][n] & eject_ready[n]);
       end
+    end else begin : g_link
+      logic [QUEUE_COUNT-1:0] arrival_queue;
+      logic [1:0]             arrival_reach;
+      logic [QUEUE_COUNT-1:0] queue;
+      logic [NUM_OUTPUTS-1:0] port;
+      logic [MAX_PACKET-1:0]  length;
+      logic [1:0]             vc;
+      logic                   fit;
+
+      for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
+        assign arrival_queue[q] = desc_valid[s] & (desc_vc[s] == q);
+      end
+
+      // Check the arriving descriptor as a queue head is checked for the next cycle
+      assign arrival_reach = reach(arrival_port, arrival_vc, arrival_length, link_reach, eject_reach);
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        queue <= arrival_queue;
+        port <= arrival_port;
+        length <= arrival_length;
+        vc <= arrival_vc;
+        fit <= next_ready(1'b1, arrival_port, arrival_vc, arrival_reach, win, output_rest, pick_len, pick_vc);
+      end
+
+      assign desc_queue[s] = queue;
+      assign desc_port[s] = port;
+      assign desc_length[s] = length;
+      assign desc_out_vc[s] = vc;
+
+      // Read the staging hold and the reservation in the cycle of use
+      assign desc_fit_now[s] = fit & |(desc_port[s] & desc_open[s]);
     end
 
+    assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
     assign desc_ready[s] = next_ready(1'b1, desc_port[s], out_vc, desc_reach[s], win, output_rest, pick_len, pick_vc);
   end
 
@@ -289,6 +334,10 @@ module rtr_switch_allocator
         logic [4:0]             pointer_base;
         logic [2:0]             advanced;
         logic [NUM_OUTPUTS-1:0] reserved;
+        logic                   incoming_hit;
+        logic [6:0]             incoming_entry;
+        logic [NUM_OUTPUTS-1:0] incoming_port;
+        logic [MAX_PACKET-1:0]  incoming_length;
 
         // Find the outputs whose VC is reserved for another head
         // A head popped at the last edge loses its owner's right, so the
@@ -306,7 +355,7 @@ module rtr_switch_allocator
 
         assign head_valid[s][q] = valid;
         assign candidate_port[s][q] = valid ? port : desc_port[s];
-        assign candidate_vc[s][q] = valid ? {CLASS, dl} : {CLASS, desc_out_dl[s]};
+        assign candidate_vc[s][q] = valid ? {CLASS, dl} : {CLASS, desc_out_vc[s][0]};
         assign candidate_len[s][q] = valid ? length : desc_length[s];
 
         // Apply the last cycle's pop here, so the pop itself only loads small registers
@@ -334,10 +383,33 @@ module rtr_switch_allocator
           end
         end
 
+        // Descriptor register, copy for this queue
+        // A receive port's descriptor is registered once more for each of its
+        // queues, so that no register drives every body entry of a source.
+        // The copies hold equal bits, and keep stops synthesis from merging them.
+        if (s == VAULT) begin : g_vault
+          assign incoming_hit = desc_queue[s][q];
+          assign incoming_entry = {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+        end else begin : g_link
+          (* keep *)
+          always_ff @(posedge clk) begin
+            incoming_hit <= desc_valid[s] & (desc_vc[s] == q);
+            incoming_entry <= {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+          end
+        end
+
+        for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_incoming_port
+          assign incoming_port[o] = incoming_entry[6:4] == o;
+        end
+
+        for (genvar n = 0; n < MAX_PACKET; n++) begin : g_incoming_length
+          assign incoming_length[n] = incoming_entry[2:0] == n + 1;
+        end
+
         // Queue body behind the head
         assign body_empty = body_count == 0;
-        assign store = valid & desc_queue[s][q];
-        assign body_entry = {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+        assign store = valid & incoming_hit;
+        assign body_entry = incoming_entry;
 
         always_ff @(posedge clk) begin
           if (store) begin
@@ -392,8 +464,8 @@ module rtr_switch_allocator
             valid <= 1'b1;
             ready <= body_ready;
           end else if (pop[s][q] || !valid) begin
-            valid <= desc_queue[s][q] & ~pop[s][q] | store;
-            ready <= desc_ready[s] & (desc_queue[s][q] & ~pop[s][q] | store);
+            valid <= incoming_hit & ~pop[s][q] | store;
+            ready <= desc_ready[s] & (incoming_hit & ~pop[s][q] | store);
           end else begin
             ready <= head_ready;
           end
@@ -405,9 +477,9 @@ module rtr_switch_allocator
             dl <= body_head[3];
             length <= body_len;
           end else if (pop[s][q] || !valid) begin
-            port <= desc_port[s];
-            dl <= desc_out_dl[s];
-            length <= desc_length[s];
+            port <= incoming_port;
+            dl <= incoming_entry[3];
+            length <= incoming_length;
           end
         end
 
@@ -440,22 +512,15 @@ module rtr_switch_allocator
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_pick
     logic [QUEUE_COUNT-1:0] bypass;
-    logic [QUEUE_COUNT-1:0] pick_head;
-    logic [QUEUE_COUNT-1:0] pick_bypass;
-    logic [NUM_OUTPUTS-1:0] offer_head;
-    logic [NUM_OUTPUTS-1:0] offer_bypass;
+    logic [QUEUE_COUNT-1:0] eligible;
 
-    // Arbitrate with and without the bypassed descriptor, then select late
-    assign bypass = desc_queue[s] & ~head_valid[s];
-    assign pick_head = QUEUE_COUNT'(round_robin(NUM_SOURCES'(head_eligible[s]), NUM_SOURCES'(queue_first[s])));
-    assign pick_bypass = QUEUE_COUNT'(round_robin(NUM_SOURCES'(head_eligible[s] | bypass), NUM_SOURCES'(queue_first[s])));
-    assign pick[s] = desc_fit_now[s] ? pick_bypass : pick_head;
-
-    assign offer_head = route(head_eligible[s], queue_first[s], candidate_port[s]);
-    assign offer_bypass = route(head_eligible[s] | bypass, queue_first[s], candidate_port[s]);
+    // Add the bypassed descriptor to the eligible heads
+    assign bypass = desc_queue[s] & ~head_valid[s] & {QUEUE_COUNT{desc_fit_now[s]}};
+    assign eligible = head_eligible[s] | bypass;
+    assign pick[s] = QUEUE_COUNT'(round_robin(NUM_SOURCES'(eligible), NUM_SOURCES'(queue_first[s])));
 
     // Withdraw the offer of a busy source
-    assign offer[s] = (desc_fit_now[s] ? offer_bypass : offer_head) & {NUM_OUTPUTS{source_free[s]}};
+    assign offer[s] = route(eligible, queue_first[s], candidate_port[s]) & {NUM_OUTPUTS{source_free[s]}};
 
     always_comb begin
       pick_vc[s] = '0;
