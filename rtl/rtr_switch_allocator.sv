@@ -83,12 +83,18 @@ module rtr_switch_allocator
     input logic [REACH_BITS-1:0]  eject
   );
     logic [1:0] result;
+    logic [VC_COUNT-1:0][REACH_BITS-1:0] output_flags;
+    logic [REACH_BITS-1:0] flags;
     result = '0;
-    for (int n = 0; n < MAX_PACKET; n++) begin
-      for (int o = 0; o < NUM_LINKS; o++) begin
-        result[0] = result[0] | (port[o] & length[n] & link[o][vc][n]);
-        result[1] = result[1] | (port[o] & length[n] & link[o][vc][n + 1]);
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      output_flags = link[o];
+      flags = output_flags[vc];
+      for (int n = 0; n < MAX_PACKET; n++) begin
+        result[0] = result[0] | (port[o] & length[n] & flags[n]);
+        result[1] = result[1] | (port[o] & length[n] & flags[n + 1]);
       end
+    end
+    for (int n = 0; n < MAX_PACKET; n++) begin
       result[0] = result[0] | (port[VAULT] & length[n] & eject[n]);
       result[1] = result[1] | (port[VAULT] & length[n] & eject[n + 1]);
     end
@@ -108,13 +114,19 @@ module rtr_switch_allocator
   );
     logic held;
     logic taken_one;
+    logic [NUM_SOURCES-1:0] output_winner;
+    logic [REST_BITS-1:0] output_rest;
+    logic [MAX_PACKET-1:0] source_length;
     held = 1'b0;
     taken_one = 1'b0;
     for (int o = 0; o < NUM_OUTPUTS; o++) begin
-      held = held | (port[o] & rest[o][1]);
+      output_winner = winner[o];
+      output_rest = rest[o];
+      held = held | (port[o] & output_rest[1]);
       for (int s = 0; s < NUM_SOURCES; s++) begin
-        held = held | (winner[o][s] & port[o] & ~length[s][0]);
-        taken_one = taken_one | (winner[o][s] & port[o] & length[s][0] & (o == VAULT || out_vc[s] == vc));
+        source_length = length[s];
+        held = held | (output_winner[s] & port[o] & ~source_length[0]);
+        taken_one = taken_one | (output_winner[s] & port[o] & source_length[0] & (o == VAULT || out_vc[s] == vc));
       end
     end
     return valid & ~held & (reach_flags[1] | (reach_flags[0] & ~taken_one));
@@ -552,21 +564,17 @@ module rtr_switch_allocator
   end
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_granted
-    always_comb begin
-      granted[s] = 1'b0;
-      for (int o = 0; o < NUM_OUTPUTS; o++) begin
-        granted[s] = granted[s] | win[o][s];
-      end
+    logic [NUM_OUTPUTS-1:0] source_win;
+
+    for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_win
+      assign source_win[o] = win[o][s];
     end
 
+    assign granted[s] = |source_win;
+
     // Pop the picked queue from the output wins directly
-    always_comb begin
-      pop[s] = '0;
-      for (int q = 0; q < QUEUE_COUNT; q++) begin
-        for (int o = 0; o < NUM_OUTPUTS; o++) begin
-          pop[s][q] = pop[s][q] | (win[o][s] & pick[s][q] & candidate_port[s][q][o]);
-        end
-      end
+    for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_pop
+      assign pop[s][q] = pick[s][q] & |(source_win & candidate_port[s][q]);
     end
   end
 
@@ -730,6 +738,9 @@ module rtr_switch_allocator
     logic [MAX_PACKET-1:0]                    claim_credit;
     logic                                     claim_short;
     logic                                     owner_granted;
+    logic [QUEUE_COUNT-1:0]                   source_claim;
+    logic [QUEUE_COUNT-1:0][1:0]              source_vc;
+    logic [QUEUE_COUNT-1:0][MAX_PACKET-1:0]   source_len;
 
     // Pick the first waiting head in round-robin order, whatever its credit
     for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_claim
@@ -747,9 +758,12 @@ module rtr_switch_allocator
       claim_vc = '0;
       claim_len = '0;
       for (int s = 0; s < NUM_SOURCES; s++) begin
+        source_claim = claim[s];
+        source_vc = candidate_vc[s];
+        source_len = candidate_len[s];
         for (int q = 0; q < QUEUE_COUNT; q++) begin
-          claim_vc = claim_vc | (candidate_vc[s][q] & {2{claim[s][q]}});
-          claim_len = claim_len | (candidate_len[s][q] & {MAX_PACKET{claim[s][q]}});
+          claim_vc = claim_vc | (source_vc[q] & {2{source_claim[q]}});
+          claim_len = claim_len | (source_len[q] & {MAX_PACKET{source_claim[q]}});
         end
       end
     end
@@ -758,7 +772,10 @@ module rtr_switch_allocator
     if (o == VAULT) begin : g_eject
       assign claim_credit = eject_ready[MAX_PACKET-1:0];
     end else begin : g_link
-      assign claim_credit = link_ready[o][claim_vc][MAX_PACKET-1:0];
+      logic [REACH_BITS-1:0] claim_flags;
+
+      assign claim_flags = link_ready[o][claim_vc];
+      assign claim_credit = claim_flags[MAX_PACKET-1:0];
 
       always_ff @(posedge clk) begin
         if (!reserve_valid[o] || owner_granted) begin
