@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: place-global synth floorplan place stage-timing early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
+.PHONY: place-global synth floorplan place stage-timing path-geometry early check-constraints check-floorplan check-floorplan-bad place-report flow-vars
 
 flow-vars:
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -115,6 +115,16 @@ stage-timing: flow-vars
 			$(FLOW_OPENROAD) flow/scripts/stage_timing.tcl > $(FLOW_WORK)/reports/timing/$(STAGE)_$$corner.log 2>&1 || exit 1; \
 		grep -v '^\[WARNING' $(FLOW_WORK)/reports/timing/$(STAGE)_$$corner.log | head -12; \
 	done
+
+# Give the worst paths of a saved stage with the place of their registers,
+# the fanout and wire of each net and where their delay goes, at the slow
+# corner: make path-geometry STAGE=3_place, and for a routed stage with its
+# extracted parasitics, GEOMETRY_SPEF=path/to/6_final.spef as well
+path-geometry: flow-vars
+	@mkdir -p $(FLOW_WORK)/reports/timing
+	MODE=func STAGE_CORNER=slow STAGE_DESIGN=$(FLOW_RESULTS)/$(STAGE).odb \
+		$(FLOW_OPENROAD) flow/scripts/report_path_geometry.tcl > $(FLOW_WORK)/reports/timing/$(STAGE)_geometry.log 2>&1
+	grep -v '^\[WARNING' $(FLOW_WORK)/reports/timing/$(STAGE)_geometry.log | grep '^path\|^loop\|^report_path_geometry\|data path'
 
 # Stop after global placement and scan stitching, as continuous integration does
 place-global: floorplan

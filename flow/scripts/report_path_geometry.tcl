@@ -1,7 +1,8 @@
 # Path geometry report
 
-# Load one corner of a saved stage, with its extracted parasitics when
-# GEOMETRY_SPEF names them and with placement parasitics otherwise
+# Load one corner of a saved stage: a routed one with its extracted
+# parasitics and propagated clocks when GEOMETRY_SPEF names them, a placed
+# one with placement parasitics and ideal clocks otherwise
 set corner $::env(STAGE_CORNER)
 if {$corner eq "slow"} {
     set libraries [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
@@ -14,10 +15,12 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(STAGE_DESIGN)
-set ::clock_tree_built 1
+set spef [expr {[info exists ::env(GEOMETRY_SPEF)] ? $::env(GEOMETRY_SPEF) : ""}]
+if {$spef ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set spef [expr {[info exists ::env(GEOMETRY_SPEF)] ? $::env(GEOMETRY_SPEF) : ""}]
 if {$spef ne ""} {
     set_propagated_clock [all_clocks]
     read_spef $spef
@@ -184,15 +187,28 @@ puts [format "report_path_geometry: %d paths, logic %.0f ps, repeaters in fanout
     [llength $ends] [dict get $totals logic] [dict get $totals fanout] [dict get $totals distance] \
     [dict get $totals wire] [dict get $totals register]]
 
-# Report the allocation loop, from a credit flag to a credit flag
+# Report the allocation loop: from a credit flag to a credit flag, and the
+# worst path between any two allocator registers
+set allocator_flops {}
+foreach register [all_registers -cells] {
+    if {[string match u_switch_allocator.* [get_full_name $register]]} {
+        lappend allocator_flops $register
+    }
+}
+if {![llength $allocator_flops]} {
+    puts "report_path_geometry: FAIL, no allocator register found"
+    exit 1
+}
 set loop_flags [get_cells -quiet {u_switch_allocator.link_ready*}]
-if {![llength $loop_flags]} {
-    puts "report_path_geometry: FAIL, no link_ready register found"
-    exit 1
+set loop_ends {}
+if {[llength $loop_flags]} {
+    set loop_ends [find_timing_paths -path_delay max -from $loop_flags -to $loop_flags -group_path_count 1 -endpoint_path_count 1]
 }
-set loop_ends [find_timing_paths -path_delay max -from $loop_flags -to $loop_flags -group_path_count 1 -endpoint_path_count 1]
-if {![llength $loop_ends]} {
-    puts "report_path_geometry: FAIL, no path from link_ready to link_ready"
-    exit 1
+if {[llength $loop_ends]} {
+    report_path "loop, link_ready to link_ready" [lindex $loop_ends 0]
+} else {
+    puts ""
+    puts "loop, link_ready to link_ready: no timing path"
 }
-report_path loop [lindex $loop_ends 0]
+set loop_ends [find_timing_paths -path_delay max -from $allocator_flops -to $allocator_flops -group_path_count 1 -endpoint_path_count 1]
+report_path "loop, allocator register to allocator register" [lindex $loop_ends 0]

@@ -154,6 +154,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts grt route final` | Clock tree (with the AXI hold stage), global route, detailed route and GDS |
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
+| `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
 | `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in `build/flow/eco` |
 | `make signoff` | Rebuilds to GDS and through the ECO, runs the whole `signoff run` on the ECO's results and the own checks |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure |
