@@ -82,7 +82,8 @@ loads its register at the end of the cycle named.
        register
    * - 2
      - BW
-     - Macro write, and the descriptor register to the allocator
+     - Macro write, and the descriptor into its registers beside the
+       allocator
    * - 3
      - SA
      - Allocation, into the grant and read-address (RA) register
@@ -116,6 +117,34 @@ moves the flit through a second register in cycle 5, so it reaches the
 crossbar in cycle 6 like a receive port. Every source therefore reaches the
 crossbar exactly 3 cycles after its grant, and packets from any two sources
 follow each other on an output with no idle cycle and never overlap.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Both revisions must stay within 10 cycles from the receive pins to the
+transmit pins. Each keeps the pipeline above and so leaves one cycle spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Revision
+     - Cycles
+     - Bound
+     - Spare
+   * - Base (round-robin)
+     - 9
+     - 10
+     - 1
+   * - Later revision (weighted arbitration)
+     - 9
+     - 10
+     - 1
+
+The later revision adds its weighting inside SA. Its deficits are computed
+one cycle ahead, so only a select joins the loop and no stage is added. A
+stage added to either revision for timing must fit in the spare cycle, and
+then the other revision has none left.
 
 Routing and the dateline
 ------------------------
@@ -178,11 +207,40 @@ the descriptor, and holds the source and output for L cycles, during which
 the allocator issues one read per cycle through the RA register.
 
 The loop from descriptor heads through credit check, busy masks, the two
-choices and the update closes in one cycle. Descriptors enter through a
-register from the receive ports, credit returns through a register at the
-east pins, and read addresses leave through the RA register, so the loop
-holds only short wires in the centre. About four gate levels of the loop are
-kept free for the weighted arbitration of the later revision.
+choices and the update closes in one cycle. Credit returns enter through a
+register at the east pins and read addresses leave through the RA register.
+A receive port sends its descriptor from its write register, and the
+allocator registers it at the end of cycle 2, so the wire from the west side
+ends at a register. The loop therefore holds only short wires in the centre.
+About four gate levels of the loop are kept free for the weighted
+arbitration of the later revision.
+
+The allocator holds several copies of a receive port's descriptor register,
+one for each group of its consumers, so that no register drives all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - Consumers
+   * - Loop copy, one per receive port
+     - Bypass, offer and credit check of a descriptor whose queue is empty;
+       holds the port and length decoded, the queue, the output VC and the
+       bypass flag
+   * - Queue copy, one per receive VC
+     - Body writes and the head refill of that queue
+
+Synthesis would merge the copies, since they hold equal bits, so their
+registers carry the ``keep`` attribute. A descriptor that finds its queue
+empty may be granted in the cycle after it is registered (the bypass). Its
+credit and busy outputs are checked before the register, by the same rule
+that computes a queue head's ready flag for the next cycle, so the loop
+reads one registered flag. Only the staging hold and the credit reservation
+are read in the cycle of use. The vault port sends its descriptor from a
+register of its own, because the logic before it (correction of word 0 and
+the route lookup) leaves no time for the wire, and its bypass is checked in
+the cycle of use.
 
 Fairness
 ~~~~~~~~
