@@ -127,7 +127,14 @@ as it stood with a bench run or a written rule.
        -84.7 ps at SS (signoff run ``p4``), where one
        inverter drives a long routed net of the loop in
        229 ps and the repair after global routing was
-       skipped.
+       skipped. Missed after routing: run p7, -52.3 ps
+       at SS from receive-port descriptor registers,
+       loop -45.1 ps. Run p8 (placement only, descriptor
+       registered beside the allocator): loop from
+       ``link_ready`` +95.7 ps in 13 levels (p7: +46.8 ps
+       in 17), worst allocator path +37.3 ps in 16
+       levels, so about two spare levels at placement
+       and none expected after routing.
    * - DR-09
      - serious
      - Over a macro only M5 to M7 are free, so east-west nets crossing a
