@@ -106,9 +106,11 @@ records in `runs/` give the details.
   head took the read pointer's select out of the loop; most of the worst paths now start at a
   receive port's descriptor registers on the west side and cross the die into the allocator's
   `link_ready` and queue `ready` registers in the same cycle, through two buffer chains on
-  long wires. Registering the descriptor at the allocator's side (one more cycle, inside the
-  latency bound of 10 with 9 used) or placing the allocator's inputs nearer the ports is the
-  next step.
+  long wires. Since then the descriptor is registered beside the allocator, in copies, with
+  its bypass checked a cycle ahead and no cycle added (run p8, placement only): it placed at
+  +37.4 ps with no descriptor path among the worst, and the loop now starts at the
+  reservation compare and the staging hold. Its clock tree, routing and sign-off are the next
+  step.
 - Setup at SS on `axi_awready` and `axi_wready` (-5.4 ps): both are combinational from
   `axi_awvalid` and `axi_wvalid`, inside the 200 ps that the two 900 ps budgets leave. Closing
   it needs readies from registers, with the address and data taken apart.
