@@ -183,11 +183,12 @@ Last runs
      - Input
      - Result
    * - ``xprop-rtl``
-     - RTL at commit 30f8129
-     - FAIL. Icarus 13 does not build ``rtr_switch_allocator.sv``, which
-       selects a bit after a variable index on the outer dimension of a
-       multi-dimensional packed array (``win[o][s]`` or ``rest[o][1]`` in a
-       loop over ``o``, lines 89, 90, 114, 116, 117, 219, 437 and 446).
+     - RTL at commit 37ac3fe
+     - PASS. 33 control outputs, 2,112 samples, none unknown. Before that
+       commit Icarus 13 did not build ``rtr_switch_allocator.sv``, which
+       selected a bit after a variable index (``win[o][s]`` or
+       ``rest[o][1]`` in a loop over ``o``). Every variable index in it is
+       now the last of its select.
    * - ``xprop-synth``
      - ``1_2_yosys.v`` of the first base synthesis (118,903 cells)
      - FAIL. ``vault_out_head``, ``vault_out_tail``, ``vault_out_class``,

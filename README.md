@@ -84,7 +84,7 @@ margin on each side. The outline stays at run p1's die of 294.408 x 196.290 um (
 | SLVT share | at most 28% | 7.67% of cells | run p7, `make own-checks` |
 | Scan shift through all 16 chains | every chain shifts | 16 chains, 24,005 flops, 0 failures | run p7, `make own-checks` |
 | Macro clock lead at FF | at least 60 ps | 78.1 ps least (mean 88.8) | run p7, `make own-checks` |
-| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p7, `make own-checks` |
+| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL passes since commit 37ac3fe | run p7, `make own-checks`; `make xprop-rtl` |
 | Placed standard cells | about 46,000 (estimate) | 146,891 after the tree, the repairs and the ECO | signoff run `gaillac_rtr`, run p7 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
@@ -127,8 +127,8 @@ records in `runs/` give the details.
 - Utilization: 48.05% on run p7's ECO database against the 44% target; placement ends at 45%,
   and the tree's 8,898 hold buffers and the repairs add the rest.
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
-  chains end on flops without reset), and cannot compile the RTL (Icarus 13 refuses the
-  allocator's variable selects on the outer dimension of packed arrays).
+  chains end on flops without reset). On the RTL it passes since commit 37ac3fe, which keeps
+  every variable index of the allocator last in its select so that Icarus 13 builds it.
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - The allocation loop has no spare gate levels, so the weighted arbitration of the later
