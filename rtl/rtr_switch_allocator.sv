@@ -198,13 +198,10 @@ module rtr_switch_allocator
   logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]                    pick_len;
 
   // Descriptor register, loop copy
-  // A receive port sends its descriptor from its write register, a cycle
-  // before allocation, and the register below takes it beside the loop, so the
-  // wire from the west side ends at a register. The fields are decoded and the
-  // bypass is checked against the next cycle's credit and outputs before the
-  // register. The vault port sends its descriptor from a register of its own,
-  // whose input logic has no slack for the wire, so its bypass is checked in
-  // the cycle of use.
+  // Receive ports send the descriptor from their write register and it is
+  // registered here, decoded and with its bypass checked a cycle ahead, so
+  // the wire from the west side ends at a register. The vault's descriptor
+  // comes from its own register and is checked in the cycle of use.
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  desc_queue;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_port;
   logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]   desc_length;
@@ -231,7 +228,7 @@ module rtr_switch_allocator
     assign arrival_vc = {desc_vc[s][1], desc_out_dl[s]};
     assign out_vc = desc_out_vc[s];
 
-    // Keep a bypassed descriptor off an output VC that is reserved
+    // Keep a bypassed descriptor off a held output and a reserved output VC
     for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
       assign desc_open[s][o] = ~gap_hold[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
     end
