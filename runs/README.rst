@@ -21,7 +21,7 @@ p4  799f581 GDS       -84.7     -11.88    -33.7     0        31    46.95%       
 p5  20c87ed placement +33.3     0         n/a       not run  n/a   45%          `p5 <p5_frozen_rtl.rst>`_
 p6  20c87ed GDS       -76.0     -5.97     -18.9     0        0     47.70%       `p6 <p6_frozen_rtl_tree.rst>`_
 p7  d3aa5ce GDS, ECO  -52.3     -6.11     -2.1      0        0     48.05%       `p7 <p7_loop_fix.rst>`_
-p8  37ac3fe placement +37.4     0         +9.0      see run  n/a   45%          `p8 <p8_descriptor_register.rst>`_
+p8  37ac3fe placement +37.4     0         +9.0      not run  n/a   45%          `p8 <p8_descriptor_register.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,

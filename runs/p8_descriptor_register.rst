@@ -122,6 +122,9 @@ Not run or not checked
 
 - The clock tree, routing and sign-off were not run on this RTL, so its
   routed setup is not known.
+- The congestion estimate of ``make place-report`` was stopped after 20
+  minutes at its third extra iteration (``GRT-0102``), so overflow was not
+  measured and the placed picture was not drawn. Its timing part had ended.
 - ``make function`` (signoff run ``function``, ``-j 4``) failed on mutants:
   25 of 30 caught (83.3%, at least 85), 20 of 20 control mutants. Bench 15 of
   15 items and coverage 576 of 576 lines and 178 of 178 branches pass. The
