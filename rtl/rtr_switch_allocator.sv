@@ -83,12 +83,18 @@ module rtr_switch_allocator
     input logic [REACH_BITS-1:0]  eject
   );
     logic [1:0] result;
+    logic [VC_COUNT-1:0][REACH_BITS-1:0] output_flags;
+    logic [REACH_BITS-1:0] flags;
     result = '0;
-    for (int n = 0; n < MAX_PACKET; n++) begin
-      for (int o = 0; o < NUM_LINKS; o++) begin
-        result[0] = result[0] | (port[o] & length[n] & link[o][vc][n]);
-        result[1] = result[1] | (port[o] & length[n] & link[o][vc][n + 1]);
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      output_flags = link[o];
+      flags = output_flags[vc];
+      for (int n = 0; n < MAX_PACKET; n++) begin
+        result[0] = result[0] | (port[o] & length[n] & flags[n]);
+        result[1] = result[1] | (port[o] & length[n] & flags[n + 1]);
       end
+    end
+    for (int n = 0; n < MAX_PACKET; n++) begin
       result[0] = result[0] | (port[VAULT] & length[n] & eject[n]);
       result[1] = result[1] | (port[VAULT] & length[n] & eject[n + 1]);
     end
@@ -108,13 +114,19 @@ module rtr_switch_allocator
   );
     logic held;
     logic taken_one;
+    logic [NUM_SOURCES-1:0] output_winner;
+    logic [REST_BITS-1:0] output_rest;
+    logic [MAX_PACKET-1:0] source_length;
     held = 1'b0;
     taken_one = 1'b0;
     for (int o = 0; o < NUM_OUTPUTS; o++) begin
-      held = held | (port[o] & rest[o][1]);
+      output_winner = winner[o];
+      output_rest = rest[o];
+      held = held | (port[o] & output_rest[1]);
       for (int s = 0; s < NUM_SOURCES; s++) begin
-        held = held | (winner[o][s] & port[o] & ~length[s][0]);
-        taken_one = taken_one | (winner[o][s] & port[o] & length[s][0] & (o == VAULT || out_vc[s] == vc));
+        source_length = length[s];
+        held = held | (output_winner[s] & port[o] & ~source_length[0]);
+        taken_one = taken_one | (output_winner[s] & port[o] & source_length[0] & (o == VAULT || out_vc[s] == vc));
       end
     end
     return valid & ~held & (reach_flags[1] | (reach_flags[0] & ~taken_one));
@@ -185,56 +197,98 @@ module rtr_switch_allocator
   logic [NUM_SOURCES-1:0][1:0]                               pick_vc;
   logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]                    pick_len;
 
-  // Descriptor decode
+  // Descriptor register, loop copy
+  // Receive ports send the descriptor from their write register and it is
+  // registered here, decoded and with its bypass checked a cycle ahead, so
+  // the wire from the west side ends at a register. The vault's descriptor
+  // comes from its own register and is checked in the cycle of use.
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  desc_queue;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_port;
   logic [NUM_SOURCES-1:0][MAX_PACKET-1:0]   desc_length;
+  logic [NUM_SOURCES-1:0][1:0]              desc_out_vc;
   logic [NUM_SOURCES-1:0][1:0]              desc_reach;
   logic [NUM_SOURCES-1:0]                   desc_ready;
   logic [NUM_SOURCES-1:0]                   desc_fit_now;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_open;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_decode
-    logic [1:0] out_vc;
+    logic [NUM_OUTPUTS-1:0] arrival_port;
+    logic [MAX_PACKET-1:0]  arrival_length;
+    logic [1:0]             arrival_vc;
+    logic [1:0]             out_vc;
 
     for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_port
-      assign desc_port[s][o] = desc_out_port[s] == o;
+      assign arrival_port[o] = desc_out_port[s] == o;
     end
 
     for (genvar n = 0; n < MAX_PACKET; n++) begin : g_length
-      assign desc_length[s][n] = desc_len[s] == n + 1;
+      assign arrival_length[n] = desc_len[s] == n + 1;
     end
+
+    assign arrival_vc = {desc_vc[s][1], desc_out_dl[s]};
+    assign out_vc = desc_out_vc[s];
+
+    // Keep a bypassed descriptor off a held output and a reserved output VC
+    for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
+      assign desc_open[s][o] = ~gap_hold[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
+    end
+
+    assign desc_open[s][VAULT] = ~reserve_valid[VAULT];
 
     // Vault descriptors carry their class in bit 1, as a VC value does
     if (s == VAULT) begin : g_vault
+      logic [VC_COUNT-1:0][REACH_BITS-1:0] output_credit;
+      logic [REACH_BITS-1:0]               credit;
+
       assign desc_queue[s] = {2'b00, desc_valid[s] & desc_vc[s][1], desc_valid[s] & ~desc_vc[s][1]};
-    end else begin : g_link
-      for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
-        assign desc_queue[s][q] = desc_valid[s] & (desc_vc[s] == q);
-      end
-    end
+      assign desc_port[s] = arrival_port;
+      assign desc_length[s] = arrival_length;
+      assign desc_out_vc[s] = arrival_vc;
 
-    assign out_vc = {desc_vc[s][1], desc_out_dl[s]};
-    assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
-
-    // Keep a bypassed descriptor off an output VC that is reserved
-    for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
-      assign desc_open[s][o] = output_free[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
-    end
-
-    assign desc_open[s][VAULT] = output_free[VAULT] & ~reserve_valid[VAULT];
-
-    // Check the bypassed descriptor against this cycle's credit and outputs
-    always_comb begin
-      desc_fit_now[s] = 1'b0;
-      for (int n = 0; n < MAX_PACKET; n++) begin
+      // Check the bypassed descriptor against this cycle's credit and outputs
+      always_comb begin
+        desc_fit_now[s] = desc_port[s][VAULT] & desc_open[s][VAULT] & output_free[VAULT] & |(desc_length[s] & eject_ready[MAX_PACKET-1:0]);
         for (int o = 0; o < NUM_LINKS; o++) begin
-          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & desc_open[s][o] & desc_length[s][n] & link_ready[o][out_vc][n]);
+          output_credit = link_ready[o];
+          credit = output_credit[out_vc];
+          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & desc_open[s][o] & output_free[o] & |(desc_length[s] & credit[MAX_PACKET-1:0]));
         end
-        desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][VAULT] & desc_open[s][VAULT] & desc_length[s][n] & eject_ready[n]);
       end
+    end else begin : g_link
+      logic [QUEUE_COUNT-1:0] arrival_queue;
+      logic [1:0]             arrival_reach;
+      logic [QUEUE_COUNT-1:0] queue;
+      logic [NUM_OUTPUTS-1:0] port;
+      logic [MAX_PACKET-1:0]  length;
+      logic [1:0]             vc;
+      logic                   fit;
+
+      for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
+        assign arrival_queue[q] = desc_valid[s] & (desc_vc[s] == q);
+      end
+
+      // Check the arriving descriptor as a queue head is checked for the next cycle
+      assign arrival_reach = reach(arrival_port, arrival_vc, arrival_length, link_reach, eject_reach);
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        queue <= arrival_queue;
+        port <= arrival_port;
+        length <= arrival_length;
+        vc <= arrival_vc;
+        fit <= next_ready(1'b1, arrival_port, arrival_vc, arrival_reach, win, output_rest, pick_len, pick_vc);
+      end
+
+      assign desc_queue[s] = queue;
+      assign desc_port[s] = port;
+      assign desc_length[s] = length;
+      assign desc_out_vc[s] = vc;
+
+      // Read the staging hold and the reservation in the cycle of use
+      assign desc_fit_now[s] = fit & |(desc_port[s] & desc_open[s]);
     end
 
+    assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
     assign desc_ready[s] = next_ready(1'b1, desc_port[s], out_vc, desc_reach[s], win, output_rest, pick_len, pick_vc);
   end
 
@@ -289,6 +343,10 @@ module rtr_switch_allocator
         logic [4:0]             pointer_base;
         logic [2:0]             advanced;
         logic [NUM_OUTPUTS-1:0] reserved;
+        logic                   incoming_hit;
+        logic [6:0]             incoming_entry;
+        logic [NUM_OUTPUTS-1:0] incoming_port;
+        logic [MAX_PACKET-1:0]  incoming_length;
 
         // Find the outputs whose VC is reserved for another head
         // A head popped at the last edge loses its owner's right, so the
@@ -306,7 +364,7 @@ module rtr_switch_allocator
 
         assign head_valid[s][q] = valid;
         assign candidate_port[s][q] = valid ? port : desc_port[s];
-        assign candidate_vc[s][q] = valid ? {CLASS, dl} : {CLASS, desc_out_dl[s]};
+        assign candidate_vc[s][q] = valid ? {CLASS, dl} : {CLASS, desc_out_vc[s][0]};
         assign candidate_len[s][q] = valid ? length : desc_length[s];
 
         // Apply the last cycle's pop here, so the pop itself only loads small registers
@@ -334,10 +392,33 @@ module rtr_switch_allocator
           end
         end
 
+        // Descriptor register, copy for this queue
+        // A receive port's descriptor is registered once more for each of its
+        // queues, so that no register drives every body entry of a source.
+        // The copies hold equal bits, and keep stops synthesis from merging them.
+        if (s == VAULT) begin : g_vault
+          assign incoming_hit = desc_queue[s][q];
+          assign incoming_entry = {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+        end else begin : g_link
+          (* keep *)
+          always_ff @(posedge clk) begin
+            incoming_hit <= desc_valid[s] & (desc_vc[s] == q);
+            incoming_entry <= {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+          end
+        end
+
+        for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_incoming_port
+          assign incoming_port[o] = incoming_entry[6:4] == o;
+        end
+
+        for (genvar n = 0; n < MAX_PACKET; n++) begin : g_incoming_length
+          assign incoming_length[n] = incoming_entry[2:0] == n + 1;
+        end
+
         // Queue body behind the head
         assign body_empty = body_count == 0;
-        assign store = valid & desc_queue[s][q];
-        assign body_entry = {desc_out_port[s], desc_out_dl[s], desc_len[s]};
+        assign store = valid & incoming_hit;
+        assign body_entry = incoming_entry;
 
         always_ff @(posedge clk) begin
           if (store) begin
@@ -392,8 +473,8 @@ module rtr_switch_allocator
             valid <= 1'b1;
             ready <= body_ready;
           end else if (pop[s][q] || !valid) begin
-            valid <= desc_queue[s][q] & ~pop[s][q] | store;
-            ready <= desc_ready[s] & (desc_queue[s][q] & ~pop[s][q] | store);
+            valid <= incoming_hit & ~pop[s][q] | store;
+            ready <= desc_ready[s] & (incoming_hit & ~pop[s][q] | store);
           end else begin
             ready <= head_ready;
           end
@@ -405,9 +486,9 @@ module rtr_switch_allocator
             dl <= body_head[3];
             length <= body_len;
           end else if (pop[s][q] || !valid) begin
-            port <= desc_port[s];
-            dl <= desc_out_dl[s];
-            length <= desc_length[s];
+            port <= incoming_port;
+            dl <= incoming_entry[3];
+            length <= incoming_length;
           end
         end
 
@@ -440,22 +521,15 @@ module rtr_switch_allocator
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_pick
     logic [QUEUE_COUNT-1:0] bypass;
-    logic [QUEUE_COUNT-1:0] pick_head;
-    logic [QUEUE_COUNT-1:0] pick_bypass;
-    logic [NUM_OUTPUTS-1:0] offer_head;
-    logic [NUM_OUTPUTS-1:0] offer_bypass;
+    logic [QUEUE_COUNT-1:0] eligible;
 
-    // Arbitrate with and without the bypassed descriptor, then select late
-    assign bypass = desc_queue[s] & ~head_valid[s];
-    assign pick_head = QUEUE_COUNT'(round_robin(NUM_SOURCES'(head_eligible[s]), NUM_SOURCES'(queue_first[s])));
-    assign pick_bypass = QUEUE_COUNT'(round_robin(NUM_SOURCES'(head_eligible[s] | bypass), NUM_SOURCES'(queue_first[s])));
-    assign pick[s] = desc_fit_now[s] ? pick_bypass : pick_head;
-
-    assign offer_head = route(head_eligible[s], queue_first[s], candidate_port[s]);
-    assign offer_bypass = route(head_eligible[s] | bypass, queue_first[s], candidate_port[s]);
+    // Add the bypassed descriptor to the eligible heads
+    assign bypass = desc_queue[s] & ~head_valid[s] & {QUEUE_COUNT{desc_fit_now[s]}};
+    assign eligible = head_eligible[s] | bypass;
+    assign pick[s] = QUEUE_COUNT'(round_robin(NUM_SOURCES'(eligible), NUM_SOURCES'(queue_first[s])));
 
     // Withdraw the offer of a busy source
-    assign offer[s] = (desc_fit_now[s] ? offer_bypass : offer_head) & {NUM_OUTPUTS{source_free[s]}};
+    assign offer[s] = route(eligible, queue_first[s], candidate_port[s]) & {NUM_OUTPUTS{source_free[s]}};
 
     always_comb begin
       pick_vc[s] = '0;
@@ -487,21 +561,17 @@ module rtr_switch_allocator
   end
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_granted
-    always_comb begin
-      granted[s] = 1'b0;
-      for (int o = 0; o < NUM_OUTPUTS; o++) begin
-        granted[s] = granted[s] | win[o][s];
-      end
+    logic [NUM_OUTPUTS-1:0] source_win;
+
+    for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_win
+      assign source_win[o] = win[o][s];
     end
 
+    assign granted[s] = |source_win;
+
     // Pop the picked queue from the output wins directly
-    always_comb begin
-      pop[s] = '0;
-      for (int q = 0; q < QUEUE_COUNT; q++) begin
-        for (int o = 0; o < NUM_OUTPUTS; o++) begin
-          pop[s][q] = pop[s][q] | (win[o][s] & pick[s][q] & candidate_port[s][q][o]);
-        end
-      end
+    for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_pop
+      assign pop[s][q] = pick[s][q] & |(source_win & candidate_port[s][q]);
     end
   end
 
@@ -665,6 +735,9 @@ module rtr_switch_allocator
     logic [MAX_PACKET-1:0]                    claim_credit;
     logic                                     claim_short;
     logic                                     owner_granted;
+    logic [QUEUE_COUNT-1:0]                   source_claim;
+    logic [QUEUE_COUNT-1:0][1:0]              source_vc;
+    logic [QUEUE_COUNT-1:0][MAX_PACKET-1:0]   source_len;
 
     // Pick the first waiting head in round-robin order, whatever its credit
     for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_claim
@@ -682,9 +755,12 @@ module rtr_switch_allocator
       claim_vc = '0;
       claim_len = '0;
       for (int s = 0; s < NUM_SOURCES; s++) begin
+        source_claim = claim[s];
+        source_vc = candidate_vc[s];
+        source_len = candidate_len[s];
         for (int q = 0; q < QUEUE_COUNT; q++) begin
-          claim_vc = claim_vc | (candidate_vc[s][q] & {2{claim[s][q]}});
-          claim_len = claim_len | (candidate_len[s][q] & {MAX_PACKET{claim[s][q]}});
+          claim_vc = claim_vc | (source_vc[q] & {2{source_claim[q]}});
+          claim_len = claim_len | (source_len[q] & {MAX_PACKET{source_claim[q]}});
         end
       end
     end
@@ -693,7 +769,10 @@ module rtr_switch_allocator
     if (o == VAULT) begin : g_eject
       assign claim_credit = eject_ready[MAX_PACKET-1:0];
     end else begin : g_link
-      assign claim_credit = link_ready[o][claim_vc][MAX_PACKET-1:0];
+      logic [REACH_BITS-1:0] claim_flags;
+
+      assign claim_flags = link_ready[o][claim_vc];
+      assign claim_credit = claim_flags[MAX_PACKET-1:0];
 
       always_ff @(posedge clk) begin
         if (!reserve_valid[o] || owner_granted) begin

@@ -85,7 +85,7 @@ floorplan now draws a core of 303.48 x 200.88 um (43.9% at run p7's area) and a 
 | SLVT share | at most 28% | 7.67% of cells | run p7, `make own-checks` |
 | Scan shift through all 16 chains | every chain shifts | 16 chains, 24,005 flops, 0 failures | run p7, `make own-checks` |
 | Macro clock lead at FF | at least 60 ps | 78.1 ps least (mean 88.8) | run p7, `make own-checks` |
-| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL cannot be compiled by Icarus | run p7, `make own-checks` |
+| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL passes since commit 37ac3fe | run p7, `make own-checks`; `make xprop-rtl` |
 | Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 146,891 after the tree, the repairs and the ECO | signoff run `gaillac_rtr`, run p7 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
@@ -107,9 +107,11 @@ with two.
   head took the read pointer's select out of the loop; most of the worst paths now start at a
   receive port's descriptor registers on the west side and cross the die into the allocator's
   `link_ready` and queue `ready` registers in the same cycle, through two buffer chains on
-  long wires. Registering the descriptor at the allocator's side (one more cycle, inside the
-  latency bound of 10 with 9 used) or placing the allocator's inputs nearer the ports is the
-  next step.
+  long wires. Since then the descriptor is registered beside the allocator, in copies, with
+  its bypass checked a cycle ahead and no cycle added (run p8, placement only): it placed at
+  +37.4 ps with no descriptor path among the worst, and the loop now starts at the
+  reservation compare and the staging hold. Its clock tree, routing and sign-off are the next
+  step.
 - Setup at SS on `axi_awready` and `axi_wready` (-5.4 ps): both are combinational from
   `axi_awvalid` and `axi_wvalid`, inside the 200 ps that the two 900 ps budgets leave. Closing
   it needs readies from registers, with the address and data taken apart.
@@ -123,8 +125,8 @@ with two.
 - Utilization: 48.05% on run p7's ECO database against the 44% target; placement ends at 45%,
   and the tree's 8,898 hold buffers and the repairs add the rest.
 - The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
-  chains end on flops without reset), and cannot compile the RTL (Icarus 13 refuses the
-  allocator's variable selects on the outer dimension of packed arrays).
+  chains end on flops without reset). On the RTL it passes since commit 37ac3fe, which keeps
+  every variable index of the allocator last in its select so that Icarus 13 builds it.
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - The allocation loop has no spare gate levels, so the weighted arbitration of the later
@@ -154,6 +156,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts grt route final` | Clock tree (with the AXI hold stage), global route, detailed route and GDS |
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
+| `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
 | `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in `build/flow/eco` |
 | `make signoff` | Rebuilds to GDS and through the ECO, runs the whole `signoff run` on the ECO's results and the own checks |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure |
