@@ -62,6 +62,46 @@ proc place_near_port {inst port_name} {
     $inst setPlacementStatus PLACED
 }
 
+# Tell whether a flop's value is known once reset has been applied
+# The flop must be cleared by a synchronous reset (the synthesized names keep
+# Yosys's $_SDFF and $_SDFFE cells), and so must every register in the fan-in
+# of its D pin, and of theirs, up to a bound. Ports are driven in reset. A
+# macro or a register without reset in that cone could carry an unknown into
+# the flop after reset ends.
+proc cleared_by_reset {inst} {
+    set pattern {*$_SDFF*}
+    if {![string match $pattern [$inst getName]]} {
+        return 0
+    }
+    set seen [dict create [$inst getName] 1]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set data_pin {}
+        foreach pin [get_pins -of_objects [get_cells [$current getName]]] {
+            if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "D"} {
+                set data_pin $pin
+            }
+        }
+        foreach cell [get_fanin -to $data_pin -flat -startpoints_only -only_cells] {
+            set source [sta::sta_to_db_inst $cell]
+            if {$source eq "NULL" || [dict exists $seen [$source getName]]} {
+                continue
+            }
+            if {![string match $pattern [$source getName]] || [[$source getMaster] isBlock]} {
+                return 0
+            }
+            dict set seen [$source getName] 1
+            lappend queue $source
+            if {[dict size $seen] > 200} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # Collect the scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -82,10 +122,49 @@ foreach entry $flops {
     [[lindex $entry 0] findITerm SE] connect $enable_net
 }
 
+# Choose the last flop of each chain
+# A chain that ends on a flop without reset leaves scan_out unknown after
+# reset. Each chain ends instead on the nearest flop to its scan_out pin that
+# reset clears for good (see cleared_by_reset). On the placed database of run
+# p7 only the 40 AXI configuration registers qualify, all beside the AXI
+# port in the middle of the south edge. The design has no synchronizer, so no
+# chain can end on a first stage.
+set candidates {}
+foreach entry $flops {
+    if {[cleared_by_reset [lindex $entry 0]]} {
+        lappend candidates $entry
+    }
+}
+puts "scan_stitch: [llength $candidates] flops are cleared by reset with their whole fan-in"
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set nearest ""
+    foreach entry $candidates {
+        lassign $entry inst x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$entry ni $ends && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $entry]
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 934 "No flop that reset clears is left to end chain $chain"
+    }
+    lappend ends [lindex $nearest 1]
+    puts "scan_stitch: chain $chain ends on [[lindex $nearest 1 0] getName]"
+}
+set rest {}
+foreach entry $flops {
+    if {$entry ni $ends} {
+        lappend rest $entry
+    }
+}
+
 # Stitch one chain per vertical stripe of the die
 # Each chain starts at its scan_in pin on the south edge, climbs the west half of
-# its stripe and comes back down the east half to its scan_out pin.
-set flops [lsort -integer -index 1 $flops]
+# its stripe, comes back down the east half and ends on its chosen flop.
+set flops [lsort -integer -index 1 $rest]
+set flop_count [llength $flops]
 set first 0
 set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -94,8 +173,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set middle [expr {[llength $stripe] / 2}]
     set climb [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
     set descent [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
+    set order [concat $climb $descent [list [lindex $ends $chain]]]
+
     set previous_net [input_net "scan_in\[$chain\]"]
-    foreach entry [concat $climb $descent] {
+    foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $previous_net
         set output [$inst findITerm QN]
@@ -119,7 +200,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set longest [expr {max($longest, [llength $stripe])}]
     set first $last
 }
-puts "Stitched $flop_count scan flops into $chain_count chains of at most $longest"
+puts "Stitched [expr {$flop_count + $chain_count}] scan flops into $chain_count chains of at most [expr {$longest + 1}]"
 
 # Check the constraints with the chains in place
 if {![check_setup -verbose]} {
