@@ -32,6 +32,7 @@ ROUTE_COMMON = flow/config.mk flow/config_route.mk flow/sdc/gaillac_rtr.sdc \
 	$(FLOW_HOME)/platforms/asap7/config.mk
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/scripts/cts.tcl flow/scripts/remove_dangling_ties.tcl flow/scripts/post_cts.tcl flow/scripts/clock_branches.tcl \
+	flow/scripts/scan_reorder.tcl \
 	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl
 AXI_INPUTS = $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 	flow/scripts/axi_hold.tcl flow/scripts/axi_slack.tcl flow/scripts/axi_repair.tcl flow/scripts/one_corner.tcl

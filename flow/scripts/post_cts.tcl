@@ -3,6 +3,9 @@
 # Hang the macros and the AXI clock gate on the tree
 source [file join [file dirname [info script]] clock_branches.tcl]
 
+# Order the scan chains by clock branch before hold is repaired
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
