@@ -269,7 +269,7 @@ puts [format "clock_branches: %d delay cells at the register tree root, macros l
 # Its tap cell stands beside the gate and takes the latest nearby tree net that
 # arrives about 60 ps before the clk mean, which the gate and the AXI tree take
 # up. It moves to an earlier net while the AXI registers are still too late.
-set nets [tree_nets [[$register_root findITerm A] getNet]]
+set nets [tree_nets [[$register_root findITerm Y] getNet]]
 set gate_tap [insert_cell $tap_master axi_clock_gate_tap [list [sta::sta_to_db_pin $gate_pin]] $gate_location]
 dict set branches $gate_name tap $gate_tap
 dict set branches $gate_name excluded {}
