@@ -125,44 +125,89 @@ force a stage, delete its stamp.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder builds the register tree from ``clk`` with BUFx12 in LVT.
+The clock enters at ``clk`` in the middle of the south edge and has to reach
+about 24,000 registers spread over the whole core and 20 macros in the west
+band. ``flow/scripts/cts.tcl`` builds the upper part of the tree from what it
+finds in the placed database (the pin, the register and macro clock pins and
+the macro outlines), and the tree builder builds the register tree below it.
+Nothing in the scripts depends on the outline's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - from, to
+   * - register trunk
+     - BUFx24, one at the pin and about one per 120 um
+     - ``clk`` pin to the mean location of the registers (net ``clock_root``)
+   * - register tree
+     - tree builder, BUFx12
+     - ``clock_root`` to about 800 leaf buffers, each with up to 30 registers
+       within 40 um
+   * - macro spur
+     - BUFx24, one at the pin and about one per 120 um
+     - ``clk`` pin to the mean location of the macro clock pins (net
+       ``clock_macro``)
+   * - macro rows
+     - one BUFx24 per macro row
+     - ``clock_macro`` to the middle of the row
+   * - macro taps
+     - one BUFx12 per macro
+     - row driver to the macro's two clock pins (25 fF each)
+   * - register delay
+     - BUFx4, as many as the macros need
+     - ahead of the trunk's first buffer
+
 Clock wires are estimated as M5 (19 ohm/um) instead of the platform's
-51 ohm/um, since the clock is routed on M4 to M7.
+51 ohm/um, since the clock is routed on M4 to M7. On M5 a 120 um wire takes
+about as long as a buffer stage, so the trunk and the spur get a repeater
+about every 120 um and no more.
+
+Every cell and net is derated by 5% early and late, and only the part of the
+clock path that launch and capture share is given back (clock reconvergence
+pessimism removal). A path between two registers whose clock paths part at
+the H-tree root pays 5% of everything below the root at each end. The tree
+builder's H-tree halves the clusters at each level until a branch holds at
+most 15, so its depth follows the number of clusters. Left to itself it made
+2,070 clusters of up to 20 registers within 50 um, and eight levels, each a
+BUFx12 stage of 30 to 40 ps at SS. Clusters of 30 within 40 um give about
+800, and six levels. The trunk puts the tree's root at the middle of the
+registers, so the long wire from the pin is shared by every register path
+and its derate is given back.
 
 The macro clock pins must lead the registers that write to the macros and
-read from them by at least 60 ps at FF, about 100 ps at SS. Without that, the
-macro's 50 ps hold time would need buffers on each of its 1,600 data,
-address and enable inputs. The tree builder puts the 40 macro clock pins on
-a tree of their own, which reaches the macros with fewer levels than the
-register tree, and then delays it to match the registers. The hook
-``flow/scripts/clock_branches.tcl`` works from that tree after it is built:
+read from them by at least 60 ps at FF, because the macro's 50 ps hold time
+would otherwise need buffers on each of its 1,600 data, address and enable
+inputs. The macros therefore have a spur of their own, with five stages
+where the registers have about ten. Rows are found as macros whose outlines
+overlap in y. Each macro gets its own tap, because one row driver cannot
+drive ten 25 fF pins with a clean slew. The hook
+``flow/scripts/clock_branches.tcl`` then measures each macro against its
+earliest ``clk`` register among those that write to it or read from it:
 
-1. It takes out the tree builder's delay buffers on the macro tree, which
-   leaves the macros 40 to 70 ps ahead.
-2. It puts BUFx4 delay cells at the root of the register tree until every
+1. It puts BUFx4 delay cells ahead of the trunk's first buffer until every
    macro leads by at least 80 ps at FF. Every register and the AXI clock gate
-   share this delay.
-3. It adds BUFx4 delay cells beside each macro that leads by more than 100 ps,
+   share this delay, so it costs no derate on register paths.
+2. It adds BUFx4 delay cells beside each macro that leads by more than 100 ps,
    and takes one out again if that leaves it under 80 ps.
 
-Each macro is measured against its earliest ``clk`` register among those
-that write to it or read from it. The 20 to 40 ps above the required 60 ps
-are kept for repair and routing, which took 14 ps of the least lead between
-the tree and the extracted layout in a trial to GDS.
-
-The macros are not hung on the register tree itself. The register-tree nets
-near the macros arrive too late, and the earlier ones run far from them, so
-the wire to a macro's two 25 fF clock pins costs more than the lead it
-should give. In a trial of this stage on the first placed run (p1), the
-macro tree led by 41.0 to 68.5 ps at FF once its delay buffers were out,
-three delay cells at the register root raised that to 84.0 to 111.5 ps, and
-the trim, then aimed at 70 to 90 ps, left 72.5 to 104.5 ps.
+The 20 to 40 ps above the required 60 ps are kept for repair and routing,
+which took 14 ps of the least lead between the tree and the extracted layout
+in a trial to GDS. On run p7's placed database the spur alone led by 51.8 to
+63.8 ps at FF, and two delay cells took that to 82.6 to 94.6 ps with no
+delay cell at any macro. The lead is about 1.9 times larger at SS (156 to
+170 ps), because the register path holds more cells and the macro path more
+wire.
 
 The AXI clock gate ``u_axi_clock_gate`` is taken off ``clk`` before the tree
-is built, because the tree builder would otherwise put it on the macro tree
-and clock the AXI registers about 200 ps early. Afterwards a tap cell beside
-the gate takes the latest nearby register-tree net that is early enough, and
-delay cells bring the AXI registers to within 10 ps of the ``clk`` mean.
+is built, because the tree builder would treat it as a sink and clock the
+AXI registers behind it about 200 ps early. Afterwards a tap cell beside the
+gate takes the latest register-tree net within 50 um that arrives about
+60 ps before the ``clk`` mean, and delay cells bring the AXI registers to
+within 10 ps of that mean. The gate sits beside the south pin, where only the
+trunk's first net is early enough, so on run p7's placed database it took
+that net and two delay cells (5.9 ps from the mean at FF).
 
 OpenSTA gives a generated clock the fast corner's early source latency and
 the slow corner's late one when both corners are loaded in one session. The
@@ -170,6 +215,22 @@ AXI registers' arrival is therefore rebuilt from the ``clk`` arrival at the
 gate, the gate's delay and the network below it. That gives the same figure
 as a session with one corner, which is how sign-off times each corner. The
 flow's own repair still sees the mixed latency (see `Known limits`_).
+
+The scan stitch after global placement orders each chain by location, before
+any tree exists, and ends each chain on an AXI register that reset clears
+and that only AXI writes change, so that ``scan_out`` is known after reset. A
+shift path from one flop's QN to the next flop's SI has no logic, so it
+misses hold at FF wherever the capturing flop's clock arrives later than the
+launching flop's by more than the clock-to-QN delay less the hold time, the
+uncertainty and the derate on the two clock paths below their common point.
+On run p7's tree no link between two flops on one leaf buffer needed a hold
+buffer, and 2,153 of the 5,848 links between leaves of different parents
+did. Once the branches are hung, ``flow/scripts/scan_reorder.tcl`` therefore
+orders each chain again: it keeps the chain's flops and its last flop,
+groups the others by leaf buffer, orders the leaves by the branches above
+them in the order in which the stitch first reached them, and keeps the
+stitch's order within a leaf. Buffers that placement repair put on a link
+are followed and kept.
 
 After the branches, the POST_CTS hook sets ``::clock_tree_built``, reads the
 SDC again so that port budgets count from the mean clock arrival of the

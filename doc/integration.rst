@@ -172,9 +172,9 @@ Scan has 16 chains of ``SDFHx1`` flops, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` high. The cell has only a
 QN output, so each chain inverts. In the RTL ``scan_out`` is tied low, and
 the chains exist only in the netlist after insertion. Each chain ends on an
-AXI configuration register, so with ``scan_en`` low ``scan_out[i]`` is the
-inverse of one configuration bit: known after reset, and changed only by an
-AXI write to that register.
+AXI register (a configuration bit or the write response flag), so with
+``scan_en`` low ``scan_out[i]`` is the inverse of that register: known after
+reset, and changed only by AXI writes.
 
 Hand-off views
 --------------

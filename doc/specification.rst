@@ -403,8 +403,9 @@ Scan
 
 Scan uses 16 chains of ``SDFHx1`` flops, stitched by location in the flow.
 The cell has only a QN output, so the chains invert. Each chain ends on an
-AXI configuration register, which both resets clear and which keeps its value
-until written, so ``scan_out`` is known from the end of reset. ``scan_en`` drives the
+AXI register that reset clears and that changes only on an AXI write (a
+configuration bit or the write response flag), so ``scan_out`` is known from
+the end of reset. ``scan_en`` drives the
 test enable of the one clock gate, so a shift reaches the AXI flops too. The
 RTL carries the scan ports with ``scan_out`` tied low and ``scan_in``
 unconnected. Shift runs at 100 MHz in mode ``shift``.

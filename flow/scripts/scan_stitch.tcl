@@ -126,9 +126,9 @@ foreach entry $flops {
 # A chain that ends on a flop without reset leaves scan_out unknown after
 # reset. Each chain ends instead on the nearest flop to its scan_out pin that
 # reset clears for good (see cleared_by_reset). On the placed database of run
-# p7 only the 40 AXI configuration registers qualify, all beside the AXI
-# port in the middle of the south edge. The design has no synchronizer, so no
-# chain can end on a first stage.
+# p7 only 40 AXI registers qualify (39 configuration bits and the write
+# response flag), all beside the AXI port in the middle of the south edge.
+# The design has no synchronizer, so no chain can end on a first stage.
 set candidates {}
 foreach entry $flops {
     if {[cleared_by_reset [lindex $entry 0]]} {
