@@ -265,8 +265,11 @@ as a session with one corner, which is how sign-off times each corner. The
 flow's own repair still sees the mixed latency (see `Known limits`_).
 
 The scan stitch after global placement orders each chain by location, before
-any tree exists, and ends each chain on an AXI register that reset clears
-and that only AXI writes change, so that ``scan_out`` is known after reset. A
+any tree exists, and drives each ``scan_out`` through an AND2 of the chain's
+last flop and ``scan_en``, so that ``scan_out`` is 0 with ``scan_en`` low, as
+the RTL ties it, and known after reset although the last flop has no reset.
+Ending each chain on a flop that reset clears with its whole fan-in found
+only three such flops once the AXI write data became a held register. A
 shift path from one flop's QN to the next flop's SI has no logic, so it
 misses hold at FF wherever the capturing flop's clock arrives later than the
 launching flop's by more than the clock-to-QN delay less the hold time, the

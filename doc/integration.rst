@@ -171,10 +171,9 @@ Test
 Scan has 16 chains of ``SDFHx1`` flops, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at 100 MHz with ``scan_en`` high. The cell has only a
 QN output, so each chain inverts. In the RTL ``scan_out`` is tied low, and
-the chains exist only in the netlist after insertion. Each chain ends on an
-AXI register (a configuration bit or the write response flag), so with
-``scan_en`` low ``scan_out[i]`` is the inverse of that register: known after
-reset, and changed only by AXI writes.
+the chains exist only in the netlist after insertion. Each ``scan_out[i]`` is
+the AND of its chain's last flop and ``scan_en``, so with ``scan_en`` low it is
+0, as in the RTL.
 
 Hand-off views
 --------------

@@ -462,10 +462,9 @@ Scan
 ----
 
 Scan uses 16 chains of ``SDFHx1`` flops, stitched by location in the flow.
-The cell has only a QN output, so the chains invert. Each chain ends on an
-AXI register that reset clears and that changes only on an AXI write (a
-configuration bit or the write response flag), so ``scan_out`` is known from
-the end of reset. ``scan_en`` drives the
+The cell has only a QN output, so the chains invert. Each ``scan_out`` is the
+AND of its chain's last flop and ``scan_en``, so it is 0 whenever ``scan_en``
+is low, as in the RTL, and known from reset on. ``scan_en`` drives the
 test enable of the one clock gate, so a shift reaches the AXI flops too. The
 RTL carries the scan ports with ``scan_out`` tied low and ``scan_in``
 unconnected. Shift runs at 100 MHz in mode ``shift``.

@@ -5,8 +5,9 @@
 # on different leaf buffers, and 2,153 of the links between leaves of
 # different parents needed hold buffers (2,374 in all), where no link inside
 # one leaf did. Each chain keeps its flops, its scan_in pin and its last flop,
-# which reset clears, and takes the others leaf by leaf: leaves in the order
-# of the branch above them, and each leaf's flops in their stitched order.
+# which drives the scan_out gate, and takes the others leaf by leaf: leaves in
+# the order of the branch above them, and each leaf's flops in their stitched
+# order.
 set block [ord::get_db_block]
 
 # Return the clock nets from a flop's leaf up two branch levels

@@ -62,46 +62,6 @@ proc place_near_port {inst port_name} {
     $inst setPlacementStatus PLACED
 }
 
-# Tell whether a flop's value is known once reset has been applied
-# The flop must be cleared by a synchronous reset (the synthesized names keep
-# Yosys's $_SDFF and $_SDFFE cells), and so must every register in the fan-in
-# of its D pin, and of theirs, up to a bound. Ports are driven in reset. A
-# macro or a register without reset in that cone could carry an unknown into
-# the flop after reset ends.
-proc cleared_by_reset {inst} {
-    set pattern {*$_SDFF*}
-    if {![string match $pattern [$inst getName]]} {
-        return 0
-    }
-    set seen [dict create [$inst getName] 1]
-    set queue [list $inst]
-    while {[llength $queue]} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set data_pin {}
-        foreach pin [get_pins -of_objects [get_cells [$current getName]]] {
-            if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "D"} {
-                set data_pin $pin
-            }
-        }
-        foreach cell [get_fanin -to $data_pin -flat -startpoints_only -only_cells] {
-            set source [sta::sta_to_db_inst $cell]
-            if {$source eq "NULL" || [dict exists $seen [$source getName]]} {
-                continue
-            }
-            if {![string match $pattern [$source getName]] || [[$source getMaster] isBlock]} {
-                return 0
-            }
-            dict set seen [$source getName] 1
-            lappend queue $source
-            if {[dict size $seen] > 200} {
-                return 0
-            }
-        }
-    }
-    return 1
-}
-
 # Collect the scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -122,48 +82,10 @@ foreach entry $flops {
     [[lindex $entry 0] findITerm SE] connect $enable_net
 }
 
-# Choose the last flop of each chain
-# A chain that ends on a flop without reset leaves scan_out unknown after
-# reset. Each chain ends instead on the nearest flop to its scan_out pin that
-# reset clears for good (see cleared_by_reset). On the placed database of run
-# p7 only 40 AXI registers qualify (39 configuration bits and the write
-# response flag), all beside the AXI port in the middle of the south edge.
-# The design has no synchronizer, so no chain can end on a first stage.
-set candidates {}
-foreach entry $flops {
-    if {[cleared_by_reset [lindex $entry 0]]} {
-        lappend candidates $entry
-    }
-}
-puts "scan_stitch: [llength $candidates] flops are cleared by reset with their whole fan-in"
-set ends {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-    set nearest ""
-    foreach entry $candidates {
-        lassign $entry inst x y
-        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-        if {$entry ni $ends && ($nearest eq "" || $distance < [lindex $nearest 0])} {
-            set nearest [list $distance $entry]
-        }
-    }
-    if {$nearest eq ""} {
-        utl::error FLW 934 "No flop that reset clears is left to end chain $chain"
-    }
-    lappend ends [lindex $nearest 1]
-    puts "scan_stitch: chain $chain ends on [[lindex $nearest 1 0] getName]"
-}
-set rest {}
-foreach entry $flops {
-    if {$entry ni $ends} {
-        lappend rest $entry
-    }
-}
-
 # Stitch one chain per vertical stripe of the die
 # Each chain starts at its scan_in pin on the south edge, climbs the west half of
-# its stripe, comes back down the east half and ends on its chosen flop.
-set flops [lsort -integer -index 1 $rest]
+# its stripe and comes back down the east half.
+set flops [lsort -integer -index 1 $flops]
 set flop_count [llength $flops]
 set first 0
 set longest 0
@@ -173,7 +95,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set middle [expr {[llength $stripe] / 2}]
     set climb [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
     set descent [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
-    set order [concat $climb $descent [list [lindex $ends $chain]]]
+    set order [concat $climb $descent]
 
     set previous_net [input_net "scan_in\[$chain\]"]
     foreach entry $order {
@@ -187,11 +109,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # Take the port away from its tie cell
+    # Gate the chain's output with the shift enable
+    # Most flops have no reset, so the last one's value is unknown after reset.
+    # With scan_en low the AND holds scan_out at 0, as the RTL ties it, and the
+    # chain passes only while it shifts.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $gated_net
+    place_near_port $gate "scan_out\[$chain\]"
     set port_input [output_buffer_input "scan_out\[$chain\]"]
     set tie_net [$port_input getNet]
     $port_input disconnect
-    $port_input connect $previous_net
+    $port_input connect $gated_net
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
         set tie_inst [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbInst_destroy $tie_inst
@@ -200,7 +131,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set longest [expr {max($longest, [llength $stripe])}]
     set first $last
 }
-puts "Stitched [expr {$flop_count + $chain_count}] scan flops into $chain_count chains of at most [expr {$longest + 1}]"
+puts "Stitched $flop_count scan flops into $chain_count chains of at most $longest, each gated by scan_en at its scan_out"
 
 # Check the constraints with the chains in place
 if {![check_setup -verbose]} {
