@@ -259,6 +259,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set length 0
     set driver [driver_through_buffers [$output getNet]]
+
+    # Step through the gate that holds scan_out low outside shift
+    if {$driver ne "NULL" && ![is_port $driver] && [string match AND2* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        set enable [driver_through_buffers [[$gate findITerm B] getNet]]
+        if {$enable eq "NULL" || ![is_port $enable] || [$enable getName] ne "scan_en"} {
+            lappend problems "scan_out\[$chain\] gate [$gate getName] is not enabled by scan_en"
+        }
+        set driver [driver_through_buffers [[$gate findITerm A] getNet]]
+    } else {
+        lappend problems "scan_out\[$chain\] is not gated by scan_en"
+    }
     while {1} {
         if {$driver eq "NULL"} {
             lappend problems "chain $chain is broken after $length flops"
