@@ -18,10 +18,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # cts.tcl builds the register trunk to clock_root and the macros' own
-# distribution, and the tree builder takes the registers from clock_root. Clusters of up to 30 registers within 40 um give
-# about 800 leaf buffers, where the builder's own choice of 20 within 50 um
-# gave 2,070 and two more H-tree levels, each a BUFx12 stage on every
-# register's path. CTS_ARGS replaces the stock cluster and buffer settings.
+# distribution, and the tree builder takes the registers from clock_root.
+# Clusters of up to 30 registers within 40 um give about 800 leaf buffers and
+# 913 clock buffers in all, where the builder's own choice of 20 within 50 um
+# gave 2,070 leaves, 2,377 buffers and 1,808 dummy loads, at the same depth.
+# CTS_ARGS replaces the stock cluster and buffer settings.
 export CTS_ARGS = -clk_nets clock_root -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl

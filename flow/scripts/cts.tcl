@@ -15,7 +15,8 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "is_clock == 1"] {
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+foreach pin [get_pins -of_objects $gates -filter "is_clock == 1"] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[$iterm getNet] ne $clock_net} {
         utl::error FLW 941 "[get_full_name $pin] is not on the clk net"
@@ -23,6 +24,17 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
     $iterm disconnect
     puts "cts: took [get_full_name $pin] off the clk net"
 }
+
+# Give the tree builder the gated clock's net too
+# With -clk_nets the builder makes a tree only for the nets listed. Left
+# out, the gate drove its 82 registers through one net, whose clock arrivals
+# at SS ran from 461 to 602 ps.
+set tree_args $::env(CTS_ARGS)
+set index [expr {[lsearch -exact $tree_args -clk_nets] + 1}]
+foreach pin [get_pins -of_objects $gates -filter "direction == output"] {
+    lset tree_args $index [concat [lindex $tree_args $index] [[[sta::sta_to_db_pin $pin] getNet] getName]]
+}
+set ::env(CTS_ARGS) $tree_args
 
 # Return a point moved east of any macro that covers it
 proc clear_of_macros {x y} {
