@@ -167,14 +167,24 @@ about every 120 um and no more.
 Every cell and net is derated by 5% early and late, and only the part of the
 clock path that launch and capture share is given back (clock reconvergence
 pessimism removal). A path between two registers whose clock paths part at
-the H-tree root pays 5% of everything below the root at each end. The tree
-builder's H-tree halves the clusters at each level until a branch holds at
-most 15, so its depth follows the number of clusters. Left to itself it made
-2,070 clusters of up to 20 registers within 50 um, and eight levels, each a
-BUFx12 stage of 30 to 40 ps at SS. Clusters of 30 within 40 um give about
-800, and six levels. The trunk puts the tree's root at the middle of the
-registers, so the long wire from the pin is shared by every register path
-and its derate is given back.
+the H-tree root pays 5% of everything below the root at each end, so the
+stages below the root cost slack and the stages above it do not. The trunk
+puts the root at the middle of the registers, so the long wire from the pin
+is shared by every register path and its derate is given back.
+
+Below the root the tree builder's H-tree halves the clusters at each level
+until a branch holds at most 15, and puts repeaters on the long upper
+branches. Left to itself it made 2,070 clusters of up to 20 registers within
+50 um (2,377 buffers and 1,808 dummy loads for balance). Clusters of 30
+within 40 um give 798 (913 buffers and 31 dummy loads) and six levels
+instead of eight, but the repeaters keep eight BUFx12 on every path in both,
+and a leaf with 30 registers takes about 50 ps at SS against 37 ps with 12.
+The larger clusters therefore save clock buffers, area and clock power, not
+insertion delay. Larger buffers do not save it either: on run p7's placed
+database a tree built with BUFx16f and BUFx24 as well, and BUFx24 at the
+root and all 798 leaves, reached the registers at 421.7 ps at SS and
+275.9 ps at FF, against 430.1 and 265.9 ps with BUFx12, so the tree keeps
+BUFx12.
 
 The macro clock pins must lead the registers that write to the macros and
 read from them by at least 60 ps at FF, because the macro's 50 ps hold time
@@ -205,9 +215,9 @@ is built, because the tree builder would treat it as a sink and clock the
 AXI registers behind it about 200 ps early. Afterwards a tap cell beside the
 gate takes the latest register-tree net within 50 um that arrives about
 60 ps before the ``clk`` mean, and delay cells bring the AXI registers to
-within 10 ps of that mean. The gate sits beside the south pin, where only the
-trunk's first net is early enough, so on run p7's placed database it took
-that net and two delay cells (5.9 ps from the mean at FF).
+within 10 ps of that mean. The gate sits beside the south pin, where within
+50 um only the trunk's first net is early enough, so on run p7's placed
+database it took that net and ten delay cells (see below).
 
 OpenSTA gives a generated clock the fast corner's early source latency and
 the slow corner's late one when both corners are loaded in one session. The
@@ -274,6 +284,79 @@ frees ``scan_en`` again, which gives the AXI registers their real latency
 and adds only the flow mode's own paths. On the tree of run p4 the shift-mode
 step took the AXI inputs from -26.7 ps to +10.0 ps of hold at FF with 98
 buffers.
+
+Tree on run p7's placed database
+""""""""""""""""""""""""""""""""
+
+The tree stage was run (``make cts``, 4 threads) on the placed database of
+run p7 after its chains had been stitched again by the present
+``scan_stitch.tcl``, against run p7's own tree stage on the same placement.
+Slack and common path are from one-corner sessions in mode ``func`` with
+placement parasitics (``make stage-timing`` settings) on ``4_cts.odb``. The
+derate cost is 5% of the launch and capture clock paths, and the credit is
+the reconvergence pessimism given back, averaged over the 20 worst setup
+paths at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run p7
+     - this tree
+   * - insertion delay at SS, mean (spread)
+     - 467.9 ps (49.1 ps)
+     - 431.5 ps (39.1 ps)
+   * - insertion delay at FF, mean (spread)
+     - 282.4 ps (35.8 ps)
+     - 266.7 ps (32.2 ps)
+   * - delay cells at the register root
+     - 3
+     - 2
+   * - clock buffers from the tree builder
+     - 2,399 and 1,815 dummy loads
+     - 922 and 38 dummy loads, and 29 from ``cts.tcl``
+   * - least macro lead at FF
+     - 82.7 ps
+     - 83.3 ps
+   * - 20 worst setup paths at SS: derate cost, credit
+     - 47.2 ps, 24.9 ps
+     - 42.8 ps, 23.2 ps
+   * - setup at SS after the repair
+     - -22.1 ps, 34 endpoints
+     - -5.0 ps, 1 endpoint
+   * - hold endpoints below margin, hold buffers
+     - 4,019, 8,898
+     - 2,099, 7,311
+   * - hold buffers behind an input port
+     - 6,178
+     - 6,377
+   * - hold buffers behind a flop (scan links)
+     - 2,355
+     - 94
+   * - hold buffers behind a macro
+     - 332
+     - 813
+
+The chain order took the hold buffers on scan links from 2,355 to 94, and
+setup after the repair improved by 17 ps. The insertion delay fell by only
+36 ps, one delay cell and the spread's late end, because the path from root
+to leaf still holds eight BUFx12. Most hold buffers now sit behind the link
+and vault inputs (``rx*_flit`` and ``vault_in_flit``, about 770 each). Their
+budgets have a ``-min`` of 0 at a reference register near the clock mean, and
+the input register and that reference share only the trunk and the root, so
+each input path pays the derate on both clock paths below the root, the
+8 ps uncertainty and the 10 ps margin. The macros' read data took 481 more
+buffers. The macros lead their registers by 157.1 ps at SS against 132.8 ps
+on run p7, which shortens the read paths for hold at SS, but which corner
+asked for those buffers was not checked.
+
+The AXI clock gate took ten delay cells behind the trunk's first net, and its
+registers sit 28.0 ps after the ``clk`` mean at SS (run p7: 8.7 ps) and
+0.2 ps before it at FF. The ``axi`` step's hold repair at SS then started
+from -74.0 ps (run p7: -33.7 ps); it ended at +10.0 ps, with ``axi_awready``
+and ``axi_wready`` 12.2 and 11.0 ps short of setup at SS (run p7: 11.5 and
+10.3). A tap on an H-tree net within 100 um of the gate would need fewer
+delay cells.
 
 Repair corners
 ~~~~~~~~~~~~~~
