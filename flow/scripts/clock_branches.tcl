@@ -213,7 +213,7 @@ dict set branches $gate_name [dict create kind gate cell $gate pins $gate_pin \
 set macro_names [dict keys [dict remove $branches $gate_name]]
 puts "clock_branches: [llength $macro_names] macros and the AXI clock gate"
 
-# Find where the macro tree leaves the register tree
+# Find where the macro spur leaves the register trunk
 foreach pin [register_clock_pins clk] {
     if {[clock_arrival $pin fast clk] ne ""} {
         set register_nets [upstream_nets $pin]
@@ -234,21 +234,11 @@ if {$split_net eq ""} {
 set register_root [[[lindex $register_nets [expr {[lsearch $register_nets $split_net] - 1}]] getFirstOutput] getInst]
 puts "clock_branches: the trees part at [$split_net getName], the register tree starts at [$register_root getName]"
 
-# Take out the tree builder's latency balancing
-# The tree builder delays the macro tree to match the registers. Its delay
-# buffers are taken out, because the macros must lead.
-set removed 0
-foreach net $macro_nets {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
-        remove_cell [$driver getInst]
-        incr removed
-    }
-}
+# Measure the macros' lead on their own spur
 estimate_parasitics -placement
 set leads [lmap name $macro_names {branch_lead $name}]
-puts [format "clock_branches: took out %d delay buffers, macros now lead by %.1f to %.1f ps at FF" \
-    $removed [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+puts [format "clock_branches: macros lead by %.1f to %.1f ps at FF" \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # Delay the register tree until every macro leads enough
 # These cells stand at the root of the register tree, so every register and
