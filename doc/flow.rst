@@ -338,7 +338,10 @@ paths at SS.
      - 813
 
 The chain order took the hold buffers on scan links from 2,355 to 94, and
-setup after the repair improved by 17 ps. The insertion delay fell by only
+setup after the repair improved by 17 ps. On this ``4_cts.odb`` the scan
+shift check passes (16 chains, 24,005 flops, no failure), the four-state
+check passes on a netlist written from it (2,112 samples, none unknown), and
+``check_macro_clock`` passes and still fails on ``macro_clock_late.tcl``. The insertion delay fell by only
 36 ps, one delay cell and the spread's late end, because the path from root
 to leaf still holds eight BUFx12. Most hold buffers now sit behind the link
 and vault inputs (``rx*_flit`` and ``vault_in_flit``, about 770 each). Their
