@@ -1149,6 +1149,7 @@ module gaillac_rtr_tb;
       end
       packet = scoreboard.expected[found][0];
       scoreboard.pop(found);
+      packet.head_out_cycle = cycle;
       if (packet == watch_packet) begin
         watch_cycle = cycle;
         for (int vc = 0; vc < VCS; vc++) flits_at_watch[vc] = vc_flits[port][vc];
@@ -1280,6 +1281,7 @@ module gaillac_rtr_tb;
       end
       packet = scoreboard.expected[found][0];
       scoreboard.pop(found);
+      packet.head_out_cycle = cycle;
       if (verbose) $display("cycle %0d: vault_out starts %s", cycle, packet.describe());
       eject_current = packet;
       eject_index = 0;
@@ -3170,6 +3172,198 @@ module gaillac_rtr_tb;
     check_quiet();
   endtask
 
+  // Grant cycles where a new descriptor meets another grant
+  // Every transmit VC is held at zero credit and each case gives it exactly
+  // what the case needs, so the allocation rule fixes the cycle of each grant.
+  // A source reaches the crossbar 3 cycles after its grant and the transmit
+  // port adds 3 more, so the pins show the grant 6 cycles later.
+  localparam int GRANT_TO_PINS = 6;
+
+  function automatic int vc_queue(int source, int vc);
+    return source == VAULT ? vc >> 1 : vc;
+  endfunction
+
+  function automatic longint granted_cycle(rtr_packet packet);
+    return packet.head_out_cycle < 0 ? -1 : packet.head_out_cycle - GRANT_TO_PINS;
+  endfunction
+
+  // Queue packets so that each reaches allocation at its offset from the first
+  task automatic place(rtr_packet packets [$], int offsets [$]);
+    int start [$];
+    int first = 0;
+    int last = -1000;
+    // Find the range by hand, because Verilator 5.046 gets min() and max() of this queue wrong
+    foreach (packets[index]) begin
+      start.push_back(offsets[index] - (packets[index].source == VAULT ? packets[index].length + 1 : 3));
+      if (start[index] < first) first = start[index];
+      if (start[index] > last) last = start[index];
+    end
+    for (int moment = first; moment <= last; moment++) begin
+      foreach (packets[index]) begin
+        if (start[index] == moment) queue_packet(packets[index]);
+      end
+      step();
+    end
+  endtask
+
+  // Return exactly count held credits on each of two VCs of one port
+  task automatic exact_credits(int port, int vc, int count, int other_vc, int other_count);
+    far_end[port].allowance[vc] += count;
+    far_end[port].allowance[other_vc] += other_count;
+    while (far_end[port].allowance[vc] != 0 || far_end[port].allowance[other_vc] != 0) step();
+    wait_cycles(3);
+  endtask
+
+  // Return one held credit and give the cycle in which it is on the pins
+  task automatic one_credit(int port, int vc, output longint pin_cycle);
+    far_end[port].allowance[vc] = 1;
+    while (far_end[port].allowance[vc] != 0) step();
+    pin_cycle = cycle;
+  endtask
+
+  // Two sources offer one transmit port, the second gap cycles after the first
+  // spare is the credit left to the second beyond its length once the first
+  // has taken its own.
+  task automatic grant_meet(int first_source, int first_vc, int first_length, int second_source, int second_vc,
+                            int second_length, int out_port, int gap, int spare);
+    rtr_packet first;
+    rtr_packet second;
+    longint offer;
+    longint expected;
+    longint credit_cycle;
+    first = make_packet(first_source, vc_queue(first_source, first_vc), out_port, first_length);
+    second = make_packet(second_source, vc_queue(second_source, second_vc), out_port, second_length);
+    exact_credits(out_port, first_vc, first_length, second_vc, second_length + spare);
+    place('{first, second}, '{0, gap});
+    wait_cycles(16 + first_length + second_length);
+    offer = offered_cycle(first);
+    if (offered_cycle(second) - offer != gap) begin
+      fail($sformatf("sources %0d and %0d offered in cycles %0d and %0d, %0d apart", first_source, second_source,
+                     offer, offered_cycle(second), gap));
+    end
+    if (granted_cycle(first) != offer) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d, offered alone in cycle %0d", out_port, first.describe(),
+                     granted_cycle(first), offer));
+    end
+
+    // The second goes once its output is free and its whole packet has credit
+    if (spare >= 0) begin
+      expected = offer + (gap > first_length ? gap : first_length);
+    end else begin
+      if (second.head_out_cycle >= 0) begin
+        fail($sformatf("tx%0d granted %s on %0d credits, %0d cycles after a %0d-flit grant on VC %0d", out_port,
+                       second.describe(), second_length + spare, gap, first_length, first_vc));
+      end
+      one_credit(out_port, second_vc, credit_cycle);
+      expected = credit_cycle + 2;
+    end
+    drain();
+    if (granted_cycle(second) != expected) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d, expected %0d (source %0d, %0d flits on VC %0d, offered %0d cycles before)",
+                     out_port, second.describe(), granted_cycle(second), expected, first_source, first_length, first_vc,
+                     gap));
+    end
+  endtask
+
+  // A one-flit packet waits for credit with a longer one behind it in its queue
+  // The longer one, for another port with exactly its credit, must follow the
+  // one-flit grant in the next cycle.
+  task automatic refill_meet(int source, int vc, int length);
+    int first_port = (source + vc) % LINKS;
+    int second_port = (first_port + 1) % LINKS;
+    rtr_packet first;
+    rtr_packet second;
+    longint credit_cycle;
+    first = make_packet(source, vc_queue(source, vc), first_port, 1);
+    second = make_packet(source, vc_queue(source, vc), second_port, length);
+    exact_credits(second_port, vc, length, vc, 0);
+    queue_packet(first);
+    queue_packet(second);
+    wait_cycles(16 + length);
+    if (first.head_out_cycle >= 0) fail($sformatf("tx%0d granted %s with no credit", first_port, first.describe()));
+    one_credit(first_port, vc, credit_cycle);
+    drain();
+    if (granted_cycle(first) != credit_cycle + 2) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d, its credit was on the pins in cycle %0d", first_port,
+                     first.describe(), granted_cycle(first), credit_cycle));
+    end
+    if (granted_cycle(second) != granted_cycle(first) + 1) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d, one cycle after the one-flit packet ahead of it expected (%0d)",
+                     second_port, second.describe(), granted_cycle(second), granted_cycle(first) + 1));
+    end
+  endtask
+
+  task automatic test_meets();
+    int cases = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+
+    // Use up every transmit credit while the far ends hold their returns
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b1;
+    end
+    wait_cycles(12);
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        for (int left = far_end[port].usable[vc] - far_end[port].used[vc]; left > 0; left -= 4) begin
+          send((port + vc) % LINKS, vc, port, left < 4 ? left : 4);
+        end
+      end
+    end
+    drain();
+
+    // Next packet of one queue after a one-flit grant
+    $display("meets: a queue's next packet follows a one-flit grant on its exact credit, every source and VC");
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (source == VAULT && vc[0]) continue;
+        for (int length = 1; length <= MAX_LENGTH; length++) begin
+          refill_meet(source, vc, length);
+          cases++;
+        end
+      end
+    end
+
+    // A new descriptor in the cycle after another source's grant on its output
+    $display("meets: a packet is offered in the cycle after another source's grant on its output");
+    for (int out_port = 0; out_port < LINKS; out_port++) begin
+      for (int first = 0; first < SOURCES; first++) begin
+        for (int second = 0; second < SOURCES; second++) begin
+          int even = 2 * ((first + second + out_port) % 2);
+          int same = first != VAULT && second != VAULT ? even | (out_port & 1) : even;
+          int length = 1 + (first + 2 * second + out_port) % MAX_LENGTH;
+          if (first == second) continue;
+          grant_meet(first, even, 2 + (first + second + out_port) % 4, second, even, length, out_port, 1, 0);
+          grant_meet(first, same, 1, second, same, length, out_port, 1, 0);
+          grant_meet(first, same, 1, second, same, length, out_port, 1, -1);
+          if (first != VAULT) grant_meet(first, even | 1, 1, second, even, length, out_port, 1, 0);
+          else grant_meet(first, even, 1, second, even | 1, length, out_port, 1, 0);
+          cases += 4;
+        end
+      end
+    end
+
+    // A new descriptor in the last cycle of another packet on its output
+    $display("meets: a packet is offered in the last cycle of another source's packet, every length");
+    for (int out_port = 0; out_port < LINKS; out_port++) begin
+      for (int second = 0; second < SOURCES; second++) begin
+        for (int length = 1; length <= MAX_LENGTH; length++) begin
+          int first = (second + 1 + length % 4) % SOURCES;
+          int first_length = 2 + (length + out_port) % 4;
+          int vc = 2 * ((second + length) % 2);
+          grant_meet(first, vc, first_length, second, vc, length, out_port, first_length - 1, 0);
+          cases++;
+        end
+      end
+    end
+    $display("meets: %0d cases", cases);
+
+    // Return the held credits
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b0;
+    end
+    check_quiet();
+  endtask
+
   // Run the selected tests, separated by '+', each from a fresh start
   initial begin
     string names [$];
@@ -3208,6 +3402,7 @@ module gaillac_rtr_tb;
         "credit_starve": test_credit_starve();
         "vault_head_ecc": test_vault_head_ecc();
         "credit_delay": test_credit_delay();
+        "meets": test_meets();
         default: fail($sformatf("unknown test %s", names[index]));
       endcase
       $display("%s finished in cycle %0d", names[index], cycle);

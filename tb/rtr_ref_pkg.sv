@@ -164,6 +164,7 @@ package rtr_ref_pkg;
     bit expect_corrected [MAX_LENGTH];
     bit expect_uncorrectable [MAX_LENGTH];
     longint sent_cycle [MAX_LENGTH];
+    longint head_out_cycle;
 
     function new(int id, int source, int input_queue, logic [2:0] dest, int length);
       this.id = id;
@@ -176,6 +177,7 @@ package rtr_ref_pkg;
         end
         sent_cycle[flit] = -1;
       end
+      head_out_cycle = -1;
 
       // Head fields and a readable tag in word 0
       data[0][2:0] = dest;
