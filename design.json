@@ -40,7 +40,7 @@
       "+test=credit_delay",
       "+test=late_neighbour+neighbour_reset",
       "+test=credit_starve",
-      "+test=vault_head_ecc"
+      "+test=vault_head_ecc+meets"
     ]
   },
   "spec": "doc/specification.rst",

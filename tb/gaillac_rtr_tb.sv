@@ -3288,7 +3288,7 @@ module gaillac_rtr_tb;
                      first.describe(), granted_cycle(first), credit_cycle));
     end
     if (granted_cycle(second) != granted_cycle(first) + 1) begin
-      fail($sformatf("tx%0d granted %s in cycle %0d, one cycle after the one-flit packet ahead of it expected (%0d)",
+      fail($sformatf("tx%0d granted %s in cycle %0d, expected %0d, the cycle after the one-flit packet ahead of it",
                      second_port, second.describe(), granted_cycle(second), granted_cycle(first) + 1));
     end
   endtask
