@@ -240,12 +240,32 @@ Runs
        intact. The same follows for a one-flit packet whose destination bit
        1 is flipped, which must leave on tx1 and not on tx3.
      - 364
+   * - ``meets`` (in ``vault_head_ecc+meets``)
+     - DR-01
+     - Every transmit credit is held at 0 and each case returns exactly
+       what it needs, so the allocation rule fixes the cycle of each grant,
+       which the head shows on the transmit pins 6 cycles later. A one-flit
+       packet waits for credit with a longer packet behind it in its queue,
+       for another port with exactly its credit, and the longer one must be
+       granted in the next cycle (every source, VC and length). Every
+       ordered pair of sources meets on every transmit port, the second
+       offered in the cycle after the first's grant. A longer first packet
+       holds the output, and the second must follow its tail. A one-flit
+       first packet on the same VC leaves the second exactly its credit,
+       and it must be granted in the next cycle, or one credit too few, and
+       it must wait until one more credit is on the pins and be granted 2
+       cycles later. A one-flit first packet on the other VC of the class
+       takes none of the second's credit. Every source and length is also
+       offered in the last cycle of another source's packet, on exact
+       credit, and must follow its tail with no idle cycle. 510 cases.
+     - 17,884
 
 The cycle counts of the rows from ``workload`` to ``idle`` are from signoff
 run ``verif_2``, before the runs were chained, that of ``credit_delay`` from
 ``issue5_bench``, those of ``vault_head_ecc``, ``late_neighbour`` and
-``neighbour_reset`` from ``dr16_bench``, and that of ``credit_starve``
-from ``dr16_bench2``. In ``dr16_bench2`` the twelve runs took 10.1 s of
+``neighbour_reset`` from ``dr16_bench``, that of ``credit_starve``
+from ``dr16_bench2``, and that of ``meets`` from ``function``, in which the
+twelve runs took 6.8 s of simulation together (5.6 s in ``baseline``). In ``dr16_bench2`` the twelve runs took 10.1 s of
 simulation together, against 40 s allowed. The counts of ``axi_channels``
 and ``transfer_reset`` come from a copy of the RTL with a write path that
 follows the present interface, as given under "AXI write channels".
@@ -292,6 +312,12 @@ Results
        (``merged_bench``). With ``rx<k>_far_ready`` and the credit
        reservation, 12 of 12 pass (``dr16_bench``, and ``dr16_bench2``
        with the reservation sweep)
+   * - Coverage and mutants, with the descriptor registered beside the
+       allocator
+     - 591 of 591 lines, 188 of 188 branches, 25 of 30 mutants, 20 of 20 in
+       control logic (``baseline``)
+     - 591 of 591 lines, 188 of 188 branches, 30 of 30 mutants, 20 of 20 in
+       control logic, with ``meets`` (``function``)
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
@@ -400,6 +426,56 @@ the sweep was added.
      - ``credit_starve``: two busy sources on another VC follow each other
        in round-robin order, so tx3's first waiting head moves to that VC
      - tx3's 4-flit packet not granted after 10 credits, rx0 took 10
+
+Survivors of the registered descriptor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once a receive port's descriptor was registered beside the allocator, with
+its bypass checked a cycle ahead, five mutants survived (signoff run
+``baseline``, 25 of 30). All five are in the rule that computes a head's
+ready flag for the next cycle, where a new descriptor, a grant to another
+source on the same output or output VC, and the credit of that VC meet in
+one cycle. No run had sent a packet into those meetings on exact credit.
+``meets`` answers them. Each was seen to fail ``meets``, with the bench
+rebuilt on the mutated netlist of ``baseline`` and run with the mutant's
+number, and the same build passed with no mutant on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - No.
+     - Mutant
+     - What the pins show
+     - Seen
+   * - 16
+     - Exact-credit term of the credit lookup of a new descriptor that is
+       not granted in its first cycle stuck at 0
+     - With exactly its credit, the packet is granted a cycle after the
+       tail ahead of it, an idle cycle on the port
+     - The vault's 5-flit packet, offered in the last cycle of rx1's
+       3-flit packet on tx0, granted 1 cycle late
+   * - 17
+     - rx0's bypass check ignores rx1's one-flit grant on tx1
+     - A grant without credit for the whole packet
+     - rx0's 3-flit packet leaves on tx1 on 2 credits, the cycle after
+       rx1's one-flit grant on VC1
+   * - 19
+     - rx2's bypass check reads bit 0 of rx0's granted VC as 0
+     - A grant without whole-packet credit after rx0's one-flit grant on
+       VC1 or VC3, and a grant a cycle late after one on the other VC of
+       the class
+     - rx2's one-flit packet leaves on tx1 VC3 with no credit
+   * - 20
+     - rx0 VC3's next head counted as if a one-flit grant had taken one of
+       its credits
+     - With exactly its credit, the next packet of the queue is granted a
+       cycle late
+     - rx0 VC3's packet granted on tx0 in cycle 828, expected 827
+   * - 22
+     - rx0 VC2's next head after a pop always held
+     - The next packet of the queue is granted a cycle late
+     - rx0 VC2's packet granted on tx3 in cycle 638, expected 637
 
 Planted faults
 --------------
@@ -714,6 +790,11 @@ yet covered.
 - ``late_neighbour`` delays the neighbours of all four links by the same
   200 cycles. A neighbour that leaves reset with the router is the ordinary
   start of every other run.
+- ``meets`` checks exact grant cycles on the four transmit ports only. At
+  the ejection port the room of the queue plays the part of credit, and an
+  exact room needs the vault stalled, which hides the grant cycle.
+  ``credit_limit`` covers same-cycle meetings there by order and integrity
+  alone. Mutant 16 is caught by one case of ``meets`` only.
 - The reservation sweep in ``credit_starve`` covers the four transmit
   ports, not the ejection port, where the room of the ejection queue plays
   the part of credit.
