@@ -786,7 +786,7 @@ yet covered.
 - A run stops after eight failed checks. ``vault_head_ecc`` uses exactly
   eight on this RTL, six in its length case and two in its destination
   case, so one more failure there would end the run before its last
-  figure.
+  figure, and before ``meets``, which follows it in the same run.
 - ``late_neighbour`` delays the neighbours of all four links by the same
   200 cycles. A neighbour that leaves reset with the router is the ordinary
   start of every other run.
