@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_VARS = $(FLOW_WORK)/objects/vars.sh
 FLOW_OPENROAD = bash -c 'set -a; source $(FLOW_VARS); exec openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit "$$0"'
 
-.PHONY: place-global synth floorplan place stage-timing path-geometry early check-constraints check-floorplan check-floorplan-bad place-report place-picture flow-vars
+.PHONY: place-global synth floorplan place stage-timing path-geometry vault-loop early check-constraints check-floorplan check-floorplan-bad place-report place-picture flow-vars
 
 flow-vars: $(REVISION_SOURCES)
 	$(ORFS) vars PRESERVE_PATHS=1
@@ -135,6 +135,14 @@ path-geometry: flow-vars
 	MODE=func STAGE_CORNER=slow STAGE_DESIGN=$(FLOW_RESULTS)/$(STAGE).odb \
 		$(FLOW_OPENROAD) flow/scripts/report_path_geometry.tcl > $(FLOW_WORK)/reports/timing/$(STAGE)_geometry.log 2>&1
 	grep -v '^\[WARNING' $(FLOW_WORK)/reports/timing/$(STAGE)_geometry.log | grep '^path\|^loop\|^report_path_geometry\|data path'
+
+# Time the vault's ready loop as if the vault were combinational, on a routed
+# stage: make vault-loop STAGE_DESIGN=path/to/6_final.odb STAGE_SPEF=path/to/6_final.spef
+vault-loop: flow-vars
+	@mkdir -p $(FLOW_WORK)/reports/timing
+	MODE=func STAGE_DESIGN=$(STAGE_DESIGN) STAGE_SPEF=$(STAGE_SPEF) \
+		$(FLOW_OPENROAD) flow/scripts/vault_loop.tcl > $(FLOW_WORK)/reports/timing/vault_loop.log 2>&1; \
+		status=$$?; grep '^vault_loop\|ERROR' $(FLOW_WORK)/reports/timing/vault_loop.log; exit $$status
 
 # Stop after global placement and scan stitching, as continuous integration does
 place-global: floorplan
