@@ -310,10 +310,14 @@ drop had a review of its own, given in the second table.
      - ``vault_in_ready`` is a register and promises room for one entry.
        The vault registers it and decides each offer from that copy, as the
        interface and integration notes now say.
-     - A timing check of the loop with the vault as a combinational arc.
-       The bench cannot show it.
-     - Already handled in the RTL (registered ready); the rule is written;
-       no check run
+     - A timing check of the loop with the vault as a combinational arc
+       (``make vault-loop`` on a routed stage). The bench cannot show it.
+     - Measured on run p7's ECO database at SS: ``vault_in_ready`` leaves
+       the pin 269.4 ps after the mean clock arrival, and ``vault_in_valid``
+       is needed at the pin by 587.4 ps, so a vault that turned ready into
+       valid within the cycle would have 318.0 ps for the round trip. The
+       rule of a registered copy stands, since the port budgets give the
+       vault only 130 ps
    * - DR-21
      - minor
      - With a 31-cycle credit round trip, 5-flit packets on one VC reach
