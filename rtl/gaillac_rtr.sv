@@ -143,6 +143,7 @@ module gaillac_rtr
 
   logic [NUM_LINKS-1:0][VC_COUNT-1:0]    credit_return;
   logic [NUM_LINKS-1:0]                  stage_full;
+  logic [NUM_LINKS-1:0]                  stage_full_next;
   logic                                  eject_pop;
 
   logic [NUM_SOURCES-1:0]                src_valid;
@@ -302,6 +303,7 @@ module gaillac_rtr
       .credit_return     (credit_return[k]),
       .cfg_idle_interval (cfg_idle_interval),
       .stage_full        (stage_full[k]),
+      .stage_full_next   (stage_full_next[k]),
       .ev_flit           (ev_tx_flit[k]),
       .ev_corrected      (ev_tx_corrected[k]),
       .ev_uncorrectable  (ev_tx_uncorrectable[k])
@@ -356,23 +358,24 @@ module gaillac_rtr
 
   // Switch allocator
   rtr_switch_allocator u_switch_allocator (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .desc_valid    (desc_valid),
-    .desc_vc       (desc_vc),
-    .desc_out_port (desc_out_port),
-    .desc_out_dl   (desc_out_dl),
-    .desc_len      (desc_len),
-    .credit_return (credit_return),
-    .eject_pop     (eject_pop),
-    .stage_full    (stage_full),
-    .rd_valid      (rd_valid),
-    .rd_vc         (rd_vc),
-    .rd_ptr        (rd_ptr),
-    .rd_head       (rd_head),
-    .rd_tail       (rd_tail),
-    .rd_out_port   (rd_out_port),
-    .rd_out_vc     (rd_out_vc)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .desc_valid      (desc_valid),
+    .desc_vc         (desc_vc),
+    .desc_out_port   (desc_out_port),
+    .desc_out_dl     (desc_out_dl),
+    .desc_len        (desc_len),
+    .credit_return   (credit_return),
+    .eject_pop       (eject_pop),
+    .stage_full      (stage_full),
+    .stage_full_next (stage_full_next),
+    .rd_valid        (rd_valid),
+    .rd_vc           (rd_vc),
+    .rd_ptr          (rd_ptr),
+    .rd_head         (rd_head),
+    .rd_tail         (rd_tail),
+    .rd_out_port     (rd_out_port),
+    .rd_out_vc       (rd_out_vc)
   );
 
   // Crossbar

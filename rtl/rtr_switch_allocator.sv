@@ -15,6 +15,7 @@ module rtr_switch_allocator
   input  logic [NUM_LINKS-1:0][VC_COUNT-1:0]  credit_return,
   input  logic                                eject_pop,
   input  logic [NUM_LINKS-1:0]                stage_full,
+  input  logic [NUM_LINKS-1:0]                stage_full_next,
 
   output logic [NUM_SOURCES-1:0]              rd_valid,
   output logic [NUM_SOURCES-1:0][1:0]         rd_vc,
@@ -161,24 +162,40 @@ module rtr_switch_allocator
   // A full queue drains one entry per empty cycle, so holding grants for as
   // long as stage_full stays high would lose the three cycles of the grant
   // pipeline as well.
-  logic [NUM_LINKS-1:0]                                      stage_full_seen;
-  logic [NUM_LINKS-1:0]                                      gap_pending;
+  logic [NUM_LINKS-1:0]                                      stage_full_copy;
+  logic [NUM_LINKS-1:0]                                      gap_wanted;
   logic [NUM_LINKS-1:0]                                      gap_hold;
+  logic [NUM_SOURCES-1:0][NUM_LINKS-1:0]                     gap_copy;
 
   for (genvar o = 0; o < NUM_LINKS; o++) begin : g_free
-    logic gap_wanted;
+    logic gap_next;
 
-    assign gap_wanted = gap_pending[o] | (stage_full[o] & ~stage_full_seen[o]);
-    assign gap_hold[o] = gap_wanted & ~output_rest[o][0];
+    // Register the wanted gap a cycle ahead from the port's next stage_full
+    // The gap is still pending after a busy cycle, or is new on a rising
+    // stage_full, as the registered copy of stage_full sees it.
+    assign gap_next = (reset_n & gap_wanted[o] & output_rest[o][0]) | (stage_full_next[o] & ~(reset_n & stage_full_copy[o]));
+    assign gap_hold[o] = gap_wanted[o] & ~output_rest[o][0];
     assign output_free[o] = ~output_rest[o][0] & ~gap_hold[o];
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        stage_full_seen[o] <= 1'b0;
-        gap_pending[o] <= 1'b0;
-      end else begin
-        stage_full_seen[o] <= stage_full[o];
-        gap_pending[o] <= gap_wanted & output_rest[o][0];
+      stage_full_copy[o] <= stage_full_next[o];
+      gap_wanted[o] <= gap_next;
+    end
+
+    // Check the copy against the port's own register
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        assert (stage_full_copy[o] == stage_full[o]);
+      end
+    end
+
+    // Copy the gap for each source
+    // A queue head reads only its own source's copy, and only for its port,
+    // because its registered ready flag already says that the port is free.
+    for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        gap_copy[s][o] <= gap_next;
       end
     end
   end
@@ -284,7 +301,7 @@ module rtr_switch_allocator
       assign desc_length[s] = length;
       assign desc_out_vc[s] = vc;
 
-      // Read the staging hold and the reservation in the cycle of use
+      // Read the reservation in the cycle of use
       assign desc_fit_now[s] = fit & |(desc_port[s] & desc_open[s]);
     end
 
@@ -359,8 +376,9 @@ module rtr_switch_allocator
 
         assign reserved[VAULT] = reserve_valid[VAULT] & ~(reserve_owner[VAULT][s][q] & ~popped[s][q]);
 
-        // Decide from the registered flags and this cycle's staging holds
-        assign head_eligible[s][q] = ready & ~|(port & ({1'b0, gap_hold} | reserved));
+        // Decide from the registered flags and this cycle's reservation
+        // The ready flag says that the port is free, so its gap copy alone holds it.
+        assign head_eligible[s][q] = ready & ~|(port & ({1'b0, gap_copy[s]} | reserved));
 
         assign head_valid[s][q] = valid;
         assign candidate_port[s][q] = valid ? port : desc_port[s];

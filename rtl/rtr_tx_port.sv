@@ -24,6 +24,7 @@ module rtr_tx_port
   output logic [VC_COUNT-1:0]    credit_return,
   input  logic [15:0]            cfg_idle_interval,
   output logic                   stage_full,
+  output logic                   stage_full_next,
 
   output logic                   ev_flit,
   output logic                   ev_corrected,
@@ -195,7 +196,10 @@ module rtr_tx_port
   end
 
   // Hold allocation while the queue is full
+  // The allocator keeps its own copy of stage_full, loaded from the value
+  // for the next cycle, so the wire from this port ends at a register.
   assign stage_full = occupied[STAGE_ENTRIES-1];
+  assign stage_full_next = !in_reset && occupied_next[STAGE_ENTRIES-1];
 
   // Count cycles since the last idle
   always_ff @(posedge clk) begin
