@@ -133,6 +133,25 @@ module rtr_switch_allocator
     return valid & ~held & (reach_flags[1] | (reach_flags[0] & ~taken_one));
   endfunction
 
+  // Reservation of a packet's output VC for another head in the next cycle
+  // Owner marks the outputs whose next reservation the packet's queue holds,
+  // which exempt it unless the queue was popped at this edge.
+  function automatic logic reserved_next(
+    input logic [NUM_OUTPUTS-1:0]      port,
+    input logic [1:0]                  vc,
+    input logic [NUM_OUTPUTS-1:0]      owner,
+    input logic                        popped,
+    input logic [NUM_OUTPUTS-1:0]      valid,
+    input logic [NUM_LINKS-1:0][1:0]   reserve_vc
+  );
+    logic result;
+    result = port[VAULT] & valid[VAULT] & ~(owner[VAULT] & ~popped);
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      result = result | (port[o] & valid[o] & (reserve_vc[o] == vc) & ~(owner[o] & ~popped));
+    end
+    return result;
+  endfunction
+
   // Local reset register
   logic reset_n;
 
@@ -157,6 +176,9 @@ module rtr_switch_allocator
   logic [NUM_OUTPUTS-1:0]                                    reserve_valid;
   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  reserve_owner;
   logic [NUM_LINKS-1:0][1:0]                                 reserve_vc;
+  logic [NUM_OUTPUTS-1:0]                                    reserve_valid_next;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  reserve_owner_next;
+  logic [NUM_LINKS-1:0][1:0]                                 reserve_vc_next;
 
   // Open one gap at a port's next packet boundary after its staging queue fills
   // A full queue drains one entry per empty cycle, so holding grants for as
@@ -226,7 +248,6 @@ module rtr_switch_allocator
   logic [NUM_SOURCES-1:0][1:0]              desc_reach;
   logic [NUM_SOURCES-1:0]                   desc_ready;
   logic [NUM_SOURCES-1:0]                   desc_fit_now;
-  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0]  desc_open;
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_decode
     logic [NUM_OUTPUTS-1:0] arrival_port;
@@ -245,17 +266,18 @@ module rtr_switch_allocator
     assign arrival_vc = {desc_vc[s][1], desc_out_dl[s]};
     assign out_vc = desc_out_vc[s];
 
-    // Keep a bypassed descriptor off a held output and a reserved output VC
-    for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
-      assign desc_open[s][o] = ~gap_hold[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
-    end
-
-    assign desc_open[s][VAULT] = ~reserve_valid[VAULT];
-
     // Vault descriptors carry their class in bit 1, as a VC value does
     if (s == VAULT) begin : g_vault
       logic [VC_COUNT-1:0][REACH_BITS-1:0] output_credit;
       logic [REACH_BITS-1:0]               credit;
+      logic [NUM_OUTPUTS-1:0]              open;
+
+      // Keep a bypassed descriptor off a held output and a reserved output VC
+      for (genvar o = 0; o < NUM_LINKS; o++) begin : g_open
+        assign open[o] = ~gap_hold[o] & ~(reserve_valid[o] & (reserve_vc[o] == out_vc));
+      end
+
+      assign open[VAULT] = ~reserve_valid[VAULT];
 
       assign desc_queue[s] = {2'b00, desc_valid[s] & desc_vc[s][1], desc_valid[s] & ~desc_vc[s][1]};
       assign desc_port[s] = arrival_port;
@@ -264,21 +286,23 @@ module rtr_switch_allocator
 
       // Check the bypassed descriptor against this cycle's credit and outputs
       always_comb begin
-        desc_fit_now[s] = desc_port[s][VAULT] & desc_open[s][VAULT] & output_free[VAULT] & |(desc_length[s] & eject_ready[MAX_PACKET-1:0]);
+        desc_fit_now[s] = desc_port[s][VAULT] & open[VAULT] & output_free[VAULT] & |(desc_length[s] & eject_ready[MAX_PACKET-1:0]);
         for (int o = 0; o < NUM_LINKS; o++) begin
           output_credit = link_ready[o];
           credit = output_credit[out_vc];
-          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & desc_open[s][o] & output_free[o] & |(desc_length[s] & credit[MAX_PACKET-1:0]));
+          desc_fit_now[s] = desc_fit_now[s] | (desc_port[s][o] & open[o] & output_free[o] & |(desc_length[s] & credit[MAX_PACKET-1:0]));
         end
       end
     end else begin : g_link
       logic [QUEUE_COUNT-1:0] arrival_queue;
       logic [1:0]             arrival_reach;
+      logic                   arrival_shut;
       logic [QUEUE_COUNT-1:0] queue;
       logic [NUM_OUTPUTS-1:0] port;
       logic [MAX_PACKET-1:0]  length;
       logic [1:0]             vc;
       logic                   fit;
+      logic                   shut;
 
       for (genvar q = 0; q < QUEUE_COUNT; q++) begin : g_queue
         assign arrival_queue[q] = desc_valid[s] & (desc_vc[s] == q);
@@ -286,6 +310,7 @@ module rtr_switch_allocator
 
       // Check the arriving descriptor as a queue head is checked for the next cycle
       assign arrival_reach = reach(arrival_port, arrival_vc, arrival_length, link_reach, eject_reach);
+      assign arrival_shut = reserved_next(arrival_port, arrival_vc, '0, 1'b0, reserve_valid_next, reserve_vc_next);
 
       (* keep *)
       always_ff @(posedge clk) begin
@@ -294,6 +319,7 @@ module rtr_switch_allocator
         length <= arrival_length;
         vc <= arrival_vc;
         fit <= next_ready(1'b1, arrival_port, arrival_vc, arrival_reach, win, output_rest, pick_len, pick_vc);
+        shut <= arrival_shut;
       end
 
       assign desc_queue[s] = queue;
@@ -301,8 +327,9 @@ module rtr_switch_allocator
       assign desc_length[s] = length;
       assign desc_out_vc[s] = vc;
 
-      // Read the reservation in the cycle of use
-      assign desc_fit_now[s] = fit & |(desc_port[s] & desc_open[s]);
+      // Read only registered flags in the cycle of use
+      // The fit flag says that the port is free, so its gap copy alone holds it.
+      assign desc_fit_now[s] = fit & ~shut & ~|(port[NUM_LINKS-1:0] & gap_copy[s]);
     end
 
     assign desc_reach[s] = reach(desc_port[s], out_vc, desc_length[s], link_reach, eject_reach);
@@ -312,6 +339,7 @@ module rtr_switch_allocator
   // Descriptor queues
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   head_valid;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   head_eligible;
+  logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   queue_ready;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][NUM_OUTPUTS-1:0]  candidate_port;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][1:0]              candidate_vc;
   logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0][MAX_PACKET-1:0]   candidate_len;
@@ -359,26 +387,22 @@ module rtr_switch_allocator
         logic [4:0]             pointer;
         logic [4:0]             pointer_base;
         logic [2:0]             advanced;
-        logic [NUM_OUTPUTS-1:0] reserved;
+        logic [NUM_OUTPUTS-1:0] owner_next;
+        logic                   blocked;
+        logic                   stay_blocked;
+        logic                   body_blocked;
+        logic                   incoming_blocked;
+        logic                   incoming_popped_blocked;
         logic                   incoming_hit;
         logic [6:0]             incoming_entry;
         logic [NUM_OUTPUTS-1:0] incoming_port;
         logic [MAX_PACKET-1:0]  incoming_length;
 
-        // Find the outputs whose VC is reserved for another head
-        // A head popped at the last edge loses its owner's right, so the
-        // owner's next packet waits like any other until the release.
-        assign popped[s][q] = |advanced;
-
-        for (genvar o = 0; o < NUM_LINKS; o++) begin : g_reserved
-          assign reserved[o] = reserve_valid[o] & (reserve_vc[o] == {CLASS, dl}) & ~(reserve_owner[o][s][q] & ~popped[s][q]);
-        end
-
-        assign reserved[VAULT] = reserve_valid[VAULT] & ~(reserve_owner[VAULT][s][q] & ~popped[s][q]);
-
-        // Decide from the registered flags and this cycle's reservation
+        // Decide from registered flags only
         // The ready flag says that the port is free, so its gap copy alone holds it.
-        assign head_eligible[s][q] = ready & ~|(port & ({1'b0, gap_copy[s]} | reserved));
+        assign popped[s][q] = |advanced;
+        assign head_eligible[s][q] = ready & ~blocked & ~|(port[NUM_LINKS-1:0] & gap_copy[s]);
+        assign queue_ready[s][q] = ready;
 
         assign head_valid[s][q] = valid;
         assign candidate_port[s][q] = valid ? port : desc_port[s];
@@ -482,6 +506,17 @@ module rtr_switch_allocator
         assign head_ready = next_ready(valid, port, {CLASS, dl}, head_reach, win, output_rest, pick_len, pick_vc);
         assign body_ready = next_ready(1'b1, body_port, {CLASS, body_head[3]}, body_reach, win, output_rest, pick_len, pick_vc);
 
+        // Check every possible next head against the next reservation state
+        // A pop loses the owner's right at the next edge, as popped shows then.
+        for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_owner
+          assign owner_next[o] = reserve_owner_next[o][s][q];
+        end
+
+        assign stay_blocked = reserved_next(port, {CLASS, dl}, owner_next, 1'b0, reserve_valid_next, reserve_vc_next);
+        assign body_blocked = reserved_next(body_port, {CLASS, body_head[3]}, owner_next, |advance, reserve_valid_next, reserve_vc_next);
+        assign incoming_blocked = reserved_next(incoming_port, {CLASS, incoming_entry[3]}, owner_next, 1'b0, reserve_valid_next, reserve_vc_next);
+        assign incoming_popped_blocked = reserved_next(incoming_port, {CLASS, incoming_entry[3]}, owner_next, |advance, reserve_valid_next, reserve_vc_next);
+
         // Refill the head register
         always_ff @(posedge clk) begin
           if (!reset_n) begin
@@ -495,6 +530,20 @@ module rtr_switch_allocator
             ready <= desc_ready[s] & (incoming_hit & ~pop[s][q] | store);
           end else begin
             ready <= head_ready;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            blocked <= 1'b0;
+          end else if (pop[s][q] && !body_empty) begin
+            blocked <= body_blocked;
+          end else if (pop[s][q]) begin
+            blocked <= incoming_popped_blocked;
+          end else if (!valid) begin
+            blocked <= incoming_blocked;
+          end else begin
+            blocked <= stay_blocked;
           end
         end
 
@@ -522,6 +571,7 @@ module rtr_switch_allocator
       end else begin : g_unused
         assign head_valid[s][q] = 1'b0;
         assign head_eligible[s][q] = 1'b0;
+        assign queue_ready[s][q] = 1'b0;
         assign popped[s][q] = 1'b0;
         assign candidate_port[s][q] = '0;
         assign candidate_vc[s][q] = '0;
@@ -749,13 +799,11 @@ module rtr_switch_allocator
     logic [NUM_SOURCES-1:0]                   claim_source;
     logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  claim;
     logic [1:0]                               claim_vc;
-    logic [MAX_PACKET-1:0]                    claim_len;
-    logic [MAX_PACKET-1:0]                    claim_credit;
     logic                                     claim_short;
     logic                                     owner_granted;
+    logic                                     update;
     logic [QUEUE_COUNT-1:0]                   source_claim;
     logic [QUEUE_COUNT-1:0][1:0]              source_vc;
-    logic [QUEUE_COUNT-1:0][MAX_PACKET-1:0]   source_len;
 
     // Pick the first waiting head in round-robin order, whatever its credit
     for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_claim
@@ -771,54 +819,40 @@ module rtr_switch_allocator
 
     always_comb begin
       claim_vc = '0;
-      claim_len = '0;
       for (int s = 0; s < NUM_SOURCES; s++) begin
         source_claim = claim[s];
         source_vc = candidate_vc[s];
-        source_len = candidate_len[s];
         for (int q = 0; q < QUEUE_COUNT; q++) begin
           claim_vc = claim_vc | (source_vc[q] & {2{source_claim[q]}});
-          claim_len = claim_len | (source_len[q] & {MAX_PACKET{source_claim[q]}});
-        end
-      end
-    end
-
-    // Compare its length with the registered credit
-    if (o == VAULT) begin : g_eject
-      assign claim_credit = eject_ready[MAX_PACKET-1:0];
-    end else begin : g_link
-      logic [REACH_BITS-1:0] claim_flags;
-
-      assign claim_flags = link_ready[o][claim_vc];
-      assign claim_credit = claim_flags[MAX_PACKET-1:0];
-
-      always_ff @(posedge clk) begin
-        if (!reserve_valid[o] || owner_granted) begin
-          reserve_vc[o] <= claim_vc;
         end
       end
     end
 
     // Judge the claim only at a packet boundary of the output
     // Mid-packet the credit is short at full rate too, and a reservation taken
-    // then would hold off the shorter packets that keep the output busy.
-    assign claim_short = |claim_source & ~|(claim_len & claim_credit) & ~output_rest[o][0];
+    // then would hold off the shorter packets that keep the output busy. At a
+    // boundary a head's registered ready flag is exactly its credit check,
+    // because the flag also holds the output's busy count, which is then zero.
+    assign claim_short = |claim_source & ~|(claim & queue_ready) & ~output_rest[o][0];
 
     // Release once the owner is popped, and take the next claim at the same edge
     assign owner_granted = |(reserve_owner[o] & popped);
+    assign update = ~reserve_valid[o] | owner_granted;
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        reserve_valid[o] <= 1'b0;
-      end else if (!reserve_valid[o] || owner_granted) begin
-        reserve_valid[o] <= claim_short;
+    assign reserve_valid_next[o] = reset_n & (update ? claim_short : reserve_valid[o]);
+    assign reserve_owner_next[o] = update ? claim : reserve_owner[o];
+
+    if (o != VAULT) begin : g_link
+      assign reserve_vc_next[o] = update ? claim_vc : reserve_vc[o];
+
+      always_ff @(posedge clk) begin
+        reserve_vc[o] <= reserve_vc_next[o];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!reserve_valid[o] || owner_granted) begin
-        reserve_owner[o] <= claim;
-      end
+      reserve_valid[o] <= reserve_valid_next[o];
+      reserve_owner[o] <= reserve_owner_next[o];
     end
   end
 
