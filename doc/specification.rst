@@ -235,14 +235,48 @@ one for each group of its consumers, so that no register drives all of them.
 
 Synthesis would merge the copies, since they hold equal bits, so their
 registers carry the ``keep`` attribute. A descriptor that finds its queue
-empty may be granted in the cycle after it is registered (the bypass). Its
-credit and busy outputs are checked before the register, by the same rule
-that computes a queue head's ready flag for the next cycle, so the loop
-reads one registered flag. Only the staging hold and the credit reservation
-are read in the cycle of use. The vault port sends its descriptor from a
-register of its own, because the logic before it (correction of word 0 and
-the route lookup) leaves no time for the wire, and its bypass is checked in
-the cycle of use.
+empty may be granted in the cycle after it is registered (the bypass).
+
+Every flag that the loop reads for a queue head or for a receive port's
+bypassed descriptor is computed a cycle ahead and registered. A head is
+eligible when its ready flag is set and its blocked flag and its gap copy
+are clear, so the loop starts with one gate on registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Flag
+     - Held for
+     - Loaded with
+   * - ``ready``, ``fit``
+     - Each queue head, each receive port's loop copy
+     - The credit and busy check of the packet that the head register will
+       hold (the same head, the body's next entry or the incoming
+       descriptor), given this cycle's winners
+   * - ``blocked``, ``shut``
+     - Each queue head, each receive port's loop copy
+     - The reservation of that packet's output VC for another head, taken
+       from the next reservation state. A queue popped at this edge loses
+       its owner's exemption, as the reservation rule requires.
+   * - ``gap_copy``
+     - Each transmit port, one copy per source
+     - The staging gap that the port wants in the next cycle, from the
+       transmit port's ``stage_full_next``
+
+A ready or fit flag also says that the packet's output is free, so a head
+reads only its own source's gap copy for its own port and not the output's
+busy count. The transmit port sends the value that its ``stage_full``
+register will load (``stage_full_next``), and the allocator registers its
+own copy of ``stage_full`` from it, so the wire from the east side ends at a
+register. Simulation asserts that the copy equals the port's register.
+
+The vault port sends its descriptor from a register of its own, because the
+logic before it (correction of word 0 and the route lookup) leaves no time
+for the wire to the allocator and for the check behind it. The
+vault's bypass is therefore checked in the cycle of use, against the
+registered credit flags, busy counts, gap flags and reservation. This check
+is the only work that the loop still does ahead of the arbiters.
 
 Fairness
 ~~~~~~~~
@@ -276,10 +310,13 @@ of the cycle after its owner is granted, and in that cycle the owner's next
 packet waits like any other. A new reservation may be taken at the same
 edge. A reset clears every reservation.
 
-The reservation state is registered, and the mask that it applies comes
-from registers only, so it adds one gate at the requests and nothing after
-the credit comparison or the arbiters. The search for the first waiting
-head starts and ends at registers, beside the loop.
+The reservation state is registered, and each head's mask is registered
+with the head's ready flag (the ``blocked`` flag above), so it adds only an
+input of the head's eligibility gate and nothing after the credit
+comparison or the arbiters. The search for the first waiting head starts
+and ends at registers, beside the loop. It judges the first waiting head's
+credit by that head's ready flag, which at a packet boundary of the output
+is exactly the credit check, because the flag's busy term is then clear.
 
 A claim is judged only at a packet boundary of its output, because in the
 middle of a packet the credit is short even at full rate (at the 28-cycle
