@@ -22,6 +22,7 @@ p5  20c87ed placement +33.3     0         n/a       not run  n/a   45%          
 p6  20c87ed GDS       -76.0     -5.97     -18.9     0        0     47.70%       `p6 <p6_frozen_rtl_tree.rst>`_
 p7  d3aa5ce GDS, ECO  -52.3     -6.11     -2.1      0        0     48.05%       `p7 <p7_loop_fix.rst>`_
 p8  37ac3fe placement +37.4     0         +9.0      not run  n/a   45%          `p8 <p8_descriptor_register.rst>`_
+p10 e5e61d1 placement +19.5     0         +8.7      not run  n/a   42%          `p10 <p10_loop_levels.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -50,3 +51,8 @@ the ECO's layout, with the worst hold at any corner (FF, AXI registers into
 counter scan inputs). Its overflow is that of its global route, its area
 the own targets check's on the ECO's database, and its DRC count the markers
 of rules that stock blocks do not break, in the 120 sampled windows.
+
+Run p10 is placed at the present die of 307.8 x 205.2 um. Runs p1 to p8
+used run p1's die of 294.408 x 196.290 um, so their placed figures compare
+with it only roughly. Its timing is ``make place-report``'s, as for the
+other placed runs.
