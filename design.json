@@ -37,7 +37,7 @@
       "+test=core_reset+axi_reset+transfer_reset",
       "+test=class_block+vault_stall",
       "+test=credit_limit",
-      "+test=credit_delay",
+      "+test=credit_delay+reserve+gaps",
       "+test=late_neighbour+neighbour_reset",
       "+test=credit_starve",
       "+test=vault_head_ecc+meets"

@@ -283,6 +283,9 @@ module gaillac_rtr_tb;
   longint vault_flits [LINKS];
   int grants_between [LINKS][SOURCES];
   int most_between [LINKS][SOURCES];
+  bit pin_logging = 1'b0;
+  longint pin_log_start;
+  logic [1:0] pin_log [LINKS][$];
 
   // Reset tracking
   int core_reset_left = 0;
@@ -1109,6 +1112,7 @@ module gaillac_rtr_tb;
       return;
     end
     far_end[port].record(tx_credit[port], cycle);
+    if (pin_logging) pin_log[port].push_back({tx_valid[port], tx_head[port]});
     far_end[port].age(cycle);
 
     // Idle runs and load
@@ -3364,6 +3368,302 @@ module gaillac_rtr_tb;
     check_quiet();
   endtask
 
+  // Reservations met by new descriptors
+  // Every transmit VC starts at zero credit, as in meets, and each case
+  // returns exactly what it needs. A head offered alone and short of credit
+  // reserves its output VC at the end of the cycle after its offer, and the
+  // reservation holds until the end of the cycle after its owner's grant.
+  longint credit_pins [$];
+
+  // Return held credits one per cycle and note the cycle of each on the pins
+  task automatic give_credits(int port, int vc, int count);
+    int left = count;
+    credit_pins = {};
+    far_end[port].allowance[vc] = count;
+    while (left != 0) begin
+      step();
+      if (far_end[port].allowance[vc] != left) begin
+        left = far_end[port].allowance[vc];
+        credit_pins.push_back(cycle);
+      end
+    end
+  endtask
+
+  // First grant that can use the count-th credit just returned
+  function automatic longint usable_from(int count);
+    return credit_pins[count - 1] + 2;
+  endfunction
+
+  function automatic void expect_grant(rtr_packet packet, longint expected, string rule);
+    if (granted_cycle(packet) != expected) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d, expected %0d: %s", packet.out_port, packet.describe(),
+                     granted_cycle(packet), expected, rule));
+    end
+  endfunction
+
+  function automatic void expect_offset(rtr_packet first, rtr_packet second, int offset);
+    if (offered_cycle(second) - offered_cycle(first) != offset) begin
+      fail($sformatf("%s offered %0d cycles after %s, expected %0d", second.describe(),
+                     offered_cycle(second) - offered_cycle(first), first.describe(), offset));
+    end
+  endfunction
+
+  function automatic void expect_waiting(rtr_packet packet, string reason);
+    if (packet.head_out_cycle >= 0) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d %s", packet.out_port, packet.describe(), granted_cycle(packet),
+                     reason));
+    end
+  endfunction
+
+  // Nearest source before another in round-robin order that has a queue for the VC
+  function automatic int source_before(int source, int vc, int avoid);
+    int found = (source + SOURCES - 1) % SOURCES;
+    while (found == avoid || (found == VAULT && vc[0])) found = (found + SOURCES - 1) % SOURCES;
+    return found;
+  endfunction
+
+  function automatic int source_after(int source, int vc, int avoid);
+    int found = (source + 1) % SOURCES;
+    while (found == avoid || (found == VAULT && vc[0])) found = (found + 1) % SOURCES;
+    return found;
+  endfunction
+
+  // Another source's head reserves the VC, then a packet with its own credit is offered
+  // Offered in the owner's cycle or the next, it goes at once. From 2 cycles
+  // after the owner's offer it waits for the owner's grant and tail.
+  task automatic reserved_meet(int source, int vc, int out_port, int owner, int owner_length, int length, int offset);
+    rtr_packet first;
+    rtr_packet second;
+    longint start;
+    first = make_packet(owner, vc_queue(owner, vc), out_port, owner_length);
+    second = make_packet(source, vc_queue(source, vc), out_port, length);
+    give_credits(out_port, vc, length);
+    wait_cycles(3);
+    place('{first, second}, '{0, offset});
+    wait_cycles(20);
+    start = offered_cycle(first);
+    expect_offset(first, second, offset);
+    expect_waiting(first, "short of credit");
+    if (offset < 2) begin
+      expect_grant(second, start + offset, "offered before the reservation holds");
+      give_credits(out_port, vc, owner_length);
+      drain();
+      expect_grant(first, usable_from(owner_length), "the reserving head once its credit is back");
+    end else begin
+      expect_waiting(second, "while another head holds the reservation of its VC");
+      give_credits(out_port, vc, owner_length);
+      drain();
+      expect_grant(first, usable_from(owner_length - length), "the reserving head once its credit is back");
+      expect_grant(second, granted_cycle(first) + owner_length, "after the reserving packet's tail");
+    end
+  endtask
+
+  // Two heads wait for one VC of a busy output, the first in round-robin order short of credit
+  // No reservation holds at the boundary, so the second goes there, and the
+  // first reserves the VC at the same edge.
+  task automatic boundary_meet(int source, int vc, int out_port, int length);
+    int other_vc = (vc & 2) ^ 2;
+    int blocker = source_before(source, vc, source);
+    int holder = source_before(blocker, other_vc, source);
+    rtr_packet busy;
+    rtr_packet first;
+    rtr_packet second;
+    longint start;
+    busy = make_packet(holder, vc_queue(holder, other_vc), out_port, MAX_LENGTH);
+    first = make_packet(blocker, vc_queue(blocker, vc), out_port, length + 1);
+    second = make_packet(source, vc_queue(source, vc), out_port, length);
+    give_credits(out_port, other_vc, MAX_LENGTH);
+    give_credits(out_port, vc, length);
+    wait_cycles(3);
+    place('{busy, first, second}, '{0, 1, 1});
+    wait_cycles(20);
+    start = offered_cycle(busy);
+    expect_offset(busy, first, 1);
+    expect_offset(busy, second, 1);
+    expect_grant(busy, start, "offered alone with credit");
+    expect_grant(second, start + MAX_LENGTH, "at the boundary, where no reservation holds yet");
+    expect_waiting(first, "short of credit");
+    give_credits(out_port, vc, length + 1);
+    drain();
+    expect_grant(first, usable_from(length + 1), "the head that reserved at the boundary, once its credit is back");
+  endtask
+
+  // The owner's next packet waits in the cycle after the owner's one-flit grant
+  // It is either behind the owner in its queue or offered in the grant's cycle.
+  task automatic owner_meet(int source, int vc, int out_port, bit behind);
+    rtr_packet first;
+    rtr_packet second;
+    first = make_packet(source, vc_queue(source, vc), out_port, 1);
+    second = make_packet(source, vc_queue(source, vc), out_port, 1);
+    if (behind) begin
+      place('{first, second}, '{0, 1});
+      wait_cycles(12);
+      expect_waiting(second, "with no credit");
+    end else begin
+      place('{first}, '{0});
+      wait_cycles(12);
+      queue_packet(second);
+      if (source != VAULT) step();
+    end
+    expect_waiting(first, "with no credit");
+    give_credits(out_port, vc, 2);
+    drain();
+    expect_grant(first, usable_from(1), "the reserving head once its credit is back");
+    if (!behind && offered_cycle(second) != granted_cycle(first)) begin
+      fail($sformatf("%s offered in cycle %0d, expected in the owner's grant cycle %0d", second.describe(),
+                     offered_cycle(second), granted_cycle(first)));
+    end
+    expect_grant(second, granted_cycle(first) + 2, "the owner's next packet, in the cycle after the reservation ends");
+  endtask
+
+  // A packet offered to its empty queue while another source's head holds the reservation
+  // Both one-flit packets wait for credit. The reservation ends in the cycle
+  // after the owner's grant, and the packet goes in the cycle after that.
+  task automatic release_meet(int source, int vc, int out_port, int owner);
+    rtr_packet first;
+    rtr_packet second;
+    first = make_packet(owner, vc_queue(owner, vc), out_port, 1);
+    second = make_packet(source, vc_queue(source, vc), out_port, 1);
+    place('{first, second}, '{0, 3});
+    wait_cycles(12);
+    expect_offset(first, second, 3);
+    expect_waiting(first, "with no credit");
+    expect_waiting(second, "with no credit");
+    give_credits(out_port, vc, 2);
+    drain();
+    expect_grant(first, usable_from(1), "the reserving head once its credit is back");
+    expect_grant(second, granted_cycle(first) + 2, "in the cycle after the reservation ends");
+  endtask
+
+  task automatic test_reserve();
+    int cases = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+
+    // Use up every transmit credit while the far ends hold their returns
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b1;
+    end
+    wait_cycles(12);
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        for (int left = far_end[port].usable[vc] - far_end[port].used[vc]; left > 0; left -= 4) begin
+          send((port + vc) % LINKS, vc, port, left < 4 ? left : 4);
+        end
+      end
+    end
+    drain();
+
+    // Every queue against a reservation of its output VC, on every transmit port
+    $display("reserve: every queue meets a reservation of its output VC on every transmit port");
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (source == VAULT && vc[0]) continue;
+        for (int out_port = 0; out_port < LINKS; out_port++) begin
+          int owner = source_after((source + out_port) % SOURCES, vc, source);
+          int owner_length = 2 + (source + vc + out_port) % 4;
+          reserved_meet(source, vc, out_port, owner, owner_length, 1 + (source + out_port) % (owner_length - 1),
+                        (source + vc + out_port) % 4);
+          boundary_meet(source, vc, out_port, 1 + (vc + out_port) % 4);
+          owner_meet(source, vc, out_port, 1'b0);
+          owner_meet(source, vc, out_port, 1'b1);
+          release_meet(source, vc, out_port, owner);
+          cases += 5;
+        end
+      end
+    end
+    $display("reserve: %0d cases", cases);
+
+    // Return the held credits
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b0;
+    end
+    check_quiet();
+  endtask
+
+  // Staging gaps met by new descriptors
+  // A feeder sends 5-flit packets back to back from an empty port, so with
+  // TX_IDLE at 20 the head of its fifth packet meets the first idle and fills
+  // the staging queue. The router leaves its next boundary empty, 30 cycles
+  // after the first grant, and the packet offered there goes in the next cycle.
+  localparam int GAP_INTERVAL = 20;
+  localparam int GAP_FEED = 10;
+
+  // Check the logged pins of one port against the idle rule
+  // Between the first and the last flit, a cycle without a flit comes only
+  // after 20 flits, and a head never follows 20 flits without one.
+  function automatic void check_idle_rule(int port, string what);
+    int since = 0;
+    int first = -1;
+    int last = -1;
+    foreach (pin_log[port][index]) begin
+      if (pin_log[port][index][1]) begin
+        if (first < 0) first = index;
+        last = index;
+      end
+    end
+    for (int index = first; index >= 0 && index <= last; index++) begin
+      longint moment = pin_log_start + index;
+      if (!pin_log[port][index][1]) begin
+        if (since < GAP_INTERVAL) fail($sformatf("tx%0d idle in cycle %0d after %0d flits (%s)", port, moment, since, what));
+        since = 0;
+      end else begin
+        if (pin_log[port][index][0] && since >= GAP_INTERVAL) begin
+          fail($sformatf("tx%0d head in cycle %0d after %0d flits with an idle due (%s)", port, moment, since, what));
+        end
+        since++;
+      end
+    end
+  endfunction
+
+  task automatic gap_meet(int out_port, int source, int offset);
+    int feeder = (out_port + 1) % LINKS;
+    rtr_packet packets [$];
+    int offsets [$];
+    rtr_packet packet;
+    longint start;
+    string what;
+    for (int index = 0; index < GAP_FEED; index++) begin
+      packets.push_back(make_packet(feeder, 0, out_port, MAX_LENGTH));
+      offsets.push_back(MAX_LENGTH * index);
+    end
+    packet = make_packet(source, vc_queue(source, 2), out_port, 1 + (source + offset) % MAX_LENGTH);
+    packets.push_back(packet);
+    offsets.push_back(offset);
+    what = $sformatf("%s offered %0d cycles after the feeder's first", packet.describe(), offset);
+    for (int port = 0; port < LINKS; port++) pin_log[port] = {};
+    pin_log_start = cycle;
+    pin_logging = 1'b1;
+    place(packets, offsets);
+    drain();
+    wait_cycles(4);
+    pin_logging = 1'b0;
+
+    start = offered_cycle(packets[0]);
+    expect_offset(packets[0], packet, offset);
+    expect_grant(packets[0], start, "the feeder's first packet, offered alone");
+    if (pin_log[out_port][start + 26 - pin_log_start][1]) begin
+      fail($sformatf("tx%0d sends a flit in cycle %0d, where the idle is due (%s)", out_port, start + 26, what));
+    end
+    expect_grant(packet, start + 31, "in the cycle after the boundary that the staging queue leaves empty");
+    check_idle_rule(out_port, what);
+  endtask
+
+  task automatic test_gaps();
+    int cases = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'(GAP_INTERVAL));
+    $display("gaps: a packet offered at the boundary that a full staging queue leaves empty, every source and port");
+    for (int out_port = 0; out_port < LINKS; out_port++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (source == (out_port + 1) % LINKS) continue;
+        gap_meet(out_port, source, 29);
+        gap_meet(out_port, source, 30);
+        cases += 2;
+      end
+    end
+    $display("gaps: %0d cases", cases);
+    check_quiet();
+  endtask
+
   // Run the selected tests, separated by '+', each from a fresh start
   initial begin
     string names [$];
@@ -3403,6 +3703,8 @@ module gaillac_rtr_tb;
         "vault_head_ecc": test_vault_head_ecc();
         "credit_delay": test_credit_delay();
         "meets": test_meets();
+        "reserve": test_reserve();
+        "gaps": test_gaps();
         default: fail($sformatf("unknown test %s", names[index]));
       endcase
       $display("%s finished in cycle %0d", names[index], cycle);
