@@ -183,7 +183,7 @@ Runs
        are long enough, and the load is at least N / (N + 1). Single
        packets with ``TX_IDLE`` at 20 keep the 9-cycle latency.
      - 3,892
-   * - ``credit_delay``
+   * - ``credit_delay`` (in ``credit_delay+reserve+gaps``)
      - DR-14
      - 5-flit packets at full rate from rx0 VC0 to tx0, with every credit
        returned 20 cycles after its flit, the specification's maximum
@@ -259,13 +259,44 @@ Runs
        offered in the last cycle of another source's packet, on exact
        credit, and must follow its tail with no idle cycle. 510 cases.
      - 17,884
+   * - ``reserve`` (in ``credit_delay+reserve+gaps``)
+     - DR-17
+     - Credits as in ``meets``. Every receive VC and vault class meets a
+       reservation of its output VC on every transmit port, in six cases.
+       A packet with its own credit is offered 0 or 1 cycle after another
+       source's head that is short of credit, and must go at once, because
+       no reservation holds yet. Offered 2 or 3 cycles after it, it must
+       wait for the reserving packet's grant and tail. Two heads wait for one VC
+       of a busy output, the first in round-robin order short of credit,
+       and the second must be granted at the boundary, where no
+       reservation holds yet. The reserving one-flit packet's next packet,
+       behind it in its queue or offered in its grant cycle, and a one-flit
+       packet of another source offered to its empty queue while the
+       reservation holds, must each be granted 2 cycles after the owner.
+       The owner must be granted 2 cycles after its missing credit is on
+       the pins. 432 cases.
+     - 12,716
+   * - ``gaps`` (in ``credit_delay+reserve+gaps``)
+     - DR-15
+     - ``TX_IDLE`` at 20. A receive port sends ten 5-flit packets back to
+       back from an empty port. The head of the fifth meets the first idle
+       and fills the staging queue, and the router must leave its next
+       boundary empty, 30 cycles after the first grant. A packet of every
+       other source is offered in that cycle (to its empty queue) or one
+       cycle before (to wait as a head), and must be granted in the next
+       cycle. On the pins, between the first and the last flit, a cycle
+       without a flit may come only after 20 flits, and a head may never
+       follow 20 flits without one. 32 cases.
+     - 2,488
 
 The cycle counts of the rows from ``workload`` to ``idle`` are from signoff
 run ``verif_2``, before the runs were chained, that of ``credit_delay`` from
 ``issue5_bench``, those of ``vault_head_ecc``, ``late_neighbour`` and
 ``neighbour_reset`` from ``dr16_bench``, that of ``credit_starve``
-from ``dr16_bench2``, and that of ``meets`` from ``function``, in which the
-twelve runs took 6.8 s of simulation together (5.6 s in ``baseline``). In ``dr16_bench2`` the twelve runs took 10.1 s of
+from ``dr16_bench2``, that of ``meets`` from ``function``, in which the
+twelve runs took 6.8 s of simulation together (5.6 s in ``baseline``),
+and those of ``reserve`` and ``gaps`` from ``function2``, in which they
+took RESERVE_SECONDS. In ``dr16_bench2`` the twelve runs took 10.1 s of
 simulation together, against 40 s allowed. The counts of ``axi_channels``
 and ``transfer_reset`` come from a copy of the RTL with a write path that
 follows the present interface, as given under "AXI write channels".
@@ -318,6 +349,11 @@ Results
        control logic (``baseline``)
      - 591 of 591 lines, 188 of 188 branches, 30 of 30 mutants, 20 of 20 in
        control logic, with ``meets`` (``function``)
+   * - Coverage and mutants, with the reservation and staging flags
+       registered a cycle ahead
+     - 22 of 30 mutants without ``meets`` (run p10). With it, 604 of 604 lines, 190 of 190 branches, 27 of
+       30 mutants, 20 of 20 in control logic (``loop_baseline``)
+     - RESULT3
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
@@ -477,6 +513,49 @@ number, and the same build passed with no mutant on.
      - The next packet of the queue is granted a cycle late
      - rx0 VC2's packet granted on tx3 in cycle 638, expected 637
 
+Survivors of the registered reservation flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once each queue head held a ``blocked`` flag and each receive port's loop
+copy a ``shut`` flag, loaded from the next reservation state, three mutants
+survived ``meets`` (signoff run ``loop_baseline``, 27 of 30, 20 of 20 in
+control logic). Each changes the flag that a head loads in one state only,
+and the next cycle's flag is right again, so only a packet that could be
+granted in that one cycle shows it. No run had offered a packet with its own
+credit into a reservation of its VC. ``reserve`` answers all three. Numbers
+20 and 27 failed it in the signoff run ``function2``, and 28 in
+``function3``, after the case with the packet offered 2 or 3 cycles after the
+reserving head was added for every queue and port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - No.
+     - Mutant
+     - What the pins show
+     - Seen
+   * - 20
+     - rx3 VC2's head for tx1 taken as blocked whenever tx1's first
+       waiting head is another queue's on VC2, with no reservation held
+     - A packet with its credit is not granted at the boundary at which
+       the first head in round-robin order reserves, and waits for that
+       packet
+     - rx3 VC2's 4-flit packet not granted on tx1, expected in cycle 12693
+   * - 27
+     - rx3 VC0's packet offered in the cycle of its own queue's reserving
+       grant keeps the owner's exemption
+     - The owner's next packet is granted in the cycle after the owner's
+       one-flit grant, while the reservation still holds
+     - rx3 VC0's packet granted on tx3 in cycle 11716, expected 11717
+   * - 28
+     - rx3 VC3's packet offered to its empty queue while tx3 VC3 is
+       reserved for another head is not masked in its first cycle as a
+       head
+     - A packet with its credit is granted on a VC that another head
+       holds reserved
+     - SEEN28
+
 Planted faults
 --------------
 
@@ -552,6 +631,30 @@ fault planted by hand. Each fault failed its run.
    * - ``axi_arready`` low for one more AXI cycle after each read response
      - ``axi_channels``
      - ``arready 0 while a read response pending is 0``
+   * - rx2's bypassed descriptor ignores its staging gap copy
+     - ``gaps``
+     - FAULT1
+   * - rx0's queue heads ignore their staging gap copy
+     - ``gaps``
+     - FAULT2
+   * - The vault's bypassed descriptor ignores the staging hold
+     - ``gaps``
+     - FAULT3
+   * - The staging hold kept for a second boundary
+     - ``gaps``
+     - FAULT8
+   * - rx1 VC1's head ignores its ``blocked`` flag
+     - ``reserve``
+     - FAULT5
+   * - rx2 VC1's next head from the queue body keeps the owner's exemption
+     - ``reserve``
+     - FAULT4
+   * - A reservation released at the end of its owner's grant cycle
+     - ``reserve``
+     - FAULT6
+   * - A claim judged in the middle of a packet as well as at a boundary
+     - ``reserve``
+     - FAULT7
 
 The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the
@@ -564,6 +667,14 @@ with the figures of ``dr16_bench``. The overflow check (no neighbour holds
 more than 32 credits per VC) fired on the unregistered pin. With the debt
 set to 32 the neighbour spent its extra credit as fast as it came, so its
 count stayed within 32 and the fault showed first as overwritten flits.
+
+The eight faults of the allocator's reservation and staging hold were
+planted together in one copy of the allocator outside the repository, each
+switched on by its own plusarg, and the copy with none of them on passed
+``credit_delay+reserve+gaps``. The vault's bypass check reads the staging
+hold twice, once in its open flag and once in the output's free flag, so the
+planted fault clears both. A first copy cleared the open flag alone and
+passed, because the free flag still held the descriptor.
 
 Cases of the second plan review
 -------------------------------
@@ -797,7 +908,12 @@ yet covered.
   alone. Mutant 16 is caught by one case of ``meets`` only.
 - The reservation sweep in ``credit_starve`` covers the four transmit
   ports, not the ejection port, where the room of the ejection queue plays
-  the part of credit.
+  the part of credit. So do the exact cases of ``reserve``.
+- ``gaps`` runs ``TX_IDLE`` at 20 only, with a one-entry staging queue, and
+  one feeder per port on VC0. Its idle rule on the pins holds only while
+  the queue has drained before the next idle is due, which a one-entry
+  queue and packets of at most 5 flits assure for ``TX_IDLE`` of 16 or
+  more.
 - ``rx<k>_far_ready`` follows the neighbour's reset in the same cycle. The
   link delay and the timing rules that "Gaillac-RTR integration notes"
   give for driving it are not simulated.

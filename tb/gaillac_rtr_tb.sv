@@ -3561,13 +3561,14 @@ module gaillac_rtr_tb;
         for (int out_port = 0; out_port < LINKS; out_port++) begin
           int owner = source_after((source + out_port) % SOURCES, vc, source);
           int owner_length = 2 + (source + vc + out_port) % 4;
-          reserved_meet(source, vc, out_port, owner, owner_length, 1 + (source + out_port) % (owner_length - 1),
-                        (source + vc + out_port) % 4);
+          int length = 1 + (source + out_port) % (owner_length - 1);
+          reserved_meet(source, vc, out_port, owner, owner_length, length, (source + vc + out_port) % 2);
+          reserved_meet(source, vc, out_port, owner, owner_length, length, 2 + (source + vc + out_port) % 2);
           boundary_meet(source, vc, out_port, 1 + (vc + out_port) % 4);
           owner_meet(source, vc, out_port, 1'b0);
           owner_meet(source, vc, out_port, 1'b1);
           release_meet(source, vc, out_port, owner);
-          cases += 5;
+          cases += 6;
         end
       end
     end
