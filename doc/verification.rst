@@ -266,16 +266,16 @@ Runs
        A packet with its own credit is offered 0 or 1 cycle after another
        source's head that is short of credit, and must go at once, because
        no reservation holds yet. Offered 2 or 3 cycles after it, it must
-       wait for the reserving packet's grant and tail. Two heads wait for one VC
-       of a busy output, the first in round-robin order short of credit,
-       and the second must be granted at the boundary, where no
+       wait for the reserving packet's grant and tail. Two heads wait for
+       one VC of a busy output, the first in round-robin order short of
+       credit, and the second must be granted at the boundary, where no
        reservation holds yet. The reserving one-flit packet's next packet,
        behind it in its queue or offered in its grant cycle, and a one-flit
        packet of another source offered to its empty queue while the
        reservation holds, must each be granted 2 cycles after the owner.
        The owner must be granted 2 cycles after its missing credit is on
        the pins. 432 cases.
-     - 12,716
+     - 15,778
    * - ``gaps`` (in ``credit_delay+reserve+gaps``)
      - DR-15
      - ``TX_IDLE`` at 20. A receive port sends ten 5-flit packets back to
@@ -295,8 +295,9 @@ run ``verif_2``, before the runs were chained, that of ``credit_delay`` from
 ``neighbour_reset`` from ``dr16_bench``, that of ``credit_starve``
 from ``dr16_bench2``, that of ``meets`` from ``function``, in which the
 twelve runs took 6.8 s of simulation together (5.6 s in ``baseline``),
-and those of ``reserve`` and ``gaps`` from ``function2``, in which they
-took RESERVE_SECONDS. In ``dr16_bench2`` the twelve runs took 10.1 s of
+and those of ``reserve`` and ``gaps`` from ``function3``, in which the
+twelve runs took 7.3 s together and ``credit_delay+reserve+gaps`` 0.6 s of
+them. In ``dr16_bench2`` the twelve runs took 10.1 s of
 simulation together, against 40 s allowed. The counts of ``axi_channels``
 and ``transfer_reset`` come from a copy of the RTL with a write path that
 follows the present interface, as given under "AXI write channels".
@@ -351,9 +352,12 @@ Results
        control logic, with ``meets`` (``function``)
    * - Coverage and mutants, with the reservation and staging flags
        registered a cycle ahead
-     - 22 of 30 mutants without ``meets`` (run p10). With it, 604 of 604 lines, 190 of 190 branches, 27 of
-       30 mutants, 20 of 20 in control logic (``loop_baseline``)
-     - RESULT3
+     - 22 of 30 mutants without ``meets`` (run p10). With it, 604 of 604
+       lines, 190 of 190 branches, 27 of 30 mutants, 20 of 20 in control
+       logic (``loop_baseline``)
+     - 604 of 604 lines, 190 of 190 branches, 30 of 30 mutants, 20 of 20 in
+       control logic, with ``reserve`` and ``gaps`` (``function3``, and
+       ``function4`` after a change of message text)
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Run names are the output folders of
@@ -554,7 +558,8 @@ reserving head was added for every queue and port.
        head
      - A packet with its credit is granted on a VC that another head
        holds reserved
-     - SEEN28
+     - rx3 VC3's one-flit packet granted on tx3 in cycle 16373, while rx2
+       VC3's 3-flit packet held the reservation
 
 Planted faults
 --------------
@@ -633,28 +638,36 @@ fault planted by hand. Each fault failed its run.
      - ``arready 0 while a read response pending is 0``
    * - rx2's bypassed descriptor ignores its staging gap copy
      - ``gaps``
-     - FAULT1
+     - ``tx0 head in cycle 18776 after 23 flits with an idle due``, with
+       rx2's packet offered in the empty boundary
    * - rx0's queue heads ignore their staging gap copy
      - ``gaps``
-     - FAULT2
+     - ``tx0 head in cycle 18567 after 20 flits with an idle due``, with
+       rx0's packet offered a cycle before the empty boundary
    * - The vault's bypassed descriptor ignores the staging hold
      - ``gaps``
-     - FAULT3
+     - ``tx0 head in cycle 19051 after 20 flits with an idle due``, with
+       the vault's packet offered in the empty boundary
    * - The staging hold kept for a second boundary
      - ``gaps``
-     - FAULT8
+     - rx0's packet granted on tx0 in cycle 18552, expected 18551, the
+       cycle after the empty boundary
    * - rx1 VC1's head ignores its ``blocked`` flag
      - ``reserve``
-     - FAULT5
+     - rx1 VC1's packet granted on tx0 in cycle 7215, while another head
+       holds the reservation of its VC
    * - rx2 VC1's next head from the queue body keeps the owner's exemption
      - ``reserve``
-     - FAULT4
+     - rx2 VC1's packet granted on tx0 in cycle 10779, expected 10780, the
+       cycle after the reservation ends
    * - A reservation released at the end of its owner's grant cycle
      - ``reserve``
-     - FAULT6
+     - rx0 VC0's packet granted on tx0 in cycle 3025, expected 3026, the
+       cycle after the reservation ends
    * - A claim judged in the middle of a packet as well as at a boundary
      - ``reserve``
-     - FAULT7
+     - rx0 VC0's packet not granted at the boundary in cycle 2982, where
+       no reservation holds yet
 
 The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the

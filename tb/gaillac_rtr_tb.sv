@@ -3630,7 +3630,6 @@ module gaillac_rtr_tb;
     packet = make_packet(source, vc_queue(source, 2), out_port, 1 + (source + offset) % MAX_LENGTH);
     packets.push_back(packet);
     offsets.push_back(offset);
-    what = $sformatf("%s offered %0d cycles after the feeder's first", packet.describe(), offset);
     for (int port = 0; port < LINKS; port++) pin_log[port] = {};
     pin_log_start = cycle;
     pin_logging = 1'b1;
@@ -3639,6 +3638,7 @@ module gaillac_rtr_tb;
     wait_cycles(4);
     pin_logging = 1'b0;
 
+    what = $sformatf("%s offered %0d cycles after the feeder's first", packet.describe(), offset);
     start = offered_cycle(packets[0]);
     expect_offset(packets[0], packet, offset);
     expect_grant(packets[0], start, "the feeder's first packet, offered alone");
