@@ -9,18 +9,17 @@ implement is in "Gaillac-RTR specification", section "Weighted arbitration
 (revision drop)", and what it changes at the ports and registers is in the
 rows of "Gaillac-RTR interface" marked "revision drop only".
 
-| Patch | Touches | Contents |
-|---|---|---|
-| `10-drop-rtl.patch` | `rtl/` only | The four `WEIGHT` registers in `rtr_axi_regs`, their path to the allocator, and the weighted choice between the vault and the receive ports at each transmit port in `rtr_switch_allocator` |
-| `20-drop-bench.patch` | `tb/` and `design.json` only | The drop's checks in the bench and the reference model, written apart from the RTL |
+| Patch | Contents |
+|---|---|
+| `10-drop-rtl.patch` | The drop's RTL, in `rtl/` only: the four `WEIGHT` registers in `rtr_axi_regs`, their path to the allocator, and the weighted choice between the vault and the receive ports at each transmit port in `rtr_switch_allocator`. |
+| `20-drop-bench.patch` | The drop's bench: the group rule in the reference model, the `WEIGHT` registers, the share phases and spread runs of `workload`, and the drop's cases in `latency+idle`, `axi+dateline`, `core_reset+axi_reset` and `credit_starve`. It touches only `tb/`, so it applies after the RTL patch. |
 
-Each patch is a `git diff` against the base sources as they are on this
-branch. To change one, apply it to a clean copy of the base sources under
-git, edit the copy, and write the patch again with `git diff`, so that it
-still applies without fuzz.
+The bench patch keeps the twelve runs of `design.json`. It raises the
+watchdog to 150,000 cycles, because `workload` now runs about 99,000, and it
+keeps the SEC-DED positions in a table, which makes the saturated runs about
+ten times faster.
 
-Until the bench patch is here, `make bench REVISION=drop` runs the base bench
-on the drop's RTL. Its checks of round-robin order at the transmit ports then
-fail, because the drop grants by the weighted rule, and so do its checks that
-0x010 and 0x014 answer as unlisted addresses, because they hold `WEIGHT` 0
-and 1 in the drop.
+Each patch is a `git diff` against the base sources. To change one, apply
+the patches before it to a clean copy of the base sources under git, edit
+the copy, and write the patch again with `git diff`, so that it still
+applies without fuzz.
