@@ -73,7 +73,11 @@ eco_report after
 if {[eco_unroute $before] == 0} {
     puts "eco: the repair changed nothing"
 }
-global_route -end_incremental
+# Let the router finish on a congested routed block
+# On run p9 the second session's incremental route stopped with GRT-0116,
+# counting the detailed routes around 34 changed nets as overflow; the
+# detailed router resolves that, and its own checks judge the result.
+global_route -end_incremental -allow_congestion
 eco_count_unwired "to route in detail"
 write_db $::env(ECO_DESIGN)
 eco_write_unrouted $::env(ECO_DESIGN).unrouted
