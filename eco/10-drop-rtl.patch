@@ -152,7 +152,7 @@ index 4068ebc..0b21793 100644
    localparam int COUNTER_COUNT = 22;
  
 diff --git a/rtl/rtr_switch_allocator.sv b/rtl/rtr_switch_allocator.sv
-index be2f85f..3fd2a0d 100644
+index be2f85f..bcc4c5b 100644
 --- a/rtl/rtr_switch_allocator.sv
 +++ b/rtl/rtr_switch_allocator.sv
 @@ -16,6 +16,8 @@ module rtr_switch_allocator
@@ -164,34 +164,23 @@ index be2f85f..3fd2a0d 100644
  
    output logic [NUM_SOURCES-1:0]              rd_valid,
    output logic [NUM_SOURCES-1:0][1:0]         rd_vc,
-@@ -167,7 +169,9 @@ module rtr_switch_allocator
-   logic [NUM_OUTPUTS-1:0][REST_BITS-1:0]                     output_rest;
+@@ -168,6 +170,8 @@ module rtr_switch_allocator
    logic [NUM_SOURCES-1:0][REST_BITS-1:0]                     source_rest;
    logic [NUM_SOURCES-1:0][QUEUE_COUNT-1:0]                   queue_first;
--  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]                   source_first;
-+  logic [NUM_SOURCES-1:0]                                    source_first;
+   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0]                   source_first;
 +  logic [NUM_LINKS-1:0][NUM_LINKS-1:0]                       forward_first;
 +  logic [NUM_LINKS-1:0]                                      local_open;
  
    logic [NUM_OUTPUTS-1:0]                                    output_free;
    logic [NUM_SOURCES-1:0]                                    source_free;
-@@ -624,8 +628,142 @@ module rtr_switch_allocator
+@@ -624,8 +628,134 @@ module rtr_switch_allocator
      for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_request
        assign request[o][s] = offer[s][o];
      end
 +  end
 +
 +  // Choose round-robin over the five sources at the ejection output
-+  assign win[VAULT] = round_robin(request[VAULT], source_first);
- 
--    assign win[o] = round_robin(request[o], source_first[o]);
-+  always_ff @(posedge clk) begin
-+    if (!reset_n) begin
-+      source_first <= NUM_SOURCES'(1);
-+    end else if (|request[VAULT]) begin
-+      source_first <= {win[VAULT][NUM_SOURCES-2:0], win[VAULT][NUM_SOURCES-1]};
-+    end
-+  end
++  assign win[VAULT] = round_robin(request[VAULT], source_first[VAULT]);
 +
 +  // Weigh forwarded against local packets at each transmit port
 +  for (genvar o = 0; o < NUM_LINKS; o++) begin : g_weight
@@ -260,7 +249,8 @@ index be2f85f..3fd2a0d 100644
 +        local_left_one = local_granted ? local_deficit == 5'd2 : local_one;
 +      end
 +    end
-+
+ 
+-    assign win[o] = round_robin(request[o], source_first[o]);
 +    // Load both weights in every reset cycle
 +    always_ff @(posedge clk) begin
 +      if (!reset_n) begin
@@ -319,37 +309,3 @@ index be2f85f..3fd2a0d 100644
    end
  
    for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_granted
-@@ -657,12 +795,8 @@ module rtr_switch_allocator
-     always_ff @(posedge clk) begin
-       if (!reset_n) begin
-         output_rest[o] <= '0;
--        source_first[o] <= NUM_SOURCES'(1);
-       end else begin
-         output_rest[o] <= (output_rest[o] >> 1) | load;
--        if (|request[o]) begin
--          source_first[o] <= {win[o][NUM_SOURCES-2:0], win[o][NUM_SOURCES-1]};
--        end
-       end
-     end
-   end
-@@ -815,7 +949,19 @@ module rtr_switch_allocator
-       assign claim[s] = QUEUE_COUNT'(round_robin(NUM_SOURCES'(waiting[s]), NUM_SOURCES'(queue_first[s]))) & {QUEUE_COUNT{claim_source[s]}};
-     end
- 
--    assign claim_source = round_robin(waiting_source, source_first[o]);
-+    // Search in the order in which the output would grant
-+    // A transmit port takes the vault first while its local deficit lasts,
-+    // and otherwise the receive ports from its pointer and then the vault.
-+    if (o == VAULT) begin : g_round_robin
-+      assign claim_source = round_robin(waiting_source, source_first);
-+    end else begin : g_weighted
-+      logic                 vault_first;
-+      logic [NUM_LINKS-1:0] forward_claim;
-+
-+      assign vault_first = waiting_source[VAULT] & (local_open[o] | ~|waiting_source[NUM_LINKS-1:0]);
-+      assign forward_claim = NUM_LINKS'(round_robin(NUM_SOURCES'(waiting_source[NUM_LINKS-1:0]), NUM_SOURCES'(forward_first[o])));
-+      assign claim_source = {vault_first, forward_claim & {NUM_LINKS{~vault_first}}};
-+    end
- 
-     always_comb begin
-       claim_vc = '0;
