@@ -793,11 +793,11 @@ The revision ``drop`` adds weighted arbitration between forwarded traffic
 It is built from the base RTL and bench with the patches in ``eco/`` applied
 to a copy, so the base stays buildable as its fallback (flow guide, section
 "Revision drop"). It keeps the base's outline, pins, pin positions,
-pass-through latency bound and limits, and its macros may move. Its RTL is not
-written yet. This section is its plan, and the patch is to be written against
-the allocator with which the base closes timing. What the drop changes at the
-ports and registers is given in the interface document, in the rows marked
-for the revision drop.
+pass-through latency bound and limits, and its macros may move. Its RTL and
+bench are written as patches against the base sources, and the RTL has been
+run in the bench only. It has not yet been through synthesis or the layout
+flow. What the drop changes at the ports and registers is given in the
+interface document, in the rows marked for the revision drop.
 
 Only the four transmit ports change. The ejection output keeps the base's
 round-robin over the five sources, and everything that decides whether a
@@ -822,6 +822,9 @@ for each source.
      - Grants left to each group in the current round, 0 to 16
    * - Output pointer
      - Round-robin position among the four receive ports
+   * - Source pointer
+     - Round-robin position among the five sources, as in the base
+       revision, read only by the search for the credit reservation
 
 In a cycle in which transmit port k is free, let P\ :sub:`F` be true when at
 least one receive port offers it, and P\ :sub:`L` when the vault offers it.
@@ -983,12 +986,38 @@ Fairness and the credit reservation
 
 The credit reservation of the base revision stays as it is: one per output,
 judged at a packet boundary, held for the first waiting head when it lacks
-credit, and masking that output VC from every other head. On a transmit port
-the search for the first waiting head takes the vault first when
-D\ :sub:`L` > 0, and otherwise the receive ports from the output pointer and
-then the vault, which is the order in which the rule would grant them if all
-had credit. The search reads only registers, as in the base, so it stays
-beside the loop.
+credit, and masking that output VC from every other head. The search for the
+first waiting head is the base's too. It runs from the port's source pointer
+over the five sources in the order rx0, rx1, rx2, rx3, vault, and the pointer
+moves past the source of every grant of the port, whether the vault or a
+receive port was granted. The rule above makes the grant with its own output
+pointer, so the source pointer never chooses a grant. The search reads only
+registers, as in the base, so it stays beside the loop.
+
+The reservation is released in the cycle after its owner's grant, and no
+other grant of the port comes before the end of the owner's packet. The
+first search after a release therefore starts at the source after the
+owner, and the owner's next packet comes last. At a later packet boundary
+without a reservation, the search starts after the source of the port's
+last grant.
+
+The search does not follow the order in which the rule grants, because that
+order starves a receive port (finding DD-08). Take tx0 VC0 at zero credit,
+a 5-flit packet of rx0 waiting for it, the vault streaming 1-flit packets on
+VC0, and rx1 and rx2 keeping tx0 busy on another VC. A search that takes the
+vault first whenever D\ :sub:`L` > 0 fails in these steps:
+
+1. While the vault waits for credit, rx1 and rx2 are granted by the
+   fallback and D\ :sub:`F` runs to 0.
+2. Each vault grant finds D\ :sub:`L` = 1 and D\ :sub:`F` = 0 and refills
+   both deficits, so D\ :sub:`L` > 0 at every search.
+3. The vault takes the reservation again at each release, and rx0 is never
+   granted, at any weights.
+
+With the source pointer, the search after the vault's release starts at
+rx0, which takes the reservation and is granted once its credit returns.
+Keeping the base's pointer costs 5 flops per transmit port against a search
+in the rule's order.
 
 P\ :sub:`F` and P\ :sub:`L` are formed from offers after the reservation's
 mask, so a head that is kept off a reserved VC does not make its group
@@ -1005,7 +1034,19 @@ local grants in between, which are those left in the current round and
 W\ :sub:`L` after each refill, and a refill needs W\ :sub:`F` forwarded
 grants. That gives 3 + W\ :sub:`L` (1 + ceil(4 / W\ :sub:`F`)) grants to
 others. A new round after a weight write is a state of the new setting, so
-from that cycle the new setting's bound holds.
+from that cycle the new setting's bound holds. These bounds follow from the
+rule alone, so the search order does not change them.
+
+Before it holds the reservation, a head short of credit waits for the heads
+that the search finds ahead of it. A reservation passes from its owner to
+the first waiting head after the owner in the pointer's order, so as long
+as every search finds a head short of credit, a head takes the reservation
+after at most four reservations of other heads, the one held when it starts
+waiting included. When the first waiting head has credit, no reservation
+is taken and the pointer moves with the grants of the rule. The wait to
+take the reservation is then not bounded in grants, as in the base
+revision. The bench holds every long packet of ``credit_starve`` to 64
+returned credits, as for the base.
 
 The base revision's bound is 4. The freedom from deadlock in "Gaillac-RTR
 deadlock argument" needs only that a free output with an offer grants and
@@ -1086,9 +1127,15 @@ Pipeline and loop budget
      - ``clk``
      - Allocator
      - Every cycle, from the port's grants
+   * - Output pointer
+     - 4
+     - ``clk``
+     - Allocator
+     - On a forwarded grant, past the granted receive port
 
-The four ports add 148 flops and about 1,100 cells of logic. The output
-pointer covers four receive ports instead of five sources. The copy moves the
+The four ports add 164 flops and about 1,100 cells of logic. The base's
+five-source pointer of each transmit port stays for the reservation search,
+and the output pointer is added beside it. The copy moves the
 weights from the south edge to the centre in a whole core cycle, with only
 the increment on the way, so every use of a weight starts at a register
 beside the loop. The path from ``WEIGHT`` to the copy and to the change flag
@@ -1165,9 +1212,10 @@ The loop is the base's, with these changes, counted in gate levels:
      - None
      - Two outcome flops, one through the forwarded outcome gate
      - 0
-   * - Grant to the output pointer
-     - Rotated grant, enable from the requests
-     - Enable from the forwarded outcome gate
+   * - Grant to the pointers
+     - Source pointer: rotated grant, enable from the requests
+     - Source pointer unchanged. Output pointer: rotated receive grant,
+       enable from the forwarded outcome gate
      - 1, on a short path
    * - Load on the vault's grant
      - Credit, ready and pop selects
@@ -1210,14 +1258,12 @@ so a packet without contention sees the same pipeline at any weights.
 "Pass-through latency", in the same terms for both revisions. It excludes a
 reservation of the head's output VC held by another packet. Take tx0 idle,
 VC REQ0 at 3 credits, and a 5-flit vault head for tx0 on REQ0 while
-D\ :sub:`L` > 0. At the boundary the vault is the first waiting head and
-lacks credit, so REQ0 is reserved for it. A 1-flit head for tx0 on REQ0 on
+D\ :sub:`L` > 0. At the boundary the vault is the only waiting head and
+lacks credit, so REQ0 is reserved for it, whatever the source pointer. A 1-flit head for tx0 on REQ0 on
 rx1 in cycle 0 finds its output, port and credit free, but is masked until
 the vault's packet is granted. With 2 credits on the pins in cycle 1 the
 vault is granted in cycle 3 and holds tx0 for cycles 3 to 7, so rx1's head is
-granted in cycle 8 and reaches tx0 in cycle 14. The drop makes this case
-more common, because its search takes the vault first whenever
-D\ :sub:`L` > 0.
+granted in cycle 8 and reaches tx0 in cycle 14.
 
 The one cycle of margin is left to the pipeline. Moving the group choice
 into a stage of its own would use it up and, since the loop would then span
