@@ -1041,9 +1041,22 @@ returned.
 
 A head that waits across a ``WEIGHT`` write sees at most the old setting's
 bound in grants before cycle n+2 and the new setting's bound from cycle n+2
-on. The search for a reservation on a transmit port takes the vault first
-while D\ :sub:`L` > 0, and otherwise the receive ports from the pointer and
-then the vault.
+on. These bounds hold whatever the reservation search finds.
+
+The reservation search on a transmit port is the base revision's. It runs
+from a pointer over the five sources in the order rx0, rx1, rx2, rx3, vault,
+kept apart from the output pointer above, which moves past the source of
+every grant of the port, vault and receive ports alike. A reservation is
+released in the cycle after its owner's grant, so the first search after it
+starts at the source after the owner, and the owner's next packet comes
+last. Take tx0 VC0 at zero credit, a 5-flit packet on rx0 for it, 1-flit
+vault packets for it without a break, and other receive ports keeping tx0
+busy on another VC. The vault's reservation then passes to rx0 at its
+first release, and rx0's packet is granted once its credit has returned, at
+any weights. While every search finds a head short of credit, a head takes
+the reservation after at most four reservations of other heads. Where the
+first waiting head has credit, no reservation is taken, and the wait before
+a reservation is not bounded in grants, as in the base revision.
 
 Reset behaviour
 ---------------
