@@ -111,7 +111,10 @@ drop had a review of its own, given in the second table.
        saturated port and full throughput, with 1-flit, 5-flit and mixed
        lengths (DD-02). The planted fault with deficits that count flits
        must fail them.
-     - Not yet run: the drop's RTL and bench are not written
+     - RTL written, not yet run through the flow. Run ``workload`` passed
+       on the drop (signoff run ``bench_drop`` at ebae539): 75.00% of heads in all 48 windows, flit
+       shares of 75.00, 93.75 and 37.50%, saturated load 100%. The
+       planted fault with deficits that count flits is not written
    * - DR-08
      - serious
      - The allocation loop reached back to descriptors beside the macro rows
@@ -255,7 +258,8 @@ drop had a review of its own, given in the second table.
      - Run ``late_neighbour`` passed (signoff run ``dr16_bench``), and run
        ``neighbour_reset`` with it: no credit during the neighbours' reset,
        the burst 2 cycles after ``rx<k>_far_ready`` rises, every packet
-       delivered once
+       delivered once. Drop: RTL written, not yet run through the flow, so
+       neither path has been timed
    * - DR-17
      - serious
      - An output VC at zero credit, a 5-flit packet from rx0 and a steady
@@ -288,8 +292,10 @@ drop had a review of its own, given in the second table.
      - The drop's ``workload`` phases with one, two and four forwarding
        receive ports on every transmit port, with each receive port's share
        of the forwarded heads and its longest wait checked (DD-03).
-     - Not yet run: the drop's RTL and bench are not written. Rule and
-       test are in the specification
+     - RTL written, not yet run through the flow. Run ``workload`` passed
+       on the drop (signoff run ``bench_drop`` at ebae539): at two and four forwarding receive ports
+       each port carried its part of the forwarded heads within one, with
+       every head as the reference model predicted
    * - DR-19
      - serious
      - A vault head with one flipped bit in its length or destination was
@@ -347,8 +353,10 @@ The plan of the revision drop (specification, section "Weighted arbitration
 (revision drop)") was reviewed with the requirements only, against the base
 sections that it relies on and the interface. Shares and waits were worked
 by hand and in a cycle model of the rule. Every fix below is in the plan
-now. None of the drop's RTL, bench or timing exists yet, so no finding is
-closed.
+now. DD-08 was found later, when the drop's RTL was written and run in the
+base's bench. The drop's RTL and bench now exist as patches and have been
+run in the bench (signoff run ``bench_drop`` at ebae539), but not through synthesis or
+the layout flow, so no finding on timing is closed.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +389,10 @@ closed.
        changed.
      - ``workload``: ``forwarded_share_spread2_pct`` and
        ``forwarded_share_spread4_pct``, printed and not judged.
-     - Not yet run. The reading is written and must be accepted as the
-       goal's
+     - RTL written, not yet run through the flow. Run ``workload``
+       (signoff run ``bench_drop`` at ebae539) printed 80.3% over two ports and 87.25% over four,
+       every such port at 100% load. The reading must still be accepted as
+       the goal's
    * - DD-02
      - serious
      - Every phase gave both groups the same packet length. Deficits that
@@ -396,7 +406,9 @@ closed.
        share checked against 93.75% and 37.50%.
      - ``workload`` mixed-length phases. The planted fault with deficits
        that count flits must fail them.
-     - Not yet run
+     - RTL written, not yet run through the flow. The mixed-length phases
+       passed (signoff run ``bench_drop`` at ebae539) with grant shares of 75.00% and flit shares of
+       93.75% and 37.50%. The planted fault is not written
    * - DD-03
      - minor
      - The phases checked only each head's group. An output pointer that
@@ -409,7 +421,9 @@ closed.
        source.
      - ``workload`` phases at n = 2 and 4. The planted fault with a frozen
        pointer must fail them.
-     - Not yet run
+     - RTL written, not yet run through the flow. The phases passed
+       (signoff run ``bench_drop`` at ebae539), with no head unlike the model. The planted fault is not
+       written
    * - DD-04
      - minor
      - After a weight write the old deficits lasted until the next refill,
@@ -426,7 +440,10 @@ closed.
        and after the vault alone at 16:1, the next 20 heads against the
        reference model. ``credit_starve`` after such a write. The planted
        fault without the new round must fail.
-     - Not yet run
+     - RTL written, not yet run through the flow. Both write cases in
+       ``axi+dateline`` matched the model head by head, and
+       ``credit_starve`` after the write passed (signoff run ``bench_drop`` at ebae539). The planted
+       fault is not written
    * - DD-05
      - minor
      - The interface, from which the bench is written, was not revised for
@@ -440,7 +457,11 @@ closed.
        kept for the base and for the ejection output.
      - ``axi+dateline`` and ``credit_starve`` with their expected values
        taken from the interface.
-     - Interface written. Runs not yet run
+     - Interface written. RTL written, not yet run through the flow.
+       ``credit_starve`` passed and the drop's part of ``axi+dateline``
+       passed (signoff run ``bench_drop`` at ebae539). That run still fails in ``axi_channels``,
+       which reads 0x010 as an unlisted address, a miss of the bench and
+       not of the RTL
    * - DD-06
      - minor
      - "Without contention" did not exclude a reservation held by another
@@ -454,7 +475,10 @@ closed.
      - ``latency+idle``: the plain case at 3:1 held to 9 cycles, and the
        reserved case held to its stated cycle and excused from the figure.
      - The base's ``latency`` run was reviewed: its heads meet no
-       contention under the new definition. Drop case not yet run
+       contention under the new definition. RTL written, not yet run
+       through the flow. Run ``latency+idle`` passed on the drop
+       (signoff run ``bench_drop`` at ebae539): 9 cycles at 3:1, and rx1's head on tx0 14 cycles after
+       its pins behind the vault's reservation
    * - DD-07
      - minor
      - The loop count placed the deficit update on the vault's grant
@@ -469,13 +493,37 @@ closed.
      - Synthesis and placed timing of the drop, with the worst paths
        through the OR of the receive requests and through the vault's
        grant at SS.
-     - Not yet run
+     - RTL written, not yet run through the flow, so not yet timed
+   * - DD-08
+     - serious
+     - The reservation search took the vault first whenever
+       D\ :sub:`L` > 0. Take tx0 VC0 at zero credit, a 5-flit packet of
+       rx0 waiting for it, the vault streaming 1-flit packets on VC0, and
+       rx1 and rx2 keeping tx0 busy on another VC. (1) While the vault
+       waits for credit, the fallback grants to rx1 and rx2 run
+       D\ :sub:`F` to 0. (2) Each vault grant then finds
+       D\ :sub:`L` = 1 and D\ :sub:`F` = 0 and refills both, so
+       D\ :sub:`L` > 0 at every search. (3) The vault takes the
+       reservation again at each release, and rx0 is never granted, at
+       any weights. This undoes the fix of DR-17.
+     - The search runs from a five-source pointer per transmit port,
+       moved past every granted source, which is the base's search
+       unchanged (20 flops against the plan). The reservation then passes
+       from its owner to the next waiting head after it, and the owner's
+       next packet comes last.
+     - The base bench's ``credit_starve`` on the drop's copy, and the
+       drop's starvation cases in the same run.
+     - RTL written, not yet run through the flow. ``credit_starve``
+       passed (signoff run ``bench_drop`` at ebae539): rx0's packet granted after 6 returned
+       credits, every long packet of the sweep within 6,
+       and each weighted case within its bound
 
 The review also worked the following through the drop's plan and found them
 sound: the ``WEIGHT`` addresses, fields and strobes, the invariant
 D\ :sub:`F` + D\ :sub:`L` >= 1 with its refill and fallback, the exact
 share on a port saturated in the plan's sense with its window error, the
 wait bounds within a setting over every deficit state, the credit
-reservation against the deficits, one group starved of credit for 1,000
+reservation against the deficits (but not its search order, see DD-08),
+one group starved of credit for 1,000
 cycles, the 9-cycle latency at any weights, and responses against request
 credit.

@@ -1044,9 +1044,9 @@ bound in grants before cycle n+2 and the new setting's bound from cycle n+2
 on. These bounds hold whatever the reservation search finds.
 
 The reservation search on a transmit port is the base revision's. It runs
-from a pointer over the five sources in the order rx0, rx1, rx2, rx3, vault,
-kept apart from the output pointer above, which moves past the source of
-every grant of the port, vault and receive ports alike. A reservation is
+from a pointer of its own over the five sources in the order rx0, rx1, rx2,
+rx3, vault, apart from the output pointer above. This pointer moves past the
+source of every grant of the port, vault and receive ports alike. A reservation is
 released in the cycle after its owner's grant, so the first search after it
 starts at the source after the owner, and the owner's next packet comes
 last. Take tx0 VC0 at zero credit, a 5-flit packet on rx0 for it, 1-flit

@@ -1411,7 +1411,8 @@ copies of the drop's RTL and kept as patches in ``tests/cases/drop/``:
      - 16 vault heads in a row after the write of 3:1 from 1:16, where the
        model gives one
 
-None of the drop's bench changes, planted faults or runs exists yet.
+The bench's changes are written, in the drop's bench patch, and its runs
+have been made on the RTL. The planted faults above are not written yet.
 
 Model checking
 --------------
