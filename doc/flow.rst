@@ -612,6 +612,7 @@ the drop's ``frozen`` check can run, and macros and cells may move. The own
 checks read the drop's results, and the four-state RTL check reads the
 copy's file list. Reports go to ``build/signoff/*_drop``.
 
-The drop's patch is not written yet, so every ``REVISION=drop`` target stops
-at ``make drop-copy``. The base's stage stamps do not change with these
-targets.
+Both patches are written and apply without fuzz. ``make bench
+REVISION=drop`` builds and runs the drop's bench, and the drop has not yet
+been through synthesis or the layout flow. The base's stage stamps do not
+change with these targets.

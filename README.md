@@ -148,7 +148,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan check and its bad cases, and `signoff run --early` |
 | `make bench` | Design description and testbench through `signoff` |
 | `make function` | Bench, coverage and mutants |
-| `make drop-copy` | The revision drop's sources: `rtl/`, `tb/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the drop's patch is not written yet, so these stop here) |
+| `make drop-copy` | The revision drop's sources: `rtl/`, `tb/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the RTL and bench patches are written; the drop has been run in the bench only) |
 | `make model` | Both Murphi models and their bad variants (outside CI) |
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |

@@ -11,13 +11,19 @@ rows of "Gaillac-RTR interface" marked "revision drop only".
 
 | Patch | Contents |
 |---|---|
-| `10-drop-rtl.patch` | The drop's RTL, in `rtl/` only: the four `WEIGHT` registers in `rtr_axi_regs`, their path to the allocator, and the weighted choice between the vault and the receive ports at each transmit port in `rtr_switch_allocator`. |
+| `10-drop-rtl.patch` | The drop's RTL, in `rtl/` only: the four `WEIGHT` registers in `rtr_axi_regs`, their path to the allocator, and the weighted choice between the vault and the receive ports at each transmit port in `rtr_switch_allocator`. The credit reservation keeps the base's search from the five-source pointer of each port. |
 | `20-drop-bench.patch` | The drop's bench: the group rule in the reference model, the `WEIGHT` registers, the share phases and spread runs of `workload`, and the drop's cases in `latency+idle`, `axi+dateline`, `core_reset+axi_reset` and `credit_starve`. It touches only `tb/`, so it applies after the RTL patch. |
 
 The bench patch keeps the twelve runs of `design.json`. It raises the
 watchdog to 150,000 cycles, because `workload` now runs about 99,000, and it
 keeps the SEC-DED positions in a table, which makes the saturated runs about
 ten times faster.
+
+With both patches, `make bench REVISION=drop` passes ten of the twelve
+runs. `lengths` still holds the drop to the base's round-robin order and
+four-grant wait, and `axi_channels` still reads 0x010 as an unlisted
+address. Both are misses of the bench patch, not of the RTL. The drop has
+not yet been through synthesis or the layout flow.
 
 Each patch is a `git diff` against the base sources. To change one, apply
 the patches before it to a clean copy of the base sources under git, edit
