@@ -171,8 +171,8 @@ drop had a review of its own, given in the second table.
        tree and repair put the planned 44% at 47 to 56% once placed.
      - The core is sized from the expected placed area (about
        238 x 159 um) and fixed from the first placed run. After run p7,
-       the core is sized again from its final routed area, to
-       303.48 x 200.88 um.
+       the core was sized again from its final routed area, to
+       303.48 x 200.88 um, and after run p9 to 301.05 x 199.26 um.
      - Utilization of the first placed run and of the final routed
        database.
      - Passed at placement: run p2, 44.2%. After the

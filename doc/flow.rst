@@ -29,7 +29,7 @@ the stock flow does not see a change in the project's hook scripts.
 Floorplan
 ~~~~~~~~~
 
-``flow/config.mk`` sets the die (307.8 x 205.2 um) and the core inset
+``flow/config.mk`` sets the die (305.37 x 203.58 um) and the core inset
 (2.16 um), which "Gaillac-RTR specification", section "Outline", derives. Every
 hook script reads the die, the core and the macros from the database and
 derives its positions from them:

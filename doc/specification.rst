@@ -509,9 +509,9 @@ unconnected. Shift runs at 100 MHz in mode ``shift``.
 Floorplan
 ---------
 
-The die is 307.8 x 205.2 um, a 1.5:1 rectangle with its long side west to
+The die is 305.37 x 203.58 um, a 1.5:1 rectangle with its long side west to
 east, because flits flow from the west edge to the east edge. The core is
-303.48 x 200.88 um, inset by 2.16 um on every side. The section `Outline`_
+301.05 x 199.26 um, inset by 2.16 um on every side. The section `Outline`_
 derives both. The macro band is fixed by the floorplan scripts, and the
 placer arranges the other regions around it without fences.
 
@@ -737,12 +737,19 @@ the final routed database, and must be 43.5 to 44.5%. The outline is sized
 from run p7, the closed base revision, whose final routed database holds
 26,759 um\ :sup:`2` of cells, taps and macros. At 44% that needs a core of
 26,759 / 0.44 = 60,816 um\ :sup:`2`, about 302.0 x 201.4 um at 1.5:1. On
-the site grid (0.054 um sites, 0.27 um rows) the core is 5,620 sites by 744
-rows, 303.48 x 200.88 um or 60,963 um\ :sup:`2`, which puts run p7's area
-at 43.9%. The 2.16 um inset (40 sites, 8 rows) gives a die of
-307.8 x 205.2 um, 63,160 um\ :sup:`2` at exactly 1.5:1, within the
+the site grid (0.054 um sites, 0.27 um rows) a core of 5,620 sites by 744
+rows (303.48 x 200.88 um, a die of 63,160 um\ :sup:`2`) put run p7's area
+at 43.9%. Run p9 in that outline, with about 1,900 fewer hold buffers than
+run p7, ended at 43.01% on its final routed database (26,220 um\ :sup:`2`),
+below the target. The core is therefore 5,575 sites by 738 rows,
+301.05 x 199.26 um or 59,987 um\ :sup:`2`, which puts run p9's area at
+43.7%, and the 2.16 um inset (40 sites, 8 rows) gives a die of
+305.37 x 203.58 um, 62,167 um\ :sup:`2` at 1.5:1, just inside the
 specification's goals of 62,000 to 64,000 um\ :sup:`2` and 1.49 to 1.51.
-The later revision adds about 8% of logic in the same outline, about 48%.
+At 44% the core would need a die below 62,000 um\ :sup:`2`, so the die sits
+at the low end of the band. The later revision adds about 1% of cells in
+the same outline (the synthesized drop), not the 8% of the plan, so its
+utilization stays near 44%, not 48%.
 
 A placed design holds less area than the final one, because the clock tree,
 its hold buffers and the repairs after placement come later. They added
@@ -750,7 +757,7 @@ its hold buffers and the repairs after placement come later. They added
 a placed design to 40 to 47%.
 
 The macro band height checks against the core: four rows of 33.6 um and
-three gaps of 10.8 um take 166.8 um of the 200.88 um, which leaves 17.04 um
+three gaps of 10.8 um take 166.8 um of the 199.26 um, which leaves 16.23 um
 above and below.
 
 Timing margins
@@ -1460,7 +1467,7 @@ lock,design,bench,coverage,mutants`` at commit a58f1e5.
      - 1 (127,666 synthesized cells; 131,982 with 2)
      - trial synthesis
    * - Core outline (um)
-     - 303.48 x 200.88, from run p7's routed area
+     - 301.05 x 199.26, from run p9's routed area
      - 290.088 x 191.970, run p1's outline
      - p1 to p7
    * - Utilization

@@ -26,9 +26,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-# Die 1.5:1, core of 5620 sites by 744 rows inset by 2.16 um
-export DIE_AREA = 0 0 307.8 205.2
-export CORE_AREA = 2.16 2.16 305.64 203.04
+# Die 1.5:1, core of 5575 sites by 738 rows inset by 2.16 um
+export DIE_AREA = 0 0 305.37 203.58
+export CORE_AREA = 2.16 2.16 303.21 201.42
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/read_constraints.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
