@@ -19,11 +19,22 @@ watchdog to 150,000 cycles, because `workload` now runs about 99,000, and it
 keeps the SEC-DED positions in a table, which makes the saturated runs about
 ten times faster.
 
-With both patches, `make bench REVISION=drop` passes ten of the twelve
-runs. `lengths` still holds the drop to the base's round-robin order and
-four-grant wait, and `axi_channels` still reads 0x010 as an unlisted
-address. Both are misses of the bench patch, not of the RTL. The drop has
-not yet been through synthesis or the layout flow.
+With both patches, `make bench REVISION=drop` passes all twelve runs.
+In the drop, `axi_channels` takes 0x020 and 0x030 as its unlisted
+addresses and reads each `WEIGHT` back as its two fields. `lengths` checks
+the heads on tx2 and on each five-source port against the group rule of the
+reference model and each source's wait against the interface's bound, and
+it queues 36 packets on each source of tx2 so that all 50 length pairs are
+still seen under the drop's order.
+
+These checks leave out the following:
+
+- The first 10 heads on tx2 in `lengths`, while its withheld credit comes
+  back, and the heads after the 60th, when one source runs dry, are not
+  checked against the group rule, because the model takes both sources to
+  offer at every grant. A source granted twice in a row is counted and
+  printed, not judged.
+- The drop has not yet been through synthesis or the layout flow.
 
 Each patch is a `git diff` against the base sources. To change one, apply
 the patches before it to a clean copy of the base sources under git, edit
