@@ -22,10 +22,10 @@ ten times faster.
 With both patches, `make bench REVISION=drop` passes all twelve runs.
 In the drop, `axi_channels` takes 0x020 and 0x030 as its unlisted
 addresses and reads each `WEIGHT` back as its two fields. `lengths` checks
-the heads on tx2 and on each five-source port against the group rule of the
-reference model and each source's wait against the interface's bound, and
-it queues 36 packets on each source of tx2 so that all 50 length pairs are
-still seen under the drop's order.
+the heads on tx2, and on each port fed by all five sources at 1:1 and at
+2:3, against the group rule of the reference model, and each source's wait
+against the interface's bound. It queues 36 packets on each source of tx2
+so that all 50 length pairs are still seen under the drop's order.
 
 These checks leave out the following:
 
