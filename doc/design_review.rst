@@ -459,9 +459,10 @@ the layout flow, so no finding on timing is closed.
        taken from the interface.
      - Interface written. RTL written, not yet run through the flow.
        ``credit_starve`` passed and the drop's part of ``axi+dateline``
-       passed (signoff run ``bench_drop`` at ebae539). That run still fails in ``axi_channels``,
-       which reads 0x010 as an unlisted address, a miss of the bench and
-       not of the RTL
+       passed (signoff run ``bench_drop`` at ebae539). The bench patch then
+       moved ``axi_channels`` off 0x010, which the drop gives to
+       ``WEIGHT`` 0, and every run passes (signoff run ``bench_drop`` at
+       7765670)
    * - DD-06
      - minor
      - "Without contention" did not exclude a reservation held by another

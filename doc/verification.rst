@@ -943,3 +943,44 @@ yet covered.
   flits of a VC inside the router, so a design that returns too many
   credits shows only as lost or changed flits while the neighbour keeps
   spending them.
+
+Revision drop
+-------------
+
+The revision drop's bench is the patch ``eco/20-drop-bench.patch``, applied
+after the RTL patch by ``make drop-copy``. It keeps the 12 runs and adds the
+group rule to the reference model, which predicts the granted source at
+every grant, the ``WEIGHT`` registers with their write timing, the share
+windows, the spread runs and the drop's wait bounds. ``lengths`` checks
+every head against the group rule in place of the base's round-robin order,
+at 1:1 and at 2:3, and ``axi_channels`` uses 0x020 and 0x030 as unlisted
+addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Run
+   * - Bench runs
+     - 12 of 12
+     - signoff run ``bench_drop`` at 7765670
+   * - ``forwarded_share_pct`` (goal 73.5 to 76.5)
+     - 75.00, in every one of the 48 windows
+     - signoff run ``bench_drop`` at ebae539
+   * - ``forwarded_share_spread2_pct`` and ``_spread4_pct`` (not judged)
+     - 78.75 to 80.3 and 80.25 to 87.25
+     - signoff run ``bench_drop`` at ebae539
+   * - Lines, branches
+     - 671 of 671, 212 of 212
+     - signoff run ``function_drop`` at 7765670
+   * - Mutants, control mutants
+     - 30 of 30, 20 of 20
+     - signoff run ``function_drop`` at 7765670
+
+The base RTL with the drop's bench fails the group-rule checks (tx0: 73 of
+92 heads unlike the model), the vault's wait bound and the ``WEIGHT``
+accesses, which shows the new checks failing on a bad design. ``lengths``
+leaves the first ten heads of its tx2 phase, while the withheld credit
+returns, and the heads after one source runs dry unchecked against the
+model.
