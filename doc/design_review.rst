@@ -281,7 +281,11 @@ drop had a review of its own, given in the second table.
        ``MODEL PASS``). Run ``credit_starve`` passed (signoff run
        ``dr16_bench2``): rx0's packet granted with the first 5 returned
        credits, and every long packet of the sweep within 6. Timing of the
-       loop with the reservation not yet measured after the clock tree
+       loop with the reservation after routing, run p9 (``make
+       path-geometry STAGE=6_final`` and signoff run ``p9_eco``, SS):
+       -43.0 ps from ``reserve_valid`` into a queue head's ready register,
+       16 logic levels, the worst path of the block. The RTL of run p10
+       registers the compare a cycle ahead; not yet routed
    * - DR-18
      - serious
      - Weights for each of the five sources give 6:1 forwarded to local

@@ -22,6 +22,7 @@ p5  20c87ed placement +33.3     0         n/a       not run  n/a   45%          
 p6  20c87ed GDS       -76.0     -5.97     -18.9     0        0     47.70%       `p6 <p6_frozen_rtl_tree.rst>`_
 p7  d3aa5ce GDS, ECO  -52.3     -6.11     -2.1      0        0     48.05%       `p7 <p7_loop_fix.rst>`_
 p8  37ac3fe placement +37.4     0         +9.0      not run  n/a   45%          `p8 <p8_descriptor_register.rst>`_
+p9  31a4f44 GDS, ECO  -42.8     -1.56     +9.8      0        0     43.02%       `p9 <p9_new_outline.rst>`_
 p10 e5e61d1 placement +19.5     0         +8.7      not run  n/a   42%          `p10 <p10_loop_levels.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
@@ -52,7 +53,14 @@ counter scan inputs). Its overflow is that of its global route, its area
 the own targets check's on the ECO's database, and its DRC count the markers
 of rules that stock blocks do not break, in the 120 sampled windows.
 
-Run p10 is placed at the present die of 307.8 x 205.2 um. Runs p1 to p8
+Run p10 is placed at the die of 307.8 x 205.2 um, as is run p9. Runs p1 to p8
 used run p1's die of 294.408 x 196.290 um, so their placed figures compare
 with it only roughly. Its timing is ``make place-report``'s, as for the
 other placed runs.
+
+Run p9 went to GDS and through the routed ECO stage, in the outline of
+307.8 x 205.2 um. Its timing is sign-off's (signoff run ``p9_eco``, a run of
+the slack, electrical, DRC, LVS and IR checks only): SS, func, extracted
+parasitics, on the ECO's layout, with the worst hold at any corner (FF). Its
+overflow is that of its global route, its area the own targets check's on
+the ECO's database, and its DRC count that of sign-off's DRC check.

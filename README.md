@@ -8,85 +8,78 @@ ports on the east edge or to the vault. It is one flat block, `gaillac_rtr`, in 
 arbitrates round-robin. The specification is in `doc/`, starting with `doc/specification.rst`
 and `doc/interface.rst`.
 
-![Routed base revision, run p7 (M4 and M5 shown)](runs/p7_final.png)
+![Routed base revision, run p9 (M4 and M5 shown)](runs/p9_final.png)
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**, in either revision. No whole `signoff run` has been made
+since run p7's.
 
-**Run p7** (`runs/p7_loop_fix.rst`) is the current RTL, commit `d3aa5ce`, taken to GDS with the
-flow of `a3367aa` from an empty build folder and through the routed ECO stage (`make eco`).
-`make signoff SIGNOFF_ARGS=--record` then ran from a clean clone of `3720a71`, whose stages the
-content stamps kept, and the whole `signoff run` judged the ECO's layout in both modes at SS, TT
-and FF (signoff run `gaillac_rtr`, 61 minutes with the own checks). It ends **SIGNOFF OPEN**
-(26 checks passed; slack and electrical open): every miss stands in `signoff/pending` with its
-figure and cause. `make signoff` exits 1, since the own checks miss utilization and the
-four-state check, which `signoff/pending` lists under keys of their own. The layout
-routes clean, and passes DRC, LVS, the grid, the macros, placement, equivalence, the RTL match,
-the crossings, power and the IR drop (VDD 2.24%, VSS 1.78%). Every bench run passes on the RTL
-and on both netlists. The timing audit passes: port-register skew 26.0 ps at SS (at most 50).
+**Run p9** (`runs/p9_new_outline.rst`) took the RTL of `31a4f44` to GDS and through the routed
+ECO stage with the flow of `2e2cc20` (and the ECO's `-allow_congestion` fix, `d50bd48` on the
+main line), in a die of 307.8 x 205.2 um, from an empty build folder. Since run p7 it carries
+the AXI write readies from registers with address and data taken apart, the descriptor
+registered beside the allocator, an RTL that Icarus builds, the clock trunk with its macro spur
+and clustering, the scan order by clock branch, `scan_out` gated by `scan_en`, and the routed
+ECO with the flow's cells and one-corner AXI sessions. It routes clean. A partial sign-off run
+(signoff run `p9_eco`: slack, electrical, DRC, LVS, IR and placement) passes DRC, LVS, the IR
+drop (VDD 2.20%, VSS 1.77%), placement, slew and hold at every corner, and misses:
 
-What it misses:
+- setup at SS by 42.8 ps (185 endpoints, 1.56 ns in all; run p7: -52.3 ps, 411, 6.1 ns), inside
+  the allocator, from the credit reservation into the queue heads' ready registers;
+- AXI output setup at SS by 1.0 ps on one path, `axi_rst_n` to `axi_bvalid`;
+- and, among the own checks, utilization (43.02% against 43.5 to 44.5%). Scan shift (16 chains,
+  24,191 flops) and the four-state check on the final netlist pass.
 
-- setup at SS by 52.3 ps (411 endpoints, 6.1 ns in all; run p6: -76.0 ps), worst from a receive
-  port's descriptor register across the die into the allocator's `link_ready` registers; TT
-  (+48.0 ps) and FF (+78.3 ps) meet it;
-- setup at SS on `axi_awready` and `axi_wready` by 5.4 ps (run p6: six outputs, -11.9 ps): both
-  are combinational from `axi_awvalid` and `axi_wvalid`;
-- hold at FF by 2.1 ps on 6 endpoints in each mode, from AXI registers into the scan inputs of
-  counter registers, which run p7's ECO left out; SS (+9.4 ps) and TT (+7.9 ps) meet it;
-- the 320 ps slew limit at SS on 8 pins (up to 400.3 ps), on the nets of four weak hold buffers
-  that the ECO put on SRAM read data;
-- and, among the own checks (`make own-checks`), utilization (48.05% against 44%) and the
-  four-state reset check on the final netlist's `scan_out` and on the RTL.
+Its clocks and goals checks, the bench on the netlists, equivalence, the crossings and the timing
+audit were not run on this layout. Every miss stands in `signoff/pending`.
 
-**Run p6** (`runs/p6_frozen_rtl_tree.rst`) took the RTL of `20c87ed` to GDS with the flow of
-`c0db321` and through the whole `signoff run` (SIGNOFF OPEN, 26 checks passed), before the ECO
-stage existed. It missed setup at SS by 76.0 ps in the allocation loop and by 11.9 ps on six
-AXI outputs, hold at every corner on link credit inputs (-18.9 ps at SS), and the slew limit on
-two nets of the vault port. Its databases were lost with the machine that held them.
+**Run p7** (`runs/p7_loop_fix.rst`, RTL `d3aa5ce`) is the last whole `signoff run` (signoff run
+`gaillac_rtr`, SIGNOFF OPEN, 26 checks passed; `runs/signoff.csv` holds its figures): setup
+-52.3 ps at SS, AXI readies -5.4 ps, hold -2.1 ps at FF, slew on four ECO hold buffers, 48.05%
+utilization, and the four-state check failing on `scan_out`. Runs p9's changes answer each of
+these classes.
 
-The RTL is **frozen** as it stands at `d3aa5ce`, its last change. It was frozen at `20c87ed`, and
-two changes came after that, each with its reason from run p6's sign-off run:
+**RTL after run p9.** The main line's RTL (`e5e61d1` and later, run p10,
+`runs/p10_loop_levels.rst`, placement only) registers the reservation compare and the staging
+hold a cycle ahead, which takes run p9's worst class out of the allocation loop at placement.
+Bench, coverage (604 of 604 lines, 190 of 190 branches) and mutants (30 of 30, 20 of 20) pass on
+it. It has not been routed.
 
-- the allocation loop missed setup by 76.0 ps from a descriptor queue's read pointer through
-  its 32-way select; two registers per queue now hold the body entries at and after the read
-  pointer, so the select runs a cycle ahead (`48e1b36`, `d3aa5ce`);
-- six AXI outputs missed setup by up to 11.9 ps on paths from `axi_rst_n`; the pin now reaches
-  only `axi_bvalid` and `axi_rvalid`, as AXI4-Lite asks (`01d5261`, `b20cc84`;
-  `doc/interface.rst` gives the outputs in reset).
+**Outline.** Run p9's area put 43.02% in the 307.8 x 205.2 um die, so the outline is now
+305.37 x 203.58 um (62,167 um2, 1.5:1; core 301.05 x 199.26 um), where that area gives 43.7%,
+within the specification's goals on the die (62,000 to 64,000 um2, 1.49 to 1.51). No run has been
+made in it; CI places it (`make ci`).
 
-Before them, the vault port's header correction (DR-19), a far-end-ready input per receive link
-(DR-16, four west-edge pins `rx0_far_ready` to `rx3_far_ready`) and a credit reservation in the
-allocator (DR-17) came after run p4. At 44% utilization, the area of run p7's ECO database
-(26,759 um2 of cells, taps and macros, `make own-checks`) gives a core of 60,816 um2. The
-floorplan now draws a core of 303.48 x 200.88 um (43.9% at run p7's area) and a die of
-307.8 x 205.2 um (63,160 um2, 1.5:1); runs p1 to p7 used run p1's die of 294.408 x 196.290 um
-(57,789 um2).
+**Revision drop.** The weighted arbitration is written as two patches in `eco/` (RTL and bench),
+which `make drop-copy` applies to a copy. Its plan was reviewed by a reviewer who had no part in
+it (findings DD-01 to DD-08 in `doc/design_review.rst`). On the bench, with both patches, all 12
+runs pass, the forwarded share at 3:1 is 75.00% in every window (goal 73.5 to 76.5%), and
+coverage and mutants are complete (signoff runs `bench_drop` and `function_drop`). It adds 1,175
+cells (+0.9%) at synthesis. It has not been placed or routed, and its sign-off configuration
+(`signoff/gaillac_rtr_drop.toml`) has not been run beyond its lock check.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (15 items), and all 12 on the synthesized and final netlists from four starts | signoff run `gaillac_rtr`, run p7 |
-| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, signoff run `gaillac_rtr`, run p7 |
-| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr`, run p7 |
-| Line and branch coverage | 90% each | 570 of 570 lines, 180 of 180 branches (2 points excluded with reason) | signoff run `gaillac_rtr`, run p7 |
-| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | signoff run `gaillac_rtr`, run p7 |
-| Setup, routed, extracted | 0 | SS -52.3 ps, 6.1 ns over 411 endpoints (allocator ready logic); AXI outputs -5.4 ps (2); TT +48.0 ps, FF +78.3 ps | signoff run `gaillac_rtr`, run p7 |
-| Hold, routed, every corner | 0 | SS +9.4 ps, TT +7.9 ps; FF -2.1 ps on 6 endpoints (AXI registers into counter scan inputs), in both modes | signoff run `gaillac_rtr`, run p7 |
-| Slew | Liberty's and the SDC's limits | 8 pins over at SS (400.3 ps against 320) on four ECO hold buffers' nets; TT and FF met | signoff run `gaillac_rtr`, run p7 |
-| DRC (rules that stock blocks keep) | none | none in 120 sampled windows | signoff run `gaillac_rtr`, run p7 |
-| LVS, routing, grid, macros, placement, equivalence, RTL match, crossings, power | pass | pass | signoff run `gaillac_rtr`, run p7 |
-| Clock and port-register arrivals, SDC, constraints, exceptions | pass | pass: port-register skew 26.0 ps at SS, 24.8 ps at FF (at most 50); clock slew 22.5 ps at TT (at most 60) | signoff run `gaillac_rtr`, run p7 |
-| IR drop | at most 3% per rail | VDD 2.24% (15.7 mV), VSS 1.78% (12.4 mV) | signoff run `gaillac_rtr`, run p7 |
+| Bench runs | all pass | 12 of 12 (15 items) | CI on `c11f344` (signoff run `ci_function`) |
+| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, CI on `c11f344` |
+| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, CI on `c11f344` |
+| Line and branch coverage | 90% each | 604 of 604 lines, 190 of 190 branches (2 points excluded with reason) | CI on `c11f344` (signoff run `ci_function`) |
+| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | CI on `c11f344` (signoff run `ci_function`) |
+| Setup, routed, extracted | 0 | SS -42.8 ps, 1.56 ns over 185 endpoints (allocator); AXI output -1.0 ps (1); TT +52.9 ps, FF +82.9 ps | signoff run `p9_eco`, run p9 |
+| Hold, routed, every corner | 0 | SS +16.4 ps, TT +16.4 ps, FF +9.8 ps | signoff run `p9_eco`, run p9 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff run `p9_eco`, run p9 |
+| DRC, LVS | none, match | pass | signoff run `p9_eco`, run p9 |
+| IR drop | at most 3% per rail | VDD 2.20%, VSS 1.77% | signoff run `p9_eco`, run p9 |
+| Routing, grid, macros, equivalence, RTL match, crossings, power, clocks, SDC, exceptions | pass | pass on run p7 (port-register skew 26.0 ps at SS); not run on run p9 | signoff run `gaillac_rtr`, run p7 |
 | Power at the workload | no target | 261.4 mW (172.1 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p7 |
-| Setup at SS after placement | kept above +40 ps margin by the flow | +22.9 ps worst (57 endpoints within the margin) | run p7 placement |
-| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | core 290.088 x 191.970 um, die 294.408 x 196.290 um (1.4999:1, 57,789 um2) | run p7 (run p1's outline), `make own-checks` |
-| Utilization | 44% | 48.05% on the ECO's final database (45% at placement) | run p7, `make own-checks` |
-| SLVT share | at most 28% | 7.67% of cells | run p7, `make own-checks` |
-| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,005 flops, 0 failures | run p7, `make own-checks` |
-| Macro clock lead at FF | at least 60 ps | 78.1 ps least (mean 88.8) | run p7, `make own-checks` |
-| Four-state reset check | no control output unknown after reset | synthesized netlist passes; final netlist fails on `scan_out` (chains end on flops without reset); RTL passes since commit 37ac3fe | run p7, `make own-checks`; `make xprop-rtl` |
-| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 146,891 after the tree, the repairs and the ECO | signoff run `gaillac_rtr`, run p7 |
+| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | die 307.8 x 205.2 um (63,160 um2) in run p9; now 305.37 x 203.58 um (62,167 um2), not yet run | run p9, `flow/config.mk` |
+| Utilization | 43.5 to 44.5% | 43.02% on the ECO's final database (42% at placement) | run p9, `make targets` |
+| SLVT share | at most 28% | 5.53% of cells | run p9, `make targets` |
+| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,191 flops, 0 failures | run p9, `make scan-shift` |
+| Macro clock lead at FF | at least 60 ps | 66.9 ps least (mean 72.6) | run p9, `make targets` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL and on run p9's final netlist (33 control outputs, none unknown) | run p9, `make xprop-final`; `make xprop-rtl` |
+| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 130,626 synthesized, 141,978 on the ECO's database | run p9 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
@@ -103,34 +96,22 @@ with two.
 
 ## Open
 
-- Setup at SS: -52.3 ps over 411 endpoints on run p7 (run p6: -76.0 ps). The registered body
-  head took the read pointer's select out of the loop; most of the worst paths now start at a
-  receive port's descriptor registers on the west side and cross the die into the allocator's
-  `link_ready` and queue `ready` registers in the same cycle, through two buffer chains on
-  long wires. Since then the descriptor is registered beside the allocator, in copies, with
-  its bypass checked a cycle ahead and no cycle added (run p8, placement only): it placed at
-  +37.4 ps with no descriptor path among the worst, and the loop now starts at the
-  reservation compare and the staging hold. Its clock tree, routing and sign-off are the next
-  step.
-- Setup at SS on `axi_awready` and `axi_wready` (-5.4 ps): both are combinational from
-  `axi_awvalid` and `axi_wvalid`, inside the 200 ps that the two 900 ps budgets leave. Closing
-  it needs readies from registers, with the address and data taken apart.
-- Slew at SS (400.3 ps) and hold at FF (-2.1 ps, 6 endpoints) on run p7 came from the routed
-  ECO, which set no `set_dont_use` (its 292 hold buffers were HB4xp67) and left the AXI clock
-  out. The stage now uses the flow's cells, estimates the nets that it splits or creates from
-  the incremental global route before it reads the SPEF, and repairs hold one corner at a time
-  with the AXI clock in. On run p7's database, up to the detailed route, it ends at hold
-  +10.2 ps at SS and +8.8 ps at FF with slew met at both, on estimates for its 801 changed
-  nets; its detailed route and sign-off are not yet made (see `runs/p7_loop_fix.rst`).
-- Utilization: 48.05% on run p7's ECO database against the 44% target; placement ends at 45%,
-  and the tree's 8,898 hold buffers and the repairs add the rest.
-- The four-state reset check fails on the final netlist's `scan_out` (X after reset, because the
-  chains end on flops without reset). On the RTL it passes since commit 37ac3fe, which keeps
-  every variable index of the allocator last in its select so that Icarus 13 builds it.
+- Setup at SS in the allocator: -42.8 ps on run p9, from the credit reservation's compare into
+  the queue heads' ready registers (16 logic levels). The main line's RTL registers that compare
+  and the staging hold a cycle ahead (run p10); its next limit at placement is the vault's bypass
+  check, still made in the cycle of use. Route it in the new outline next.
+- AXI output setup at SS: `axi_rst_n` to `axi_bvalid`, -1.0 ps. The reset must force the
+  response valid low within the cycle, so only the AND2's placement and size can close it.
+- Utilization: 43.02% on run p9; the new outline is drawn for 43.7% and not yet run.
+- No whole `signoff run` since run p7, so the clocks, goals, equivalence, crossings and timing
+  audit are unjudged on the present design, and `runs/signoff.csv` still holds run p7's figures.
+- The revision drop is in the bench only: no placement, routing or sign-off. Its plan adds about
+  1% of cells, not the 8% of the requirements, so its utilization will stay near 44% in the base
+  outline rather than the 48% that the requirements expect; the design is not padded to reach it.
+  The wait of a head for the reservation in the drop ("at most four reservations of others") is
+  derived by hand and not checked by a model.
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
-- The allocation loop has no spare gate levels, so the weighted arbitration of the later
-  revision needs its loop redesigned, not only added.
 - Limits of the credit reservation (one per output) and the waits that remain are in
   `doc/specification.rst` and `doc/deadlock.rst`; the routers of a link must still be reset
   together (`doc/integration.rst`).
@@ -156,6 +137,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts grt route final` | Clock tree (with the AXI hold stage), global route, detailed route and GDS |
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
+| `make vault-loop STAGE_DESIGN=... STAGE_SPEF=...` | Times the vault's ready loop as if the vault were combinational (DR-20) |
 | `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
 | `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in `build/flow/eco` |
 | `make signoff` | Rebuilds to GDS and through the ECO, runs the whole `signoff run` on the ECO's results and the own checks |
