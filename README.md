@@ -37,7 +37,7 @@ audit were not run on this layout. Every miss stands in `signoff/pending`.
 **Run p7** (`runs/p7_loop_fix.rst`, RTL `d3aa5ce`) is the last whole `signoff run` (signoff run
 `gaillac_rtr`, SIGNOFF OPEN, 26 checks passed; `runs/signoff.csv` holds its figures): setup
 -52.3 ps at SS, AXI readies -5.4 ps, hold -2.1 ps at FF, slew on four ECO hold buffers, 48.05%
-utilization, and the four-state check failing on `scan_out`. Runs p9's changes answer each of
+utilization, and the four-state check failing on `scan_out`. Run p9's changes answer each of
 these classes.
 
 **RTL after run p9.** The main line's RTL (`e5e61d1` and later, run p10,
