@@ -48,8 +48,9 @@ it. It has not been routed.
 
 **Outline.** Run p9's area put 43.02% in the 307.8 x 205.2 um die, so the outline is now
 305.37 x 203.58 um (62,167 um2, 1.5:1; core 301.05 x 199.26 um), where that area gives 43.7%,
-within the specification's goals on the die (62,000 to 64,000 um2, 1.49 to 1.51). No run has been
-made in it; CI places it (`make ci`).
+within the specification's goals on the die (62,000 to 64,000 um2, 1.49 to 1.51). CI's global placement of
+the main line's RTL in it (`c11f344`) gives 41.9% with every floorplan item passed; no run has
+been routed in it yet.
 
 **Revision drop.** The weighted arbitration is written as two patches in `eco/` (RTL and bench),
 which `make drop-copy` applies to a copy. Its plan was reviewed by a reviewer who had no part in
