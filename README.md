@@ -31,8 +31,9 @@ drop (VDD 2.20%, VSS 1.77%), placement, slew and hold at every corner, and misse
 - and, among the own checks, utilization (43.02% against 43.5 to 44.5%). Scan shift (16 chains,
   24,191 flops) and the four-state check on the final netlist pass.
 
-Its clocks and goals checks, the bench on the netlists, equivalence, the crossings and the timing
-audit were not run on this layout. Every miss stands in `signoff/pending`.
+Its clocks and goals checks were asked for but had not ended when these figures were taken, and
+the bench on the netlists, equivalence, the crossings and the timing audit were not run on this
+layout. Every miss stands in `signoff/pending`.
 
 **Run p7** (`runs/p7_loop_fix.rst`, RTL `d3aa5ce`) is the last whole `signoff run` (signoff run
 `gaillac_rtr`, SIGNOFF OPEN, 26 checks passed; `runs/signoff.csv` holds its figures): setup
@@ -53,8 +54,8 @@ the main line's RTL in it (`c11f344`) gives 41.9% with every floorplan item pass
 been routed in it yet.
 
 **Revision drop.** The weighted arbitration is written as two patches in `eco/` (RTL and bench),
-which `make drop-copy` applies to a copy. Its plan was reviewed by a reviewer who had no part in
-it (findings DD-01 to DD-08 in `doc/design_review.rst`). On the bench, with both patches, all 12
+which `make drop-copy` applies to a copy. Its plan was reviewed against the requirements alone
+(findings DD-01 to DD-07 in `doc/design_review.rst`), and the bench on its RTL found DD-08. On the bench, with both patches, all 12
 runs pass, the forwarded share at 3:1 is 75.00% in every window (goal 73.5 to 76.5%), and
 coverage and mutants are complete (signoff runs `bench_drop` and `function_drop`). It adds 1,175
 cells (+0.9%) at synthesis. It has not been placed or routed, and its sign-off configuration
