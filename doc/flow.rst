@@ -311,7 +311,8 @@ tree's database ``4_1_cts.odb`` to ``4_cts.odb`` and repairs the AXI paths
 one corner and one mode at a time, each in an OpenROAD session of its own
 (``flow/scripts/axi_repair.tcl``):
 
-1. Hold at SS in the flow's mode.
+1. Setup and hold at SS in the flow's mode. The cells on paths from AXI
+   inputs to AXI outputs are sized first (see below), then hold is repaired.
 2. The AXI outputs at FF. The AXI readies are combinational from AXI inputs,
    so their paths carry the clock's on-chip variation at both ends and miss
    hold at FF by a few ps. Each output below 8 ps of hold gets one buffer:
@@ -335,6 +336,22 @@ frees ``scan_en`` again, which gives the AXI registers their real latency
 and adds only the flow mode's own paths. On the tree of run p4 the shift-mode
 step took the AXI inputs from -26.7 ps to +10.0 ps of hold at FF with 98
 buffers.
+
+No other repair times setup on the paths from AXI inputs to AXI outputs: the
+two-corner sessions leave the AXI clock out and the hold repairs hold their
+nets. Run p9 signed off ``axi_rst_n`` to ``axi_bvalid`` at -1.0 ps through
+an input buffer of fanout 5, an inverter, a NOR2 and the output buffer
+(``gaillac_rtr:slack:output_setup/func/SS``). The SS session of step 1
+therefore sizes those cells (``axi_size_io_paths`` in
+``flow/scripts/axi_common.tcl``). Each round takes the worst such path below
+the 10 ps setup margin, tries every equivalent cell of higher drive or lower
+Vt (RVT or LVT, never SLVT, and only cells that the flow uses) on each of its
+cells, and keeps the one change that raises the worst slack of those outputs
+most. It stops at the margin or when no change gains 0.1 ps. The FF steps
+that follow see the sized cells. On run p9's tree database one round took the
+input buffer from BUFx2 to BUFx6f (-2.8 ps to +18.8 ps), and on run p9's
+routed ECO database one round took the inverter from INVx1 RVT to INVx2 LVT
+(-1.0 ps to +11.6 ps, SPEF parasitics).
 
 Tree on run p7's placed database
 """"""""""""""""""""""""""""""""
@@ -469,10 +486,10 @@ Known limits
 - In the flow's session with both corners, the AXI registers appear about
   85 ps late at FF and 75 ps early at SS. The two-corner repairs therefore
   leave the AXI clock out, and ``flow/scripts/axi_hold.tcl`` repairs its
-  hold one corner at a time. Setup on AXI paths is not repaired: the AXI
-  budgets leave 0.2 ns for the readies, which are combinational from AXI
-  inputs, and on run p4 two of them were 11 ps short of setup at SS with one
-  corner loaded. ``make stage-timing STAGE=<stage>`` times a saved stage one
+  hold one corner at a time. Setup on AXI paths is repaired only by the
+  sizing of the paths from AXI inputs to AXI outputs: the AXI budgets leave
+  about 0.12 ns at SS for those paths, and on run p4 two of them were 11 ps
+  short of setup at SS with one corner loaded. ``make stage-timing STAGE=<stage>`` times a saved stage one
   corner at a time (``flow/scripts/stage_timing.tcl``) and gives the true
   figures.
 - On the routed run p4, sign-off found SRAM read data 33.7 ps short of hold
@@ -508,10 +525,10 @@ base flow's final stage. It has a stage stamp of its own (``stamps/eco.sha256``
 there) over the base flow's ``6_final.odb``, ``6_final.sdc`` and
 ``6_final.spef``, every script that the stage runs or sources
 (``eco_route.sh``, ``eco.tcl``, ``eco_axi.tcl``, ``eco_common.tcl``,
-``eco_spef.py``, ``eco_unroute.tcl``), the final report's hook scripts and the
+``axi_common.tcl``, ``eco_spef.py``, ``eco_unroute.tcl``), the final report's hook scripts and the
 flow's common inputs.
 
-The stage runs four repair sessions, each on the database that the one
+The stage runs five repair sessions, each on the database that the one
 before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
 
 .. list-table::
@@ -524,6 +541,10 @@ before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
      - SS and FF together, flow mode, AXI clock left out
      - slew and capacitance with 10% of margin, hold with 10 ps
    * - ``eco_axi.tcl``
+     - SS, flow mode
+     - hold with 10 ps, AXI paths included, then setup of the paths from AXI
+       inputs to AXI outputs by sizing
+   * - ``eco_axi.tcl``
      - FF, flow mode
      - hold with 10 ps, AXI paths included
    * - ``eco_axi.tcl``
@@ -531,12 +552,16 @@ before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
      - hold with 10 ps, AXI paths included
    * - ``eco_axi.tcl``
      - SS, flow mode
-     - hold with 10 ps, AXI paths included
+     - as the first SS session
 
 The AXI paths need sessions of their own for the reason given for the
 ``axi`` stage: with both corners loaded, the divided clock's latency mixes
-them. The SS session comes last, so that its setup and slew figures include
-the buffers that the FF sessions add. As in ``axi_repair.tcl``, the nets on
+them. The first SS session sizes the paths from AXI inputs to AXI outputs as
+the ``axi`` stage does, with the routed parasitics, ahead of the FF sessions'
+hold repair. A second SS session comes last, so that its setup and slew
+figures include the buffers that the FF sessions add. The sizing follows
+the hold repair in each SS session, because a hold repair after any change
+to a cell on a net with SPEF parasitics stopped with EST-0104. As in ``axi_repair.tcl``, the nets on
 paths from AXI inputs to AXI outputs are held while the repair runs.
 
 A repair on SPEF alone times every net that it splits or creates without a

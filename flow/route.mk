@@ -35,7 +35,8 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/scripts/scan_reorder.tcl \
 	flow/scripts/clock_arrivals.tcl flow/scripts/clock_report.tcl
 AXI_INPUTS = $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
-	flow/scripts/axi_hold.tcl flow/scripts/axi_slack.tcl flow/scripts/axi_repair.tcl flow/scripts/one_corner.tcl
+	flow/scripts/axi_hold.tcl flow/scripts/axi_slack.tcl flow/scripts/axi_repair.tcl flow/scripts/one_corner.tcl \
+	flow/scripts/axi_common.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/scripts/global_route.tcl \
 	flow/scripts/global_route_post.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
@@ -101,7 +102,7 @@ final: route
 ECO_WORK ?= build/flow/eco
 ECO_SOURCE ?= build/flow/base/results
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
-	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_axi.tcl eco_common.tcl eco_spef.py eco_unroute.tcl) \
+	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_axi.tcl eco_common.tcl axi_common.tcl eco_spef.py eco_unroute.tcl) \
 	$(filter flow/scripts/%,$(FINAL_INPUTS))
 ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs \
 	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)

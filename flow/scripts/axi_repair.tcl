@@ -1,4 +1,4 @@
-# Hold repair at one corner and one mode
+# AXI repair at one corner and one mode
 
 # The clock tree stage repairs with both corners loaded and leaves the AXI
 # clock out of that session, because there axi_clk gets false latencies (see
@@ -18,40 +18,16 @@ if {[info exists ::env(MODE)]} {
 } else {
     set mode flow
 }
-# In shift mode the constraints hold scan_en at 1, and the timer then passes
-# no edge through the AXI clock gate, whose test enable it drives: axi_clk
-# starts at the gate with no latency, and the AXI outputs showed false hold
-# misses of -179 ps on run p4's tree. With scan_en free, the gate passes clk
-# and the AXI registers get their real latency; the functional paths that
-# this adds are the flow mode's, already repaired to the same margin.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+axi_free_scan_en $mode
+
+# Size the AXI paths from input to output at SS
+if {$corner eq "slow" && $mode eq "flow"} {
+    axi_size_io_paths axi_repair $::env(SETUP_SLACK_MARGIN)
+    estimate_parasitics -placement
 }
+
 # Keep hold buffers off the AXI paths from input to output
-# The AXI readies are combinational from AXI inputs, and those paths have
-# about 120 ps at SS between the port budgets, the derates on the two
-# reference pins and the uncertainty. On run p6's tree, two hold buffers that
-# the shift-mode repair put on axi_wvalid for the AXI registers took
-# axi_awready from -16 to -48 ps of setup at SS. Those nets are held here,
-# so that the repair buffers the registers' own branches instead.
-set inputs [get_ports -filter "direction == input" axi_*]
-set outputs [get_ports -filter "direction == output" axi_*]
-set held [dict create]
-foreach path_end [find_timing_paths -from $inputs -to $outputs -path_delay min_max \
-        -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-    foreach pin [[$path_end path] pins] {
-        set net [$pin net]
-        if {$net ne "NULL"} {
-            dict set held [get_full_name $net] $net
-        }
-    }
-}
-if {[dict size $held] == 0} {
-    error "axi_repair: found no path from an AXI input to an AXI output"
-}
-set held_nets [dict values $held]
-set_dont_touch $held_nets
-puts "axi_repair: holding [dict size $held] nets on paths from AXI inputs to AXI outputs"
+set held_nets [axi_hold_io_nets axi_repair]
 
 set margin $::env(HOLD_SLACK_MARGIN)
 puts "axi_repair: $mode mode, corner $corner, hold margin $margin ps"

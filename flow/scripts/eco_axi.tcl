@@ -1,6 +1,7 @@
-# ECO hold repair at one corner and one mode
+# ECO repair at one corner and one mode
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] axi_common.tcl]
 
 # Load one corner
 # The two-corner session (eco.tcl) leaves the AXI clock out, because with
@@ -8,16 +9,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # ECO_CORNER names the corner and MODE the mode (unset for the flow's own),
 # as sign-off times them.
 set corner $::env(ECO_CORNER)
-if {$corner eq "slow"} {
-    set libraries [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-} elseif {$corner eq "fast"} {
-    set libraries [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-} else {
-    error "eco_axi: unknown corner '$corner'"
-}
-foreach library $libraries {
-    read_liberty $library
-}
+axi_read_corner $corner eco_axi
 read_db $::env(ECO_DESIGN)
 file delete -force $::env(ECO_DESIGN)
 set ::clock_tree_built 1
@@ -31,13 +23,7 @@ if {[info exists ::env(MODE)]} {
 } else {
     set mode flow
 }
-# Free scan_en in shift mode
-# With scan_en held at 1 the timer passes no edge through the AXI clock gate,
-# whose test enable it drives, and the AXI registers lose their latency (see
-# axi_repair.tcl).
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
+axi_free_scan_en $mode
 
 # Estimate unrouted nets, then read the SPEF of the routed ones
 # ECO_SPEF is the base flow's SPEF without the nets that the ECO unrouted,
@@ -69,33 +55,19 @@ proc eco_axi_report {label} {
 }
 eco_axi_report before
 
-# Hold the AXI paths from input to output
-# The AXI readies are combinational from AXI inputs and have little setup
-# room at SS, so hold buffers go on the registers' own branches instead (see
-# axi_repair.tcl).
-set inputs [get_ports -filter "direction == input" axi_*]
-set outputs [get_ports -filter "direction == output" axi_*]
-set held [dict create]
-foreach path_end [find_timing_paths -from $inputs -to $outputs -path_delay min_max \
-        -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-    foreach pin [[$path_end path] pins] {
-        set net [$pin net]
-        if {$net ne "NULL"} {
-            dict set held [get_full_name $net] $net
-        }
-    }
-}
-if {[dict size $held] == 0} {
-    error "eco_axi: found no path from an AXI input to an AXI output"
-}
-set held_nets [dict values $held]
-set_dont_touch $held_nets
-puts "eco_axi: holding [dict size $held] nets on paths from AXI inputs to AXI outputs"
-
-# Repair hold
 set before [eco_snapshot]
+
+# Repair hold, the AXI paths from input to output held
+set held_nets [axi_hold_io_nets eco_axi]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $held_nets
+
+# Size the AXI paths from input to output at SS
+# This comes after the hold repair, which stops with EST-0104 on a session
+# whose SPEF nets have changed pins.
+if {$corner eq "slow" && $mode eq "flow"} {
+    axi_size_io_paths eco_axi $::env(SETUP_SLACK_MARGIN)
+}
 
 eco_legalize $before
 eco_axi_report after

@@ -28,11 +28,13 @@ rm -f "$results/5_1_grt.odb" "$results/5_1_grt.sdc"
 session_done 5_0_eco eco
 
 # Repair hold one corner and one mode at a time, the AXI paths included
-# SS comes last, so that its session also times setup and slew with the
+# The first SS session sizes the AXI paths from input to output for setup
+# ahead of the FF sessions, which then repair hold with the sized cells. SS
+# comes last too, so that its session also times setup and slew with the
 # buffers that the FF sessions add.
-for session in "fast flow" "fast shift" "slow flow"; do
-    read -r corner mode <<< "$session"
-    stem="5_0_eco_axi_${corner}_$mode"
+for session in "slow flow 1" "fast flow 2" "fast shift 3" "slow flow 4"; do
+    read -r corner mode order <<< "$session"
+    stem="5_0_eco_axi_${order}_${corner}_$mode"
     python3 "$scripts/eco_spef.py" "$base_results/6_final.spef" "$ECO_DESIGN.unrouted" "$ECO_SPEF" || exit 1
     if [ "$mode" = flow ]; then
         mode_setting=(-u MODE)

@@ -5,17 +5,9 @@
 # slow corner's late source latency, so their AXI figures are false. Scripts
 # that judge the AXI ports source this file, which loads one corner, with
 # placement parasitics and clock wires on M5 as the flow estimates them.
+source [file join [file dirname [info script]] axi_common.tcl]
 set corner $::env(STAGE_CORNER)
-if {$corner eq "slow"} {
-    set libraries [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-} elseif {$corner eq "fast"} {
-    set libraries [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-} else {
-    error "one_corner: unknown corner '$corner'"
-}
-foreach library $libraries {
-    read_liberty $library
-}
+axi_read_corner $corner one_corner
 read_db $::env(STAGE_DESIGN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -3,17 +3,9 @@
 # Load one corner of a saved stage: a routed one with its extracted
 # parasitics and propagated clocks when GEOMETRY_SPEF names them, a placed
 # one with placement parasitics and ideal clocks otherwise
+source [file join [file dirname [info script]] axi_common.tcl]
 set corner $::env(STAGE_CORNER)
-if {$corner eq "slow"} {
-    set libraries [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-} elseif {$corner eq "fast"} {
-    set libraries [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-} else {
-    error "report_path_geometry: unknown corner '$corner'"
-}
-foreach library $libraries {
-    read_liberty $library
-}
+axi_read_corner $corner report_path_geometry
 read_db $::env(STAGE_DESIGN)
 set spef [expr {[info exists ::env(GEOMETRY_SPEF)] ? $::env(GEOMETRY_SPEF) : ""}]
 if {$spef ne ""} {
