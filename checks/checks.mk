@@ -12,13 +12,13 @@ TARGETS_DESIGN ?= $(CHECKS_RESULTS)/6_final.odb
 CHECKS_OPENROAD = bash -c 'test -f $(CHECKS_VARS) || { echo "checks: FAIL $(CHECKS_VARS) is missing, run make flow-vars"; exit 1; }; \
 	set -a; source $(CHECKS_VARS); exec openroad -no_init -no_splash -threads 4 -exit "$$0"'
 
-.PHONY: own-checks xprop-rtl xprop-synth xprop-final scan-shift targets
-.PHONY: own-checks-bad xprop-bad scan-shift-bad targets-bad
+.PHONY: own-checks xprop-rtl xprop-synth xprop-final scan-shift targets pin-table-check
+.PHONY: own-checks-bad xprop-bad scan-shift-bad targets-bad pin-table-bad
 
 # Run every own check, going on past a failure
 own-checks:
 	@failed=""; \
-	for check in xprop-rtl xprop-synth xprop-final scan-shift targets; do \
+	for check in xprop-rtl xprop-synth xprop-final scan-shift targets pin-table-check; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
@@ -43,8 +43,27 @@ targets:
 	@test -f $(TARGETS_DESIGN) || { echo "targets: FAIL $(TARGETS_DESIGN) does not exist"; exit 1; }
 	TARGETS_DESIGN=$(TARGETS_DESIGN) $(CHECKS_OPENROAD) checks/targets/targets.tcl
 
+# Pin order against the committed table
+# Both revisions are held to the one document, since the drop keeps the base's
+# pins. Only the tables are compared, because the title paragraph names the
+# database that the document came from.
+PIN_CHECK_DIR = build/checks/pin_table/$(REVISION)
+pin-table-check:
+	$(call pin_table_session,$(PIN_CHECK_DIR)/gaillac_rtr.pins.csv,$(PIN_CHECK_DIR)/pin_table.log,$(PIN_TABLE_DESIGN),PIN_TABLE_DOC=$(PIN_CHECK_DIR)/pin_order.rst $(if $(PIN_TABLE_CASE),PIN_TABLE_CASE=$(PIN_TABLE_CASE)))
+	@test -f $(PIN_TABLE_DOC) || { echo "pin-table-check: FAIL, $(PIN_TABLE_DOC) is missing"; exit 1; }
+	@sed -n '/^Edges$$/,$$p' $(PIN_TABLE_DOC) > $(PIN_CHECK_DIR)/committed.rst
+	@sed -n '/^Edges$$/,$$p' $(PIN_CHECK_DIR)/pin_order.rst > $(PIN_CHECK_DIR)/generated.rst
+	@test -s $(PIN_CHECK_DIR)/committed.rst || { echo "pin-table-check: FAIL, $(PIN_TABLE_DOC) has no Edges section"; exit 1; }
+	@if ! diff $(PIN_CHECK_DIR)/committed.rst $(PIN_CHECK_DIR)/generated.rst > $(PIN_CHECK_DIR)/table.diff; then \
+		echo "pin-table-check: committed rows (<) against $(PIN_TABLE_DESIGN) (>):"; \
+		grep "^[<>]" $(PIN_CHECK_DIR)/table.diff | head -8; \
+		echo "pin-table-check: FAIL, $$(grep -c '^>' $(PIN_CHECK_DIR)/table.diff) rows of $(PIN_TABLE_DESIGN) differ from $(PIN_TABLE_DOC), see $(PIN_CHECK_DIR)/table.diff"; \
+		exit 1; \
+	fi
+	@echo "pin-table-check: PASS, $(PIN_TABLE_DESIGN) gives the table of $(PIN_TABLE_DOC)"
+
 # Show that each own check fails on its bad input
-own-checks-bad: xprop-bad scan-shift-bad targets-bad
+own-checks-bad: xprop-bad scan-shift-bad targets-bad pin-table-bad
 	@echo "own-checks-bad: every check failed on its bad input"
 
 xprop-bad:
@@ -60,3 +79,7 @@ targets-bad:
 	@checks/expect_failure.sh targets-bad "FAIL slvt_share" -- \
 		env TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_CASE=tests/cases/targets_spoiled.tcl \
 		$(CHECKS_OPENROAD) checks/targets/targets.tcl
+
+pin-table-bad:
+	@checks/expect_failure.sh pin-table-bad "pin_table: case pin_moved moved tx2_valid" "pin-table-check: FAIL" -- \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pin-table-check PIN_TABLE_CASE=tests/cases/pin_moved.tcl

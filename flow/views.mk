@@ -14,9 +14,9 @@ VIEWS_OPENROAD = bash -c 'set -a; source $(VIEWS_VARS); exec openroad -no_init -
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,gaillac_rtr.gds gaillac_rtr.lef gaillac_rtr.v gaillac_rtr.pg.v \
-	gaillac_rtr.spef $(VIEWS_CORNERS:%=gaillac_rtr_%.lib) $(VIEWS_MODES:%=gaillac_rtr.%.sdc))
+	gaillac_rtr.spef $(VIEWS_CORNERS:%=gaillac_rtr_%.lib) $(VIEWS_MODES:%=gaillac_rtr.%.sdc) gaillac_rtr.pins.csv)
 
-.PHONY: views views-bad
+.PHONY: views views-bad pin-table
 
 # Write every view from the final database, then check that none is empty
 views:
@@ -72,6 +72,37 @@ $(VIEWS_DIR)/gaillac_rtr_%.lib: $(VIEWS_TIMING_INPUTS) flow/scripts/views_libert
 
 $(VIEWS_DIR)/gaillac_rtr.%.sdc: $(VIEWS_TIMING_INPUTS) flow/scripts/views_sdc.tcl
 	$(call views_session,views_sdc.tcl,MODE=$* VIEWS_CORNER=SS VIEWS_SPEF=$(VIEWS_DIR)/gaillac_rtr.spef)
+
+# Pin order table
+# The table takes seconds, so it is written again on every call, and a table
+# left by make pin-table from another database never passes for this one.
+PIN_TABLE_DESIGN ?= $(VIEWS_DESIGN)
+PIN_TABLE_DOC = doc/pin_order.rst
+PIN_TABLE_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+# Run the pin table script on a database
+# $(1) table, $(2) log, $(3) database, $(4) settings
+define pin_table_session
+	@mkdir -p $(dir $(1)) $(dir $(2))
+	@echo "pin_table: reading $(3) for $(1)"
+	@test -f $(3) || { echo "pin_table: FAIL, $(3) is missing"; exit 1; }
+	@if ! env $(4) VIEWS_DESIGN=$(3) VIEWS_FILE=$(1) $(PIN_TABLE_OPENROAD) flow/scripts/pin_table.tcl > $(2) 2>&1; then \
+		grep -h "FAIL\|ERROR\|Error" $(2) | head -5; \
+		echo "pin_table: FAIL, the script stopped, see $(2)"; \
+		rm -f $(1); exit 1; \
+	fi
+	@grep -h "^pin_table:" $(2) | grep -v "reading"
+endef
+
+.PHONY: $(VIEWS_DIR)/gaillac_rtr.pins.csv
+$(VIEWS_DIR)/gaillac_rtr.pins.csv:
+	$(call pin_table_session,$@,$(VIEWS_DIR)/logs/$(notdir $@).log,$(VIEWS_DESIGN))
+
+# Write the views' table and, for the base, the document
+# The drop's pins are the base's, so its table is checked against the base's
+# document (make pin-table-check REVISION=drop) and never written into it.
+pin-table:
+	$(call pin_table_session,$(VIEWS_DIR)/gaillac_rtr.pins.csv,$(VIEWS_DIR)/logs/pin-table.log,$(PIN_TABLE_DESIGN),$(if $(filter base,$(REVISION)),PIN_TABLE_DOC=$(PIN_TABLE_DOC)))
 
 # Show that the views fail without a final database
 views-bad:
