@@ -1,5 +1,12 @@
 # Hand-off views
 
+# Write the drop's views from its own ECO results into a folder of their own
+ifeq ($(REVISION),drop)
+VIEWS_DIR ?= build/views/drop
+VIEWS_RESULTS ?= build/flow/drop_eco/results
+VIEWS_VARS ?= build/flow/drop/objects/vars.sh
+endif
+
 VIEWS_DIR ?= build/views
 VIEWS_RESULTS ?= build/flow/eco/results
 VIEWS_VARS ?= build/flow/base/objects/vars.sh
@@ -23,7 +30,7 @@ views:
 	@for input in $(VIEWS_DESIGN) $(VIEWS_RESULTS)/6_final.gds; do \
 		test -f $$input || { echo "views: FAIL, $$input is missing"; exit 1; }; \
 	done
-	@test -f $(VIEWS_VARS) || { echo "views: FAIL, $(VIEWS_VARS) is missing, run make flow-vars"; exit 1; }
+	@test -f $(VIEWS_VARS) || { echo "views: FAIL, $(VIEWS_VARS) is missing, run make flow-vars$(if $(filter drop,$(REVISION)), REVISION=drop)"; exit 1; }
 	@$(VIEWS_MAKE) -s $(VIEWS_FILES)
 	@missing=""; \
 	for view in $(VIEWS_FILES); do \
