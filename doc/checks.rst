@@ -4,8 +4,8 @@ Gaillac-RTR own checks
 Gaillac-RTR is signed off by the ``signoff`` command at one flat level. A few
 things that the block must meet are not judged by that command, and the
 scripts under ``checks/`` cover them: a four-state simulation of reset, a
-scan shift through every chain, and the block targets that sign-off does not
-measure. Flat timing across a hierarchy needs no script here, because the
+scan shift through every chain, the block targets that sign-off does not
+measure, and the pin order against its document. Flat timing across a hierarchy needs no script here, because the
 block has one level.
 
 You run them from the repository root with ``make``. They need Icarus
@@ -35,6 +35,9 @@ target check also needs the flow's variable file
    * - ``targets``
      - Block targets on a database (``TARGETS_DESIGN``, default
        ``6_final.odb``)
+   * - ``pin-table-check``
+     - Pin order of a database (``PIN_TABLE_DESIGN``, default
+       ``6_final.odb``) against "Gaillac-RTR pin order"
    * - ``own-checks-bad``
      - Each check on its bad input, which must fail it
 
@@ -142,6 +145,20 @@ Sign-off judges the rest of the block targets, so they are not repeated
 here: the skew at the port registers (check ``clocks``) and signals on M1 to
 M7 only (check ``routing``, with ``top_layer`` M7).
 
+Pin order
+---------
+
+``flow/scripts/pin_table.tcl`` reads a database in OpenROAD and lists every
+signal pin with its direction, edge, layer, centre and order along its edge.
+It fails on a pin with no shape or several, and on a pin that touches no
+edge of the die or two of them. The check writes the document again into
+``build/checks/pin_table/`` and compares its tables, from the section
+"Edges" on, with those of ``doc/pin_order.rst``. The title paragraph is left
+out of the comparison, since it names the database. Any difference fails
+the check, which prints the first rows that differ and keeps the whole
+``diff``. With ``REVISION=drop`` it reads the drop's final database and
+compares it with the same document, since the drop keeps the base's pins.
+
 Bad inputs
 ----------
 
@@ -168,6 +185,10 @@ the check fails and prints the failure that the input plants.
      - ``targets_spoiled.tcl``, applied to ``TARGETS_DESIGN``, swaps 4 in 10
        RVT and LVT cells to SLVT
      - ``FAIL slvt_share``
+   * - Pin order
+     - ``pin_moved.tcl``, applied to ``PIN_TABLE_DESIGN``, moves
+       ``tx2_valid`` 2.88 um south along the east edge
+     - ``pin-table-check: FAIL``
 
 Last runs
 ---------

@@ -151,8 +151,13 @@ Run the stages in order, or only the last one, which runs those before it:
      - ``logs/route_bad_case.log``
    * - ``views``
      - the hand-off views from ``6_final.odb``, as "Gaillac-RTR integration
-       notes", section "Hand-off views", describes
-     - ``build/views``
+       notes", section "Hand-off views", describes; with ``REVISION=drop``,
+       from the drop's ECO
+     - ``build/views``, ``build/views/drop``
+   * - ``pin-table``
+     - the pin order table of ``PIN_TABLE_DESIGN`` (default the final
+       database), and for the base the document "Gaillac-RTR pin order"
+     - ``gaillac_rtr.pins.csv`` in the views folder, ``doc/pin_order.rst``
 
 Set ``FLOW_WORK`` to run in another folder. The synthesis, floorplan and
 placement stages run on ``FLOW_THREADS`` threads (8), and the clock tree,

@@ -144,7 +144,8 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in `build/flow/eco` |
 | `make signoff` | Rebuilds to GDS and through the ECO, runs the whole `signoff run` on the ECO's results and the own checks |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure |
-| `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode) in `build/views` |
+| `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin table) in `build/views`; `REVISION=drop` writes the drop's into `build/views/drop` |
+| `make pin-table` | The pin order table of the final database (or `PIN_TABLE_DESIGN`) as a CSV in the views and as `doc/pin_order.rst`; `make pin-table-check` holds a database, of either revision, to that document |
 
 `build/` holds every result; make it a link to a folder with room (for example under
 `/var/cache`) before the first run.
