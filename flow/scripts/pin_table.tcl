@@ -100,6 +100,11 @@ puts "pin_table: wrote [file tail $::env(VIEWS_FILE)]"
 if {![info exists ::env(PIN_TABLE_DOC)] || $::env(PIN_TABLE_DOC) eq ""} {
     return
 }
+# Write counts with thousands separators, as the documents do
+proc with_commas {count} {
+    regsub -all {\d(?=(\d{3})+$)} $count {&,}
+}
+
 set stream [open $::env(PIN_TABLE_DOC) w]
 set title "Gaillac-RTR pin order"
 puts $stream $title
@@ -107,7 +112,7 @@ puts $stream [string repeat = [string length $title]]
 puts $stream ""
 puts $stream "This document is generated. ``flow/scripts/pin_table.tcl`` wrote it"
 puts $stream "through ``make pin-table`` from ``$design``"
-puts $stream [format "(die %.2f x %.2f um, %d signal pins). Edit the pin script, not this" $die_width $die_height [llength $table]]
+puts $stream [format "(die %.2f x %.2f um, %s signal pins). Edit the pin script, not this" $die_width $die_height [with_commas [llength $table]]]
 puts $stream "file, and generate it again. ``make pin-table-check`` compares the tables"
 puts $stream "below with those of a database and fails when any row differs."
 puts $stream ""
@@ -144,7 +149,7 @@ foreach edge {west north east south} walk {
     set on_edge [lsearch -all -inline -exact -index 2 $table $edge]
     set layers [lsort -unique [lmap row $on_edge {lindex $row 3}]]
     puts $stream "   * - $edge"
-    puts $stream "     - [llength $on_edge]"
+    puts $stream "     - [with_commas [llength $on_edge]]"
     puts $stream "     - [join $layers {, }]"
     puts $stream "     - ``[lindex $on_edge 0 0]``"
     puts $stream "     - $walk"
