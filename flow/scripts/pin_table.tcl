@@ -96,76 +96,75 @@ foreach row $table {
 close $stream
 puts "pin_table: wrote [file tail $::env(VIEWS_FILE)]"
 
-# Write the document form
-if {![info exists ::env(PIN_TABLE_DOC)] || $::env(PIN_TABLE_DOC) eq ""} {
-    return
-}
 # Write counts with thousands separators, as the documents do
 proc with_commas {count} {
     regsub -all {\d(?=(\d{3})+$)} $count {&,}
 }
 
-set stream [open $::env(PIN_TABLE_DOC) w]
-set title "Gaillac-RTR pin order"
-puts $stream $title
-puts $stream [string repeat = [string length $title]]
-puts $stream ""
-puts $stream "This document is generated. ``flow/scripts/pin_table.tcl`` wrote it"
-puts $stream "through ``make pin-table`` from ``$design``"
-puts $stream [format "(die %.2f x %.2f um, %s signal pins). Edit the pin script, not this" $die_width $die_height [with_commas [llength $table]]]
-puts $stream "file, and generate it again. ``make pin-table-check`` compares the tables"
-puts $stream "below with those of a database and fails when any row differs."
-puts $stream ""
-puts $stream "The revision drop keeps these pins, because its sign-off configuration"
-puts $stream "holds its pins, their order and the outline to the base's final database."
-puts $stream "One table therefore serves both revisions, and the check runs on either"
-puts $stream "revision's database."
-
-# Say when the table comes from an earlier stage than the final one
-set stage [file rootname [file tail $design]]
-if {$stage ne "6_final"} {
+# Write the document form
+if {[info exists ::env(PIN_TABLE_DOC)] && $::env(PIN_TABLE_DOC) ne ""} {
+    set stream [open $::env(PIN_TABLE_DOC) w]
+    set title "Gaillac-RTR pin order"
+    puts $stream $title
+    puts $stream [string repeat = [string length $title]]
     puts $stream ""
-    puts $stream "The database is the stage ``$stage``, not the final one. The pin script"
-    puts $stream "places every pin at the floorplan and no later stage of the flow moves"
-    puts $stream "one, so the final database must give the same table. Generate the table"
-    puts $stream "again from the final database once it exists."
+    puts $stream "This document is generated. ``flow/scripts/pin_table.tcl`` wrote it"
+    puts $stream "through ``make pin-table`` from ``$design``"
+    puts $stream [format "(die %.2f x %.2f um, %s signal pins). Edit the pin script, not this" $die_width $die_height [with_commas [llength $table]]]
+    puts $stream "file, and generate it again. ``make pin-table-check`` compares the tables"
+    puts $stream "below with those of a database and fails when any row differs."
+    puts $stream ""
+    puts $stream "The revision drop keeps these pins, because its sign-off configuration"
+    puts $stream "holds its pins, their order and the outline to the base's final database."
+    puts $stream "One table therefore serves both revisions, and the check runs on either"
+    puts $stream "revision's database."
+
+    # Say when the table comes from an earlier stage than the final one
+    set stage [file rootname [file tail $design]]
+    if {$stage ne "6_final"} {
+        puts $stream ""
+        puts $stream "The database is the stage ``$stage``, not the final one. The pin script"
+        puts $stream "places every pin at the floorplan and no later stage of the flow moves"
+        puts $stream "one, so the final database must give the same table. Generate the table"
+        puts $stream "again from the final database once it exists."
+    }
+    puts $stream ""
+    puts $stream "Edges"
+    puts $stream "-----"
+    puts $stream ""
+    puts $stream ".. list-table::"
+    puts $stream "   :header-rows: 1"
+    puts $stream "   :widths: 14 14 22 14 36"
+    puts $stream ""
+    puts $stream "   * - Edge"
+    puts $stream "     - Pins"
+    puts $stream "     - Layers"
+    puts $stream "     - Order 1"
+    puts $stream "     - Walked"
+    foreach edge {west north east south} walk {
+        {north to south} {west to east} {north to south} {west to east}
+    } {
+        set on_edge [lsearch -all -inline -exact -index 2 $table $edge]
+        set layers [lsort -unique [lmap row $on_edge {lindex $row 3}]]
+        puts $stream "   * - $edge"
+        puts $stream "     - [with_commas [llength $on_edge]]"
+        puts $stream "     - [join $layers {, }]"
+        puts $stream "     - ``[lindex $on_edge 0 0]``"
+        puts $stream "     - $walk"
+    }
+    puts $stream ""
+    puts $stream "Pins"
+    puts $stream "----"
+    puts $stream ""
+    puts $stream "Positions are the centres of the pin shapes, in um from the die's lower"
+    puts $stream "left corner."
+    puts $stream ""
+    puts $stream ".. csv-table::"
+    puts $stream "   :header: [join $columns {, }]"
+    puts $stream ""
+    foreach row $table {
+        puts $stream "   [join $row {, }]"
+    }
+    close $stream
+    puts "pin_table: wrote [file tail $::env(PIN_TABLE_DOC)]"
 }
-puts $stream ""
-puts $stream "Edges"
-puts $stream "-----"
-puts $stream ""
-puts $stream ".. list-table::"
-puts $stream "   :header-rows: 1"
-puts $stream "   :widths: 14 14 22 14 36"
-puts $stream ""
-puts $stream "   * - Edge"
-puts $stream "     - Pins"
-puts $stream "     - Layers"
-puts $stream "     - Order 1"
-puts $stream "     - Walked"
-foreach edge {west north east south} walk {
-    {north to south} {west to east} {north to south} {west to east}
-} {
-    set on_edge [lsearch -all -inline -exact -index 2 $table $edge]
-    set layers [lsort -unique [lmap row $on_edge {lindex $row 3}]]
-    puts $stream "   * - $edge"
-    puts $stream "     - [with_commas [llength $on_edge]]"
-    puts $stream "     - [join $layers {, }]"
-    puts $stream "     - ``[lindex $on_edge 0 0]``"
-    puts $stream "     - $walk"
-}
-puts $stream ""
-puts $stream "Pins"
-puts $stream "----"
-puts $stream ""
-puts $stream "Positions are the centres of the pin shapes, in um from the die's lower"
-puts $stream "left corner."
-puts $stream ""
-puts $stream ".. csv-table::"
-puts $stream "   :header: [join $columns {, }]"
-puts $stream ""
-foreach row $table {
-    puts $stream "   [join $row {, }]"
-}
-close $stream
-puts "pin_table: wrote [file tail $::env(PIN_TABLE_DOC)]"
