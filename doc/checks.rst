@@ -219,6 +219,21 @@ Last runs
        ``targets-bad``
      - The design's placed and final databases
      - Not run, because the design has not been placed yet
+   * - ``pin-table-check``
+     - The floorplan database of the present outline that
+       "Gaillac-RTR pin order" was written from, and its ``3_2_place_iop``
+       stage
+     - PASS, 2,854 signal pins, every row equal
+   * - ``pin-table-check``
+     - Run p9's floorplan and routed ECO databases, against a table written
+       from the latter
+     - PASS. No pin moved between the two.
+   * - ``pin-table-bad``
+     - ``pin_moved.tcl`` on the floorplan database of the present outline
+     - Failed as required, with 15 rows different
+
+No final database of the present outline exists yet, so the committed
+document has not been checked against one, in either revision.
 
 The scan shift and target scripts, and their bad inputs, were tried on a
 smaller placed database during development. Those figures say nothing about

@@ -65,8 +65,9 @@ high for the first half of the core cycle after each of them.
 
 The AXI port budget of 900 ps on each side counts from the AXI edge as it
 arrives at the block's AXI registers, so the master's clock must rise with
-that edge, within your own clock skew budget. ``axi_bvalid``, ``axi_rvalid``
-and every other AXI output change only after an AXI edge. In the revision
+that edge, within your own clock skew budget. Every AXI output changes only
+after an AXI edge, except that ``axi_rst_n`` forces ``axi_bvalid`` and
+``axi_rvalid`` low within the cycle. In the revision
 drop the ``WEIGHT`` registers are AXI registers like the others, and their
 copy into the core domain is a synchronous path inside the block, so the
 drop asks nothing more of the clocks.
@@ -384,7 +385,9 @@ Each view comes from a script ``flow/scripts/views_*.tcl`` or
 ``views_*`` scripts, with its log in the views folder's ``logs``. The target fails when the database or
 the GDS is missing, when a script stops, or when a view is missing or empty
 afterwards, and ``make views-bad`` shows it failing on a missing database.
-The revision drop has no layout yet, so none of its views exists.
+On run p9's routed ECO database the whole set took 11 minutes, of which
+the three Liberty sessions took 6. The revision drop has no layout yet, so
+none of its views exists.
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +500,14 @@ database and must not be swapped.
 The port budgets count from the mean clock arrival at the block's registers.
 Your clock tree must therefore reach the ``clk`` pin early by the insertion
 delay that the models give as the clock tree arcs of ``clk``, or the input
-hold arcs are not met. On run p4's final database the models give these
-figures (clock-to-output at a 5 fF load):
+hold arcs are not met. The one path from an input to outputs within a
+cycle, from ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid``, is a
+combinational arc in the models.
+
+``make views`` on run p9's routed ECO database, in that run's outline of
+307.8 x 205.2 um, gave the models these figures. Each is the larger of the
+rising and falling values, clock-to-output at a 5 fF load, and the
+insertion delay is that of a rising ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -509,25 +518,29 @@ figures (clock-to-output at a 5 fF load):
      - TT
      - FF
    * - ``clk`` insertion delay, least to greatest
-     - 210.8 to 456.5
-     - 168.5 to 355.6
-     - 139.7 to 299.0
+     - 247.6 to 459.8
+     - 199.3 to 357.5
+     - 170.5 to 298.3
    * - ``tx0_flit[0]`` clock-to-output
-     - 555.4
-     - 411.5
-     - 329.4
+     - 571.1
+     - 426.9
+     - 343.8
    * - ``rx0_flit[0]`` setup
-     - -213.4
-     - -196.3
+     - -241.0
+     - -206.7
      - -182.4
    * - ``rx0_flit[0]`` hold
-     - 270.5
-     - 228.6
-     - 210.4
+     - 286.5
+     - 236.8
+     - 207.9
    * - ``axi_rdata[0]`` clock-to-output
-     - 567.5
-     - 418.8
-     - 333.9
+     - 599.0
+     - 434.0
+     - 337.7
+   * - ``axi_rst_n`` to ``axi_bvalid``
+     - 119.9
+     - 81.0
+     - 59.5
 
 No views have been written from a final database of the present outline,
 in either revision.
