@@ -221,8 +221,8 @@ Last runs
      - Not run, because the design has not been placed yet
    * - ``pin-table-check``
      - The floorplan database of the present outline that
-       "Gaillac-RTR pin order" was written from, and its ``3_2_place_iop``
-       stage
+       "Gaillac-RTR pin order" was written from, and the same run's
+       ``3_2_place_iop``, ``3_3_place_gp`` and ``3_place`` databases
      - PASS, 2,854 signal pins, every row equal
    * - ``pin-table-check``
      - Run p9's floorplan and routed ECO databases, against a table written
