@@ -55,6 +55,8 @@ step function signoff_step build/ci/function.log run signoff/gaillac_rtr.toml --
 step place-global make place-global
 step check-floorplan make check-floorplan FLOW_PLACED="${placed}"
 step check-floorplan-bad make check-floorplan-bad FLOW_PLACED="${placed}"
+step pin-table-check make pin-table-check PIN_TABLE_DESIGN="${placed}"
+step pin-table-bad make pin-table-bad PIN_TABLE_DESIGN="${placed}"
 step early signoff_step build/ci/early.log run signoff/gaillac_rtr.toml --early "${placed}" --out build/signoff/ci_early
 
 echo "ci failures: ${failures[*]:-none}"

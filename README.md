@@ -128,7 +128,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan check and its bad cases, and `signoff run --early` |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan and pin order checks and their bad cases, and `signoff run --early` |
 | `make bench` | Design description and testbench through `signoff` |
 | `make function` | Bench, coverage and mutants |
 | `make drop-copy` | The revision drop's sources: `rtl/`, `tb/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the RTL and bench patches are written; the drop has been run in the bench only) |
