@@ -1,0 +1,3 @@
+s/^  WeightLimit : 2;$/  WeightLimit : 16;/
+s/^  WeightWrites : true;$/  WeightWrites : false;/
+s/^  ForwardWeightAtReset : 1;$/  ForwardWeightAtReset : 16;/

@@ -1,0 +1,2 @@
+# expect: deficit above its weight
+s/^  if newRound | refill then$/  if refill then/
