@@ -244,3 +244,249 @@ properties checked. The models are in ``model/`` and run with ``make
 model``. The allocation model includes the credit reservation. Its sizes,
 what it leaves out and the figures of the last run are in "Protocol
 models".
+
+Revision drop
+-------------
+
+In the revision drop each transmit port chooses between the vault and the
+receive ports by weights and deficits, as "Gaillac-RTR specification",
+section "Weighted arbitration (revision drop)", describes. The rule only
+picks one of the offers that the base's rules have formed. It adds no
+queue, VC, route or dateline, and it has no say in whether a source offers
+a packet. The ejection output keeps the base's round-robin. Most of the
+argument above therefore carries over unchanged, and only the fairness
+property P3 needs new evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Part of the argument
+     - Why it holds in the drop
+     - Evidence
+   * - Ranking of the queues
+     - The queues, the VCs and the dateline rule are the base's. The drop
+       changes only the order of grants, and the ranking holds for any
+       order.
+     - ``credit`` and ``credit-classes`` in "Protocol models", which
+       explore every order of grants
+   * - Whole packets
+     - A source offers a packet only with credit for the whole packet,
+       and the rule grants only offers. Every grant of the drop is
+       therefore one that the base's rules allow.
+     - Drop allocation model: credit never below zero, space conservation
+   * - Classes
+     - A packet without credit is not offered, so its group is not
+       pending and the other group is granted. Both groups span both
+       classes, and a response never waits on request credit.
+     - Drop allocation model: an offered port is never left idle,
+       whatever the group and the deficits
+   * - P1, delivery
+     - The ejection output is unchanged.
+     - As in the base
+   * - P2, progress
+     - A free transmit port with an offer grants in that cycle at any
+       deficits, because D\ :sub:`F` + D\ :sub:`L` >= 1 at the start of
+       every cycle and a group past its deficit is granted when it alone
+       offers.
+     - Drop allocation model, and the allocator's assertions in every
+       bench run of the drop
+   * - P3, fairness
+     - The order of grants follows the weights, and the reservation search
+       runs from a pointer that is not the granting pointer. Both change
+       the wait of a head, so the bounds below are checked again.
+     - Drop allocation model and the drop's bench
+
+The deadlock-free result needs only that every wait is bounded. The bounds
+themselves are given in "Gaillac-RTR interface", section "Weighted
+arbitration (revision drop only)".
+
+Drop allocation model
+~~~~~~~~~~~~~~~~~~~~~
+
+The model ``model/allocator_drop.m`` is the base's allocation model cut
+down to one transmit port and given the drop's port logic as the RTL holds
+it: the weight copy and its change flag, the deficit registers that lag the
+rule by one grant with the registered outcome of the last grant, the refill
+when both deficits would reach zero, the new round in the first cycle of
+new weights, the output pointer over the receive ports and the five-source
+pointer of the reservation search. You run it with ``make model
+REVISION=drop``, which checks each setting below and then the bad
+variants, and ends with ``MODEL PASS``. A time-out counts as a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Size
+   * - Sources
+     - 2 receive ports and the vault
+   * - Queues
+     - 2 VCs on source 0, 1 on source 1, 1 class on the vault
+   * - Packet lengths
+     - 1 and 2 flits on source 0 and the vault, 2 on source 1
+   * - Output
+     - One transmit port, with a counted VC of credit limit 2 shared by
+       source 0 and the vault, and a second VC for source 1 that always
+       has room
+   * - Weights
+     - 1 or 2 for each group, written at any cycle (``allocator_drop``,
+       ``allocator_drop-vault``), or held at 16:1 and 1:16
+   * - Watched head
+     - VC 1 of source 0, or the vault (the ``vault`` runs)
+
+At every cycle the model checks that both deficits are never zero together
+and that neither exceeds its weight, that an offered port grants, and the
+base's checks on credit, busy sources and held outputs. It counts two waits
+of the watched head:
+
+- Grants to other sources while the head is eligible and holds credit. The
+  count must stay within the interface's bound at the weights in force,
+  with two receive ports: 1 + W\ :sub:`L` (1 + ceil(2 / W\ :sub:`F`)) for a
+  receive port and W\ :sub:`F` for the vault. It restarts at a grant of the
+  head's own source and in the first cycle of new weights.
+- Grants of other packets on the head's VC while it lacks credit. The
+  count must stay within 3 + 3 W\ :sub:`L` + W\ :sub:`F` for the receive
+  port and 2 for the vault. It restarts at the head's grant and in the
+  first cycle of new weights. It grows with both weights, because no
+  reservation is taken while the first waiting head has credit, and the
+  rule may then grant another head than the one that the search found.
+
+Runs of the same model with the bound lowered give the largest counts for
+the receive port: 6 at 1:1 and 2:1, 9 at 1:2 and 20 at 16:1, each failing
+with a bound one lower. For the vault a bound of 1 fails at 1:1 and 2:1.
+
+The model leaves out the ejection output (round-robin as in the base, and
+covered by the base's model), the third and fourth receive ports, a second
+vault class, packets of 3 to 5 flits, a core reset in mid-run, and credit
+on source 1's VC. Weights of 3 to 15 are not checked. Writes among weights
+of 1 to 3 had passed 12 million states after 150 s on 2 threads and were
+stopped, so writes are checked between weights of 1 and 2 only.
+
+These figures come from one ``make model REVISION=drop`` run at commit
+b887e3d with 4 threads per run, which ended with ``MODEL PASS`` in about 5
+minutes.
+
+================================== ============ ======== ==========================================
+Run                                States       Time     Result
+================================== ============ ======== ==========================================
+``allocator_drop``                 4,534,948    27 s     pass
+``allocator_drop-vault``           2,511,600    14 s     pass
+``allocator_drop-16to1``           3,310,996    32 s     pass
+``allocator_drop-1to16``           9,312,868    102 s    pass
+``allocator_drop-vault-16to1``     2,148,696    23 s     pass
+``allocator_drop-no-refill``                    0 s      both deficits at zero
+``allocator_drop-stuck-deficit``                7 s      vault waits past the group rule's bound
+``allocator_drop-no-new-round``                 1 s      deficit above its weight
+``allocator_drop-rule-search``                  5 s      passed over by other grants
+``allocator_drop-endless-writes``               29 s     passed over by other grants
+================================== ============ ======== ==========================================
+
+The bad variants are sed scripts in ``tests/cases/model/``. The variants
+``no-refill`` and ``stuck-deficit`` never refill the deficits, and
+``stuck-deficit`` also leaves out the check on both deficits, so that the
+vault's starvation shows instead. ``no-new-round`` ignores the change
+flag. The last two are described below.
+
+Cases of the drop
+~~~~~~~~~~~~~~~~~
+
+The bench figures come from ``make bench REVISION=drop`` at commit e48697f
+(signoff run ``bench_drop``, 12 of 12 runs passed), and the model figures
+from ``make model REVISION=drop`` at the same sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - How the argument holds
+     - Evidence
+   * - Reserved output VC whose owner's group has no deficit left
+     - Once its credit is back, the owner offers at every grant. Its group
+       is granted when the other group's deficit runs out or the other
+       group does not offer, and heads of the other group on the reserved
+       VC are masked and do not make their group pending.
+     - Model: every run, with the watched head as owner in every
+       reachable deficit state. Bench: ``credit_starve`` at 3:1, with receive owners at
+       D\ :sub:`F` = 0 granted after at most 1 grant of others (bound 6)
+       and the vault after 0 (bound 3).
+   * - Weight written under traffic
+     - A write that changes ``WEIGHT`` k starts a new round in the first
+       cycle in which the copy holds it, so the deficits never exceed the
+       new weights and the new setting's bounds hold from that cycle.
+     - Model: writes between every pair of settings at any cycle
+       (``allocator_drop``, ``allocator_drop-vault``). Bench:
+       ``axi+dateline``, 3:1 written after 1:16 and after 16:1, 36 and 37
+       heads against the reference model with none unlike it, and
+       ``credit_starve`` with rx0 holding tx0 REQ0 through the write,
+       granted after 0 grants of others.
+   * - Weights of 16:1 and 1:16
+     - The bounds grow with the weights but stay finite: at four receive
+       ports a receive head waits at most 5 grants at 16:1 and 83 at
+       1:16, and the vault 16 and 1.
+     - Model: ``allocator_drop-16to1``, ``allocator_drop-1to16`` and
+       ``allocator_drop-vault-16to1``. Bench: ``credit_starve`` enumerates
+       every deficit state of the reference model's rule at both settings
+       and matches the interface's table. The RTL runs these settings
+       only with one group offering, in ``axi+dateline``.
+   * - One group without credit for a long time
+     - The other group is granted by the fallback. Its deficit runs to 0
+       and stays there, the starved group's deficit is kept and never
+       grows, and when credit returns the starved group is granted first.
+     - Model: credit returns are free inputs, so every length of time
+       without credit is explored. Bench: ``credit_starve`` at 3:1 with
+       the vault's head short of credit while receive ports keep the port
+       busy, and ``axi+dateline`` with the local group idle for 1,000
+       cycles at 1:16 before a write.
+   * - Latency bound
+     - The group choice is made in the SA cycle and a lone offer is
+       granted at any deficits, so a flit without contention takes 9
+       cycles at any weights.
+     - Bench: ``latency+idle`` at 3:1, 9 cycles for every flit, and rx1's
+       head behind the vault's reservation on tx0 14 cycles after its
+       pins, excused as contention.
+
+The reservation search
+~~~~~~~~~~~~~~~~~~~~~~
+
+The search for the first waiting head runs from the base's five-source
+pointer, which moves past the source of every grant, and not in the order
+in which the rule grants. A search that takes the vault first whenever
+D\ :sub:`L` > 0 lets the vault take the reservation again at every release
+and starves a receive port at any weights (finding DD-08 of "Gaillac-RTR
+design review"). The model shows the difference: with the search in the
+rule's order (``allocator_drop-rule-search``), the watched receive head is
+passed over by more than 60 grants of others while it lacks credit, where
+the drop's search keeps it within 6 at 1:1.
+
+A head short of credit takes the reservation when the search finds it
+first. While the first waiting head has credit, no reservation is taken,
+and the head short of credit waits for the grants of the rule. The model
+bounds that wait at its size by 3 + 3 W\ :sub:`L` + W\ :sub:`F` grants,
+as given above. For four receive ports it is derived in the specification
+only.
+
+Weight writes
+~~~~~~~~~~~~~
+
+Each write that changes ``WEIGHT`` k starts a new round on port k with the
+local group first. A write that comes before the local grants of the round
+have ended puts the local group first again, so writes that keep coming at
+such intervals hold off the receive ports of that port for as long as they
+go on, even though each write alone keeps the bounds. The model finds this
+case (``allocator_drop-endless-writes``, in which the count of grants
+passing a head short of credit does not restart at new weights). The
+argument therefore needs one more assumption for the drop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Assumption
+     - Meaning
+   * - Weight writes
+     - Software does not rewrite ``WEIGHT`` k without end while traffic
+       flows through port k. Any finite number of writes keeps every
+       wait bounded.

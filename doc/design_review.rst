@@ -443,11 +443,17 @@ the layout flow, so no finding on timing is closed.
      - ``axi+dateline``: 3:1 written after a forwarded-only stretch at 1:16,
        and after the vault alone at 16:1, the next 20 heads against the
        reference model. ``credit_starve`` after such a write. The planted
-       fault without the new round must fail.
+       fault without the new round must fail. The drop's allocation model
+       with writes at any cycle.
      - RTL written, not yet run through the flow. Both write cases in
        ``axi+dateline`` matched the model head by head, and
        ``credit_starve`` after the write passed (signoff run ``bench_drop`` at ebae539). The planted
-       fault is not written
+       fault is not written. The drop's allocation model passed with
+       writes between weights of 1 and 2 at any cycle, and fails without
+       the new round (``make model REVISION=drop`` at b887e3d). It also
+       shows that writes which keep coming before a round's local grants
+       end hold off the receive ports while they last, so the deadlock
+       argument assumes that writes end
    * - DD-05
      - minor
      - The interface, from which the bench is written, was not revised for
@@ -517,11 +523,16 @@ the layout flow, so no finding on timing is closed.
        from its owner to the next waiting head after it, and the owner's
        next packet comes last.
      - The base bench's ``credit_starve`` on the drop's copy, and the
-       drop's starvation cases in the same run.
+       drop's starvation cases in the same run. The drop's allocation
+       model, with a variant that searches in the rule's order.
      - RTL written, not yet run through the flow. ``credit_starve``
        passed (signoff run ``bench_drop`` at ebae539): rx0's packet granted after 6 returned
        credits, every long packet of the sweep within 6,
-       and each weighted case within its bound
+       and each weighted case within its bound. Again at e48697f (signoff
+       run ``bench_drop``). The drop's allocation model keeps a receive
+       head short of credit within 6 grants of others at 1:1, and the
+       search in the rule's order passes it over more than 60 times
+       (``make model REVISION=drop`` at b887e3d)
 
 The review also worked the following through the drop's plan and found them
 sound: the ``WEIGHT`` addresses, fields and strobes, the invariant

@@ -2,7 +2,10 @@ Protocol models
 ===============
 
 The link credit protocol and the switch allocation pipeline of Gaillac-RTR are
-checked in two Murphi models, ``model/credit.m`` and ``model/allocator.m``. The
+checked in two Murphi models, ``model/credit.m`` and ``model/allocator.m``.
+The revision drop's allocation model, ``model/allocator_drop.m``, runs with
+``make model REVISION=drop`` and is described in "Gaillac-RTR deadlock
+argument", section "Revision drop". The
 models are generated into C by rumur (Debian package ``rumur``), compiled with
 ``-O2 -mcx16`` and explored exhaustively on 2 threads. You run them with
 ``make model``, which installs rumur when it is missing, checks each model

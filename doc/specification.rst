@@ -1058,9 +1058,10 @@ returned credits, as for the base.
 The base revision's bound is 4. The freedom from deadlock in "Gaillac-RTR
 deadlock argument" needs only that a free output with an offer grants and
 that an offering source is granted within a bounded number of grants, and
-both still hold. The allocation model of "Protocol models" does not yet
-carry the group rule, so these bounds are derived here and not
-model-checked.
+both still hold. The drop's allocation model checks the group rule's
+bounds with two receive ports, at weights of 1 and 2 written at any cycle
+and at 16:1 and 1:16 ("Gaillac-RTR deadlock argument", section "Revision
+drop"). The figures for four receive ports are derived here.
 
 WEIGHT registers
 ~~~~~~~~~~~~~~~~

@@ -977,6 +977,19 @@ addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
    * - Mutants, control mutants
      - 30 of 30, 20 of 20
      - signoff run ``function_drop`` at 7765670
+   * - Bench runs, again
+     - 12 of 12, ``forwarded_share_pct`` 75.00, latency 9 cycles
+     - signoff run ``bench_drop`` at e48697f
+   * - Drop allocation model
+     - 5 of 5 settings pass, 5 of 5 bad variants fail as expected
+     - ``make model REVISION=drop`` at b887e3d
+
+The drop's allocation model checks the group rule's wait bounds, the
+deficits and the reservation search at two receive ports, and is
+described with its sizes in "Gaillac-RTR deadlock argument", section
+"Revision drop". It stands beside the bench for the cases that the bench
+reaches only at 3:1 or with one group offering: both groups at 16:1 and
+1:16, and weight writes at every cycle of a round.
 
 The base RTL with the drop's bench fails the group-rule checks (tx0: 73 of
 92 heads unlike the model), the vault's wait bound and the ``WEIGHT``

@@ -110,8 +110,10 @@ with two.
 - The revision drop is in the bench only: no placement, routing or sign-off. Its plan adds about
   1% of cells, not the 8% of the requirements, so its utilization will stay near 44% in the base
   outline rather than the 48% that the requirements expect; the design is not padded to reach it.
-  The wait of a head for the reservation in the drop ("at most four reservations of others") is
-  derived by hand and not checked by a model.
+  The drop's allocation model (`make model REVISION=drop`) checks the group rule's waits with two
+  receive ports; the four-port figures, among them "at most four reservations of others", are
+  derived by hand. `WEIGHT` writes that keep coming before a round's local grants end can hold off
+  a port's receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - Limits of the credit reservation (one per output) and the waits that remain are in
@@ -132,7 +134,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make bench` | Design description and testbench through `signoff` |
 | `make function` | Bench, coverage and mutants |
 | `make drop-copy` | The revision drop's sources: `rtl/`, `tb/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the RTL and bench patches are written; the drop has been run in the bench only) |
-| `make model` | Both Murphi models and their bad variants (outside CI) |
+| `make model` | Both Murphi models and their bad variants (outside CI); `REVISION=drop` runs the drop's allocation model instead |
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |
 | `make place-picture` | Draws the placed design with each unit in its own colour |
