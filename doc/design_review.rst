@@ -533,6 +533,26 @@ the layout flow, so no finding on timing is closed.
        head short of credit within 6 grants of others at 1:1, and the
        search in the rule's order passes it over more than 60 times
        (``make model REVISION=drop`` at b887e3d)
+   * - DD-09
+     - minor
+     - Writes to ``WEIGHT`` k that keep changing it, each before the new
+       round's local grants are used up, let the vault win every round,
+       since each write starts a round and a round grants the local group
+       first. A receive head of port k that is short of credit is then
+       passed over for as long as the writes go on (weights 1:1, 1:2, 1:1,
+       2:2 with a vault grant after each, rx0's 2-flit head on the same VC
+       short of credit).
+     - No change to the rule. Software sets the share and does not rewrite
+       it as a stream, and the interface says so (section on ``WEIGHT``
+       writes under traffic). A rule that postponed writes to a natural
+       refill would bring back DD-04, and one that started rounds on the
+       forwarded side would starve the vault instead.
+     - The drop's allocation model: with writes between weights of 1 and
+       2 at any cycle the bounds hold between writes, and the bad case
+       ``allocator_drop-endless-writes`` shows the hold-off
+       (``make model REVISION=drop`` at b887e3d).
+     - Closed by the interface rule; the deadlock argument assumes that
+       writes end
 
 The review also worked the following through the drop's plan and found them
 sound: the ``WEIGHT`` addresses, fields and strobes, the invariant

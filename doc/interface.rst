@@ -1043,6 +1043,13 @@ A head that waits across a ``WEIGHT`` write sees at most the old setting's
 bound in grants before cycle n+2 and the new setting's bound from cycle n+2
 on. These bounds hold whatever the reservation search finds.
 
+Write ``WEIGHT`` k to set the share, not as a stream. Every write that
+changes the value starts a new round, and a round gives the vault its local
+grants first. Writes that keep coming before those grants run out therefore
+hold off the receive ports of port k for as long as they last, and a receive
+head short of credit can wait past the bound above. After the last write the
+bound holds again.
+
 The reservation search on a transmit port is the base revision's. It runs
 from a pointer of its own over the five sources in the order rx0, rx1, rx2,
 rx3, vault, apart from the output pointer above. This pointer moves past the
