@@ -140,9 +140,11 @@ Run the stages in order, or only the last one, which runs those before it:
        extracted parasitics
      - ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
    * - ``signoff``
-     - ``make place`` and ``make final``, then ``signoff run`` on
-       ``signoff/gaillac_rtr.toml`` and ``make own-checks``
-     - the sign-off report in ``build/signoff/gaillac_rtr``
+     - both revisions: ``make place`` and ``make eco`` of each, then
+       ``signoff run`` and ``make own-checks`` on each; with ``REVISION`` on
+       the command line, that revision alone
+     - the sign-off reports in ``build/signoff/gaillac_rtr`` and
+       ``build/signoff/gaillac_rtr_drop``, logs in ``build/logs``
    * - ``check-macro-clock``
      - the macro clock check on ``MACRO_CLOCK_STAGE`` (``4_cts`` or ``6_final``)
      - a log in ``logs/``
@@ -166,6 +168,16 @@ for sign-off runs beside them. The thread count is part of every stamp,
 because results repeat exactly only at one count. ``make signoff`` fails when any part fails, and
 also when make has no ``own-checks`` target, because the project's own checks
 then did not run.
+
+Without ``REVISION``, ``make signoff`` runs ``scripts/signoff_both.sh``. It
+builds and signs off the base while it builds the drop beside it, with each
+line of the output marked by its revision, and signs off the drop last,
+since the drop's sign-off holds its pins and outline to the base's final
+database. A detailed route or the ECO's route takes about 40 GB and a
+sign-off run about 25 GB, so these steps wait for one lock,
+``build/heavy.lock`` (``flock``), and the machine holds one of them at a
+time. The other stages of the two revisions run side by side at the thread
+counts above.
 
 A stage is skipped when its inputs are unchanged, whatever their dates. Each
 stage writes ``stamps/STAGE.sha256`` in the work folder after it succeeds. The
@@ -351,8 +363,9 @@ therefore sizes those cells (``axi_size_io_paths`` in
 ``flow/scripts/axi_common.tcl``). Each round takes the worst such path below
 the 10 ps setup margin, tries every equivalent cell of higher drive or lower
 Vt (RVT or LVT, never SLVT, and only cells that the flow uses) on each of its
-cells, and keeps the one change that raises the worst slack of those outputs
-most. It stops at the margin or when no change gains 0.1 ps. The FF steps
+cells, and keeps the change that gains least among those that reach the
+margin, or else the one that gains most, since the same cells carry these
+paths' hold at FF. It stops at the margin or when no change gains 0.1 ps. The FF steps
 that follow see the sized cells. On run p9's tree database one round took the
 input buffer from BUFx2 to BUFx6f (-2.8 ps to +18.8 ps), and on run p9's
 routed ECO database one round took the inverter from INVx1 RVT to INVx2 LVT
@@ -544,14 +557,16 @@ before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
      - repairs
    * - ``eco.tcl``
      - SS and FF together, flow mode, AXI clock left out
-     - slew and capacitance with 10% of margin, hold with 10 ps
+     - slew and capacitance with 10% of margin, setup with 5 ps by sizing
+       alone, hold with 10 ps
    * - ``eco_axi.tcl``
      - SS, flow mode
      - hold with 10 ps, AXI paths included, then setup of the paths from AXI
        inputs to AXI outputs by sizing
    * - ``eco_axi.tcl``
      - FF, flow mode
-     - hold with 10 ps, AXI paths included
+     - hold with 10 ps, AXI paths included, then a buffer on each AXI output
+       short of hold whose setup at SS leaves room, as in the ``axi`` stage
    * - ``eco_axi.tcl``
      - FF, shift mode
      - hold with 10 ps, AXI paths included
@@ -568,6 +583,13 @@ figures include the buffers that the FF sessions add. The sizing follows
 the hold repair in each SS session, because a hold repair after any change
 to a cell on a net with SPEF parasitics stopped with EST-0104. As in ``axi_repair.tcl``, the nets on
 paths from AXI inputs to AXI outputs are held while the repair runs.
+
+The setup repair in ``eco.tcl`` only swaps cells for larger or faster ones
+(no buffers, no cloning, no removal), so each change keeps its place and
+only its nets are routed again. With the extracted parasitics the session's
+setup figure matched sign-off's within 0.2 ps on run p9 (-43.0 ps against
+-42.8 ps), where the global-route estimate of the routing stage had read
+-21.3 ps.
 
 A repair on SPEF alone times every net that it splits or creates without a
 wire, since those nets have no parasitics in the file and the session has no

@@ -69,7 +69,12 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-stage signoff check-macro-clock route-checks-bad
+.PHONY: cts grt route final eco eco-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad
+
+# Detailed routes and sign-off runs take 25 to 40 GB each. When both
+# revisions are built side by side they take turns on this lock, so that the
+# machine's 48 GB holds one of them at a time.
+HEAVY_LOCK = flock $(CURDIR)/build/heavy.lock
 
 # Build the clock tree and repair timing at both corners, then repair the
 # AXI paths' hold one corner and one mode at a time, in a stage of its own
@@ -85,8 +90,11 @@ grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
 # Route in detail, then fill the rows
+# A detailed route takes 40 GB, so it waits for the lock (see signoff-check).
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@mkdir -p build
+	$(call run_command,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(HEAVY_LOCK) $(ROUTE_ORFS) do-5_2_route \
+		&& $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Extract, report and stream the GDS
 final: route
@@ -104,7 +112,7 @@ ECO_SOURCE ?= build/flow/base/results
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
 	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_axi.tcl eco_common.tcl axi_common.tcl eco_spef.py eco_unroute.tcl) \
 	$(filter flow/scripts/%,$(FINAL_INPUTS))
-ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs \
+ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs ECO_LOCK=$(CURDIR)/build/heavy.lock \
 	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)
 eco: final
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK)
@@ -131,13 +139,26 @@ route-checks-bad:
 	@grep -h "FAIL" $(FLOW_WORK)/logs/route_bad_case.log | head -3
 	@echo "route-checks-bad: the macro clock check failed on macro_clock_late.tcl as it should"
 
-# Rebuild to GDS through the ECO, then run sign-off and the project's own checks
-# (SIGNOFF_ARGS=--record adds the run to runs/signoff.csv)
+# Rebuild both revisions to GDS through the ECO, then run sign-off and the
+# project's own checks on each (REVISION=base or drop on the command line
+# takes one; SIGNOFF_ARGS=--record adds each run to runs/signoff.csv)
 signoff:
+ifeq ($(origin REVISION),command line)
+	$(ROUTE_MAKE) signoff-revision
+else
+	scripts/signoff_both.sh $(ROUTE_MAKE) $(if $(SIGNOFF_ARGS),SIGNOFF_ARGS='$(SIGNOFF_ARGS)')
+endif
+
+signoff-revision:
 	$(ROUTE_MAKE) place
 	$(ROUTE_MAKE) eco
+	$(ROUTE_MAKE) signoff-check
+
+# Sign off the built layout and run the own checks, going on past a failure
+signoff-check:
+	@mkdir -p build
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(HEAVY_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if $(ROUTE_MAKE) -pq __no_such_target__ 2>/dev/null | grep -q '^own-checks:'; then \
 		$(ROUTE_MAKE) own-checks || status=1; \
 	else \

@@ -131,9 +131,10 @@ proc axi_worst_port_setup {ports} {
 # nets, so nothing sized them: run p9 signed off axi_rst_n to axi_bvalid at
 # -1.0 ps through an input buffer of fanout 5, an inverter, a NOR2 and the
 # output buffer. Each round takes the worst such path below the target, tries
-# every faster master of every cell on it, and keeps the one change that
-# raises the worst slack of those outputs most; it stops at the target or
-# when no change gains 0.1 ps. Run at SS in a one-corner session ahead of the
+# every faster master of every cell on it, and keeps the change that gains
+# least among those that reach the target, since the same cells carry these
+# paths' hold at FF, or else the one that gains most. It stops at the target
+# or when no change gains 0.1 ps. Run at SS in a one-corner session ahead of the
 # sessions that repair hold at FF, which then see the sized cells.
 proc axi_size_io_paths {caller target} {
     set ports [dict create]
@@ -160,17 +161,28 @@ proc axi_size_io_paths {caller target} {
         }
         set best_gain 0.1
         set best {}
+        set least_gain 1e9
+        set least {}
         dict for {inst_name inst} $insts {
             set original [get_lib_cells -of_objects $inst]
             foreach candidate [axi_faster_masters $original] {
                 axi_swap_master $inst $candidate
                 set gain [expr {[axi_worst_port_setup $ports] - $worst}]
                 axi_swap_master $inst $original
+                set change [list $inst $inst_name [get_name $original] $candidate]
                 if {$gain > $best_gain} {
                     set best_gain $gain
-                    set best [list $inst $inst_name [get_name $original] $candidate]
+                    set best $change
+                }
+                if {$worst + $gain >= $target && $gain < $least_gain} {
+                    set least_gain $gain
+                    set least $change
                 }
             }
+        }
+        # Take the least change that reaches the target, which costs FF hold least
+        if {[llength $least]} {
+            set best $least
         }
         if {[llength $best] == 0} {
             puts "$caller: round $round, no faster cell on the worst path gains 0.1 ps"
@@ -185,4 +197,49 @@ proc axi_size_io_paths {caller target} {
     }
     puts [format "%s: sizing done, %d cells changed, worst setup of the outputs %.1f ps" $caller $changes $worst]
     return $changes
+}
+
+# Buffer the AXI outputs that are short of hold at FF
+# The AXI readies and response valids are combinational from AXI inputs, so
+# their paths carry the clock's on-chip variation at both ends and miss hold
+# at FF by a few ps, while their nets are held against the hold repair. Each
+# output below 8 ps of hold gets one buffer ahead of its output buffer, whose
+# Vt the slow corner's setup slack (slow_setup, port name to ps) picks: RVT
+# (about 30 ps at SS) with 40 ps of room, LVT (about 20 ps) with 25 ps. An
+# output without that room keeps its hold, because the buffer would only
+# trade a small hold miss for a larger setup miss (run p6: axi_awready 3.7 ps
+# of hold at FF against -16.3 ps of setup at SS before its buffer).
+proc axi_buffer_outputs {caller prefix slow_setup} {
+    set inserted 0
+    foreach port [get_ports -filter "direction == output" axi_*] {
+        set name [get_full_name $port]
+        set hold [get_property $port slack_min]
+        if {$hold >= 8.0} {
+            continue
+        }
+        if {![dict exists $slow_setup $name]} {
+            error "$caller: no slow-corner setup slack for $name"
+        }
+        set setup [dict get $slow_setup $name]
+        if {$setup >= 40.0} {
+            set cell BUFx2_ASAP7_75t_R
+        } elseif {$setup >= 25.0} {
+            set cell BUFx2_ASAP7_75t_L
+        } else {
+            puts "$caller: $name hold [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS, left without a buffer"
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            error "$caller: $name is not driven by a buffer"
+        }
+        regsub -all {[][]} $name _ suffix
+        insert_buffer -buffer_cell $cell -load_pins $inputs \
+            -buffer_name ${prefix}_$suffix -net_name ${prefix}_$suffix
+        puts "$caller: $name hold [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS, $cell"
+        incr inserted
+    }
+    puts "$caller: $inserted output buffers inserted"
+    return $inserted
 }

@@ -59,9 +59,22 @@ foreach corner {slow fast} {
 }
 eco_report "SPEF over the global-route estimate"
 
-# Repair slew, capacitance and hold
+# Repair slew and capacitance
 repair_design -slew_margin 10 -cap_margin 10
 eco_count_unwired "after repair_design"
+
+# Repair setup by sizing alone
+# The extracted parasitics give sign-off's setup within a few ps (run p9:
+# -43.0 ps here, -42.8 ps signed off), while the placement and global-route
+# estimates that the earlier repairs used missed by 20 ps. A resized cell
+# keeps its place and only its nets are routed again; new buffers would need
+# new wires across a routed block. The 5 ps of margin covers the new routes.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_last_gasp \
+    -skip_buffer_removal -max_passes 4 -verbose
+eco_count_unwired "after the setup repair"
+eco_report "after the setup repair"
+
+# Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 4 -verbose
 eco_count_unwired "after repair_timing"
 

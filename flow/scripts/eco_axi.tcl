@@ -69,6 +69,27 @@ if {$corner eq "slow" && $mode eq "flow"} {
     axi_size_io_paths eco_axi $::env(SETUP_SLACK_MARGIN)
 }
 
+# Record the AXI outputs' setup at SS for the FF session
+set setup_file $::env(ECO_DESIGN).axi_setup
+if {$corner eq "slow"} {
+    set channel [open $setup_file w]
+    foreach port [get_ports -filter "direction == output" axi_*] {
+        puts $channel "[get_full_name $port] [get_property $port slack_max]"
+    }
+    close $channel
+}
+
+# Buffer the AXI outputs short of hold at FF
+if {$corner eq "fast" && $mode eq "flow"} {
+    if {![file exists $setup_file]} {
+        error "eco_axi: $setup_file is missing, the SS session must come first"
+    }
+    set channel [open $setup_file]
+    set slow_setup [dict create {*}[read $channel]]
+    close $channel
+    axi_buffer_outputs eco_axi eco_axi_hold $slow_setup
+}
+
 eco_legalize $before
 eco_axi_report after
 

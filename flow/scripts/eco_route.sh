@@ -23,7 +23,7 @@ session_done() {
 }
 
 # Repair slew, capacitance and hold at both corners, the AXI clock left out
-rm -f "$results/5_1_grt.odb" "$results/5_1_grt.sdc"
+rm -f "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$ECO_DESIGN.axi_setup"
 "${orfs[@]}" run RUN_SCRIPT="$scripts/eco.tcl" RUN_LOG_NAME_STEM=5_0_eco || exit 1
 session_done 5_0_eco eco
 
@@ -51,7 +51,12 @@ echo "eco: wrote 5_1_grt.odb, $(wc -l < "$ECO_DESIGN.unrouted") nets to route in
 
 # Route in detail, unrouting the nets of pins the router cannot reach
 attempt=1
-until "${orfs[@]}" do-5_2_route; do
+# The route waits for the lock that sign-off runs and other routes take
+lock=()
+if [ -n "${ECO_LOCK:-}" ]; then
+    lock=(flock "$ECO_LOCK")
+fi
+until "${lock[@]}" "${orfs[@]}" do-5_2_route; do
     cp "$logs/5_2_route.log" "$logs/5_2_route_attempt_$attempt.log"
     pins=$(grep -o 'DRT-1231\] Pin .* does not have access point' "$logs/5_2_route.log" |
         sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$//' | sort -u)
