@@ -141,10 +141,11 @@ Run the stages in order, or only the last one, which runs those before it:
      - ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
    * - ``signoff``
      - both revisions: ``make place`` and ``make eco`` of each, then
-       ``signoff run`` and ``make own-checks`` on each; with ``REVISION`` on
-       the command line, that revision alone
+       ``signoff run``, ``make own-checks`` and ``make views`` on each; with
+       ``REVISION`` on the command line, that revision alone
      - the sign-off reports in ``build/signoff/gaillac_rtr`` and
-       ``build/signoff/gaillac_rtr_drop``, logs in ``build/logs``
+       ``build/signoff/gaillac_rtr_drop``, the views in ``build/views`` and
+       ``build/views/drop``, logs in ``build/logs``
    * - ``check-macro-clock``
      - the macro clock check on ``MACRO_CLOCK_STAGE`` (``4_cts`` or ``6_final``)
      - a log in ``logs/``

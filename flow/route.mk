@@ -140,8 +140,9 @@ route-checks-bad:
 	@echo "route-checks-bad: the macro clock check failed on macro_clock_late.tcl as it should"
 
 # Rebuild both revisions to GDS through the ECO, then run sign-off and the
-# project's own checks on each (REVISION=base or drop on the command line
-# takes one; SIGNOFF_ARGS=--record adds each run to runs/signoff.csv)
+# project's own checks on each and write its views (REVISION=base or drop on
+# the command line takes one; SIGNOFF_ARGS=--record adds each run to
+# runs/signoff.csv)
 signoff:
 ifeq ($(origin REVISION),command line)
 	$(ROUTE_MAKE) signoff-revision
@@ -152,7 +153,10 @@ endif
 signoff-revision:
 	$(ROUTE_MAKE) place
 	$(ROUTE_MAKE) eco
-	$(ROUTE_MAKE) signoff-check
+	@status=0; \
+	$(ROUTE_MAKE) signoff-check || status=1; \
+	$(ROUTE_MAKE) views || status=1; \
+	exit $$status
 
 # Sign off the built layout and run the own checks, going on past a failure
 signoff-check:

@@ -33,6 +33,7 @@ wait "$drop_job" || { echo "signoff: the drop's build failed"; status=1; }
 # Sign off the drop
 if [ -f build/flow/drop_eco/results/6_final.odb ] && [ -f build/flow/eco/results/6_final.odb ]; then
     run_marked drop signoff-check | tee build/logs/signoff_drop.log || status=1
+    run_marked drop views | tee -a build/logs/signoff_drop.log || status=1
 else
     echo "signoff: FAIL, the drop is not signed off, since a final database is missing"
     status=1

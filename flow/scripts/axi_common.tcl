@@ -21,6 +21,14 @@ proc axi_read_corner {corner caller} {
     }
 }
 
+# Constraints mode of the session: MODE, or flow for the flow's own
+proc axi_mode {} {
+    if {[info exists ::env(MODE)]} {
+        return $::env(MODE)
+    }
+    return flow
+}
+
 # Free scan_en in shift mode
 # In shift mode the constraints hold scan_en at 1, and the timer then passes
 # no edge through the AXI clock gate, whose test enable it drives: axi_clk

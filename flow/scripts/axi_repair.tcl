@@ -13,11 +13,7 @@
 source [file join [file dirname [info script]] one_corner.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
-if {[info exists ::env(MODE)]} {
-    set mode $::env(MODE)
-} else {
-    set mode flow
-}
+set mode [axi_mode]
 axi_free_scan_en $mode
 
 # Size the AXI paths from input to output at SS

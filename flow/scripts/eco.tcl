@@ -82,16 +82,5 @@ eco_legalize $before
 eco_count_unwired "after legalization"
 eco_report after
 
-# Unroute the changed nets and route them globally
-if {[eco_unroute $before] == 0} {
-    puts "eco: the repair changed nothing"
-}
-# Let the router finish on a congested routed block
-# On run p9 the second session's incremental route stopped with GRT-0116,
-# counting the detailed routes around 34 changed nets as overflow; the
-# detailed router resolves that, and its own checks judge the result.
-global_route -end_incremental -allow_congestion
-eco_count_unwired "to route in detail"
-write_db $::env(ECO_DESIGN)
-eco_write_unrouted $::env(ECO_DESIGN).unrouted
-puts "eco: wrote $::env(ECO_DESIGN)"
+# Unroute the changed nets, route them globally and save
+eco_save eco $before

@@ -18,11 +18,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-if {[info exists ::env(MODE)]} {
-    set mode $::env(MODE)
-} else {
-    set mode flow
-}
+set mode [axi_mode]
 axi_free_scan_en $mode
 
 # Estimate unrouted nets, then read the SPEF of the routed ones
@@ -93,16 +89,5 @@ if {$corner eq "fast" && $mode eq "flow"} {
 eco_legalize $before
 eco_axi_report after
 
-# Unroute the changed nets and route them globally
-if {[eco_unroute $before] == 0} {
-    puts "eco_axi: the repair changed nothing"
-}
-# Let the router finish on a congested routed block
-# On run p9 the second session's incremental route stopped with GRT-0116,
-# counting the detailed routes around 34 changed nets as overflow; the
-# detailed router resolves that, and its own checks judge the result.
-global_route -end_incremental -allow_congestion
-eco_count_unwired "to route in detail"
-write_db $::env(ECO_DESIGN)
-eco_write_unrouted $::env(ECO_DESIGN).unrouted
-puts "eco_axi: wrote $::env(ECO_DESIGN)"
+# Unroute the changed nets, route them globally and save
+eco_save eco_axi $before

@@ -119,3 +119,19 @@ proc eco_write_unrouted {file_name} {
     }
     close $channel
 }
+
+# Route the changed nets globally and save the session's database
+# On run p9 the second session's incremental route stopped with GRT-0116,
+# counting the detailed routes around 34 changed nets as overflow, so the
+# route is let through congestion; the detailed router resolves that, and its
+# own checks judge the result.
+proc eco_save {caller before} {
+    if {[eco_unroute $before] == 0} {
+        puts "$caller: the repair changed nothing"
+    }
+    global_route -end_incremental -allow_congestion
+    eco_count_unwired "to route in detail"
+    write_db $::env(ECO_DESIGN)
+    eco_write_unrouted $::env(ECO_DESIGN).unrouted
+    puts "$caller: wrote $::env(ECO_DESIGN)"
+}
