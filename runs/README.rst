@@ -24,6 +24,7 @@ p7  d3aa5ce GDS, ECO  -52.3     -6.11     -2.1      0        0     48.05%       
 p8  37ac3fe placement +37.4     0         +9.0      not run  n/a   45%          `p8 <p8_descriptor_register.rst>`_
 p9  31a4f44 GDS, ECO  -42.8     -1.56     +9.8      0        0     43.02%       `p9 <p9_new_outline.rst>`_
 p10 e5e61d1 placement +19.5     0         +8.7      not run  n/a   42%          `p10 <p10_loop_levels.rst>`_
+p11 e5e61d1 routed    -41.0     n/a       n/a       0        0     42% placed   `p11 <p11_lost_at_eco.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -64,3 +65,24 @@ the slack, electrical, DRC, LVS and IR checks only): SS, func, extracted
 parasitics, on the ECO's layout, with the worst hold at any corner (FF). Its
 overflow is that of its global route, its area the own targets check's on
 the ECO's database, and its DRC count that of sign-off's DRC check.
+
+Run p11 was routed in the present outline (305.37 x 203.58 um) and cut off
+in its routed ECO when its machine was replaced; its build folder went with
+the machine. Its setup is ``make path-geometry``'s on the routed database
+with the flow's extracted parasitics (SS, func), before the ECO; its area is
+the placed figure. No sign-off run was made on it.
+
+Revision drop
+-------------
+
+Each row is one run of the revision drop (``make drop-copy``: the base's
+RTL with the patches in ``eco/``) in the base's outline and pins.
+
+=== ======= ============ ========= ======== ===== ============ ===============================
+Run RTL     Stage        WNS (ps)  Overflow DRC   Area         Record
+=== ======= ============ ========= ======== ===== ============ ===============================
+d1  e48697f global route -8.7      0        n/a   42% placed   `d1 <d1_drop_first_pass.rst>`_
+=== ======= ============ ========= ======== ===== ============ ===============================
+
+Run d1's setup is the global route's after its repair (SS, func, global
+route parasitics); it ran at 4 threads a stage, not the make files' counts.
