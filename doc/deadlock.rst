@@ -304,15 +304,17 @@ arbitration (revision drop only)".
 Drop allocation model
 ~~~~~~~~~~~~~~~~~~~~~
 
-The model ``model/allocator_drop.m`` is the base's allocation model cut
-down to one transmit port and given the drop's port logic as the RTL holds
-it: the weight copy and its change flag, the deficit registers that lag the
-rule by one grant with the registered outcome of the last grant, the refill
-when both deficits would reach zero, the new round in the first cycle of
-new weights, the output pointer over the receive ports and the five-source
-pointer of the reservation search. You run it with ``make model
-REVISION=drop``, which checks each setting below and then the bad
-variants, and ends with ``MODEL PASS``. A time-out counts as a failure.
+The drop's allocation model is the base's allocation model cut down to one
+transmit port and given the drop's port logic as the RTL holds it: the
+weight copy and its change flag, the deficit registers that lag the rule by
+one grant with the registered outcome of the last grant, the refill when
+both deficits would reach zero, the new round in the first cycle of new
+weights, the output pointer over the receive ports and the five-source
+pointer of the reservation search. It is kept as the patch
+``eco/30-drop-model.patch`` to ``model/allocator.m``. You run it with ``make
+model REVISION=drop``, which applies the patch to the drop's copy (``make
+drop-copy``), checks each setting below and then the bad variants, and ends
+with ``MODEL PASS``. A time-out counts as a failure.
 
 .. list-table::
    :header-rows: 1

@@ -636,15 +636,15 @@ Revision drop
 
 The revision ``drop`` is built from a patched copy of the base sources, so
 that the base's RTL, bench and scripts stay as they are and ``make`` still
-rebuilds the base. ``make drop-copy`` copies ``rtl/``, ``tb/`` and
-``design.json`` to ``build/drop/src``, applies every ``eco/*.patch`` in name
-order with ``patch -p1`` and no fuzz, and writes ``build/drop/design.json``,
-whose RTL, bench and reference model paths point into the copy. It stops
-with an error when ``eco/`` holds no patch or a patch does not apply. Its
-stamp, ``build/drop/copy.sha256``, covers every copied file, the patches in
-their order, the copy script and the patch tool's version, and the copy is
-remade only when that changes, so the drop's own stage stamps follow the
-content of the patched sources.
+rebuilds the base. ``make drop-copy`` copies ``rtl/``, ``tb/``, ``model/``
+and ``design.json`` to ``build/drop/src``, applies every ``eco/*.patch`` in
+name order with ``patch -p1`` and no fuzz, and writes
+``build/drop/design.json``, whose RTL, bench and reference model paths point
+into the copy. It stops with an error when ``eco/`` holds no patch or a
+patch does not apply. Its stamp, ``build/drop/copy.sha256``, covers every
+copied file, the patches in their order, the copy script and the patch
+tool's version, and the copy is remade only when that changes, so the drop's
+own stage stamps follow the content of the patched sources.
 
 Add ``REVISION=drop`` to any target to run it on the copy:
 
@@ -665,7 +665,7 @@ the drop's ``frozen`` check can run, and macros and cells may move. The own
 checks read the drop's results, and the four-state RTL check reads the
 copy's file list. Reports go to ``build/signoff/*_drop``.
 
-Both patches are written and apply without fuzz. ``make bench
-REVISION=drop`` builds and runs the drop's bench, and the drop has not yet
-been through synthesis or the layout flow. The base's stage stamps do not
-change with these targets.
+The RTL, bench and model patches are written and apply without fuzz. ``make
+bench REVISION=drop`` builds and runs the drop's bench, and the drop has not
+yet been through synthesis or the layout flow. The base's stage stamps do
+not change with these targets.

@@ -1,18 +1,19 @@
 Protocol models
 ===============
 
-The link credit protocol and the switch allocation pipeline of Gaillac-RTR are
-checked in two Murphi models, ``model/credit.m`` and ``model/allocator.m``.
-The revision drop's allocation model, ``model/allocator_drop.m``, runs with
+The link credit protocol and the switch allocation pipeline of Gaillac-RTR
+are checked in two Murphi models, ``model/credit.m`` and
+``model/allocator.m``. The revision drop's allocation model is
+``model/allocator.m`` changed by ``eco/30-drop-model.patch``, which ``make
+drop-copy`` applies to the drop's copy in ``build/drop/src``. It runs with
 ``make model REVISION=drop`` and is described in "Gaillac-RTR deadlock
-argument", section "Revision drop". The
-models are generated into C by rumur (Debian package ``rumur``), compiled with
-``-O2 -mcx16`` and explored exhaustively on 2 threads. You run them with
-``make model``, which installs rumur when it is missing, checks each model
-under a limit of 300 s, and then checks that every bad variant in
-``tests/cases/model/`` fails with the error it names. A time-out counts as a
-failure. The target is not part of CI. Logs and generated verifiers are left
-in ``build/model/``.
+argument", section "Revision drop". The models are generated into C by rumur
+(Debian package ``rumur``), compiled with ``-O2 -mcx16`` and explored
+exhaustively on 2 threads. You run them with ``make model``, which installs
+rumur when it is missing, checks each model under a limit of 300 s, and then
+checks that every bad variant in ``tests/cases/model/`` fails with the error
+it names. A time-out counts as a failure. The target is not part of CI. Logs
+and generated verifiers are left in ``build/model/``.
 
 Credit protocol model
 ---------------------

@@ -18,19 +18,22 @@ model-tool:
 	@rumur --version
 
 ifeq ($(REVISION),drop)
+# Allocation model of the drop, as eco/30-drop-model.patch leaves it in the copy
+DROP_MODEL = $(DROP_COPY)/model/allocator.m
+
 # Check the drop's allocation model at each weight setting, then its bad variants
-model: model-tool
+model: model-tool drop-copy
 	@mkdir -p $(MODEL_BUILD)
 	@status=0; \
-	model/run.sh allocator_drop model/allocator_drop.m pass || status=1; \
+	model/run.sh allocator_drop $(DROP_MODEL) pass || status=1; \
 	for variant in $(DROP_MODEL_VARIANTS); do \
-	  model/run.sh allocator_drop-$$variant model/allocator_drop.m pass model/allocator_drop-$$variant.sed || status=1; \
+	  model/run.sh allocator_drop-$$variant $(DROP_MODEL) pass model/allocator_drop-$$variant.sed || status=1; \
 	done; \
 	for patch in $(DROP_MODEL_CASES); do \
 	  name=$$(basename $$patch .sed); \
 	  expect=$$(sed -n 's/^# expect: //p' $$patch); \
 	  if [ -z "$$expect" ]; then echo "model $$name: FAIL (no expected error in $$patch)"; status=1; continue; fi; \
-	  model/run.sh $$name model/allocator_drop.m "$$expect" $$patch || status=1; \
+	  model/run.sh $$name $(DROP_MODEL) "$$expect" $$patch || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "MODEL PASS"; else echo "MODEL FAIL"; fi; \
 	exit $$status

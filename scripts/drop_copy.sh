@@ -24,7 +24,7 @@ done
 
 # Hash the copied sources, this script, the patches in their order and the patch tool
 hash=$( {
-  find rtl tb -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum
+  find rtl tb model -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum
   sha256sum design.json scripts/drop_copy.sh "${patches[@]}"
   patch --version | head -1
 } | sha256sum | cut -c1-64 )
@@ -35,10 +35,10 @@ if [ -f "${design}" ] && [ -f "${stamp}" ] && [ "$(cat "${stamp}")" = "${hash}" 
 fi
 
 # Copy the base sources
-echo "drop-copy: copying rtl, tb and design.json into ${copy}"
+echo "drop-copy: copying rtl, tb, model and design.json into ${copy}"
 rm -rf "${copy}" "${design}" "${stamp}"
 mkdir -p "${copy}"
-cp -r rtl tb design.json "${copy}/"
+cp -r rtl tb model design.json "${copy}/"
 
 # Apply the patches without fuzz, stopping at the first that fails
 for patch_file in "${patches[@]}"; do

@@ -53,9 +53,9 @@ within the specification's goals on the die (62,000 to 64,000 um2, 1.49 to 1.51)
 the main line's RTL in it (`c11f344`) gives 41.9% with every floorplan item passed; no run has
 been routed in it yet.
 
-**Revision drop.** The weighted arbitration is written as two patches in `eco/` (RTL and bench),
-which `make drop-copy` applies to a copy. Its plan was reviewed against the requirements alone
-(findings DD-01 to DD-07 in `doc/design_review.rst`), and the bench on its RTL found DD-08. On the bench, with both patches, all 12
+**Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
+allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
+requirements alone (findings DD-01 to DD-07 in `doc/design_review.rst`), and the bench on its RTL found DD-08. On the bench, with the RTL and bench patches, all 12
 runs pass, the forwarded share at 3:1 is 75.00% in every window (goal 73.5 to 76.5%), and
 coverage and mutants are complete (signoff runs `bench_drop` and `function_drop`). It adds 1,175
 cells (+0.9%) at synthesis. It has not been placed or routed, and its sign-off configuration
@@ -133,8 +133,8 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan and pin order checks and their bad cases, and `signoff run --early` |
 | `make bench` | Design description and testbench through `signoff` |
 | `make function` | Bench, coverage and mutants |
-| `make drop-copy` | The revision drop's sources: `rtl/`, `tb/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the RTL and bench patches are written; the drop has been run in the bench only) |
-| `make model` | Both Murphi models and their bad variants (outside CI); `REVISION=drop` runs the drop's allocation model instead |
+| `make drop-copy` | The revision drop's sources: `rtl/`, `tb/`, `model/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the RTL, bench and model patches are written; the drop has been run in the bench only) |
+| `make model` | Both Murphi models and their bad variants (outside CI); `REVISION=drop` runs the drop's allocation model instead (`model/allocator.m` with `eco/30-drop-model.patch`, in the drop's copy) |
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |
 | `make place-picture` | Draws the placed design with each unit in its own colour |

@@ -1,25 +1,28 @@
 # Revision drop patches
 
-The revision drop is the base RTL and bench with the patches in this folder
-applied, in name order, to a copy. `make drop-copy` copies `rtl/`, `tb/` and
-`design.json` into `build/drop/src`, applies each `*.patch` with `patch -p1`
-and no fuzz, and writes `build/drop/design.json`, whose paths point into the
-copy. The base sources are never patched in place. The rule that the patches
-implement is in "Gaillac-RTR specification", section "Weighted arbitration
-(revision drop)", and what it changes at the ports and registers is in the
-rows of "Gaillac-RTR interface" marked "revision drop only".
+The revision drop is the base RTL, bench and allocation model with the
+patches in this folder applied, in name order, to a copy. `make drop-copy`
+copies `rtl/`, `tb/`, `model/` and `design.json` into `build/drop/src`,
+applies each `*.patch` with `patch -p1` and no fuzz, and writes
+`build/drop/design.json`, whose paths point into the copy. The base sources
+are never patched in place. The rule that the patches implement is in
+"Gaillac-RTR specification", section "Weighted arbitration (revision drop)",
+and what it changes at the ports and registers is in the rows of
+"Gaillac-RTR interface" marked "revision drop only".
 
 | Patch | Contents |
 |---|---|
 | `10-drop-rtl.patch` | The drop's RTL, in `rtl/` only: the four `WEIGHT` registers in `rtr_axi_regs`, their path to the allocator, and the weighted choice between the vault and the receive ports at each transmit port in `rtr_switch_allocator`. The credit reservation keeps the base's search from the five-source pointer of each port. |
 | `20-drop-bench.patch` | The drop's bench: the group rule in the reference model, the `WEIGHT` registers, the share phases and spread runs of `workload`, and the drop's cases in `latency+idle`, `axi+dateline`, `core_reset+axi_reset` and `credit_starve`. It touches only `tb/`, so it applies after the RTL patch. |
+| `30-drop-model.patch` | The drop's allocation model: `model/allocator.m` cut down to one transmit port, with the weight copy, the deficits, the group rule and the reservation search of the drop's RTL. `make model REVISION=drop` checks the patched copy with the weight settings of `model/allocator_drop-*.sed` and the bad variants of `tests/cases/model/allocator_drop-*.sed`. |
 
 The bench patch keeps the twelve runs of `design.json`. It raises the
 watchdog to 150,000 cycles, because `workload` now runs about 99,000, and it
 keeps the SEC-DED positions in a table, which makes the saturated runs about
 ten times faster.
 
-With both patches, `make bench REVISION=drop` passes all twelve runs.
+With the RTL and bench patches, `make bench REVISION=drop` passes all twelve
+runs.
 In the drop, `axi_channels` takes 0x020 and 0x030 as its unlisted
 addresses and reads each `WEIGHT` back as its two fields. `lengths` checks
 the heads on tx2, and on each port fed by all five sources at 1:1 and at
