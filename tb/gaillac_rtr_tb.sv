@@ -3297,11 +3297,8 @@ module gaillac_rtr_tb;
     end
   endtask
 
-  task automatic test_meets();
-    int cases = 0;
-    configure(CUBE, ROUTE, 4'b0000, 16'd0);
-
-    // Use up every transmit credit while the far ends hold their returns
+  // Use up every transmit credit while the far ends hold their returns
+  task automatic use_up_credits();
     for (int port = 0; port < LINKS; port++) begin
       for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b1;
     end
@@ -3314,6 +3311,19 @@ module gaillac_rtr_tb;
       end
     end
     drain();
+  endtask
+
+  // Let the far ends return the held credits
+  task automatic return_held_credits();
+    for (int port = 0; port < LINKS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b0;
+    end
+  endtask
+
+  task automatic test_meets();
+    int cases = 0;
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    use_up_credits();
 
     // Next packet of one queue after a one-flit grant
     $display("meets: a queue's next packet follows a one-flit grant on its exact credit, every source and VC");
@@ -3361,10 +3371,7 @@ module gaillac_rtr_tb;
     end
     $display("meets: %0d cases", cases);
 
-    // Return the held credits
-    for (int port = 0; port < LINKS; port++) begin
-      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b0;
-    end
+    return_held_credits();
     check_quiet();
   endtask
 
@@ -3538,20 +3545,7 @@ module gaillac_rtr_tb;
   task automatic test_reserve();
     int cases = 0;
     configure(CUBE, ROUTE, 4'b0000, 16'd0);
-
-    // Use up every transmit credit while the far ends hold their returns
-    for (int port = 0; port < LINKS; port++) begin
-      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b1;
-    end
-    wait_cycles(12);
-    for (int port = 0; port < LINKS; port++) begin
-      for (int vc = 0; vc < VCS; vc++) begin
-        for (int left = far_end[port].usable[vc] - far_end[port].used[vc]; left > 0; left -= 4) begin
-          send((port + vc) % LINKS, vc, port, left < 4 ? left : 4);
-        end
-      end
-    end
-    drain();
+    use_up_credits();
 
     // Every queue against a reservation of its output VC, on every transmit port
     $display("reserve: every queue meets a reservation of its output VC on every transmit port");
@@ -3574,10 +3568,7 @@ module gaillac_rtr_tb;
     end
     $display("reserve: %0d cases", cases);
 
-    // Return the held credits
-    for (int port = 0; port < LINKS; port++) begin
-      for (int vc = 0; vc < VCS; vc++) far_end[port].hold[vc] = 1'b0;
-    end
+    return_held_credits();
     check_quiet();
   endtask
 
