@@ -1,9 +1,9 @@
 # Revision drop
 
-# The drop is the base RTL and bench with every eco/*.patch applied, in name
-# order, to a copy in build/drop. REVISION=drop points the bench, the flow and
-# sign-off at that copy, its own flow folder and its own configuration; the
-# base's sources, scripts and build stay as they are.
+# The drop is the base RTL, bench and allocation model with every eco/*.patch
+# applied, in name order, to a copy in build/drop. REVISION=drop points the
+# bench, the model, the flow and sign-off at that copy, its own flow folder and
+# its own configuration; the base's sources, scripts and build stay as they are.
 REVISION ?= base
 DROP_COPY = build/drop/src
 DROP_DESIGN = build/drop/design.json
