@@ -801,9 +801,8 @@ It is built from the base RTL and bench with the patches in ``eco/`` applied
 to a copy, so the base stays buildable as its fallback (flow guide, section
 "Revision drop"). It keeps the base's outline, pins, pin positions,
 pass-through latency bound and limits, and its macros may move. Its RTL and
-bench are written as patches against the base sources, and the RTL has been
-run in the bench only. It has not yet been through synthesis or the layout
-flow. What the drop changes at the ports and registers is given in the
+bench are written as patches against the base sources. Its state in the
+layout flow is given in the README and in the run records. What the drop changes at the ports and registers is given in the
 interface document, in the rows marked for the revision drop.
 
 Only the four transmit ports change. The ejection output keeps the base's

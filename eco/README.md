@@ -37,7 +37,6 @@ These checks leave out the following:
   checked against the group rule, because the model takes both sources to
   offer at every grant. A source granted twice in a row is counted and
   printed, not judged.
-- The drop has not yet been through synthesis or the layout flow.
 
 Each patch is a `git diff` against the base sources. To change one, apply
 the patches before it to a clean copy of the base sources under git, edit
