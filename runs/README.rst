@@ -25,6 +25,7 @@ p8  37ac3fe placement +37.4     0         +9.0      not run  n/a   45%          
 p9  31a4f44 GDS, ECO  -42.8     -1.56     +9.8      0        0     43.02%       `p9 <p9_new_outline.rst>`_
 p10 e5e61d1 placement +19.5     0         +8.7      not run  n/a   42%          `p10 <p10_loop_levels.rst>`_
 p11 e5e61d1 routed    -41.0     n/a       n/a       0        0     42% placed   `p11 <p11_lost_at_eco.rst>`_
+p12 e5e61d1 sign-off  -9.7      -0.014    +3.3      0        0     43.55%       `p12 <p12_signoff.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -72,6 +73,12 @@ the machine. Its setup is ``make path-geometry``'s on the routed database
 with the flow's extracted parasitics (SS, func), before the ECO; its area is
 the placed figure. No sign-off run was made on it.
 
+Run p12 is the first whole ``make signoff REVISION=base`` from an empty
+build folder. Its figures are sign-off's (signoff run ``gaillac_rtr``, in
+``runs/signoff.csv``) on the routed ECO's layout: setup at SS in mode func,
+the worst hold at any corner and mode (FF), DRC by sign-off's check, and
+utilization by the own targets check.
+
 Revision drop
 -------------
 
@@ -82,7 +89,11 @@ RTL with the patches in ``eco/``) in the base's outline and pins.
 Run RTL     Stage        WNS (ps)  Overflow DRC   Area         Record
 === ======= ============ ========= ======== ===== ============ ===============================
 d1  e48697f global route -8.7      0        n/a   42% placed   `d1 <d1_drop_first_pass.rst>`_
+d2  9d6de2f routed       -25.2     0        0     42% placed   `d2 <d2_drop_routed.rst>`_
 === ======= ============ ========= ======== ===== ============ ===============================
 
 Run d1's setup is the global route's after its repair (SS, func, global
 route parasitics); it ran at 4 threads a stage, not the make files' counts.
+Run d2's is ``make path-geometry``'s on its routed database before the ECO
+(SS, func, the flow's extracted parasitics); its DRC count is the detailed
+router's.
