@@ -215,10 +215,9 @@ Last runs
    * - ``xprop-bad``
      - ``xprop_unreset_valid.v``
      - Failed as required
-   * - ``xprop-final``, ``scan-shift``, ``targets``, ``scan-shift-bad``,
-       ``targets-bad``
-     - The design's placed and final databases
-     - Not run, because the design has not been placed yet
+   * - ``scan-shift-bad``, ``targets-bad``
+     - The design's final databases
+     - Not run in the last sessions
    * - ``pin-table-check``
      - The floorplan database of the present outline that
        "Gaillac-RTR pin order" was written from, and the same run's
@@ -231,9 +230,15 @@ Last runs
    * - ``pin-table-bad``
      - ``pin_moved.tcl`` on the floorplan database of the present outline
      - Failed as required, with 15 rows different
+   * - ``xprop-rtl``, ``xprop-synth``, ``xprop-final``, ``scan-shift``,
+       ``targets``, ``pin-table-check``
+     - Run p12's synthesized netlist and routed ECO database
+       (``make own-checks`` in ``make signoff REVISION=base``)
+     - PASS: 33 control outputs and none unknown on each netlist, 16
+       chains and 24,229 flops shifted, utilization 43.55%, SLVT 4.80%,
+       macro clock lead 65.9 ps at FF, every pin row equal
 
-No final database of the present outline exists yet, so the committed
-document has not been checked against one, in either revision.
+The drop's final database has not been checked against the document yet.
 
 The scan shift and target scripts, and their bad inputs, were tried on a
 smaller placed database during development. Those figures say nothing about

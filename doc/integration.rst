@@ -360,12 +360,10 @@ drop's CSV into ``build/views/drop`` and leaves the document alone, and
 ``make pin-table-check REVISION=drop`` holds the drop's final database to
 it.
 
-The document now in the repository was written from the floorplan database
-of the present outline (305.37 x 203.58 um), because no final database of
-that outline exists yet. In run p9, in its earlier outline,
-``make pin-table-check`` found the floorplan database and the routed ECO's
-final database giving the same table row for row, which is what the check
-expects of the final database.
+The document in the repository was written from the routed ECO's final
+database of run p12. In that run, ``make pin-table-check`` found the final
+database giving the table that the floorplan database had given, row for
+row.
 
 Hand-off views
 --------------

@@ -2,7 +2,7 @@ Gaillac-RTR pin order
 =====================
 
 This document is generated. ``flow/scripts/pin_table.tcl`` wrote it
-through ``make pin-table`` from ``build/flow/base/results/2_floorplan.odb``
+through ``make pin-table`` from ``build/flow/eco/results/6_final.odb``
 (die 305.37 x 203.58 um, 2,854 signal pins). Edit the pin script, not this
 file, and generate it again. ``make pin-table-check`` compares the tables
 below with those of a database and fails when any row differs.
@@ -11,11 +11,6 @@ The revision drop keeps these pins, because its sign-off configuration
 holds its pins, their order and the outline to the base's final database.
 One table therefore serves both revisions, and the check runs on either
 revision's database.
-
-The database is the stage ``2_floorplan``, not the final one. The pin script
-places every pin at the floorplan and no later stage of the flow moves
-one, so the final database must give the same table. Generate the table
-again from the final database once it exists.
 
 Edges
 -----

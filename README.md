@@ -8,80 +8,67 @@ ports on the east edge or to the vault. It is one flat block, `gaillac_rtr`, in 
 arbitrates round-robin. The specification is in `doc/`, starting with `doc/specification.rst`
 and `doc/interface.rst`.
 
-![Routed base revision, run p9 (M4 and M5 shown)](runs/p9_final.png)
+![Routed base revision, run p12 (M1, M4 and M5 shown)](runs/p12_final.png)
 
 ## Status
 
-The design is **not signed off**, in either revision. No whole `signoff run` has been made
-since run p7's.
+The design is **not signed off**, in either revision. The base misses setup at SS by 9.7 ps on
+3 of 50,003 endpoints, and every other sign-off check passes.
 
-**Run p9** (`runs/p9_new_outline.rst`) took the RTL of `31a4f44` to GDS and through the routed
-ECO stage with the flow of `2e2cc20` (and the ECO's `-allow_congestion` fix, `d50bd48` on the
-main line), in a die of 307.8 x 205.2 um, from an empty build folder. Since run p7 it carries
-the AXI write readies from registers with address and data taken apart, the descriptor
-registered beside the allocator, an RTL that Icarus builds, the clock trunk with its macro spur
-and clustering, the scan order by clock branch, `scan_out` gated by `scan_en`, and the routed
-ECO with the flow's cells and one-corner AXI sessions. It routes clean. A partial sign-off run
-(signoff run `p9_eco`: slack, electrical, DRC, LVS, IR and placement) passes DRC, LVS, the IR
-drop (VDD 2.20%, VSS 1.77%), placement, slew and hold at every corner, and misses:
+**Run p12** (`runs/p12_signoff.rst`) is the first `make signoff REVISION=base
+SIGNOFF_ARGS=--record` from a clean clone of `9d6de2f` with an empty build folder. It took the
+main line's RTL through the present outline (305.37 x 203.58 um), the routed ECO, the whole
+`signoff run` (signoff run `gaillac_rtr`, its figures in `runs/signoff.csv`), the own checks and
+the views. Sign-off gave SIGNOFF FAIL with 26 checks passed and two failed:
 
-- setup at SS by 42.8 ps (185 endpoints, 1.56 ns in all; run p7: -52.3 ps, 411, 6.1 ns), inside
-  the allocator, from the credit reservation into the queue heads' ready registers;
-- AXI output setup at SS by 1.0 ps on one path, `axi_rst_n` to `axi_bvalid`;
-- and, among the own checks, utilization (43.02% against 43.5 to 44.5%). Scan shift (16 chains,
-  24,191 flops) and the four-state check on the final netlist pass.
+- slack: setup at SS in mode func, -9.7 ps on 3 of 50,003 endpoints (13.9 ps in all), into the
+  queue heads' `ready` registers in the switch allocator. The routed ECO judged its sizing at
+  +4.1 ps from the global route's estimate of the nets it changed, 13.8 ps better than the
+  extracted result. Setup at TT and FF, hold at every corner in both modes (worst +3.3 ps at FF),
+  and the AXI outputs (+12.0 ps at SS, run p9's miss) pass.
+- goals: only because `signoff/pending` still listed the die area, which now meets its goal
+  (62,167 um2, 1.5:1); the row is removed.
 
-Its clocks and goals checks were asked for but had not ended when these figures were taken, and
-the bench on the netlists, equivalence, the crossings and the timing audit were not run on this
-layout. Every miss stands in `signoff/pending`.
-
-**Run p7** (`runs/p7_loop_fix.rst`, RTL `d3aa5ce`) is the last whole `signoff run` (signoff run
-`gaillac_rtr`, SIGNOFF OPEN, 26 checks passed; `runs/signoff.csv` holds its figures): setup
--52.3 ps at SS, AXI readies -5.4 ps, hold -2.1 ps at FF, slew on four ECO hold buffers, 48.05%
-utilization, and the four-state check failing on `scan_out`. Run p9's changes answer each of
-these classes.
-
-**RTL after run p9.** The main line's RTL (`e5e61d1` and later, run p10,
-`runs/p10_loop_levels.rst`, placement only) registers the reservation compare and the staging
-hold a cycle ahead, which takes run p9's worst class out of the allocation loop at placement.
-Bench, coverage (604 of 604 lines, 190 of 190 branches) and mutants (30 of 30, 20 of 20) pass on
-it. It has not been routed.
-
-**Outline.** Run p9's area put 43.02% in the 307.8 x 205.2 um die, so the outline is now
-305.37 x 203.58 um (62,167 um2, 1.5:1; core 301.05 x 199.26 um), where that area gives 43.7%,
-within the specification's goals on the die (62,000 to 64,000 um2, 1.49 to 1.51). CI's global placement of
-the main line's RTL in it (`c11f344`) gives 41.9% with every floorplan item passed; no run has
-been routed in it yet.
+DRC, LVS, the IR drop (VDD 2.22%, VSS 1.77%), routing, the power grid, macros, clocks (port skew
+28.2 ps), SDC, exceptions, equivalence, crossings, the bench on the netlists, coverage and mutants
+pass. The own checks pass on the ECO's layout (`make own-checks`: the four-state reset check on the
+RTL and both netlists, scan shift through all 16 chains, the targets, among them utilization at
+43.55%, and the pin order against `doc/pin_order.rst`), and `make views` wrote the hand-off views
+from it.
 
 **Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
 allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
-requirements alone (findings DD-01 to DD-07 in `doc/design_review.rst`), and the bench on its RTL found DD-08. On the bench, with the RTL and bench patches, all 12
-runs pass, the forwarded share at 3:1 is 75.00% in every window (goal 73.5 to 76.5%), and
-coverage and mutants are complete (signoff runs `bench_drop` and `function_drop`). It adds 1,175
-cells (+0.9%) at synthesis. It has not been placed or routed, and its sign-off configuration
-(`signoff/gaillac_rtr_drop.toml`) has not been run beyond its lock check.
+requirements alone (findings DD-01 to DD-09 in `doc/design_review.rst`). On the bench, with the
+RTL and bench patches, all 12 runs pass, the forwarded share at 3:1 is 75.00% in every window
+(goal 73.5 to 76.5%), and coverage and mutants are complete. Run d2
+(`runs/d2_drop_routed.rst`), beside run p12, routed it clean in the base's outline and pins
+(131,867 cells, +0.85%): its worst setup at SS was -30.6 ps before the ECO and -7.3 ps after
+the ECO's sizing, on paths from a queue head's `advanced` flag into other queues' `blocked`
+registers. Its ECO was not routed, and it has no sign-off run yet.
+
+The base revision, run p12 (`make signoff REVISION=base` on `9d6de2f`):
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (15 items) | CI on `c11f344` (signoff run `ci_function`) |
-| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, CI on `c11f344` |
-| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, CI on `c11f344` |
-| Line and branch coverage | 90% each | 604 of 604 lines, 190 of 190 branches (2 points excluded with reason) | CI on `c11f344` (signoff run `ci_function`) |
-| Mutants (all / control) | 85% / 70% | 30 of 30 / 20 of 20 | CI on `c11f344` (signoff run `ci_function`) |
-| Setup, routed, extracted | 0 | SS -42.8 ps, 1.56 ns over 185 endpoints (allocator); AXI output -1.0 ps (1); TT +52.9 ps, FF +82.9 ps | signoff run `p9_eco`, run p9 |
-| Hold, routed, every corner | 0 | SS +16.4 ps, TT +16.4 ps, FF +9.8 ps | signoff run `p9_eco`, run p9 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff run `p9_eco`, run p9 |
-| DRC, LVS | none, match | pass | signoff run `p9_eco`, run p9 |
-| IR drop | at most 3% per rail | VDD 2.20%, VSS 1.77% | signoff run `p9_eco`, run p9 |
-| Routing, grid, macros, equivalence, RTL match, crossings, power, clocks, SDC, exceptions | pass | pass on run p7 (port-register skew 26.0 ps at SS); not run on run p9 | signoff run `gaillac_rtr`, run p7 |
-| Power at the workload | no target | 261.4 mW (172.1 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p7 |
-| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | die 307.8 x 205.2 um (63,160 um2) in run p9; now 305.37 x 203.58 um (62,167 um2), not yet run | run p9, `flow/config.mk` |
-| Utilization | 43.5 to 44.5% | 43.02% on the ECO's final database (42% at placement) | run p9, `make targets` |
-| SLVT share | at most 28% | 5.53% of cells | run p9, `make targets` |
-| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,191 flops, 0 failures | run p9, `make scan-shift` |
-| Macro clock lead at FF | at least 60 ps | 66.9 ps least (mean 72.6) | run p9, `make targets` |
-| Four-state reset check | no control output unknown after reset | passes on the RTL and on run p9's final netlist (33 control outputs, none unknown) | run p9, `make xprop-final`; `make xprop-rtl` |
-| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 130,626 synthesized, 141,978 on the ECO's database | run p9 |
+| Bench runs | all pass | 12 of 12 (15 items), and the bench on the netlists (24 items) | signoff run `gaillac_rtr`, run p12 |
+| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, signoff run `gaillac_rtr`, run p12 |
+| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr`, run p12 |
+| Line and branch coverage | 90% each | 100% of lines and branches (604 and 190 on CI's run of `c11f344`; 2 points excluded with reason) | signoff run `gaillac_rtr`, run p12 |
+| Mutants (all / control) | 85% / 70% | 100% / 100% (30 of 30 and 20 of 20 on CI's run of `c11f344`) | signoff run `gaillac_rtr`, run p12 |
+| Setup, routed, extracted | 0 | **SS -9.7 ps, 3 of 50,003 endpoints, 13.9 ps in all (allocator)**; AXI outputs +12.0 ps; TT +58.7 ps, FF +84.4 ps; shift mode +1.86 ns | signoff run `gaillac_rtr`, run p12 |
+| Hold, routed, every corner and mode | 0 | SS +11.8 ps, TT +9.5 ps, FF +3.3 ps | signoff run `gaillac_rtr`, run p12 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff run `gaillac_rtr`, run p12 |
+| DRC, LVS | none, match | pass | signoff run `gaillac_rtr`, run p12 |
+| IR drop | at most 3% per rail | VDD 2.22%, VSS 1.77% | signoff run `gaillac_rtr`, run p12 |
+| Routing, grid, macros, equivalence, RTL match, crossings, power, clocks, SDC, exceptions | pass | pass (port skew 28.2 ps, clock skew 58.5 ps) | signoff run `gaillac_rtr`, run p12 |
+| Power at the workload | no target | 249.8 mW (171.9 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p12 |
+| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | 305.37 x 203.58 um, 62,167 um2, 1.5:1 | signoff run `gaillac_rtr`, run p12 |
+| Utilization | 43.5 to 44.5% | 43.55% on the ECO's final database (20,507 um2 of cells and taps, 5,618 um2 of macros, over the 59,987 um2 core) | run p12, `make targets` |
+| SLVT share | at most 28% | 4.80% of cells (6,756) | run p12, `make targets` |
+| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,229 flops, 0 failures | run p12, `make scan-shift` |
+| Macro clock lead at FF | at least 60 ps | 65.9 ps least (mean 71.5) | run p12, `make targets` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL, the synthesized netlist and the final netlist (33 control outputs, 2,112 samples, none unknown) | run p12, `make own-checks` |
+| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 130,754 synthesized (130,734 as sign-off counts), 140,690 on the ECO's database | run p12 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
@@ -98,22 +85,25 @@ with two.
 
 ## Open
 
-- Setup at SS in the allocator: -42.8 ps on run p9, from the credit reservation's compare into
-  the queue heads' ready registers (16 logic levels). The main line's RTL registers that compare
-  and the staging hold a cycle ahead (run p10); its next limit at placement is the vault's bypass
-  check, still made in the cycle of use. Route it in the new outline next.
-- AXI output setup at SS: `axi_rst_n` to `axi_bvalid`, -1.0 ps. The reset must force the
-  response valid low within the cycle, so only the AND2's placement and size can close it.
-- Utilization: 43.02% on run p9; the new outline is drawn for 43.7% and not yet run.
-- No whole `signoff run` since run p7, so the clocks, goals, equivalence, crossings and timing
-  audit are unjudged on the present design, and `runs/signoff.csv` still holds run p7's figures.
-- The revision drop is in the bench only: no placement, routing or sign-off. Its plan adds about
-  1% of cells, not the 8% of the requirements, so its utilization will stay near 44% in the base
-  outline rather than the 48% that the requirements expect; the design is not padded to reach it.
-  The drop's allocation model (`make model REVISION=drop`) checks the group rule's waits with two
-  receive ports; the four-port figures, among them "at most four reservations of others", are
-  derived by hand. `WEIGHT` writes that keep coming before a round's local grants end can hold off
-  a port's receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
+- Setup at SS in the allocator: -9.7 ps on run p12, 3 endpoints into the queue heads' `ready`
+  registers. The routed ECO sizes against the global route's estimate of the nets it changes,
+  which read 13.8 ps better than the extracted result. The next step is a second ECO round timed
+  with the first round's extracted parasitics.
+- The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
+  run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
+  costs a restart of 10 to 27 minutes.
+- The revision drop: routed (run d2) but not through its ECO's detailed route or sign-off. Its
+  ECO's sizing leaves -7.3 ps at SS on paths from a queue head's `advanced` flag into other
+  queues' `blocked` registers, so it needs a fix at that cause. Its plan adds about 1% of cells,
+  not the 8% of the requirements, so its utilization stays near the base's rather than at the 48%
+  that the requirements expect; the design is not padded to reach it. The drop's allocation model
+  (`make model REVISION=drop`) checks the group rule's waits with two receive ports; the
+  four-port figures, among them "at most four reservations of others", are derived by hand.
+  `WEIGHT` writes that keep coming before a round's local grants end can hold off a port's
+  receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
+- Release 1.0: `make signoff` of both revisions serializes three steps of 25 to 40 GB each per
+  revision (detailed route, the ECO's detailed route, the sign-off run), about 5 hours in all on
+  this machine; it has not been run for both revisions.
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - Limits of the credit reservation (one per output) and the waits that remain are in
@@ -133,7 +123,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan and pin order checks and their bad cases, and `signoff run --early` |
 | `make bench` | Design description and testbench through `signoff` |
 | `make function` | Bench, coverage and mutants |
-| `make drop-copy` | The revision drop's sources: `rtl/`, `tb/`, `model/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy (the RTL, bench and model patches are written; the drop has been run in the bench only) |
+| `make drop-copy` | The revision drop's sources: `rtl/`, `tb/`, `model/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy |
 | `make model` | Both Murphi models and their bad variants (outside CI); `REVISION=drop` runs the drop's allocation model instead (`model/allocator.m` with `eco/30-drop-model.patch`, in the drop's copy) |
 | `make synth floorplan place` | The flow through detailed placement, in `build/flow/base` |
 | `make place-report` | Placed timing, the allocation loop, threshold-voltage counts and a picture |
