@@ -215,9 +215,13 @@ Last runs
    * - ``xprop-bad``
      - ``xprop_unreset_valid.v``
      - Failed as required
-   * - ``scan-shift-bad``, ``targets-bad``
-     - The design's final databases
-     - Not run in the last sessions
+   * - ``targets-bad``
+     - Run p12's routed ECO database with ``targets_spoiled.tcl``
+     - Failed as required, ``FAIL slvt_share 42.50% (59795 cells)``
+   * - ``scan-shift-bad``
+     - Run p12's routed ECO database with ``scan_chain_loop.tcl``
+     - Failed as required, ``scan_shift: FAIL chain 3 scan_out is still
+       unknown after 3156 shifts``
    * - ``pin-table-check``
      - The floorplan database of the present outline that
        "Gaillac-RTR pin order" was written from, and the same run's
