@@ -45,14 +45,14 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	flow/scripts/clock_report.tcl
 
 # Run one stage unless its inputs are unchanged
-# $(1) stage, $(2) inputs, $(3) result, $(4) command
+# $(1) stage, $(2) inputs, $(3) result, $(4) command, $(5) settings for the stamp
 define run_command
 	@mkdir -p $(ROUTE_STAMPS)
 	@for input in $(2); do \
 		if [ ! -f $$input ]; then echo "$(1): FAIL, input $$input is missing"; exit 1; fi; \
 	done
 	@hash=$$( { sha256sum $(2) $(ROUTE_COMMON); openroad -version; \
-		echo 'threads $(ROUTE_THREADS) dont_use $(FLOW_DONT_USE)'; } | sha256sum | cut -c1-64 ); \
+		echo 'threads $(ROUTE_THREADS) dont_use $(FLOW_DONT_USE)$(if $(5), $(5))'; } | sha256sum | cut -c1-64 ); \
 	stamp=$(ROUTE_STAMPS)/$(1).sha256; \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged ($$(echo $$hash | cut -c1-12)), keeping $(3)"; \
@@ -105,22 +105,33 @@ final: route
 # Repair the last slew and hold violations on the routed database, in a work
 # folder of its own, at both corners (flow/scripts/eco.tcl) and then one
 # corner and mode at a time with the AXI paths (flow/scripts/eco_axi.tcl),
-# then route, fill, extract, report and stream as the base flow does. Its
+# then route, fill, extract, report and stream as the base flow does.
+# Two rounds: the first starts from the base flow's extraction. Its sizing
+# judges the nets it changes with the global route's estimate, which on run
+# p12 read 13.8 ps better than their extraction after routing (+4.1 ps
+# estimated, -9.7 ps signed off). The second round starts from the first
+# round's extraction, so only the nets that it changes itself are estimated,
+# and it sizes to 15 ps of margin to cover that estimate. The second round's
 # results are the ones signed off.
 ECO_WORK ?= build/flow/eco
 ECO_SOURCE ?= build/flow/base/results
+ECO_FIRST = $(ECO_WORK)1
+ECO_SECOND_MARGIN = 15
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
 	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_axi.tcl eco_common.tcl axi_common.tcl eco_spef.py eco_unroute.tcl) \
 	$(filter flow/scripts/%,$(FINAL_INPUTS))
 ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs ECO_LOCK=$(CURDIR)/build/heavy.lock \
-	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)
 eco: final
-	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK)
+	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_FIRST) ECO_SETUP_MARGIN=5
+	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_FIRST)/results \
+		ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN)
 	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \
 		FLOW_SPEF=$(CURDIR)/$(ECO_WORK)/results/6_final.spef
 
+# The margin is part of the stage's stamp
 eco-stage:
-	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE))
+	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE),setup margin $(ECO_SETUP_MARGIN) ps)
 
 # Hold the macro clock offset of a saved stage
 MACRO_CLOCK_STAGE ?= 6_final

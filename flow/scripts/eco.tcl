@@ -68,8 +68,10 @@ eco_count_unwired "after repair_design"
 # -43.0 ps here, -42.8 ps signed off), while the placement and global-route
 # estimates that the earlier repairs used missed by 20 ps. A resized cell
 # keeps its place and only its nets are routed again; new buffers would need
-# new wires across a routed block. The 5 ps of margin covers the new routes.
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_last_gasp \
+# new wires across a routed block. The margin (ECO_SETUP_MARGIN, in ps, 5 in
+# the first round and 15 in the second, see flow/route.mk) covers the global
+# route's estimate of the nets that the repair changes.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_last_gasp \
     -skip_buffer_removal -max_passes 4 -verbose
 eco_count_unwired "after the setup repair"
 eco_report "after the setup repair"
