@@ -537,12 +537,28 @@ Routed ECO
 ~~~~~~~~~~
 
 ``make eco`` repairs the last slew and hold violations on the routed
-database, in a work folder of its own, ``build/flow/eco``, whose results are
-the ones signed off and handed off (``signoff/gaillac_rtr.toml``,
-``make own-checks``, ``make views``). ``make signoff`` builds it after the
-base flow's final stage. It has a stage stamp of its own (``stamps/eco.sha256``
-there) over the base flow's ``6_final.odb``, ``6_final.sdc`` and
-``6_final.spef``, every script that the stage runs or sources
+database in two rounds, each in a work folder of its own. The first round,
+in ``build/flow/eco1``, starts from the base flow's final database and
+extraction. The second, in ``build/flow/eco``, starts from the first round's
+final database and extraction; its results are the ones signed off and
+handed off (``signoff/gaillac_rtr.toml``, ``make own-checks``,
+``make views``). The drop's rounds run in ``build/flow/drop_eco1`` and
+``build/flow/drop_eco``. ``make signoff`` builds them after the base flow's
+final stage.
+
+Both rounds run the same scripts. They differ in the setup margin of the
+sizing in ``eco.tcl`` (``ECO_SETUP_MARGIN``): 5 ps in the first round and
+15 ps in the second. A sized cell's nets lose their wires and are timed with
+the global route's estimate until they are routed again. On run p12 (one
+round) that estimate read 13.8 ps better than the extraction after routing:
+the session ended at +4.1 ps at SS, and sign-off read -9.7 ps. In the second
+round every net that the first round changed has extracted parasitics, so
+only the few nets that the second round changes are estimated, and its
+15 ps margin is set to cover the error seen on run p12.
+
+Each round has a stage stamp of its own (``stamps/eco.sha256`` in its
+folder) over its source's ``6_final.odb``, ``6_final.sdc`` and
+``6_final.spef``, its setup margin, every script that the stage runs or sources
 (``eco_route.sh``, ``eco.tcl``, ``eco_axi.tcl``, ``eco_common.tcl``,
 ``axi_common.tcl``, ``eco_spef.py``, ``eco_unroute.tcl``), the final report's hook scripts and the
 flow's common inputs.
@@ -558,8 +574,8 @@ before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
      - repairs
    * - ``eco.tcl``
      - SS and FF together, flow mode, AXI clock left out
-     - slew and capacitance with 10% of margin, setup with 5 ps by sizing
-       alone, hold with 10 ps
+     - slew and capacitance with 10% of margin, setup by sizing alone with
+       5 ps (first round) or 15 ps (second round) of margin, hold with 10 ps
    * - ``eco_axi.tcl``
      - SS, flow mode
      - hold with 10 ps, AXI paths included, then setup of the paths from AXI

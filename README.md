@@ -85,10 +85,11 @@ with two.
 
 ## Open
 
-- Setup at SS in the allocator: -9.7 ps on run p12, 3 endpoints into the queue heads' `ready`
-  registers. The routed ECO sizes against the global route's estimate of the nets it changes,
-  which read 13.8 ps better than the extracted result. The next step is a second ECO round timed
-  with the first round's extracted parasitics.
+- Setup at SS in the allocator: -9.7 ps on run p12. The second ECO round (run p13, 7cbac3a,
+  on run p12's first round) reads +1.9 ps extracted at SS, and its sign-off run passed every check
+  that reported before the session stopped (slack: nothing fails under the setup row, which is
+  removed). The run's verdict, own checks and views on it, and a make signoff from an empty build
+  folder with two rounds are open.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
@@ -133,7 +134,7 @@ Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
 | `make vault-loop STAGE_DESIGN=... STAGE_SPEF=...` | Times the vault's ready loop as if the vault were combinational (DR-20) |
 | `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
-| `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in `build/flow/eco` |
+| `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in two rounds: the first in `build/flow/eco1` from the base flow's extraction, the second in `build/flow/eco` from the first round's extraction, with a wider setup margin |
 | `make signoff` | Rebuilds both revisions to GDS and through the ECO, runs the whole `signoff run` on each ECO's results, the own checks and the views (`REVISION=base` or `drop` for one) |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin table) in `build/views`; `REVISION=drop` writes the drop's into `build/views/drop` |
