@@ -1244,6 +1244,23 @@ through the receive requests and the vault's grant. The synthesis and placed
 timing of the drop must report the worst paths through P\ :sub:`F` and
 through the vault's grant at SS, and neither has been run.
 
+Run d2 found the drop's worst paths beside the loop, not in it: from a queue
+head's ``advanced`` flag, through the release of the reservation that the
+popped queue owned, into the ``blocked`` flags of queues at other sources
+(-25.2 ps at SS before the ECO, -7.3 ps after its sizing). Each output's
+update (no reservation held, or its owner popped) chose the next reservation,
+and every queue's four checks (the head that stays, the body's next entry,
+the incoming descriptor with and without a pop) then compared that next
+state; synthesis put the VC compare and five more levels after the update.
+In the drop's RTL each check is taken twice, on the held reservation and on
+the claim, into kept nets, and each output's update chooses between the two
+results last, as it chooses the next reservation. The flags are loaded with
+the same values. At synthesis, without wires, the worst path from
+``advanced`` to ``blocked`` went from 647.6 ps in 17 cells to 589.5 ps in
+13 cells (four after the update), at 1,896 cells more (133,763 synthesized);
+the worst path into ``blocked`` from any register is now the claim's,
+683.9 ps (694.1 ps before).
+
 The weighting adds no stage on a flit's path. It changes only which offer is
 granted in the SA cycle, and a lone offer is granted whatever the deficits,
 so a packet without contention sees the same pipeline at any weights.

@@ -152,7 +152,7 @@ index 4068ebc..0b21793 100644
    localparam int COUNTER_COUNT = 22;
  
 diff --git a/rtl/rtr_switch_allocator.sv b/rtl/rtr_switch_allocator.sv
-index be2f85f..bcc4c5b 100644
+index be2f85f..290b74c 100644
 --- a/rtl/rtr_switch_allocator.sv
 +++ b/rtl/rtr_switch_allocator.sv
 @@ -16,6 +16,8 @@ module rtr_switch_allocator
@@ -173,7 +173,79 @@ index be2f85f..bcc4c5b 100644
  
    logic [NUM_OUTPUTS-1:0]                                    output_free;
    logic [NUM_SOURCES-1:0]                                    source_free;
-@@ -624,8 +628,134 @@ module rtr_switch_allocator
+@@ -179,6 +183,10 @@ module rtr_switch_allocator
+   logic [NUM_OUTPUTS-1:0]                                    reserve_valid_next;
+   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  reserve_owner_next;
+   logic [NUM_LINKS-1:0][1:0]                                 reserve_vc_next;
++  logic [NUM_OUTPUTS-1:0]                                    reserve_update;
++  logic [NUM_OUTPUTS-1:0]                                    claim_valid;
++  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0][QUEUE_COUNT-1:0]  claim_owner;
++  logic [NUM_LINKS-1:0][1:0]                                 claim_link_vc;
+ 
+   // Open one gap at a port's next packet boundary after its staging queue fills
+   // A full queue drains one entry per empty cycle, so holding grants for as
+@@ -387,7 +395,12 @@ module rtr_switch_allocator
+         logic [4:0]             pointer;
+         logic [4:0]             pointer_base;
+         logic [2:0]             advanced;
+-        logic [NUM_OUTPUTS-1:0] owner_next;
++        logic [NUM_OUTPUTS-1:0] hold_owner;
++        logic [NUM_OUTPUTS-1:0] claim_owner_here;
++        logic [3:0][NUM_OUTPUTS-1:0] next_port;
++        logic [3:0][1:0]        next_vc;
++        logic [3:0]             next_popped;
++        logic [3:0]             next_blocked;
+         logic                   blocked;
+         logic                   stay_blocked;
+         logic                   body_blocked;
+@@ -508,14 +521,41 @@ module rtr_switch_allocator
+ 
+         // Check every possible next head against the next reservation state
+         // A pop loses the owner's right at the next edge, as popped shows then.
++        // Both the held reservation and the claim are checked, for the head
++        // that stays, the body's next entry and the incoming descriptor, and
++        // each output's update picks one, as it picks the next reservation.
+         for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_owner
+-          assign owner_next[o] = reserve_owner_next[o][s][q];
++          assign hold_owner[o] = reserve_owner[o][s][q];
++          assign claim_owner_here[o] = claim_owner[o][s][q];
+         end
+ 
+-        assign stay_blocked = reserved_next(port, {CLASS, dl}, owner_next, 1'b0, reserve_valid_next, reserve_vc_next);
+-        assign body_blocked = reserved_next(body_port, {CLASS, body_head[3]}, owner_next, |advance, reserve_valid_next, reserve_vc_next);
+-        assign incoming_blocked = reserved_next(incoming_port, {CLASS, incoming_entry[3]}, owner_next, 1'b0, reserve_valid_next, reserve_vc_next);
+-        assign incoming_popped_blocked = reserved_next(incoming_port, {CLASS, incoming_entry[3]}, owner_next, |advance, reserve_valid_next, reserve_vc_next);
++        assign next_port = {incoming_port, incoming_port, body_port, port};
++        assign next_vc = {{CLASS, incoming_entry[3]}, {CLASS, incoming_entry[3]}, {CLASS, body_head[3]}, {CLASS, dl}};
++        assign next_popped = {|advance, 1'b0, |advance, 1'b0};
++
++        // The checks are kept apart, so that synthesis leaves each output's
++        // update as the last choice before the flag.
++        for (genvar v = 0; v < 4; v++) begin : g_next
++          (* keep *) logic [NUM_OUTPUTS-1:0] hold_hit;
++          (* keep *) logic [NUM_OUTPUTS-1:0] claim_hit;
++
++          for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_output
++            if (o == VAULT) begin : g_vault
++              assign hold_hit[o] = next_port[v][o] & reserve_valid[o] & ~(hold_owner[o] & ~next_popped[v]);
++              assign claim_hit[o] = next_port[v][o] & claim_valid[o] & ~(claim_owner_here[o] & ~next_popped[v]);
++            end else begin : g_link
++              assign hold_hit[o] = next_port[v][o] & reserve_valid[o] & (reserve_vc[o] == next_vc[v]) & ~(hold_owner[o] & ~next_popped[v]);
++              assign claim_hit[o] = next_port[v][o] & claim_valid[o] & (claim_link_vc[o] == next_vc[v]) & ~(claim_owner_here[o] & ~next_popped[v]);
++            end
++          end
++
++          assign next_blocked[v] = |(reserve_update & claim_hit | ~reserve_update & hold_hit);
++        end
++
++        assign stay_blocked = next_blocked[0];
++        assign body_blocked = next_blocked[1];
++        assign incoming_blocked = next_blocked[2];
++        assign incoming_popped_blocked = next_blocked[3];
+ 
+         // Refill the head register
+         always_ff @(posedge clk) begin
+@@ -624,8 +664,134 @@ module rtr_switch_allocator
      for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_request
        assign request[o][s] = offer[s][o];
      end
@@ -309,3 +381,17 @@ index be2f85f..bcc4c5b 100644
    end
  
    for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_granted
+@@ -841,9 +1007,13 @@ module rtr_switch_allocator
+ 
+     assign reserve_valid_next[o] = reset_n & (update ? claim_short : reserve_valid[o]);
+     assign reserve_owner_next[o] = update ? claim : reserve_owner[o];
++    assign reserve_update[o] = update;
++    assign claim_valid[o] = claim_short;
++    assign claim_owner[o] = claim;
+ 
+     if (o != VAULT) begin : g_link
+       assign reserve_vc_next[o] = update ? claim_vc : reserve_vc[o];
++      assign claim_link_vc[o] = claim_vc;
+ 
+       always_ff @(posedge clk) begin
+         reserve_vc[o] <= reserve_vc_next[o];
