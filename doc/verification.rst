@@ -921,7 +921,10 @@ yet covered.
   alone. Mutant 16 is caught by one case of ``meets`` only.
 - The reservation sweep in ``credit_starve`` covers the four transmit
   ports, not the ejection port, where the room of the ejection queue plays
-  the part of credit. So do the exact cases of ``reserve``.
+  the part of credit. So do the exact cases of ``reserve`` in the base
+  revision. The drop's ``reserve`` adds the ejection port, judged by order
+  on ``vault_out`` (section "Revision drop"), and the base's bench has no
+  such case.
 - ``gaps`` runs ``TX_IDLE`` at 20 only, with a one-entry staging queue, and
   one feeder per port on VC0. Its idle rule on the pins holds only while
   the queue has drained before the next idle is due, which a one-entry
@@ -983,6 +986,35 @@ addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
    * - Drop allocation model
      - 5 of 5 settings pass, 5 of 5 bad variants fail as expected
      - ``make model REVISION=drop`` at b887e3d
+   * - Mutants, control mutants, before the ejection cases of ``reserve``
+     - 29 of 30 (survivor 27), 20 of 20
+     - signoff run ``function_drop`` at 3850c9f
+   * - Bench runs, lines, branches, with the ejection cases
+     - 12 of 12, 671 of 671, 212 of 212
+     - signoff run ``function_drop``, RTL of 3850c9f, this bench patch
+   * - Mutants, control mutants, with the ejection cases
+     - 30 of 30, 20 of 20
+     - signoff run ``function_drop``, RTL of 3850c9f, this bench patch
+
+In the drop, ``reserve`` also meets a reservation of the ejection output,
+once for each receive VC and vault class, which adds 18 cases (450 in all,
+17,570 cycles). A transmit port's grant cycle can be read from its
+pins, but at the ejection port the room of the queue plays the part of
+credit, and exact room needs the vault stalled, which hides the grant. These
+cases therefore judge the order on ``vault_out``. Each case fills the 12
+entries of the ejection queue while ``vault_out_ready`` is low. Another
+source's head of 2 to 5 flits on the same output VC is offered alone, finds
+no room and reserves the output, and 2 or 3 cycles later the queue under
+test offers a shorter packet. The vault then takes one flit at a time, so
+the shorter packet has room first. The reserving packet must leave
+``vault_out`` right after the filler packets with no idle cycle, which shows
+that it was granted on its room while the vault still stalled, and the
+shorter packet's head must follow its tail. These cases answer survivor 27
+of ``function_drop`` at 3850c9f, a stuck bit that leaves the waiting head of
+rx3 VC2 blind to a held reservation of the ejection output. On that mutant
+the shorter 2-flit packet leaves ahead of rx1's 3-flit owner, which fails
+both checks. With the cases, the twelve runs took 4.0 s of simulation
+together (4.2 s before them), against 40 s allowed.
 
 The drop's allocation model checks the group rule's wait bounds, the
 deficits and the reservation search at two receive ports, and is
