@@ -61,7 +61,8 @@ The bench with the changed patch (``make function REVISION=drop``): bench
 15 of 15, coverage 4 of 4, mutants passed their bars with one survivor
 (number 27 of the draw over all modules, in a kept check of the new logic:
 rx3 VC2's head that stays, against a held reservation of the ejection
-output), which gets a better test in the drop's bench.
+output). 9ddf744 answers it with ejection cases in the drop's
+``reserve``, after which all 30 drawn mutants are caught.
 
 Picture: ``d3_grt.png`` (placed cells at global route).
 
