@@ -38,13 +38,19 @@ from it.
 
 **Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
 allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
-requirements alone (findings DD-01 to DD-09 in `doc/design_review.rst`). On the bench, with the
-RTL and bench patches, all 12 runs pass, the forwarded share at 3:1 is 75.00% in every window
-(goal 73.5 to 76.5%), and coverage and mutants are complete. Run d2
-(`runs/d2_drop_routed.rst`), beside run p12, routed it clean in the base's outline and pins
-(131,867 cells, +0.85%): its worst setup at SS was -30.6 ps before the ECO and -7.3 ps after
-the ECO's sizing, on paths from a queue head's `advanced` flag into other queues' `blocked`
-registers. Its ECO was not routed, and it has no sign-off run yet.
+requirements alone (findings DD-01 to DD-09 in `doc/design_review.rst`). Run d2
+(`runs/d2_drop_routed.rst`) routed it clean in the base's outline and pins, with its worst setup
+at SS -25.2 ps before the ECO and -7.3 ps after the ECO's sizing, on paths from a popped queue
+head's `advanced` flag, through the release of its reservation, into other queues' `blocked`
+registers. 3850c9f changes the drop's RTL at that cause: each queue's reservation checks are
+taken on the held reservation and on the claim, and each output's update chooses last. Run d3
+(`runs/d3_drop_blocked_flags.rst`, a trial at 4 and 3 threads) took it through global route:
+the route's repair ends at -0.7 ps on 4 endpoints (run d1: -8.7 ps on 66), with 133,763
+synthesized cells. On the bench with the patches (9ddf744, which adds the ejection output's
+reservation to `reserve`), all 12 runs pass, the forwarded share at 3:1 is 75.00% in every
+window (goal 73.5 to 76.5%), lines and branches are 100%, and 30 of 30 and 20 of 20 mutants are
+caught (signoff run `function_drop`). The drop has not been routed in detail since the change,
+and has no sign-off run.
 
 The base revision, run p12 (`make signoff REVISION=base` on `9d6de2f`):
 
@@ -93,15 +99,18 @@ with two.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
-- The revision drop: routed (run d2) but not through its ECO's detailed route or sign-off. Its
-  ECO's sizing leaves -7.3 ps at SS on paths from a queue head's `advanced` flag into other
-  queues' `blocked` registers, so it needs a fix at that cause. Its plan adds about 1% of cells,
+- The revision drop: its fix for run d2's setup miss (3850c9f) is judged through global route
+  only (run d3, a trial at other thread counts); detailed route, the ECO, sign-off, own checks
+  and views at the make files' counts are not run. Its plan adds about 1% of cells,
   not the 8% of the requirements, so its utilization stays near the base's rather than at the 48%
   that the requirements expect; the design is not padded to reach it. The drop's allocation model
   (`make model REVISION=drop`) checks the group rule's waits with two receive ports; the
   four-port figures, among them "at most four reservations of others", are derived by hand.
   `WEIGHT` writes that keep coming before a round's local grants end can hold off a port's
   receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
+- The base's bench has no case of a held reservation of the ejection output (the drop's
+  `reserve` has 18 since 9ddf744); the base's RTL has the same check, so a mutant there could
+  survive a draw that finds it (`doc/verification.rst`, section "Limits of the bench").
 - Release 1.0: `make signoff` of both revisions serializes three steps of 25 to 40 GB each per
   revision (detailed route, the ECO's detailed route, the sign-off run), about 5 hours in all on
   this machine; it has not been run for both revisions.
