@@ -22,6 +22,20 @@ session_done() {
     echo "eco: session $1 done"
 }
 
+# Start at the detailed route when asked, from the repair sessions' database
+# ECO_FROM_ROUTE=1 serves a route that stopped for want of memory or time,
+# in the same work folder with the same scripts; the sessions are
+# deterministic, so their database is the one they would write again.
+if [ "${ECO_FROM_ROUTE:-0}" = 1 ]; then
+    for kept in "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$ECO_DESIGN.unrouted"; do
+        if [ ! -s "$kept" ]; then
+            echo "eco: FAIL, ECO_FROM_ROUTE=1 but $kept is missing"
+            exit 1
+        fi
+    done
+    echo "eco: starting at the detailed route from the kept 5_1_grt.odb"
+else
+
 # Repair slew, capacitance and hold at both corners, the AXI clock left out
 rm -f "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$ECO_DESIGN.axi_setup"
 "${orfs[@]}" run RUN_SCRIPT="$scripts/eco.tcl" RUN_LOG_NAME_STEM=5_0_eco || exit 1
@@ -48,6 +62,7 @@ done
 cp "$ECO_DESIGN" "$results/5_1_grt.odb"
 cp "$results/5_0_eco_input.sdc" "$results/5_1_grt.sdc"
 echo "eco: wrote 5_1_grt.odb, $(wc -l < "$ECO_DESIGN.unrouted") nets to route in detail"
+fi
 
 # Route in detail, unrouting the nets of pins the router cannot reach
 attempt=1
