@@ -563,6 +563,17 @@ folder) over its source's ``6_final.odb``, ``6_final.sdc`` and
 ``axi_common.tcl``, ``eco_spef.py``, ``eco_unroute.tcl``), the final report's hook scripts and the
 flow's common inputs.
 
+A round whose detailed route stopped (out of memory, or at a session's end)
+can start again at that route: ``ECO_FROM_ROUTE=1 make eco-stage`` with the
+round's ``FLOW_WORK``, ``ECO_SOURCE`` and ``ECO_SETUP_MARGIN`` takes the
+kept ``5_1_grt.odb`` of its work folder and fails if it is missing. It is
+meant only for the same scripts and source; the repair sessions are
+deterministic at the pinned thread count, so they would write the same
+database again. The ECO's detailed route at 12 threads peaked at 49 GB on
+run p14's second round, more than the machine's 47 GB, and was stopped by
+the kernel; the run went on with a 16 GB swap file added by hand, which the
+project does not make.
+
 The stage runs five repair sessions, each on the database that the one
 before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
 
