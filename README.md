@@ -12,29 +12,26 @@ and `doc/interface.rst`.
 
 ## Status
 
-The design is **not signed off**, in either revision. The base misses setup at SS by 9.7 ps on
-3 of 50,003 endpoints, and every other sign-off check passes.
+The design is **not signed off**, in either revision. On run p14 of the base, every sign-off group
+that reported before the session's landing passed, setup and hold at every corner (slack, 36 of
+36 items) among them; the timing audit (clocks, SDC, exceptions) and the goals had not reported,
+so the run has no verdict. Run p12's one real miss, setup at SS (-9.7 ps), is closed by the
+ECO's second round.
 
-**Run p12** (`runs/p12_signoff.rst`) is the first `make signoff REVISION=base
-SIGNOFF_ARGS=--record` from a clean clone of `9d6de2f` with an empty build folder. It took the
-main line's RTL through the present outline (305.37 x 203.58 um), the routed ECO, the whole
-`signoff run` (signoff run `gaillac_rtr`, its figures in `runs/signoff.csv`), the own checks and
-the views. Sign-off gave SIGNOFF FAIL with 26 checks passed and two failed:
+**Run p14** (`runs/p14_two_rounds_from_empty.rst`) is `make signoff REVISION=base
+SIGNOFF_ARGS=--record` from a clean clone of `88e6ae7` with an empty build folder, through both
+ECO rounds (the commits that the clone took on during the run change only the drop's patches, the
+documents and the ECO's start at its detailed route). The second round's detailed route was
+stopped by the kernel at 49 GB, above the machine's 47 GB, and ran again from its kept repair
+database with a 16 GB swap file added by hand (`ECO_FROM_ROUTE=1`, `doc/flow.rst`). The
+extracted worst setup at SS is +1.9 ps (`make path-geometry`), as in run p13. The own checks pass
+on the second round's layout (`make own-checks`: the four-state reset check on the RTL and both
+netlists, scan shift through all 16 chains, the targets, among them utilization at 43.55%, and the
+pin order against `doc/pin_order.rst`), and `make views` wrote the hand-off views from it.
 
-- slack: setup at SS in mode func, -9.7 ps on 3 of 50,003 endpoints (13.9 ps in all), into the
-  queue heads' `ready` registers in the switch allocator. The routed ECO judged its sizing at
-  +4.1 ps from the global route's estimate of the nets it changed, 13.8 ps better than the
-  extracted result. Setup at TT and FF, hold at every corner in both modes (worst +3.3 ps at FF),
-  and the AXI outputs (+12.0 ps at SS, run p9's miss) pass.
-- goals: only because `signoff/pending` still listed the die area, which now meets its goal
-  (62,167 um2, 1.5:1); the row is removed.
-
-DRC, LVS, the IR drop (VDD 2.22%, VSS 1.77%), routing, the power grid, macros, clocks (port skew
-28.2 ps), SDC, exceptions, equivalence, crossings, the bench on the netlists, coverage and mutants
-pass. The own checks pass on the ECO's layout (`make own-checks`: the four-state reset check on the
-RTL and both netlists, scan shift through all 16 chains, the targets, among them utilization at
-43.55%, and the pin order against `doc/pin_order.rst`), and `make views` wrote the hand-off views
-from it.
+Run p12 (`runs/p12_signoff.rst`, `9d6de2f`, one ECO round) gave SIGNOFF FAIL with setup at SS
+-9.7 ps on 3 endpoints the one real miss; its figures fill the table below where run p14's
+sign-off has not replaced them.
 
 **Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
 allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
@@ -61,7 +58,7 @@ The base revision, run p12 (`make signoff REVISION=base` on `9d6de2f`):
 | Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr`, run p12 |
 | Line and branch coverage | 90% each | 100% of lines and branches (604 and 190 on CI's run of `c11f344`; 2 points excluded with reason) | signoff run `gaillac_rtr`, run p12 |
 | Mutants (all / control) | 85% / 70% | 100% / 100% (30 of 30 and 20 of 20 on CI's run of `c11f344`) | signoff run `gaillac_rtr`, run p12 |
-| Setup, routed, extracted | 0 | **SS -9.7 ps, 3 of 50,003 endpoints, 13.9 ps in all (allocator)**; AXI outputs +12.0 ps; TT +58.7 ps, FF +84.4 ps; shift mode +1.86 ns | signoff run `gaillac_rtr`, run p12 |
+| Setup, routed, extracted | 0 | run p14: slack group PASS, 36 of 36 items; SS +1.9 ps by `make path-geometry`. Run p12: **SS -9.7 ps, 3 of 50,003 endpoints, 13.9 ps in all (allocator)**; AXI outputs +12.0 ps; TT +58.7 ps, FF +84.4 ps; shift mode +1.86 ns | signoff run `gaillac_rtr`, run p12 |
 | Hold, routed, every corner and mode | 0 | SS +11.8 ps, TT +9.5 ps, FF +3.3 ps | signoff run `gaillac_rtr`, run p12 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff run `gaillac_rtr`, run p12 |
 | DRC, LVS | none, match | pass | signoff run `gaillac_rtr`, run p12 |
@@ -91,11 +88,14 @@ with two.
 
 ## Open
 
-- Setup at SS in the allocator: -9.7 ps on run p12. The second ECO round (run p13, 7cbac3a,
-  on run p12's first round) reads +1.9 ps extracted at SS, and its sign-off run passed every check
-  that reported before the session stopped (slack: nothing fails under the setup row, which is
-  removed). The run's verdict, own checks and views on it, and a make signoff from an empty build
-  folder with two rounds are open.
+- Sign-off of the base: run p14 (`make signoff REVISION=base` from an empty build folder, two
+  ECO rounds) passed every group that reported, slack included, but its timing audit (clocks, SDC,
+  exceptions) and goals had not ended at the session's landing, which ended the run; the verdict is
+  open. The audit started 55 minutes into the run (run p12's whole run took 59 minutes).
+- The ECO's second detailed route peaked at 48.3 to 49.0 GB at 12 threads, above the machine's
+  47 GB: without the swap file added by hand on run p14, `make signoff` fails on a fresh machine.
+  The route's memory must come down (for example fewer threads for the ECO's route, which changes
+  its result and needs its own run) before the release run.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
