@@ -274,8 +274,11 @@ Runs
        packet of another source offered to its empty queue while the
        reservation holds, must each be granted 2 cycles after the owner.
        The owner must be granted 2 cycles after its missing credit is on
-       the pins. 432 cases.
-     - 15,778
+       the pins. Every receive VC and vault class also meets a held
+       reservation of the ejection output in three forms, judged by order
+       on ``vault_out`` (see "Reservation of the ejection output" below).
+       486 cases.
+     - 21,052
    * - ``gaps`` (in ``credit_delay+reserve+gaps``)
      - DR-15
      - ``TX_IDLE`` at 20. A receive port sends ten 5-flit packets back to
@@ -295,12 +298,60 @@ run ``verif_2``, before the runs were chained, that of ``credit_delay`` from
 ``neighbour_reset`` from ``dr16_bench``, that of ``credit_starve``
 from ``dr16_bench2``, that of ``meets`` from ``function``, in which the
 twelve runs took 6.8 s of simulation together (5.6 s in ``baseline``),
-and those of ``reserve`` and ``gaps`` from ``function3``, in which the
-twelve runs took 7.3 s together and ``credit_delay+reserve+gaps`` 0.6 s of
-them. In ``dr16_bench2`` the twelve runs took 10.1 s of
+that of ``gaps`` from ``function3``, in which the twelve runs took 7.3 s
+together and ``credit_delay+reserve+gaps`` 0.6 s of them, and that of
+``reserve`` from signoff run ``function`` at 96e2a71 with this bench, in
+which the twelve runs took 4.9 s together and ``credit_delay+reserve+gaps``
+0.6 s of them (4.9 s and 0.5 s in signoff run ``bench`` at 96e2a71,
+before the ejection cases). In ``dr16_bench2`` the twelve runs took 10.1 s of
 simulation together, against 40 s allowed. The counts of ``axi_channels``
 and ``transfer_reset`` come from a copy of the RTL with a write path that
 follows the present interface, as given under "AXI write channels".
+
+Reservation of the ejection output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the ejection output the room of the ejection queue plays the part of
+credit. Its reservation holds no VC, so while it holds, no other head and
+no bypassed descriptor for the vault is offered, whatever its class. A
+transmit port's grant cycle can be read from its pins, but exact room needs
+the vault stalled, which hides the grant, so these cases of ``reserve``
+judge the order on ``vault_out``.
+
+Each case fills the 12 entries of the ejection queue while
+``vault_out_ready`` is low. Another source's head of 2 to 5 flits for the
+vault is offered alone, finds no room and reserves the output. The vault
+then takes one flit at a time, so that a shorter packet of the queue under
+test has room first. The reserving packet must leave ``vault_out`` right
+after the filler packets with no idle cycle, which shows that it was
+granted on its room while the vault still stalled, and the shorter
+packet's head must follow its tail. Every receive VC and vault class meets
+the reservation in each of three forms, 54 cases in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Form
+     - Shorter packet
+   * - Stalled
+     - Of the owner's class, offered to its empty queue 2 or 3 cycles after
+       the reserving head, before its own room is back.
+   * - Other class
+     - Of the other class, offered to its empty queue once its room is
+       back, so the reservation must hold it off as a bypassed descriptor.
+   * - Behind
+     - Of the owner's class, queued behind a one-flit packet of its own
+       queue for a transmit port without credit. Its room is back before
+       that credit returns, so it becomes the queue's head while the
+       reservation holds. The one-flit packet must be granted 2 cycles
+       after its credit is on the pins.
+
+The ejection cases run before the held transmit credits are returned,
+because the third form needs a transmit VC at zero credit. The reserving
+head is offered alone, so no form depends on the order of arbitration. The
+revision drop keeps the base's ejection output, so its bench takes all
+three forms from the base.
 
 Results
 -------
@@ -358,9 +409,19 @@ Results
      - 604 of 604 lines, 190 of 190 branches, 30 of 30 mutants, 20 of 20 in
        control logic, with ``reserve`` and ``gaps`` (``function3``, and
        ``function4`` after a change of message text)
+   * - Bench, coverage and mutants, with the ejection cases of ``reserve``
+     - 12 of 12 runs pass (signoff run ``bench`` at 96e2a71). No case of a
+       held ejection reservation, and each of the five faults below passes
+       every run
+     - 12 of 12 runs pass, 604 of 604 lines, 190 of 190 branches, 30 of 30
+       mutants, 20 of 20 in control logic (signoff run ``function`` at
+       96e2a71 with this bench). Each of the five faults fails ``reserve``
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
-and 14 of 20 in control logic. Run names are the output folders of
+and 14 of 20 in control logic. The draw follows the RTL, which the ejection
+cases left unchanged, and none of the base's 50 mutants sits in the
+ejection output's reservation, so the planted faults under "Planted faults" show
+what these cases add. Run names are the output folders of
 ``signoff`` under ``build/signoff/``. ``verif_4`` ran the checks lock,
 design, bench, coverage and mutants on the repository, and all five passed
 (``SIGNOFF PARTIAL``, because the other checks were not asked for).
@@ -668,6 +729,32 @@ fault planted by hand. Each fault failed its run.
      - ``reserve``
      - rx0 VC0's packet not granted at the boundary in cycle 2982, where
        no reservation holds yet
+   * - rx3 VC2's head ignores a held reservation of the ejection output
+     - ``reserve``
+     - rx3 VC2's 2-flit packet starts on ``vault_out`` in cycle 19711,
+       before the tail of rx1 VC2's 3-flit packet, which held the
+       ejection reservation. It fails in each of the three forms
+   * - The ejection output's reservation holds off only packets of its
+       owner's class
+     - ``reserve``
+     - rx0 VC0's one-flit packet starts on ``vault_out`` in cycle 20093,
+       before the tail of rx1 VC2's 2-flit packet, in the other-class form
+   * - The vault's bypassed descriptor ignores a held reservation of the
+       ejection output
+     - ``reserve``
+     - The vault's one-flit request starts on ``vault_out`` in cycle 21624,
+       before the tail of rx0 VC2's 2-flit packet, in the other-class form
+   * - A receive port's bypassed descriptor ignores a held reservation of
+       the ejection output
+     - ``reserve``
+     - rx0 VC0's one-flit packet starts on ``vault_out`` in cycle 20093,
+       before the tail of rx1 VC2's 2-flit packet, in the other-class form
+   * - A head refilled from its queue's body, or from the incoming
+       descriptor at a pop, ignores a held reservation of the ejection
+       output
+     - ``reserve``
+     - rx0 VC0's one-flit packet starts on ``vault_out`` in cycle 21814,
+       before the tail of rx1 VC0's 2-flit packet, in the behind form
 
 The fixed-priority fault passed the round-robin check as it was before,
 because a source's wait was only counted from its first grant in the
@@ -688,6 +775,17 @@ switched on by its own plusarg, and the copy with none of them on passed
 hold twice, once in its open flag and once in the output's free flag, so the
 planted fault clears both. A first copy cleared the open flag alone and
 passed, because the free flag still held the descriptor.
+
+The five faults of the ejection output's reservation were planted together
+in another copy of the allocator outside the repository, each switched on
+by its own plusarg. The copy with none of them on passed
+``credit_delay+reserve+gaps``, and the bench of 96e2a71, before the
+ejection cases, passed all twelve runs with each fault on. Only the fault
+of rx3 VC2 fails the stalled form, which is of the kind that survivor 27 of
+the drop's mutants showed in the drop's RTL. The other four first fail in
+the other-class or the behind form. The same faults, all but the class one,
+planted in a copy of the drop's allocator fail the drop's ``reserve`` in
+the same cases.
 
 Cases of the second plan review
 -------------------------------
@@ -919,12 +1017,13 @@ yet covered.
   exact room needs the vault stalled, which hides the grant cycle.
   ``credit_limit`` covers same-cycle meetings there by order and integrity
   alone. Mutant 16 is caught by one case of ``meets`` only.
-- The reservation sweep in ``credit_starve`` covers the four transmit
-  ports, not the ejection port, where the room of the ejection queue plays
-  the part of credit. So do the exact cases of ``reserve`` in the base
-  revision. The drop's ``reserve`` adds the ejection port, judged by order
-  on ``vault_out`` (section "Revision drop"), and the base's bench has no
-  such case.
+- The reservation sweep in ``credit_starve`` and the exact cases of
+  ``reserve`` cover the four transmit ports. At the ejection port, where the
+  room of the ejection queue plays the part of credit, ``reserve`` meets a
+  held reservation only, and judges it by order on ``vault_out``. A grant
+  there a cycle early or late is not seen, and the ejection port runs no
+  case of a packet offered before the reservation holds, of two heads
+  waiting at a boundary, or of the owner's next packet.
 - ``gaps`` runs ``TX_IDLE`` at 20 only, with a one-entry staging queue, and
   one feeder per port on VC0. Its idle rule on the pins holds only while
   the queue has drained before the next idle is due, which a one-entry
@@ -991,30 +1090,34 @@ addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
      - signoff run ``function_drop`` at 3850c9f
    * - Bench runs, lines, branches, with the ejection cases
      - 12 of 12, 671 of 671, 212 of 212
-     - signoff run ``function_drop``, RTL of 3850c9f, this bench patch
+     - signoff run ``function_drop``, RTL of 3850c9f, bench patch of 9ddf744
    * - Mutants, control mutants, with the ejection cases
      - 30 of 30, 20 of 20
-     - signoff run ``function_drop``, RTL of 3850c9f, this bench patch
+     - signoff run ``function_drop``, RTL of 3850c9f, bench patch of 9ddf744
+   * - Bench runs, lines, branches, with the three forms of the ejection
+       cases from the base
+     - 12 of 12, 671 of 671, 212 of 212, ``forwarded_share_pct`` 75.00
+     - signoff run ``function_drop`` at 96e2a71 with this bench
+   * - Mutants, control mutants, with the three forms
+     - 30 of 30, 20 of 20. Number 27 is survivor 27 again, and fails
+       ``reserve`` in each of the three forms
+     - signoff run ``function_drop`` at 96e2a71 with this bench
 
-In the drop, ``reserve`` also meets a reservation of the ejection output,
-once for each receive VC and vault class, which adds 18 cases (450 in all,
-17,570 cycles). A transmit port's grant cycle can be read from its
-pins, but at the ejection port the room of the queue plays the part of
-credit, and exact room needs the vault stalled, which hides the grant. These
-cases therefore judge the order on ``vault_out``. Each case fills the 12
-entries of the ejection queue while ``vault_out_ready`` is low. Another
-source's head of 2 to 5 flits on the same output VC is offered alone, finds
-no room and reserves the output, and 2 or 3 cycles later the queue under
-test offers a shorter packet. The vault then takes one flit at a time, so
-the shorter packet has room first. The reserving packet must leave
-``vault_out`` right after the filler packets with no idle cycle, which shows
-that it was granted on its room while the vault still stalled, and the
-shorter packet's head must follow its tail. These cases answer survivor 27
-of ``function_drop`` at 3850c9f, a stuck bit that leaves the waiting head of
+The ejection cases of ``reserve`` were first written for the drop, in the
+stalled form alone (section "Reservation of the ejection output"), which
+added 18 cases (450 in all, 17,570 cycles). They answer survivor 27 of
+``function_drop`` at 3850c9f, a stuck bit that leaves the waiting head of
 rx3 VC2 blind to a held reservation of the ejection output. On that mutant
 the shorter 2-flit packet leaves ahead of rx1's 3-flit owner, which fails
 both checks. With the cases, the twelve runs took 4.0 s of simulation
 together (4.2 s before them), against 40 s allowed.
+
+All three forms are now in the base's bench, and the patch no longer
+carries ejection cases of its own. The drop's stalled form keeps the same
+packets and checks, but runs before the held transmit credits are returned,
+as in the base. The drop's ``reserve`` has 486 cases in 21,076 cycles, and
+the twelve runs took 4.3 s of simulation together (signoff run
+``function_drop`` at 96e2a71 with this bench).
 
 The drop's allocation model checks the group rule's wait bounds, the
 deficits and the reservation search at two receive ports, and is

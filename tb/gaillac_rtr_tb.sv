@@ -246,6 +246,7 @@ module gaillac_rtr_tb;
   int vault_class_pointer = 0;
   int vault_rate = 100;
   int vault_out_rate = 100;
+  int vault_out_allowance = 0;
   bit vault_first_cycle = 1'b0;
   stream_t vault_stream;
   rtr_packet eject_current;
@@ -727,7 +728,7 @@ module gaillac_rtr_tb;
     feed_streams();
     drive_receive();
     drive_vault_in();
-    vault_out_ready = $urandom_range(99) < vault_out_rate;
+    vault_out_ready = $urandom_range(99) < vault_out_rate || vault_out_allowance > 0;
     drive_far_ends();
     if (!clk_div_en) drive_axi();
   endfunction
@@ -1271,6 +1272,7 @@ module gaillac_rtr_tb;
     eject_offer = offer;
     if (window_start >= 0 && cycle >= window_start && cycle < window_end && vault_out_valid && vault_out_ready) eject_cycles++;
     if (!(vault_out_valid && vault_out_ready)) return;
+    if (vault_out_allowance > 0) vault_out_allowance--;
 
     if (eject_current == null) begin
       if (!vault_out_head) begin
@@ -3542,6 +3544,108 @@ module gaillac_rtr_tb;
     expect_grant(second, granted_cycle(first) + 2, "in the cycle after the reservation ends");
   endtask
 
+  // Let the stalled vault take flits one at a time, each freeing one entry of ejection room
+  task automatic give_room(int count);
+    repeat (count) begin
+      vault_out_allowance = 1;
+      while (vault_out_allowance != 0) step();
+      wait_cycles(2);
+    end
+  endtask
+
+  // Another source's head reserves the ejection output, then a shorter packet is offered
+  // The vault stalls with the ejection queue full and then takes one flit at
+  // a time, so the shorter packet has room first. It must wait until the
+  // reserving packet has room and is granted, and leave after its tail. The
+  // reserving packet is granted while the vault still stalls, so it follows
+  // the filler packets on vault_out with no idle cycle once the vault runs.
+  // The ejection output's reservation holds no VC, so it also keeps a packet
+  // of the other class off the output.
+  localparam int EJECT_STALLED = 0;
+  localparam int EJECT_OTHER_CLASS = 1;
+  localparam int EJECT_BEHIND = 2;
+
+  task automatic eject_meet(int source, int vc, int form);
+    int owner_vc = form == EJECT_OTHER_CLASS ? vc ^ 2 : vc;
+    int owner = source_after((source + vc) % SOURCES, owner_vc, source);
+    int owner_length = 2 + (source + vc) % 4;
+    int length = 1 + source % (owner_length - 1);
+    int offset = 2 + (source + vc) % 2;
+    int lead_port = (source + vc) % LINKS;
+    int filler = 0;
+    longint credit_cycle;
+    rtr_packet fill [$];
+    rtr_packet first;
+    rtr_packet lead;
+    rtr_packet second;
+    rtr_packet last;
+    while (filler == source || filler == owner) filler++;
+
+    // Fill the ejection queue exactly while the vault stalls
+    vault_out_rate = 0;
+    for (int left = EJECT_DEPTH; left > 0; left -= 4) begin
+      fill.push_back(make_packet(filler, 0, VAULT, left < 4 ? left : 4));
+      queue_packet(fill[$]);
+    end
+    wait_cycles(30);
+    first = make_packet(owner, vc_queue(owner, owner_vc), VAULT, owner_length);
+    second = make_packet(source, vc_queue(source, vc), VAULT, length);
+
+    case (form)
+      // Offer the reserving packet alone, then the shorter one, and free room for the shorter one
+      EJECT_STALLED: begin
+        place('{first, second}, '{0, offset});
+        wait_cycles(12);
+        expect_offset(first, second, offset);
+        give_room(owner_length - 1);
+      end
+
+      // Offer the shorter packet of the other class once its room is back
+      EJECT_OTHER_CLASS: begin
+        place('{first}, '{0});
+        wait_cycles(12);
+        give_room(owner_length - 1);
+        queue_packet(second);
+      end
+
+      // Queue the shorter packet behind a one-flit packet that waits for transmit credit
+      // Its room is back when that packet's credit returns, so it becomes the
+      // queue's head while the reservation holds.
+      EJECT_BEHIND: begin
+        lead = make_packet(source, vc_queue(source, vc), lead_port, 1);
+        place('{first, lead}, '{0, offset});
+        queue_packet(second);
+        wait_cycles(12);
+        expect_offset(first, lead, offset);
+        expect_waiting(lead, "with no credit");
+        give_room(owner_length - 1);
+        one_credit(lead_port, vc, credit_cycle);
+      end
+    endcase
+
+    // Free room for the reserving packet, then let the vault run
+    wait_cycles(12);
+    give_room(1);
+    wait_cycles(12);
+    vault_out_rate = 100;
+    drain();
+
+    // Check the order on vault_out
+    if (form == EJECT_BEHIND && granted_cycle(lead) != credit_cycle + 2) begin
+      fail($sformatf("tx%0d granted %s in cycle %0d, its credit was on the pins in cycle %0d", lead_port,
+                     lead.describe(), granted_cycle(lead), credit_cycle));
+    end
+    last = fill[$];
+    if (first.head_out_cycle < 0 || first.head_out_cycle != last.head_out_cycle + last.length) begin
+      fail($sformatf("vault_out started %s in cycle %0d, expected %0d after the filler's tail: the reserving head must be granted once its room is back",
+                     first.describe(), first.head_out_cycle, last.head_out_cycle + last.length));
+    end
+    if (second.head_out_cycle < 0 || second.head_out_cycle < first.head_out_cycle + owner_length) begin
+      fail($sformatf("vault_out started %s in cycle %0d, before the tail of %s (head in cycle %0d), which held the ejection reservation",
+                     second.describe(), second.head_out_cycle, first.describe(), first.head_out_cycle));
+    end
+  endtask
+
   task automatic test_reserve();
     int cases = 0;
     configure(CUBE, ROUTE, 4'b0000, 16'd0);
@@ -3563,6 +3667,18 @@ module gaillac_rtr_tb;
           owner_meet(source, vc, out_port, 1'b1);
           release_meet(source, vc, out_port, owner);
           cases += 6;
+        end
+      end
+    end
+
+    // Every queue against a reservation of the ejection output, while transmit credit is still held
+    $display("reserve: every queue meets a reservation of the ejection output");
+    for (int form = EJECT_STALLED; form <= EJECT_BEHIND; form++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        for (int vc = 0; vc < VCS; vc++) begin
+          if (source == VAULT && vc[0]) continue;
+          eject_meet(source, vc, form);
+          cases++;
         end
       end
     end

@@ -108,9 +108,6 @@ with two.
   four-port figures, among them "at most four reservations of others", are derived by hand.
   `WEIGHT` writes that keep coming before a round's local grants end can hold off a port's
   receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
-- The base's bench has no case of a held reservation of the ejection output (the drop's
-  `reserve` has 18 since 9ddf744); the base's RTL has the same check, so a mutant there could
-  survive a draw that finds it (`doc/verification.rst`, section "Limits of the bench").
 - Release 1.0: `make signoff` of both revisions serializes three steps of 25 to 40 GB each per
   revision (detailed route, the ECO's detailed route, the sign-off run), about 5 hours in all on
   this machine; it has not been run for both revisions.
