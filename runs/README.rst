@@ -27,7 +27,7 @@ p10 e5e61d1 placement +19.5     0         +8.7      not run  n/a   42%          
 p11 e5e61d1 routed    -41.0     n/a       n/a       0        0     42% placed   `p11 <p11_lost_at_eco.rst>`_
 p12 e5e61d1 sign-off  -9.7      -0.014    +3.3      0        0     43.55%       `p12 <p12_signoff.rst>`_
 p13 e5e61d1 2nd ECO   +1.9      0         n/a       0        0     43.55%       `p13 <p13_second_eco_round.rst>`_
-p14 e5e61d1 2nd ECO   +1.9      0         n/a       0        0     43.55%       `p14 <p14_two_rounds_from_empty.rst>`_
+p14 e5e61d1 sign-off  +1.9      0         +3.4      0        0     43.55%       `p14 <p14_two_rounds_from_empty.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,

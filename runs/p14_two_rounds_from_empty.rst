@@ -107,10 +107,75 @@ session's landing (22:46 UTC) these groups had reported, all passing:
     PASS  corners      11 of 11 items passed, 3310 s
 
 The timing audit of mode func at SS started at 22:38 UTC, and the groups
-that wait on it (clocks, SDC, exceptions) and the goals had not reported;
-the landing's stop ends the run, so it has no verdict and no record in
-``runs/signoff.csv``, which still holds run p12's. Setup and hold at every
-corner and mode are inside the slack group's 36 items, which all passed.
+that wait on it (clocks, SDC, exceptions) and the goals had not reported
+when the landing's stop ended the run.
+
+Sign-off again
+--------------
+
+The build folder survived into the next session, so ``make signoff-check
+REVISION=base SIGNOFF_ARGS=--record`` ran again on the same second-round
+database in the same clone (at ``96e2a71``, whose base RTL, bench,
+constraints and settings are those of ``88e6ae7``), from 23:07 to 01:07 UTC.
+The drop's clock tree and global route (23:09 to 23:40 UTC) and two bench
+runs of ``make function`` ran beside it, and the drop's detailed route
+waited for the lock until it ended. Every group that had reported
+on the first attempt gave the same result, and the rest followed:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 4534 s
+    PASS  exceptions   3 of 3 items passed, 6787 s
+    PASS  clocks       16 of 16 items passed, 6788 s
+    PASS  constrained  19 of 19 items passed, 6788 s
+    PASS  sdc          20 of 20 items passed, 6790 s
+    PASS  routing      6 of 6 items passed, 7197 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS gaillac_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two timing audits (func and shift at SS, one thread each) took 33 and
+about 40 minutes of the run's 120. ``--record`` wrote the run's figures to
+``runs/signoff.csv``, which now holds this run in place of run p12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run p12
+     - Run p14
+   * - Setup at SS, func
+     - -9.7 ps
+     - +1.9 ps (``g_source[1].g_queue[3].g_active.port[3]`` to ``rd_out_vc[1]``)
+   * - Setup at TT, FF (AXI outputs)
+     - +58.7, +84.4 ps
+     - +58.7, +84.4 ps
+   * - AXI outputs at SS
+     - +12.0 ps
+     - +12.0 ps
+   * - Hold at SS, TT, FF
+     - +11.8, +9.5, +3.3 ps
+     - +11.9, +9.5, +3.4 ps
+   * - Port skew (clk, SS), clock slew (TT)
+     - 28.2 ps, 47.5 ps
+     - 28.2 ps, 47.5 ps
+   * - IR drop VDD, VSS
+     - 2.22%, 1.77%
+     - 2.22%, 1.77%
+   * - Power at the workload
+     - 249.8 mW
+     - 249.8 mW
+   * - Cell area, wire length
+     - 20,274 um2, 1,211,400 um
+     - 20,275 um2, 1,211,420 um
+
+The own checks in this record are those of the first attempt, on the same
+database; ``signoff-check`` runs them again after its sign-off run.
+
+What is not plain about this run: the second round's detailed route ran
+again from the kept repair database after the kernel stopped it, with a
+swap file that the machine did not have at the start, and the sign-off run
+is a second attempt in a later session on the kept layout. The stages
+before it are those of one ``make signoff`` from an empty folder.
 
 Picture: ``p14_final.png`` (routed, second round).
 

@@ -8,30 +8,28 @@ ports on the east edge or to the vault. It is one flat block, `gaillac_rtr`, in 
 arbitrates round-robin. The specification is in `doc/`, starting with `doc/specification.rst`
 and `doc/interface.rst`.
 
-![Routed base revision, run p12 (M1, M4 and M5 shown)](runs/p12_final.png)
+![Routed base revision, run p14 (M1, M4 and M5 shown)](runs/p14_final.png)
 
 ## Status
 
-The design is **not signed off**, in either revision. On run p14 of the base, every sign-off group
-that reported before the session's landing passed, setup and hold at every corner (slack, 36 of
-36 items) among them; the timing audit (clocks, SDC, exceptions) and the goals had not reported,
-so the run has no verdict. Run p12's one real miss, setup at SS (-9.7 ps), is closed by the
-ECO's second round.
+The base revision is **signed off**: signoff run `gaillac_rtr` on run p14's layout gave
+SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own check passes on the same layout. The revision drop is **not signed
+off**: it has not been through sign-off since its fix at the cause of run d2's miss.
 
 **Run p14** (`runs/p14_two_rounds_from_empty.rst`) is `make signoff REVISION=base
 SIGNOFF_ARGS=--record` from a clean clone of `88e6ae7` with an empty build folder, through both
 ECO rounds (the commits that the clone took on during the run change only the drop's patches, the
-documents and the ECO's start at its detailed route). The second round's detailed route was
-stopped by the kernel at 49 GB, above the machine's 47 GB, and ran again from its kept repair
-database with a 16 GB swap file added by hand (`ECO_FROM_ROUTE=1`, `doc/flow.rst`). The
-extracted worst setup at SS is +1.9 ps (`make path-geometry`), as in run p13. The own checks pass
-on the second round's layout (`make own-checks`: the four-state reset check on the RTL and both
-netlists, scan shift through all 16 chains, the targets, among them utilization at 43.55%, and the
-pin order against `doc/pin_order.rst`), and `make views` wrote the hand-off views from it.
-
-Run p12 (`runs/p12_signoff.rst`, `9d6de2f`, one ECO round) gave SIGNOFF FAIL with setup at SS
--9.7 ps on 3 endpoints the one real miss; its figures fill the table below where run p14's
-sign-off has not replaced them.
+documents and the ECO's start at its detailed route). Two steps did not run straight through.
+The second round's detailed route was stopped by the kernel at 49 GB, above the machine's 47 GB,
+and ran again from its kept repair database with a 16 GB swap file added by hand
+(`ECO_FROM_ROUTE=1`, `doc/flow.rst`). The sign-off run was ended by a session's stop before its
+timing audit reported, and `make signoff-check REVISION=base SIGNOFF_ARGS=--record` ran again on
+the kept layout in the next session, at `96e2a71` (the same base inputs), where it took 120
+minutes. The worst setup at SS is +1.9 ps and the worst hold +3.4 ps (FF, AXI outputs). The own
+checks (`make own-checks`: the four-state reset check on the RTL and both netlists, scan shift
+through all 16 chains, the targets, among them utilization at 43.55%, and the pin order against
+`doc/pin_order.rst`) pass, and `make views` wrote the hand-off views from the same layout.
 
 **Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
 allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
@@ -49,29 +47,29 @@ window (goal 73.5 to 76.5%), lines and branches are 100%, and 30 of 30 and 20 of
 caught (signoff run `function_drop`). The drop has not been routed in detail since the change,
 and has no sign-off run.
 
-The base revision, run p12 (`make signoff REVISION=base` on `9d6de2f`):
+The base revision, run p14 (`make signoff REVISION=base` from `88e6ae7`, sign-off at `96e2a71`):
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs | all pass | 12 of 12 (15 items), and the bench on the netlists (24 items) | signoff run `gaillac_rtr`, run p12 |
-| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, signoff run `gaillac_rtr`, run p12 |
-| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr`, run p12 |
-| Line and branch coverage | 90% each | 100% of lines and branches (604 and 190 on CI's run of `c11f344`; 2 points excluded with reason) | signoff run `gaillac_rtr`, run p12 |
-| Mutants (all / control) | 85% / 70% | 100% / 100% (30 of 30 and 20 of 20 on CI's run of `c11f344`) | signoff run `gaillac_rtr`, run p12 |
-| Setup, routed, extracted | 0 | run p14: slack group PASS, 36 of 36 items; SS +1.9 ps by `make path-geometry`. Run p12: **SS -9.7 ps, 3 of 50,003 endpoints, 13.9 ps in all (allocator)**; AXI outputs +12.0 ps; TT +58.7 ps, FF +84.4 ps; shift mode +1.86 ns | signoff run `gaillac_rtr`, run p12 |
-| Hold, routed, every corner and mode | 0 | SS +11.8 ps, TT +9.5 ps, FF +3.3 ps | signoff run `gaillac_rtr`, run p12 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff run `gaillac_rtr`, run p12 |
-| DRC, LVS | none, match | pass | signoff run `gaillac_rtr`, run p12 |
-| IR drop | at most 3% per rail | VDD 2.22%, VSS 1.77% | signoff run `gaillac_rtr`, run p12 |
-| Routing, grid, macros, equivalence, RTL match, crossings, power, clocks, SDC, exceptions | pass | pass (port skew 28.2 ps, clock skew 58.5 ps) | signoff run `gaillac_rtr`, run p12 |
-| Power at the workload | no target | 249.8 mW (171.9 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p12 |
-| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | 305.37 x 203.58 um, 62,167 um2, 1.5:1 | signoff run `gaillac_rtr`, run p12 |
-| Utilization | 43.5 to 44.5% | 43.55% on the ECO's final database (20,507 um2 of cells and taps, 5,618 um2 of macros, over the 59,987 um2 core) | run p12, `make targets` |
-| SLVT share | at most 28% | 4.80% of cells (6,756) | run p12, `make targets` |
-| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,229 flops, 0 failures | run p12, `make scan-shift` |
-| Macro clock lead at FF | at least 60 ps | 65.9 ps least (mean 71.5) | run p12, `make targets` |
-| Four-state reset check | no control output unknown after reset | passes on the RTL, the synthesized netlist and the final netlist (33 control outputs, 2,112 samples, none unknown) | run p12, `make own-checks` |
-| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 130,754 synthesized (130,734 as sign-off counts), 140,690 on the ECO's database | run p12 |
+| Bench runs | all pass | 12 of 12 (15 items), and the bench on the netlists (24 items) | signoff run `gaillac_rtr`, run p14 |
+| Saturated transmit load (least busy port) | at least 99% | 100% | bench `+test=workload`, signoff run `gaillac_rtr`, run p14 |
+| Pass-through latency without contention | at most 10 cycles | 9 cycles | bench `+test=latency`, signoff run `gaillac_rtr`, run p14 |
+| Line and branch coverage | 90% each | 100% of lines and branches (2 points excluded with reason) | signoff run `gaillac_rtr`, run p14 |
+| Mutants (all / control) | 85% / 70% | 100% / 100% | signoff run `gaillac_rtr`, run p14 |
+| Setup, routed, extracted | 0 | SS +1.9 ps (allocator), AXI outputs +12.0 ps; TT +58.7 ps, FF +84.4 ps; shift mode +1.86 ns | signoff run `gaillac_rtr`, run p14 |
+| Hold, routed, every corner and mode | 0 | SS +11.9 ps, TT +9.5 ps, FF +3.4 ps | signoff run `gaillac_rtr`, run p14 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | signoff run `gaillac_rtr`, run p14 |
+| DRC, LVS | none, match | pass | signoff run `gaillac_rtr`, run p14 |
+| IR drop | at most 3% per rail | VDD 2.22%, VSS 1.77% | signoff run `gaillac_rtr`, run p14 |
+| Routing, grid, macros, equivalence, RTL match, crossings, power, clocks, SDC, exceptions | pass | pass (port skew 28.2 ps, clock skew 58.6 ps) | signoff run `gaillac_rtr`, run p14 |
+| Power at the workload | no target | 249.8 mW (171.9 mW of it the macros' Liberty) | signoff run `gaillac_rtr`, run p14 |
+| Outline | 1.49 to 1.51:1, long side west to east; die 62,000 to 64,000 um2 | 305.37 x 203.58 um, 62,167 um2, 1.5:1 | signoff run `gaillac_rtr`, run p14 |
+| Utilization | 43.5 to 44.5% | 43.55% on the ECO's final database (20,507 um2 of cells and taps, 5,618 um2 of macros, over the 59,987 um2 core) | run p14, `make targets` |
+| SLVT share | at most 28% | 4.84% of cells (6,813) | run p14, `make targets` |
+| Scan shift through all 16 chains | every chain shifts | 16 chains, 24,229 flops, 0 failures | run p14, `make scan-shift` |
+| Macro clock lead at FF | at least 60 ps | 65.8 ps least (mean 71.4) | run p14, `make targets` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL, the synthesized netlist and the final netlist (33 control outputs, 2,112 samples, none unknown) | run p14, `make own-checks` |
+| Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 130,734 synthesized (as sign-off counts), 140,694 on the ECO's database | run p14 |
 
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
@@ -88,10 +86,6 @@ with two.
 
 ## Open
 
-- Sign-off of the base: run p14 (`make signoff REVISION=base` from an empty build folder, two
-  ECO rounds) passed every group that reported, slack included, but its timing audit (clocks, SDC,
-  exceptions) and goals had not ended at the session's landing, which ended the run; the verdict is
-  open. The audit started 55 minutes into the run (run p12's whole run took 59 minutes).
 - The ECO's second detailed route peaked at 48.3 to 49.0 GB at 12 threads, above the machine's
   47 GB: without the swap file added by hand on run p14, `make signoff` fails on a fresh machine.
   The route's memory must come down (for example fewer threads for the ECO's route, which changes
