@@ -168,8 +168,11 @@ about 40 minutes of the run's 120. ``--record`` wrote the run's figures to
      - 20,274 um2, 1,211,400 um
      - 20,275 um2, 1,211,420 um
 
-The own checks in this record are those of the first attempt, on the same
-database; ``signoff-check`` runs them again after its sign-off run.
+``signoff-check`` ran the own checks again after its sign-off run, on the
+same database: ``own-checks: PASS``, with the figures of the first attempt
+(utilization 43.55%, SLVT 4.84%, macro clock lead 65.8 ps, 16 chains of
+24,229 flops with 0 failures, the four-state check on the RTL and both
+netlists, the pin table).
 
 What is not plain about this run: the second round's detailed route ran
 again from the kept repair database after the kernel stopped it, with a
