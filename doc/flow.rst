@@ -152,6 +152,10 @@ Run the stages in order, or only the last one, which runs those before it:
    * - ``route-checks-bad``
      - shows that the macro clock check fails on ``tests/cases/macro_clock_late.tcl``
      - ``logs/route_bad_case.log``
+   * - ``check-memory``
+     - fails unless memory and swap together reach ``MEMORY_NEEDED_GIB``
+       (52); ``signoff`` and ``eco`` run it first
+     - a line on the terminal
    * - ``views``
      - the hand-off views from ``6_final.odb``, as "Gaillac-RTR integration
        notes", section "Hand-off views", describes; with ``REVISION=drop``,
@@ -569,10 +573,26 @@ round's ``FLOW_WORK``, ``ECO_SOURCE`` and ``ECO_SETUP_MARGIN`` takes the
 kept ``5_1_grt.odb`` of its work folder and fails if it is missing. It is
 meant only for the same scripts and source; the repair sessions are
 deterministic at the pinned thread count, so they would write the same
-database again. The ECO's detailed route at 12 threads peaked at 49 GB on
-run p14's second round, more than the machine's 47 GB, and was stopped by
-the kernel; the run went on with a 16 GB swap file added by hand, which the
-project does not make.
+database again.
+
+The ECO's detailed route at 12 threads peaked at 46.7 GiB on run p14's
+second round (``Peak memory: 48978020KB``), more than the 47.2 GiB machine
+holds beside its system, and was stopped by the kernel. Its memory stood at
+16.4 GB before the first iteration, against 4.7 GB in the base flow's route,
+because it reads the routed wires of the whole block, and the first
+iteration took it to 42.6 GB. A 16 GiB swap file, added to the machine by
+hand and not by the project, let the route run again to the end. Capping
+glibc's malloc arenas (``MALLOC_ARENA_MAX=2``) was tried on the same
+database and stopped after 14 minutes, in which pin access had covered
+10,000 of 89,923 groups (3.8 minutes for all of them without the cap), with
+as much system time as user time. Fewer threads were not tried: the
+42.6 GB is held between iterations, when no worker runs, so fewer workers
+could save only part of the 4.6 GB above it. ``make check-memory`` therefore stops
+``make signoff`` and ``make eco`` at their start when memory and swap
+together are under 52 GiB. It was seen to fail on
+``tests/cases/meminfo_no_swap.txt``, this machine without its swap file
+(``check-memory: FAIL, memory and swap are 47 GiB``), and on a missing
+file.
 
 The stage runs five repair sessions, each on the database that the one
 before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:

@@ -69,7 +69,7 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad
+.PHONY: cts grt route final eco eco-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
 
 # Detailed routes and sign-off runs take 25 to 40 GB each. When both
 # revisions are built side by side they take turns on this lock, so that the
@@ -123,11 +123,26 @@ ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6
 ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs ECO_LOCK=$(CURDIR)/build/heavy.lock \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)
 eco: final
+	$(ROUTE_MAKE) check-memory
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_FIRST) ECO_SETUP_MARGIN=5
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_FIRST)/results \
 		ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN)
 	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \
 		FLOW_SPEF=$(CURDIR)/$(ECO_WORK)/results/6_final.spef
+
+# Check memory and swap before the ECO
+# Its detailed route peaked at 46.7 GiB at 12 threads on run p14, which a
+# 47 GiB machine without swap does not hold beside the system, so the run
+# fails here instead of hours later in the route.
+MEMORY_NEEDED_GIB ?= 52
+MEMINFO ?= /proc/meminfo
+check-memory:
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print int(sum / 1048576) }' $(MEMINFO)); \
+	if [ "$${total:-0}" -lt $(MEMORY_NEEDED_GIB) ]; then \
+		echo "check-memory: FAIL, memory and swap are $${total:-0} GiB, the ECO's detailed route needs $(MEMORY_NEEDED_GIB) (doc/flow.rst)"; \
+		exit 1; \
+	fi; \
+	echo "check-memory: $$total GiB of memory and swap, $(MEMORY_NEEDED_GIB) needed"
 
 # The margin is part of the stage's stamp
 eco-stage:
@@ -154,7 +169,7 @@ route-checks-bad:
 # project's own checks on each and write its views (REVISION=base or drop on
 # the command line takes one; SIGNOFF_ARGS=--record adds each run to
 # runs/signoff.csv)
-signoff:
+signoff: check-memory
 ifeq ($(origin REVISION),command line)
 	$(ROUTE_MAKE) signoff-revision
 else

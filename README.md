@@ -86,10 +86,11 @@ with two.
 
 ## Open
 
-- The ECO's second detailed route peaked at 48.3 to 49.0 GB at 12 threads, above the machine's
-  47 GB: without the swap file added by hand on run p14, `make signoff` fails on a fresh machine.
-  The route's memory must come down (for example fewer threads for the ECO's route, which changes
-  its result and needs its own run) before the release run.
+- The ECO's detailed route peaks at 46.7 GiB at 12 threads, more than this machine's 47.2 GiB
+  holds beside its system. `make signoff` needs a swap file on top (16 GiB was added by hand
+  here, not by the project), and `make check-memory` stops it at the start when memory and swap
+  are under 52 GiB. Capping malloc's arenas made the route's pin access about 30 times slower
+  (`doc/flow.rst`, section on the ECO); the route's memory itself is not reduced.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
@@ -116,6 +117,8 @@ with two.
 The project needs the machine's tools: `signoff` (the sign-off command; only its SIGNOFF PASS
 signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by `make model`).
+`make signoff` needs 52 GiB of memory and swap together (`make check-memory`), 15 cores, and
+about 60 GB of free disk under `build/` for both revisions.
 
 ## Commands
 
