@@ -53,7 +53,7 @@ set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 eco_count_unwired "after the incremental global route started"
-estimate_parasitics -global_routing
+eco_estimate eco
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }

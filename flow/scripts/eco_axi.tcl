@@ -26,7 +26,7 @@ axi_free_scan_en $mode
 # whose old parasitics no longer match their pins.
 eco_count_unwired "in the database"
 global_route -start_incremental
-estimate_parasitics -global_routing
+eco_estimate eco_axi
 read_spef $::env(ECO_SPEF)
 
 set axi_clock [get_clocks axi_clk]

@@ -120,12 +120,38 @@ proc eco_write_unrouted {file_name} {
     close $channel
 }
 
+# Estimate every net from the global route, keeping missed nets out of repair
+# On a routed block the incremental global route can miss a pin that the
+# detailed route reached (run d4's second round, net _000300_), and
+# repair_design then stops with RSZ-0074 on that net. Such a net keeps its
+# wires and extracted parasitics, and the repair leaves it alone.
+set ::eco_missed_nets {}
+proc eco_estimate {caller} {
+    utl::teeStringBegin
+    estimate_parasitics -global_routing
+    set text [utl::teeStringEnd]
+    set block [ord::get_db_block]
+    foreach {line name} [regexp -all -inline -line {EST-0026\] Missing route to pin \S+ in net (\S+)\.$} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [lsearch -exact $::eco_missed_nets $name] >= 0} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend ::eco_missed_nets $name
+    }
+    puts "$caller: [llength $::eco_missed_nets] nets that the global route misses kept out of the repair: $::eco_missed_nets"
+}
+
 # Route the changed nets globally and save the session's database
 # On run p9 the second session's incremental route stopped with GRT-0116,
 # counting the detailed routes around 34 changed nets as overflow, so the
 # route is let through congestion; the detailed router resolves that, and its
 # own checks judge the result.
 proc eco_save {caller before} {
+    set block [ord::get_db_block]
+    foreach name $::eco_missed_nets {
+        [$block findNet $name] setDoNotTouch 0
+    }
     if {[eco_unroute $before] == 0} {
         puts "$caller: the repair changed nothing"
     }
