@@ -671,6 +671,16 @@ takes the wires off the nets of the pins that the log names
 fails when the log names no pin, or only nets that have no wires left. Each
 attempt's log is kept as ``logs/5_2_route_attempt_N.log``.
 
+The incremental global route can also miss a pin that the detailed route
+reached. The estimate then warns with EST-0026 (missing route to a pin), and
+``repair_design`` stops with RSZ-0074 on that net, as run d4's second round
+did on net ``_000300_``, a queue's ``valid`` flag in the allocator. Each
+session therefore reads the estimate's warnings (``eco_estimate`` in
+``flow/scripts/eco_common.tcl``), marks those nets do-not-touch for the
+repair, so that they keep their wires and extracted parasitics, and clears
+the mark before it saves. It prints the nets that it kept out. No session
+before run d4 logged EST-0026.
+
 The figures that the sessions print rest on the global-route estimate for
 the changed nets; the final report of the ECO's folder and sign-off give the
 routed figures. The detailed router keeps the untouched wires as they are,
