@@ -1,0 +1,111 @@
+Revision drop at the make files' thread counts, routed and through the ECO (d4)
+===============================================================================
+
+Run d4 takes the revision drop (patches of 3850c9f and 9ddf744, in a clean
+clone at ``96e2a71``) through the flow at the make files' counts, 8 threads
+up to placement and 12 from the clock tree on, with ``make place eco
+REVISION=drop``. Synthesis, floorplan and placement were kept by their
+stamps from the previous session's run at the same counts; every later
+stage ran in this one. The base's run p14 sign-off held the lock for the
+first two hours, so the drop's detailed route waited for it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Synthesis, floorplan, placement (kept)
+     - n/a
+     - 133,763 cells, as run d3
+   * - Clock tree, AXI step
+     - 11, 5
+     - insertion 460.8 ps at SS (spread 61.9 ps), as run d3; macro clock
+       check PASS
+   * - Global route
+     - 14
+     - no overflow (M2 45.5%, M3 35.3%, M4 36.0%); repair ends at -0.7 ps
+       on 4 endpoints (``u_vault_port.vault_out_flit``), the same lines as
+       run d3's trial at 4 and 3 threads
+   * - Detailed route
+     - 54 (after 60 waiting for the lock)
+     - 0 violations, peak 40.0 GB
+   * - Final report
+     - 6
+     - macro clock check PASS
+   * - ECO, first round (``build/flow/drop_eco1``, 5 ps margin)
+     - 46
+     - 82 new and 58 resized cells, 57 of them hold buffers; sizing to
+       +5.3 ps estimated; routed at the first attempt, 0 violations,
+       peak 40.0 GB
+
+Before the ECO, with the flow's extraction (``make path-geometry``, func,
+SS), the worst path is the allocator's, as on run d2 but from another
+start: -28.6 ps from ``g_source[0].g_queue[3].g_active.valid`` to
+``link_ready[21]`` (87.7 um apart). The allocation loop itself
+(``link_ready`` to ``link_ready``) has +57.7 ps.
+
+First round: a hold buffer on a port's long wire
+------------------------------------------------
+
+The first round sized the allocator's paths to +5.3 ps by its estimate and
+raised hold at FF from +2.0 ps to its 10 ps margin with 57 hold buffers.
+After its route, the round's own timing read -49.2 ps at SS, and
+``make path-geometry`` -37.1 ps, on 20 paths from ``vault_out_ready`` to
+``u_vault_port.vault_out_flit``::
+
+  path 1: slack -37.1 ps, vault_out_ready -> u_vault_port.vault_out_flit[17]$_DFFE_PP_/D
+    stage    cell                        fanout  tree  span_um  wire_um  cell_ps  wire_ps
+    distance BUFx2_ASAP7_75t_R                1     3     69.6     72.3     77.3      0.0
+    fanout   BUFx12f_ASAP7_75t_SL             3     3      2.5      2.3     25.6     24.0
+    ...
+    data path 338.3 ps: logic 89.1 ps in 3 levels, repeaters in fanout trees 95.7 ps, other repeaters 77.3 ps (4 repeaters in all), wire 76.3 ps; 219.6 um of routed wire
+
+Before the round, the port drove its input buffer ``input2758``
+(``BUFx12f``, at 219.8, 143.9 um) directly. The round put the hold buffer
+``hold35470``, a ``BUFx2`` in RVT, next to the pin at (259.5, 173.6) um,
+so that it drives the 72 um to the input buffer alone, which costs
+77.3 ps at SS. The round judged that net with the global route's estimate,
+which read the new buffer's setup cost as small enough to keep +5.3 ps.
+This is the same kind of error that the second round is there for (the
+first round's nets are all extracted when it starts), but larger: on run
+p14 of the base the estimate was 13.8 ps too good, here more than 42 ps on
+this path. The allocator's worst register path after the first round is
+-16.5 ps (``gap_copy[1]`` to ``link_ready[21]``), and the loop +62.8 ps.
+
+Second round
+------------
+
+The second round's first session stopped at 03:01 UTC, four minutes in, in
+``repair_design``::
+
+  [WARNING EST-0026] Missing route to pin _167999_/A in net _000300_.
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_switch_allocator.g_source\[2\].g_queue\[3\].g_active.valid$_SDFFE_PN0P_/QN' and net '_000300_' at grid (110865, 49875): found route to 7 pins, expected 8
+  Error: eco.tcl, 63 RSZ-0074
+
+The incremental global route, built from the first round's detailed
+wires, missed one pin of the net. c4c8184 has each session keep such nets
+(named by the estimate's EST-0026 warnings) out of the repair, with their
+wires and extracted parasitics (``doc/flow.rst``). No earlier session of
+either revision logged EST-0026, so the first round's results are those
+that the new scripts give; the second round was started again alone, from
+the first round's results, with ``make eco-stage REVISION=drop
+FLOW_WORK=build/flow/drop_eco ECO_SOURCE=build/flow/drop_eco1/results
+ECO_SETUP_MARGIN=15`` at c4c8184, where it named two nets::
+
+  eco: 2 nets that the global route misses kept out of the repair: _000300_ _117754_
+
+The first round's stamp covers the ECO scripts, so a later ``make eco
+REVISION=drop`` runs both rounds again.
+
+Its sizing took the allocator and the ``vault_out_ready`` paths from
+-49.2 ps to -3.5 ps by its estimate, short of its 15 ps margin (1 new and
+186 resized cells), and the AXI sessions kept the AXI outputs above 7.9 ps::
+
+  eco: SPEF over the global-route estimate slow, worst setup -49.2 ps, worst hold 11.4 ps
+  eco: after the setup repair slow, worst setup -3.5 ps, worst hold 11.4 ps
+  eco: after fast, worst setup 123.3 ps, worst hold 10.0 ps
+  eco: wrote 5_1_grt.odb, 621 nets to route in detail

@@ -44,8 +44,12 @@ the route's repair ends at -0.7 ps on 4 endpoints (run d1: -8.7 ps on 66), with 
 synthesized cells. On the bench with the patches (9ddf744, which adds the ejection output's
 reservation to `reserve`), all 12 runs pass, the forwarded share at 3:1 is 75.00% in every
 window (goal 73.5 to 76.5%), lines and branches are 100%, and 30 of 30 and 20 of 20 mutants are
-caught (signoff run `function_drop`). The drop has not been routed in detail since the change,
-and has no sign-off run.
+caught (signoff run `function_drop`; since 1332771 the ejection cases are in the base's bench and
+the drop's takes them from there, with the same results). Run d4 (`runs/d4_drop_pinned.rst`)
+took the drop at the make files' thread counts through detailed route (0 violations, -28.6 ps at
+SS before the ECO) and both ECO rounds. The first round's hold buffer at the `vault_out_ready`
+port, a weak buffer driving 72 um, cost 77 ps at SS and left -37.1 ps; the second round's
+sizing reached only -3.5 ps by its own estimate. The drop has no sign-off run.
 
 The base revision, run p14 (`make signoff REVISION=base` from `88e6ae7`, sign-off at `96e2a71`):
 
