@@ -93,12 +93,16 @@ Run RTL     Stage        WNS (ps)  Overflow DRC   Area         Record
 d1  e48697f global route -8.7      0        n/a   42% placed   `d1 <d1_drop_first_pass.rst>`_
 d2  9d6de2f routed       -25.2     0        0     42% placed   `d2 <d2_drop_routed.rst>`_
 d3  3850c9f global route -0.7      0        n/a   43% placed   `d3 <d3_drop_blocked_flags.rst>`_
+d4  3850c9f 2nd ECO      +1.0      0        0     n/a          `d4 <d4_drop_pinned.rst>`_
 === ======= ============ ========= ======== ===== ============ ===============================
 
 Run d1's setup is the global route's after its repair (SS, func, global
 route parasitics); it ran at 4 threads a stage, not the make files' counts.
 Run d3's is taken the same way, at 4 threads up to placement and 3 from the
 clock tree on (a trial).
+Run d4's is ``make path-geometry``'s on the second ECO round's database
+(SS, func, extracted), at the make files' counts; its area was not
+measured.
 Run d2's is ``make path-geometry``'s on its routed database before the ECO
 (SS, func, the flow's extracted parasitics); its DRC count is the detailed
 router's.

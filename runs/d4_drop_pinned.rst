@@ -109,3 +109,58 @@ Its sizing took the allocator and the ``vault_out_ready`` paths from
   eco: after the setup repair slow, worst setup -3.5 ps, worst hold 11.4 ps
   eco: after fast, worst setup 123.3 ps, worst hold 10.0 ps
   eco: wrote 5_1_grt.odb, 621 nets to route in detail
+
+The route was clean at its first attempt (0 violations, 29 minutes, peak
+46.5 GiB), and the round took 55 minutes in all. The macro clock check on
+its database passes.
+
+Result
+------
+
+Extracted, ``make path-geometry`` on the second round's ``6_final`` (func,
+SS), against the first round's::
+
+  path 1: slack 1.0 ps, axi_rst_n -> axi_rvalid
+  path 2: slack 2.3 ps, vault_out_ready -> u_vault_port.vault_out_flit[19]$_DFFE_PP_/D
+    distance BUFx12f_ASAP7_75t_SL             1     3     70.1     73.1     23.1      0.0
+    ...
+  loop, link_ready to link_ready: slack 62.5 ps
+  loop, allocator register to allocator register: slack 8.4 ps, u_switch_allocator.g_decode[3].g_link.port[2]$_DFF_P_/QN -> u_switch_allocator.link_ready[49]$_SDFF_PN0_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, func, extracted)
+     - Before the ECO
+     - First round
+     - Second round
+   * - Worst path
+     - -28.6 ps (allocator)
+     - -37.1 ps (``vault_out_ready``)
+     - +1.0 ps (``axi_rst_n`` to ``axi_rvalid``)
+   * - ``vault_out_ready`` to ``vault_out_flit``
+     - not among the 20 worst
+     - -37.1 ps
+     - +2.3 ps
+   * - Allocator register to register
+     - -28.6 ps
+     - -16.5 ps
+     - +8.4 ps
+   * - ``link_ready`` loop
+     - +57.7 ps
+     - +62.8 ps
+     - +62.5 ps
+
+The second round sized ``hold35470`` from ``BUFx2`` in RVT to ``BUFx12f``
+in SLVT, which drives the 73 um in 23.1 ps in place of 77.3 ps. This time
+the round's estimate (-3.5 ps) was 4.5 ps worse than the extraction. The
+AXI output path is timed here with both clocks in one session, which sign-off
+does one corner at a time; the AXI sessions' own figure for it was +7.9 ps.
+
+Not run: the drop's sign-off run, its own checks (utilization, SLVT share,
+scan shift, four-state) and its views. The first round's hold buffer at a
+port with a long input wire is a cause that the ECO does not guard against:
+the second round mended it by sizing, with 2.3 ps left, and a later run can
+meet it again.
+
+Picture: ``d4_final.png`` (routed, second round).

@@ -48,8 +48,10 @@ caught (signoff run `function_drop`; since 1332771 the ejection cases are in the
 the drop's takes them from there, with the same results). Run d4 (`runs/d4_drop_pinned.rst`)
 took the drop at the make files' thread counts through detailed route (0 violations, -28.6 ps at
 SS before the ECO) and both ECO rounds. The first round's hold buffer at the `vault_out_ready`
-port, a weak buffer driving 72 um, cost 77 ps at SS and left -37.1 ps; the second round's
-sizing reached only -3.5 ps by its own estimate. The drop has no sign-off run.
+port, a weak buffer driving 72 um, cost 77 ps at SS and left -37.1 ps; the second round sized
+it up, and its extracted worst setup at SS is +1.0 ps (`make path-geometry`, the allocator's
+register paths +8.4 ps, the allocation loop +62.5 ps). The drop has no sign-off run yet, and
+its own checks and views were not run.
 
 The base revision, run p14 (`make signoff REVISION=base` from `88e6ae7`, sign-off at `96e2a71`):
 
@@ -98,9 +100,12 @@ with two.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
-- The revision drop: its fix for run d2's setup miss (3850c9f) is judged through global route
-  only (run d3, a trial at other thread counts); detailed route, the ECO, sign-off, own checks
-  and views at the make files' counts are not run. Its plan adds about 1% of cells,
+- The revision drop: run d4 took it at the make files' counts through both ECO rounds (+1.0 ps
+  at SS extracted, by `make path-geometry`); its sign-off run, own checks and views have not
+  run. The ECO's hold repair can put a weak buffer ahead of a port's long input wire (run d4's
+  first round, 77 ps at SS on `vault_out_ready`), which only the second round's sizing mended;
+  nothing in the ECO guards against it. Both ECO rounds run again on the next `make eco
+  REVISION=drop`, since c4c8184 changed their scripts. Its plan adds about 1% of cells,
   not the 8% of the requirements, so its utilization stays near the base's rather than at the 48%
   that the requirements expect; the design is not padded to reach it. The drop's allocation model
   (`make model REVISION=drop`) checks the group rule's waits with two receive ports; the
