@@ -112,9 +112,10 @@ with two.
   four-port figures, among them "at most four reservations of others", are derived by hand.
   `WEIGHT` writes that keep coming before a round's local grants end can hold off a port's
   receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
-- Release 1.0: `make signoff` of both revisions serializes three steps of 25 to 40 GB each per
-  revision (detailed route, the ECO's detailed route, the sign-off run), about 5 hours in all on
-  this machine; it has not been run for both revisions.
+- Release 1.0: `make signoff` of both revisions serializes the steps of 40 to 47 GiB each (the
+  detailed route, both ECO rounds' detailed routes and the two-hour sign-off run of each
+  revision), about 7.5 hours on this machine on runs p14 and d4, so it takes more than one session
+  and resumes from the stage stamps; it has not been run for both revisions.
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - Limits of the credit reservation (one per output) and the waits that remain are in
