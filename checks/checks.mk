@@ -7,6 +7,11 @@ XPROP_SYNTH_NETLIST ?= build/flow/base/results/1_2_yosys.v
 XPROP_FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_DESIGN ?= $(CHECKS_RESULTS)/6_final.odb
 TARGETS_DESIGN ?= $(CHECKS_RESULTS)/6_final.odb
+# The revision's sign-off name, which keys its open items in signoff/pending,
+# and its utilization target, least and most in percent (44% for the base)
+TARGETS_NAME ?= gaillac_rtr
+TARGETS_UTILIZATION ?= 44 43.5 44.5
+TARGETS_ENV = TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_NAME=$(TARGETS_NAME) TARGETS_UTILIZATION='$(TARGETS_UTILIZATION)'
 
 # Run openroad with the flow's library lists and wire settings
 CHECKS_OPENROAD = bash -c 'test -f $(CHECKS_VARS) || { echo "checks: FAIL $(CHECKS_VARS) is missing, run make flow-vars"; exit 1; }; \
@@ -16,12 +21,21 @@ CHECKS_OPENROAD = bash -c 'test -f $(CHECKS_VARS) || { echo "checks: FAIL $(CHEC
 .PHONY: own-checks-bad xprop-bad scan-shift-bad targets-bad pin-table-bad
 
 # Run every own check, going on past a failure
+# A check that passes with items listed in signoff/pending ends OPEN.
 own-checks:
-	@failed=""; \
+	@mkdir -p build/checks/logs; \
+	failed=""; open=""; \
 	for check in xprop-rtl xprop-synth xprop-final scan-shift targets pin-table-check; do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+		log=build/checks/logs/$$check$(SIGNOFF_SUFFIX).log; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $$log 2>&1; then \
+			if grep -q "^[a-z_-]*: OPEN" $$log; then open="$$open $$check"; fi; \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+		cat $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "own-checks: OPEN, passed with items listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "own-checks: PASS"
 
 # Four-state reset check on the RTL and the netlists
@@ -41,7 +55,7 @@ scan-shift:
 # Targets that sign-off does not judge
 targets:
 	@test -f $(TARGETS_DESIGN) || { echo "targets: FAIL $(TARGETS_DESIGN) does not exist"; exit 1; }
-	TARGETS_DESIGN=$(TARGETS_DESIGN) $(CHECKS_OPENROAD) checks/targets/targets.tcl
+	$(TARGETS_ENV) $(CHECKS_OPENROAD) checks/targets/targets.tcl
 
 # Pin order against the committed table
 # Both revisions are held to the one document, since the drop keeps the base's
@@ -77,7 +91,10 @@ scan-shift-bad:
 targets-bad:
 	@test -f $(TARGETS_DESIGN) || { echo "targets-bad: FAIL $(TARGETS_DESIGN) does not exist"; exit 1; }
 	@checks/expect_failure.sh targets-bad "FAIL slvt_share" -- \
-		env TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_CASE=tests/cases/targets_spoiled.tcl \
+		env $(TARGETS_ENV) TARGETS_CASE=tests/cases/targets_spoiled.tcl \
+		$(CHECKS_OPENROAD) checks/targets/targets.tcl
+	@checks/expect_failure.sh targets-bad-row "FAIL slvt_share" "its row must be removed" -- \
+		env $(TARGETS_ENV) TARGETS_PENDING=tests/cases/pending_met_target.txt \
 		$(CHECKS_OPENROAD) checks/targets/targets.tcl
 
 pin-table-bad:

@@ -110,6 +110,16 @@ Targets
 figure with its target and PASS or FAIL. It exits with 1 when a target is
 missed or a figure cannot be measured.
 
+A target that is known to be missed is listed in ``signoff/pending`` under
+the key ``targets:NAME:FIGURE``, where NAME is the revision's sign-off name
+(``gaillac_rtr`` or ``gaillac_rtr_drop``, ``TARGETS_NAME``), with its best
+figure and cause. Sign-off leaves such rows to the project. As sign-off does
+with its own rows, the check still measures and prints a listed figure, as
+OPEN with the row's reason, and it then exits with 0 and ends with
+``targets: OPEN``; ``make own-checks`` ends OPEN too. A listed figure that
+meets its target fails the check, since its row must be removed, and so does
+a figure that cannot be measured, listed or not.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 22 58
@@ -118,7 +128,9 @@ missed or a figure cannot be measured.
      - Target
      - Measured as
    * - ``utilization``
-     - 44% (pass from 43.5 to 44.5)
+     - 44% (pass from 43.5 to 44.5) for the base, about 48% (47.5 to 48.5)
+       for the drop, from the specification's outline targets
+       (``TARGETS_UTILIZATION``)
      - Standard cells, taps and macros over the core area. Fill and decap
        cells are left out.
    * - ``slvt_share``
@@ -185,6 +197,10 @@ the check fails and prints the failure that the input plants.
      - ``targets_spoiled.tcl``, applied to ``TARGETS_DESIGN``, swaps 4 in 10
        RVT and LVT cells to SLVT
      - ``FAIL slvt_share``
+   * - Targets (``targets-bad-row``)
+     - ``pending_met_target.txt`` as the pending list, with a row for the
+       SLVT share, which the database meets
+     - ``FAIL slvt_share`` and ``its row must be removed``
    * - Pin order
      - ``pin_moved.tcl``, applied to ``PIN_TABLE_DESIGN``, moves
        ``tx2_valid`` 2.88 um south along the east edge
@@ -242,7 +258,32 @@ Last runs
        chains and 24,229 flops shifted, utilization 43.55%, SLVT 4.80%,
        macro clock lead 65.9 ps at FF, every pin row equal
 
-The drop's final database has not been checked against the document yet.
+.. list-table:: Runs of this session's targets check (the open-item rows, at the commit that adds them)
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Input
+     - Result
+   * - ``targets``
+     - Run p14's second-round ECO database (base)
+     - PASS: utilization 43.55%, SLVT 4.84% (6,813 cells), macro clock
+       lead 65.8 ps at FF
+   * - ``targets REVISION=drop``, before its row was added
+     - Run d4's second-round ECO database
+     - FAIL: utilization 44.28% against 47.5 to 48.5%; SLVT 4.89% (7,083
+       cells) and macro clock lead 70.9 ps pass
+   * - ``targets REVISION=drop``, with the row
+     - Run d4's second-round ECO database
+     - OPEN, exit 0: the same figures, utilization printed as OPEN with the
+       row's reason
+   * - ``targets-bad``, ``targets-bad-row``
+     - Run p14's second-round ECO database
+     - Both failed as required (``FAIL slvt_share 42.53% (59832 cells)``;
+       ``FAIL slvt_share 4.84%`` and ``its row must be removed``)
+
+The drop's final database has not been checked against the pin order
+document yet.
 
 The scan shift and target scripts, and their bad inputs, were tried on a
 smaller placed database during development. Those figures say nothing about

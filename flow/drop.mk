@@ -23,6 +23,9 @@ DESIGN_VERILOG = VERILOG_FILES='$(addprefix $(CURDIR)/,$(shell python3 -c 'impor
 
 # Own checks on the drop's layout and synthesis
 CHECKS_RESULTS ?= build/flow/drop_eco/results
+# The specification's outline section: about 48% after the drop
+TARGETS_NAME ?= gaillac_rtr_drop
+TARGETS_UTILIZATION ?= 48 47.5 48.5
 CHECKS_VARS ?= build/flow/drop/objects/vars.sh
 XPROP_SYNTH_NETLIST ?= build/flow/drop/results/1_2_yosys.v
 export DESIGN_JSON

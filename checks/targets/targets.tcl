@@ -10,16 +10,72 @@ if {[info exists ::env(TARGETS_CASE)]} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
+set open_items 0
+
+# Open items of this check
+# A row of signoff/pending whose key is targets:NAME:ITEM lists a target that
+# is known to be missed, with its reason. As sign-off does with its own rows,
+# a listed miss is still measured and printed, as OPEN, and does not fail the
+# check; a listed target that is met fails it, since its row must go.
+set name [expr {[info exists ::env(TARGETS_NAME)] ? $::env(TARGETS_NAME) : "gaillac_rtr"}]
+set pending_file [expr {[info exists ::env(TARGETS_PENDING)] ? $::env(TARGETS_PENDING) : "signoff/pending"}]
+set pending [dict create]
+if {![file exists $pending_file]} {
+    puts "targets: FAIL $pending_file does not exist"
+    incr failures
+} else {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
+            puts "targets: FAIL $pending_file has a row without a reason: $line"
+            incr failures
+            continue
+        }
+        dict set pending $key $reason
+    }
+    close $channel
+}
+puts "targets: $name, open items from $pending_file"
+
+# The reason of the row that lists an item, or an empty string
+proc pending_reason {item} {
+    dict for {key reason} $::pending {
+        if {[string match $key "targets:$::name:$item"]} {
+            return $reason
+        }
+    }
+    return ""
+}
 
 # Print a figure against its target
-proc verdict {name figure target passed} {
-    if {$passed} {
+proc verdict {item figure target passed} {
+    set reason [pending_reason $item]
+    # A figure that could not be measured fails, listed or not
+    if {[string match "not measured*" $figure]} {
+        set reason ""
+    }
+    if {$passed && $reason eq ""} {
         set word PASS
+    } elseif {$passed} {
+        set word FAIL
+        incr ::failures
+    } elseif {$reason ne ""} {
+        set word OPEN
+        incr ::open_items
     } else {
         set word FAIL
         incr ::failures
     }
-    puts [format "targets: %-4s %-20s %-34s target %s" $word $name $figure $target]
+    puts [format "targets: %-4s %-20s %-34s target %s" $word $item $figure $target]
+    if {$passed && $reason ne ""} {
+        puts "targets: FAIL targets:$::name:$item is listed in $::pending_file but the target is met, so its row must be removed"
+    } elseif {$reason ne ""} {
+        puts "targets: open, listed in $::pending_file: $reason"
+    }
 }
 
 # Count cells, taps and macros
@@ -56,12 +112,18 @@ puts [format "targets: %d standard cells, %d taps, %d macros, %.0f um2 of cells 
 # Utilization of the core
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+# The specification's outline section gives 44% for the base and about 48%
+# after the drop; TARGETS_UTILIZATION holds the revision's target, least and
+# most, in percent.
+lassign [expr {[info exists ::env(TARGETS_UTILIZATION)] ? $::env(TARGETS_UTILIZATION) : "44 43.5 44.5"}] \
+    utilization_target utilization_least utilization_most
+set utilization_text "$utilization_target% ($utilization_least to $utilization_most)"
 if {$cells == 0 || $core_area == 0} {
-    verdict utilization "not measured" "44%" 0
+    verdict utilization "not measured" $utilization_text 0
 } else {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    verdict utilization [format "%.2f%%" $utilization] "44% (43.5 to 44.5)" \
-        [expr {$utilization >= 43.5 && $utilization < 44.5}]
+    verdict utilization [format "%.2f%%" $utilization] $utilization_text \
+        [expr {$utilization >= $utilization_least && $utilization < $utilization_most}]
 }
 
 # SLVT share of the standard cells
@@ -218,5 +280,9 @@ if {$macros == 0} {
 if {$failures} {
     puts "targets: $failures targets missed or not measured"
     exit 1
+}
+if {$open_items} {
+    puts "targets: OPEN, every target met but $open_items listed in $pending_file"
+    exit 0
 }
 puts "targets: every target met"
