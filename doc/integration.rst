@@ -384,8 +384,9 @@ Each view comes from a script ``flow/scripts/views_*.tcl`` or
 the GDS is missing, when a script stops, or when a view is missing or empty
 afterwards, and ``make views-bad`` shows it failing on a missing database.
 On run p9's routed ECO database the whole set took 11 minutes, of which
-the three Liberty sessions took 6. The revision drop has no layout yet, so
-none of its views exists.
+the three Liberty sessions took 6. ``make views REVISION=drop`` wrote the
+drop's 11 views from run d4's second-round ECO database in 13 minutes of
+sessions (views PASS).
 
 .. list-table::
    :header-rows: 1
@@ -605,15 +606,20 @@ only)".
      - At least 99% at 1:1 and at 3:1, held by the drop's ``workload`` run
        (signoff run ``bench_drop`` at 7765670)
    * - Size
-     - About 130,000 synthesized cells (129,703 in run p7)
-     - Planned to add 164 flops and about 1,100 cells
+     - 130,734 synthesized cells, 140,694 placed, utilization 43.55% (run
+       p14)
+     - 133,743 synthesized cells, 144,779 placed, utilization 44.28% (run
+       d4), short of the specification's "about 48%", which is listed as
+       open
    * - Ports, pins, outline, clocks, resets, port budgets
      - As in these notes
      - The same
    * - Layout
-     - Routed through the ECO in an earlier outline (run p9), not signed
-       off
-     - Not placed or routed, and no views
+     - Signed off: SIGNOFF PASS on run p14 (signoff run ``gaillac_rtr``),
+       setup at SS +1.9 ps, hold at FF +3.4 ps
+     - Signed off: SIGNOFF PASS on run d4 (signoff run
+       ``gaillac_rtr_drop``), setup at SS +1.0 ps, hold at FF +3.5 ps;
+       views in ``build/views/drop``
 
 ``WEIGHT`` k holds the weights of transmit port k less one: W\ :sub:`F` in
 bits [3:0] and W\ :sub:`L` in bits [11:8], each 1 to 16. The reset value 0

@@ -46,9 +46,10 @@ placement parasitics (``make stage-timing STAGE=4_cts``), it stood at
 route, and its DRC count the markers of rules that stock blocks do not
 break, in the 120 sampled windows.
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run --record``: signoff run ``gaillac_rtr`` of run p6's
-routed layout, on the main line.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+of each revision, written by ``signoff run --record``, a row each, keyed by
+the run's name: signoff run ``gaillac_rtr`` of run p14 for the base and
+signoff run ``gaillac_rtr_drop`` of run d4 for the drop.
 
 Run p7 went to GDS and through the routed ECO stage. Its timing is
 sign-off's (signoff run ``gaillac_rtr``): SS, func, extracted parasitics, on
@@ -93,16 +94,19 @@ Run RTL     Stage        WNS (ps)  Overflow DRC   Area         Record
 d1  e48697f global route -8.7      0        n/a   42% placed   `d1 <d1_drop_first_pass.rst>`_
 d2  9d6de2f routed       -25.2     0        0     42% placed   `d2 <d2_drop_routed.rst>`_
 d3  3850c9f global route -0.7      0        n/a   43% placed   `d3 <d3_drop_blocked_flags.rst>`_
-d4  3850c9f 2nd ECO      +1.0      0        0     n/a          `d4 <d4_drop_pinned.rst>`_
+d4  3850c9f sign-off     +1.0      0        0     44.28%       `d4 <d4_drop_pinned.rst>`_
 === ======= ============ ========= ======== ===== ============ ===============================
 
 Run d1's setup is the global route's after its repair (SS, func, global
 route parasitics); it ran at 4 threads a stage, not the make files' counts.
 Run d3's is taken the same way, at 4 threads up to placement and 3 from the
 clock tree on (a trial).
-Run d4's is ``make path-geometry``'s on the second ECO round's database
-(SS, func, extracted), at the make files' counts; its area was not
-measured.
+Run d4's is sign-off's (signoff run ``gaillac_rtr_drop``, SIGNOFF PASS,
+in ``runs/signoff.csv``) on the second ECO round's database: setup at SS in
+mode func, DRC by sign-off's check, and utilization by the own targets
+check, which holds the drop to about 48% and lists 44.28% as open
+(``signoff/pending``). ``make path-geometry`` gave the same +1.0 ps before
+it.
 Run d2's is ``make path-geometry``'s on its routed database before the ECO
 (SS, func, the flow's extracted parasitics); its DRC count is the detailed
 router's.

@@ -157,10 +157,84 @@ the round's estimate (-3.5 ps) was 4.5 ps worse than the extraction. The
 AXI output path is timed here with both clocks in one session, which sign-off
 does one corner at a time; the AXI sessions' own figure for it was +7.9 ps.
 
-Not run: the drop's sign-off run, its own checks (utilization, SLVT share,
-scan shift, four-state) and its views. The first round's hold buffer at a
-port with a long input wire is a cause that the ECO does not guard against:
-the second round mended it by sizing, with 2.3 ps left, and a later run can
-meet it again.
+The first round's hold buffer at a port with a long input wire is a cause
+that the ECO does not guard against: the second round mended it by sizing,
+with 2.3 ps left (2.0 ps at sign-off, below), and a later run can meet it
+again.
+
+Sign-off
+--------
+
+In the next session the build folder was still there. In the same clone,
+moved to ``3137550`` (the commits after ``c4c8184`` change documents only),
+``make flow-vars REVISION=drop`` wrote the drop's variable file again
+(``drop-copy`` kept the copy: its inputs were unchanged), and
+``make signoff-check REVISION=drop SIGNOFF_ARGS=--record`` ran on the second
+round's layout from 04:49 UTC, with ``make views REVISION=drop`` beside it.
+The release run of both revisions (another clone and build folder) started
+a minute later and took its light stages beside it; the sign-off run held
+the release's lock file, so that no detailed route ran beside it.
+
+The verdict, after 144 minutes (the timing audits of func and shift at SS
+ended at 7,646 s)::
+
+  PASS  frozen       3 of 3 items passed, 393 s
+  PASS  drc          3 of 3 items passed, 790 s
+  PASS  lvs          7 of 7 items passed, 1627 s
+  PASS  slack        36 of 36 items passed, 2497 s
+  PASS  clocks       16 of 16 items passed, 7648 s
+  PASS  ir           2 of 2 items passed, 7917 s
+  PASS  routing      6 of 6 items passed, 8654 s
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS gaillac_rtr_drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff run ``gaillac_rtr_drop``)
+     - Run d4
+   * - Setup, func, SS / TT / FF
+     - +1.0 ps (``axi_rst_n`` to ``axi_rvalid``) / +52.1 ps / +81.0 ps
+   * - Setup, ``vault_out_ready`` to ``vault_out_flit`` registers, SS
+     - +2.0 ps
+   * - Setup, shift, SS
+     - +1.85 ns
+   * - Hold, func, SS / TT / FF
+     - +11.4 ps / +7.2 ps / +3.5 ps (``axi_rst_n`` to ``axi_bvalid``)
+   * - Forwarded share at 3:1, worst transmit port
+     - 75.00% (goal 73.5 to 76.5%); with the vault spread over two and four
+       ports 80.3% and 87.25%, printed and not judged
+   * - Saturated transmit load, pass-through latency
+     - 100%, 9 cycles
+   * - IR drop, port skew, clock skew
+     - 2.20%, 35.4 ps, 61.1 ps
+   * - Power at the workload
+     - 235.9 mW (170.7 mW of it the macros' Liberty)
+   * - Synthesized cells, placed cells, registers
+     - 133,743, 144,779, 24,393
+   * - Die, outline, pins (``frozen`` against the base's run p14 database)
+     - 62,167 um2 at 1.5:1, kept
+
+``runs/signoff.csv`` now holds this run's rows for ``gaillac_rtr_drop``
+beside run p14's for ``gaillac_rtr``.
+
+Views PASS: 11 views in ``build/views/drop``, 13 minutes of sessions; the
+fast model's clock-to-output differs from the slow one's (``tx0_valid``,
+smallest load: 466.6 ps at FF, 793.3 ps at SS), as one corner to a session
+gives.
+
+The targets check of ``0b55270`` (run from the main clone on the same
+database) holds the drop to the specification's "about 48%":
+
+::
+
+  targets: OPEN utilization          44.28%                             target 48% (47.5 to 48.5)
+  targets: PASS slvt_share           4.89% (7083 cells)                 target at most 28%
+  targets: PASS macro_offset_ff      70.9 ps (mean 89.9)                target at least 60 ps
+
+It is listed in ``signoff/pending`` with its cause: 20,944 um2 of cells and
+taps against the base's 20,507 um2 (run p14), 2.1% more, where the
+requirements expect about 8% more logic; the outline is the base's, and the
+design is not padded.
 
 Picture: ``d4_final.png`` (routed, second round).

@@ -1,0 +1,48 @@
+Run r1: release 1.0, make signoff of both revisions from an empty build folder
+==============================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of ``3137550`` with
+an empty build folder (its own, under ``/var/cache``), at the make files'
+thread counts (8 up to placement, 12 from the clock tree on). It started on
+2026-12-23 at 04:50 UTC. The command builds the base and signs it off while
+it builds the drop beside it, then signs off the drop
+(``scripts/signoff_both.sh``).
+
+The run is in progress. A session's stop ends it, and the next session runs
+the same command in the same clone and build folder: the stage stamps keep
+every stage that ended, and the stage that was cut off runs again from its
+start.
+
+The drop's sign-off run of run d4 (another clone and build folder) ran for
+the first 144 minutes, and held this run's lock file (``HEAVY_LOCK`` set to
+it on that command line), so that neither revision's detailed route started
+beside it.
+
+Session of 2026-12-23
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base (minutes)
+     - Drop (minutes)
+     - Result
+   * - Synthesis, floorplan, placement
+     - 4, 4, 15
+     - 3, 1, 15
+     - constraints checks PASS (func, shift, flow) on both
+   * - Clock tree, AXI step, global route
+     - 8, 5, 14
+     - 11, 5, 18
+     - macro clock check PASS on both at the clock tree; global route
+       repair inserted 235 and 602 hold buffers, the same counts as runs
+       p14 and d4
+   * - Detailed route
+     - waited for the lock until 07:14 UTC
+     - waits for the base's
+     -
+
+The base's synthesized netlist is byte-identical to run p14's, kept in the
+build folder of runs p14 and d4. The drop's differs from run d4's only in
+its ``src`` attributes, which name the build folder of the copy.

@@ -12,10 +12,17 @@ and `doc/interface.rst`.
 
 ## Status
 
-The base revision is **signed off**: signoff run `gaillac_rtr` on run p14's layout gave
-SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), and every own check passes on the same layout. The revision drop is **not signed
-off**: it has not been through sign-off since its fix at the cause of run d2's miss.
+Both revisions are **signed off**, each on its own layout: signoff run `gaillac_rtr` gave
+SIGNOFF PASS on the base's run p14 (28 groups passed), and signoff run `gaillac_rtr_drop` gave
+SIGNOFF PASS on the drop's run d4 (29 groups passed, the `frozen` check holding its pins, pin
+order and outline to run p14's database). One target of the drop is open: its utilization is
+44.28%, not the specification's "about 48%", since the weighted arbitration as built adds 2.1% of
+cell area to the base, not the 8% of logic that the requirements estimate; it is listed in
+`signoff/pending` and the design is not padded. **Release 1.0 is not made yet**: its run r1
+(`make signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder, at
+`3137550`) started on 2026-12-23 and goes on from its stage stamps in a later session (section
+"Release 1.0" below). The figures in the tables come from runs p14 and d4, not from the release
+run.
 
 **Run p14** (`runs/p14_two_rounds_from_empty.rst`) is `make signoff REVISION=base
 SIGNOFF_ARGS=--record` from a clean clone of `88e6ae7` with an empty build folder, through both
@@ -33,25 +40,21 @@ through all 16 chains, the targets, among them utilization at 43.55%, and the pi
 
 **Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
 allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
-requirements alone (findings DD-01 to DD-09 in `doc/design_review.rst`). Run d2
-(`runs/d2_drop_routed.rst`) routed it clean in the base's outline and pins, with its worst setup
-at SS -25.2 ps before the ECO and -7.3 ps after the ECO's sizing, on paths from a popped queue
-head's `advanced` flag, through the release of its reservation, into other queues' `blocked`
-registers. 3850c9f changes the drop's RTL at that cause: each queue's reservation checks are
-taken on the held reservation and on the claim, and each output's update chooses last. Run d3
-(`runs/d3_drop_blocked_flags.rst`, a trial at 4 and 3 threads) took it through global route:
-the route's repair ends at -0.7 ps on 4 endpoints (run d1: -8.7 ps on 66), with 133,763
-synthesized cells. On the bench with the patches (9ddf744, which adds the ejection output's
-reservation to `reserve`), all 12 runs pass, the forwarded share at 3:1 is 75.00% in every
-window (goal 73.5 to 76.5%), lines and branches are 100%, and 30 of 30 and 20 of 20 mutants are
-caught (signoff run `function_drop`; since 1332771 the ejection cases are in the base's bench and
-the drop's takes them from there, with the same results). Run d4 (`runs/d4_drop_pinned.rst`)
-took the drop at the make files' thread counts through detailed route (0 violations, -28.6 ps at
-SS before the ECO) and both ECO rounds. The first round's hold buffer at the `vault_out_ready`
-port, a weak buffer driving 72 um, cost 77 ps at SS and left -37.1 ps; the second round sized
-it up, and its extracted worst setup at SS is +1.0 ps (`make path-geometry`, the allocator's
-register paths +8.4 ps, the allocation loop +62.5 ps). The drop has no sign-off run yet, and
-its own checks and views were not run.
+requirements alone (findings DD-01 to DD-09 in `doc/design_review.rst`). On the bench with the
+patches all 12 runs pass, the forwarded share at 3:1 is 75.00% in every window (goal 73.5 to
+76.5%), lines and branches are 100%, and 30 of 30 and 20 of 20 mutants are caught (since 1332771
+the ejection-output reservation cases are in the base's bench and the drop's takes them from
+there). **Run d4** (`runs/d4_drop_pinned.rst`) took the drop (RTL of 3850c9f) at the make files'
+thread counts through detailed route (0 violations, -28.6 ps at SS before the ECO) and both ECO
+rounds, with two deviations from one `make eco REVISION=drop`: the second round stopped in its
+repair with RSZ-0074, c4c8184 fixed the ECO at that cause, and the round ran again alone from the
+first round's results; the sign-off run came in the next session, on the kept layout, at
+`3137550` (documents only after c4c8184). The first round's hold buffer at the `vault_out_ready`
+port, a weak buffer driving 72 um, cost 77 ps at SS; the second round sized it up (+2.0 ps at
+sign-off). `make signoff-check REVISION=drop SIGNOFF_ARGS=--record` took 144 minutes and gave
+SIGNOFF PASS; its own checks passed, with the targets check of that clone holding the drop to the
+base's utilization band, and the targets check of `0b55270`, which holds it to about 48%, gives
+OPEN on the same database. `make views REVISION=drop` wrote its 11 views.
 
 The base revision, run p14 (`make signoff REVISION=base` from `88e6ae7`, sign-off at `96e2a71`):
 
@@ -77,6 +80,30 @@ The base revision, run p14 (`make signoff REVISION=base` from `88e6ae7`, sign-of
 | Four-state reset check | no control output unknown after reset | passes on the RTL, the synthesized netlist and the final netlist (33 control outputs, 2,112 samples, none unknown) | run p14, `make own-checks` |
 | Placed standard cells | about 147,000 (planned 46,000 before synthesis, corrected; synthesized cells at most 150,000) | 130,734 synthesized (as sign-off counts), 140,694 on the ECO's database | run p14 |
 
+The revision drop, run d4 (`make place eco REVISION=drop` from `c4c8184` with the second ECO
+round run again alone, sign-off at `3137550`):
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Bench runs | all pass | 12 of 12 (15 items), and the bench on the netlists (24 items) | signoff run `gaillac_rtr_drop`, run d4 |
+| Forwarded share at 3:1, worst transmit port, 1, 2 and 4 forwarding receive ports | 73.5 to 76.5% | 75.00% (vault spread over 2 and 4 ports: 80.3% and 87.25%, printed, not judged) | bench `FIGURE bench_forwarded_share_pct`, signoff run `gaillac_rtr_drop`, run d4 |
+| Saturated transmit load (least busy port), at reset weights and at 3:1 | at least 99% | 100% | signoff run `gaillac_rtr_drop`, run d4 |
+| Pass-through latency without contention, at reset weights and at 3:1 | at most 10 cycles | 9 cycles | signoff run `gaillac_rtr_drop`, run d4 |
+| Line and branch coverage | 90% each | 100% of lines and branches (2 points excluded with reason) | signoff run `gaillac_rtr_drop`, run d4 |
+| Mutants (all / control) | 85% / 70% | 100% / 100% | signoff run `gaillac_rtr_drop`, run d4 |
+| Setup, routed, extracted | 0 | SS +1.0 ps (`axi_rst_n` to `axi_rvalid`), `vault_out_ready` +2.0 ps; TT +52.1 ps, FF +81.0 ps; shift mode +1.85 ns | signoff run `gaillac_rtr_drop`, run d4 |
+| Hold, routed, every corner and mode | 0 | SS +11.4 ps, TT +7.2 ps, FF +3.5 ps | signoff run `gaillac_rtr_drop`, run d4 |
+| Slew, capacitance, fanout; DRC, LVS | limits; none, match | met; pass | signoff run `gaillac_rtr_drop`, run d4 |
+| IR drop | at most 3% per rail | 2.20% | signoff run `gaillac_rtr_drop`, run d4 |
+| Pins, pin order, outline | the base's | kept (`frozen` against run p14's database); pin table equal to `doc/pin_order.rst` | signoff run `gaillac_rtr_drop`, `make own-checks REVISION=drop`, run d4 |
+| Routing, grid, macros, equivalence, RTL match, crossings, power, clocks, SDC, exceptions | pass | pass (port skew 35.4 ps, clock skew 61.1 ps) | signoff run `gaillac_rtr_drop`, run d4 |
+| Power at the workload | no target | 235.9 mW (170.7 mW of it the macros' Liberty) | signoff run `gaillac_rtr_drop`, run d4 |
+| Utilization | about 48% | **44.28%, open** (`signoff/pending`): 20,944 um2 of cells and taps, 2.1% more than the base's | run d4, `make targets REVISION=drop` at `0b55270` |
+| Size | about 8% more logic than the base | 133,743 synthesized cells (base 130,734, +2.3%), 144,779 placed (+2.9%) | signoff run `gaillac_rtr_drop`, run d4 |
+| SLVT share | at most 28% | 4.89% of cells (7,083) | run d4, `make targets REVISION=drop` |
+| Scan shift, four-state reset check | every chain shifts; no unknown control output | 16 chains, 24,393 flops, 0 failures; RTL and both netlists pass | run d4, `make own-checks REVISION=drop` |
+| Macro clock lead at FF | at least 60 ps | 70.9 ps least (mean 89.9) | run d4, `make targets REVISION=drop` |
+
 Every timing and power figure rests on the macro's typical-only Liberty and is an estimate.
 
 ### Size
@@ -100,27 +127,42 @@ with two.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
-- The revision drop: run d4 took it at the make files' counts through both ECO rounds (+1.0 ps
-  at SS extracted, by `make path-geometry`); its sign-off run, own checks and views have not
-  run. The ECO's hold repair can put a weak buffer ahead of a port's long input wire (run d4's
-  first round, 77 ps at SS on `vault_out_ready`), which only the second round's sizing mended;
-  nothing in the ECO guards against it. Both ECO rounds run again on the next `make eco
-  REVISION=drop`, since c4c8184 changed their scripts. Its plan adds about 1% of cells,
-  not the 8% of the requirements, so its utilization stays near the base's rather than at the 48%
-  that the requirements expect; the design is not padded to reach it. The drop's allocation model
-  (`make model REVISION=drop`) checks the group rule's waits with two receive ports; the
-  four-port figures, among them "at most four reservations of others", are derived by hand.
-  `WEIGHT` writes that keep coming before a round's local grants end can hold off a port's
-  receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision drop").
-- Release 1.0: `make signoff` of both revisions serializes the steps of 40 to 47 GiB each (the
-  detailed route, both ECO rounds' detailed routes and the two-hour sign-off run of each
-  revision), about 7.5 hours on this machine on runs p14 and d4, so it takes more than one session
-  and resumes from the stage stamps; it has not been run for both revisions.
+- The revision drop's utilization: 44.28% on run d4, against about 48% (`signoff/pending`, row
+  `targets:gaillac_rtr_drop:utilization`; the targets check ends OPEN on it). Its plan adds 2.1%
+  of cell area and 2.3% of synthesized cells, not the 8% of logic that the requirements expect,
+  and the outline is the base's; the design is not padded to reach the figure.
+- The ECO's hold repair can put a weak buffer ahead of a port's long input wire (run d4's first
+  round, 77 ps at SS on `vault_out_ready`), which only the second round's sizing mended (+2.0 ps
+  at sign-off); nothing in the ECO guards against it. Run d4's AXI reset path to `axi_rvalid`
+  signs off with +1.0 ps at SS.
+- The drop's allocation model (`make model REVISION=drop`) checks the group rule's waits with two
+  receive ports; the four-port figures, among them "at most four reservations of others", are
+  derived by hand. `WEIGHT` writes that keep coming before a round's local grants end can hold
+  off a port's receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision
+  drop").
+- Release 1.0 (section "Release 1.0"): run r1 has not ended. `make signoff` of both revisions
+  serializes the steps of 40 to 47 GiB each (the detailed route, both ECO rounds' detailed routes
+  and the sign-off run of each revision, 120 and 144 minutes on runs p14 and d4), about 7.5 hours
+  of this machine, so it takes more than one session and resumes from the stage stamps.
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - Limits of the credit reservation (one per output) and the waits that remain are in
   `doc/specification.rst` and `doc/deadlock.rst`; the routers of a link must still be reset
   together (`doc/integration.rst`).
+
+## Release 1.0
+
+Release 1.0 is `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
+folder: both revisions rebuilt to GDS through both ECO rounds, `signoff run` on each, the own
+checks and the views. It is not made yet.
+
+Run r1 (`runs/r1_release.rst`) is that command in a clean clone of `3137550` with an empty build
+folder, started on 2026-12-23 at 04:50 UTC. Up to this commit it has run synthesis, floorplan,
+placement, the clock tree, the AXI step and global route of both revisions, and stands in their
+detailed routes; the session's stop ends it there, and the next session runs the same command in
+the same clone and build folder, which goes on from the stage stamps. Its figures will replace
+those of runs p14 and d4 in the tables above, each naming run r1 and its commit, with the time
+that it took. The commits after `3137550` change no input of a flow stage.
 
 ## Tools
 
