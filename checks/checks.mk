@@ -13,6 +13,11 @@ TARGETS_NAME ?= gaillac_rtr
 TARGETS_UTILIZATION ?= 44 43.5 44.5
 TARGETS_ENV = TARGETS_DESIGN=$(TARGETS_DESIGN) TARGETS_NAME=$(TARGETS_NAME) TARGETS_UTILIZATION='$(TARGETS_UTILIZATION)'
 
+# Each revision's simulations work in a folder of their own, since both
+# revisions' own checks can run at once (scripts/signoff_both.sh) on files of
+# the same names
+export CHECKS_WORK = build/checks/$(REVISION)
+
 # Run openroad with the flow's library lists and wire settings
 CHECKS_OPENROAD = bash -c 'test -f $(CHECKS_VARS) || { echo "checks: FAIL $(CHECKS_VARS) is missing, run make flow-vars"; exit 1; }; \
 	set -a; source $(CHECKS_VARS); exec openroad -no_init -no_splash -threads 4 -exit "$$0"'
@@ -23,10 +28,10 @@ CHECKS_OPENROAD = bash -c 'test -f $(CHECKS_VARS) || { echo "checks: FAIL $(CHEC
 # Run every own check, going on past a failure
 # A check that passes with items listed in signoff/pending ends OPEN.
 own-checks:
-	@mkdir -p build/checks/logs; \
+	@mkdir -p $(CHECKS_WORK)/logs; \
 	failed=""; open=""; \
 	for check in xprop-rtl xprop-synth xprop-final scan-shift targets pin-table-check; do \
-		log=build/checks/logs/$$check$(SIGNOFF_SUFFIX).log; \
+		log=$(CHECKS_WORK)/logs/$$check.log; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $$log 2>&1; then \
 			if grep -q "^[a-z_-]*: OPEN" $$log; then open="$$open $$check"; fi; \
 		else \

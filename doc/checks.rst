@@ -46,7 +46,8 @@ The defaults are the ECO's final results in ``build/flow/eco/results``
 a check on an earlier stage, name the file, for example
 ``make scan-shift SCAN_DESIGN=build/flow/base/results/3_place.odb``. A
 missing file, a tool that stops or a simulation that ends without its verdict
-line fails the check. Logs go to ``build/checks/``.
+line fails the check. Logs go to ``build/checks/REVISION/`` (``base`` or
+``drop``), one folder for each revision, since both can run at once.
 
 Four-state reset check
 ----------------------

@@ -75,6 +75,10 @@ run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 # revisions are built side by side they take turns on this lock, so that the
 # machine's 48 GB holds one of them at a time.
 HEAVY_LOCK = flock $(CURDIR)/build/heavy.lock
+# A sign-off run takes about 15 GB, so the two revisions' runs share the lock
+# (flock -s) and run side by side, while a detailed route waits for both and
+# neither starts beside a route.
+SIGNOFF_LOCK = flock -s $(CURDIR)/build/heavy.lock
 
 # Build the clock tree and repair timing at both corners, then repair the
 # AXI paths' hold one corner and one mode at a time, in a stage of its own
@@ -188,7 +192,7 @@ signoff-revision:
 signoff-check:
 	@mkdir -p build
 	@status=0; \
-	$(HEAVY_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if $(ROUTE_MAKE) -pq __no_such_target__ 2>/dev/null | grep -q '^own-checks:'; then \
 		$(ROUTE_MAKE) own-checks || status=1; \
 	else \

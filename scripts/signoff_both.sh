@@ -2,43 +2,78 @@
 # Sign-off of both revisions
 #
 # Arguments: the make command of this project, without a target.
-# The base is built and signed off while the drop is built beside it. The
-# drop's sign-off comes last, since it holds the drop's pins and outline to
-# the base's final database. Detailed routes and sign-off runs take turns on
-# the lock that flow/route.mk names, so only one of them holds its 25 to
-# 40 GB at a time.
+# Both revisions are built side by side through their ECOs. The base's
+# sign-off run, own checks and views start as soon as the base's ECO ends;
+# the drop's start once both ECOs have ended, since the drop's sign-off holds
+# its pins and outline to the base's final database. Detailed routes take the
+# lock that flow/route.mk names one at a time, so that only one of them holds
+# its 40 GB; the two sign-off runs (about 15 GB each) share it, so that they
+# run side by side but never beside a route.
 set -u -o pipefail
 make_command=("$@")
 mkdir -p build/logs
 start=$SECONDS
+# Logs of this call, named by its start, so that a run that goes on from its
+# stage stamps in a later session keeps the logs of the earlier one
+stamp=$(date -u +%Y%m%dT%H%M)
 
-# Run one make goal with its lines marked by revision
+# Run make goals of one revision with its lines marked, into a log
 run_marked() {
-    local revision="$1"
-    shift
-    "${make_command[@]}" REVISION="$revision" "$@" 2>&1 | sed -u "s/^/[$revision] /"
+    local revision="$1" log="$2"
+    shift 2
+    "${make_command[@]}" REVISION="$revision" "$@" 2>&1 | sed -u "s/^/[$revision] /" | tee -a "$log"
 }
 
-# Build and sign off the base, and build the drop beside it
-echo "signoff: building both revisions, the base signed off first"
-run_marked base signoff-revision | tee build/logs/signoff_base.log &
-base_job=$!
-run_marked drop place eco | tee build/logs/signoff_drop_flow.log &
-drop_job=$!
+# Sign off one revision and write its views, going on past a failure
+sign_off() {
+    local revision="$1" log="build/logs/signoff_$1_$stamp.log" status=0
+    run_marked "$revision" "$log" signoff-check || status=1
+    run_marked "$revision" "$log" views || status=1
+    return "$status"
+}
+
+echo "signoff: building both revisions through their ECOs"
+echo "signoff: logs in build/logs/signoff_*_$stamp.log"
+run_marked base "build/logs/signoff_base_flow_$stamp.log" place eco &
+base_flow=$!
+run_marked drop "build/logs/signoff_drop_flow_$stamp.log" place eco &
+drop_flow=$!
 
 status=0
-wait "$base_job" || { echo "signoff: the base's build or sign-off failed"; status=1; }
-wait "$drop_job" || { echo "signoff: the drop's build failed"; status=1; }
-
-# Sign off the drop
-if [ -f build/flow/drop_eco/results/6_final.odb ] && [ -f build/flow/eco/results/6_final.odb ]; then
-    run_marked drop signoff-check | tee build/logs/signoff_drop.log || status=1
-    run_marked drop views | tee -a build/logs/signoff_drop.log || status=1
+base_signoff=""
+if wait "$base_flow"; then
+    echo "signoff: the base's ECO ended after $(( (SECONDS - start) / 60 )) min, signing off the base"
+    sign_off base &
+    base_signoff=$!
 else
-    echo "signoff: FAIL, the drop is not signed off, since a final database is missing"
+    echo "signoff: FAIL, the base's build failed, so neither revision is signed off"
     status=1
 fi
 
+drop_signoff=""
+if ! wait "$drop_flow"; then
+    echo "signoff: FAIL, the drop's build failed, so the drop is not signed off"
+    status=1
+elif [ -z "$base_signoff" ] || [ ! -f build/flow/eco/results/6_final.odb ]; then
+    echo "signoff: FAIL, the drop is not signed off, since the base's final database is missing"
+    status=1
+elif [ ! -f build/flow/drop_eco/results/6_final.odb ]; then
+    echo "signoff: FAIL, the drop is not signed off, since its final database is missing"
+    status=1
+else
+    echo "signoff: the drop's ECO ended after $(( (SECONDS - start) / 60 )) min, signing off the drop"
+    sign_off drop &
+    drop_signoff=$!
+fi
+
+if [ -n "$base_signoff" ]; then
+    wait "$base_signoff" || { echo "signoff: the base's sign-off, own checks or views failed"; status=1; }
+fi
+if [ -n "$drop_signoff" ]; then
+    wait "$drop_signoff" || { echo "signoff: the drop's sign-off, own checks or views failed"; status=1; }
+fi
+
 echo "signoff: both revisions took $(( (SECONDS - start) / 60 )) min"
-grep -h "^\[[a-z]*\] SIGNOFF \|^\[[a-z]*\] own-checks:" build/logs/signoff_base.log build/logs/signoff_drop.log 2>/dev/null
+grep -h "^\[[a-z]*\] SIGNOFF \|^\[[a-z]*\] own-checks:\|^\[[a-z]*\] views: \(PASS\|FAIL\)" \
+    "build/logs/signoff_base_$stamp.log" "build/logs/signoff_drop_$stamp.log" 2>/dev/null
 exit "$status"

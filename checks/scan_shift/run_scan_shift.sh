@@ -16,7 +16,8 @@ name=$(basename "$design" .odb)
 if [ -n "$case_script" ]; then
   name="$name.$(basename "$case_script" .tcl)"
 fi
-work="build/checks/scan_shift/$name"
+# CHECKS_WORK keeps each revision's work apart (checks/checks.mk)
+work="${CHECKS_WORK:-build/checks}/scan_shift/$name"
 mkdir -p "$work"
 
 # Write the netlist

@@ -19,7 +19,8 @@ else
   name=$(basename "$design" .v)
   sources="$design"
 fi
-work="build/checks/xprop/$name"
+# CHECKS_WORK keeps each revision's work apart (checks/checks.mk)
+work="${CHECKS_WORK:-build/checks}/xprop/$name"
 mkdir -p "$work"
 
 # Build the kit's cell models
