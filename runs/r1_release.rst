@@ -38,11 +38,29 @@ Session of 2026-12-23
      - macro clock check PASS on both at the clock tree; global route
        repair inserted 235 and 602 hold buffers, the same counts as runs
        p14 and d4
-   * - Detailed route
-     - waited for the lock until 07:14 UTC
-     - waits for the base's
-     -
+   * - Detailed route, final report
+     - 137 (of it 49.6 routing, from 07:14 UTC, when run d4's sign-off run
+       let go of the lock), 7
+     - 185 (of it 50.4 routing, from 08:05 UTC, after the base's), 7
+     - 1,211,255 and 1,248,505 um of wire, the same as runs p14 and d4;
+       peaks 38.8 and 39.6 GB; 0 violations; macro clock check PASS on
+       both final databases
+   * - ECO, first round
+     - from 08:14 UTC; repair sessions to 08:45, then the detailed route
+       from about 09:00 (after the drop's route): stopped twice with
+       DRT-1231 on the same pin as run p14
+       (``u_switch_allocator.g_source[3].g_queue[0].g_active.body[0][6]``'s
+       scan enable), clean at the third attempt (26.8 minutes, 38.9 GB);
+       fill and final report running at 10:25 UTC
+     - from 09:10 UTC; repair sessions ended (481 nets to route in
+       detail), its detailed route waiting for the lock
+     - cut off by the session's stop, with the stages after it
 
 The base's synthesized netlist is byte-identical to run p14's, kept in the
 build folder of runs p14 and d4. The drop's differs from run d4's only in
 its ``src`` attributes, which name the build folder of the copy.
+
+At the session's stop (about 10:30 UTC) the base's first ECO round was in
+its final report and the drop's first round was waiting for its detailed
+route; both, and everything after them, run again in the next session. No
+sign-off run of run r1 has been made yet.

@@ -157,10 +157,12 @@ folder: both revisions rebuilt to GDS through both ECO rounds, `signoff run` on 
 checks and the views. It is not made yet.
 
 Run r1 (`runs/r1_release.rst`) is that command in a clean clone of `3137550` with an empty build
-folder, started on 2026-12-23 at 04:50 UTC. Up to this commit it has run synthesis, floorplan,
-placement, the clock tree, the AXI step and global route of both revisions, and stands in their
-detailed routes; the session's stop ends it there, and the next session runs the same command in
-the same clone and build folder, which goes on from the stage stamps. Its figures will replace
+folder, started on 2026-12-23 at 04:50 UTC. In its first session it ran synthesis, floorplan,
+placement, the clock tree, the AXI step, global route, detailed route (0 violations, the same
+wire lengths as runs p14 and d4) and the final report of both revisions, and the ECOs' first
+rounds up to their detailed routes; the session's stop cut it off there. The next session runs
+the same command in the same clone and build folder, moved to the present commit, which goes on
+from the stage stamps; since 683cd79 `make signoff` runs the two sign-off runs side by side. Its figures will replace
 those of runs p14 and d4 in the tables above, each naming run r1 and its commit, with the time
 that it took. The commits after `3137550` change no input of a flow stage.
 
