@@ -202,10 +202,12 @@ module rtr_tx_port
   assign stage_full_next = !in_reset && occupied_next[STAGE_ENTRIES-1];
 
   // Count cycles since the last idle
+  // The count stops at its largest value, the largest interval, so a raised
+  // interval or one set after a long run at 0 sees every flit sent.
   always_ff @(posedge clk) begin
     if (in_reset || !send) begin
       busy_cycles <= '0;
-    end else if (!idle_due) begin
+    end else if (busy_cycles != '1) begin
       busy_cycles <= busy_cycles + 1'b1;
     end
   end

@@ -152,11 +152,8 @@ module rtr_vault_port
   end
 
   // Count flits accepted and not yet read
-  // Ready comes straight from its register, which takes the reset pin, so it
-  // falls in the second reset cycle and rises in the second cycle after it. A
-  // path from rst_n to vault_in_ready within the cycle would leave about 20 ps
-  // between the two port budgets.
-  assign vault_in_ready = ready_q;
+  // The reset pin holds ready low in every reset cycle, the first included.
+  assign vault_in_ready = ready_q & {CLASS_COUNT{rst_n}};
 
   for (genvar c = 0; c < CLASS_COUNT; c++) begin : g_class
     assign accept[c] = vault_in_valid && vault_in_class == c && vault_in_ready[c];

@@ -84,14 +84,15 @@ set vault_inputs [get_ports -filter "direction == input" vault_*]
 set vault_outputs [get_ports -filter "direction == output" vault_*]
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set control_inputs [get_ports {rst_n clk_div_en}]
+set reset_inputs [get_ports rst_n]
+set control_inputs [get_ports clk_div_en]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
 # Every port while scan shifts
 if {$mode eq "shift"} {
     set outside [at_mean_arrival clk]
-    set inputs [concat $link_inputs $vault_inputs $axi_inputs $control_inputs $scan_inputs]
+    set inputs [concat $link_inputs $vault_inputs $axi_inputs $reset_inputs $control_inputs $scan_inputs]
     set outputs [concat $link_outputs $vault_outputs $axi_outputs $scan_outputs]
     set_input_delay {*}$outside -max 4000 $inputs
     set_input_delay {*}$outside -min 0 $inputs
@@ -111,7 +112,13 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 550 $vault_outputs
     set_output_delay {*}$outside -min 0 $vault_outputs
 
-    # Resets, clock enable and scan ports
+    # Core reset
+    # It comes from a register beside the south edge and holds vault_in_ready
+    # low within the cycle.
+    set_input_delay {*}$outside -max 150 $reset_inputs
+    set_input_delay {*}$outside -min 0 $reset_inputs
+
+    # Clock enable and scan ports
     set_input_delay {*}$outside -max 400 [concat $control_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0 [concat $control_inputs $scan_inputs]
     set_output_delay {*}$outside -max 400 $scan_outputs
