@@ -247,7 +247,7 @@ module rtr_axi_regs
   // Load the read data
   // The data and code are loaded at every read edge, held or not, because
   // neither shows until the valid rises. This keeps rst_n out of their
-  // enables, where its 400 ps input delay left no room for the fanout.
+  // enables and its fanout small.
   always_ff @(posedge axi_clk) begin
     if (read_hold) begin
       axi_rdata <= cnt_data;
