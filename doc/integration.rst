@@ -81,7 +81,9 @@ Resets
 
 Both resets are synchronous and active low, and ``clk`` and ``clk_div_en``
 must keep running while either is asserted. Hold ``rst_n`` low for at least
-8 core cycles.
+8 core cycles. Drive ``rst_n`` from a register beside the block's south
+edge, because it holds ``vault_in_ready`` low within the cycle and has only
+150 ps outside the block.
 
 A chip reset that clears the block and configures it before traffic works
 in this order:
@@ -218,8 +220,9 @@ The vault must take every flit on ``vault_out`` within a bounded time,
 whatever its class and whatever ``vault_in_ready`` shows. On ``vault_in`` it
 may interleave the two classes.
 
-``vault_in_ready[c]`` comes straight from a register and promises one free
-entry in the injection queue of class c, counting every flit already taken.
+``vault_in_ready[c]`` comes from a register, gated by ``rst_n`` within the
+cycle, and promises one free entry in the injection queue of class c,
+counting every flit already taken.
 Once high it stays high until a flit of class c transfers or ``rst_n``
 falls. Sample it in a register at the vault and decide each offer for the
 next cycle from that sample, as "Gaillac-RTR interface", section "Vault
@@ -235,9 +238,10 @@ side covers it. On run p7's ECO database at SS, ``make vault-loop`` found
 the block's own layout, and your timing closes against the port budgets,
 so keep the registered copy.
 
-In a core reset ``vault_in_ready`` falls in the second cycle in which
-``rst_n`` is low. It is 2'b11 again from cycle r+1, where r is the first
-cycle with ``rst_n`` high, so a flit offered in cycle r is not taken.
+In a core reset ``vault_in_ready`` is 2'b00 in every cycle in which
+``rst_n`` is low, the first included, so the vault keeps any flit that it
+offers then. It is 2'b11 again from cycle r+1, where r is the first cycle
+with ``rst_n`` high, so a flit offered in cycle r is not taken.
 
 Port budgets
 ------------
@@ -258,15 +262,20 @@ Port budgets
    * - ``axi_*``
      - 900 ps
      - AXI clock, 2,000 ps
-   * - ``rst_n``, ``clk_div_en``
+   * - ``rst_n``
+     - 150 ps
+     - ``clk``, 1,000 ps
+   * - ``clk_div_en``
      - 400 ps
      - ``clk``, 1,000 ps
 
-Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. One
-input reaches outputs within one AXI cycle: ``axi_rst_n`` forces
-``axi_bvalid`` and ``axi_rvalid`` low, and that path has about 170 ps inside
-the block. The AXI readies come from registers. No core port has such a
-path.
+Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Two
+inputs reach outputs within the cycle. ``axi_rst_n`` forces ``axi_bvalid``
+and ``axi_rvalid`` low, and that path has about 170 ps inside the block.
+``rst_n`` forces ``vault_in_ready`` low, and that path has about 270 ps
+inside the block, between the 150 ps of ``rst_n`` and the 550 ps of the
+vault port. Every other output, the AXI readies included, comes from a
+register.
 
 Power
 -----
@@ -499,9 +508,9 @@ database and must not be swapped.
 The port budgets count from the mean clock arrival at the block's registers.
 Your clock tree must therefore reach the ``clk`` pin early by the insertion
 delay that the models give as the clock tree arcs of ``clk``, or the input
-hold arcs are not met. The one path from an input to outputs within a
-cycle, from ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid``, is a
-combinational arc in the models.
+hold arcs are not met. The two paths from an input to outputs within a
+cycle, from ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid`` and from
+``rst_n`` to ``vault_in_ready``, are combinational arcs in the models.
 
 ``make views`` on run p9's routed ECO database, in that run's outline of
 307.8 x 205.2 um, gave the models these figures. Each is the larger of the
@@ -540,9 +549,6 @@ insertion delay is that of a rising ``clk``.
      - 119.9
      - 81.0
      - 59.5
-
-No views have been written from a final database of the present outline,
-in either revision.
 
 Constraints
 ~~~~~~~~~~~
@@ -605,21 +611,9 @@ only)".
      - 100% (bench ``workload``, CI on ``c11f344``)
      - At least 99% at 1:1 and at 3:1, held by the drop's ``workload`` run
        (signoff run ``bench_drop`` at 7765670)
-   * - Size
-     - 130,734 synthesized cells, 140,694 placed, utilization 43.55% (run
-       p14)
-     - 133,743 synthesized cells, 144,779 placed, utilization 44.28% (run
-       d4), short of the specification's "about 48%", which is listed as
-       open
    * - Ports, pins, outline, clocks, resets, port budgets
      - As in these notes
      - The same
-   * - Layout
-     - Signed off: SIGNOFF PASS on run p14 (signoff run ``gaillac_rtr``),
-       setup at SS +1.9 ps, hold at FF +3.4 ps
-     - Signed off: SIGNOFF PASS on run d4 (signoff run
-       ``gaillac_rtr_drop``), setup at SS +1.0 ps, hold at FF +3.5 ps;
-       views in ``build/views/drop``
 
 ``WEIGHT`` k holds the weights of transmit port k less one: W\ :sub:`F` in
 bits [3:0] and W\ :sub:`L` in bits [11:8], each 1 to 16. The reset value 0
@@ -645,13 +639,5 @@ same pins, outline, clocks, resets, link and vault rules, port budgets and
 latency bound apply, and one pin order document covers both. The base stays
 buildable as the drop's fallback.
 
-Note what the drop has not yet shown. It has been run in the bench only, so
-its placed timing, area, utilization, IR drop and power are not measured,
-and its views do not exist. The base's allocation loop misses setup at SS
-by 42.8 ps in run p9, and the drop's weighting joins that loop. The
-specification expects the drop to close only if the base allocator it
-patches leaves at least 10 ps of setup slack at SS on the paths through the
-receive requests and the vault's grant.
-
-Neither revision is signed off yet. The results and their runs are listed
-in the specification's results table and in the README.
+Each revision's size, layout results and sign-off state, with the runs
+that gave them, are in the README's status tables.

@@ -57,8 +57,9 @@ Clocks, resets and test
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, synchronous
-     - sampled at ``clk``, 400 ps
+     - Core reset, active low, synchronous. It also holds
+       ``vault_in_ready`` low within the cycle.
+     - sampled at ``clk``, 150 ps
    * - ``axi_rst_n``
      - in
      - 1
@@ -218,7 +219,7 @@ Vault port (north edge)
      - out
      - 2
      - Bit c is high while the injection queue of class c can take a flit
-     - registered, 550 ps
+     - registered, then gated by ``rst_n``, 550 ps
    * - ``vault_out_flit``
      - out
      - 288
@@ -691,8 +692,9 @@ which is no earlier than cycle s+2 and no later than cycle s+4, provided
 router therefore still receives every start-up credit. Each slot of VC v
 freed during the burst keeps bit v high for one more cycle after it. A head
 accepted in cycle r reaches the buffer before the sender holds any credit,
-and its slot is returned like any other, so a sender that sends one must
-count it against the 32 credits of the burst.
+and its slot is returned like any other. A sender may send up to 32 flits
+of each VC from cycle r on, before the burst, and counts them against its
+32 credits.
 
 When ``rx<k>_far_ready`` falls while the router runs, the far end has been
 reset and its counters cleared. No credit is returned from two cycles after
@@ -722,13 +724,14 @@ has no effect and the vault may change the offered flit and class from
 cycle to cycle.
 
 Each class has its own injection queue of 8 flits. ``vault_in_ready[c]``
-comes straight from a register, and in cycle t it promises this:
+comes from a register and is gated by ``rst_n`` within the cycle, so it is
+low in every cycle in which ``rst_n`` is low. In cycle t it promises this:
 
 - High in cycle t means that queue c has a free entry in cycle t, counting
   every flit transferred before cycle t. A flit of class c offered in cycle
   t transfers.
 - Once high, it stays high until a flit of class c transfers or ``rst_n``
-  falls. It may fall in the cycle after a transfer of class c, and it rises
+  falls, and it is low in the cycle in which ``rst_n`` falls. It may fall in the cycle after a transfer of class c, and it rises
   at the earliest in the cycle after an entry is freed.
 
 The vault's ``vault_in_valid``, ``vault_in_class`` and ``vault_in_flit``
@@ -955,8 +958,11 @@ Requests that meet
        lacks credit, that output VC is reserved for it. No other packet is
        granted on the reserved VC until the reserving packet has been
        granted, and the output's other VCs carry on. Shorter packets can
-       therefore no longer take every credit as it returns. The bound is
-       given in "Gaillac-RTR specification", section "Fairness".
+       therefore no longer take every credit as it returns. A packet that
+       arrives while its VC, or its vault class, holds no other packet joins
+       this search a cycle after its first chance of a grant, so a head on
+       ``rx<k>`` in cycle 0 joins it in cycle 4. The bound is given in
+       "Gaillac-RTR specification", section "Fairness".
    * - One source with packets for several outputs
      - The source offers one packet at a time. Among its VCs (or classes)
        whose head packet has a free output and enough credit, it picks
@@ -973,8 +979,9 @@ Requests that meet
        value is used by every head whose lookup cycle is n+2 or later, that
        is a head on ``rx<k>`` or transferred on ``vault_in`` in cycle n+1
        or later. Every earlier packet keeps the route and VC of its own
-       lookup, even when it leaves after the write. A new ``TX_IDLE`` is used from cycle
-       n+2.
+       lookup, even when it leaves after the write. A new ``TX_IDLE`` is used
+       from cycle n+2, so an idle that it makes due is on the ``tx<k>``
+       pins from cycle n+3.
    * - ``WEIGHT`` write under traffic (revision drop only)
      - Let the AXI edge that performs the write end core cycle n. If the
        write changes ``WEIGHT`` k, transmit port k starts a new round in
@@ -985,7 +992,8 @@ Requests that meet
    * - Counter read under traffic
      - The order between the read and events on the pins within 8 cycles
        of the accepting AXI edge is free. A counter read after 16 cycles
-       without traffic on its port is exact.
+       without traffic on its port is exact. A read accepted before
+       ``rst_n`` falls returns a count from before the reset.
    * - Counter read while ``rst_n`` is low, or at the first AXI edge after
        it rises
      - Held, as given under reset behaviour.
@@ -1076,11 +1084,10 @@ configuration registers clear only at an AXI edge at which ``rst_n`` and
 Core inputs are ignored in every cycle in which ``rst_n`` is low, and the
 logic outside must ignore the core outputs in those cycles. The registered
 outputs reach their reset values no later than the third cycle in which
-``rst_n`` is low and keep them until it rises. ``vault_in_ready`` comes
-straight from a register that samples ``rst_n``, so it falls in the second
-cycle in which ``rst_n`` is low and rises one cycle after ``rst_n``. A flit
-that the vault transfers in the first low cycle is lost with the rest. All
-flits inside the router are lost. A core reset is also a reset of the four
+``rst_n`` is low and keep them until it rises. ``vault_in_ready`` is low in
+every cycle in which ``rst_n`` is low, the first included, so no flit
+transfers from the vault during a reset, and it rises one cycle after
+``rst_n``. All flits inside the router are lost. A core reset is also a reset of the four
 links. The neighbours' transmit counters toward this router must restart
 at 0 with it, and their receive ports must return credit for every free
 slot once this router is out of reset, which a Gaillac receive port does
@@ -1106,7 +1113,7 @@ when its far-end ready input follows this router's reset.
      - Credits on ``tx<k>_credit`` from cycle r on are counted. Counters
        start at 0, so nothing is sent before the far end returns credit.
    * - ``vault_in``
-     - ``vault_in_ready`` is 2'b00 from the second cycle.
+     - ``vault_in_ready`` is 2'b00 in every cycle.
      - ``vault_in_ready`` is 2'b11 from cycle r+1. A flit offered in cycle r
        is not taken.
    * - ``vault_out``
@@ -1117,7 +1124,9 @@ when its far-end ready input follows this router's reset.
        accepted, but its response is held.
      - A counter read accepted at the first AXI edge after ``rst_n`` rises
        is held too, because the counters clear one cycle after the reset.
-       A held counter read is answered within three AXI cycles of cycle r.
+       A held counter read is answered at the second AXI edge that ends
+       cycle r or a later cycle, and ``axi_rvalid`` is high from the AXI
+       cycle after that edge.
        The value counts events since reset, so it is 0 if no traffic has
        arrived.
    * - Counters

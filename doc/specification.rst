@@ -643,7 +643,8 @@ about the cycles between a tail and the first read of its packet. Whether one
 class alone sustains one flit per cycle of 5-flit packets has not been
 derived.
 
-``vault_in_ready`` comes straight from a register and promises one free
+``vault_in_ready`` comes from a register, gated by ``rst_n`` within the
+cycle so that no flit transfers in any reset cycle, and promises one free
 entry, counting every flit already taken. The vault must not use it within
 the cycle. The router may present ready as late as 420 ps into the cycle
 (1,000 ps less 30 ps uncertainty and the 550 ps outside), and the vault's
@@ -1458,57 +1459,7 @@ falls and rises again.
 Measured results
 ----------------
 
-Each figure names the run that gave it. Runs p1 and p2 are recorded in
-``runs/``, and the bench figures come from ``signoff run --only
-lock,design,bench,coverage,mutants`` at commit a58f1e5.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - Planned
-     - Measured
-     - Run
-   * - Standard cells as placed
-     - about 147,000 (corrected from 46,000, see "Size")
-     - 126,720
-     - p2
-   * - Flip-flops
-     - about 23,500 (estimate)
-     - 23,577, before the far-end ready inputs and the credit reservation
-       (about 200 more)
-     - p1, p2
-   * - ``TX_STAGE_ENTRIES``
-     - 1
-     - 1 (127,666 synthesized cells; 131,982 with 2)
-     - trial synthesis
-   * - Core outline (um)
-     - 301.05 x 199.26, from run p9's routed area
-     - 290.088 x 191.970, run p1's outline
-     - p1 to p7
-   * - Utilization
-     - 44%
-     - 44.2% (placed)
-     - p2
-   * - Pass-through latency (cycles)
-     - 9
-     - 9
-     - bench ``latency``
-   * - Saturated transmit load
-     - at least 99%
-     - 100%
-     - bench ``workload``
-   * - Static IR drop (mV)
-     - at most 21
-     - not yet run (needs routing)
-     -
-   * - SLVT share
-     - at most 28%
-     - 5.0% (placed)
-     - p2
-   * - Murphi models
-     - no error, no deadlock
-     - no error, no deadlock; a head short of credit passed over by at most
-       5 grants at the model's size
-     - ``make model`` at 29a8c04
+The figures measured on the layout and by the testbench are kept in one
+place, the README's results tables, with the run or commit that gave each,
+and every run's own figures are in its record under ``runs/``. The planned
+figures are given in the sections above.
