@@ -64,3 +64,12 @@ At the session's stop (about 10:30 UTC) the base's first ECO round was in
 its final report and the drop's first round was waiting for its detailed
 route; both, and everything after them, run again in the next session. No
 sign-off run of run r1 has been made yet.
+
+End of the run
+--------------
+
+Run r1 went no further. The next session's machine was a new one, with
+nothing under ``/var/cache``, so its build folder was gone, and the RTL had
+changed by then (``vault_in_ready`` held low in the first reset cycle, the
+idle count, and the 150 ps budget of ``rst_n``). Release 1.0 is made from
+the layout of that RTL instead: runs p15 and d5.
