@@ -70,12 +70,11 @@ module = "rtr_tx_port"
 text = ["if (pop || !occupied[entry])"]
 reason = "hold arm of the last staging entry: with the default TX_STAGE_ENTRIES of 1 the entry is full whenever it holds a flit, so no idle is taken, the held flit is sent and the entry reloads in every cycle; only two entries reach the arm, and the bench may not override the parameter"
 
-# Forwarded grant share at WEIGHT 3:1, forwarded to local, on a saturated
-# transmit port in the sustained workload, both groups queued for that port
-# alone: the share farthest from 75% over every transmit port, one, two and
-# four forwarding receive ports and every pair of 1-flit and 5-flit lengths,
-# within 2% of the setting; the shares with the vault spread over two and
-# four ports are printed and not judged
+# Forwarded grant share at WEIGHT 3:1, forwarded to local, within 2% of the
+# setting on every saturated transmit port of the sustained workload: the
+# share farthest from 75% over the four-port workload, the phases that queue
+# the vault and 1, 2 or 4 receive ports for one port, and the runs with the
+# vault spread over two and over four ports
 [[goal]]
 figure = "bench_forwarded_share_pct"
 min = 73.5
