@@ -383,20 +383,18 @@ the layout flow, so no finding on timing is closed.
        83 to 85% with the vault over all four, where 75% needs a vault
        grant in every cycle. The bench measured only single-port phases
        with a dedicated vault, which give 75.00%.
-     - The specification reads a saturated port as one at which both groups
-       always have a packet for that port, with the vault's packets for it
-       queued for it alone, and gives the reason. The shares with the
-       vault spread over two and four ports are printed apart from the
-       goal, with the reason they differ. No rule at the transmit ports
-       reaches 75% there, and a vault choice that prefers ports with local
-       deficit left gains only 2 to 3 points, so the design is not
-       changed.
-     - ``workload``: ``forwarded_share_spread2_pct`` and
-       ``forwarded_share_spread4_pct``, printed and not judged.
-     - RTL written, not yet run through the flow. Run ``workload``
-       (signoff run ``bench_drop`` at ebae539) printed 80.3% over two ports and 87.25% over four,
-       every such port at 100% load. The reading must still be accepted as
-       the goal's
+     - None in the design. No rule at the transmit ports reaches 75% there,
+       a vault choice that prefers ports with local deficit left gains only
+       2 to 3 points, and a change at the vault would be a new feature,
+       which the drop does not add. The goal is judged on every saturated
+       port of the sustained workload, the spread ports included, and the
+       miss is listed with its cause.
+     - ``workload``: ``forwarded_share_pct`` over the phases, the spread
+       runs over two and four ports and the four-port workload, against
+       73.5 to 76.5%.
+     - Open, listed. The bench of the drop at 08bd1c7 gave 86.34% (tx1 in
+       the four-port workload), at most 80.30% over two ports and 86.30%
+       over four, every such port at 100% load
    * - DD-02
      - serious
      - Every phase gave both groups the same packet length. Deficits that

@@ -590,8 +590,9 @@ only)".
      - The same, and ``WEIGHT`` k at 0x010 + 4k
    * - Forwarded share at 3:1 on a saturated transmit port
      - Not set
-     - 75.00% in each of the 48 windows of the bench's workload, against
-       73.5 to 76.5% (signoff run ``bench_drop`` at ebae539)
+     - 86.34% on the worst port against 73.5 to 76.5%, a listed miss, and
+       75.00% on a port to which the vault sends alone (bench of the drop
+       at 08bd1c7)
    * - Longest wait of an offering source, in grants to others
      - 4
      - The vault W\ :sub:`F`, a receive port
@@ -617,9 +618,10 @@ only)".
    * - Layout
      - Signed off: SIGNOFF PASS on run p14 (signoff run ``gaillac_rtr``),
        setup at SS +1.9 ps, hold at FF +3.4 ps
-     - Signed off: SIGNOFF PASS on run d4 (signoff run
-       ``gaillac_rtr_drop``), setup at SS +1.0 ps, hold at FF +3.5 ps;
-       views in ``build/views/drop``
+     - SIGNOFF PASS on run d4 (signoff run ``gaillac_rtr_drop``), setup
+       at SS +1.0 ps, hold at FF +3.5 ps; views in ``build/views/drop``.
+       That run judged the forwarded share on one-port phases only, and with
+       the share judged on every saturated port the drop is not signed off
 
 ``WEIGHT`` k holds the weights of transmit port k less one: W\ :sub:`F` in
 bits [3:0] and W\ :sub:`L` in bits [11:8], each 1 to 16. The reset value 0
@@ -628,10 +630,9 @@ then carries one vault packet and three forwarded packets in every round,
 whatever their lengths, so the share of heads is exact while the share of
 flits follows the lengths. When the vault sends to several transmit ports,
 its one offer at a time gives each of them fewer local grants than the
-weights ask for. The bench printed the highest forwarded share at 3:1 with
-the vault spread over two ports as 78.75 to 80.3%, and over four ports as
-80.25 to 87.25% (signoff run ``bench_drop`` at ebae539, printed and not
-judged).
+weights ask for, so the forwarded share rises above 76.5% there. The shares
+of each workload and the cause are in "Gaillac-RTR specification", section
+"Vault traffic spread over several ports".
 
 In the base revision 0x010 to 0x01C are unlisted, so a write there gets
 SLVERR and a read returns 0 with SLVERR. Software that must run on either

@@ -1018,7 +1018,9 @@ grants, whatever the packet lengths and the number of offering receive
 ports. At 3:1 the forwarded share of heads is then exactly 75.00% over any
 whole number of rounds. When the vault's packets are spread over several
 ports, its one offer at a time lowers the local share at each of them, and
-the share is not defined by the weights.
+the forwarded share there rises above the one that the weights set.
+"Gaillac-RTR specification", section "Vault traffic spread over several
+ports", gives the measured shares.
 
 A head that offers its port at every grant of the port to another source is
 granted after at most this many such grants. A head short of credit counts

@@ -879,19 +879,19 @@ plans of this revision:
 Grant share
 ~~~~~~~~~~~
 
-The specification asks for the share on a saturated transmit port. This plan
-reads that as a port at which both groups always have a packet for that
-port: the receive ports' packets and the vault's local packets for the port
-are queued for it alone. The goal (``forwarded_share_pct``) is judged under
-this reading only. The vault is one source and offers one packet at a time
-for one output (finding DR-02), so no rule at the transmit ports can give
-75% at ports that share its single offer. The next subsection gives the
-shares that you should expect there.
+At 3:1, forwarded to local, the forwarded share of grants must lie within 2%
+of the setting (73.5 to 76.5%) on every transmit port that the sustained
+workload saturates. That includes ports to which the vault sends alone and
+ports among which it spreads its packets. The goal (``forwarded_share_pct``)
+is the share farthest from 75% over all of them. The rule meets it on a port
+at which both groups always have a packet for that port, as derived below,
+and misses it where the vault's packets are spread over several ports, as
+the next subsection shows.
 
-On a port saturated in this sense, both groups offer it in every cycle in
-which it is free. From any state a refill then comes within
-W\ :sub:`F` + W\ :sub:`L` grants, because every grant takes one from the
-sum of the deficits, and after it every round is exactly
+On a port at which both groups always have a packet for that port, both
+groups offer it in every cycle in which it is free. From any state a refill
+then comes within W\ :sub:`F` + W\ :sub:`L` grants, because every grant
+takes one from the sum of the deficits, and after it every round is exactly
 W\ :sub:`L` local grants followed by W\ :sub:`F` forwarded grants, the last
 of which refills both deficits. The forwarded share of grants over whole
 rounds is therefore exactly W\ :sub:`F` / (W\ :sub:`F` + W\ :sub:`L`). The
@@ -961,31 +961,70 @@ Vault traffic spread over several ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the sustained workload the vault sends to several transmit ports, and
-those ports share its one offer. While the vault's chosen head is for one
-port, the others see no local offer and grant forwarded packets by the
-fallback. A local turn lost in this way is not saved, because a deficit keeps
-at most its current value (D\ :sub:`L` is 1 at 3:1). The vault's two class
-queues also block each other at the head, so a head that loses at a port
-that is still in its forwarded grants keeps the vault from offering any
-other port. The rounds at each port therefore hold more forwarded grants
-than the weights give.
+those ports share its one offer. The vault is one source. In each cycle it
+offers one packet, the head of one of its two class queues, which are
+first-in first-out, and once granted it is held for the length of the
+packet (finding DR-02). Every other port sees no local request in that
+cycle, and the work-conserving rule grants it a forwarded packet. Its local
+deficit keeps at most its current value (D\ :sub:`L` is at most 1 at 3:1),
+so the port saves no more than one local turn while the vault is away, and
+its rounds hold more forwarded grants than the weights give. At four ports and equal lengths, 3:1 needs a quarter of
+every port's flits from the vault, which is one vault flit in every cycle
+and the vault's whole rate. Every cycle in which the vault's offer loses, or
+its head's port is busy, then raises the share at some port.
 
-At four ports, 3:1 needs a vault grant in every cycle, because each port
-must give a quarter of one flit per cycle to the vault. Every cycle in which
-the vault's offer loses, or in which its head's port is busy, raises the
-share above 75% at some port. A cycle model of the rule, not kept in the
-project, with every receive port k sending only to transmit port k and the
-vault's heads for random ports, gave about 79 to 80% with the vault spread
-over two ports and about 83 to 85% over four, with 1-flit or 5-flit packets.
-These are estimates. The bench prints the measured shares as figures apart
-from the goal and does not judge them.
+The drop misses the goal there. The bench of the drop at commit 08bd1c7
+measured these forwarded shares of grants at 3:1, with every port below
+carrying a flit in every cycle of its window:
 
-A vault choice that prefers queues whose port has D\ :sub:`L` > 0 would
-bring these figures down only to about 78% and 82% in the same model, so it
-is not planned.
-Whether the reading above is the specification's is for the owner of the
-goal to confirm, together with the choice of one deficit per group instead
-of one per source.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 16 20
+
+   * - Workload
+     - Packets
+     - Ports
+     - Forwarded share
+   * - Vault and 1, 2 or 4 receive ports queued for one port (48 windows)
+     - 1 and 5 flits, in pairs
+     - each
+     - 75.00%
+   * - Vault spread over tx0 and tx1, receive port k to tx k only
+     - 1 flit
+     - tx0, tx1
+     - 80.30%, 79.30%
+   * -
+     - 5 flits
+     - tx0, tx1
+     - 78.75%, 80.25%
+   * -
+     - 1 to 5 flits
+     - tx0, tx1
+     - 78.80%, 78.70%
+   * - Vault spread over tx0 to tx3, receive port k to tx k only
+     - 1 flit
+     - tx0 to tx3
+     - 84.90%, 84.90%, 82.90%, 86.30%
+   * -
+     - 5 flits
+     - tx0 to tx3
+     - 86.25%, 85.75%, 85.00%, 82.75%
+   * -
+     - 1 to 5 flits
+     - tx0 to tx3
+     - 81.60%, 85.20%, 85.20%, 84.30%
+   * - Four-port workload, receive port k to tx k only, the vault to all
+       four ports and to itself
+     - 1 to 5 flits
+     - tx0 to tx3
+     - 85.01%, 86.34%, 83.96%, 86.30%
+
+``forwarded_share_pct`` is therefore 86.34% (tx1 in the four-port
+workload) against 73.5 to 76.5%, and the miss is listed as open in
+``signoff/pending`` with this cause. No rule at the transmit ports gives 75%
+at ports that share the vault's single offer. A change that could bring the
+share closer lies at the vault, in its queues or in its choice of head, and
+would be a new feature, which the drop does not add.
 
 Fairness and the credit reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1300,8 +1339,9 @@ Bench measurement
 The share is measured in the sustained workload (``+test=workload``) and
 printed as ``FIGURE forwarded_share_pct``, which sign-off reads as
 ``bench_forwarded_share_pct``. The run first repeats the base revision's
-workload at reset weights, writes 0x0000_0002 to every ``WEIGHT`` k,
-repeats it at 3:1, and then saturates one transmit port at a time.
+workload at reset weights, writes 0x0000_0002 to every ``WEIGHT`` k and
+repeats it at 3:1. It then saturates one transmit port at a time, and last
+spreads the vault over several ports.
 
 For each transmit port p, each number n of forwarding receive ports (1, 2
 and 4) and each pair of packet lengths (forwarded, local) of the table above,
@@ -1323,7 +1363,7 @@ one phase runs:
   A window that fails either is a failure, because the share it gives is not
   the rule's saturated share.
 
-These checks apply to every window:
+These checks apply to every window of a phase:
 
 .. list-table::
    :header-rows: 1
@@ -1346,23 +1386,31 @@ These checks apply to every window:
    * - Each head against the reference model
      - Same source, receive port included
 
-``forwarded_share_pct`` is the grant share farthest from 75.00% over the 48
-windows. The bench fails when any check fails.
+The bench fails when any of these checks fails.
 
-Two more runs print the shares with the vault spread over several ports.
-At 3:1, every receive port k sends only to tx k, and the vault sends in both
-classes to tx0 and tx1 in random order, then to all four ports, with 1-flit
-and then 5-flit packets. Each window is 1,000 or 400 heads on every port that
-the vault sends to. ``FIGURE forwarded_share_spread2_pct`` and
-``FIGURE forwarded_share_spread4_pct`` are the highest forwarded share over
-those ports and both lengths. They are not judged, and the run fails only
-when such a port does not carry a flit in every cycle of its window or a
-packet is wrong.
+The spread runs follow the phases. At 3:1, every receive port k sends only
+to tx k, and the vault sends in both classes to tx0 and tx1 in random order,
+then to all four ports, each time with 1-flit, 5-flit and then 1- to 5-flit
+packets. Each window is 1,000 heads (400 with 5-flit packets) on every port
+that the vault sends to, opened as in a phase. In the four-port workload at
+3:1, the heads of each transmit port are counted by group over its
+2,400-cycle window.
 
-The phases take about 79,000 cycles and the spread runs about 7,000, against
-about 3,000 for the base workload. The base bench's twelve runs take about
-67,000 cycles and 6 s together on the RTL in Verilator, so the drop adds
-about 8 s to the 40 s that the bench may take.
+``forwarded_share_pct`` is the grant share farthest from 75.00% over all 70
+windows: the 48 phases, the 6 windows with the vault over two ports, the 12
+with the vault over four, and the four ports of the four-port workload. The
+run also prints the farthest share of each of these workloads as
+``forwarded_share_alone_pct``, ``forwarded_share_spread2_pct``,
+``forwarded_share_spread4_pct`` and ``forwarded_share_four_port_pct``, and
+gives no share figure when a window was not measured. A spread or four-port
+share outside 73.5 to 76.5% fails no run, because the goal judges it through
+``forwarded_share_pct``. A spread run fails when such a port does not carry
+a flit in every cycle of its window or a packet is wrong.
+
+The phases take about 79,000 cycles and the spread runs about 14,000. The
+drop's twelve runs took 224,000 cycles and 6.6 s of simulation together in
+the bench of the drop at commit 08bd1c7, within the 40 s that the bench may
+take.
 
 The drop's other checks go into the bench's existing runs, which already
 number twelve. Their expected values come from the interface document:
@@ -1374,9 +1422,9 @@ number twelve. Their expected values come from the interface document:
    * - Run
      - Added for the drop
    * - ``workload``
-     - The phases and spread runs above. ``saturated_tx_load_pct`` is the
-       least load over the four-port workload at reset weights and at 3:1,
-       and must stay at 99% or more.
+     - The phases, spread runs and four-port shares above.
+       ``saturated_tx_load_pct`` is the least load over the four-port
+       workload at reset weights and at 3:1, and must stay at 99% or more.
    * - ``latency+idle``
      - The latency test again at 3:1, held to 9 cycles for every flit.
        ``pass_through_latency_cycles`` is the most over both settings, at

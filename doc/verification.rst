@@ -1067,12 +1067,14 @@ addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
    * - Bench runs
      - 12 of 12
      - signoff run ``bench_drop`` at 7765670
-   * - ``forwarded_share_pct`` (goal 73.5 to 76.5)
-     - 75.00, in every one of the 48 windows
-     - signoff run ``bench_drop`` at ebae539
-   * - ``forwarded_share_spread2_pct`` and ``_spread4_pct`` (not judged)
-     - 78.75 to 80.3 and 80.25 to 87.25
-     - signoff run ``bench_drop`` at ebae539
+   * - ``forwarded_share_pct`` (goal 73.5 to 76.5), over every saturated
+       port of the workload
+     - 86.34, a listed miss
+     - bench of the drop at 08bd1c7
+   * - ``forwarded_share_alone_pct``, ``_spread2_pct``, ``_spread4_pct``
+       and ``_four_port_pct``
+     - 75.00 (every one of the 48 windows), 80.30, 86.30 and 86.34
+     - bench of the drop at 08bd1c7
    * - Lines, branches
      - 671 of 671, 212 of 212
      - signoff run ``function_drop`` at 7765670
@@ -1080,7 +1082,8 @@ addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
      - 30 of 30, 20 of 20
      - signoff run ``function_drop`` at 7765670
    * - Bench runs, again
-     - 12 of 12, ``forwarded_share_pct`` 75.00, latency 9 cycles
+     - 12 of 12, ``forwarded_share_pct`` 75.00 (48 one-port windows only),
+       latency 9 cycles
      - signoff run ``bench_drop`` at e48697f
    * - Drop allocation model
      - 5 of 5 settings pass, 5 of 5 bad variants fail as expected
@@ -1097,6 +1100,7 @@ addresses, since the drop gives 0x010 to ``WEIGHT`` 0.
    * - Bench runs, lines, branches, with the three forms of the ejection
        cases from the base
      - 12 of 12, 671 of 671, 212 of 212, ``forwarded_share_pct`` 75.00
+       (48 one-port windows only)
      - signoff run ``function_drop`` at 96e2a71 with this bench
    * - Mutants, control mutants, with the three forms
      - 30 of 30, 20 of 20. Number 27 is survivor 27 again, and fails

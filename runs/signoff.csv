@@ -14,9 +14,11 @@ gaillac_rtr,setup_slack_ns,0.001919
 gaillac_rtr,synth_cells,130734
 gaillac_rtr,timed_endpoints,102808
 gaillac_rtr,wire_length_um,1.21142e+06
-gaillac_rtr_drop,bench_forwarded_share_pct,75
+gaillac_rtr_drop,bench_forwarded_share_alone_pct,75
+gaillac_rtr_drop,bench_forwarded_share_four_port_pct,86.34
+gaillac_rtr_drop,bench_forwarded_share_pct,86.34
 gaillac_rtr_drop,bench_forwarded_share_spread2_pct,80.3
-gaillac_rtr_drop,bench_forwarded_share_spread4_pct,87.25
+gaillac_rtr_drop,bench_forwarded_share_spread4_pct,86.3
 gaillac_rtr_drop,bench_pass_through_latency_cycles,9
 gaillac_rtr_drop,bench_saturated_tx_load_pct,100
 gaillac_rtr_drop,cell_area_um2,20711.4

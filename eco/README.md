@@ -13,11 +13,11 @@ and what it changes at the ports and registers is in the rows of
 | Patch | Contents |
 |---|---|
 | `10-drop-rtl.patch` | The drop's RTL, in `rtl/` only: the four `WEIGHT` registers in `rtr_axi_regs`, their path to the allocator, and the weighted choice between the vault and the receive ports at each transmit port in `rtr_switch_allocator`. The credit reservation keeps the base's search from the five-source pointer of each port; each queue's reservation checks are taken on the held reservation and on the claim, and each output's update chooses between them last. |
-| `20-drop-bench.patch` | The drop's bench: the group rule in the reference model, the `WEIGHT` registers, the share phases and spread runs of `workload`, the drop's cases in `latency+idle`, `axi+dateline`, `core_reset+axi_reset` and `credit_starve`. The cases of `reserve` on the ejection output come from the base's bench, because the drop keeps the base's ejection output. It touches only `tb/`, so it applies after the RTL patch. |
+| `20-drop-bench.patch` | The drop's bench: the group rule in the reference model, the `WEIGHT` registers, the share phases, spread runs and four-port shares of `workload`, the drop's cases in `latency+idle`, `axi+dateline`, `core_reset+axi_reset` and `credit_starve`. The cases of `reserve` on the ejection output come from the base's bench, because the drop keeps the base's ejection output. It touches only `tb/`, so it applies after the RTL patch. |
 | `30-drop-model.patch` | The drop's allocation model: `model/allocator.m` cut down to one transmit port, with the weight copy, the deficits, the group rule and the reservation search of the drop's RTL. `make model REVISION=drop` checks the patched copy with the weight settings of `model/allocator_drop-*.sed` and the bad variants of `tests/cases/model/allocator_drop-*.sed`. |
 
 The bench patch keeps the twelve runs of `design.json`. It raises the
-watchdog to 150,000 cycles, because `workload` now runs about 99,000, and it
+watchdog to 150,000 cycles, because `workload` now runs about 106,000, and it
 keeps the SEC-DED positions in a table, which makes the saturated runs about
 ten times faster.
 
