@@ -12,7 +12,7 @@ Synthesis, floorplan and placement
 ``make synth floorplan place`` runs the stock flow's first three stages with
 the settings of ``flow/config.mk`` and the targets of ``flow/flow.mk``.
 ``make place-global`` stops after global placement and scan stitching, as
-continuous integration does.
+continuous integration does for both revisions.
 
 Like the later stages, each of the three is skipped when its inputs are
 unchanged, whatever their dates, and writes ``stamps/synth.sha256``,

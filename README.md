@@ -178,7 +178,7 @@ about 60 GB of free disk under `build/` for both revisions.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan and pin order checks and their bad cases, and `signoff run --early` |
+| `make ci` | The test command, on the base and, side by side, on the revision drop (`make drop-copy`): bench, coverage and mutants through `signoff`, the flow through global placement, the floorplan and pin order checks (their bad cases on the base), and `signoff run --early`; each step's log is in `build/ci` |
 | `make bench` | Design description and testbench through `signoff` |
 | `make function` | Bench, coverage and mutants |
 | `make drop-copy` | The revision drop's sources: `rtl/`, `tb/`, `model/` and `design.json` copied to `build/drop/src` with `eco/*.patch` applied; add `REVISION=drop` to any other target to run it on that copy |

@@ -41,4 +41,5 @@ These checks leave out the following:
 Each patch is a `git diff` against the base sources. To change one, apply
 the patches before it to a clean copy of the base sources under git, edit
 the copy, and write the patch again with `git diff`, so that it still
-applies without fuzz.
+applies without fuzz. CI builds the copy on every landing, so a change to
+`rtl/`, `tb/` or `model/` that stops a patch from applying fails it.
