@@ -19,7 +19,8 @@ same build. ``signoff`` allows twelve runs, so a run can chain tests with
 reset of both domains, with fresh link neighbours. The bench reads
 ``+period_ns`` for the clock, and ``+verbose`` prints every packet sent,
 forwarded and ejected. A watchdog stops a run after
-40,000 cycles, and the last line of every run is ``BENCH PASS`` or ``BENCH
+40,000 cycles, plus the cycles that a long test adds for itself (69,537 in
+``idle_long``), and the last line of every run is ``BENCH PASS`` or ``BENCH
 FAIL``. A run stops after eight failed checks.
 
 What every run checks
@@ -51,10 +52,23 @@ runs:
   of the first cycle in which ``rst_n`` and ``rx<k>_far_ready`` are both
   high, and ``vault_in_ready`` rises exactly in the second cycle in which
   ``rst_n`` is high.
-- While ``rst_n`` is low, from the third cycle on, no valid, credit or ready
-  is high. While ``axi_rst_n`` is low, ``axi_bvalid`` and ``axi_rvalid`` are
+- While ``rst_n`` is low, from the third cycle on, no valid or credit is
+  high, and ``vault_in_ready`` is 2'b00 in every cycle in which ``rst_n`` is
+  low, the first included. A vault flit transfers only in a cycle in which
+  ``vault_in_valid`` and the ready of its class are both high, and such a
+  cycle with ``rst_n`` low fails the run. A flit that is refused stays with
+  the vault, which offers it again or gives its packet up as the test
+  chooses. While ``axi_rst_n`` is low, ``axi_bvalid`` and ``axi_rvalid`` are
   low, and from its second AXI cycle the three readies are high and both
   response codes are 0.
+- No head on ``tx<k>`` follows N or more flits without a cycle without a
+  flit, where N is the ``TX_IDLE`` in use in the cycle before the pins (a
+  write performed at the AXI edge ending cycle n is in use from cycle n+2),
+  and N is not 0. The one exception is a full staging queue: within 6 cycles
+  after an idle that was due, a head granted before that idle may still pass
+  through the queue. The exception holds for the default
+  ``TX_STAGE_ENTRIES`` of 1, and one cycle less would fail the ``idle`` run
+  at a ``TX_IDLE`` of 5.
 - Every AXI handshake and response follows a model of the slave built from
   the interface's rules. ``axi_awready`` is high exactly while the model
   holds no write address, ``axi_wready`` exactly while it holds no write
@@ -160,6 +174,21 @@ Runs
        then a write in the first AXI cycle after them. The master's inputs
        are inverted inside each AXI cycle as in ``axi_channels``.
      - 592
+   * - ``vault_reset`` (in ``core_reset+axi_reset+transfer_reset+vault_reset``)
+     -
+     - With ``vault_in_ready`` at 2'b11 and both injection queues empty,
+       ``rst_n`` falls for 8 cycles while the vault offers the head of a
+       one-flit packet, of each class. ``rst_n`` then falls at each flit of
+       a 5-flit packet, at a 3-flit head and with 5-flit packets of both
+       classes in flight. The vault offers its next flit in every reset
+       cycle. None may transfer, and the vault must still hold the flit when
+       ``rst_n`` rises. It then either gives the packet up, when nothing may
+       leave the router and ``VAULT_IN_FLITS`` must read 0, or offers it
+       again from its head in the first cycle with ``rst_n`` high, when the
+       head must transfer in the second and the packet be delivered once.
+       Four resets of 8 to 11 cycles in full traffic end the test, the vault
+       offering through each.
+     - 2,514
    * - ``vault_stall`` (in ``class_block+vault_stall``)
      - DR-12
      - Vault-bound traffic with ``vault_out_ready`` low, then high, where
@@ -183,6 +212,31 @@ Runs
        are long enough, and the load is at least N / (N + 1). Single
        packets with ``TX_IDLE`` at 20 keep the 9-cycle latency.
      - 3,892
+   * - ``idle_raise`` (in ``latency+idle+idle_raise+idle_toggle+idle_long``)
+     -
+     - rx1 sends 5-flit packets back to back to tx0 at ``TX_IDLE`` 16, so
+       the idle due after the 16th flit waits for the fifth head. A write
+       of 20 is placed so that it is in use from the cycle in which flit 17,
+       18, 19, 20 or 21 is due. In each case the 20 flits must be followed
+       by the idle, in the cycle in which the fifth head was due, and then
+       by that head.
+     - 662
+   * - ``idle_toggle`` (in ``latency+idle+idle_raise+idle_toggle+idle_long``)
+     -
+     - rx1 (5-flit packets) and rx2 (1 to 5 flits) keep tx0 busy while
+       ``TX_IDLE`` is written 2 and 8 in turn, 40 times, each write 3 to 16
+       AXI cycles after the response to the one before. The idle rule of every run judges each head.
+     - 1,308
+   * - ``idle_long`` (in ``latency+idle+idle_raise+idle_toggle+idle_long``)
+     -
+     - rx1 and rx2 keep tx0 busy at ``TX_IDLE`` 0 for 65,537 flits without a
+       cycle without a flit, more than the idle count's 16 bits. ``TX_IDLE``
+       16 is written at the AXI edge ending cycle n, so that the count is
+       65,537 in cycle n+2. The first cycle without a flit must come in the
+       cycle in which the first head from cycle n+2 on was due, with only
+       body flits before it on the pins from cycle n+3 and that head after
+       it.
+     - 65,932
    * - ``credit_delay`` (in ``credit_delay+reserve+gaps``)
      - DR-14
      - 5-flit packets at full rate from rx0 VC0 to tx0, with every credit
@@ -307,6 +361,10 @@ before the ejection cases). In ``dr16_bench2`` the twelve runs took 10.1 s of
 simulation together, against 40 s allowed. The counts of ``axi_channels``
 and ``transfer_reset`` come from a copy of the RTL with a write path that
 follows the present interface, as given under "AXI write channels".
+Those of ``vault_reset``, ``idle_raise``, ``idle_toggle`` and ``idle_long``
+are from signoff run ``function`` of the commit that added them, in which
+the twelve runs took 10.5 s of simulation together and
+``latency+idle+idle_raise+idle_toggle+idle_long`` 5.5 s of them.
 
 Reservation of the ejection output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -51,6 +51,7 @@ module gaillac_rtr_tb;
   string test_name = "workload";
   logic clk = 1'b0;
   longint cycle = 0;
+  longint watchdog_allowance = 0;
   int failures = 0;
   bit verbose = 1'b0;
 
@@ -248,6 +249,12 @@ module gaillac_rtr_tb;
   int vault_out_rate = 100;
   int vault_out_allowance = 0;
   bit vault_first_cycle = 1'b0;
+  bit vault_reset_offer = 1'b0;
+  bit vault_offer_again = 1'b0;
+  bit vault_real_offer = 1'b0;
+  bit vault_refused [2];
+  logic [1:0] ready_at_fall = 2'b00;
+  int offers_in_reset = 0;
   stream_t vault_stream;
   rtr_packet eject_current;
   int eject_index;
@@ -507,9 +514,24 @@ module gaillac_rtr_tb;
         rx_current[port] = null;
         far_end[port].clear();
       end
+      // A vault that offers on through the reset decides at its end instead
+      if (!vault_reset_offer) begin
+        for (int packet_class = 0; packet_class < 2; packet_class++) begin
+          if (vault_index[packet_class] != 0) void'(vault_pending[packet_class].pop_front());
+          vault_index[packet_class] = 0;
+        end
+      end
+    end
+
+    // Give up or restart each vault packet that the reset cut or refused
+    if (rst_n && was_low && vault_reset_offer) begin
       for (int packet_class = 0; packet_class < 2; packet_class++) begin
-        if (vault_index[packet_class] != 0) void'(vault_pending[packet_class].pop_front());
+        if (vault_pending[packet_class].size() != 0 && !vault_offer_again &&
+            (vault_index[packet_class] != 0 || vault_refused[packet_class])) begin
+          void'(vault_pending[packet_class].pop_front());
+        end
         vault_index[packet_class] = 0;
+        vault_refused[packet_class] = 1'b0;
       end
     end
 
@@ -608,26 +630,31 @@ module gaillac_rtr_tb;
   endfunction
 
   // Offer vault flits, a class only while its ready is high
+  // In reset the vault offers garbage, or its next flits when the test asks.
   function automatic void drive_vault_in();
     vault_in_valid = 1'b0;
     vault_in_head = 1'b0;
     vault_in_tail = 1'b0;
     vault_in_flit = {9{$urandom()}};
+    vault_real_offer = 1'b0;
     if (!rst_n) begin
       vault_in_valid = 1'b1;
+      if (!vault_reset_offer) return;
+    end else if ($urandom_range(99) >= vault_rate) begin
       return;
     end
-    if ($urandom_range(99) >= vault_rate) return;
     for (int offset = 0; offset < 2; offset++) begin
       int packet_class = (vault_class_pointer + offset) % 2;
       rtr_packet packet;
       if (vault_pending[packet_class].size() == 0) continue;
-      if (!vault_in_ready[packet_class] && !vault_first_cycle) begin
+      if (rst_n && !vault_in_ready[packet_class] && !vault_first_cycle) begin
         if (in_window()) blocked_cycles[VAULT]++;
         continue;
       end
       packet = vault_pending[packet_class][0];
       vault_in_valid = 1'b1;
+      vault_real_offer = 1'b1;
+      if (!rst_n) vault_refused[packet_class] = 1'b1;
       vault_in_class = 1'(packet_class);
       vault_in_head = vault_index[packet_class] == 0;
       vault_in_tail = vault_index[packet_class] == packet.length - 1;
@@ -1232,28 +1259,39 @@ module gaillac_rtr_tb;
     int found;
     logic [292:0] offer = {vault_out_head, vault_out_tail, vault_out_class, vault_out_valid, vault_out_flit};
 
-    // Injection, with ready registered one cycle behind the reset
+    // Injection ready, low in every reset cycle and one cycle after it
+    if (!rst_n && low_cycles == 1) ready_at_fall = vault_in_ready;
+    if (!rst_n && vault_real_offer) offers_in_reset++;
+    if (!rst_n && vault_in_ready != 2'b00) begin
+      fail($sformatf("vault_in_ready %b in cycle %0d of rst_n low", vault_in_ready, low_cycles));
+    end
     if (rst_n && cycle == release_cycle && vault_in_ready != 2'b00) begin
       fail($sformatf("vault_in_ready %b in the first cycle after reset", vault_in_ready));
     end
     if (rst_n && cycle == release_cycle + 1 && vault_in_ready != 2'b11) begin
       fail($sformatf("vault_in_ready %b in the second cycle after reset", vault_in_ready));
     end
-    if (!rst_n) begin
-      if (low_cycles > RESET_SETTLE && vault_in_ready != 2'b00) fail($sformatf("vault_in_ready %b while rst_n is low", vault_in_ready));
-    end else if (vault_in_valid && vault_in_ready[vault_in_class]) begin
+
+    // A flit transfers when valid and the ready of its class are high together
+    // The vault has then handed it over, and in reset the router loses it.
+    if (vault_in_valid && vault_in_ready[vault_in_class]) begin
       int packet_class = int'(vault_in_class);
-      if (vault_pending[packet_class].size() == 0) begin
-        fail("vault flit taken that was never offered");
+      if (!rst_n) begin
+        fail($sformatf("vault flit of class %0d transferred in cycle %0d of rst_n low", packet_class, low_cycles));
+      end
+      if (!vault_real_offer || vault_pending[packet_class].size() == 0) begin
+        if (rst_n) fail("vault flit taken that was never offered");
       end else begin
         packet = vault_pending[packet_class][0];
-        packet.sent_cycle[vault_index[packet_class]] = cycle;
-        if (vault_index[packet_class] == 0) begin
-          packet.route(cube_id(), route_table(), dateline());
-          scoreboard.push(packet);
+        if (rst_n) begin
+          packet.sent_cycle[vault_index[packet_class]] = cycle;
+          if (vault_index[packet_class] == 0) begin
+            packet.route(cube_id(), route_table(), dateline());
+            scoreboard.push(packet);
+          end
+          expect_count[VAULT_IN_FLITS]++;
         end
         vault_index[packet_class]++;
-        expect_count[VAULT_IN_FLITS]++;
         if (vault_index[packet_class] == packet.length) begin
           void'(vault_pending[packet_class].pop_front());
           vault_index[packet_class] = 0;
@@ -1337,8 +1375,9 @@ module gaillac_rtr_tb;
     monitor_vault();
     if (clk_div_en) monitor_axi();
 
+    monitor_idle();
     cycle++;
-    if (cycle > CYCLE_LIMIT) begin
+    if (cycle > CYCLE_LIMIT + watchdog_allowance) begin
       $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
       $finish;
     end
@@ -3772,6 +3811,361 @@ module gaillac_rtr_tb;
     check_quiet();
   endtask
 
+  // Idle due on the transmit pins
+  // A head must not follow N or more flits without a cycle without a flit, N
+  // being the TX_IDLE in use in the cycle before the pins. Only a full staging
+  // queue sends such a head, and it fills only at an idle taken while a flit is
+  // due. The router then leaves its next packet boundary empty, so the heads
+  // granted up to that idle pass through the queue one cycle late, within
+  // GRANT_TO_PINS cycles of the idle on the pins, and are not judged. This
+  // holds for the one-entry queue of the default TX_STAGE_ENTRIES.
+  typedef struct {
+    longint from;
+    logic [15:0] interval;
+  } idle_change_t;
+
+  idle_change_t idle_changes [$];
+  logic [15:0] idle_written = '0;
+  logic [15:0] idle_in_use = '0;
+  longint idle_run [LINKS];
+  longint idle_gap [LINKS];
+  bit idle_taken [LINKS];
+  bit idle_missed [LINKS];
+  int idle_heads = 0;
+  int idle_excused = 0;
+
+  function automatic void monitor_idle();
+    // Use a new TX_IDLE from the second cycle after the AXI edge that writes it
+    while (idle_changes.size() != 0 && idle_changes[0].from <= cycle - 1) idle_in_use = idle_changes.pop_front().interval;
+
+    for (int port = 0; port < LINKS; port++) begin
+      bit due = idle_in_use != 0 && idle_run[port] >= longint'(idle_in_use);
+      if (!rst_n || !tx_valid[port]) begin
+        idle_taken[port] = rst_n && due;
+        idle_missed[port] = 1'b0;
+        idle_run[port] = 0;
+        idle_gap[port] = cycle;
+        continue;
+      end
+      if (tx_head[port] && idle_in_use != 0) begin
+        idle_heads++;
+        if (due && idle_taken[port] && cycle <= idle_gap[port] + GRANT_TO_PINS) begin
+          idle_excused++;
+        end else if (due && !idle_missed[port]) begin
+          // Report each missed idle once, at its first head
+          fail($sformatf("tx%0d head in cycle %0d after %0d flits without an idle, TX_IDLE %0d in use: the idle was due",
+                         port, cycle, idle_run[port], idle_in_use));
+          idle_missed[port] = 1'b1;
+        end
+      end
+      idle_run[port]++;
+    end
+
+    // Note a TX_IDLE written at this cycle's AXI edge
+    if (reg_value[3][15:0] != idle_written) begin
+      idle_written = reg_value[3][15:0];
+      idle_changes.push_back('{cycle + 2, idle_written});
+    end
+  endfunction
+
+  // Vault offers while rst_n is low
+  // The vault offers a real flit in the first reset cycle and on through the
+  // reset. None may transfer, so it still holds the flit when the reset ends,
+  // and then gives the packet up or offers it again from its head.
+  task automatic wait_vault_empty();
+    for (int limit = 400; limit > 0 && (!traffic_idle() || vault_in_ready != 2'b11); limit--) step();
+    if (!traffic_idle() || vault_in_ready != 2'b11) fail($sformatf("vault_in_ready %b with the bench's traffic %s", vault_in_ready,
+                                                                  traffic_idle() ? "drained" : "not drained"));
+  endtask
+
+  task automatic reset_offer(int packet_class, int length, int at_flit, int low_for, bit again);
+    rtr_packet packet;
+    longint fall;
+    longint rise;
+    int out_port = (packet_class + 2 * length + at_flit) % OUTPUTS;
+    string what;
+    wait_vault_empty();
+    packet = make_packet(VAULT, packet_class, out_port, length);
+    what = $sformatf("flit %0d of a %0d-flit class %0d packet", at_flit, length, packet_class);
+    queue_packet(packet);
+    vault_reset_offer = 1'b1;
+    vault_offer_again = again;
+    wait_cycles(at_flit);
+
+    // Fall in the cycle in which the vault offers the flit
+    if (vault_in_ready != 2'b11) fail($sformatf("vault_in_ready %b in the cycle before the reset", vault_in_ready));
+    core_reset_left = low_for;
+    step();
+    fall = cycle;
+    if (!vault_in_valid || vault_in_class !== 1'(packet_class) || vault_in_head !== (at_flit == 0) ||
+        vault_in_flit !== {packet.check[at_flit], packet.data[at_flit]}) begin
+      fail($sformatf("bench did not offer %s in the first reset cycle", what));
+    end
+    while (core_reset_left > 0) step();
+    if (vault_pending[packet_class].size() == 0 || vault_pending[packet_class][0] != packet ||
+        vault_index[packet_class] != at_flit) begin
+      fail($sformatf("vault lost %s offered in reset cycle %0d, so a transfer was seen", what, fall));
+    end
+
+    // Offer it again from the first cycle after the reset, or give it up
+    vault_first_cycle = again;
+    step();
+    rise = cycle;
+    vault_reset_offer = 1'b0;
+    if (again) begin
+      drain();
+      if (packet.sent_cycle[0] != rise + 1) begin
+        fail($sformatf("%s offered again from cycle %0d took its head in cycle %0d, expected %0d", packet.describe(),
+                       rise, packet.sent_cycle[0], rise + 1));
+      end
+      $display("vault_reset: %s offered from reset cycle %0d on (ready %b there), rst_n low for %0d cycles, offered again and delivered",
+               what, fall, ready_at_fall, rise - fall);
+    end else begin
+      wait_cycles(40);
+      if (!traffic_idle()) fail($sformatf("bench still holds traffic after giving up %s", what));
+      axi_expect(12'h150, 32'h0);
+      $display("vault_reset: %s offered from reset cycle %0d on (ready %b there), rst_n low for %0d cycles, given up, nothing delivered",
+               what, fall, ready_at_fall, rise - fall);
+    end
+    wait_cycles(VC_CREDITS + 8);
+  endtask
+
+  // Both classes in flight when rst_n falls
+  task automatic reset_offer_both(int offset, int low_for, bit again);
+    rtr_packet packets [2];
+    longint rise;
+    wait_vault_empty();
+    for (int packet_class = 0; packet_class < 2; packet_class++) begin
+      packets[packet_class] = make_packet(VAULT, packet_class, (packet_class + offset) % OUTPUTS, MAX_LENGTH);
+      queue_packet(packets[packet_class]);
+    end
+    vault_reset_offer = 1'b1;
+    vault_offer_again = again;
+    wait_cycles(offset);
+    core_reset_left = low_for;
+    step();
+    while (core_reset_left > 0) step();
+    step();
+    rise = cycle;
+    vault_reset_offer = 1'b0;
+    if (again) begin
+      drain();
+      for (int packet_class = 0; packet_class < 2; packet_class++) begin
+        if (packets[packet_class].sent_cycle[0] <= rise) fail($sformatf("%s took its head before the reset ended", packets[packet_class].describe()));
+      end
+    end else begin
+      wait_cycles(40);
+      if (!traffic_idle()) fail("bench still holds traffic after giving up both vault packets");
+      axi_expect(12'h150, 32'h0);
+    end
+    $display("vault_reset: two 5-flit packets of both classes, reset after %0d cycles of offers, %s", offset,
+             again ? "offered again and delivered" : "given up, nothing delivered");
+    wait_cycles(VC_CREDITS + 8);
+  endtask
+
+  task automatic test_vault_reset();
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    offers_in_reset = 0;
+
+    // Head of a one-flit packet in the first reset cycle, with empty injection queues before it
+    $display("vault_reset: the head of a one-flit packet offered in the first cycle of rst_n low, then given up");
+    reset_offer(0, 1, 0, 8, 1'b0);
+    reset_offer(1, 1, 0, 8, 1'b0);
+
+    // Each flit of a packet in the first reset cycle
+    $display("vault_reset: rst_n falls at each flit of a vault packet, which is given up or offered again");
+    for (int at_flit = 0; at_flit < MAX_LENGTH; at_flit++) begin
+      reset_offer(at_flit % 2, MAX_LENGTH, at_flit, 8 + at_flit, 1'b1);
+      reset_offer((at_flit + 1) % 2, MAX_LENGTH, at_flit, 8, 1'b0);
+    end
+    reset_offer(1, 3, 0, 12, 1'b1);
+
+    // Both classes at once
+    $display("vault_reset: both classes offered when rst_n falls");
+    for (int offset = 0; offset < 6; offset += 2) begin
+      reset_offer_both(offset, 9, offset != 2);
+    end
+
+    // Resets in full traffic, the vault offering on through each
+    $display("vault_reset: four resets in full traffic, the vault offering through each and again after it");
+    start_traffic();
+    vault_reset_offer = 1'b1;
+    vault_offer_again = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      wait_cycles(80 + 37 * index);
+      core_reset_left = 8 + index;
+      step();
+      while (core_reset_left > 0) step();
+      step();
+    end
+    vault_reset_offer = 1'b0;
+    wait_cycles(200);
+    drain();
+    $display("vault_reset: %0d real vault flits offered in reset cycles, none taken", offers_in_reset);
+    if (offers_in_reset == 0) fail("the vault offered no real flit while rst_n was low");
+    check_quiet();
+  endtask
+
+  // Idle count across TX_IDLE writes under traffic
+  localparam int LONG_RUN = 65537;
+
+  // Raise TX_IDLE from 16 to 20 under back-to-back 5-flit packets on tx0
+  // The idle due since the 16th flit waits for the fifth head. The write puts
+  // 20 in use from the cycle in which flit `flit` is due, so at the fifth head
+  // 20 flits have gone and the idle comes there.
+  task automatic idle_raise(int flit);
+    rtr_packet packets [$];
+    longint first;
+    longint write_edge;
+    int base;
+    int tag;
+    axi_write(12'h00C, 32'd16);
+    wait_cycles(20);
+
+    // Start in a cycle that puts the write on an AXI edge
+    if ((cycle + flit) % 2 == 0) step();
+    for (int port = 0; port < LINKS; port++) pin_log[port] = {};
+    pin_log_start = cycle;
+    pin_logging = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      packets.push_back(make_packet(1, 0, 0, MAX_LENGTH));
+      queue_packet(packets[index]);
+    end
+    for (int limit = 40; limit > 0 && packets[0].head_out_cycle < 0; limit--) step();
+    first = packets[0].head_out_cycle;
+    write_edge = first + flit - 4;
+    if (first < 0 || write_edge % 2 == 0 || cycle > write_edge - 2) begin
+      fail($sformatf("bench cannot place the TX_IDLE write: first head on tx0 in cycle %0d", first));
+      drain();
+      pin_logging = 1'b0;
+      return;
+    end
+    while (cycle < write_edge - 2) step();
+    tag = axi_queue_write(12'h00C, 32'd20, 4'hF, 0, 0);
+    axi_wait(tag);
+    if (axi_accept_cycle[tag] != write_edge) begin
+      fail($sformatf("TX_IDLE write performed at the AXI edge ending cycle %0d, expected %0d", axi_accept_cycle[tag], write_edge));
+    end
+    drain();
+    pin_logging = 1'b0;
+
+    // Twenty flits, the idle, then the fifth head
+    base = int'(first - pin_log_start);
+    for (int index = 0; index < 20; index++) begin
+      if (!pin_log[0][base + index][1]) fail($sformatf("tx0 idle in cycle %0d after %0d flits", first + index, index));
+    end
+    if (pin_log[0][base + 20][1]) begin
+      fail($sformatf("tx0 sends a flit in cycle %0d after 20 flits, TX_IDLE 20 in use from flit %0d: the idle is due there",
+                     first + 20, flit));
+    end
+    if (pin_log[0][base + 21] != 2'b11) fail($sformatf("tx0 sends no head in cycle %0d, after its idle", first + 21));
+    $display("idle_raise: TX_IDLE 20 in use from cycle %0d, when flit %0d is due; first flit in cycle %0d, tx0 valid %b in cycle %0d",
+             write_edge + 2, flit, first, pin_log[0][base + 20][1], first + 20);
+  endtask
+
+  // Write TX_IDLE 2 and 8 in turn while rx1 and rx2 keep tx0 busy
+  task automatic idle_toggle();
+    int spacing [8] = '{3, 7, 12, 5, 9, 16, 4, 11};
+    int heads = idle_heads;
+    int excused = idle_excused;
+    rx_stream[1] = stream(1 << 0, 4'b0001, 6'b100000, 2);
+    rx_stream[2] = stream(1 << 0, 4'b0100, 6'b111110, 2);
+    wait_cycles(30);
+    for (int index = 0; index < 40; index++) begin
+      axi_write(12'h00C, index % 2 == 0 ? 32'd2 : 32'd8);
+      wait_cycles(2 * spacing[index % 8]);
+    end
+    drain();
+    $display("idle_toggle: 40 writes of TX_IDLE 2 and 8, %0d heads on tx0 judged, %0d of them behind a full staging queue",
+             idle_heads - heads, idle_excused - excused);
+  endtask
+
+  // Raise TX_IDLE from 0 to 16 after a run longer than the count's 16 bits
+  // The count is above 16, so the idle comes at the first head due from the
+  // cycle in which 16 is in use.
+  task automatic idle_long_run();
+    longint start;
+    longint write_edge;
+    longint idle_at = -1;
+    int tag;
+    axi_write(12'h00C, 32'd0);
+    wait_cycles(20);
+    watchdog_allowance += LONG_RUN + 4000;
+
+    // Start in a cycle that lets the write meet the end of the run on an AXI edge
+    if (cycle % 2 == 0) step();
+    rx_stream[1] = stream(1 << 0, 4'b0001, 6'b111110, 2);
+    rx_stream[2] = stream(1 << 0, 4'b0100, 6'b111110, 2);
+    wait_cycles(100);
+
+    // Count from the last cycle without a flit, which must stay the last
+    start = idle_gap[0];
+    while (idle_gap[0] == start && cycle < start + LONG_RUN - 40) step();
+    if (idle_gap[0] != start) begin
+      fail($sformatf("tx0 idle in cycle %0d at TX_IDLE 0, %0d flits into the run", idle_gap[0], idle_gap[0] - start - 1));
+      drain();
+      return;
+    end
+
+    // Put 16 in use once the port has sent LONG_RUN flits, or one more to meet an AXI edge
+    write_edge = start + LONG_RUN - 2;
+    if (write_edge % 2 == 0) write_edge++;
+    while (cycle < write_edge - 2) step();
+    for (int port = 0; port < LINKS; port++) pin_log[port] = {};
+    pin_log_start = cycle;
+    pin_logging = 1'b1;
+    tag = axi_queue_write(12'h00C, 32'd16, 4'hF, 0, 0);
+    axi_wait(tag);
+    if (axi_accept_cycle[tag] != write_edge) begin
+      fail($sformatf("TX_IDLE write performed at the AXI edge ending cycle %0d, expected %0d", axi_accept_cycle[tag], write_edge));
+    end
+    for (int limit = 40; limit > 0 && idle_gap[0] == start; limit--) step();
+    if (idle_gap[0] != start) idle_at = idle_gap[0];
+    drain();
+    pin_logging = 1'b0;
+
+    // Only body flits between the write and the idle, then a head
+    if (idle_at < 0) begin
+      fail($sformatf("tx0 sends no idle within 40 cycles of TX_IDLE 16 in use from cycle %0d", write_edge + 2));
+    end else begin
+      longint early_head = -1;
+      if (idle_at < write_edge + 3) fail($sformatf("tx0 idle in cycle %0d, before TX_IDLE 16 is in use", idle_at));
+      for (longint moment = write_edge + 3; moment < idle_at && early_head < 0; moment++) begin
+        if (pin_log[0][moment - pin_log_start] == 2'b11) early_head = moment;
+      end
+      if (early_head >= 0 || idle_at > write_edge + 2 + MAX_LENGTH) begin
+        fail($sformatf("tx0 idle in cycle %0d, TX_IDLE 16 in use from cycle %0d, first head after it in cycle %0d: the idle is due at the first head",
+                       idle_at, write_edge + 2, early_head));
+      end
+      if (pin_log[0][idle_at + 1 - pin_log_start] != 2'b11) fail($sformatf("tx0 sends no head in cycle %0d, after its idle", idle_at + 1));
+    end
+    $display("idle_long: %0d flits on tx0 without an idle at TX_IDLE 0, TX_IDLE 16 written at the AXI edge ending cycle %0d, idle in cycle %0d",
+             write_edge + 2 - start, write_edge, idle_at);
+  endtask
+
+  task automatic test_idle_raise();
+    int heads = idle_heads;
+    configure(CUBE, ROUTE, 4'b0000, 16'd16);
+    $display("idle_raise: 5-flit packets back to back on tx0 at TX_IDLE 16, raised to 20 while the first idle waits for a head");
+    for (int flit = 17; flit <= 21; flit++) idle_raise(flit);
+    $display("idle_raise: %0d heads judged against the idle due", idle_heads - heads);
+    check_quiet();
+  endtask
+
+  task automatic test_idle_toggle();
+    configure(CUBE, ROUTE, 4'b0000, 16'd8);
+    $display("idle_toggle: TX_IDLE written 2 and 8 in turn under traffic to tx0");
+    idle_toggle();
+    check_quiet();
+  endtask
+
+  task automatic test_idle_long();
+    configure(CUBE, ROUTE, 4'b0000, 16'd0);
+    $display("idle_long: rx1 and rx2 keep tx0 busy for %0d flits at TX_IDLE 0, then TX_IDLE 16 is written", LONG_RUN);
+    idle_long_run();
+    check_quiet();
+  endtask
+
   // Run the selected tests, separated by '+', each from a fresh start
   initial begin
     string names [$];
@@ -3813,6 +4207,10 @@ module gaillac_rtr_tb;
         "meets": test_meets();
         "reserve": test_reserve();
         "gaps": test_gaps();
+        "vault_reset": test_vault_reset();
+        "idle_raise": test_idle_raise();
+        "idle_toggle": test_idle_toggle();
+        "idle_long": test_idle_long();
         default: fail($sformatf("unknown test %s", names[index]));
       endcase
       $display("%s finished in cycle %0d", names[index], cycle);
