@@ -30,11 +30,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency+idle+idle_raise+idle_toggle+idle_long",
+      "+test=latency+idle",
       "+test=lengths",
       "+test=ecc",
       "+test=axi+dateline+axi_channels",
-      "+test=core_reset+axi_reset+transfer_reset+vault_reset",
+      "+test=core_reset+axi_reset+transfer_reset",
       "+test=class_block+vault_stall",
       "+test=credit_limit",
       "+test=credit_delay+reserve+gaps",

@@ -15,7 +15,9 @@ Running the bench
 ``make bench`` runs the twelve runs through ``signoff``, and ``make
 function`` adds coverage and mutants. Each run is one ``+test=NAME`` of the
 same build. ``signoff`` allows twelve runs, so a run can chain tests with
-``+`` (``+test=latency+idle``). Each test in a chain starts from its own
+``+`` (``+test=latency+idle``), and a few tests bring their follow-on cases
+with them: ``idle`` is followed by ``idle_raise``, ``idle_toggle`` and
+``idle_long``, and ``transfer_reset`` by ``vault_reset``. Each test in a chain starts from its own
 reset of both domains, with fresh link neighbours. The bench reads
 ``+period_ns`` for the clock, and ``+verbose`` prints every packet sent,
 forwarded and ejected. A watchdog stops a run after
@@ -174,7 +176,7 @@ Runs
        then a write in the first AXI cycle after them. The master's inputs
        are inverted inside each AXI cycle as in ``axi_channels``.
      - 592
-   * - ``vault_reset`` (in ``core_reset+axi_reset+transfer_reset+vault_reset``)
+   * - ``vault_reset`` (after ``transfer_reset``, in ``core_reset+axi_reset+transfer_reset``)
      -
      - With ``vault_in_ready`` at 2'b11 and both injection queues empty,
        ``rst_n`` falls for 8 cycles while the vault offers the head of a
@@ -212,7 +214,7 @@ Runs
        are long enough, and the load is at least N / (N + 1). Single
        packets with ``TX_IDLE`` at 20 keep the 9-cycle latency.
      - 3,892
-   * - ``idle_raise`` (in ``latency+idle+idle_raise+idle_toggle+idle_long``)
+   * - ``idle_raise`` (after ``idle``, in ``latency+idle``)
      -
      - rx1 sends 5-flit packets back to back to tx0 at ``TX_IDLE`` 16, so
        the idle due after the 16th flit waits for the fifth head. A write
@@ -221,13 +223,13 @@ Runs
        by the idle, in the cycle in which the fifth head was due, and then
        by that head.
      - 662
-   * - ``idle_toggle`` (in ``latency+idle+idle_raise+idle_toggle+idle_long``)
+   * - ``idle_toggle`` (after ``idle``, in ``latency+idle``)
      -
      - rx1 (5-flit packets) and rx2 (1 to 5 flits) keep tx0 busy while
        ``TX_IDLE`` is written 2 and 8 in turn, 40 times, each write 3 to 16
        AXI cycles after the response to the one before. The idle rule of every run judges each head.
      - 1,308
-   * - ``idle_long`` (in ``latency+idle+idle_raise+idle_toggle+idle_long``)
+   * - ``idle_long`` (after ``idle``, in ``latency+idle``)
      -
      - rx1 and rx2 keep tx0 busy at ``TX_IDLE`` 0 for 65,537 flits without a
        cycle without a flit, more than the idle count's 16 bits. ``TX_IDLE``
@@ -362,9 +364,9 @@ simulation together, against 40 s allowed. The counts of ``axi_channels``
 and ``transfer_reset`` come from a copy of the RTL with a write path that
 follows the present interface, as given under "AXI write channels".
 Those of ``vault_reset``, ``idle_raise``, ``idle_toggle`` and ``idle_long``
-are from signoff run ``function`` of the commit that added them, in which
-the twelve runs took 10.5 s of simulation together and
-``latency+idle+idle_raise+idle_toggle+idle_long`` 5.5 s of them.
+are from a signoff run ``function`` of the commit that added them, in which
+the twelve runs took 10.5 s of simulation together and the run that holds
+the idle cases 5.5 s of them.
 
 Reservation of the ejection output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4166,6 +4166,22 @@ module gaillac_rtr_tb;
     check_quiet();
   endtask
 
+  // Add a test and the cases that follow it in the same run
+  // The idle cases follow idle and the vault reset cases follow
+  // transfer_reset, so the design's twelve runs hold them unchanged.
+  function automatic void add_test(ref string names [$], input string name);
+    names.push_back(name);
+    case (name)
+      "idle": begin
+        names.push_back("idle_raise");
+        names.push_back("idle_toggle");
+        names.push_back("idle_long");
+      end
+      "transfer_reset": names.push_back("vault_reset");
+      default: ;
+    endcase
+  endfunction
+
   // Run the selected tests, separated by '+', each from a fresh start
   initial begin
     string names [$];
@@ -4176,7 +4192,7 @@ module gaillac_rtr_tb;
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     for (int index = 0; index <= test_name.len(); index++) begin
       if (index == test_name.len() || test_name[index] == "+") begin
-        names.push_back(test_name.substr(start, index - 1));
+        add_test(names, test_name.substr(start, index - 1));
         start = index + 1;
       end
     end

@@ -1,0 +1,56 @@
+Runs p15 and d5: both revisions laid out on the RTL with the vault's ready held in reset
+=======================================================================================
+
+The RTL of ``5fb5934`` holds ``vault_in_ready`` low in every cycle in which
+``rst_n`` is low and lets each transmit port's idle count saturate, and the
+locked limits give ``rst_n`` 150 ps outside the block, where it had 400 ps.
+Both changes reach both revisions, so each is laid out again. Run p15 is the
+base and run d5 the drop, in one ``make signoff SIGNOFF_ARGS=--record`` from
+a clean clone of ``6774a5d`` (the RTL of ``5fb5934`` with one comment
+corrected) with an empty build folder under ``/var/cache``, at the make
+files' thread counts (8 up to placement, 12 from the clock tree on). It
+started on 2026-12-23 at 19:09 UTC.
+
+The new path from ``rst_n`` to ``vault_in_ready`` crosses the die from the
+south edge to the north edge (pins at 153.3 um and 128.4 um along them). At
+placement, in mode func at SS with placement parasitics, it has +41.1 ps on
+the base and +42.2 ps on the drop, with about 225 ps of the block's 270 ps
+used::
+
+  rst_n (in)                     2.9
+  input1400/Y (BUFx2)           23.1
+  _129043_/Y (INVx1)             9.7
+  place25101/Y (BUFx6f)         24.5
+  place25100/Y (BUFx12f)        68.7
+  _227909_/Y (NOR2x1)           29.9
+  place21111/Y (BUFx6f)         34.7
+  output3859/Y (BUFx3)          34.9
+  vault_in_ready[1] (out)        0.6   slack 41.1 (MET)
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base, p15 (minutes)
+     - Drop, d5 (minutes)
+     - Result
+   * - Synthesis, floorplan, placement
+     - 5, 3, 16
+     - 4, 2, 13
+     - 130,585 and 133,236 synthesized cells (runs p14 and d4: 130,734
+       and 133,743)
+   * - Clock tree, AXI step
+     - 10, 6
+     - 12, 6
+     - 141,939 and 144,607 cells after the tree
+   * - Global route
+     - 18
+     - 27
+     - no overflow on either (M2 44.4% on the base); repair inserted 515
+       and 775 hold buffers (runs p14 and d4: 235 and 602) and ended at
+       -39.5 ps on the base (448 endpoints, the allocator's queue ready
+       registers) and -65.0 ps on the drop (469 endpoints, the allocator's
+       decode registers), where run d4 ended at -0.7 ps
