@@ -27,6 +27,11 @@ used::
   output3859/Y (BUFx3)          34.9
   vault_in_ready[1] (out)        0.6   slack 41.1 (MET)
 
+On the base's final database before the ECO, with the flow's extraction at
+SS, the path has +44.8 ps. Hold repair at global route had put two
+``BUFx2`` after the ``rst_n`` pin by then, for the pin's paths to the
+registers.
+
 Stages
 ------
 
@@ -54,3 +59,19 @@ Stages
        -39.5 ps on the base (448 endpoints, the allocator's queue ready
        registers) and -65.0 ps on the drop (469 endpoints, the allocator's
        decode registers), where run d4 ended at -0.7 ps
+   * - Detailed route
+     - 58
+     - 58 (after 52 waiting for the base's)
+     - 0 violations on both; 1,215,417 and 1,240,898 um of wire (runs p14
+       and d4: 1,211,255 and 1,248,505); peaks 39.3 and 39.7 GB
+   * - Final report
+     - 9
+     - 8
+     - macro clock check PASS on both final databases, as on both trees
+   * - ECO, first round
+     - from 21:23 UTC; before it, with the flow's extraction, setup at SS
+       -28.4 ps and hold +2.9 ps (FF); its repair, by its own estimate,
+       to +4.0 ps and +10.0 ps with 107 new and 110 resized cells
+     - from 22:17 UTC; before it, setup at SS -27.4 ps and hold -9.5 ps
+       (FF)
+     - 
