@@ -60,7 +60,7 @@ foreach corner {slow fast} {
 eco_report "SPEF over the global-route estimate"
 
 # Repair slew and capacitance
-repair_design -slew_margin 10 -cap_margin 10
+eco_repair eco repair_design -slew_margin 10 -cap_margin 10
 eco_count_unwired "after repair_design"
 
 # Repair setup by sizing alone
@@ -71,13 +71,13 @@ eco_count_unwired "after repair_design"
 # new wires across a routed block. The margin (ECO_SETUP_MARGIN, in ps, 5 in
 # the first round and 15 in the second, see flow/route.mk) covers the global
 # route's estimate of the nets that the repair changes.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_last_gasp \
+eco_repair eco repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_last_gasp \
     -skip_buffer_removal -max_passes 4 -verbose
 eco_count_unwired "after the setup repair"
 eco_report "after the setup repair"
 
 # Repair hold
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 4 -verbose
+eco_repair eco repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 4 -verbose
 eco_count_unwired "after repair_timing"
 
 eco_legalize $before

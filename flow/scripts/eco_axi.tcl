@@ -55,7 +55,7 @@ set before [eco_snapshot]
 
 # Repair hold, the AXI paths from input to output held
 set held_nets [axi_hold_io_nets eco_axi]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_repair eco_axi repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_touch $held_nets
 
 # Size the AXI paths from input to output at SS

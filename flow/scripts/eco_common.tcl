@@ -142,6 +142,51 @@ proc eco_estimate {caller} {
     puts "$caller: [llength $::eco_missed_nets] nets that the global route misses kept out of the repair: $::eco_missed_nets"
 }
 
+# Run a repair, keeping out each net that it finds the global route missing
+# The estimate does not report every such net: on run p15's second round
+# repair_design stopped with RSZ-0074 on _115728_, which no EST-0026 named.
+# The net is kept out as above and the repair runs again. A cell whose pins
+# sit on kept nets is kept as well when the repair stops on it with ODB-0372,
+# which repair_timing's pin swap met there on _166824_.
+set ::eco_kept_cells {}
+proc eco_repair {caller args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 20} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {uplevel 1 $args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {[regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $text -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL" || [lsearch -exact $::eco_missed_nets [$net getName]] >= 0} {
+                error "$caller: RSZ-0074 again on net $name, which is already kept out or not found"
+            }
+            $net setDoNotTouch 1
+            lappend ::eco_missed_nets [$net getName]
+            puts "$caller: [lindex $args 0] stopped with RSZ-0074 on net [$net getName], kept out of the repair and run again"
+        } elseif {[regexp {ODB-0372\] Attempt to disconnect iterm (\S+)/[^/ ]+ of dont_touch net} $text -> name]} {
+            set cell [$block findInst $name]
+            if {$cell eq "NULL"} {
+                set cell [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$cell eq "NULL" || [lsearch -exact $::eco_kept_cells [$cell getName]] >= 0} {
+                error "$caller: ODB-0372 again on cell $name, which is already kept or not found"
+            }
+            $cell setDoNotTouch 1
+            lappend ::eco_kept_cells [$cell getName]
+            puts "$caller: [lindex $args 0] stopped with ODB-0372 on cell [$cell getName], kept out of the repair and run again"
+        } else {
+            error $message
+        }
+    }
+    error "$caller: [lindex $args 0] stopped twenty times"
+}
+
 # Route the changed nets globally and save the session's database
 # On run p9 the second session's incremental route stopped with GRT-0116,
 # counting the detailed routes around 34 changed nets as overflow, so the
@@ -151,6 +196,9 @@ proc eco_save {caller before} {
     set block [ord::get_db_block]
     foreach name $::eco_missed_nets {
         [$block findNet $name] setDoNotTouch 0
+    }
+    foreach name $::eco_kept_cells {
+        [$block findInst $name] setDoNotTouch 0
     }
     if {[eco_unroute $before] == 0} {
         puts "$caller: the repair changed nothing"
