@@ -688,6 +688,17 @@ repair, so that they keep their wires and extracted parasitics, and clears
 the mark before it saves. It prints the nets that it kept out. No session
 before run d4 logged EST-0026.
 
+The warnings do not name every such net. Run p15's second round kept nine
+nets out and still stopped with RSZ-0074 on ``_115728_``, beside them, and
+its setup repair then stopped with ODB-0372 when a pin swap tried to move a
+pin of a kept net on cell ``_166824_``. Each repair therefore runs inside
+``eco_repair``, which, when the repair stops with RSZ-0074, keeps that net
+out as well, and, when it stops with ODB-0372, marks that cell do-not-touch,
+then runs the repair again, at most twenty times. Any other error stops the
+session as before. On run p15's second round the repair session then ended
+at +3.1 ps at SS by its own estimate, with 159 cells resized (a trial at 4
+threads).
+
 The figures that the sessions print rest on the global-route estimate for
 the changed nets; the final report of the ECO's folder and sign-off give the
 routed figures. The detailed router keeps the untouched wires as they are,

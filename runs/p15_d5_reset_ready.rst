@@ -73,5 +73,47 @@ Stages
        -28.4 ps and hold +2.9 ps (FF); its repair, by its own estimate,
        to +4.0 ps and +10.0 ps with 107 new and 110 resized cells
      - from 22:17 UTC; before it, setup at SS -27.4 ps and hold -9.5 ps
-       (FF)
-     - 
+       (FF); its repair, by its own estimate, to +5.0 ps and +10.0 ps with
+       80 new and 79 resized cells
+     - base: 85 minutes; detailed route clean at the first attempt (31
+       minutes, 39.0 GB); after it, with its own extraction, setup at SS
+       -12.3 ps (the round's estimate was 16.3 ps too good) and hold
+       +10.0 ps. Drop: detailed route stopped once with DRT-1231
+       (``g_link[0].u_tx_port.corrected_head``, net ``switch_head``) and
+       was in its second attempt when the run was stopped
+   * - ECO, second round
+     - from 22:48 UTC; stopped at 22:52 in ``repair_design`` with RSZ-0074
+     - not reached
+     - see below
+
+Second ECO round: a net that the estimate does not name
+-------------------------------------------------------
+
+The base's second round kept nine nets out of the repair, from the
+estimate's EST-0026 warnings, and ``repair_design`` still stopped::
+
+  eco: 9 nets that the global route misses kept out of the repair: net17850 net17744 net17866 net17786 net17748 _102953_ _105429_ _115715_ _115763_
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_166841_/Y' and net '_115728_' at grid (160455, 65265): found route to 6 pins, expected 7
+
+Five of the nine nets are the inputs of one cell, ``_166824_``, near
+(160, 65) um, and ``_115728_`` lies beside them. A trial of the round's
+repair session on the first round's results, with the guard for RSZ-0074
+alone, got past ``repair_design`` and then stopped in the setup repair::
+
+  [ERROR ODB-0372] Attempt to disconnect iterm _166824_/D of dont_touch net net17748
+
+The pin swap of the sizing repair tried to move a pin of a kept net. Each
+repair of the ECO now runs inside ``eco_repair`` (``e918f96``), which keeps
+out the net that RSZ-0074 names or the cell that ODB-0372 names and runs the
+repair again. In the same trial (4 threads, in a folder of its own, without
+the detailed route) the session then ended::
+
+  eco: repair_design stopped with RSZ-0074 on net _115728_, kept out of the repair and run again
+  eco: repair_timing stopped with ODB-0372 on cell _166824_, kept out of the repair and run again
+  eco: after slow, worst setup 3.1 ps, worst hold 10.4 ps
+  eco: 0 new, 159 resized and 0 moved instances on 460 nets, 460 of them already without wires, wires taken off 0
+
+The change is an input of both ECO rounds' stamps, so at 23:35 UTC the run
+was stopped, the clone moved to ``e918f96`` and the same command started
+again. Every stage up to the final report of both revisions was kept by its
+stamp, and both first ECO rounds started again from their beginning.
