@@ -12,17 +12,34 @@ and `doc/interface.rst`.
 
 ## Status
 
-Both revisions are **signed off**, each on its own layout: signoff run `gaillac_rtr` gave
-SIGNOFF PASS on the base's run p14 (28 groups passed), and signoff run `gaillac_rtr_drop` gave
-SIGNOFF PASS on the drop's run d4 (29 groups passed, the `frozen` check holding its pins, pin
-order and outline to run p14's database). One target of the drop is open: its utilization is
-44.28%, not the specification's "about 48%", since the weighted arbitration as built adds 2.1% of
-cell area to the base, not the 8% of logic that the requirements estimate; it is listed in
-`signoff/pending` and the design is not padded. **Release 1.0 is not made yet**: its run r1
-(`make signoff SIGNOFF_ARGS=--record` of both revisions from an empty build folder, at
-`3137550`) started on 2026-12-23 and goes on from its stage stamps in a later session (section
-"Release 1.0" below). The figures in the tables come from runs p14 and d4, not from the release
-run.
+**Neither revision is signed off on the present RTL.** Since `5fb5934` the vault port holds
+`vault_in_ready` low in every cycle in which `rst_n` is low (a flit offered in the first reset
+cycle was taken and lost), the transmit ports' idle count saturates at 65,535 instead of stopping
+at the interval (a raised `TX_IDLE`, or one set after a long run at 0, took its idle late), and
+`rst_n` has 150 ps outside the block, from the locked limits, where it had 400 ps. Both changes
+are in both revisions. Runs p15 (base) and d5 (drop) lay out this RTL:
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of `6774a5d` with an empty build folder,
+started on 2026-12-23 at 19:09 UTC (`runs/p15_d5_reset_ready.rst`). In this session they went through synthesis, placement,
+clock tree, global and detailed route (0 violations on both) and the final report of both
+revisions, and through the base's first ECO round (setup at SS -12.3 ps after it, with its own
+extraction). The base's second round stopped with RSZ-0074 on a net that the global-route
+estimate had not named; since `e918f96` the ECO keeps such a net out and repairs again, so the
+run started again at its first ECO rounds, whose inputs that commit changes. No sign-off run of
+this RTL has been made.
+
+The drop also misses a goal: at `WEIGHT` 3:1 the forwarded grant share on the worst saturated
+transmit port of the sustained workload is 86.34%, against 73.5 to 76.5% (bench of the drop at
+`08bd1c7`). It is 75.00% on a port to which the vault sends alone, and rises where the vault's
+packets are spread over several ports, because the vault offers one packet at a time from two
+first-in first-out class queues and a port without a local request grants a forwarded packet.
+Meeting it needs a change at the vault, a new feature that the drop does not take. The miss is
+listed in `signoff/pending` (`doc/specification.rst`, section "Vault traffic spread over several
+ports"), so **the drop is not signed off on that target** whatever its sign-off run gives. Run
+d4's SIGNOFF PASS judged the share only where the vault sends to one port.
+
+The tables below give the last sign-off of each revision, runs p14 and d4, made on the RTL before
+`5fb5934`. Their timing, area and power figures are those of that RTL and layout; the drop's share
+row is the present bench's.
 
 **Run p14** (`runs/p14_two_rounds_from_empty.rst`) is `make signoff REVISION=base
 SIGNOFF_ARGS=--record` from a clean clone of `88e6ae7` with an empty build folder, through both
@@ -86,7 +103,7 @@ round run again alone, sign-off at `3137550`):
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Bench runs | all pass | 12 of 12 (15 items), and the bench on the netlists (24 items) | signoff run `gaillac_rtr_drop`, run d4 |
-| Forwarded share at 3:1, worst transmit port, 1, 2 and 4 forwarding receive ports | 73.5 to 76.5% | 75.00% (vault spread over 2 and 4 ports: 80.3% and 87.25%, printed, not judged) | bench `FIGURE bench_forwarded_share_pct`, signoff run `gaillac_rtr_drop`, run d4 |
+| Forwarded share at 3:1, every saturated transmit port of the sustained workload | 73.5 to 76.5% | **86.34%, open** (tx1, four-port workload; `signoff/pending`); 75.00% with the vault sending to one port, 80.30% with the vault over 2 ports, 86.30% over 4 | bench `FIGURE bench_forwarded_share_pct`, bench of the drop at `08bd1c7` (run d4 judged the one-port phases alone: 75.00%) |
 | Saturated transmit load (least busy port), at reset weights and at 3:1 | at least 99% | 100% | signoff run `gaillac_rtr_drop`, run d4 |
 | Pass-through latency without contention, at reset weights and at 3:1 | at most 10 cycles | 9 cycles | signoff run `gaillac_rtr_drop`, run d4 |
 | Line and branch coverage | 90% each | 100% of lines and branches (2 points excluded with reason) | signoff run `gaillac_rtr_drop`, run d4 |
@@ -124,6 +141,9 @@ with two.
   here, not by the project), and `make check-memory` stops it at the start when memory and swap
   are under 52 GiB. Capping malloc's arenas made the route's pin access about 30 times slower
   (`doc/flow.rst`, section on the ECO); the route's memory itself is not reduced.
+- The ECO's guard for nets that its global-route estimate misses (`eco_repair`, since `e918f96`)
+  has been run on the base's second round only as a repair session at 4 threads, not through a
+  whole round at the make files' counts.
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
   run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
   costs a restart of 10 to 27 minutes.
@@ -140,10 +160,13 @@ with two.
   derived by hand. `WEIGHT` writes that keep coming before a round's local grants end can hold
   off a port's receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision
   drop").
-- Release 1.0 (section "Release 1.0"): run r1 has not ended. `make signoff` of both revisions
-  serializes the steps of 40 to 47 GiB each (the detailed route, both ECO rounds' detailed routes
-  and the sign-off run of each revision, 120 and 144 minutes on runs p14 and d4), about 7.5 hours
-  of this machine, so it takes more than one session and resumes from the stage stamps.
+- Release 1.0 (section "Release 1.0") is not made. Runs p15 and d5 lay out the present RTL and
+  take more than one session: `make signoff` of both revisions serializes the steps of 40 to
+  47 GiB each (the detailed route and both ECO rounds' detailed routes of each revision), and
+  the two sign-off runs take about 2.5 hours side by side.
+- The drop's forwarded grant share at 3:1 where the vault's packets are spread over several
+  transmit ports: 86.34% on the worst port against 73.5 to 76.5% (`signoff/pending`, row
+  `gaillac_rtr_drop:goals:bench_forwarded_share_pct/max`; section "Status").
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
 - Limits of the credit reservation (one per output) and the waits that remain are in
@@ -156,15 +179,14 @@ Release 1.0 is `make signoff SIGNOFF_ARGS=--record` from a clean checkout with a
 folder: both revisions rebuilt to GDS through both ECO rounds, `signoff run` on each, the own
 checks and the views. It is not made yet.
 
-Run r1 (`runs/r1_release.rst`) is that command in a clean clone of `3137550` with an empty build
-folder, started on 2026-12-23 at 04:50 UTC. In its first session it ran synthesis, floorplan,
-placement, the clock tree, the AXI step, global route, detailed route (0 violations, the same
-wire lengths as runs p14 and d4) and the final report of both revisions, and the ECOs' first
-rounds up to their detailed routes; the session's stop cut it off there. The next session runs
-the same command in the same clone and build folder, moved to the present commit, which goes on
-from the stage stamps; since 683cd79 `make signoff` runs the two sign-off runs side by side. Its figures will replace
-those of runs p14 and d4 in the tables above, each naming run r1 and its commit, with the time
-that it took. The commits after `3137550` change no input of a flow stage.
+Run r1 (`runs/r1_release.rst`), that command at `3137550`, ended when its build folder was lost
+with the machine, and the RTL has changed since. Runs p15 and d5 (`runs/p15_d5_reset_ready.rst`)
+are the same command at `6774a5d`, the present RTL, from an empty build folder, started again at
+`e918f96` when the ECO changed. They go on from their stage stamps in a later session, in the
+same clone moved to the present commit (the commits after `e918f96` change no input of a flow
+stage). Their figures will replace those of
+runs p14 and d4 in the tables above, each naming its run and commit, with the time that the
+command took.
 
 ## Tools
 
