@@ -731,8 +731,9 @@ low in every cycle in which ``rst_n`` is low. In cycle t it promises this:
   every flit transferred before cycle t. A flit of class c offered in cycle
   t transfers.
 - Once high, it stays high until a flit of class c transfers or ``rst_n``
-  falls, and it is low in the cycle in which ``rst_n`` falls. It may fall in the cycle after a transfer of class c, and it rises
-  at the earliest in the cycle after an entry is freed.
+  falls, and it is low in the cycle in which ``rst_n`` falls. It may fall in
+  the cycle after a transfer of class c, and it rises at the earliest in the
+  cycle after an entry is freed.
 
 The vault's ``vault_in_valid``, ``vault_in_class`` and ``vault_in_flit``
 must not depend on ``vault_in_ready`` within the cycle. The vault samples
