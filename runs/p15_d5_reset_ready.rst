@@ -117,3 +117,13 @@ The change is an input of both ECO rounds' stamps, so at 23:35 UTC the run
 was stopped, the clone moved to ``e918f96`` and the same command started
 again. Every stage up to the final report of both revisions was kept by its
 stamp, and both first ECO rounds started again from their beginning.
+
+After the restart both first rounds repeated their repair exactly (107 new
+and 110 resized cells on the base, 80 and 79 on the drop, the same estimated
+slack), so the guard did not act in them. The drop's detailed route stopped
+again with DRT-1231 on the same pin, about 25 minutes in, and the base's
+detailed route took the lock at 00:20 UTC. The session's stop at about 00:25
+UTC ended both rounds before either wrote its results. The stamps keep every
+stage up to both final reports; the next session runs the same command after
+``git pull`` in the same clone, and both first ECO rounds run again from
+their start.

@@ -24,8 +24,8 @@ clock tree, global and detailed route (0 violations on both) and the final repor
 revisions, and through the base's first ECO round (setup at SS -12.3 ps after it, with its own
 extraction). The base's second round stopped with RSZ-0074 on a net that the global-route
 estimate had not named; since `e918f96` the ECO keeps such a net out and repairs again, so the
-run started again at its first ECO rounds, whose inputs that commit changes. No sign-off run of
-this RTL has been made.
+run started again at its first ECO rounds, whose inputs that commit changes. The session's stop
+ended those rounds in their detailed routes. No sign-off run of this RTL has been made.
 
 The drop also misses a goal: at `WEIGHT` 3:1 the forwarded grant share on the worst saturated
 transmit port of the sustained workload is 86.34%, against 73.5 to 76.5% (bench of the drop at
