@@ -177,10 +177,11 @@ then did not run.
 Without ``REVISION``, ``make signoff`` runs ``scripts/signoff_both.sh``. It
 builds both revisions through their ECOs side by side, with each line of the
 output marked by its revision, in logs named by the call's start
-(``build/logs/signoff_*_YYYYMMDDTHHMM.log``). The base's sign-off run, own
-checks and views start as soon as the base's ECO ends, and the drop's once
-both ECOs have ended, since the drop's sign-off holds its pins and outline to
-the base's final database. A detailed route or the ECO's route takes 40 to
+(``build/logs/signoff_*_YYYYMMDDTHHMM.log``). Both revisions' sign-off runs,
+own checks and views start once both ECOs have ended: the drop's sign-off
+holds its pins and outline to the base's final database, and a base sign-off
+run started beside the drop's ECO would hold the lock below for about two
+hours while the drop's next detailed route waited for it. A detailed route or the ECO's route takes 40 to
 47 GB and a sign-off run about 15 GB (runs p14 and d4). The routes take
 ``build/heavy.lock`` (``flock``) one at a time; the sign-off runs take it
 shared (``flock -s``), so that the two revisions' runs go side by side but
@@ -189,7 +190,8 @@ their own (``build/checks/REVISION``), since both can run at once. The other
 stages of the two revisions run side by side at the thread counts above.
 Run r1's first session ran the script's earlier form, in which the drop's
 sign-off run also waited for the base's sign-off run and views, so that the
-two runs of about two hours each came one after the other.
+two runs of about two hours each came one after the other. Until run p15 the
+base's sign-off run started as soon as the base's ECO ended.
 
 A stage is skipped when its inputs are unchanged, whatever their dates. Each
 stage writes ``stamps/STAGE.sha256`` in the work folder after it succeeds. The

@@ -2,13 +2,14 @@
 # Sign-off of both revisions
 #
 # Arguments: the make command of this project, without a target.
-# Both revisions are built side by side through their ECOs. The base's
-# sign-off run, own checks and views start as soon as the base's ECO ends;
-# the drop's start once both ECOs have ended, since the drop's sign-off holds
-# its pins and outline to the base's final database. Detailed routes take the
-# lock that flow/route.mk names one at a time, so that only one of them holds
-# its 40 GB; the two sign-off runs (about 15 GB each) share it, so that they
-# run side by side but never beside a route.
+# Both revisions are built side by side through their ECOs. Detailed routes
+# take the lock that flow/route.mk names one at a time, so that only one of
+# them holds its 40 GB; the two sign-off runs (about 15 GB each) share it, so
+# that they run side by side but never beside a route. Both sign-off runs,
+# own checks and views start once both ECOs have ended: the drop's sign-off
+# holds its pins and outline to the base's final database, and a base
+# sign-off started beside the drop's ECO would hold the lock for two hours
+# while the drop's next detailed route waited for it.
 set -u -o pipefail
 make_command=("$@")
 mkdir -p build/logs
@@ -40,18 +41,29 @@ run_marked drop "build/logs/signoff_drop_flow_$stamp.log" place eco &
 drop_flow=$!
 
 status=0
-base_signoff=""
+base_built=0
 if wait "$base_flow"; then
-    echo "signoff: the base's ECO ended after $(( (SECONDS - start) / 60 )) min, signing off the base"
-    sign_off base &
-    base_signoff=$!
+    base_built=1
+    echo "signoff: the base's ECO ended after $(( (SECONDS - start) / 60 )) min"
 else
     echo "signoff: FAIL, the base's build failed, so neither revision is signed off"
     status=1
 fi
+drop_built=0
+if wait "$drop_flow"; then
+    drop_built=1
+    echo "signoff: the drop's ECO ended after $(( (SECONDS - start) / 60 )) min"
+fi
+
+base_signoff=""
+if [ "$base_built" = 1 ]; then
+    echo "signoff: signing off the base"
+    sign_off base &
+    base_signoff=$!
+fi
 
 drop_signoff=""
-if ! wait "$drop_flow"; then
+if [ "$drop_built" = 0 ]; then
     echo "signoff: FAIL, the drop's build failed, so the drop is not signed off"
     status=1
 elif [ -z "$base_signoff" ] || [ ! -f build/flow/eco/results/6_final.odb ]; then
@@ -61,7 +73,7 @@ elif [ ! -f build/flow/drop_eco/results/6_final.odb ]; then
     echo "signoff: FAIL, the drop is not signed off, since its final database is missing"
     status=1
 else
-    echo "signoff: the drop's ECO ended after $(( (SECONDS - start) / 60 )) min, signing off the drop"
+    echo "signoff: signing off the drop"
     sign_off drop &
     drop_signoff=$!
 fi
