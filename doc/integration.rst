@@ -512,10 +512,11 @@ hold arcs are not met. The two paths from an input to outputs within a
 cycle, from ``axi_rst_n`` to ``axi_bvalid`` and ``axi_rvalid`` and from
 ``rst_n`` to ``vault_in_ready``, are combinational arcs in the models.
 
-``make views`` on run p9's routed ECO database, in that run's outline of
-307.8 x 205.2 um, gave the models these figures. Each is the larger of the
-rising and falling values, clock-to-output at a 5 fF load, and the
-insertion delay is that of a rising ``clk``.
+``make views`` on run p15's second-round ECO database (the base, RTL of
+``5fb5934``, outline 305.37 x 203.58 um) gave the models these figures, as
+``scripts/views_figures.py build/views`` prints them from the three Liberty
+models. Each is the larger of the rising and falling values, a delay at a
+5 fF load, and the insertion delay is that of a rising ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -526,29 +527,33 @@ insertion delay is that of a rising ``clk``.
      - TT
      - FF
    * - ``clk`` insertion delay, least to greatest
-     - 247.6 to 459.8
-     - 199.3 to 357.5
-     - 170.5 to 298.3
+     - 222.7 to 461.1
+     - 177.1 to 352.5
+     - 149.9 to 290.9
    * - ``tx0_flit[0]`` clock-to-output
-     - 571.1
-     - 426.9
-     - 343.8
+     - 563.7
+     - 416.1
+     - 330.8
    * - ``rx0_flit[0]`` setup
-     - -241.0
-     - -206.7
-     - -182.4
+     - -219.9
+     - -191.3
+     - -170.1
    * - ``rx0_flit[0]`` hold
-     - 286.5
-     - 236.8
-     - 207.9
+     - 268.8
+     - 221.6
+     - 195.3
    * - ``axi_rdata[0]`` clock-to-output
-     - 599.0
-     - 434.0
-     - 337.7
+     - 585.0
+     - 430.7
+     - 342.0
    * - ``axi_rst_n`` to ``axi_bvalid``
-     - 119.9
-     - 81.0
-     - 59.5
+     - 106.3
+     - 73.5
+     - 55.0
+   * - ``rst_n`` to ``vault_in_ready``, the later bit
+     - 227.8
+     - 174.2
+     - 146.0
 
 Constraints
 ~~~~~~~~~~~

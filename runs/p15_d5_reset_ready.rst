@@ -69,22 +69,27 @@ Stages
      - 8
      - macro clock check PASS on both final databases, as on both trees
    * - ECO, first round
-     - from 21:23 UTC; before it, with the flow's extraction, setup at SS
-       -28.4 ps and hold +2.9 ps (FF); its repair, by its own estimate,
-       to +4.0 ps and +10.0 ps with 107 new and 110 resized cells
-     - from 22:17 UTC; before it, setup at SS -27.4 ps and hold -9.5 ps
-       (FF); its repair, by its own estimate, to +5.0 ps and +10.0 ps with
-       80 new and 79 resized cells
-     - base: 85 minutes; detailed route clean at the first attempt (31
-       minutes, 39.0 GB); after it, with its own extraction, setup at SS
-       -12.3 ps (the round's estimate was 16.3 ps too good) and hold
-       +10.0 ps. Drop: detailed route stopped once with DRT-1231
-       (``g_link[0].u_tx_port.corrected_head``, net ``switch_head``) and
-       was in its second attempt when the run was stopped
+     - before it, with the flow's extraction, setup at SS -28.4 ps and
+       hold +2.9 ps (FF); its repair, by its own estimate, to +4.0 ps and
+       +10.0 ps with 107 new and 110 resized cells
+     - before it, setup at SS -27.4 ps and hold -9.5 ps (FF); its repair,
+       by its own estimate, to +5.0 ps and +10.0 ps with 80 new and 79
+       resized cells
+     - base: 75 minutes (session of 2026-12-24); detailed route clean at
+       the first attempt (27 minutes, 39.4 GB); after it, with its own
+       extraction, setup at SS -12.3 ps. Drop: 103 minutes; the detailed
+       route's first attempt stopped with DRT-1231 after 26 minutes, the
+       second routed clean (26 minutes, 40.3 GB); after it setup at SS
+       -68.0 ps (see below)
    * - ECO, second round
-     - from 22:48 UTC; stopped at 22:52 in ``repair_design`` with RSZ-0074
-     - not reached
-     - see below
+     - 57 minutes; 9 nets kept out from the estimate's warnings, one more
+       net after RSZ-0074 and one cell after ODB-0372; by its estimate
+       +3.1 ps with 159 resized cells; detailed route clean at the first
+       attempt (29 minutes, 45.6 GB)
+     - 58 minutes; nothing kept out; by its estimate +15.2 ps with 2 new
+       and 179 resized cells; detailed route clean at the first attempt
+       (29 minutes, 42.7 GB)
+     - macro clock check PASS on both second rounds' final databases
 
 Second ECO round: a net that the estimate does not name
 -------------------------------------------------------
@@ -127,3 +132,42 @@ UTC ended both rounds before either wrote its results. The stamps keep every
 stage up to both final reports; the next session runs the same command after
 ``git pull`` in the same clone, and both first ECO rounds run again from
 their start.
+
+The ECO rounds, 2026-12-24
+--------------------------
+
+The build folder survived the sessions' change. In this session the same
+clone, moved to ``84ff366`` (commits after ``e918f96`` change no input of a
+flow stage), ran the same ``make signoff SIGNOFF_ARGS=--record`` from
+00:43 UTC. Every stage up to both final reports was kept by its stamp, and
+both first ECO rounds started again from their beginning.
+
+At 00:47 UTC the call's outer script was stopped (its two ``make place
+eco`` children, one a revision, went on and wrote into the same log) and
+``8719b25`` was committed: in the script's earlier form the base's
+sign-off run would have started as soon as the base's ECO ended, taken the
+shared lock and held off the drop's second detailed route for about two
+hours. The sign-off runs, own checks and views of this session were
+therefore started by hand, with the commands that ``make signoff-check``
+and ``make views`` run, each revision once both its ECO and every detailed
+route had ended (section "Sign-off").
+
+Both first rounds repeated their repair exactly, as after the last
+session's restart, and the guard of ``e918f96`` did not act in them. The
+drop's detailed route stopped once more with DRT-1231 on
+``g_link[0].u_tx_port.corrected_head$_DFF_P_/D``; the route script took the
+wires off that net, and the second attempt routed clean.
+
+The drop's first round came out at -68.0 ps at SS with its own extraction,
+against its estimate of +5.0 ps. The second round's session read slew
+misses at SS on about 40 ``B`` and ``A2`` pins (up to 365 ps against the
+320 ps limit), which the estimate had not shown; its repair added a
+``BUFx24`` and a ``BUFx2`` and resized 179 cells, to +15.2 ps by its
+estimate. The base's second round went as in the last session's trial:
+``repair_design`` stopped with RSZ-0074 on ``_115728_`` and the setup
+repair with ODB-0372 on ``_166824_``; each was kept out and the repair ran
+again, to +3.1 ps by its estimate with 159 resized cells. This is the
+guard's first run through a whole round at the make files' thread counts.
+
+Both revisions' ECOs ended with the macro clock check passing on their
+final databases: the base's at 03:00 UTC, the drop's at 03:30 UTC.
