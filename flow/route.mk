@@ -69,7 +69,7 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
+.PHONY: cts grt route final eco eco-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
 
 # Detailed routes and sign-off runs take 25 to 40 GB each. When both
 # revisions are built side by side they take turns on this lock, so that the
@@ -115,12 +115,20 @@ final: route
 # p12 read 13.8 ps better than their extraction after routing (+4.1 ps
 # estimated, -9.7 ps signed off). The second round starts from the first
 # round's extraction, so only the nets that it changes itself are estimated,
-# and it sizes to 15 ps of margin to cover that estimate. The second round's
-# results are the ones signed off.
+# and it sizes to 15 ps of margin to cover that estimate. A third stage swaps
+# the threshold voltage of cells on what setup misses remain, without
+# routing, in the work folder whose results are signed off (run p15's second
+# round read -5.0 ps at SS on its own extraction, as sign-off did, against
+# +3.1 ps estimated; run d5's -8.3 ps against +15.2).
 ECO_WORK ?= build/flow/eco
 ECO_SOURCE ?= build/flow/base/results
 ECO_FIRST = $(ECO_WORK)1
+ECO_SECOND = $(ECO_WORK)2
 ECO_SECOND_MARGIN = 15
+# The threshold-voltage swap after the second round aims at this setup margin
+# at SS, and accepts less, down to 0, where the worst path has no cell left
+# to swap
+ECO_VT_MARGIN = 3
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
 	$(addprefix flow/scripts/,eco_route.sh eco.tcl eco_axi.tcl eco_common.tcl axi_common.tcl eco_spef.py eco_unroute.tcl) \
 	$(filter flow/scripts/%,$(FINAL_INPUTS))
@@ -129,8 +137,9 @@ ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/l
 eco: final
 	$(ROUTE_MAKE) check-memory
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_FIRST) ECO_SETUP_MARGIN=5
-	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_FIRST)/results \
+	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_SECOND) ECO_SOURCE=$(ECO_FIRST)/results \
 		ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN)
+	$(ROUTE_MAKE) eco-vt-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_SECOND)/results
 	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \
 		FLOW_SPEF=$(CURDIR)/$(ECO_WORK)/results/6_final.spef
 
@@ -151,6 +160,17 @@ check-memory:
 # The margin is part of the stage's stamp
 eco-stage:
 	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE),setup margin $(ECO_SETUP_MARGIN) ps)
+
+# Swap cells on the last setup misses to SLVT on the second round's routed
+# database, without routing (flow/scripts/eco_vt.sh); its results are the
+# ones signed off
+ECO_VT_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
+	$(ECO_SOURCE)/6_final.gds $(addprefix flow/scripts/,eco_vt.sh eco_vt.tcl axi_common.tcl) \
+	$(filter flow/scripts/%,$(FINAL_INPUTS))
+ECO_VT = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs \
+	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) ECO_VT_MARGIN=$(ECO_VT_MARGIN) flow/scripts/eco_vt.sh $(ROUTE_ORFS)
+eco-vt-stage:
+	$(call run_command,eco_vt,$(ECO_VT_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_VT),setup margin $(ECO_VT_MARGIN) ps)
 
 # Hold the macro clock offset of a saved stage
 MACRO_CLOCK_STAGE ?= 6_final
