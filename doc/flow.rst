@@ -550,14 +550,18 @@ Routed ECO
 ~~~~~~~~~~
 
 ``make eco`` repairs the last slew and hold violations on the routed
-database in two rounds, each in a work folder of its own. The first round,
-in ``build/flow/eco1``, starts from the base flow's final database and
-extraction. The second, in ``build/flow/eco``, starts from the first round's
-final database and extraction; its results are the ones signed off and
-handed off (``signoff/gaillac_rtr.toml``, ``make own-checks``,
-``make views``). The drop's rounds run in ``build/flow/drop_eco1`` and
+database in two rounds, each in a work folder of its own, and then swaps
+the threshold voltage of cells on what setup misses remain, in a third
+stage without routing. The first round, in ``build/flow/eco1``, starts from
+the base flow's final database and extraction. The second, in
+``build/flow/eco2``, starts from the first round's final database and
+extraction. The swap, in ``build/flow/eco``, starts from the second round's;
+its results are the ones signed off and handed off
+(``signoff/gaillac_rtr.toml``, ``make own-checks``, ``make views``). The
+drop's stages run in ``build/flow/drop_eco1``, ``build/flow/drop_eco2`` and
 ``build/flow/drop_eco``. ``make signoff`` builds them after the base flow's
-final stage.
+final stage. Until ``4d94a1f`` the second round worked in
+``build/flow/eco`` and its results were signed off.
 
 Both rounds run the same scripts. They differ in the setup margin of the
 sizing in ``eco.tcl`` (``ECO_SETUP_MARGIN``): 5 ps in the first round and
@@ -707,6 +711,44 @@ routed figures. The detailed router keeps the untouched wires as they are,
 but still visits the whole block in its first pass. On run p7 the detailed
 route took 34 minutes at 40.4 GB; the four repair sessions took 16 minutes
 at 4 threads.
+
+Threshold-voltage swap
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run p15's second round ended at +3.1 ps at SS by its estimate and read
+-5.0 ps on its own extraction (3 endpoints, from
+``u_vault_port.desc_out_dl`` to the allocator's queue ready registers), and
+run d5's ended at +15.2 ps and read -8.3 ps (1 endpoint). Sign-off read the
+same -5.0 and -8.3 ps: its extraction and the final report's gave the same
+SPEF. A third repair round would route again; a cell's SLVT twin of the
+same size has the same footprint and pins, so a swap leaves every wire and
+the extraction as they are.
+
+``eco-vt-stage`` (``flow/scripts/eco_vt.sh`` and ``eco_vt.tcl``) reads the
+second round's final database and SPEF at SS in mode func. While the worst
+setup slack is under ``ECO_VT_MARGIN`` (3 ps), every combinational cell on
+the worst path that is not SLVT, is not do-not-touch and has an SLVT twin
+that the flow may use (``DONT_USE_CELLS``) takes that twin
+(``replace_cell``). When the worst path has no such cell left, the stage
+stops there if its slack is at least 0, says that the margin was not
+reached, and fails if the slack is negative. Flip-flops are not swapped. It
+then times the result at SS and FF in mode func and at FF in mode shift,
+each in a session of its own, and fails on any negative setup or hold
+slack; then the final report extracts, reports and streams it as in the ECO
+rounds. The swaps are listed in ``results/eco_vt_swaps.txt``. With nothing
+to swap, the second round's results are copied unchanged. The stage's stamp
+covers the second round's ``6_final`` database, SDC, SPEF and GDS, its
+scripts and ``axi_common.tcl``, the final report's hooks and the margin.
+
+The swap session failed, as it should, on run p15's second-round database
+with every SLVT cell barred (``DONT_USE_CELLS`` plus ``*_SL``: ``FAIL, the
+worst path ... has no cell left to swap``), and the check session failed on
+the same database unswapped (``FAIL, func mode at slow: worst setup
+-5.0 ps``). On that database the swap took 13 cells in 5 rounds to +0.5 ps,
+where the worst path's only cells that are not SLVT are its two flip-flops,
+so the 3 ps margin is not reached; on run d5's it took 7 cells in one round
+to +3.8 ps. After the swap, hold at FF read +4.7 ps (func) and +10.0 ps
+(shift) on the base (trial sessions at 4 and 2 threads, outside make).
 
 Revision drop
 ~~~~~~~~~~~~~

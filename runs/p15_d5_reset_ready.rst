@@ -171,3 +171,105 @@ guard's first run through a whole round at the make files' thread counts.
 
 Both revisions' ECOs ended with the macro clock check passing on their
 final databases: the base's at 03:00 UTC, the drop's at 03:30 UTC.
+
+Sign-off
+--------
+
+Once the drop's second-round detailed route had written its database
+(03:18 UTC), a shell script outside the project (``/var/cache/logs/after.sh``)
+started on the base, side by side, ``flock -s build/heavy.lock signoff run
+signoff/gaillac_rtr.toml --record``, ``make own-checks REVISION=base`` and
+``make views REVISION=base``; once the drop's ``make place eco`` had ended
+(03:30 UTC), the same three for the drop. These are the commands that
+``make signoff-check`` and ``make views`` run, the own checks beside the
+sign-off run rather than after it. The clone was at ``8719b25`` (its commits
+after ``84ff366`` change only the outer script).
+
+Both sign-off runs failed on setup at SS in mode func, and on nothing else.
+
+Base (``signoff run gaillac_rtr``, 03:18 to 05:25 UTC, 127 minutes)::
+
+  FAIL  slack        35 of 36 items passed, 2453 s
+        fail setup/func/SS: -0.005037 ns (at least 0), u_vault_port.desc_out_dl$_DFF_P_/QN to u_switch_allocator.g_source[2].g_queue[3].g_active.ready$_SDFF_PN0_/D; 3 of 50003 endpoints miss, by 0.006862 ns in all
+  PASS  clocks       16 of 16 items passed, 6862 s
+  PASS  ir           2 of 2 items passed, 6926 s
+  PASS  routing      6 of 6 items passed, 7542 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF FAIL gaillac_rtr (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed (lock, size, design, structure, bench 15 of 15,
+grid, coverage, equiv, mutants, crossings, macros, gatesim 24 of 24, drc,
+rtl, lvs, placement, parasitics, electrical, corners, power, exceptions,
+constrained, sdc). Figures of the run: setup at SS +11.6 ps on the AXI
+outputs, TT +57.8 ps, FF +84.1 ps; hold SS +10.8 ps, TT +11.9 ps, FF +4.7 ps
+(``axi_rst_n`` to ``axi_bvalid``); shift mode setup +1.73 ns; IR drop VDD
+2.22%, VSS 2.00%; port skew 26.3 ps, clock skew 56.5 ps; power at the
+workload 250.1 mW (171.5 mW of it the macros' Liberty); 130,565 synthesized
+cells, 142,071 placed, 24,229 registers; utilization 43.71%.
+
+Drop (``signoff run gaillac_rtr_drop``, from 03:30 UTC)::
+
+  FAIL  slack        35 of 36 items passed, 1929 s
+        fail setup/func/SS: -0.008291 ns (at least 0), _232510_/QN to u_switch_allocator.g_source[2].g_queue[1].g_active.ready$_SDFF_PN0_/D; 1 of 50331 endpoints miss, by 0.008291 ns in all
+  FAIL  clocks       14 of 16 items passed, 7247 s
+        fail slew/func/TT: 80.227 ps (at most 60), u_switch_allocator.g_source[1].g_queue[2].g_active.body[26][0]$_DFFE_PP_/CLK; 16 of 24393 pins over
+        fail slew/shift/TT: 80.227 ps (at most 60), u_switch_allocator.g_source[1].g_queue[2].g_active.body[26][0]$_DFFE_PP_/CLK; 16 of 24393 pins over
+  PASS  ir           2 of 2 items passed, 7555 s
+
+Up to the ``ir`` group every other group passed, ``frozen`` among them
+(pins and outline against the base's second-round database). The worst
+clock slew pin is on ``clknet_leaf_47_clock_root`` (16 pins are over in
+all; the others were not looked up): its ``BUFx12`` driver at (54, 80) um
+has 30 sinks, 18 of them within about 6 um and 12 about 21 um east at
+x = 74 to 77 um, and at SS the far sink ``body[26][0]`` reads 85.1 ps of
+slew against 36.2 ps at the driver, so the wire, not the driver, sets it. A
+Vt swap of the driver would not mend that; a clock buffer for the far
+group, with the net routed again, is the repair to try.
+
+Both ``--record`` runs wrote their figures into the layout clone's
+``runs/signoff.csv``, which is not committed: the committed file keeps the
+signed-off runs p14 and d4 (and the drop's bench figures of ``08bd1c7``),
+which the README's tables give.
+
+Threshold-voltage swap
+----------------------
+
+``4d94a1f`` adds ``eco-vt-stage`` after the second ECO round
+(``doc/flow.rst``, section "Threshold-voltage swap"), and moves the second
+round to ``build/flow/eco2``. Trial sessions outside make, at 4 and 2
+threads, first read both second-round databases with the flow's extraction:
+-5.0 ps on the base and -8.3 ps on the drop, as sign-off gave, and the two
+SPEFs were the same. The swap session and the check session were each seen
+to fail on a bad input (every SLVT cell barred; the unswapped database).
+
+At 05:32 UTC, after the base's sign-off run had ended, ``build/flow/eco``
+was renamed ``build/flow/eco2`` in the layout's build folder and
+``make eco REVISION=base`` ran. Both rounds were kept by their stamps, and
+the swap stage ran::
+
+  eco_vt: round 1, worst setup -5.0 ps at u_switch_allocator.g_source[2].g_queue[3].g_active.ready$_SDFF_PN0_/D, 4 cells swapped
+  eco_vt: round 2, worst setup -4.3 ps at u_switch_allocator.g_source[2].g_queue[3].g_active.ready$_SDFF_PN0_/D, 1 cells swapped
+  eco_vt: round 3, worst setup -1.5 ps at u_switch_allocator.g_source[1].g_queue[2].g_active.ready$_SDFF_PN0_/D, 3 cells swapped
+  eco_vt: round 4, worst setup 0.3 ps at u_switch_allocator.g_source[2].g_queue[0].g_active.ready$_SDFF_PN0_/D, 5 cells swapped
+  eco_vt: round 5, worst setup 0.5 ps at u_switch_allocator.g_source[2].g_queue[3].g_active.ready$_SDFF_PN0_/D, 0 cells swapped
+  eco_vt: the worst path to u_switch_allocator.g_source[2].g_queue[3].g_active.ready$_SDFF_PN0_/D has no cell left to swap, so the margin of 3.0 ps is not reached
+  eco_vt: checked func mode at slow
+  eco_vt: checked func mode at fast
+  eco_vt: checked shift mode at fast
+
+The worst path's cells are all SLVT but its launching and capturing
+flip-flops. Hold read +10.8 ps at SS and +4.7 ps at FF in mode func and
++10.0 ps at FF in shift. The stage took 11 minutes, and the macro clock
+check passed on its final database.
+
+On the drop, whose sign-off run was still going, the stage ran as
+``make eco-vt-stage REVISION=drop FLOW_WORK=build/vttest_drop
+ECO_SOURCE=build/flow/drop_eco/results``, in a work folder of its own: 7
+cells in one round, to +3.8 ps at SS (hold +10.4 ps at SS, +8.6 ps at FF in
+func, +9.8 ps at FF in shift), in 11 minutes. Its final report's SPEF
+differs from the second round's only in the swapped cells' names.
+
+Neither swapped layout has been through sign-off. The next session renames
+``build/flow/drop_eco`` to ``build/flow/drop_eco2``, repairs the drop's
+clock leaf net, and runs ``make signoff SIGNOFF_ARGS=--record`` on the kept
+stages.

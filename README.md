@@ -8,7 +8,7 @@ ports on the east edge or to the vault. It is one flat block, `gaillac_rtr`, in 
 arbitrates round-robin. The specification is in `doc/`, starting with `doc/specification.rst`
 and `doc/interface.rst`.
 
-![Routed base revision, run p14 (M1, M4 and M5 shown)](runs/p14_final.png)
+![Routed base revision, run p15 after its second ECO round (M1, M4 and M5 shown)](runs/p15_final.png)
 
 ## Status
 
@@ -17,15 +17,32 @@ and `doc/interface.rst`.
 cycle was taken and lost), the transmit ports' idle count saturates at 65,535 instead of stopping
 at the interval (a raised `TX_IDLE`, or one set after a long run at 0, took its idle late), and
 `rst_n` has 150 ps outside the block, from the locked limits, where it had 400 ps. Both changes
-are in both revisions. Runs p15 (base) and d5 (drop) lay out this RTL:
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of `6774a5d` with an empty build folder,
-started on 2026-12-23 at 19:09 UTC (`runs/p15_d5_reset_ready.rst`). In this session they went through synthesis, placement,
-clock tree, global and detailed route (0 violations on both) and the final report of both
-revisions, and through the base's first ECO round (setup at SS -12.3 ps after it, with its own
-extraction). The base's second round stopped with RSZ-0074 on a net that the global-route
-estimate had not named; since `e918f96` the ECO keeps such a net out and repairs again, so the
-run started again at its first ECO rounds, whose inputs that commit changes. The session's stop
-ended those rounds in their detailed routes. No sign-off run of this RTL has been made.
+are in both revisions. Runs p15 (base) and d5 (drop) lay out this RTL
+(`runs/p15_d5_reset_ready.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+`6774a5d` with an empty build folder, started on 2026-12-23 at 19:09 UTC and continued from its
+stage stamps on 2026-12-24 at `84ff366`, where both revisions went through both ECO rounds
+(every detailed route clean). The sign-off runs were then started by hand, with the commands that
+`make signoff-check` runs, at `8719b25`:
+
+- The base's run gave SIGNOFF FAIL on one group, slack: setup at SS in mode func -5.0 ps on 3
+  of 50,003 endpoints (`u_vault_port.desc_out_dl` to the allocator's queue ready registers).
+  The other 27 groups passed, among them hold (+4.7 ps at FF), clocks, DRC, LVS, IR drop and
+  routing. Its own checks and views passed on the same database.
+- The drop's run failed setup at SS by -8.3 ps on 1 endpoint (the same kind of path) and the
+  clock slew limit at TT: 16 register clock pins over 60 ps, the worst at 80.2 ps on the leaf net
+  `clknet_leaf_47_clock_root`, whose 30 sinks stand in two groups 21 um apart. The run's last
+  groups (routing, goals) had not reported at this commit. Its own checks end OPEN on the listed
+  utilization; its views passed.
+
+The second ECO rounds had estimated +3.1 and +15.2 ps at SS, and their own extraction agrees
+with sign-off's. Since `4d94a1f`, `make eco` ends with a stage that swaps cells on the last setup
+misses to their SLVT twins without routing (`doc/flow.rst`, section "Threshold-voltage swap").
+In the same build folder, `make eco REVISION=base` kept both rounds by their stamps and took the
+base with it to +0.5 ps at SS (13 cells, short of its 3 ps aim, since only flip-flops are left on
+the worst path), and `make eco-vt-stage REVISION=drop` in a work folder of its own took the
+drop's second-round layout to +3.8 ps (7 cells). Neither
+swapped layout has been through sign-off, and the drop's clock slew needs a repair of that leaf
+net, which the swap does not make.
 
 The drop also misses a goal: at `WEIGHT` 3:1 the forwarded grant share on the worst saturated
 transmit port of the sustained workload is 86.34%, against 73.5 to 76.5% (bench of the drop at
@@ -141,15 +158,23 @@ with two.
   here, not by the project), and `make check-memory` stops it at the start when memory and swap
   are under 52 GiB. Capping malloc's arenas made the route's pin access about 30 times slower
   (`doc/flow.rst`, section on the ECO); the route's memory itself is not reduced.
-- The ECO's guard for nets that its global-route estimate misses (`eco_repair`, since `e918f96`)
-  has been run on the base's second round only as a repair session at 4 threads, not through a
-  whole round at the make files' counts.
+- Runs p15 and d5 are not signed off (section "Status"). The base's swapped layout reads +0.5 ps
+  at SS, less than the swap's 3 ps aim, on the flow's extraction, which gave sign-off's figure
+  before the swap. The drop fails the clock slew limit at TT on one leaf net of its tree
+  (80.2 ps against 60 ps), which needs an ECO of that net with a detailed route; nothing in the
+  flow checks clock slew at TT before sign-off.
+- The second ECO round's estimate missed its routed result by 8.1 ps on the base and 23.5 ps on
+  the drop (p15: +3.1 estimated, -5.0 routed; d5: +15.2 and -8.3), beyond the 15 ps margin set
+  from run p12. The drop's first round missed by 73 ps (+5.0 estimated, -68.0 routed, with slew
+  misses at SS that its estimate did not show).
 - The routed ECO's detailed route stops with DRT-1231 on pins of nets it did not touch (twice on
-  run p12, each time on a flop's scan input about 10 um from the nearest changed cell); each stop
-  costs a restart of 10 to 27 minutes.
-- The revision drop's utilization: 44.28% on run d4, against about 48% (`signoff/pending`, row
-  `targets:gaillac_rtr_drop:utilization`; the targets check ends OPEN on it). Its plan adds 2.1%
-  of cell area and 2.3% of synthesized cells, not the 8% of logic that the requirements expect,
+  run p12, each time on a flop's scan input about 10 um from the nearest changed cell, and on
+  each of run d5's first-round attempts before the restart, on
+  `g_link[0].u_tx_port.corrected_head`); each stop costs a restart of 10 to 27 minutes.
+- The revision drop's utilization: 44.23% on run d5 (44.28% on run d4), against about 48%
+  (`signoff/pending`, row `targets:gaillac_rtr_drop:utilization`; the targets check ends OPEN on
+  it). Its plan adds 1.5% of cell area and 2.0% of synthesized cells on runs p15 and d5, not the
+  8% of logic that the requirements expect,
   and the outline is the base's; the design is not padded to reach the figure.
 - The ECO's hold repair can put a weak buffer ahead of a port's long input wire (run d4's first
   round, 77 ps at SS on `vault_out_ready`), which only the second round's sizing mended (+2.0 ps
@@ -160,10 +185,10 @@ with two.
   derived by hand. `WEIGHT` writes that keep coming before a round's local grants end can hold
   off a port's receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision
   drop").
-- Release 1.0 (section "Release 1.0") is not made. Runs p15 and d5 lay out the present RTL and
-  take more than one session: `make signoff` of both revisions serializes the steps of 40 to
-  47 GiB each (the detailed route and both ECO rounds' detailed routes of each revision), and
-  the two sign-off runs take about 2.5 hours side by side.
+- Release 1.0 (section "Release 1.0") is not made. `make signoff` of both revisions takes more
+  than one session: it serializes the steps of 40 to 47 GiB each (the detailed route and both
+  ECO rounds' detailed routes of each revision, about 5 hours from an empty folder), and the two
+  sign-off runs take about 2.5 hours side by side.
 - The drop's forwarded grant share at 3:1 where the vault's packets are spread over several
   transmit ports: 86.34% on the worst port against 73.5 to 76.5% (`signoff/pending`, row
   `gaillac_rtr_drop:goals:bench_forwarded_share_pct/max`; section "Status").
@@ -182,11 +207,11 @@ checks and the views. It is not made yet.
 Run r1 (`runs/r1_release.rst`), that command at `3137550`, ended when its build folder was lost
 with the machine, and the RTL has changed since. Runs p15 and d5 (`runs/p15_d5_reset_ready.rst`)
 are the same command at `6774a5d`, the present RTL, from an empty build folder, started again at
-`e918f96` when the ECO changed. They go on from their stage stamps in a later session, in the
-same clone moved to the present commit (the commits after `e918f96` change no input of a flow
-stage). Their figures will replace those of
-runs p14 and d4 in the tables above, each naming its run and commit, with the time that the
-command took.
+`e918f96` when the ECO changed and continued in a second session; their sign-off runs were started
+by hand and failed (section "Status"). Since `4d94a1f` the ECO has a third stage, and the next
+session signs off both revisions' swapped layouts from the same build folder, after a repair of the
+drop's clock leaf net. Their figures will then replace those of runs p14 and d4 in the tables above,
+each naming its run and commit, with the time that the command took.
 
 ## Tools
 
@@ -213,7 +238,7 @@ about 60 GB of free disk under `build/` for both revisions.
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
 | `make vault-loop STAGE_DESIGN=... STAGE_SPEF=...` | Times the vault's ready loop as if the vault were combinational (DR-20) |
 | `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
-| `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in two rounds: the first in `build/flow/eco1` from the base flow's extraction, the second in `build/flow/eco` from the first round's extraction, with a wider setup margin |
+| `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in two rounds: the first in `build/flow/eco1` from the base flow's extraction, the second in `build/flow/eco2` from the first round's extraction, with a wider setup margin; then swaps cells on the last setup misses to SLVT without routing, in `build/flow/eco`, whose results are signed off |
 | `make signoff` | Rebuilds both revisions to GDS and through the ECO, runs the whole `signoff run` on each ECO's results, the own checks and the views (`REVISION=base` or `drop` for one) |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure; ends OPEN when a missed target is listed in `signoff/pending` (`doc/checks.rst`) |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin table) in `build/views`; `REVISION=drop` writes the drop's into `build/views/drop` |
