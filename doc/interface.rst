@@ -996,7 +996,7 @@ Requests that meet
        without traffic on its port is exact. A read accepted before
        ``rst_n`` falls returns a count from before the reset.
    * - Counter read while ``rst_n`` is low, or at the first AXI edge after
-       it rises
+       it rises if an AXI edge fell while it was low
      - Held, as given under reset behaviour.
 
 Routes and dateline bits may only change while the ring is drained or held
@@ -1126,7 +1126,8 @@ when its far-end ready input follows this router's reset.
      - Configuration reads and writes work as usual. A counter read is
        accepted, but its response is held.
      - A counter read accepted at the first AXI edge after ``rst_n`` rises
-       is held too, because the counters clear one cycle after the reset.
+       is held too if an AXI edge ended a cycle in which ``rst_n`` was low,
+       because the counters clear one cycle after the reset.
        A held counter read is answered at the second AXI edge that ends
        cycle r or a later cycle, and ``axi_rvalid`` is high from the AXI
        cycle after that edge.
