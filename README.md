@@ -44,10 +44,9 @@ drop's second-round layout to +3.8 ps (7 cells). Neither
 swapped layout has been through sign-off, and the drop's clock slew needs a repair of that leaf
 net, which the swap does not make.
 
-The drop also misses a goal: at `WEIGHT` 3:1 the forwarded grant share on the worst saturated
-transmit port of the sustained workload is 86.34%, against 73.5 to 76.5% (bench of the drop at
-`08bd1c7`). It is 75.00% on a port to which the vault sends alone, and rises where the vault's
-packets are spread over several ports, because the vault offers one packet at a time from two
+The drop also misses a goal: at `WEIGHT` 3:1 the forwarded grant share over the saturated
+transmit ports of the sustained workload is above 73.5 to 76.5% (the drop's table below gives the
+figures). It rises where the vault's packets are spread over several ports, because the vault offers one packet at a time from two
 first-in first-out class queues and a port without a local request grants a forwarded packet.
 Meeting it needs a change at the vault, a new feature that the drop does not take. The miss is
 listed in `signoff/pending` (`doc/specification.rst`, section "Vault traffic spread over several
@@ -75,8 +74,7 @@ through all 16 chains, the targets, among them utilization at 43.55%, and the pi
 **Revision drop.** The weighted arbitration is written as patches in `eco/` (RTL, bench and
 allocation model), which `make drop-copy` applies to a copy. Its plan was reviewed against the
 requirements alone (findings DD-01 to DD-09 in `doc/design_review.rst`). On the bench with the
-patches all 12 runs pass, the forwarded share at 3:1 is 75.00% in every window (goal 73.5 to
-76.5%), lines and branches are 100%, and 30 of 30 and 20 of 20 mutants are caught (since 1332771
+patches all 12 runs pass, lines and branches are 100%, and 30 of 30 and 20 of 20 mutants are caught (since 1332771
 the ejection-output reservation cases are in the base's bench and the drop's takes them from
 there). **Run d4** (`runs/d4_drop_pinned.rst`) took the drop (RTL of 3850c9f) at the make files'
 thread counts through detailed route (0 violations, -28.6 ps at SS before the ECO) and both ECO
@@ -190,7 +188,7 @@ with two.
   ECO rounds' detailed routes of each revision, about 5 hours from an empty folder), and the two
   sign-off runs take about 2.5 hours side by side.
 - The drop's forwarded grant share at 3:1 where the vault's packets are spread over several
-  transmit ports: 86.34% on the worst port against 73.5 to 76.5% (`signoff/pending`, row
+  transmit ports misses 73.5 to 76.5% (figures in the drop's table; `signoff/pending`, row
   `gaillac_rtr_drop:goals:bench_forwarded_share_pct/max`; section "Status").
 - The hand-off Liberty models time the AXI ports against `clk` through a stand-in for `axi_clk`
   (`doc/integration.rst`), carry no derate or uncertainty, and rest on the macro's typical view.
@@ -238,7 +236,7 @@ about 60 GB of free disk under `build/` for both revisions.
 | `make stage-timing STAGE=4_cts` | Times a saved stage one corner at a time in mode func, as `signoff` does |
 | `make vault-loop STAGE_DESIGN=... STAGE_SPEF=...` | Times the vault's ready loop as if the vault were combinational (DR-20) |
 | `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
-| `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in two rounds: the first in `build/flow/eco1` from the base flow's extraction, the second in `build/flow/eco2` from the first round's extraction, with a wider setup margin; then swaps cells on the last setup misses to SLVT without routing, in `build/flow/eco`, whose results are signed off |
+| `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in two rounds: the first in `build/flow/eco1` from the base flow's extraction, the second in `build/flow/eco2` from the first round's extraction, with a wider setup margin; then moves clock pins over 50 ps of slew at TT to nearer leaf nets and routes them, in `build/flow/eco_clock`; then swaps cells on the last setup misses to SLVT without routing, in `build/flow/eco`, whose results are signed off |
 | `make signoff` | Rebuilds both revisions to GDS and through the ECO, runs the whole `signoff run` on each ECO's results, the own checks and the views (`REVISION=base` or `drop` for one) |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure; ends OPEN when a missed target is listed in `signoff/pending` (`doc/checks.rst`) |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin table) in `build/views`; `REVISION=drop` writes the drop's into `build/views/drop` |
