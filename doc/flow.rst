@@ -550,18 +550,19 @@ Routed ECO
 ~~~~~~~~~~
 
 ``make eco`` repairs the last slew and hold violations on the routed
-database in two rounds, each in a work folder of its own, and then swaps
-the threshold voltage of cells on what setup misses remain, in a third
-stage without routing. The first round, in ``build/flow/eco1``, starts from
-the base flow's final database and extraction. The second, in
+database in two rounds, each in a work folder of its own, then moves clock
+pins over the clock slew target to nearer leaf nets, and then swaps the
+threshold voltage of cells on what setup misses remain, in a last stage
+without routing. The first round, in ``build/flow/eco1``, starts from the
+base flow's final database and extraction. The second, in
 ``build/flow/eco2``, starts from the first round's final database and
-extraction. The swap, in ``build/flow/eco``, starts from the second round's;
-its results are the ones signed off and handed off
+extraction. The clock stage, in ``build/flow/eco_clock``, starts from the
+second round's, and the swap, in ``build/flow/eco``, from the clock
+stage's; the swap's results are the ones signed off and handed off
 (``signoff/gaillac_rtr.toml``, ``make own-checks``, ``make views``). The
-drop's stages run in ``build/flow/drop_eco1``, ``build/flow/drop_eco2`` and
-``build/flow/drop_eco``. ``make signoff`` builds them after the base flow's
-final stage. Until ``4d94a1f`` the second round worked in
-``build/flow/eco`` and its results were signed off.
+drop's stages run in ``build/flow/drop_eco1``, ``build/flow/drop_eco2``,
+``build/flow/drop_eco_clock`` and ``build/flow/drop_eco``. ``make signoff``
+builds them after the base flow's final stage.
 
 Both rounds run the same scripts. They differ in the setup margin of the
 sizing in ``eco.tcl`` (``ECO_SETUP_MARGIN``): 5 ps in the first round and
@@ -712,6 +713,45 @@ but still visits the whole block in its first pass. On run p7 the detailed
 route took 34 minutes at 40.4 GB; the four repair sessions took 16 minutes
 at 4 threads.
 
+Clock leaf nets
+^^^^^^^^^^^^^^^
+
+Sign-off judges the clock slew at TT on the register and macro clock pins,
+at most 60 ps. Run d5's tree, built at placement, had two leaf nets whose
+sinks stand in two groups far apart: ``clknet_leaf_47_clock_root`` (18 sinks
+beside its buffer and 12 about 21 um east, at 76.6 to 80.2 ps) and
+``clknet_leaf_808_clock_root`` (4 sinks about 27 um east, at 67.5 ps).
+The far sinks' slew is set by the wire to them; the buffer's own output
+slew is about 22 ps. The repair rounds leave clock nets alone.
+
+``eco-clock-stage`` (``flow/scripts/eco_clock.sh`` and ``eco_clock.tcl``)
+runs after the second round, in ``build/flow/eco_clock``
+(``drop_eco_clock``). It reads the second round's final database and SPEF
+at TT in mode func. Each register or macro clock pin over
+``ECO_CLOCK_SLEW`` (50 ps) moves to the leaf net of the nearest other leaf
+buffer that is nearer to it than its own, whose output arrival is within
+``ECO_CLOCK_TOLERANCE`` (20 ps) of the pin's own clock arrival, and whose
+load stays under half as much again as the largest leaf's (45; the tree
+builder fills its clusters to 30, so every leaf near a far group is full).
+No cell is added, resized or moved. The changed nets lose their wires and
+are routed globally; the session times the slews again with the global
+route's estimate of those nets and the extraction of all others, and fails
+if a pin is still over the target or if a pin over it has no such leaf. The
+stage then routes, fills, extracts, reports and streams from the detailed
+route on, as an ECO round does (``ECO_FROM_ROUTE=1`` of ``eco_route.sh``),
+and times the extracted result at TT again, failing on any clock pin over
+the target. The moves are listed in ``results/eco_clock_moves.txt``. With no
+pin over the target, the second round's results are copied unchanged.
+
+The check session failed, as it should, on run d5's second-round database
+(``FAIL, 18 clock pins over the target of 50 ps at TT``) and passed on run
+p15's swapped database (worst 48.5 ps). On run d5's database the repair
+session moved 18 pins, from the two nets above and two of
+``clknet_leaf_808_clock_root``'s sinks 16 and 23 um south, to five leaf nets
+4 to 19 um away, changing 7 nets; the estimate then gave a worst clock slew
+of 47.2 ps at TT, and the moved pins' clock arrivals changed by -9.4 to
++0.3 ps at TT (trial session outside make, 4 threads).
+
 Threshold-voltage swap
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -725,7 +765,7 @@ same size has the same footprint and pins, so a swap leaves every wire and
 the extraction as they are.
 
 ``eco-vt-stage`` (``flow/scripts/eco_vt.sh`` and ``eco_vt.tcl``) reads the
-second round's final database and SPEF at SS in mode func. While the worst
+clock stage's final database and SPEF at SS in mode func. While the worst
 setup slack is under ``ECO_VT_MARGIN`` (3 ps), every combinational cell on
 the worst path that is not SLVT, is not do-not-touch and has an SLVT twin
 that the flow may use (``DONT_USE_CELLS``) takes that twin
@@ -736,8 +776,8 @@ then times the result at SS and FF in mode func and at FF in mode shift,
 each in a session of its own, and fails on any negative setup or hold
 slack; then the final report extracts, reports and streams it as in the ECO
 rounds. The swaps are listed in ``results/eco_vt_swaps.txt``. With nothing
-to swap, the second round's results are copied unchanged. The stage's stamp
-covers the second round's ``6_final`` database, SDC, SPEF and GDS, its
+to swap, the clock stage's results are copied unchanged. The stage's stamp
+covers the clock stage's ``6_final`` database, SDC, SPEF and GDS, its
 scripts and ``axi_common.tcl``, the final report's hooks and the margin.
 
 The swap session failed, as it should, on run p15's second-round database

@@ -69,7 +69,7 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
+.PHONY: cts grt route final eco eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
 
 # Detailed routes and sign-off runs take 25 to 40 GB each. When both
 # revisions are built side by side they take turns on this lock, so that the
@@ -125,7 +125,13 @@ ECO_SOURCE ?= build/flow/base/results
 ECO_FIRST = $(ECO_WORK)1
 ECO_SECOND = $(ECO_WORK)2
 ECO_SECOND_MARGIN = 15
-# The threshold-voltage swap after the second round aims at this setup margin
+# The clock ECO after the second round moves register clock pins over this
+# slew at TT (sign-off's limit is 60 ps there) to a nearer leaf net whose
+# output arrival is within the tolerance of the pin's own clock arrival
+ECO_CLOCK = $(ECO_WORK)_clock
+ECO_CLOCK_SLEW = 50
+ECO_CLOCK_TOLERANCE = 20
+# The threshold-voltage swap after the clock ECO aims at this setup margin
 # at SS, and accepts less, down to 0, where the worst path has no cell left
 # to swap
 ECO_VT_MARGIN = 3
@@ -139,7 +145,8 @@ eco: final
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_FIRST) ECO_SETUP_MARGIN=5
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_SECOND) ECO_SOURCE=$(ECO_FIRST)/results \
 		ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN)
-	$(ROUTE_MAKE) eco-vt-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_SECOND)/results
+	$(ROUTE_MAKE) eco-clock-stage FLOW_WORK=$(ECO_CLOCK) ECO_SOURCE=$(ECO_SECOND)/results
+	$(ROUTE_MAKE) eco-vt-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_CLOCK)/results
 	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \
 		FLOW_SPEF=$(CURDIR)/$(ECO_WORK)/results/6_final.spef
 
@@ -161,7 +168,19 @@ check-memory:
 eco-stage:
 	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE),setup margin $(ECO_SETUP_MARGIN) ps)
 
-# Swap cells on the last setup misses to SLVT on the second round's routed
+# Move clock pins over the slew target to nearer leaf nets and route them
+# (flow/scripts/eco_clock.sh); with no pin over the target the second round's
+# results pass unchanged
+ECO_CLOCK_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
+	$(addprefix flow/scripts/,eco_clock.sh eco_clock.tcl eco_route.sh eco_common.tcl clock_arrivals.tcl eco_spef.py eco_unroute.tcl) \
+	$(filter flow/scripts/%,$(FINAL_INPUTS))
+ECO_CLOCK_ROUTE = CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW) CLOCK_ARRIVAL_TOLERANCE=$(ECO_CLOCK_TOLERANCE) \
+	ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs ECO_LOCK=$(CURDIR)/build/heavy.lock \
+	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_clock.sh $(ROUTE_ORFS)
+eco-clock-stage:
+	$(call run_command,eco_clock,$(ECO_CLOCK_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_CLOCK_ROUTE),clock slew target $(ECO_CLOCK_SLEW) ps tolerance $(ECO_CLOCK_TOLERANCE) ps)
+
+# Swap cells on the last setup misses to SLVT on the clock ECO's routed
 # database, without routing (flow/scripts/eco_vt.sh); its results are the
 # ones signed off
 ECO_VT_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/6_final.spef \
