@@ -750,7 +750,10 @@ session moved 18 pins, from the two nets above and two of
 ``clknet_leaf_808_clock_root``'s sinks 16 and 23 um south, to five leaf nets
 4 to 19 um away, changing 7 nets; the estimate then gave a worst clock slew
 of 47.2 ps at TT, and the moved pins' clock arrivals changed by -9.4 to
-+0.3 ps at TT (trial session outside make, 4 threads).
++0.3 ps at TT (trial session outside make, 4 threads). In ``make eco
+REVISION=drop`` the stage made the same moves, its detailed route ended
+with 0 violations, and the extracted result read 47.2 ps; the stage took
+38 minutes, 26 of them in the detailed route.
 
 Threshold-voltage swap
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -269,7 +269,67 @@ cells in one round, to +3.8 ps at SS (hold +10.4 ps at SS, +8.6 ps at FF in
 func, +9.8 ps at FF in shift), in 11 minutes. Its final report's SPEF
 differs from the second round's only in the swapped cells' names.
 
-Neither swapped layout has been through sign-off. The next session renames
-``build/flow/drop_eco`` to ``build/flow/drop_eco2``, repairs the drop's
-clock leaf net, and runs ``make signoff SIGNOFF_ARGS=--record`` on the kept
-stages.
+Clock ECO, 2026-12-24 (second session)
+--------------------------------------
+
+The next session started at 06:55 UTC on a new checkout of ``89eb8df``,
+with the build folder kept: ``build`` was linked to it again by hand, and
+``build/flow/drop_eco`` was renamed ``build/flow/drop_eco2``.
+
+A trial session at TT on the drop's second-round database listed the clock
+pins over 60 ps: the 12 far sinks of ``clknet_leaf_47_clock_root`` (76.6
+to 80.2 ps) and 4 sinks of ``clknet_leaf_808_clock_root`` (67.5 ps), whose
+buffer at (48, 28) um drives 26 sinks within about 9 um, one 14 um south
+and 4 about 27 um east. These are sign-off's 16 pins and figure. The
+base's swapped database reads 48.5 ps at most on its register clock pins.
+
+``9dd849b`` adds ``eco-clock-stage`` between the second round and the swap
+(``doc/flow.rst``, section "Clock leaf nets"). Its check session failed on
+the drop's second-round database (18 pins over the 50 ps target) and passed
+on the base's swapped one. ``make eco REVISION=drop``, from 07:30 UTC, kept
+both rounds by their stamps; the clock stage moved 18 pins (the 12, the 4,
+and two of leaf 808's sinks at 52.7 and 50.6 ps) to five leaf nets 4 to
+19 um from them, took the wires off 7 nets, and read a worst clock slew of
+47.2 ps at TT on the global route's estimate. The moved pins' clock arrival
+at TT changed by -9.4 to +0.3 ps on that estimate. The detailed route of
+the 7 nets ended with 0 violations after 26 minutes (peak 47.3 GB), and the
+check on the extracted result read 47.2 ps, with no pin over the target.
+The stage took 38 minutes. The swap then took 7 cells in one round, from
+-8.3 to +4.2 ps at SS, with hold at +10.8 ps (SS), +8.6 ps (FF) in func and
++10.0 ps (FF) in shift, in 10 minutes, and the macro clock check passed.
+
+``make eco REVISION=base`` then found no clock pin over the target, so the
+clock stage copied the second round's results, and the swap repeated its
+13 cells to +0.5 ps at SS, as before.
+
+Sign-off of the final layouts
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 08:24 UTC at ``9dd849b``
+in the same build folder; both revisions' stages were kept by their stamps.
+
+
+Drop, ``signoff run gaillac_rtr_drop``, 2 h 11 min::
+
+  SIGNOFF OPEN gaillac_rtr_drop (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+  OPEN  goals  7 of 8 items passed: bench_forwarded_share_pct/max 86.34 (at most 76.5), listed in signoff/pending
+
+Setup at SS +4.2 ps, AXI outputs +9.1 ps, hold at FF +8.6 ps, clock slew
+47.2 ps at TT, routing 0 violations, IR drop 2.20%. Own checks OPEN on the
+listed utilization (44.23%); views PASS.
+
+Base, ``signoff run gaillac_rtr``::
+
+  SIGNOFF FAIL gaillac_rtr (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  routing rules: error, openroad exited with -9 (tile21-2)
+
+The kernel stopped that session for want of memory (25.4 GB resident) while
+the drop's run and the base's own checks ran beside it, with 9 GB of swap in
+use. Every other group passed: setup at SS +0.5 ps, hold at FF +4.7 ps,
+clock slew 48.5 ps. The base's views were then stopped by hand to keep
+memory for the drop's routing check, and did not run. ``signoff run
+signoff/gaillac_rtr.toml --only routing --out build/signoff_routing_base``
+on the same database, from 11:02 UTC, passed 6 of 6 routing items (SIGNOFF
+PARTIAL, which signs nothing off). Own checks PASS (utilization 43.71%).
+``runs/signoff.csv`` takes the drop's figures of this run and keeps run
+p14's base figures.

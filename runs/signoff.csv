@@ -21,16 +21,16 @@ gaillac_rtr_drop,bench_forwarded_share_spread2_pct,80.3
 gaillac_rtr_drop,bench_forwarded_share_spread4_pct,86.3
 gaillac_rtr_drop,bench_pass_through_latency_cycles,9
 gaillac_rtr_drop,bench_saturated_tx_load_pct,100
-gaillac_rtr_drop,cell_area_um2,20711.4
+gaillac_rtr_drop,cell_area_um2,20685.1
 gaillac_rtr_drop,core_area_um2,59987.2
 gaillac_rtr_drop,die_area_um2,62167.2
 gaillac_rtr_drop,die_aspect,1.5
 gaillac_rtr_drop,excepted_endpoints,0
 gaillac_rtr_drop,exceptions,2
-gaillac_rtr_drop,hold_slack_ns,0.003494
+gaillac_rtr_drop,hold_slack_ns,0.008626
 gaillac_rtr_drop,period_ns,1
-gaillac_rtr_drop,power_mw,235.888
-gaillac_rtr_drop,setup_slack_ns,0.000999
-gaillac_rtr_drop,synth_cells,133743
+gaillac_rtr_drop,power_mw,236.889
+gaillac_rtr_drop,setup_slack_ns,0.00421
+gaillac_rtr_drop,synth_cells,133216
 gaillac_rtr_drop,timed_endpoints,103464
-gaillac_rtr_drop,wire_length_um,1.24874e+06
+gaillac_rtr_drop,wire_length_um,1.23786e+06

@@ -12,37 +12,37 @@ and `doc/interface.rst`.
 
 ## Status
 
-**Neither revision is signed off on the present RTL.** Since `5fb5934` the vault port holds
-`vault_in_ready` low in every cycle in which `rst_n` is low (a flit offered in the first reset
-cycle was taken and lost), the transmit ports' idle count saturates at 65,535 instead of stopping
-at the interval (a raised `TX_IDLE`, or one set after a long run at 0, took its idle late), and
-`rst_n` has 150 ps outside the block, from the locked limits, where it had 400 ps. Both changes
-are in both revisions. Runs p15 (base) and d5 (drop) lay out this RTL
-(`runs/p15_d5_reset_ready.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-`6774a5d` with an empty build folder, started on 2026-12-23 at 19:09 UTC and continued from its
-stage stamps on 2026-12-24 at `84ff366`, where both revisions went through both ECO rounds
-(every detailed route clean). The sign-off runs were then started by hand, with the commands that
-`make signoff-check` runs, at `8719b25`:
+**Neither revision is signed off on the present RTL, and each is one step from it.** Since
+`5fb5934` the vault port holds `vault_in_ready` low in every cycle in which `rst_n` is low, the
+transmit ports' idle count saturates at 65,535 instead of stopping at the interval, and `rst_n`
+has 150 ps outside the block, from the locked limits. Both changes are in both revisions. Runs
+p15 (base) and d5 (drop) lay out this RTL (`runs/p15_d5_reset_ready.rst`): both ECO rounds, then
+since `9dd849b` the clock stage (`doc/flow.rst`, section "Clock leaf nets"), then the
+threshold-voltage swap. `make signoff SIGNOFF_ARGS=--record` ran at `9dd849b` on 2026-12-24 from
+08:24 UTC, in the build folder of the earlier sessions, with every stage kept by its stamps:
 
-- The base's run gave SIGNOFF FAIL on one group, slack: setup at SS in mode func -5.0 ps on 3
-  of 50,003 endpoints (`u_vault_port.desc_out_dl` to the allocator's queue ready registers).
-  The other 27 groups passed, among them hold (+4.7 ps at FF), clocks, DRC, LVS, IR drop and
-  routing. Its own checks and views passed on the same database.
-- The drop's run failed setup at SS by -8.3 ps on 1 endpoint (the same kind of path) and the
-  clock slew limit at TT: 16 register clock pins over 60 ps, the worst at 80.2 ps on the leaf net
-  `clknet_leaf_47_clock_root`, whose 30 sinks stand in two groups 21 um apart. The run's last
-  groups (routing, goals) had not reported at this commit. Its own checks end OPEN on the listed
-  utilization; its views passed.
+- Drop, run d5: **SIGNOFF OPEN**, 28 groups passed and one open, goals, on the listed forwarded
+  share below (`signoff run gaillac_rtr_drop`, 2 h 11 min). Setup at SS +4.2 ps (allocator),
+  AXI outputs +9.1 ps; TT +56.8 ps, FF +83.4 ps; hold SS +10.8 ps, TT +12.6 ps, FF +8.6 ps;
+  clock slew 47.2 ps at TT (limit 60); port skew 30.1 ps, clock skew 59.4 ps; IR drop VDD
+  2.20%, VSS 1.75%; routing 0 violations; DRC and LVS pass; power 236.9 mW (170.7 mW of it the
+  macros' Liberty); 133,216 synthesized cells, 144,697 placed. Own checks OPEN on the listed
+  utilization (44.23%; SLVT 4.73%, macro clock lead 81.0 ps, scan shift, four-state check and
+  pin table pass); views PASS (11 views). `runs/signoff.csv` holds these figures.
+- Base, run p15: **SIGNOFF FAIL**, on one item that did not run to its end: the routing group's
+  rules check, whose OpenROAD session the kernel stopped for want of memory (exit -9) while the
+  drop's sign-off run and the base's own checks ran beside it. Every other group, 27, passed:
+  setup at SS +0.5 ps (`u_vault_port.desc_out_dl` to an allocator queue ready register), AXI
+  outputs +11.6 ps; TT +57.8 ps, FF +84.1 ps; hold SS +10.8 ps, TT +11.9 ps, FF +4.7 ps; clock
+  slew 48.5 ps; port skew 26.3 ps, clock skew 56.5 ps; IR drop VDD 2.22%, VSS 2.00%; DRC and
+  LVS pass; power 250.1 mW; 130,565 synthesized cells, 142,071 placed. `signoff run
+  gaillac_rtr.toml --only routing` on the same database then passed all 6 routing items (1304 s),
+  but a partial run signs nothing off. Own checks PASS (utilization 43.71%, SLVT 5.27%, macro
+  clock lead 76.9 ps). The base's views were stopped, to keep the memory for the drop's routing
+  check, and did not run on this layout. `runs/signoff.csv` keeps run p14's base figures.
 
-The second ECO rounds had estimated +3.1 and +15.2 ps at SS, and their own extraction agrees
-with sign-off's. Since `4d94a1f`, `make eco` ends with a stage that swaps cells on the last setup
-misses to their SLVT twins without routing (`doc/flow.rst`, section "Threshold-voltage swap").
-In the same build folder, `make eco REVISION=base` kept both rounds by their stamps and took the
-base with it to +0.5 ps at SS (13 cells, short of its 3 ps aim, since only flip-flops are left on
-the worst path), and `make eco-vt-stage REVISION=drop` in a work folder of its own took the
-drop's second-round layout to +3.8 ps (7 cells). Neither
-swapped layout has been through sign-off, and the drop's clock slew needs a repair of that leaf
-net, which the swap does not make.
+The next step is `make signoff-check views REVISION=base` on the kept layout, alone on the
+machine.
 
 The drop also misses a goal: at `WEIGHT` 3:1 the forwarded grant share over the saturated
 transmit ports of the sustained workload is above 73.5 to 76.5% (the drop's table below gives the
@@ -54,8 +54,8 @@ ports"), so **the drop is not signed off on that target** whatever its sign-off 
 d4's SIGNOFF PASS judged the share only where the vault sends to one port.
 
 The tables below give the last sign-off of each revision, runs p14 and d4, made on the RTL before
-`5fb5934`. Their timing, area and power figures are those of that RTL and layout; the drop's share
-row is the present bench's.
+`5fb5934`. Their timing, area and power figures are those of that RTL and layout (run d5's are
+in the list above); the drop's share row is the present bench's, which run d5 gave again.
 
 **Run p14** (`runs/p14_two_rounds_from_empty.rst`) is `make signoff REVISION=base
 SIGNOFF_ARGS=--record` from a clean clone of `88e6ae7` with an empty build folder, through both
@@ -156,11 +156,12 @@ with two.
   here, not by the project), and `make check-memory` stops it at the start when memory and swap
   are under 52 GiB. Capping malloc's arenas made the route's pin access about 30 times slower
   (`doc/flow.rst`, section on the ECO); the route's memory itself is not reduced.
-- Runs p15 and d5 are not signed off (section "Status"). The base's swapped layout reads +0.5 ps
-  at SS, less than the swap's 3 ps aim, on the flow's extraction, which gave sign-off's figure
-  before the swap. The drop fails the clock slew limit at TT on one leaf net of its tree
-  (80.2 ps against 60 ps), which needs an ECO of that net with a detailed route; nothing in the
-  flow checks clock slew at TT before sign-off.
+- The base's swapped layout has +0.5 ps at SS, less than the swap's 3 ps aim: the worst path's
+  cells are all SLVT but its two flip-flops.
+- The tree builder can leave a leaf net with a group of sinks 20 to 30 um from the rest (run d5:
+  two nets, 80.2 ps of clock slew at TT against 60 ps). The ECO's clock stage moves such pins to
+  nearer leaf nets after the fact (`doc/flow.rst`, section "Clock leaf nets"); the tree itself is
+  built as before.
 - The second ECO round's estimate missed its routed result by 8.1 ps on the base and 23.5 ps on
   the drop (p15: +3.1 estimated, -5.0 routed; d5: +15.2 and -8.3), beyond the 15 ps margin set
   from run p12. The drop's first round missed by 73 ps (+5.0 estimated, -68.0 routed, with slew
@@ -206,10 +207,10 @@ Run r1 (`runs/r1_release.rst`), that command at `3137550`, ended when its build 
 with the machine, and the RTL has changed since. Runs p15 and d5 (`runs/p15_d5_reset_ready.rst`)
 are the same command at `6774a5d`, the present RTL, from an empty build folder, started again at
 `e918f96` when the ECO changed and continued in a second session; their sign-off runs were started
-by hand and failed (section "Status"). Since `4d94a1f` the ECO has a third stage, and the next
-session signs off both revisions' swapped layouts from the same build folder, after a repair of the
-drop's clock leaf net. Their figures will then replace those of runs p14 and d4 in the tables above,
-each naming its run and commit, with the time that the command took.
+by hand and failed (section "Status"). On 2026-12-24 `make signoff SIGNOFF_ARGS=--record` ran at
+`9dd849b` on the kept stages, with the clock stage and the swap: the drop ended SIGNOFF OPEN on its
+listed share, and the base's run lost its routing rules check to the kernel's memory limit
+(section "Status").
 
 ## Tools
 
