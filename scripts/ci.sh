@@ -3,6 +3,7 @@
 
 set -u
 results=build/ci/steps
+CI_DISK_NEEDED_GB="${CI_DISK_NEEDED_GB:-10}"
 
 # Run one step with its output in its own log, and count its outcome
 step() {
@@ -47,6 +48,15 @@ tools() {
       missing=1
     fi
   done
+  # Both revisions' flows through global placement, their sign-off runs and
+  # the mutants write about 6 GB into build/; a full disk shows up later as
+  # compile and database write errors in unrelated steps
+  local free_gb
+  free_gb=$(df -P -k build/ci 2>/dev/null | awk 'NR == 2 { print int($4 / 1048576) }')
+  if [ -z "${free_gb}" ] || [ "${free_gb}" -lt "${CI_DISK_NEEDED_GB}" ]; then
+    echo "free disk under build/: ${free_gb:-unknown} GB, CI needs ${CI_DISK_NEEDED_GB}"
+    missing=1
+  fi
   if [ -z "${FLOW_HOME:-}" ] || [ ! -f "${FLOW_HOME}/Makefile" ]; then
     echo "FLOW_HOME does not point at the flow scripts"
     missing=1
@@ -95,7 +105,11 @@ mkdir -p build/ci
 rm -f "${results}"
 start=$SECONDS
 
-step tools tools
+# Without the tools or the disk, every later step would fail for that reason
+if ! step tools tools; then
+  echo "ci: 0 passed, 1 failed, the other steps not run"
+  exit 1
+fi
 
 # Run both revisions side by side
 base_steps &
