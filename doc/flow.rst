@@ -169,7 +169,7 @@ Run the stages in order, or only the last one, which runs those before it:
 Set ``FLOW_WORK`` to run in another folder. The synthesis, floorplan and
 placement stages run on ``FLOW_THREADS`` threads (8), and the clock tree,
 routing and final stages on ``ROUTE_THREADS`` (12), which leaves three cores
-for sign-off runs beside them. The thread count is part of every stamp,
+for the other revision's lighter stages beside them. The thread count is part of every stamp,
 because results repeat exactly only at one count. ``make signoff`` fails when any part fails, and
 also when make has no ``own-checks`` target, because the project's own checks
 then did not run.
@@ -182,16 +182,13 @@ own checks and views start once both ECOs have ended: the drop's sign-off
 holds its pins and outline to the base's final database, and a base sign-off
 run started beside the drop's ECO would hold the lock below for about two
 hours while the drop's next detailed route waited for it. A detailed route or the ECO's route takes 40 to
-47 GB and a sign-off run about 15 GB (runs p14 and d4). The routes take
-``build/heavy.lock`` (``flock``) one at a time; the sign-off runs take it
-shared (``flock -s``), so that the two revisions' runs go side by side but
-never beside a route. Each revision's own checks simulate in a folder of
+47 GB, and a sign-off run up to about 25 GB in its routing rules check. The
+routes and the sign-off runs take ``build/heavy.lock`` (``flock``) one at a
+time, so that the two revisions' sign-off runs go one after the other and
+never beside a route: side by side, with the own checks beside them, they
+ran the machine out of memory (run p15's base). Each revision's own checks simulate in a folder of
 their own (``build/checks/REVISION``), since both can run at once. The other
 stages of the two revisions run side by side at the thread counts above.
-Run r1's first session ran the script's earlier form, in which the drop's
-sign-off run also waited for the base's sign-off run and views, so that the
-two runs of about two hours each came one after the other. Until run p15 the
-base's sign-off run started as soon as the base's ECO ended.
 
 A stage is skipped when its inputs are unchanged, whatever their dates. Each
 stage writes ``stamps/STAGE.sha256`` in the work folder after it succeeds. The

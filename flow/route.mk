@@ -3,8 +3,8 @@
 FLOW_WORK ?= build/flow/base
 FLOW_RESULTS ?= $(FLOW_WORK)/results
 FLOW_THREADS ?= 8
-# The clock tree, routing and final stages run alone on the machine, so they
-# take 12 of its 15 cores and leave 3 for sign-off runs beside them. Results
+# The clock tree, routing and final stages take 12 of the machine's 15
+# cores and leave 3 for the other revision's lighter stages beside them. Results
 # repeat exactly only at one thread count, so it is pinned here.
 ROUTE_THREADS ?= 12
 SIGNOFF_CONFIG ?= signoff/gaillac_rtr.toml
@@ -75,10 +75,11 @@ run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 # revisions are built side by side they take turns on this lock, so that the
 # machine's 48 GB holds one of them at a time.
 HEAVY_LOCK = flock $(CURDIR)/build/heavy.lock
-# A sign-off run takes about 15 GB, so the two revisions' runs share the lock
-# (flock -s) and run side by side, while a detailed route waits for both and
-# neither starts beside a route.
-SIGNOFF_LOCK = flock -s $(CURDIR)/build/heavy.lock
+# A sign-off run peaks at about 25 GB in its routing rules check, and two of
+# them side by side ran the machine out of memory (run p15's base, whose
+# rules check the kernel stopped), so sign-off runs take the lock one at a
+# time too and never run beside a route or each other.
+SIGNOFF_LOCK = flock $(CURDIR)/build/heavy.lock
 
 # Build the clock tree and repair timing at both corners, then repair the
 # AXI paths' hold one corner and one mode at a time, in a stage of its own
