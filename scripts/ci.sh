@@ -49,7 +49,7 @@ tools() {
     fi
   done
   # Both revisions' flows through global placement, their sign-off runs and
-  # the mutants write about 6 GB into build/; a full disk shows up later as
+  # the mutants leave about 2.5 GB in build/; a full disk shows up later as
   # compile and database write errors in unrelated steps
   local free_gb
   free_gb=$(df -P -k build/ci 2>/dev/null | awk 'NR == 2 { print int($4 / 1048576) }')
