@@ -361,10 +361,9 @@ which the twelve runs took 4.9 s together and ``credit_delay+reserve+gaps``
 0.6 s of them (4.9 s and 0.5 s in signoff run ``bench`` at 96e2a71,
 before the ejection cases). In ``dr16_bench2`` the twelve runs took 10.1 s of
 simulation together, against 40 s allowed. The counts of ``axi_channels``
-and ``transfer_reset`` come from a copy of the RTL with a write path that
-follows the present interface, as given under "AXI write channels".
-Those of ``vault_reset``, ``idle_raise``, ``idle_toggle`` and ``idle_long``
-are from a signoff run ``function`` of the commit that added them, in which
+and ``transfer_reset`` are from signoff run ``bench`` at 086e78b, in which
+the twelve runs took 8.7 s of simulation together. Those of
+``vault_reset``, ``idle_raise``, ``idle_toggle`` and ``idle_long`` are from a signoff run ``function`` of the commit that added them, in which
 the twelve runs took 10.5 s of simulation together and the run that holds
 the idle cases 5.5 s of them.
 
@@ -933,106 +932,64 @@ credit on a second VC of an output that already holds a reservation, and a
 head whose output is busy whenever its source is free.
 
 For ``vault_head_ecc`` the reference model reads a vault head's destination
-from word 0 after correction, as the specification now states.
-The model still expects the corrected word to be counted in
-``TX_CORRECTED`` of the transmit port that sends it. A design that corrects
-word 0 in the vault port may count it elsewhere, and that choice is open.
+from word 0 after correction. The flit is queued as it was received, so the
+model expects the transmit port that sends it to correct the error and
+count it in ``TX_CORRECTED``, as "Gaillac-RTR interface", section "Data
+errors", gives.
 
-AXI write channels
-------------------
+AXI master and model
+--------------------
 
-The interface now lets the slave take a write address and its data
-independently, each ready coming from a register. The bench's master offers
-addresses, data and read addresses from three queues, each request with its
-own delay per channel, so that address and data can arrive apart and a
-second request can wait behind a held one. ``axi_bready`` and ``axi_rready``
-follow each request's own delay unless a test holds them high or low. The
-monitor keeps the slave's held address, held data and pending responses as
-the interface describes them and judges every AXI edge against that model.
-The edge at which a write is performed is the one the configuration checks
-use as its accepting edge. With address and data offered together, as in
-``configure`` and the configuration changes under traffic, it is the same
-edge as before.
+The bench's master offers write addresses, write data and read addresses
+from three queues, each request with its own delay per channel, so that an
+address and its data can arrive apart and a second request can wait behind
+a held one. ``axi_bready`` and ``axi_rready`` follow each request's own
+delay unless a test holds them high or low. The monitor keeps the slave's
+held address, held data and pending responses as "Gaillac-RTR interface",
+section "AXI4-Lite slave", describes them, and judges every AXI edge
+against that model. The configuration checks take the edge at which a
+write is performed as the write's accepting edge. When address and data
+are offered together, as in ``configure`` and the configuration changes
+under traffic, that is the edge that takes both.
 
-These checks followed the earlier rule and were changed:
+The model holds a counter read that is accepted at an AXI edge ending a
+cycle with ``rst_n`` low, or at the next AXI edge after such an edge, as
+"Gaillac-RTR interface", section "Reset behaviour", gives. While the read
+is held, ``axi_rvalid`` must stay low as long as ``rst_n`` is low, and the
+response must be valid within three AXI cycles of the first cycle with
+``rst_n`` high. Its data is checked when it is taken, as for any read.
+``core_reset`` has a counter read accepted while ``rst_n`` is low.
+``transfer_reset`` starts a 16-cycle core reset just after an AXI edge and
+offers a counter read at the first AXI edge after it, so that read is held
+as well and judged in the same way.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+All twelve runs pass in signoff run ``bench`` at 086e78b, in which design
+and bench passed (15 of 15 bench items) and the lock was not compared. The
+bench also passed in the sign-off runs of runs p15 (15 of 15 items) and d5,
+the latter with the drop's bench.
 
-   * - Earlier check
-     - Now
-   * - ``axi_awready`` equal to ``axi_wready``, and high exactly when
-       ``axi_awvalid`` and ``axi_wvalid`` are both high and no response is
-       pending
-     - Each ready high exactly while the model holds no address (no data)
-   * - From the second AXI cycle of an AXI reset, both readies equal to
-       ``axi_awvalid`` and ``axi_wvalid`` both high
-     - All three readies high, and a held address or data beat dropped
-   * - A write accepted at the edge with both valids and ``axi_awready``
-       high
-     - A write performed at the first edge with address and data in and
-       no response left pending
-   * - The master offers spare write valids with random addresses while a
-       write response is pending, which must not be taken
-     - Offered only while ``axi_rst_n`` is low. The earlier rule refused
-       them, and the present one takes them. ``axi`` now offers the next
-       write's address and data while a response is held instead. The
-       spare read valids went too, because the read master offers its next
-       read while a response is pending.
+Vault injection
+---------------
 
-Every run fails on the present RTL, whose write path still follows the
-earlier rule (signoff run ``bench``: lock and design pass, bench 0 of 12).
-Each run stops at its eighth failed check inside the start-up reset, where
-``axi_awready`` and ``axi_wready`` stay low from the second AXI cycle of
-``axi_rst_n`` on, and the first idle AXI cycle after it. Run without that
-stop on a local build, ``axi_channels`` and ``transfer_reset`` fail only on
-the earlier rule: both readies low with nothing held, readies that follow
-the master's valids inside the AXI cycle, and address and data taken only
-together, so that every case with the two apart or back to back misses its
-edge. The one other failure is the late counter read given below.
-``workload`` fails only on the readies. These are listed misses until the
-write path is changed.
+The bench's vault driver decides each cycle's offer at the falling edge,
+from the ``vault_in_ready`` that the router set at the rising edge, and
+offers a class only while its bit is high. It takes the two classes in
+turn, so a class whose ready is low leaves the other free to go. The
+driver offers without regard to ready in two cases. In every cycle with
+``rst_n`` low it offers a random flit, or in ``vault_reset`` its next real
+flit. In the first cycle with ``rst_n`` high after a reset in
+``core_reset``, and in the cases of ``vault_reset`` that offer a packet
+again, it offers its next flit while ``vault_in_ready`` is still 2'b00, and
+that flit must transfer in the next cycle. The checks on ``vault_in`` are
+those of every run, listed above, and ``class_block`` must also see the
+request queue full (``vault_in_ready`` at 2'b10) while responses still go
+in.
 
-A copy of the RTL outside the repository, whose write path was written to
-the present interface, shows what the bench expects of the change. All
-twelve runs pass on it except one check in ``transfer_reset``, which is a
-listed miss: a counter read accepted at the first AXI edge after ``rst_n``
-rises (the AXI cycle whose two core cycles both have ``rst_n`` high) is
-answered one AXI cycle late. The interface holds a counter read only while
-``rst_n`` is low, so the bench expects the response in the next AXI cycle.
-The registers sample ``rst_n`` in the AXI clock before they treat the core
-as running, and hold such a read for one more AXI cycle. The copy keeps the
-read path of the present RTL, so this miss is not part of the write change.
-
-Vault ready in the same cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The interface now defines ``vault_in_ready`` as a registered promise, from
-which the vault decides each offer through its own register. The bench's
-vault driver still offers from the ready of the same cycle, as the earlier
-rule asked, and a driver that offers from a one-cycle-old copy is not yet in
-the bench. The rest of this section was written against the earlier rule.
-
-The interface let the vault offer a class only while that class's
-``vault_in_ready`` is high, so the vault's valid, class and flit select
-depend on ready in the same cycle. The bench's vault driver does exactly
-this. It decides its offer at the falling edge from the ready that the
-router set at the rising edge, and it must, because an offer made from an
-older copy of ready would break the interface's rule whenever ready has
-fallen. A check that the driver's valid never depends on the same cycle's
-ready would therefore fail on every correct driver.
-
-The hazard in the case is a timing one, which a zero-delay RTL simulation
-cannot show. With the specification's port budgets, ready may leave the
-router 420 ps after the edge (1,000 - 30 - 550 ps) and valid must be back
-550 ps after it, which leaves the vault 130 ps to turn around. What would
-show it is a timing check of the whole loop: static timing with the vault
-modelled as a combinational arc from ``vault_in_ready`` to
-``vault_in_valid``, ``vault_in_class`` and ``vault_in_flit`` inside the
-two budgets, or a budget rule that states the sum. If ready is redefined as
-a registered promise of room for a whole packet, the bench can then offer
-from a one-cycle-old copy of ready and check that every offer is taken.
+A vault built to the interface decides from a registered copy of ready,
+so no path runs from ready to its offer within a cycle. Whether such a path
+could close is a matter of timing, which a zero-delay simulation cannot
+show. ``make vault-loop`` times it, and "Gaillac-RTR integration notes",
+section "Vault", gives its figure.
 
 Limits of the bench
 -------------------
@@ -1046,29 +1003,47 @@ yet covered.
   events.
 - Receive credit timing is exact only in ``latency``. Elsewhere only its
   lower bound of 6 cycles is checked.
-- ``TX_IDLE`` is not checked for the exact cycle from which a write takes
-  effect.
+- The idle rule of every run fails a missed idle, not an early one. An
+  idle before it is due fails only in ``idle``, ``idle_raise``,
+  ``idle_long`` and ``gaps``, and none of them judges the cycles around a
+  write that lowers ``TX_IDLE``. A design that puts a lowered ``TX_IDLE``
+  in use before cycle n+2 is therefore not seen.
 - The vault source is left out of the round-robin bound, because it offers
   only whole packets and may not offer in every cycle.
 - ``RX_DROPPED`` is driven only in ``core_reset``, with two flits on rx1.
   The random head bits in ``dateline`` check that nothing is dropped once a
   port has its first head.
+- The vault driver offers from the same cycle's ``vault_in_ready``, not
+  from a registered copy as the interface lets a vault do. An offer on a
+  one-cycle-old ready that the router refuses, because the vault's own
+  transfer in the cycle before filled the last entry of that class, is
+  therefore never made. The only offers refused with ``rst_n`` high are
+  those in the first cycle after a reset.
+- Nothing checks that ``vault_in_ready[c]`` stays high until a flit of
+  class c transfers or ``rst_n`` falls, or that it rises no earlier than the
+  cycle after an entry is freed.
 - An overrun of the ejection queue shows only as lost or changed flits,
   because the vault holds every flit while its ready is low.
-- The catch of mutant 7 relies on the held read being answered at the second
-  AXI edge after the reset ends. An RTL that answers at the first edge is
-  still correct, but would hide that mutant again.
+- A held counter read is checked against a bound of three AXI cycles after
+  the core reset ends, not at the second AXI edge that ends a cycle with
+  ``rst_n`` high, where the interface answers it. A design that answers
+  one AXI edge early is not failed by these checks, and would hide mutant
+  7, whose catch in ``core_reset`` relies on the answer following rx3's
+  first counted head.
 - Stored faults go into one flit of one packet at a time, and two faults in
   one flit only where two words are equal.
-- Gate-level runs of the bench (``gatesim``) were not run here.
+- The bench on the netlists (``gatesim``) runs only in a full sign-off
+  run, and passed 24 of 24 items in that of run p15. The other runs named
+  here are RTL runs.
 - AXI outputs are compared inside an AXI cycle in a zero-delay simulation.
   A path from a master input to an output that changes no value is not
   seen, so that the readies come straight from registers is left to the
   timing of the AXI outputs.
-- A run stops after eight failed checks. ``vault_head_ecc`` uses exactly
-  eight on this RTL, six in its length case and two in its destination
-  case, so one more failure there would end the run before its last
-  figure, and before ``meets``, which follows it in the same run.
+- A run stops after eight failed checks. The RTL before the vault port's
+  header correction failed exactly eight in ``vault_head_ecc``, six in its
+  length case and two in its destination case. One more failure there would
+  end the run before its last figure, and before ``meets``, which follows it
+  in the same run.
 - ``late_neighbour`` delays the neighbours of all four links by the same
   200 cycles. A neighbour that leaves reset with the router is the ordinary
   start of every other run.
