@@ -559,7 +559,12 @@ stage's; the swap's results are the ones signed off and handed off
 (``signoff/gaillac_rtr.toml``, ``make own-checks``, ``make views``). The
 drop's stages run in ``build/flow/drop_eco1``, ``build/flow/drop_eco2``,
 ``build/flow/drop_eco_clock`` and ``build/flow/drop_eco``. ``make signoff``
-builds them after the base flow's final stage.
+builds them after the base flow's final stage. Once a stage has ended,
+``make eco-prune`` removes the intermediate databases of the stage before
+it and keeps its ``6_final`` results, which the stamps and the next stage
+read. A routed stage leaves up to seven copies of its 1.9 GB database, and
+three such stages for each revision do not fit on the machine's disk beside
+the other results and the swap file.
 
 Both rounds run the same scripts. They differ in the setup margin of the
 sizing in ``eco.tcl`` (``ECO_SETUP_MARGIN``): 5 ps in the first round and
@@ -581,7 +586,8 @@ flow's common inputs.
 A round whose detailed route stopped (out of memory, or at a session's end)
 can start again at that route: ``ECO_FROM_ROUTE=1 make eco-stage`` with the
 round's ``FLOW_WORK``, ``ECO_SOURCE`` and ``ECO_SETUP_MARGIN`` takes the
-kept ``5_1_grt.odb`` of its work folder and fails if it is missing. It is
+kept ``5_1_grt.odb`` of its work folder and fails if it is missing, as it
+is once the next stage has ended and pruned it. It is
 meant only for the same scripts and source; the repair sessions are
 deterministic at the pinned thread count, so they would write the same
 database again.

@@ -69,7 +69,7 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
+.PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
 
 # Detailed routes and sign-off runs take 25 to 40 GB each. When both
 # revisions are built side by side they take turns on this lock, so that the
@@ -146,10 +146,29 @@ eco: final
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_FIRST) ECO_SETUP_MARGIN=5
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_SECOND) ECO_SOURCE=$(ECO_FIRST)/results \
 		ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN)
+	$(ROUTE_MAKE) eco-prune ECO_PRUNE=$(ECO_FIRST)
 	$(ROUTE_MAKE) eco-clock-stage FLOW_WORK=$(ECO_CLOCK) ECO_SOURCE=$(ECO_SECOND)/results
+	$(ROUTE_MAKE) eco-prune ECO_PRUNE=$(ECO_SECOND)
 	$(ROUTE_MAKE) eco-vt-stage FLOW_WORK=$(ECO_WORK) ECO_SOURCE=$(ECO_CLOCK)/results
+	$(ROUTE_MAKE) eco-prune ECO_PRUNE=$(ECO_CLOCK)
 	$(ROUTE_MAKE) check-macro-clock FLOW_WORK=$(ECO_WORK) MACRO_CLOCK_STAGE=6_final \
 		FLOW_SPEF=$(CURDIR)/$(ECO_WORK)/results/6_final.spef
+
+# Remove the intermediate databases of the ECO's earlier stages
+# A routed stage keeps up to seven copies of its 1.9 GB database (about
+# 11 GB), and three such stages for each revision outgrow the machine's
+# disk beside the other results and the swap file. A stage's stamp
+# looks only at its 6_final results, which the next stage reads, so these
+# go once the next stage has ended. A route restarted with ECO_FROM_ROUTE=1
+# needs them, which is done only inside a stage that stopped.
+ECO_INTERMEDIATE = 5_0_eco_input.odb 5_0_eco_repair.odb 5_1_grt.odb 5_2_route.odb \
+	5_3_fillcell.odb 5_route.odb 6_1_fill.odb 6_1_merged.gds
+ECO_PRUNE ?= $(ECO_FIRST) $(ECO_SECOND) $(ECO_CLOCK)
+eco-prune:
+	@for folder in $(ECO_PRUNE); do \
+		for file in $(ECO_INTERMEDIATE); do rm -f $$folder/results/$$file; done; \
+		echo "eco-prune: kept only the final results in $$folder"; \
+	done
 
 # Check memory and swap before the ECO
 # Its detailed route peaked at 46.7 GiB at 12 threads on run p14, which a
