@@ -283,7 +283,7 @@ Last runs
      - Both failed as required (``FAIL slvt_share 42.53% (59832 cells)``;
        ``FAIL slvt_share 4.84%`` and ``its row must be removed``)
 
-.. list-table:: Runs p15 and d5 (``make own-checks`` and ``make own-checks REVISION=drop`` on each revision's second-round ECO database, 2026-12-24)
+.. list-table:: Runs p15 and d5 (``make own-checks`` at 9937b44 and ``make own-checks REVISION=drop`` at 9dd849b, on each revision's final database after the clock stage and the threshold-voltage swap, 2026-12-24)
    :header-rows: 1
    :widths: 22 30 48
 
@@ -298,13 +298,13 @@ Last runs
      - PASS: 16 chains, 24,229 flops (base) and 24,393 (drop), 0 failures
    * - ``targets``
      - The base's final database
-     - PASS: utilization 43.71%, SLVT 5.27% (7,481 cells), macro clock
+     - PASS: utilization 43.71%, SLVT 5.27% (7,494 cells), macro clock
        lead 76.9 ps at FF
    * - ``targets REVISION=drop``
      - The drop's final database
      - OPEN, exit 0: utilization 44.23% against 47.5 to 48.5%, printed as
-       OPEN with its row in ``signoff/pending``; SLVT 4.73% (6,841 cells)
-       and macro clock lead 81.4 ps pass
+       OPEN with its row in ``signoff/pending``; SLVT 4.73% (6,848 cells)
+       and macro clock lead 81.0 ps pass
    * - ``pin-table-check``
      - Each revision's final database
      - PASS on both: the table of ``doc/pin_order.rst``

@@ -28,6 +28,7 @@ p11 e5e61d1 routed    -41.0     n/a       n/a       0        0     42% placed   
 p12 e5e61d1 sign-off  -9.7      -0.014    +3.3      0        0     43.55%       `p12 <p12_signoff.rst>`_
 p13 e5e61d1 2nd ECO   +1.9      0         n/a       0        0     43.55%       `p13 <p13_second_eco_round.rst>`_
 p14 e5e61d1 sign-off  +1.9      0         +3.4      0        0     43.55%       `p14 <p14_two_rounds_from_empty.rst>`_
+p15 6774a5d sign-off  +0.5      0         +4.7      0        0     43.71%       `p15 <p15_d5_reset_ready.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -82,6 +83,10 @@ build folder. Its figures are sign-off's (signoff run ``gaillac_rtr``, in
 the worst hold at any corner and mode (FF), DRC by sign-off's check, and
 utilization by the own targets check.
 
+Runs p14 and p15 are read the same way, on the ECO's final database. Run
+p15's is its SIGNOFF PASS run at 9937b44, after the clock stage and the
+threshold-voltage swap.
+
 Revision drop
 -------------
 
@@ -95,6 +100,7 @@ d1  e48697f global route -8.7      0        n/a   42% placed   `d1 <d1_drop_firs
 d2  9d6de2f routed       -25.2     0        0     42% placed   `d2 <d2_drop_routed.rst>`_
 d3  3850c9f global route -0.7      0        n/a   43% placed   `d3 <d3_drop_blocked_flags.rst>`_
 d4  3850c9f sign-off     +1.0      0        0     44.28%       `d4 <d4_drop_pinned.rst>`_
+d5  6774a5d sign-off     +4.2      0        0     44.23%       `d5 <p15_d5_reset_ready.rst>`_
 === ======= ============ ========= ======== ===== ============ ===============================
 
 Run d1's setup is the global route's after its repair (SS, func, global
@@ -107,6 +113,9 @@ mode func, DRC by sign-off's check, and utilization by the own targets
 check, which holds the drop to about 48% and lists 44.28% as open
 (``signoff/pending``). ``make path-geometry`` gave the same +1.0 ps before
 it.
+Run d5's is its sign-off run at 9dd849b (SIGNOFF OPEN on the listed
+forwarded share), read as run d4's, on the final database after the clock
+stage and the swap.
 Run d2's is ``make path-geometry``'s on its routed database before the ECO
 (SS, func, the flow's extracted parasitics); its DRC count is the detailed
 router's.

@@ -333,3 +333,48 @@ on the same database, from 11:02 UTC, passed 6 of 6 routing items (SIGNOFF
 PARTIAL, which signs nothing off). Own checks PASS (utilization 43.71%).
 ``runs/signoff.csv`` takes the drop's figures of this run and keeps run
 p14's base figures.
+
+Base sign-off alone, 2026-12-24 (third session)
+-----------------------------------------------
+
+The next session started at 14:36 UTC on a new checkout of ``9937b44``,
+with the build folder kept and linked again by hand. The disk had 2.4 GB
+free: the build folder had grown to 90 GB, with seven copies of each ECO
+stage's database and two trial work folders. That is why the CI run of the
+last landing failed, in three steps that had nothing to do with the
+changes, with a Verilator compile error and ``close for
+.../3_3_place_gp.odb failed: basic_ios::clear: iostream error``. The trial
+folders were removed, and ``make eco-prune`` (``b6de9d3``) took the
+intermediate databases of both revisions' first and second rounds and
+clock stages, 33 GB, without changing a stamp. A local ``.ci/run`` on a
+clean clone of ``9937b44`` then passed 14 of 14 steps in 24 minutes.
+
+``make signoff-check views REVISION=base SIGNOFF_ARGS=--record`` started at
+14:38 UTC on the kept layout, with nothing heavy beside it. Sign-off took
+7,835 s (2 h 11 min). ``free`` showed 31 GB in use on the machine at 15:59
+UTC, the most of the four readings taken::
+
+  PASS  routing      6 of 6 items passed, 7835 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS gaillac_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of the earlier run's 27 groups came out the same: setup at SS
++0.46 ps, hold at FF +4.7 ps, clock slew 48.5 ps at TT, IR drop 2.22%,
+power 250.1 mW. The own checks passed::
+
+  targets: PASS utilization          43.71%                             target 44% (43.5 to 44.5)
+  targets: PASS slvt_share           5.27% (7494 cells)                 target at most 28%
+  targets: PASS macro_offset_ff      76.9 ps (mean 91.0)                target at least 60 ps
+  scan_shift: 16 chains, 24229 flops on chains, 0 failures
+
+``runs/signoff.csv`` now holds run p15's base figures beside run d5's. The
+layout pictures ``runs/p15_final.png`` and ``runs/d5_final.png`` were
+drawn again from the final databases (``flow/scripts/save_image.tcl`` at
+1,600 pixels, reduced to 800 with ``convert -resize 800x -colors 64``), so
+the drop's shows the clock stage's routes.
+
+The pin table check passed and ``own-checks: PASS`` ended the own checks.
+``make views`` then wrote the base's 11 views into ``build/views``
+(``views: PASS, 11 views in build/views``), and the call ended at 17:12 UTC.
+Run p15 is signed off. Run d5 stays SIGNOFF OPEN on the listed forwarded
+share, and its own checks OPEN on the listed utilization.
