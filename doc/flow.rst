@@ -154,7 +154,12 @@ Run the stages in order, or only the last one, which runs those before it:
      - ``logs/route_bad_case.log``
    * - ``check-memory``
      - fails unless memory and swap together reach ``MEMORY_NEEDED_GIB``
-       (52); ``signoff`` and ``eco`` run it first
+       (43); ``route``, ``eco`` and ``signoff`` run it first
+     - a line on the terminal
+   * - ``check-route-malloc``
+     - fails unless the detailed route's allocator ``DRT_MALLOC`` is there,
+       installing Debian's ``libjemalloc2`` when it is missing; ``route`` and
+       ``eco`` run it first
      - a line on the terminal
    * - ``views``
      - the hand-off views from ``6_final.odb``, as "Gaillac-RTR integration
@@ -181,8 +186,9 @@ output marked by its revision, in logs named by the call's start
 own checks and views start once both ECOs have ended: the drop's sign-off
 holds its pins and outline to the base's final database, and a base sign-off
 run started beside the drop's ECO would hold the lock below for about two
-hours while the drop's next detailed route waited for it. A detailed route or the ECO's route takes 40 to
-47 GB, and a sign-off run up to about 25 GB in its routing rules check. The
+hours while the drop's next detailed route waited for it. A detailed route or
+the ECO's route takes about 35 GB (section "Memory of the detailed route"),
+and a sign-off run up to about 25 GB in its routing rules check. The
 routes and the sign-off runs take ``build/heavy.lock`` (``flock``) one at a
 time, so that the two revisions' sign-off runs go one after the other and
 never beside a route: side by side, with the own checks beside them, they
@@ -592,25 +598,6 @@ meant only for the same scripts and source; the repair sessions are
 deterministic at the pinned thread count, so they would write the same
 database again.
 
-The ECO's detailed route at 12 threads peaked at 46.7 GiB on run p14's
-second round (``Peak memory: 48978020KB``), more than the 47.2 GiB machine
-holds beside its system, and was stopped by the kernel. Its memory stood at
-16.4 GB before the first iteration, against 4.7 GB in the base flow's route,
-because it reads the routed wires of the whole block, and the first
-iteration took it to 42.6 GB. A 16 GiB swap file, added to the machine by
-hand and not by the project, let the route run again to the end. Capping
-glibc's malloc arenas (``MALLOC_ARENA_MAX=2``) was tried on the same
-database and stopped after 14 minutes, in which pin access had covered
-10,000 of 89,923 groups (3.8 minutes for all of them without the cap), with
-as much system time as user time. Fewer threads were not tried: the
-42.6 GB is held between iterations, when no worker runs, so fewer workers
-could save only part of the 4.6 GB above it. ``make check-memory`` therefore stops
-``make signoff`` and ``make eco`` at their start when memory and swap
-together are under 52 GiB. It was seen to fail on
-``tests/cases/meminfo_no_swap.txt``, this machine without its swap file
-(``check-memory: FAIL, memory and swap are 47 GiB``), and on a missing
-file.
-
 The stage runs five repair sessions, each on the database that the one
 before it wrote, and uses the flow's cell list (``DONT_USE_CELLS``) in each:
 
@@ -715,6 +702,75 @@ routed figures. The detailed router keeps the untouched wires as they are,
 but still visits the whole block in its first pass. On run p7 the detailed
 route took 34 minutes at 40.4 GB; the four repair sessions took 16 minutes
 at 4 threads.
+
+Memory of the detailed route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every detailed route, the base flow's and each ECO stage's, runs with
+jemalloc (Debian's ``libjemalloc2``) preloaded in place of glibc's malloc:
+``DRT_MALLOC`` names the library and ``DRT_MALLOC_CONF`` its settings
+(``background_thread:true``), both in ``flow/route.mk``, and both are part of
+the route's and the ECO stages' stamps. ``make check-route-malloc``, which
+``route`` and ``eco`` run first, installs the package when the library is
+missing and fails when it is still missing; it was seen to fail with
+``DRT_MALLOC`` set to a file that does not exist. ``eco_route.sh`` fails the
+same way.
+
+With glibc's malloc the router's resident memory stayed near its highest
+point between iterations, when no worker runs: the ECO's route peaked at
+46.7 GiB on run p14's second round (``Peak memory: 48978020KB``), and stood at
+16.4 GB before its first iteration and 42.6 GB after it. The router's memory
+rises within each batch of workers and falls when the batch ends; jemalloc
+gives the freed memory back, glibc kept it. On run p16 (``runs/p16_route_memory.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - allocator
+     - before iteration 0
+     - after iteration 0
+     - peak
+   * - base flow, iteration 0 only (trial)
+     - glibc
+     - 4.7 GB
+     - 33.2 GB
+     - 34.9 GB
+   * - base flow, iteration 0 only (trial)
+     - jemalloc
+     - 3.1 GB
+     - 4.9 GB
+     - 33.5 GB
+   * - base flow, whole route
+     - jemalloc
+     - 3.2 GB
+     - 4.5 GB
+     - 33.7 GiB (``Peak memory: 35310876KB``); run p15 with glibc: 39.3 GB
+   * - ECO, first round
+     - jemalloc
+     - 4.2 GB
+     - 8.2 GB
+     - 34.2 GiB (``Peak memory: 35845104KB``); run p15 with glibc: 39.4 GB
+
+Both iteration-0 trials ended with the same 44,719 violations and
+1,215,417 um of wire, so the allocator did not change that iteration's
+result. The whole route with jemalloc wrote after iteration 0 the same
+1,215,417 um that run p15's record gives for its glibc route, and ended with
+0 violations and 1,212,364 um. The ECO's first round then read the same
+slacks as run p15's (-28.4 ps at SS, +2.9 ps hold at FF, from the flow's
+extraction) and made the same 107 new and 110 resized cells.
+
+What the route holds at its peak is the workers of one batch, which the
+allocator does not change. ``make check-memory``, which ``route``, ``eco``
+and ``signoff`` run first, therefore fails when memory and swap together
+are under ``MEMORY_NEEDED_GIB`` (43): the highest peak above, 35 GiB rounded up,
+with 6 GiB for the other revision's lighter stage beside the route (an ECO
+repair session took 5.5 GiB) and 2 GiB for the system. It passes on
+``tests/cases/meminfo_no_swap.txt`` (47 GiB, no swap) and was seen to fail on
+``tests/cases/meminfo_32g.txt`` (35 GiB of memory and swap) and on a missing
+file. The ECO's second round, its clock stage and the drop's routes have not
+yet run with jemalloc; with glibc they peaked at 40.3 to 47.3 GB (runs p15
+and d5).
 
 Clock leaf nets
 ^^^^^^^^^^^^^^^

@@ -69,7 +69,7 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory
+.PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory check-route-malloc
 
 # Detailed routes and sign-off runs take 25 to 40 GB each. When both
 # revisions are built side by side they take turns on this lock, so that the
@@ -94,12 +94,27 @@ cts:
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
+# The detailed route's memory allocator
+# Every detailed route (the base flow's and each ECO stage's) runs with
+# jemalloc preloaded in place of glibc's malloc. With glibc's, the router's
+# resident memory stayed near its peak between iterations, when no worker
+# runs, and the ECO's route peaked at 46.7 GiB (doc/flow.rst, section
+# "Memory of the detailed route"). The library comes from Debian's package
+# libjemalloc2, which check-route-malloc installs when it is missing.
+DRT_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+DRT_MALLOC_CONF ?= background_thread:true
+DRT_ENV = env LD_PRELOAD=$(DRT_MALLOC) MALLOC_CONF=$(DRT_MALLOC_CONF)
+DRT_SETTINGS = malloc $(notdir $(DRT_MALLOC)) $(DRT_MALLOC_CONF)
+export DRT_MALLOC DRT_MALLOC_CONF
+
 # Route in detail, then fill the rows
-# A detailed route takes 40 GB, so it waits for the lock (see signoff-check).
+# A detailed route takes up to 40 GB, so it waits for the lock (see signoff-check).
 route: grt
 	@mkdir -p build
-	$(call run_command,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(HEAVY_LOCK) $(ROUTE_ORFS) do-5_2_route \
-		&& $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(ROUTE_MAKE) check-memory
+	$(ROUTE_MAKE) check-route-malloc
+	$(call run_command,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(HEAVY_LOCK) $(DRT_ENV) $(ROUTE_ORFS) do-5_2_route \
+		&& $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(DRT_SETTINGS))
 
 # Extract, report and stream the GDS
 final: route
@@ -143,6 +158,7 @@ ECO_ROUTE = ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/l
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_route.sh $(ROUTE_ORFS)
 eco: final
 	$(ROUTE_MAKE) check-memory
+	$(ROUTE_MAKE) check-route-malloc
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_FIRST) ECO_SETUP_MARGIN=5
 	$(ROUTE_MAKE) eco-stage FLOW_WORK=$(ECO_SECOND) ECO_SOURCE=$(ECO_FIRST)/results \
 		ECO_SETUP_MARGIN=$(ECO_SECOND_MARGIN)
@@ -170,23 +186,39 @@ eco-prune:
 		echo "eco-prune: kept only the final results in $$folder"; \
 	done
 
-# Check memory and swap before the ECO
-# Its detailed route peaked at 46.7 GiB at 12 threads on run p14, which a
-# 47 GiB machine without swap does not hold beside the system, so the run
-# fails here instead of hours later in the route.
-MEMORY_NEEDED_GIB ?= 52
+# Check that the detailed route's allocator is there, installing it if not
+# It fails where the library is still missing, as with DRT_MALLOC set to a
+# file that does not exist, rather than route with glibc's malloc.
+check-route-malloc:
+	@if [ ! -f $(DRT_MALLOC) ] && [ "$(DRT_MALLOC)" = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 ]; then \
+		apt-get update && apt-get install -y libjemalloc2; \
+	fi; \
+	if [ ! -f $(DRT_MALLOC) ]; then \
+		echo "check-route-malloc: FAIL, $(DRT_MALLOC) is missing (Debian package libjemalloc2)"; \
+		exit 1; \
+	fi; \
+	echo "check-route-malloc: detailed routes preload $(DRT_MALLOC) with MALLOC_CONF=$(DRT_MALLOC_CONF)"
+
+# Check memory and swap before the routes
+# With jemalloc the detailed routes of run p16 peaked at 33.7 and 34.2 GiB
+# at 12 threads (the base flow's and the ECO's first round), so 35 GiB is
+# taken for a route; beside one of
+# them the other revision's lighter stages take up to 6 GiB (an ECO repair
+# session), and the system 2 GiB. A machine with less fails here instead of
+# hours later in a route (doc/flow.rst, section "Memory of the detailed route").
+MEMORY_NEEDED_GIB ?= 43
 MEMINFO ?= /proc/meminfo
 check-memory:
 	@total=$$(awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print int(sum / 1048576) }' $(MEMINFO)); \
 	if [ "$${total:-0}" -lt $(MEMORY_NEEDED_GIB) ]; then \
-		echo "check-memory: FAIL, memory and swap are $${total:-0} GiB, the ECO's detailed route needs $(MEMORY_NEEDED_GIB) (doc/flow.rst)"; \
+		echo "check-memory: FAIL, memory and swap are $${total:-0} GiB, the detailed routes need $(MEMORY_NEEDED_GIB) (doc/flow.rst)"; \
 		exit 1; \
 	fi; \
 	echo "check-memory: $$total GiB of memory and swap, $(MEMORY_NEEDED_GIB) needed"
 
 # The margin is part of the stage's stamp
 eco-stage:
-	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE),setup margin $(ECO_SETUP_MARGIN) ps)
+	$(call run_command,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_ROUTE),setup margin $(ECO_SETUP_MARGIN) ps $(DRT_SETTINGS))
 
 # Move clock pins over the slew target to nearer leaf nets and route them
 # (flow/scripts/eco_clock.sh); with no pin over the target the second round's
@@ -198,7 +230,7 @@ ECO_CLOCK_ROUTE = CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW) CLOCK_ARRIVAL_TOLERANCE=$(
 	ECO_SOURCE=$(CURDIR)/$(ECO_SOURCE) ECO_LOGS=$(CURDIR)/$(FLOW_WORK)/logs ECO_LOCK=$(CURDIR)/build/heavy.lock \
 	ECO_RESULTS=$(CURDIR)/$(FLOW_RESULTS) flow/scripts/eco_clock.sh $(ROUTE_ORFS)
 eco-clock-stage:
-	$(call run_command,eco_clock,$(ECO_CLOCK_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_CLOCK_ROUTE),clock slew target $(ECO_CLOCK_SLEW) ps tolerance $(ECO_CLOCK_TOLERANCE) ps)
+	$(call run_command,eco_clock,$(ECO_CLOCK_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ECO_CLOCK_ROUTE),clock slew target $(ECO_CLOCK_SLEW) ps tolerance $(ECO_CLOCK_TOLERANCE) ps $(DRT_SETTINGS))
 
 # Swap cells on the last setup misses to SLVT on the clock ECO's routed
 # database, without routing (flow/scripts/eco_vt.sh); its results are the

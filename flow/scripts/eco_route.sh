@@ -65,13 +65,20 @@ echo "eco: wrote 5_1_grt.odb, $(wc -l < "$ECO_DESIGN.unrouted") nets to route in
 fi
 
 # Route in detail, unrouting the nets of pins the router cannot reach
+# The router runs with the allocator that flow/route.mk names (DRT_MALLOC,
+# preloaded, with DRT_MALLOC_CONF), as the base flow's route does.
+if [ ! -f "${DRT_MALLOC:?DRT_MALLOC is not set}" ]; then
+    echo "eco: FAIL, the detailed route's allocator $DRT_MALLOC is missing"
+    exit 1
+fi
+drt_env=(env LD_PRELOAD="$DRT_MALLOC" MALLOC_CONF="${DRT_MALLOC_CONF:?DRT_MALLOC_CONF is not set}")
 attempt=1
 # The route waits for the lock that sign-off runs and other routes take
 lock=()
 if [ -n "${ECO_LOCK:-}" ]; then
     lock=(flock "$ECO_LOCK")
 fi
-until "${lock[@]}" "${orfs[@]}" do-5_2_route; do
+until "${lock[@]}" "${drt_env[@]}" "${orfs[@]}" do-5_2_route; do
     cp "$logs/5_2_route.log" "$logs/5_2_route_attempt_$attempt.log"
     pins=$(grep -o 'DRT-1231\] Pin .* does not have access point' "$logs/5_2_route.log" |
         sed -e 's/^DRT-1231\] Pin //' -e 's/ does not have access point$//' | sort -u)

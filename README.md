@@ -112,11 +112,12 @@ with two.
 
 ## Open
 
-- The ECO's detailed route peaks at 46.7 GiB at 12 threads, more than this machine's 47.2 GiB
-  holds beside its system. `make signoff` needs a swap file on top (16 GiB was added by hand
-  here, not by the project), and `make check-memory` stops it at the start when memory and swap
-  are under 52 GiB. Capping malloc's arenas made the route's pin access about 30 times slower
-  (`doc/flow.rst`, section on the ECO); the route's memory itself is not reduced.
+- The memory of the detailed routes is measured only in part. Every route preloads jemalloc
+  (`doc/flow.rst`, section "Memory of the detailed route"), and `make check-memory` needs 43 GiB
+  of memory and swap from the peaks of run p16 (`runs/p16_route_memory.rst`): 33.7 GiB for the
+  base flow's route and 34.2 GiB for the ECO's first round (run p15 with glibc's malloc: 39.3
+  and 39.4 GB). The ECO's second round, its clock stage and the drop's routes have not run with
+  jemalloc; with glibc they peaked at 40.3 to 47.3 GB (runs p15 and d5).
 - The base's swapped layout has +0.5 ps at SS, less than the swap's 3 ps aim: the worst path's
   cells are all SLVT but its two flip-flops.
 - The tree builder can leave a leaf net with a group of sinks 20 to 30 um from the rest (run d5:
@@ -146,10 +147,9 @@ with two.
   off a port's receive ports for as long as they go on (`doc/deadlock.rst`, section "Revision
   drop").
 - Release 1.0 (section "Release 1.0") is not made. `make signoff` of both revisions takes more
-  than one session: it serializes the steps of 40 to 47 GiB each (the detailed route, both ECO
-  rounds' detailed routes and the clock stage's route of each revision, about 5 hours from an
-  empty folder), and the two sign-off runs, of about 2 h 10 min each, now run one after the
-  other.
+  than one session: it serializes the detailed routes (the base flow's, both ECO rounds' and the
+  clock stage's, of each revision, about 5 hours from an empty folder), and the two sign-off
+  runs, of about 2 h 10 min each, run one after the other.
 - The drop's forwarded grant share at 3:1 where the vault's packets are spread over several
   transmit ports misses 73.5 to 76.5% (figures in the drop's table; `signoff/pending`, row
   `gaillac_rtr_drop:goals:bench_forwarded_share_pct/max`; section "Status").
@@ -178,8 +178,9 @@ those of section "Status", but they are not one call from an empty folder.
 The project needs the machine's tools: `signoff` (the sign-off command; only its SIGNOFF PASS
 signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by `make model`).
-`make signoff` needs 52 GiB of memory and swap together (`make check-memory`), 15 cores, and
-about 60 GB of free disk under `build/` for both revisions (`make eco-prune` removes each ECO
+`make signoff` needs 43 GiB of memory and swap together (`make check-memory`), Debian's
+`libjemalloc2` for the detailed routes (`make check-route-malloc` installs it when it is missing),
+15 cores, and about 60 GB of free disk under `build/` for both revisions (`make eco-prune` removes each ECO
 stage's intermediate databases once the next stage has ended). `make ci` stops at its first step
 when `build/` has less than 10 GB free.
 
