@@ -758,7 +758,8 @@ result. The whole route with jemalloc wrote after iteration 0 the same
 1,215,417 um that run p15's record gives for its glibc route, and ended with
 0 violations and 1,212,364 um. The ECO's first round then read the same
 slacks as run p15's (-28.4 ps at SS, +2.9 ps hold at FF, from the flow's
-extraction) and made the same 107 new and 110 resized cells.
+extraction), made the same 107 new and 110 resized cells, and its routed,
+extracted result read -12.3 ps at SS, as run p15's did.
 
 What the route holds at its peak is the workers of one batch, which the
 allocator does not change. ``make check-memory``, which ``route``, ``eco``

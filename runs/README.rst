@@ -29,6 +29,7 @@ p12 e5e61d1 sign-off  -9.7      -0.014    +3.3      0        0     43.55%       
 p13 e5e61d1 2nd ECO   +1.9      0         n/a       0        0     43.55%       `p13 <p13_second_eco_round.rst>`_
 p14 e5e61d1 sign-off  +1.9      0         +3.4      0        0     43.55%       `p14 <p14_two_rounds_from_empty.rst>`_
 p15 6774a5d sign-off  +0.5      0         +4.7      0        0     43.71%       `p15 <p15_d5_reset_ready.rst>`_
+p16 6774a5d 1st ECO   -12.3     n/a       +10.0     0        0     n/a          `p16 <p16_route_memory.rst>`_
 === ======= ========= ========= ========= ========= ======== ===== ============ =========================
 
 Run p4 went to GDS. Its timing is sign-off's (signoff run ``p4``): SS,
@@ -119,3 +120,9 @@ stage and the swap.
 Run d2's is ``make path-geometry``'s on its routed database before the ECO
 (SS, func, the flow's extracted parasitics); its DRC count is the detailed
 router's.
+
+Run p16 went through the ECO's first round, with jemalloc in every detailed
+route. Its timing is the second round's reading before its repair (func, SS
+for setup and the worst of SS and FF for hold, the first round's
+extraction); its DRC count is the detailed router's, and its area was not
+measured.

@@ -48,7 +48,9 @@ guard for them; the machine's memory was sampled every 10 seconds
        +4.0 ps and +10.0 ps by its estimate, with 107 new and 110 resized
        cells; 605 nets to route in detail; detailed route clean at the first attempt (run p15: also), 24.7
        minutes, ``Peak memory: 35845104KB`` (34.2 GiB), against 39.4 GB on
-       run p15 with glibc; 4.2 GB before iteration 0 and 8.2 GB after it
+       run p15 with glibc; 4.2 GB before iteration 0 and 8.2 GB after it;
+       61 minutes in all; its routed, extracted result read -12.3 ps at SS,
+       as run p15's first round
      -
 
 Trials of iteration 0

@@ -31,6 +31,12 @@ results are the final layouts at `9dd849b`.
   `signoff run gaillac_rtr_drop` gave **SIGNOFF OPEN** in 2 h 11 min: 28 groups passed and goals
   is open on the listed share. Own checks OPEN on the listed utilization, views PASS (11 views).
 
+Since `7619163` every detailed route preloads jemalloc. The routes measured with it peak at up
+to 34.2 GiB, and `make check-memory` needs 43 GiB of memory and swap, which a machine of 47 GiB
+without swap has (section "Open"). Run p16 (`runs/p16_route_memory.rst`) rebuilt the base with
+it from an empty build folder through the ECO's first round and repeated run p15's figures there;
+it has no sign-off run.
+
 `runs/signoff.csv` holds the figures of both runs. That same call ran the base's sign-off beside
 the drop's, and the kernel stopped the base's routing rules check for want of memory, so sign-off
 runs now take the heavy lock one at a time (`doc/flow.rst`).
