@@ -570,7 +570,7 @@ builds them after the base flow's final stage. Once a stage has ended,
 it and keeps its ``6_final`` results, which the stamps and the next stage
 read. A routed stage leaves up to seven copies of its 1.9 GB database, and
 three such stages for each revision do not fit on the machine's disk beside
-the other results and the swap file.
+the other results.
 
 Both rounds run the same scripts. They differ in the setup margin of the
 sizing in ``eco.tcl`` (``ECO_SETUP_MARGIN``): 5 ps in the first round and

@@ -71,9 +71,9 @@ run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
 .PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory check-route-malloc
 
-# Detailed routes and sign-off runs take 25 to 40 GB each. When both
-# revisions are built side by side they take turns on this lock, so that the
-# machine's 48 GB holds one of them at a time.
+# A detailed route takes about 35 GB and a sign-off run 25 to 31 GB. When
+# both revisions are built side by side they take turns on this lock, so that
+# the machine's 47 GiB holds one of them at a time.
 HEAVY_LOCK = flock $(CURDIR)/build/heavy.lock
 # A sign-off run peaks at about 25 GB in its routing rules check, and two of
 # them side by side ran the machine out of memory (run p15's base, whose
@@ -108,7 +108,7 @@ DRT_SETTINGS = malloc $(notdir $(DRT_MALLOC)) $(DRT_MALLOC_CONF)
 export DRT_MALLOC DRT_MALLOC_CONF
 
 # Route in detail, then fill the rows
-# A detailed route takes up to 40 GB, so it waits for the lock (see signoff-check).
+# A detailed route takes about 35 GB, so it waits for the lock (see signoff-check).
 route: grt
 	@mkdir -p build
 	$(ROUTE_MAKE) check-memory
@@ -173,7 +173,7 @@ eco: final
 # Remove the intermediate databases of the ECO's earlier stages
 # A routed stage keeps up to seven copies of its 1.9 GB database (about
 # 11 GB), and three such stages for each revision outgrow the machine's
-# disk beside the other results and the swap file. A stage's stamp
+# disk beside the other results. A stage's stamp
 # looks only at its 6_final results, which the next stage reads, so these
 # go once the next stage has ended. A route restarted with ECO_FROM_ROUTE=1
 # needs them, which is done only inside a stage that stopped.
