@@ -154,7 +154,7 @@ Run the stages in order, or only the last one, which runs those before it:
      - ``logs/route_bad_case.log``
    * - ``check-memory``
      - fails unless memory and swap together reach ``MEMORY_NEEDED_GIB``
-       (43); ``route``, ``eco`` and ``signoff`` run it first
+       (48); ``route``, ``eco`` and ``signoff`` run it first
      - a line on the terminal
    * - ``check-route-malloc``
      - fails unless the detailed route's allocator ``DRT_MALLOC`` is there,
@@ -187,7 +187,7 @@ own checks and views start once both ECOs have ended: the drop's sign-off
 holds its pins and outline to the base's final database, and a base sign-off
 run started beside the drop's ECO would hold the lock below for about two
 hours while the drop's next detailed route waited for it. A detailed route or
-the ECO's route takes about 35 GB (section "Memory of the detailed route"),
+the ECO's route takes 35 to 43 GB (section "Memory of the detailed route"),
 and a sign-off run up to about 25 GB in its routing rules check. The
 routes and the sign-off runs take ``build/heavy.lock`` (``flock``) one at a
 time, so that the two revisions' sign-off runs go one after the other and
@@ -751,6 +751,16 @@ gives the freed memory back, glibc kept it. On run p16 (``runs/p16_route_memory.
      - 4.2 GB
      - 8.2 GB
      - 34.2 GiB (``Peak memory: 35845104KB``); run p15 with glibc: 39.4 GB
+   * - ECO, second round
+     - jemalloc
+     - 10.9 GB
+     - 14.4 GB
+     - 40.6 GiB (``Peak memory: 42587708KB``); run p15 with glibc: 45.6 GB
+   * - drop flow, iterations 0 and 1 (stopped in iteration 2)
+     - jemalloc
+     - 3.2 GB
+     - 4.8 GB
+     - 35.0 GB by the router's count; run d5's whole route with glibc: 39.7 GB
 
 Both iteration-0 trials ended with the same 44,719 violations and
 1,215,417 um of wire, so the allocator did not change that iteration's
@@ -762,16 +772,20 @@ extraction), made the same 107 new and 110 resized cells, and its routed,
 extracted result read -12.3 ps at SS, as run p15's did.
 
 What the route holds at its peak is the workers of one batch, which the
-allocator does not change. ``make check-memory``, which ``route``, ``eco``
-and ``signoff`` run first, therefore fails when memory and swap together
-are under ``MEMORY_NEEDED_GIB`` (43): the highest peak above, 35 GiB rounded up,
-with 6 GiB for the other revision's lighter stage beside the route (an ECO
-repair session took 5.5 GiB) and 2 GiB for the system. It passes on
-``tests/cases/meminfo_no_swap.txt`` (47 GiB, no swap) and was seen to fail on
+allocator does not change. The ECO's second round holds more than the first
+before its first iteration (10.9 GB against 4.2 GB) and at its peak; why was
+not found. ``make check-memory``, which ``route``, ``eco`` and ``signoff``
+run first, fails when memory and swap together are under
+``MEMORY_NEEDED_GIB`` (48): the highest peak above, 41 GiB rounded up, with
+6 GiB for a stage of the other revision beside the route (an ECO repair
+session took 5.5 GiB and the final report 6.3 GiB) and 1 GiB for the system
+(0.9 GiB beside the second round's route). A machine of 47 GiB without swap
+therefore still fails it, by 1 GiB (``tests/cases/meminfo_no_swap.txt``:
+``check-memory: FAIL, memory and swap are 47 GiB``); this machine with a
+16 GiB swap file passes. It was also seen to fail on
 ``tests/cases/meminfo_32g.txt`` (35 GiB of memory and swap) and on a missing
-file. The ECO's second round, its clock stage and the drop's routes have not
-yet run with jemalloc; with glibc they peaked at 40.3 to 47.3 GB (runs p15
-and d5).
+file. The ECO's clock stage and the drop's ECO routes have not yet run with
+jemalloc; with glibc they peaked at 40.3 to 47.3 GB (runs p15 and d5).
 
 Clock leaf nets
 ^^^^^^^^^^^^^^^

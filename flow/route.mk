@@ -71,7 +71,7 @@ run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
 .PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory check-route-malloc
 
-# A detailed route takes about 35 GB and a sign-off run 25 to 31 GB. When
+# A detailed route takes 35 to 43 GB and a sign-off run 25 to 31 GB. When
 # both revisions are built side by side they take turns on this lock, so that
 # the machine's 47 GiB holds one of them at a time.
 HEAVY_LOCK = flock $(CURDIR)/build/heavy.lock
@@ -108,7 +108,7 @@ DRT_SETTINGS = malloc $(notdir $(DRT_MALLOC)) $(DRT_MALLOC_CONF)
 export DRT_MALLOC DRT_MALLOC_CONF
 
 # Route in detail, then fill the rows
-# A detailed route takes about 35 GB, so it waits for the lock (see signoff-check).
+# A detailed route takes 35 to 43 GB, so it waits for the lock (see signoff-check).
 route: grt
 	@mkdir -p build
 	$(ROUTE_MAKE) check-memory
@@ -200,13 +200,13 @@ check-route-malloc:
 	echo "check-route-malloc: detailed routes preload $(DRT_MALLOC) with MALLOC_CONF=$(DRT_MALLOC_CONF)"
 
 # Check memory and swap before the routes
-# With jemalloc the detailed routes of run p16 peaked at 33.7 and 34.2 GiB
-# at 12 threads (the base flow's and the ECO's first round), so 35 GiB is
-# taken for a route; beside one of
-# them the other revision's lighter stages take up to 6 GiB (an ECO repair
-# session), and the system 2 GiB. A machine with less fails here instead of
-# hours later in a route (doc/flow.rst, section "Memory of the detailed route").
-MEMORY_NEEDED_GIB ?= 43
+# With jemalloc the detailed routes of run p16 peaked at up to 40.6 GiB at
+# 12 threads (the ECO's second round), taken as 41 GiB; beside a route the
+# other revision's stages take up to 6 GiB (an ECO repair session took 5.5,
+# the final report 6.3), and the system about 1 GiB. A machine with less
+# fails here instead of hours later in a route (doc/flow.rst, section
+# "Memory of the detailed route").
+MEMORY_NEEDED_GIB ?= 48
 MEMINFO ?= /proc/meminfo
 check-memory:
 	@total=$$(awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print int(sum / 1048576) }' $(MEMINFO)); \

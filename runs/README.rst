@@ -121,8 +121,8 @@ Run d2's is ``make path-geometry``'s on its routed database before the ECO
 (SS, func, the flow's extracted parasitics); its DRC count is the detailed
 router's.
 
-Run p16 went through the ECO's first round, with jemalloc in every detailed
-route. Its timing is the second round's reading before its repair (func, SS
+Run p16 went through the ECO's second round's detailed route, with jemalloc in every
+detailed route. Its timing is the second round's reading before its repair (func, SS
 for setup and the worst of SS and FF for hold, the first round's
 extraction); its DRC count is the detailed router's, and its area was not
 measured.

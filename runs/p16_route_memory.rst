@@ -3,9 +3,10 @@ Run p16: the detailed routes with jemalloc, from an empty build folder
 
 Run p16 rebuilds the base revision from an empty build folder on a machine
 of 47 GiB without swap, with every detailed route preloading jemalloc
-(``doc/flow.rst``, section "Memory of the detailed route"). It answers
-``make signoff`` stopping at ``check-memory`` on such machines, where the
-ECO's detailed route with glibc's malloc had peaked at 46.7 GiB (run p14).
+(``doc/flow.rst``, section "Memory of the detailed route"). It measures what
+``make signoff`` needs on such machines, where ``check-memory`` stopped it:
+the ECO's detailed route with glibc's malloc had peaked at 46.7 GiB (run
+p14).
 The RTL is that of ``6774a5d``, as in runs p15 and d5, and the flow's inputs
 are those of ``1aa2bea`` but for the allocator of the detailed routes.
 
@@ -16,7 +17,8 @@ clock tree on), on 2026-12-25:
   from 16:37 UTC;
 - ``make route`` and ``make final`` for the base;
 - ``make eco MEMORY_NEEDED_GIB=0`` for the base, the check set aside on the
-  command line because the run was made to measure what it should need.
+  command line because the run was made to measure what it should need;
+- ``make route REVISION=drop``, stopped in its third iteration.
 
 A 16 GiB swap file was added at 19:08 UTC, before the trials below, as a
 guard for them; the machine's memory was sampled every 10 seconds
@@ -39,7 +41,12 @@ guard for them; the machine's memory was sampled every 10 seconds
        run p15's record gives, 1,212,364 um at the end; peak
        ``Peak memory: 35310876KB`` (33.7 GiB), against 39.3 GB on run p15
        with glibc; 4.5 to 5.4 GB between iterations
-     -
+     - ``make route REVISION=drop`` from about 20:30 UTC, stopped by hand in
+       iteration 2 after about 43 minutes to free the lock for the base's second
+       ECO round; iterations 0 and 1 ended with 46,478 and 6,321 violations;
+       peak 34,983 MB by the router's count, 34.1 GiB resident at the
+       highest 10-second sample, against 39.7 GB for run d5's whole route
+       with glibc
    * - Final report
      - 9 minutes; macro clock check PASS
      -
@@ -51,6 +58,16 @@ guard for them; the machine's memory was sampled every 10 seconds
        run p15 with glibc; 4.2 GB before iteration 0 and 8.2 GB after it;
        61 minutes in all; its routed, extracted result read -12.3 ps at SS,
        as run p15's first round
+     -
+   * - ECO, second round
+     - repair as on run p15: the same 9 nets kept out, the same RSZ-0074 and
+       ODB-0372 retries, +3.1 ps at SS by its estimate with 159 resized
+       cells; 501 nets to route in detail; detailed route clean at the first
+       attempt, 31.0 minutes, ``Peak memory: 42587708KB`` (40.6 GiB),
+       against 45.6 GB on run p15 with glibc; 10.9 GB before iteration 0 and
+       14.4 GB after it; the machine's memory in use peaked at 41,904 MB
+       (``free``); fill, final report and the later stages were running at
+       the session's stop
      -
 
 Trials of iteration 0
@@ -87,8 +104,12 @@ the iteration.
 What this run does not show
 ---------------------------
 
-- The ECO's second round, its clock stage and the threshold-voltage swap of
-  the base, and every route of the drop, were not run with jemalloc in this
-  session; with glibc their routes peaked at 40.3 to 47.3 GB (runs p15 and
-  d5).
+- The ECO's clock stage and threshold-voltage swap of the base, the end of
+  the drop's flow route and every ECO route of the drop were not run with
+  jemalloc in this session; with glibc the drop's ECO routes peaked at 40.3
+  to 47.3 GB (runs p15 and d5).
+- Why the second round's route holds 10.9 GB before its first iteration,
+  against 4.2 GB in the first round, was not looked into.
+- With the second round's 40.6 GiB, ``make check-memory`` needs 48 GiB
+  (``doc/flow.rst``), so a machine of 47 GiB without swap still fails it.
 - No sign-off run was made on this run's layout.

@@ -31,11 +31,12 @@ results are the final layouts at `9dd849b`.
   `signoff run gaillac_rtr_drop` gave **SIGNOFF OPEN** in 2 h 11 min: 28 groups passed and goals
   is open on the listed share. Own checks OPEN on the listed utilization, views PASS (11 views).
 
-Since `7619163` every detailed route preloads jemalloc. The routes measured with it peak at up
-to 34.2 GiB, and `make check-memory` needs 43 GiB of memory and swap, which a machine of 47 GiB
-without swap has (section "Open"). Run p16 (`runs/p16_route_memory.rst`) rebuilt the base with
-it from an empty build folder through the ECO's first round and repeated run p15's figures there;
-it has no sign-off run.
+Every detailed route preloads jemalloc. The routes measured with it peak at up to 40.6 GiB (the
+ECO's second round), and `make check-memory` needs 48 GiB of memory and swap, so **`make
+signoff` still stops at its start on a machine of 47 GiB without swap** (section "Open"). Run p16
+(`runs/p16_route_memory.rst`) rebuilt the base with it from an empty build folder through the
+ECO's second round's route and repeated run p15's figures where they were compared; it has no
+sign-off run.
 
 `runs/signoff.csv` holds the figures of both runs. That same call ran the base's sign-off beside
 the drop's, and the kernel stopped the base's routing rules check for want of memory, so sign-off
@@ -118,12 +119,14 @@ with two.
 
 ## Open
 
-- The memory of the detailed routes is measured only in part. Every route preloads jemalloc
-  (`doc/flow.rst`, section "Memory of the detailed route"), and `make check-memory` needs 43 GiB
-  of memory and swap from the peaks of run p16 (`runs/p16_route_memory.rst`): 33.7 GiB for the
-  base flow's route and 34.2 GiB for the ECO's first round (run p15 with glibc's malloc: 39.3
-  and 39.4 GB). The ECO's second round, its clock stage and the drop's routes have not run with
-  jemalloc; with glibc they peaked at 40.3 to 47.3 GB (runs p15 and d5).
+- `make signoff` needs 48 GiB of memory and swap (`make check-memory`), 1 GiB more than a
+  47 GiB machine without swap has. Every detailed route preloads jemalloc (`doc/flow.rst`,
+  section "Memory of the detailed route"); on run p16 (`runs/p16_route_memory.rst`) the base
+  flow's route peaked at 33.7 GiB, the ECO's first round at 34.2 GiB and its second round at
+  40.6 GiB (run p15 with glibc's malloc: 39.3, 39.4 and 45.6 GB). Beside a route, a stage of the
+  other revision takes up to 6.3 GiB. Not found: why the second round's route holds 10.9 GB before
+  its first iteration against the first round's 4.2 GB. Not yet measured with jemalloc: the ECO's
+  clock stage and the drop's ECO routes (40.3 to 47.3 GB with glibc, runs p15 and d5).
 - The base's swapped layout has +0.5 ps at SS, less than the swap's 3 ps aim: the worst path's
   cells are all SLVT but its two flip-flops.
 - The tree builder can leave a leaf net with a group of sinks 20 to 30 um from the rest (run d5:
@@ -184,7 +187,7 @@ those of section "Status", but they are not one call from an empty folder.
 The project needs the machine's tools: `signoff` (the sign-off command; only its SIGNOFF PASS
 signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by `make model`).
-`make signoff` needs 43 GiB of memory and swap together (`make check-memory`), Debian's
+`make signoff` needs 48 GiB of memory and swap together (`make check-memory`), Debian's
 `libjemalloc2` for the detailed routes (`make check-route-malloc` installs it when it is missing),
 15 cores, and about 60 GB of free disk under `build/` for both revisions (`make eco-prune` removes each ECO
 stage's intermediate databases once the next stage has ended). `make ci` stops at its first step
