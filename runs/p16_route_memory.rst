@@ -70,6 +70,12 @@ guard for them; the machine's memory was sampled every 10 seconds
        the session's stop
      -
 
+.. image:: p16_eco1_final.png
+   :alt: Run p16's base after the ECO's first round (M1, M4 and M5 shown)
+
+The picture is the first round's final database, drawn with
+``flow/scripts/save_image.tcl`` and reduced to 800 pixels.
+
 Trials of iteration 0
 ---------------------
 
