@@ -784,8 +784,8 @@ therefore still fails it, by 1 GiB (``tests/cases/meminfo_no_swap.txt``:
 ``check-memory: FAIL, memory and swap are 47 GiB``); this machine with a
 16 GiB swap file passes. It was also seen to fail on
 ``tests/cases/meminfo_32g.txt`` (35 GiB of memory and swap) and on a missing
-file. The ECO's clock stage and the drop's ECO routes have not yet run with
-jemalloc; with glibc they peaked at 40.3 to 47.3 GB (runs p15 and d5).
+file. The drop's ECO routes have not yet run with jemalloc; with glibc they
+peaked at 40.3 to 47.3 GB (runs p15 and d5).
 
 Clock leaf nets
 ^^^^^^^^^^^^^^^

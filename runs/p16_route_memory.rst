@@ -20,6 +20,10 @@ clock tree on), on 2026-12-25:
   command line because the run was made to measure what it should need;
 - ``make route REVISION=drop``, stopped in its third iteration.
 
+The base's ECO ran through all four stages, from about 19:15 to 22:10 UTC,
+its routes waiting for the lock behind the trials and the drop's route, and
+repeated run p15's figures at each point where they were compared.
+
 A 16 GiB swap file was added at 19:08 UTC, before the trials below, as a
 guard for them; the machine's memory was sampled every 10 seconds
 (``free``) and no swap was in use at any sample.
@@ -66,8 +70,14 @@ guard for them; the machine's memory was sampled every 10 seconds
        attempt, 31.0 minutes, ``Peak memory: 42587708KB`` (40.6 GiB),
        against 45.6 GB on run p15 with glibc; 10.9 GB before iteration 0 and
        14.4 GB after it; the machine's memory in use peaked at 41,904 MB
-       (``free``); fill, final report and the later stages were running at
-       the session's stop
+       (``free``)
+     -
+   * - Clock stage, threshold-voltage swap
+     - no clock pin over the 50 ps target (worst 48.5 ps at TT), so the
+       second round's results were copied; the swap took 13 cells in 5
+       rounds to +0.5 ps at SS, and its check read +84.1 ps at FF, hold
+       +10.8 ps (SS) and +4.7 ps (FF) in func and +10.0 ps (FF) in shift:
+       run p15's figures; macro clock check PASS on the final database
      -
 
 .. image:: p16_eco1_final.png
@@ -110,12 +120,12 @@ the iteration.
 What this run does not show
 ---------------------------
 
-- The ECO's clock stage and threshold-voltage swap of the base, the end of
-  the drop's flow route and every ECO route of the drop were not run with
-  jemalloc in this session; with glibc the drop's ECO routes peaked at 40.3
+- The end of the drop's flow route and every ECO route of the drop were not
+  run with jemalloc in this session; with glibc the drop's ECO routes peaked at 40.3
   to 47.3 GB (runs p15 and d5).
 - Why the second round's route holds 10.9 GB before its first iteration,
   against 4.2 GB in the first round, was not looked into.
 - With the second round's 40.6 GiB, ``make check-memory`` needs 48 GiB
   (``doc/flow.rst``), so a machine of 47 GiB without swap still fails it.
-- No sign-off run was made on this run's layout.
+- No sign-off run was made on this run's layout, and the final databases
+  were not compared with run p15's, which are gone with the earlier machine.

@@ -35,8 +35,8 @@ Every detailed route preloads jemalloc. The routes measured with it peak at up t
 ECO's second round), and `make check-memory` needs 48 GiB of memory and swap, so **`make
 signoff` still stops at its start on a machine of 47 GiB without swap** (section "Open"). Run p16
 (`runs/p16_route_memory.rst`) rebuilt the base with it from an empty build folder through the
-ECO's second round's route and repeated run p15's figures where they were compared; it has no
-sign-off run.
+whole ECO and repeated run p15's figures at each point where they were compared, ending at
++0.5 ps at SS and +4.7 ps hold at FF; it has no sign-off run.
 
 `runs/signoff.csv` holds the figures of both runs. That same call ran the base's sign-off beside
 the drop's, and the kernel stopped the base's routing rules check for want of memory, so sign-off
@@ -125,8 +125,8 @@ with two.
   flow's route peaked at 33.7 GiB, the ECO's first round at 34.2 GiB and its second round at
   40.6 GiB (run p15 with glibc's malloc: 39.3, 39.4 and 45.6 GB). Beside a route, a stage of the
   other revision takes up to 6.3 GiB. Not found: why the second round's route holds 10.9 GB before
-  its first iteration against the first round's 4.2 GB. Not yet measured with jemalloc: the ECO's
-  clock stage and the drop's ECO routes (40.3 to 47.3 GB with glibc, runs p15 and d5).
+  its first iteration against the first round's 4.2 GB. Not yet measured with jemalloc: the drop's
+  ECO routes (40.3 to 47.3 GB with glibc, runs p15 and d5).
 - The base's swapped layout has +0.5 ps at SS, less than the swap's 3 ps aim: the worst path's
   cells are all SLVT but its two flip-flops.
 - The tree builder can leave a leaf net with a group of sinks 20 to 30 um from the rest (run d5:
