@@ -154,7 +154,13 @@ Run the stages in order, or only the last one, which runs those before it:
      - ``logs/route_bad_case.log``
    * - ``check-memory``
      - fails unless memory and swap together reach ``MEMORY_NEEDED_GIB``
-       (48); ``route``, ``eco`` and ``signoff`` run it first
+       (42), what one revision's stages need one at a time; ``route``,
+       ``eco`` and ``signoff`` run it first
+     - a line on the terminal
+   * - ``check-memory-both``
+     - exits with 1 unless memory and swap together reach
+       ``MEMORY_BOTH_GIB`` (48), what both revisions built side by side
+       need; ``make signoff`` without ``REVISION`` reads it to choose
      - a line on the terminal
    * - ``check-route-malloc``
      - fails unless the detailed route's allocator ``DRT_MALLOC`` is there,
@@ -179,10 +185,15 @@ because results repeat exactly only at one count. ``make signoff`` fails when an
 also when make has no ``own-checks`` target, because the project's own checks
 then did not run.
 
-Without ``REVISION``, ``make signoff`` runs ``scripts/signoff_both.sh``. It
-builds both revisions through their ECOs side by side, with each line of the
-output marked by its revision, in logs named by the call's start
-(``build/logs/signoff_*_YYYYMMDDTHHMM.log``). Both revisions' sign-off runs,
+Without ``REVISION``, ``make signoff`` runs ``scripts/signoff_both.sh``, with
+each line of the output marked by its revision, in logs named by the call's
+start (``build/logs/signoff_*_YYYYMMDDTHHMM.log``). Where ``make
+check-memory-both`` fails but ``make check-memory`` passes, as on a machine of
+47 GiB without swap, it builds the base through its ECO, signs it off and
+writes its views, and then does the same for the drop, so that nothing runs
+beside a detailed route (section "Memory of the detailed route"). Where
+``make check-memory-both`` passes, it builds both revisions through their
+ECOs side by side. Both revisions' sign-off runs,
 own checks and views start once both ECOs have ended: the drop's sign-off
 holds its pins and outline to the base's final database, and a base sign-off
 run started beside the drop's ECO would hold the lock below for about two

@@ -69,7 +69,7 @@ endef
 # $(4) ORFS targets
 run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
-.PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory check-route-malloc
+.PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory check-memory-both check-route-malloc
 
 # A detailed route takes 35 to 43 GB and a sign-off run 25 to 31 GB. When
 # both revisions are built side by side they take turns on this lock, so that
@@ -201,20 +201,35 @@ check-route-malloc:
 
 # Check memory and swap before the routes
 # With jemalloc the detailed routes of run p16 peaked at up to 40.6 GiB at
-# 12 threads (the ECO's second round), taken as 41 GiB; beside a route the
-# other revision's stages take up to 6 GiB (an ECO repair session took 5.5,
-# the final report 6.3), and the system about 1 GiB. A machine with less
-# fails here instead of hours later in a route (doc/flow.rst, section
-# "Memory of the detailed route").
-MEMORY_NEEDED_GIB ?= 48
+# 12 threads (the ECO's second round), taken as 41 GiB, and the system takes
+# about 1 GiB beside them. One revision's stages run one at a time, so that
+# nothing else runs beside its routes: MEMORY_NEEDED_GIB. Both revisions built
+# side by side (make signoff without REVISION) put the other revision's stages
+# beside each route, up to 6 GiB (an ECO repair session took 5.5, the final
+# report 6.3): MEMORY_BOTH_GIB. A machine with less fails here instead of
+# hours later in a route (doc/flow.rst, section "Memory of the detailed route").
+MEMORY_NEEDED_GIB ?= 42
+MEMORY_BOTH_GIB ?= 48
 MEMINFO ?= /proc/meminfo
+MEMORY_TOTAL = awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print int(sum / 1048576) }' $(MEMINFO)
 check-memory:
-	@total=$$(awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print int(sum / 1048576) }' $(MEMINFO)); \
+	@total=$$($(MEMORY_TOTAL)); \
 	if [ "$${total:-0}" -lt $(MEMORY_NEEDED_GIB) ]; then \
-		echo "check-memory: FAIL, memory and swap are $${total:-0} GiB, the detailed routes need $(MEMORY_NEEDED_GIB) (doc/flow.rst)"; \
+		echo "check-memory: FAIL, memory and swap are $${total:-0} GiB, one revision's detailed routes need $(MEMORY_NEEDED_GIB) (doc/flow.rst)"; \
 		exit 1; \
 	fi; \
 	echo "check-memory: $$total GiB of memory and swap, $(MEMORY_NEEDED_GIB) needed"
+
+# Tell whether both revisions can be built side by side
+# It exits with 1 below MEMORY_BOTH_GIB, and make signoff then builds and signs
+# off the revisions one after the other.
+check-memory-both:
+	@total=$$($(MEMORY_TOTAL)); \
+	if [ "$${total:-0}" -lt $(MEMORY_BOTH_GIB) ]; then \
+		echo "check-memory-both: memory and swap are $${total:-0} GiB, under the $(MEMORY_BOTH_GIB) that both revisions side by side need"; \
+		exit 1; \
+	fi; \
+	echo "check-memory-both: $$total GiB of memory and swap, $(MEMORY_BOTH_GIB) needed for both revisions side by side"
 
 # The margin is part of the stage's stamp
 eco-stage:
@@ -263,7 +278,9 @@ route-checks-bad:
 # Rebuild both revisions to GDS through the ECO, then run sign-off and the
 # project's own checks on each and write its views (REVISION=base or drop on
 # the command line takes one; SIGNOFF_ARGS=--record adds each run to
-# runs/signoff.csv)
+# runs/signoff.csv). Both revisions are built side by side where
+# check-memory-both passes, and one after the other where only check-memory
+# does.
 signoff: check-memory
 ifeq ($(origin REVISION),command line)
 	$(ROUTE_MAKE) signoff-revision

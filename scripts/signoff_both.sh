@@ -2,7 +2,8 @@
 # Sign-off of both revisions
 #
 # Arguments: the make command of this project, without a target.
-# Both revisions are built side by side through their ECOs. Detailed routes
+# With memory and swap at MEMORY_BOTH_GIB or more (make check-memory-both),
+# both revisions are built side by side through their ECOs. Detailed routes
 # take the lock that flow/route.mk names one at a time, so that only one of
 # them holds its 35 to 43 GB; the two sign-off runs (up to about 25 GB each) take
 # it in turn too, so that neither runs beside a route or the other, while
@@ -11,6 +12,9 @@
 # holds its pins and outline to the base's final database, and a base
 # sign-off started beside the drop's ECO would hold the lock for two hours
 # while the drop's next detailed route waited for it.
+# With less, the base is built and signed off first and the drop after it,
+# so that nothing runs beside a detailed route (make check-memory, which
+# make signoff has run before this script).
 set -u -o pipefail
 make_command=("$@")
 mkdir -p build/logs
@@ -34,26 +38,44 @@ sign_off() {
     return "$status"
 }
 
-echo "signoff: building both revisions through their ECOs"
+# Build one revision through its ECO
+build_revision() {
+    run_marked "$1" "build/logs/signoff_$1_flow_$stamp.log" place eco
+}
+
+side_by_side=0
+if "${make_command[@]}" check-memory-both 2>/dev/null; then
+    side_by_side=1
+fi
 echo "signoff: logs in build/logs/signoff_*_$stamp.log"
-run_marked base "build/logs/signoff_base_flow_$stamp.log" place eco &
-base_flow=$!
-run_marked drop "build/logs/signoff_drop_flow_$stamp.log" place eco &
-drop_flow=$!
 
 status=0
 base_built=0
-if wait "$base_flow"; then
-    base_built=1
-    echo "signoff: the base's ECO ended after $(( (SECONDS - start) / 60 )) min"
+drop_built=0
+if [ "$side_by_side" = 1 ]; then
+    echo "signoff: building both revisions through their ECOs side by side"
+    build_revision base &
+    base_flow=$!
+    build_revision drop &
+    drop_flow=$!
+    if wait "$base_flow"; then
+        base_built=1
+        echo "signoff: the base's ECO ended after $(( (SECONDS - start) / 60 )) min"
+    fi
+    if wait "$drop_flow"; then
+        drop_built=1
+        echo "signoff: the drop's ECO ended after $(( (SECONDS - start) / 60 )) min"
+    fi
 else
+    echo "signoff: building and signing off the base, then the drop, one after the other"
+    if build_revision base; then
+        base_built=1
+        echo "signoff: the base's ECO ended after $(( (SECONDS - start) / 60 )) min"
+    fi
+fi
+if [ "$base_built" = 0 ]; then
     echo "signoff: FAIL, the base's build failed, so neither revision is signed off"
     status=1
-fi
-drop_built=0
-if wait "$drop_flow"; then
-    drop_built=1
-    echo "signoff: the drop's ECO ended after $(( (SECONDS - start) / 60 )) min"
 fi
 
 base_signoff=""
@@ -63,11 +85,24 @@ if [ "$base_built" = 1 ]; then
     base_signoff=$!
 fi
 
+# One after the other: the base's sign-off ends before the drop's build
+if [ "$side_by_side" = 0 ] && [ -n "$base_signoff" ]; then
+    wait "$base_signoff" || { echo "signoff: the base's sign-off, own checks or views failed"; status=1; }
+    base_signoff=""
+    echo "signoff: building the drop through its ECO"
+    if build_revision drop; then
+        drop_built=1
+        echo "signoff: the drop's ECO ended after $(( (SECONDS - start) / 60 )) min"
+    fi
+fi
+
 drop_signoff=""
-if [ "$drop_built" = 0 ]; then
+if [ "$base_built" = 0 ]; then
+    :
+elif [ "$drop_built" = 0 ]; then
     echo "signoff: FAIL, the drop's build failed, so the drop is not signed off"
     status=1
-elif [ -z "$base_signoff" ] || [ ! -f build/flow/eco/results/6_final.odb ]; then
+elif [ ! -f build/flow/eco/results/6_final.odb ]; then
     echo "signoff: FAIL, the drop is not signed off, since the base's final database is missing"
     status=1
 elif [ ! -f build/flow/drop_eco/results/6_final.odb ]; then
