@@ -71,7 +71,7 @@ run_stage = $(call run_command,$(1),$(2),$(3),$(ROUTE_ORFS) $(4))
 
 .PHONY: cts grt route final eco eco-prune eco-stage eco-clock-stage eco-vt-stage signoff signoff-revision signoff-check check-macro-clock route-checks-bad check-memory check-memory-both check-route-malloc
 
-# A detailed route takes 35 to 43 GB and a sign-off run 25 to 31 GB. When
+# A detailed route takes 34 to 42 GiB and a sign-off run 25 to 31 GB. When
 # both revisions are built side by side they take turns on this lock, so that
 # the machine's 47 GiB holds one of them at a time.
 HEAVY_LOCK = flock $(CURDIR)/build/heavy.lock
@@ -108,7 +108,7 @@ DRT_SETTINGS = malloc $(notdir $(DRT_MALLOC)) $(DRT_MALLOC_CONF)
 export DRT_MALLOC DRT_MALLOC_CONF
 
 # Route in detail, then fill the rows
-# A detailed route takes 35 to 43 GB, so it waits for the lock (see signoff-check).
+# A detailed route takes 34 to 42 GiB, so it waits for the lock (see signoff-check).
 route: grt
 	@mkdir -p build
 	$(ROUTE_MAKE) check-memory
@@ -200,16 +200,17 @@ check-route-malloc:
 	echo "check-route-malloc: detailed routes preload $(DRT_MALLOC) with MALLOC_CONF=$(DRT_MALLOC_CONF)"
 
 # Check memory and swap before the routes
-# With jemalloc the detailed routes of run p16 peaked at up to 40.6 GiB at
-# 12 threads (the ECO's second round), taken as 41 GiB, and the system takes
-# about 1 GiB beside them. One revision's stages run one at a time, so that
-# nothing else runs beside its routes: MEMORY_NEEDED_GIB. Both revisions built
-# side by side (make signoff without REVISION) put the other revision's stages
-# beside each route, up to 6 GiB (an ECO repair session took 5.5, the final
-# report 6.3): MEMORY_BOTH_GIB. A machine with less fails here instead of
+# With jemalloc the detailed routes of runs p16 and d6 peaked at up to
+# 41.4 GiB at 12 threads (the drop's second ECO round and clock stage), and
+# the system took about 1 GiB beside them. One revision's stages run one at a
+# time, so that nothing else runs beside its routes: MEMORY_NEEDED_GIB, 42.4
+# rounded up. Both revisions built side by side (make signoff without
+# REVISION) put a stage of the other revision beside each route, up to
+# 6.3 GiB (the final report; an ECO repair session took 5.5):
+# MEMORY_BOTH_GIB, 48.6 rounded up. A machine with less fails here instead of
 # hours later in a route (doc/flow.rst, section "Memory of the detailed route").
-MEMORY_NEEDED_GIB ?= 42
-MEMORY_BOTH_GIB ?= 48
+MEMORY_NEEDED_GIB ?= 43
+MEMORY_BOTH_GIB ?= 49
 MEMINFO ?= /proc/meminfo
 MEMORY_TOTAL = awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print int(sum / 1048576) }' $(MEMINFO)
 check-memory:

@@ -5,7 +5,7 @@
 # With memory and swap at MEMORY_BOTH_GIB or more (make check-memory-both),
 # both revisions are built side by side through their ECOs. Detailed routes
 # take the lock that flow/route.mk names one at a time, so that only one of
-# them holds its 35 to 43 GB; the two sign-off runs (up to about 25 GB each) take
+# them holds its 34 to 42 GiB; the two sign-off runs (up to about 25 GB each) take
 # it in turn too, so that neither runs beside a route or the other, while
 # one revision's own checks and views run beside the other's sign-off. Both sign-off runs,
 # own checks and views start once both ECOs have ended: the drop's sign-off
