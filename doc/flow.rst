@@ -198,7 +198,7 @@ own checks and views start once both ECOs have ended: the drop's sign-off
 holds its pins and outline to the base's final database, and a base sign-off
 run started beside the drop's ECO would hold the lock below for about two
 hours while the drop's next detailed route waited for it. A detailed route or
-the ECO's route takes 35 to 43 GB (section "Memory of the detailed route"),
+the ECO's route takes 34 to 42 GiB (section "Memory of the detailed route"),
 and a sign-off run up to about 25 GB in its routing rules check. The
 routes and the sign-off runs take ``build/heavy.lock`` (``flock``) one at a
 time, so that the two revisions' sign-off runs go one after the other and
@@ -732,7 +732,9 @@ point between iterations, when no worker runs: the ECO's route peaked at
 46.7 GiB on run p14's second round (``Peak memory: 48978020KB``), and stood at
 16.4 GB before its first iteration and 42.6 GB after it. The router's memory
 rises within each batch of workers and falls when the batch ends; jemalloc
-gives the freed memory back, glibc kept it. On run p16 (``runs/p16_route_memory.rst``):
+gives the freed memory back, glibc kept it. On runs p16 (the base,
+``runs/p16_route_memory.rst``) and d6 (the drop, ``runs/d6_drop_route_memory.rst``),
+at 12 threads:
 
 .. list-table::
    :header-rows: 1
@@ -752,51 +754,77 @@ gives the freed memory back, glibc kept it. On run p16 (``runs/p16_route_memory.
      - 3.1 GB
      - 4.9 GB
      - 33.5 GB
-   * - base flow, whole route
+   * - base flow, whole route (run p16)
      - jemalloc
      - 3.2 GB
      - 4.5 GB
      - 33.7 GiB (``Peak memory: 35310876KB``); run p15 with glibc: 39.3 GB
-   * - ECO, first round
+   * - base ECO, first round (run p16)
      - jemalloc
      - 4.2 GB
      - 8.2 GB
      - 34.2 GiB (``Peak memory: 35845104KB``); run p15 with glibc: 39.4 GB
-   * - ECO, second round
+   * - base ECO, second round (run p16)
      - jemalloc
      - 10.9 GB
      - 14.4 GB
      - 40.6 GiB (``Peak memory: 42587708KB``); run p15 with glibc: 45.6 GB
-   * - drop flow, iterations 0 and 1 (stopped in iteration 2)
+   * - drop flow, whole route (run d6)
      - jemalloc
      - 3.2 GB
-     - 4.8 GB
-     - 35.0 GB by the router's count; run d5's whole route with glibc: 39.7 GB
+     - 4.7 GB
+     - 34.1 GiB (``Peak memory: 35797924KB``); run d5 with glibc: 39.7 GB
+   * - drop ECO, first round, second attempt (run d6)
+     - jemalloc
+     - 4.2 GB
+     - 7.8 GB
+     - 34.7 GiB (``Peak memory: 36377724KB``); run d5 with glibc: 40.3 GB
+   * - drop ECO, second round (run d6)
+     - jemalloc
+     - 11.1 GB
+     - 14.9 GB
+     - 41.4 GiB (``Peak memory: 43389744KB``); run d5 with glibc: 42.7 GB
+   * - drop ECO, clock stage (run d6)
+     - jemalloc
+     - 11.2 GB
+     - 14.3 GB
+     - 41.4 GiB (``Peak memory: 43423240KB``); run d5 with glibc: 47.3 GB
 
 Both iteration-0 trials ended with the same 44,719 violations and
 1,215,417 um of wire, so the allocator did not change that iteration's
 result. The whole route with jemalloc wrote after iteration 0 the same
 1,215,417 um that run p15's record gives for its glibc route, and ended with
-0 violations and 1,212,364 um. The ECO's first round then read the same
-slacks as run p15's (-28.4 ps at SS, +2.9 ps hold at FF, from the flow's
-extraction), made the same 107 new and 110 resized cells, and its routed,
-extracted result read -12.3 ps at SS, as run p15's did.
+0 violations and 1,212,364 um; the drop's wrote the 1,240,898 um of run d5's
+record. Each ECO round of both revisions then repeated its repair exactly
+as on runs p15 and d5, and read the same slack after its route (the base's
+first round -12.3 ps at SS, the drop's -68.0 ps).
 
 What the route holds at its peak is the workers of one batch, which the
-allocator does not change. The ECO's second round holds more than the first
-before its first iteration (10.9 GB against 4.2 GB) and at its peak; why was
-not found. ``make check-memory``, which ``route``, ``eco`` and ``signoff``
-run first, fails when memory and swap together are under
-``MEMORY_NEEDED_GIB`` (48): the highest peak above, 41 GiB rounded up, with
-6 GiB for a stage of the other revision beside the route (an ECO repair
-session took 5.5 GiB and the final report 6.3 GiB) and 1 GiB for the system
-(0.9 GiB beside the second round's route). A machine of 47 GiB without swap
-therefore still fails it, by 1 GiB (``tests/cases/meminfo_no_swap.txt``:
-``check-memory: FAIL, memory and swap are 47 GiB``); this machine with a
-16 GiB swap file passes. It was also seen to fail on
-``tests/cases/meminfo_32g.txt`` (35 GiB of memory and swap) and on a missing
-file. The drop's ECO routes have not yet run with jemalloc; with glibc they
-peaked at 40.3 to 47.3 GB (runs p15 and d5).
+allocator does not change. The second rounds and the clock stage hold 10 to
+11 GB more before their first iteration than the first rounds, because they
+read about 16 times as many route guides: 46,274,003 on the drop's second
+round and 44,869,767 on the base's, against 2,867,835 on the drop's first
+round (``DRT-0157``). The second round's repaired database is 1.86 GB,
+against 336 MB for the first round's final database that it starts from.
+Where the repair makes these guides was not looked into.
+
+``make check-memory``, which ``route``, ``eco`` and ``signoff`` run first,
+fails when memory and swap together are under ``MEMORY_NEEDED_GIB`` (43):
+the highest peak above, 41.4 GiB, and 1 GiB for the system (the machine's
+memory in use peaked at 43,101 MB beside the drop's second round's route,
+with nothing else running), rounded up. One revision's stages run one at a
+time, so nothing else runs beside its routes. ``make check-memory-both``
+exits with 1 under ``MEMORY_BOTH_GIB`` (49), what both revisions built side
+by side need: the same 41.4 and 1 GiB, and 6.3 GiB for a stage of the other
+revision beside the route (the final report; an ECO repair session took
+5.5 GiB), rounded up. On a machine of 47 GiB without swap
+(``tests/cases/meminfo_no_swap.txt``) ``make check-memory`` passes and
+``make check-memory-both`` does not, so ``make signoff`` builds and signs off
+the base and then the drop; this machine, with a 16 GiB swap file, passes
+both. ``make check-memory`` was seen to fail on ``tests/cases/meminfo_32g.txt``
+(35 GiB of memory and swap) and on a missing file. The whole ``make
+signoff``, one revision after the other, has not been run on a machine
+without swap.
 
 Clock leaf nets
 ^^^^^^^^^^^^^^^

@@ -102,6 +102,7 @@ d2  9d6de2f routed       -25.2     0        0     42% placed   `d2 <d2_drop_rout
 d3  3850c9f global route -0.7      0        n/a   43% placed   `d3 <d3_drop_blocked_flags.rst>`_
 d4  3850c9f sign-off     +1.0      0        0     44.28%       `d4 <d4_drop_pinned.rst>`_
 d5  6774a5d sign-off     +4.2      0        0     44.23%       `d5 <p15_d5_reset_ready.rst>`_
+d6  6774a5d final ECO    +4.2      0        0     n/a          `d6 <d6_drop_route_memory.rst>`_
 === ======= ============ ========= ======== ===== ============ ===============================
 
 Run d1's setup is the global route's after its repair (SS, func, global
@@ -120,6 +121,10 @@ stage and the swap.
 Run d2's is ``make path-geometry``'s on its routed database before the ECO
 (SS, func, the flow's extracted parasitics); its DRC count is the detailed
 router's.
+
+Run d6's is the threshold-voltage swap's check on its final database (SS,
+func, the clock stage's extraction), with jemalloc in every detailed route;
+its DRC count is the detailed router's, and its area was not measured.
 
 Run p16 went through the ECO's second round's detailed route, with jemalloc in every
 detailed route. Its timing is the second round's reading before its repair (func, SS

@@ -121,11 +121,12 @@ What this run does not show
 ---------------------------
 
 - The end of the drop's flow route and every ECO route of the drop were not
-  run with jemalloc in this session; with glibc the drop's ECO routes peaked at 40.3
-  to 47.3 GB (runs p15 and d5).
+  run with jemalloc in this run; run d6 (``runs/d6_drop_route_memory.rst``)
+  ran them.
 - Why the second round's route holds 10.9 GB before its first iteration,
-  against 4.2 GB in the first round, was not looked into.
-- With the second round's 40.6 GiB, ``make check-memory`` needs 48 GiB
-  (``doc/flow.rst``), so a machine of 47 GiB without swap still fails it.
+  against 4.2 GB in the first round, was not looked into in this run; run
+  d6's record gives the route guides that it reads.
+- What ``make check-memory`` needs after runs p16 and d6 is in
+  ``doc/flow.rst``, section "Memory of the detailed route".
 - No sign-off run was made on this run's layout, and the final databases
   were not compared with run p15's, which are gone with the earlier machine.

@@ -31,14 +31,17 @@ results are the final layouts at `9dd849b`.
   `signoff run gaillac_rtr_drop` gave **SIGNOFF OPEN** in 2 h 11 min: 28 groups passed and goals
   is open on the listed share. Own checks OPEN on the listed utilization, views PASS (11 views).
 
-Every detailed route preloads jemalloc. The routes measured with it peak at up to 40.6 GiB (the
-ECO's second round), and `make check-memory` needs 48 GiB of memory and swap, so **`make
-signoff` still stops at its start on a machine of 47 GiB without swap** (section "Open"). Run p16
-(`runs/p16_route_memory.rst`) rebuilt the base with it from an empty build folder through the
-whole ECO and repeated run p15's figures at each point where they were compared, ending at
-+0.5 ps at SS and +4.7 ps hold at FF; it has no sign-off run.
+Every detailed route preloads jemalloc. Runs p16 (base, `runs/p16_route_memory.rst`) and d6
+(drop, `runs/d6_drop_route_memory.rst`) measured every detailed route of both revisions with it:
+the highest peak is 41.4 GiB, in the drop's second ECO round and its clock stage. `make
+check-memory` needs 43 GiB of memory and swap, for one revision's stages run one at a time, and
+building both revisions side by side needs 49 GiB (`make check-memory-both`), so **on a machine of
+47 GiB without swap `make signoff` builds and signs off the base and then the drop, one after the
+other**; that whole call has not been run (section "Open"). Runs p16 and d6 rebuilt both layouts
+through the whole ECO in one build folder and repeated the figures of runs p15 and d5 at each
+point where they were compared; neither has a sign-off run.
 
-`runs/signoff.csv` holds the figures of both runs. That same call ran the base's sign-off beside
+`runs/signoff.csv` holds the figures of runs p15 and d5. Run d5's call ran the base's sign-off beside
 the drop's, and the kernel stopped the base's routing rules check for want of memory, so sign-off
 runs now take the heavy lock one at a time (`doc/flow.rst`).
 
@@ -119,14 +122,13 @@ with two.
 
 ## Open
 
-- `make signoff` needs 48 GiB of memory and swap (`make check-memory`), 1 GiB more than a
-  47 GiB machine without swap has. Every detailed route preloads jemalloc (`doc/flow.rst`,
-  section "Memory of the detailed route"); on run p16 (`runs/p16_route_memory.rst`) the base
-  flow's route peaked at 33.7 GiB, the ECO's first round at 34.2 GiB and its second round at
-  40.6 GiB (run p15 with glibc's malloc: 39.3, 39.4 and 45.6 GB). Beside a route, a stage of the
-  other revision takes up to 6.3 GiB. Not found: why the second round's route holds 10.9 GB before
-  its first iteration against the first round's 4.2 GB. Not yet measured with jemalloc: the drop's
-  ECO routes (40.3 to 47.3 GB with glibc, runs p15 and d5).
+- Memory: one revision's detailed routes peak at up to 41.4 GiB (`doc/flow.rst`, section "Memory
+  of the detailed route"; runs p16 and d6), so `make signoff` needs 43 GiB of memory and swap, and
+  on a machine with less than 49 GiB it builds the revisions one after the other. That order was
+  tried with a stand-in make command only; the whole call has not been run on a machine without
+  swap. The ECO's second round and clock stage read about 16 times as many route guides as the
+  first round (46 million on the drop), which holds 10 to 11 GB more in their routes; where the
+  repair makes them was not looked into.
 - The base's swapped layout has +0.5 ps at SS, less than the swap's 3 ps aim: the worst path's
   cells are all SLVT but its two flip-flops.
 - The tree builder can leave a leaf net with a group of sinks 20 to 30 um from the rest (run d5:
@@ -187,7 +189,9 @@ those of section "Status", but they are not one call from an empty folder.
 The project needs the machine's tools: `signoff` (the sign-off command; only its SIGNOFF PASS
 signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout, and rumur (Debian package, installed by `make model`).
-`make signoff` needs 48 GiB of memory and swap together (`make check-memory`), Debian's
+`make signoff` needs 43 GiB of memory and swap together (`make check-memory`), and 49 GiB to
+build both revisions side by side (`make check-memory-both`; with less it builds them one after
+the other), Debian's
 `libjemalloc2` for the detailed routes (`make check-route-malloc` installs it when it is missing),
 15 cores, and about 60 GB of free disk under `build/` for both revisions (`make eco-prune` removes each ECO
 stage's intermediate databases once the next stage has ended). `make ci` stops at its first step
