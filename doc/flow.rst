@@ -796,8 +796,8 @@ result. The whole route with jemalloc wrote after iteration 0 the same
 1,215,417 um that run p15's record gives for its glibc route, and ended with
 0 violations and 1,212,364 um; the drop's wrote the 1,240,898 um of run d5's
 record. Each ECO round of both revisions then repeated its repair exactly
-as on runs p15 and d5, and read the same slack after its route (the base's
-first round -12.3 ps at SS, the drop's -68.0 ps).
+as on runs p15 and d5, and after their routes both first rounds read the
+slack of those runs (-12.3 ps at SS on the base, -68.0 ps on the drop).
 
 What the route holds at its peak is the workers of one batch, which the
 allocator does not change. The second rounds and the clock stage hold 10 to

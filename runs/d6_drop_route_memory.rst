@@ -12,9 +12,13 @@ The RTL is that of ``6774a5d``, as in runs p15, d5 and p16. The flow's
 inputs are those of run p16 (``1aa2bea`` but for the allocator of the
 detailed routes); the commits after it change no input of a flow stage.
 
-Commands, at the make files' thread counts (12 threads from the clock tree
+The run used the make files' thread counts (12 threads from the clock tree
 on), on the machine of 47 GiB with its 16 GiB swap file, on 2026-12-25 and
-26, from 22:44 UTC, alone on the machine:
+26, from 22:44 UTC. The run was alone on the machine until 02:49 UTC, after
+its last detailed route had ended; from then a local ``.ci/run`` on a clean
+clone went beside the clock stage's last check and the swap.
+
+Command:
 
 - ``make route REVISION=drop && make final REVISION=drop && make eco
   REVISION=drop``, at ``1c442cd``, from 22:44 to 03:07 UTC; the stages up
