@@ -154,12 +154,12 @@ Run the stages in order, or only the last one, which runs those before it:
      - ``logs/route_bad_case.log``
    * - ``check-memory``
      - fails unless memory and swap together reach ``MEMORY_NEEDED_GIB``
-       (42), what one revision's stages need one at a time; ``route``,
+       (43), what one revision's stages need one at a time; ``route``,
        ``eco`` and ``signoff`` run it first
      - a line on the terminal
    * - ``check-memory-both``
      - exits with 1 unless memory and swap together reach
-       ``MEMORY_BOTH_GIB`` (48), what both revisions built side by side
+       ``MEMORY_BOTH_GIB`` (49), what both revisions built side by side
        need; ``make signoff`` without ``REVISION`` reads it to choose
      - a line on the terminal
    * - ``check-route-malloc``

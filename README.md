@@ -215,7 +215,7 @@ when `build/` has less than 10 GB free.
 | `make vault-loop STAGE_DESIGN=... STAGE_SPEF=...` | Times the vault's ready loop as if the vault were combinational (DR-20) |
 | `make path-geometry STAGE=3_place` | The worst paths and the allocation loop with their registers' places, each net's fanout and wire, and their delay split into logic, buffer trees and wire (`GEOMETRY_SPEF` for a routed stage) |
 | `make eco` | Repairs the last slew and hold violations on the routed database and routes, fills, extracts and streams the result, in two rounds: the first in `build/flow/eco1` from the base flow's extraction, the second in `build/flow/eco2` from the first round's extraction, with a wider setup margin; then moves clock pins over 50 ps of slew at TT to nearer leaf nets and routes them, in `build/flow/eco_clock`; then swaps cells on the last setup misses to SLVT without routing, in `build/flow/eco`, whose results are signed off; each stage's intermediate databases go once the next stage has ended (`make eco-prune`) |
-| `make signoff` | Rebuilds both revisions to GDS and through the ECO, runs the whole `signoff run` on each ECO's results, the own checks and the views (`REVISION=base` or `drop` for one) |
+| `make signoff` | Rebuilds both revisions to GDS and through the ECO, runs the whole `signoff run` on each ECO's results, the own checks and the views (`REVISION=base` or `drop` for one); side by side with 49 GiB of memory and swap, one after the other with 43 to 48 |
 | `make own-checks` | Scan shift, four-state reset simulation and the targets `signoff` does not measure; ends OPEN when a missed target is listed in `signoff/pending` (`doc/checks.rst`) |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, pin table) in `build/views`; `REVISION=drop` writes the drop's into `build/views/drop` |
 | `make pin-table` | The pin order table of the final database (or `PIN_TABLE_DESIGN`) as a CSV in the views and as `doc/pin_order.rst`; `make pin-table-check` holds a database, of either revision, to that document |
